@@ -10,7 +10,7 @@
 #   scripts/tile_flow.sh clean       empty the build folder
 #
 # Each stage runs only what is out of date, so a stopped run resumes. FLOW_CPUS
-# names the four cores that the run is pinned to. Synthesis reads a copy of
+# names the cores that the run is pinned to. Synthesis reads a copy of
 # rtl/ taken by the synth stage (or by the first stage that finds none), so
 # that edits in the tree during a run don't restart it; the copy records the
 # commit and the files that differed from it.
@@ -21,6 +21,21 @@ build=$root/build/flow/rast_tile
 results=$build/results/asap7/rast_tile/base
 reports=$build/reports/asap7/rast_tile/base
 cpus=${FLOW_CPUS:-4-7}
+
+# threads = cores in the pinned list (e.g. "4-7" or "0,2,4"), so that the
+# tools never run more threads than the run has cores
+count_cpus() {
+  local count=0 part
+  local IFS=,
+  for part in $1; do
+    if [[ $part == *-* ]]; then
+      count=$((count + ${part#*-} - ${part%-*} + 1))
+    else
+      count=$((count + 1))
+    fi
+  done
+  echo "$count"
+}
 slow_libs=("$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 
 run_make() {
@@ -29,7 +44,7 @@ run_make() {
     DESIGN_CONFIG="$root/flow/tile/config.mk" \
     WORK_HOME="$build" \
     RTL_DIR="$build/rtl" \
-    NUM_CORES=4 \
+    NUM_CORES="$(count_cpus "$cpus")" \
     'DONT_USE_CELLS=$(TILE_DONT_USE_CELLS)' \
     "$@"
 }

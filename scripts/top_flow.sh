@@ -12,15 +12,30 @@
 #   scripts/top_flow.sh clean       empty the build folder
 #
 # Arguments after the stage (VAR=value) go to the flow's make. Each stage runs
-# only what is out of date, so a stopped run resumes. FLOW_CPUS names the four
-# cores that the run is pinned to. The tile's views (rast_tile.lef,
-# rast_tile_ss.lib, rast_tile_ff.lib) come from TILE_VIEWS, else build/views/
+# only what is out of date, so a stopped run resumes. FLOW_CPUS names the
+# cores that the run is pinned to (default 8-11), one thread a core. The
+# tile's views (rast_tile.lef, rast_tile_ss.lib, rast_tile_ff.lib) come from TILE_VIEWS, else build/views/
 # once the tile flow has written them, else a placeholder of TILE_SIDE um.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 build=$root/build/flow/rast_top
 cpus=${FLOW_CPUS:-8-11}
+
+# threads = cores in the pinned list (e.g. "4-7" or "0,2,4"), so that the
+# tools never run more threads than the run has cores
+count_cpus() {
+  local count=0 part
+  local IFS=,
+  for part in $1; do
+    if [[ $part == *-* ]]; then
+      count=$((count + ${part#*-} - ${part%-*} + 1))
+    else
+      count=$((count + 1))
+    fi
+  done
+  echo "$count"
+}
 placeholder_side=${TILE_SIDE:-75}
 
 views=${TILE_VIEWS:-$root/build/views}
@@ -35,7 +50,7 @@ run_make() {
     DESIGN_CONFIG="$root/flow/top/config.mk" \
     WORK_HOME="$build" \
     TILE_VIEWS="$views" \
-    NUM_CORES=4 \
+    NUM_CORES="$(count_cpus "$cpus")" \
     'DONT_USE_CELLS=$(TOP_DONT_USE_CELLS)' \
     "${flow_args[@]}" \
     "$@"
