@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Flat timing of the whole block: rast_top with its 16 tiles, each level's final
+# netlist and parasitics from its whole sign-off run, at the slow and fast
+# corners in both modes, one sta session a corner and mode (a session with one
+# corner loaded, as sign-off times it).
+#
+#   scripts/flat_sta.sh            all four runs, summary in build/flat/summary.txt
+#
+# FLAT_TOP_DIR and FLAT_TILE_DIR name the sign-off output folders (default
+# build/signoff/rast_top and build/signoff/rast_tile); each holds
+# layout/final.v and parasitics/CORNER.spef. Any missing file or failed run
+# ends the script with an error; a summary row is written only for a run that
+# finished.
+set -euo pipefail
+
+root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
+top_dir=${FLAT_TOP_DIR:-$root/build/signoff/rast_top}
+tile_dir=${FLAT_TILE_DIR:-$root/build/signoff/rast_tile}
+out=$root/build/flat
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+# ten worst paths of each check, as the run records list
+path_count=10
+
+# the kit's NLDM Liberty of every flavour at a process corner (SS or FF),
+# without the SRAM and the placeholder flop views, which the design doesn't use
+corner_libs() {
+  local process=$1
+  ls "$lib_dir"/asap7sc7p5t_*VT_"${process}"_nldm_*.lib* | grep -v -e FAKE -e SRAM
+}
+
+run_one() {
+  local corner=$1 process=$2 mode=$3
+  local report=$out/${mode}_${corner}.rpt
+  FLAT_CORNER=$corner FLAT_MODE=$mode \
+  FLAT_LIBS="$(corner_libs "$process" | tr '\n' ' ')" \
+  FLAT_TOP_NETLIST=$top_dir/layout/final.v \
+  FLAT_TILE_NETLIST=$tile_dir/layout/final.v \
+  FLAT_TOP_SPEF=$top_dir/parasitics/$corner.spef \
+  FLAT_TILE_SPEF=$tile_dir/parasitics/$corner.spef \
+  FLAT_SDC=$root/constraints/rast_top.sdc \
+  FLAT_REPORT=$report FLAT_PATHS=$path_count \
+    sta -no_init -exit "$root/flow/common/flat_sta.tcl" > "$out/${mode}_${corner}.log" 2>&1
+  printf '%-6s %-6s %s\n' "$mode" "$corner" "$(sed -n '2,3p' "$report" | tr '\n' ' ')" >> "$out/summary.txt"
+}
+
+rm -rf "$out"
+mkdir -p "$out"
+for mode in func shift; do
+  run_one slow SS "$mode"
+  run_one fast FF "$mode"
+done
+cat "$out/summary.txt"
