@@ -5,18 +5,22 @@
 // one coverage word (rast_pkg::make_word) for every stamp with a covered
 // sample. A region's grid scale comes with its queue entry.
 //
-// Pipeline. The sequencer register holds the stamp to issue. Stage 1 forms
-// the stamp's first-sample value E with one four-input add an edge: at the
-// first stamp of a region from the block's max-corner value, the region
-// offset and s (A + B); otherwise from the previous stamp or the first stamp
-// of the row plus one stamp step. Stage 2 adds the row steps j 2s B to E.
-// Stage 3 takes each sample's sign as the carry out of the row value plus the
-// column step i 2s A. Stage 1 also registers the steps that stages 2 and 3
-// need, so only stage 1 reads the edge set: the set of the next triangle is
-// copied in the cycle in which the last stamp of the current triangle enters
-// stage 1. The stage-1 selects (first stamp, row start, region multiples,
-// scale) are per-edge registers decoded from the next stamp, and the add is
-// written as two carry-save levels and one carry-propagate add.
+// Pipeline. The sequencer register holds the stamp to issue, with flags for
+// its first stamp, row start, row end, region end and last region of the
+// queue entry, all decoded when the stamp is chosen, so that the queue pop and
+// the next choice start from registers. Stage 1 forms the stamp's first-sample
+// value E of each edge in carry-save form (a sum word and a carry word): at the
+// first stamp of a region from the block's max-corner value, the region offset
+// and s (A + B) through two carry-save levels; otherwise from the carry-save
+// value of the previous stamp or of the first stamp of the row plus one stamp
+// step through one level. The stamp-to-stamp recurrence is therefore a
+// carry-save add and holds no carry-propagate add. Stage 1 also adds the row
+// steps j 2s B to E in carry-save form, one pair a stamp row. Stage 2 resolves
+// each row pair with one carry-propagate add. Stage 3 takes each sample's sign
+// as the carry out of the row value plus the column step i 2s A. Stage 1
+// registers the column steps that stage 3 needs, so only stage 1 reads the
+// edge set: the set of the next triangle is copied in the cycle in which the
+// first stamp of that triangle enters the sequencer register.
 //
 // Latency: a stamp issued in one cycle is tested two cycles later and its
 // word is valid the cycle after. Throughput: one stamp a cycle while stamps
@@ -139,6 +143,26 @@ module rast_stamp #(
     return SCALE_4;
   endfunction
 
+  // carry word of a carry-save level from the operands' low VALUE_W - 1 bits;
+  // the carry out of the top bit is dropped (the sum is exact modulo 2^VALUE_W)
+  function automatic logic [VALUE_W-2:0] majority(input logic [VALUE_W-2:0] x,
+                                                  input logic [VALUE_W-2:0] y,
+                                                  input logic [VALUE_W-2:0] z);
+    return (x & y) | (x & z) | (y & z);
+  endfunction
+
+  // mask without its lowest set bit
+  function automatic logic [CHILDREN-1:0] clear_first(input logic [CHILDREN-1:0] mask);
+    logic [CHILDREN-1:0] left;
+    logic                seen;
+    seen = 1'b0;
+    for (int i = 0; i < CHILDREN; i++) begin
+      left[i] = mask[i] && seen;
+      seen    = seen || mask[i];
+    end
+    return left;
+  endfunction
+
   function automatic logic [3:0] first_index(input logic [CHILDREN-1:0] mask);
     for (int i = 0; i < CHILDREN; i++) begin
       if (mask[i]) begin
@@ -212,21 +236,20 @@ module rast_stamp #(
   logic [COLUMN_W-1:0]  stamp_m;
   logic [ROW_W-1:0]     stamp_n;
   logic                 stamp_parity;
+  // flags of the registered stamp, decoded with it
+  logic                 stamp_first;
+  logic                 stamp_row_first;
+  logic                 stamp_row_end;
+  logic                 stamp_region_end;
+  // regions of the head entry after the stamp's region, and none left
+  logic [CHILDREN-1:0]  stamp_left;
+  logic                 stamp_entry_last;
 
   logic                 advance;
-  logic                 row_end;
-  logic                 region_end;
-  logic [CHILDREN-1:0]  head_left;
-  logic                 entry_end;
 
   always_comb begin
-    advance    = !word_valid || word_ready;
-    row_end    = (stamp_m == last_column(stamp_scale));
-    region_end = row_end && (stamp_n == last_row(stamp_scale));
-    // regions of the head after the current one
-    head_left  = head_regions & ~((CHILDREN'(2) << {stamp_cy, stamp_cx}) - CHILDREN'(1));
-    entry_end  = stamp_valid && region_end && (head_left == '0);
-    head_pop   = entry_end && advance;
+    advance  = !word_valid || word_ready;
+    head_pop = stamp_valid && stamp_region_end && stamp_entry_last && advance;
   end
 
   // next stamp
@@ -237,6 +260,7 @@ module rast_stamp #(
   logic [COLUMN_W-1:0]  next_stamp_m;
   logic [ROW_W-1:0]     next_stamp_n;
   logic                 next_stamp_parity;
+  logic [CHILDREN-1:0]  next_stamp_left;
 
   always_comb begin
     logic        start;
@@ -254,10 +278,11 @@ module rast_stamp #(
     next_stamp_m      = stamp_m;
     next_stamp_n      = stamp_n;
     next_stamp_parity = stamp_parity;
+    next_stamp_left   = stamp_left;
 
     // a new region starts after the last stamp of a region, or from idle
-    start     = !stamp_valid || region_end;
-    from_next = stamp_valid && region_end && (head_left == '0);
+    start     = !stamp_valid || stamp_region_end;
+    from_next = stamp_valid && stamp_region_end && stamp_entry_last;
     if (from_next) begin
       candidate_valid   = next_valid;
       candidate_regions = next_regions;
@@ -265,7 +290,7 @@ module rast_stamp #(
       candidate_parity  = next_parity;
     end else if (stamp_valid) begin
       candidate_valid   = 1'b1;
-      candidate_regions = head_left;
+      candidate_regions = stamp_left;
       candidate_scales  = head_scales;
       candidate_parity  = head_parity;
     end else begin
@@ -289,7 +314,8 @@ module rast_stamp #(
         next_stamp_m      = '0;
         next_stamp_n      = '0;
         next_stamp_parity = candidate_parity;
-      end else if (row_end) begin
+        next_stamp_left   = clear_first(candidate_regions);
+      end else if (stamp_row_end) begin
         next_stamp_m = '0;
         next_stamp_n = stamp_n + ROW_W'(1);
       end else begin
@@ -307,12 +333,20 @@ module rast_stamp #(
   end
 
   always_ff @(posedge clk) begin
-    stamp_cx     <= next_stamp_cx;
-    stamp_cy     <= next_stamp_cy;
-    stamp_scale  <= next_stamp_scale;
-    stamp_m      <= next_stamp_m;
-    stamp_n      <= next_stamp_n;
-    stamp_parity <= next_stamp_parity;
+    logic next_row_end;
+    next_row_end      = (next_stamp_m == last_column(next_stamp_scale));
+    stamp_cx          <= next_stamp_cx;
+    stamp_cy          <= next_stamp_cy;
+    stamp_scale       <= next_stamp_scale;
+    stamp_m           <= next_stamp_m;
+    stamp_n           <= next_stamp_n;
+    stamp_parity      <= next_stamp_parity;
+    stamp_left        <= next_stamp_left;
+    stamp_entry_last  <= (next_stamp_left == '0);
+    stamp_first       <= (next_stamp_m == '0) && (next_stamp_n == '0);
+    stamp_row_first   <= (next_stamp_m == '0);
+    stamp_row_end     <= next_row_end;
+    stamp_region_end  <= next_row_end && (next_stamp_n == last_row(next_stamp_scale));
   end
 
   // the next triangle's edge set replaces this one once no stamp of it is left
@@ -321,41 +355,25 @@ module rast_stamp #(
              && !(next_stamp_valid && next_stamp_parity == own_parity);
   end
 
-  // per-edge copies of the stage-1 selects, decoded from the next stamp so
-  // that the stage-1 adders start from registers with a small fanout
-  logic [EDGES-1:0]      select_first;
-  logic [EDGES-1:0]      select_row;
-  logic [EDGES-1:0][2:0] select_kx;
-  logic [EDGES-1:0][2:0] select_ky;
-  logic [EDGES-1:0][1:0] select_scale;
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < EDGES; e++) begin
-      logic a_positive;
-      logic b_positive;
-      a_positive      = set_take ? set_a_pos[e] : own_a_pos[e];
-      b_positive      = set_take ? set_b_pos[e] : own_b_pos[e];
-      select_first[e] <= (next_stamp_m == '0) && (next_stamp_n == '0);
-      select_row[e]   <= (next_stamp_m == '0);
-      select_kx[e]    <= a_positive ? 3'd4 - 3'(next_stamp_cx) : 3'(next_stamp_cx);
-      select_ky[e]    <= b_positive ? 3'd4 - 3'(next_stamp_cy) : 3'(next_stamp_cy);
-      select_scale[e] <= next_stamp_scale;
-    end
-  end
-
   // ---------------------------------------------------------------------
-  // stage 1: first-sample value of the stamp
+  // stage 1: first-sample value of the stamp and of its rows, carry-save
   // ---------------------------------------------------------------------
 
   logic                           issue;
-  logic [EDGES-1:0][VALUE_W-1:0]  value_next;
 
-  // stage 1 results
+  // carry-save value of the stamp (row 0), and of the first stamp of its row
+  logic [EDGES-1:0][VALUE_W-1:0]  value_sum_next;
+  logic [EDGES-1:0][VALUE_W-1:0]  value_carry_next;
+  logic [EDGES-1:0][SH-1:0][VALUE_W-1:0] pair_sum_next;
+  logic [EDGES-1:0][SH-1:0][VALUE_W-1:0] pair_carry_next;
+
+  // stage 1 results: row j of the stamp as the pair (pair_sum, pair_carry);
+  // row 0 is the recurrence's own value
   logic                           base_valid;
-  logic [EDGES-1:0][VALUE_W-1:0]  value;
-  logic [EDGES-1:0][VALUE_W-1:0]  row_start;
-  logic [EDGES-1:0][STEP_W-1:0]   row_step1;
-  logic [EDGES-1:0][STEP_W-1:0]   row_step3;
+  logic [EDGES-1:0][SH-1:0][VALUE_W-1:0] pair_sum;
+  logic [EDGES-1:0][SH-1:0][VALUE_W-1:0] pair_carry;
+  logic [EDGES-1:0][VALUE_W-1:0]  row_sum;
+  logic [EDGES-1:0][VALUE_W-1:0]  row_carry;
   logic [EDGES-1:0][ODD_STEPS-1:0][STEP_W-1:0] base_columns;
   logic [SW-1:0]                  base_column_in;
   logic [PIXEL_W-1:0]             base_x;
@@ -368,72 +386,83 @@ module rast_stamp #(
     issue = stamp_valid && advance;
   end
 
-  // value = base + step_x + step_y + step_g + carries: two carry-save levels
-  // and one carry-propagate add
+  // value = p + q + r + t + injected carries: two carry-save levels, where
+  // p + q is the previous carry-save value on a stamp or row step
   always_comb begin
     for (int e = 0; e < EDGES; e++) begin
       logic [VALUE_W-1:0] single_a;
       logic [VALUE_W-1:0] single_b;
       logic [VALUE_W-1:0] multiple_a;
       logic [VALUE_W-1:0] multiple_b;
-      logic [VALUE_W-1:0] base;
-      logic [VALUE_W-1:0] step_x;
-      logic [VALUE_W-1:0] step_y;
-      logic [VALUE_W-1:0] step_g;
-      logic               negate_x;
-      logic               negate_y;
+      logic [2:0]         kx;
+      logic [2:0]         ky;
+      logic [VALUE_W-1:0] op_p;
+      logic [VALUE_W-1:0] op_q;
+      logic [VALUE_W-1:0] op_r;
+      logic [VALUE_W-1:0] op_t;
+      logic               inject_q;
+      logic               inject_t;
       logic [VALUE_W-1:0] first_sum;
       logic [VALUE_W-1:0] first_carry;
-      logic [VALUE_W-1:0] second_sum;
-      logic [VALUE_W-1:0] second_carry;
+      logic [VALUE_W-1:0] row_step;
       single_a = VALUE_W'($signed(own_a[e]));
       single_b = VALUE_W'($signed(own_b[e]));
       // region offset (32 cx - 128 [A > 0]) A as +-k 32 A, and likewise for B
-      case (select_kx[e])
+      kx = own_a_pos[e] ? 3'd4 - 3'(stamp_cx) : 3'(stamp_cx);
+      ky = own_b_pos[e] ? 3'd4 - 3'(stamp_cy) : 3'(stamp_cy);
+      case (kx)
         3'd0: multiple_a = '0;
         3'd1: multiple_a = single_a;
         3'd2: multiple_a = single_a << 1;
         3'd3: multiple_a = VALUE_W'($signed(own_a3[e]));
         default: multiple_a = single_a << 2;
       endcase
-      case (select_ky[e])
+      case (ky)
         3'd0: multiple_b = '0;
         3'd1: multiple_b = single_b;
         3'd2: multiple_b = single_b << 1;
         3'd3: multiple_b = VALUE_W'($signed(own_b3[e]));
         default: multiple_b = single_b << 2;
       endcase
-      if (select_first[e]) begin
-        base     = head_value[e];
-        negate_x = own_a_pos[e];
-        negate_y = own_b_pos[e];
-        step_x   = (multiple_a << REGION_SHIFT) ^ {VALUE_W{negate_x}};
-        step_y   = (multiple_b << REGION_SHIFT) ^ {VALUE_W{negate_y}};
-        step_g   = scale_value(VALUE_W'($signed(own_g[e])), select_scale[e]);
-      end else if (select_row[e]) begin
-        base     = row_start[e];
-        negate_x = 1'b0;
-        negate_y = 1'b0;
-        step_x   = '0;
-        step_y   = scale_value(single_b, select_scale[e]) << (SH_SHIFT + 1);
-        step_g   = '0;
+      if (stamp_first) begin
+        op_p     = head_value[e];
+        op_q     = (multiple_a << REGION_SHIFT) ^ {VALUE_W{own_a_pos[e]}};
+        op_r     = (multiple_b << REGION_SHIFT) ^ {VALUE_W{own_b_pos[e]}};
+        op_t     = scale_value(VALUE_W'($signed(own_g[e])), stamp_scale);
+        inject_q = own_a_pos[e];
+        inject_t = own_b_pos[e];
+      end else if (stamp_row_first) begin
+        op_p     = row_sum[e];
+        op_q     = row_carry[e];
+        op_r     = scale_value(single_b, stamp_scale) << (SH_SHIFT + 1);
+        op_t     = '0;
+        inject_q = 1'b0;
+        inject_t = 1'b0;
       end else begin
-        base     = value[e];
-        negate_x = 1'b0;
-        negate_y = 1'b0;
-        step_x   = scale_value(single_a, select_scale[e]) << (SW_SHIFT + 1);
-        step_y   = '0;
-        step_g   = '0;
+        op_p     = pair_sum[e][0];
+        op_q     = pair_carry[e][0];
+        op_r     = scale_value(single_a, stamp_scale) << (SW_SHIFT + 1);
+        op_t     = '0;
+        inject_q = 1'b0;
+        inject_t = 1'b0;
       end
-      first_sum     = base ^ step_x ^ step_y;
-      first_carry   = {(base[VALUE_W-2:0] & step_x[VALUE_W-2:0])
-                       | (base[VALUE_W-2:0] & step_y[VALUE_W-2:0])
-                       | (step_x[VALUE_W-2:0] & step_y[VALUE_W-2:0]), negate_x};
-      second_sum    = first_sum ^ first_carry ^ step_g;
-      second_carry  = {(first_sum[VALUE_W-2:0] & first_carry[VALUE_W-2:0])
-                       | (first_sum[VALUE_W-2:0] & step_g[VALUE_W-2:0])
-                       | (first_carry[VALUE_W-2:0] & step_g[VALUE_W-2:0]), negate_y};
-      value_next[e] = second_sum + second_carry;
+      first_sum   = op_p ^ op_q ^ op_r;
+      first_carry = {majority(op_p[VALUE_W-2:0], op_q[VALUE_W-2:0], op_r[VALUE_W-2:0]), inject_q};
+      value_sum_next[e]   = first_sum ^ first_carry ^ op_t;
+      value_carry_next[e] = {majority(first_sum[VALUE_W-2:0], first_carry[VALUE_W-2:0], op_t[VALUE_W-2:0]), inject_t};
+      // rows j = 1 .. SH - 1 of the stamp: j 2s B, one more carry-save level
+      pair_sum_next[e][0]   = value_sum_next[e];
+      pair_carry_next[e][0] = value_carry_next[e];
+      for (int j = 1; j < SH; j++) begin
+        case (j)
+          1: row_step = scale_value(single_b, stamp_scale) << 1;
+          2: row_step = scale_value(single_b, stamp_scale) << 2;
+          default: row_step = scale_value(VALUE_W'($signed(own_b3[e])), stamp_scale) << 1;
+        endcase
+        pair_sum_next[e][j]   = value_sum_next[e] ^ value_carry_next[e] ^ row_step;
+        pair_carry_next[e][j] = {majority(value_sum_next[e][VALUE_W-2:0],
+                                                   value_carry_next[e][VALUE_W-2:0], row_step[VALUE_W-2:0]), 1'b0};
+      end
     end
   end
 
@@ -447,9 +476,11 @@ module rast_stamp #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      value <= value_next;
-      if (stamp_m == '0) begin
-        row_start <= value_next;
+      pair_sum   <= pair_sum_next;
+      pair_carry <= pair_carry_next;
+      if (stamp_row_first) begin
+        row_sum   <= value_sum_next;
+        row_carry <= value_carry_next;
       end
       for (int e = 0; e < EDGES; e++) begin
         logic [STEP_W-1:0] odd_a [4];
@@ -457,8 +488,6 @@ module rast_stamp #(
         odd_a[1] = STEP_W'($signed(own_a3[e]));
         odd_a[2] = STEP_W'($signed(own_a5[e]));
         odd_a[3] = STEP_W'($signed(own_a7[e]));
-        row_step1[e] <= scale_step(STEP_W'($signed(own_b[e])), stamp_scale);
-        row_step3[e] <= scale_step(STEP_W'($signed(own_b3[e])), stamp_scale);
         for (int k = 0; k < ODD_STEPS; k++) begin
           base_columns[e][k] <= scale_step(odd_a[k], stamp_scale);
         end
@@ -502,15 +531,8 @@ module rast_stamp #(
   always_ff @(posedge clk) begin
     if (advance && base_valid) begin
       for (int e = 0; e < EDGES; e++) begin
-        logic [VALUE_W-1:0] single;
-        single = VALUE_W'($signed(row_step1[e]));
         for (int j = 0; j < SH; j++) begin
-          case (j)
-            0: rows[e][j] <= value[e];
-            1: rows[e][j] <= value[e] + single;
-            2: rows[e][j] <= value[e] + (single << 1);
-            default: rows[e][j] <= value[e] + VALUE_W'($signed(row_step3[e]));
-          endcase
+          rows[e][j] <= pair_sum[e][j] + pair_carry[e][j];
         end
       end
       rows_columns   <= base_columns;
