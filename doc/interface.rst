@@ -15,7 +15,11 @@ shift. Tile clocks are gated copies of ``clk``.
 ``rst_n`` is active low. At the top it is asynchronous at the pin, passes a
 two-flop synchronizer and is then distributed as a registered synchronous
 reset. In ``test_mode`` the synchronizer is bypassed. A tile's ``rst_n`` is
-synchronous and comes from the top's reset pipeline.
+synchronous and comes from the top's reset pipeline. The tile registers
+``rst_n`` at its boundary and gives each of its units its own registered copy,
+so the tile's reset takes effect one edge of its clock after its ``rst_n`` port,
+when ``rst_n`` falls and when it rises. The tile's outputs hold their reset
+values from the second edge at which ``rst_n`` is low.
 
 =========================  =====================================================
 Item                       Value
@@ -389,7 +393,7 @@ Tile flow control
 The input FIFO holds IN_FIFO_DEPTH = 8 beats. ``in_ready`` is high when at least
 IN_READY_FREE = 7 entries are free, counting a beat in the input register, and
 ``sleep`` is low, and WAKE_CYCLES = 4 clock edges have passed with ``sleep`` low
-since reset or since ``sleep`` last fell. A beat that arrives while the FIFO is
+since the tile left reset or since ``sleep`` last fell. A beat that arrives while the FIFO is
 full is an overrun; the tile asserts against it.
 
 ``out_valid`` is raised only while the tile holds a credit. The tile holds

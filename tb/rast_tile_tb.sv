@@ -4,7 +4,8 @@
 // the tile's boundary. Stimulus and expected words come from model/gen_tile.py.
 // Beats and sleep reach the tile BCAST_STAGES + 1 cycles after the issue
 // decision; in_ready and idle are seen RETURN_STAGES cycles late. The bench
-// gates the tile clock through a latch, as the top's clock gate does.
+// gates the tile clock through a latch, as the top's clock gate does. The
+// tile's reset takes effect one tile clock edge after its rst_n port.
 module rast_tile_tb;
   import rast_pkg::*;
 
@@ -162,9 +163,13 @@ module rast_tile_tb;
   longint last_issue = 0;
   longint last_port_beat = 0;
 
-  // reset
+  // reset. rst_n_at_edge is the reset as the tile's units saw it at the last
+  // tile clock edge: the tile registers its rst_n port, so its units and its
+  // outputs take the port's value one edge later (interface specification,
+  // section Clock and reset).
   int reset_left = 0;
   logic rst_n_at_edge = 1'b0;
+  logic rst_n_port_at_edge = 1'b0;
   bit pulse_in_reset = 1'b0;
   longint reset_end = 0;
 
@@ -265,14 +270,15 @@ module rast_tile_tb;
 
   // tile edge monitor: sleep and reset as the tile saw them at the last edge
   task automatic observe_tile_edge();
-    rst_n_at_edge = rst_n;
     if (gate_open) begin
-      if (!rst_n || sleep) begin
+      rst_n_at_edge = rst_n_port_at_edge;
+      rst_n_port_at_edge = rst_n;
+      if (!rst_n_at_edge || sleep) begin
         low_edges = 0;
       end else if (low_edges < EDGE_COUNT_LIMIT) begin
         low_edges++;
       end
-      if (rst_n && sleep) begin
+      if (rst_n_at_edge && sleep) begin
         sleep_edges++;
       end else begin
         sleep_edges = 0;

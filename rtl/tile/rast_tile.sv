@@ -7,6 +7,10 @@
 // Units: rast_tile_in, rast_setup, rast_region, rast_stamp, rast_tile_out.
 // Every output is registered. scan_out is tied low and scan_en and test_mode
 // are not read: the flow inserts and stitches the four scan chains.
+// Reset: rst_n is registered at the tile boundary, one copy a unit, so the
+// port's input budget holds one register input and each unit's reset tree has
+// a whole cycle. The tile enters and leaves reset one edge after its rst_n
+// port (interface specification, section Clock and reset).
 // Latency: 1 (input register) + 1 (FIFO bypass and configuration copy)
 // + 19 (setup) + 7 (descent to the first region test) cycles from in_valid to
 // the first region test of a triangle with no contention.
@@ -44,6 +48,24 @@ module rast_tile
   logic unused_scan;
   assign unused_scan = ^{scan_en, test_mode, scan_in};
 
+  // reset: one boundary register a unit. keep stops synthesis from merging
+  // the copies, which are identical registers by design.
+  localparam int RESET_COPIES = 5;
+  localparam int RESET_IN = 0;
+  localparam int RESET_SETUP = 1;
+  localparam int RESET_REGION = 2;
+  localparam int RESET_STAMP = 3;
+  localparam int RESET_OUT = 4;
+
+  logic [RESET_COPIES-1:0] unit_rst_n;
+
+  for (genvar i = 0; i < RESET_COPIES; i++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      unit_rst_n[i] <= rst_n;
+    end
+  end
+
   // unit status
   logic setup_busy;
   logic region_busy;
@@ -63,7 +85,7 @@ module rast_tile
 
   rast_tile_in u_tile_in (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n[RESET_IN]),
     .in_valid  (in_valid),
     .in_data   (in_data),
     .in_ready  (in_ready),
@@ -82,7 +104,7 @@ module rast_tile
 
   rast_setup u_setup (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n[RESET_SETUP]),
     .job_valid (job_valid),
     .job_ready (job_ready),
     .job       (job),
@@ -123,7 +145,7 @@ module rast_tile
     .STAMP_SAMPLES (STAMP_SAMPLES)
   ) u_region (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_n[RESET_REGION]),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
     .res          (res),
@@ -164,7 +186,7 @@ module rast_tile
     .STAMP_SAMPLES (STAMP_SAMPLES)
   ) u_stamp (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_n[RESET_STAMP]),
     .head_valid   (head_valid),
     .head_value   (head_value),
     .head_regions (head_regions),
@@ -199,7 +221,7 @@ module rast_tile
   // output stage
   rast_tile_out u_tile_out (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_rst_n[RESET_OUT]),
     .word_valid   (word_valid),
     .word_ready   (word_ready),
     .word         (word),
