@@ -229,17 +229,24 @@ module rast_tile_in
     end
   end
 
-  // ready: computed from the next state so that it shows the current one
+  // ready: computed from the next state so that it shows the current one.
+  // Both outcomes of an arriving beat and the wake count are decoded from
+  // registers, so the in_valid and sleep ports each pass one gate to in_ready
+  // (the ports arrive half a cycle late).
   logic [COUNT_W-1:0] fifo_count_next;
-  logic [COUNT_W:0]   occupancy_next;
+  logic               room_without_beat;
+  logic               room_with_beat;
+  logic               awake_next;
   logic               ready_next;
 
   always_comb begin
-    fifo_count_next = fifo_count + COUNT_W'(fifo_push) - COUNT_W'(fifo_pop);
-    occupancy_next  = (COUNT_W + 1)'(fifo_count_next) + (COUNT_W + 1)'(in_valid);
-    ready_next      = (occupancy_next <= (COUNT_W + 1)'(IN_FIFO_DEPTH - IN_READY_FREE))
-                   && !sleep
-                   && (wake_count_next == WAKE_W'(WAKE_CYCLES));
+    fifo_count_next   = fifo_count + COUNT_W'(fifo_push) - COUNT_W'(fifo_pop);
+    room_without_beat = (fifo_count_next <= COUNT_W'(IN_FIFO_DEPTH - IN_READY_FREE));
+    room_with_beat    = (fifo_count_next < COUNT_W'(IN_FIFO_DEPTH - IN_READY_FREE));
+    // with sleep low the saturating count reaches WAKE_CYCLES at this edge
+    awake_next        = (wake_count >= WAKE_W'(WAKE_CYCLES - 1));
+    ready_next        = (in_valid ? room_with_beat : room_without_beat)
+                     && !sleep && awake_next;
   end
 
   always_ff @(posedge clk) begin
