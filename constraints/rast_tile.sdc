@@ -62,29 +62,34 @@ set_load 2.3 $tile_outputs
 # port budgets
 # The top's last stage before the tile launches on the falling edge of clk
 # (design review DR-10), so an input arrives half a period after the rising
-# edge plus the top's hop: clock-to-output of that stage, its buffer and the
-# channel wire, 280 ps. That leaves the tile 191.5 ps at 943 ps from the port
-# to its input registers, uncertainty and setup included. The earliest arrival
-# is the falling edge itself. Scan inputs follow the same rule through the
-# top's lock-up latches, which pass data while clk is low.
-# Outputs are captured at the top on the next rising edge: the hop of 280 ps
-# back to the top's register plus its setup time of 40 ps (SDFHx1 RVT at SS).
-# The top's hop is never shorter than its capture hold time, so -min is 0.
+# edge plus the top's input hop: clock-to-output of that stage, its buffer and
+# the channel wire, 180 ps. That stage stands at the row crossing beside the
+# tile's west edge, so its wire is at most one tile side. The tile keeps
+# 291.5 ps at 943 ps from the port to its input registers, uncertainty and
+# setup included; at 191.5 ps the port buffer and wire alone (about 100 ps)
+# broke registers placed next to their pins (run t3s). The earliest arrival is
+# the falling edge itself. Scan inputs follow the same rule through the top's
+# lock-up latches, which pass data while clk is low.
+# Outputs are captured at the top on the next rising edge: the output hop of
+# 280 ps back to the top's register plus its setup time of 40 ps (SDFHx1 RVT
+# at SS). The top's hop is never shorter than its capture hold time, so -min
+# is 0.
 # scan_en and test_mode are static during functional operation and change only
-# between shift and capture cycles; they carry the hop alone, so that the flow
-# builds their trees at functional speed.
-set top_hop 280
+# between shift and capture cycles; they carry the output hop alone, so that
+# the flow builds their trees at functional speed.
+set input_hop 180
+set output_hop 280
 set top_capture_setup 40
-set input_max [expr {$clk_period / 2.0 + $top_hop}]
+set input_max [expr {$clk_period / 2.0 + $input_hop}]
 set input_min [expr {$clk_period / 2.0}]
-set output_max [expr {$top_capture_setup + $top_hop}]
+set output_max [expr {$top_capture_setup + $output_hop}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay {*}$outside -max $input_max $falling_inputs
 set_input_delay {*}$outside -min $input_min $falling_inputs
-set_input_delay {*}$outside -max $top_hop $test_inputs
+set_input_delay {*}$outside -max $output_hop $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $output_max $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs

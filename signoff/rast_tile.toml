@@ -41,18 +41,19 @@ input_ns = [0.0, 0.28]
 driver = "BUFx4_ASAP7_75t_L"
 
 # Every other input leaves the top's falling-edge stage: half a period plus
-# the hop; outputs are captured at the top after the hop and its setup.
+# the input hop (180 ps); outputs are captured at the top after the output hop
+# (280 ps) and its setup.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [5.0, 5.28]
+input_ns = [5.0, 5.18]
 output_ns = [0.0, 0.32]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.3
 
 [[timing.port]]
 name = "*"
-input_ns = [0.4715, 0.7515]
+input_ns = [0.4715, 0.6515]
 output_ns = [0.0, 0.32]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.3
