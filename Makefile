@@ -11,7 +11,7 @@ TILE_RTL := rtl/common/rast_pkg.sv $(filter-out rtl/common/rast_pkg.sv,$(wildcar
 TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
 .PHONY: test model vectors lint unit latency function early-tile early-top \
-        tile-place top-synth top-place clean
+        tile-place top-synth top-place xcheck clean
 
 # everything CI runs
 test: model vectors lint unit latency function tile-place early-tile top-synth early-top
@@ -34,6 +34,12 @@ unit:
 
 latency:
 	bash tests/latency/run.sh
+
+# four-state reset check of both levels on generic netlists, in Icarus
+# (tests/xcheck/run.py); XCHECK_ARGS may name cases, e.g. "--case top"
+XCHECK_ARGS ?=
+xcheck:
+	$(PYTHON) tests/xcheck/run.py --tile-rtl "$(TILE_RTL)" --top-rtl "$(TOP_RTL)" $(XCHECK_ARGS)
 
 # sign-off checks that need only the sources
 function:

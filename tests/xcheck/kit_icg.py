@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Four-state reset check, stage 2: the clock gate's kit model for Icarus.
+
+Copies the kit's sequential model of ICGx1_ASAP7_75t_R and the latch primitive
+that it uses (altos_latch) out of the kit's SEQ Verilog into one file under
+the build folder, at run time. The whole SEQ file does not compile cleanly in
+Icarus: its asynchronous set/reset flop (DFFASRHQNx1) carries edge-sensitive
+ifnone paths that Icarus answers with "sorry" messages, and the check reads
+every compiler message as a miss. The clock gate and its primitive compile
+without a message.
+
+Usage: kit_icg.py KIT_SEQ_VERILOG OUTPUT
+"""
+
+import re
+import sys
+
+CELL = "ICGx1_ASAP7_75t_R"
+PRIMITIVE = "altos_latch"
+# the kit file's own time unit, which the cell's specify block assumes
+TIMESCALE = "`timescale 1ns/10ps"
+
+
+def fail(message):
+    print(f"kit_icg.py: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def block(text, opener, name, closer):
+    """The text from 'opener name' to the first 'closer' after it."""
+    pattern = rf"^{opener}\s+{re.escape(name)}\b.*?^{closer}\b"
+    found = re.search(pattern, text, re.MULTILINE | re.DOTALL)
+    if found is None:
+        fail(f"no {opener} {name} in the kit model")
+    return found.group(0)
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: kit_icg.py KIT_SEQ_VERILOG OUTPUT")
+    source, output = sys.argv[1], sys.argv[2]
+    try:
+        with open(source) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"can't read the kit model: {error}")
+    parts = [
+        f"// Run-time copy of {PRIMITIVE} and {CELL} from {source}",
+        "// written by tests/xcheck/kit_icg.py; not a project file.",
+        TIMESCALE,
+        block(text, "primitive", PRIMITIVE, "endprimitive"),
+        "`celldefine",
+        block(text, "module", CELL, "endmodule"),
+        "`endcelldefine",
+        "",
+    ]
+    with open(output, "w") as handle:
+        handle.write("\n".join(parts))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,169 @@
+# Four-state reset check, stage 1: a generic netlist of one level for Icarus.
+# Reads the RTL with read_slang, flattens the level into one module, maps it
+# without Liberty and without abc, and writes it with write_verilog.
+# Two forms:
+#   gates  Yosys's one-bit gates ($_AND_, $_OR_, $_XOR_, $_NOT_, $_MUX_) and
+#          plain flip-flops, from synth -noabc: each gate propagates unknowns
+#          as a gate would.
+#   words  Yosys's word-level cells (adders, comparators, word multiplexers)
+#          and plain flip-flops, for the 16 tiles under the top, which Icarus
+#          can't hold as gates (run t3x). An adder or comparator with one
+#          unknown input bit gives a wholly unknown result, so this form is
+#          at least as pessimistic as the gates.
+# In both forms every flop is legalized to one with no enable and no
+# synchronous reset, so that an enable or a reset is a multiplexer in front of
+# the flop: an unknown enable then shows as an unknown state, where an
+# `if (en)` in a behavioural flop would hold the old value and hide it. For the
+# same reason $pmux (written as a case statement, whose unknown select takes
+# the default) becomes a multiplexer tree. No flop has an init value, so every
+# flop starts unknown. An allow-list of cell types ends the stage: any other
+# cell fails it.
+# Environment (set by tests/xcheck/run.py):
+#   XCHECK_TOP       rast_tile or rast_top
+#   XCHECK_FORM      gates or words
+#   XCHECK_RTL       the RTL files, in the order of the Makefile's list
+#   XCHECK_BLACKBOX  a module kept as an instance (rast_tile at the top), or empty
+#   XCHECK_LIBERTY   the kit's SEQ Liberty, read only to declare the clock gate
+#   XCHECK_NETLIST   the netlist to write
+#   XCHECK_STAT      the cell count report to write
+
+yosys -import
+
+# the clock gate cell, kept as a black box and simulated with its kit model
+set icg_cell ICGx1_ASAP7_75t_R
+
+set gate_cells {
+  $_AND_ $_OR_ $_XOR_ $_NOT_ $_MUX_ $_NAND_ $_NOR_ $_XNOR_ $_ANDNOT_ $_ORNOT_ $_BUF_
+  $_DFF_P_ $_DFF_N_ $_DFF_PN0_ $_DFF_PN1_
+}
+
+set word_cells {
+  $add $sub $mul $neg $pos $not $and $or $xor $xnor $mux
+  $eq $ne $lt $le $gt $ge $logic_and $logic_or $logic_not
+  $reduce_and $reduce_or $reduce_xor $reduce_xnor $reduce_bool
+  $shl $shr $sshl $sshr $shift $shiftx
+  $dff $adff
+}
+
+proc env_or_fail {name} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    puts "netlist.tcl: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc read_design {top rtl blackbox liberty} {
+  read_liberty -lib $liberty
+  set slang_args [list --top $top]
+  if { $blackbox ne "" } {
+    lappend slang_args --blackboxed-module $blackbox
+  }
+  read_slang {*}$slang_args {*}$rtl
+  hierarchy -check -top $top
+}
+
+proc drop_formal {} {
+  # assertions and prints are the RTL benches' business, not the netlist's
+  chformal -remove
+  delete t:\$print
+}
+
+proc map_gates {top} {
+  synth -flatten -top $top -noabc
+  drop_formal
+  # rising and falling edge without reset, and the reset synchronizer's
+  # asynchronous-reset flops; x: no init value
+  dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_N_} x \
+    -cell {$_DFF_PN0_} x -cell {$_DFF_PN1_} x
+  opt_clean
+}
+
+proc map_words {top} {
+  yosys proc
+  flatten
+  # -nodffe -nosdff: enables and synchronous resets stay multiplexers
+  opt -nodffe -nosdff
+  wreduce
+  opt_clean
+  # memories become flops and multiplexer trees, whose unknown read address
+  # gives an unknown word
+  memory -nomap
+  memory_map
+  opt -nodffe -nosdff
+  pmuxtree
+  bmuxmap
+  demuxmap
+  # any enable or synchronous reset left becomes a multiplexer
+  dffunmap
+  drop_formal
+  opt_clean
+}
+
+proc drop_blackbox_params {blackbox dump} {
+  # read_slang puts every parameter and localparam of the black box on its
+  # instances; the tile's netlist has none (the tile is built at its default
+  # STAMP_SAMPLES, and the top gives it no parameter), so Icarus would reject
+  # them. The names are read from a dump of the instances.
+  tee -q -o $dump dump t:$blackbox
+  set names {}
+  set handle [open $dump r]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp {^\s*parameter \\(\S+) } $line -> name] } {
+      if { [lsearch -exact $names $name] < 0 } {
+        lappend names $name
+      }
+    }
+  }
+  close $handle
+  foreach name $names {
+    setparam -unset $name t:$blackbox
+  }
+}
+
+proc check_cells {allowed stat} {
+  tee -o $stat stat
+  # every cell not in the allow-list; none may be left
+  set selection [list t:*]
+  foreach cell $allowed {
+    lappend selection t:[string map {$ \\$} $cell] %d
+  }
+  select -assert-none {*}$selection
+  check -assert
+}
+
+set top [env_or_fail XCHECK_TOP]
+set form [env_or_fail XCHECK_FORM]
+set rtl [regexp -all -inline {\S+} [env_or_fail XCHECK_RTL]]
+set blackbox ""
+if { [info exists ::env(XCHECK_BLACKBOX)] } {
+  set blackbox $::env(XCHECK_BLACKBOX)
+}
+set liberty [env_or_fail XCHECK_LIBERTY]
+set netlist [env_or_fail XCHECK_NETLIST]
+set stat [env_or_fail XCHECK_STAT]
+
+read_design $top $rtl $blackbox $liberty
+switch -- $form {
+  gates {
+    map_gates $top
+    set allowed $gate_cells
+  }
+  words {
+    map_words $top
+    set allowed $word_cells
+  }
+  default {
+    puts "netlist.tcl: XCHECK_FORM must be gates or words, got $form"
+    exit 1
+  }
+}
+lappend allowed $icg_cell
+if { $blackbox ne "" } {
+  drop_blackbox_params $blackbox "$netlist.params.txt"
+  lappend allowed $blackbox
+}
+check_cells $allowed $stat
+# -noattr: attributes carry source lines only; the black boxes (the clock
+# gate, the tile at the top) are not written and come from their own models
+write_verilog -noattr $netlist
