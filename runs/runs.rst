@@ -14,7 +14,7 @@ t2     rast_tile   2a30808     detail place     -269.5     -170.5         +21.0 
                                                                                                         synthesized
 t3s    rast_tile   cbcfbaf     detail place     -285.4     -125.3         +20.7 FF   n/a       n/a      94,802 / 89,116
                                                                                                         synthesized
-x1     rast_tile   399f317+    detail place     -752.3     -535.6        +20.7 FF   n/a       n/a      78,122 synthesized
+x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
 x3     rast_tile   399f317+    floorplan        -27.1 fp   n/r            n/r        n/a       n/a      107,235 synthesized
