@@ -18,7 +18,7 @@ x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
 x3     rast_tile   399f317+    floorplan        -27.1 fp   n/r            n/r        n/a       n/a      107,235 synthesized
-p5     rast_top    a6aa865+    detail place     -768.4     -167.5         +6.9 FF    4.65% est n/a      37,145 own, 16 tiles
+p5     rast_top    a6aa865+    detail place     -768.4     -167.5         +6.9 FF    4.65%     n/a      37,145 own, 16 tiles
                                                                                                         (placeholder view)
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
