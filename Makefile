@@ -11,7 +11,7 @@ TILE_RTL := rtl/common/rast_pkg.sv $(filter-out rtl/common/rast_pkg.sv,$(wildcar
 TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
 .PHONY: test model vectors lint unit latency function early-tile early-top \
-        tile-place top-synth top-place clean
+        tile-place top-synth top-place scan-flush scan-flush-top clean
 
 # everything CI runs
 test: model vectors lint unit latency function tile-place early-tile top-synth early-top
@@ -57,6 +57,31 @@ early-tile:
 
 early-top:
 	signoff run signoff/rast_top.toml --early build/flow/rast_top/results/asap7/rast_top/base/1_2_yosys.v --out build/signoff-early/rast_top -j $(SIGNOFF_JOBS)
+
+# scan flush test of the placed tile, then the test's self-test (fixture
+# faults and a flop dropped from the tile's chains JSON); not yet in test.
+# SCAN_CPU, if set, names the one core that it is pinned to.
+SCAN_TILE_DB ?= build/flow/rast_tile/placed.odb
+SCAN_TILE_CHAINS ?= build/flow/rast_tile/scan_chains.json
+SCAN_TILE_NETLIST ?= build/scan/rast_tile/netlist.v
+SCAN_CPU ?=
+SCAN_PIN := $(if $(SCAN_CPU),taskset -c $(SCAN_CPU))
+scan-flush:
+	$(SCAN_PIN) $(PYTHON) tests/scan/flush.py --top rast_tile --db $(SCAN_TILE_DB) \
+	  --chains $(SCAN_TILE_CHAINS) --hold rst_n=1 --out build/scan/rast_tile
+	$(SCAN_PIN) $(PYTHON) tests/scan/selftest.py --out build/scan/selftest \
+	  --tile-run build/scan/rast_tile
+
+# the same on the top's netlist with the tile's (written by scan-flush); the
+# top's chains JSON comes with its scan stitch, which is not built yet, so
+# SCAN_TOP_DB and SCAN_TOP_CHAINS have no defaults; the reset synchronizer
+# stays out of scan as in the top's flow settings
+scan-flush-top:
+	@test -n "$(SCAN_TOP_DB)" -a -n "$(SCAN_TOP_CHAINS)" \
+	  || { echo "scan-flush-top: set SCAN_TOP_DB and SCAN_TOP_CHAINS" >&2; exit 1; }
+	$(SCAN_PIN) $(PYTHON) tests/scan/flush.py --top rast_top --db $(SCAN_TOP_DB) \
+	  --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) \
+	  --tile-module rast_tile --hold rst_n=1 --exclude 'u_rst/u_sync/*' --out build/scan/rast_top
 
 clean:
 	rm -rf build/*

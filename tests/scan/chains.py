@@ -1,0 +1,181 @@
+"""Scan chain records for the flush test, and the shift-delay model.
+
+A chain record is one entry of "chains" in a chains JSON. The tile's form
+(written by the flow's scan stitch step) lists "flops"; the top's form lists
+"elements", each a flop, a lock-up latch or one chain of a tile instance.
+The shape of both is given in the header of flush.py.
+
+The shift-delay model follows the bench's tester cycle: scan_in is applied
+just after the falling clock edge that opens a cycle, the clock rises at half
+period, and scan_out is strobed just before that rising edge. Time is counted
+in half periods: cycle c opens at 2c (clock low) and rises at 2c + 1.
+"""
+
+import json
+
+
+class ChainError(Exception):
+    """A chains JSON that does not hold what the test needs."""
+
+
+class Element:
+    """One stage of a chain as the flush test sees it."""
+
+    def __init__(self, kind, name, edges, inverts, cell=""):
+        self.kind = kind          # flop, lockup or tile
+        self.name = name          # instance name in the module that holds it
+        self.edges = edges        # "rise", "fall", "low" or "high" a stage, in order
+        self.inverts = inverts    # inversions from its input to its output
+        self.cell = cell
+        self.tile_chain = None    # chain index inside a tile instance
+
+    def flops(self):
+        return sum(1 for edge in self.edges if edge in ("rise", "fall"))
+
+
+class Chain:
+    def __init__(self, index, scan_in, scan_out, elements, recorded):
+        self.index = index
+        self.scan_in = scan_in
+        self.scan_out = scan_out
+        self.elements = elements
+        self.recorded = recorded  # the JSON's own length, inversions, out_inverted
+
+    def length(self):
+        return sum(element.flops() for element in self.elements)
+
+    def inverted(self):
+        return sum(element.inverts for element in self.elements) % 2 == 1
+
+    def edges(self):
+        return [edge for element in self.elements for edge in element.edges]
+
+
+def load(path):
+    with open(path) as handle:
+        try:
+            return json.load(handle)
+        except json.JSONDecodeError as error:
+            raise ChainError(f"{path}: not JSON: {error}")
+
+
+def require(entry, key, where):
+    if key not in entry:
+        raise ChainError(f"{where}: no '{key}'")
+    return entry[key]
+
+
+def flop_edge(entry, where):
+    edge = require(entry, "edge", where)
+    if edge not in ("rise", "fall"):
+        raise ChainError(f"{where}: edge '{edge}' is neither rise nor fall")
+    return edge
+
+
+def plain_name(name):
+    """An instance name without escapes: the database's '\\[' and Verilog's leading '\\'."""
+    return name.replace("\\", "")
+
+
+def flop_element(entry, where):
+    name = plain_name(require(entry, "name", where))
+    return Element("flop", name, [flop_edge(entry, where)], 1, require(entry, "cell", where))
+
+
+def lockup_element(entry, where):
+    transparent = require(entry, "transparent", where)
+    if transparent not in ("low", "high"):
+        raise ChainError(f"{where}: transparent '{transparent}' is neither low nor high")
+    return Element("lockup", plain_name(require(entry, "name", where)), [transparent], 0,
+                   require(entry, "cell", where))
+
+
+def tile_element(entry, where, tile_chains):
+    instance = plain_name(require(entry, "instance", where))
+    index = require(entry, "chain", where)
+    if tile_chains is None:
+        raise ChainError(f"{where}: a tile chain, but no tile chains JSON was given")
+    if not 0 <= index < len(tile_chains):
+        raise ChainError(f"{where}: tile chain {index} does not exist")
+    inner = tile_chains[index]
+    for key, value in (("length", inner.length()), ("inversions", sum(e.inverts for e in inner.elements))):
+        if key in entry and entry[key] != value:
+            raise ChainError(f"{where}: {key} {entry[key]}, the tile's chain {index} has {value}")
+    element = Element("tile", instance, inner.edges(), sum(e.inverts for e in inner.elements))
+    element.tile_chain = index
+    return element
+
+
+def chain_elements(entry, where, tile_chains):
+    if "flops" in entry:
+        return [flop_element(flop, f"{where} flop {i}") for i, flop in enumerate(entry["flops"])]
+    elements = []
+    for i, item in enumerate(require(entry, "elements", where)):
+        kind = require(item, "kind", f"{where} element {i}")
+        if kind == "flop":
+            elements.append(flop_element(item, f"{where} element {i}"))
+        elif kind == "lockup":
+            elements.append(lockup_element(item, f"{where} element {i}"))
+        elif kind == "tile":
+            elements.append(tile_element(item, f"{where} element {i}", tile_chains))
+        else:
+            raise ChainError(f"{where} element {i}: unknown kind '{kind}'")
+    return elements
+
+
+def read_chains(path, tile_chains=None):
+    """Chains of a JSON file, in chain order, checked against their own counts."""
+    data = load(path)
+    chains = []
+    for position, entry in enumerate(require(data, "chains", path)):
+        where = f"{path} chain {entry.get('chain', position)}"
+        index = require(entry, "chain", where)
+        if index != position:
+            raise ChainError(f"{where}: found at position {position}")
+        recorded = {key: entry.get(key) for key in ("length", "inversions", "out_inverted")}
+        chain = Chain(index, require(entry, "scan_in", where), require(entry, "scan_out", where),
+                      chain_elements(entry, where, tile_chains), recorded)
+        check_recorded(chain, where)
+        chains.append(chain)
+    if not chains:
+        raise ChainError(f"{path}: no chains")
+    return data, chains
+
+
+def check_recorded(chain, where):
+    """The JSON's own length and parity agree with its element list."""
+    if chain.recorded["length"] is not None and chain.recorded["length"] != chain.length():
+        raise ChainError(f"{where}: length {chain.recorded['length']}, elements hold {chain.length()} flops")
+    if chain.recorded["out_inverted"] is not None and chain.recorded["out_inverted"] != chain.inverted():
+        raise ChainError(f"{where}: out_inverted {chain.recorded['out_inverted']}, elements give {chain.inverted()}")
+
+
+def next_time(arrival, edge):
+    """Half-period time at which a stage's output takes a value arriving just after 'arrival'."""
+    if edge == "rise":
+        return arrival + 1 if arrival % 2 == 0 else arrival + 2
+    if edge == "fall":
+        return arrival + 2 if arrival % 2 == 0 else arrival + 1
+    if edge == "low":
+        return arrival if arrival % 2 == 0 else arrival + 1
+    return arrival if arrival % 2 == 1 else arrival + 1
+
+
+def shift_delay(edges):
+    """Cycles from applying scan_in to strobing it at scan_out."""
+    arrival = 0
+    for edge in edges:
+        arrival = next_time(arrival, edge)
+    return (arrival + 1) // 2
+
+
+def first_short_stage(edges):
+    """Index of the first stage after which the model's delay falls behind the flop count."""
+    arrival = 0
+    flops = 0
+    for index, edge in enumerate(edges):
+        arrival = next_time(arrival, edge)
+        flops += edge in ("rise", "fall")
+        if (arrival + 1) // 2 != flops:
+            return index
+    return None

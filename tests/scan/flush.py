@@ -1,0 +1,443 @@
+#!/usr/bin/env python3
+"""Scan flush test of a gate-level netlist (the plan, section Scan and test;
+design review DR-8 and R2-4).
+
+Usage:
+  flush.py --top rast_tile --chains scan_chains.json (--netlist FILE | --db X.odb)
+           --out build/scan/NAME [--hold rst_n=1] [--exclude PATTERN]
+  flush.py --top rast_top --chains top_chains.json --netlist top.v --netlist tile.v
+           --tile-chains tile_chains.json --tile-module rast_tile --out ...
+
+Checks, each printed as PASS or FAIL with its reason:
+  chains       the chains JSON reads, and its lengths and parities agree with
+               its own element lists
+  order        the modelled shift delay of each chain equals its flop count
+               (falling-edge flops ahead of rising-edge ones, lock-up latches
+               adding none; R2-4)
+  netlist      every element of the JSON is in the netlist with its cell, and
+               every scan flop of the netlist is in exactly one chain; any
+               other register fails unless --exclude names it
+  test-enable  every clock gate's test pin is 1 with test_mode = 1 and with
+               scan_en = 1, and not 1 with both at 0; every scan flop's SE is
+               1 with scan_en = 1 (DR-8; see te_check.py)
+  flush        Verilator simulates the netlist with scan_en = 1 and
+               test_mode = 1: each chain takes a marker bit and then a
+               pseudo-random stream of twice the longest chain plus a margin;
+               every scan_out bit from the cycle the chain is full is compared
+               with scan_in of (length) cycles before, inverted when the chain
+               inverts; a miss names the chain and cycle. The measured delay
+               and inversion of each chain are then found from the strobed
+               stream and must equal its length and parity.
+The last line is 'scan flush: N passed, M failed'. Exit 1 on any failure or
+on a check that could not run.
+
+Chains JSON, the tile's form (the flow's scan stitch step writes it):
+  {"design": NAME, "scan_enable": "scan_en",
+   "chains": [{"chain": K, "scan_in": "scan_in[K]", "scan_out": "scan_out[K]",
+               "length": N, "inversions": N, "out_inverted": BOOL,
+               "flops": [{"name": INSTANCE, "cell": CELL, "edge": "rise"|"fall",
+                          "inversions": I}, ...]}, ...]}
+  Flops are listed from scan_in to scan_out; each inverts once (QN).
+
+Chains JSON, the top's form: the same, with "elements" in place of "flops",
+each one of:
+  {"kind": "flop",   "name": INSTANCE, "cell": CELL, "edge": "rise"|"fall"}
+  {"kind": "lockup", "name": INSTANCE, "cell": CELL, "transparent": "low"|"high"}
+  {"kind": "tile",   "instance": TILE_INSTANCE, "chain": J,
+                     "length": N, "inversions": N}      (the last two optional)
+  A flop inverts once and adds one cycle. A lock-up latch neither inverts nor
+  adds a cycle. A tile element is chain J of that instance of --tile-module,
+  as --tile-chains records it; its length and inversions, if given, must agree.
+  Names are instance names in the top module, as write_verilog writes them.
+  "length" counts flops (a tile chain's flops included), "inversions" the
+  inverting stages, and "out_inverted" is inversions odd.
+
+Shift timing: scan_in is applied just after the falling edge that opens a
+cycle and scan_out is strobed just before the rising edge, at the
+interface's 10 ns shift clock (bench.py).
+"""
+
+import argparse
+import fnmatch
+import glob
+import json
+import os
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import bench  # noqa: E402
+import chains as chain_records  # noqa: E402
+import liberty  # noqa: E402
+import netlist as netlist_reader  # noqa: E402
+import te_check  # noqa: E402
+
+# cycles run beyond twice the longest chain, so that the delay measurement
+# compares at least this many bits at every candidate lag
+MARGIN_CYCLES = 64
+# stream seed; the run record names it
+DEFAULT_SEED = 1
+# wall-clock limit of the simulation and of the build, in seconds: the tile
+# simulates in under a minute; a hung run must end and fail
+RUN_LIMIT_SECONDS = 1800
+LIBERTY_GLOB = "platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_*.lib*"
+
+
+class Results:
+    """Named checks, each passed or failed with its messages."""
+
+    def __init__(self):
+        self.rows = []
+
+    def record(self, name, messages, detail=""):
+        state = "FAIL" if messages else "PASS"
+        self.rows.append((name, state, messages, detail))
+        print(f"scan flush: {name}: {state}{' (' + detail + ')' if detail else ''}", flush=True)
+        for message in messages[:20]:
+            print(f"  {message}")
+        if len(messages) > 20:
+            print(f"  ... {len(messages) - 20} more")
+
+    def failed(self):
+        return sum(1 for row in self.rows if row[1] == "FAIL")
+
+    def summary(self):
+        passed = len(self.rows) - self.failed()
+        return f"scan flush: {passed} passed, {self.failed()} failed"
+
+
+def parse_arguments(argv):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--netlist", action="append", default=[])
+    parser.add_argument("--db", help="placed database; its netlist is written into --out")
+    parser.add_argument("--tile-chains")
+    parser.add_argument("--tile-module", default="rast_tile")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE for a held input")
+    parser.add_argument("--exclude", action="append", default=[], help="registers kept out of scan")
+    parser.add_argument("--build-dir", help="folder of the Verilator build (default --out); a build of"
+                        " the same sources is reused")
+    parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
+    parser.add_argument("--skip-sim", action="store_true", help="static checks only; the flush is then listed as not run")
+    return parser.parse_args(argv)
+
+
+def liberty_files():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    paths = [path for path in sorted(glob.glob(os.path.join(flow_home, LIBERTY_GLOB))) if "FAKE" not in path]
+    if not paths:
+        raise FileNotFoundError(f"no Liberty under {flow_home}")
+    return paths
+
+
+def export_netlist(db_path, out):
+    target = os.path.join(out, "netlist.v")
+    environment = dict(os.environ, SCAN_DB=db_path, SCAN_NETLIST=target)
+    command = ["openroad", "-exit", "-no_init", "-threads", "1", os.path.join(HERE, "write_netlist.tcl")]
+    with open(os.path.join(out, "write_netlist.log"), "w") as log:
+        result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.isfile(target):
+        raise RuntimeError(f"netlist export from {db_path} failed, log in {out}/write_netlist.log")
+    return target
+
+
+def read_chain_files(arguments, results):
+    try:
+        tile_chains = None
+        if arguments.tile_chains:
+            _, tile_chains = chain_records.read_chains(arguments.tile_chains)
+        data, chains = chain_records.read_chains(arguments.chains, tile_chains)
+    except (chain_records.ChainError, OSError) as error:
+        results.record("chains", [str(error)])
+        return None, None
+    lengths = [chain.length() for chain in chains]
+    results.record("chains", [], f"{len(chains)} chains of {lengths} flops")
+    return data, chains
+
+
+def check_order(chains, results):
+    messages = []
+    for chain in chains:
+        edges = chain.edges()
+        delay = chain_records.shift_delay(edges)
+        if delay != chain.length():
+            stage = chain_records.first_short_stage(edges)
+            messages.append(f"chain {chain.index}: modelled shift delay {delay}, {chain.length()} flops;"
+                            f" the delay first departs from the flop count at stage {stage}"
+                            f" ({edges[stage]}-edge)")
+    results.record("order", messages)
+
+
+def instance_cells(module):
+    return {chain_records.plain_name(instance.name): instance.cell for instance in module.instances}
+
+
+def element_messages(chain, top_cells, modules, tile_module, used):
+    messages = []
+    for element in chain.elements:
+        cell = top_cells.get(element.name)
+        where = f"chain {chain.index} {element.kind} {element.name}"
+        if cell is None:
+            messages.append(f"{where}: not in the netlist")
+        elif element.kind == "tile" and cell != tile_module:
+            messages.append(f"{where}: an instance of {cell}, not {tile_module}")
+        elif element.kind != "tile" and te_check.kit_name(cell) != te_check.kit_name(element.cell):
+            messages.append(f"{where}: cell {cell} in the netlist, {element.cell} in the JSON")
+        key = (element.name, element.tile_chain)
+        if key in used:
+            messages.append(f"{where}: also in chain {used[key]}")
+        used[key] = chain.index
+    return messages
+
+
+def register_messages(module, cells, named, exclude):
+    """Registers of one module that no chain holds."""
+    messages = []
+    scan_count = 0
+    for instance in module.instances:
+        cell = cells.get(te_check.kit_name(instance.cell))
+        if cell is None or cell.group is None:
+            continue
+        if te_check.is_scan_flop(cell):
+            scan_count += 1
+        if chain_records.plain_name(instance.name) in named:
+            continue
+        if any(fnmatch.fnmatchcase(chain_records.plain_name(instance.name), pattern) for pattern in exclude):
+            continue
+        kind = "scan flop" if te_check.is_scan_flop(cell) else "register"
+        messages.append(f"{module.name}: {kind} {instance.name} ({instance.cell}) is in no chain")
+    return messages, scan_count
+
+
+def tile_chain_use(modules, top, tile_module, used, tile_chain_count):
+    """Every chain of every tile instance is used once."""
+    messages = []
+    for instance in modules[top].instances:
+        if instance.cell != tile_module:
+            continue
+        for index in range(tile_chain_count):
+            if (chain_records.plain_name(instance.name), index) not in used:
+                messages.append(f"{top}: chain {index} of tile {instance.name} is in no top chain")
+    return messages
+
+
+def check_netlist(arguments, modules, cells, chains, results):
+    top = modules[arguments.top]
+    top_cells = instance_cells(top)
+    used = {}
+    messages = []
+    for chain in chains:
+        messages.extend(element_messages(chain, top_cells, modules, arguments.tile_module, used))
+    named = {name for name, _ in used}
+    register, scan_count = register_messages(top, cells, named, arguments.exclude)
+    messages.extend(register)
+    detail = f"{arguments.top}: {scan_count} scan flops"
+    if arguments.tile_chains:
+        tile_count = len(chain_records.read_chains(arguments.tile_chains)[1])
+        messages.extend(tile_chain_use(modules, arguments.top, arguments.tile_module, used, tile_count))
+        detail += f", tile chains of {arguments.tile_module} checked by its own run"
+    results.record("netlist", messages, detail)
+
+
+def check_test_enables(arguments, modules, cells, results):
+    failures, counts = te_check.check(modules, arguments.top, cells)
+    detail = "; ".join(f"{name}: {n['clock gate']} clock gates, {n['scan flop']} scan flops,"
+                       f" {n['instance']} module pins" for name, n in counts.items())
+    results.record("test-enable", failures, detail)
+
+
+def max_cycles(modules, top, cells):
+    """Bench memory: twice every scan flop under the top, plus the margin."""
+    total = 0
+    for name in te_check.modules_under(top, modules):
+        flops = sum(1 for instance in modules[name].instances
+                    if te_check.is_scan_flop(cells.get(te_check.kit_name(instance.cell))))
+        uses = sum(1 for module in modules.values() for instance in module.instances if instance.cell == name)
+        total += flops * max(uses, 1)
+    return 2 * total + 2 * MARGIN_CYCLES
+
+
+def prepare_sources(arguments, modules, cells, chains, netlists):
+    out = arguments.out
+    copies = []
+    for index, path in enumerate(netlists):
+        copy = os.path.join(out, f"netlist_{index}.v")
+        bench.copy_netlist(path, copy)
+        copies.append(copy)
+    models = os.path.join(out, "cells_seq.v")
+    bench.write_models(models, modules, cells)
+    holds = dict(item.split("=", 1) for item in arguments.hold)
+    holds = {name: int(value, 0) for name, value in holds.items()}
+    text = bench.bench_text(modules[arguments.top], arguments.clock, holds, len(chains),
+                            max_cycles(modules, arguments.top, cells))
+    tb_path = os.path.join(out, "tb_scan_flush.sv")
+    with open(tb_path, "w") as handle:
+        handle.write(text)
+    return [tb_path, models] + copies
+
+
+def read_strobes(log_path, chain_count):
+    streams = [[] for _ in range(chain_count)]
+    with open(log_path) as handle:
+        for line in handle:
+            if line.startswith("SO "):
+                _, cycle, bits = line.split()
+                for k in range(chain_count):
+                    streams[k].append(int(bits[chain_count - 1 - k]))
+    return streams
+
+
+def as_integer(bits):
+    value = 0
+    for index, bit in enumerate(bits):
+        value |= bit << index
+    return value
+
+
+def measure(applied, seen):
+    """(delay, inverted) at which the strobed stream repeats the applied one, or None."""
+    cycles = len(seen)
+    sent = as_integer(applied[:cycles])
+    got = as_integer(seen)
+    for delay in range(0, cycles - MARGIN_CYCLES + 1):
+        window = ((1 << (cycles - delay)) - 1) << delay
+        difference = (got ^ (sent << delay)) & window
+        if difference == 0:
+            return delay, False
+        if difference == window:
+            return delay, True
+    return None
+
+
+def simulate(arguments, modules, cells, chains, netlists, results):
+    out = arguments.out
+    cycles = 2 * max(chain.length() for chain in chains) + MARGIN_CYCLES
+    started = time.time()
+    try:
+        sources = prepare_sources(arguments, modules, cells, chains, netlists)
+        build_dir = arguments.build_dir or out
+        binary, rebuilt = bench.build(build_dir, sources, os.path.join(out, "build.log"))
+    except (RuntimeError, ValueError, KeyError, OSError, liberty.LibertyError) as error:
+        results.record("flush", [f"bench not built: {error}"])
+        return None
+    built = time.time()
+    streams = bench.write_pattern(os.path.join(out, "pattern.txt"), chains, cycles, arguments.seed)
+    bench.write_table(os.path.join(out, "table.txt"), chains)
+    log_path = os.path.join(out, "sim.log")
+    command = [binary, f"+pattern={out}/pattern.txt", f"+table={out}/table.txt", f"+cycles={cycles}",
+               # random start values of every register and latch
+               "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"]
+    with open(log_path, "w") as log:
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=RUN_LIMIT_SECONDS).returncode
+    finished = time.time()
+    messages = sim_messages(log_path, status, chains, streams)
+    figures = {"cycles": cycles, "build_seconds": round(built - started, 1), "rebuilt": rebuilt,
+               "sim_seconds": round(finished - built, 1), "seed": arguments.seed}
+    results.record("flush", messages, f"{cycles} cycles, build {figures['build_seconds']} s"
+                   f"{'' if rebuilt else ' (reused)'}, simulation {figures['sim_seconds']} s")
+    return figures
+
+
+def sim_messages(log_path, status, chains, streams):
+    lines = open(log_path).read().splitlines()
+    messages = [line for line in lines if line.startswith("SCAN MISS")]
+    if status != 0:
+        messages.append(f"simulation ended with status {status}, log in {log_path}")
+    if not any(line.startswith("SCAN FLUSH PASS") for line in lines) and not any(
+            line.startswith("SCAN FLUSH FAIL") for line in lines):
+        messages.append(f"no SCAN FLUSH verdict in {log_path}")
+    elif any(line.startswith("SCAN FLUSH FAIL") for line in lines):
+        messages.append(next(line for line in lines if line.startswith("SCAN FLUSH FAIL")))
+    seen = read_strobes(log_path, len(chains))
+    for chain, applied, observed in zip(chains, streams, seen):
+        messages.extend(measure_messages(chain, applied, observed))
+        print(f"  chain {chain.index}: {chain_line(chain, applied, observed)}")
+    return messages
+
+
+def chain_line(chain, applied, observed):
+    found = measure(applied, observed) if len(observed) > MARGIN_CYCLES else None
+    if found is None:
+        return f"length {chain.length()}, inverted {int(chain.inverted())}; no delay repeats the stream"
+    return (f"length {chain.length()}, inverted {int(chain.inverted())};"
+            f" measured delay {found[0]}, inverted {int(found[1])}")
+
+
+def measure_messages(chain, applied, observed):
+    if len(observed) <= MARGIN_CYCLES:
+        return [f"chain {chain.index}: {len(observed)} strobes logged, too few to measure"]
+    found = measure(applied, observed)
+    if found is None:
+        return [f"chain {chain.index}: scan_out repeats scan_in at no delay (a broken chain or a lost bit)"]
+    delay, inverted = found
+    messages = []
+    if delay != chain.length():
+        messages.append(f"chain {chain.index}: measured delay {delay}, length {chain.length()}")
+    if inverted != chain.inverted():
+        messages.append(f"chain {chain.index}: measured inversion {int(inverted)}, recorded {int(chain.inverted())}")
+    return messages
+
+
+def write_summary(arguments, results, chains, figures):
+    summary = {
+        "top": arguments.top, "chains_json": arguments.chains, "netlists": arguments.netlist,
+        "db": arguments.db, "checks": [{"name": n, "state": s, "messages": m[:50], "detail": d}
+                                       for n, s, m, d in results.rows],
+        "chain_lengths": [chain.length() for chain in chains] if chains else None,
+        "chain_inverted": [chain.inverted() for chain in chains] if chains else None,
+        "flush": figures,
+    }
+    with open(os.path.join(arguments.out, "summary.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+
+
+def run(arguments):
+    os.makedirs(arguments.out, exist_ok=True)
+    results = Results()
+    netlists = list(arguments.netlist)
+    if arguments.db:
+        netlists.insert(0, export_netlist(arguments.db, arguments.out))
+        print(f"scan flush: netlist of {arguments.db} written to {netlists[0]}")
+    if not netlists:
+        results.record("netlist", ["no netlist given"])
+        return results, None, None
+    modules = netlist_reader.read_netlists(netlists)
+    if arguments.top not in modules:
+        results.record("netlist", [f"module {arguments.top} not in {netlists}"])
+        return results, None, None
+    cells = liberty.read_cells(liberty_files())
+    _, chains = read_chain_files(arguments, results)
+    if chains is None:
+        return results, None, None
+    check_order(chains, results)
+    check_netlist(arguments, modules, cells, chains, results)
+    check_test_enables(arguments, modules, cells, results)
+    if arguments.skip_sim:
+        results.record("flush", ["not run (--skip-sim)"])
+        return results, chains, None
+    figures = simulate(arguments, modules, cells, chains, netlists, results)
+    return results, chains, figures
+
+
+def main(argv):
+    arguments = parse_arguments(argv)
+    try:
+        results, chains, figures = run(arguments)
+    except (netlist_reader.NetlistError, liberty.LibertyError, OSError, RuntimeError,
+            subprocess.TimeoutExpired) as error:
+        print(f"scan flush: could not run: {error}")
+        print("scan flush: 0 passed, 1 failed")
+        return 1
+    write_summary(arguments, results, chains, figures)
+    print(results.summary())
+    return 1 if results.failed() else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""Self-test of the scan flush test: it passes good inputs and fails bad ones.
+
+Cases on the fixture (fixture.py), at tile and top level: the good fixture
+passes; a tied clock-gate test enable, a chain that skips a flop, a
+falling-edge flop after a rising-edge one, and a chains JSON that lacks a
+flop each fail, in the named checks, with a message that names the chain or
+the gate. With --tile-run (a finished flush.py run on a real tile), the
+same dropped-flop fault is made in that run's chains JSON and the test must
+fail on it, reusing that run's build.
+
+Each case prints PASS or FAIL; the last line is 'scan self-test: N passed,
+M failed'. Exit 1 on any failure.
+"""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+FLUSH = os.path.join(HERE, "flush.py")
+FIXTURE = os.path.join(HERE, "fixture.py")
+
+
+class Case:
+    """One run of flush.py and what it must show."""
+
+    def __init__(self, name, variant, level, expect_pass, failing=(), message=""):
+        self.name = name
+        self.variant = variant
+        self.level = level
+        self.expect_pass = expect_pass
+        self.failing = set(failing)      # checks that must fail
+        self.message = message           # a regular expression that a message must match
+
+
+CASES = [
+    Case("tile, good", "good", "tile", True),
+    Case("top, good", "good", "top", True),
+    Case("tile, tied test enable", "tied-te", "tile", False, ("test-enable", "flush"),
+         r"clock gate gate .*pin SE .*: 0 with test_mode = 1"),
+    Case("top, tied test enable in a tile", "tied-te", "top", False, ("test-enable", "flush"),
+         r"mini_tile: clock gate gate .*0 with scan_en = 1"),
+    Case("tile, chain 1 skips a flop", "broken-chain", "tile", False, ("flush",),
+         r"SCAN MISS chain 1 cycle \d+"),
+    Case("top, chain 1 skips a flop in a tile", "broken-chain", "top", False, ("flush",),
+         r"SCAN MISS chain 1 cycle \d+"),
+    Case("top, falling-edge flop after a rising-edge one", "fall-after-rise", "top", False,
+         ("order", "flush"), r"chain 0: modelled shift delay 7, 8 flops"),
+    Case("tile, chains JSON lacks a flop", "dropped-flop", "tile", False, ("netlist", "flush"),
+         r"chain 1: measured delay 4, length 3"),
+]
+
+
+def fixture(out, variant):
+    folder = os.path.join(out, "fixture", variant)
+    subprocess.run([sys.executable, FIXTURE, "--variant", variant, "--out", folder], check=True)
+    return folder
+
+
+def flush_command(case, folder, out):
+    run_out = os.path.join(out, "runs", re.sub(r"[^a-z0-9]+", "_", case.name))
+    if case.level == "tile":
+        arguments = ["--top", "mini_tile", "--chains", f"{folder}/mini_tile_chains.json",
+                     "--netlist", f"{folder}/mini_tile.v"]
+    else:
+        arguments = ["--top", "mini_top", "--chains", f"{folder}/mini_top_chains.json",
+                     "--netlist", f"{folder}/mini_top.v", "--netlist", f"{folder}/mini_tile.v",
+                     "--tile-chains", f"{folder}/mini_tile_chains.json", "--tile-module", "mini_tile"]
+    return [sys.executable, FLUSH, "--out", run_out] + arguments, run_out
+
+
+def judge(case, status, run_out, output):
+    """Reasons why a case did not behave as it must; empty when it did."""
+    summary_path = os.path.join(run_out, "summary.json")
+    if not os.path.isfile(summary_path):
+        return [f"no summary.json in {run_out}"]
+    checks = json.load(open(summary_path))["checks"]
+    failed = {check["name"] for check in checks if check["state"] == "FAIL"}
+    messages = [message for check in checks for message in check["messages"]]
+    if case.expect_pass:
+        return [] if status == 0 and not failed else [f"status {status}, failed checks {sorted(failed)}"]
+    reasons = []
+    if status == 0:
+        reasons.append("flush.py passed a faulty input")
+    if not case.failing <= failed:
+        reasons.append(f"checks {sorted(case.failing - failed)} did not fail")
+    if case.message and not any(re.search(case.message, message) for message in messages):
+        reasons.append(f"no message matches '{case.message}'")
+    return reasons
+
+
+def run_case(case, out):
+    folder = fixture(out, case.variant)
+    command, run_out = flush_command(case, folder, out)
+    result = subprocess.run(command, capture_output=True, text=True)
+    with open(run_out + ".log", "w") as log:
+        log.write(result.stdout + result.stderr)
+    return judge(case, result.returncode, run_out, result.stdout)
+
+
+def drop_flop(source, target, chain, index):
+    data = json.load(open(source))
+    entry = data["chains"][chain]
+    dropped = entry["flops"].pop(index)
+    entry["length"] -= 1
+    entry["inversions"] -= 1
+    entry["out_inverted"] = entry["length"] % 2 == 1
+    data["generated"] = f"by tests/scan/selftest.py from {source}: flop {dropped['name']} dropped from chain {chain}"
+    json.dump(data, open(target, "w"), indent=1)
+    return entry["length"]
+
+
+def real_tile_case(tile_run, out):
+    """The tile run's chains JSON without the middle flop of chain 0 must fail."""
+    summary = json.load(open(os.path.join(tile_run, "summary.json")))
+    netlists = [os.path.join(tile_run, "netlist.v")] if summary["db"] else summary["netlists"]
+    bad = os.path.join(out, "tile_dropped_flop.json")
+    length = drop_flop(summary["chains_json"], bad, 0, summary["chain_lengths"][0] // 2)
+    run_out = os.path.join(out, "runs", "real_tile_dropped_flop")
+    command = [sys.executable, FLUSH, "--top", summary["top"], "--chains", bad, "--out", run_out,
+               "--build-dir", tile_run, "--hold", "rst_n=1"]
+    for path in netlists:
+        command += ["--netlist", path]
+    result = subprocess.run(command, capture_output=True, text=True)
+    with open(run_out + ".log", "w") as log:
+        log.write(result.stdout + result.stderr)
+    case = Case("real tile, chains JSON lacks a flop", "", "tile", False, ("netlist", "flush"),
+                rf"chain 0: measured delay {length + 1}, length {length}")
+    return case, judge(case, result.returncode, run_out, result.stdout)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan flush self-test")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--tile-run", help="a finished flush.py run on a real tile")
+    arguments = parser.parse_args()
+    os.makedirs(os.path.join(arguments.out, "runs"), exist_ok=True)
+    passed = failed = 0
+    outcomes = [(case, run_case(case, arguments.out)) for case in CASES]
+    if arguments.tile_run:
+        outcomes.append(real_tile_case(arguments.tile_run, arguments.out))
+    for case, reasons in outcomes:
+        print(f"scan self-test: {case.name}: {'FAIL' if reasons else 'PASS'}")
+        for reason in reasons:
+            print(f"  {reason}")
+        failed += bool(reasons)
+        passed += not reasons
+    print(f"scan self-test: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
