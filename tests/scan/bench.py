@@ -285,6 +285,9 @@ def verilator_command(obj, sources):
         # does not use; warnings are logged, lint is not this test's job
         "-Wno-fatal", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
         "--timescale", "1ns/1ps",
+        # no C++ optimisation: at -Os one core compiles the tile's netlist
+        # for hours, and the run itself is a few thousand cycles
+        "-MAKEFLAGS", "OPT_FAST=-O0",
         "-Mdir", obj, "--top-module", "tb_scan_flush",
         bench, models,
     ]

@@ -14,7 +14,9 @@ Checks, each printed as PASS or FAIL with its reason:
   order        the modelled shift delay of each chain equals its flop count
                (falling-edge flops ahead of rising-edge ones, lock-up latches
                adding none; R2-4)
-  netlist      every element of the JSON is in the netlist with its cell, and
+  netlist      every element of the JSON is in the netlist as a scan flop of
+               its edge or a latch of its phase (the drive strength may have
+               changed since the JSON was written; the count is printed), and
                every scan flop of the netlist is in exactly one chain; any
                other register fails unless --exclude names it
   test-enable  every clock gate's test pin is 1 with test_mode = 1 and with
@@ -178,7 +180,28 @@ def instance_cells(module):
     return {chain_records.plain_name(instance.name): instance.cell for instance in module.instances}
 
 
-def element_messages(chain, top_cells, modules, tile_module, used):
+def cell_edge(cell):
+    """rise or fall for a flop, low or high for a latch, from the Liberty groups."""
+    if cell is None or cell.group is None:
+        return None
+    control = cell.group_attrs.get("clocked_on") or cell.group_attrs.get("enable", "")
+    inverted = control.strip().startswith("!")
+    if cell.group == "ff":
+        return "fall" if inverted else "rise"
+    return "low" if inverted else "high"
+
+
+def cell_messages(element, cell_name, cells, where):
+    """The netlist's cell does what the JSON says; its drive strength may differ."""
+    cell = cells.get(te_check.kit_name(cell_name))
+    if element.kind == "flop" and not te_check.is_scan_flop(cell):
+        return [f"{where}: cell {cell_name} is not a scan flop"]
+    if cell_edge(cell) != element.edges[0]:
+        return [f"{where}: cell {cell_name} works on {cell_edge(cell)}, the JSON says {element.edges[0]}"]
+    return []
+
+
+def element_messages(chain, top_cells, cells, tile_module, used, resized):
     messages = []
     for element in chain.elements:
         cell = top_cells.get(element.name)
@@ -187,8 +210,9 @@ def element_messages(chain, top_cells, modules, tile_module, used):
             messages.append(f"{where}: not in the netlist")
         elif element.kind == "tile" and cell != tile_module:
             messages.append(f"{where}: an instance of {cell}, not {tile_module}")
-        elif element.kind != "tile" and te_check.kit_name(cell) != te_check.kit_name(element.cell):
-            messages.append(f"{where}: cell {cell} in the netlist, {element.cell} in the JSON")
+        elif element.kind != "tile":
+            messages.extend(cell_messages(element, cell, cells, where))
+            resized[0] += te_check.kit_name(cell) != te_check.kit_name(element.cell)
         key = (element.name, element.tile_chain)
         if key in used:
             messages.append(f"{where}: also in chain {used[key]}")
@@ -211,7 +235,8 @@ def register_messages(module, cells, named, exclude):
         if any(fnmatch.fnmatchcase(chain_records.plain_name(instance.name), pattern) for pattern in exclude):
             continue
         kind = "scan flop" if te_check.is_scan_flop(cell) else "register"
-        messages.append(f"{module.name}: {kind} {instance.name} ({instance.cell}) is in no chain")
+        name = chain_records.plain_name(instance.name)
+        messages.append(f"{module.name}: {kind} {name} ({instance.cell}) is in no chain")
     return messages, scan_count
 
 
@@ -231,13 +256,15 @@ def check_netlist(arguments, modules, cells, chains, results):
     top = modules[arguments.top]
     top_cells = instance_cells(top)
     used = {}
+    resized = [0]
     messages = []
     for chain in chains:
-        messages.extend(element_messages(chain, top_cells, modules, arguments.tile_module, used))
+        messages.extend(element_messages(chain, top_cells, cells, arguments.tile_module, used, resized))
     named = {name for name, _ in used}
     register, scan_count = register_messages(top, cells, named, arguments.exclude)
     messages.extend(register)
-    detail = f"{arguments.top}: {scan_count} scan flops"
+    detail = (f"{arguments.top}: {scan_count} scan flops; {resized[0]} elements resized since the JSON"
+              " was written (another drive strength, the same function)")
     if arguments.tile_chains:
         tile_count = len(chain_records.read_chains(arguments.tile_chains)[1])
         messages.extend(tile_chain_use(modules, arguments.top, arguments.tile_module, used, tile_count))

@@ -7,7 +7,9 @@ falling-edge flop after a rising-edge one, and a chains JSON that lacks a
 flop each fail, in the named checks, with a message that names the chain or
 the gate. With --tile-run (a finished flush.py run on a real tile), the
 same dropped-flop fault is made in that run's chains JSON and the test must
-fail on it, reusing that run's build.
+fail on it, reusing that run's build; and that run's netlist with one clock
+gate's SE moved to a tie-low net must fail the test-enable check (static
+only: the simulation is not rebuilt for it).
 
 Each case prints PASS or FAIL; the last line is 'scan self-test: N passed,
 M failed'. Exit 1 on any failure.
@@ -133,6 +135,37 @@ def real_tile_case(tile_run, out):
     return case, judge(case, result.returncode, run_out, result.stdout)
 
 
+def tie_one_gate(source, target):
+    """A copy of a netlist with the first clock gate's SE on the first tie-low cell's net."""
+    text = open(source).read()
+    tie = re.search(r"TIELOx\w+\s+\S+\s*\(\.L\(([^)]+)\)\)", text)
+    gate = re.search(r"ICGx\w+\s+(\S+)\s*\([^;]*?\.SE\(([^)]+)\)", text)
+    if not tie or not gate:
+        raise RuntimeError(f"{source}: no tie-low cell or no clock gate to edit")
+    start, end = gate.span(2)
+    with open(target, "w") as handle:
+        handle.write(f"// Made by tests/scan/selftest.py from {source}: SE of {gate.group(1)} tied low.\n")
+        handle.write(text[:start] + tie.group(1) + text[end:])
+    return gate.group(1).lstrip("\\")
+
+
+def real_tile_tied_case(tile_run, out):
+    """The tile run's netlist with one clock gate's SE tied low must fail the test-enable check."""
+    summary = json.load(open(os.path.join(tile_run, "summary.json")))
+    netlist = os.path.join(tile_run, "netlist.v") if summary["db"] else summary["netlists"][0]
+    bad = os.path.join(out, "tile_tied_gate.v")
+    gate = tie_one_gate(netlist, bad)
+    run_out = os.path.join(out, "runs", "real_tile_tied_gate")
+    command = [sys.executable, FLUSH, "--top", summary["top"], "--chains", summary["chains_json"],
+               "--netlist", bad, "--out", run_out, "--skip-sim"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    with open(run_out + ".log", "w") as log:
+        log.write(result.stdout + result.stderr)
+    case = Case("real tile, one clock gate's SE tied low (static check only)", "", "tile", False,
+                ("test-enable",), rf"clock gate \\?{re.escape(gate)} .*0 with test_mode = 1")
+    return case, judge(case, result.returncode, run_out, result.stdout)
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan flush self-test")
     parser.add_argument("--out", required=True)
@@ -143,6 +176,7 @@ def main():
     outcomes = [(case, run_case(case, arguments.out)) for case in CASES]
     if arguments.tile_run:
         outcomes.append(real_tile_case(arguments.tile_run, arguments.out))
+        outcomes.append(real_tile_tied_case(arguments.tile_run, arguments.out))
     for case, reasons in outcomes:
         print(f"scan self-test: {case.name}: {'FAIL' if reasons else 'PASS'}")
         for reason in reasons:
