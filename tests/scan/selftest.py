@@ -5,7 +5,9 @@ Cases on the fixture (fixture.py), at tile and top level: the good fixture
 passes; a tied clock-gate test enable, a chain that skips a flop, a
 falling-edge flop after a rising-edge one, and a chains JSON that lacks a
 flop each fail, in the named checks, with a message that names the chain or
-the gate. With --tile-run (a finished flush.py run on a real tile), the
+the gate. The good top fixture also runs in Icarus with the kit's own
+sequential cell models (which Verilator cannot run) and must strobe the same
+scan_out bits as the Verilator run with the Liberty-derived models. With --tile-run (a finished flush.py run on a real tile), the
 same dropped-flop fault is made in that run's chains JSON and the test must
 fail on it, reusing that run's build; and that run's netlist with one clock
 gate's SE moved to a tie-low net must fail the test-enable check (static
@@ -25,6 +27,11 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 FLUSH = os.path.join(HERE, "flush.py")
 FIXTURE = os.path.join(HERE, "fixture.py")
+# the kit's sequential models, which Icarus runs as written (Verilator does not)
+KIT_SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
+sys.path.insert(0, HERE)
+import bench  # noqa: E402
 
 
 class Case:
@@ -135,6 +142,41 @@ def real_tile_case(tile_run, out):
     return case, judge(case, result.returncode, run_out, result.stdout)
 
 
+def kit_model_case(out):
+    """The good top fixture in Icarus with the kit's own cell models strobes what Verilator strobed."""
+    case = Case("top, good, kit's sequential models in Icarus agree", "good", "top", True)
+    run_out = os.path.join(out, "runs", "top_good")
+    folder = os.path.join(out, "icarus")
+    os.makedirs(folder, exist_ok=True)
+    kit = [os.path.join(bench.kit_folder(), name) for name in bench.KIT_VERILOG + (KIT_SEQUENTIAL,)]
+    sources = [os.path.join(run_out, name) for name in ("tb_scan_flush.sv", "netlist_0.v", "netlist_1.v")]
+    binary = os.path.join(folder, "sim")
+    built = subprocess.run(["iverilog", "-g2012", "-s", "tb_scan_flush", "-o", binary] + sources + kit,
+                           capture_output=True, text=True)
+    if built.returncode != 0:
+        return case, [f"Icarus build failed: {built.stderr.strip()[:300]}"]
+    cycles = sum(1 for _ in open(os.path.join(run_out, "pattern.txt"))) - 1
+    ran = subprocess.run(["vvp", "-n", binary, f"+pattern={run_out}/pattern.txt", f"+table={run_out}/table.txt",
+                          f"+cycles={cycles}"], capture_output=True, text=True)
+    with open(os.path.join(folder, "sim.log"), "w") as log:
+        log.write(ran.stdout + ran.stderr)
+    return case, compare_strobes(ran.stdout, open(os.path.join(run_out, "sim.log")).read(), run_out)
+
+
+def compare_strobes(icarus, verilator, run_out):
+    """Both simulators pass and strobe the same bits once every chain is full."""
+    reasons = []
+    if "SCAN FLUSH PASS" not in icarus:
+        reasons.append("Icarus with the kit's models did not pass")
+    lengths = json.load(open(os.path.join(run_out, "summary.json")))["chain_lengths"]
+    full = max(lengths)
+    strobes = [[line for line in text.splitlines() if line.startswith("SO ") and int(line.split()[1]) >= full]
+               for text in (icarus, verilator)]
+    if not strobes[0] or strobes[0] != strobes[1]:
+        reasons.append(f"strobes from cycle {full} differ between Icarus ({len(strobes[0])}) and Verilator")
+    return reasons
+
+
 def tie_one_gate(source, target):
     """A copy of a netlist with the first clock gate's SE on the first tie-low cell's net."""
     text = open(source).read()
@@ -174,6 +216,7 @@ def main():
     os.makedirs(os.path.join(arguments.out, "runs"), exist_ok=True)
     passed = failed = 0
     outcomes = [(case, run_case(case, arguments.out)) for case in CASES]
+    outcomes.append(kit_model_case(arguments.out))
     if arguments.tile_run:
         outcomes.append(real_tile_case(arguments.tile_run, arguments.out))
         outcomes.append(real_tile_tied_case(arguments.tile_run, arguments.out))
