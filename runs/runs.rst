@@ -18,3 +18,12 @@ p5     rast_top    a6aa865+    detail place     -768.4     -167.5         +6.9 F
 
 A ``+`` after a commit means the run read that commit with later edits of the
 same day in the working tree; the record names them.
+
+Test runs on a flow result:
+
+=====  ==========  ==========  ===================================  ==========================
+Run    Level       Commit      Test                                 Result
+=====  ==========  ==========  ===================================  ==========================
+t3d    rast_tile   7d02ce4     scan flush on the placed database    5 of 5 checks pass; 4
+                               (RTL of 399f317)                     chains, delay = length
+=====  ==========  ==========  ===================================  ==========================

@@ -57,6 +57,9 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
   the top's M6 straps at 21.6 um over the tiles.
 - `signoff run --early` passes sdc, constrained and exceptions on the top's
   synthesized netlist.
+- The scan flush test (`make scan-flush`, not in `make test`) passes on the
+  placed tile: 4 chains, each shift delay equal to its length, 42 clock gates
+  with their test enable (run t3d).
 
 ## What is open
 
@@ -71,15 +74,16 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 - Not built: clock trees, routing, GDS, hand-off views (LEF, Liberty,
   netlist, SPEF), the top's scan chains through the tiles with lock-up
   latches, Vt recovery and leakage report, IR drop, flat timing, the scan
-  flush test, four-state simulation of the whole top with the real tile, and
-  gate-level simulation.
+  flush test of the top and of both final netlists, four-state simulation of
+  the whole top with the real tile, and gate-level simulation.
 - The items above stand in signoff/pending.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with read_slang,
-Verilator, Python 3 with pytest, and ImageMagick for the run pictures.
+Verilator, Icarus Verilog (for the scan self-test), Python 3 with pytest, and
+ImageMagick for the run pictures.
 
 ## Test command
 
