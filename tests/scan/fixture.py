@@ -8,7 +8,9 @@ flop, a rising-edge flop, a lock-up latch, chain 0 of the first tile, a
 second lock-up latch and chain 0 of the second tile; chain 1 joins the tiles'
 chains 1; chain 2 is the top's own, behind a clock gate. Every clock gate's
 enable is an input that the bench holds at 0, so a flop behind it shifts
-only through the gate's test enable.
+only through the gate's test enable. The top also holds one asynchronous
+reset flop outside scan, as the top's reset synchronizer is; the test must
+be told to exclude it (--exclude 'u_rst/u_sync/*').
 
 Variants (--variant), each a fault that the test must find:
   good            no fault
@@ -107,8 +109,12 @@ def top_head():
             "  wire dft_te, gclk;",
             "  wire f0_q, r0_q, l0_q, t0_c0, l1_q, t1_c0, t0_c1, l2_q, t1_c1;",
             "  wire g0_q, g1_q, g2_q, t0_q, t1_q;",
+            "  wire sync_qn, tie_high;",
             "  OR2x2_ASAP7_75t_L dft_test_enable_or (.A(test_mode), .B(scan_en), .Y(dft_te));",
-            "  ICGx1_ASAP7_75t_L gate (.CLK(clk), .ENA(d_in), .SE(dft_te), .GCLK(gclk));"]
+            "  ICGx1_ASAP7_75t_L gate (.CLK(clk), .ENA(d_in), .SE(dft_te), .GCLK(gclk));",
+            "  TIEHIx1_ASAP7_75t_R tie_high_cell (.H(tie_high));",
+            "  DFFASRHQNx1_ASAP7_75t_R \\u_rst/u_sync/stage0  (.CLK(clk), .D(tie_high), .RESETN(rst_n),"
+            " .SETN(tie_high), .QN(sync_qn));"]
 
 
 def tile_instance(name, scan_in, scan_out, q_out):

@@ -85,6 +85,9 @@ DEFAULT_SEED = 1
 # wall-clock limit of the simulation and of the build, in seconds: the tile
 # simulates in under a minute; a hung run must end and fail
 RUN_LIMIT_SECONDS = 1800
+# messages printed under a check; summary.json keeps more, the log all
+MESSAGES_SHOWN = 20
+MESSAGES_KEPT = 50
 LIBERTY_GLOB = "platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_*.lib*"
 
 
@@ -98,10 +101,10 @@ class Results:
         state = "FAIL" if messages else "PASS"
         self.rows.append((name, state, messages, detail))
         print(f"scan flush: {name}: {state}{' (' + detail + ')' if detail else ''}", flush=True)
-        for message in messages[:20]:
+        for message in messages[:MESSAGES_SHOWN]:
             print(f"  {message}")
-        if len(messages) > 20:
-            print(f"  ... {len(messages) - 20} more")
+        if len(messages) > MESSAGES_SHOWN:
+            print(f"  ... {len(messages) - MESSAGES_SHOWN} more")
 
     def failed(self):
         return sum(1 for row in self.rows if row[1] == "FAIL")
@@ -411,13 +414,23 @@ def measure_messages(chain, applied, observed):
     return messages
 
 
+def check_rows(results):
+    rows = []
+    for name, state, messages, detail in results.rows:
+        rows.append({"name": name, "state": state, "messages": messages[:MESSAGES_KEPT], "detail": detail})
+    return rows
+
+
 def write_summary(arguments, results, chains, figures):
+    chains = chains or []
     summary = {
-        "top": arguments.top, "chains_json": arguments.chains, "netlists": arguments.netlist,
-        "db": arguments.db, "checks": [{"name": n, "state": s, "messages": m[:50], "detail": d}
-                                       for n, s, m, d in results.rows],
-        "chain_lengths": [chain.length() for chain in chains] if chains else None,
-        "chain_inverted": [chain.inverted() for chain in chains] if chains else None,
+        "top": arguments.top,
+        "chains_json": arguments.chains,
+        "netlists": arguments.netlist,
+        "db": arguments.db,
+        "checks": check_rows(results),
+        "chain_lengths": [chain.length() for chain in chains],
+        "chain_inverted": [chain.inverted() for chain in chains],
         "flush": figures,
     }
     with open(os.path.join(arguments.out, "summary.json"), "w") as handle:

@@ -18,6 +18,9 @@ TOKEN_RE = re.compile(
     r"|[()\[\]{}.,;:=#]"                  # punctuation
 )
 CONSTANT_BITS = {"0": "1'b0", "1": "1'b1"}
+# characters of unread text, and tokens of a statement, quoted in an error
+QUOTED_CHARACTERS = 40
+QUOTED_TOKENS = 12
 
 
 class NetlistError(Exception):
@@ -53,11 +56,11 @@ def tokenize(text):
     for match in TOKEN_RE.finditer(text):
         gap = text[position:match.start()]
         if gap.strip():
-            raise NetlistError(f"unreadable text '{gap.strip()[:40]}'")
+            raise NetlistError(f"unreadable text '{gap.strip()[:QUOTED_CHARACTERS]}'")
         tokens.append(match.group(0))
         position = match.end()
     if text[position:].strip():
-        raise NetlistError(f"unreadable text '{text[position:].strip()[:40]}'")
+        raise NetlistError(f"unreadable text '{text[position:].strip()[:QUOTED_CHARACTERS]}'")
     return tokens
 
 
@@ -92,7 +95,7 @@ def parse_module(tokens, position, path):
         try:
             parse_statement(module, statement)
         except (NetlistError, IndexError, ValueError) as error:
-            raise NetlistError(f"{path}: module {name}: {error} in '{' '.join(statement[:12])}'")
+            raise NetlistError(f"{path}: module {name}: {error} in '{' '.join(statement[:QUOTED_TOKENS])}'")
     return module, position + 1
 
 

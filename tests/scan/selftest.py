@@ -29,6 +29,8 @@ FLUSH = os.path.join(HERE, "flush.py")
 FIXTURE = os.path.join(HERE, "fixture.py")
 # the kit's sequential models, which Icarus runs as written (Verilator does not)
 KIT_SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+# characters of a failed build's error text kept in the verdict
+ERROR_CHARACTERS = 300
 
 sys.path.insert(0, HERE)
 import bench  # noqa: E402
@@ -78,7 +80,8 @@ def flush_command(case, folder, out):
     else:
         arguments = ["--top", "mini_top", "--chains", f"{folder}/mini_top_chains.json",
                      "--netlist", f"{folder}/mini_top.v", "--netlist", f"{folder}/mini_tile.v",
-                     "--tile-chains", f"{folder}/mini_tile_chains.json", "--tile-module", "mini_tile"]
+                     "--tile-chains", f"{folder}/mini_tile_chains.json", "--tile-module", "mini_tile",
+                     "--hold", "rst_n=1", "--exclude", "u_rst/u_sync/*"]
     return [sys.executable, FLUSH, "--out", run_out] + arguments, run_out
 
 
@@ -154,7 +157,7 @@ def kit_model_case(out):
     built = subprocess.run(["iverilog", "-g2012", "-s", "tb_scan_flush", "-o", binary] + sources + kit,
                            capture_output=True, text=True)
     if built.returncode != 0:
-        return case, [f"Icarus build failed: {built.stderr.strip()[:300]}"]
+        return case, [f"Icarus build failed: {built.stderr.strip()[:ERROR_CHARACTERS]}"]
     cycles = sum(1 for _ in open(os.path.join(run_out, "pattern.txt"))) - 1
     ran = subprocess.run(["vvp", "-n", binary, f"+pattern={run_out}/pattern.txt", f"+table={run_out}/table.txt",
                           f"+cycles={cycles}"], capture_output=True, text=True)

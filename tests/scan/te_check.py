@@ -22,6 +22,10 @@ import sys
 import liberty
 import netlist
 
+# nets evaluated one inside another: a cone is at most one net per cell of
+# the largest module (the tile has about 100,000 cells)
+RECURSION_LIMIT = 100000
+
 CASES = {
     "test_mode = 1": {"test_mode": 1},
     "scan_en = 1": {"scan_en": 1},
@@ -171,7 +175,7 @@ def check_module(module, cells, modules):
 
 def check(modules, top, cells):
     """Every module under the top; returns (failures, counts by module)."""
-    sys.setrecursionlimit(max(sys.getrecursionlimit(), 100000))
+    sys.setrecursionlimit(max(sys.getrecursionlimit(), RECURSION_LIMIT))
     failures = []
     counts = {}
     for name in modules_under(top, modules):
