@@ -87,6 +87,35 @@ this run's chains JSON without chain 0's middle flop        netlist fails; flush
 this run's netlist with one clock gate's SE tied low        test-enable fails on that gate
 ==========================================================  =========================================
 
+At commit 28eb6c0 (fixture and named constants changed since 7d02ce4) the
+same target passes again: 5 of 5 checks and 11 of 11 self-test cases, the
+bench build reused as its sources are unchanged.
+
+Cross-check in Icarus
+---------------------
+
+The bench and netlist copy of this run, with the kit's own sequential cell
+models instead of the Liberty-derived ones, by hand and outside the target::
+
+  iverilog -g2012 -s tb_scan_flush -o sim build/scan/rast_tile/tb_scan_flush.sv \
+    build/scan/rast_tile/netlist_0.v $FLOW_HOME/platforms/asap7/verilog/stdcell/{asap7sc7p5t_SEQ_RVT_TT_220101,asap7sc7p5t_INVBUF_RVT_TT_201020,asap7sc7p5t_SIMPLE_RVT_TT_201020,asap7sc7p5t_AO_RVT_TT_201020,asap7sc7p5t_OA_RVT_TT_201020,empty}.v
+  timeout 1500 vvp -n sim +pattern=build/scan/rast_tile/pattern.txt \
+    +table=build/scan/rast_tile/table.txt +cycles=5376
+
+Icarus starts every register unknown, so scan_out stays unknown until the
+chain is full.
+
+======================================  =====================================
+Figure                                  Value
+======================================  =====================================
+first known scan_out, chains 0 to 3     cycles 2,655, 2,656, 2,655, 2,656
+strobes compared with Verilator         cycles 2,656 to 3,154: 499 cycles,
+                                        4 chains, 0 differences
+end                                     stopped by its 1,500 s limit at cycle
+                                        3,154 of 5,376 (about 2 cycles a
+                                        second on a shared core); no verdict
+======================================  =====================================
+
 Notes
 -----
 
@@ -108,4 +137,5 @@ Not checked
 - Final netlists (after clock tree and routing), which design review DR-8
   asks for; this run read the placed database.
 - Capture with ``scan_en`` = 0, and timing: the simulation has no delays.
-- The real tile in Icarus with the kit's models: not part of the target.
+- The real tile in Icarus with the kit's models to the end of the stream:
+  the cross-check above stopped at cycle 3,154.
