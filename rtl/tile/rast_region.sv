@@ -15,11 +15,15 @@
 // A child's test value is row y' - x' 2P |A|, with x' and y' the child's column
 // and row counted from the max corner, so the value of a surviving child is
 // the M of that child as a node. Stage 1 tests the 16 children of the node
-// with one two-input add each. The pick register holds the first child left
-// of the deepest node with children left; it is formed one cycle ahead from
-// the next masks, straight from the survivors when a node of levels 0-2 is
-// tested. Stage 2 forms the picked child's four rows with one shared
-// carry-save sum and four carry-propagate adds. A level-3 test leaves
+// with one two-input add each; the column steps 2P |A| and 6P |A| of the
+// node's level come from registers loaded with the rows, so no level select
+// sits in the tests. The pick register holds the first child left of the
+// deepest node with children left; it is formed one cycle ahead from the next
+// masks, straight from the survivors when a node of levels 0-2 is tested.
+// Stage 2 forms the picked child's four rows and columns with one shared
+// carry-save sum and four carry-propagate adds. Its operands are one-hot
+// AND-OR selects driven by copies of the pick register and of res_ready, one
+// set for each edge (res_ready high selects the root). A level-3 test leaves
 // the traversal unchanged, so stage 2 prepares the next level-3 block while
 // stage 1 tests the current one.
 //
@@ -31,9 +35,11 @@
 // one test per level takes 8 cycles.
 //
 // The multiples 3A and 3B come from two small adders an edge in the accept
-// cycle; the same adders form A + B and, for 8-wide stamps, 5A in cycle 1 and
-// 7A in cycle 2, for the stamp tester. STAMP_SAMPLES must match the stamp
-// tester's; with 8 or 16 samples 5A and 7A are neither formed nor held.
+// cycle; the same adders form A + B and, for 32-sample stamps, 5A in cycle 1
+// and 7A in cycle 2, for the stamp tester. Their operand selects follow
+// res_ready, a register, so res_valid reaches only register enables.
+// STAMP_SAMPLES must match the stamp tester's; with 8 or 16 samples 5A and 7A
+// are neither formed nor held.
 module rast_region #(
   parameter int STAMP_SAMPLES = 16
 ) (
@@ -159,6 +165,16 @@ module rast_region #(
     endcase
   endfunction
 
+  // one of four values by a one-hot select, as an AND-OR
+  function automatic logic [VALUE_W-1:0] pick_one(input logic [3:0] select,
+                                                  input logic [VALUE_W-1:0] v0,
+                                                  input logic [VALUE_W-1:0] v1,
+                                                  input logic [VALUE_W-1:0] v2,
+                                                  input logic [VALUE_W-1:0] v3);
+    return ({VALUE_W{select[0]}} & v0) | ({VALUE_W{select[1]}} & v1)
+         | ({VALUE_W{select[2]}} & v2) | ({VALUE_W{select[3]}} & v3);
+  endfunction
+
   // index of the lowest set bit
   function automatic logic [3:0] first_index(input logic [CHILDREN-1:0] mask);
     for (int i = 0; i < CHILDREN; i++) begin
@@ -212,6 +228,8 @@ module rast_region #(
   logic [POS_W-1:0]                  node_x;
   logic [POS_W-1:0]                  node_y;
   logic [EDGES-1:0][3:0][VALUE_W-1:0] node_rows;
+  logic [EDGES-1:0][VALUE_W-1:0]     node_column;
+  logic [EDGES-1:0][VALUE_W-1:0]     node_column3;
 
   // tested nodes of levels 0 to 2 with the children still to visit
   logic [EDGES-1:0][VALUE_W-1:0]     stack_value [3];
@@ -267,6 +285,11 @@ module rast_region #(
   // per-triangle multiples
   // ---------------------------------------------------------------------
 
+  // The operands follow res_ready, a register, rather than accept: res_ready
+  // is high in every accept cycle and low in the cycle after it (PREP_FIVE), so
+  // the setup unit's res_valid drives only register enables. A PREP_SEVEN cycle
+  // with res_ready high and no accept belongs to a triangle with no region,
+  // whose edge set is never offered.
   logic [EDGES-1:0][A5_W-1:0] multiple_p;
   logic [EDGES-1:0][A3_W-1:0] multiple_q;
 
@@ -279,24 +302,26 @@ module rast_region #(
       logic [A3_W-1:0] q_second;
       logic [A5_W-1:0] own_a;
       own_a = A5_W'($signed(edge_a[e]));
-      if (accept) begin
+      if (res_ready) begin
+        q_first  = A3_W'($signed(res.edges[e].b));
+        q_second = A3_W'($signed(res.edges[e].b)) << 1;
+      end else begin
+        q_first  = A3_W'($signed(edge_a[e]));
+        q_second = A3_W'($signed(edge_b[e]));
+      end
+      // 8 and 16 samples: the p adder forms only 3A
+      if (!WIDE || res_ready) begin
         p_first  = A5_W'($signed(res.edges[e].a));
         p_second = A5_W'($signed(res.edges[e].a)) << 1;
         p_negate = 1'b0;
-        q_first  = A3_W'($signed(res.edges[e].b));
-        q_second = A3_W'($signed(res.edges[e].b)) << 1;
       end else if (prep_step == PREP_FIVE) begin
         p_first  = own_a << 2;
         p_second = own_a;
         p_negate = 1'b0;
-        q_first  = A3_W'($signed(edge_a[e]));
-        q_second = A3_W'($signed(edge_b[e]));
       end else begin
         p_first  = own_a << 3;
         p_second = own_a;
         p_negate = 1'b1;
-        q_first  = '0;
-        q_second = '0;
       end
       multiple_p[e] = p_first + (p_second ^ {A5_W{p_negate}}) + A5_W'(p_negate);
       multiple_q[e] = q_first + q_second;
@@ -319,10 +344,21 @@ module rast_region #(
   for (genvar e = 0; e < EDGES; e++) begin : g_test
     logic [VALUE_W-1:0] column_single;
     logic [VALUE_W-1:0] column_triple;
+    logic               test_a_pos;
+    logic               test_b_pos;
+
+    // the tests' own copies of the edge signs (carry in and raster order),
+    // apart from those of the operand selects; keep stops their merging
+    (* keep *) always_ff @(posedge clk) begin
+      if (accept) begin
+        test_a_pos <= res_a_pos[e];
+        test_b_pos <= res_b_pos[e];
+      end
+    end
 
     always_comb begin
-      column_single = shift_flip(VALUE_W'($signed(edge_a_flip[e])), node_level, a_pos[e]);
-      column_triple = shift_flip(VALUE_W'($signed(edge_a3_flip[e])), node_level, a_pos[e]);
+      column_single = node_column[e];
+      column_triple = node_column3[e];
     end
 
     rast_region_test #(
@@ -331,8 +367,8 @@ module rast_region #(
       .rows          (node_rows[e]),
       .column_single (column_single),
       .column_triple (column_triple),
-      .a_pos         (a_pos[e]),
-      .b_pos         (b_pos[e]),
+      .a_pos         (test_a_pos),
+      .b_pos         (test_b_pos),
       .pair_grid     (node_level == 2'd2),
       .pass          (edge_pass[e])
     );
@@ -414,10 +450,42 @@ module rast_region #(
     pick_y     = stack_y[pick_level] + child_offset(pick_cy, pick_level);
   end
 
-  // rows of the child, or of the root in the accept cycle
+  // Copies of res_ready and of the pick register, one set for each edge, so
+  // that each drives the operand selects of one edge alone; keep stops
+  // synthesis from merging them. res_ready high selects the root: the descent
+  // is then idle, so no pick goes.
+  logic                ready_next;
+  logic                pick_any_next;
+  logic [1:0]          pick_level_next;
+  logic [3:0]          pick_index_next;
+  logic [EDGES-1:0]       root_copy;
+  logic [EDGES-1:0][1:0]  level_copy;
+  logic [EDGES-1:0][3:0]  index_copy;
+
+  for (genvar e = 0; e < EDGES; e++) begin : g_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        root_copy[e] <= 1'b0;
+      end else begin
+        root_copy[e] <= ready_next;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      level_copy[e] <= pick_level_next;
+      index_copy[e] <= pick_index_next;
+    end
+  end
+
+  // rows and columns of the child, or of the root in the accept cycle
   logic [EDGES-1:0][3:0][VALUE_W-1:0] pick_rows;
+  logic [EDGES-1:0][VALUE_W-1:0]      pick_column;
+  logic [EDGES-1:0][VALUE_W-1:0]      pick_column3;
 
   for (genvar e = 0; e < EDGES; e++) begin : g_rows
+    logic [3:0]         slot;
+    logic [3:0]         column_pick;
+    logic [3:0]         row_pick;
     logic [VALUE_W-1:0] base;
     logic [VALUE_W-1:0] step_a;
     logic [VALUE_W-1:0] step_b;
@@ -426,41 +494,74 @@ module rast_region #(
     logic [VALUE_W-1:0] row_step;
     logic               row_negate;
 
+    // one-hot selects: slot by the picked node's level, next_slot by the
+    // child's level, column_pick and row_pick by the child's x' and y'
+    always_comb begin
+      logic [1:0] last;
+      logic [1:0] x;
+      logic [1:0] y;
+      logic       root;
+      root = root_copy[e];
+      slot[0] = root;
+      slot[1] = !root && (level_copy[e] == 2'd0);
+      slot[2] = !root && (level_copy[e] == 2'd1);
+      slot[3] = !root && (level_copy[e] == 2'd2);
+      last = (level_copy[e] == 2'd2) ? 2'd1 : 2'd3;
+      x    = a_pos[e] ? last - index_copy[e][1:0] : index_copy[e][1:0];
+      y    = b_pos[e] ? last - index_copy[e][3:2] : index_copy[e][3:2];
+      for (int k = 0; k < 4; k++) begin
+        column_pick[k] = (x == 2'(k));
+        row_pick[k]    = (y == 2'(k));
+      end
+    end
+
     always_comb begin
       logic [VALUE_W-1:0] res_a;
       logic [VALUE_W-1:0] res_b;
-      logic [1:0]         last;
-      logic [1:0]         x;
-      logic [1:0]         y;
+      logic [VALUE_W-1:0] res_a_flip;
+      logic [VALUE_W-1:0] res_a3_flip;
+      logic [VALUE_W-1:0] own_a;
+      logic [VALUE_W-1:0] own_a3;
+      logic [VALUE_W-1:0] own_b;
+      logic [VALUE_W-1:0] own_b3;
       logic [VALUE_W-1:0] child_a;
       logic [VALUE_W-1:0] child_b;
-      res_a     = VALUE_W'($signed(res.edges[e].a));
-      res_b     = VALUE_W'($signed(res.edges[e].b));
-      last      = (pick_level == 2'd2) ? 2'd1 : 2'd3;
-      x         = a_pos[e] ? last - pick_cx : pick_cx;
-      y         = b_pos[e] ? last - pick_cy : pick_cy;
-      child_a   = shift_flip(flip_multiple(x, VALUE_W'($signed(edge_a_flip[e])),
-                                           VALUE_W'($signed(edge_a3_flip[e])), a_pos[e]),
-                             pick_level, a_pos[e]);
-      child_b   = shift_level(small_multiple(y, VALUE_W'($signed(edge_b[e])),
-                                             VALUE_W'($signed(edge_b3[e]))), pick_level);
-      if (accept) begin
-        base       = res.edges[e].c;
-        step_a     = res_a_pos[e] ? res_a << ROOT_SHIFT : '0;
-        step_b     = res_b_pos[e] ? res_b << ROOT_SHIFT : '0;
-        carry_a    = 1'b0;
-        carry_b    = 1'b0;
-        row_step   = shift_level(res_b, 2'd0);
-        row_negate = res_b_pos[e];
-      end else begin
-        base       = stack_value[pick_level][e];
-        step_a     = child_a;
-        step_b     = child_b ^ {VALUE_W{b_pos[e]}};
-        carry_a    = a_pos[e];
-        carry_b    = b_pos[e];
-        row_step   = shift_level(VALUE_W'($signed(edge_b[e])), pick_level + 2'd1);
-        row_negate = b_pos[e];
-      end
+      res_a       = VALUE_W'($signed(res.edges[e].a));
+      res_b       = VALUE_W'($signed(res.edges[e].b));
+      res_a_flip  = res_a ^ {VALUE_W{res_a_pos[e]}};
+      res_a3_flip = VALUE_W'($signed(multiple_p[e][A3_W-1:0])) ^ {VALUE_W{res_a_pos[e]}};
+      own_a       = VALUE_W'($signed(edge_a_flip[e]));
+      own_a3      = VALUE_W'($signed(edge_a3_flip[e]));
+      own_b       = VALUE_W'($signed(edge_b[e]));
+      own_b3      = VALUE_W'($signed(edge_b3[e]));
+      // x' |A| in one's complement when A > 0, y' |B|
+      child_a = pick_one(column_pick, {VALUE_W{a_pos[e]}}, own_a, {own_a[VALUE_W-2:0], a_pos[e]},
+                         own_a3);
+      child_b = pick_one(row_pick, '0, own_b, own_b << 1, own_b3);
+      base       = pick_one(slot, res.edges[e].c, stack_value[0][e], stack_value[1][e],
+                            stack_value[2][e]);
+      step_a     = pick_one(slot, res_a_pos[e] ? res_a << ROOT_SHIFT : '0,
+                            shift_flip(child_a, 2'd0, a_pos[e]),
+                            shift_flip(child_a, 2'd1, a_pos[e]),
+                            shift_flip(child_a, 2'd2, a_pos[e]));
+      step_b     = pick_one(slot, res_b_pos[e] ? res_b << ROOT_SHIFT : '0,
+                            shift_level(child_b, 2'd0) ^ {VALUE_W{b_pos[e]}},
+                            shift_level(child_b, 2'd1) ^ {VALUE_W{b_pos[e]}},
+                            shift_level(child_b, 2'd2) ^ {VALUE_W{b_pos[e]}});
+      carry_a    = !slot[0] && a_pos[e];
+      carry_b    = !slot[0] && b_pos[e];
+      row_negate = slot[0] ? res_b_pos[e] : b_pos[e];
+      // steps of the child's rows and columns at the child's level
+      row_step   = pick_one(slot, shift_level(res_b, 2'd0), shift_level(own_b, 2'd1),
+                            shift_level(own_b, 2'd2), shift_level(own_b, 2'd3));
+      pick_column[e]  = pick_one(slot, shift_flip(res_a_flip, 2'd0, res_a_pos[e]),
+                                 shift_flip(own_a, 2'd1, a_pos[e]),
+                                 shift_flip(own_a, 2'd2, a_pos[e]),
+                                 shift_flip(own_a, 2'd3, a_pos[e]));
+      pick_column3[e] = pick_one(slot, shift_flip(res_a3_flip, 2'd0, res_a_pos[e]),
+                                 shift_flip(own_a3, 2'd1, a_pos[e]),
+                                 shift_flip(own_a3, 2'd2, a_pos[e]),
+                                 shift_flip(own_a3, 2'd3, a_pos[e]));
     end
 
     rast_region_rows #(
@@ -497,12 +598,15 @@ module rast_region #(
       node_level <= 2'd0;
       node_x     <= '0;
       node_y     <= '0;
-      node_rows  <= pick_rows;
     end else if (pick_go) begin
       node_level <= pick_level + 2'd1;
       node_x     <= pick_x;
       node_y     <= pick_y;
-      node_rows  <= pick_rows;
+    end
+    if (accept || pick_go) begin
+      node_rows    <= pick_rows;
+      node_column  <= pick_column;
+      node_column3 <= pick_column3;
     end
   end
 
@@ -546,9 +650,6 @@ module rast_region #(
   end
 
   // next pick: from the survivors of a split node, else from the kept masks
-  logic                pick_any_next;
-  logic [1:0]          pick_level_next;
-  logic [3:0]          pick_index_next;
 
   always_comb begin
     logic [CHILDREN-1:0] kept;
@@ -608,8 +709,9 @@ module rast_region #(
     end
   end
 
-  // edge set and per-triangle multiples
-  always_ff @(posedge clk) begin
+  // edge set and per-triangle multiples; keep stops the signs a_pos and
+  // b_pos from merging with the tests' copies
+  (* keep *) always_ff @(posedge clk) begin
     if (accept) begin
       for (int e = 0; e < EDGES; e++) begin
         edge_a_flip[e]  <= res.edges[e].a ^ {EDGE_W{res_a_pos[e]}};
@@ -706,7 +808,6 @@ module rast_region #(
   logic node_valid_next;
   logic taken_next;
   logic pushed_next;
-  logic ready_next;
 
   always_comb begin
     node_valid_next = accept || pick_go || (node_valid && !test_done);
