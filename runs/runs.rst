@@ -12,6 +12,8 @@ t1     rast_tile   6ad8572+    detail place     -376.5     -269.0         +16.1 
                                                                                                         synthesized
 t2     rast_tile   2a30808     detail place     -269.5     -170.5         +21.0 FF   n/a       n/a      96,466 / 86,977
                                                                                                         synthesized
+t3r    rast_tile   cb3d2bb     detail place     -227.1     -101.1         +21.1 FF   n/a       n/a      94,729 logic / 86,944
+                                                                                                        synthesized
 p5     rast_top    a6aa865+    detail place     -768.4     -167.5         +6.9 FF    4.65% est n/a      37,145 own, 16 tiles
                                                                                                         (placeholder view)
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================

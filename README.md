@@ -17,8 +17,8 @@ meets timing yet.
 
 ## Targets and results
 
-Figures name the run that made them (runs/runs.rst). Run t2 read commit
-2a30808, which holds the tile's RTL as it is at the head of this branch. Run
+Figures name the run that made them (runs/runs.rst). Run t3r read commit
+cb3d2bb, which holds the tile's RTL as it is at the head of this branch. Run
 p5 read commit a6aa865; the top's ingress and queue have been retimed since.
 Bench figures are from `signoff run --only lock,design,bench` at the head.
 
@@ -29,13 +29,13 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 | block stamps tested per 1,000 cycles | >= 16000 | 16000 | signoff bench, rast_top | met |
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | signoff bench, rast_top | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
-| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 86,977 synthesized at 8 samples | t2 | open against the plan |
+| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 86,944 synthesized at 8 samples | t3r | open against the plan |
 | top size | 15,000 cells planned | 35,719 synthesized | p5 | open |
-| setup slack at SS, tile | >= 0 | -269.5 ps at placement | t2 | open |
+| setup slack at SS, tile | >= 0 | -227.1 ps at placement | t3r | open |
 | setup slack at SS, top | >= 0 | -768.4 ps at placement | p5 | open |
-| hold at FF | >= 0 | +21.0 ps tile, +6.9 ps top (ideal clocks) | t2, p5 | not judged (no tree) |
-| SLVT share | <= 28% | 4.0% tile, 0% top | t2, p5 | met at placement |
-| RVT share | >= 30% | 11.1% tile, 44.9% top | t2, p5 | open (recovery not run) |
+| hold at FF | >= 0 | +21.1 ps tile, +6.9 ps top (ideal clocks) | t3r, p5 | not judged (no tree) |
+| SLVT share | <= 28% | 3.9% tile, 0% top | t3r, p5 | met at placement |
+| RVT share | >= 30% | 11.7% tile, 44.9% top | t3r, p5 | open (recovery not run) |
 | top outline | 1.3:1, channels <= 10 um | 1.3005, 9.984 um | p5 | met with placeholder |
 | static IR drop | <= 3% a rail | not run | | open |
 | pin order on the south edge | the pin-order file | 568 pins match | p5 | met |
@@ -60,9 +60,12 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 
 ## What is open
 
-- Timing: the descent's 63-bit exact child tests and the stamp tester's
-  first-sample add miss 943 ps by about 270 ps at placement (t2); the top's ingress
-  was retimed in RTL and is not yet placed again.
+- Timing: at placement (t3r) the tile misses 943 ps by 227 ps on the rst_n
+  port, and the descent by 183 ps (the child rows' carry-propagate adds
+  behind the pick select, and the root rows behind the signs of A and B;
+  runs/t3r_region.rst), and the stamp tester's first-sample select by
+  166 ps. The top's ingress was retimed in RTL and is not yet
+  placed again.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing). STAMP_SAMPLES is 8, the size nearest the plan.
 - A one-cycle loss in the descent when a dead-end child follows the first
