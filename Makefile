@@ -11,7 +11,7 @@ TILE_RTL := rtl/common/rast_pkg.sv $(filter-out rtl/common/rast_pkg.sv,$(wildcar
 TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
 .PHONY: test model vectors lint unit latency function early-tile early-top \
-        tile-place top-synth top-place scan-flush scan-flush-top clean
+        tile-place top-synth top-place scan-flush scan-flush-top checks-tile checks-top clean
 
 # everything CI runs
 test: model vectors lint unit latency function tile-place early-tile top-synth early-top
@@ -82,6 +82,31 @@ scan-flush-top:
 	$(SCAN_PIN) $(PYTHON) tests/scan/flush.py --top rast_top --db $(SCAN_TOP_DB) \
 	  --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) \
 	  --tile-module rast_tile --hold rst_n=1 --exclude 'u_rst/u_sync/*' --out build/scan/rast_top
+
+# layout checks of each level on its final database, or the latest stage
+# until there is one: Vt mix, utilization, pins, clock tree. checks-top reads
+# the tile's insertion from the tile views that the top was built with;
+# CHECKS_BLOCK_INSERTION names the file that checks-tile writes instead.
+# CHECKS_DB and CHECKS_SDC name another database and its SDC; CHECKS_CPU, if
+# set, names the cores that they are pinned to.
+CHECKS_TILE_RESULTS ?= build/flow/rast_tile/results/asap7/rast_tile/base
+CHECKS_TOP_RESULTS ?= build/flow/rast_top/results/asap7/rast_top/base
+CHECKS_DB ?=
+CHECKS_SDC ?=
+CHECKS_TILE_VIEWS ?=
+CHECKS_BLOCK_INSERTION ?=
+CHECKS_CPU ?=
+CHECKS_ARGS = $(if $(CHECKS_DB),--db $(CHECKS_DB)) $(if $(CHECKS_SDC),--sdc $(CHECKS_SDC)) \
+              $(if $(CHECKS_CPU),--cpu $(CHECKS_CPU))
+checks-tile:
+	$(PYTHON) scripts/checks/run_checks.py tile --results $(CHECKS_TILE_RESULTS) \
+	  --out build/checks/rast_tile $(CHECKS_ARGS)
+
+checks-top:
+	$(PYTHON) scripts/checks/run_checks.py top --results $(CHECKS_TOP_RESULTS) \
+	  --out build/checks/rast_top $(CHECKS_ARGS) \
+	  $(if $(CHECKS_TILE_VIEWS),--tile-views $(CHECKS_TILE_VIEWS)) \
+	  $(if $(CHECKS_BLOCK_INSERTION),--block-insertion $(CHECKS_BLOCK_INSERTION))
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,95 @@
+# A doctored copy of a database, on which one layout check must fail; each
+# check was seen to fail once this way. The source is only read.
+#
+#   slvt   every LVT logic cell swapped to its SLVT twin (vt_mix)
+#   core   the core cut to its middle quarter (utilization)
+#   pin    in_valid moved to the east edge (tile_pins)
+#   abstract  in_valid of the rast_tile master moved to its east edge (tile_pins
+#          on the abstract, in a top database)
+#   order  the first two pins of the pin-order file swapped (pin_order)
+#
+#   CHECK_DB=<odb> DOCTOR_FAULT=<fault> DOCTOR_OUT=<odb>
+#   openroad -no_init -no_splash -exit scripts/checks/doctor.tcl
+
+source [file join [file dirname [info script]] common.tcl]
+set ::doctor_order_file [file join [file dirname [info script]] .. .. flow top pin_order.txt]
+
+proc doctor_slvt { block } {
+  set db [$block getDb]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [check_flavour $master] != "L" || [check_physical_only $master] } {
+      continue
+    }
+    set twin [$db findMaster [regsub {_L$} [$master getName] _SL]]
+    if { $twin != "NULL" && [$inst swapMaster $twin] } {
+      incr swapped
+    }
+  }
+  puts "doctor: $swapped cells swapped from LVT to SLVT"
+}
+
+proc doctor_core { block } {
+  set core [$block getCoreArea]
+  set dx [$core dx]
+  set dy [$core dy]
+  $core set_xlo [expr { [$core xMin] + $dx / 4 }]
+  $core set_ylo [expr { [$core yMin] + $dy / 4 }]
+  $core set_xhi [expr { [$core xMin] + $dx / 2 }]
+  $core set_yhi [expr { [$core yMin] + $dy / 2 }]
+  $block setCoreArea $core
+  puts "doctor: core cut to [[$block getCoreArea] dx] x [[$block getCoreArea] dy]"
+}
+
+# replace a pin's shapes by one box of the same size at the given origin
+proc doctor_move_pin { bterm x y } {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width [$box getDX]
+  set height [$box getDY]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x $y [expr { $x + $width }] [expr { $y + $height }]
+  $bpin setPlacementStatus FIRM
+}
+
+proc doctor_pin { block } {
+  set bterm [$block findBTerm in_valid]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr { [[$block getDieArea] xMax] - [$box getDX] }]
+  doctor_move_pin $bterm $x [$box yMin]
+  puts "doctor: in_valid moved to x [check_um $block $x] um"
+}
+
+proc doctor_abstract { block } {
+  set master [[$block getDb] findMaster rast_tile]
+  set mpin [lindex [[$master findMTerm in_valid] getMPins] 0]
+  set box [lindex [$mpin getGeometry] 0]
+  set x [expr { [$master getWidth] - [$box getDX] }]
+  odb::dbBox_create $mpin [$box getTechLayer] $x [$box yMin] [$master getWidth] [$box yMax]
+  puts "doctor: a shape of the abstract's in_valid added at x [check_um $block $x] um"
+}
+
+proc doctor_order { block } {
+  set file [open $::doctor_order_file]
+  lassign [split [read $file] \n] first second
+  close $file
+  set one [$block findBTerm $first]
+  set two [$block findBTerm $second]
+  set box_one [lindex [[lindex [$one getBPins] 0] getBoxes] 0]
+  set box_two [lindex [[lindex [$two getBPins] 0] getBoxes] 0]
+  set place_one [list [$box_one xMin] [$box_one yMin]]
+  doctor_move_pin $one [$box_two xMin] [$box_two yMin]
+  doctor_move_pin $two {*}$place_one
+  puts "doctor: $first and $second swapped"
+}
+
+set block [check_read_db doctor]
+set fault [check_env doctor DOCTOR_FAULT]
+if { $fault ni {slvt core pin abstract order} } {
+  check_abort doctor "unknown fault $fault"
+}
+doctor_$fault $block
+write_db [check_env doctor DOCTOR_OUT]

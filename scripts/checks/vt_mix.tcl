@@ -1,0 +1,54 @@
+# Vt mix of one level from the database's own cells: SLVT at most 28% of the
+# logic cells, RVT at least 30% (the requirements' Vt targets). Physical-only
+# cells and hardened blocks are left out. The RVT floor is the target after
+# leakage recovery, which is not built yet, so its line says MET or NOT MET
+# and does not fail the check.
+#
+#   CHECK_DB=<odb> openroad -no_init -no_splash -exit scripts/checks/vt_mix.tcl
+
+source [file join [file dirname [info script]] common.tcl]
+
+set slvt_max_pct 28.0
+set rvt_min_pct 30.0
+
+# logic cells by flavour; a cell of no known flavour stops the check
+proc vt_count { block } {
+  set count [dict create R 0 L 0 SL 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [check_physical_only $master] } {
+      continue
+    }
+    set flavour [check_flavour $master]
+    if { $flavour == "" } {
+      check_abort "vt_mix [$block getName]" "cell [$inst getName] ([$master getName]) has no Vt flavour"
+    }
+    dict incr count $flavour
+  }
+  return $count
+}
+
+proc vt_pct { count flavour total } {
+  return [expr { 100.0 * [dict get $count $flavour] / $total }]
+}
+
+set block [check_read_db vt_mix]
+set name "vt_mix [$block getName]"
+set count [vt_count $block]
+set total [expr { [dict get $count R] + [dict get $count L] + [dict get $count SL] }]
+if { $total == 0 } {
+  check_abort $name "no logic cells in the database"
+}
+
+set slvt [vt_pct $count SL $total]
+set lvt [vt_pct $count L $total]
+set rvt [vt_pct $count R $total]
+set mix [format "SLVT %.1f%%, LVT %.1f%%, RVT %.1f%% of %s logic cells" $slvt $lvt $rvt \
+  [check_count $total]]
+check_line "$name SLVT" [expr { $slvt <= $slvt_max_pct }] \
+  [format "%s (SLVT limit %.0f%%)" $mix $slvt_max_pct]
+
+set state [expr { $rvt >= $rvt_min_pct ? "MET" : "NOT MET" }]
+puts [format "%s %s RVT floor: RVT %.1f%% (floor %.0f%%, the target after leakage recovery; not failed before it)" \
+  $state $name $rvt $rvt_min_pct]
+check_finish
