@@ -60,6 +60,9 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 - The scan flush test (`make scan-flush`, not in `make test`) passes on the
   placed tile: 4 chains, each shift delay equal to its length, 42 clock gates
   with their test enable (run t3d).
+- Layout checks of each level (`make checks-tile`, `make checks-top`, not in
+  `make test`): Vt mix, utilization over the core less the tiles, pin order,
+  tile pin sides, and clock insertion across the tile boundary (run t3c).
 
 ## What is open
 
