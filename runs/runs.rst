@@ -34,5 +34,6 @@ Run    Level       Commit      Test                                 Result
 t3d    rast_tile   7d02ce4     scan flush on the placed database    5 of 5 checks pass; 4
                                (RTL of 399f317)                     chains, delay = length
 t3c    both        f740279     layout checks on placement, tree     SLVT met at both levels;
-                               and global route (runs t3b, p6)      no top clock tree yet
+                               and global route (runs t3b, p6)      top tile clock offset
+                                                                    174.0 ps (limit 47.2)
 =====  ==========  ==========  ===================================  ==========================

@@ -21,6 +21,10 @@ tile-c     rast_tile, ``4_cts.odb``    t3b, RTL 399f317, tile back-end      3869
 tile-g     rast_tile, ``5_1_grt.odb``  t3b, as tile-c                       a2d688e44c63bf025eb7262f3f949836
 top-p      rast_top, ``3_place.odb``   p6, 4fe8c80+, placeholder tile view  5b501cb9511f9d69b88f3dcd0f965c98
                                        (clock insertion 100 ps)
+top-e      rast_top,                   p6's clock tree step, the stock      fd47c75eaea3e9379a57c24a70b62bd2
+           ``4_1_error.odb``           tree, stopped when legalization
+                                       failed (DPL-0036), before the
+                                       step's own hook
 trial      rast_top, a trial tree      ``clock_tree_synthesis`` on a copy   857dcec746743dea8828069f479a84f0
                                        of p6's ``3_3_place_gp.odb``, not
                                        legalized; it only exercises the
@@ -68,6 +72,35 @@ the fast corner. The top's placeholder view gives 100 ps, a quarter of the
 measured figure. A top that is balanced to the placeholder will clock each
 tile's registers about 310 ps late.
 
+The top's first tree
+--------------------
+
+The top's clock tree step (top-e) built a tree and then stopped in
+legalization. The other four checks pass on it as on top-p (SLVT 0.0%, RVT
+51.4% of 47,902 logic cells, utilization 5.8%, pin order and tile pin sides).
+The clock check measured it before legalization, as above:
+
+===========================================  ======================  ======================
+Figure                                       placeholder (100 ps)    tile t3b (354.9 to
+                                                                     456.4 ps)
+===========================================  ======================  ======================
+top registers (13,623), latency              1,132.6 to 1,756.4 ps   same
+top registers, mean                          1,310.5 ps              same
+tile clk pins, arrival                       1,036.6 to 1,355.8 ps   same
+tile sums (pin + insertion)                  1,136.6 to 1,455.8 ps   1,391.5 to 1,812.2 ps
+spread of sums and top registers             623.8 ps                679.6 ps
+worst tile offset from the mean (limit 47.2  174.0 ps (r0c3), FAIL   451.0 ps, FAIL
+ps)
+===========================================  ======================  ======================
+
+The stock tree is not the top's design. The step's own hook, which moves the
+tile clock gates up the tree, did not run. The figures show what it has to
+correct: the tiles are spread over 319 ps at their clk pins, and the tile's
+real insertion puts its registers about 300 ps behind the top's mean.
+
+The trial tree
+--------------
+
 On the trial tree, with the placeholder's 100 ps, the worst tile lies 379.9 ps
 from the mean of the top's registers (1,971.7 ps), against a limit of 47.2 ps
 (5% of 943 ps). With the tile's own insertion (354.9 to 456.4 ps) the worst
@@ -105,8 +138,8 @@ clock tree       trial, a view whose                 FAIL, no ``max_clock_tree_p
 Not checked
 -----------
 
-- No top database has a clock tree yet, so the clock check has not passed at
-  the top. Its tile rows ran only on the trial tree.
+- The top's only tree so far is the stock one of a stopped step (top-e), so
+  the clock check has not passed at the top.
 - The tile's timing views are not written yet. The top's check reads the
   placeholder's insertion, or the tile's own figure from ``checks-tile``
   (``CHECKS_BLOCK_INSERTION``).
