@@ -67,7 +67,7 @@ skew                   101.5 ps
 =====================  ==========
 
 The tile's clock tree report of the same run gives 174.4 to 456.4 ps. That
-report times every corner in one session, and its earliest figure comes from
+report loads every corner at once, and its earliest figure comes from
 the fast corner. The top's placeholder view gives 100 ps, a quarter of the
 measured figure. A top that is balanced to the placeholder will clock each
 tile's registers about 310 ps late.
