@@ -263,13 +263,20 @@ module rast_region #(
   end
 
   // signs of the incoming edges
+  // The root's rows need only the sign bit: a zero A or B adds a zero step
+  // whether or not it is taken, so A >= 0 selects the same rows as A > 0 and
+  // keeps the 49-bit zero test off the root's adds.
   logic [EDGES-1:0] res_a_pos;
   logic [EDGES-1:0] res_b_pos;
+  logic [EDGES-1:0] res_a_sign;
+  logic [EDGES-1:0] res_b_sign;
 
   always_comb begin
     for (int e = 0; e < EDGES; e++) begin
-      res_a_pos[e] = ($signed(res.edges[e].a) > 0);
-      res_b_pos[e] = ($signed(res.edges[e].b) > 0);
+      res_a_pos[e]  = ($signed(res.edges[e].a) > 0);
+      res_b_pos[e]  = ($signed(res.edges[e].b) > 0);
+      res_a_sign[e] = res.edges[e].a[EDGE_W-1];
+      res_b_sign[e] = res.edges[e].b[EDGE_W-1];
     end
   end
 
@@ -540,17 +547,17 @@ module rast_region #(
       child_b = pick_one(row_pick, '0, own_b, own_b << 1, own_b3);
       base       = pick_one(slot, res.edges[e].c, stack_value[0][e], stack_value[1][e],
                             stack_value[2][e]);
-      step_a     = pick_one(slot, res_a_pos[e] ? res_a << ROOT_SHIFT : '0,
+      step_a     = pick_one(slot, res_a_sign[e] ? '0 : res_a << ROOT_SHIFT,
                             shift_flip(child_a, 2'd0, a_pos[e]),
                             shift_flip(child_a, 2'd1, a_pos[e]),
                             shift_flip(child_a, 2'd2, a_pos[e]));
-      step_b     = pick_one(slot, res_b_pos[e] ? res_b << ROOT_SHIFT : '0,
+      step_b     = pick_one(slot, res_b_sign[e] ? '0 : res_b << ROOT_SHIFT,
                             shift_level(child_b, 2'd0) ^ {VALUE_W{b_pos[e]}},
                             shift_level(child_b, 2'd1) ^ {VALUE_W{b_pos[e]}},
                             shift_level(child_b, 2'd2) ^ {VALUE_W{b_pos[e]}});
       carry_a    = !slot[0] && a_pos[e];
       carry_b    = !slot[0] && b_pos[e];
-      row_negate = slot[0] ? res_b_pos[e] : b_pos[e];
+      row_negate = slot[0] ? !res_b_sign[e] : b_pos[e];
       // steps of the child's rows and columns at the child's level
       row_step   = pick_one(slot, shift_level(res_b, 2'd0), shift_level(own_b, 2'd1),
                             shift_level(own_b, 2'd2), shift_level(own_b, 2'd3));
