@@ -50,6 +50,23 @@ foreach flavour {R L SL} {
     lappend primary_only_args -dont_use *_ASAP7_75t_$flavour
   }
 }
+# logic of the named modules: the fast flavour only, ahead of the rest
+if { [env_var_exists_and_non_empty SYNTH_FAST_MODULES] } {
+  set fast_only_args $lib_dont_use_args
+  foreach flavour {R L SL} {
+    if { $flavour != $::env(FAST_VT_TAG) } {
+      lappend fast_only_args -dont_use *_ASAP7_75t_$flavour
+    }
+  }
+  # read_slang names an elaborated module MODULE$PATH
+  set fast_modules {}
+  foreach module $::env(SYNTH_FAST_MODULES) {
+    lappend fast_modules "$module\$*"
+  }
+  log_cmd abc -script $abc_script {*}$lib_args {*}$fast_only_args \
+    -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS) {*}$fast_modules
+}
+
 log_cmd abc -script $abc_script {*}$lib_args {*}$primary_only_args \
   -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 
