@@ -16,6 +16,8 @@ t3s    rast_tile   cbcfbaf     detail place     -285.4     -125.3         +20.7 
                                                                                                         synthesized
 t3r    rast_tile   cb3d2bb     detail place     -227.1     -101.1         +21.1 FF   n/a       n/a      94,729 logic / 86,944
                                                                                                         synthesized
+t4     rast_tile   c3dee13+    detail place     -260.6     -60.9          +20.8 FF   n/a       n/a      92,262 logic / 87,977
+                                                                                                        synthesized
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
