@@ -40,4 +40,8 @@ t3d    rast_tile   7d02ce4     scan flush on the placed database    5 of 5 check
 t3c    both        f740279     layout checks on placement, tree     SLVT met at both levels;
                                and global route (runs t3b, p6)      top tile clock offset
                                                                     174.0 ps (limit 47.2)
+t3x    both        435fdc7     four-state reset check on generic    3 of 3 cases pass; control
+                               netlists of the RTL, in Icarus       outputs known from edge 2
+                                                                    of reset (the top's tiles
+                                                                    from edge 7)
 =====  ==========  ==========  ===================================  ==========================

@@ -63,6 +63,9 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 - Layout checks of each level (`make checks-tile`, `make checks-top`, not in
   `make test`): Vt mix, utilization over the core less the tiles, pin order,
   tile pin sides, and clock insertion across the tile boundary (run t3c).
+- The four-state reset check (`make xcheck`, not in `make test`): on generic
+  netlists of the RTL in Icarus, no control output of the tile, of the top
+  or of the top's 16 tiles is unknown after reset (run t3x).
 
 ## What is open
 
@@ -81,15 +84,15 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
   netlist, SPEF), the top's scan chains through the tiles with lock-up
   latches, Vt recovery and leakage report, IR drop, flat timing, the scan
   flush test of the top and of both final netlists, four-state simulation of
-  the whole top with the real tile, and gate-level simulation.
+  the final netlists, and gate-level simulation.
 - The items above stand in signoff/pending.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with read_slang,
-Verilator, Icarus Verilog (for the scan self-test), Python 3 with pytest, and
-ImageMagick for the run pictures.
+Verilator, Icarus Verilog (for the scan self-test and the four-state reset
+check), Python 3 with pytest, and ImageMagick for the run pictures.
 
 ## Test command
 
