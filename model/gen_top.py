@@ -618,7 +618,9 @@ def run_bind():
 
     for offset in (0, 1, 3, 4, 5):
         wake_offsets(run, offset)
+    run.sync()
 
+    sleep_mid_descent(run)
     run.sync()
     run.end()
     return run
@@ -847,6 +849,11 @@ def run_multicast():
     run.send(full_view(1 << view), flags=FLAG_RATE)
     run.sync()
 
+    run.case("lone_tile_edge_cut")
+    edge_cut_rate(run, view, 0)
+    run.case("lone_tile_edge_tilt")
+    edge_cut_rate(run, view, 1)
+
     run.case("stereo_quadrant")
     quadrant = 3
     views = (quadrant, 4 + quadrant)
@@ -857,6 +864,64 @@ def run_multicast():
     run.sync()
     run.end()
     return run
+
+
+def edge_cut_rate(run, view, tilt):
+    """A triangle whose edge 2 runs along the first region boundary of the
+    view, with the two other edges far outside it: every region that the tiles
+    of the view walk is covered whole, so each tile delivers one word a cycle.
+    Edge 2 alone rejects the children right of the boundary at every level and
+    at every column counted from the node's max corner, so a child that passes
+    that corner test wrongly is walked with no covered stamp and leaves a gap
+    in the words. The rows of a node are counted from its max corner, which is
+    its first row when B is 0 and its last row when B > 0; tilt = 1 moves the
+    far vertex of edge 2 by one coordinate unit, too little to cross a sample,
+    to give B > 0 and keep the boundary left of x = 16 across the extent."""
+    far = 2 * VIEW_PX
+    boundary = REGION_PX
+    points = [(boundary - tilt / PIXEL, -far), (boundary, 3 * far), (-far, far)]
+    packet = triangle(points, 1 << view)
+    check_edge_cut(packet, tilt)
+    added = run.send(packet, flags=FLAG_RATE)
+    for half in range(2):
+        tile = stereo_tile(view, half)
+        if len(added.get(tile, [])) != run.top.tested[tile][-1]:
+            raise RuntimeError(f"multicast: the edge cut leaves uncovered stamps in tile {tile}")
+    run.sync()
+
+
+def check_edge_cut(packet, tilt):
+    """Edge 2 of the edge cut has A < 0, and B = 0 or B > 0 as asked."""
+    edges = model.setup(model.unpack_coords(packet), model.TileConfig())
+    if edges is None or edges.A[2] >= 0:
+        raise RuntimeError("multicast: the edge cut's edge 2 must have A < 0")
+    if (tilt == 0 and edges.B[2] != 0) or (tilt != 0 and edges.B[2] <= 0):
+        raise RuntimeError(f"multicast: the edge cut's edge 2 has B = {edges.B[2]}")
+
+
+def sleep_mid_descent(run):
+    """For each tile: a triangle, then at once a BIND that unbinds the tile.
+
+    The triangle straddles the 512-pixel boundary of the view in the tile's
+    region row, so the descent first walks a dead end to the region left of
+    the boundary, which is of the other half, before it reaches the tile's own
+    region. The tile's setup is done and its stamp tester and output are empty
+    for the whole dead end, while the top drains the tile. The tile must stay
+    awake until its words are out: the sync fails if a word is held in a tile
+    whose clock was stopped early. The tile is bound again afterwards."""
+    boundary = 4 * 128
+    for tile in range(TILES):
+        view, half = stereo_binding(tile)
+        run.case(f"sleep_mid_descent_t{tile}")
+        top = REGION_PX * half + 4.0
+        points = [(boundary - 6.0, top), (boundary + 6.0, top), (boundary, top + 8.0)]
+        run.idle(30)
+        added = run.send(triangle(points, 1 << view))
+        if not added.get(tile):
+            raise RuntimeError(f"bind: the dead-end triangle gives tile {tile} no word")
+        run.send(bind_packet(tile, 0))
+        run.sync()
+        run.send(bind_packet(tile, 1, view, half))
 
 
 def run_config():
