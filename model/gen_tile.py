@@ -636,7 +636,38 @@ def gen_credits():
     run.credit(8, 9)
     run.triangle(big)
     run.wait_all()
+
+    set_while_stalled(run)
     return run
+
+
+def set_while_stalled(run):
+    """The stamp tester must not take the next edge set while a held word
+    stalls it and an entry of the current set waits in the region queue.
+
+    With every credit withheld, a first triangle gives 3 words and a second
+    one 8, the last 8 stamps of its only region, so the 11th word (8 credits,
+    2 FIFO entries and the word register) stalls the tester just as its
+    sequencer runs empty. Two one-region triangles then arrive: the first one's
+    entry waits in the queue, and the second one's edge set is offered once the
+    descent has taken it. Taking that set during the stall leaves the waiting
+    entry with the wrong set, and the tester hangs or writes wrong words."""
+    run.case("set_while_stalled")
+    run.config(model.REG_EXTENT, extent(2, 2))
+    run.gap(50)
+    run.credit(1, withhold=True)
+    first = run.triangle(unit_triangle([(0, 0), (32, 0), (0, 4)]))
+    second = run.triangle(unit_triangle([(32, 56), (232, 56), (32, 256)]))
+    if len(first) != 3 or len(second) != 8 or run.tile.tested[-1] != 32:
+        raise AssertionError("set_while_stalled: the stall needs 3 words, then 8 ending the region's 32 stamps")
+    run.gap(150)
+    run.check_credits(TILE_CREDITS)
+    for _ in range(2):
+        if not run.triangle(unit_triangle([(2, 2), (20, 2), (2, 20)])):
+            raise AssertionError("set_while_stalled: a waiting triangle must give a word")
+    run.gap(150)
+    run.credit(1)
+    run.wait_all()
 
 
 def gen_reset():
