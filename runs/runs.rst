@@ -18,3 +18,68 @@ p5     rast_top    a6aa865+    detail place     -768.4     -167.5         +6.9 F
 
 A ``+`` after a commit means the run read that commit with later edits of the
 same day in the working tree; the record names them.
+
+Function runs
+-------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on one core. The
+mutant draw is signoff's default: 30 over all modules (bar 26) and 20 more in
+control logic (bar 14). Survivors are listed by their number in the draw.
+
+=====  ==========  ==========  ============  ============  ======================================
+Run    Level       Commit      All           Control       Survivors
+=====  ==========  ==========  ============  ============  ======================================
+f0     rast_top    4fe8c80     24 of 30      16 of 20      all: 0, 9, 14, 16, 26, 29;
+                                                           control: 97, 98, 103, 107
+f0     rast_tile   4fe8c80     28 of 30      20 of 20      all: 15, 16
+f1     rast_top    78765ac     26 of 30      16 of 20      all: 0, 9, 26, 29;
+                                                           control: 97, 98, 103, 107
+f1     rast_tile   d16d1d2+    29 of 30      20 of 20      all: 15
+=====  ==========  ==========  ============  ============  ======================================
+
+Run f1 of the tile read d16d1d2 with the removal of the top's mutants row from
+the pending list in the working tree. Its bench figures: tile_stamps_per_kcycle
+1000, setup_interval_cycles 8.
+
+Bench figures of f1 at the top: tested_stamps_per_kcycle 16000,
+delivered_stamps_per_kcycle 4000, workload 9239 cycles. Run f1 at the top still
+carried the pending row of its mutants, which it asked to remove; the row is
+gone since, and the top has not been run again.
+
+Survivors left at the top, and why no bench case catches them:
+
+=========  =====================================================================
+Survivor   Reason
+=========  =====================================================================
+0, 97      ``descent_idle`` in ``rast_region`` feeds only ``set_valid``, and only
+           while no region of the triangle has been pushed. The stamp tester
+           takes the set in the cycle in which it starts the first entry, so
+           the words and their cycles do not change. Not proved: the proof does
+           not run on the top's size.
+9          The hold value of a first broadcast stage reaches the second stage
+           only if that stage loads without a new beat, which never happens: it
+           loads in the cycle after the first stage loads. No tile port changes.
+26         Tile 2's clock gate stays open while the tile is asleep. An asleep
+           tile has sleep high, no input and every unit empty, so its registers
+           hold: power only.
+29         The flag after the last bit of ``first_index`` matters only for an
+           empty mask, whose index is not used (``pick_any`` low). Not proved.
+98         ``taken_next`` feeds only ``ready_next``, which is low in the accept
+           cycle through ``node_valid_next`` whatever ``taken_next`` is.
+103, 107   Control draw, met at 16 of 20 without them: tile 14's ``y_high``
+           reloaded while it walks (caught only by an extent write for tile 14
+           that reaches setup during a walk), and tile 5's cull of a triangle
+           with every w' at most 0 and one of them 0. No case was added.
+=========  =====================================================================
+
+Survivor left at the tile:
+
+=========  =====================================================================
+Survivor   Reason
+=========  =====================================================================
+15         Edge 2's column step in ``rast_region`` gets its five low fill bits
+           set when A <= 0, an error below 32 in a 63-bit corner value. It
+           changes a child's verdict only when the corner value lies within 31
+           of zero; no case of either bench places edge 2 so. No case was
+           added.
+=========  =====================================================================

@@ -47,8 +47,9 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 - Bit-exact reference model with 56 unit tests; vector generators whose output
   CI compares with the committed vectors.
 - Full RTL of both levels at full size. `signoff run --only
-  lock,design,bench` passes at both levels; coverage passes at both levels
-  and mutants at the tile (the top catches 24 of 30, short of 26).
+  lock,design,bench` passes at both levels; coverage and mutants pass at
+  both levels (top: 26 of 30 and 16 of 20; tile: 29 of 30 and 20 of 20;
+  runs f1 in runs/runs.rst).
 - Unit benches of setup, descent and stamp, and the top's own bench; the
   latency test (33 of 36 cycles).
 - Flows of both levels through detailed placement, with clock gating and its
