@@ -32,7 +32,8 @@ not reported. ``fp``: at the floorplan's repair, without wires.
 
 Test runs on a flow result:
 
-=====  ==========  ==========  ===================================  ===================Run    Level       Commit      Test                                 Result
+=====  ==========  ==========  ===================================  ==========================
+Run    Level       Commit      Test                                 Result
 =====  ==========  ==========  ===================================  ==========================
 t3d    rast_tile   7d02ce4     scan flush on the placed database    5 of 5 checks pass; 4
                                (RTL of 399f317)                     chains, delay = length
@@ -44,7 +45,6 @@ t3x    both        435fdc7     four-state reset check on generic    3 of 3 cases
                                                                     of reset (the top's tiles
                                                                     from edge 7)
 =====  ==========  ==========  ===================================  ==========================
-=======
 
 Function runs
 -------------
