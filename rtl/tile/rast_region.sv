@@ -457,30 +457,57 @@ module rast_region #(
     pick_y     = stack_y[pick_level] + child_offset(pick_cy, pick_level);
   end
 
-  // Copies of res_ready and of the pick register, one set for each edge, so
-  // that each drives the operand selects of one edge alone; keep stops
-  // synthesis from merging them. res_ready high selects the root: the descent
-  // is then idle, so no pick goes.
+  // The operand selects of each edge, decoded from the next pick and held
+  // one-hot in a register set of that edge alone, so that each set drives
+  // the selects of one edge and no decode sits between the register and the
+  // operand muxes; keep stops synthesis from merging the sets. The root slot
+  // is res_ready: the descent is then idle, so no pick goes. A and B's signs
+  // are taken as they will be in the next cycle, when the selects are used.
   logic                ready_next;
   logic                pick_any_next;
   logic [1:0]          pick_level_next;
   logic [3:0]          pick_index_next;
-  logic [EDGES-1:0]       root_copy;
-  logic [EDGES-1:0][1:0]  level_copy;
-  logic [EDGES-1:0][3:0]  index_copy;
+  logic [EDGES-1:0][3:0]  slot_copy;
+  logic [EDGES-1:0][3:0]  column_copy;
+  logic [EDGES-1:0][3:0]  row_copy;
 
   for (genvar e = 0; e < EDGES; e++) begin : g_copy
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        root_copy[e] <= 1'b0;
-      end else begin
-        root_copy[e] <= ready_next;
+    logic [3:0] slot_next;
+    logic [3:0] column_next;
+    logic [3:0] row_next;
+
+    always_comb begin
+      logic [1:0] last;
+      logic [1:0] x;
+      logic [1:0] y;
+      logic       a_next;
+      logic       b_next;
+      a_next = accept ? res_a_pos[e] : a_pos[e];
+      b_next = accept ? res_b_pos[e] : b_pos[e];
+      slot_next[0] = ready_next;
+      slot_next[1] = !ready_next && (pick_level_next == 2'd0);
+      slot_next[2] = !ready_next && (pick_level_next == 2'd1);
+      slot_next[3] = !ready_next && (pick_level_next == 2'd2);
+      last = (pick_level_next == 2'd2) ? 2'd1 : 2'd3;
+      x    = a_next ? last - pick_index_next[1:0] : pick_index_next[1:0];
+      y    = b_next ? last - pick_index_next[3:2] : pick_index_next[3:2];
+      for (int k = 0; k < 4; k++) begin
+        column_next[k] = (x == 2'(k));
+        row_next[k]    = (y == 2'(k));
       end
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      level_copy[e] <= pick_level_next;
-      index_copy[e] <= pick_index_next;
+      if (!rst_n) begin
+        slot_copy[e] <= 4'b0000;
+      end else begin
+        slot_copy[e] <= slot_next;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      column_copy[e] <= column_next;
+      row_copy[e]    <= row_next;
     end
   end
 
@@ -501,25 +528,12 @@ module rast_region #(
     logic [VALUE_W-1:0] row_step;
     logic               row_negate;
 
-    // one-hot selects: slot by the picked node's level, next_slot by the
-    // child's level, column_pick and row_pick by the child's x' and y'
+    // one-hot selects: slot by the picked node's level, column_pick and
+    // row_pick by the child's x' and y'
     always_comb begin
-      logic [1:0] last;
-      logic [1:0] x;
-      logic [1:0] y;
-      logic       root;
-      root = root_copy[e];
-      slot[0] = root;
-      slot[1] = !root && (level_copy[e] == 2'd0);
-      slot[2] = !root && (level_copy[e] == 2'd1);
-      slot[3] = !root && (level_copy[e] == 2'd2);
-      last = (level_copy[e] == 2'd2) ? 2'd1 : 2'd3;
-      x    = a_pos[e] ? last - index_copy[e][1:0] : index_copy[e][1:0];
-      y    = b_pos[e] ? last - index_copy[e][3:2] : index_copy[e][3:2];
-      for (int k = 0; k < 4; k++) begin
-        column_pick[k] = (x == 2'(k));
-        row_pick[k]    = (y == 2'(k));
-      end
+      slot        = slot_copy[e];
+      column_pick = column_copy[e];
+      row_pick    = row_copy[e];
     end
 
     always_comb begin
