@@ -11,7 +11,7 @@ TILE_RTL := rtl/common/rast_pkg.sv $(filter-out rtl/common/rast_pkg.sv,$(wildcar
 TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
 .PHONY: test model vectors lint unit latency function early-tile early-top \
-        tile-place top-synth top-place clean
+        tile-place tile-finish tile-views tile-eco top-synth top-place clean
 
 # everything CI runs
 test: model vectors lint unit latency function tile-place early-tile top-synth early-top
@@ -44,6 +44,18 @@ function:
 # stage writes build/flow/rast_tile/placed.odb for the early sign-off
 tile-place:
 	bash scripts/tile_flow.sh report
+
+# tile back end: clock tree, routes, GDS and final report; the hand-off views
+# (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into build/views/; the
+# ECO stage on the routed tile as the flow variant eco
+tile-finish:
+	bash scripts/tile_flow.sh finish
+
+tile-views:
+	bash scripts/tile_flow.sh views
+
+tile-eco:
+	bash scripts/tile_flow.sh eco
 
 # the top's synthesis, rast_tile a black box
 top-synth:

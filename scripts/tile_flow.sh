@@ -5,8 +5,14 @@
 #   scripts/tile_flow.sh floorplan   outline, clock-gate test enables, scan flops, taps, grid
 #   scripts/tile_flow.sh place       placement, chains stitched after the first pass
 #   scripts/tile_flow.sh report      slack, paths, utilization, Vt mix, picture, placed.odb
-#   scripts/tile_flow.sh cts         clock tree, port budgets re-read, repair
+#   scripts/tile_flow.sh cts         clock tree, port budgets re-read, repair, report
+#   scripts/tile_flow.sh grt         global route, congestion table and map
+#   scripts/tile_flow.sh route       detailed route, antenna repair, fill
+#   scripts/tile_flow.sh finish      final database, SPEF, GDS, report, picture
+#   scripts/tile_flow.sh views       LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+#   scripts/tile_flow.sh eco         timing repair and incremental route, variant eco
 #   scripts/tile_flow.sh all         synth to report
+#   scripts/tile_flow.sh adopt       keep the keys of a copied build's synthesis to placement
 #   scripts/tile_flow.sh clean       empty the build folder
 #
 # Each stage runs only what is out of date, so a stopped run resumes. FLOW_CPUS
@@ -14,12 +20,21 @@
 # rtl/ taken by the synth stage (or by the first stage that finds none), so
 # that edits in the tree during a run don't restart it; the copy records the
 # commit and the files that differed from it.
+#
+# A stage is redone when the content of its inputs changes, never for a file
+# date: its key hashes its input databases, the values of its settings, the
+# files that they name, its own scripts and the tool's version, and is kept in
+# keys/ after the stage succeeds. Run times go to stage_times.txt.
 set -euo pipefail
+shopt -s inherit_errexit
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 build=$root/build/flow/rast_tile
 results=$build/results/asap7/rast_tile/base
 reports=$build/reports/asap7/rast_tile/base
+logs=$build/logs/asap7/rast_tile/base
+views=$root/build/views
+keys=$build/keys
 cpus=${FLOW_CPUS:-4-7}
 
 # threads = cores in the pinned list (e.g. "4-7" or "0,2,4"), so that the
@@ -46,7 +61,71 @@ run_make() {
     RTL_DIR="$build/rtl" \
     NUM_CORES="$(count_cpus "$cpus")" \
     'DONT_USE_CELLS=$(TILE_DONT_USE_CELLS)' \
+    'FILL_CELLS=$(TILE_FILL_CELLS)' \
     "$@"
+}
+
+# a report script in a session of its own, with the picture drawn offscreen
+run_script() {
+  local script=$1 stem=$2
+  shift 2
+  QT_QPA_PLATFORM=offscreen run_make run RUN_SCRIPT="$root/flow/common/$script" \
+    RUN_LOG_NAME_STEM="$stem" "$@"
+}
+
+# make's value of each named setting, a line "NAME: value" each
+stage_settings() {
+  run_make --no-print-directory -s "${@/#/print-}"
+}
+
+# the content hash of each file that the settings' values name; words are
+# split by read, so that patterns in the values are never expanded
+named_file_hashes() {
+  local line word words
+  while read -r line; do
+    read -ra words <<< "$line"
+    for word in "${words[@]}"; do
+      if [[ -f $word ]]; then
+        sha256sum "$word"
+      fi
+    done
+  done <<< "$1"
+}
+
+# the key of a stage: settings, then "--", then the files that it reads
+stage_key() {
+  local settings=()
+  while [[ $1 != -- ]]; do
+    settings+=("$1")
+    shift
+  done
+  shift
+  local values
+  values=$(stage_settings "${settings[@]}")
+  {
+    echo "$values"
+    named_file_hashes "$values"
+    sha256sum "$@"
+    openroad -version
+  } | sha256sum | cut -d' ' -f1
+}
+
+# runs a stage's commands unless its key equals the one kept at its last
+# success; the kept key is removed first, so that a failed run leaves none
+run_keyed() {
+  local name=$1 key=$2
+  shift 2
+  local kept=$keys/$name
+  if [[ -f $kept && $(<"$kept") == "$key" ]]; then
+    echo "tile_flow: $name inputs unchanged since its last run, kept"
+    return
+  fi
+  mkdir -p "$keys"
+  rm -f "$kept"
+  local start=$SECONDS
+  "$@"
+  echo "$name $((SECONDS - start)) s, finished $(date -u +%FT%TZ)" >> "$build/stage_times.txt"
+  echo "$key" > "$kept"
 }
 
 copy_rtl() {
@@ -63,17 +142,36 @@ copy_rtl() {
   } > "$build/rtl/SOURCE"
 }
 
-synthesize() {
-  run_make synth
+# the flow's own script of each stage and the signoff procedures that the SDC sources
+flow_script() {
+  echo "$FLOW_HOME/scripts/$1.tcl"
+}
+sdc_files=("$root/constraints/rast_tile.sdc" /opt/signoff/sdc.tcl)
+timing_settings=(DONT_USE_CELLS CORNERS SLOW_LIB_FILES FAST_LIB_FILES BLOCK_SDC_FILE)
+
+synth_key() {
+  stage_key VERILOG_FILES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SDC_FILE ABC_CLOCK_PERIOD_IN_PS \
+    DONT_USE_CELLS ASAP7_USE_VT CORNER LIB_FILES SYNTH_SCRIPT SYNTH_HIERARCHICAL \
+    SYNTH_MINIMUM_KEEP_SIZE ADDER_MAP_FILE SYNTH_ARGS ABC_AREA LATCH_MAP_FILE CLKGATE_MAP_FILE \
+    TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS -- \
+    "$(flow_script synth_preamble)" "$(flow_script synth_canonicalize)" "$(flow_script synth_odb)" \
+    "$root/flow/common/unit_cells.py" "$root/flow/common/core_size.py"
+}
+
+synth_commands() {
+  run_make clean_synth synth
   python3 "$root/flow/common/unit_cells.py" --netlist "$results/1_2_yosys.v" \
     --top rast_tile --liberty "${slow_libs[@]}" | tee "$build/synth_units.txt"
   # 60% of the core for cells with scan (plan, Floorplan); a 1.08 um margin
   # (four rows) gives the edge pins an access lane outside the rows
-  if [[ ! -f $build/core_size.mk || $results/1_2_yosys.v -nt $build/core_size.mk ]]; then
-    python3 "$root/flow/common/core_size.py" --netlist "$results/1_2_yosys.v" \
-      --top rast_tile --liberty "${slow_libs[@]}" \
-      --utilization 0.60 --margin 1.08 --out "$build/core_size.mk"
-  fi
+  python3 "$root/flow/common/core_size.py" --netlist "$results/1_2_yosys.v" \
+    --top rast_tile --liberty "${slow_libs[@]}" \
+    --utilization 0.60 --margin 1.08 --out "$build/core_size.mk"
+}
+
+synthesize() {
+  [[ -d $build/rtl ]] || copy_rtl
+  run_keyed synth "$(synth_key)" synth_commands
 }
 
 stage_synth() {
@@ -81,39 +179,192 @@ stage_synth() {
   synthesize
 }
 
+floorplan_key() {
+  stage_key "${timing_settings[@]}" DIE_AREA CORE_AREA POST_FLOORPLAN_TCL PDN_TCL TAPCELL_TCL \
+    MACRO_PLACEMENT_TCL PLACE_SITE TIE_SEPARATION -- \
+    "$results/1_synth.odb" "$results/1_synth.sdc" "$build/core_size.mk" "${sdc_files[@]}" \
+    "$(flow_script floorplan)" "$(flow_script macro_place)" "$(flow_script tapcell)" \
+    "$(flow_script pdn)" "$root/flow/common/dft_util.tcl" "$root/flow/common/clock_gate_te.tcl" \
+    "$root/flow/common/scan_swap.tcl" "$root/flow/common/vt_assign.tcl"
+}
+
+floorplan_commands() {
+  run_make do-floorplan
+}
+
 stage_floorplan() {
-  [[ -d $build/rtl ]] || copy_rtl
   synthesize
-  run_make floorplan
+  run_keyed floorplan "$(floorplan_key)" floorplan_commands
+}
+
+place_key() {
+  stage_key "${timing_settings[@]}" PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
+    PLACE_DENSITY PLACE_DENSITY_LB_ADDON GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+    CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
+    "$results/2_floorplan.odb" "$results/2_floorplan.sdc" "${sdc_files[@]}" \
+    "$(flow_script global_place_skip_io)" "$(flow_script io_placement)" \
+    "$(flow_script global_place)" "$(flow_script resize)" "$(flow_script detail_place)" \
+    "$root/flow/common/dft_util.tcl" "$root/flow/common/scan_stitch.tcl"
+}
+
+place_commands() {
+  run_make do-place
 }
 
 stage_place() {
   stage_floorplan
-  run_make place
+  run_keyed place "$(place_key)" place_commands
 }
 
+# the placement report runs each time; it writes placed.odb for the early sign-off
 stage_report() {
   stage_place
-  QT_QPA_PLATFORM=offscreen run_make run RUN_SCRIPT="$root/flow/common/place_report.tcl" \
-    RUN_LOG_NAME_STEM=place_report
+  run_script place_report.tcl place_report
   cp "$results/3_place.odb" "$build/placed.odb"
+}
+
+# keys of synthesis, floorplan and placement for results copied with their
+# build folder from a run of the same sources, which this script can't tell
+# from the files; nothing is run
+adopt_front_end() {
+  mkdir -p "$keys"
+  synth_key > "$keys/synth"
+  floorplan_key > "$keys/floorplan"
+  place_key > "$keys/place"
+  echo "tile_flow: keys of synth, floorplan and place recorded for the present results"
+}
+
+cts_commands() {
+  run_make do-cts
+  run_script cts_report.tcl cts_report
 }
 
 stage_cts() {
   stage_place
-  run_make cts
+  local key
+  key=$(stage_key "${timing_settings[@]}" CTS_BUF_LIST CTS_ARGS CTS_BUF_DISTANCE \
+    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
+    HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
+    "$results/3_place.odb" "$results/3_place.sdc" "${sdc_files[@]}" "$(flow_script cts)" \
+    "$root/flow/common/vt_assign.tcl" "$root/flow/common/report_util.tcl" \
+    "$root/flow/common/cts_report.tcl" "$root/flow/common/vt_report.tcl")
+  run_keyed cts "$key" cts_commands
 }
 
-case ${1:-} in
-  synth) stage_synth ;;
-  floorplan) stage_floorplan ;;
-  place) stage_place ;;
-  report) stage_report ;;
-  cts) stage_cts ;;
-  all) stage_report ;;
-  clean) rm -rf "$build" ;;
-  *)
-    sed -n '2,15p' "$0" | sed 's/^# \{0,1\}//'
-    exit 2
-    ;;
-esac
+grt_commands() {
+  run_make do-5_1_grt
+  python3 "$root/flow/common/grt_congestion.py" --log "$logs/5_1_grt.log" \
+    --out "$build/grt_congestion.txt"
+}
+
+stage_grt() {
+  stage_cts
+  local key
+  key=$(stage_key "${timing_settings[@]}" GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL \
+    POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SKIP_ANTENNA_REPAIR \
+    MAX_REPAIR_ANTENNAS_ITER_GRT RECOVER_POWER -- \
+    "$results/4_cts.odb" "$results/4_cts.sdc" "$(flow_script global_route)" \
+    "$root/flow/common/report_util.tcl" "$root/flow/common/grt_congestion.py")
+  run_keyed grt "$key" grt_commands
+}
+
+route_commands() {
+  run_make do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+}
+
+stage_route() {
+  stage_grt
+  local key
+  key=$(stage_key MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ARGS \
+    DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT \
+    FILL_CELLS OR_SEED OR_K -- \
+    "$results/5_1_grt.odb" "$results/5_1_grt.sdc" "$results/route.guide" \
+    "$(flow_script detail_route)" "$(flow_script fillcell)")
+  run_keyed route "$key" route_commands
+}
+
+finish_commands() {
+  run_make do-finish
+  run_make do-gds
+  run_script finish_report.tcl finish_report
+}
+
+stage_finish() {
+  stage_route
+  local key
+  key=$(stage_key "${timing_settings[@]}" USE_FILL RCX_RULES PRE_FINAL_REPORT_TCL GDS_FILES \
+    KLAYOUT_TECH_FILE GDS_LAYER_MAP -- \
+    "$results/5_route.odb" "$results/5_route.sdc" "${sdc_files[@]}" \
+    "$(flow_script density_fill)" "$(flow_script final_report)" \
+    "$root/flow/common/routed_load.tcl" "$root/flow/common/report_util.tcl" \
+    "$root/flow/common/finish_report.tcl" "$root/flow/common/vt_report.tcl")
+  run_keyed finish "$key" finish_commands
+}
+
+# each corner in a session of its own; the first also writes the LEF
+views_commands() {
+  rm -rf "$views"
+  mkdir -p "$views"
+  run_script views.tcl views_slow CORNERS=slow VIEW_CORNER=slow VIEWS_DIR="$views" VIEW_LEF=1
+  run_script views.tcl views_typical CORNERS=typical VIEW_CORNER=typical VIEWS_DIR="$views"
+  run_script views.tcl views_fast CORNERS=fast VIEW_CORNER=fast VIEWS_DIR="$views"
+  cp "$results/6_final.v" "$views/rast_tile.v"
+  cp "$root/constraints/rast_tile.sdc" "$views/rast_tile.sdc"
+}
+
+stage_views() {
+  stage_finish
+  local key
+  key=$(stage_key SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES BLOCK_SDC_FILE -- \
+    "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" "${sdc_files[@]}" \
+    "$root/flow/common/routed_load.tcl" "$root/flow/common/views.tcl")
+  run_keyed views "$key" views_commands
+}
+
+# the ECO as its own variant: repaired database, then the stock final steps
+eco_commands() {
+  local eco_results=$build/results/asap7/rast_tile/eco
+  rm -rf "$eco_results"
+  run_script eco.tcl eco FLOW_VARIANT=eco ECO_SOURCE="$results" ECO_REPORT="$build/eco_report.txt"
+  run_make FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+  run_script finish_report.tcl eco_finish_report FLOW_VARIANT=eco \
+    FINISH_REPORT="$build/eco_finish_report.txt" FINISH_IMAGE="$build/eco_layout.png"
+}
+
+stage_eco() {
+  stage_finish
+  local key
+  key=$(stage_key "${timing_settings[@]}" HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT \
+    FILL_CELLS RCX_RULES -- \
+    "$results/6_final.odb" "$results/6_final.spef" "${sdc_files[@]}" \
+    "$root/flow/common/routed_load.tcl" "$root/flow/common/eco.tcl" \
+    "$root/flow/common/finish_report.tcl" "$(flow_script final_report)")
+  run_keyed eco "$key" eco_commands
+}
+
+# parsed whole before it runs, so that an edit of this file during a run
+# can't change what the run does
+main() {
+  case ${1:-} in
+    synth) stage_synth ;;
+    floorplan) stage_floorplan ;;
+    place) stage_place ;;
+    report) stage_report ;;
+    cts) stage_cts ;;
+    grt) stage_grt ;;
+    route) stage_route ;;
+    finish) stage_finish ;;
+    views) stage_views ;;
+    eco) stage_eco ;;
+    adopt) adopt_front_end ;;
+    all) stage_report ;;
+    clean) rm -rf "$build" ;;
+    *)
+      sed -n '2,27p' "$0" | sed 's/^# \{0,1\}//'
+      exit 2
+      ;;
+  esac
+}
+
+main "$@"; exit

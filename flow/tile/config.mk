@@ -1,7 +1,7 @@
 # rast_tile: ORFS configuration of the raster tile.
-# Run through scripts/tile_flow.sh, which sets WORK_HOME, DONT_USE_CELLS (make's
-# command line is the only place that overrides the platform's list) and the
-# core size that it computes after synthesis.
+# Run through scripts/tile_flow.sh, which sets WORK_HOME, DONT_USE_CELLS and
+# FILL_CELLS (make's command line is the only place that overrides the
+# platform's lists) and the core size that it computes after synthesis.
 
 export TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO := $(abspath $(TILE_FLOW)/../..)
@@ -84,3 +84,28 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # hold repaired 10 ps beyond the 8 ps uncertainty: margin for the estimate
 # before routing
 export HOLD_SLACK_MARGIN = 10
+export CTS_REPORT = $(WORK_HOME)/cts_report.txt
+
+# global route: the congestion table, slack on global-route parasitics and the
+# congestion map (POST_GLOBAL_ROUTE_TCL). The stock flow stops on overflow.
+# Timing repair here is left to the ECO stage, which repairs once on
+# extracted parasitics, so that the routed figures of a pass follow from the
+# tree's repair alone.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_post.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPORT = $(WORK_HOME)/grt_report.txt
+export GRT_IMAGE = $(WORK_HOME)/grt_congestion.png
+
+# detailed route: stock iterations; fill by filler cells only, passed on
+# make's command line as FILL_CELLS. Decap cells placed after routing can
+# break spacing to the wires, and the tile's grid needs no decap.
+export TILE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# finish: the stock extraction (one rule set on this kit) and GDS, then the
+# final report, which reads the SPEF once for each corner
+export FINISH_REPORT = $(WORK_HOME)/finish_report.txt
+export FINISH_IMAGE = $(WORK_HOME)/finish_layout.png
+
+# views: Liberty at each corner in a session of its own; typical reads the
+# platform's TT libraries
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

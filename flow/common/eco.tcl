@@ -1,0 +1,117 @@
+# ECO stage on the routed block (make run RUN_SCRIPT=... FLOW_VARIANT=eco):
+# timing repair on extracted parasitics, then an incremental route of the nets
+# that the repair touched. Reads ECO_SOURCE/6_final.odb and its SPEF, writes
+# 6_1_fill.odb and 6_1_fill.sdc of this variant, from which the stock final
+# report and GDS steps make the variant's 6_final views. Slack before and
+# after the repair goes to ECO_REPORT; the variant's final report gives it
+# after routing.
+#
+# Cells that the repair leaves alone are locked while the new and resized
+# ones are legalized, so that their wires stay valid. The wires of every net
+# whose pins changed or moved are destroyed before the incremental route.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(COMMON_FLOW)/routed_load.tcl
+source $::env(COMMON_FLOW)/report_util.tcl
+
+# each instance's master and place, by name
+proc eco_cell_places { block } {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# each signal net's pins with their instances' places, by net name
+proc eco_net_pins { block places } {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      lappend pins [list $inst [[$iterm getMTerm] getName] [dict get $places $inst]]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# locks the cells whose master and place are unchanged; returns them
+proc eco_lock_unchanged { block before } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst isFixed] || ![dict exists $before $name] } {
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { $now == [dict get $before $name] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# destroys the wires of the nets that are new or whose pins changed or moved
+proc eco_unroute_changed { block before } {
+  set count 0
+  dict for {name pins} [eco_net_pins $block [eco_cell_places $block]] {
+    if { [dict exists $before $name] && [dict get $before $name] == $pins } {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+
+set block_odb $::env(ECO_SOURCE)/6_final.odb
+load_routed $block_odb $::env(ECO_SOURCE)/6_final.spef
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set eco_report [open $::env(ECO_REPORT) w]
+puts $eco_report "[$block getName] ECO from $block_odb"
+puts $eco_report "\nbefore the ECO, extracted parasitics"
+puts $eco_report [report_slack_lines]
+
+# repair: slew, capacitance and fanout, then setup and hold
+remove_fillers
+set places_before [eco_cell_places $block]
+set nets_before [eco_net_pins $block $places_before]
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+puts $eco_report "\nafter the repair, before routing: extracted parasitics on untouched nets"
+puts $eco_report [report_slack_lines]
+close $eco_report
+
+# legalize the new and resized cells around the locked rest
+set locked [eco_lock_unchanged $block $places_before]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set unrouted [eco_unroute_changed $block $nets_before]
+utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,54 @@
+# Hand-off timing view of one corner (make run RUN_SCRIPT=... CORNERS=CORNER
+# VIEW_CORNER=CORNER), so that each Liberty file is written in a session with
+# only its own corner loaded: with several loaded, every view gets the slow
+# corner's clock-to-output. The SDC is the block's without set_driving_cell,
+# since write_timing_model counts a port's driving cell into every arc. With
+# VIEW_LEF set, the session also writes the LEF abstract.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(COMMON_FLOW)/routed_load.tcl
+
+# the block's SDC less its set_driving_cell lines; fails when there are none,
+# so that a changed SDC can't pass its driving cells into the views silently
+proc write_view_sdc { source_path view_path } {
+  set in [open $source_path]
+  set lines [split [read $in] \n]
+  close $in
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    if { [lindex [string trim $line] 0] == "set_driving_cell" } {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if { $dropped == 0 } {
+    error "views: no set_driving_cell in $source_path to leave out"
+  }
+  set out [open $view_path w]
+  puts -nonewline $out [join $kept \n]
+  close $out
+  utl::info FLW 840 "views: $view_path written without $dropped set_driving_cell lines"
+}
+
+set corner $::env(VIEW_CORNER)
+set suffix [dict get {slow ss typical tt fast ff} $corner]
+set name $::env(DESIGN_NAME)
+set views $::env(VIEWS_DIR)
+set view_sdc $views/${name}_views.sdc
+
+write_view_sdc $::env(BLOCK_SDC_FILE) $view_sdc
+load_routed $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef $view_sdc
+
+# the top's tree gives the source latency; the model carries the tile's own
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${name}_$suffix -cell_name $name $views/${name}_$suffix.lib
+
+# this kit has one extraction rule set, so the corners share the extraction;
+# each corner's copy is named for it
+file copy -force $::env(RESULTS_DIR)/6_final.spef $views/${name}_$suffix.spef
+
+if { [info exists ::env(VIEW_LEF)] } {
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
+}
