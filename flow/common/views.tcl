@@ -17,7 +17,7 @@ proc write_view_sdc { source_path view_path } {
   set kept {}
   set dropped 0
   foreach line $lines {
-    if { [lindex [string trim $line] 0] == "set_driving_cell" } {
+    if { [regexp {^\s*set_driving_cell\s} $line] } {
       incr dropped
       continue
     }
