@@ -96,9 +96,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPORT = $(WORK_HOME)/grt_report.txt
 export GRT_IMAGE = $(WORK_HOME)/grt_congestion.png
 
-# detailed route: stock iterations; fill by filler cells only, passed on
-# make's command line as FILL_CELLS. Decap cells placed after routing can
-# break spacing to the wires, and the tile's grid needs no decap.
+# detailed route: at most 20 search-and-repair iterations, a bound on a
+# pass's run time (the first iteration takes about 32 minutes on 4 cores at
+# 102,000 cells); a run that closes timing may take the stock 64. Fill by
+# filler cells only, passed on make's command line as FILL_CELLS. Decap cells
+# placed after routing can break spacing to the wires, and the tile's grid
+# needs no decap.
+export DETAILED_ROUTE_END_ITERATION = 20
 export TILE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # finish: the stock extraction (one rule set on this kit) and GDS, then the
