@@ -18,6 +18,7 @@ t3r    rast_tile   cb3d2bb     detail place     -227.1     -101.1         +21.1 
                                                                                                         synthesized
 t4     rast_tile   c3dee13+    detail place     -260.6     -60.9          +20.8 FF   n/a       n/a      92,262 logic / 87,977
                                                                                                         synthesized
+t5     rast_tile   8c2eed5     detail place     -154.7     -28.0          +20.8 FF   n/a       n/a      n/r
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized

@@ -1,5 +1,5 @@
-Run t4: rast_tile to detailed placement, integrated tile with SLVT adders
-=========================================================================
+Runs t4 and t5: rast_tile to detailed placement, integrated tile with SLVT adders
+=================================================================================
 
 The tile with the stamp tester's carry-save rows, the registered reset copies,
 the restructured descent and the re-split port budget (commit c3dee13), with
@@ -52,3 +52,29 @@ Not checked
 
 Clock tree and routing. The database was removed when run t5 started in the
 same folder, so no picture was kept.
+
+Run t5
+------
+
+Commit 8c2eed5: t4 with the root rows selected by the sign bits. Worst setup
+slack -154.7 ps, total -28.0 ns, hold +20.8 ps (ideal clocks). Worst path of
+each unit pair, in ps:
+
+=====================================  ========  ==========
+Pair                                   Slack     Failing
+=====================================  ========  ==========
+u_region to u_region (stage 2)         -154.7    433
+port ``sleep`` to u_tile_in            -47.9     3
+u_region to u_setup                    -8.2      1
+u_setup to u_setup                     +14.4     0
+u_stamp to u_stamp                     +36.8     0
+u_setup to u_region (root rows)        +55.3     0
+port ``rst_n`` to its unit copies      +49.4     0
+=====================================  ========  ==========
+
+The root rows are met. Stage 2 of the descent starts with about 480 ps of
+operand select: the pick copy, the x' and y' decode with the signs of A and B,
+a fan-out tree and the AND-OR muxes, ahead of the carry-save and the 63-bit
+add in SLVT (about 520 ps). Commit 9050dff registers the decoded one-hot
+selects. The database was removed when the next run started in the same
+folder; the Vt mix was not recorded.
