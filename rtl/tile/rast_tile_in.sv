@@ -62,10 +62,12 @@ module rast_tile_in
     end
   end
 
+  // The beat register loads every cycle: its content is read only in the
+  // cycle after in_valid. An enable from in_valid would become a clock gate
+  // whose enable arrives from the port, half a period late, at a gate clocked
+  // near the root of the tile's tree.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      in_beat_q <= {in_data[KIND_BIT], in_data[PAYLOAD_W-1:0]};
-    end
+    in_beat_q <= {in_data[KIND_BIT], in_data[PAYLOAD_W-1:0]};
   end
 
   // input fifo
