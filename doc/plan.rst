@@ -170,6 +170,24 @@ latch stands at every junction between the top and a tile and between tiles.
 Clock gates inferred by synthesis get ``test_mode`` OR ``scan_en`` on their
 test enable by a flow step.
 
+The top's chains, as the flow stitches them after global placement:
+
+=====================  ===================================================
+Chain                  Path
+=====================  ===================================================
+``4c + k`` (0 to 15)   ``scan_in[4c+k]``, then for rows 0 to 3 a lock-up
+                       latch and tile chain k of the tile in row r, column
+                       c; then ``scan_out[4c+k]``
+``16 + m`` (16 to 19)  the top's own flops in stripe m by location,
+                       falling-edge flops first
+=====================  ===================================================
+
+Each lock-up latch is a DLLx1, transparent while its clock is low, clocked
+by the side that launches into it: ``clk`` for the latch after the port, the
+gated clock of the tile below for the others. It delays a bit by half a
+cycle and adds no shift cycle. A tile's ``scan_out`` needs no latch: the
+tile's clock is the later one. That is 4 latches a tile chain, 64 in all.
+
 Floorplan
 ---------
 

@@ -8,6 +8,10 @@
 #   scripts/top_flow.sh place       global placement, repair of slew, load and fanout,
 #                                   legalization
 #   scripts/top_flow.sh report      pin order, slack, paths, utilization, Vt mix, picture
+#   scripts/top_flow.sh cts         clock tree, tile clock balance, timing repair
+#   scripts/top_flow.sh grt         global route to M7, congestion map and report
+#   scripts/top_flow.sh route       detailed route and fill cells
+#   scripts/top_flow.sh finish      final report, GDS
 #   scripts/top_flow.sh all         views to report
 #   scripts/top_flow.sh clean       empty the build folder
 #
@@ -16,6 +20,7 @@
 # cores that the run is pinned to (default 8-11), one thread a core. The
 # tile's views (rast_tile.lef, rast_tile_ss.lib, rast_tile_ff.lib) come from TILE_VIEWS, else build/views/
 # once the tile flow has written them, else a placeholder of TILE_SIDE um.
+# TILE_GDS names the tile's layout for the GDS (default: the tile flow's).
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -44,12 +49,19 @@ if [[ -z ${TILE_VIEWS:-} && ! -f $views/rast_tile.lef ]]; then
   placeholder=1
 fi
 
+# the tile's layout for the GDS merge: none with the placeholder
+tile_gds=${TILE_GDS:-$root/build/flow/rast_tile/results/asap7/rast_tile/base/6_final.gds}
+if [[ -n ${placeholder:-} ]]; then
+  tile_gds=
+fi
+
 run_make() {
   mkdir -p "$build"
   taskset -c "$cpus" make -C "$FLOW_HOME" \
     DESIGN_CONFIG="$root/flow/top/config.mk" \
     WORK_HOME="$build" \
     TILE_VIEWS="$views" \
+    TILE_GDS="$tile_gds" \
     NUM_CORES="$(count_cpus "$cpus")" \
     'DONT_USE_CELLS=$(TOP_DONT_USE_CELLS)' \
     "${flow_args[@]}" \
@@ -97,6 +109,28 @@ stage_report() {
     RUN_LOG_NAME_STEM=3_report_place
 }
 
+# a report script of this stage in one openroad session, after the stage's make
+run_report() {
+  QT_QPA_PLATFORM=offscreen run_make run RUN_SCRIPT="$root/flow/top/$1" RUN_LOG_NAME_STEM="$2"
+}
+
+stage_cts() {
+  run_make cts
+}
+
+stage_grt() {
+  run_make grt
+  run_report report_grt.tcl 5_report_grt
+}
+
+stage_route() {
+  run_make route
+}
+
+stage_finish() {
+  run_make finish
+}
+
 stage=${1:-}
 flow_args=("${@:2}")
 
@@ -107,7 +141,11 @@ case $stage in
   floorplan) stage_floorplan ;;
   place) stage_place ;;
   report) stage_report ;;
+  cts) stage_cts ;;
+  grt) stage_grt ;;
+  route) stage_route ;;
+  finish) stage_finish ;;
   all) stage_place && stage_report ;;
   clean) rm -rf "$build" ;;
-  *) sed -n '2,18p' "$0" >&2; exit 2 ;;
+  *) sed -n '2,22p' "$0" >&2; exit 2 ;;
 esac

@@ -12,6 +12,8 @@ export VERILOG_FILES = $(sort $(wildcard $(REPO)/rtl/common/*.sv)) \
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(COMMON_FLOW)/synth.tcl
 export SDC_FILE = $(REPO)/constraints/rast_top.sdc
+# SDC_FILE is gone after the floorplan; the clock tree hook re-reads the SDC from here
+export BLOCK_SDC_FILE = $(SDC_FILE)
 # the SDC sets its period from the mode, which the flow's SDC parser can't read
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
@@ -49,8 +51,10 @@ export CORE_ASPECT_RATIO = 1.3
 export TILE_CHANNEL_MAX = 10
 TOP_OUTLINE = python3 $(TOP_FLOW)/outline.py --lef $(TILE_LEF) \
               --channel $(TILE_CHANNEL_MAX) --aspect $(CORE_ASPECT_RATIO)
-export DIE_AREA = $(shell $(TOP_OUTLINE) die)
-export CORE_AREA = $(shell $(TOP_OUTLINE) core)
+# simply expanded: make exports these to every recipe, and a recursive
+# $(shell) would run the script again at each one
+export DIE_AREA := $(shell $(TOP_OUTLINE) die)
+export CORE_AREA := $(shell $(TOP_OUTLINE) core)
 
 # floorplan hooks: test insertion and fixed Vt classes, pins, tiles, fences, grid
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
@@ -72,6 +76,25 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# clock tree: LVT buffers, trunks estimated on M5; the tile clock gates balanced
+# and port budgets re-read once the tree exists, then timing repaired
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# hold repaired 10 ps beyond the 8 ps uncertainty: margin for the estimate
+# before routing, as in the tile
+export HOLD_SLACK_MARGIN = 10
+
+# placement: scan chains stitched after global placement, through the tiles with
+# lock-up latches and by location in the top, so that repair sees the chain wires
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_post.tcl
+# a fanout limit in the placement sessions, so that scan_en is split by
+# cluster; scan_en held from timing-driven placement's rebuffering
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_pre.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize_pre.tcl
+export SCAN_CHAINS_JSON = $(WORK_HOME)/scan_chains.json
+
 # placement: the top's logic fills a small part of the strip and channels, so the
 # density is what each cluster packs to, not an average
 export PLACE_DENSITY = 0.55
@@ -80,7 +103,22 @@ export PLACE_DENSITY = 0.55
 # already fix where the stages go
 export GPL_TIMING_DRIVEN = 0
 # repair buffers land over the tiles; the nearest free row is up to half a tile
-# and a channel away (about 47 um), beyond the legalizer's default 27 um
-export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+# and a channel away (82 um at a 143.1 um tile), beyond the legalizer's
+# default 27 um: outline.py gives it from the tile's size
+TOP_REACH := $(shell $(TOP_OUTLINE) reach)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_REACH) $(TOP_REACH)}
 # the placement improver moves fence members out of their fences (DPL-0008)
 export ENABLE_DPO = 0
+
+# GDS: the tile's own layout when the tile views are the tile flow's
+# (scripts/top_flow.sh passes TILE_GDS); the placeholder has none, so the merge
+# leaves the tile an empty cell
+TILE_GDS ?=
+ifneq ($(TILE_GDS),)
+export ADDITIONAL_GDS = $(TILE_GDS)
+else
+export GDS_ALLOW_EMPTY = rast_tile
+endif
+
+# final report: the scan chains traced on the final netlist
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

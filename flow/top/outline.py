@@ -77,7 +77,16 @@ def outline(width, height, channel_max, aspect):
         "strip": [core_x, core_y, core_x + core_width, rows[0]],
         "column_x": columns,
         "row_y": rows,
+        "reach": legalizer_reach(width, height, channel_x, channel_y),
     }
+
+
+def legalizer_reach(width, height, channel_x, channel_y):
+    """How far the legalizer may move a cell: repair puts buffers on their nets'
+    Steiner points, also over a tile, whose nearest free row is up to half a
+    tile side away; a channel more leaves it room past a full channel edge."""
+    reach = max(width, height) // 2 + max(channel_x, channel_y)
+    return ceil_to(reach, 1000)
 
 
 def um(value):
@@ -96,7 +105,7 @@ def as_tcl(plan):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("what", choices=["die", "core", "tcl", "table"])
+    parser.add_argument("what", choices=["die", "core", "reach", "tcl", "table"])
     parser.add_argument("--lef", required=True, help="tile abstract")
     parser.add_argument("--macro", default="rast_tile")
     parser.add_argument("--channel", type=float, required=True, help="largest channel, um")
@@ -108,6 +117,8 @@ def main():
 
     if args.what in ("die", "core"):
         print(" ".join(um(v) for v in plan[args.what]))
+    elif args.what == "reach":
+        print(f"{plan['reach'] // 1000}")
     elif args.what == "tcl":
         print(as_tcl(plan))
     else:

@@ -29,7 +29,8 @@ STRAP_END = 600             # straps stop short of the south pins
 EDGE_KEEPOUT = 2160         # no signal pin within one grid step of a corner
 
 # timing estimates in ps and fF; the tile's clock insertion is assumed 100 ps at the
-# slow corner, a register setup 40, hold 15 and clock-to-output 60
+# slow corner (stated in the clock pin's clock tree path arcs too), a register
+# setup 40, hold 15 and clock-to-output 60
 CORNERS = {
     "ss": {"scale": 1.00, "voltage": 0.63, "temperature": 100},
     "tt": {"scale": 0.75, "voltage": 0.70, "temperature": 25},
@@ -181,6 +182,23 @@ def table(values):
     return ", ".join(f"{v:.1f}" for v in values)
 
 
+def clock_tree_paths(insertion):
+    """The tile's clock insertion as the clock pin's clock tree path arcs, as
+    OpenSTA's timing model writes them; the clock tree builder and the top's
+    balance read it there. Timing arcs above already count it."""
+    lines = []
+    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        lines += [
+            "      timing () {",
+            f"        timing_type : {kind};",
+            "        timing_sense : positive_unate;",
+            f"        cell_rise (scalar) {{ values (\"{insertion:.1f}\"); }}",
+            f"        cell_fall (scalar) {{ values (\"{insertion:.1f}\"); }}",
+            "      }",
+        ]
+    return lines
+
+
 def write_liberty(path, ports, side, corner):
     scale = CORNERS[corner]["scale"]
     loads = list(OUTPUT_DELAY_BY_LOAD)
@@ -231,7 +249,9 @@ def write_liberty(path, ports, side, corner):
     for name, direction, width in ports:
         if name == "clk":
             lines += ["    pin (clk) {", "      direction : input;", "      clock : true;",
-                      f"      capacitance : {CLOCK_CAP};", "    }"]
+                      f"      capacitance : {CLOCK_CAP};"]
+            lines += clock_tree_paths(scale * INSERTION)
+            lines += ["    }"]
             continue
         if direction == "input":
             body = [

@@ -1,0 +1,34 @@
+# rast_top after the clock tree (POST_CTS_TCL; SKIP_CTS_REPAIR_TIMING = 1).
+# Clock buffers and gates to LVT; the tile clock gates moved up the tree until
+# each tile's registers (clk pin plus the view's insertion) meet the top's mean
+# register latency; the SDC read again with the tree built, so that port
+# budgets count from that mean; timing repair and legalization; then the
+# falling-edge hop and the scan chains are checked on the result.
+
+source $::env(COMMON_FLOW)/vt_assign.tcl
+source $::env(TOP_FLOW)/tile_clocks.tcl
+source $::env(TOP_FLOW)/scan_chains.tcl
+
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC_FILE)
+assign_fixed_vt
+
+# a tile left further off than this after the move is an open skew, not a pass:
+# two tree levels at the slow corner
+set tile_clock_limit_ps 50
+set offset [balance_tile_clocks $::env(REPORTS_DIR)/4_tile_clocks.txt]
+if { $offset > $tile_clock_limit_ps } {
+  utl::error FLW 868 [format "tile clock offset %.1f ps exceeds %d ps, see 4_tile_clocks.txt" \
+    $offset $tile_clock_limit_ps]
+}
+
+# port budgets from the mean arrival of the tree as now built
+source $::env(BLOCK_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+check_tile_hops $::env(REPORTS_DIR)/4_tile_hops.txt
+check_top_scan_chains

@@ -1,0 +1,32 @@
+# global-route report of rast_top (design review DR-13): the congestion map as a
+# picture, each layer's use from the router's grid, slack on the global-route
+# parasitics, and the scan chains traced on the routed netlist, into the
+# flow's reports folder
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+set reports $::env(REPORTS_DIR)
+set summary [open $reports/5_top_grt_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "worst setup slack %-4s %8.1f ps" $corner [sta::worst_slack -scene $corner -max]]
+  puts $summary [format "worst hold slack  %-4s %8.1f ps" $corner [sta::worst_slack -scene $corner -min]]
+}
+puts $summary [format "total negative setup slack slow %.1f ps" [sta::total_negative_slack -scene slow -max]]
+close $summary
+
+report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/5_top_paths_slow.txt
+report_checks -scenes fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 > $reports/5_top_hold_fast.txt
+
+source $::env(TOP_FLOW)/scan_chains.tcl
+check_top_scan_chains
+
+# congestion: cells and tiles drawn, the router's congestion over them; about
+# 1,000 pixels across the block's height
+gui::show "source $::env(TOP_FLOW)/congestion_image.tcl" false
+
+puts [exec cat $reports/5_top_grt_summary.txt]

@@ -1,0 +1,401 @@
+# rast_top scan chains: stitch and trace (plan, Scan and test; design review
+# DR-10). Sourced by the placement hook that stitches and by the later stages'
+# hooks that trace the chains again on their database.
+#
+# Ports: scan_in[4c + k] to scan_out[4c + k] (c = tile column 0 to 3, k = the
+# tile's chain index 0 to 3) run through tile chain k of the four tiles of
+# column c, row 0 first. scan_in[16 + m] to scan_out[16 + m] (m = 0 to 3) are
+# the top's own flops, cut into four stripes by location as in the tile.
+#
+# A lock-up latch (DLLx1, open while its clock is low) stands at each tile's
+# scan_in: from the port it is clocked by clk, the clock of the port's timing;
+# from the tile below by that tile's gated clock, the launching side. Data
+# launched on a rising edge passes the latch half a cycle later, so a later
+# clock at the receiving tile cannot take it in the same edge. The tile's
+# scan_out needs none: its clock is the later one. 4 latches a chain, 64 in all.
+
+source $::env(COMMON_FLOW)/dft_util.tcl
+source $::env(COMMON_FLOW)/scan_stitch.tcl
+source $::env(TOP_FLOW)/net_trace.tcl
+
+# the array and its chains (interface specification, section Tile ports)
+set ::scan_tile_rows 4
+set ::scan_tile_columns 4
+set ::scan_tile_chains 4
+set ::scan_top_chains 4
+set ::scan_latch_master DLLx1_ASAP7_75t_R
+# 2 um below the tile's south edge: inside the crossing's fences, whose boxes
+# start 1.08 um (the row halo) below the tile
+set ::scan_latch_drop_um 2.0
+
+proc scan_tile { block row column } {
+  set tile [$block findInst u_tile_r${row}c${column}]
+  if { $tile == "NULL" } {
+    utl::error FLW 841 "scan_chains: no tile u_tile_r${row}c${column}"
+  }
+  return $tile
+}
+
+proc scan_tile_iterm { tile pin } {
+  set iterm [$tile findITerm $pin]
+  if { $iterm == "NULL" } {
+    utl::error FLW 842 "scan_chains: [$tile getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+# the tie cells that held a tile's scan_in at the RTL's 0, dropped once unloaded
+proc scan_free_tile_input { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return
+  }
+  set cells [scan_constant_cells [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $net]
+  $iterm disconnect
+  scan_remove_unloaded $cells
+}
+
+proc scan_iterm_point { iterm } {
+  set box [[$iterm getMTerm] getBBox]
+  set inst_box [[$iterm getInst] getBBox]
+  return [list [expr { [$inst_box xMin] + ([$box xMin] + [$box xMax]) / 2 }] [$inst_box yMin]]
+}
+
+# the fence group whose region holds the point, or NULL
+proc scan_group_at { block x y } {
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return "NULL"
+}
+
+# a lock-up latch below the tile pin given, in that crossing's fence
+proc scan_make_latch { block name clock_net data_net iterm } {
+  set master [[ord::get_db] findMaster $::scan_latch_master]
+  if { $master == "NULL" } {
+    utl::error FLW 843 "scan_chains: lock-up latch $::scan_latch_master is not loaded"
+  }
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $data_net
+  set q [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $q
+  lassign [scan_iterm_point $iterm] x y
+  set y [expr { $y - round($::scan_latch_drop_um * [$block getDbUnitsPerMicron]) }]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set group [scan_group_at $block $x $y]
+  if { $group != "NULL" } {
+    $group addInst $latch
+  }
+  return $q
+}
+
+proc scan_tile_output_net { block tile k } {
+  set iterm [scan_tile_iterm $tile scan_out\[$k\]]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block [$tile getName]_scan_out_$k]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan_out[j] from net, through a buffer near the port
+proc scan_drive_output { block j net buffer_master } {
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buf_$j]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect [scan_free_output $block scan_out\[$j\]]
+  set bterm [$block findBTerm scan_out\[$j\]]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr { [[$block getCoreArea] yMin] }]
+  $buffer setPlacementStatus PLACED
+}
+
+# chain j through tile chain k of column c: port, latch, tile, latch, tile, ...
+proc scan_stitch_tile_chain { block j column k buffer_master } {
+  set data [dft_port_net $block scan_in\[$j\]]
+  set clock [[$block findBTerm clk] getNet]
+  set steps {}
+  for { set row 0 } { $row < $::scan_tile_rows } { incr row } {
+    set tile [scan_tile $block $row $column]
+    set input [scan_tile_iterm $tile scan_in\[$k\]]
+    # the latch sits by the pin of the side that clocks it: the first at the
+    # tile's scan_in (clk runs everywhere), the others by the tile below's
+    # scan_out, near that tile's clock gate
+    if { $row == 0 } {
+      set site $input
+    } else {
+      set site [scan_tile_iterm [scan_tile $block [expr { $row - 1 }] $column] scan_out\[$k\]]
+    }
+    set latch_name scan_lockup_${j}_$row
+    set data [scan_make_latch $block $latch_name $clock $data $site]
+    scan_free_tile_input $input
+    $input connect $data
+    lappend steps [list latch $latch_name [$clock getName]]
+    lappend steps [list tile [$tile getName] $k]
+    set data [scan_tile_output_net $block $tile $k]
+    set clock [[scan_tile_iterm $tile clk] getNet]
+  }
+  scan_drive_output $block $j $data $buffer_master
+  return $steps
+}
+
+proc scan_top_flops { block } {
+  return [scan_flops $block]
+}
+
+# the top's own chains, scan_in[16..19], from the common stitch by location
+proc scan_stitch_top_chains { block buffer_master } {
+  set orders {}
+  set j [expr { $::scan_tile_columns * $::scan_tile_chains }]
+  foreach stripe [scan_split [scan_top_flops $block] $::scan_top_chains] {
+    set order [scan_chain_order $stripe]
+    scan_stitch_chain $block $j $order $buffer_master
+    lappend orders $order
+    incr j
+  }
+  return $orders
+}
+
+proc stitch_top_scan_chains { } {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set tile_chains {}
+  for { set column 0 } { $column < $::scan_tile_columns } { incr column } {
+    for { set k 0 } { $k < $::scan_tile_chains } { incr k } {
+      set j [expr { $::scan_tile_chains * $column + $k }]
+      lappend tile_chains [scan_stitch_tile_chain $block $j $column $k $buffer_master]
+    }
+  }
+  set top_orders [scan_stitch_top_chains $block $buffer_master]
+  scan_write_top_json $::env(SCAN_CHAINS_JSON) $tile_chains $top_orders
+  check_top_scan_chains
+}
+
+# --- record for the flush test -------------------------------------------------
+
+proc scan_json_string { text } {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc scan_json_tile_step { step } {
+  lassign $step kind name detail
+  if { $kind == "latch" } {
+    return "{\"kind\": \"lockup\", \"name\": [scan_json_string $name], \"cell\": \"$::scan_latch_master\",\
+\"clock_net\": [scan_json_string $detail]}"
+  }
+  return "{\"kind\": \"tile\", \"instance\": [scan_json_string $name], \"tile_chain\": $detail}"
+}
+
+proc scan_json_top_chain { j order } {
+  set flops {}
+  set index 0
+  foreach flop $order {
+    incr index
+    lassign $flop inst edge
+    lappend flops "{\"name\": [scan_json_string [$inst getName]], \"edge\": \"$edge\", \"inversions\": $index}"
+  }
+  set length [llength $order]
+  return "    {\"chain\": $j, \"kind\": \"top\", \"length\": $length, \"lockups\": 0,\
+\"out_inverted\": [expr { $length % 2 ? "true" : "false" }],\n     \"flops\": \[\n      [join $flops ",\n      "]\n     \]}"
+}
+
+proc scan_write_top_json { path tile_chains top_orders } {
+  set entries {}
+  set j 0
+  foreach steps $tile_chains {
+    set parts [lmap step $steps { scan_json_tile_step $step }]
+    lappend entries "    {\"chain\": $j, \"kind\": \"tiles\", \"lockups\": $::scan_tile_rows,\
+\"length\": \"sum of the four tiles' chain lengths from the tile's chain record\",\n     \"steps\": \[\n      [join $parts ",\n      "]\n     \]}"
+    incr j
+  }
+  foreach order $top_orders {
+    lappend entries [scan_json_top_chain $j $order]
+    incr j
+  }
+  set out [open $path w]
+  puts $out "{\"design\": \"rast_top\", \"scan_enable\": \"scan_en\",\
+\"convention\": \"a top flop's QN is NOT of its SI in shift; a lock-up latch passes its D while its clock is low and adds no shift cycle; a tile chain's length and parity are the tile's\",\n  \"chains\": \[\n[join $entries ",\n"]\n  \]}"
+  close $out
+}
+
+# --- trace -----------------------------------------------------------------------
+
+# is this load pin a step of a scan chain: a scan flop's SI, a lock-up
+# latch's D, a tile's scan_in or the chain's output buffer
+proc scan_is_step { iterm j } {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if { $pin == "SI" && [string match SDF* $master] } {
+    return 1
+  }
+  if { $pin == "D" && $master == $::scan_latch_master && [string match scan_lockup_* [$inst getName]] } {
+    return 1
+  }
+  if { [[$inst getMaster] isBlock] && [string match scan_in* $pin] } {
+    return 1
+  }
+  return [expr { [$inst getName] == "scan_out_buf_$j" }]
+}
+
+# the chain's next step from net: {inst pin master inversions}, searched
+# through the buffers and inverters that repair put on the net, which may also
+# carry functional loads; exactly one step must be found
+proc scan_next_element { net j } {
+  set found {}
+  set todo [list [list $net 0]]
+  while { [llength $todo] } {
+    set todo [lassign $todo entry]
+    lassign $entry net inversions
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [scan_is_step $iterm $j] } {
+        lappend found [list $inst [[$iterm getMTerm] getName] $master $inversions]
+      } elseif { [string match BUF* $master] || [string match INV* $master] } {
+        set out [[$inst findITerm Y] getNet]
+        if { $out != "NULL" } {
+          lappend todo [list $out [expr { $inversions + [string match INV* $master] }]]
+        }
+      }
+    }
+  }
+  if { [llength $found] != 1 } {
+    set names [lmap step $found { [lindex $step 0] getName }]
+    utl::error FLW 851 "scan_chains: chain $j: net [$net getName] leads to [llength $found] chain steps ($names), expected 1"
+  }
+  return [lindex $found 0]
+}
+
+proc scan_expect { condition j message } {
+  if { !$condition } {
+    utl::error FLW 853 "scan_chains: chain $j: $message"
+  }
+}
+
+# walk chain j from its scan_in; returns {flops latches tiles}
+proc scan_trace_chain { block j } {
+  set net [[$block findBTerm scan_in\[$j\]] getNet]
+  scan_expect [expr { $net != "NULL" }] $j "scan_in\[$j\] has no net"
+  set flops 0
+  set latches {}
+  set tiles {}
+  while { 1 } {
+    lassign [scan_next_element $net $j] inst pin master inversions
+    incr ::scan_trace_inversions $inversions
+    set name [$inst getName]
+    if { $name == "scan_out_buf_$j" } {
+      set out [[$inst findITerm Y] getNet]
+      scan_expect [expr { [$out getBTermCount] == 1 && [[lindex [$out getBTerms] 0] getName] == "scan_out\[$j\]" }] \
+        $j "does not end on scan_out\[$j\]"
+      return [list $flops $latches $tiles]
+    }
+    if { $pin == "SI" && [string match SDF* $master] } {
+      incr flops
+      set net [[$inst findITerm QN] getNet]
+    } elseif { $pin == "D" && $master == $::scan_latch_master } {
+      lappend latches [list $name [[[$inst findITerm CLK] getNet] getName]]
+      set net [[$inst findITerm Q] getNet]
+    } elseif { [[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d)\]$} $pin -> k] } {
+      lappend tiles [list $name $k]
+      set net [[$inst findITerm scan_out\[$k\]] getNet]
+    } else {
+      utl::error FLW 854 "scan_chains: chain $j enters $name/$pin ($master)"
+    }
+    scan_expect [expr { $net != "NULL" }] $j "stops at $name"
+  }
+}
+
+# the clock's source behind clock buffers: "port clk" or "inst NAME"
+proc scan_clock_source { net } {
+  lassign [source_behind_buffers $net] kind what
+  if { $kind == "inst" } {
+    return "inst [$what getName]"
+  }
+  return "$kind $what"
+}
+
+# a tile chain: row order, one chain index, a latch before each tile on the
+# launching side's clock (clk, then the gated clock of the tile below)
+proc scan_check_tile_chain { block j steps } {
+  lassign $steps flops latches tiles
+  set column [expr { $j / $::scan_tile_chains }]
+  set k [expr { $j % $::scan_tile_chains }]
+  scan_expect [expr { $flops == 0 }] $j "holds $flops top flops"
+  scan_expect [expr { [llength $tiles] == $::scan_tile_rows }] $j "passes [llength $tiles] tiles"
+  scan_expect [expr { [llength $latches] == $::scan_tile_rows }] $j "has [llength $latches] lock-up latches"
+  set source "port clk"
+  for { set row 0 } { $row < $::scan_tile_rows } { incr row } {
+    lassign [lindex $tiles $row] tile_name tile_k
+    scan_expect [expr { $tile_name == "u_tile_r${row}c${column}" && $tile_k == $k }] $j \
+      "step $row is $tile_name chain $tile_k, expected u_tile_r${row}c${column} chain $k"
+    lassign [lindex $latches $row] latch_name latch_clock
+    set latch_source [scan_clock_source [[[$block findInst $latch_name] findITerm CLK] getNet]]
+    scan_expect [expr { $latch_source == $source }] $j \
+      "lock-up latch $latch_name is clocked from $latch_source, expected $source"
+    set source [scan_clock_source [[scan_tile_iterm [scan_tile $block $row $column] clk] getNet]]
+  }
+}
+
+# nets of scan_en and of the buffers that repair put behind it
+proc scan_enable_nets { block } {
+  set nets [dict create]
+  set todo [list [[$block findBTerm scan_en] getNet]]
+  while { [llength $todo] } {
+    set todo [lassign $todo net]
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend todo [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc check_top_scan_chains { } {
+  set block [ord::get_db_block]
+  set tile_chain_count [expr { $::scan_tile_columns * $::scan_tile_chains }]
+  set flops 0
+  set latches 0
+  set lengths {}
+  for { set j 0 } { $j < $tile_chain_count + $::scan_top_chains } { incr j } {
+    set ::scan_trace_inversions 0
+    set steps [scan_trace_chain $block $j]
+    if { $j < $tile_chain_count } {
+      scan_check_tile_chain $block $j $steps
+    } else {
+      scan_expect [expr { [llength [lindex $steps 1]] == 0 && [llength [lindex $steps 2]] == 0 }] $j \
+        "a top chain passes a latch or a tile"
+      lappend lengths [lindex $steps 0]
+    }
+    scan_expect [expr { $::scan_trace_inversions % 2 == 0 }] $j \
+      "$::scan_trace_inversions inverters from repair, an odd count"
+    incr flops [lindex $steps 0]
+    incr latches [llength [lindex $steps 1]]
+  }
+  set all_flops [llength [scan_top_flops $block]]
+  if { $flops != $all_flops } {
+    utl::error FLW 855 "scan_chains: chains hold $flops of the top's $all_flops scan flops"
+  }
+  set enable_nets [scan_enable_nets $block]
+  foreach flop [scan_top_flops $block] {
+    set inst [lindex $flop 0]
+    set se [[$inst findITerm SE] getNet]
+    if { $se == "NULL" || ![dict exists $enable_nets [$se getName]] } {
+      utl::error FLW 856 "scan_chains: [$inst getName] SE is not driven from scan_en"
+    }
+  }
+  utl::info FLW 857 "scan_chains: 20 chains traced; 16 through 4 tiles each with $latches lock-up latches in all;\
+top chains of $lengths flops ($flops)"
+}
