@@ -79,7 +79,7 @@ export MAX_ROUTING_LAYER = M7
 # clock tree: LVT buffers, trunks estimated on M5; the tile clock gates balanced
 # and port budgets re-read once the tree exists, then timing repaired
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # hold repaired 10 ps beyond the 8 ps uncertainty: margin for the estimate
@@ -98,14 +98,14 @@ export SCAN_CHAINS_JSON = $(WORK_HOME)/scan_chains.json
 # placement: the top's logic fills a small part of the strip and channels, so the
 # density is what each cluster packs to, not an average
 export PLACE_DENSITY = 0.55
-# timing-driven placement stops in its buffering pass (RSZ-2008, wire step options
-# empty) on the scan_en port buffer, which drives some 15,000 SE pins; the fences
-# already fix where the stages go
-export GPL_TIMING_DRIVEN = 0
+# timing-driven placement, with scan_en held from its rebuffering (the hook
+# before global placement): in run p6 it took worst setup slack at placement
+# from -1144.8 to -839.8 ps and total negative slack from -294.7 to -23.8 ns
+export GPL_TIMING_DRIVEN = 1
 # repair buffers land over the tiles; the nearest free row is up to half a tile
 # and a channel away (82 um at a 143.1 um tile), beyond the legalizer's
 # default 27 um: outline.py gives it from the tile's size
-TOP_REACH := $(shell $(TOP_OUTLINE) reach)
+export TOP_REACH := $(shell $(TOP_OUTLINE) reach)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_REACH) $(TOP_REACH)}
 # the placement improver moves fence members out of their fences (DPL-0008)
 export ENABLE_DPO = 0

@@ -5,6 +5,9 @@
 # budgets count from that mean; timing repair and legalization; then the
 # falling-edge hop and the scan chains are checked on the result.
 
+# the tree as built, kept for a look when a step below stops
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 source $::env(COMMON_FLOW)/vt_assign.tcl
 source $::env(TOP_FLOW)/tile_clocks.tcl
 source $::env(TOP_FLOW)/scan_chains.tcl

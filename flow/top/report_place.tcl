@@ -83,6 +83,6 @@ gui::show "source $::env(TOP_FLOW)/placement_image.tcl" false
 # routing overflow estimate: a global route of the placed cells with the
 # flow's layers and adjustment, kept only for its congestion table in the log;
 # the global-route stage routes again after the clock tree
-global_route -allow_congestion -congestion_report_file $reports/3_top_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_top_congestion.rpt
 
 puts [exec cat $reports/3_top_summary.txt]

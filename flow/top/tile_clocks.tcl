@@ -2,13 +2,13 @@
 #
 # Balance: a tile's registers see the clock at its clk pin plus the tile's own
 # insertion, read from the clock pin's max_clock_tree_path in the tile's
-# slow-corner view. The stock tree puts each tile's clock gate beside the
-# top's registers, so the tile's registers come a gate and that insertion
-# later. Each gate whose tile is later than the top's mean register latency by
-# more than the tolerance is moved up its branch of the tree, to the first net
-# early enough to take the difference.
+# slow-corner view; the target is the top's mean register latency. A tile
+# later than that by more than the tolerance has its clock gate moved up its
+# branch of the tree, to the first net early enough to take the difference;
+# an earlier one gets a chain of delay buffers in front of its gate. Each pass
+# corrects what the last one's wires added.
 #
-# Check: every tile data input is driven, through buffers only, by a register
+# Check: every tile data input is driven, through buffers and inverters only, by a register
 # of the broadcast's last stage on the falling edge of clk, or by a tie cell;
 # that register's clock comes from the clk port through buffers only (no
 # inversion); and the half period plus its fall latency leaves the tile's
@@ -19,6 +19,13 @@ source $::env(TOP_FLOW)/net_trace.tcl
 # one CTS buffer delay at the slow corner: a residue below it cannot be moved
 # by a tree level
 set ::tile_clock_tolerance_ps 25
+# passes of moves and delays: each corrects what the wire of the last one
+# added
+set ::tile_clock_passes 3
+# the delay cell for early tiles, a clock buffer's LVT, and its delay at the
+# slow corner on a short net, to size the first guess of a chain
+set ::tile_clock_delay_cell BUFx2_ASAP7_75t_L
+set ::tile_clock_delay_step_ps 20
 # tile inputs that are not data from the top's last stage: the clock, the scan
 # chain (lock-up latches) and the test pins from ports
 set ::tile_clock_exempt {clk scan_en test_mode scan_in*}
@@ -41,28 +48,36 @@ proc tc_insertion_ps { } {
   return [exec python3 $::env(TOP_FLOW)/tile_insertion.py --lib $lib]
 }
 
-# latest arrival at an instance pin, in ps, over corners and edges
-proc tc_arrival_ps { inst pin } {
+# arrival of an edge at an instance pin, in ps: the latest of the late
+# (max) arrivals or the earliest of the early (min) ones, over all corners
+proc tc_pin_arrival_ps { inst pin edge side } {
   set sta_pin [sta::find_pin "[$inst getName]/$pin"]
   if { $sta_pin == "NULL" || $sta_pin == "" } {
     utl::error FLW 862 "tile_clocks: no timing pin [$inst getName]/$pin"
   }
-  set path [sta::vertex_worst_arrival_path [lindex [$sta_pin vertices] 0] max]
-  if { $path == "NULL" || $path == "" } {
+  set best ""
+  set paths [[lindex [$sta_pin vertices] 0] path_iterator $edge $side]
+  while { [$paths has_next] } {
+    set time [[$paths next] arrival]
+    if { $best == "" || ($side == "max" && $time > $best) || ($side == "min" && $time < $best) } {
+      set best $time
+    }
+  }
+  $paths finish
+  if { $best == "" } {
     utl::error FLW 863 "tile_clocks: no clock arrives at [$inst getName]/$pin"
   }
-  return [expr { [$path arrival] * 1e12 }]
+  return [expr { $best * 1e12 }]
 }
 
-# arrival of the falling edge at a pin, in ps, earliest over corners
+# latest rising arrival at an instance pin
+proc tc_arrival_ps { inst pin } {
+  return [tc_pin_arrival_ps $inst $pin rise max]
+}
+
+# earliest falling arrival at an instance pin
 proc tc_fall_arrival_ps { inst pin } {
-  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
-  set vertex [lindex [$sta_pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex [sta::find_rise_fall fall] min]
-  if { $path == "NULL" || $path == "" } {
-    utl::error FLW 864 "tile_clocks: no falling clock edge at [$inst getName]/$pin"
-  }
-  return [expr { [$path arrival] * 1e12 }]
+  return [tc_pin_arrival_ps $inst $pin fall min]
 }
 
 # the mean clock latency of the top's rising-edge registers, in ps
@@ -119,7 +134,7 @@ proc tc_lateness_ps { tile insertion top } {
   return [expr { [tc_arrival_ps $tile clk] + $insertion - $top }]
 }
 
-# move the gate to the first ancestor whose arrival is early enough
+# move a late gate to the first ancestor whose arrival is early enough
 proc tc_move_gate { gate lateness } {
   set clk [$gate findITerm CLK]
   set need [expr { [tc_arrival_ps $gate CLK] - $lateness }]
@@ -136,7 +151,30 @@ proc tc_move_gate { gate lateness } {
   }
   $clk disconnect
   $clk connect $chosen
-  return [$chosen getName]
+  return "moved to [$chosen getName]"
+}
+
+# delay an early gate by buffers in front of its clock pin, placed at the gate
+proc tc_delay_gate { gate earliness } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::tile_clock_delay_cell]
+  set count [expr { max(1, round($earliness / $::tile_clock_delay_step_ps)) }]
+  set clk [$gate findITerm CLK]
+  set net [$clk getNet]
+  $clk disconnect
+  lassign [$gate getLocation] x y
+  for { set i 0 } { $i < $count } { incr i } {
+    set name tile_clock_delay_[incr ::tile_clock_delay_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $clk connect $net
+  return "delayed by $count $::tile_clock_delay_cell"
 }
 
 proc tc_report_row { out tile gate insertion top } {
@@ -146,41 +184,53 @@ proc tc_report_row { out tile gate insertion top } {
     $top [expr { $pin + $insertion - $top }]]
 }
 
-proc balance_tile_clocks { report } {
-  set block [ord::get_db_block]
-  set insertion [tc_insertion_ps]
-  estimate_parasitics -placement
+# one pass: every tile off by more than the tolerance gets its gate moved up
+# (late) or delayed (early); returns the worst offset before the pass
+proc tc_balance_pass { block insertion out } {
+  sta::worst_slack -max
   set top [tc_top_latency_ps $block]
-  set out [open $report w]
-  puts $out [format "tile insertion %.1f ps (slow view), top register mean latency %.1f ps, tolerance %d ps" \
-    $insertion $top $::tile_clock_tolerance_ps]
-  puts $out "before:"
-  set moved 0
-  foreach tile [tc_tiles $block] {
-    set gate [tc_tile_gate $tile]
-    tc_report_row $out $tile $gate $insertion $top
-    set lateness [tc_lateness_ps $tile $insertion $top]
-    if { $lateness > $::tile_clock_tolerance_ps } {
-      set net [tc_move_gate $gate $lateness]
-      if { $net != "" } {
-        puts $out "  [$gate getName] CLK moved to $net"
-        incr moved
-      }
-    }
-  }
-  estimate_parasitics -placement
-  set top [tc_top_latency_ps $block]
-  puts $out "after ($moved gates moved; top register mean latency [format %.1f $top] ps):"
   set worst 0.0
   foreach tile [tc_tiles $block] {
     set gate [tc_tile_gate $tile]
     tc_report_row $out $tile $gate $insertion $top
+    set lateness [tc_lateness_ps $tile $insertion $top]
+    set worst [expr { max($worst, abs($lateness)) }]
+    if { $lateness > $::tile_clock_tolerance_ps } {
+      puts $out "  [$gate getName] [tc_move_gate $gate $lateness]"
+    } elseif { $lateness < -$::tile_clock_tolerance_ps } {
+      puts $out "  [$gate getName] [tc_delay_gate $gate [expr { -$lateness }]]"
+    }
+  }
+  puts $out [format "top register mean latency %.1f ps, worst tile offset %.1f ps" $top $worst]
+  estimate_parasitics -placement
+  return $worst
+}
+
+proc balance_tile_clocks { report } {
+  set block [ord::get_db_block]
+  set insertion [tc_insertion_ps]
+  set ::tile_clock_delay_count 0
+  estimate_parasitics -placement
+  set out [open $report w]
+  puts $out [format "tile insertion %.1f ps (slow view), tolerance %d ps, slow corner late arrivals" \
+    $insertion $::tile_clock_tolerance_ps]
+  for { set pass 1 } { $pass <= $::tile_clock_passes } { incr pass } {
+    puts $out "pass $pass:"
+    tc_balance_pass $block $insertion $out
+  }
+  puts $out "result:"
+  sta::worst_slack -max
+  set top [tc_top_latency_ps $block]
+  set worst 0.0
+  foreach tile [tc_tiles $block] {
+    tc_report_row $out $tile [tc_tile_gate $tile] $insertion $top
     set worst [expr { max($worst, abs([tc_lateness_ps $tile $insertion $top])) }]
   }
-  puts $out [format "worst tile offset %.1f ps" $worst]
+  puts $out [format "top register mean latency %.1f ps, worst tile offset %.1f ps, %d delay buffers" \
+    $top $worst $::tile_clock_delay_count]
   close $out
-  utl::info FLW 867 [format "tile_clocks: %d gates moved, worst tile offset %.1f ps against the top's registers" \
-    $moved $worst]
+  utl::info FLW 867 [format "tile_clocks: worst tile offset %.1f ps against the top's registers,\
+%d delay buffers" $worst $::tile_clock_delay_count]
   return $worst
 }
 
@@ -195,9 +245,10 @@ proc tc_exempt { pin } {
   return 0
 }
 
-# the cell that drives net, behind buffers, or ""
+# the cell that drives net, behind buffers and inverters (the last stage's
+# flops have only QN), or ""
 proc tc_data_source { net } {
-  lassign [source_behind_buffers $net] kind inst
+  lassign [source_behind_buffers $net {BUF* INV*}] kind inst
   if { $kind != "inst" } {
     return ""
   }
@@ -253,6 +304,7 @@ proc check_tile_hops { report } {
   set block [ord::get_db_block]
   set insertion [tc_insertion_ps]
   set half [expr { [[sta::find_clock clk] period] * 1e12 / 2 }]
+  sta::worst_slack -max
   set out [open $report w]
   puts $out [format "falling-edge hop: half period %.1f ps, tile insertion %.1f ps; the margin is the fall's\
 arrival at the last stage less the tile's capture latency, before the register's clock-to-output" $half $insertion]

@@ -1,0 +1,40 @@
+# rast_top before the clock tree (PRE_CTS_TCL): clock wires estimated on M5,
+# as in the tile; the fences opened to other cells; and the clock step's
+# legalization given the flow's reach.
+#
+# The crossings hold the stages' fences and the repair buffers of the channel
+# nets: after placement (run p6) crossing 0 held 8,801 cells and crossings 1
+# and 2 about 7,800 each, in 4,870 um2 of rows apiece. The tree's buffers and
+# dummy loads that belong there found no free site within the legalizer's
+# default reach of 27 um, and the clock step stopped (DPL-0036 on 730 of
+# them). Placement is done, so a fence need only keep its own members:
+# inclusive, the fences share their rows with the tree and later repair
+# buffers. The stock clock step calls detailed_placement without arguments,
+# so its legalization gets TOP_REACH here, the reach that the placement
+# step uses (the flow clears DETAIL_PLACEMENT_ARGS outside placement).
+
+source $::env(COMMON_FLOW)/cts_pre.tcl
+
+proc open_fences { } {
+  set count 0
+  foreach region [[ord::get_db_block] getRegions] {
+    $region setRegionType INCLUSIVE
+    incr count
+  }
+  utl::info FLW 891 "cts_pre: $count fences opened to other cells"
+}
+
+proc legalize_with_reach { } {
+  if { [info commands ::stock_detailed_placement] != "" } {
+    return
+  }
+  rename ::detailed_placement ::stock_detailed_placement
+  proc ::detailed_placement { args } {
+    set reach $::env(TOP_REACH)
+    ::stock_detailed_placement -max_displacement [list $reach $reach] {*}$args
+  }
+  utl::info FLW 892 "cts_pre: detailed_placement reaches $::env(TOP_REACH) um"
+}
+
+open_fences
+legalize_with_reach
