@@ -86,6 +86,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # before routing, as in the tile
 export HOLD_SLACK_MARGIN = 10
 
+# global route: routing and its report only. The stock repair there would
+# chase the same port paths that the repair after the tree could not move
+# (see flow/top/cts_post.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # placement: scan chains stitched after global placement, through the tiles with
 # lock-up latches and by location in the top, so that repair sees the chain wires
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_post.tcl

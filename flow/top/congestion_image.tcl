@@ -5,5 +5,5 @@ source $::env(TOP_FLOW)/image_view.tcl
 
 image_base_view
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap RoutingCongestion ShowLegend 1
+gui::set_heatmap Routing ShowLegend 1
 image_save $::env(REPORTS_DIR)/5_top_congestion.png

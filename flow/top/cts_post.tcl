@@ -2,7 +2,7 @@
 # Clock buffers and gates to LVT; the tile clock gates moved up the tree until
 # each tile's registers (clk pin plus the view's insertion) meet the top's mean
 # register latency; the SDC read again with the tree built, so that port
-# budgets count from that mean; timing repair and legalization; then the
+# budgets count from that mean; legalization; then the
 # falling-edge hop and the scan chains are checked on the result.
 
 # the tree as built, kept for a look when a step below stops
@@ -28,7 +28,15 @@ if { $offset > $tile_clock_limit_ps } {
 # port budgets from the mean arrival of the tree as now built
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+
+# No timing repair here in run p6. Setup repair ran 10 minutes and 2,250
+# moves without moving the worst slack, -997.7 ps at u_rst/port_rst_n, where
+# the rst_n input delay counts from the tree's mean arrival (1,136 ps) and
+# its bound of 943 ps ignores the capture latency; 3,710 endpoints failed.
+# Hold repair met hold on 5,129 endpoints (-202.2 ps worst, scan-in pins
+# between clock branches) with 12,961 buffers, whose legalization had not
+# ended after 20 minutes. Both wait: setup for the constraints of the reset
+# and scan ports, hold for top chains stitched by clock branch.
 detailed_placement
 check_placement -verbose
 

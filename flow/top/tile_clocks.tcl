@@ -43,14 +43,17 @@ proc tc_tiles { block } {
   return $tiles
 }
 
-proc tc_insertion_ps { } {
-  set lib $::env(TILE_VIEWS)/rast_tile_ss.lib
+# the tile's insertion from its view of the corner (slow: ss, fast: ff)
+proc tc_insertion_ps { { corner slow } } {
+  set view [dict get {slow ss fast ff} $corner]
+  set lib $::env(TILE_VIEWS)/rast_tile_$view.lib
   return [exec python3 $::env(TOP_FLOW)/tile_insertion.py --lib $lib]
 }
 
-# arrival of an edge at an instance pin, in ps: the latest of the late
-# (max) arrivals or the earliest of the early (min) ones, over all corners
-proc tc_pin_arrival_ps { inst pin edge side } {
+# arrival of an edge at an instance pin at one corner, in ps: the latest
+# late (max) arrival or the earliest early (min) one. A path's tag names its
+# corner second.
+proc tc_pin_arrival_ps { inst pin edge side corner } {
   set sta_pin [sta::find_pin "[$inst getName]/$pin"]
   if { $sta_pin == "NULL" || $sta_pin == "" } {
     utl::error FLW 862 "tile_clocks: no timing pin [$inst getName]/$pin"
@@ -58,26 +61,30 @@ proc tc_pin_arrival_ps { inst pin edge side } {
   set best ""
   set paths [[lindex [$sta_pin vertices] 0] path_iterator $edge $side]
   while { [$paths has_next] } {
-    set time [[$paths next] arrival]
+    set path [$paths next]
+    if { [lindex [$path tag] 1] != $corner } {
+      continue
+    }
+    set time [$path arrival]
     if { $best == "" || ($side == "max" && $time > $best) || ($side == "min" && $time < $best) } {
       set best $time
     }
   }
   $paths finish
   if { $best == "" } {
-    utl::error FLW 863 "tile_clocks: no clock arrives at [$inst getName]/$pin"
+    utl::error FLW 863 "tile_clocks: no clock arrives at [$inst getName]/$pin at the $corner corner"
   }
   return [expr { $best * 1e12 }]
 }
 
-# latest rising arrival at an instance pin
-proc tc_arrival_ps { inst pin } {
-  return [tc_pin_arrival_ps $inst $pin rise max]
+# latest rising arrival at an instance pin, slow corner by default
+proc tc_arrival_ps { inst pin { corner slow } } {
+  return [tc_pin_arrival_ps $inst $pin rise max $corner]
 }
 
 # earliest falling arrival at an instance pin
-proc tc_fall_arrival_ps { inst pin } {
-  return [tc_pin_arrival_ps $inst $pin fall min]
+proc tc_fall_arrival_ps { inst pin corner } {
+  return [tc_pin_arrival_ps $inst $pin fall min $corner]
 }
 
 # the mean clock latency of the top's rising-edge registers, in ps
@@ -260,10 +267,11 @@ proc tc_clock_is_upright { inst } {
   return [expr { [source_behind_buffers [[$inst findITerm CLK] getNet]] == {port clk} }]
 }
 
-proc tc_check_tile_inputs { tile half insertion out } {
-  set falling 0
+# the tile's data inputs: each from a falling-edge register with an upright
+# clock, or tied; returns those registers
+proc tc_hop_sources { tile } {
+  set sources {}
   set tied 0
-  set earliest ""
   foreach iterm [$tile getITerms] {
     set pin [[$iterm getMTerm] getName]
     if { ![$iterm isInputSignal] || [tc_exempt $pin] } {
@@ -285,31 +293,50 @@ not a falling-edge register"
     if { ![tc_clock_is_upright $source] } {
       utl::error FLW 873 "tile_clocks: [$source getName] is not clocked from clk through buffers only"
     }
-    set fall [tc_fall_arrival_ps $source CLK]
-    if { $earliest == "" || $fall < $earliest } {
-      set earliest $fall
-    }
-    incr falling
+    lappend sources $source
   }
-  set capture [expr { [tc_arrival_ps $tile clk] + $insertion }]
-  puts $out [format "%-12s %4d inputs from falling-edge registers, %3d tied; earliest fall %7.1f ps\
-(%.1f after the rise), capture %7.1f ps, margin %+7.1f ps" [$tile getName] $falling $tied $earliest \
-    [expr { $earliest - $half }] $capture [expr { $earliest - $capture }]]
-  if { $earliest - $capture <= 0 } {
+  return [list $sources $tied]
+}
+
+# per corner: the earliest fall at the last stage against the tile's latest
+# capture (clk pin plus that corner's insertion)
+proc tc_check_tile_inputs { tile half out } {
+  lassign [tc_hop_sources $tile] sources tied
+  set line [format "%-12s %4d inputs from falling-edge registers, %3d tied;" [$tile getName] \
+    [llength $sources] $tied]
+  set worst ""
+  foreach corner {slow fast} {
+    set earliest ""
+    foreach source $sources {
+      set fall [tc_fall_arrival_ps $source CLK $corner]
+      if { $earliest == "" || $fall < $earliest } {
+        set earliest $fall
+      }
+    }
+    set capture [expr { [tc_arrival_ps $tile clk $corner] + [tc_insertion_ps $corner] }]
+    set margin [expr { $earliest - $capture }]
+    append line [format " %s: fall %7.1f, capture %7.1f, margin %+7.1f ps;" $corner $earliest $capture $margin]
+    if { $worst == "" || $margin < $worst } {
+      set worst $margin
+    }
+  }
+  puts $out $line
+  flush $out
+  if { $worst <= 0 } {
     utl::error FLW 874 "tile_clocks: [$tile getName] captures after the falling edge reaches its last stage"
   }
 }
 
 proc check_tile_hops { report } {
   set block [ord::get_db_block]
-  set insertion [tc_insertion_ps]
   set half [expr { [[sta::find_clock clk] period] * 1e12 / 2 }]
   sta::worst_slack -max
   set out [open $report w]
-  puts $out [format "falling-edge hop: half period %.1f ps, tile insertion %.1f ps; the margin is the fall's\
-arrival at the last stage less the tile's capture latency, before the register's clock-to-output" $half $insertion]
+  puts $out [format "falling-edge hop: half period %.1f ps; at each corner the margin is the earliest\
+fall at the last stage less the tile's latest capture (clk pin plus that corner's insertion, %.1f ps slow,\
+%.1f ps fast), before the register's clock-to-output" $half [tc_insertion_ps slow] [tc_insertion_ps fast]]
   foreach tile [tc_tiles $block] {
-    tc_check_tile_inputs $tile $half $insertion $out
+    tc_check_tile_inputs $tile $half $out
   }
   close $out
   utl::info FLW 875 "tile_clocks: every tile data input comes from the falling-edge stage, see $report"

@@ -10,7 +10,7 @@ Each tile applies its lens-matched w' term, builds the three edges as exact
 homogeneous cross products, descends from the view to 16x16 regions, and tests
 one stamp of 8 samples a cycle.
 
-![rast_top placement, run p5 (placeholder tile view)](runs/pictures/top_place_r1.png)
+![rast_top placement, run p6 (placeholder tile view of 143.1 um)](runs/pictures/top_place_r2.png)
 
 The design is **not signed off**. Both levels are placed at 943 ps; neither
 meets timing yet.
@@ -19,7 +19,8 @@ meets timing yet.
 
 Figures name the run that made them (runs/runs.rst). Run t2 read commit
 2a30808, which holds the tile's RTL as it is at the head of this branch. Run
-p5 read commit a6aa865; the top's ingress and queue have been retimed since.
+p6 read commit 0480074 (the head RTL) with a placeholder tile of the tile's
+real size, 143.1 um; its records name the later flow commits of its stages.
 Bench figures are from `signoff run --only lock,design,bench` at the head.
 
 | Target | Limit | Measured | Run | State |
@@ -30,15 +31,15 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | signoff bench, rast_top | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 86,977 synthesized at 8 samples | t2 | open against the plan |
-| top size | 15,000 cells planned | 35,719 synthesized | p5 | open |
+| top size | 15,000 cells planned | 33,355 synthesized | p6 | open |
 | setup slack at SS, tile | >= 0 | -269.5 ps at placement | t2 | open |
-| setup slack at SS, top | >= 0 | -768.4 ps at placement | p5 | open |
-| hold at FF | >= 0 | +21.0 ps tile, +6.9 ps top (ideal clocks) | t2, p5 | not judged (no tree) |
-| SLVT share | <= 28% | 4.0% tile, 0% top | t2, p5 | met at placement |
-| RVT share | >= 30% | 11.1% tile, 44.9% top | t2, p5 | open (recovery not run) |
-| top outline | 1.3:1, channels <= 10 um | 1.3005, 9.984 um | p5 | met with placeholder |
+| setup slack at SS, top | >= 0 | -839.8 ps at placement (scan port paths; TNS -23.8 ns) | p6 | open |
+| hold at FF | >= 0 | +21.0 ps tile (ideal clocks); top repaired after the tree with a 10 ps margin | t2, p6 | not judged (no sign-off) |
+| SLVT share | <= 28% | 4.0% tile, 0% top | t2, p6 | met at placement |
+| RVT share | >= 30% | 11.1% tile, 63.8% top | t2, p6 | open at the tile (recovery not run) |
+| top outline | 1.3:1, channels <= 10 um | 1.3003, 9.984 um (622.5 x 809.5 um core) | p6 | met with placeholder |
 | static IR drop | <= 3% a rail | not run | | open |
-| pin order on the south edge | the pin-order file | 568 pins match | p5 | met |
+| pin order on the south edge | the pin-order file | 568 pins match | p6 | met |
 
 ## What is closed
 
