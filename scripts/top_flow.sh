@@ -118,9 +118,13 @@ stage_cts() {
   run_make cts
 }
 
+# the report and congestion map also after a failed route (congestion left),
+# from the database that the router wrote then; the stage fails all the same
 stage_grt() {
-  run_make grt
+  local status=0
+  run_make grt || status=$?
   run_report report_grt.tcl 5_report_grt
+  return "$status"
 }
 
 stage_route() {

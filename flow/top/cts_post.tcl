@@ -30,9 +30,10 @@ source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
 # No timing repair here in run p6. Setup repair ran 10 minutes and 2,250
-# moves without moving the worst slack, -997.7 ps at u_rst/port_rst_n, where
-# the rst_n input delay counts from the tree's mean arrival (1,136 ps) and
-# its bound of 943 ps ignores the capture latency; 3,710 endpoints failed.
+# moves and took the worst slack only from -1,023.1 to -997.7 ps, at
+# u_rst/port_rst_n, where the rst_n input delay counts from the tree's mean
+# arrival (1,136 ps) and its bound of 943 ps ignores the capture latency;
+# 3,710 endpoints failed.
 # Hold repair met hold on 5,129 endpoints (-202.2 ps worst, scan-in pins
 # between clock branches) with 12,961 buffers, whose legalization had not
 # ended after 20 minutes. Both wait: setup for the constraints of the reset

@@ -4,7 +4,13 @@
 # flow's reports folder
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+# a route that ended with congestion left writes only its failed database
+if { [file exists $::env(RESULTS_DIR)/5_1_grt.odb] } {
+  load_design 5_1_grt.odb 5_1_grt.sdc
+} else {
+  utl::warn FLW 895 "report_grt: global route failed; reporting 5_1_grt-failed.odb"
+  load_design 5_1_grt-failed.odb 4_cts.sdc
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -24,6 +30,11 @@ report_checks -scenes fast -path_delay min -group_path_count 10 -endpoint_path_c
 
 source $::env(TOP_FLOW)/scan_chains.tcl
 check_top_scan_chains
+
+# the tile clocks and the falling-edge hop on global-route parasitics
+source $::env(TOP_FLOW)/tile_clocks.tcl
+report_tile_clocks $reports/5_tile_clocks.txt
+check_tile_hops $reports/5_tile_hops.txt
 
 # congestion: cells and tiles drawn, the router's congestion over them; about
 # 1,000 pixels across the block's height

@@ -241,6 +241,26 @@ proc balance_tile_clocks { report } {
   return $worst
 }
 
+# the offsets as they stand, no moves: for the stages after the balance,
+# whose legalization and parasitics move the arrivals
+proc report_tile_clocks { report } {
+  set block [ord::get_db_block]
+  set insertion [tc_insertion_ps]
+  sta::worst_slack -max
+  set top [tc_top_latency_ps $block]
+  set out [open $report w]
+  puts $out [format "tile insertion %.1f ps (slow view), slow corner late arrivals" $insertion]
+  set worst 0.0
+  foreach tile [tc_tiles $block] {
+    tc_report_row $out $tile [tc_tile_gate $tile] $insertion $top
+    set worst [expr { max($worst, abs([tc_lateness_ps $tile $insertion $top])) }]
+  }
+  puts $out [format "top register mean latency %.1f ps, worst tile offset %.1f ps" $top $worst]
+  close $out
+  utl::info FLW 869 [format "tile_clocks: worst tile offset %.1f ps against the top's registers" $worst]
+  return $worst
+}
+
 # --- the falling-edge hop -------------------------------------------------------
 
 proc tc_exempt { pin } {

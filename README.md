@@ -62,16 +62,23 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 ## What is open
 
 - Timing: the descent's 63-bit exact child tests and the stamp tester's
-  first-sample add miss 943 ps by about 270 ps at placement (t2); the top's ingress
-  was retimed in RTL and is not yet placed again.
+  first-sample add miss 943 ps by about 270 ps at placement (t2). At the top
+  (p6) the worst paths are the scan ports' at the functional period and,
+  after the clock tree, the rst_n bound, whose input delay counts from the
+  tree's mean arrival (1,136 ps); both need constraints work before setup
+  repair after the tree can act. The hold repair after the tree (12,961
+  buffers on scan-in pins between clock branches) is taken out until the
+  top's chains are stitched by clock branch.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing). STAMP_SAMPLES is 8, the size nearest the plan.
 - A one-cycle loss in the descent when a dead-end child follows the first
   surviving region, seen by the walk unit bench and not yet fixed; the top
   bench's markers are spaced so that it does not fall in their window.
-- Not built: clock trees, routing, GDS, hand-off views (LEF, Liberty,
-  netlist, SPEF), the top's scan chains through the tiles with lock-up
-  latches, Vt recovery and leakage report, IR drop, flat timing, the scan
+- Built at the top with the placeholder tile (p6): scan chains through the
+  tiles with 64 lock-up latches, the clock tree balanced to the tiles'
+  insertion, global route. Not built: the tile's clock tree and routing,
+  the top's detailed route and GDS, hand-off views (LEF, Liberty, netlist,
+  SPEF), Vt recovery and leakage report, IR drop, flat timing, the scan
   flush test, four-state simulation of the whole top with the real tile, and
   gate-level simulation.
 - The items above stand in signoff/pending.
