@@ -1,5 +1,5 @@
 Run p6: rast_top to detailed placement at the 143.1 um tile
-==========================================================
+===========================================================
 
 The top on the head RTL (retimed ingress and queue) with the placeholder tile
 view at 143.136 um (``TILE_SIDE=143.1``), by ``scripts/top_flow.sh place``
@@ -12,11 +12,11 @@ database of that variant is the one the clock tree reads. The same flow with
 Result
 ------
 
-=================================  ===================  ===================
-Figure                             p6, timing-driven    p6, not timing-driven
-=================================  ===================  ===================
-die                                626.832 x 813.780 um same
-core                               622.512 x 809.460 um same
+=================================  ===================  =====================
+Figure (um where a size)           p6, timing-driven    p6, not timing-driven
+=================================  ===================  =====================
+die                                626.832 x 813.780    same
+core                               622.512 x 809.460    same
                                    (1.3003)
 channels                           9.984 um             same
 south strip                        196.944 um           same
@@ -36,13 +36,13 @@ scan chains                        20; see Scan         same
 pin order                          568 pins, checked    same
                                    on the placed
                                    layout: pass
-=================================  ===================  ===================
+=================================  ===================  =====================
 
 The overflow estimate of the report's global route is not given: the report
 ran it without ``-verbose``, so it printed no table (fixed for later runs),
 and the timing-driven variant's estimate was stopped after 20 of its 50
 overflow iterations. The global route after the clock tree is the figure
-(run record p6 routing).
+(the record "Run p6: rast_top clock tree and global route").
 
 Worst paths, slow corner, timing-driven::
 

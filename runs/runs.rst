@@ -14,8 +14,10 @@ t2     rast_tile   2a30808     detail place     -269.5     -170.5         +21.0 
                                                                                                         synthesized
 p5     rast_top    a6aa865+    detail place     -768.4     -167.5         +6.9 FF    4.65% est n/a      37,145 own, 16 tiles
                                                                                                         (placeholder view)
-p6     rast_top    0480074+    detail place     -839.8     -23.8          +9.6 FF    see p6     n/a      44,470 own, 16 tiles
+p6     rast_top    0480074+    detail place     -839.8     -23.8          +9.6 FF    see p6    n/a      44,470 own, 16 tiles
                                (timing-driven)                                                          (143.1 um placeholder)
+p6     rast_top    2686bc4     global route     n/a        n/a            n/a        144,473   n/a      tile clocks within
+                               (not clean)                                           no iter.           40.2 ps, 64 lock-ups
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the

@@ -76,8 +76,10 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
   bench's markers are spaced so that it does not fall in their window.
 - Built at the top with the placeholder tile (p6): scan chains through the
   tiles with 64 lock-up latches, the clock tree balanced to the tiles'
-  insertion, global route. Not built: the tile's clock tree and routing,
-  the top's detailed route and GDS, hand-off views (LEF, Liberty, netlist,
+  insertion, and a global route that is not clean (vertical overflow over
+  the tiles and in the crossings; map runs/pictures/top_congestion_r1.png,
+  design review DR-13). Not built: the tile's clock tree and routing, the
+  top's detailed route and GDS, hand-off views (LEF, Liberty, netlist,
   SPEF), Vt recovery and leakage report, IR drop, flat timing, the scan
   flush test, four-state simulation of the whole top with the real tile, and
   gate-level simulation.
