@@ -68,3 +68,38 @@ R2-4    medium    stitching scan flops by location puts          falling-edge fl
 R2-5    medium    "credits all home" misses words waiting in     CHANNEL_CREDITS fixed at 16; a move waits for   top bench run ``move``                  closed
                   the merge                                      an empty merge path and a full counter
 ======  ========  =============================================  ==============================================  ======================================  ==========
+
+Progress on the open rows
+-------------------------
+
+Each open row stays open until its covering test or run exists on the final
+layouts and passes. What has run so far:
+
+======  ==========================================================================
+Id      Evidence so far
+======  ==========================================================================
+DR-8    The scan flush test passes on the placed tile (run t3d): every one of 42
+        clock gates has its test enable reached from ``test_mode`` and
+        ``scan_en``, and each chain's shift delay equals its length. Not yet run
+        on a final netlist of either level.
+DR-10   The top's flow checks the falling-edge hop into every tile after its
+        clock tree: 225 inputs a tile from falling-edge registers, least margin
+        +263.4 ps at SS (run p6, placeholder tile view). 64 lock-up latches
+        stand at the top's scan junctions. Flat timing has not run: neither level
+        has a final netlist with parasitics yet.
+DR-11   Flops are RVT and clock cells LVT from the floorplan on, at both levels.
+        Recovery toward the RVT floor is written but not yet run on a routed
+        tile.
+DR-12   The top's M6 straps over the tiles are at 21.6 um. No IR analysis has
+        run at either level.
+DR-13   The top's first global route (run p6, placeholder tile view) overflows:
+        144,473 in total, mostly vertical over the tiles on M5 and M7 and in the
+        row crossings. The congestion map is
+        ``runs/pictures/top_congestion_r1.png``. The row-crossing stages are
+        placed as planned; the vertical capacity over the tiles is the open
+        question.
+R2-4    Falling-edge flops lead every chain by construction at both levels; the
+        flush test's order check passes on the tile (run t3d), which has none.
+        The top's chains (falling-edge broadcast stages first) have not been
+        flushed.
+======  ==========================================================================
