@@ -10,17 +10,18 @@ Each tile applies its lens-matched w' term, builds the three edges as exact
 homogeneous cross products, descends from the view to 16x16 regions, and tests
 one stamp of 8 samples a cycle.
 
-![rast_top placement, run p5 (placeholder tile view)](runs/pictures/top_place_r1.png)
+![rast_top placement, run p6 (placeholder tile of the real size)](runs/pictures/top_place_r2.png)
 
-The design is **not signed off**. Both levels are placed at 943 ps; neither
-meets timing yet.
+The design is **not signed off**. Both levels are placed at 943 ps and have
+clock trees; neither meets timing yet, and neither is routed.
 
 ## Targets and results
 
-Figures name the run that made them (runs/runs.rst). Run t3r read commit
-cb3d2bb, which holds the tile's RTL as it is at the head of this branch. Run
-p5 read commit a6aa865; the top's ingress and queue have been retimed since.
-Bench figures are from `signoff run --only lock,design,bench` at the head.
+Figures name the run that made them (runs/runs.rst). The tile's runs t6 read
+commit eba5aca; the head adds one tile change since (de6592a, the input beat
+register without its clock gate), placed in no run yet. Run p6 read the top's
+RTL of the head with a placeholder tile view of the tile's real size (143.1
+um). Bench figures are from `signoff run --only lock,design,bench` at the head.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -29,16 +30,16 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 | block stamps tested per 1,000 cycles | >= 16000 | 16000 | signoff bench, rast_top | met |
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | signoff bench, rast_top | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
-| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 86,944 synthesized at 8 samples | t3r | open against the plan |
-| top size | 15,000 cells planned | 35,719 synthesized | p5 | open |
-| setup slack at SS, tile | >= 0 | -227.1 ps at placement | t3r | open |
-| setup slack at SS, top | >= 0 | -768.4 ps at placement | p5 | open |
-| hold at FF | >= 0 | +21.1 ps tile, +6.9 ps top (ideal clocks) | t3r, p5 | not judged (no tree) |
-| SLVT share | <= 28% | 3.9% tile, 0% top | t3r, p5 | met at placement |
-| RVT share | >= 30% | 11.7% tile, 44.9% top | t3r, p5 | open (recovery not run) |
-| top outline | 1.3:1, channels <= 10 um | 1.3005, 9.984 um | p5 | met with placeholder |
+| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 85,756 synthesized at 8 samples | t6 | open against the plan |
+| top size | 15,000 cells planned (ceiling 45,000) | 33,355 synthesized | p6 | open against the plan |
+| setup slack at SS, tile | >= 0 | -76.1 ps at placement; -75.0 ps after the tree's repair, on a path removed since | t6 | open |
+| setup slack at SS, top | >= 0 | -839.8 ps at placement, on scan-port paths timed at the functional period | p6 | open |
+| hold at FF | >= 0 | +20.8 ps tile at placement (ideal clocks); top not repaired after its tree | t6, p6 | not judged |
+| SLVT share | <= 28% | 18.4% tile, 0% top | t6, p6 | met at placement |
+| RVT share | >= 30% | 12.9% tile, 63.8% top | t6, p6 | open at the tile (recovery not run) |
+| top outline | 1.3:1, channels <= 10 um | 1.3003, 9.984 um (622.5 x 809.5 um core) | p6 | met with the placeholder |
 | static IR drop | <= 3% a rail | not run | | open |
-| pin order on the south edge | the pin-order file | 568 pins match | p5 | met |
+| pin order on the south edge | the pin-order file | 568 pins match | p6 | met |
 
 ## What is closed
 
@@ -52,40 +53,44 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
   runs f1 in runs/runs.rst).
 - Unit benches of setup, descent and stamp, and the top's own bench; the
   latency test (33 of 36 cycles).
-- Flows of both levels through detailed placement, with clock gating and its
-  test-enable reconnection, scan flops, tile scan chains, square tile at 60%,
-  the 1.3:1 top with channel fences, the pin-order file and its checker, and
-  the top's M6 straps at 21.6 um over the tiles.
-- `signoff run --early` passes sdc, constrained and exceptions on the top's
-  synthesized netlist.
-- The scan flush test (`make scan-flush`, not in `make test`) passes on the
-  placed tile: 4 chains, each shift delay equal to its length, 42 clock gates
-  with their test enable (run t3d).
-- Layout checks of each level (`make checks-tile`, `make checks-top`, not in
-  `make test`): Vt mix, utilization over the core less the tiles, pin order,
-  tile pin sides, and clock insertion across the tile boundary (run t3c).
-- The four-state reset check (`make xcheck`, not in `make test`): on generic
-  netlists of the RTL in Icarus, no control output of the tile, of the top
-  or of the top's 16 tiles is unknown after reset (run t3x).
+- The tile's timing at placement went from -269.5 ps (t2) to -76.1 ps (t6):
+  carry-save stamp rows, registered reset copies, one-hot operand selects in
+  the descent, the root rows selected by the signs of A and B, and the
+  descent's adders mapped in SLVT by synthesis (runs t3s, t3r, t4, t5, t6).
+- Tile flow stages from synthesis to views (tree, global route with a
+  congestion map, detailed route, finish with GDS, views one corner a
+  session, ECO), each redone when the content of its inputs changes.
+- Top flow through placement, scan and clock tree at the real tile size: 20
+  chains, 16 of them through the four tiles of a column with 64 lock-up
+  latches; the tile clock gates balanced against the tiles' insertion; the
+  falling-edge hop into every tile checked (+263.4 ps least margin at SS).
+- Own checks, each seen to fail on a bad input: the scan flush test on the
+  placed tile (run t3d), the four-state reset check of both levels (run t3x),
+  layout checks of Vt mix, utilization, pin order and tile clock offsets
+  (run t3c), and a flat timing script for both levels' final netlists.
+- `signoff run --early` passes sdc, constrained and exceptions on the placed
+  tile and on the top's synthesized netlist.
 
 ## What is open
 
-- Timing: at placement (t3r) the tile misses 943 ps by 227 ps on the rst_n
-  port, and the descent by 183 ps (the child rows' carry-propagate adds
-  behind the pick select, and the root rows behind the signs of A and B;
-  runs/t3r_region.rst), and the stamp tester's first-sample select by
-  166 ps. The top's ingress was retimed in RTL and is not yet
-  placed again.
+- Timing, tile: both stages of the descent miss by about 70 ps at placement
+  (t6). The next step is a conservative reduced-precision child test, which
+  also cuts the descent's area; it needs its own review row and proof.
+- Timing, top: the flow times scan ports at the functional period and the
+  rst_n bound from the tree's mean arrival (p6); both need constraints work
+  before repair after the tree can act. Hold repair after the tree is taken
+  out until the top's chains are stitched by clock branch.
+- Routing, top: the first global route overflows over the tiles (144,473,
+  vertical on M5 and M7) with the placeholder view, which blocks M1 to M5.
+  DR-13 stays open.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing). STAMP_SAMPLES is 8, the size nearest the plan.
 - A one-cycle loss in the descent when a dead-end child follows the first
-  surviving region, seen by the walk unit bench and not yet fixed; the top
-  bench's markers are spaced so that it does not fall in their window.
-- Not built: clock trees, routing, GDS, hand-off views (LEF, Liberty,
-  netlist, SPEF), the top's scan chains through the tiles with lock-up
-  latches, Vt recovery and leakage report, IR drop, flat timing, the scan
-  flush test of the top and of both final netlists, four-state simulation of
-  the final netlists, and gate-level simulation.
+  surviving region, seen by the walk unit bench and not yet fixed.
+- Not yet done: a routed tile of the head RTL, its views, GDS and whole
+  sign-off; the top's detailed route, GDS and whole sign-off; flat timing;
+  IR drop; leakage recovery and its report; the scan flush of the top and of
+  both final netlists; gate-level simulation.
 - The items above stand in signoff/pending.
 
 ## Tools
@@ -102,8 +107,10 @@ make test
 ```
 
 It runs the model tests, the vector check, lint, the unit benches, the latency
-test, `signoff run --only` on both levels, the tile flow through placement, and
-`signoff run --early` on the placed tile and on the top's synthesized netlist.
+test, the four-state reset check, `signoff run --only` on both levels, the tile
+flow through placement, `signoff run --early` on the placed tile, the scan flush
+test of the placed tile, the top's synthesis and `signoff run --early` on its
+netlist.
 `.ci/run` calls it.
 
 ## Layout of the repository
