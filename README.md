@@ -119,10 +119,10 @@ netlist.
 | --- | --- |
 | rtl/ | SystemVerilog: common/, tile/, top/ |
 | model/ | reference model and vector generators |
-| tb/, tests/ | sign-off benches; unit benches, latency test, generated vectors in tests/cases/ |
+| tb/, tests/ | sign-off benches; unit benches, latency test, scan flush test (tests/scan/), four-state reset check (tests/xcheck/), generated vectors in tests/cases/ |
 | constraints/ | SDC of each level, modes func and shift |
 | flow/ | flow settings and hook scripts: common/, tile/, top/ |
-| scripts/ | flow entry points and the pin-order script |
+| scripts/ | flow entry points, the pin-order script, flat timing, layout checks (scripts/checks/) |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | doc/ | specification, plan, review, integration notes |
 | runs/ | run table, run records, pictures |
