@@ -12,7 +12,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
 .PHONY: test model vectors lint unit latency function early-tile early-top \
         tile-place top-synth top-place scan-flush scan-flush-top checks-tile checks-top \
-        xcheck clean
+        xcheck vt-selftest clean
 
 # everything CI runs
 test: model vectors lint unit latency function tile-place early-tile top-synth early-top
@@ -41,6 +41,14 @@ latency:
 XCHECK_ARGS ?=
 xcheck:
 	$(PYTHON) tests/xcheck/run.py --tile-rtl "$(TILE_RTL)" --top-rtl "$(TOP_RTL)" $(XCHECK_ARGS)
+
+# self-test of the Vt recovery stage: the leakage report refuses summaries
+# with a section missing; with VT_SELFTEST_DB (a tile database in the tile
+# flow's results folder, e.g. 4_cts.odb) the recovery refuses a forced
+# negative setup margin (tests/vt/selftest.py); not in test
+VT_SELFTEST_DB ?=
+vt-selftest:
+	$(PYTHON) tests/vt/selftest.py $(if $(VT_SELFTEST_DB),--db $(VT_SELFTEST_DB))
 
 # sign-off checks that need only the sources
 function:

@@ -1,0 +1,169 @@
+# Leakage and Vt mix of one database, per partition: one flow stage (make run
+# RUN_SCRIPT=..., scripts/vt_recovery.sh), run before and after the Vt
+# recovery. The requirements ask for leakage at TT; SS is given for
+# reference. flow/common/vt_leakage_table.py joins two summaries into the
+# report.
+#
+# A partition is a cell's first hierarchy level (a unit of the tile, or of
+# the top); cells at the top of the hierarchy count under "(top)". Logic cells
+# count as the flow's Vt report counts them (flow/common/vt_report.tcl):
+# physical-only cells and taps are left out. Hardened blocks count apart, as
+# "(macros)", with the leakage of their own view where one is loaded.
+# Leakage is the kit's state-dependent leakage under the timer's default
+# activity, with the database's SDC read for its clocks.
+#
+# Environment:
+#   VT_LEAKAGE_DB            database, in RESULTS_DIR
+#   VT_LEAKAGE_SDC           its SDC, in RESULTS_DIR (default: the database's stem .sdc)
+#   VT_LEAKAGE_SUMMARY       summary to write
+#   VT_LEAKAGE_TYPICAL_LIBS  Liberty at TT (default: the platform's TC_NLDM_LIB_FILES)
+#   VT_LEAKAGE_SLOW_LIBS     Liberty at SS (default: the design's SLOW_LIB_FILES)
+#
+# Summary lines, tab separated, each section in this order and closed by "end":
+#   design NAME / database FILE
+#   mix PARTITION R L SL OTHER          (logic cells by flavour)
+#   leakage PARTITION TYPICAL_W SLOW_W  (one line a partition)
+#   total CELLS R L SL OTHER TYPICAL_W SLOW_W
+#   end
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+proc vtl_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  if { $default eq "" } {
+    error "vt_leakage: $name is not set"
+  }
+  return $default
+}
+
+proc vtl_read_libraries { } {
+  define_corners typical slow
+  foreach lib [vtl_env VT_LEAKAGE_TYPICAL_LIBS $::env(TC_NLDM_LIB_FILES)] {
+    read_liberty -corner typical $lib
+  }
+  foreach lib [vtl_env VT_LEAKAGE_SLOW_LIBS $::env(SLOW_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+}
+
+proc vtl_load { } {
+  source_env_var_if_exists PLATFORM_TCL
+  vtl_read_libraries
+  set db [vtl_env VT_LEAKAGE_DB ""]
+  read_db $::env(RESULTS_DIR)/$db
+  read_sdc $::env(RESULTS_DIR)/[vtl_env VT_LEAKAGE_SDC [file rootname $db].sdc]
+  return $db
+}
+
+proc vtl_partition { inst } {
+  if { [[$inst getMaster] isBlock] } {
+    return (macros)
+  }
+  # the name up to its first hierarchy divider; an escaped divider (\/, as in
+  # the clock tree's buffer names) belongs to the name
+  if { [regexp {^((?:[^/\\]|\\.)*)/} [$inst getName] -> first] } {
+    return $first
+  }
+  return (top)
+}
+
+proc vtl_flavour { master } {
+  if { [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour] } {
+    return $flavour
+  }
+  return other
+}
+
+proc vtl_counted { inst } {
+  set master [$inst getMaster]
+  return [expr { ![$inst isPhysicalOnly] && ![string match TAPCELL* [$master getName]] }]
+}
+
+proc vtl_add { table key field amount } {
+  upvar 1 $table rows
+  if { ![dict exists $rows $key] } {
+    dict set rows $key [dict create R 0 L 0 SL 0 other 0 typical 0.0 slow 0.0]
+  }
+  dict set rows $key $field [expr { [dict get $rows $key $field] + $amount }]
+}
+
+# cells counted in the mix, from the database
+proc vtl_count_db { block } {
+  set count 0
+  foreach inst [$block getInsts] {
+    incr count [vtl_counted $inst]
+  }
+  return $count
+}
+
+# the counted cells as {timer instance, partition, flavour}: walks the timer's
+# instances (a lookup by name is a search of the whole block); each counted
+# cell must be found there, or the summary is refused
+proc vtl_cells { block } {
+  set cells {}
+  foreach sta_inst [get_cells -hierarchical *] {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if { $inst ne "NULL" && [vtl_counted $inst] } {
+      lappend cells [list $sta_inst [vtl_partition $inst] [vtl_flavour [$inst getMaster]]]
+    }
+  }
+  set expected [vtl_count_db $block]
+  if { [llength $cells] != $expected } {
+    error "vt_leakage: the timer holds [llength $cells] of the $expected counted cells"
+  }
+  return $cells
+}
+
+# one corner at a time: the timer propagates activity again whenever the
+# corner of a power query changes
+proc vtl_collect { block } {
+  set rows [dict create]
+  set cells [vtl_cells $block]
+  foreach row $cells {
+    lassign $row sta_inst key flavour
+    vtl_add rows $key $flavour 1
+  }
+  foreach corner {typical slow} {
+    set scene [sta::find_scene $corner]
+    foreach row $cells {
+      lassign $row sta_inst key
+      vtl_add rows $key $corner [lindex [sta::instance_power $sta_inst $scene] 2]
+    }
+  }
+  return $rows
+}
+
+proc vtl_write { path design db rows } {
+  set out [open $path w]
+  puts $out "design\t$design"
+  puts $out "database\t$db"
+  set total [dict create R 0 L 0 SL 0 other 0 typical 0.0 slow 0.0]
+  foreach key [lsort [dict keys $rows]] {
+    set row [dict get $rows $key]
+    puts $out [join [list mix $key [dict get $row R] [dict get $row L] [dict get $row SL] [dict get $row other]] \t]
+    dict for {field value} $row {
+      dict set total $field [expr { [dict get $total $field] + $value }]
+    }
+  }
+  foreach key [lsort [dict keys $rows]] {
+    set row [dict get $rows $key]
+    puts $out [join [list leakage $key [format %.6e [dict get $row typical]] [format %.6e [dict get $row slow]]] \t]
+  }
+  set cells [expr { [dict get $total R] + [dict get $total L] + [dict get $total SL] + [dict get $total other] }]
+  puts $out [join [list total $cells [dict get $total R] [dict get $total L] [dict get $total SL] [dict get $total other] \
+    [format %.6e [dict get $total typical]] [format %.6e [dict get $total slow]]] \t]
+  puts $out end
+  close $out
+}
+
+set started [clock seconds]
+set db_name [vtl_load]
+set block [ord::get_db_block]
+set rows [vtl_collect $block]
+if { [dict size $rows] == 0 } {
+  error "vt_leakage: no logic cells in $db_name"
+}
+vtl_write [vtl_env VT_LEAKAGE_SUMMARY ""] [$block getName] $db_name $rows
+puts "vt_leakage: $db_name summarized in [expr { [clock seconds] - $started }] s"

@@ -1,0 +1,632 @@
+# Leakage recovery by Vt swap: one flow stage, run on a database after the
+# clock tree or after routing (make run RUN_SCRIPT=..., scripts/vt_recovery.sh).
+#
+# Reads the database at the slow and the fast corner with its parasitics, then
+# moves logic cells one flavour slower (SLVT to LVT, LVT to RVT) in order of
+# setup slack, most slack first. Registers, clock gates and every cell on a
+# clock net (tree buffers, dummy loads) keep their flavour (design review
+# DR-11). Flavours share their footprint, so a swap is a master swap: no cell
+# moves and a routed database needs no new routing, only a new GDS.
+#
+# A swap is kept only while, at every timing endpoint, setup slack stays at
+# or above the lower of its slack on entry and the setup margin, and hold
+# slack at or above the lower of its slack on entry and the hold margin.
+# Recovery stops when RVT reaches the floor plus its margin, or when no cell
+# can move. Timing is then updated in full at both corners, and the database
+# is written only if neither corner got worse than it was on entry.
+#
+# Environment:
+#   VT_RECOVER_IN          database to read, in RESULTS_DIR (4_cts.odb, 5_route.odb)
+#   VT_RECOVER_SDC         its SDC, in RESULTS_DIR (default: the database's stem .sdc)
+#   VT_RECOVER_OUT         database to write, in RESULTS_DIR; its SDC is copied beside it
+#   VT_RECOVER_PARASITICS  placement, global_route, spef or extract
+#   VT_RECOVER_SPEF        the SPEF to read at both corners (spef only)
+#   VT_RECOVER_REPORT      summary to write (sections: settings, entry, recovery, exit, verdict)
+#   VT_RECOVER_SETUP_MARGIN_PS, VT_RECOVER_HOLD_MARGIN_PS, VT_RECOVER_RVT_MARGIN_PCT
+#                          override the margins below (tests force them negative)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(COMMON_FLOW)/vt_assign.tcl
+source $::env(COMMON_FLOW)/vt_report.tcl
+
+proc vtr_setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc vtr_require { name } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "vt_recover: $name is not set"
+  }
+  return $::env($name)
+}
+
+# Setup margin at SS, ps: the flow's slack on these estimates came within
+# 25 ps of sign-off's extracted slack (the sign-off tool's closing notes).
+set ::vtr_setup_margin [vtr_setting VT_RECOVER_SETUP_MARGIN_PS 25.0]
+# Hold margin at FF, ps: flat timing read hold inside a block 4 to 6 ps worse
+# than the block timed alone (the same notes, ASAP7 at size).
+set ::vtr_hold_margin [vtr_setting VT_RECOVER_HOLD_MARGIN_PS 6.0]
+# Slack one swap is taken to cost at SS, ps: LVT to RVT adds 6.6 (NAND2x1),
+# 9.6 (BUFx2), 10.3 (AO21x1) and 10.4 (XOR2x1) ps at the kit's third slew and
+# load index. A cell moves only with this much slack above the margin.
+set ::vtr_swap_cost 10.0
+# RVT floor, percent of logic cells: the requirements' Vt mix.
+set ::vtr_rvt_floor_pct 30.0
+# RVT margin, points: later stages add LVT cells (repair and hold buffers
+# after routing) that dilute the share; 2 points is 1,850 cells on the tile.
+set ::vtr_rvt_margin_pct [vtr_setting VT_RECOVER_RVT_MARGIN_PCT 2.0]
+# Cells a batch: each batch costs at least one new parasitics estimate and a
+# full update at two corners, about 40 s on the tile (run t3v).
+set ::vtr_batch_size 4000
+
+# ---------------------------------------------------------------- loading
+
+proc vtr_db_stem { file } {
+  return [file rootname [file tail $file]]
+}
+
+proc vtr_read_parasitics { mode } {
+  switch -- $mode {
+    placement {
+      # the clock tree stage's clock wire estimate (M5, where the trunks run)
+      source $::env(COMMON_FLOW)/cts_pre.tcl
+      estimate_parasitics -placement
+    }
+    global_route {
+      estimate_parasitics -global_routing
+    }
+    spef {
+      set spef [vtr_require VT_RECOVER_SPEF]
+      # ASAP7 has one extraction rule set: the same SPEF serves both corners
+      read_spef -corner slow $spef
+      read_spef -corner fast $spef
+    }
+    extract {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      set spef $::env(RESULTS_DIR)/[vtr_db_stem $::env(VT_RECOVER_OUT)].spef
+      write_spef $spef
+      read_spef -corner slow $spef
+      read_spef -corner fast $spef
+    }
+    default {
+      error "vt_recover: VT_RECOVER_PARASITICS is '$mode', expected placement, global_route, spef or extract"
+    }
+  }
+}
+
+# A master swap drops the parasitics of the cell's nets in the timer (seen
+# on this build: 200 swaps left 245 more drivers unannotated and hold 6.8 ps
+# too good). They are estimated or read again after every set of swaps,
+# before slack is read.
+proc vtr_refresh { } {
+  if { $::vtr_parasitics eq "extract" } {
+    set spef $::env(RESULTS_DIR)/[vtr_db_stem $::env(VT_RECOVER_OUT)].spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  } else {
+    vtr_read_parasitics $::vtr_parasitics
+  }
+}
+
+# ---------------------------------------------------------------- timing
+
+# worst and total slack of the check that binds at each corner
+proc vtr_figures { } {
+  return [dict create \
+    wns [worst_slack -corner slow -max] tns [total_negative_slack -corner slow -max] \
+    whs [worst_slack -corner fast -min] ths [total_negative_slack -corner fast -min]]
+}
+
+# every endpoint with its setup and hold slack, worst over both corners
+proc vtr_endpoint_slacks { } {
+  set rows {}
+  foreach pin [sta::endpoints] {
+    lappend rows [list $pin [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  return $rows
+}
+
+# endpoints that broke the keep rule against their slack on entry, as
+# {pin check} with check max (setup) or min (hold)
+proc vtr_regressions { entry } {
+  set regressed {}
+  foreach row $entry {
+    lassign $row pin entry_setup entry_hold
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if { $setup < min($entry_setup, $::vtr_setup_margin) } {
+      lappend regressed [list $pin max $entry_setup $setup]
+    }
+    if { $hold < min($entry_hold, $::vtr_hold_margin) } {
+      lappend regressed [list $pin min $entry_hold $hold]
+    }
+  }
+  return $regressed
+}
+
+# names of the cells on the worst path of the check into an endpoint, and
+# of the cells that drive them (a slower driver's slew reaches its load's
+# other arcs, so a failing path can slow without passing the swapped cell)
+proc vtr_path_neighbours { pin check } {
+  set names [dict create]
+  set path [lindex [find_timing_paths -to $pin -path_delay $check -group_path_count 1] 0]
+  if { $path eq "" } {
+    return $names
+  }
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if { [get_property $point_pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$point_pin instance]]
+    dict set names [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+        dict set names [[[$net getFirstOutput] getInst] getName] 1
+      }
+    }
+  }
+  return $names
+}
+
+# the endpoint's cell of the worst path of the check into it
+proc vtr_endpoint_inst { pin check } {
+  set path [lindex [find_timing_paths -to $pin -path_delay $check -group_path_count 1] 0]
+  if { $path eq "" } {
+    return NULL
+  }
+  set point_pin [get_property [lindex [get_property $path points] end] pin]
+  if { [get_property $point_pin is_port] } {
+    set point_pin [get_property [lindex [get_property $path points] end-1] pin]
+  }
+  return [sta::sta_to_db_inst [$point_pin instance]]
+}
+
+# names of the cells in an endpoint's fanin cone, back to the registers and
+# ports, clock nets left out: every cell whose slew can reach the endpoint
+proc vtr_fanin_cone { pin check } {
+  set names [dict create]
+  set inst [vtr_endpoint_inst $pin $check]
+  set queue [expr { $inst eq "NULL" ? {} : [list $inst] }]
+  for { set next 0 } { $next < [llength $queue] } { incr next } {
+    set inst [lindex $queue $next]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || [dict exists $names [[$driver getInst] getName]] } {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      dict set names [$driver_inst getName] 1
+      if { ![[$driver_inst getMaster] isSequential] } {
+        lappend queue $driver_inst
+      }
+    }
+  }
+  return $names
+}
+
+# swaps of the batch near the regressed endpoints: on or beside their worst
+# paths (scope path), or anywhere in their fanin cones (scope cone)
+proc vtr_suspects { kept regressed scope } {
+  set names [dict create]
+  foreach row $regressed {
+    if { $scope eq "path" } {
+      set near [vtr_path_neighbours {*}[lrange $row 0 1]]
+    } else {
+      set near [vtr_fanin_cone {*}[lrange $row 0 1]]
+    }
+    set names [dict merge $names $near]
+  }
+  set suspects {}
+  foreach row $kept {
+    if { [dict exists $names [lindex $row 0]] } {
+      lappend suspects $row
+    }
+  }
+  return $suspects
+}
+
+# failing endpoints (slack below zero) of each check
+proc vtr_failing { } {
+  set setup 0
+  set hold 0
+  foreach pin [sta::endpoints] {
+    if { [get_property $pin slack_max] < 0.0 } {
+      incr setup
+    }
+    if { [get_property $pin slack_min] < 0.0 } {
+      incr hold
+    }
+  }
+  return [list $setup $hold]
+}
+
+# ---------------------------------------------------------------- cells
+
+proc vtr_clock_insts { block } {
+  set insts [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      dict set insts [[$iterm getInst] getName] 1
+    }
+  }
+  return $insts
+}
+
+proc vtr_slower_flavour { flavour } {
+  return [dict get {SL L L R R {}} $flavour]
+}
+
+# the master one flavour slower, or NULL when it is not loaded at both
+# corners; looked up once a master
+proc vtr_slower_master { master } {
+  set name [$master getName]
+  if { ![info exists ::vtr_next_master($name)] } {
+    set ::vtr_next_master($name) [vtr_find_slower_master $name]
+  }
+  return $::vtr_next_master($name)
+}
+
+proc vtr_find_slower_master { name } {
+  set flavour [vt_flavour $name]
+  if { $flavour eq "" || [vtr_slower_flavour $flavour] eq "" } {
+    return NULL
+  }
+  regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_[vtr_slower_flavour $flavour] target
+  set target_master [[ord::get_db] findMaster $target]
+  if { $target_master eq "NULL" || [llength [get_lib_cells -quiet */$target]] < 2 } {
+    return NULL
+  }
+  return $target_master
+}
+
+proc vtr_fixed_flavour { inst clock_insts } {
+  set master [$inst getMaster]
+  return [expr { [$inst isPhysicalOnly] || [$master isBlock] || [$master isSequential]
+    || [string match ICG* [$master getName]] || [$inst isDoNotTouch]
+    || [dict exists $clock_insts [$inst getName]] }]
+}
+
+# movable cells: name -> {dbInst, output pins in the timer}
+proc vtr_movable_cells { block } {
+  set clock_insts [vtr_clock_insts $block]
+  set cells [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [vtr_fixed_flavour $inst $clock_insts] } {
+      continue
+    }
+    set name [$inst getName]
+    if { [dict exists $cells $name] } {
+      dict lappend cells $name $pin
+    } else {
+      dict set cells $name [list $inst $pin]
+    }
+  }
+  return $cells
+}
+
+# worst setup slack through a cell: the lowest at its outputs
+proc vtr_cell_slack { pins } {
+  set worst 1e30
+  foreach pin $pins {
+    set worst [expr { min($worst, [get_property $pin slack_max]) }]
+  }
+  return $worst
+}
+
+# ---------------------------------------------------------------- recovery
+
+# candidates as {name inst slack next_master}, most slack first
+proc vtr_candidates { cells blocked } {
+  set rows {}
+  set floor [expr { $::vtr_setup_margin + $::vtr_swap_cost }]
+  dict for {name info} $cells {
+    if { [dict exists $blocked $name] } {
+      continue
+    }
+    set inst [lindex $info 0]
+    set next [vtr_slower_master [$inst getMaster]]
+    if { $next eq "NULL" } {
+      continue
+    }
+    set slack [vtr_cell_slack [lrange $info 1 end]]
+    if { $slack >= $floor } {
+      lappend rows [list $name $inst $slack $next]
+    }
+  }
+  return [lsort -real -decreasing -index 2 $rows]
+}
+
+# how many cells of one slack value a batch may take: cells of equal slack are
+# taken to share their worst path, which affords one swap per swap cost
+proc vtr_path_allowance { slack } {
+  if { $slack >= 1e29 } {
+    return $::vtr_batch_size
+  }
+  return [expr { max(1, int(($slack - $::vtr_setup_margin) / $::vtr_swap_cost)) }]
+}
+
+# the next batch: at most vtr_batch_size cells, at most rvt_needed of them
+# going to RVT, and each worst path within its allowance
+proc vtr_pick_batch { candidates rvt_needed } {
+  set batch {}
+  set per_slack [dict create]
+  set to_rvt 0
+  foreach row $candidates {
+    if { [llength $batch] >= $::vtr_batch_size } {
+      break
+    }
+    set key [format %.2f [lindex $row 2]]
+    set taken [expr { [dict exists $per_slack $key] ? [dict get $per_slack $key] : 0 }]
+    if { $taken >= [vtr_path_allowance [lindex $row 2]] } {
+      continue
+    }
+    set goes_rvt [expr { [vt_flavour [[lindex $row 3] getName]] eq "R" }]
+    if { $goes_rvt && $to_rvt >= $rvt_needed } {
+      continue
+    }
+    dict set per_slack $key [expr { $taken + 1 }]
+    incr to_rvt $goes_rvt
+    lappend batch $row
+  }
+  return $batch
+}
+
+# swaps a batch; returns {name inst old_master slack} for each swap
+proc vtr_apply { batch } {
+  set applied {}
+  foreach row $batch {
+    lassign $row name inst slack next
+    lappend applied [list $name $inst [$inst getMaster] $slack]
+    $inst swapMaster $next
+  }
+  return $applied
+}
+
+proc vtr_revert { applied blocked_var } {
+  upvar 1 $blocked_var blocked
+  foreach row $applied {
+    lassign $row name inst old
+    $inst swapMaster $old
+    dict set blocked $name 1
+  }
+}
+
+# reverts swaps of the batch that left their own cell below the setup margin
+proc vtr_revert_below_margin { applied cells blocked_var } {
+  upvar 1 $blocked_var blocked
+  set kept {}
+  set undone {}
+  foreach row $applied {
+    if { [vtr_cell_slack [lrange [dict get $cells [lindex $row 0]] 1 end]] < $::vtr_setup_margin } {
+      lappend undone $row
+    } else {
+      lappend kept $row
+    }
+  }
+  if { [llength $undone] > 0 } {
+    vtr_revert $undone blocked
+    vtr_refresh
+  }
+  return $kept
+}
+
+# reverts swaps of the batch until no endpoint regresses: first those on or
+# beside the regressed endpoints' worst paths, else those in their fanin
+# cones, else the half with least slack
+proc vtr_settle { kept entry blocked_var } {
+  upvar 1 $blocked_var blocked
+  set kept [lsort -real -increasing -index 3 $kept]
+  set undone 0
+  while { [llength [set regressed [vtr_regressions $entry]]] > 0 } {
+    if { [llength $kept] == 0 } {
+      error "vt_recover: endpoints regress with every swap of the batch undone"
+    }
+    set suspects [vtr_suspects $kept $regressed path]
+    if { [llength $suspects] == 0 } {
+      set suspects [vtr_suspects $kept $regressed cone]
+    }
+    if { [llength $suspects] == 0 } {
+      set half [expr { ([llength $kept] + 1) / 2 }]
+      set suspects [lrange $kept 0 [expr { $half - 1 }]]
+    }
+    vtr_note "[llength $regressed] endpoint checks regressed; [llength $suspects] of [llength $kept] swaps undone"
+    foreach row [lrange $regressed 0 2] {
+      lassign $row pin check was now
+      vtr_note [format "    %s %s: %.3f ps on entry, %.3f ps now" [get_full_name $pin] $check $was $now]
+    }
+    vtr_revert $suspects blocked
+    vtr_refresh
+    incr undone [llength $suspects]
+    set kept [vtr_without $kept $suspects]
+  }
+  return [list $kept $undone]
+}
+
+proc vtr_without { rows removed } {
+  set gone [dict create]
+  foreach row $removed {
+    dict set gone [lindex $row 0] 1
+  }
+  set rest {}
+  foreach row $rows {
+    if { ![dict exists $gone [lindex $row 0]] } {
+      lappend rest $row
+    }
+  }
+  return $rest
+}
+
+proc vtr_count_rvt { block } {
+  return [dict get [vt_mix $block] R]
+}
+
+proc vtr_logic_cells { block } {
+  set mix [vt_mix $block]
+  return [expr { [dict get $mix R] + [dict get $mix L] + [dict get $mix SL] + [dict get $mix other] }]
+}
+
+# a progress line with the seconds since the stage started
+proc vtr_note { text } {
+  puts $::vtr_log [format "  %5d s  %s" [expr { [clock seconds] - $::vtr_started }] $text]
+  flush $::vtr_log
+}
+
+# one batch: pick, swap, check, revert; returns the swaps kept and undone
+proc vtr_round { cells entry rvt_needed blocked_var } {
+  upvar 1 $blocked_var blocked
+  set candidates [vtr_candidates $cells $blocked]
+  set batch [vtr_pick_batch $candidates $rvt_needed]
+  vtr_note "[llength $candidates] candidates, [llength $batch] picked"
+  if { [llength $batch] == 0 } {
+    return {}
+  }
+  set applied [vtr_apply $batch]
+  vtr_refresh
+  set kept [vtr_revert_below_margin $applied $cells blocked]
+  set below [expr { [llength $applied] - [llength $kept] }]
+  vtr_note "$below swaps under the setup margin undone"
+  lassign [vtr_settle $kept $entry blocked] kept undone
+  vtr_note "$undone swaps undone for endpoints"
+  return [list [llength $applied] [llength $kept] $below $undone]
+}
+
+proc vtr_recover { block cells entry log } {
+  set target [expr { int(ceil(($::vtr_rvt_floor_pct + $::vtr_rvt_margin_pct) / 100.0 * [vtr_logic_cells $block])) }]
+  set blocked [dict create]
+  set round 0
+  while { [set rvt [vtr_count_rvt $block]] < $target } {
+    set result [vtr_round $cells $entry [expr { $target - $rvt }] blocked]
+    if { [llength $result] == 0 } {
+      puts $log "round [incr round]: no cell can move; RVT $rvt of target $target"
+      return stopped
+    }
+    lassign $result tried kept below undone
+    puts $log [format "round %d: %d swaps tried, %d kept, %d under the setup margin, %d undone for endpoints; RVT %d of target %d" \
+      [incr round] $tried $kept $below $undone [vtr_count_rvt $block] $target]
+    flush $log
+  }
+  puts $log "RVT target $target reached"
+  return reached
+}
+
+# ---------------------------------------------------------------- report
+
+proc vtr_put_mix { log label block } {
+  set mix [vt_mix $block]
+  set cells [vtr_logic_cells $block]
+  puts $log [format "%s: %d logic cells, RVT %d (%.2f%%), LVT %d (%.2f%%), SLVT %d (%.2f%%), other %d" \
+    $label $cells [dict get $mix R] [expr { 100.0 * [dict get $mix R] / $cells }] \
+    [dict get $mix L] [expr { 100.0 * [dict get $mix L] / $cells }] \
+    [dict get $mix SL] [expr { 100.0 * [dict get $mix SL] / $cells }] [dict get $mix other]]
+}
+
+proc vtr_put_figures { log label figures failing } {
+  puts $log [format "%s: setup at slow WNS %.1f ps TNS %.1f ps (%d failing endpoints); hold at fast WHS %.1f ps THS %.1f ps (%d failing endpoints)" \
+    $label [dict get $figures wns] [dict get $figures tns] [lindex $failing 0] \
+    [dict get $figures whs] [dict get $figures ths] [lindex $failing 1]]
+}
+
+# reasons one check got worse than on entry: its worst slack fell below the
+# lower of its entry value and zero, its total fell, or more endpoints fail
+proc vtr_worse_check { check worst total entry exit index entry_failing exit_failing } {
+  set reasons {}
+  if { [dict get $exit $worst] < min([dict get $entry $worst], 0.0) } {
+    lappend reasons "$check worst slack fell below its entry value"
+  }
+  if { [dict get $exit $total] < [dict get $entry $total] } {
+    lappend reasons "$check total negative slack fell below its entry value"
+  }
+  if { [lindex $exit_failing $index] > [lindex $entry_failing $index] } {
+    lappend reasons "more endpoints fail $check than on entry"
+  }
+  return $reasons
+}
+
+# reasons the result is worse than the entry, empty when it is not
+proc vtr_worse { entry exit entry_failing exit_failing } {
+  return [concat \
+    [vtr_worse_check "setup at slow" wns tns $entry $exit 0 $entry_failing $exit_failing] \
+    [vtr_worse_check "hold at fast" whs ths $entry $exit 1 $entry_failing $exit_failing]]
+}
+
+proc vtr_put_settings { log } {
+  puts $log "section settings"
+  puts $log "database $::env(VT_RECOVER_IN), parasitics $::env(VT_RECOVER_PARASITICS)"
+  puts $log [format "setup margin %.1f ps at slow, hold margin %.1f ps at fast, swap cost %.1f ps, RVT floor %.1f%% plus %.1f points, batch %d" \
+    $::vtr_setup_margin $::vtr_hold_margin $::vtr_swap_cost $::vtr_rvt_floor_pct $::vtr_rvt_margin_pct $::vtr_batch_size]
+}
+
+# ---------------------------------------------------------------- stage
+
+proc vtr_main { } {
+  set ::vtr_started [clock seconds]
+  set started $::vtr_started
+  set in [vtr_require VT_RECOVER_IN]
+  set out [vtr_require VT_RECOVER_OUT]
+  set sdc [vtr_setting VT_RECOVER_SDC [vtr_db_stem $in].sdc]
+  set log [open [vtr_require VT_RECOVER_REPORT] w]
+  set ::vtr_log $log
+  vtr_put_settings $log
+
+  load_design $in $sdc
+  set ::vtr_parasitics [vtr_require VT_RECOVER_PARASITICS]
+  vtr_read_parasitics $::vtr_parasitics
+  set block [ord::get_db_block]
+  if { [vtr_logic_cells $block] == 0 } {
+    error "vt_recover: no logic cells in $in"
+  }
+
+  puts $log "section entry"
+  set entry_figures [vtr_figures]
+  set entry_failing [vtr_failing]
+  vtr_put_figures $log entry $entry_figures $entry_failing
+  vtr_put_mix $log entry $block
+  set entry [vtr_endpoint_slacks]
+  set cells [vtr_movable_cells $block]
+  puts $log "[dict size $cells] movable cells, [llength $entry] endpoints; loaded in [expr { [clock seconds] - $started }] s"
+  flush $log
+
+  puts $log "section recovery"
+  set outcome [vtr_recover $block $cells $entry $log]
+
+  puts $log "section exit"
+  # full update at both corners: parasitics estimated or read again, every
+  # delay redone
+  vtr_refresh
+  sta::find_timing_cmd 1
+  set exit_figures [vtr_figures]
+  set exit_failing [vtr_failing]
+  vtr_put_figures $log exit $exit_figures $exit_failing
+  vtr_put_mix $log exit $block
+
+  puts $log "section verdict"
+  set reasons [vtr_worse $entry_figures $exit_figures $entry_failing $exit_failing]
+  if { [llength $reasons] > 0 } {
+    puts $log "REFUSED: [join $reasons {; }]; no database written"
+    close $log
+    error "vt_recover: refused: [join $reasons {; }]"
+  }
+  write_db $::env(RESULTS_DIR)/$out
+  if { ![file exists $::env(RESULTS_DIR)/$out] } {
+    error "vt_recover: $out was not written"
+  }
+  file copy -force $::env(RESULTS_DIR)/$sdc $::env(RESULTS_DIR)/[vtr_db_stem $out].sdc
+  puts $log "WRITTEN: $out ($outcome) in [expr { [clock seconds] - $started }] s"
+  close $log
+}
+
+vtr_main

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Self-test of the Vt recovery stage and its leakage report.
+
+Cases of the report (flow/common/vt_leakage_table.py), on the summaries in
+tests/cases/vt/ (written by hand for this test):
+  good          the three summaries give a report, exit 0
+  no_end        a leakage summary cut before its 'end' line is refused
+  no_total      a leakage summary without its 'total' line is refused
+  no_verdict    a recovery summary without its verdict section is refused
+  refused       a recovery summary that wrote no database is refused
+  bad_line      a leakage line that does not parse is refused
+
+With --db, one case of the recovery itself (flow/common/vt_recover.tcl, through
+scripts/vt_recovery.sh) on a database of the tile's flow:
+  negative_margin  the setup margin forced to -1000 ps lets swaps onto failing
+                   paths; the stage must exit non-zero, print REFUSED and
+                   write no database
+
+Each case prints PASS or FAIL with its name; the exit status is the count of
+failures.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests", "cases", "vt")
+TABLE = os.path.join(ROOT, "flow", "common", "vt_leakage_table.py")
+
+
+def read(name):
+    with open(os.path.join(CASES, name), encoding="utf-8") as handle:
+        return handle.read()
+
+
+def run_table(folder, before, after, recovery):
+    paths = {}
+    for name, text in (("before.tsv", before), ("after.tsv", after), ("recover.txt", recovery)):
+        paths[name] = os.path.join(folder, name)
+        with open(paths[name], "w", encoding="utf-8") as handle:
+            handle.write(text)
+    out = os.path.join(folder, "report.rst")
+    if os.path.exists(out):
+        os.remove(out)
+    result = subprocess.run(
+        [sys.executable, TABLE, "--before", paths["before.tsv"], "--after", paths["after.tsv"],
+         "--recovery", paths["recover.txt"], "--out", out, "--run", "selftest", "--commit", "selftest"],
+        capture_output=True, text=True, check=False)
+    return result, os.path.exists(out)
+
+
+def table_cases():
+    """(name, before, after, recovery, should pass, text expected in the output)"""
+    before, after, recovery = read("before.tsv"), read("after.tsv"), read("recover.txt")
+    refused = recovery.replace("WRITTEN: out.odb (reached) in 10 s", "REFUSED: setup TNS at slow fell below its entry value")
+    return [
+        ("good", before, after, recovery, True, "RVT"),
+        ("no_end", before, after.replace("end\n", ""), recovery, False, "section 'end' is missing"),
+        ("no_total", before.replace(before.splitlines()[-2] + "\n", ""), after, recovery, False,
+         "section 'total' is missing"),
+        ("no_verdict", before, after, recovery.split("section verdict")[0], False, "section 'verdict' is missing"),
+        ("refused", before, after, refused, False, "wrote no database"),
+        ("bad_line", before.replace("1.0e-6", "one"), after, recovery, False, "does not parse"),
+    ]
+
+
+def check_table(folder):
+    failures = 0
+    for name, before, after, recovery, should_pass, expected in table_cases():
+        result, written = run_table(folder, before, after, recovery)
+        output = result.stdout + result.stderr
+        passed = (result.returncode == 0) == should_pass and written == should_pass and expected in output
+        failures += not passed
+        state = "PASS" if passed else "FAIL"
+        print(f"{state} report case {name}: exit {result.returncode}, report written {written}, "
+              f"expected '{expected}' {'seen' if expected in output else 'not seen'}")
+    return failures
+
+
+def check_negative_margin(db, run):
+    env = dict(os.environ, VT_RECOVER_SETUP_MARGIN_PS="-1000")
+    out = f"{os.path.splitext(db)[0]}_selftest.odb"
+    results = os.path.join(ROOT, "build", "flow", "rast_tile", "results", "asap7", "rast_tile", "base")
+    target = os.path.join(results, out)
+    if os.path.exists(target):
+        os.remove(target)
+    result = subprocess.run(["bash", os.path.join(ROOT, "scripts", "vt_recovery.sh"), "tile", db, out,
+                             "placement", run], env=env, capture_output=True, text=True, check=False)
+    summary = os.path.join(ROOT, "build", "flow", "rast_tile", "vt", f"{run}_recover.txt")
+    refused = os.path.exists(summary) and "REFUSED" in open(summary, encoding="utf-8").read()
+    passed = result.returncode != 0 and refused and not os.path.exists(target)
+    state = "PASS" if passed else "FAIL"
+    print(f"{state} recovery case negative_margin: exit {result.returncode}, REFUSED in summary {refused}, "
+          f"database written {os.path.exists(target)}")
+    return int(not passed)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--db", help="tile database in the flow's results folder, for the recovery case")
+    parser.add_argument("--run", default="selftest", help="run name of the recovery case")
+    args = parser.parse_args()
+    with tempfile.TemporaryDirectory() as folder:
+        failures = check_table(folder)
+    if args.db:
+        failures += check_negative_margin(args.db, args.run)
+    else:
+        print("recovery case negative_margin not run: no --db given")
+    return failures
+
+
+if __name__ == "__main__":
+    sys.exit(main())
