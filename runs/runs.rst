@@ -44,4 +44,8 @@ t3x    both        435fdc7     four-state reset check on generic    3 of 3 cases
                                netlists of the RTL, in Icarus       outputs known from edge 2
                                                                     of reset (the top's tiles
                                                                     from edge 7)
+t3v    rast_tile   989f9cb     Vt recovery on t3b's 4_cts.odb and   RVT 13.2% -> 32.0%, TT
+                               5_1_grt.odb, leakage report          leakage -9.1% / -9.0%; no
+                                                                    endpoint worse; refusal
+                                                                    seen on a -1000 ps margin
 =====  ==========  ==========  ===================================  ==========================

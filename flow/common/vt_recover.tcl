@@ -99,8 +99,8 @@ proc vtr_read_parasitics { mode } {
 }
 
 # A master swap drops the parasitics of the cell's nets in the timer (seen
-# on this build: 200 swaps left 245 more drivers unannotated and hold 6.8 ps
-# too good). They are estimated or read again after every set of swaps,
+# on this build: 200 swaps left 245 more drivers unannotated and hold read
+# 6.8 ps low). They are estimated or read again after every set of swaps,
 # before slack is read.
 proc vtr_refresh { } {
   if { $::vtr_parasitics eq "extract" } {

@@ -35,7 +35,7 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 | setup slack at SS, top | >= 0 | -768.4 ps at placement | p5 | open |
 | hold at FF | >= 0 | +21.1 ps tile, +6.9 ps top (ideal clocks) | t3r, p5 | not judged (no tree) |
 | SLVT share | <= 28% | 3.9% tile, 0% top | t3r, p5 | met at placement |
-| RVT share | >= 30% | 11.7% tile, 44.9% top | t3r, p5 | open (recovery not run) |
+| RVT share | >= 30% | 11.7% tile, 44.9% top; 32.0% tile after the recovery stage on t3b's tree database | t3r, p5; t3v at 989f9cb | open (stage not yet in the tile flow) |
 | top outline | 1.3:1, channels <= 10 um | 1.3005, 9.984 um | p5 | met with placeholder |
 | static IR drop | <= 3% a rail | not run | | open |
 | pin order on the south edge | the pin-order file | 568 pins match | p5 | met |
@@ -63,6 +63,11 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 - Layout checks of each level (`make checks-tile`, `make checks-top`, not in
   `make test`): Vt mix, utilization over the core less the tiles, pin order,
   tile pin sides, and clock insertion across the tile boundary (run t3c).
+- The Vt recovery stage and its leakage and Vt report
+  (`scripts/vt_recovery.sh`, not yet called by the tile flow): on t3b's tree
+  database it took RVT from 13.2% to 32.0% and leakage at TT from 142.4 to
+  129.4 uW, with no endpoint worse than it found (run t3v). `make
+  vt-selftest` checks the report's refusals.
 - The four-state reset check (`make xcheck`, not in `make test`): on generic
   netlists of the RTL in Icarus, no control output of the tile, of the top
   or of the top's 16 tiles is unknown after reset (run t3x).
@@ -82,7 +87,7 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
   bench's markers are spaced so that it does not fall in their window.
 - Not built: clock trees, routing, GDS, hand-off views (LEF, Liberty,
   netlist, SPEF), the top's scan chains through the tiles with lock-up
-  latches, Vt recovery and leakage report, IR drop, flat timing, the scan
+  latches, IR drop, flat timing, the scan
   flush test of the top and of both final netlists, four-state simulation of
   the final netlists, and gate-level simulation.
 - The items above stand in signoff/pending.
