@@ -36,7 +36,7 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
 | setup slack at SS, top | >= 0 | -839.8 ps at placement, on scan-port paths timed at the functional period | p6 | open |
 | hold at FF | >= 0 | +20.8 ps tile at placement (ideal clocks); top not repaired after its tree | t6, p6 | not judged |
 | SLVT share | <= 28% | 18.4% tile, 0% top | t6, p6 | met at placement |
-| RVT share | >= 30% | 12.9% tile, 63.8% top | t6, p6 | open at the tile (recovery not run) |
+| RVT share | >= 30% | 12.9% tile, 63.8% top; 32.0% tile after the recovery stage on an earlier netlist's tree database | t6, p6; t3v | open at the tile (stage not yet in the tile flow) |
 | top outline | 1.3:1, channels <= 10 um | 1.3003, 9.984 um (622.5 x 809.5 um core) | p6 | met with the placeholder |
 | static IR drop | <= 3% a rail | not run | | open |
 | pin order on the south edge | the pin-order file | 568 pins match | p6 | met |
@@ -68,6 +68,9 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
   placed tile (run t3d), the four-state reset check of both levels (run t3x),
   layout checks of Vt mix, utilization, pin order and tile clock offsets
   (run t3c), and a flat timing script for both levels' final netlists.
+- Leakage recovery toward the RVT floor as a stage, with its leakage and Vt
+  report: on run t3b's tree database RVT went from 13.2% to 32.0% with no
+  endpoint worse, and leakage at TT from 142.4 to 129.4 uW (run t3v).
 - `signoff run --early` passes sdc, constrained and exceptions on the placed
   tile and on the top's synthesized netlist.
 
@@ -89,7 +92,7 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
   surviving region, seen by the walk unit bench and not yet fixed.
 - Not yet done: a routed tile of the head RTL, its views, GDS and whole
   sign-off; the top's detailed route, GDS and whole sign-off; flat timing;
-  IR drop; leakage recovery and its report; the scan flush of the top and of
+  IR drop; leakage recovery on a routed tile; the scan flush of the top and of
   both final netlists; gate-level simulation.
 - The items above stand in signoff/pending.
 
