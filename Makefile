@@ -15,7 +15,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
         scan-flush-top checks-tile checks-top xcheck vt-selftest clean
 
 # everything CI runs
-test: model vectors lint unit latency xcheck function tile-place early-tile scan-flush top-synth early-top
+test: model vectors lint unit latency xcheck vt-selftest function tile-place early-tile scan-flush top-synth early-top
 
 # reference model unit tests
 model:
