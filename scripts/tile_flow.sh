@@ -7,12 +7,13 @@
 #   scripts/tile_flow.sh report      slack, paths, utilization, Vt mix, picture, placed.odb
 #   scripts/tile_flow.sh cts         clock tree, port budgets re-read, repair, report
 #   scripts/tile_flow.sh grt         global route, congestion table and map
-#   scripts/tile_flow.sh route       detailed route, antenna repair, fill
+#   scripts/tile_flow.sh route       detailed route, antenna repair
+#   scripts/tile_flow.sh fill        filler cells, routed database
 #   scripts/tile_flow.sh finish      final database, SPEF, GDS, report, picture
 #   scripts/tile_flow.sh views       LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 #   scripts/tile_flow.sh eco         timing repair and incremental route, variant eco
 #   scripts/tile_flow.sh all         synth to report
-#   scripts/tile_flow.sh adopt       keep the keys of a copied build's synthesis to placement
+#   scripts/tile_flow.sh adopt [S..] keep the keys of present results (default synth to place)
 #   scripts/tile_flow.sh clean       empty the build folder
 #
 # Each stage runs only what is out of date, so a stopped run resumes. FLOW_CPUS
@@ -223,15 +224,17 @@ stage_report() {
   cp "$results/3_place.odb" "$build/placed.odb"
 }
 
-# keys of synthesis, floorplan and placement for results copied with their
-# build folder from a run of the same sources, which this script can't tell
-# from the files; nothing is run
-adopt_front_end() {
+# keys of stages whose results are present and were made from the inputs
+# that the tree gives now, which this script can't tell from the files: a
+# build copied from a run of the same sources, or a stage whose next step
+# failed after it; nothing is run
+adopt_keys() {
+  local stage
   mkdir -p "$keys"
-  synth_key > "$keys/synth"
-  floorplan_key > "$keys/floorplan"
-  place_key > "$keys/place"
-  echo "tile_flow: keys of synth, floorplan and place recorded for the present results"
+  for stage in "$@"; do
+    "${stage}_key" > "$keys/$stage"
+    echo "tile_flow: key of $stage recorded for the present results"
+  done
 }
 
 cts_commands() {
@@ -239,16 +242,18 @@ cts_commands() {
   run_script cts_report.tcl cts_report
 }
 
-stage_cts() {
-  stage_place
-  local key
-  key=$(stage_key "${timing_settings[@]}" CTS_BUF_LIST CTS_ARGS CTS_BUF_DISTANCE \
+cts_key() {
+  stage_key "${timing_settings[@]}" CTS_BUF_LIST CTS_ARGS CTS_BUF_DISTANCE \
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
     HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
     "$results/3_place.odb" "$results/3_place.sdc" "${sdc_files[@]}" "$(flow_script cts)" \
     "$root/flow/common/vt_assign.tcl" "$root/flow/common/report_util.tcl" \
-    "$root/flow/common/cts_report.tcl" "$root/flow/common/vt_report.tcl")
-  run_keyed cts "$key" cts_commands
+    "$root/flow/common/cts_report.tcl" "$root/flow/common/vt_report.tcl"
+}
+
+stage_cts() {
+  stage_place
+  run_keyed cts "$(cts_key)" cts_commands
 }
 
 grt_commands() {
@@ -257,31 +262,50 @@ grt_commands() {
     --out "$build/grt_congestion.txt"
 }
 
-stage_grt() {
-  stage_cts
-  local key
-  key=$(stage_key "${timing_settings[@]}" GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL \
+grt_key() {
+  stage_key "${timing_settings[@]}" GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL \
     POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SKIP_ANTENNA_REPAIR \
     MAX_REPAIR_ANTENNAS_ITER_GRT RECOVER_POWER -- \
     "$results/4_cts.odb" "$results/4_cts.sdc" "$(flow_script global_route)" \
-    "$root/flow/common/report_util.tcl" "$root/flow/common/grt_congestion.py")
-  run_keyed grt "$key" grt_commands
+    "$root/flow/common/report_util.tcl" "$root/flow/common/grt_congestion.py"
+}
+
+stage_grt() {
+  stage_cts
+  run_keyed grt "$(grt_key)" grt_commands
 }
 
 route_commands() {
-  run_make do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+  run_make do-5_2_route
+}
+
+route_key() {
+  stage_key MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ARGS \
+    DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT \
+    OR_SEED OR_K -- \
+    "$results/5_1_grt.odb" "$results/5_1_grt.sdc" "$results/route.guide" \
+    "$(flow_script detail_route)"
 }
 
 stage_route() {
   stage_grt
-  local key
-  key=$(stage_key MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ARGS \
-    DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT \
-    FILL_CELLS OR_SEED OR_K -- \
-    "$results/5_1_grt.odb" "$results/5_1_grt.sdc" "$results/route.guide" \
-    "$(flow_script detail_route)" "$(flow_script fillcell)")
-  run_keyed route "$key" route_commands
+  run_keyed route "$(route_key)" route_commands
+}
+
+# filler cells in every gap, then the routed database of the flow
+fill_commands() {
+  run_make do-5_3_fillcell do-5_route do-5_route.sdc
+}
+
+fill_key() {
+  stage_key FILL_CELLS -- "$results/5_2_route.odb" "$results/5_1_grt.sdc" \
+    "$(flow_script fillcell)"
+}
+
+stage_fill() {
+  stage_route
+  run_keyed fill "$(fill_key)" fill_commands
 }
 
 finish_commands() {
@@ -290,16 +314,18 @@ finish_commands() {
   run_script finish_report.tcl finish_report
 }
 
-stage_finish() {
-  stage_route
-  local key
-  key=$(stage_key "${timing_settings[@]}" USE_FILL RCX_RULES PRE_FINAL_REPORT_TCL GDS_FILES \
+finish_key() {
+  stage_key "${timing_settings[@]}" USE_FILL RCX_RULES PRE_FINAL_REPORT_TCL GDS_FILES \
     KLAYOUT_TECH_FILE GDS_LAYER_MAP -- \
     "$results/5_route.odb" "$results/5_route.sdc" "${sdc_files[@]}" \
     "$(flow_script density_fill)" "$(flow_script final_report)" \
     "$root/flow/common/routed_load.tcl" "$root/flow/common/report_util.tcl" \
-    "$root/flow/common/finish_report.tcl" "$root/flow/common/vt_report.tcl")
-  run_keyed finish "$key" finish_commands
+    "$root/flow/common/finish_report.tcl" "$root/flow/common/vt_report.tcl"
+}
+
+stage_finish() {
+  stage_fill
+  run_keyed finish "$(finish_key)" finish_commands
 }
 
 # each corner in a session of its own; the first also writes the LEF
@@ -313,13 +339,15 @@ views_commands() {
   cp "$root/constraints/rast_tile.sdc" "$views/rast_tile.sdc"
 }
 
+views_key() {
+  stage_key SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES BLOCK_SDC_FILE -- \
+    "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" "${sdc_files[@]}" \
+    "$root/flow/common/routed_load.tcl" "$root/flow/common/views.tcl"
+}
+
 stage_views() {
   stage_finish
-  local key
-  key=$(stage_key SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES BLOCK_SDC_FILE -- \
-    "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" "${sdc_files[@]}" \
-    "$root/flow/common/routed_load.tcl" "$root/flow/common/views.tcl")
-  run_keyed views "$key" views_commands
+  run_keyed views "$(views_key)" views_commands
 }
 
 # the ECO as its own variant: repaired database, then the stock final steps
@@ -332,15 +360,17 @@ eco_commands() {
     FINISH_REPORT="$build/eco_finish_report.txt" FINISH_IMAGE="$build/eco_layout.png"
 }
 
-stage_eco() {
-  stage_finish
-  local key
-  key=$(stage_key "${timing_settings[@]}" HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT \
+eco_key() {
+  stage_key "${timing_settings[@]}" HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT \
     FILL_CELLS RCX_RULES -- \
     "$results/6_final.odb" "$results/6_final.spef" "${sdc_files[@]}" \
     "$root/flow/common/routed_load.tcl" "$root/flow/common/eco.tcl" \
-    "$root/flow/common/finish_report.tcl" "$(flow_script final_report)")
-  run_keyed eco "$key" eco_commands
+    "$root/flow/common/finish_report.tcl" "$(flow_script final_report)"
+}
+
+stage_eco() {
+  stage_finish
+  run_keyed eco "$(eco_key)" eco_commands
 }
 
 # parsed whole before it runs, so that an edit of this file during a run
@@ -354,14 +384,21 @@ main() {
     cts) stage_cts ;;
     grt) stage_grt ;;
     route) stage_route ;;
+    fill) stage_fill ;;
     finish) stage_finish ;;
     views) stage_views ;;
     eco) stage_eco ;;
-    adopt) adopt_front_end ;;
+    adopt)
+      shift
+      if [[ $# -eq 0 ]]; then
+        set -- synth floorplan place
+      fi
+      adopt_keys "$@"
+      ;;
     all) stage_report ;;
     clean) rm -rf "$build" ;;
     *)
-      sed -n '2,27p' "$0" | sed 's/^# \{0,1\}//'
+      sed -n '2,28p' "$0" | sed 's/^# \{0,1\}//'
       exit 2
       ;;
   esac

@@ -98,12 +98,16 @@ export GRT_IMAGE = $(WORK_HOME)/grt_congestion.png
 
 # detailed route: at most 20 search-and-repair iterations, a bound on a
 # pass's run time (the first iteration takes about 32 minutes on 4 cores at
-# 102,000 cells); a run that closes timing may take the stock 64. Fill by
-# filler cells only, passed on make's command line as FILL_CELLS. Decap cells
-# placed after routing can break spacing to the wires, and the tile's grid
-# needs no decap.
+# 102,000 cells); a run that closes timing may take the stock 64.
 export DETAILED_ROUTE_END_ITERATION = 20
-export TILE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# fill: filler cells only, passed on make's command line as FILL_CELLS. Decap
+# cells placed after routing can break spacing to the wires, and the tile's
+# grid needs no decap. Each flavour's own fillers, since a gap takes the
+# implant of its neighbours (DPL-0050 with LVT fillers alone).
+export TILE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                         FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # finish: the stock extraction (one rule set on this kit) and GDS, then the
 # final report, which reads the SPEF once for each corner
