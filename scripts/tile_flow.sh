@@ -239,7 +239,6 @@ adopt_keys() {
 
 cts_commands() {
   run_make do-cts
-  run_script cts_report.tcl cts_report
 }
 
 cts_key() {
@@ -247,13 +246,25 @@ cts_key() {
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
     HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
     "$results/3_place.odb" "$results/3_place.sdc" "${sdc_files[@]}" "$(flow_script cts)" \
-    "$root/flow/common/vt_assign.tcl" "$root/flow/common/report_util.tcl" \
-    "$root/flow/common/cts_report.tcl" "$root/flow/common/vt_report.tcl"
+    "$root/flow/common/vt_assign.tcl" "$root/flow/common/report_util.tcl"
+}
+
+# the reports are stages of their own, so that a report's edit redoes the
+# report alone
+report_key() {
+  stage_key "${timing_settings[@]}" -- "$@" "${sdc_files[@]}" \
+    "$root/flow/common/report_util.tcl" "$root/flow/common/vt_report.tcl"
+}
+
+cts_report_commands() {
+  run_script cts_report.tcl cts_report
 }
 
 stage_cts() {
   stage_place
   run_keyed cts "$(cts_key)" cts_commands
+  run_keyed cts_report "$(report_key "$results/4_cts.odb" "$results/4_cts.sdc" \
+    "$root/flow/common/cts_report.tcl")" cts_report_commands
 }
 
 grt_commands() {
@@ -311,21 +322,25 @@ stage_fill() {
 finish_commands() {
   run_make do-finish
   run_make do-gds
-  run_script finish_report.tcl finish_report
 }
 
 finish_key() {
   stage_key "${timing_settings[@]}" USE_FILL RCX_RULES PRE_FINAL_REPORT_TCL GDS_FILES \
     KLAYOUT_TECH_FILE GDS_LAYER_MAP -- \
     "$results/5_route.odb" "$results/5_route.sdc" "${sdc_files[@]}" \
-    "$(flow_script density_fill)" "$(flow_script final_report)" \
-    "$root/flow/common/routed_load.tcl" "$root/flow/common/report_util.tcl" \
-    "$root/flow/common/finish_report.tcl" "$root/flow/common/vt_report.tcl"
+    "$(flow_script density_fill)" "$(flow_script final_report)"
+}
+
+finish_report_commands() {
+  run_script finish_report.tcl finish_report
 }
 
 stage_finish() {
   stage_fill
   run_keyed finish "$(finish_key)" finish_commands
+  run_keyed finish_report "$(report_key "$results/6_final.odb" "$results/6_final.spef" \
+    "$root/flow/common/routed_load.tcl" "$root/flow/common/finish_report.tcl")" \
+    finish_report_commands
 }
 
 # each corner in a session of its own; the first also writes the LEF

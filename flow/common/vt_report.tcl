@@ -1,8 +1,9 @@
 # Vt mix and utilization of the loaded block.
-# Cells count by flavour suffix (_R, _L, _SL); physical-only cells (taps, fill,
-# decap) are left out of the mix and kept in the utilization, which is cell
-# area over core area. The mix is held to the plan: SLVT at most 28% of cells,
-# every register RVT, every clock gate LVT.
+# Cells count by flavour suffix (_R, _L, _SL). Taps, fill and decap (LEF
+# classes CORE WELLTAP and CORE SPACER) are left out of the mix; utilization
+# is the area of cells and taps over the core's, fill and decap left out. The
+# mix is held to the plan: SLVT at most 28% of cells, every register RVT,
+# every clock gate LVT.
 
 set ::vt_slvt_max_pct 28.0
 
@@ -10,7 +11,7 @@ proc vt_mix { block } {
   set mix [dict create R 0 L 0 SL 0 other 0 registers_not_R 0 gates_not_L 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$inst isPhysicalOnly] || [string match TAPCELL* [$master getName]] } {
+    if { [$master getType] in {CORE_SPACER CORE_WELLTAP} || [$inst isPhysicalOnly] } {
       continue
     }
     if { ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour] } {
@@ -31,8 +32,11 @@ proc vt_mix { block } {
 proc vt_utilization { block } {
   set cell_area 0
   foreach inst [$block getInsts] {
-    set box [[$inst getMaster] getWidth]
-    set cell_area [expr { $cell_area + double($box) * [[$inst getMaster] getHeight] }]
+    set master [$inst getMaster]
+    if { [$master getType] == "CORE_SPACER" } {
+      continue
+    }
+    set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
   }
   set core [$block getCoreArea]
   set core_area [expr { double([$core dx]) * [$core dy] }]
