@@ -21,6 +21,9 @@ t4     rast_tile   c3dee13+    detail place     -260.6     -60.9          +20.8 
 t5     rast_tile   8c2eed5     detail place     -154.7     -28.0          +20.8 FF   n/a       n/a      n/r
 t6     rast_tile   eba5aca     clock tree       -76.1      -6.3           +20.8 FF   n/a       n/a      90,643 logic / 85,756
                                (stopped)        placed                                                  synthesized
+t7     rast_tile   de6592a     clock tree       -105.4     -12.1          +20.7 FF   n/a       n/a      91,134 logic / 85,513
+                               (stopped)        placed                                                  synthesized
+t3b    rast_tile   399f317     routed, views    -312.7     -235.7         +2.9 FF    none      0        RTL of t2
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized

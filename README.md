@@ -17,9 +17,9 @@ clock trees; neither meets timing yet, and neither is routed.
 
 ## Targets and results
 
-Figures name the run that made them (runs/runs.rst). The tile's runs t6 read
-commit eba5aca; the head adds one tile change since (de6592a, the input beat
-register without its clock gate), placed in no run yet. Run p6 read the top's
+Figures name the run that made them (runs/runs.rst). Run t7 read commit
+de6592a, which holds the tile's RTL as it is at the head of this branch; run
+t6 read the commit before it. Run p6 read the top's
 RTL of the head with a placeholder tile view of the tile's real size (143.1
 um). Bench figures are from `signoff run --only lock,design,bench` at the head.
 
@@ -30,13 +30,13 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
 | block stamps tested per 1,000 cycles | >= 16000 | 16000 | signoff bench, rast_top | met |
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | signoff bench, rast_top | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
-| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 85,756 synthesized at 8 samples | t6 | open against the plan |
+| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 85,513 synthesized at 8 samples | t7 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 33,355 synthesized | p6 | open against the plan |
-| setup slack at SS, tile | >= 0 | -76.1 ps at placement; -75.0 ps after the tree's repair, on a path removed since | t6 | open |
+| setup slack at SS, tile | >= 0 | -105.4 ps at placement (t6: -76.1); -92.4 ps in the repair after the tree, stopped | t7, t6 | open |
 | setup slack at SS, top | >= 0 | -839.8 ps at placement, on scan-port paths timed at the functional period | p6 | open |
-| hold at FF | >= 0 | +20.8 ps tile at placement (ideal clocks); top not repaired after its tree | t6, p6 | not judged |
-| SLVT share | <= 28% | 18.4% tile, 0% top | t6, p6 | met at placement |
-| RVT share | >= 30% | 12.9% tile, 63.8% top; 32.0% tile after the recovery stage on an earlier netlist's tree database | t6, p6; t3v | open at the tile (stage not yet in the tile flow) |
+| hold at FF | >= 0 | +20.7 ps tile at placement (ideal clocks), +2.9 ps on the routed t3b tile; top not repaired after its tree | t7, t3b, p6 | not judged |
+| SLVT share | <= 28% | 18.1% tile, 0% top | t7, p6 | met at placement |
+| RVT share | >= 30% | 12.8% tile, 63.8% top; 32.0% tile after the recovery stage on an earlier netlist's tree database | t7, p6; t3v | open at the tile (stage not yet in the tile flow) |
 | top outline | 1.3:1, channels <= 10 um | 1.3003, 9.984 um (622.5 x 809.5 um core) | p6 | met with the placeholder |
 | static IR drop | <= 3% a rail | not run | | open |
 | pin order on the south edge | the pin-order file | 568 pins match | p6 | met |
@@ -76,8 +76,9 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
 
 ## What is open
 
-- Timing, tile: both stages of the descent miss by about 70 ps at placement
-  (t6). The next step is a conservative reduced-precision child test, which
+- Timing, tile: both stages of the descent miss by 70 to 105 ps at placement
+  (t6, t7), and the tile's clock skew of about 100 ps adds to it after the
+  tree. The next step is a conservative reduced-precision child test, which
   also cuts the descent's area; it needs its own review row and proof.
 - Timing, top: the flow times scan ports at the functional period and the
   rst_n bound from the tree's mean arrival (p6); both need constraints work
@@ -90,6 +91,9 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
   (doc/plan.rst, section Sizing). STAMP_SAMPLES is 8, the size nearest the plan.
 - A one-cycle loss in the descent when a dead-end child follows the first
   surviving region, seen by the walk unit bench and not yet fixed.
+- The first full back-end pass of the tile (run t3b, the RTL of t2) routed
+  with 0 violations in 2 h 6 min and wrote its views; its whole sign-off run
+  is not on record.
 - Not yet done: a routed tile of the head RTL, its views, GDS and whole
   sign-off; the top's detailed route, GDS and whole sign-off; flat timing;
   IR drop; leakage recovery on a routed tile; the scan flush of the top and of
