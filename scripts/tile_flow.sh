@@ -282,9 +282,15 @@ grt_key() {
     "$root/flow/common/report_util.tcl" "$root/flow/common/grt_congestion.py"
 }
 
+grt_report_commands() {
+  run_script grt_report.tcl grt_report
+}
+
 stage_grt() {
   stage_cts
   run_keyed grt "$(grt_key)" grt_commands
+  run_keyed grt_report "$(report_key "$results/5_1_grt.odb" "$results/5_1_grt.sdc" \
+    "$root/flow/common/grt_report.tcl")" grt_report_commands
 }
 
 route_commands() {

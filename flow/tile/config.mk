@@ -86,8 +86,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export CTS_REPORT = $(WORK_HOME)/cts_report.txt
 
-# global route: the congestion table, slack on global-route parasitics and the
-# congestion map (POST_GLOBAL_ROUTE_TCL). The stock flow stops on overflow.
+# global route: the congestion table and slack on global-route parasitics
+# (POST_GLOBAL_ROUTE_TCL), then the congestion map as a report of its own.
+# The stock flow stops on overflow.
 # Timing repair here is left to the ECO stage, which repairs once on
 # extracted parasitics, so that the routed figures of a pass follow from the
 # tree's repair alone.
@@ -95,6 +96,7 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPORT = $(WORK_HOME)/grt_report.txt
 export GRT_IMAGE = $(WORK_HOME)/grt_congestion.png
+export GRT_MAP = $(WORK_HOME)/grt_congestion_map.csv
 
 # detailed route: at most 20 search-and-repair iterations, a bound on a
 # pass's run time (the first iteration takes about 32 minutes on 4 cores at
