@@ -8,7 +8,10 @@
 #
 # Cells that the repair leaves alone are locked while the new and resized
 # ones are legalized, so that their wires stay valid. The wires of every net
-# whose pins changed or moved are destroyed before the incremental route.
+# whose pins changed or moved are destroyed; a fresh global route then guides
+# the detailed route of those nets, which keeps every other net's wires. An
+# incremental global route opened before the repair stops it on this
+# database (RSZ-0074: the router holds no routes of a loaded block).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -89,7 +92,6 @@ puts $eco_report [report_slack_lines]
 remove_fillers
 set places_before [eco_cell_places $block]
 set nets_before [eco_net_pins $block $places_before]
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 puts $eco_report "\nafter the repair, before routing: extracted parasitics on untouched nets"
@@ -106,7 +108,7 @@ check_placement -verbose
 
 set unrouted [eco_unroute_changed $block $nets_before]
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

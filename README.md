@@ -12,14 +12,16 @@ one stamp of 8 samples a cycle.
 
 ![rast_top placement, run p5 (placeholder tile view)](runs/pictures/top_place_r1.png)
 
-The design is **not signed off**. Both levels are placed at 943 ps; neither
-meets timing yet.
+The design is **not signed off**. The tile is routed to GDS with its hand-off
+views (run t3b); the top is placed. Neither meets timing at 943 ps yet.
 
 ## Targets and results
 
-Figures name the run that made them (runs/runs.rst). Run t2 read commit
-2a30808, which holds the tile's RTL as it is at the head of this branch. Run
-p5 read commit a6aa865; the top's ingress and queue have been retimed since.
+Figures name the run that made them (runs/runs.rst). Run t3b took the tile
+from placement (run t3, commit 399f317) through sign-off; its stages read
+commits bb261b2 to 1fb6035 (runs/t3b_tile_back.rst). The tile's RTL is as at
+the head of this branch. Run p5 read commit a6aa865; the top's ingress and
+queue have been retimed since.
 Bench figures are from `signoff run --only lock,design,bench` at the head.
 
 | Target | Limit | Measured | Run | State |
@@ -31,13 +33,14 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 86,977 synthesized at 8 samples | t2 | open against the plan |
 | top size | 15,000 cells planned | 35,719 synthesized | p5 | open |
-| setup slack at SS, tile | >= 0 | -269.5 ps at placement | t2 | open |
+| setup slack at SS, tile | >= 0 | -312.7 ps routed, sign-off | t3b | open |
 | setup slack at SS, top | >= 0 | -768.4 ps at placement | p5 | open |
-| hold at FF | >= 0 | +21.0 ps tile, +6.9 ps top (ideal clocks) | t2, p5 | not judged (no tree) |
-| SLVT share | <= 28% | 4.0% tile, 0% top | t2, p5 | met at placement |
-| RVT share | >= 30% | 11.1% tile, 44.9% top | t2, p5 | open (recovery not run) |
+| hold at FF, tile | >= 0 | +2.9 ps routed, sign-off | t3b | met |
+| hold at FF, top | >= 0 | +6.9 ps (ideal clocks) | p5 | not judged (no tree) |
+| SLVT share | <= 28% | 6.9% tile routed, 0% top | t3b, p5 | met |
+| RVT share | >= 30% | 13.2% tile routed, 44.9% top | t3b, p5 | open (recovery not run) |
 | top outline | 1.3:1, channels <= 10 um | 1.3005, 9.984 um | p5 | met with placeholder |
-| static IR drop | <= 3% a rail | not run | | open |
+| static IR drop | <= 3% a rail | 0.19% tile, fed over its M5 pins; top not run | t3b | open (DR-12 feed, top) |
 | pin order on the south edge | the pin-order file | 568 pins match | p5 | met |
 
 ## What is closed
@@ -57,19 +60,29 @@ Bench figures are from `signoff run --only lock,design,bench` at the head.
   the top's M6 straps at 21.6 um over the tiles.
 - `signoff run --early` passes sdc, constrained and exceptions on the top's
   synthesized netlist.
+- The tile's back end (run t3b): clock tree with repair, global route with
+  no overflow, detailed route with no violation, fill, GDS, and the hand-off
+  views in build/views/ (LEF, Liberty at SS, TT and FF, each corner in a
+  session of its own, netlist, SPEF, SDC). Its whole sign-off passes drc,
+  lvs, routing, ir, power, equiv, gatesim, electrical and mutants. Every
+  flow stage is redone when the content of its inputs changes.
 
 ## What is open
 
 - Timing: the descent's 63-bit exact child tests and the stamp tester's
-  first-sample add miss 943 ps by about 270 ps at placement (t2); the top's ingress
-  was retimed in RTL and is not yet placed again.
+  first-sample add miss 943 ps by 312.7 ps routed (t3b); the `rst_n` port
+  into about 10,000 reset flops misses at TT and FF. The top's ingress was
+  retimed in RTL and is not yet placed again.
+- Tile sign-off (t3b) also fails on one clock pin's slew at TT (75.4 ps
+  against 60), 19 unread `in_data` inputs, and 24 random-simulation
+  differences of `out_data` from the RTL in cycle 0.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing). STAMP_SAMPLES is 8, the size nearest the plan.
 - A one-cycle loss in the descent when a dead-end child follows the first
   surviving region, seen by the walk unit bench and not yet fixed; the top
   bench's markers are spaced so that it does not fall in their window.
-- Not built: clock trees, routing, GDS, hand-off views (LEF, Liberty,
-  netlist, SPEF), the top's scan chains through the tiles with lock-up
+- Not built: the top's clock tree, routing, GDS and views, the tile views
+  read by the top, the top's scan chains through the tiles with lock-up
   latches, Vt recovery and leakage report, IR drop, flat timing, the scan
   flush test, four-state simulation of the whole top with the real tile, and
   gate-level simulation.
