@@ -8,10 +8,11 @@
 #
 # Cells that the repair leaves alone are locked while the new and resized
 # ones are legalized, so that their wires stay valid. The wires of every net
-# whose pins changed or moved are destroyed; a fresh global route then guides
-# the detailed route of those nets, which keeps every other net's wires. An
-# incremental global route opened before the repair stops it on this
-# database (RSZ-0074: the router holds no routes of a loaded block).
+# whose pins changed or moved are destroyed, and the detailed route routes
+# them on the incremental global route, keeping every other net's wires. The
+# block is routed globally afresh first: without the router's routes in the
+# session, the repair stops (RSZ-0074) or crashes in the router
+# (getPinGridPositions, run t3b).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -88,15 +89,23 @@ puts $eco_report "[$block getName] ECO from $block_odb"
 puts $eco_report "\nbefore the ECO, extracted parasitics"
 puts $eco_report [report_slack_lines]
 
-# repair: slew, capacitance and fanout, then setup and hold
+# the repair times on global-route parasitics, which read within 1 ps of the
+# extraction on this block (run t3b); it estimates a changed net from its
+# global route
 remove_fillers
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+estimate_parasitics -global_routing
+puts $eco_report "\nbefore the ECO, global-route parasitics"
+puts $eco_report [report_slack_lines]
+
+# repair: slew, capacitance and fanout, then setup at the worst
+# ECO_TNS_END_PERCENT of the failing endpoints, then hold
 set places_before [eco_cell_places $block]
 set nets_before [eco_net_pins $block $places_before]
+global_route -start_incremental
 repair_design_helper
+set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
 repair_timing_helper
-puts $eco_report "\nafter the repair, before routing: extracted parasitics on untouched nets"
-puts $eco_report [report_slack_lines]
-close $eco_report
 
 # legalize the new and resized cells around the locked rest
 set locked [eco_lock_unchanged $block $places_before]
@@ -105,10 +114,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+estimate_parasitics -global_routing
+puts $eco_report "\nafter the repair, global-route parasitics"
+puts $eco_report [report_slack_lines]
+close $eco_report
 
 set unrouted [eco_unroute_changed $block $nets_before]
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -116,6 +116,11 @@ export TILE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
 export FINISH_REPORT = $(WORK_HOME)/finish_report.txt
 export FINISH_IMAGE = $(WORK_HOME)/finish_layout.png
 
+# ECO: setup repair at the worst 5% of the failing endpoints, to bound a
+# round's run time; the misses are the RTL's (run t3b: 1,581 endpoints behind
+# two structures), which no repair of a routed block closes
+export ECO_TNS_END_PERCENT = 5
+
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
