@@ -197,7 +197,32 @@ this pass.
 ECO stage
 ---------
 
-@ECO@
+``scripts/tile_flow.sh eco`` was run three times on the final database; no
+ECO database was written, so the final database above stands.
+
+=====  ========  ==============================================================
+Try    Commit    Outcome
+=====  ========  ==============================================================
+1      d064d84   the repair stopped at once: RSZ-0074, "failed to build tree
+                 from global routes", with an incremental global route opened
+                 on the loaded block
+2      d064d84   without it, the repair crashed after 15 minutes (signal 11 in
+                 grt::GlobalRouter::getPinGridPositions, from the resizer's
+                 buffer-removal estimate)
+3      d9638ec   global route first (-313.0 ps, +3.7 ps hold, as at the stage),
+                 then repair at the worst 5% of 1,672 failing endpoints for
+                 1,486 s: -280.6 ps on global-route parasitics, 2,484 cells
+                 resized, 76 buffers, 6 clones, 168 hold buffers for 165
+                 endpoints under the 10 ps margin. The incremental global
+                 route after legalization then stopped with GRT-0116
+                 (congestion)
+=====  ========  ==============================================================
+
+The third try's global routes did not read the platform's layer range and
+capacity adjustment (FASTROUTE_TCL), which the flow's stage sources; the
+stage now sources it. That change was not run. The ECO stage is open: a
+fourth try takes the third's 30 minutes to the incremental route, then a
+detailed route whose time on this block is not yet known, and the finish.
 
 Sign-off
 --------
@@ -248,6 +273,7 @@ Not run or not checked
 ----------------------
 
 - Timing repair at global route (SKIP_INCREMENTAL_REPAIR, flow settings).
+- The ECO stage to its end (see ECO stage).
 - The cause of the reloaded clock tree database's hold figure.
 - IR drop fed at the top's M6 crossings (design review DR-12): sign-off fed
   the tile over its M5 pin shapes.

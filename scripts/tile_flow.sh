@@ -383,7 +383,7 @@ eco_commands() {
 
 eco_key() {
   stage_key "${timing_settings[@]}" HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ECO_TNS_END_PERCENT \
-    FILL_CELLS RCX_RULES -- \
+    FASTROUTE_TCL FILL_CELLS RCX_RULES -- \
     "$results/6_final.odb" "$results/6_final.spef" "${sdc_files[@]}" \
     "$root/flow/common/routed_load.tcl" "$root/flow/common/eco.tcl" "$root/flow/common/report_util.tcl" \
     "$root/flow/common/finish_report.tcl" "$(flow_script final_report)"

@@ -91,8 +91,10 @@ puts $eco_report [report_slack_lines]
 
 # the repair times on global-route parasitics, which read within 1 ps of the
 # extraction on this block (run t3b); it estimates a changed net from its
-# global route
+# global route. The global route takes the platform's layers and capacity
+# adjustment (FASTROUTE_TCL), as the flow's stage does.
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing
 puts $eco_report "\nbefore the ECO, global-route parasitics"
