@@ -23,7 +23,7 @@ t6     rast_tile   eba5aca     clock tree       -76.1      -6.3           +20.8 
                                (stopped)        placed                                                  synthesized
 t7     rast_tile   de6592a     clock tree       -105.4     -12.1          +20.7 FF   n/a       n/a      91,134 logic / 85,513
                                (stopped)        placed                                                  synthesized
-t3b    rast_tile   399f317     routed, views    -312.7     -235.7         +2.9 FF    none      0        RTL of t2
+t3b    rast_tile   399f317     sign-off (fail)  -312.7     -234.4         +2.9 FF    none      0        RTL of t2
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized

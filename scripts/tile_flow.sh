@@ -282,9 +282,15 @@ grt_key() {
     "$root/flow/common/report_util.tcl" "$root/flow/common/grt_congestion.py"
 }
 
+grt_report_commands() {
+  run_script grt_report.tcl grt_report
+}
+
 stage_grt() {
   stage_cts
   run_keyed grt "$(grt_key)" grt_commands
+  run_keyed grt_report "$(report_key "$results/5_1_grt.odb" "$results/5_1_grt.sdc" \
+    "$root/flow/common/grt_report.tcl")" grt_report_commands
 }
 
 route_commands() {
@@ -376,10 +382,10 @@ eco_commands() {
 }
 
 eco_key() {
-  stage_key "${timing_settings[@]}" HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT \
-    FILL_CELLS RCX_RULES -- \
+  stage_key "${timing_settings[@]}" HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ECO_TNS_END_PERCENT \
+    FASTROUTE_TCL FILL_CELLS RCX_RULES -- \
     "$results/6_final.odb" "$results/6_final.spef" "${sdc_files[@]}" \
-    "$root/flow/common/routed_load.tcl" "$root/flow/common/eco.tcl" \
+    "$root/flow/common/routed_load.tcl" "$root/flow/common/eco.tcl" "$root/flow/common/report_util.tcl" \
     "$root/flow/common/finish_report.tcl" "$(flow_script final_report)"
 }
 

@@ -91,8 +91,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export CTS_REPORT = $(WORK_HOME)/cts_report.txt
 
-# global route: the congestion table, slack on global-route parasitics and the
-# congestion map (POST_GLOBAL_ROUTE_TCL). The stock flow stops on overflow.
+# global route: the congestion table and slack on global-route parasitics
+# (POST_GLOBAL_ROUTE_TCL), then the congestion map as a report of its own.
+# The stock flow stops on overflow.
 # Timing repair here is left to the ECO stage, which repairs once on
 # extracted parasitics, so that the routed figures of a pass follow from the
 # tree's repair alone.
@@ -100,6 +101,7 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPORT = $(WORK_HOME)/grt_report.txt
 export GRT_IMAGE = $(WORK_HOME)/grt_congestion.png
+export GRT_MAP = $(WORK_HOME)/grt_congestion_map.csv
 
 # detailed route: at most 20 search-and-repair iterations, a bound on a
 # pass's run time (the first iteration takes about 32 minutes on 4 cores at
@@ -118,6 +120,11 @@ export TILE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
 # final report, which reads the SPEF once for each corner
 export FINISH_REPORT = $(WORK_HOME)/finish_report.txt
 export FINISH_IMAGE = $(WORK_HOME)/finish_layout.png
+
+# ECO: setup repair at the worst 5% of the failing endpoints, to bound a
+# round's run time; the misses are the RTL's (run t3b: 1,581 endpoints behind
+# two structures), which no repair of a routed block closes
+export ECO_TNS_END_PERCENT = 5
 
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries

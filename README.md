@@ -38,7 +38,7 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
 | SLVT share | <= 28% | 18.1% tile, 0% top | t7, p6 | met at placement |
 | RVT share | >= 30% | 12.8% tile, 63.8% top; 32.0% tile after the recovery stage on an earlier netlist's tree database | t7, p6; t3v | open at the tile (stage not yet in the tile flow) |
 | top outline | 1.3:1, channels <= 10 um | 1.3003, 9.984 um (622.5 x 809.5 um core) | p6 | met with the placeholder |
-| static IR drop | <= 3% a rail | not run | | open |
+| static IR drop | <= 3% a rail | 0.19% tile alone (earlier netlist); top and the summed drop not run | t3b | open |
 | pin order on the south edge | the pin-order file | 568 pins match | p6 | met |
 
 ## What is closed
@@ -92,11 +92,15 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
 - A one-cycle loss in the descent when a dead-end child follows the first
   surviving region, seen by the walk unit bench and not yet fixed.
 - The first full back-end pass of the tile (run t3b, the RTL of t2) routed
-  with 0 violations in 2 h 6 min and wrote its views; its whole sign-off run
-  is not on record.
+  with 0 violations in 2 h 6 min and wrote its GDS and views. Its whole
+  sign-off run ended FAIL on slack, clocks (one clock pin's slew), structure
+  (19 unread in_data inputs) and rtl (cycle-0 out_data differences); 22
+  checks pass, among them drc, lvs, routing, ir (0.19%), equiv, gatesim and
+  electrical (runs/signoff.csv, runs/t3b_tile_back.rst).
 - Not yet done: a routed tile of the head RTL, its views, GDS and whole
-  sign-off; the top's detailed route, GDS and whole sign-off; flat timing;
-  IR drop; leakage recovery on a routed tile; the scan flush of the top and of
+  sign-off (the causes of t3b's clocks, structure and rtl failures are not
+  yet diagnosed); the top's detailed route, GDS and whole sign-off; flat timing;
+  IR drop at the top and summed with the tile's (DR-12); leakage recovery on a routed tile; the scan flush of the top and of
   both final netlists; gate-level simulation.
 - The items above stand in signoff/pending.
 
