@@ -244,7 +244,8 @@ cts_commands() {
 cts_key() {
   stage_key "${timing_settings[@]}" CTS_BUF_LIST CTS_ARGS CTS_BUF_DISTANCE \
     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
-    HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
+    HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CTS_TNS_END_PERCENT \
+    CTS_REPAIR_MAX_ITERATIONS CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
     "$results/3_place.odb" "$results/3_place.sdc" "${sdc_files[@]}" "$(flow_script cts)" \
     "$root/flow/common/vt_assign.tcl" "$root/flow/common/report_util.tcl"
 }

@@ -18,7 +18,12 @@ puts $repair_report "[[ord::get_db_block] getName] after the clock tree, placeme
 puts $repair_report "\nbefore repair"
 puts $repair_report [report_slack_lines]
 
-repair_timing_helper
+# the repair's share of failing endpoints and its move budget come from
+# CTS_TNS_END_PERCENT and CTS_REPAIR_MAX_ITERATIONS: at 100% of 561 endpoints
+# the head tile RTL's repair (run t7) wandered between -85.8 and -92.4 ps for
+# over 3,000 moves in an hour without ending
+set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
+repair_timing_helper -max_iterations $::env(CTS_REPAIR_MAX_ITERATIONS)
 detailed_placement
 check_placement -verbose
 

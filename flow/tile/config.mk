@@ -90,6 +90,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # before routing
 export HOLD_SLACK_MARGIN = 10
 export CTS_REPORT = $(WORK_HOME)/cts_report.txt
+# the tree's setup repair works on the worst 5% of failing endpoints (the
+# worst slack is what sign-off judges; the rest follow the same two descent
+# stages) and stops after 1,000 moves: run t7's repair at 100% made no gain
+# worth an hour after its first 1,000 of 3,210 moves (-90.2 ps at 1,000,
+# -85.8 at best, -92.4 when stopped)
+export CTS_TNS_END_PERCENT = 5
+export CTS_REPAIR_MAX_ITERATIONS = 1000
 
 # global route: the congestion table and slack on global-route parasitics
 # (POST_GLOBAL_ROUTE_TCL), then the congestion map as a report of its own.
