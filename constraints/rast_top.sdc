@@ -100,13 +100,38 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # test enable) over the shift period, 10 periods of 943 ps, not in 473 ps.
   set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+  # scan_in and scan_out carry data only in shift (Integration notes, Test):
+  # each scan_in drives its chain's first step alone and each scan_out is
+  # driven by its chain's last step alone, which the chain trace after
+  # placement, after the tree and on the final netlist asserts (FLW-0851,
+  # FLW-0855). In function their values are unused, and sign-off's func mode
+  # disables the scan flops' SI checks by case analysis on scan_en. The flow
+  # times them over the shift period, like scan_en, so that hold is still
+  # repaired on them (run p6: -839.8 ps on these ports at 943 ps).
+  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
 }
 
 # asynchronous reset
 # rst_n is asynchronous at the pin and enters the two-flop reset synchronizer, or
 # the reset pipeline through the test bypass. Its input delay above is the common
-# 470 ps budget; from there it is bounded to one functional period (943 ps) whatever
-# the mode, so both synchronizer flops and the bypass see an edge in the same cycle.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
+# 470 ps budget from the registers' mean clock arrival; the bound ends one
+# functional period (943 ps) after that same mean arrival, whatever the mode, so
+# both synchronizer flops and the bypass see an edge in the same cycle. The bound
+# ignores the capture clock's latency, so it adds the mean arrival itself: the
+# input delay's reference pin puts that arrival into the path's start (run p6:
+# -997.7 ps after the tree on a bound of 943 ps alone, at a 1,136 ps mean). With
+# several corners loaded (the flow), the latest corner's mean serves, which
+# binds at the slow corner and is looser at the fast one.
+proc rst_bound_ps { period } {
+  set latest 0.0
+  foreach corner [sta::corners] {
+    set latest [expr { max($latest, [mean_clock_arrival clk [$corner name]]) }]
+  }
+  return [expr { $period + $latest }]
+}
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [rst_bound_ps 943]
 # no hold check on an asynchronous input: the synchronizer absorbs its arrival
 set_false_path -hold -from [get_ports rst_n]

@@ -34,7 +34,9 @@ Test
 
 ``test_mode`` opens every clock gate and bypasses the reset synchronizer.
 ``scan_en`` selects shift. There are 20 scan chains, ``scan_in[19:0]`` to
-``scan_out[19:0]``, at 100 MHz in shift.
+``scan_out[19:0]``, at 100 MHz in shift. Each ``scan_in`` feeds only its
+chain, and each ``scan_out`` carries data only in shift: in function its value
+is unspecified and ``scan_in`` is ignored.
 
 Hand-off views
 --------------

@@ -246,8 +246,10 @@ proc scan_is_step { iterm j } {
 
 # the chain's next step from net: {inst pin master inversions}, searched
 # through the buffers and inverters that repair put on the net, which may also
-# carry functional loads; exactly one step must be found
-proc scan_next_element { net j } {
+# carry functional loads; exactly one step must be found. With alone set (the
+# scan_in port's net) any other load is an error, since the constraints time
+# scan_in over the shift period on the ground that it feeds the chain only.
+proc scan_next_element { net j { alone 0 } } {
   set found {}
   set todo [list [list $net 0]]
   while { [llength $todo] } {
@@ -266,6 +268,9 @@ proc scan_next_element { net j } {
         if { $out != "NULL" } {
           lappend todo [list $out [expr { $inversions + [string match INV* $master] }]]
         }
+      } elseif { $alone } {
+        utl::error FLW 855 "scan_chains: chain $j: scan_in\[$j\] also drives\
+          [$inst getName]/[[$iterm getMTerm] getName] ($master), outside the chain"
       }
     }
   }
@@ -289,8 +294,10 @@ proc scan_trace_chain { block j } {
   set flops 0
   set latches {}
   set tiles {}
+  set alone 1
   while { 1 } {
-    lassign [scan_next_element $net $j] inst pin master inversions
+    lassign [scan_next_element $net $j $alone] inst pin master inversions
+    set alone 0
     incr ::scan_trace_inversions $inversions
     set name [$inst getName]
     if { $name == "scan_out_buf_$j" } {
