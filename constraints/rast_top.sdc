@@ -126,9 +126,10 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # several corners loaded (the flow), the latest corner's mean serves, which
 # binds at the slow corner and is looser at the fast one.
 proc rst_bound_ps { period } {
+  lassign [::clock_arrival::measure clk] name pins means
   set latest 0.0
-  foreach corner [sta::corners] {
-    set latest [expr { max($latest, [mean_clock_arrival clk [$corner name]]) }]
+  dict for {corner seconds} $means {
+    set latest [expr { max($latest, [sta::time_sta_ui $seconds]) }]
   }
   return [expr { $period + $latest }]
 }
