@@ -7,15 +7,20 @@
 #   scripts/flat_sta.sh            all four runs, summary in build/flat/summary.txt
 #
 # FLAT_TOP_DIR and FLAT_TILE_DIR name the sign-off output folders (default
-# build/signoff/rast_top and build/signoff/rast_tile); each holds
-# layout/final.v and parasitics/CORNER.spef. Any missing file or failed run
-# ends the script with an error; a summary row is written only for a run that
-# finished.
+# build/signoff/rast_top and build/signoff/rast_tile), whose parasitics/SS.spef
+# and FF.spef sign-off extracted from the final layout. The netlists are the
+# flow's final ones, written from the same databases (FLAT_TOP_NETLIST,
+# FLAT_TILE_NETLIST; defaults the top's 6_final.v and the tile's view netlist),
+# since sign-off keeps no netlist file of the layout. Any missing file or
+# failed run ends the script with an error; a summary row is written only for a
+# run that finished.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 top_dir=${FLAT_TOP_DIR:-$root/build/signoff/rast_top}
 tile_dir=${FLAT_TILE_DIR:-$root/build/signoff/rast_tile}
+top_netlist=${FLAT_TOP_NETLIST:-$root/build/flow/rast_top/results/asap7/rast_top/base/6_final.v}
+tile_netlist=${FLAT_TILE_NETLIST:-$root/build/views/rast_tile.v}
 out=$root/build/flat
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 # ten worst paths of each check, as the run records list
@@ -33,10 +38,10 @@ run_one() {
   local report=$out/${mode}_${corner}.rpt
   FLAT_CORNER=$corner FLAT_MODE=$mode \
   FLAT_LIBS="$(corner_libs "$process" | tr '\n' ' ')" \
-  FLAT_TOP_NETLIST=$top_dir/layout/final.v \
-  FLAT_TILE_NETLIST=$tile_dir/layout/final.v \
-  FLAT_TOP_SPEF=$top_dir/parasitics/$corner.spef \
-  FLAT_TILE_SPEF=$tile_dir/parasitics/$corner.spef \
+  FLAT_TOP_NETLIST=$top_netlist \
+  FLAT_TILE_NETLIST=$tile_netlist \
+  FLAT_TOP_SPEF=$top_dir/parasitics/$process.spef \
+  FLAT_TILE_SPEF=$tile_dir/parasitics/$process.spef \
   FLAT_SDC=$root/constraints/rast_top.sdc \
   FLAT_REPORT=$report FLAT_PATHS=$path_count \
     sta -no_init -exit "$root/flow/common/flat_sta.tcl" > "$out/${mode}_${corner}.log" 2>&1

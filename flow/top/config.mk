@@ -85,6 +85,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # hold repaired 10 ps beyond the 8 ps uncertainty: margin for the estimate
 # before routing, as in the tile
 export HOLD_SLACK_MARGIN = 10
+# setup repair after the tree at the worst 5% of failing endpoints and at most
+# 1,000 moves, as in the tile (its repair at 100% gained nothing after 1,000);
+# hold buffers at most 5% of the top's cells (about 2,200 at 45,000): the
+# crossings where they land are full (run p6: 12,961 did not legalize)
+export TOP_TNS_END_PERCENT = 5
+export TOP_REPAIR_MAX_ITERATIONS = 1000
+export TOP_HOLD_BUFFER_PERCENT = 5
 
 # global route: routing and its report only. The stock repair there would
 # chase the same port paths that the repair after the tree could not move

@@ -2,8 +2,9 @@
 # Clock buffers and gates to LVT; the tile clock gates moved up the tree until
 # each tile's registers (clk pin plus the view's insertion) meet the top's mean
 # register latency; the SDC read again with the tree built, so that port
-# budgets count from that mean; legalization; then the
-# falling-edge hop and the scan chains are checked on the result.
+# budgets count from that mean; the top's chains re-stitched by clock branch;
+# bounded setup and hold repair; legalization; then the falling-edge hop and
+# the scan chains are checked on the result.
 
 # the tree as built, kept for a look when a step below stops
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
@@ -11,6 +12,7 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 source $::env(COMMON_FLOW)/vt_assign.tcl
 source $::env(TOP_FLOW)/tile_clocks.tcl
 source $::env(TOP_FLOW)/scan_chains.tcl
+source $::env(COMMON_FLOW)/report_util.tcl
 
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
@@ -29,18 +31,30 @@ if { $offset > $tile_clock_limit_ps } {
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
-# No timing repair here in run p6. Setup repair ran 10 minutes and 2,250
-# moves and took the worst slack only from -1,023.1 to -997.7 ps, at
-# u_rst/port_rst_n, where the rst_n input delay counts from the tree's mean
-# arrival (1,136 ps) and its bound of 943 ps ignores the capture latency;
-# 3,710 endpoints failed.
-# Hold repair met hold on 5,129 endpoints (-202.2 ps worst, scan-in pins
-# between clock branches) with 12,961 buffers, whose legalization had not
-# ended after 20 minutes. Both wait: setup for the constraints of the reset
-# and scan ports, hold for top chains stitched by clock branch.
+# the top chains re-stitched by clock branch (see scan_chains.tcl), before
+# any hold repair sees them
+restitch_top_chains_by_clock $::env(REPORTS_DIR)/4_scan_restitch.txt
+estimate_parasitics -placement
+
+# Repair, bounded. Run p6 had none here: its setup repair stalled on the rst_n
+# bound and the scan ports' functional budgets (both now in the constraints)
+# and its hold repair needed 12,961 buffers on chain hops between clock
+# branches (now re-stitched). Setup at the worst TOP_TNS_END_PERCENT of
+# failing endpoints within TOP_REPAIR_MAX_ITERATIONS moves; hold with the
+# flow's HOLD_SLACK_MARGIN, its buffers at most TOP_HOLD_BUFFER_PERCENT of
+# the cells, since the crossings where they land are full.
+set repair_report [open $::env(REPORTS_DIR)/4_cts_repair.txt w]
+puts $repair_report "rast_top after the clock tree, placement parasitics"
+puts $repair_report "\nbefore repair\n[report_slack_lines]"
+set ::env(TNS_END_PERCENT) $::env(TOP_TNS_END_PERCENT)
+repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_MAX_ITERATIONS)
+puts $repair_report "\nafter setup repair\n[report_slack_lines]"
+repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+puts $repair_report "\nafter hold repair and legalization\n[report_slack_lines]"
+close $repair_report
 check_tile_hops $::env(REPORTS_DIR)/4_tile_hops.txt
 check_top_scan_chains

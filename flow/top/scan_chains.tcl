@@ -406,3 +406,154 @@ proc check_top_scan_chains { } {
   utl::info FLW 857 "scan_chains: 20 chains traced; 16 through 4 tiles each with $latches lock-up latches in all;\
 top chains of $lengths flops ($flops)"
 }
+
+# --- re-stitch by clock branch, once the tree is built ------------------------------
+#
+# A top chain stitched by location joins flops of different clock branches, and
+# the hold check of each such hop carries both branches' derates and skew from
+# their common point (run p6 after the tree: hold -202.2 ps on 5,129 scan-in
+# pins, which took 12,961 repair buffers that did not legalize). Once the tree
+# exists, each top chain keeps its flops but is re-stitched so that the flops
+# of one leaf clock net follow one another, and leaf nets follow in the tree's
+# depth-first order (by the names of the clock cells from the root down), so
+# that consecutive flops share their clock path down to the leaf or a nearby
+# branch. Falling-edge flops still lead each chain. The record of every chain
+# is written again for the flush test.
+
+# the chain's top flops in shift order, as {inst edge}
+proc scan_top_chain_flops { block j } {
+  set net [[$block findBTerm scan_in\[$j\]] getNet]
+  set flops {}
+  while { 1 } {
+    lassign [scan_next_element $net $j] inst pin master
+    if { [$inst getName] == "scan_out_buf_$j" } {
+      return $flops
+    }
+    scan_expect [expr { $pin == "SI" && [string match SDF* $master] }] $j \
+      "a top chain reaches [$inst getName]/$pin ($master)"
+    lappend flops [list $inst [expr { [string match SDFL* $master] ? "fall" : "rise" }]]
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+# the clock cells from the root down to the net, as one path string
+proc scan_clock_path { net } {
+  set names {}
+  while { $net != "NULL" && [$net getBTermCount] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    if { $input == "NULL" } {
+      break
+    }
+    set names [linsert $names 0 [$inst getName]]
+    set net [$input getNet]
+  }
+  return [join $names /]
+}
+
+# flops ordered by edge (falling first), then clock path, keeping the
+# present order inside each leaf net
+proc scan_clock_branch_order { flops } {
+  set paths [dict create]
+  set groups [dict create]
+  foreach flop $flops {
+    lassign $flop inst edge
+    set leaf [[$inst findITerm CLK] getNet]
+    set leaf_name [$leaf getName]
+    if { ![dict exists $paths $leaf_name] } {
+      dict set paths $leaf_name [scan_clock_path $leaf]
+    }
+    set rank [expr { $edge == "fall" ? 0 : 1 }]
+    dict lappend groups "$rank [dict get $paths $leaf_name]/$leaf_name" $flop
+  }
+  set order {}
+  foreach key [lsort -dictionary [dict keys $groups]] {
+    lappend order {*}[dict get $groups $key]
+  }
+  return [list $order [dict size $groups]]
+}
+
+# chain j through the flops in the given order, from the net that feeds its
+# first flop now to scan_out_buf_j
+proc scan_restitch_top_chain { block j old_order order } {
+  set net [[[lindex $old_order 0 0] findITerm SI] getNet]
+  set index 0
+  foreach flop $order {
+    set si [[lindex $flop 0] findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [scan_output_net $block [lindex $flop 0] ${j}_branch_$index]
+    incr index
+  }
+  set out [[$block findInst scan_out_buf_$j] findITerm A]
+  $out disconnect
+  $out connect $net
+}
+
+# buffers whose output lost its last load (repair buffers of the old chain
+# hops), removed until none is left; returns how many
+proc scan_remove_dead_buffers { block } {
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if { $net == "NULL" || ([$net getITermCount] == 1 && [$net getBTermCount] == 0) } {
+        odb::dbInst_destroy $inst
+        if { $net != "NULL" } {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+# the tile chains' record from their trace: latch and tile, row by row
+proc scan_traced_tile_steps { block j } {
+  set ::scan_trace_inversions 0
+  lassign [scan_trace_chain $block $j] flops latches tiles
+  set steps {}
+  foreach latch $latches tile $tiles {
+    lappend steps [list latch {*}$latch]
+    lappend steps [list tile {*}$tile]
+  }
+  return $steps
+}
+
+proc restitch_top_chains_by_clock { report_path } {
+  set block [ord::get_db_block]
+  set first [expr { $::scan_tile_columns * $::scan_tile_chains }]
+  set report [open $report_path w]
+  puts $report "top scan chains re-stitched by clock branch"
+  set orders {}
+  for { set j $first } { $j < $first + $::scan_top_chains } { incr j } {
+    set old_order [scan_top_chain_flops $block $j]
+    lassign [scan_clock_branch_order $old_order] order leaves
+    scan_restitch_top_chain $block $j $old_order $order
+    lappend orders $order
+    puts $report "chain $j: [llength $order] flops on $leaves leaf clock nets"
+  }
+  set removed [scan_remove_dead_buffers $block]
+  puts $report "buffers left without a load and removed: $removed"
+  close $report
+  set tile_chains {}
+  for { set j 0 } { $j < $first } { incr j } {
+    lappend tile_chains [scan_traced_tile_steps $block $j]
+  }
+  scan_write_top_json $::env(SCAN_CHAINS_JSON) $tile_chains $orders
+  utl::info FLW 858 "scan_chains: top chains re-stitched by clock branch, $removed dead buffers removed"
+}
