@@ -112,6 +112,19 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
   set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
   set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+  # Inside the block, the chain hops end on scan flops' SI pins and lock-up
+  # latches' D pins, which take data only with scan_en high, in shift; in
+  # function the flops' SI checks are disabled by case analysis on scan_en in
+  # sign-off. The flow times them over the shift period too (run p7 placed: a
+  # falling-edge chain hop across the strip at -305.7 ps), with hold kept at
+  # the same edge. The lock-up latches exist from the chain stitch on.
+  set_multicycle_path -setup 10 -to [get_pins -hierarchical */SI]
+  set_multicycle_path -hold 9 -to [get_pins -hierarchical */SI]
+  set lockup_d [get_pins -quiet scan_lockup_*/D]
+  if {[llength $lockup_d]} {
+    set_multicycle_path -setup 10 -to $lockup_d
+    set_multicycle_path -hold 9 -to $lockup_d
+  }
 }
 
 # asynchronous reset

@@ -21,6 +21,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the clock-gate test enables are stitched by the flow after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["in_data[220]", "in_data[221]", "in_data[222]", "in_data[223]", "in_data[224]",
+         "in_data[225]", "in_data[226]", "in_data[227]", "in_data[228]", "in_data[229]",
+         "in_data[230]", "in_data[231]", "in_data[232]", "in_data[233]", "in_data[234]",
+         "in_data[235]", "in_data[236]", "in_data[237]", "in_data[238]"]
+reason = "bits [238:220] of the tile input beat are unused (interface specification, Tile ports: tile input beat); the top drives them zero and the tile stores only the payload [219:0] and the kind bit [239]"
+
 # Port budgets of the partition: the project's split of the block's budgets
 # (constraints/rast_tile.sdc gives the derivation). The tile's clock comes from
 # the top's clock gate.

@@ -19,6 +19,16 @@ set halo $::env(MACRO_ROWS_HALO_Y)
 # stage at the array's middle crossing, one tile pitch from rows 0 and 3
 set bcast_crossing {0 1 2}
 
+# The last stage's per-tile control bits (in_valid, sleep, out_credit and the
+# reset copy of row r) stand at crossing r, under their own tile, whose south
+# edge holds those pins; the column's shared beat stays at the middle crossing.
+# In run p7 these bits, all at the middle crossing, were the worst placed
+# paths: row 0's sleep -351.0 ps, rst_n -318.4, out_credit -279.7 (two tile
+# pitches of wire in the half period after the falling edge), and the credit
+# from row 0's merge stage -196.2.
+set bcast_last_stage 2
+set bcast_row_bits {valid_out sleep_out credit_out tile_rst_out_n}
+
 # half the width of a clock gate's fence, about three ICGx1 footprints
 set gate_reach 2.0
 
@@ -47,6 +57,56 @@ proc cell_area {insts} {
   }
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {$area / $unit / $unit}]
+}
+
+# the cells of one register of a stage that serve it alone: the register,
+# the single-load logic cone that feeds its D inside the stage, and the
+# buffers and inverters that it drives there
+proc register_cone {register prefix} {
+  set cone [list $register]
+  set todo [list $register]
+  while {[llength $todo]} {
+    set todo [lassign $todo inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [$net getITermCount] == 2} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+          set source [$driver getInst]
+          if {[string match $prefix [path_of $source]] && [lsearch -exact $cone $source] < 0} {
+            lappend cone $source
+            lappend todo $source
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set sink [$load getInst]
+          set master [[$sink getMaster] getName]
+          if {[string match $prefix [path_of $sink]] && [lsearch -exact $cone $sink] < 0 \
+              && ([string match BUF* $master] || [string match INV* $master])} {
+            lappend cone $sink
+            lappend todo $sink
+          }
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# the last stage's control registers of one tile row and their cones
+proc row_bit_cells {block column row} {
+  set prefix "u_bcast.u_col${column}_stage$::bcast_last_stage.*"
+  set cells {}
+  foreach bit $::bcast_row_bits {
+    foreach register [members $block "u_bcast.u_col${column}_stage$::bcast_last_stage.$bit\\\[$row\\\]*"] {
+      lappend cells {*}[register_cone $register $prefix]
+    }
+  }
+  return [lsort -unique $cells]
 }
 
 # x spans of lo..hi left once the gate's span is taken out
@@ -101,6 +161,19 @@ foreach inst [$block getInsts] {
 set clock_box [[[[dict get $tiles 0 0] getMaster] findMTerm clk] getBBox]
 set clock_pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $unit}]
 
+# the last stage's per-row control cells, taken out of its column fence
+set row_cells [dict create]
+set row_cell_names [dict create]
+foreach column {0 1 2 3} {
+  foreach row {0 1 2 3} {
+    set cells [row_bit_cells $block $column $row]
+    dict set row_cells $column $row $cells
+    foreach cell $cells {
+      dict set row_cell_names [$cell getName] 1
+    }
+  }
+}
+
 # fences, one crossing and column at a time
 set fullest 0
 foreach row {0 1 2 3} {
@@ -123,11 +196,18 @@ foreach row {0 1 2 3} {
     set merge [members $block "u_merge_c${column}.u_stage_r${row}.*"]
     set stage [lsearch $bcast_crossing $row]
     set split $west
+    set bcast [dict get $row_cells $column $row]
     if {$stage >= 0} {
-      set bcast [members $block "u_bcast.u_col${column}_stage${stage}.*"]
+      foreach cell [members $block "u_bcast.u_col${column}_stage${stage}.*"] {
+        if {![dict exists $row_cell_names [$cell getName]]} {
+          lappend bcast $cell
+        }
+      }
+    }
+    if {[llength $bcast]} {
       set share [expr {[cell_area $bcast] / ([cell_area $bcast] + [cell_area $merge])}]
       set split [expr {$west + $share * ($east - $west)}]
-      set fill [fence bcast_c${column}_s${stage} [spans_around $west $split $gate_lo $gate_hi] $y0 $y1 $bcast]
+      set fill [fence bcast_c${column}_r${row} [spans_around $west $split $gate_lo $gate_hi] $y0 $y1 $bcast]
       set fullest [expr {max($fullest, $fill)}]
     }
     set fill [fence merge_c${column}_r${row} [spans_around $split $east $gate_lo $gate_hi] $y0 $y1 $merge]
