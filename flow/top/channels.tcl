@@ -26,8 +26,10 @@ set bcast_crossing {0 1 2}
 # paths: row 0's sleep -351.0 ps, rst_n -318.4, out_credit -279.7 (two tile
 # pitches of wire in the half period after the falling edge), and the credit
 # from row 0's merge stage -196.2.
-set bcast_last_stage 2
-set bcast_row_bits {valid_out sleep_out credit_out tile_rst_out_n}
+# (global: ORFS sources this hook inside a procedure, and the procedures
+# below read them)
+set ::bcast_last_stage 2
+set ::bcast_row_bits {valid_out sleep_out credit_out tile_rst_out_n}
 
 # half the width of a clock gate's fence, about three ICGx1 footprints
 set gate_reach 2.0
