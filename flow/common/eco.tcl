@@ -116,7 +116,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# the incremental route may leave local overflow where the repair added
+# cells (run t3b's third try stopped here with GRT-0116); the detailed route
+# resolves it, and its violations stop the stage below
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 estimate_parasitics -global_routing
 puts $eco_report "\nafter the repair, global-route parasitics"
@@ -127,6 +131,10 @@ set unrouted [eco_unroute_changed $block $nets_before]
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+if { $violations > 0 } {
+  utl::error FLW 849 "eco: the detailed route left $violations violations"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
