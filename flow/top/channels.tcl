@@ -30,6 +30,11 @@ set bcast_crossing {0 1 2}
 # below read them)
 set ::bcast_last_stage 2
 set ::bcast_row_bits {valid_out sleep_out credit_out tile_rst_out_n}
+# the least width of a broadcast fence: a row's control registers alone took
+# 1.5 um in proportion to their area, and run p8's legalization found no site
+# there for them (DPL-0017); 8 um holds them, their repair buffers and room
+# to legalize, at about 3% fill
+set ::bcast_min_width 8.0
 
 # half the width of a clock gate's fence, about three ICGx1 footprints
 set gate_reach 2.0
@@ -208,7 +213,7 @@ foreach row {0 1 2 3} {
     }
     if {[llength $bcast]} {
       set share [expr {[cell_area $bcast] / ([cell_area $bcast] + [cell_area $merge])}]
-      set split [expr {$west + $share * ($east - $west)}]
+      set split [expr {$west + max($share * ($east - $west), $::bcast_min_width)}]
       set fill [fence bcast_c${column}_r${row} [spans_around $west $split $gate_lo $gate_hi] $y0 $y1 $bcast]
       set fullest [expr {max($fullest, $fill)}]
     }
