@@ -97,6 +97,13 @@ export TOP_HOLD_BUFFER_PERCENT = 5
 # chase the same port paths that the repair after the tree could not move
 # (see flow/top/cts_post.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
+# Overflow left in the crossings after the stock 30 iterations is passed to
+# the detailed router, which resolves local overflow, with the congestion
+# report showing where it was: the stock rounds went on disabling the clock
+# nets' non-default rules one round after another without ending (runs p6 and
+# p8: over 40 minutes). 10 iterations, the stage's table and map read after.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
 
 # placement: scan chains stitched after global placement, through the tiles with
 # lock-up latches and by location in the top, so that repair sees the chain wires
