@@ -105,6 +105,10 @@ puts $eco_report [report_slack_lines]
 set places_before [eco_cell_places $block]
 set nets_before [eco_net_pins $block $places_before]
 global_route -start_incremental
+# slew repaired with ECO_SLEW_MARGIN percent to spare: run t8's sign-off found
+# 56 pins over the 320 ps limit on extracted parasitics that the flow's
+# repairs at zero margin had passed
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
 set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
 repair_timing_helper

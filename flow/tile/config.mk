@@ -132,6 +132,10 @@ export FINISH_IMAGE = $(WORK_HOME)/finish_layout.png
 # round's run time; the misses are the RTL's (run t3b: 1,581 endpoints behind
 # two structures), which no repair of a routed block closes
 export ECO_TNS_END_PERCENT = 5
+# slew repaired in the ECO with 20% to spare, the spread between the global
+# route's estimate and sign-off's extraction on the worst pins of run t8
+# (357 ps at sign-off on pins that the flow passed under 320)
+export ECO_SLEW_MARGIN = 20
 
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries
