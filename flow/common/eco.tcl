@@ -111,7 +111,12 @@ global_route -start_incremental
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
 set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
-repair_timing_helper
+# no buffer removal: merging two nets inside the incremental global route
+# stopped run t8's ECO after 1,120 moves (GRT-0013); and at most
+# ECO_REPAIR_MAX_ITERATIONS moves, since its worst slack had not moved after
+# the first 100 (-112.4 ps)
+set ::env(SKIP_BUFFER_REMOVAL) 1
+repair_timing_helper -max_iterations $::env(ECO_REPAIR_MAX_ITERATIONS)
 
 # legalize the new and resized cells around the locked rest
 set locked [eco_lock_unchanged $block $places_before]

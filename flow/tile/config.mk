@@ -136,6 +136,9 @@ export ECO_TNS_END_PERCENT = 5
 # route's estimate and sign-off's extraction on the worst pins of run t8
 # (357 ps at sign-off on pins that the flow passed under 320)
 export ECO_SLEW_MARGIN = 20
+# setup moves of the ECO's repair: run t8's held at -112.4 ps from move 100 to
+# 1,120, so 300 bound the round while its total slack still improves
+export ECO_REPAIR_MAX_ITERATIONS = 300
 
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries
