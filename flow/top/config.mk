@@ -102,6 +102,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # report showing where it was: the stock rounds went on disabling the clock
 # nets' non-default rules one round after another without ending (runs p6 and
 # p8: over 40 minutes). 10 iterations, the stage's table and map read after.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
