@@ -122,7 +122,7 @@ stage_cts() {
 # from the database that the router wrote then; the stage fails all the same
 stage_grt() {
   local status=0
-  run_make grt || status=$?
+  run_report global_route.tcl 5_1_grt || status=$?
   run_report report_grt.tcl 5_report_grt
   return "$status"
 }
