@@ -84,20 +84,24 @@ DR-8    The scan flush test passes on the placed tile (run t3d): every one of 42
         on a final netlist of either level.
 DR-10   The top's flow checks the falling-edge hop into every tile after its
         clock tree: 225 inputs a tile from falling-edge registers, least margin
-        +263.4 ps at SS (run p6, placeholder tile view). 64 lock-up latches
-        stand at the top's scan junctions. Flat timing has not run: neither level
-        has a final netlist with parasitics yet.
+        +263.4 ps at SS (run p6, placeholder tile view) and +266.3 ps SS,
+        +306.3 ps FF with the routed tile's views (run p8; +277.4 ps on
+        global-route parasitics). 64 lock-up latches stand at the top's scan
+        junctions. Flat timing has not run: the top has no final netlist yet.
 DR-11   Flops are RVT and clock cells LVT from the floorplan on, at both levels.
         Recovery toward the RVT floor is written but not yet run on a routed
-        tile.
-DR-12   The top's M6 straps over the tiles are at 21.6 um. No IR analysis has
-        run at either level.
-DR-13   The top's first global route (run p6, placeholder tile view) overflows:
-        144,473 in total, mostly vertical over the tiles on M5 and M7 and in the
-        row crossings. The congestion map is
-        ``runs/pictures/top_congestion_r1.png``. The row-crossing stages are
-        placed as planned; the vertical capacity over the tiles is the open
-        question.
+        tile (the routed head tile, run t8, has 14.8% RVT).
+DR-12   The top's M6 straps over the tiles are at 21.6 um. The routed tile
+        alone drops 0.19% (run t3b) and passes ir in its whole sign-off (run
+        t8). The top's drop and the sum are not yet run.
+DR-13   The top's first global route (run p6, placeholder tile view) overflowed
+        144,473 with no rounds. With the routed tile's view, the last stage's
+        per-tile bits fenced under their own tiles and the clock's
+        non-default rules off, run p8's global route left 4,509 after 10
+        rounds (usage 9% overall; the rest in the row crossings, where the
+        merge stages' clock nets take detours); map
+        ``runs/pictures/top_congestion_p8.png``. Its detailed route has not
+        finished.
 R2-4    Falling-edge flops lead every chain by construction at both levels; the
         flush test's order check passes on the tile (run t3d), which has none.
         The top's chains (falling-edge broadcast stages first) have not been

@@ -24,6 +24,11 @@ t6     rast_tile   eba5aca     clock tree       -76.1      -6.3           +20.8 
 t7     rast_tile   de6592a     clock tree       -105.4     -12.1          +20.7 FF   n/a       n/a      91,134 logic / 85,513
                                (stopped)        placed                                                  synthesized
 t3b    rast_tile   399f317     sign-off (fail)  -312.7     -234.4         +2.9 FF    none      0        RTL of t2
+t8     rast_tile   de6592a     sign-off (fail)  -110.5     -26.2          -15.7 FF   none      0        96,560 logic routed /
+                               tree 6a82144                                                             85,513 synthesized
+t9a    rast_tile   29c3b9c     detail place     -65.8      -1.9           +20.7 FF   n/a       n/a      86,714 synthesized
+t9b    rast_tile   f14c7ef     detail place     -101.1     -3.8           +20.8 FF   n/a       n/a      84,850 synthesized
+                               (reverted)
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
@@ -34,6 +39,13 @@ p6     rast_top    0480074+    detail place     -839.8     -23.8          +9.6 F
                                (timing-driven)                                                          (143.1 um placeholder)
 p6     rast_top    2686bc4     global route     n/a        n/a            n/a        144,473   n/a      tile clocks within
                                (not clean)                                           no iter.           40.2 ps, 64 lock-ups
+p7     rast_top    ad8462f     detail place     -351.0     -24.0          -12.1 FF   n/r       n/a      45,347 own, 16 tiles
+                                                                                                        (t3b views)
+p8     rast_top    f011912     detail place     -626.2     -37.7          -12.1 FF   n/r       n/a      45,990 own, 16 tiles
+                                                                                                        (t3b views)
+p8     rast_top    f011912     clock tree       -544.5     -994.3         -145.9 FF  n/a       n/a      tile clocks within
+                                                                                                        18.0 ps
+p8     rast_top    c629a96     global route     -606.5     -1,161         -246.4 FF  4,509     n/r      1,998,170 um
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
