@@ -10,35 +10,40 @@ Each tile applies its lens-matched w' term, builds the three edges as exact
 homogeneous cross products, descends from the view to 16x16 regions, and tests
 one stamp of 8 samples a cycle.
 
-![rast_top placement, run p6 (placeholder tile of the real size)](runs/pictures/top_place_r2.png)
+![rast_tile routed, run t8 (head RTL)](runs/pictures/tile_final_t8.png)
 
-The design is **not signed off**. Both levels are placed at 943 ps and have
-clock trees; neither meets timing yet, and neither is routed.
+The design is **not signed off**. The tile at the head RTL is routed clean,
+has its GDS, views and a whole sign-off run on record (run t8, SIGNOFF FAIL:
+22 checks pass). The top is placed, has its clock tree and a global route
+with the routed tile's views (run p8); its detailed route has not finished,
+so it has no GDS or whole sign-off run yet.
 
 ## Targets and results
 
-Figures name the run that made them (runs/runs.rst). Run t7 read commit
-de6592a, which holds the tile's RTL as it is at the head of this branch; run
-t6 read the commit before it. Run p6 read the top's
-RTL of the head with a placeholder tile view of the tile's real size (143.1
-um). Bench figures are from `signoff run --only lock,design,bench` at the head.
+Figures name the run that made them (runs/runs.rst). RTL of the head: the
+tile's is that of de6592a (runs t7, t8); the top's that of the head (p8).
+Run p8 takes the tile views of run t3b (143.1 um tile, same ports). Bench
+figures are from `signoff run` at the head.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| tile stamps tested per 1,000 cycles | >= 1000 | 1000 | signoff bench, rast_tile | met |
-| tile setup interval | <= 8 cycles | 8 | signoff bench, rast_tile | met |
+| tile stamps tested per 1,000 cycles | >= 1000 | 1000 | t8 sign-off bench | met |
+| tile setup interval | <= 8 cycles | 8 | t8 sign-off bench | met |
 | block stamps tested per 1,000 cycles | >= 16000 | 16000 | signoff bench, rast_top | met |
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | signoff bench, rast_top | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
-| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 85,513 synthesized at 8 samples | t7 | open against the plan |
-| top size | 15,000 cells planned (ceiling 45,000) | 33,355 synthesized | p6 | open against the plan |
-| setup slack at SS, tile | >= 0 | -105.4 ps at placement (t6: -76.1); -92.4 ps in the repair after the tree, stopped | t7, t6 | open |
-| setup slack at SS, top | >= 0 | -839.8 ps at placement, on scan-port paths timed at the functional period | p6 | open |
-| hold at FF | >= 0 | +20.7 ps tile at placement (ideal clocks), +2.9 ps on the routed t3b tile; top not repaired after its tree | t7, t3b, p6 | not judged |
-| SLVT share | <= 28% | 18.1% tile, 0% top | t7, p6 | met at placement |
-| RVT share | >= 30% | 12.8% tile, 63.8% top; 32.0% tile after the recovery stage on an earlier netlist's tree database | t7, p6; t3v | open at the tile (stage not yet in the tile flow) |
-| top outline | 1.3:1, channels <= 10 um | 1.3003, 9.984 um (622.5 x 809.5 um core) | p6 | met with the placeholder |
-| static IR drop | <= 3% a rail | 0.19% tile alone (earlier netlist); top and the summed drop not run | t3b | open |
+| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 85,513 synthesized at 8 samples | t7, t8 | open against the plan |
+| top size | 15,000 cells planned (ceiling 45,000) | 33,355 synthesized | p6, p8 | open against the plan |
+| setup slack at SS, tile | >= 0 | -110.5 ps routed and at sign-off (710 endpoints, the descent's stage 2); -105.4 ps placed; -65.8 ps placed with the descent restructure not yet merged | t8, t7, t9a | open |
+| setup slack at SS, top | >= 0 | -626.2 ps placed (stage resets across the array), -544.5 ps after the tree, -606.5 ps at global route | p8 | open |
+| hold | >= 0 | tile -15.7 ps FF, -9.1 ps TT at sign-off (scan-in pins); top -246.4 ps FF at global route | t8, p8 | open |
+| clock pin slew at TT | <= 60 ps | tile 97.4 ps on 2 of 11,609 pins | t8 | open |
+| signal slew | <= 320 ps | tile: 56 pins over at SS | t8 | open |
+| SLVT share | <= 28% | 19.1% tile routed, 0% top | t8, p8 | met |
+| RVT share | >= 30% | 14.8% tile routed, 64.7% top; 32.0% tile after the recovery stage on an earlier netlist's tree | t8, p8; t3v | open at the tile |
+| top outline | 1.3:1, channels <= 10 um | 1.300, 9.984 um (622.2 x 808.9 um core) | p8 | met |
+| static IR drop | <= 3% a rail | tile alone passes ir; top and the summed drop not run | t8 | open |
+| top global-route overflow | none | 4,509 (144,473 in p6) | p8 | open |
 | pin order on the south edge | the pin-order file | 568 pins match | p6 | met |
 
 ## What is closed
@@ -49,60 +54,73 @@ um). Bench figures are from `signoff run --only lock,design,bench` at the head.
   CI compares with the committed vectors.
 - Full RTL of both levels at full size. `signoff run --only
   lock,design,bench` passes at both levels; coverage and mutants pass at
-  both levels (top: 26 of 30 and 16 of 20; tile: 29 of 30 and 20 of 20;
-  runs f1 in runs/runs.rst).
+  both levels (top: 26 of 30 and 16 of 20; tile: 29 of 30 and 20 of 20).
 - Unit benches of setup, descent and stamp, and the top's own bench; the
   latency test (33 of 36 cycles).
-- The tile's timing at placement went from -269.5 ps (t2) to -76.1 ps (t6):
-  carry-save stamp rows, registered reset copies, one-hot operand selects in
-  the descent, the root rows selected by the signs of A and B, and the
-  descent's adders mapped in SLVT by synthesis (runs t3s, t3r, t4, t5, t6).
-- Tile flow stages from synthesis to views (tree, global route with a
-  congestion map, detailed route, finish with GDS, views one corner a
-  session, ECO), each redone when the content of its inputs changes.
-- Top flow through placement, scan and clock tree at the real tile size: 20
-  chains, 16 of them through the four tiles of a column with 64 lock-up
-  latches; the tile clock gates balanced against the tiles' insertion; the
-  falling-edge hop into every tile checked (+263.4 ps least margin at SS).
+- The tile at the head RTL through every stage to GDS and views (run t8):
+  0 routing violations in 70 minutes, and a whole sign-off run whose
+  design, bench, coverage, mutants, gatesim, size, equiv, structure items,
+  crossings, placement, grid, routing, power, ir, drc, lvs, corners,
+  parasitics, sdc, constrained and exceptions pass (runs/t8_tile_back.rst,
+  runs/signoff.csv).
+- Tile flow stages from synthesis to views and an ECO stage, each redone when
+  the content of its inputs changes; the tree's repair bounded.
+- Top flow through global route with the routed tile's views: 20 scan
+  chains, 16 through the four tiles of a column with 64 lock-up latches,
+  the top's own 4 re-stitched by clock branch after the tree; the tile clock
+  gates balanced to 18.0 ps of the top's registers; the falling-edge hop into
+  every tile checked (+266.3 ps least margin at SS); the last broadcast
+  stage's per-tile bits fenced under their own tiles; global route as the
+  project's own step (runs/p8_top_back.rst).
+- Top constraints: the rst_n bound from the same mean arrival as its input
+  delay; scan ports and chain hops timed over the shift period in the flow
+  only, on the ground that the chain trace asserts (FLW-0851, FLW-0855).
 - Own checks, each seen to fail on a bad input: the scan flush test on the
-  placed tile (run t3d), the four-state reset check of both levels (run t3x),
-  layout checks of Vt mix, utilization, pin order and tile clock offsets
-  (run t3c), and a flat timing script for both levels' final netlists.
-- Leakage recovery toward the RVT floor as a stage, with its leakage and Vt
-  report: on run t3b's tree database RVT went from 13.2% to 32.0% with no
-  endpoint worse, and leakage at TT from 142.4 to 129.4 uW (run t3v).
+  placed tile, the four-state reset check of both levels, layout checks of
+  Vt mix, utilization, pin order and tile clock offsets, the leakage recovery
+  stage's refusal, and a flat timing script.
 - `signoff run --early` passes sdc, constrained and exceptions on the placed
   tile and on the top's synthesized netlist.
 
 ## What is open
 
-- Timing, tile: both stages of the descent miss by 70 to 105 ps at placement
-  (t6, t7), and the tile's clock skew of about 100 ps adds to it after the
-  tree. The next step is a conservative reduced-precision child test, which
-  also cuts the descent's area; it needs its own review row and proof.
-- Timing, top: the flow times scan ports at the functional period and the
-  rst_n bound from the tree's mean arrival (p6); both need constraints work
-  before repair after the tree can act. Hold repair after the tree is taken
-  out until the top's chains are stitched by clock branch.
-- Routing, top: the first global route overflows over the tiles (144,473,
-  vertical on M5 and M7) with the placeholder view, which blocks M1 to M5.
-  DR-13 stays open.
+By class; each failing sign-off item stands in signoff/pending.
+
+- Timing, tile: -110.5 ps routed (t8), the descent's stage 2, where the tree
+  puts the free-running pick registers 75 ps after the gated node_rows
+  branch. A restructure of the descent (prefix adders, sign-fill tests,
+  one-hot first survivor) placed at -65.8 ps (t9a) and stays on its branch
+  until Verilator's lint of the top on it (over 22 minutes) is brought down
+  and its function checks run. The ECO stage reached -113.4 ps and +9.2 ps
+  hold on global-route parasitics and then stopped in its detailed route
+  (DRT-1231).
+- Timing, top: the tree has 1.4 ns of insertion (a long trunk from the south
+  pin, then delay to meet the tiles' registers), and the stages' synchronous
+  resets come from single registers in the strip; a reset chain through the
+  crossings is in work. Hold -246 ps at FF after the global route, in the
+  crossings whose clock nets detour.
+- Routing, top: 4,509 overflow left after the global route, in the row
+  crossings; the detailed route has not finished. DR-13 stays open.
+- Electrical, tile: 56 pins over the slew limit and 2 clock pins over the
+  clock slew limit at sign-off (t8).
+- Function, logic equivalence: the rtl check pairs 35 registers (the
+  descent's kept select copies, named after their combinational alias) with
+  nothing, and reports 2,921 next states different; gatesim and equiv pass
+  on the same netlist. Register naming in synthesis is due.
+- Power: RVT 14.8% in the routed tile against the 30% floor; the recovery
+  stage is not yet called by the tile flow.
+- Not yet done: the top's GDS and whole sign-off; flat timing (the script
+  reads both levels' sign-off parasitics and final netlists); IR drop at the
+  top and summed with the tile's (DR-12); the scan flush of both final
+  netlists and of the top; the top on the head tile's views (t8's tile is
+  144.18 um, which moves the top's floorplan).
+- Freeze: no RTL commit is proposed for freeze yet; the tile's descent
+  restructure and the top's reset chain are the last RTL changes these runs
+  call for.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing). STAMP_SAMPLES is 8, the size nearest the plan.
 - A one-cycle loss in the descent when a dead-end child follows the first
   surviving region, seen by the walk unit bench and not yet fixed.
-- The first full back-end pass of the tile (run t3b, the RTL of t2) routed
-  with 0 violations in 2 h 6 min and wrote its GDS and views. Its whole
-  sign-off run ended FAIL on slack, clocks (one clock pin's slew), structure
-  (19 unread in_data inputs) and rtl (cycle-0 out_data differences); 22
-  checks pass, among them drc, lvs, routing, ir (0.19%), equiv, gatesim and
-  electrical (runs/signoff.csv, runs/t3b_tile_back.rst).
-- Not yet done: a routed tile of the head RTL, its views, GDS and whole
-  sign-off (the causes of t3b's clocks, structure and rtl failures are not
-  yet diagnosed); the top's detailed route, GDS and whole sign-off; flat timing;
-  IR drop at the top and summed with the tile's (DR-12); leakage recovery on a routed tile; the scan flush of the top and of
-  both final netlists; gate-level simulation.
-- The items above stand in signoff/pending.
 
 ## Tools
 
