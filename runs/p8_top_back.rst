@@ -123,6 +123,13 @@ worst setup and hold paths are inside the merge stage of column 2, row 1
 the capture clock 390 ps after the launch at FF), where the crossing is full
 and the clock nets take detours.
 
+``make checks-top`` on the global-routed database (SS, global-route
+parasitics): pin order, tile pins and Vt mix pass; clock_tree fails: the
+top's 13,623 registers sit at 1,358.4 to 2,169.2 ps (mean 1,610.4, spread
+810.7 ps) and the worst tile 168.4 ps from that mean (u_tile_r1c2; limit
+47.2 ps). After the tree the same tiles were within 18.0 ps on placement
+parasitics: the clock nets' routes through the full crossings moved them.
+
 Detailed route
 --------------
 
