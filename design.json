@@ -16,6 +16,7 @@
     "rtl/tile/rast_stamp.sv",
     "rtl/tile/rast_tile_out.sv",
     "rtl/tile/rast_tile.sv",
+    "rtl/top/rast_rst_hop.sv",
     "rtl/top/rast_rst.sv",
     "rtl/top/rast_cg.sv",
     "rtl/top/rast_link.sv",

@@ -107,7 +107,10 @@ Unit              Function
 ``rast_merge``    per column, a 2:1 stage at each row crossing, weighted
                   round robin; channel output register, credit counter and
                   link-up
-``rast_rst``      reset synchronizer and pipelined distribution, test bypass
+``rast_rst``      reset synchronizer and pipelined distribution, test bypass;
+                  the stages at the row crossings take their reset from a
+                  chain a column, a hop a crossing (``rast_rst_hop``), with
+                  waits so that every unit leaves reset in the same cycle
 ``rast_cg``       16 tile clock gates: the kit's ICG, enable from
                   ``rast_bind`` or reset, test enable ``test_mode`` OR
                   ``scan_en``

@@ -26,10 +26,14 @@ set bcast_crossing {0 1 2}
 # paths: row 0's sleep -351.0 ps, rst_n -318.4, out_credit -279.7 (two tile
 # pitches of wire in the half period after the falling edge), and the credit
 # from row 0's merge stage -196.2.
+# The column's reset chain runs through the last stage, a hop a crossing
+# (g_falling.g_reset_row[r], rast_rst_hop), so its row-r registers stand at
+# crossing r with the bits and stages that they reset, one tile pitch from
+# the next hop.
 # (global: ORFS sources this hook inside a procedure, and the procedures
 # below read them)
 set ::bcast_last_stage 2
-set ::bcast_row_bits {valid_out sleep_out credit_out tile_rst_out_n}
+set ::bcast_row_bits {valid_out sleep_out credit_out tile_rst_out_n g_falling.g_reset_row}
 # the least width of a broadcast fence: a row's control registers alone took
 # 1.5 um in proportion to their area, and run p8's legalization found no site
 # there for them (DPL-0017); 8 um holds them, their repair buffers and room

@@ -10,13 +10,20 @@
 // tile's in_ready and idle pass one return register here on their way to
 // rast_bind. The stages carry only the beat's bits [219:0] and [239]; the
 // tile ports get the rest as zeros.
+// Reset: each column's stages take their reset from the column's chain
+// (chain_rst_n, from the top's reset distribution), which runs through the
+// last stage a hop a row crossing; the rising stage s takes the unit reset of
+// crossing s, where it stands, and a tile's return registers that of its
+// row's crossing, where its pins are. No reset crosses more than one tile
+// pitch in a cycle, and every register here leaves reset in the same cycle
+// as the top's other units. crossing_rst_n gives each tile's row crossing
+// reset to the tile's clock gate, which stands there too.
 // Latency: issue to the last stage is BCAST_STAGES - 0.5 cycles. Throughput:
 // one issue a cycle.
 module rast_bcast
   import rast_pkg::*;
 (
   input  logic                              clk,
-  input  logic                              rst_n,
   // queue head and issue
   input  logic                              head_valid,
   input  logic [IN_W-1:0]                   head_beat,
@@ -28,13 +35,14 @@ module rast_bcast
   // tile control from the top
   input  logic [TILES-1:0]                  tile_sleep,
   input  logic [TILES-1:0]                  tile_credit,
-  input  logic [TILE_COLS-1:0]              tile_rst_n,
+  input  logic [TILE_COLS-1:0]              chain_rst_n,
   // tile ports
   output logic [TILES-1:0]                  in_valid,
   output logic [TILE_COLS-1:0][IN_W-1:0]    in_data,
   output logic [TILES-1:0]                  sleep,
   output logic [TILES-1:0]                  out_credit,
   output logic [TILES-1:0]                  rst_out_n,
+  output logic [TILES-1:0]                  crossing_rst_n,
   input  logic [TILES-1:0]                  in_ready,
   input  logic [TILES-1:0]                  idle,
   // returns to rast_bind
@@ -64,12 +72,14 @@ module rast_bcast
   logic [TILE_ROWS-1:0] stage_valid_in  [TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_sleep_in  [TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_credit_in [TILE_COLS][BCAST_STAGES];
-  logic [TILE_ROWS-1:0] stage_rst_in_n  [TILE_COLS][BCAST_STAGES];
+  logic                 stage_rst_in_n  [TILE_COLS][BCAST_STAGES];
+  logic                 stage_chain_in_n[TILE_COLS][BCAST_STAGES];
+  logic [TILE_ROWS-1:0] stage_row_rst_n [TILE_COLS][BCAST_STAGES];
   logic [STAGE_W-1:0]   stage_beat      [TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_valid     [TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_sleep     [TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_credit    [TILE_COLS][BCAST_STAGES];
-  logic [TILE_ROWS-1:0] stage_rst_n     [TILE_COLS][BCAST_STAGES];
+  logic [TILE_ROWS-1:0] stage_tile_rst_n[TILE_COLS][BCAST_STAGES];
 
   for (genvar col = 0; col < TILE_COLS; col++) begin : g_column
     logic [TILE_ROWS-1:0] column_issue;
@@ -95,7 +105,15 @@ module rast_bcast
         assign stage_sleep_in[col][stage] = stage_sleep[col][stage-1];
       end
       assign stage_credit_in[col][stage] = column_credit;
-      assign stage_rst_in_n[col][stage]  = {TILE_ROWS{tile_rst_n[col]}};
+      // the rising stage s stands at crossing s, the last stage's row s;
+      // the last stage has its own chain and no rst_n
+      if (stage == LAST_STAGE) begin : g_chain
+        assign stage_rst_in_n[col][stage]   = 1'b1;
+        assign stage_chain_in_n[col][stage] = chain_rst_n[col];
+      end else begin : g_crossing
+        assign stage_rst_in_n[col][stage]   = stage_row_rst_n[col][LAST_STAGE][stage];
+        assign stage_chain_in_n[col][stage] = 1'b1;
+      end
     end
 
     // tile ports
@@ -106,7 +124,8 @@ module rast_bcast
       assign in_valid[TILE_COLS * row + col]   = stage_valid[col][LAST_STAGE][row];
       assign sleep[TILE_COLS * row + col]      = stage_sleep[col][LAST_STAGE][row];
       assign out_credit[TILE_COLS * row + col] = stage_credit[col][LAST_STAGE][row];
-      assign rst_out_n[TILE_COLS * row + col]  = stage_rst_n[col][LAST_STAGE][row];
+      assign rst_out_n[TILE_COLS * row + col]  = stage_tile_rst_n[col][LAST_STAGE][row];
+      assign crossing_rst_n[TILE_COLS * row + col] = stage_row_rst_n[col][LAST_STAGE][row];
     end
   end
 
@@ -117,18 +136,19 @@ module rast_bcast
       .LAST  (STAGE == LAST_STAGE) \
     ) u_col``COL``_stage``STAGE ( \
       .clk            (clk), \
-      .rst_n          (rst_n), \
+      .rst_n          (stage_rst_in_n[COL][STAGE]), \
+      .chain_in_n     (stage_chain_in_n[COL][STAGE]), \
+      .row_rst_n      (stage_row_rst_n[COL][STAGE]), \
       .beat_in        (stage_beat_in[COL][STAGE]), \
       .beat_load      (stage_load[COL][STAGE]), \
       .valid_in       (stage_valid_in[COL][STAGE]), \
       .sleep_in       (stage_sleep_in[COL][STAGE]), \
       .credit_in      (stage_credit_in[COL][STAGE]), \
-      .tile_rst_in_n  (stage_rst_in_n[COL][STAGE]), \
       .beat_out       (stage_beat[COL][STAGE]), \
       .valid_out      (stage_valid[COL][STAGE]), \
       .sleep_out      (stage_sleep[COL][STAGE]), \
       .credit_out     (stage_credit[COL][STAGE]), \
-      .tile_rst_out_n (stage_rst_n[COL][STAGE]) \
+      .tile_rst_out_n (stage_tile_rst_n[COL][STAGE]) \
     );
 
   `RAST_BCAST_STAGE(0, 0)
@@ -146,14 +166,21 @@ module rast_bcast
 
   `undef RAST_BCAST_STAGE
 
-  // return register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_return <= '0;
-      idle_return  <= '0;
-    end else begin
-      ready_return <= in_ready;
-      idle_return  <= idle;
+  // return registers, each reset with its tile's row crossing, where its
+  // tile's pins are
+  for (genvar col = 0; col < TILE_COLS; col++) begin : g_return_col
+    for (genvar row = 0; row < TILE_ROWS; row++) begin : g_return_row
+      localparam int TILE = TILE_COLS * row + col;
+
+      always_ff @(posedge clk) begin
+        if (!stage_row_rst_n[col][LAST_STAGE][row]) begin
+          ready_return[TILE] <= 1'b0;
+          idle_return[TILE]  <= 1'b0;
+        end else begin
+          ready_return[TILE] <= in_ready[TILE];
+          idle_return[TILE]  <= idle[TILE];
+        end
+      end
     end
   end
 

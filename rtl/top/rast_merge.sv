@@ -7,6 +7,12 @@
 // (send, buffer write, pop, credit register), so a lone tile in row 3 still
 // sends one word a cycle. drained is high, from a register, while no word is
 // held anywhere in the column and all CHANNEL_CREDITS credits are home.
+// Reset: the channel end takes rst_n. The stages take theirs from the
+// column's reset chain (chain_rst_n), which goes north through a hop in each
+// stage; stage r waits TILE_ROWS - 1 - r cycles more, so every stage leaves
+// reset in the same cycle as rst_n and no stage's reset crosses more than one
+// tile pitch in a cycle. drained, whose inputs come from every crossing, takes
+// stage 0's reset.
 // Latency: a word from a tile reaches the channel pins in 2 cycles from row
 // 0, 2 more a row further north, with no contention. Throughput: one word a
 // cycle.
@@ -18,6 +24,7 @@ module rast_merge
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              chain_rst_n,
   input  logic                              port_rst_n,
   input  logic                              link_up,
   // tiles of the column, row 0 first
@@ -53,6 +60,9 @@ module rast_merge
   logic                 north_credit   [TILE_ROWS];
   logic [DOWN_W-1:0]    down_count     [TILE_ROWS];
   logic [TILE_ROWS-1:0] stage_empty;
+  logic                 chain_in_n     [TILE_ROWS];
+  logic                 chain_out_n    [TILE_ROWS];
+  logic                 unit_rst_n     [TILE_ROWS];
   logic                 channel_credit;
 
   for (genvar row = 0; row < TILE_ROWS; row++) begin : g_link
@@ -66,9 +76,11 @@ module rast_merge
     if (row == 0) begin : g_channel_row
       assign down_credit_in[row] = channel_credit;
       assign down_hold_in[row]   = !link_up;
+      assign chain_in_n[row]     = chain_rst_n;
     end else begin : g_stage_row
       assign down_credit_in[row] = north_credit[row-1];
       assign down_hold_in[row]   = 1'b0;
+      assign chain_in_n[row]     = chain_out_n[row-1];
     end
   end
 
@@ -79,10 +91,13 @@ module rast_merge
       .NORTH_WEIGHT  (NORTH_ROW - ROW), \
       .NORTH_DEPTH   (NORTH_DEPTH), \
       .DOWN_DEPTH    ((ROW == 0) ? CHANNEL_CREDITS : NORTH_DEPTH), \
-      .DOWN_GRANTED  (ROW == 0) \
+      .DOWN_GRANTED  (ROW == 0), \
+      .RESET_WAITS   (NORTH_ROW - ROW) \
     ) u_stage_r``ROW ( \
       .clk          (clk), \
-      .rst_n        (rst_n), \
+      .chain_in_n   (chain_in_n[ROW]), \
+      .chain_out_n  (chain_out_n[ROW]), \
+      .unit_rst_n   (unit_rst_n[ROW]), \
       .tile_valid   (tile_valid[ROW]), \
       .tile_data    (tile_data[ROW]), \
       .tile_credit  (tile_credit[ROW]), \
@@ -120,7 +135,7 @@ module rast_merge
 
   // drained
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n[0]) begin
       drained <= 1'b0;
     end else begin
       drained <= (stage_empty == '1) && (down_count[0] == DOWN_W'(CHANNEL_CREDITS));

@@ -13,8 +13,14 @@
 // load, and a lone tile sends one word a cycle.
 // Mask bits STAMP_SAMPLES to 31 of a coverage word are zero, so the buffers
 // do not store them and the output drives them low.
-// Latency: one cycle from a buffer head to the output register. Throughput:
-// one word a cycle.
+// Reset: the stage holds its crossing's hop of the column's reset chain
+// (u_rst_hop): chain_in_n comes from the stage to the south, or from the
+// top's reset distribution at row 0, chain_out_n goes to the stage to the
+// north, and the stage's own reset (unit_rst_n, also given out for the
+// column's registers near the stage) waits RESET_WAITS cycles more, so that
+// every stage of the column leaves reset in the same cycle.
+// Latency: one cycle from a buffer head to the output register; chain_in_n to
+// the stage's reset 1 + RESET_WAITS cycles. Throughput: one word a cycle.
 module rast_merge_stage
   import rast_pkg::*;
 #(
@@ -22,10 +28,14 @@ module rast_merge_stage
   parameter int NORTH_WEIGHT = 1,
   parameter int NORTH_DEPTH = 4,
   parameter int DOWN_DEPTH = 4,
-  parameter bit DOWN_GRANTED = 1'b0
+  parameter bit DOWN_GRANTED = 1'b0,
+  parameter int RESET_WAITS = 0
 ) (
   input  logic              clk,
-  input  logic              rst_n,
+  // reset chain
+  input  logic              chain_in_n,
+  output logic              chain_out_n,
+  output logic              unit_rst_n,
   // tile input
   input  logic              tile_valid,
   input  logic [WORD_W-1:0] tile_data,
@@ -63,6 +73,23 @@ module rast_merge_stage
   if (DOWN_DEPTH < 2 || DOWN_DEPTH > CHANNEL_CREDITS) begin : g_down_check
     $error("rast_merge_stage: DOWN_DEPTH must be 2 to %0d, got %0d", CHANNEL_CREDITS, DOWN_DEPTH);
   end
+  if (RESET_WAITS < 0 || RESET_WAITS > 7) begin : g_waits_check
+    $error("rast_merge_stage: RESET_WAITS must be 0 to 7, got %0d", RESET_WAITS);
+  end
+
+  // reset
+  logic rst_n;
+
+  assign unit_rst_n = rst_n;
+
+  rast_rst_hop #(
+    .WAITS (RESET_WAITS)
+  ) u_rst_hop (
+    .clk        (clk),
+    .chain_in_n (chain_in_n),
+    .hop_n      (chain_out_n),
+    .unit_rst_n (rst_n)
+  );
 
   // stored word
   logic [STORED_W-1:0] tile_stored;

@@ -47,10 +47,9 @@ module rast_top
   logic                 ingress_rst_n;
   logic                 queue_rst_n;
   logic                 bind_rst_n;
-  logic                 bcast_rst_n;
   logic [TILE_COLS-1:0] merge_rst_n;
-  logic [TILE_COLS-1:0] column_rst_n;
-  logic                 cg_rst_n;
+  logic [TILE_COLS-1:0] bcast_chain_n;
+  logic [TILE_COLS-1:0] merge_chain_n;
   logic                 port_rst_n;
 
   rast_rst u_rst (
@@ -60,10 +59,9 @@ module rast_top
     .ingress_rst_n (ingress_rst_n),
     .queue_rst_n   (queue_rst_n),
     .bind_rst_n    (bind_rst_n),
-    .bcast_rst_n   (bcast_rst_n),
     .merge_rst_n   (merge_rst_n),
-    .tile_rst_n    (column_rst_n),
-    .cg_rst_n      (cg_rst_n),
+    .bcast_chain_n (bcast_chain_n),
+    .merge_chain_n (merge_chain_n),
     .port_rst_n    (port_rst_n)
   );
 
@@ -161,32 +159,33 @@ module rast_top
   logic [TILES-1:0]                sleep;
   logic [TILES-1:0]                out_credit;
   logic [TILES-1:0]                tile_rst_n;
+  logic [TILES-1:0]                crossing_rst_n;
   logic [TILES-1:0]                in_ready;
   logic [TILES-1:0]                idle;
   logic [TILES-1:0]                merge_credit;
 
   rast_bcast u_bcast (
-    .clk           (clk),
-    .rst_n         (bcast_rst_n),
-    .head_valid    (head_valid),
-    .head_beat     (head_beat),
-    .head_select   (head_select),
-    .issue_allowed (issue_allowed),
-    .tile_ok       (tile_ok),
-    .issue         (issue),
-    .tile_issue    (tile_issue),
-    .tile_sleep    (tile_sleep),
-    .tile_credit   (merge_credit),
-    .tile_rst_n    (column_rst_n),
-    .in_valid      (in_valid),
-    .in_data       (in_data),
-    .sleep         (sleep),
-    .out_credit    (out_credit),
-    .rst_out_n     (tile_rst_n),
-    .in_ready      (in_ready),
-    .idle          (idle),
-    .ready_return  (ready_return),
-    .idle_return   (idle_return)
+    .clk            (clk),
+    .head_valid     (head_valid),
+    .head_beat      (head_beat),
+    .head_select    (head_select),
+    .issue_allowed  (issue_allowed),
+    .tile_ok        (tile_ok),
+    .issue          (issue),
+    .tile_issue     (tile_issue),
+    .tile_sleep     (tile_sleep),
+    .tile_credit    (merge_credit),
+    .chain_rst_n    (bcast_chain_n),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .sleep          (sleep),
+    .out_credit     (out_credit),
+    .rst_out_n      (tile_rst_n),
+    .crossing_rst_n (crossing_rst_n),
+    .in_ready       (in_ready),
+    .idle           (idle),
+    .ready_return   (ready_return),
+    .idle_return    (idle_return)
   );
 
   // tile clock gates
@@ -194,7 +193,7 @@ module rast_top
 
   rast_cg u_cg (
     .clk       (clk),
-    .rst_n     (cg_rst_n),
+    .rst_n     (crossing_rst_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .enable    (tile_enable),
@@ -266,6 +265,7 @@ module rast_top
     ) u_merge_c``COL ( \
       .clk         (clk), \
       .rst_n       (merge_rst_n[COL]), \
+      .chain_rst_n (merge_chain_n[COL]), \
       .port_rst_n  (port_rst_n), \
       .link_up     (link_up), \
       .tile_valid  (out_valid[COL]), \

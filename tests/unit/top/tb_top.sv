@@ -266,6 +266,38 @@ module tb_top;
     cycle <= cycle + 1;
   end
 
+  // reset alignment: the unit resets at the row crossings (each tile's, from
+  // its column's broadcast chain) and each merge stage's reset (from the
+  // merge chain) equal the strip copy of ingress in every cycle, once the
+  // first reset has passed the synchronizer and the distribution (2 + 5
+  // edges of the 16-cycle first reset; checked from cycle 12)
+  localparam int RESET_ALIGN_FROM = 12;
+
+  logic [TILES-1:0] merge_unit_rst_n;
+
+  `define TB_TOP_MERGE_RESETS(COL) \
+    for (genvar row = 0; row < TILE_ROWS; row++) begin : g_merge_reset_c``COL \
+      assign merge_unit_rst_n[TILE_COLS * row + COL] = dut.u_merge_c``COL.unit_rst_n[row]; \
+    end
+
+  `TB_TOP_MERGE_RESETS(0)
+  `TB_TOP_MERGE_RESETS(1)
+  `TB_TOP_MERGE_RESETS(2)
+  `TB_TOP_MERGE_RESETS(3)
+
+  `undef TB_TOP_MERGE_RESETS
+
+  always @(posedge clk) begin
+    if (cycle >= RESET_ALIGN_FROM) begin
+      check(dut.crossing_rst_n == {TILES{dut.ingress_rst_n}},
+            $sformatf("reset alignment: crossing resets %b against the strip copy %b",
+                      dut.crossing_rst_n, dut.ingress_rst_n));
+      check(merge_unit_rst_n == {TILES{dut.ingress_rst_n}},
+            $sformatf("reset alignment: merge stage resets %b against the strip copy %b",
+                      merge_unit_rst_n, dut.ingress_rst_n));
+    end
+  end
+
   for (genvar k = 0; k < CHANNELS; k++) begin : g_dispatch
     always @(posedge clk) begin
       bit link_seen;
