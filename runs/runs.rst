@@ -34,6 +34,8 @@ p6     rast_top    0480074+    detail place     -839.8     -23.8          +9.6 F
                                (timing-driven)                                                          (143.1 um placeholder)
 p6     rast_top    2686bc4     global route     n/a        n/a            n/a        144,473   n/a      tile clocks within
                                (not clean)                                           no iter.           40.2 ps, 64 lock-ups
+p9a    rast_top    7bdce23     detail place     -148.8     -3.87          -11.9 FF   n/r       n/a      33,658 synthesized,
+                                                                                                        16 tiles (tile views)
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
