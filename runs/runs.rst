@@ -46,6 +46,8 @@ p8     rast_top    f011912     detail place     -626.2     -37.7          -12.1 
 p8     rast_top    f011912     clock tree       -544.5     -994.3         -145.9 FF  n/a       n/a      tile clocks within
                                                                                                         18.0 ps
 p8     rast_top    c629a96     global route     -606.5     -1,161         -246.4 FF  4,509     n/r      1,998,170 um
+p9a    rast_top    7bdce23     detail place     -148.8     -3.87          -11.9 FF   n/r       n/a      33,658 synthesized,
+                                                                                                        16 tiles (tile views)
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
