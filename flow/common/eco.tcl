@@ -79,6 +79,72 @@ proc eco_unroute_changed { block before } {
   return $count
 }
 
+# the pins that a failed detailed route names in DRT-1231 (no access point)
+proc eco_pins_without_access { log } {
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# the instance terminal of a pin named inst/term as the router prints it;
+# the router escapes the brackets of the instance's name, the database may not
+proc eco_find_iterm { block pin } {
+  set split [string last / $pin]
+  set term [string range $pin [expr { $split + 1 }] end]
+  set inst_name [string range $pin 0 [expr { $split - 1 }]]
+  foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } {
+      return [$inst findITerm $term]
+    }
+  }
+  utl::error FLW 931 "eco: no instance for the pin $pin that the router named"
+}
+
+# destroys the wires of the nets on the named pins; returns their names
+proc eco_unroute_pins { block pins } {
+  set names {}
+  foreach pin $pins {
+    set net [[eco_find_iterm $block $pin] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+# detailed route of the destroyed nets. On a routed block the router can stop
+# with DRT-1231 on a pin whose net the repair never touched (run t8's second
+# ECO, u_region/edge_a3_flip[60] SE, ten minutes in); those nets' wires are
+# destroyed and the route runs again, at most tries times. Any other error,
+# or DRT-1231 on the last try, stops the stage.
+proc eco_detailed_route { block tries } {
+  for { set try 1 } { $try <= $tries } { incr try } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set pins [eco_pins_without_access $log]
+    if { [llength $pins] == 0 || $try == $tries } {
+      error $message
+    }
+    set nets [eco_unroute_pins $block $pins]
+    utl::info FLW 932 "eco: route try $try stopped on [llength $pins] pins without access;\
+      wires of [llength $nets] nets destroyed: [join $nets {, }]"
+  }
+}
+
 set block_odb $::env(ECO_SOURCE)/6_final.odb
 load_routed $block_odb $::env(ECO_SOURCE)/6_final.spef
 set block [ord::get_db_block]
@@ -139,7 +205,7 @@ close $eco_report
 set unrouted [eco_unroute_changed $block $nets_before]
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+eco_detailed_route $block $::env(ECO_ROUTE_TRIES)
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {
   utl::error FLW 849 "eco: the detailed route left $violations violations"

@@ -139,6 +139,10 @@ export ECO_SLEW_MARGIN = 20
 # setup moves of the ECO's repair: run t8's held at -112.4 ps from move 100 to
 # 1,120, so 300 bound the round while its total slack still improves
 export ECO_REPAIR_MAX_ITERATIONS = 300
+# detailed-route tries of the ECO: each try after a DRT-1231 stop (a pin
+# without access point) destroys the named pins' nets' wires first; three
+# leave room for a second such stop after the first repair of run t8's kind
+export ECO_ROUTE_TRIES = 3
 
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries
