@@ -125,12 +125,16 @@ proc scan_stitch_tile_chain { block j column k buffer_master } {
     set tile [scan_tile $block $row $column]
     set input [scan_tile_iterm $tile scan_in\[$k\]]
     # the latch sits by the pin of the side that clocks it: the first at the
-    # tile's scan_in (clk runs everywhere), the others by the tile below's
-    # scan_out, near that tile's clock gate
+    # tile's scan_in (clk runs everywhere), the others below the clock pin of
+    # the tile below, beside that tile's clock gate in its fence. By the
+    # tile's scan_out instead (run p10's first tree), the four latches of a
+    # gated clock stood 70 um from the gate, the tree builder rooted that
+    # clock's subtree at them, and the tile's clock pin came 300 ps after its
+    # gate through the detour, against 90 ps where no latch hung on it.
     if { $row == 0 } {
       set site $input
     } else {
-      set site [scan_tile_iterm [scan_tile $block [expr { $row - 1 }] $column] scan_out\[$k\]]
+      set site [scan_tile_iterm [scan_tile $block [expr { $row - 1 }] $column] clk]
     }
     set latch_name scan_lockup_${j}_$row
     set data [scan_make_latch $block $latch_name $clock $data $site]
