@@ -4,6 +4,7 @@
     "rtl/common/rast_pkg.sv",
     "rtl/common/rast_sync2.sv",
     "rtl/common/rast_icg.sv",
+    "rtl/common/rast_reset_seen.sv",
     "rtl/common/rast_fifo.sv",
     "rtl/tile/rast_tile_in.sv",
     "rtl/tile/rast_mul25.sv",

@@ -2,6 +2,7 @@
   "top": "rast_tile",
   "files": [
     "rtl/common/rast_pkg.sv",
+    "rtl/common/rast_reset_seen.sv",
     "rtl/common/rast_fifo.sv",
     "rtl/tile/rast_tile_in.sv",
     "rtl/tile/rast_mul25.sv",

@@ -27,6 +27,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains, lock-up latches and the clock-gate test enables are stitched by the flow after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches (DLLx1) at each junction of a scan chain between the top and a tile and between tiles, on the falling edge, inserted by the flow's chain stitching (design review DR-10); transparent only in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["tri_data[232]", "tri_data[233]", "tri_data[234]", "tri_data[235]", "tri_data[236]",
+         "tri_data[237]", "tri_data[238]", "tri_data[239]", "tri_data[240]", "tri_data[241]",
+         "tri_data[242]", "tri_data[243]", "tri_data[244]", "tri_data[245]", "tri_data[246]",
+         "tri_data[247]", "tri_data[248]", "tri_data[249]", "tri_data[250]", "tri_data[251]"]
+reason = "bits [251:232] of a triangle packet are zero (interface specification, Packets: triangle packet); the top reads them for no packet kind"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -63,8 +63,17 @@ module rast_fifo #(
   end
 
   // misuse
+  // The checks below judge the unit once it has had a whole reset (see
+  // rast_reset_seen).
+  logic reset_seen;
+  rast_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pop && count_q == '0))
         else $error("rast_fifo: pop while empty");
       assert (!(push && !pop && count_q == COUNT_W'(DEPTH)))

@@ -77,8 +77,17 @@ module rast_region_queue #(
     full       = (count == COUNT_W'(DEPTH));
   end
 
+  // The checks below judge the unit once it has had a whole reset (see
+  // rast_reset_seen).
+  logic reset_seen;
+  rast_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pop && count == '0))
         else $error("rast_region_queue: pop from an empty queue");
       assert (!(write && keep && count == COUNT_W'(DEPTH) && !pop))

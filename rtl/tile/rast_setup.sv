@@ -705,8 +705,17 @@ module rast_setup (
   assign res.cfg = tail_cfg;
 
   // a job is never taken in a stalled cycle
+  // The checks below judge the unit once it has had a whole reset (see
+  // rast_reset_seen).
+  logic reset_seen;
+  rast_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && !advance))
         else $error("rast_setup: job accepted while the unit is stalled");
     end

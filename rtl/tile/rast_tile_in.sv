@@ -118,8 +118,17 @@ module rast_tile_in
   end
 
   // overrun
+  // The checks below judge the unit once it has had a whole reset (see
+  // rast_reset_seen).
+  logic reset_seen;
+  rast_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(fifo_push && fifo_full && !fifo_pop))
         else $error("rast_tile_in: input beat while the FIFO is full (overrun)");
     end

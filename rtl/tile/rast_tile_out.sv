@@ -94,8 +94,17 @@ module rast_tile_out
     end
   end
 
+  // The checks below judge the unit once it has had a whole reset (see
+  // rast_reset_seen).
+  logic reset_seen;
+  rast_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(out_credit_q && !send && credits == CREDITS_FULL))
         else $error("rast_tile_out: credit returned with all %0d credits home", TILE_CREDITS);
     end

@@ -30,6 +30,7 @@ verilator --binary --timing --assert -j "$jobs" -Wall -Wno-DECLFILENAME -Wno-UNU
   --top-module tb_setup \
   "$root/rtl/common/rast_pkg.sv" \
   "$root/rtl/tile/rast_mul25.sv" \
+  "$root/rtl/common/rast_reset_seen.sv" \
   "$root/rtl/tile/rast_setup.sv" \
   "$here/tb_setup.sv" \
   > "$build_dir/build.log" 2>&1 || {

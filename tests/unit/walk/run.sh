@@ -70,6 +70,7 @@ EOF
     -Mdir "$obj" \
     --top-module tb_walk \
     "$root/rtl/common/rast_pkg.sv" \
+    "$root/rtl/common/rast_reset_seen.sv" \
     "$root/rtl/tile/rast_region_queue.sv" \
     "$root/rtl/tile/rast_region_rows.sv" \
     "$root/rtl/tile/rast_region_test.sv" \
