@@ -43,6 +43,14 @@ set ::bcast_min_width 8.0
 # half the width of a clock gate's fence, about three ICGx1 footprints
 set gate_reach 2.0
 
+# the crossing whose merge fence also holds the column's drained register.
+# drained takes every stage's empty flag in one cycle and feeds u_bind in the
+# strip the next. Unfenced, the placer put column 3's next to the strip, 676
+# um from stage 3's flag, and that path missed by 282.2 ps (run p10); at
+# crossing 1 the stages lie within about 320 um of it, and the strip about
+# 530 um, each in a cycle of its own
+set ::drained_crossing 1
+
 proc path_of {inst} {
   return [string map {/ . \\ {}} [$inst getName]]
 }
@@ -205,6 +213,9 @@ foreach row {0 1 2 3} {
     fence icg_r${row}c${column} [list [list $gate_lo $gate_hi]] $y0 $y1 [list [$gate getInst]]
 
     set merge [members $block "u_merge_c${column}.u_stage_r${row}.*"]
+    if {$row == $::drained_crossing} {
+      lappend merge {*}[members $block "u_merge_c${column}.drained*"]
+    }
     set stage [lsearch $bcast_crossing $row]
     set split $west
     set bcast [dict get $row_cells $column $row]

@@ -79,6 +79,23 @@ export MAX_ROUTING_LAYER = M7
 # clock tree: LVT buffers, trunks estimated on M5; the tile clock gates balanced
 # and port budgets re-read once the tree exists, then timing repaired
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Tile clocks: each tile's clock pin balanced to lead the top's register mean
+# by TOP_TILE_CLOCK_LEAD_PS, and the tree builder not counting the tile's own
+# insertion (-no_insertion_delay). Aligning the tile's registers with the
+# top's (a lead of the view's 351 ps, run p10b) made the tree builder put 20
+# delay buffers (580 ps) ahead of the top's register tree, and the top's
+# registers spread from 1.1 to 1.7 ns: setup -488.7 ps and hold -254.8 ps
+# after repair. With no lead (run p10c) the top's mean fell to 899 ps and
+# repair reached -198.4 ps and +10.0 ps hold; the falling-edge hop of design
+# review DR-10 then has -135.2 ps of margin at SS by its check's rule (before
+# the last stage's clock-to-output), a listed miss (flow/top/cts_post.tcl). A
+# lead of 200 ps (run p10d) moved the gates up the tree onto nets far from
+# the tiles, and the balance ended with tiles 298 ps late: the tree has no
+# early nets near the north tiles. So no lead, until the tile clocks get a
+# branch of their own.
+export TOP_TILE_CLOCK_LEAD_PS = 0
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                  -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

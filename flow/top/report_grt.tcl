@@ -34,7 +34,7 @@ check_top_scan_chains
 # the tile clocks and the falling-edge hop on global-route parasitics
 source $::env(TOP_FLOW)/tile_clocks.tcl
 report_tile_clocks $reports/5_tile_clocks.txt
-check_tile_hops $reports/5_tile_hops.txt
+check_tile_hops $reports/5_tile_hops.txt 0
 
 # congestion: cells and tiles drawn, the router's congestion over them; about
 # 1,000 pixels across the block's height

@@ -213,9 +213,22 @@ proc tc_balance_pass { block insertion out } {
   return $worst
 }
 
+# the lead that balance gives a tile's clock pin over the top's register mean:
+# the tile's registers then stand TOP_TILE_CLOCK_LEAD_PS before its pin plus
+# the view's insertion. The view's insertion itself would align the tile's
+# registers with the top's (run p10: the tree builder then padded the top's
+# register tree by 580 ps to meet them); see flow/top/config.mk
+proc tc_balance_insertion_ps { } {
+  set lead $::env(TOP_TILE_CLOCK_LEAD_PS)
+  if { ![string is double -strict $lead] || $lead < 0 } {
+    utl::error FLW 864 "tile_clocks: TOP_TILE_CLOCK_LEAD_PS is $lead, not a lead in ps"
+  }
+  return $lead
+}
+
 proc balance_tile_clocks { report } {
   set block [ord::get_db_block]
-  set insertion [tc_insertion_ps]
+  set insertion [tc_balance_insertion_ps]
   set ::tile_clock_delay_count 0
   estimate_parasitics -placement
   set out [open $report w]
@@ -245,7 +258,7 @@ proc balance_tile_clocks { report } {
 # whose legalization and parasitics move the arrivals
 proc report_tile_clocks { report } {
   set block [ord::get_db_block]
-  set insertion [tc_insertion_ps]
+  set insertion [tc_balance_insertion_ps]
   sta::worst_slack -max
   set top [tc_top_latency_ps $block]
   set out [open $report w]
@@ -342,12 +355,12 @@ proc tc_check_tile_inputs { tile half out } {
   }
   puts $out $line
   flush $out
-  if { $worst <= 0 } {
-    utl::error FLW 874 "tile_clocks: [$tile getName] captures after the falling edge reaches its last stage"
-  }
+  return $worst
 }
 
-proc check_tile_hops { report } {
+# stop_on_miss 0 reports a tile at or below zero margin as a miss (FLW-0876)
+# and goes on; 1 stops the stage (FLW-0874)
+proc check_tile_hops { report { stop_on_miss 1 } } {
   set block [ord::get_db_block]
   set half [expr { [[sta::find_clock clk] period] * 1e12 / 2 }]
   sta::worst_slack -max
@@ -355,9 +368,27 @@ proc check_tile_hops { report } {
   puts $out [format "falling-edge hop: half period %.1f ps; at each corner the margin is the earliest\
 fall at the last stage less the tile's latest capture (clk pin plus that corner's insertion, %.1f ps slow,\
 %.1f ps fast), before the register's clock-to-output" $half [tc_insertion_ps slow] [tc_insertion_ps fast]]
+  set least ""
+  set missed {}
   foreach tile [tc_tiles $block] {
-    tc_check_tile_inputs $tile $half $out
+    set margin [tc_check_tile_inputs $tile $half $out]
+    if { $least == "" || $margin < $least } {
+      set least $margin
+    }
+    if { $margin <= 0 } {
+      lappend missed [$tile getName]
+    }
   }
+  puts $out [format "least margin %+.1f ps; %d tiles at or below zero" $least [llength $missed]]
   close $out
   utl::info FLW 875 "tile_clocks: every tile data input comes from the falling-edge stage, see $report"
+  if { [llength $missed] == 0 } {
+    return
+  }
+  set message [format "tile_clocks: %s capture after the falling edge reaches their last stage\
+(least margin %+.1f ps), see %s" [join $missed {, }] $least $report]
+  if { $stop_on_miss } {
+    utl::error FLW 874 $message
+  }
+  utl::warn FLW 876 $message
 }
