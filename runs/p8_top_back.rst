@@ -130,12 +130,73 @@ top's 13,623 registers sit at 1,358.4 to 2,169.2 ps (mean 1,610.4, spread
 47.2 ps). After the tree the same tiles were within 18.0 ps on placement
 parasitics: the clock nets' routes through the full crossings moved them.
 
-Detailed route
---------------
+Detailed route, GDS and whole sign-off
+--------------------------------------
 
-Started on eight threads from the global route above; its outcome is in the
-README's state of the run table. No GDS or whole sign-off of the top stands
-on record from this run when this record was written.
+The detailed route ran on eight threads from the global route above (the
+same tile views and RTL, commit c629a96), then the fill and the final
+report and GDS on eight threads, and ``signoff run signoff/rast_top.toml -j 8
+--record`` on that GDS and database, with the tile's whole run t3b linked as
+build/signoff/rast_tile (the macro's GDS is t3b's).
+
+==================================  ========================================
+Figure                              Value
+==================================  ========================================
+detailed route                      52 iterations, 25,207 violations after
+                                    the first, 3 left (metal spacing on M2
+                                    and M3 against tile edges, u_tile_r1c0
+                                    and u_tile_r1c2)
+wire length, vias                   1,840,576 um, 733,146
+route run time, peak memory         2 h 40 min 48 s, 21.3 GB
+final report, SS (flow)             setup -730.3 ps, TNS -1,360 ns; 2,610
+                                    pins over the slew limit (worst 1,543
+                                    ps), 10 over the capacitance limit
+final report utilization            67% (337,994 um2 of design area)
+GDS                                 6_final.gds, 313 MB, tile GDS merged
+==================================  ========================================
+
+Sign-off: SIGNOFF FAIL, 18 checks pass (size, design, bench, crossings,
+coverage, placement, mutants, power, parasitics, corners, grid, exceptions,
+constrained, sdc, macros, lvs, drc, goals). Figures in runs/signoff.csv
+(rast_top rows).
+
+=============  ============================================================
+Check          Result (run p8, whole)
+=============  ============================================================
+drc            pass: 1,034 of the die's 5,166 windows, 3 h of the run
+lvs            pass, 7 of 7
+power          pass; 161.3 mW, each tile with the 8.777 mW of its own run
+mutants        pass (top bar)
+structure      fail: 64 lock-up latches and tri_data[251:232] not listed
+               under [[allow]]; both now listed (80ea297)
+equiv          fail macros: 64 tile scan_in pins differ from the
+               synthesized netlist (the chains stitched after synthesis)
+gatesim        fail: 8 of 16; every final-netlist run from random start
+               seed 3 stopped on rast_tile_out's credit check 2 ns in,
+               before the block's reset reached the tile. The tile units'
+               checks are now armed after a whole reset (80ea297); the same
+               8 runs on this netlist then pass (a scratch rebuild of the
+               gatesim bench with the new tile RTL)
+rtl            fail: 2,476 of 12,962 next states; the merge stages' tile
+               buffer entries are named entries[0][40..79] in the netlist
+               and entries[1..4][0..39] in the RTL, so they are not paired;
+               the bind state machine is recoded; the 64 tile scan_in pins
+               as in equiv
+routing        fail: the 3 metal spacing violations above
+ir             fail: VDD 4.64%, VSS 3.73% (3% a rail), the worst at the tile
+               clock gates in crossings 1 and 2, fed from the 58 M9 pin
+               shapes
+clocks         fail: port registers spread 356 ps at SS (47 ps allowed), 458
+               of 527 over; 922 clock pins over 60 ps slew at TT, worst
+               285.5 ps
+electrical     fail: 2,610 pins over the slew limit at SS, worst
+               scan_out_buf_17/A 1.543 ns; 10 over the capacitance limit
+slack          open (pending row): setup -813.7 ps at SS (scan_in[17] to a
+               last-stage SI pin in func mode), 4,904 of 31,108 endpoints;
+               hold -271.7 ps at SS, 810 endpoints (merge stage of column
+               2, row 1)
+levels         fail: the tile's whole run says FAIL and its RTL changed since
+=============  ============================================================
 
 Stage times
 -----------
@@ -148,4 +209,7 @@ placement                  about 20    timing-driven, 4 threads
 clock tree                 about 25    tree, balance, re-stitch, bounded
                                        repair, legalization
 global route (own step)    about 19    8 threads
+detailed route             161         8 threads, 21.3 GB
+fill, final report, GDS    20          8 threads (report 19 min)
+whole sign-off             145         -j 8; drc 1,034 windows took most
 =========================  ==========  =====================================

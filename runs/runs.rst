@@ -48,11 +48,22 @@ p8     rast_top    f011912     clock tree       -544.5     -994.3         -145.9
 p8     rast_top    c629a96     global route     -606.5     -1,161         -246.4 FF  4,509     n/r      1,998,170 um
 p9a    rast_top    7bdce23     detail place     -148.8     -3.87          -11.9 FF   n/r       n/a      33,658 synthesized,
                                                                                                         16 tiles (tile views)
+p8     rast_top    c629a96     sign-off (fail)  -813.7     -1,363         -271.7 SS  n/a       3 route  1,840,576 um routed;
+                                                                                                        161.3 mW
+p10    rast_top    a383496     detail place     -282.2     -6.64          +10.4 FF   n/r       n/a      44,928 own, 16 tiles
+                                                                                                        (t8 views)
+p10b   rast_top    91d8d3b     clock tree       -488.7     -658.1         -254.8 FF  n/a       n/a      mean 1,394.6 ps;
+                               (stopped)                                                                4,117 hold buffers
+p10c   rast_top    b82a379-    clock tree       -198.4     -95.1          +10.0 FF   n/a       n/a      mean 898.6 ps;
+                               (stopped)                                                                2,200 hold buffers
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
-same day in the working tree; the record names them. ``n/r``: not reached or
-not reported. ``fp``: at the floorplan's repair, without wires.
+same day in the working tree; the record names them. A ``-`` means the run
+read the working tree that the commit then landed, less what the record
+names. ``n/r``: not reached or
+not reported. ``fp``: at the floorplan's repair, without wires. ``3 route``: the router's
+3 spacing violations; sign-off's deck passed its sampled windows.
 
 Test runs on a flow result:
 
