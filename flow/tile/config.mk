@@ -39,8 +39,9 @@ export TILE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 export ASAP7_USE_VT = LVT RVT SLVT
 # the descent's child tests and row adds map in SLVT: they are the tile's
 # longest paths (two 63-bit adds a cycle), about 20% of its cells, inside the
-# 28% cap with the resizer's own SLVT (4% at placement, runs t2 and t3r)
-export SYNTH_FAST_MODULES = rast_region_rows rast_region_test
+# 28% cap with the resizer's own SLVT (4% at placement, runs t2 and t3r);
+# rast_region_prefix holds the levels of the row adds' carry prefix
+export SYNTH_FAST_MODULES = rast_region_rows rast_region_prefix rast_region_test
 export FAST_VT_TAG = SL
 
 # corners: synthesis maps at the slow corner; placement times slow and fast

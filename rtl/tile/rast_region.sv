@@ -15,13 +15,17 @@
 // A child's test value is row y' - x' 2P |A|, with x' and y' the child's column
 // and row counted from the max corner, so the value of a surviving child is
 // the M of that child as a node. Stage 1 tests the 16 children of the node
-// with one two-input add each; the column steps 2P |A| and 6P |A| of the
-// node's level come from registers loaded with the rows, so no level select
-// sits in the tests. The pick register holds the first child left of the
-// deepest node with children left; it is formed one cycle ahead from the next
-// masks, straight from the survivors when a node of levels 0-2 is tested.
-// Stage 2 forms the picked child's four rows and columns with one shared
-// carry-save sum and four carry-propagate adds. Its operands are one-hot
+// with the sign of one two-input add each, on the bits above the column
+// steps' sign fill (FILL); the column steps 2P |A| and 6P |A| of the node's
+// level come from registers loaded with the rows, so no level select sits in
+// the tests. The pick register holds the first child left of the deepest
+// node with children left; it is formed one cycle ahead from the next masks,
+// straight from the survivors when a node of levels 0-2 is tested. The
+// survivors' first child is formed one-hot by row and column side by side,
+// and the select decode from the kept masks runs from registers in parallel,
+// so only the last select waits for the survivors. Stage 2 forms the picked
+// child's four rows and columns with one shared carry-save sum and four
+// carry-propagate adds (a Han-Carlson prefix each). Its operands are one-hot
 // AND-OR selects driven by copies of the pick register and of res_ready, one
 // set for each edge (res_ready high selects the root). A level-3 test leaves
 // the traversal unchanged, so stage 2 prepares the next level-3 block while
@@ -100,6 +104,10 @@ module rast_region #(
   localparam int ENTRY_W = EDGES * VALUE_W + 2 * CHILDREN + 2 * BLOCK_W + 1;
   // max corner of the view: 2 x 2048 half pixels
   localparam int ROOT_SHIFT = 12;
+  // low bits of every column step that hold the one's complement fill: the
+  // smallest shift of A is the level-3 child size, 2P = 32 half pixels
+  localparam int FILL = 5;
+  localparam int TEST_W = VALUE_W - FILL;
   localparam logic [BOUND_W-1:0] VIEW_BOUND = BOUND_W'(VIEW_REGIONS);
   // cycles after the accept in which 5A, A + B and 7A are formed
   localparam logic [1:0] PREP_DONE = 2'd0;
@@ -185,6 +193,25 @@ module rast_region #(
     return '0;
   endfunction
 
+  // index of the set bit of a one-hot 4-bit value
+  function automatic logic [1:0] one_hot_index(input logic [3:0] one_hot);
+    return {one_hot[3] || one_hot[2], one_hot[3] || one_hot[1]};
+  endfunction
+
+  // a one-hot raster column (or row) c as the one-hot x' (or y') counted from
+  // the max corner: x' = flip ? last - c : c (mod 4), last = 1 on a 2 x 2 grid
+  function automatic logic [3:0] corner_order(input logic [3:0] raster,
+                                              input logic flip,
+                                              input logic pair);
+    logic [1:0] last;
+    logic [3:0] order;
+    last = pair ? 2'd1 : 2'd3;
+    for (int k = 0; k < 4; k++) begin
+      order[k] = flip ? raster[2'(last - 2'(k))] : raster[k];
+    end
+    return order;
+  endfunction
+
   // values above 128 act as 128
   function automatic logic [BOUND_W-1:0] extent_size(input logic [EXT_W-1:0] ext);
     return (ext > VIEW_BOUND) ? VIEW_BOUND : BOUND_W'(ext);
@@ -228,8 +255,8 @@ module rast_region #(
   logic [POS_W-1:0]                  node_x;
   logic [POS_W-1:0]                  node_y;
   logic [EDGES-1:0][3:0][VALUE_W-1:0] node_rows;
-  logic [EDGES-1:0][VALUE_W-1:0]     node_column;
-  logic [EDGES-1:0][VALUE_W-1:0]     node_column3;
+  logic [EDGES-1:0][TEST_W-1:0]      node_column;
+  logic [EDGES-1:0][TEST_W-1:0]      node_column3;
 
   // tested nodes of levels 0 to 2 with the children still to visit
   logic [EDGES-1:0][VALUE_W-1:0]     stack_value [3];
@@ -252,6 +279,14 @@ module rast_region #(
   logic pick_go;
   logic [1:0] pick_level;
   logic [CHILDREN-1:0] survivors;
+  // next pick's sources: the kept masks and the first survivor
+  logic [1:0]          kept_level;
+  logic [3:0]          kept_index;
+  logic                kept_any;
+  logic [GRID-1:0]     survivor_row;
+  logic [GRID-1:0]     survivor_column;
+  logic                survivor_any;
+  logic                use_survivors;
 
   always_comb begin
     accept       = res_valid && res_ready;
@@ -271,14 +306,27 @@ module rast_region #(
   logic [EDGES-1:0] res_a_sign;
   logic [EDGES-1:0] res_b_sign;
 
+  logic [2*EDGES-1:0][EDGE_W-1:0] res_steps;
+  logic [2*EDGES-1:0]             res_positive;
+
   always_comb begin
     for (int e = 0; e < EDGES; e++) begin
-      res_a_pos[e]  = ($signed(res.edges[e].a) > 0);
-      res_b_pos[e]  = ($signed(res.edges[e].b) > 0);
-      res_a_sign[e] = res.edges[e].a[EDGE_W-1];
-      res_b_sign[e] = res.edges[e].b[EDGE_W-1];
+      res_steps[e]         = res.edges[e].a;
+      res_steps[EDGES + e] = res.edges[e].b;
+      res_a_pos[e]         = res_positive[e];
+      res_b_pos[e]         = res_positive[EDGES + e];
+      res_a_sign[e]        = res.edges[e].a[EDGE_W-1];
+      res_b_sign[e]        = res.edges[e].b[EDGE_W-1];
     end
   end
+
+  rast_region_positive #(
+    .COUNT (2 * EDGES),
+    .WIDTH (EDGE_W)
+  ) u_positive (
+    .value    (res_steps),
+    .positive (res_positive)
+  );
 
   // A and 3A are held inverted when A > 0: -A and -3A in one's complement
   always_comb begin
@@ -348,9 +396,14 @@ module rast_region #(
   logic [GRID-1:0]                outer_x;
   logic [GRID-1:0]                outer_y;
 
+  // The tests read the rows and column steps above bit FILL. Below it each
+  // step is FILL copies of a_pos and the carry in is a_pos, so the low bits
+  // add 2^FILL a_pos to the row's: the carry into bit FILL is a_pos, and the
+  // row's low bits don't reach the sign.
   for (genvar e = 0; e < EDGES; e++) begin : g_test
-    logic [VALUE_W-1:0] column_single;
-    logic [VALUE_W-1:0] column_triple;
+    logic [3:0][TEST_W-1:0] rows_high;
+    logic [TEST_W-1:0]      column_single;
+    logic [TEST_W-1:0]      column_triple;
     logic               test_a_pos;
     logic               test_b_pos;
 
@@ -364,14 +417,17 @@ module rast_region #(
     end
 
     always_comb begin
+      for (int y = 0; y < 4; y++) begin
+        rows_high[y] = node_rows[e][y][VALUE_W-1:FILL];
+      end
       column_single = node_column[e];
       column_triple = node_column3[e];
     end
 
     rast_region_test #(
-      .WIDTH (VALUE_W)
+      .WIDTH (TEST_W)
     ) u_test (
-      .rows          (node_rows[e]),
+      .rows          (rows_high),
       .column_single (column_single),
       .column_triple (column_triple),
       .a_pos         (test_a_pos),
@@ -476,25 +532,32 @@ module rast_region #(
     logic [3:0] column_next;
     logic [3:0] row_next;
 
+    // both sources are put in corner order apart, from registers and the
+    // survivors' one-hot halves, and selected last
     always_comb begin
-      logic [1:0] last;
-      logic [1:0] x;
-      logic [1:0] y;
       logic       a_next;
       logic       b_next;
-      a_next = accept ? res_a_pos[e] : a_pos[e];
-      b_next = accept ? res_b_pos[e] : b_pos[e];
-      slot_next[0] = ready_next;
-      slot_next[1] = !ready_next && (pick_level_next == 2'd0);
-      slot_next[2] = !ready_next && (pick_level_next == 2'd1);
-      slot_next[3] = !ready_next && (pick_level_next == 2'd2);
-      last = (pick_level_next == 2'd2) ? 2'd1 : 2'd3;
-      x    = a_next ? last - pick_index_next[1:0] : pick_index_next[1:0];
-      y    = b_next ? last - pick_index_next[3:2] : pick_index_next[3:2];
+      logic [3:0] kept_column;
+      logic [3:0] kept_row;
+      logic       kept_pair;
+      logic       node_pair;
+      a_next    = accept ? res_a_pos[e] : a_pos[e];
+      b_next    = accept ? res_b_pos[e] : b_pos[e];
+      kept_pair = (kept_level == 2'd2);
+      node_pair = (node_level == 2'd2);
       for (int k = 0; k < 4; k++) begin
-        column_next[k] = (x == 2'(k));
-        row_next[k]    = (y == 2'(k));
+        kept_column[k] = (kept_index[1:0] == 2'(k));
+        kept_row[k]    = (kept_index[3:2] == 2'(k));
       end
+      slot_next[0] = ready_next;
+      for (int l = 0; l < 3; l++) begin
+        slot_next[l + 1] = !ready_next
+                         && (use_survivors ? (node_level == 2'(l)) : (kept_level == 2'(l)));
+      end
+      column_next = use_survivors ? corner_order(survivor_column, a_next, node_pair)
+                                  : corner_order(kept_column, a_next, kept_pair);
+      row_next    = use_survivors ? corner_order(survivor_row, b_next, node_pair)
+                                  : corner_order(kept_row, b_next, kept_pair);
     end
 
     (* keep *) always_ff @(posedge clk) begin
@@ -625,9 +688,30 @@ module rast_region #(
       node_y     <= pick_y;
     end
     if (accept || pick_go) begin
-      node_rows    <= pick_rows;
-      node_column  <= pick_column;
-      node_column3 <= pick_column3;
+      node_rows <= pick_rows;
+    end
+  end
+
+  // column steps above their fill; keep stops synthesis from merging the
+  // sign-extension bits into one register of high fan-out
+  (* keep *) always_ff @(posedge clk) begin
+    if (accept || pick_go) begin
+      for (int e = 0; e < EDGES; e++) begin
+        node_column[e]  <= pick_column[e][VALUE_W-1:FILL];
+        node_column3[e] <= pick_column3[e][VALUE_W-1:FILL];
+      end
+    end
+  end
+
+  // the low FILL bits of both column steps are the fill of A's sign, which
+  // the tests take as their carry in
+  always_ff @(posedge clk) begin
+    if (rst_n && (accept || pick_go)) begin
+      for (int e = 0; e < EDGES; e++) begin
+        assert (pick_column[e][FILL-1:0] == {FILL{accept ? res_a_pos[e] : a_pos[e]}}
+                && pick_column3[e][FILL-1:0] == {FILL{accept ? res_a_pos[e] : a_pos[e]}})
+          else $error("rast_region: column step of edge %0d without its sign fill", e);
+      end
     end
   end
 
@@ -670,27 +754,59 @@ module rast_region #(
     end
   end
 
-  // next pick: from the survivors of a split node, else from the kept masks
+  // next pick: from the survivors of a split node, else from the kept masks.
+  // The kept masks come from registers and are decoded early; the survivors'
+  // first child is formed one-hot, as the first row with a survivor and the
+  // first survivor of each row side by side, and the two sources meet in one
+  // select at the end (use_survivors).
 
   always_comb begin
     logic [CHILDREN-1:0] kept;
     if (mask2_kept != '0) begin
-      pick_level_next = 2'd2;
+      kept_level = 2'd2;
       kept = {10'b0, mask2_kept[3:2], 2'b00, mask2_kept[1:0]};
     end else if (mask1_kept != '0) begin
-      pick_level_next = 2'd1;
+      kept_level = 2'd1;
       kept = mask1_kept;
     end else begin
-      pick_level_next = 2'd0;
+      kept_level = 2'd0;
       kept = mask0_kept;
     end
-    pick_any_next   = (mask0_kept != '0) || (mask1_kept != '0) || (mask2_kept != '0);
-    pick_index_next = first_index(kept);
-    if (node_split && survivors != '0) begin
-      pick_any_next   = 1'b1;
-      pick_level_next = node_level;
-      pick_index_next = first_index(survivors);
+    kept_any   = (mask0_kept != '0) || (mask1_kept != '0) || (mask2_kept != '0);
+    kept_index = first_index(kept);
+  end
+
+  always_comb begin
+    logic [GRID-1:0]           row_any;
+    logic [GRID-1:0][GRID-1:0] row_first;
+    logic                      above;
+    above = 1'b0;
+    for (int cy = 0; cy < GRID; cy++) begin
+      logic left;
+      row_any[cy]      = (survivors[cy * GRID +: GRID] != '0);
+      survivor_row[cy] = row_any[cy] && !above;
+      above            = above || row_any[cy];
+      left             = 1'b0;
+      for (int cx = 0; cx < GRID; cx++) begin
+        row_first[cy][cx] = survivors[cy * GRID + cx] && !left;
+        left              = left || survivors[cy * GRID + cx];
+      end
     end
+    survivor_any = (row_any != '0);
+    for (int cx = 0; cx < GRID; cx++) begin
+      survivor_column[cx] = 1'b0;
+      for (int cy = 0; cy < GRID; cy++) begin
+        survivor_column[cx] = survivor_column[cx] || (survivor_row[cy] && row_first[cy][cx]);
+      end
+    end
+  end
+
+  always_comb begin
+    use_survivors   = node_split && survivor_any;
+    pick_any_next   = kept_any || use_survivors;
+    pick_level_next = use_survivors ? node_level : kept_level;
+    pick_index_next = use_survivors ? {one_hot_index(survivor_row), one_hot_index(survivor_column)}
+                                    : kept_index;
   end
 
   always_ff @(posedge clk) begin
@@ -785,7 +901,7 @@ module rast_region #(
 
   always_comb begin
     queue_write = node_valid && level3 && test_done;
-    queue_keep  = (survivors != '0);
+    queue_keep  = survivor_any;
   end
 
   always_ff @(posedge clk) begin
@@ -830,12 +946,18 @@ module rast_region #(
   logic taken_next;
   logic pushed_next;
 
+  // The next masks are empty when the kept masks are and a split node has no
+  // survivor: the survivors' any is the only late term. A level-2 node's
+  // survivors lie in its 2 x 2 grid, so their any is that of mask2_next.
   always_comb begin
+    logic [2:0] empty_next;
     node_valid_next = accept || pick_go || (node_valid && !test_done);
     taken_next      = !accept && (taken || set_take);
     pushed_next     = !accept && (pushed || (queue_write && queue_keep));
-    ready_next      = !node_valid_next && (mask0_next == '0) && (mask1_next == '0)
-                    && (mask2_next == '0) && (taken_next || !pushed_next);
+    empty_next[0]   = (node_split && node_level == 2'd0) ? !survivor_any : (mask0_kept == '0);
+    empty_next[1]   = (node_split && node_level == 2'd1) ? !survivor_any : (mask1_kept == '0);
+    empty_next[2]   = (node_split && node_level == 2'd2) ? !survivor_any : (mask2_kept == '0);
+    ready_next      = !node_valid_next && (empty_next == '1) && (taken_next || !pushed_next);
   end
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,9 @@
 // subtracted when row_negate is high (added otherwise). base + step_a +
 // step_b is one carry-save sum shared by the four rows; 3 row_step is taken as
 // row_step + 2 row_step, so no multiple of B is needed. Each row ends in one
-// carry-propagate add.
+// carry-propagate add with a Han-Carlson prefix: the odd positions in
+// ceil(log2(WIDTH)) levels, then the even ones in one more (rast_region_prefix,
+// one module a level for the four rows, so that synthesis keeps the depth).
 // Latency: combinational. Throughput: one node a cycle.
 module rast_region_rows #(
   parameter int WIDTH = 63
@@ -20,10 +22,27 @@ module rast_region_rows #(
   output logic [3:0][WIDTH-1:0] rows
 );
 
+  localparam int ROWS = 4;
+  // odd-position levels: spans 1, 2, 4 ... cover every position below WIDTH
+  localparam int LEVELS = $clog2(WIDTH);
+  // highest positions whose carry out is needed (the top bit's is not)
+  localparam int TOP_ODD = (WIDTH % 2 == 1) ? WIDTH - 2 : WIDTH - 3;
+  localparam int TOP_EVEN = (WIDTH % 2 == 1) ? WIDTH - 3 : WIDTH - 2;
+
   // parameter range
   if (WIDTH < 8) begin : g_width_check
     $error("rast_region_rows: WIDTH must be at least 8, got %0d", WIDTH);
   end
+
+  // lowest odd position that combines at a level: its span reaches position 0
+  function automatic int first_odd(input int level);
+    return (level == 0) ? 1 : (1 << level) + 1;
+  endfunction
+
+  // odd positions that combine at a level
+  function automatic int odd_count(input int level);
+    return (first_odd(level) > TOP_ODD) ? 0 : (TOP_ODD - first_odd(level)) / 2 + 1;
+  endfunction
 
   function automatic logic [WIDTH-1:0] csa_sum(input logic [WIDTH-1:0] x,
                                                input logic [WIDTH-1:0] y,
@@ -49,6 +68,15 @@ module rast_region_rows #(
   logic [WIDTH-1:0] double_carry;
   logic [WIDTH-1:0] triple_sum;
   logic [WIDTH-1:0] triple_carry;
+  logic [ROWS-1:0][WIDTH-1:0] add_x;
+  logic [ROWS-1:0][WIDTH-1:0] add_y;
+  logic [ROWS-1:0]            add_in;
+  // generate and propagate of each position after each odd level; the span
+  // of position i after level l reaches down to i - 2^(l+1) + 1
+  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] span_g;
+  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] span_p;
+  // carry out of each position
+  logic [ROWS-1:0][WIDTH-1:0] carry;
 
   always_comb begin
     single = row_step ^ {WIDTH{row_negate}};
@@ -69,10 +97,133 @@ module rast_region_rows #(
     triple_carry = csa_carry(single_sum[WIDTH-2:0], single_carry[WIDTH-2:0],
                              double[WIDTH-2:0], row_negate);
 
-    rows[0] = node_sum + node_carry + WIDTH'(carry_b);
-    rows[1] = single_sum + single_carry + WIDTH'(row_negate);
-    rows[2] = double_sum + double_carry + WIDTH'(row_negate);
-    rows[3] = triple_sum + triple_carry + WIDTH'(row_negate);
+    // the four carry-propagate adds: x + y + carry in
+    add_x[0]  = node_sum;
+    add_y[0]  = node_carry;
+    add_in[0] = carry_b;
+    add_x[1]  = single_sum;
+    add_y[1]  = single_carry;
+    add_in[1] = row_negate;
+    add_x[2]  = double_sum;
+    add_y[2]  = double_carry;
+    add_in[2] = row_negate;
+    add_x[3]  = triple_sum;
+    add_y[3]  = triple_carry;
+    add_in[3] = row_negate;
+  end
+
+  // generate and propagate of each position; the carry in joins position 0
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      span_g[0][r]    = add_x[r] & add_y[r];
+      span_p[0][r]    = add_x[r] | add_y[r];
+      span_g[0][r][0] = span_g[0][r][0] | (span_p[0][r][0] & add_in[r]);
+    end
+  end
+
+  // odd positions: level l joins position i with i - 2^l
+  for (genvar l = 0; l < LEVELS; l++) begin : g_odd
+    localparam int FIRST = first_odd(l);
+    localparam int COUNT = odd_count(l);
+    localparam int SPAN = 1 << l;
+
+    if (COUNT > 0) begin : g_join
+      logic [ROWS-1:0][COUNT-1:0] g_high;
+      logic [ROWS-1:0][COUNT-1:0] p_high;
+      logic [ROWS-1:0][COUNT-1:0] g_low;
+      logic [ROWS-1:0][COUNT-1:0] p_low;
+      logic [ROWS-1:0][COUNT-1:0] g_out;
+      logic [ROWS-1:0][COUNT-1:0] p_out;
+
+      always_comb begin
+        for (int r = 0; r < ROWS; r++) begin
+          for (int j = 0; j < COUNT; j++) begin
+            g_high[r][j] = span_g[l][r][FIRST + 2 * j];
+            p_high[r][j] = span_p[l][r][FIRST + 2 * j];
+            g_low[r][j]  = span_g[l][r][FIRST + 2 * j - SPAN];
+            p_low[r][j]  = span_p[l][r][FIRST + 2 * j - SPAN];
+          end
+        end
+      end
+
+      // the last level's propagates are not read
+      rast_region_prefix #(
+        .LANES     (ROWS),
+        .BITS      (COUNT),
+        .PROPAGATE (l < LEVELS - 1)
+      ) u_prefix (
+        .g_high (g_high),
+        .p_high (p_high),
+        .g_low  (g_low),
+        .p_low  (p_low),
+        .g_out  (g_out),
+        .p_out  (p_out)
+      );
+
+      always_comb begin
+        span_g[l + 1] = span_g[l];
+        span_p[l + 1] = span_p[l];
+        for (int r = 0; r < ROWS; r++) begin
+          for (int j = 0; j < COUNT; j++) begin
+            span_g[l + 1][r][FIRST + 2 * j] = g_out[r][j];
+            span_p[l + 1][r][FIRST + 2 * j] = p_out[r][j];
+          end
+        end
+      end
+    end else begin : g_pass
+      always_comb begin
+        span_g[l + 1] = span_g[l];
+        span_p[l + 1] = span_p[l];
+      end
+    end
+  end
+
+  // even positions from 2 up: one level joins position i with the odd
+  // position below it, whose span reaches position 0
+  localparam int EVEN_COUNT = TOP_EVEN / 2;
+  logic [ROWS-1:0][EVEN_COUNT-1:0] even_g_high;
+  logic [ROWS-1:0][EVEN_COUNT-1:0] even_p_high;
+  logic [ROWS-1:0][EVEN_COUNT-1:0] even_g_low;
+  logic [ROWS-1:0][EVEN_COUNT-1:0] even_g_out;
+  logic [ROWS-1:0][EVEN_COUNT-1:0] even_p_out;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      for (int j = 0; j < EVEN_COUNT; j++) begin
+        even_g_high[r][j] = span_g[0][r][2 * j + 2];
+        even_p_high[r][j] = span_p[0][r][2 * j + 2];
+        even_g_low[r][j]  = span_g[LEVELS][r][2 * j + 1];
+      end
+    end
+  end
+
+  rast_region_prefix #(
+    .LANES     (ROWS),
+    .BITS      (EVEN_COUNT),
+    .PROPAGATE (1'b0)
+  ) u_even (
+    .g_high (even_g_high),
+    .p_high (even_p_high),
+    .g_low  (even_g_low),
+    .p_low  (even_g_low),
+    .g_out  (even_g_out),
+    .p_out  (even_p_out)
+  );
+
+  always_comb begin
+    carry = span_g[LEVELS];
+    for (int r = 0; r < ROWS; r++) begin
+      for (int j = 0; j < EVEN_COUNT; j++) begin
+        carry[r][2 * j + 2] = even_g_out[r][j];
+      end
+    end
+  end
+
+  // sum: the half sum and the carry into each position
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      rows[r] = add_x[r] ^ add_y[r] ^ {carry[r][WIDTH-2:0], add_in[r]};
+    end
   end
 
 endmodule

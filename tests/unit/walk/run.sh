@@ -71,6 +71,8 @@ EOF
     --top-module tb_walk \
     "$root/rtl/common/rast_pkg.sv" \
     "$root/rtl/tile/rast_region_queue.sv" \
+    "$root/rtl/tile/rast_region_prefix.sv" \
+    "$root/rtl/tile/rast_region_positive.sv" \
     "$root/rtl/tile/rast_region_rows.sv" \
     "$root/rtl/tile/rast_region_test.sv" \
     "$root/rtl/tile/rast_region.sv" \
