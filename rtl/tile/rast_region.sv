@@ -27,9 +27,7 @@
 // child's four rows and columns with one shared carry-save sum and four
 // carry-propagate adds (a Han-Carlson prefix each). Its operands are one-hot
 // AND-OR selects driven by copies of the pick register and of res_ready, one
-// set for each edge (res_ready high selects the root); A, 3A, B and 3B are
-// held in one's complement when positive, so no inversion sits between the
-// selects and the adds. A level-3 test leaves
+// set for each edge (res_ready high selects the root). A level-3 test leaves
 // the traversal unchanged, so stage 2 prepares the next level-3 block while
 // stage 1 tests the current one.
 //
@@ -233,8 +231,6 @@ module rast_region #(
   logic [EDGES-1:0][EDGE_W-1:0]      edge_a_flip;
   logic [EDGES-1:0][A3_W-1:0]        edge_a3_flip;
   logic [EDGES-1:0][EDGE_W-1:0]      edge_a;
-  logic [EDGES-1:0][EDGE_W-1:0]      edge_b_flip;
-  logic [EDGES-1:0][A3_W-1:0]        edge_b3_flip;
   logic [EDGES-1:0][EDGE_W-1:0]      edge_b;
   logic [EDGES-1:0][A3_W-1:0]        edge_a3;
   logic [EDGES-1:0][A3_W-1:0]        edge_b3;
@@ -332,14 +328,11 @@ module rast_region #(
     .positive (res_positive)
   );
 
-  // A and 3A are held inverted when A > 0: -A and -3A in one's complement;
-  // B and 3B likewise when B > 0
+  // A and 3A are held inverted when A > 0: -A and -3A in one's complement
   always_comb begin
     for (int e = 0; e < EDGES; e++) begin
       edge_a[e]  = edge_a_flip[e] ^ {EDGE_W{a_pos[e]}};
       edge_a3[e] = edge_a3_flip[e] ^ {A3_W{a_pos[e]}};
-      edge_b[e]  = edge_b_flip[e] ^ {EDGE_W{b_pos[e]}};
-      edge_b3[e] = edge_b3_flip[e] ^ {A3_W{b_pos[e]}};
     end
   end
 
@@ -411,16 +404,13 @@ module rast_region #(
     logic [3:0][TEST_W-1:0] rows_high;
     logic [TEST_W-1:0]      column_single;
     logic [TEST_W-1:0]      column_triple;
-    logic               test_carry;
     logic               test_a_pos;
     logic               test_b_pos;
 
-    // the tests' own copies of the edge signs, one for the carries and one
-    // for the raster order, apart from those of the operand selects; keep
-    // stops their merging
+    // the tests' own copies of the edge signs (carry in and raster order),
+    // apart from those of the operand selects; keep stops their merging
     (* keep *) always_ff @(posedge clk) begin
       if (accept) begin
-        test_carry <= res_a_pos[e];
         test_a_pos <= res_a_pos[e];
         test_b_pos <= res_b_pos[e];
       end
@@ -440,7 +430,6 @@ module rast_region #(
       .rows          (rows_high),
       .column_single (column_single),
       .column_triple (column_triple),
-      .carry_in      (test_carry),
       .a_pos         (test_a_pos),
       .b_pos         (test_b_pos),
       .pair_grid     (node_level == 2'd2),
@@ -599,8 +588,7 @@ module rast_region #(
     logic [VALUE_W-1:0] step_b;
     logic               carry_a;
     logic               carry_b;
-    logic [VALUE_W-1:0] row_single;
-    logic [VALUE_W-1:0] row_double;
+    logic [VALUE_W-1:0] row_step;
     logic               row_negate;
 
     // one-hot selects: slot by the picked node's level, column_pick and
@@ -620,7 +608,6 @@ module rast_region #(
       logic [VALUE_W-1:0] own_a3;
       logic [VALUE_W-1:0] own_b;
       logic [VALUE_W-1:0] own_b3;
-      logic [VALUE_W-1:0] root_negate;
       logic [VALUE_W-1:0] child_a;
       logic [VALUE_W-1:0] child_b;
       res_a       = VALUE_W'($signed(res.edges[e].a));
@@ -629,15 +616,12 @@ module rast_region #(
       res_a3_flip = VALUE_W'($signed(multiple_p[e][A3_W-1:0])) ^ {VALUE_W{res_a_pos[e]}};
       own_a       = VALUE_W'($signed(edge_a_flip[e]));
       own_a3      = VALUE_W'($signed(edge_a3_flip[e]));
-      own_b       = VALUE_W'($signed(edge_b_flip[e]));
-      own_b3      = VALUE_W'($signed(edge_b3_flip[e]));
-      root_negate = {VALUE_W{!res_b_sign[e]}};
+      own_b       = VALUE_W'($signed(edge_b[e]));
+      own_b3      = VALUE_W'($signed(edge_b3[e]));
       // x' |A| in one's complement when A > 0, y' |B|
       child_a = pick_one(column_pick, {VALUE_W{a_pos[e]}}, own_a, {own_a[VALUE_W-2:0], a_pos[e]},
                          own_a3);
-      // y' |B| in one's complement when B > 0
-      child_b = pick_one(row_pick, {VALUE_W{b_pos[e]}}, own_b, {own_b[VALUE_W-2:0], b_pos[e]},
-                         own_b3);
+      child_b = pick_one(row_pick, '0, own_b, own_b << 1, own_b3);
       base       = pick_one(slot, res.edges[e].c, stack_value[0][e], stack_value[1][e],
                             stack_value[2][e]);
       step_a     = pick_one(slot, res_a_sign[e] ? '0 : res_a << ROOT_SHIFT,
@@ -645,23 +629,15 @@ module rast_region #(
                             shift_flip(child_a, 2'd1, a_pos[e]),
                             shift_flip(child_a, 2'd2, a_pos[e]));
       step_b     = pick_one(slot, res_b_sign[e] ? '0 : res_b << ROOT_SHIFT,
-                            shift_flip(child_b, 2'd0, b_pos[e]),
-                            shift_flip(child_b, 2'd1, b_pos[e]),
-                            shift_flip(child_b, 2'd2, b_pos[e]));
+                            shift_level(child_b, 2'd0) ^ {VALUE_W{b_pos[e]}},
+                            shift_level(child_b, 2'd1) ^ {VALUE_W{b_pos[e]}},
+                            shift_level(child_b, 2'd2) ^ {VALUE_W{b_pos[e]}});
       carry_a    = !slot[0] && a_pos[e];
       carry_b    = !slot[0] && b_pos[e];
       row_negate = slot[0] ? !res_b_sign[e] : b_pos[e];
-      // steps of the child's rows and columns at the child's level; the row
-      // steps once and twice, negated in one's complement when B > 0 (at the
-      // root when B >= 0, as its rows count down from the top)
-      row_single = pick_one(slot, shift_level(res_b, 2'd0) ^ root_negate,
-                            shift_flip(own_b, 2'd1, b_pos[e]),
-                            shift_flip(own_b, 2'd2, b_pos[e]),
-                            shift_flip(own_b, 2'd3, b_pos[e]));
-      row_double = pick_one(slot, (shift_level(res_b, 2'd0) << 1) ^ root_negate,
-                            shift_flip({own_b[VALUE_W-2:0], b_pos[e]}, 2'd1, b_pos[e]),
-                            shift_flip({own_b[VALUE_W-2:0], b_pos[e]}, 2'd2, b_pos[e]),
-                            shift_flip({own_b[VALUE_W-2:0], b_pos[e]}, 2'd3, b_pos[e]));
+      // steps of the child's rows and columns at the child's level
+      row_step   = pick_one(slot, shift_level(res_b, 2'd0), shift_level(own_b, 2'd1),
+                            shift_level(own_b, 2'd2), shift_level(own_b, 2'd3));
       pick_column[e]  = pick_one(slot, shift_flip(res_a_flip, 2'd0, res_a_pos[e]),
                                  shift_flip(own_a, 2'd1, a_pos[e]),
                                  shift_flip(own_a, 2'd2, a_pos[e]),
@@ -680,8 +656,7 @@ module rast_region #(
       .carry_a    (carry_a),
       .step_b     (step_b),
       .carry_b    (carry_b),
-      .row_single (row_single),
-      .row_double (row_double),
+      .row_step   (row_step),
       .row_negate (row_negate),
       .rows       (pick_rows[e])
     );
@@ -878,8 +853,8 @@ module rast_region #(
       for (int e = 0; e < EDGES; e++) begin
         edge_a_flip[e]  <= res.edges[e].a ^ {EDGE_W{res_a_pos[e]}};
         edge_a3_flip[e] <= multiple_p[e][A3_W-1:0] ^ {A3_W{res_a_pos[e]}};
-        edge_b_flip[e]  <= res.edges[e].b ^ {EDGE_W{res_b_pos[e]}};
-        edge_b3_flip[e] <= multiple_q[e] ^ {A3_W{res_b_pos[e]}};
+        edge_b[e]  <= res.edges[e].b;
+        edge_b3[e] <= multiple_q[e];
         a_pos[e]   <= res_a_pos[e];
         b_pos[e]   <= res_b_pos[e];
       end

@@ -2,12 +2,9 @@
 // descent.
 // Function: rows[y] = base + step_a + step_b - y row_step for y = 0..3, with
 // step_a and step_b given as one's complements plus a carry, and row_step
-// subtracted when row_negate is high (added otherwise). The caller gives
-// row_step and 2 row_step already inverted when row_negate is high
-// (row_single, row_double), so no inversion sits in the adds; row_negate is
-// their carry. base + step_a + step_b is one carry-save sum shared by the
-// four rows; 3 row_step is taken as row_step + 2 row_step, so no multiple of
-// B is needed. Each row ends in one
+// subtracted when row_negate is high (added otherwise). base + step_a +
+// step_b is one carry-save sum shared by the four rows; 3 row_step is taken as
+// row_step + 2 row_step, so no multiple of B is needed. Each row ends in one
 // carry-propagate add with a Han-Carlson prefix: the odd positions in
 // ceil(log2(WIDTH)) levels, then the even ones in one more (rast_region_prefix,
 // one module a level for the four rows, so that synthesis keeps the depth).
@@ -20,8 +17,7 @@ module rast_region_rows #(
   input  logic                carry_a,
   input  logic [WIDTH-1:0]    step_b,
   input  logic                carry_b,
-  input  logic [WIDTH-1:0]    row_single,
-  input  logic [WIDTH-1:0]    row_double,
+  input  logic [WIDTH-1:0]    row_step,
   input  logic                row_negate,
   output logic [3:0][WIDTH-1:0] rows
 );
@@ -83,8 +79,8 @@ module rast_region_rows #(
   logic [ROWS-1:0][WIDTH-1:0] carry;
 
   always_comb begin
-    single = row_single;
-    double = row_double;
+    single = row_step ^ {WIDTH{row_negate}};
+    double = (row_step << 1) ^ {WIDTH{row_negate}};
 
     // shared node sum
     node_sum   = csa_sum(base, step_a, step_b);

@@ -2,9 +2,7 @@
 // Function: child (x', y'), counted from the node's max corner, passes when
 // rows[y'] - x' column_step >= 0, with column_step = 2P |A|. The steps come
 // as -2P |A| and -6P |A| in one's complement (the shifted A and 3A, inverted
-// when A > 0) and carry_in, equal to a_pos, is the missing carry; it comes
-// on its own port so that the carries and the raster-order selects are
-// driven from separate registers. The sign of each test is the
+// when A > 0) and a_pos is the missing carry. The sign of each test is the
 // carry out of one two-input add; the operands come ready from registers, so
 // no inversion sits inside the comparators. The results
 // are returned in raster order: the max corner is the last column when A > 0
@@ -16,7 +14,6 @@ module rast_region_test #(
   input  logic [3:0][WIDTH-1:0] rows,
   input  logic [WIDTH-1:0]      column_single,
   input  logic [WIDTH-1:0]      column_triple,
-  input  logic                  carry_in,
   input  logic                  a_pos,
   input  logic                  b_pos,
   input  logic                  pair_grid,
@@ -37,13 +34,13 @@ module rast_region_test #(
   always_comb begin
     column[0] = '0;
     column[1] = column_single;
-    column[2] = {column_single[WIDTH-2:0], carry_in};
+    column[2] = {column_single[WIDTH-2:0], a_pos};
     column[3] = column_triple;
     for (int y = 0; y < GRID; y++) begin
       corner[y][0] = !rows[y][WIDTH-1];
       for (int x = 1; x < GRID; x++) begin
         logic [WIDTH-1:0] value;
-        value = rows[y] + column[x] + WIDTH'(carry_in);
+        value = rows[y] + column[x] + WIDTH'(a_pos);
         corner[y][x] = !value[WIDTH-1];
       end
     end
