@@ -88,3 +88,15 @@ Open
   column steps) and end at ungated copies, so the tree's skew of about
   100 ps falls on stage 1. The tree's ``-balance_levels`` option (through
   CTS_ARGS) is untried.
+
+Not merged
+----------
+
+The RTL of t9a stays on its own branch (``region2``, 29c3b9c with its
+record at bb44700) and is not in this branch's RTL. Checked before a merge:
+Verilator's lint of rast_tile took 52 s on it (a few seconds at de6592a), and
+its lint of rast_top with the sixteen tiles had not ended after 22 minutes
+(7 s at de6592a), so the test command's lint and the top's simulations were
+not run on it. The lint time is to be brought down (the prefix levels as
+kept modules are the likely cause, not yet shown) before the merge; the
+synthesis key fix (SYNTH_FAST_MODULES and FAST_VT_TAG in the key) is merged.

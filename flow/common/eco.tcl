@@ -105,9 +105,18 @@ puts $eco_report [report_slack_lines]
 set places_before [eco_cell_places $block]
 set nets_before [eco_net_pins $block $places_before]
 global_route -start_incremental
+# slew repaired with ECO_SLEW_MARGIN percent to spare: run t8's sign-off found
+# 56 pins over the 320 ps limit on extracted parasitics that the flow's
+# repairs at zero margin had passed
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
 set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
-repair_timing_helper
+# no buffer removal: merging two nets inside the incremental global route
+# stopped run t8's ECO after 1,120 moves (GRT-0013); and at most
+# ECO_REPAIR_MAX_ITERATIONS moves, since its worst slack had not moved after
+# the first 100 (-112.4 ps)
+set ::env(SKIP_BUFFER_REMOVAL) 1
+repair_timing_helper -max_iterations $::env(ECO_REPAIR_MAX_ITERATIONS)
 
 # legalize the new and resized cells around the locked rest
 set locked [eco_lock_unchanged $block $places_before]
@@ -116,7 +125,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# the incremental route may leave local overflow where the repair added
+# cells (run t3b's third try stopped here with GRT-0116); the detailed route
+# resolves it, and its violations stop the stage below
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 estimate_parasitics -global_routing
 puts $eco_report "\nafter the repair, global-route parasitics"
@@ -127,6 +140,10 @@ set unrouted [eco_unroute_changed $block $nets_before]
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+if { $violations > 0 } {
+  utl::error FLW 849 "eco: the detailed route left $violations violations"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

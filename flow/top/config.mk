@@ -85,11 +85,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # hold repaired 10 ps beyond the 8 ps uncertainty: margin for the estimate
 # before routing, as in the tile
 export HOLD_SLACK_MARGIN = 10
+# setup repair after the tree at the worst 5% of failing endpoints and at most
+# 1,000 moves, as in the tile (its repair at 100% gained nothing after 1,000);
+# hold buffers at most 5% of the top's cells (about 2,200 at 45,000): the
+# crossings where they land are full (run p6: 12,961 did not legalize)
+export TOP_TNS_END_PERCENT = 5
+export TOP_REPAIR_MAX_ITERATIONS = 1000
+export TOP_HOLD_BUFFER_PERCENT = 5
 
 # global route: routing and its report only. The stock repair there would
 # chase the same port paths that the repair after the tree could not move
 # (see flow/top/cts_post.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
+# Overflow left in the crossings after the stock 30 iterations is passed to
+# the detailed router, which resolves local overflow, with the congestion
+# report showing where it was: the stock rounds went on disabling the clock
+# nets' non-default rules one round after another without ending (runs p6 and
+# p8: over 40 minutes). 10 iterations, the stage's table and map read after.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
 
 # placement: scan chains stitched after global placement, through the tiles with
 # lock-up latches and by location in the top, so that repair sees the chain wires
