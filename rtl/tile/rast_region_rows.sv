@@ -8,6 +8,9 @@
 // carry-propagate add with a Han-Carlson prefix: the odd positions in
 // ceil(log2(WIDTH)) levels, then the even ones in one more (rast_region_prefix,
 // one module a level for the four rows, so that synthesis keeps the depth).
+// The prefix holds the odd and the even positions as two vectors: a level's
+// joined positions and their partners are then slices of them, so each level
+// is written over whole vectors.
 // Latency: combinational. Throughput: one node a cycle.
 module rast_region_rows #(
   parameter int WIDTH = 63
@@ -71,12 +74,24 @@ module rast_region_rows #(
   logic [ROWS-1:0][WIDTH-1:0] add_x;
   logic [ROWS-1:0][WIDTH-1:0] add_y;
   logic [ROWS-1:0]            add_in;
-  // generate and propagate of each position after each odd level; the span
-  // of position i after level l reaches down to i - 2^(l+1) + 1
-  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] span_g;
-  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] span_p;
-  // carry out of each position
-  logic [ROWS-1:0][WIDTH-1:0] carry;
+  // Positions by parity: odd position 2k + 1 is bit k of the odd vectors,
+  // even position 2k bit k of the even ones.
+  localparam int ODD_W = WIDTH / 2;
+  localparam int EVEN_W = WIDTH - ODD_W;
+  logic [ROWS-1:0][ODD_W-1:0]  x_odd;
+  logic [ROWS-1:0][ODD_W-1:0]  y_odd;
+  logic [ROWS-1:0][EVEN_W-1:0] x_even;
+  logic [ROWS-1:0][EVEN_W-1:0] y_even;
+  // generate and propagate of the odd positions after each odd level; the
+  // span of position i after level l reaches down to i - 2^(l+1) + 1
+  logic [LEVELS:0][ROWS-1:0][ODD_W-1:0] odd_g;
+  logic [LEVELS:0][ROWS-1:0][ODD_W-1:0] odd_p;
+  // generate and propagate of the even positions, which no odd level changes
+  logic [ROWS-1:0][EVEN_W-1:0] even_g;
+  logic [ROWS-1:0][EVEN_W-1:0] even_p;
+  // carry out of each position, by parity and in order
+  logic [ROWS-1:0][EVEN_W-1:0] carry_even;
+  logic [ROWS-1:0][WIDTH-1:0]  carry;
 
   always_comb begin
     single = row_step ^ {WIDTH{row_negate}};
@@ -112,20 +127,38 @@ module rast_region_rows #(
     add_in[3] = row_negate;
   end
 
-  // generate and propagate of each position; the carry in joins position 0
+  // operands split by parity
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      span_g[0][r]    = add_x[r] & add_y[r];
-      span_p[0][r]    = add_x[r] | add_y[r];
-      span_g[0][r][0] = span_g[0][r][0] | (span_p[0][r][0] & add_in[r]);
+      for (int k = 0; k < EVEN_W; k++) begin
+        x_even[r][k] = add_x[r][2 * k];
+        y_even[r][k] = add_y[r][2 * k];
+      end
+      for (int k = 0; k < ODD_W; k++) begin
+        x_odd[r][k] = add_x[r][2 * k + 1];
+        y_odd[r][k] = add_y[r][2 * k + 1];
+      end
     end
   end
 
-  // odd positions: level l joins position i with i - 2^l
+  // generate and propagate of each position; the carry in joins position 0
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      even_p[r]   = x_even[r] | y_even[r];
+      even_g[r]   = (x_even[r] & y_even[r]) | EVEN_W'(even_p[r][0] & add_in[r]);
+      odd_p[0][r] = x_odd[r] | y_odd[r];
+      odd_g[0][r] = x_odd[r] & y_odd[r];
+    end
+  end
+
+  // odd positions: level l joins position i with i - 2^l, which is the even
+  // position just below at level 0 and an odd one at the later levels. The
+  // joined positions are bits LOW to LOW + COUNT - 1 of the odd vectors.
   for (genvar l = 0; l < LEVELS; l++) begin : g_odd
-    localparam int FIRST = first_odd(l);
     localparam int COUNT = odd_count(l);
-    localparam int SPAN = 1 << l;
+    localparam int LOW = (first_odd(l) - 1) / 2;
+    localparam int REACH = (l == 0) ? 0 : (1 << l) / 2;
+    localparam logic [ODD_W-1:0] JOINED = ((ODD_W'(1) << COUNT) - ODD_W'(1)) << LOW;
 
     if (COUNT > 0) begin : g_join
       logic [ROWS-1:0][COUNT-1:0] g_high;
@@ -137,11 +170,14 @@ module rast_region_rows #(
 
       always_comb begin
         for (int r = 0; r < ROWS; r++) begin
-          for (int j = 0; j < COUNT; j++) begin
-            g_high[r][j] = span_g[l][r][FIRST + 2 * j];
-            p_high[r][j] = span_p[l][r][FIRST + 2 * j];
-            g_low[r][j]  = span_g[l][r][FIRST + 2 * j - SPAN];
-            p_low[r][j]  = span_p[l][r][FIRST + 2 * j - SPAN];
+          g_high[r] = odd_g[l][r][LOW +: COUNT];
+          p_high[r] = odd_p[l][r][LOW +: COUNT];
+          if (l == 0) begin
+            g_low[r] = even_g[r][LOW +: COUNT];
+            p_low[r] = even_p[r][LOW +: COUNT];
+          end else begin
+            g_low[r] = odd_g[l][r][LOW - REACH +: COUNT];
+            p_low[r] = odd_p[l][r][LOW - REACH +: COUNT];
           end
         end
       end
@@ -161,26 +197,24 @@ module rast_region_rows #(
       );
 
       always_comb begin
-        span_g[l + 1] = span_g[l];
-        span_p[l + 1] = span_p[l];
         for (int r = 0; r < ROWS; r++) begin
-          for (int j = 0; j < COUNT; j++) begin
-            span_g[l + 1][r][FIRST + 2 * j] = g_out[r][j];
-            span_p[l + 1][r][FIRST + 2 * j] = p_out[r][j];
-          end
+          odd_g[l + 1][r] = (odd_g[l][r] & ~JOINED) | (ODD_W'(g_out[r]) << LOW);
+          odd_p[l + 1][r] = (odd_p[l][r] & ~JOINED) | (ODD_W'(p_out[r]) << LOW);
         end
       end
     end else begin : g_pass
       always_comb begin
-        span_g[l + 1] = span_g[l];
-        span_p[l + 1] = span_p[l];
+        odd_g[l + 1] = odd_g[l];
+        odd_p[l + 1] = odd_p[l];
       end
     end
   end
 
-  // even positions from 2 up: one level joins position i with the odd
-  // position below it, whose span reaches position 0
+  // even positions from 2 up (bits 1 to EVEN_COUNT of the even vectors): one
+  // level joins position 2k with the odd position 2k - 1 below it, whose span
+  // reaches position 0
   localparam int EVEN_COUNT = TOP_EVEN / 2;
+  localparam logic [EVEN_W-1:0] EVEN_JOINED = ((EVEN_W'(1) << EVEN_COUNT) - EVEN_W'(1)) << 1;
   logic [ROWS-1:0][EVEN_COUNT-1:0] even_g_high;
   logic [ROWS-1:0][EVEN_COUNT-1:0] even_p_high;
   logic [ROWS-1:0][EVEN_COUNT-1:0] even_g_low;
@@ -189,11 +223,9 @@ module rast_region_rows #(
 
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      for (int j = 0; j < EVEN_COUNT; j++) begin
-        even_g_high[r][j] = span_g[0][r][2 * j + 2];
-        even_p_high[r][j] = span_p[0][r][2 * j + 2];
-        even_g_low[r][j]  = span_g[LEVELS][r][2 * j + 1];
-      end
+      even_g_high[r] = even_g[r][1 +: EVEN_COUNT];
+      even_p_high[r] = even_p[r][1 +: EVEN_COUNT];
+      even_g_low[r]  = odd_g[LEVELS][r][0 +: EVEN_COUNT];
     end
   end
 
@@ -210,11 +242,15 @@ module rast_region_rows #(
     .p_out  (even_p_out)
   );
 
+  // carries back in position order
   always_comb begin
-    carry = span_g[LEVELS];
     for (int r = 0; r < ROWS; r++) begin
-      for (int j = 0; j < EVEN_COUNT; j++) begin
-        carry[r][2 * j + 2] = even_g_out[r][j];
+      carry_even[r] = (even_g[r] & ~EVEN_JOINED) | (EVEN_W'(even_g_out[r]) << 1);
+      for (int k = 0; k < EVEN_W; k++) begin
+        carry[r][2 * k] = carry_even[r][k];
+      end
+      for (int k = 0; k < ODD_W; k++) begin
+        carry[r][2 * k + 1] = odd_g[LEVELS][r][k];
       end
     end
   end
