@@ -9,6 +9,8 @@
     "rtl/tile/rast_mul25.sv",
     "rtl/tile/rast_setup.sv",
     "rtl/tile/rast_region_test.sv",
+    "rtl/tile/rast_region_prefix.sv",
+    "rtl/tile/rast_region_positive.sv",
     "rtl/tile/rast_region_rows.sv",
     "rtl/tile/rast_region_queue.sv",
     "rtl/tile/rast_region.sv",
