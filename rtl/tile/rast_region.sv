@@ -401,9 +401,6 @@ module rast_region #(
   // add 2^FILL a_pos to the row's: the carry into bit FILL is a_pos, and the
   // row's low bits don't reach the sign.
   for (genvar e = 0; e < EDGES; e++) begin : g_test
-    logic [3:0][TEST_W-1:0] rows_high;
-    logic [TEST_W-1:0]      column_single;
-    logic [TEST_W-1:0]      column_triple;
     logic               test_a_pos;
     logic               test_b_pos;
 
@@ -416,20 +413,16 @@ module rast_region #(
       end
     end
 
-    always_comb begin
-      for (int y = 0; y < 4; y++) begin
-        rows_high[y] = node_rows[e][y][VALUE_W-1:FILL];
-      end
-      column_single = node_column[e];
-      column_triple = node_column3[e];
-    end
-
+    // the registers feed the test straight, with no net of another name in
+    // between: synthesis names a register after one of the nets it drives,
+    // and the sign-off's RTL comparison pairs registers by name
     rast_region_test #(
       .WIDTH (TEST_W)
     ) u_test (
-      .rows          (rows_high),
-      .column_single (column_single),
-      .column_triple (column_triple),
+      .rows          ({node_rows[e][3][VALUE_W-1:FILL], node_rows[e][2][VALUE_W-1:FILL],
+                       node_rows[e][1][VALUE_W-1:FILL], node_rows[e][0][VALUE_W-1:FILL]}),
+      .column_single (node_column[e]),
+      .column_triple (node_column3[e]),
       .a_pos         (test_a_pos),
       .b_pos         (test_b_pos),
       .pair_grid     (node_level == 2'd2),
@@ -580,9 +573,6 @@ module rast_region #(
   logic [EDGES-1:0][VALUE_W-1:0]      pick_column3;
 
   for (genvar e = 0; e < EDGES; e++) begin : g_rows
-    logic [3:0]         slot;
-    logic [3:0]         column_pick;
-    logic [3:0]         row_pick;
     logic [VALUE_W-1:0] base;
     logic [VALUE_W-1:0] step_a;
     logic [VALUE_W-1:0] step_b;
@@ -591,14 +581,9 @@ module rast_region #(
     logic [VALUE_W-1:0] row_step;
     logic               row_negate;
 
-    // one-hot selects: slot by the picked node's level, column_pick and
-    // row_pick by the child's x' and y'
-    always_comb begin
-      slot        = slot_copy[e];
-      column_pick = column_copy[e];
-      row_pick    = row_copy[e];
-    end
-
+    // one-hot selects, read straight from their registers (a net of another
+    // name would lend the registers its name in synthesis): slot_copy by the
+    // picked node's level, column_copy and row_copy by the child's x' and y'
     always_comb begin
       logic [VALUE_W-1:0] res_a;
       logic [VALUE_W-1:0] res_b;
@@ -619,30 +604,30 @@ module rast_region #(
       own_b       = VALUE_W'($signed(edge_b[e]));
       own_b3      = VALUE_W'($signed(edge_b3[e]));
       // x' |A| in one's complement when A > 0, y' |B|
-      child_a = pick_one(column_pick, {VALUE_W{a_pos[e]}}, own_a, {own_a[VALUE_W-2:0], a_pos[e]},
-                         own_a3);
-      child_b = pick_one(row_pick, '0, own_b, own_b << 1, own_b3);
-      base       = pick_one(slot, res.edges[e].c, stack_value[0][e], stack_value[1][e],
+      child_a = pick_one(column_copy[e], {VALUE_W{a_pos[e]}}, own_a,
+                         {own_a[VALUE_W-2:0], a_pos[e]}, own_a3);
+      child_b = pick_one(row_copy[e], '0, own_b, own_b << 1, own_b3);
+      base       = pick_one(slot_copy[e], res.edges[e].c, stack_value[0][e], stack_value[1][e],
                             stack_value[2][e]);
-      step_a     = pick_one(slot, res_a_sign[e] ? '0 : res_a << ROOT_SHIFT,
+      step_a     = pick_one(slot_copy[e], res_a_sign[e] ? '0 : res_a << ROOT_SHIFT,
                             shift_flip(child_a, 2'd0, a_pos[e]),
                             shift_flip(child_a, 2'd1, a_pos[e]),
                             shift_flip(child_a, 2'd2, a_pos[e]));
-      step_b     = pick_one(slot, res_b_sign[e] ? '0 : res_b << ROOT_SHIFT,
+      step_b     = pick_one(slot_copy[e], res_b_sign[e] ? '0 : res_b << ROOT_SHIFT,
                             shift_level(child_b, 2'd0) ^ {VALUE_W{b_pos[e]}},
                             shift_level(child_b, 2'd1) ^ {VALUE_W{b_pos[e]}},
                             shift_level(child_b, 2'd2) ^ {VALUE_W{b_pos[e]}});
-      carry_a    = !slot[0] && a_pos[e];
-      carry_b    = !slot[0] && b_pos[e];
-      row_negate = slot[0] ? !res_b_sign[e] : b_pos[e];
+      carry_a    = !slot_copy[e][0] && a_pos[e];
+      carry_b    = !slot_copy[e][0] && b_pos[e];
+      row_negate = slot_copy[e][0] ? !res_b_sign[e] : b_pos[e];
       // steps of the child's rows and columns at the child's level
-      row_step   = pick_one(slot, shift_level(res_b, 2'd0), shift_level(own_b, 2'd1),
+      row_step   = pick_one(slot_copy[e], shift_level(res_b, 2'd0), shift_level(own_b, 2'd1),
                             shift_level(own_b, 2'd2), shift_level(own_b, 2'd3));
-      pick_column[e]  = pick_one(slot, shift_flip(res_a_flip, 2'd0, res_a_pos[e]),
+      pick_column[e]  = pick_one(slot_copy[e], shift_flip(res_a_flip, 2'd0, res_a_pos[e]),
                                  shift_flip(own_a, 2'd1, a_pos[e]),
                                  shift_flip(own_a, 2'd2, a_pos[e]),
                                  shift_flip(own_a, 2'd3, a_pos[e]));
-      pick_column3[e] = pick_one(slot, shift_flip(res_a3_flip, 2'd0, res_a_pos[e]),
+      pick_column3[e] = pick_one(slot_copy[e], shift_flip(res_a3_flip, 2'd0, res_a_pos[e]),
                                  shift_flip(own_a3, 2'd1, a_pos[e]),
                                  shift_flip(own_a3, 2'd2, a_pos[e]),
                                  shift_flip(own_a3, 2'd3, a_pos[e]));
@@ -979,20 +964,18 @@ module rast_region #(
   // region queue
   // ---------------------------------------------------------------------
 
-  logic [ENTRY_W-1:0] entry_in;
   logic [ENTRY_W-1:0] entry_head;
   logic [ENTRY_W-1:0] entry_next;
   logic               entry_parity;
-  logic [EDGES-1:0][VALUE_W-1:0] node_value;
 
   always_comb begin
     entry_parity = taken ? walk_parity : !walk_parity;
-    for (int e = 0; e < EDGES; e++) begin
-      node_value[e] = node_rows[e][0];
-    end
-    entry_in = {entry_parity, node_y[POS_W-1:2], node_x[POS_W-1:2],
-                outer_y, outer_x, inner_y, inner_x, survivors, node_value};
   end
+
+  // The entry is formed at the port from the registers themselves, with no
+  // net of its own: synthesis would name the node registers after it, and
+  // the sign-off's RTL comparison pairs registers by name. The node's value
+  // is row 0 of each edge.
 
   rast_region_queue #(
     .WIDTH (ENTRY_W),
@@ -1002,7 +985,9 @@ module rast_region #(
     .rst_n      (rst_n),
     .write      (queue_write),
     .keep       (queue_keep),
-    .write_data (entry_in),
+    .write_data ({entry_parity, node_y[POS_W-1:2], node_x[POS_W-1:2],
+                  outer_y, outer_x, inner_y, inner_x, survivors,
+                  node_rows[2][0], node_rows[1][0], node_rows[0][0]}),
     .pop        (head_pop),
     .head_valid (head_valid),
     .head_data  (entry_head),
