@@ -89,14 +89,16 @@ Open
   100 ps falls on stage 1. The tree's ``-balance_levels`` option (through
   CTS_ARGS) is untried.
 
-Not merged
-----------
+Merge
+-----
 
-The RTL of t9a stays on its own branch (``region2``, 29c3b9c with its
-record at bb44700) and is not in this branch's RTL. Checked before a merge:
-Verilator's lint of rast_tile took 52 s on it (a few seconds at de6592a), and
-its lint of rast_top with the sixteen tiles had not ended after 22 minutes
-(7 s at de6592a), so the test command's lint and the top's simulations were
-not run on it. The lint time is to be brought down (the prefix levels as
-kept modules are the likely cause, not yet shown) before the merge; the
-synthesis key fix (SYNTH_FAST_MODULES and FAST_VT_TAG in the key) is merged.
+The RTL of t9a stayed on its own branch (``region2``, 29c3b9c with its
+record at bb44700) while Verilator's lint of rast_tile took 52 s on it (a
+few seconds at de6592a) and its lint of rast_top had not ended after 22
+minutes (7 s at de6592a). The cause was the row adds' prefix: each level
+rewrote bits of one large array one at a time, and Verilator's DFG
+optimization took 50 of the tile's 52 s. Commit 872d7bc writes the prefix over
+vectors of the odd and of the even positions, with the same level modules and
+ports; a SAT miter in Yosys proves the rows module equal to the previous one.
+Lint then took 1.0 s for rast_tile and 13.6 s for rast_top. The branch is
+merged with main at 66355d6; run t10 places the merged state.

@@ -2,9 +2,14 @@ include = "signoff/rast_tile.limits.toml"
 design = "designs/rast_tile.json"
 patience = 2
 
+# the results stage whose database is judged as the final layout; a check of
+# the synthesized netlist alone (the rtl check) passes -D netlist_stage=1_synth
+[vars]
+netlist_stage = "6_final"
+
 [files]
 synth = "build/flow/rast_tile/results/asap7/rast_tile/base/1_2_yosys.v"
-odb = "build/flow/rast_tile/results/asap7/rast_tile/base/6_final.odb"
+odb = "build/flow/rast_tile/results/asap7/rast_tile/base/$netlist_stage.odb"
 gds = "build/flow/rast_tile/results/asap7/rast_tile/base/6_final.gds"
 
 [[mode]]
