@@ -29,6 +29,8 @@ t8     rast_tile   de6592a     sign-off (fail)  -110.5     -26.2          -15.7 
 t9a    rast_tile   29c3b9c     detail place     -65.8      -1.9           +20.7 FF   n/a       n/a      86,714 synthesized
 t9b    rast_tile   f14c7ef     detail place     -101.1     -3.8           +20.8 FF   n/a       n/a      84,850 synthesized
                                (reverted)
+t10    rast_tile   c004600     detail place     -88.8      -3.3           +21.0 FF   n/a       n/a      86,869 synthesized
+                               (merge)
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
@@ -72,6 +74,10 @@ t3v    rast_tile   989f9cb     Vt recovery on t3b's 4_cts.odb and   RVT 13.2% ->
                                5_1_grt.odb, leakage report          leakage -9.1% / -9.0%; no
                                                                     endpoint worse; refusal
                                                                     seen on a -1000 ps margin
+t10    rast_tile   f359681     sign-off rtl check on t10's          pass on registers (11,794
+                               3_place.odb (-D netlist_stage)       of 11,946 proved) and random;
+                                                                    519 differ without the two
+                                                                    [[retimed]] entries
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs

@@ -1,5 +1,5 @@
 Run t9: rast_tile descent timing at placement
-============================================
+=============================================
 
 Two placements by ``scripts/tile_flow.sh synth`` then ``report`` on three
 cores (FLOW_CPUS=12-14). Run t9a read commit 042b9ae with the RTL of commit
@@ -100,5 +100,6 @@ rewrote bits of one large array one at a time, and Verilator's DFG
 optimization took 50 of the tile's 52 s. Commit 872d7bc writes the prefix over
 vectors of the odd and of the even positions, with the same level modules and
 ports; a SAT miter in Yosys proves the rows module equal to the previous one.
-Lint then took 1.0 s for rast_tile and 13.6 s for rast_top. The branch is
+Lint then took 1.0 s for rast_tile and 13.6 s for rast_top (0.9 s and
+20.9 s at c004600, in ``make lint``). The branch is
 merged with main at 66355d6; run t10 places the merged state.

@@ -1,0 +1,142 @@
+Run t10: rast_tile after the merge of the descent restructure, placement
+=========================================================================
+
+Commit c004600: main's state (per-column reset chains at the top, flow
+changes) merged with the descent restructure of run t9a, the row adds'
+prefix written over odd and even position vectors (872d7bc), and the
+descent's registers read straight from their registers (c004600). By
+``scripts/tile_flow.sh synth`` then ``report`` on three cores
+(FLOW_CPUS=12-14).
+
+Result at placement
+-------------------
+
+================================  ================  ================
+Figure                            t9a (29c3b9c)     t10 (c004600)
+================================  ================  ================
+synthesized cells                 86,714            86,869
+synthesized area (um2)            11,269.4          11,236.2
+logic cells after placement       87,387            87,695
+utilization                       60.5%             60.8%
+RVT / LVT / SLVT (%)              13.3/67.9/18.8    13.3/68.0/18.7
+worst setup slack, slow (ps)      -65.8             -88.8
+total negative slack (ns)         -1.9              -3.3
+worst hold slack, fast, ideal     +20.7             +21.0
+================================  ================  ================
+
+Stage times: synthesis 196 s, floorplan 175 s, placement 1,105 s.
+
+Ten worst paths, slow corner, all in u_region (stage 1, child test to the
+one-hot select copies)::
+
+   slack depth  startpoint -> endpoint
+   -88.8    26  node_column[106] -> column_copy[1]
+   -86.6    26  node_column[106] -> row_copy[6]
+   -82.9    25  node_column[106] -> column_copy[4]
+   -82.8    26  node_column[106] -> column_copy[5]
+   -82.6    26  node_column[106] -> column_copy[9]
+   -79.0    25  node_column[106] -> row_copy[10]
+   -73.4    27  node_column[106] -> column_copy[2]
+   -69.0    25  node_column[106] -> row_copy[11]
+   -68.8    25  node_column[106] -> row_copy[3]
+   -68.6    26  node_column[106] -> column_copy[8]
+
+The worst path: a column step bit of edge 1 and two buffers (153 ps), the
+child test's sign in rast_region_test (357 ps, 12 SLVT cells), then the
+first survivor and the select decode into the copies (435 ps, 14 cells). In
+t9a the test took 445 ps from test_a_pos and the decode 381 ps. Neither the
+test module nor the decode changed in function or form; the rows module's
+change does not lie on these paths. Placement varies by about 30 ps between
+runs of near RTL (t6, t7), and synthesis of rast_region maps its glue anew
+with any edit of the module, so the 23 ps loss against t9a is not read as
+the change's own.
+
+Prefix levels kept
+------------------
+
+Both synthesized netlists, repaired by ``repair_design`` without placement
+and timed at SS with ideal clocks (a scratch session, not a flow stage):
+
+================================  ================  ================
+Figure                            t9a's RTL         c004600
+================================  ================  ================
+worst slack into node_rows (ps)   -222.0            -166.8
+worst slack into the copies (ps)  +54.7             +66.4
+prefix cells on the worst
+path into node_rows               6 AO21 levels     6 AO21 levels
+================================  ================  ================
+
+Every prefix level module has the same cells and area in both (a separate
+synthesis of rast_region_rows alone at SLVT: 23.5, 22.7, 22.0, 20.5, 17.4,
+6.1 and 12.2 um2 from level 0 to the even level). The rows module's own
+logic (carry-save sums, generate and propagate, sums) maps to 276.9 um2
+against 254.5 um2 before. The t9a figures of this table come from a
+synthesis of 66355d6 (the merge, RTL of t9a) in a scratch copy.
+
+Register names
+--------------
+
+The sign-off's rtl check, given the synthesized netlist
+(``-D netlist_stage=1_synth``) and run t10's placed database
+(``-D netlist_stage=3_place``, scan flops and placement repairs in place):
+
+========================  ===================  ===================  ===================  ===================
+Item                      synthesized,         synthesized,         placed, c004600      placed, c004600,
+                          66355d6 (t9a's RTL)  c004600                                   [[retimed]] added
+========================  ===================  ===================  ===================  ===================
+registers                 pass, 11,598 of      pass, 11,598 of      fail, 519 of         pass, 11,794 of
+                          11,679 proved        11,679 proved        11,844 differ        11,946 proved
+ports, outputs, clocks,   pass                 pass                 pass                 pass
+resets
+random                    fail, 24 cycle-0     fail, 24 cycle-0     not run              pass, 0 differences
+                          out_data diffs       out_data diffs                            in 64 runs
+========================  ===================  ===================  ===================  ===================
+
+On the placed database every register of the descent has its partner:
+the copies slot_copy, column_copy and row_copy are paired by name (their
+next states rest on the random runs with 149 other points). Run t8's final
+netlist had 35 registers without a partner, the copies named after
+``g_rows[e].slot``, ``column_pick`` and ``row_pick`` among them. The 519
+differences of the third column came through two kinds of register, which
+the fourth column lists under [[retimed]] in the tile's sign-off
+configuration:
+
+* The input FIFO's read pointer, which Yosys's FSM pass recodes (one-hot,
+  with two more registers), and its count, which keeps the FIFO's port name
+  (``u_fifo.count``) where the flattened RTL names it after the tile's net
+  (``fifo_count``): 10 netlist registers without a partner and every
+  register behind them (the setup job, the configuration). rast_fifo is
+  also the top's, so it is not changed here.
+* u_stamp's column-inside flags (base_column_in, rows_column_in), 1 in
+  every column at 8 samples and removed by synthesis as constants. The
+  RTL's registers have no reset and hold their start value until the first
+  load, so 9 stamp words differed from some start states.
+
+On the synthesized netlists the random runs differ in cycle 0 on 27 bits of
+u_tile_out's out_data, whose next states the proof left undecided there; on
+the placed database they are proved and the random runs pass. The placed
+database of t9a's RTL was not checked.
+
+At c004600 the synthesized netlist names the copies slot_copy, column_copy
+and row_copy (12 each), the node rows node_rows (711) and the column steps
+node_column and node_column3 (174 each); t9a's named them after
+g_rows[e].slot, column_pick, row_pick, g_test[e].rows_high, column_single,
+column_triple and entry_in. The registers that drive the unit's output
+ports carry the port's name (set_b, set_g, set_a_pos and the like), as
+before; the check pairs them.
+
+u_stamp.base_columns (3 edges, 2 odd steps of 55 bits at 8 samples, 330
+bits): 306 bits have a register of that name in the synthesized netlist. The
+24 others are bit 0 of every step, which is 0 (each step is shifted left by
+one to three), bits 52 to 54 of the first step and 54 of the second, which
+repeat the sign, and bits 1 and 2 of the second step (3A), which equal bits
+of the first; synthesis removes the constant and merges the equal registers.
+The rtl check accepts this on the synthesized netlist (registers pass); run
+t8 listed 108 base_columns bits without a partner in a note on its final
+netlist, not as a failing item.
+
+Not run
+-------
+
+The clock tree, routing and the whole sign-off of t10; the rtl check on a
+final netlist of c004600.

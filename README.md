@@ -21,7 +21,8 @@ so it has no GDS or whole sign-off run yet.
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst). RTL of the head: the
-tile's is that of de6592a (runs t7, t8); the top's that of the head (p8).
+tile's is that of c004600, the descent restructure merged (run t10, placed);
+runs t7 and t8 read de6592a. The top's is that of the head (p8).
 Run p8 takes the tile views of run t3b (143.1 um tile, same ports). Bench
 figures are from `signoff run` at the head.
 
@@ -32,9 +33,9 @@ figures are from `signoff run` at the head.
 | block stamps tested per 1,000 cycles | >= 16000 | 16000 | signoff bench, rast_top | met |
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | signoff bench, rast_top | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
-| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 85,513 synthesized at 8 samples | t7, t8 | open against the plan |
+| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 86,869 synthesized at 8 samples | t10 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 33,355 synthesized | p6, p8 | open against the plan |
-| setup slack at SS, tile | >= 0 | -110.5 ps routed and at sign-off (710 endpoints, the descent's stage 2); -105.4 ps placed; -65.8 ps placed with the descent restructure not yet merged | t8, t7, t9a | open |
+| setup slack at SS, tile | >= 0 | -88.8 ps placed at the head RTL (TNS -3.3 ns, the descent's stage 1); -110.5 ps routed and at sign-off on de6592a (710 endpoints, the descent's stage 2) | t10, t8 | open |
 | setup slack at SS, top | >= 0 | -626.2 ps placed (stage resets across the array), -544.5 ps after the tree, -606.5 ps at global route | p8 | open |
 | hold | >= 0 | tile -15.7 ps FF, -9.1 ps TT at sign-off (scan-in pins); top -246.4 ps FF at global route | t8, p8 | open |
 | clock pin slew at TT | <= 60 ps | tile 97.4 ps on 2 of 11,609 pins | t8 | open |
@@ -86,14 +87,14 @@ figures are from `signoff run` at the head.
 
 By class; each failing sign-off item stands in signoff/pending.
 
-- Timing, tile: -110.5 ps routed (t8), the descent's stage 2, where the tree
-  puts the free-running pick registers 75 ps after the gated node_rows
-  branch. A restructure of the descent (prefix adders, sign-fill tests,
-  one-hot first survivor) placed at -65.8 ps (t9a) and stays on its branch
-  until Verilator's lint of the top on it (over 22 minutes) is brought down
-  and its function checks run. The ECO stage reached -113.4 ps and +9.2 ps
-  hold on global-route parasitics and then stopped in its detailed route
-  (DRT-1231).
+- Timing, tile: the head RTL, with the descent restructure (prefix adders,
+  sign-fill tests, one-hot first survivor) merged, places at -88.8 ps (t10;
+  -65.8 ps on its branch in t9a), all ten worst paths in the descent's stage
+  1; its tree and route are not run. The routed figure, -110.5 ps (t8), is
+  of de6592a, where the tree put the free-running pick registers 75 ps
+  after the gated node_rows branch. The ECO stage reached -113.4 ps and
+  +9.2 ps hold on global-route parasitics and then stopped in its detailed
+  route (DRT-1231).
 - Timing, top: the tree has 1.4 ns of insertion (a long trunk from the south
   pin, then delay to meet the tiles' registers), and the stages' synchronous
   resets come from single registers in the strip; a reset chain through the
@@ -103,10 +104,13 @@ By class; each failing sign-off item stands in signoff/pending.
   crossings; the detailed route has not finished. DR-13 stays open.
 - Electrical, tile: 56 pins over the slew limit and 2 clock pins over the
   clock slew limit at sign-off (t8).
-- Function, logic equivalence: the rtl check pairs 35 registers (the
-  descent's kept select copies, named after their combinational alias) with
-  nothing, and reports 2,921 next states different; gatesim and equiv pass
-  on the same netlist. Register naming in synthesis is due.
+- Function, logic equivalence: on t8's final netlist (de6592a) the rtl
+  check found no partner for 35 registers (the descent's kept select copies,
+  named after their combinational alias, and recoded FIFO pointers) and
+  reported 2,921 next states different. At the head the registers keep their
+  names, and the check passes on run t10's placed database with the input
+  FIFO's pointers and the stamp's constant column flags listed as moved by
+  synthesis; a final netlist of the head RTL is not checked yet.
 - Power: RVT 14.8% in the routed tile against the 30% floor; the recovery
   stage is not yet called by the tile flow.
 - Not yet done: the top's GDS and whole sign-off; flat timing (the script
