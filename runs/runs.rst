@@ -83,7 +83,8 @@ t10    rast_tile   f359681     sign-off rtl check on t10's          pass on regi
 Function runs
 -------------
 
-``signoff run --only lock,design,bench,coverage,mutants`` on one core. The
+``signoff run --only lock,design,bench,coverage,mutants`` on one core (f2:
+three cores, -j 3). The
 mutant draw is signoff's default: 30 over all modules (bar 26) and 20 more in
 control logic (bar 14). Survivors are listed by their number in the draw.
 
@@ -96,6 +97,10 @@ f0     rast_tile   4fe8c80     28 of 30      20 of 20      all: 15, 16
 f1     rast_top    78765ac     26 of 30      16 of 20      all: 0, 9, 26, 29;
                                                            control: 97, 98, 103, 107
 f1     rast_tile   d16d1d2+    29 of 30      20 of 20      all: 15
+f2     rast_tile   c004600     28 of 30      19 of 20      all: 2, 11 (29 equivalent);
+                                                           control: 92
+f2     rast_top    c004600     25 of 30      16 of 20      all: 0, 10, 16, 21, 28;
+                                 (bar 26)                  control: 99, 101, 105, 109
 =====  ==========  ==========  ============  ============  ======================================
 
 Run f1 of the tile read d16d1d2 with the removal of the top's mutants row from

@@ -135,6 +135,69 @@ The rtl check accepts this on the synthesized netlist (registers pass); run
 t8 listed 108 base_columns bits without a partner in a note on its final
 netlist, not as a failing item.
 
+Function checks at c004600
+--------------------------
+
+``make model vectors lint unit``, ``bash tests/latency/run.sh`` and
+``make xcheck`` pass on three cores: 56 model tests, both vector sets up to
+date, lint of rast_tile 0.9 s and of rast_top 20.9 s, the unit benches, 33
+cycles in all 4 latency cases (bound 36), the four-state reset check of both
+levels (158.3 s). ``signoff run --only lock,design,bench,coverage,mutants`` at
+both levels (run f2 in the run table; lock is N/A, there is no lock folder
+beside this worktree):
+
+==========  ======  ======  ==================  ==================  ===================
+Level       design  bench   coverage            mutants, all        mutants, control
+==========  ======  ======  ==================  ==================  ===================
+rast_tile   pass    pass    99.8% lines,        28 of 30 (pass;     19 of 20 (pass)
+                            99.4% branches      1 equivalent)
+rast_top    pass    pass    99.7% lines,        25 of 30 (FAIL,     16 of 20 (pass)
+                            98.3% branches      bar 26)
+==========  ======  ======  ==================  ==================  ===================
+
+Bench figures: tile 1,000 stamps per 1,000 cycles and a setup interval of 8
+cycles; top 16,000 tested and 4,000 delivered per 1,000 cycles, workload
+9,239 cycles.
+
+Survivors, and why no bench case catches them yet:
+
+=========  =========  ============================================================
+Level      Survivor   Reason
+=========  =========  ============================================================
+rast_tile  2          Bit 3 of a carry-save sum of edge 2's rows stuck at 1: the
+                      row value moves by 8 units, below the child tests' bits, so
+                      it shows only at a sample within 8 units of edge 2 (an
+                      exact tie) in a node whose bit is clear. No case reaches
+                      it; a directed tie case is due.
+rast_tile  11         The region queue's full test with count bit 0 inverted
+                      differs only when the queue is full, and the descent never
+                      writes then (its test waits on queue_full). Not reachable.
+rast_tile  92         in_ready's room term with a beat arriving always low: the
+                      tile takes a beat at most every other cycle, and the bench
+                      checks the words, not the cycle a beat is taken. A check of in_ready
+                      against the FIFO's room is due.
+rast_top   16         A carry of the row adds' prefix (level 5, position 57, row
+                      3 of edge 1, one tile) lost: bit 58 of the row value is
+                      wrong, which moves which near-edge regions the descent
+                      admits but no sample's coverage. A probe run of fans at a
+                      small w (not kept) ended 2 cycles earlier with the same
+                      words. A check of each tile's tested stamps against the
+                      model is due.
+rast_top   21         B = 0 read as positive in one tile: with B = 0 every row of
+                      a node is equal, so the row order changes no value. Not
+                      proved: the proof does not run at the top's size.
+rast_top   0, 10, 28  As in run f1: descent_idle feeds only set_valid while no
+                      region is pushed; a first broadcast stage's hold value; a
+                      clock-gate enable that only saves power.
+rast_top   99, 101,   Control survivors in the descent (descent_idle, accept
+           105, 109   terms) and the setup's all-behind test: not analysed in
+                      this pass; the control bar is met.
+=========  =========  ============================================================
+
+Survivors 16 and 21 lie in the descent's prefix level and sign modules,
+which the restructure brought in; main's last draw (run f1) left 26 of 30 at
+the top.
+
 Not run
 -------
 

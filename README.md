@@ -54,8 +54,9 @@ figures are from `signoff run` at the head.
 - Bit-exact reference model with 56 unit tests; vector generators whose output
   CI compares with the committed vectors.
 - Full RTL of both levels at full size. `signoff run --only
-  lock,design,bench` passes at both levels; coverage and mutants pass at
-  both levels (top: 26 of 30 and 16 of 20; tile: 29 of 30 and 20 of 20).
+  lock,design,bench,coverage` passes at both levels at the head (run f2);
+  mutants pass at the tile (28 of 30 and 19 of 20) and miss at the top by
+  one (25 of 30 against 26; 16 of 20), a row in signoff/pending.
 - Unit benches of setup, descent and stamp, and the top's own bench; the
   latency test (33 of 36 cycles).
 - The tile at the head RTL through every stage to GDS and views (run t8):
