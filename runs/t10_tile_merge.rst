@@ -41,15 +41,17 @@ one-hot select copies)::
    -68.8    25  node_column[106] -> row_copy[3]
    -68.6    26  node_column[106] -> column_copy[8]
 
-The worst path: a column step bit of edge 1 and two buffers (153 ps), the
-child test's sign in rast_region_test (357 ps, 12 SLVT cells), then the
-first survivor and the select decode into the copies (435 ps, 14 cells). In
-t9a the test took 445 ps from test_a_pos and the decode 381 ps. Neither the
-test module nor the decode changed in function or form; the rows module's
-change does not lie on these paths. Placement varies by about 30 ps between
-runs of near RTL (t6, t7), and synthesis of rast_region maps its glue anew
-with any edit of the module, so the 23 ps loss against t9a is not read as
-the change's own.
+The worst path: a column step bit of edge 1, an inverter and a buffer
+(153 ps), the child test's sign in rast_region_test (357 ps, 11 SLVT
+cells), then the first survivor and the select decode into the copies
+(434 ps, 13 cells). In t9a the path ran from test_a_pos, whose buffers and
+test took 557 ps, and the decode 381 ps. Neither the
+test nor the decode changed in function, and the rows module's change does
+not lie on these paths; c004600 changes only how rast_region's registers
+reach the test and the queue, and synthesis maps the module's glue anew with
+any edit. Placement varies by about 30 ps between runs of near RTL (t6, t7),
+so the 23 ps loss against t9a is not read as the change's own; it is not
+shown either way.
 
 Prefix levels kept
 ------------------
