@@ -29,8 +29,8 @@ t8     rast_tile   de6592a     sign-off (fail)  -110.5     -26.2          -15.7 
 t9a    rast_tile   29c3b9c     detail place     -65.8      -1.9           +20.7 FF   n/a       n/a      86,714 synthesized
 t9b    rast_tile   f14c7ef     detail place     -101.1     -3.8           +20.8 FF   n/a       n/a      84,850 synthesized
                                (reverted)
-t10    rast_tile   c004600     detail place     -88.8      -3.3           +21.0 FF   n/a       n/a      86,869 synthesized
-                               (merge)
+t10    rast_tile   c004600     clock tree       -88.8      -3.3           +21.0 FF   n/a       n/a      87,695 logic / 86,869
+                               (stopped)        placed                                                  synthesized
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized

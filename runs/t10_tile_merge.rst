@@ -1,12 +1,12 @@
-Run t10: rast_tile after the merge of the descent restructure, placement
-=========================================================================
+Run t10: rast_tile after the merge of the descent restructure, placement and clock tree
+==========================================================================================
 
 Commit c004600: main's state (per-column reset chains at the top, flow
 changes) merged with the descent restructure of run t9a, the row adds'
 prefix written over odd and even position vectors (872d7bc), and the
 descent's registers read straight from their registers (c004600). By
-``scripts/tile_flow.sh synth`` then ``report`` on three cores
-(FLOW_CPUS=12-14).
+``scripts/tile_flow.sh synth``, ``report`` and ``cts`` (stopped) on three
+cores (FLOW_CPUS=12-14).
 
 Result at placement
 -------------------
@@ -137,6 +137,28 @@ The rtl check accepts this on the synthesized netlist (registers pass); run
 t8 listed 108 base_columns bits without a partner in a note on its final
 netlist, not as a failing item.
 
+Clock tree (stopped)
+--------------------
+
+``scripts/tile_flow.sh cts`` on the placed database, stopped during its
+setup repair at move 660 of 1,000, 52 minutes into the stage, to land the
+work; no
+database of it is kept. Figures from the stage's log (slow corner,
+placement parasitics, endpoint TNS):
+
+================================  ================  ================
+Figure                            t7 (de6592a)      t10 (c004600)
+================================  ================  ================
+after the tree, before repair     -164.3 ps         -144.0 ps, -27.3 ns
+repair, last move seen            -92.4 ps          -44.7 ps, -11.5 ns
+                                  (3,210 moves)     (660 moves)
+endpoints failing at the start    n/r               771
+================================  ================  ================
+
+The repair held -44.7 ps from move 560 (u_region/node_rows[503], stage 2)
+and worked on the total after it. It resized 553 cells, added 10 buffers,
+cloned 7 cells and swapped 39 pins (+0.2% area).
+
 Function checks at c004600
 --------------------------
 
@@ -203,5 +225,5 @@ the top.
 Not run
 -------
 
-The clock tree, routing and the whole sign-off of t10; the rtl check on a
-final netlist of c004600.
+The clock tree's end (hold repair, report), routing and the whole sign-off of
+t10; the rtl check on a final netlist of c004600.

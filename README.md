@@ -35,7 +35,7 @@ figures are from `signoff run` at the head.
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 86,869 synthesized at 8 samples | t10 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 33,355 synthesized | p6, p8 | open against the plan |
-| setup slack at SS, tile | >= 0 | -88.8 ps placed at the head RTL (TNS -3.3 ns, the descent's stage 1); -110.5 ps routed and at sign-off on de6592a (710 endpoints, the descent's stage 2) | t10, t8 | open |
+| setup slack at SS, tile | >= 0 | -88.8 ps placed at the head RTL (TNS -3.3 ns, the descent's stage 1), -44.7 ps in the repair after the tree (stopped at move 660); -110.5 ps routed and at sign-off on de6592a (710 endpoints, the descent's stage 2) | t10, t8 | open |
 | setup slack at SS, top | >= 0 | -626.2 ps placed (stage resets across the array), -544.5 ps after the tree, -606.5 ps at global route | p8 | open |
 | hold | >= 0 | tile -15.7 ps FF, -9.1 ps TT at sign-off (scan-in pins); top -246.4 ps FF at global route | t8, p8 | open |
 | clock pin slew at TT | <= 60 ps | tile 97.4 ps on 2 of 11,609 pins | t8 | open |
@@ -91,7 +91,8 @@ By class; each failing sign-off item stands in signoff/pending.
 - Timing, tile: the head RTL, with the descent restructure (prefix adders,
   sign-fill tests, one-hot first survivor) merged, places at -88.8 ps (t10;
   -65.8 ps on its branch in t9a), all ten worst paths in the descent's stage
-  1; its tree and route are not run. The routed figure, -110.5 ps (t8), is
+  1; after the tree the repair reached -44.7 ps (stopped at move 660 of
+  1,000); its route is not run. The routed figure, -110.5 ps (t8), is
   of de6592a, where the tree put the free-running pick registers 75 ps
   after the gated node_rows branch. The ECO stage reached -113.4 ps and
   +9.2 ps hold on global-route parasitics and then stopped in its detailed
