@@ -29,6 +29,8 @@ t8     rast_tile   de6592a     sign-off (fail)  -110.5     -26.2          -15.7 
 t9a    rast_tile   29c3b9c     detail place     -65.8      -1.9           +20.7 FF   n/a       n/a      86,714 synthesized
 t9b    rast_tile   f14c7ef     detail place     -101.1     -3.8           +20.8 FF   n/a       n/a      84,850 synthesized
                                (reverted)
+t10    rast_tile   c004600     clock tree       -88.8      -3.3           +21.0 FF   n/a       n/a      87,695 logic / 86,869
+                               (stopped)        placed                                                  synthesized
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
@@ -83,12 +85,17 @@ t3v    rast_tile   989f9cb     Vt recovery on t3b's 4_cts.odb and   RVT 13.2% ->
                                5_1_grt.odb, leakage report          leakage -9.1% / -9.0%; no
                                                                     endpoint worse; refusal
                                                                     seen on a -1000 ps margin
+t10    rast_tile   f359681     sign-off rtl check on t10's          pass on registers (11,794
+                               3_place.odb (-D netlist_stage)       of 11,946 proved) and random;
+                                                                    519 differ without the two
+                                                                    [[retimed]] entries
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs
 -------------
 
-``signoff run --only lock,design,bench,coverage,mutants`` on one core. The
+``signoff run --only lock,design,bench,coverage,mutants`` on one core (f2:
+three cores, -j 3). The
 mutant draw is signoff's default: 30 over all modules (bar 26) and 20 more in
 control logic (bar 14). Survivors are listed by their number in the draw.
 
@@ -101,6 +108,10 @@ f0     rast_tile   4fe8c80     28 of 30      20 of 20      all: 15, 16
 f1     rast_top    78765ac     26 of 30      16 of 20      all: 0, 9, 26, 29;
                                                            control: 97, 98, 103, 107
 f1     rast_tile   d16d1d2+    29 of 30      20 of 20      all: 15
+f2     rast_tile   c004600     28 of 30      19 of 20      all: 2, 11 (29 equivalent);
+                                                           control: 92
+f2     rast_top    c004600     25 of 30      16 of 20      all: 0, 10, 16, 21, 28;
+                                 (bar 26)                  control: 99, 101, 105, 109
 =====  ==========  ==========  ============  ============  ======================================
 
 Run f1 of the tile read d16d1d2 with the removal of the top's mutants row from

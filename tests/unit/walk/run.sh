@@ -72,6 +72,8 @@ EOF
     "$root/rtl/common/rast_pkg.sv" \
     "$root/rtl/common/rast_reset_seen.sv" \
     "$root/rtl/tile/rast_region_queue.sv" \
+    "$root/rtl/tile/rast_region_prefix.sv" \
+    "$root/rtl/tile/rast_region_positive.sv" \
     "$root/rtl/tile/rast_region_rows.sv" \
     "$root/rtl/tile/rast_region_test.sv" \
     "$root/rtl/tile/rast_region.sv" \
