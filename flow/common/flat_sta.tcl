@@ -54,12 +54,22 @@ proc read_parasitics { top_spef tile_spef } {
 }
 
 # worst slack of a check as a number, failing when nothing is timed
+# The search returns the worst path of each path group (clk, path delay,
+# ...): the least of them, not the first (run p8's first flat run took the
+# path delay group's +294.7 ps, where clk's worst was -769.1 ps)
 proc worst_of { side } {
   set paths [find_timing_paths -path_delay $side -group_path_count 1]
   if { [llength $paths] == 0 } {
     error "flat_sta: no $side path is timed"
   }
-  return [get_property [lindex $paths 0] slack]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 set corner [require_env FLAT_CORNER]

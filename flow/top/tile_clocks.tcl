@@ -20,8 +20,10 @@ source $::env(TOP_FLOW)/net_trace.tcl
 # by a tree level
 set ::tile_clock_tolerance_ps 25
 # passes of moves and delays: each corrects what the wire of the last one
-# added
-set ::tile_clock_passes 3
+# added. Run p10e's three passes left 206.0, 160.2, 130.7 and then 69.6 ps,
+# still falling, with the tile clock pins aligned at the top's registers
+# (gates nearer the tree's root move further); six leave room to settle
+set ::tile_clock_passes 6
 # the delay cell for early tiles, a clock buffer's LVT, and its delay at the
 # slow corner on a short net, to size the first guess of a chain
 set ::tile_clock_delay_cell BUFx2_ASAP7_75t_L
