@@ -70,8 +70,12 @@ proc drop_formal {} {
 }
 
 proc map_gates {top} {
-  synth -flatten -top $top -noabc
+  # the checks go before synthesis: their arming flops (rast_reset_seen) have
+  # initial values, which the flop legalization below refuses, and they feed
+  # nothing else
+  yosys proc
   drop_formal
+  synth -flatten -top $top -noabc
   # rising and falling edge without reset, and the reset synchronizer's
   # asynchronous-reset flops; x: no init value
   dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_N_} x \
