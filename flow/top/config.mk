@@ -124,6 +124,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 # with 20% to spare: the spread between the global route's estimate and the
 # extraction on the tile's worst pins (run t8), taken for the top's as well
 export TOP_GRT_SLEW_MARGIN = 20
+# that repair on (1) or off (0): off since run p10f, whose repair stopped the
+# global route with GRT-0229 (see flow/top/global_route.tcl)
+export TOP_GRT_REPAIR = 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 

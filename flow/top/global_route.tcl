@@ -43,7 +43,19 @@ proc repair_design_on_routes { } {
   estimate_parasitics -global_routing
 }
 
-repair_design_on_routes
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+proc write_route { } {
+  write_guides $::env(RESULTS_DIR)/route.guide
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+}
+
+# the route is written before the repair, so that a stop in the repair
+# leaves it; the repair rewrites it. Run p10f's repair stopped in its first
+# incremental route with GRT-0229 (an edge usage of 65,535 against 3,400)
+# after 35 minutes on 51,960 nets, so it is off (TOP_GRT_REPAIR) until the
+# slew is repaired where the router can take it
+write_route
+if { $::env(TOP_GRT_REPAIR) } {
+  repair_design_on_routes
+  write_route
+}
