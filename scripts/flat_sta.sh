@@ -5,6 +5,7 @@
 # corner loaded, as sign-off times it).
 #
 #   scripts/flat_sta.sh            all four runs, summary in build/flat/summary.txt
+#   FLAT_RUNS="func/fast" scripts/flat_sta.sh   the runs named
 #
 # FLAT_TOP_DIR and FLAT_TILE_DIR name the sign-off output folders (default
 # build/signoff/rast_top and build/signoff/rast_tile), whose parasitics/SS.spef
@@ -48,10 +49,20 @@ run_one() {
   printf '%-6s %-6s %s\n' "$mode" "$corner" "$(sed -n '2,3p' "$report" | tr '\n' ' ')" >> "$out/summary.txt"
 }
 
+# FLAT_RUNS picks runs as mode/corner words (default all four); each
+# session needs about 36 GB at 1.65 million cells (run p8), so runs may
+# have to be taken one at a time as memory allows
+runs=${FLAT_RUNS:-func/slow func/fast shift/slow shift/fast}
+
 rm -rf "$out"
 mkdir -p "$out"
-for mode in func shift; do
-  run_one slow SS "$mode"
-  run_one fast FF "$mode"
+for run in $runs; do
+  mode=${run%/*}
+  corner=${run#*/}
+  case $corner in
+    slow) run_one slow SS "$mode" ;;
+    fast) run_one fast FF "$mode" ;;
+    *) echo "flat_sta.sh: unknown corner in $run" >&2; exit 2 ;;
+  esac
 done
 cat "$out/summary.txt"
