@@ -58,6 +58,13 @@ p10b   rast_top    91d8d3b     clock tree       -488.7     -658.1         -254.8
                                (stopped)                                                                4,117 hold buffers
 p10c   rast_top    b82a379-    clock tree       -198.4     -95.1          +10.0 FF   n/a       n/a      mean 898.6 ps;
                                (stopped)                                                                2,200 hold buffers
+p10e   rast_top    b82a379     detail place     -239.8     -4.35          +10.4 FF   n/r       n/a      43,984 own, 16 tiles
+                                                                                                        (t8 views)
+p10f   rast_top    6f2fd90     clock tree       -334.0     -153.4         -107.7 FF  n/a       n/a      tile clocks within
+                                                                                                        21.9 ps; 4,036 hold
+                                                                                                        buffers (cap)
+p10g   rast_top    67fa152     global route     -423.2     -263.8         -186.2 FF  1,925     n/r      tile outputs into
+                                                                                                        the merge buffers
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
