@@ -36,7 +36,9 @@ tile [23:20], word count [19:0]. The lines of one view-half give the tiles
 that deliver its words, in order. Phase FF ends the file.
 
 NAME.tested.hex, 32 bits a line: for tile 0 to 15, the stamps tested from its
-first marker word to its second, by the model.
+first marker word to its second, by the model; 0 for a tile without markers.
+Between its markers a tile tests one stamp a cycle, so the bench requires the
+cycles between the two marker words to equal this count.
 """
 
 import argparse

@@ -888,6 +888,45 @@ module rast_top_tb;
     end
   endfunction
 
+  // Stamps tested between a tile's two marker words. A marker is the first
+  // stamp of its walk and the vectors keep the tile's stamp tester busy from
+  // one marker to the next, one stamp a cycle, so the cycles between the two
+  // marker words equal the stamps that the model tests in between, exactly.
+  // A descent that admits a region too many or too few moves the second
+  // marker, though no coverage word changes.
+  function automatic void check_tested();
+    int start_index;
+    int end_index;
+    int span;
+    for (int t = 0; t < TILES; t++) begin
+      start_index = -1;
+      end_index = -1;
+      for (int i = 0; i < expect_total; i++) begin
+        if (line_tile(i) == t && line_flag(i, FLAG_MARKER_START)) begin
+          start_index = i;
+        end
+        if (line_tile(i) == t && line_flag(i, FLAG_MARKER_END)) begin
+          end_index = i;
+        end
+      end
+      if (start_index < 0 && end_index < 0) begin
+        continue;
+      end
+      if (start_index < 0 || end_index < 0) begin
+        fail(-1, $sformatf("vectors: tile %0d has one marker word, two needed", t));
+      end
+      if (arrival[start_index] < 0 || arrival[end_index] < 0) begin
+        fail(line_case(end_index), $sformatf("tile %0d: marker words not delivered", t));
+      end
+      span = arrival[end_index] - arrival[start_index];
+      if (span != int'(tested_line[t])) begin
+        fail(line_case(end_index),
+             $sformatf("tile %0d: %0d cycles between its marker words, the model tests %0d stamps; the descent admitted other regions",
+                       t, span, int'(tested_line[t])));
+      end
+    end
+  endfunction
+
   function automatic void print_figures();
     longint tested_sum;
     int marker_start;
@@ -1031,6 +1070,7 @@ module rast_top_tb;
     finish_phase();
     check_rates();
     check_shares();
+    check_tested();
     if (figures_requested) begin
       print_figures();
     end
