@@ -132,8 +132,10 @@ By class; each failing sign-off item stands in signoff/pending.
   as changed (chains stitched after synthesis); the top's gatesim failed from
   one random start on a tile check before reset, fixed in the RTL's checks
   (80ea297) and passed on p8's netlist in a scratch rebuild, not yet by a
-  sign-off run; the top's mutants miss by one (survivor 16 wants a check of
-  tested stamps per tile against the model).
+  sign-off run; the top's mutants miss by one: the bench now checks each
+  tile's stamps tested in its marker window against the model, but survivor
+  16 (a lost prefix carry) shows only on fans of small-w triangles, outside
+  the workload's window.
 - Not yet done: the head tile and the top on its views routed and signed
   off; flat timing at FF and in shift mode; the scan flush of both final
   netlists and of the top; the tile ECO with the DRT-1231 retry.
