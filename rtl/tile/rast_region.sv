@@ -256,6 +256,7 @@ module rast_region #(
   logic [POS_W-1:0]                  node_y;
   logic [EDGES-1:0][3:0][VALUE_W-1:0] node_rows;
   logic [EDGES-1:0][TEST_W-1:0]      node_column;
+  logic [EDGES-1:0][TEST_W-1:0]      node_column2;
   logic [EDGES-1:0][TEST_W-1:0]      node_column3;
 
   // tested nodes of levels 0 to 2 with the children still to visit
@@ -284,6 +285,7 @@ module rast_region #(
   logic [3:0]          kept_index;
   logic                kept_any;
   logic [GRID-1:0]     survivor_row;
+  logic [GRID-1:0][GRID-1:0] survivor_first;
   logic [GRID-1:0]     survivor_column;
   logic                survivor_any;
   logic                use_survivors;
@@ -403,6 +405,7 @@ module rast_region #(
   for (genvar e = 0; e < EDGES; e++) begin : g_test
     logic               test_a_pos;
     logic               test_b_pos;
+    logic               test_pair;
 
     // the tests' own copies of the edge signs (carry in and raster order),
     // apart from those of the operand selects; keep stops their merging
@@ -410,6 +413,17 @@ module rast_region #(
       if (accept) begin
         test_a_pos <= res_a_pos[e];
         test_b_pos <= res_b_pos[e];
+      end
+    end
+
+    // the test's own flag of a level-2 node (2 x 2 grid), loaded with
+    // node_level, so that the raster order's 16 selects of each edge read a
+    // register of their own rather than a decode of node_level
+    (* keep *) always_ff @(posedge clk) begin
+      if (accept) begin
+        test_pair <= 1'b0;
+      end else if (pick_go) begin
+        test_pair <= (pick_level == 2'd1);
       end
     end
 
@@ -422,10 +436,11 @@ module rast_region #(
       .rows          ({node_rows[e][3][VALUE_W-1:FILL], node_rows[e][2][VALUE_W-1:FILL],
                        node_rows[e][1][VALUE_W-1:FILL], node_rows[e][0][VALUE_W-1:FILL]}),
       .column_single (node_column[e]),
+      .column_double (node_column2[e]),
       .column_triple (node_column3[e]),
       .a_pos         (test_a_pos),
       .b_pos         (test_b_pos),
-      .pair_grid     (node_level == 2'd2),
+      .pair_grid     (test_pair),
       .pass          (edge_pass[e])
     );
   end
@@ -525,15 +540,22 @@ module rast_region #(
     logic [3:0] column_next;
     logic [3:0] row_next;
 
-    // both sources are put in corner order apart, from registers and the
-    // survivors' one-hot halves, and selected last
+    // both sources are put in corner order apart and meet in one AND-OR.
+    // The survivors' side puts each row's first survivor in corner order
+    // before the first row is known, by the edge's registered sign, so that
+    // only an AND-OR with survivor_row follows the survivors' first row. A
+    // split node never meets an accept (res_ready is low while a node is
+    // valid), so the survivors' side reads a_pos and b_pos.
     always_comb begin
-      logic       a_next;
-      logic       b_next;
-      logic [3:0] kept_column;
-      logic [3:0] kept_row;
-      logic       kept_pair;
-      logic       node_pair;
+      logic                      a_next;
+      logic                      b_next;
+      logic [3:0]                kept_column;
+      logic [3:0]                kept_row;
+      logic                      kept_pair;
+      logic                      node_pair;
+      logic [GRID-1:0][GRID-1:0] first_order;
+      logic [3:0]                split_column;
+      logic [3:0]                split_row;
       a_next    = accept ? res_a_pos[e] : a_pos[e];
       b_next    = accept ? res_b_pos[e] : b_pos[e];
       kept_pair = (kept_level == 2'd2);
@@ -547,10 +569,16 @@ module rast_region #(
         slot_next[l + 1] = !ready_next
                          && (use_survivors ? (node_level == 2'(l)) : (kept_level == 2'(l)));
       end
-      column_next = use_survivors ? corner_order(survivor_column, a_next, node_pair)
-                                  : corner_order(kept_column, a_next, kept_pair);
-      row_next    = use_survivors ? corner_order(survivor_row, b_next, node_pair)
-                                  : corner_order(kept_row, b_next, kept_pair);
+      split_column = '0;
+      for (int cy = 0; cy < GRID; cy++) begin
+        first_order[cy] = corner_order(survivor_first[cy], a_pos[e], node_pair);
+        split_column    = split_column | ({4{survivor_row[cy]}} & first_order[cy]);
+      end
+      split_row   = corner_order(survivor_row, b_pos[e], node_pair);
+      column_next = ({4{node_split}} & split_column)
+                  | ({4{!use_survivors}} & corner_order(kept_column, a_next, kept_pair));
+      row_next    = ({4{node_split}} & split_row)
+                  | ({4{!use_survivors}} & corner_order(kept_row, b_next, kept_pair));
     end
 
     (* keep *) always_ff @(posedge clk) begin
@@ -678,11 +706,14 @@ module rast_region #(
   end
 
   // column steps above their fill; keep stops synthesis from merging the
-  // sign-extension bits into one register of high fan-out
+  // sign-extension bits into one register of high fan-out, and the two
+  // registers of the single step (node_column for the tests of x' = 1,
+  // node_column2 for x' = 2) into one register that drives both columns
   (* keep *) always_ff @(posedge clk) begin
     if (accept || pick_go) begin
       for (int e = 0; e < EDGES; e++) begin
         node_column[e]  <= pick_column[e][VALUE_W-1:FILL];
+        node_column2[e] <= pick_column[e][VALUE_W-1:FILL];
         node_column3[e] <= pick_column3[e][VALUE_W-1:FILL];
       end
     end
@@ -742,8 +773,10 @@ module rast_region #(
   // next pick: from the survivors of a split node, else from the kept masks.
   // The kept masks come from registers and are decoded early; the survivors'
   // first child is formed one-hot, as the first row with a survivor and the
-  // first survivor of each row side by side, and the two sources meet in one
-  // select at the end (use_survivors).
+  // first survivor of each row side by side. The two sources meet in one
+  // AND-OR at the end: the survivors' term is gated by node_split alone (it
+  // is zero when no child survives) and the kept masks' term by
+  // !use_survivors.
 
   always_comb begin
     logic [CHILDREN-1:0] kept;
@@ -762,9 +795,8 @@ module rast_region #(
   end
 
   always_comb begin
-    logic [GRID-1:0]           row_any;
-    logic [GRID-1:0][GRID-1:0] row_first;
-    logic                      above;
+    logic [GRID-1:0] row_any;
+    logic            above;
     above = 1'b0;
     for (int cy = 0; cy < GRID; cy++) begin
       logic left;
@@ -773,25 +805,28 @@ module rast_region #(
       above            = above || row_any[cy];
       left             = 1'b0;
       for (int cx = 0; cx < GRID; cx++) begin
-        row_first[cy][cx] = survivors[cy * GRID + cx] && !left;
-        left              = left || survivors[cy * GRID + cx];
+        survivor_first[cy][cx] = survivors[cy * GRID + cx] && !left;
+        left                   = left || survivors[cy * GRID + cx];
       end
     end
     survivor_any = (row_any != '0);
     for (int cx = 0; cx < GRID; cx++) begin
       survivor_column[cx] = 1'b0;
       for (int cy = 0; cy < GRID; cy++) begin
-        survivor_column[cx] = survivor_column[cx] || (survivor_row[cy] && row_first[cy][cx]);
+        survivor_column[cx] = survivor_column[cx] || (survivor_row[cy] && survivor_first[cy][cx]);
       end
     end
   end
 
+  // survivor_row and survivor_column are zero when no child survives, so
+  // their term needs only node_split
   always_comb begin
+    logic [3:0] split_index;
+    split_index     = {one_hot_index(survivor_row), one_hot_index(survivor_column)};
     use_survivors   = node_split && survivor_any;
     pick_any_next   = kept_any || use_survivors;
     pick_level_next = use_survivors ? node_level : kept_level;
-    pick_index_next = use_survivors ? {one_hot_index(survivor_row), one_hot_index(survivor_column)}
-                                    : kept_index;
+    pick_index_next = ({4{node_split}} & split_index) | ({4{!use_survivors}} & kept_index);
   end
 
   always_ff @(posedge clk) begin

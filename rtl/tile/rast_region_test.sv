@@ -2,9 +2,12 @@
 // Function: child (x', y'), counted from the node's max corner, passes when
 // rows[y'] - x' column_step >= 0, with column_step = 2P |A|. The steps come
 // as -2P |A| and -6P |A| in one's complement (the shifted A and 3A, inverted
-// when A > 0) and a_pos is the missing carry. The sign of each test is the
-// carry out of one two-input add; the operands come ready from registers, so
-// no inversion sits inside the comparators. The results
+// when A > 0) and a_pos is the missing carry. The step -4P |A| is the single
+// step shifted by one, read from a second register of the single step
+// (column_double), so that each step register drives the adds of one column
+// only. The sign of each test is the carry out of one two-input add; the
+// operands come ready from registers, so no inversion sits inside the
+// comparators. The results
 // are returned in raster order: the max corner is the last column when A > 0
 // and the last row when B > 0; a level-2 node has a 2 x 2 grid.
 // Latency: combinational. Throughput: one node a cycle.
@@ -13,6 +16,7 @@ module rast_region_test #(
 ) (
   input  logic [3:0][WIDTH-1:0] rows,
   input  logic [WIDTH-1:0]      column_single,
+  input  logic [WIDTH-1:0]      column_double,
   input  logic [WIDTH-1:0]      column_triple,
   input  logic                  a_pos,
   input  logic                  b_pos,
@@ -34,7 +38,7 @@ module rast_region_test #(
   always_comb begin
     column[0] = '0;
     column[1] = column_single;
-    column[2] = {column_single[WIDTH-2:0], a_pos};
+    column[2] = {column_double[WIDTH-2:0], a_pos};
     column[3] = column_triple;
     for (int y = 0; y < GRID; y++) begin
       corner[y][0] = !rows[y][WIDTH-1];
