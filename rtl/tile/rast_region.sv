@@ -404,26 +404,24 @@ module rast_region #(
   // row's low bits don't reach the sign.
   for (genvar e = 0; e < EDGES; e++) begin : g_test
     logic               test_a_pos;
-    logic               test_b_pos;
-    logic               test_pair;
+    logic [7:0]         test_order;
 
-    // the tests' own copies of the edge signs (carry in and raster order),
-    // apart from those of the operand selects; keep stops their merging
+    // the tests' own copy of the edge's A sign (carry in), apart from that
+    // of the operand selects; keep stops their merging
     (* keep *) always_ff @(posedge clk) begin
       if (accept) begin
         test_a_pos <= res_a_pos[e];
-        test_b_pos <= res_b_pos[e];
       end
     end
 
-    // the test's own flag of a level-2 node (2 x 2 grid), loaded with
-    // node_level, so that the raster order's 16 selects of each edge read a
-    // register of their own rather than a decode of node_level
+    // the test's raster order, one-hot by {2 x 2 grid, B > 0, A > 0}, loaded
+    // with the node (a level-2 node has the 2 x 2 grid), so that the order's
+    // selects read registers of their own rather than a decode of node_level
     (* keep *) always_ff @(posedge clk) begin
       if (accept) begin
-        test_pair <= 1'b0;
+        test_order <= 8'b1 << {1'b0, res_b_pos[e], res_a_pos[e]};
       end else if (pick_go) begin
-        test_pair <= (pick_level == 2'd1);
+        test_order <= 8'b1 << {pick_level == 2'd1, b_pos[e], a_pos[e]};
       end
     end
 
@@ -439,8 +437,7 @@ module rast_region #(
       .column_double (node_column2[e]),
       .column_triple (node_column3[e]),
       .a_pos         (test_a_pos),
-      .b_pos         (test_b_pos),
-      .pair_grid     (test_pair),
+      .order         (test_order),
       .pass          (edge_pass[e])
     );
   end

@@ -9,7 +9,9 @@
 // operands come ready from registers, so no inversion sits inside the
 // comparators. The results
 // are returned in raster order: the max corner is the last column when A > 0
-// and the last row when B > 0; a level-2 node has a 2 x 2 grid.
+// and the last row when B > 0; a level-2 node has a 2 x 2 grid. The order
+// comes one-hot from registers, bit {pair grid, B > 0, A > 0}, so that each
+// raster bit is one AND-OR of the corner tests with no select decoded.
 // Latency: combinational. Throughput: one node a cycle.
 module rast_region_test #(
   parameter int WIDTH = 63
@@ -19,12 +21,21 @@ module rast_region_test #(
   input  logic [WIDTH-1:0]      column_double,
   input  logic [WIDTH-1:0]      column_triple,
   input  logic                  a_pos,
-  input  logic                  b_pos,
-  input  logic                  pair_grid,
+  input  logic [7:0]            order,
   output logic [15:0]           pass
 );
 
   localparam int GRID = 4;
+  localparam int ORDERS = 8;
+
+  // corner row (or column) of raster row (or column) c: counted from the
+  // last of the grid when flipped, on a 2 x 2 grid when pair
+  function automatic int corner_of(input int c, input bit flip, input bit pair);
+    if (!flip) begin
+      return c;
+    end
+    return pair ? 1 - c : GRID - 1 - c;
+  endfunction
 
   // parameter range
   if (WIDTH < 8) begin : g_width_check
@@ -50,24 +61,21 @@ module rast_region_test #(
     end
   end
 
-  // raster order
+  // raster order: a 2 x 2 grid passes no child outside it
   always_comb begin
     for (int cy = 0; cy < GRID; cy++) begin
       for (int cx = 0; cx < GRID; cx++) begin
-        logic [GRID-1:0] row_wide;
-        logic [GRID-1:0] row_pair;
-        logic            wide;
-        logic            pair;
-        row_wide = b_pos ? corner[GRID - 1 - cy] : corner[cy];
-        wide     = a_pos ? row_wide[GRID - 1 - cx] : row_wide[cx];
-        if (cx < 2 && cy < 2) begin
-          row_pair = b_pos ? corner[1 - cy] : corner[cy];
-          pair     = a_pos ? row_pair[1 - cx] : row_pair[cx];
-        end else begin
-          row_pair = '0;
-          pair     = 1'b0;
+        logic hit;
+        hit = 1'b0;
+        for (int k = 0; k < ORDERS; k++) begin
+          bit pair;
+          pair = (k / 4 == 1);
+          if (!pair || (cx < 2 && cy < 2)) begin
+            hit = hit || (order[k] && corner[corner_of(cy, k % 4 / 2 == 1, pair)]
+                                            [corner_of(cx, k % 2 == 1, pair)]);
+          end
         end
-        pass[cy * GRID + cx] = pair_grid ? pair : wide;
+        pass[cy * GRID + cx] = hit;
       end
     end
   end
