@@ -275,6 +275,7 @@ module rast_region #(
   logic descent_idle;
   logic queue_full;
   logic test_done;
+  logic node_split;
   logic level3;
   logic pick_any;
   logic pick_go;
@@ -735,7 +736,6 @@ module rast_region #(
   logic [CHILDREN-1:0] mask0_kept;
   logic [CHILDREN-1:0] mask1_kept;
   logic [3:0]          mask2_kept;
-  logic                node_split;
 
   // masks after this cycle's pick, before this cycle's test
   always_comb begin
