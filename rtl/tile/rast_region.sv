@@ -17,19 +17,22 @@
 // the M of that child as a node. Stage 1 tests the 16 children of the node
 // with the sign of one two-input add each, on the bits above the column
 // steps' sign fill (FILL); the column steps 2P |A| and 6P |A| of the node's
-// level come from registers loaded with the rows, so no level select sits in
-// the tests. The pick register holds the first child left of the deepest
-// node with children left; it is formed one cycle ahead from the next masks,
-// straight from the survivors when a node of levels 0-2 is tested. The
-// survivors' first child is formed one-hot by row and column side by side,
-// and the select decode from the kept masks runs from registers in parallel,
-// so only the last select waits for the survivors. Stage 2 forms the picked
-// child's four rows and columns with one shared carry-save sum and four
-// carry-propagate adds (a Han-Carlson prefix each). Its operands are one-hot
-// AND-OR selects driven by copies of the pick register and of res_ready, one
-// set for each edge (res_ready high selects the root). A level-3 test leaves
-// the traversal unchanged, so stage 2 prepares the next level-3 block while
-// stage 1 tests the current one.
+// level come from registers loaded with the rows, two of the single step (one
+// for each column that reads it), so no level select sits in the tests, and
+// the raster order of each edge's tests is one AND-OR on a one-hot register
+// loaded with the node. The pick register holds the first child left of the
+// deepest node with children left; it is formed one cycle ahead from the
+// next masks, straight from the survivors when a node of levels 0-2 is
+// tested. The survivors' first child is formed one-hot by row and column
+// side by side, each row's first survivor already in each edge's corner
+// order, and the select decode from the kept masks runs from registers in
+// parallel, so only the last AND-OR waits for the survivors. Stage 2 forms
+// the picked child's four rows and columns with one shared carry-save sum
+// and four carry-propagate adds (a Han-Carlson prefix each). Its operands are
+// one-hot AND-OR selects driven by copies of the pick register and of
+// res_ready, one set for each edge (res_ready high selects the root). A
+// level-3 test leaves the traversal unchanged, so stage 2 prepares the next
+// level-3 block while stage 1 tests the current one.
 //
 // Latency: a triangle accepted in cycle 0 has its level-0 test in cycle 1 and
 // its first level-3 test in cycle 7 when no child before the first surviving
