@@ -31,6 +31,10 @@ t9b    rast_tile   f14c7ef     detail place     -101.1     -3.8           +20.8 
                                (reverted)
 t10    rast_tile   c004600     clock tree       -88.8      -3.3           +21.0 FF   n/a       n/a      87,695 logic / 86,869
                                (stopped)        placed                                                  synthesized
+t12a   rast_tile   322f0b3     detail place     -30.6      -0.85          +21.0 FF   n/a       n/a      86,855 logic / 87,290
+                                                                                                        synthesized
+t12    rast_tile   f65648d     detail place     -25.7      -0.18          +20.7 FF   n/a       n/a      85,956 logic / 87,288
+                                                                                                        synthesized
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
@@ -96,13 +100,18 @@ t10    rast_tile   f359681     sign-off rtl check on t10's          pass on regi
                                3_place.odb (-D netlist_stage)       of 11,946 proved) and random;
                                                                     519 differ without the two
                                                                     [[retimed]] entries
+t12    rast_tile   516eae9     sign-off rtl check on t12's          registers pass (11,958 of
+                               3_place.odb (-D netlist_stage)       12,039 proved); random fails:
+                                                                    24 cycle-0 out_data
+                                                                    differences (81 u_tile_out
+                                                                    points undecided)
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs
 -------------
 
-``signoff run --only lock,design,bench,coverage,mutants`` on one core (f2:
-three cores, -j 3). The
+``signoff run --only lock,design,bench,coverage,mutants`` on one core (f2 and f3:
+three cores, -j 3; f3 is recorded with run t12). The
 mutant draw is signoff's default: 30 over all modules (bar 26) and 20 more in
 control logic (bar 14). Survivors are listed by their number in the draw.
 
@@ -118,6 +127,9 @@ f1     rast_tile   d16d1d2+    29 of 30      20 of 20      all: 15
 f2     rast_tile   c004600     28 of 30      19 of 20      all: 2, 11 (29 equivalent);
                                                            control: 92
 f2     rast_top    c004600     25 of 30      16 of 20      all: 0, 10, 16, 21, 28;
+                                 (bar 26)                  control: 99, 101, 105, 109
+f3     rast_tile   59ede82     28 of 30      19 of 20      all: 2, 11; control: 92
+f3     rast_top    59ede82     25 of 30      16 of 20      all: 0, 11, 16, 21, 28;
                                  (bar 26)                  control: 99, 101, 105, 109
 =====  ==========  ==========  ============  ============  ======================================
 
