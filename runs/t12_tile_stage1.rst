@@ -130,12 +130,29 @@ into pick_index             -23.6             +111.1            +154.6
 into node_rows (stage 2)    -194.9            -194.0            -212.6
 ==========================  ================  ================  ================
 
-A candidate not kept: the survivors' pick in a module of its own,
-synthesized with and without the SLVT mapping of the child tests (two
-scratch synthesis runs of 59ede82 with that module). Yosys and ABC map each
-module on its own, so the extent compare and the kept masks' priority that
-feed the module lost their depth budget: into the copies -36.7 ps (LVT) and
-+8.5 ps (SLVT), and into slot_copy -109.3 and -72.0 ps.
+Two candidates were not kept. Both put the survivors' pick in a module of
+its own and were synthesized with and without the SLVT mapping of the child
+tests, in scratch runs on 59ede82:
+
+==================================  ==========  ==========  ==========  ==========
+Worst slack (ps)                    first, LVT  first,      second,     second,
+                                                SLVT        LVT         SLVT
+==================================  ==========  ==========  ==========  ==========
+into the column copies              -36.7       +8.5        +78.3       +85.0
+into slot_copy                      -109.3      -72.0       -15.4       -6.0
+==================================  ==========  ==========  ==========  ==========
+
+The first module took the node's mask and the kept masks' pick as inputs.
+The second formed the mask itself from the node's registers and left the
+last AND-OR with the kept side outside. Synthesis keeps the units'
+modules, and ABC maps each module on its own against the whole period; its
+constraints give the ports only a driving cell and a load, so every input
+of a module counts as arriving at the clock edge. The logic on the far side
+of the new module's ports thus lost its depth budget: the extent compare
+and the kept masks' priority ahead of the first module, and the select from
+use_survivors into slot_copy after the second. The committed decode follows
+the test module's outputs, so it is likely mapped as if the tests took no
+time too; that is a property of the flow, not changed here.
 
 Function checks
 ---------------
