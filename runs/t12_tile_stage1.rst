@@ -1,7 +1,7 @@
 Run t12: rast_tile with the descent's stage 1 reworked, placement
 ==================================================================
 
-Run t12 placed the RTL of f65648d; run t12a placed 322f0b3, its first two
+Run t12 placed the RTL of f65648d; run t12a placed 322f0b3, its first three
 changes. Both ran ``scripts/tile_flow.sh synth`` and ``report`` on three
 cores (FLOW_CPUS=9-11). The head, 516eae9, differs from f65648d by one
 declaration moved ahead of its first use (59ede82) and by comments; a
@@ -57,8 +57,9 @@ take 59.5 ps less, the register and its buffering 15 ps more, and the copy
 is reached 44.5 ps earlier (table below). t10's figures are from its
 record.
 
-The same session's synthesis of main (ba6dcb9, whose tile RTL differs from
-c004600 only in simulation checks) gave 86,094 cells and 11,195.6 um2. So
+A synthesis of main in the same build folder (ba6dcb9, whose tile RTL
+differs from c004600 only in simulation checks) gave 86,094 cells and
+11,195.6 um2. So
 the changes add 1,194 cells (1.4%) and 156.3 um2. u_region went from
 33,763 to 34,473 cells and from 3,096 to 3,291 flops: node_column2 adds 174
 flops and test_order 24, and test_b_pos removes 3.
@@ -97,7 +98,7 @@ In t12a the ten worst paths ran from test_a_pos of edge 2 (-30.6 ps to
 a chain of three buffers. test_order took the raster order off it in t12.
 
 Worst slack into each register group of the descent on t12's placed
-database (scratch OpenSTA session, placement parasitics, slow corner):
+database (scratch OpenSTA script, placement parasitics, slow corner):
 
 ====================  ==========  =================  ==========================
 Endpoints             Worst (ps)  Failing endpoints  Start of the worst path
@@ -118,7 +119,7 @@ all from u_region to u_region; every other pair of units keeps at least
 Proxy timing
 ------------
 
-Each synthesized netlist was timed in a scratch OpenSTA session: repair_design
+Each synthesized netlist was timed in a scratch OpenSTA script: repair_design
 without placement, ideal clocks, slow corner, the SDC as synthesized. No wires
 are modelled, so the figures only rank candidates.
 
