@@ -17,19 +17,22 @@
 // the M of that child as a node. Stage 1 tests the 16 children of the node
 // with the sign of one two-input add each, on the bits above the column
 // steps' sign fill (FILL); the column steps 2P |A| and 6P |A| of the node's
-// level come from registers loaded with the rows, so no level select sits in
-// the tests. The pick register holds the first child left of the deepest
-// node with children left; it is formed one cycle ahead from the next masks,
-// straight from the survivors when a node of levels 0-2 is tested. The
-// survivors' first child is formed one-hot by row and column side by side,
-// and the select decode from the kept masks runs from registers in parallel,
-// so only the last select waits for the survivors. Stage 2 forms the picked
-// child's four rows and columns with one shared carry-save sum and four
-// carry-propagate adds (a Han-Carlson prefix each). Its operands are one-hot
-// AND-OR selects driven by copies of the pick register and of res_ready, one
-// set for each edge (res_ready high selects the root). A level-3 test leaves
-// the traversal unchanged, so stage 2 prepares the next level-3 block while
-// stage 1 tests the current one.
+// level come from registers loaded with the rows, two of the single step (one
+// for each column that reads it), so no level select sits in the tests, and
+// the raster order of each edge's tests is one AND-OR on a one-hot register
+// loaded with the node. The pick register holds the first child left of the
+// deepest node with children left; it is formed one cycle ahead from the
+// next masks, straight from the survivors when a node of levels 0-2 is
+// tested. The survivors' first child is formed one-hot by row and column
+// side by side, each row's first survivor already in each edge's corner
+// order, and the select decode from the kept masks runs from registers in
+// parallel, so only the last AND-OR waits for the survivors. Stage 2 forms
+// the picked child's four rows and columns with one shared carry-save sum
+// and four carry-propagate adds (a Han-Carlson prefix each). Its operands are
+// one-hot AND-OR selects driven by copies of the pick register and of
+// res_ready, one set for each edge (res_ready high selects the root). A
+// level-3 test leaves the traversal unchanged, so stage 2 prepares the next
+// level-3 block while stage 1 tests the current one.
 //
 // Latency: a triangle accepted in cycle 0 has its level-0 test in cycle 1 and
 // its first level-3 test in cycle 7 when no child before the first surviving
@@ -256,6 +259,7 @@ module rast_region #(
   logic [POS_W-1:0]                  node_y;
   logic [EDGES-1:0][3:0][VALUE_W-1:0] node_rows;
   logic [EDGES-1:0][TEST_W-1:0]      node_column;
+  logic [EDGES-1:0][TEST_W-1:0]      node_column2;
   logic [EDGES-1:0][TEST_W-1:0]      node_column3;
 
   // tested nodes of levels 0 to 2 with the children still to visit
@@ -274,6 +278,7 @@ module rast_region #(
   logic descent_idle;
   logic queue_full;
   logic test_done;
+  logic node_split;
   logic level3;
   logic pick_any;
   logic pick_go;
@@ -284,6 +289,7 @@ module rast_region #(
   logic [3:0]          kept_index;
   logic                kept_any;
   logic [GRID-1:0]     survivor_row;
+  logic [GRID-1:0][GRID-1:0] survivor_first;
   logic [GRID-1:0]     survivor_column;
   logic                survivor_any;
   logic                use_survivors;
@@ -402,14 +408,24 @@ module rast_region #(
   // row's low bits don't reach the sign.
   for (genvar e = 0; e < EDGES; e++) begin : g_test
     logic               test_a_pos;
-    logic               test_b_pos;
+    logic [7:0]         test_order;
 
-    // the tests' own copies of the edge signs (carry in and raster order),
-    // apart from those of the operand selects; keep stops their merging
+    // the tests' own copy of the edge's A sign (carry in), apart from that
+    // of the operand selects; keep stops their merging
     (* keep *) always_ff @(posedge clk) begin
       if (accept) begin
         test_a_pos <= res_a_pos[e];
-        test_b_pos <= res_b_pos[e];
+      end
+    end
+
+    // the test's raster order, one-hot by {2 x 2 grid, B > 0, A > 0}, loaded
+    // with the node (a level-2 node has the 2 x 2 grid), so that the order's
+    // selects read registers of their own rather than a decode of node_level
+    (* keep *) always_ff @(posedge clk) begin
+      if (accept) begin
+        test_order <= 8'b1 << {1'b0, res_b_pos[e], res_a_pos[e]};
+      end else if (pick_go) begin
+        test_order <= 8'b1 << {pick_level == 2'd1, b_pos[e], a_pos[e]};
       end
     end
 
@@ -422,10 +438,10 @@ module rast_region #(
       .rows          ({node_rows[e][3][VALUE_W-1:FILL], node_rows[e][2][VALUE_W-1:FILL],
                        node_rows[e][1][VALUE_W-1:FILL], node_rows[e][0][VALUE_W-1:FILL]}),
       .column_single (node_column[e]),
+      .column_double (node_column2[e]),
       .column_triple (node_column3[e]),
       .a_pos         (test_a_pos),
-      .b_pos         (test_b_pos),
-      .pair_grid     (node_level == 2'd2),
+      .order         (test_order),
       .pass          (edge_pass[e])
     );
   end
@@ -525,15 +541,22 @@ module rast_region #(
     logic [3:0] column_next;
     logic [3:0] row_next;
 
-    // both sources are put in corner order apart, from registers and the
-    // survivors' one-hot halves, and selected last
+    // both sources are put in corner order apart and meet in one AND-OR.
+    // The survivors' side puts each row's first survivor in corner order
+    // before the first row is known, by the edge's registered sign, so that
+    // only an AND-OR with survivor_row follows the survivors' first row. A
+    // split node never meets an accept (res_ready is low while a node is
+    // valid), so the survivors' side reads a_pos and b_pos.
     always_comb begin
-      logic       a_next;
-      logic       b_next;
-      logic [3:0] kept_column;
-      logic [3:0] kept_row;
-      logic       kept_pair;
-      logic       node_pair;
+      logic                      a_next;
+      logic                      b_next;
+      logic [3:0]                kept_column;
+      logic [3:0]                kept_row;
+      logic                      kept_pair;
+      logic                      node_pair;
+      logic [GRID-1:0][GRID-1:0] first_order;
+      logic [3:0]                split_column;
+      logic [3:0]                split_row;
       a_next    = accept ? res_a_pos[e] : a_pos[e];
       b_next    = accept ? res_b_pos[e] : b_pos[e];
       kept_pair = (kept_level == 2'd2);
@@ -547,10 +570,16 @@ module rast_region #(
         slot_next[l + 1] = !ready_next
                          && (use_survivors ? (node_level == 2'(l)) : (kept_level == 2'(l)));
       end
-      column_next = use_survivors ? corner_order(survivor_column, a_next, node_pair)
-                                  : corner_order(kept_column, a_next, kept_pair);
-      row_next    = use_survivors ? corner_order(survivor_row, b_next, node_pair)
-                                  : corner_order(kept_row, b_next, kept_pair);
+      split_column = '0;
+      for (int cy = 0; cy < GRID; cy++) begin
+        first_order[cy] = corner_order(survivor_first[cy], a_pos[e], node_pair);
+        split_column    = split_column | ({4{survivor_row[cy]}} & first_order[cy]);
+      end
+      split_row   = corner_order(survivor_row, b_pos[e], node_pair);
+      column_next = ({4{node_split}} & split_column)
+                  | ({4{!use_survivors}} & corner_order(kept_column, a_next, kept_pair));
+      row_next    = ({4{node_split}} & split_row)
+                  | ({4{!use_survivors}} & corner_order(kept_row, b_next, kept_pair));
     end
 
     (* keep *) always_ff @(posedge clk) begin
@@ -678,11 +707,14 @@ module rast_region #(
   end
 
   // column steps above their fill; keep stops synthesis from merging the
-  // sign-extension bits into one register of high fan-out
+  // sign-extension bits into one register of high fan-out, and the two
+  // registers of the single step (node_column for the tests of x' = 1,
+  // node_column2 for x' = 2) into one register that drives both columns
   (* keep *) always_ff @(posedge clk) begin
     if (accept || pick_go) begin
       for (int e = 0; e < EDGES; e++) begin
         node_column[e]  <= pick_column[e][VALUE_W-1:FILL];
+        node_column2[e] <= pick_column[e][VALUE_W-1:FILL];
         node_column3[e] <= pick_column3[e][VALUE_W-1:FILL];
       end
     end
@@ -707,7 +739,6 @@ module rast_region #(
   logic [CHILDREN-1:0] mask0_kept;
   logic [CHILDREN-1:0] mask1_kept;
   logic [3:0]          mask2_kept;
-  logic                node_split;
 
   // masks after this cycle's pick, before this cycle's test
   always_comb begin
@@ -742,8 +773,10 @@ module rast_region #(
   // next pick: from the survivors of a split node, else from the kept masks.
   // The kept masks come from registers and are decoded early; the survivors'
   // first child is formed one-hot, as the first row with a survivor and the
-  // first survivor of each row side by side, and the two sources meet in one
-  // select at the end (use_survivors).
+  // first survivor of each row side by side. The two sources meet in one
+  // AND-OR at the end: the survivors' term is gated by node_split alone (it
+  // is zero when no child survives) and the kept masks' term by
+  // !use_survivors.
 
   always_comb begin
     logic [CHILDREN-1:0] kept;
@@ -762,9 +795,8 @@ module rast_region #(
   end
 
   always_comb begin
-    logic [GRID-1:0]           row_any;
-    logic [GRID-1:0][GRID-1:0] row_first;
-    logic                      above;
+    logic [GRID-1:0] row_any;
+    logic            above;
     above = 1'b0;
     for (int cy = 0; cy < GRID; cy++) begin
       logic left;
@@ -773,25 +805,28 @@ module rast_region #(
       above            = above || row_any[cy];
       left             = 1'b0;
       for (int cx = 0; cx < GRID; cx++) begin
-        row_first[cy][cx] = survivors[cy * GRID + cx] && !left;
-        left              = left || survivors[cy * GRID + cx];
+        survivor_first[cy][cx] = survivors[cy * GRID + cx] && !left;
+        left                   = left || survivors[cy * GRID + cx];
       end
     end
     survivor_any = (row_any != '0);
     for (int cx = 0; cx < GRID; cx++) begin
       survivor_column[cx] = 1'b0;
       for (int cy = 0; cy < GRID; cy++) begin
-        survivor_column[cx] = survivor_column[cx] || (survivor_row[cy] && row_first[cy][cx]);
+        survivor_column[cx] = survivor_column[cx] || (survivor_row[cy] && survivor_first[cy][cx]);
       end
     end
   end
 
+  // survivor_row and survivor_column are zero when no child survives, so
+  // their term needs only node_split
   always_comb begin
+    logic [3:0] split_index;
+    split_index     = {one_hot_index(survivor_row), one_hot_index(survivor_column)};
     use_survivors   = node_split && survivor_any;
     pick_any_next   = kept_any || use_survivors;
     pick_level_next = use_survivors ? node_level : kept_level;
-    pick_index_next = use_survivors ? {one_hot_index(survivor_row), one_hot_index(survivor_column)}
-                                    : kept_index;
+    pick_index_next = ({4{node_split}} & split_index) | ({4{!use_survivors}} & kept_index);
   end
 
   always_ff @(posedge clk) begin
