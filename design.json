@@ -65,7 +65,8 @@
       "+test=credits",
       "+test=reset",
       "+test=multicast",
-      "+test=config"
+      "+test=config",
+      "+test=descent"
     ]
   },
   "spec": "doc/interface.rst",

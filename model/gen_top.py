@@ -98,6 +98,9 @@ PIXEL = 32
 VIEW_PX = 2048
 REGION_PX = 16
 
+# region row of every marker triangle
+MARKER_ROW = 8
+
 
 def stereo_binding(tile):
     """View and half of a tile in the stereo convention: row = quadrant,
@@ -395,7 +398,24 @@ def run_workload():
 
 
 def tested_window(run):
-    """Markers around stamps that are tested and never covered.
+    """Markers around stamps that are tested and never covered, in every view."""
+    views = range(8)
+    # about 2,000 tested stamps a tile at every stamp size
+    filler_rows = tuple(20 + 20 * index for index in range(STAMP_SAMPLES // 8))
+    first = open_markers(run, views)
+
+    for row in filler_rows:
+        for view in views:
+            added = run.send(sliver(0, 128, row, 1 << view))
+            if added:
+                raise RuntimeError("workload: a filler sliver covers a sample")
+
+    close_markers(run, views, first)
+
+
+def open_markers(run, views):
+    """Start markers of both tiles of each view; returns each tile's index of
+    its start marker among its triangles.
 
     A sliver ahead of the first marker keeps the tile busy while the marker is
     set up. Its length grows with the tile row, so the marker words of the four
@@ -405,32 +425,28 @@ def tested_window(run):
     a one-region walk straight ahead of a triangle with no region would leave
     the next setup too little time.
     """
-    marker_row = 8
     separator_row = 12
-    # about 2,000 tested stamps a tile at every stamp size
-    filler_rows = tuple(20 + 20 * index for index in range(STAMP_SAMPLES // 8))
-    for view in range(8):
+    for view in views:
         quadrant = view % 4
         run.send(sliver(0, 16 + 8 * quadrant, 2, 1 << view))
 
     first = {}
-    for view in range(8):
-        first[stereo_tile(view, 0)] = send_marker(run, view, 0, FLAG_MARKER_START, marker_row)
-    for view in range(8):
+    for view in views:
+        first[stereo_tile(view, 0)] = send_marker(run, view, 0, FLAG_MARKER_START, MARKER_ROW)
+    for view in views:
         run.send(sliver(0, 32, separator_row, 1 << view))
-    for view in range(8):
-        first[stereo_tile(view, 1)] = send_marker(run, view, 1, FLAG_MARKER_START, marker_row)
+    for view in views:
+        first[stereo_tile(view, 1)] = send_marker(run, view, 1, FLAG_MARKER_START, MARKER_ROW)
+    return first
 
-    for row in filler_rows:
-        for view in range(8):
-            added = run.send(sliver(0, 128, row, 1 << view))
-            if added:
-                raise RuntimeError("workload: a filler sliver covers a sample")
 
-    for view in range(8):
+def close_markers(run, views, first):
+    """End markers of both tiles of each view, and the stamps that the model
+    tests from each tile's start marker to its end marker."""
+    for view in views:
         for half in range(2):
             tile = stereo_tile(view, half)
-            second = send_marker(run, view, half, FLAG_MARKER_END, marker_row)
+            second = send_marker(run, view, half, FLAG_MARKER_END, MARKER_ROW)
             run.tested_between_markers[tile] = sum(run.top.tested[tile][first[tile]:second])
 
 
@@ -439,20 +455,20 @@ def send_marker(run, view, half, flag, region_y):
     among the tile's triangles."""
     tile = stereo_tile(view, half)
     added = run.send(marker(4 + half, region_y, 1 << view), tile_flags={tile: flag})
-    check_marker(tile, added, region_y)
+    check_marker(run, tile, added, region_y)
     return len(run.top.tested[tile]) - 1
 
 
-def check_marker(tile, added, region_y):
+def check_marker(run, tile, added, region_y):
     """The marker must give its tile one word with one sample, at the first
     stamp of the walk, and no word to any other tile."""
     if set(added) != {tile} or len(added[tile]) != 1:
-        raise RuntimeError(f"workload: marker of tile {tile} gives words {added}")
+        raise RuntimeError(f"{run.name}: marker of tile {tile} gives words {added}")
     word = added[tile][0]
     if bin(word & 0xFFFFFFFF).count("1") != 1:
-        raise RuntimeError(f"workload: marker of tile {tile} covers more than one sample")
+        raise RuntimeError(f"{run.name}: marker of tile {tile} covers more than one sample")
     if model.field(word, 43, 11) != REGION_PX * region_y or model.field(word, 32, 11) % REGION_PX:
-        raise RuntimeError(f"workload: marker word of tile {tile} is not the first stamp")
+        raise RuntimeError(f"{run.name}: marker word of tile {tile} is not the first stamp")
 
 
 def delivered_stream(run):
@@ -984,10 +1000,78 @@ def config_between(run, write):
     run.send(full_view(1 << 0))
 
 
+# The descent run's views: one of each eye, so that their four tiles sit in
+# four columns and each has a coverage channel of its own. View 6 holds tile
+# r2c3 (tile 11) as its half 1.
+DESCENT_VIEWS = (1, 6)
+
+# The descent run's fans: centre in pixels of the local frame and w of every
+# vertex. At w = 16, 64 and 256 a vertex lies on a grid of 128, 32 and 8
+# pixels.
+DESCENT_FANS = (((600, 300), 64), ((1000, 1000), 256), ((192, 160), 16))
+
+# spoke of a fan in pixels along each axis: the rim is the 3 x 3 grid round
+# the centre at this pitch
+FAN_SPOKE_PX = 32
+
+# region row of the descent run's slivers, apart from the markers' row
+DESCENT_FILLER_ROW = 20
+
+
+def run_descent():
+    """Fans of triangles at a small w between each tile's markers, with every
+    tile's stamp tester busy from one marker to the next.
+
+    At a small w the edge coefficients and values are small, and a row value
+    of the descent whose carry-save operands differ in sign takes its sign
+    from a carry through the long spans of the row add's prefix, which values
+    at the workload's w seldom need. A wrong sign there admits a region that
+    lies wholly outside an edge: no coverage word changes, only the stamps
+    tested, which the bench sees as the cycles between a tile's two marker
+    words against the model's count (NAME.tested.hex).
+
+    The window is exact only while the stamp tester never waits. Two views,
+    one of each eye, put each of their four tiles alone on its channel, so no
+    word is held in the merge. Ahead of each fan triangle a sliver of eight
+    regions gives each tile four regions (128 stamps at 8 samples), which keep
+    the region queue filled while the fan triangle is set up and descends."""
+    run = Run("descent", 10)
+    run.case("descent_binding")
+    run.credit(ALL_CHANNELS, 0, 2)
+    run.bind_stereo()
+
+    run.case("descent_window_start")
+    first = open_markers(run, DESCENT_VIEWS)
+    for centre, w in DESCENT_FANS:
+        run.case(f"fan_{centre[0]}_{centre[1]}_w{w}")
+        for points in fan(centre, FAN_SPOKE_PX):
+            for view in DESCENT_VIEWS:
+                run.send(sliver(0, 8, DESCENT_FILLER_ROW, 1 << view))
+                run.send(triangle(points, 1 << view, (w, w, w)))
+
+    run.case("descent_window_end")
+    # the last fan triangle's regions are tested while the end markers are
+    # set up
+    for view in DESCENT_VIEWS:
+        run.send(sliver(0, 8, DESCENT_FILLER_ROW, 1 << view))
+    close_markers(run, DESCENT_VIEWS, first)
+    run.sync()
+    run.end()
+    return run
+
+
+def fan(centre, spoke):
+    """The eight triangles from centre to consecutive points of the rim, the
+    eight neighbours of centre at a pitch of spoke pixels, in turn round it."""
+    steps = ((1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1))
+    rim = [(centre[0] + spoke * dx, centre[1] + spoke * dy) for dx, dy in steps]
+    return [[centre, rim[index], rim[(index + 1) % len(rim)]] for index in range(len(rim))]
+
+
 # each run has its own fixed seed, so the vectors never change unless the
 # generator or the model does
 RUNS = (run_workload, run_random, run_bind, run_move, run_credits, run_reset,
-        run_multicast, run_config)
+        run_multicast, run_config, run_descent)
 
 
 def generate(folder):

@@ -893,11 +893,21 @@ module rast_top_tb;
   // one marker to the next, one stamp a cycle, so the cycles between the two
   // marker words equal the stamps that the model tests in between, exactly.
   // A descent that admits a region too many or too few moves the second
-  // marker, though no coverage word changes.
+  // marker, though no coverage word changes. Every tile with markers prints
+  // its line; the run fails after the last, on the first tile that differs.
   function automatic void check_tested();
     int start_index;
     int end_index;
     int span;
+    int differing;
+    int marked;
+    int first_case;
+    string first_text;
+    string text;
+    differing = 0;
+    marked = 0;
+    first_case = -1;
+    first_text = "";
     for (int t = 0; t < TILES; t++) begin
       start_index = -1;
       end_index = -1;
@@ -918,12 +928,24 @@ module rast_top_tb;
       if (arrival[start_index] < 0 || arrival[end_index] < 0) begin
         fail(line_case(end_index), $sformatf("tile %0d: marker words not delivered", t));
       end
+      marked++;
       span = arrival[end_index] - arrival[start_index];
-      if (span != int'(tested_line[t])) begin
-        fail(line_case(end_index),
-             $sformatf("tile %0d: %0d cycles between its marker words, the model tests %0d stamps; the descent admitted other regions",
-                       t, span, int'(tested_line[t])));
+      text = $sformatf("tile %0d: %0d cycles between its marker words, the model tests %0d stamps",
+                       t, span, int'(tested_line[t]));
+      if (span == int'(tested_line[t])) begin
+        $display("%s: %s", case_text(line_case(end_index)), text);
+        continue;
       end
+      $display("%s: %s; differs", case_text(line_case(end_index)), text);
+      if (differing == 0) begin
+        first_case = line_case(end_index);
+        first_text = text;
+      end
+      differing++;
+    end
+    if (differing > 0) begin
+      fail(first_case, $sformatf("%s; the descent admitted other regions (%0d of %0d tiles with markers differ)",
+                                 first_text, differing, marked));
     end
   endfunction
 
