@@ -893,8 +893,10 @@ module rast_top_tb;
   // one marker to the next, one stamp a cycle, so the cycles between the two
   // marker words equal the stamps that the model tests in between, exactly.
   // A descent that admits a region too many or too few moves the second
-  // marker, though no coverage word changes. Every tile with markers prints
-  // its line; the run fails after the last, on the first tile that differs.
+  // marker, though no coverage word changes; so does any wait of the stamp
+  // tester, such as a tile held up behind another tile of its broadcast.
+  // Every tile with markers prints its line; the run fails after the last,
+  // on the first tile that differs.
   function automatic void check_tested();
     int start_index;
     int end_index;
@@ -944,7 +946,7 @@ module rast_top_tb;
       differing++;
     end
     if (differing > 0) begin
-      fail(first_case, $sformatf("%s; the descent admitted other regions (%0d of %0d tiles with markers differ)",
+      fail(first_case, $sformatf("%s; the tile tested other stamps than the model or its stamp tester waited (%0d of %0d tiles with markers differ)",
                                  first_text, differing, marked));
     end
   endfunction
