@@ -119,7 +119,17 @@ f2     rast_tile   c004600     28 of 30      19 of 20      all: 2, 11 (29 equiva
                                                            control: 92
 f2     rast_top    c004600     25 of 30      16 of 20      all: 0, 10, 16, 21, 28;
                                  (bar 26)                  control: 99, 101, 105, 109
+f3     rast_top    46b14e2     26 of 30      16 of 20      all: 0, 10, 21, 28;
+                                                           control: 99, 101, 105, 109
 =====  ==========  ==========  ============  ============  ======================================
+
+Run f3 ran the mutants check alone (``--only mutants``, one core, -j 1,
+2,231 s) on 46b14e2, which added the top bench's run ``descent``; its draw
+is that of f2. Survivor 16 of f2 is caught by that run. With the mutant, the
+marker window of tile 11 took 7,520 cycles against the model's 6,880 stamps
+tested, and the run's three other tiles waited behind it (tiles 4, 5 and 10:
+7,466, 6,954 and 7,463 cycles against 7,392, 6,880 and 7,392). Run f3 still
+carried the pending row of the top's mutants and asked for its removal.
 
 Run f1 of the tile read d16d1d2 with the removal of the top's mutants row from
 the pending list in the working tree. Its bench figures: tile_stamps_per_kcycle

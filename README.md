@@ -60,9 +60,14 @@ tile views of run t3b (143.1 um tile, same ports). Bench figures are from
 - Bit-exact reference model with 56 unit tests; vector generators whose output
   CI compares with the committed vectors.
 - Full RTL of both levels at full size. `signoff run --only
-  lock,design,bench,coverage` passes at both levels at the head; mutants
-  pass at the tile (28 of 30 and 19 of 20, run f2) and miss at the top by
-  one (25 of 30 against 26; 16 of 20), a row in signoff/pending.
+  lock,design,bench,coverage` passes at both levels at the head (the top's
+  coverage not rerun since the bench's descent run came in); mutants pass at
+  the tile (28 of 30 and 19 of 20, run f2) and at the top (26 of 30 and 16
+  of 20, run f3).
+  The top bench's descent run checks each tile's stamps tested in a marker
+  window round fans of small-w triangles against the model, exactly; it
+  catches survivor 16 of run f2 (a lost carry of the descent's row-add
+  prefix, which changes only the regions admitted, not the words).
 - Unit benches of setup, descent, stamp and the checks' reset arming, and
   the top's own bench; the latency test (33 of 36 cycles).
 - The tile through every stage to GDS, views and a whole sign-off run (t8,
@@ -132,10 +137,7 @@ By class; each failing sign-off item stands in signoff/pending.
   as changed (chains stitched after synthesis); the top's gatesim failed from
   one random start on a tile check before reset, fixed in the RTL's checks
   (80ea297) and passed on p8's netlist in a scratch rebuild, not yet by a
-  sign-off run; the top's mutants miss by one: the bench now checks each
-  tile's stamps tested in its marker window against the model, but survivor
-  16 (a lost prefix carry) shows only on fans of small-w triangles, outside
-  the workload's window.
+  sign-off run.
 - Not yet done: the head tile and the top on its views routed and signed
   off; flat timing at FF and in shift mode; the scan flush of both final
   netlists and of the top; the tile ECO with the DRT-1231 retry.
