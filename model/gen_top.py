@@ -1005,9 +1005,9 @@ def config_between(run, write):
 # r2c3 (tile 11) as its half 1.
 DESCENT_VIEWS = (1, 6)
 
-# The descent run's fans: centre in pixels of the local frame and w of every
-# vertex. At w = 16, 64 and 256 a vertex lies on a grid of 128, 32 and 8
-# pixels.
+# The descent run's fans: centre in pixels of the local frame, inside every
+# tile's reset extent, and w of every vertex. At w = 16, 64 and 256 the
+# coordinates round a vertex to a grid of 128, 32 and 8 pixels.
 DESCENT_FANS = (((600, 300), 64), ((1000, 1000), 256), ((192, 160), 16))
 
 # spoke of a fan in pixels along each axis: the rim is the 3 x 3 grid round
@@ -1050,8 +1050,7 @@ def run_descent():
                 run.send(triangle(points, 1 << view, (w, w, w)))
 
     run.case("descent_window_end")
-    # the last fan triangle's regions are tested while the end markers are
-    # set up
+    # a sliver keeps each stamp tester busy while the end markers are set up
     for view in DESCENT_VIEWS:
         run.send(sliver(0, 8, DESCENT_FILLER_ROW, 1 << view))
     close_markers(run, DESCENT_VIEWS, first)
