@@ -61,9 +61,9 @@ tile views of run t3b (143.1 um tile, same ports). Bench figures are from
   CI compares with the committed vectors.
 - Full RTL of both levels at full size. `signoff run --only
   lock,design,bench,coverage` passes at both levels at the head (the top's
-  coverage not rerun since the bench's descent run came in); mutants pass at
-  the tile (28 of 30 and 19 of 20, run f2) and at the top (26 of 30 and 16
-  of 20, run f3).
+  with its descent run: lines 99.7%, branches 98.3%, at 4823d45); mutants
+  pass at the tile (28 of 30 and 19 of 20, run f2) and at the top (26 of 30
+  and 16 of 20, run f3).
   The top bench's descent run checks each tile's stamps tested in a marker
   window round fans of small-w triangles against the model, exactly; it
   catches survivor 16 of run f2 (a lost carry of the descent's row-add
