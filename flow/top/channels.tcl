@@ -43,12 +43,15 @@ set ::bcast_min_width 8.0
 # half the width of a clock gate's fence, about three ICGx1 footprints
 set gate_reach 2.0
 
-# the crossing whose merge fence also holds the column's drained register.
-# drained takes every stage's empty flag in one cycle and feeds u_bind in the
-# strip the next. Unfenced, the placer put column 3's next to the strip, 676
-# um from stage 3's flag, and that path missed by 282.2 ps (run p10); at
-# crossing 1 the stages lie within about 320 um of it, and the strip about
-# 530 um, each in a cycle of its own
+# the crossing whose merge fence also holds the column's drained register
+# and its cone in the column's own logic (the AND of the stages' empty flags
+# and the credit compare). drained takes every stage's empty flag in one
+# cycle and feeds u_bind in the strip the next. Unfenced, the placer put
+# column 3's next to the strip, 676 um from stage 3's flag, and that path
+# missed by 282.2 ps (run p10); at crossing 1 the stages lie within about
+# 320 um of it, and the strip about 530 um, each in a cycle of its own. With
+# the register alone fenced (run p11), the placer put its AND4 156 um south of
+# it, by stage 0, and stage 3's flag ran there and back (-184.2 ps)
 set ::drained_crossing 1
 
 proc path_of {inst} {
@@ -214,7 +217,9 @@ foreach row {0 1 2 3} {
 
     set merge [members $block "u_merge_c${column}.u_stage_r${row}.*"]
     if {$row == $::drained_crossing} {
-      lappend merge {*}[members $block "u_merge_c${column}.drained*"]
+      foreach register [members $block "u_merge_c${column}.drained*"] {
+        lappend merge {*}[register_cone $register "u_merge_c${column}._*"]
+      }
     }
     set stage [lsearch $bcast_crossing $row]
     set split $west
