@@ -201,8 +201,11 @@ stage_floorplan() {
 place_key() {
   stage_key "${timing_settings[@]}" PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
     PLACE_DENSITY PLACE_DENSITY_LB_ADDON GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
-    CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
+    CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+    POST_RESIZE_TCL POST_DETAIL_PLACE_TCL PLACE_TNS_END_PERCENT PLACE_REPAIR_MAX_ITERATIONS \
+    PLACE_REPAIR_ROUNDS DETAIL_PLACEMENT_ARGS -- \
     "$results/2_floorplan.odb" "$results/2_floorplan.sdc" "${sdc_files[@]}" \
+    "$root/flow/common/report_util.tcl" \
     "$(flow_script global_place_skip_io)" "$(flow_script io_placement)" \
     "$(flow_script global_place)" "$(flow_script resize)" "$(flow_script detail_place)" \
     "$root/flow/common/dft_util.tcl" "$root/flow/common/scan_stitch.tcl"

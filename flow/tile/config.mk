@@ -78,6 +78,18 @@ export SCAN_CHAINS_JSON = $(WORK_HOME)/scan_chains.json
 export PLACE_REPORT = $(WORK_HOME)/place_report.txt
 export PLACE_IMAGE = $(WORK_HOME)/placement.png
 export PLACE_DENSITY_LB_ADDON = 0.20
+# setup repair with ideal clocks before and after legalization, as at the
+# top: the head RTL placed at -88.8 ps (run t10) and -103.3 ps (run t11) on
+# the descent's select decode and the setup unit's multiplier, which the
+# stock step repairs only for slew
+export POST_RESIZE_TCL = $(COMMON_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_dp_post.tcl
+# the bounds of the repair after the tree (below) for each round
+export PLACE_TNS_END_PERCENT = $(CTS_TNS_END_PERCENT)
+export PLACE_REPAIR_MAX_ITERATIONS = $(CTS_REPAIR_MAX_ITERATIONS)
+# repair and legalization rounds after the first legalization: a bound on
+# the stage's time, each round being a timing repair and a legalization
+export PLACE_REPAIR_ROUNDS = 3
 
 # routing: signals on M2 to M5 (the platform's lowest), supply pins on M5
 export MAX_ROUTING_LAYER = M5

@@ -139,11 +139,14 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_pre.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize_pre.tcl
 # setup repair with ideal clocks before and after legalization: the top's
 # worst placed paths are long wires that the stock step only repairs for slew
-export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_dp_post.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_dp_post.tcl
+# the bounds of the repair after the tree (below) for each round
+export PLACE_TNS_END_PERCENT = $(TOP_TNS_END_PERCENT)
+export PLACE_REPAIR_MAX_ITERATIONS = $(TOP_REPAIR_MAX_ITERATIONS)
 # repair and legalization rounds after the first legalization: a bound on
 # the stage's time, each round being a timing repair and a legalization
-export TOP_PLACE_REPAIR_ROUNDS = 3
+export PLACE_REPAIR_ROUNDS = 3
 export SCAN_CHAINS_JSON = $(WORK_HOME)/scan_chains.json
 
 # placement: the top's logic fills a small part of the strip and channels, so the
