@@ -91,9 +91,13 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # the last stage's clock-to-output), a listed miss (flow/top/cts_post.tcl). A
 # lead of 200 ps (run p10d) moved the gates up the tree onto nets far from
 # the tiles, and the balance ended with tiles 298 ps late: the tree has no
-# early nets near the north tiles. So no lead, until the tile clocks get a
-# branch of their own.
+# early nets near the north tiles. So no lead without a branch of their own.
 export TOP_TILE_CLOCK_LEAD_PS = 0
+# The tile clock gates on a branch of their own after the tree (1), an
+# H-tree from the clk pin (flow/top/tile_branch.tcl), with the tiles'
+# registers then aligned with the top's register mean; the lead above
+# applies only without it (0)
+export TOP_TILE_CLOCK_BRANCH = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl

@@ -1,10 +1,12 @@
 # rast_top after the clock tree (POST_CTS_TCL; SKIP_CTS_REPAIR_TIMING = 1).
-# Clock buffers and gates to LVT; the tile clock gates moved up the tree until
-# each tile's registers (clk pin plus the view's insertion) meet the top's mean
-# register latency; the SDC read again with the tree built, so that port
-# budgets count from that mean; the top's chains re-stitched by clock branch;
-# bounded setup and hold repair; legalization; then the falling-edge hop and
-# the scan chains are checked on the result.
+# Clock buffers and gates to LVT; the tile clock gates onto a branch of their
+# own (TOP_TILE_CLOCK_BRANCH, tile_branch.tcl) and delayed until each tile's
+# registers (clk pin plus the view's insertion) meet the top's mean register
+# latency, or without the branch moved up the tree to a lead; the SDC read
+# again with the tree built, so that port budgets count from that mean; the
+# top's chains re-stitched by clock branch; bounded setup and hold repair;
+# legalization; then the falling-edge hop and the scan chains are checked on
+# the result.
 
 # the tree as built, kept for a look when a step below stops
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
@@ -17,6 +19,16 @@ source $::env(COMMON_FLOW)/report_util.tcl
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 assign_fixed_vt
+
+# the tile clock gates onto a branch of their own, legalized, with the delay
+# that every tile needs ahead of its root (tile_branch.tcl)
+if { $::env(TOP_TILE_CLOCK_BRANCH) } {
+  source $::env(TOP_FLOW)/tile_branch.tcl
+  build_tile_branch $::env(REPORTS_DIR)/4_tile_branch.txt
+  detailed_placement
+  balance_tile_branch_root [tc_balance_insertion_ps] $::env(REPORTS_DIR)/4_tile_branch.txt
+  detailed_placement
+}
 
 # a tile left further off than this after the move is an open skew, not a pass:
 # two tree levels at the slow corner

@@ -204,7 +204,9 @@ proc tc_balance_pass { block insertion out } {
     tc_report_row $out $tile $gate $insertion $top
     set lateness [tc_lateness_ps $tile $insertion $top]
     set worst [expr { max($worst, abs($lateness)) }]
-    if { $lateness > $::tile_clock_tolerance_ps } {
+    if { $lateness > $::tile_clock_tolerance_ps && $::env(TOP_TILE_CLOCK_BRANCH) } {
+      puts $out "  [$gate getName] late, left: the branch's nets above it lie far from it"
+    } elseif { $lateness > $::tile_clock_tolerance_ps } {
       puts $out "  [$gate getName] [tc_move_gate $gate $lateness]"
     } elseif { $lateness < -$::tile_clock_tolerance_ps } {
       puts $out "  [$gate getName] [tc_delay_gate $gate [expr { -$lateness }]]"
@@ -215,12 +217,18 @@ proc tc_balance_pass { block insertion out } {
   return $worst
 }
 
-# the lead that balance gives a tile's clock pin over the top's register mean:
+# With the gates on a branch of their own (TOP_TILE_CLOCK_BRANCH = 1, see
+# tile_branch.tcl), the tiles' registers are aligned with the top's: the
+# view's insertion. Otherwise, the lead that balance gives a tile's clock pin
+# over the top's register mean:
 # the tile's registers then stand TOP_TILE_CLOCK_LEAD_PS before its pin plus
 # the view's insertion. The view's insertion itself would align the tile's
 # registers with the top's (run p10: the tree builder then padded the top's
 # register tree by 580 ps to meet them); see flow/top/config.mk
 proc tc_balance_insertion_ps { } {
+  if { $::env(TOP_TILE_CLOCK_BRANCH) } {
+    return [tc_insertion_ps slow]
+  }
   set lead $::env(TOP_TILE_CLOCK_LEAD_PS)
   if { ![string is double -strict $lead] || $lead < 0 } {
     utl::error FLW 864 "tile_clocks: TOP_TILE_CLOCK_LEAD_PS is $lead, not a lead in ps"
