@@ -65,6 +65,11 @@ p10f   rast_top    6f2fd90     clock tree       -334.0     -153.4         -107.7
                                                                                                         buffers (cap)
 p10g   rast_top    67fa152     global route     -423.2     -263.8         -186.2 FF  1,925     n/r      tile outputs into
                                                                                                         the merge buffers
+p11b   rast_top    46c0f13     detail place     +10.8      0              +10.3 FF   n/r       n/a      44,686 own, 16 tiles
+                                                                                                        (t8 views)
+p11c   rast_top    c90d2c1-    clock tree       -415.3     -129.4         -180.8 FF  n/a       n/a      tile gates on their
+                                                                                                        own H-tree; hop
+                                                                                                        +102.8 ps
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
