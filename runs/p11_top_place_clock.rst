@@ -18,6 +18,14 @@ p11b     46c0f13: the drained cone     placed +10.8 ps, see below
 p11c     c90d2c1: p11b's placement,    tree stage done; see below
          tile clock gates on an
          H-tree branch
+p11e     p11c, the tile gates          tree stage done: setup -556.2 ps, hold
+         detached before the tree,     -126.8 ps after repair; not kept
+         ICGx4 on the branch, the
+         tree builder counting the
+         insertion below gates
+p11g     p11e with -no_insertion_      tree stage done; see below
+         delay again (the commit
+         after c90d2c1)
 =======  ============================  =========================================
 
 Placement (p11, p11b)
@@ -129,3 +137,44 @@ what limits the top: gated branches end three buffer levels below their
 gate, and single hops of up to 212 ps cross the tiles. The tree builder's
 -balance_levels is obsolete in this OpenROAD (CTS-0132, tried as run p11d
 and stopped: the same tree). Not routed further.
+
+Tile gates detached before the tree (p11e, p11g)
+------------------------------------------------
+
+With the tile gates detached before the tree (``cts_pre.tcl``), the tree
+builder builds no subtree below them, and each gate, now ICGx4 (LVT), drives
+its tile's clock pin and lock-up latches itself on the branch: 40 to 41 ps
+from gate to pin in every row (89 to 209 ps behind the tree builder's
+subtrees in p11c).
+
+===============================================  ==============  ==============  ==============
+Figure (SS, placement parasitics)                p11c            p11e            p11g
+===============================================  ==============  ==============  ==============
+tree builder                                     -no_insertion_  counts the      -no_insertion_
+                                                 delay           insertion       delay
+tiles against the top's mean before delay        +101.2 to       -102.0 to       +57.0 to
+                                                 +284.0 ps       -40.6 ps        +118.5 ps
+delay at the root                                14 BUFx2,       2 BUFx2,        6 BUFx2,
+                                                 register tree   branch          register tree
+top register mean latency                        1,183.3 ps      1,110.0 ps      1,029.9 ps
+worst tile offset after balance                  20.3 ps         10.5 ps         23.2 ps
+falling-edge hop, least margin at SS             +102.8 ps       +244.7 ps       +244.7 ps
+setup endpoints failing before repair            1,823           3,934           1,514
+setup after repair (1,000 moves)                 -250.3 ps       -383.3 ps       -251.6 ps
+after hold repair (cap) and legalization,        -415.3 /        -556.2 /        -251.2 /
+setup / hold at FF                               -180.8 ps       -126.8 ps       -175.6 ps
+setup TNS after legalization                     -129.4 ns       -803.8 ns       -102.7 ns
+hold buffers (cap)                               4,075           4,070           4,066
+===============================================  ==============  ==============  ==============
+
+p11g is kept: the flow's state at the commit after c90d2c1 (tile gates
+detached, ICGx4 on the branch, -no_insertion_delay). Against p10f (tile
+gates on the tree's leaves, pins aligned with the top's registers) it has a
+better setup figure (-251.2 against -334.0 ps), a worse hold figure
+(-175.6 against -107.7 ps) and the hop margin restored. Its worst setup path
+is again the broadcast's stage 1 to stage 2 of column 3 (rising to falling
+edge); its worst hold endpoint after the capped repair is an ingress input
+register. Both follow the top register tree's spread, which is the next
+change: a trunk of the top's own through the crossings, with the gated
+branches balanced against the free ones.
+

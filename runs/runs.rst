@@ -70,6 +70,9 @@ p11b   rast_top    46c0f13     detail place     +10.8      0              +10.3 
 p11c   rast_top    c90d2c1-    clock tree       -415.3     -129.4         -180.8 FF  n/a       n/a      tile gates on their
                                                                                                         own H-tree; hop
                                                                                                         +102.8 ps
+p11g   rast_top    see p11     clock tree       -251.2     -102.7         -175.6 FF  n/a       n/a      tile gates detached,
+                                                                                                        ICGx4 on the branch;
+                                                                                                        hop +244.7 ps
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the

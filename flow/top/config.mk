@@ -98,6 +98,11 @@ export TOP_TILE_CLOCK_LEAD_PS = 0
 # registers then aligned with the top's register mean; the lead above
 # applies only without it (0)
 export TOP_TILE_CLOCK_BRANCH = 1
+# The tree builder does not count the insertion below clock gates
+# (-no_insertion_delay): with the tiles on the tree it padded the top's
+# register tree to the tile's own insertion (run p10b: 580 ps), and with the
+# tile gates detached for the branch and the count on (run p11e), setup
+# after the tree's repair fell to -556.2 ps against -415.3 ps (run p11c)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl

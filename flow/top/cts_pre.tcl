@@ -36,5 +36,25 @@ proc legalize_with_reach { } {
   utl::info FLW 892 "cts_pre: detailed_placement reaches $::env(TOP_REACH) um"
 }
 
+# With the tile clock gates on a branch of their own (TOP_TILE_CLOCK_BRANCH,
+# tile_branch.tcl, built after the tree), their clock pins leave the clock
+# now, so that the tree builder neither hangs them on its leaves nor counts
+# the tiles' insertion into the top's register tree
+proc detach_tile_gates { } {
+  set count 0
+  foreach tile [tc_tiles [ord::get_db_block]] {
+    set clk [[tc_tile_gate $tile] findITerm CLK]
+    if { [$clk getNet] != "NULL" } {
+      $clk disconnect
+      incr count
+    }
+  }
+  utl::info FLW 954 "cts_pre: $count tile clock gates detached from the clock until the branch"
+}
+
 open_fences
 legalize_with_reach
+if { $::env(TOP_TILE_CLOCK_BRANCH) } {
+  source $::env(TOP_FLOW)/tile_clocks.tcl
+  detach_tile_gates
+}

@@ -22,6 +22,11 @@
 # move in legalization small against its wire
 set ::tile_branch_span_um 80.0
 set ::tile_branch_cell BUFx12f_ASAP7_75t_L
+# the tile clock gates' own cell once on the branch: detached before the
+# tree (cts_pre.tcl), a gate gets no subtree, so it drives its tile's clock
+# pin and lock-up latches itself; ICGx1 behind a subtree took 89 to 209 ps
+# from gate to pin in run p11c. ICGx4 is the largest plain LVT gate
+set ::tile_branch_gate_cell ICGx4_ASAP7_75t_L
 
 proc tb_um { dbu } {
   return [expr { $dbu / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
@@ -154,9 +159,16 @@ proc tb_remove_dangling { net } {
 proc tb_attach { gate net } {
   set clk [$gate findITerm CLK]
   set old [$clk getNet]
-  $clk disconnect
+  if { $old != "NULL" } {
+    $clk disconnect
+  }
   $clk connect $net
   tb_remove_dangling $old
+  set master [[ord::get_db] findMaster $::tile_branch_gate_cell]
+  if { $master == "NULL" } {
+    utl::error FLW 955 "tile_branch: no master $::tile_branch_gate_cell"
+  }
+  $gate swapMaster $master
 }
 
 # the branch: root at the clk pin, an H over the gates, rows split first;
