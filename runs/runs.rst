@@ -70,7 +70,7 @@ p11b   rast_top    46c0f13     detail place     +10.8      0              +10.3 
 p11c   rast_top    c90d2c1-    clock tree       -415.3     -129.4         -180.8 FF  n/a       n/a      tile gates on their
                                                                                                         own H-tree; hop
                                                                                                         +102.8 ps
-p11g   rast_top    see p11     clock tree       -251.2     -102.7         -175.6 FF  n/a       n/a      tile gates detached,
+p11g   rast_top    c2cfb45-    clock tree       -251.2     -102.7         -175.6 FF  n/a       n/a      tile gates detached,
                                                                                                         ICGx4 on the branch;
                                                                                                         hop +244.7 ps
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
