@@ -26,6 +26,10 @@ out=$root/build/flat
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 # ten worst paths of each check, as the run records list
 path_count=10
+# threads of each sta session (FLAT_THREADS, default 1) for delay calculation
+# and the search; the caller pins the cores. Reading the parasitics stays on
+# one thread
+threads=${FLAT_THREADS:-1}
 
 # the kit's NLDM Liberty of every flavour at a process corner (SS or FF),
 # without the SRAM and the placeholder flop views, which the design doesn't use
@@ -45,7 +49,7 @@ run_one() {
   FLAT_TILE_SPEF=$tile_dir/parasitics/$process.spef \
   FLAT_SDC=$root/constraints/rast_top.sdc \
   FLAT_REPORT=$report FLAT_PATHS=$path_count \
-    sta -no_init -exit "$root/flow/common/flat_sta.tcl" > "$out/${mode}_${corner}.log" 2>&1
+    sta -threads "$threads" -no_init -exit "$root/flow/common/flat_sta.tcl" > "$out/${mode}_${corner}.log" 2>&1
   printf '%-6s %-6s %s\n' "$mode" "$corner" "$(sed -n '2,3p' "$report" | tr '\n' ' ')" >> "$out/summary.txt"
 }
 
