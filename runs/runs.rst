@@ -35,6 +35,11 @@ t12a   rast_tile   322f0b3     detail place     -30.6      -0.85          +21.0 
                                                                                                         synthesized
 t12    rast_tile   f65648d     detail place     -25.7      -0.18          +20.7 FF   n/a       n/a      85,956 logic / 87,288
                                                                                                         synthesized
+t13    rast_tile   22f326c     detail place     +0.1       0              +17.6 FF   n/a       n/a      89,636 logic; RTL of
+                                                                                                        c004600, placement
+                                                                                                        repair
+t14    rast_tile   ee911a5     detail place     +1.2       0              +20.6 FF   n/a       n/a      85,956 logic / 87,288
+                                                                                                        synthesized; head
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
