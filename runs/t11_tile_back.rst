@@ -1,0 +1,70 @@
+Run t11: rast_tile of the descent restructure, placement to GDS and views
+=========================================================================
+
+Main at ba6dcb9 (tile RTL of c004600 with the units' checks armed after a
+whole reset, which synthesis removes), by ``scripts/tile_flow.sh report``
+then ``views`` on eight cores (``FLOW_CPUS=0-7``), build
+``/var/cache/hunstanton/t11``. The flow is that of ba6dcb9: no placement
+repair (that came after, runs t13 and t14). The detailed route waited for a
+flat timing session to leave memory (``/var/cache/hunstanton/queue_a.sh``).
+
+Stage times
+-----------
+
+=======================  ===========  ===========================================
+Stage                    Time         Note
+=======================  ===========  ===========================================
+synthesis                177 s        86,094 cells, 11,195.6 um2
+floorplan                165 s
+placement                896 s
+clock tree and repair    1,373 s      repair 1,108 s (1,000 setup moves, then
+                                      2,901 hold buffers)
+global route             487 s        no overflow
+detailed route           4,741 s      4 iterations, 0 violations, 27.9 GB
+fill                     18 s
+finish, GDS              444 s
+final report             113 s
+views, three corners     see below    one session a corner
+=======================  ===========  ===========================================
+
+Timing by stage
+---------------
+
+Slow corner for setup, fast for hold; 943 ps, 5% derates, 30 ps and 8 ps
+uncertainty:
+
+==========================  ===========  ===========  ==========  ==========
+Stage                       Setup (ps)   TNS (ns)     Hold (ps)   Parasitics
+==========================  ===========  ===========  ==========  ==========
+placement, ideal clocks     -103.3       -10.5        +20.7       placement
+tree, before repair         -165.5       -52.4        -33.6       placement
+tree, after repair          -84.0        -19.2        -24.8       placement
+tree report                 -79.9        -17.1        -33.0       placement
+global route                -111.7       -41.1        -24.1       global route
+routed, final               -109.8       -38.4        -27.2       extracted
+==========================  ===========  ===========  ==========  ==========
+
+The worst routed paths are the descent's stage 2 (the select copies into
+node_rows, -109.8 ps) and the setup unit's multiplier schedule
+(step_held into edge_a, -105.3 ps). On the worst path the launch clock
+reaches column_copy[11] at 403.2 ps and the capture clock node_rows[755]
+at 301.2 ps: the gated node_rows branch comes 102 ps before the free copy
+registers, as in run t8 (75 ps). The hold misses left by the capped repair
+are on scan-in pins.
+
+Routed figures
+--------------
+
+=============================  ===========================================
+Figure                         Value
+=============================  ===========================================
+logic cells (fill, taps out)   95,584
+utilization of the core        65.3%
+RVT / LVT / SLVT               15.6% / 65.4% / 19.0%
+detailed route                 0 violations, 0 antenna violations
+=============================  ===========================================
+
+Pictures: ``runs/pictures/tile_final_t11.png`` (routed),
+``runs/pictures/tile_congestion_t11.png`` (global route).
+
+The whole sign-off run of t11 is recorded below once it has run.
