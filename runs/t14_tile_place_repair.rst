@@ -56,6 +56,21 @@ placed -25.7 ps without it); the first repair resized 18 cells (11 of them
 Vt swaps), one round 3 more. Every register stays RVT and SLVT stays under
 its 28% in both runs.
 
+Synthesized cells of t14 by unit (``synth_units.txt``; the floorplan swaps
+each flop for its scan flop one for one; gates are clock gates):
+
+============  ========  ========  ========  ============
+Unit          Cells     Flops     Gates     Area (um2)
+============  ========  ========  ========  ============
+u_region      34,473    3,291     8         4,322.9
+u_setup       24,683    2,860     16        3,187.2
+u_stamp       20,267    3,030     5         2,648.3
+u_tile_in     7,307     2,452     9         1,105.7
+u_tile_out    540       203       3         85.7
+top level     18        5         0         2.2
+total         87,288    11,841    41        11,351.9
+============  ========  ========  ========  ============
+
 Ten worst setup paths of t14 (SS, ideal clocks), all in u_region::
 
    slack depth  startpoint -> endpoint
