@@ -67,4 +67,47 @@ detailed route                 0 violations, 0 antenna violations
 Pictures: ``runs/pictures/tile_final_t11.png`` (routed),
 ``runs/pictures/tile_congestion_t11.png`` (global route).
 
-The whole sign-off run of t11 is recorded below once it has run.
+Whole sign-off run
+------------------
+
+``signoff run signoff/rast_tile.toml -j 4`` on four cores in the run's
+worktree (lock is N/A there: no lock folder beside it), 31 min 41 s:
+SIGNOFF FAIL, 22 checks pass.
+
+===========  ======  ============================================================
+Check        State   Detail
+===========  ======  ============================================================
+design,      pass    bench 1,000 stamps per 1,000 cycles, setup interval 8
+bench,
+coverage,
+mutants
+size,        pass
+structure,
+placement,
+crossings,
+grid
+equiv        pass    5 of 5
+lvs, drc     pass    drc 3 of 3, lvs 7 of 7 (metal and vias traced to cell pins)
+routing, ir  pass
+gatesim      pass    18 of 18
+power        pass    11.13 mW
+parasitics,  pass
+corners,
+sdc,
+constrained,
+exceptions
+slack        open    setup -109.75 ps at SS (1,010 of 23,145 endpoints); hold
+                     -27.2 ps FF, -23.8 ps TT, -17.5 ps SS on scan-in pins
+electrical   open    58 pins over the 320 ps slew limit at SS, 60 at TT, 124 at FF
+clocks       fail    10 of 11: clock slew at TT now passes, and the check asks
+                     for the pending row of t8's two pins to be removed (done)
+rtl          fail    5 of 7: registers pass, the pending row of t8's names is to
+                     be removed (done); random: 24 cycle-0 differences on
+                     u_tile_out's out_data[8] and up (new pending row)
+record       fail    15 of 16: wire length 461,830 um against t8's 443,670 um
+                     recorded in runs/signoff.csv
+===========  ======  ============================================================
+
+Against run t8 (de6592a): the same 22 checks pass, clock slew now passes,
+the rtl check pairs every register, and setup is about the same
+(-109.8 against -110.5 ps) with more failing endpoints (1,010 against 710).
