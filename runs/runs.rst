@@ -148,6 +148,9 @@ f3     rast_top    59ede82     25 of 30      16 of 20      all: 0, 11, 16, 21, 2
                                  (bar 26)                  control: 99, 101, 105, 109
 f4     rast_top    46b14e2     26 of 30      16 of 20      all: 0, 10, 21, 28;
                                                            control: 99, 101, 105, 109
+f5     rast_top    991ef66     26 of 30      16 of 20      all: 0, 11, 21, 28;
+                                                           control: 99, 101, 105, 109
+f5     rast_tile   991ef66     28 of 30      19 of 20      all and control as f3
 =====  ==========  ==========  ============  ============  ======================================
 
 Run f4 ran the mutants check alone (``--only mutants``, one core, -j 1,
@@ -157,6 +160,13 @@ marker window of tile 11 took 7,520 cycles against the model's 6,880 stamps
 tested, and the run's three other tiles waited behind it (tiles 4, 5 and 10:
 7,466, 6,954 and 7,463 cycles against 7,392, 6,880 and 7,392). Run f4 still
 carried the pending row of the top's mutants and asked for its removal.
+
+Run f5 ran ``--only lock,design,bench,coverage,mutants`` at both levels on
+the merge of the descent's stage 1 rework and the descent run (991ef66), on
+one core (-j 1; top 55 min, tile 10 min): every check
+passes. Top coverage 99.7% of lines and 98.3% of branches, tile 99.8% and
+99.3%; bench figures 16,000 tested and 4,000 delivered per 1,000 cycles at
+the top, 1,000 and a setup interval of 8 at the tile.
 
 Run f1 of the tile read d16d1d2 with the removal of the top's mutants row from
 the pending list in the working tree. Its bench figures: tile_stamps_per_kcycle
