@@ -178,3 +178,47 @@ register. Both follow the top register tree's spread, which is the next
 change: a trunk of the top's own through the crossings, with the gated
 branches balanced against the free ones.
 
+Placement at the head with the dont-use list (p11h)
+---------------------------------------------------
+
+p11b's rounds after legalization ran without the dont-use list, which the
+stock step loads only for its repair before legalization: they swapped 73
+of the top's registers to LVT (found by a scratch listing of p11b's
+database; the tree's fixed-Vt step put them back to RVT in p11c to p11g).
+p11h is main's head at 56ed893 (the rounds in ``flow/common``, with the
+list), from the floorplan of p11b, on two cores: 32 min 30 s.
+
+===================================  ==============  ==============
+Figure                               p11b            p11h
+===================================  ==============  ==============
+after the first legalization         -109.0 ps       -109.0 ps
+after rounds 1, 2, 3                 -5.9, -3.1,     -15.6, -13.3,
+                                     0.0 ps          -5.7 ps
+placed, the report's session         +10.8 ps        +10.8 ps
+total negative slack, report         0               0
+worst hold slack, FF                 +10.3 ps        +10.3 ps
+standard cells (taps apart)          44,686          44,687
+Vt mix (RVT / LVT / SLVT)            61.4/38.6/0     61.6/38.4/0
+registers not RVT                    73              0 (the 8 lock-up
+                                                     latches are LVT)
+utilization of the core              66.9%           66.9%
+===================================  ==============  ==============
+
+The last round's own figure (-5.7 ps) and the report's (+10.8 ps) differ
+by their sessions' parasitic estimates; both lie within the 47 ps of the
+plan. Ten worst setup paths of the last round (SS, ideal clocks; rst_n's
+path-delay group left out)::
+
+   -5.7  u_bcast/u_col0_stage2/beat_out[65] (fall)  u_tile_r0c0/in_data[65]
+   -2.9  tri_data[253] (input)                      u_ingress/pin_data_q[234]
+    0.0  u_queue/u_fifo/read_select[1]              u_bcast/u_col3_stage0/beat_out[34]
+    0.2  u_bcast/u_col0_stage2/sleep_out[1] (fall)  u_tile_r1c0/sleep
+    0.2  u_merge_c0/u_chan_out/cov_data[21]         cov0_data[21]
+    0.3  u_bcast/u_col0_stage2/beat_out[163] (fall) u_tile_r3c0/in_data[163]
+    0.3  u_merge_c1/u_chan_out/cov_data[2]          cov1_data[2]
+    0.4  u_merge_c0/u_chan_out/cov_data[2]          cov0_data[2]
+    0.4  u_merge_c0/u_chan_out/cov_data[33]         cov0_data[33]
+    0.5  u_bcast/u_col0_stage1/sleep_out[3]         u_bcast/u_col0_stage2/sleep_out[3] (fall)
+
+p11h's tree was not run; the top on run t11's views is run p12.
+

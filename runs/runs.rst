@@ -81,6 +81,9 @@ p11b   rast_top    46c0f13     detail place     +10.8      0              +10.3 
 p11c   rast_top    c90d2c1-    clock tree       -415.3     -129.4         -180.8 FF  n/a       n/a      tile gates on their
                                                                                                         own H-tree; hop
                                                                                                         +102.8 ps
+p11h   rast_top    56ed893     detail place     +10.8      0              +10.3 FF   n/r       n/a      44,687 own, 16 tiles
+                                                                                                        (t8 views); every
+                                                                                                        register RVT
 p11g   rast_top    c2cfb45-    clock tree       -251.2     -102.7         -175.6 FF  n/a       n/a      tile gates detached,
                                                                                                         ICGx4 on the branch;
                                                                                                         hop +244.7 ps
