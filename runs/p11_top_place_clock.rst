@@ -220,5 +220,34 @@ path-delay group left out)::
     0.4  u_merge_c0/u_chan_out/cov_data[33]         cov0_data[33]
     0.5  u_bcast/u_col0_stage1/sleep_out[3]         u_bcast/u_col0_stage2/sleep_out[3] (fall)
 
-p11h's tree was not run; the top on run t11's views is run p12.
+p11h's tree was not run.
+
+The top on run t11's views (p12)
+--------------------------------
+
+Main at 2f98e2b with the views of run t11 (the routed tile
+of c004600's RTL, also 144.18 um square, so the same outline), synthesis to
+the tree on two cores, build ``/var/cache/hunstanton/top4``:
+
+===============================================  ==============
+Figure (SS; FF for hold)                         p12
+===============================================  ==============
+placed, the report's session                     +18.9 ps (TNS 0)
+after the first legalization, rounds 1 to 3      -189.9, -44.8,
+                                                 -9.0, -8.1 ps
+standard cells (taps apart), Vt mix              46,033; RVT 63.7%,
+                                                 LVT 36.3%
+utilization of the core, outside the tiles       67.0%, 5.2%
+tiles against the top's mean before delay        +59.5 to +121.3 ps
+top register mean latency                        1,026.3 ps
+worst tile offset after balance                  23.7 ps
+falling-edge hop, least margin                   +97.8 ps
+setup before repair / after setup repair         -1,085.2 / -218.7 ps
+after hold repair (cap, 4,129 buffers) and       -455.6 / -180.1 ps
+legalization, setup / hold
+===============================================  ==============
+
+The tree stage gives the same picture as p11g on another placement: the
+tile clocks and the hop are met, the top's own register tree is not, and
+the capped hold repair costs setup. Not routed.
 

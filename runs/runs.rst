@@ -84,6 +84,8 @@ p11c   rast_top    c90d2c1-    clock tree       -415.3     -129.4         -180.8
 p11h   rast_top    56ed893     detail place     +10.8      0              +10.3 FF   n/r       n/a      44,687 own, 16 tiles
                                                                                                         (t8 views); every
                                                                                                         register RVT
+p12    rast_top    2f98e2b     clock tree       -455.6     -106.6         -180.1 FF  n/a       n/a      t11 views; placed
+                                                                                                        +18.9 ps; hop +97.8
 p11g   rast_top    c2cfb45-    clock tree       -251.2     -102.7         -175.6 FF  n/a       n/a      tile gates detached,
                                                                                                         ICGx4 on the branch;
                                                                                                         hop +244.7 ps
