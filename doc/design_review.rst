@@ -87,7 +87,15 @@ DR-10   The top's flow checks the falling-edge hop into every tile after its
         +263.4 ps at SS (run p6, placeholder tile view) and +266.3 ps SS,
         +306.3 ps FF with the routed tile's views (run p8; +277.4 ps on
         global-route parasitics). 64 lock-up latches stand at the top's scan
-        junctions. Flat timing has not run: the top has no final netlist yet.
+        junctions. Flat timing of run p8 (runs/p8_flat_timing.rst) ran at SS
+        and FF in both modes: no tile input is among the ten worst hold
+        endpoints of any run (the worst are the merge stages and u_link,
+        -222.0 ps at FF in func mode), so the hop's hold is not shown to fail,
+        nor shown to pass on every bit; the row stays open until a routed top
+        of the head passes hold. On the head the tile clock gates now have a
+        branch of their own, and the hop check's least margin is +244.7 ps
+        at SS after the tree (run p11g; -254.8 ps in p10f, where the tile
+        clock pins were aligned with the top's registers).
 DR-11   Flops are RVT and clock cells LVT from the floorplan on, at both levels.
         Recovery toward the RVT floor is written but not yet run on a routed
         tile (the routed head tile, run t8, has 14.8% RVT).

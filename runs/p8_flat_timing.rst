@@ -10,18 +10,54 @@ the 16 instances, the top's SDC in each mode, one corner a session.
 =============  ==========  ==========  =========================================
 Mode / corner  Setup (ps)  Hold (ps)   State
 =============  ==========  ==========  =========================================
-func / SS      -769.1      -271.7      run; 58 min with the fast session, 36.3
-                                       GB at most
-func / FF      n/r         n/r         stopped twice: the script's Tcl was
-                                       edited while its session read it
-                                       (invalid command at line 97); run
-                                       again alone (FLAT_RUNS), the kernel
-                                       killed it for memory at 34.2 GB beside
-                                       the top's global route and a CI run
-shift / SS     n/r         n/r         not run (memory: 36 GB a session beside
-                                       the top's flow runs)
-shift / FF     n/r         n/r         not run
+func / SS      -769.1      -271.7      run; 58 min on one thread, 36.3 GB at
+                                       most
+func / FF      -510.7      -222.0      run (f1ce72a's script, 8 threads); 19
+                                       min 42 s, 34.6 GB at most
+shift / SS     +96.9       -102.3      run (8 threads); 11 min 16 s, 14.8 GB
+shift / FF     +259.9      -126.3      run (8 threads); 11 min 5 s, 14.8 GB
 =============  ==========  ==========  =========================================
+
+The FF and shift runs ran alone in memory, one after the other
+(``/var/cache/hunstanton/queue_b.sh``), with FLAT_THREADS = 8 on eight
+cores; their worst setup slack in shift mode is the path-delay group of
+rst_n (the clk group's worst: +116.6 ps at SS, +379.3 ps at FF, both at
+u_bcast/u_col1_stage2/credit_out[0] SI over the shift period). An earlier
+func / FF session was killed for memory at 33.9 GB beside other runs, and a
+trial with ``read_spef -reduce`` (29.0 GB, 28 min at func / SS) moved single
+paths by up to 45 ps (setup -758.3 ps, u_link/link_in_q hold -237.5 against
+-199.3 ps) and is not used.
+
+Beside the top's sign-off of the same layout (worst over all endpoints,
+each mode and corner in a session of its own, the tiles by their Liberty
+views):
+
+=============  =====================  =====================
+Mode / corner  Setup, sign-off / flat  Hold, sign-off / flat
+=============  =====================  =====================
+func / SS      -813.7 / -769.1 ps      -271.7 / -271.7 ps
+func / FF      -556.9 / -510.7 ps      -222.0 / -222.0 ps
+shift / SS     +98.4 / +96.9 ps        -271.7 / -102.3 ps
+shift / FF     +261.8 / +259.9 ps      -222.0 / -126.3 ps
+=============  =====================  =====================
+
+The worst func setup endpoint is the same in both (the broadcast's
+u_col1_stage2/credit_out[0] SI from scan_in[17]), and so is the worst func
+hold endpoint (u_merge_c2/u_stage_r1/out_stored_q[34] D). In shift mode the
+flat run's worst hold is u_merge_c2/u_stage_r0's north buffer clock-gate
+enables (_530_ ENA, -102.3 ps SS, -126.3 ps FF), where sign-off reports the
+func hold path at -271.7 ps: the two runs constrain shift mode differently
+(the sign-off from its mode settings in signoff/rast_top.toml, the flat run
+from the SDC alone with SIGNOFF_MODE = shift); the difference is not
+traced further.
+
+Worst hold endpoints, flat, func / FF::
+
+  -222.0  u_merge_c2/u_stage_r1/out_stored_q[34] D
+  -209.4  u_link/link_in_q D
+  -179.6  u_merge_c2/u_stage_r0/out_stored_q[16] D
+  -176.8  u_merge_c2/u_stage_r0/out_stored_q[19] D
+  -174.7  u_bcast/u_col2_stage0/beat_out[94] D
 
 The script's own summary line for func / SS gave +294.7 ps: it took the
 first path group's worst (path delay, rst_n), not the least over groups.
