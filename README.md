@@ -16,9 +16,9 @@ The design is **not signed off**. Both levels have a GDS and a whole sign-off
 run on record: the tile of the descent restructure (run t11, tile RTL of
 c004600, SIGNOFF FAIL with 22 checks passing) and the top with the views of
 run t3b (run p8, SIGNOFF FAIL, 18 checks passing including drc and lvs),
-with flat timing of p8. At the head both levels place within the period:
-the tile at +1.2 ps (run t14), the top at +10.8 ps on run t8's views (run
-p11h). Neither level of the head is routed: the tile's stage 1 rework and
+with flat timing of p8 at SS and FF in both modes. At the head both levels
+place within the period: the tile at +1.2 ps (run t14), the top at +10.8 ps
+on run t8's views (run p11h) and +18.9 ps on run t11's (run p12). Neither level of the head is routed: the tile's stage 1 rework and
 the placement repair came after t11, and the top's clock tree is open.
 
 ![rast_top routed, run p8](runs/pictures/top_final_p8.png)
@@ -89,8 +89,10 @@ Bench figures are from `signoff run` at the head (run f5).
   windows), lvs, power (161.3 mW) and crossings (runs/p8_top_back.rst,
   runs/signoff.csv). The run time of each stage at each level is in
   runs/t11_tile_back.rst and runs/p8_top_back.rst.
-- Flat timing of p8 at SS in func mode: -769.1 ps setup, -271.7 ps hold,
-  against -813.7 and -271.7 ps at sign-off (runs/p8_flat_timing.rst).
+- Flat timing of p8 at SS and FF in both modes (runs/p8_flat_timing.rst):
+  func -769.1 / -271.7 ps at SS and -510.7 / -222.0 ps at FF (setup / hold),
+  shift +96.9 / -102.3 ps at SS and +259.9 / -126.3 ps at FF, against the
+  sign-off's -813.7 / -271.7 ps and -556.9 / -222.0 ps in func mode.
 - Tile flow stages from synthesis to views and an ECO stage, each redone when
   the content of its inputs changes; the placement step repairs setup before
   and after legalization at both levels, with the dont-use list held.
@@ -147,9 +149,9 @@ By class; each failing sign-off item stands in signoff/pending.
 - Records: the tile's record check fails on t11's wire length against the
   figures of t8 in runs/signoff.csv, not yet recorded anew.
 - Not yet done: the head tile and the top on its views routed and signed
-  off; flat timing at FF and in shift mode (see runs/p8_flat_timing.rst);
-  the scan flush of both final netlists; the tile ECO with the DRT-1231
-  retry.
+  off (the top on t11's views reaches its tree, run p12); flat timing of a
+  layout of the head; the scan flush of both final netlists; the tile ECO
+  with the DRT-1231 retry.
 - Freeze: f65648d is proposed as the RTL for freeze: the descent
   restructure, its stage 1 rework and the reset chains are in, and no open
   item above calls for a change of the RTL's function.
