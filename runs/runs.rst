@@ -35,7 +35,7 @@ t12a   rast_tile   322f0b3     detail place     -30.6      -0.85          +21.0 
                                                                                                         synthesized
 t12    rast_tile   f65648d     detail place     -25.7      -0.18          +20.7 FF   n/a       n/a      85,956 logic / 87,288
                                                                                                         synthesized
-t11    rast_tile   ba6dcb9     sign-off (fail)  -109.8     -38.4          -27.2 FF   none      0        95,584 logic routed /
+t11    rast_tile   ba6dcb9     sign-off (open)  -109.8     -38.4          -27.2 FF   none      0        95,584 logic routed /
                                                                                                         86,094 synthesized
 t13    rast_tile   22f326c     detail place     +0.1       0              +17.6 FF   n/a       n/a      89,636 logic; RTL of
                                                                                                         c004600, placement

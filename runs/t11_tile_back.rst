@@ -108,6 +108,12 @@ record       fail    15 of 16: wire length 461,830 um against t8's 443,670 um
                      recorded in runs/signoff.csv
 ===========  ======  ============================================================
 
+After the pending rows were brought to these results, a second whole run
+with ``--record`` (eight cores, -j 8, 16 min 11 s) wrote t11's figures to
+runs/signoff.csv and ended SIGNOFF OPEN: 23 checks pass, rtl, slack and
+electrical fail only on their pending rows, record is N/A in a recording
+run.
+
 Against run t8 (de6592a): the same 22 checks pass, clock slew now passes,
 the rtl check pairs every register, and setup is about the same
 (-109.8 against -110.5 ps) with more failing endpoints (1,010 against 710).

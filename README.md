@@ -14,8 +14,9 @@ one stamp of 8 samples a cycle.
 
 The design is **not signed off**. Both levels have a GDS and a whole sign-off
 run on record: the tile of the descent restructure (run t11, tile RTL of
-c004600, SIGNOFF FAIL with 22 checks passing) and the top with the views of
-run t3b (run p8, SIGNOFF FAIL, 18 checks passing including drc and lvs),
+c004600, SIGNOFF OPEN: 23 checks pass, the rest fail on pending rows) and
+the top with the views of run t3b (run p8, SIGNOFF FAIL, 18 checks passing
+including drc and lvs),
 with flat timing of p8 at SS and FF in both modes. At the head both levels
 place within the period: the tile at +1.2 ps (run t14), the top at +10.8 ps
 on run t8's views (run p11h) and +18.9 ps on run t11's (run p12). Neither level of the head is routed: the tile's stage 1 rework and
@@ -80,7 +81,8 @@ Bench figures are from `signoff run` at the head (run f5).
   runs/t14_tile_place_repair.rst, runs/p11_top_place_clock.rst.
 - The tile through every stage to GDS, views (one session a corner, from an
   SDC without set_driving_cell) and a whole sign-off run (t11, c004600's
-  RTL): clean detailed route in 79 min; 22 checks pass, among them drc, lvs,
+  RTL, figures recorded in runs/signoff.csv): clean detailed route in 79
+  min; SIGNOFF OPEN, 23 checks pass, among them drc, lvs,
   routing, ir, gatesim, equiv, crossings and clock slew
   (runs/t11_tile_back.rst). The earlier t8 (de6592a) is in
   runs/t8_tile_back.rst.
@@ -146,8 +148,6 @@ By class; each failing sign-off item stands in signoff/pending.
   bind state and renamed queue select; the top's equiv and rtl see the 64
   tile scan_in pins as changed; the top's gatesim fix (80ea297) has not yet
   passed a sign-off run on a new top layout.
-- Records: the tile's record check fails on t11's wire length against the
-  figures of t8 in runs/signoff.csv, not yet recorded anew.
 - Not yet done: the head tile and the top on its views routed and signed
   off (the top on t11's views reaches its tree, run p12); flat timing of a
   layout of the head; the scan flush of both final netlists; the tile ECO
