@@ -16,11 +16,12 @@ The design is **not signed off**. Both levels have a GDS and a whole sign-off
 run on record: the tile of the descent restructure (run t11, tile RTL of
 c004600, SIGNOFF OPEN: 23 checks pass, the rest fail on pending rows) and
 the top with the views of run t3b (run p8, SIGNOFF FAIL, 18 checks passing
-including drc and lvs),
-with flat timing of p8 at SS and FF in both modes. At the head both levels
-place within the period: the tile at +1.2 ps (run t14), the top at +10.8 ps
-on run t8's views (run p11h) and +18.9 ps on run t11's (run p12). Neither level of the head is routed: the tile's stage 1 rework and
-the placement repair came after t11, and the top's clock tree is open.
+including drc and lvs), with flat timing of p8 at SS and FF in both modes.
+At the head both levels place within the period: the tile at +1.2 ps (run
+t14), the top at +10.8 ps on run t8's views (run p11h) and +18.9 ps on run
+t11's (run p12). Neither level of the head is routed: the tile's stage 1
+rework and the placement repair came after t11, and the top's clock tree is
+open.
 
 ![rast_top routed, run p8](runs/pictures/top_final_p8.png)
 
@@ -32,7 +33,8 @@ of c004600); the top's RTL is unchanged since a383496 but for the units'
 simulation checks. Run t11 routed and signed off c004600's tile RTL; runs
 t12 and t14 placed the head's. Runs p11b to p11h placed the head's top on
 run t8's views (144.18 um tile); run p8 read c629a96 with run t3b's views.
-Bench figures are from `signoff run` at the head (run f5).
+Bench figures are from `signoff run` at the head (run f5). This page
+describes main as of f48cd43; each figure's own commit is in the run table.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
