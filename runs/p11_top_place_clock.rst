@@ -249,5 +249,14 @@ legalization, setup / hold
 
 The tree stage gives the same picture as p11g on another placement: the
 tile clocks and the hop are met, the top's own register tree is not, and
-the capped hold repair costs setup. Not routed.
+the capped hold repair costs setup.
+
+p12's global route (the project's step, four cores, 10 overflow rounds):
+979 overflow (1,925 in p10g), most on M6 (334) and M4 (241); map in
+``runs/pictures/top_congestion_p12.png``. On global-route parasitics setup
+is -722.5 ps at SS (TNS -278.5 ns), hold -201.0 ps at FF; the tile offset
+grows to 82.0 ps and the hop margin is +140.3 ps. The worst setup path is
+again a drained register (u_merge_c3/drained from stage 2's out_valid,
+-722.5 ps), then a merge stage's credit count (-417.0 ps) and a tile input
+from the broadcast's last stage (-357.7 ps). Not routed in detail.
 

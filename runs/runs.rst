@@ -86,6 +86,8 @@ p11h   rast_top    56ed893     detail place     +10.8      0              +10.3 
                                                                                                         register RVT
 p12    rast_top    2f98e2b     clock tree       -455.6     -106.6         -180.1 FF  n/a       n/a      t11 views; placed
                                                                                                         +18.9 ps; hop +97.8
+p12g   rast_top    2f98e2b     global route     -722.5     -278.5         -201.0 FF  979       n/r      t11 views; tile
+                                                                                                        offset 82.0 ps
 p11g   rast_top    c2cfb45-    clock tree       -251.2     -102.7         -175.6 FF  n/a       n/a      tile gates detached,
                                                                                                         ICGx4 on the branch;
                                                                                                         hop +244.7 ps
