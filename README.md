@@ -56,7 +56,7 @@ describes main as of f48cd43; each figure's own commit is in the run table.
 | RVT share | >= 30% | 15.6% tile routed, 13.8% placed at the head, 61.6% top; 32.0% tile after the recovery stage on an earlier netlist's tree | t11, t14, p11h; t3v | open at the tile |
 | top outline | 1.3:1, channels <= 10 um | 1.300, 9.996 um (626.7 x 814.9 um core) on the t8 tile of 144.18 um | p11h | met |
 | static IR drop | <= 3% a rail | tile alone passes ir (t11); top alone VDD 4.64%, VSS 3.73%; the summed drop not run | t11, p8 | open |
-| top routing | no overflow, no violations | p8: 4,509 overflow at global route, 3 spacing violations after the detailed route; head on t8's views: 1,925 overflow at global route (p10g) | p8, p10g | open |
+| top routing | no overflow, no violations | p8: 4,509 overflow at global route, 3 spacing violations after the detailed route; head on t11's views: 979 overflow at global route (p12g; 1,925 in p10g) | p8, p12g | open |
 | pin order on the south edge | the pin-order file | 568 pins match | p11h | met |
 
 ## What is closed
@@ -135,8 +135,9 @@ By class; each failing sign-off item stands in signoff/pending.
   branches balanced, is the next change. A tree builder counting the
   insertion below gates made it worse (p11e).
 - Routing, top: p8's 3 spacing violations at tile edges in the full
-  crossings; the head on t8's views left 1,925 overflow at global route
-  (p10g); DR-13 stays open.
+  crossings; the head on t11's views leaves 979 overflow at global route
+  (p12g, mostly M6 and M4), and -722.5 ps setup there from a drained
+  register; DR-13 stays open.
 - Electrical: tile 58 pins over the slew limit at SS (t11); top 2,610 pins
   over the slew limit, 10 over the capacitance limit, 922 clock pins over
   60 ps at TT (p8).
