@@ -117,3 +117,28 @@ run.
 Against run t8 (de6592a): the same 22 checks pass, clock slew now passes,
 the rtl check pairs every register, and setup is about the same
 (-109.8 against -110.5 ps) with more failing endpoints (1,010 against 710).
+
+ECO stage (stopped)
+-------------------
+
+``scripts/tile_flow.sh eco`` on t11's routed database (variant eco, eight
+cores), stopped 57 min in, during the incremental detailed route, to land
+the work; no database of it is kept. From its report and log:
+
+===========================================  ==============  ==============
+Figure                                       Setup (ps)      Hold FF (ps)
+===========================================  ==============  ==============
+before, extracted parasitics                 -109.8          -27.2
+before, global-route parasitics              -111.7          -24.1
+after the repair (slew with 20% to spare,    -92.4           +0.2
+300 setup moves, 945 hold buffers),
+global-route parasitics
+===========================================  ==============  ==============
+
+The first detailed route stopped with DRT-1231 (no access point for
+u_setup/back_x[69] SE, a scan-enable pin the ECO did not touch), and the
+stage's retry (e956948) destroyed that net's wires and routed again
+(FLW-0932): the retry is now exercised on a block. The second try left
+13,788 violations after iteration 0 and 6,024 after iteration 1 (about 12
+minutes an iteration at 29.8 GB) when it was stopped.
+

@@ -154,7 +154,9 @@ By class; each failing sign-off item stands in signoff/pending.
 - Not yet done: the head tile and the top on its views routed and signed
   off (the top on t11's views reaches its tree, run p12); flat timing of a
   layout of the head; the scan flush of both final netlists; the tile ECO
-  with the DRT-1231 retry.
+  to its end (on t11 its repair reached -92.4 ps and +0.2 ps hold on
+  global-route parasitics, and its DRT-1231 retry worked; the route was
+  stopped in its second iteration).
 - Freeze: f65648d is proposed as the RTL for freeze: the descent
   restructure, its stage 1 rework and the reset chains are in, and no open
   item above calls for a change of the RTL's function.
