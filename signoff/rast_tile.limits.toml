@@ -34,3 +34,9 @@ min = 1000
 [[goal]]
 figure = "bench_setup_interval_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: a square at 60% starting utilization of the frozen
+# RTL's synthesized area with scan (about 144.2 to 144.7 um a side); it does not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 21000

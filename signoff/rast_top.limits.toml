@@ -69,3 +69,9 @@ min = 16000
 [[goal]]
 figure = "bench_delivered_stamps_per_kcycle"
 min = 4000
+
+# Outline fixed at RTL freeze: 1.3:1 height to width around the 4 x 4 tile array with
+# channels of at most 10 um and the south strip (about 633 x 822 um); it does not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 521500
