@@ -163,11 +163,11 @@ synth_commands() {
   run_make clean_synth synth
   python3 "$root/flow/common/unit_cells.py" --netlist "$results/1_2_yosys.v" \
     --top rast_tile --liberty "${slow_libs[@]}" | tee "$build/synth_units.txt"
-  # 60% of the core for cells with scan (plan, Floorplan); a 1.08 um margin
-  # (four rows) gives the edge pins an access lane outside the rows
+  # the outline's derivation, kept as a record: the frozen outline is in
+  # flow/tile/config.mk
   python3 "$root/flow/common/core_size.py" --netlist "$results/1_2_yosys.v" \
     --top rast_tile --liberty "${slow_libs[@]}" \
-    --utilization 0.60 --margin 1.08 --out "$build/core_size.mk"
+    --utilization 0.60 --margin 0.81 --out "$build/core_size.mk"
 }
 
 synthesize() {
@@ -183,7 +183,7 @@ stage_synth() {
 floorplan_key() {
   stage_key "${timing_settings[@]}" DIE_AREA CORE_AREA POST_FLOORPLAN_TCL PDN_TCL TAPCELL_TCL \
     MACRO_PLACEMENT_TCL PLACE_SITE TIE_SEPARATION -- \
-    "$results/1_synth.odb" "$results/1_synth.sdc" "$build/core_size.mk" "${sdc_files[@]}" \
+    "$results/1_synth.odb" "$results/1_synth.sdc" "${sdc_files[@]}" \
     "$(flow_script floorplan)" "$(flow_script macro_place)" "$(flow_script tapcell)" \
     "$(flow_script pdn)" "$root/flow/common/dft_util.tcl" "$root/flow/common/clock_gate_te.tcl" \
     "$root/flow/common/scan_swap.tcl" "$root/flow/common/vt_assign.tcl"

@@ -60,9 +60,13 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# floorplan: square die, core from the synthesized area with scan at 60%
-# (scripts/tile_flow.sh writes DIE_AREA and CORE_AREA into this file)
--include $(WORK_HOME)/core_size.mk
+# floorplan: the outline is fixed at RTL freeze. The core holds the frozen
+# RTL's synthesized area with scan (12,215.2 um2, run t14) at 60%, rounded up
+# to two rows; three rows of margin keep the die within the outline goal of
+# 21,000 um2 (core_size.py, written to core_size.mk by the synth stage as a
+# record)
+export DIE_AREA = 0 0 144.720 144.720
+export CORE_AREA = 0.810 0.810 143.910 143.910
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan_post.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 
