@@ -250,7 +250,8 @@ cts_key() {
     HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CTS_TNS_END_PERCENT \
     CTS_REPAIR_MAX_ITERATIONS CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
     "$results/3_place.odb" "$results/3_place.sdc" "${sdc_files[@]}" "$(flow_script cts)" \
-    "$root/flow/common/vt_assign.tcl" "$root/flow/common/report_util.tcl"
+    "$root/flow/common/cts_post.tcl" "$root/flow/common/vt_assign.tcl" \
+    "$root/flow/common/report_util.tcl"
 }
 
 # the reports are stages of their own, so that a report's edit redoes the
@@ -281,7 +282,8 @@ grt_key() {
   stage_key "${timing_settings[@]}" GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL \
     POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SKIP_ANTENNA_REPAIR \
-    MAX_REPAIR_ANTENNAS_ITER_GRT RECOVER_POWER -- \
+    MAX_REPAIR_ANTENNAS_ITER_GRT RECOVER_POWER GRT_REPAIR GRT_SLEW_MARGIN GRT_TNS_END_PERCENT \
+    GRT_REPAIR_MAX_ITERATIONS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CELL_PAD_IN_SITES_DETAIL_PLACEMENT -- \
     "$results/4_cts.odb" "$results/4_cts.sdc" "$(flow_script global_route)" \
     "$root/flow/common/report_util.tcl" "$root/flow/common/grt_congestion.py"
 }

@@ -19,11 +19,20 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(COMMON_FLOW)/routed_load.tcl
 source $::env(COMMON_FLOW)/report_util.tcl
 
-# each instance's master and place, by name
+# a master's footprint: the flavours share theirs, so that a Vt swap keeps
+# every pin shape. Run t11's ECO counted its 1,179 Vt swaps as changed cells,
+# left them free to move and destroyed the wires of all their nets (4,588),
+# and the detailed route stood at 6,024 violations after its first iteration.
+proc eco_footprint { master } {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} footprint
+  return $footprint
+}
+
+# each instance's footprint and place, by name
 proc eco_cell_places { block } {
   set places [dict create]
   foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set places [$inst getName] [list [eco_footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $places
 }
@@ -45,7 +54,7 @@ proc eco_net_pins { block places } {
   return $nets
 }
 
-# locks the cells whose master and place are unchanged; returns them
+# locks the cells whose footprint and place are unchanged; returns them
 proc eco_lock_unchanged { block before } {
   set locked {}
   foreach inst [$block getInsts] {
@@ -53,7 +62,7 @@ proc eco_lock_unchanged { block before } {
     if { [$inst isFixed] || ![dict exists $before $name] } {
       continue
     }
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set now [list [eco_footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
     if { $now == [dict get $before $name] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -191,6 +200,27 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# cells added, and the legalization's moves of cells that were there before
+set added 0
+set moved 0
+set farthest 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $places_before $name] } {
+    incr added
+    continue
+  }
+  lassign [dict get $places_before $name] footprint x y
+  lassign [$inst getLocation] x_now y_now
+  set distance [expr { abs($x_now - $x) + abs($y_now - $y) }]
+  if { $distance > 0 } {
+    incr moved
+    set farthest [expr { max($farthest, $distance) }]
+  }
+}
+puts $eco_report [format "\ncells added %d, cells moved %d, farthest move %.2f um" \
+  $added $moved [ord::dbu_to_microns $farthest]]
 # the incremental route may leave local overflow where the repair added
 # cells (run t3b's third try stopped here with GRT-0116); the detailed route
 # resolves it, and its violations stop the stage below

@@ -101,7 +101,9 @@ export MAX_ROUTING_LAYER = M5
 # clock tree: LVT buffers; port budgets re-read once the tree exists
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
-export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
+# gated branches delayed to the free registers' arrival, then the common
+# repair (flow/tile/cts_post.tcl)
+export POST_CTS_TCL = $(TILE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # hold repaired 10 ps beyond the 8 ps uncertainty: margin for the estimate
 # before routing
@@ -115,14 +117,20 @@ export CTS_REPORT = $(WORK_HOME)/cts_report.txt
 export CTS_TNS_END_PERCENT = 5
 export CTS_REPAIR_MAX_ITERATIONS = 1000
 
-# global route: the congestion table and slack on global-route parasitics
-# (POST_GLOBAL_ROUTE_TCL), then the congestion map as a report of its own.
-# The stock flow stops on overflow.
-# Timing repair here is left to the ECO stage, which repairs once on
-# extracted parasitics, so that the routed figures of a pass follow from the
-# tree's repair alone.
+# global route: repair on global-route parasitics, the congestion table and
+# slack (POST_GLOBAL_ROUTE_TCL), then the congestion map as a report of its
+# own. The stock flow stops on overflow. The hook repairs in place of the
+# stock incremental repair, so that its moves are bounded like the tree's.
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_REPAIR = 1
+# slew and capacitance with 20% to spare: the spread between the global
+# route's estimate and sign-off's extraction on the worst pins of run t8
+export GRT_SLEW_MARGIN = 20
+export GRT_TNS_END_PERCENT = $(CTS_TNS_END_PERCENT)
+# run t11's ECO repair on global-route parasitics took 269 s for 300 setup
+# moves and 945 hold buffers; 500 moves bound the stage
+export GRT_REPAIR_MAX_ITERATIONS = 500
 export GRT_REPORT = $(WORK_HOME)/grt_report.txt
 export GRT_IMAGE = $(WORK_HOME)/grt_congestion.png
 export GRT_MAP = $(WORK_HOME)/grt_congestion_map.csv

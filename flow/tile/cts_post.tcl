@@ -1,0 +1,151 @@
+# The tree builder leaves gated branches early: on run t11's tree the free
+# registers' mean arrival at SS was 440 ps and the gated groups' 377 to
+# 437 ps, the descent's node_rows branch earliest, so the worst setup paths
+# ended on gated registers 100 ps before their launch. Each gate whose
+# registers arrive early by more than the tolerance gets a chain of delay
+# buffers in front of its clock pin, in passes, so that its registers' mean
+# meets the latest group's. The block's own repair follows.
+
+source $::env(COMMON_FLOW)/report_util.tcl
+
+set gate_tolerance_ps 8
+set gate_passes 4
+set gate_delay_cell BUFx2_ASAP7_75t_L
+# a BUFx2 (LVT) in a chain adds about 20 ps at SS (run t11's tree); the
+# chains are sized down, and later passes add what is still missing
+set gate_delay_step_ps 20
+
+proc gate_arrival_ps { pin_name } {
+  set pin [sta::find_pin $pin_name]
+  set best ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [lindex [$path tag] 1] != "slow" } {
+      continue
+    }
+    set time [$path arrival]
+    if { $best == "" || $time > $best } {
+      set best $time
+    }
+  }
+  $paths finish
+  if { $best == "" } {
+    utl::error FLW 880 "gate balance: no clock at $pin_name at the slow corner"
+  }
+  return [expr { $best * 1e12 }]
+}
+
+# the clock gate behind a register's clock pin, through buffers, or "" at the root
+proc gate_of { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" && [$net getBTermCount] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set source [$driver getInst]
+    if { ![string match BUF* [[$source getMaster] getName]] } {
+      return $source
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# mean arrival of each gate's registers, the root's under ""
+proc gate_means { block } {
+  set sums [dict create]
+  set counts [dict create]
+  sta::worst_slack -max
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [$inst findITerm CLK] == "NULL" } {
+      continue
+    }
+    set gate [gate_of $inst]
+    set key [expr { $gate == "" ? "" : [$gate getName] }]
+    dict incr counts $key
+    set arrival [gate_arrival_ps "[$inst getName]/CLK"]
+    dict set sums $key [expr { [dict exists $sums $key] ? [dict get $sums $key] + $arrival : $arrival }]
+  }
+  set means [dict create]
+  dict for { key count } $counts {
+    dict set means $key [list [expr { [dict get $sums $key] / $count }] $count]
+  }
+  return $means
+}
+
+proc gate_delay { block gate count } {
+  set master [[ord::get_db] findMaster $::gate_delay_cell]
+  set clk [$gate findITerm CLK]
+  set net [$clk getNet]
+  $clk disconnect
+  lassign [$gate getLocation] x y
+  for { set i 0 } { $i < $count } { incr i } {
+    set name gate_delay_[incr ::gate_delay_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $clk connect $net
+}
+
+proc gate_latest { means } {
+  set latest 0.0
+  dict for { key entry } $means {
+    set latest [expr { max($latest, [lindex $entry 0]) }]
+  }
+  return $latest
+}
+
+proc gate_report { out means target } {
+  dict for { key entry } $means {
+    lassign $entry mean count
+    puts $out [format "  %-40s %6d registers  mean %7.1f ps  early %6.1f ps" \
+      [expr { $key == "" ? "(clock root)" : $key }] $count $mean [expr { $target - $mean }]]
+  }
+}
+
+set block [ord::get_db_block]
+set ::gate_delay_count 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_out [open $::env(REPORTS_DIR)/4_cts_gates.txt w]
+# the target stays that of the first pass, so that an overshoot can't raise it
+set means [gate_means $block]
+set target [gate_latest $means]
+for { set pass 1 } { $pass <= $gate_passes } { incr pass } {
+  if { $pass > 1 } {
+    set means [gate_means $block]
+  }
+  puts $gate_out [format "pass %d, slow corner, placement parasitics, target %.1f ps" $pass $target]
+  gate_report $gate_out $means $target
+  set moved 0
+  dict for { key entry } $means {
+    set early [expr { $target - [lindex $entry 0] }]
+    if { $key == "" || $early <= $gate_tolerance_ps } {
+      continue
+    }
+    set count [expr { max(1, int($early / $gate_delay_step_ps)) }]
+    gate_delay $block [$block findInst $key] $count
+    incr moved
+  }
+  puts $gate_out "  $moved gates delayed, $::gate_delay_count delay buffers in all"
+  estimate_parasitics -placement
+  if { $moved == 0 } {
+    break
+  }
+}
+puts $gate_out "result"
+gate_report $gate_out [gate_means $block] $target
+close $gate_out
+utl::info FLW 881 "gate balance: $::gate_delay_count delay buffers ahead of the clock gates"
+
+source $::env(COMMON_FLOW)/cts_post.tcl
