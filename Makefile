@@ -10,12 +10,30 @@ SIGNOFF_JOBS ?= 8
 TILE_RTL := rtl/common/rast_pkg.sv $(filter-out rtl/common/rast_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/tile/*.sv)
 TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
-.PHONY: test model vectors lint unit latency function early-tile early-top \
+.PHONY: test ci-function ci-tile ci-top ci-small model vectors lint unit latency function \
+        early-tile early-top checks-tile-placed \
         tile-place tile-finish tile-views tile-eco top-synth top-place scan-flush \
         scan-flush-top checks-tile checks-top xcheck vt-selftest clean
 
-# everything CI runs
-test: model vectors lint unit latency xcheck vt-selftest function tile-place early-tile scan-flush top-synth early-top
+# everything CI runs, in four groups side by side, each on cores of its own;
+# each group's output is printed when it ends
+test:
+	$(MAKE) -j4 --output-sync=target ci-function ci-tile ci-top ci-small
+
+ci-function:
+	taskset -c 0-6 $(MAKE) function SIGNOFF_JOBS=7
+
+ci-tile:
+	FLOW_CPUS=7-10 bash scripts/tile_flow.sh gpl
+	taskset -c 7-10 $(MAKE) early-tile scan-flush checks-tile-placed SIGNOFF_JOBS=4 \
+	  EARLY_TILE_DB=build/flow/rast_tile/gplaced.odb SCAN_TILE_DB=build/flow/rast_tile/gplaced.odb
+
+ci-top:
+	FLOW_CPUS=11-12 $(MAKE) top-synth
+	taskset -c 11-12 $(MAKE) early-top SIGNOFF_JOBS=2
+
+ci-small:
+	taskset -c 13-14 $(MAKE) model vectors lint unit latency xcheck vt-selftest
 
 # reference model unit tests
 model:
@@ -79,8 +97,9 @@ top-synth:
 top-place:
 	bash scripts/top_flow.sh place
 
+EARLY_TILE_DB ?= build/flow/rast_tile/placed.odb
 early-tile:
-	signoff run signoff/rast_tile.toml --early build/flow/rast_tile/placed.odb --out build/signoff-early/rast_tile -j $(SIGNOFF_JOBS)
+	signoff run signoff/rast_tile.toml --early $(EARLY_TILE_DB) --out build/signoff-early/rast_tile -j $(SIGNOFF_JOBS)
 
 early-top:
 	signoff run signoff/rast_top.toml --early build/flow/rast_top/results/asap7/rast_top/base/1_2_yosys.v --out build/signoff-early/rast_top -j $(SIGNOFF_JOBS)
@@ -128,6 +147,11 @@ CHECKS_ARGS = $(if $(CHECKS_DB),--db $(CHECKS_DB)) $(if $(CHECKS_SDC),--sdc $(CH
 checks-tile:
 	$(PYTHON) scripts/checks/run_checks.py tile --results $(CHECKS_TILE_RESULTS) \
 	  --out build/checks/rast_tile $(CHECKS_ARGS)
+
+# the floorplan and scan targets on the tile's global placement (CI)
+checks-tile-placed:
+	$(PYTHON) scripts/checks/run_checks.py tile --results $(CHECKS_TILE_RESULTS) \
+	  --db build/flow/rast_tile/gplaced.odb --before-tree --out build/checks/rast_tile_gpl $(CHECKS_ARGS)
 
 checks-top:
 	$(PYTHON) scripts/checks/run_checks.py top --results $(CHECKS_TOP_RESULTS) \

@@ -3,6 +3,7 @@
 #
 #   scripts/tile_flow.sh synth       synthesis, cells by unit, core size
 #   scripts/tile_flow.sh floorplan   outline, clock-gate test enables, scan flops, taps, grid
+#   scripts/tile_flow.sh gpl         global placement alone, gplaced.odb for CI's checks
 #   scripts/tile_flow.sh place       placement, chains stitched after the first pass
 #   scripts/tile_flow.sh report      slack, paths, utilization, Vt mix, picture, placed.odb
 #   scripts/tile_flow.sh cts         clock tree, port budgets re-read, repair, report
@@ -215,6 +216,19 @@ place_commands() {
   run_make do-place
 }
 
+# global placement alone, for CI: the chains are stitched and the pins placed
+# by then, so the early sign-off, the scan flush and the floorplan checks can
+# read it; its key is the placement's
+gpl_commands() {
+  run_make do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+}
+
+stage_gpl() {
+  stage_floorplan
+  run_keyed gpl "$(place_key)" gpl_commands
+  cp "$results/3_3_place_gp.odb" "$build/gplaced.odb"
+}
+
 stage_place() {
   stage_floorplan
   run_keyed place "$(place_key)" place_commands
@@ -407,6 +421,7 @@ main() {
   case ${1:-} in
     synth) stage_synth ;;
     floorplan) stage_floorplan ;;
+    gpl) stage_gpl ;;
     place) stage_place ;;
     report) stage_report ;;
     cts) stage_cts ;;
@@ -426,7 +441,7 @@ main() {
     all) stage_report ;;
     clean) rm -rf "$build" ;;
     *)
-      sed -n '2,28p' "$0" | sed 's/^# \{0,1\}//'
+      sed -n '2,29p' "$0" | sed 's/^# \{0,1\}//'
       exit 2
       ;;
   esac

@@ -102,10 +102,15 @@ def openroad(script, cpu):
 
 def tile_checks(args, db, out):
     insertion = out / "insertion.txt"
-    return [
+    checks = [
         ("vt_mix", openroad("vt_mix.tcl", args.cpu), {}),
         ("utilization", openroad("utilization.tcl", args.cpu), {}),
         ("tile_pins", openroad("tile_pins.tcl", args.cpu), {}),
+    ]
+    if args.before_tree:
+        print("  clock_tree: not run, the database is from before the clock tree")
+        return checks
+    return checks + [
         ("clock_tree", openroad("clock_tree.tcl", args.cpu),
          {"CHECK_SDC": args.sdc or str(stage_sdc(db) or ""), "CHECK_OUT": str(insertion)}),
     ]
@@ -146,6 +151,8 @@ def main():
     parser.add_argument("--tile-views", help="top: the tile views that the top was built with")
     parser.add_argument("--block-insertion", help="top: the tile's insertion file from its own check")
     parser.add_argument("--cpu", help="core list for taskset")
+    parser.add_argument("--before-tree", action="store_true",
+                        help="tile: a database from before the clock tree, whose clock check is left out")
     args = parser.parse_args()
 
     db = Path(args.db) if args.db else latest_db(Path(args.results))
