@@ -595,32 +595,11 @@ module rast_stamp #(
     end
   end
 
-  // The word's constant bits (mask bits above STAMP_SAMPLES - 1, pixel bits
-  // below the stamp's width and height) are not registered. As registers
-  // without reset they held their start value until the first word, and
-  // synthesis ties them off, so the netlist's and the RTL's coverage words
-  // differed before it (rtl check, random runs of run t11).
-  logic [SW*SH-1:0]              word_mask;
-  logic [PIXEL_W-1:SW_SHIFT]     word_x;
-  logic [PIXEL_W-1:SH_SHIFT]     word_y;
-  logic [VIEW_W-1:0]             word_view;
-  logic [1:0]                    word_scale;
-  logic [TAG_W-1:0]              word_tag;
-
   always_ff @(posedge clk) begin
     if (advance) begin
-      word_mask  <= covered;
-      word_x     <= rows_x[PIXEL_W-1:SW_SHIFT];
-      word_y     <= rows_y[PIXEL_W-1:SH_SHIFT];
-      word_view  <= rows_view;
-      word_scale <= rows_scale;
-      word_tag   <= rows_tag;
+      word <= make_word(MASK_FIELD_W'(covered), rows_x, rows_y, rows_view,
+                        rows_scale, rows_tag);
     end
-  end
-
-  always_comb begin
-    word = make_word(MASK_FIELD_W'(word_mask), {word_x, SW_SHIFT'(0)}, {word_y, SH_SHIFT'(0)},
-                     word_view, word_scale, word_tag);
   end
 
   always_comb begin
