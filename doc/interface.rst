@@ -279,6 +279,10 @@ Bits       Field
 [63:60]    triangle tag
 =========  =============================================================
 
+A stamp's first sample block lies on a multiple of SW in x and of SH in y, so
+the low log2(SW) bits of the pixel x and the low log2(SH) bits of the pixel y
+are zero as well. The tile holds only the bits that can be set.
+
 Order of words
 ~~~~~~~~~~~~~~
 

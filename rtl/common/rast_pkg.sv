@@ -118,4 +118,23 @@ package rast_pkg;
     return {tag, scale, view, py, px, mask};
   endfunction
 
+  // coverage word bits that a stamp of the given samples can set: the mask's
+  // samples, the pixel bits from the stamp's width and height up, view, scale
+  // and tag
+  function automatic logic [WORD_W-1:0] word_live(input int samples);
+    int x_low;
+    int y_low;
+    logic [WORD_W-1:0] live;
+    x_low = (samples == 32) ? 3 : 2;
+    y_low = (samples == 8) ? 1 : 2;
+    live = '0;
+    for (int b = 0; b < WORD_W; b++) begin
+      if (b < samples || (b >= MASK_FIELD_W + x_low && b < MASK_FIELD_W + 11) ||
+          b >= MASK_FIELD_W + 11 + y_low) begin
+        live[b] = 1'b1;
+      end
+    end
+    return live;
+  endfunction
+
 endpackage

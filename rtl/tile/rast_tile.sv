@@ -219,7 +219,9 @@ module rast_tile
   );
 
   // output stage
-  rast_tile_out u_tile_out (
+  rast_tile_out #(
+    .WORD_LIVE (word_live(STAMP_SAMPLES))
+  ) u_tile_out (
     .clk          (clk),
     .rst_n        (unit_rst_n[RESET_OUT]),
     .word_valid   (word_valid),

@@ -9,7 +9,8 @@
 module rast_tile_out
   import rast_pkg::*;
 #(
-  parameter int OUT_FIFO_DEPTH = 2
+  parameter int OUT_FIFO_DEPTH = 2,
+  parameter logic [WORD_W-1:0] WORD_LIVE = '1
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -29,11 +30,47 @@ module rast_tile_out
   localparam int COUNT_W = $clog2(OUT_FIFO_DEPTH + 1);
   localparam int CREDIT_W = $clog2(TILE_CREDITS + 1);
   localparam logic [CREDIT_W-1:0] CREDITS_FULL = CREDIT_W'(TILE_CREDITS);
+  localparam int LIVE_W = $countones(WORD_LIVE);
 
   // parameter range
   if (OUT_FIFO_DEPTH < 2 || OUT_FIFO_DEPTH > 8) begin : g_depth_check
     $error("rast_tile_out: OUT_FIFO_DEPTH must be 2 to 8, got %0d", OUT_FIFO_DEPTH);
   end
+  if (LIVE_W < 1) begin : g_live_check
+    $error("rast_tile_out: WORD_LIVE has no bit set");
+  end
+
+  // Only the word's live bits are stored. Bits that a stamp never sets were
+  // flops without reset behind the unit's port, whose start value showed at
+  // out_data until the first word; the rtl check's random runs of run t11
+  // found it in cycle 0.
+  function automatic logic [LIVE_W-1:0] live_bits(input logic [WORD_W-1:0] value);
+    int index;
+    logic [LIVE_W-1:0] bits;
+    index = 0;
+    bits = '0;
+    for (int b = 0; b < WORD_W; b++) begin
+      if (WORD_LIVE[b]) begin
+        bits[index] = value[b];
+        index++;
+      end
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [WORD_W-1:0] word_bits(input logic [LIVE_W-1:0] bits);
+    int index;
+    logic [WORD_W-1:0] value;
+    index = 0;
+    value = '0;
+    for (int b = 0; b < WORD_W; b++) begin
+      if (WORD_LIVE[b]) begin
+        value[b] = bits[index];
+        index++;
+      end
+    end
+    return value;
+  endfunction
 
   // credit input register
   logic out_credit_q;
@@ -49,19 +86,19 @@ module rast_tile_out
   // output fifo
   logic              fifo_push;
   logic              fifo_pop;
-  logic [WORD_W-1:0] fifo_head;
+  logic [LIVE_W-1:0] fifo_head;
   logic              fifo_empty;
   logic              fifo_full;
   logic [COUNT_W-1:0] fifo_count;
 
   rast_fifo #(
-    .WIDTH (WORD_W),
+    .WIDTH (LIVE_W),
     .DEPTH (OUT_FIFO_DEPTH)
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (fifo_push),
-    .push_data (word),
+    .push_data (live_bits(word)),
     .pop       (fifo_pop),
     .head_data (fifo_head),
     .count     (fifo_count)
@@ -119,10 +156,16 @@ module rast_tile_out
     end
   end
 
+  logic [LIVE_W-1:0] out_live;
+
   always_ff @(posedge clk) begin
     if (send) begin
-      out_data <= fifo_head;
+      out_live <= fifo_head;
     end
+  end
+
+  always_comb begin
+    out_data = word_bits(out_live);
   end
 
   // status
