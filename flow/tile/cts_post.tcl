@@ -8,12 +8,14 @@
 
 source $::env(COMMON_FLOW)/report_util.tcl
 
-set gate_tolerance_ps 8
-set gate_passes 4
-set gate_delay_cell BUFx2_ASAP7_75t_L
+# hook scripts are sourced inside a proc, so the settings that the procs
+# read are global
+set ::gate_tolerance_ps 8
+set ::gate_passes 4
+set ::gate_delay_cell BUFx2_ASAP7_75t_L
 # a BUFx2 (LVT) in a chain adds about 20 ps at SS (run t11's tree); the
 # chains are sized down, and later passes add what is still missing
-set gate_delay_step_ps 20
+set ::gate_delay_step_ps 20
 
 proc gate_arrival_ps { pin_name } {
   set pin [sta::find_pin $pin_name]
@@ -121,7 +123,7 @@ set gate_out [open $::env(REPORTS_DIR)/4_cts_gates.txt w]
 # the target stays that of the first pass, so that an overshoot can't raise it
 set means [gate_means $block]
 set target [gate_latest $means]
-for { set pass 1 } { $pass <= $gate_passes } { incr pass } {
+for { set pass 1 } { $pass <= $::gate_passes } { incr pass } {
   if { $pass > 1 } {
     set means [gate_means $block]
   }
@@ -130,10 +132,10 @@ for { set pass 1 } { $pass <= $gate_passes } { incr pass } {
   set moved 0
   dict for { key entry } $means {
     set early [expr { $target - [lindex $entry 0] }]
-    if { $key == "" || $early <= $gate_tolerance_ps } {
+    if { $key == "" || $early <= $::gate_tolerance_ps } {
       continue
     }
-    set count [expr { max(1, int($early / $gate_delay_step_ps)) }]
+    set count [expr { max(1, int($early / $::gate_delay_step_ps)) }]
     gate_delay $block [$block findInst $key] $count
     incr moved
   }
