@@ -117,7 +117,7 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # function the flops' SI checks are disabled by case analysis on scan_en in
   # sign-off. The flow times them over the shift period too (run p7 placed: a
   # falling-edge chain hop across the strip at -305.7 ps), with hold kept at
-  # the same edge. The lock-up latches exist from the chain stitch on.
+  # the same edge. The lock-up latches are in the RTL (rast_top).
   set_multicycle_path -setup 10 -to [get_pins -hierarchical */SI]
   set_multicycle_path -hold 9 -to [get_pins -hierarchical */SI]
   set lockup_d [get_pins -quiet scan_lockup_*/D]

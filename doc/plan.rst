@@ -173,7 +173,10 @@ latch stands at every junction between the top and a tile and between tiles.
 Clock gates inferred by synthesis get ``test_mode`` OR ``scan_en`` on their
 test enable by a flow step.
 
-The top's chains, as the flow stitches them after global placement:
+The tile chains and their lock-up latches are part of the RTL of
+``rast_top`` (instances ``scan_lockup_<chain>_<row>``). After global placement
+the flow places each latch by the clock pin of its launching side and
+stitches the top's own chains. The top's chains are:
 
 =====================  ===================================================
 Chain                  Path

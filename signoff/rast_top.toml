@@ -2,9 +2,14 @@ include = "signoff/rast_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the results stage whose database is judged as the final layout, as in the
+# tile's configuration (-D netlist_stage=1_synth for the synthesized netlist)
+[vars]
+netlist_stage = "6_final"
+
 [files]
 synth = "build/flow/rast_top/results/asap7/rast_top/base/1_2_yosys.v"
-odb = "build/flow/rast_top/results/asap7/rast_top/base/6_final.odb"
+odb = "build/flow/rast_top/results/asap7/rast_top/base/$netlist_stage.odb"
 gds = "build/flow/rast_top/results/asap7/rast_top/base/6_final.gds"
 
 [[macro]]

@@ -10,11 +10,24 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+# register names and state codes of the RTL
+# Memories map to flops ahead of coarse synthesis, so that each flop keeps its
+# array word and bit (entries[1][0]); later, memory widening folds an array
+# that is read whole into one word (entries[0][40]). Without FSM extraction a
+# state register keeps the RTL's codes.
+set name_args {}
+if { [env_var_equals SYNTH_RTL_NAMES 1] } {
+  yosys proc
+  memory_collect
+  memory_map
+  set name_args -nofsm
+}
+
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] $name_args \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 # unit hierarchy
-synth -run :fine
+synth -run :fine {*}$name_args
 if { $::env(SYNTH_HIERARCHICAL) } {
   if { $::env(SYNTH_MINIMUM_KEEP_SIZE) > 0 } {
     convert_liberty_areas

@@ -45,6 +45,10 @@ export ASAP7_USE_VT = LVT RVT
 # synthesis: module hierarchy kept, so placement can find stages by instance name
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# registers keep the RTL's names and state codes, so that the rtl check pairs
+# the merge buffers' entries and the bind state (run p8: 2,476 next states
+# differed)
+export SYNTH_RTL_NAMES = 1
 
 # floorplan: 4 tiles and 5 channels wide, CORE_ASPECT_RATIO (height over width) high
 export CORE_ASPECT_RATIO = 1.3
@@ -58,8 +62,9 @@ export CORE_AREA := $(shell $(TOP_OUTLINE) core)
 
 # floorplan hooks: test insertion and fixed Vt classes, pins, tiles, fences, grid
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
-# the reset synchronizer keeps its asynchronous-reset flops, which have no scan twin
-export SCAN_EXCLUDE = u_rst/u_sync/*
+# the reset synchronizer keeps its asynchronous-reset flops, which have no scan
+# twin, and the RTL's lock-up latches are the tile chains' own steps
+export SCAN_EXCLUDE = u_rst/u_sync/* scan_lockup_*
 export PIN_ORDER_FILE = $(TOP_FLOW)/pin_order.txt
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/tiles.tcl

@@ -13,6 +13,9 @@
 # launched on a rising edge passes the latch half a cycle later, so a later
 # clock at the receiving tile cannot take it in the same edge. The tile's
 # scan_out needs none: its clock is the later one. 4 latches a chain, 64 in all.
+# The tile chains and their latches (scan_lockup_<chain>_<row>) are in the RTL
+# (rast_top); this stitch places the latches and puts a buffer at each
+# scan_out, and stitches the top's own chains.
 
 source $::env(COMMON_FLOW)/dft_util.tcl
 source $::env(COMMON_FLOW)/scan_stitch.tcl
@@ -44,17 +47,6 @@ proc scan_tile_iterm { tile pin } {
   return $iterm
 }
 
-# the tie cells that held a tile's scan_in at the RTL's 0, dropped once unloaded
-proc scan_free_tile_input { iterm } {
-  set net [$iterm getNet]
-  if { $net == "NULL" } {
-    return
-  }
-  set cells [scan_constant_cells [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $net]
-  $iterm disconnect
-  scan_remove_unloaded $cells
-}
-
 proc scan_iterm_point { iterm } {
   set box [[$iterm getMTerm] getBBox]
   set inst_box [[$iterm getInst] getBBox]
@@ -73,17 +65,12 @@ proc scan_group_at { block x y } {
   return "NULL"
 }
 
-# a lock-up latch below the tile pin given, in that crossing's fence
-proc scan_make_latch { block name clock_net data_net iterm } {
-  set master [[ord::get_db] findMaster $::scan_latch_master]
-  if { $master == "NULL" } {
-    utl::error FLW 843 "scan_chains: lock-up latch $::scan_latch_master is not loaded"
+# the RTL's lock-up latch, placed below the tile pin given, in that crossing's fence
+proc scan_place_latch { block name iterm } {
+  set latch [$block findInst $name]
+  if { $latch == "NULL" || [[$latch getMaster] getName] != $::scan_latch_master } {
+    utl::error FLW 843 "scan_chains: no lock-up latch $name ($::scan_latch_master)"
   }
-  set latch [odb::dbInst_create $block $master $name]
-  [$latch findITerm CLK] connect $clock_net
-  [$latch findITerm D] connect $data_net
-  set q [odb::dbNet_create $block ${name}_q]
-  [$latch findITerm Q] connect $q
   lassign [scan_iterm_point $iterm] x y
   set y [expr { $y - round($::scan_latch_drop_um * [$block getDbUnitsPerMicron]) }]
   $latch setLocation $x $y
@@ -92,7 +79,6 @@ proc scan_make_latch { block name clock_net data_net iterm } {
   if { $group != "NULL" } {
     $group addInst $latch
   }
-  return $q
 }
 
 proc scan_tile_output_net { block tile k } {
@@ -103,6 +89,30 @@ proc scan_tile_output_net { block tile k } {
     $iterm connect $net
   }
   return $net
+}
+
+# the RTL's connection of scan_out[j] to its chain, and the synthesis buffers
+# that it leaves unloaded
+proc scan_detach_output { block j } {
+  set bterm [$block findBTerm scan_out\[$j\]]
+  set net [$bterm getNet]
+  $bterm disconnect
+  while { $net != "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0 } {
+    set inst [[$net getFirstOutput] getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  # The chain's last net keeps the port's name from synthesis. Renamed, so
+  # that the written netlist does not read it as the port bit: a loop through
+  # the port buffer and two drivers on scan_out[j].
+  if { $net != "NULL" && [$net getName] == "scan_out\[$j\]" } {
+    $net rename scan_out_${j}_chain
+  }
 }
 
 # scan_out[j] from net, through a buffer near the port
@@ -118,7 +128,6 @@ proc scan_drive_output { block j net buffer_master } {
 
 # chain j through tile chain k of column c: port, latch, tile, latch, tile, ...
 proc scan_stitch_tile_chain { block j column k buffer_master } {
-  set data [dft_port_net $block scan_in\[$j\]]
   set clock [[$block findBTerm clk] getNet]
   set steps {}
   for { set row 0 } { $row < $::scan_tile_rows } { incr row } {
@@ -137,14 +146,13 @@ proc scan_stitch_tile_chain { block j column k buffer_master } {
       set site [scan_tile_iterm [scan_tile $block [expr { $row - 1 }] $column] clk]
     }
     set latch_name scan_lockup_${j}_$row
-    set data [scan_make_latch $block $latch_name $clock $data $site]
-    scan_free_tile_input $input
-    $input connect $data
+    scan_place_latch $block $latch_name $site
     lappend steps [list latch $latch_name [$clock getName]]
     lappend steps [list tile [$tile getName] $k]
     set data [scan_tile_output_net $block $tile $k]
     set clock [[scan_tile_iterm $tile clk] getNet]
   }
+  scan_detach_output $block $j
   scan_drive_output $block $j $data $buffer_master
   return $steps
 }

@@ -59,6 +59,10 @@ module rast_rst
   logic [ROOT_STAGES-1:0] root_n;
   logic [ROOT_STAGES:0]   root_at;
 
+  // Keep stops synthesis from merging the chain's first stage into a column
+  // tap, which loads the same input: the merged flop lost its name, and the
+  // rtl check paired the chain and the copies wrongly (9 registers differed).
+  (* keep *)
   always_ff @(posedge clk) begin
     root_n <= {root_n[ROOT_STAGES-2:0], root_in_n};
   end

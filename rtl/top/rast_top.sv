@@ -3,8 +3,8 @@
 // queues them, broadcasts each triangle to the tiles that its view mask selects
 // and merges the tiles' coverage words into four credit-based channels, one a
 // tile column. Tile t = 4 x row + column is u_tile_r<row>c<col>, row 0 south.
-// scan_out is tied low and the tiles' scan_in with it; the flow stitches the
-// chains after synthesis.
+// Scan chains 0 to 15 pass the tiles of a column through lock-up latches;
+// chains 16 to 19, through the top's own flops, are stitched by the flow.
 // Latency: an accepted packet reaches a tile's input register 5 cycles after
 // acceptance with no contention. Throughput: one packet a cycle in, four
 // coverage words a cycle out.
@@ -203,6 +203,7 @@ module rast_top
   // tiles
   logic [TILE_COLS-1:0][TILE_ROWS-1:0]              out_valid;
   logic [TILE_COLS-1:0][TILE_ROWS-1:0][WORD_W-1:0]  out_data;
+  logic [TILES-1:0][TILE_SCAN_CHAINS-1:0]           tile_scan_in;
   logic [TILES-1:0][TILE_SCAN_CHAINS-1:0]           tile_scan_out;
 
   // the tile is a hardened block built with its default STAMP_SAMPLES, which
@@ -221,7 +222,7 @@ module rast_top
       .idle       (idle[TILE_COLS * ROW + COL]), \
       .scan_en    (scan_en), \
       .test_mode  (test_mode), \
-      .scan_in    ('0), \
+      .scan_in    (tile_scan_in[TILE_COLS * ROW + COL]), \
       .scan_out   (tile_scan_out[TILE_COLS * ROW + COL]) \
     );
 
@@ -301,7 +302,57 @@ module rast_top
   assign cov3_data  = cov_data[3];
   assign cov_credit = {cov3_credit, cov2_credit, cov1_credit, cov0_credit};
 
-  // scan is stitched by the flow
-  assign scan_out = '0;
+  // tile scan chains
+  // Chain 4c + k runs from scan_in[4c + k] through chain k of the tiles of
+  // column c, row 0 first. A kit latch (open while its clock is low) stands
+  // ahead of each tile on the clock of the side that launches into it, clk
+  // after the port and the gated clock of the tile below after a tile, so a
+  // later clock at the receiving tile cannot take the bit in the same edge.
+  // The instance names are the ones that the constraints and the floorplan's
+  // placement of the latches use.
+  `define RAST_SCAN_CHAIN(CHAIN, COL, K) \
+    DLLx1_ASAP7_75t_R scan_lockup_``CHAIN``_0 ( \
+      .CLK (clk), \
+      .D   (scan_in[CHAIN]), \
+      .Q   (tile_scan_in[COL][K]) \
+    ); \
+    DLLx1_ASAP7_75t_R scan_lockup_``CHAIN``_1 ( \
+      .CLK (tile_clk[COL]), \
+      .D   (tile_scan_out[COL][K]), \
+      .Q   (tile_scan_in[TILE_COLS + COL][K]) \
+    ); \
+    DLLx1_ASAP7_75t_R scan_lockup_``CHAIN``_2 ( \
+      .CLK (tile_clk[TILE_COLS + COL]), \
+      .D   (tile_scan_out[TILE_COLS + COL][K]), \
+      .Q   (tile_scan_in[2 * TILE_COLS + COL][K]) \
+    ); \
+    DLLx1_ASAP7_75t_R scan_lockup_``CHAIN``_3 ( \
+      .CLK (tile_clk[2 * TILE_COLS + COL]), \
+      .D   (tile_scan_out[2 * TILE_COLS + COL][K]), \
+      .Q   (tile_scan_in[3 * TILE_COLS + COL][K]) \
+    ); \
+    assign scan_out[CHAIN] = tile_scan_out[3 * TILE_COLS + COL][K];
+
+  `RAST_SCAN_CHAIN(0, 0, 0)
+  `RAST_SCAN_CHAIN(1, 0, 1)
+  `RAST_SCAN_CHAIN(2, 0, 2)
+  `RAST_SCAN_CHAIN(3, 0, 3)
+  `RAST_SCAN_CHAIN(4, 1, 0)
+  `RAST_SCAN_CHAIN(5, 1, 1)
+  `RAST_SCAN_CHAIN(6, 1, 2)
+  `RAST_SCAN_CHAIN(7, 1, 3)
+  `RAST_SCAN_CHAIN(8, 2, 0)
+  `RAST_SCAN_CHAIN(9, 2, 1)
+  `RAST_SCAN_CHAIN(10, 2, 2)
+  `RAST_SCAN_CHAIN(11, 2, 3)
+  `RAST_SCAN_CHAIN(12, 3, 0)
+  `RAST_SCAN_CHAIN(13, 3, 1)
+  `RAST_SCAN_CHAIN(14, 3, 2)
+  `RAST_SCAN_CHAIN(15, 3, 3)
+
+  `undef RAST_SCAN_CHAIN
+
+  // the top's own chains
+  assign scan_out[TOP_SCAN_CHAINS-1:TILE_COLS * TILE_SCAN_CHAINS] = '0;
 
 endmodule

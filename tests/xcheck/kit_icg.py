@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Four-state reset check, stage 2: the clock gate's kit model for Icarus.
+"""Four-state reset check, stage 2: the kit models of the RTL's kit cells for Icarus.
 
-Copies the kit's sequential model of ICGx1_ASAP7_75t_R and the latch primitive
-that it uses (altos_latch) out of the kit's SEQ Verilog into one file under
-the build folder, at run time. The whole SEQ file does not compile cleanly in
-Icarus: its asynchronous set/reset flop (DFFASRHQNx1) carries edge-sensitive
-ifnone paths that Icarus answers with "sorry" messages, and the check reads
-every compiler message as a miss. The clock gate and its primitive compile
-without a message.
+Copies the kit's sequential models of ICGx1_ASAP7_75t_R (the clock gate) and
+DLLx1_ASAP7_75t_R (the top's lock-up latch) and the latch primitive that they
+use (altos_latch) out of the kit's SEQ Verilog into one file under the build
+folder, at run time. The whole SEQ file does not compile cleanly in Icarus:
+its asynchronous set/reset flop (DFFASRHQNx1) carries edge-sensitive ifnone
+paths that Icarus answers with "sorry" messages, and the check reads every
+compiler message as a miss. The two cells and their primitive compile without
+a message.
 
 Usage: kit_icg.py KIT_SEQ_VERILOG OUTPUT
 """
@@ -15,7 +16,7 @@ Usage: kit_icg.py KIT_SEQ_VERILOG OUTPUT
 import re
 import sys
 
-CELL = "ICGx1_ASAP7_75t_R"
+CELLS = ("ICGx1_ASAP7_75t_R", "DLLx1_ASAP7_75t_R")
 PRIMITIVE = "altos_latch"
 # the kit file's own time unit, which the cell's specify block assumes
 TIMESCALE = "`timescale 1ns/10ps"
@@ -45,15 +46,14 @@ def main():
     except OSError as error:
         fail(f"can't read the kit model: {error}")
     parts = [
-        f"// Run-time copy of {PRIMITIVE} and {CELL} from {source}",
+        f"// Run-time copy of {PRIMITIVE} and {', '.join(CELLS)} from {source}",
         "// written by tests/xcheck/kit_icg.py; not a project file.",
         TIMESCALE,
         block(text, "primitive", PRIMITIVE, "endprimitive"),
-        "`celldefine",
-        block(text, "module", CELL, "endmodule"),
-        "`endcelldefine",
-        "",
     ]
+    for cell in CELLS:
+        parts += ["`celldefine", block(text, "module", cell, "endmodule"), "`endcelldefine"]
+    parts.append("")
     with open(output, "w") as handle:
         handle.write("\n".join(parts))
 

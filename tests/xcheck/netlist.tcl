@@ -29,8 +29,9 @@
 
 yosys -import
 
-# the clock gate cell, kept as a black box and simulated with its kit model
-set icg_cell ICGx1_ASAP7_75t_R
+# the kit cells of the RTL (clock gate, the top's lock-up latches), kept as
+# black boxes and simulated with their kit models
+set kit_cells {ICGx1_ASAP7_75t_R DLLx1_ASAP7_75t_R}
 
 set gate_cells {
   $_AND_ $_OR_ $_XOR_ $_NOT_ $_MUX_ $_NAND_ $_NOR_ $_XNOR_ $_ANDNOT_ $_ORNOT_ $_BUF_
@@ -162,12 +163,12 @@ switch -- $form {
     exit 1
   }
 }
-lappend allowed $icg_cell
+lappend allowed {*}$kit_cells
 if { $blackbox ne "" } {
   drop_blackbox_params $blackbox "$netlist.params.txt"
   lappend allowed $blackbox
 }
 check_cells $allowed $stat
-# -noattr: attributes carry source lines only; the black boxes (the clock
-# gate, the tile at the top) are not written and come from their own models
+# -noattr: attributes carry source lines only; the black boxes (the kit
+# cells, the tile at the top) are not written and come from their own models
 write_verilog -noattr $netlist

@@ -4,7 +4,8 @@
 Stages, each its own file:
   1. tests/xcheck/netlist.tcl: Yosys writes generic netlists: the tile as
      gates and as words, the top as gates with rast_tile a black box.
-  2. tests/xcheck/kit_icg.py: the kit's clock gate model, copied at run time.
+  2. tests/xcheck/kit_icg.py: the kit models of the clock gate and the
+     lock-up latch, copied at run time.
   3. Icarus compiles and runs the benches:
        tile_gates  tb_xcheck_tile on the tile's gate netlist
        tile_words  tb_xcheck_tile on the tile's word netlist
