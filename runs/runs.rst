@@ -127,6 +127,22 @@ t12    rast_tile   516eae9     sign-off rtl check on t12's          registers pa
                                                                     24 cycle-0 out_data
                                                                     differences (81 u_tile_out
                                                                     points undecided)
+r1a    rast_tile   43467e0     sign-off rtl check on t14's          11,965 of 12,138 proved;
+                               1_synth.odb                          random passes (173 points)
+r1b    rast_tile   f48cd43     sign-off rtl check on t11's          11,598 of 11,679 proved;
+                               1_synth.odb (RTL of ba6dcb9)         random fails: 24 cycle-0
+                                                                    out_data differences
+r1c    rast_tile   795157a     sign-off rtl check, synthesis with   11,958 of 11,958 proved, no
+                               u_stamp's constants carried into     random runs
+                               u_tile_out
+r1d    rast_top    43467e0     sign-off rtl check on the            2,485 of 13,041 next states
+                               synthesized top                      differ
+r1e    rast_top    360f460     sign-off rtl check on the            13,791 of 13,887 proved,
+                               synthesized top, RTL names           random passes (96 points),
+                                                                    4,048 macro inputs
+r1f    rast_top    360f460     equiv, rtl, structure and chain      equiv 13,783 of 13,783 and
+                               trace on the floorplan stitched      4,048 macro inputs; rtl as
+                               by scan_chains.tcl                   r1e; trace 20 chains
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs
@@ -158,6 +174,8 @@ f4     rast_top    46b14e2     26 of 30      16 of 20      all: 0, 10, 21, 28;
 f5     rast_top    991ef66     26 of 30      16 of 20      all: 0, 11, 21, 28;
                                                            control: 99, 101, 105, 109
 f5     rast_tile   991ef66     28 of 30      19 of 20      all and control as f3
+r1g    rast_top    360f460     26 of 30      16 of 20      all: 0, 11, 21, 28;
+                                                           control: 99, 101, 105, 109
 =====  ==========  ==========  ============  ============  ======================================
 
 Run f4 ran the mutants check alone (``--only mutants``, one core, -j 1,
