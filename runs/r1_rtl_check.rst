@@ -170,10 +170,23 @@ lock, design, bench, coverage, mutants, top   r1g          bench 12 of 12; cover
                                                            30 and 16 of 20
 lint, unit bench of the top, xcheck           at 360f460   pass; lint 117 warnings,
                                                            as on main
+sdc, constrained, exceptions (``--early``),   r1e          pass
+top, synthesized
+gatesim, top, synthesized and stitched        r1f          fail, 0 of 18: seed 2
+                                                           passes; seeds 1 and 3
+                                                           and all ones stop at 0
+                                                           ns on rast_region's sign
+                                                           fill check
 ============================================  ===========  ==========================
 
+The gatesim failure is not this change's. rast_region's check of the
+column steps' sign fill is armed by ``rst_n`` alone, not after a whole
+reset as the tile's other unit checks are, so it fires from a random start
+before the tile's reset arrives. Main's synthesized top (43467e0) fails the
+same way, seed 2 included.
+
 Not run: the tile's flow past synthesis with the new netlist and its whole
-sign-off, the top's flow past the floorplan, gatesim at either level, the
-scan flush test of the top, and the tile's function checks (its RTL is
+sign-off, the top's flow past the floorplan, the tile's gatesim, the scan
+flush test of the top, and the tile's function checks (its RTL is
 unchanged). The tile's new outline has not been through the top's
 floorplan, which takes its size from the tile's views.

@@ -30,12 +30,12 @@ sdc = ["constraints/rast_top.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains, lock-up latches and the clock-gate test enables are stitched by the flow after synthesis"
+reason = "the top's own scan chains (16 to 19), the scan flops and the clock-gate test enables are stitched by the flow after synthesis; the tile chains and their lock-up latches are in the RTL"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lock-up latches (DLLx1) at each junction of a scan chain between the top and a tile and between tiles, on the falling edge, inserted by the flow's chain stitching (design review DR-10); transparent only in shift"
+reason = "lock-up latches (DLLx1) at each junction of a scan chain between the top and a tile and between tiles, on the falling edge, in rast_top's RTL (design review DR-10); transparent only in shift"
 
 [[allow]]
 what = "unread_input"
