@@ -12,7 +12,7 @@ Run    Level       Commit      Netlist
 r1a    rast_tile   43467e0     t14's synthesized netlist, the head's tile RTL (f65648d)
 r1b    rast_tile   f48cd43     t11's synthesized netlist, t11's tile RTL (ba6dcb9)
 r1c    rast_tile   795157a     synthesized again with the constants carried into
-                               u_tile_out
+                               u_tile_out (branch, not merged)
 r1d    rast_top    43467e0     synthesized by main's flow, t11's tile views
 r1e    rast_top    360f460     synthesized with RTL register names and the tile chains in
                                the RTL, t11's tile views
@@ -40,25 +40,28 @@ both. A difference in cycle 0 is a difference of start values in registers
 that both designs hold under the same name, so the runs did not start them
 alike on t11's netlist. Why they did was not isolated.
 
-The fix is in synthesis. For the units named in ``SYNTH_CONSTANT_UNITS``
-(the tile: u_tile_out), ``opt_hier`` and ``opt`` carry constants across the
-unit's ports after fine synthesis. The 81 flops go, and the 27 output bits
-become constant ports, listed under ``[[allow]]`` in the tile's sign-off
-configuration.
+Two fixes were tried. r1c carried the constants across u_tile_out's ports
+in synthesis (``opt_hier`` and ``opt`` on the named units, on a branch that
+was not merged). The fix that landed is in the RTL (12cdf5b): the output
+stage stores only the word's live bits (``rast_pkg::word_live``), so the 81
+flops are gone on both sides of the check. Its synthesized netlist (run t16s,
+main's flow) proved every point and the random item passed. The 27 output
+bits are constant ports, listed under ``[[allow]]`` in the tile's sign-off
+configuration. A first RTL try (ea5153a, reverted), which dropped the
+constant bits from u_stamp's word register, left the same 81 points
+undecided: those bits were tied off inside u_stamp on both sides already.
 
-=================================  =============  =============  =============
-Figure                             r1b            r1a            r1c
-=================================  =============  =============  =============
-next states proved                 11,598 of      11,965 of      11,958 of
+=================================  =============  =============  =============  =============
+Figure                             r1b            r1a            r1c            t16s
+=================================  =============  =============  =============  =============
+next states proved                 11,598 of      11,965 of      11,958 of      all
                                    11,679         12,138         11,958
-points on random runs              81             173            0
-random runs                        24 cycle-0     0 differences  not needed
+points on random runs              81             173            0              0
+random runs                        24 cycle-0     0 differences  not needed     pass
                                    differences
-u_tile_out cells / flops           n/r            540 / 203      401 / 122
-tile cells, synthesized            86,094         87,288         87,176
-tile flops, synthesized            n/r            11,841         11,760
-core side                          n/r            143.10 um      142.56 um
-=================================  =============  =============  =============
+tile cells, synthesized            86,094         87,288         87,176         87,122
+tile flops, synthesized            n/r            11,841         11,760         11,760
+=================================  =============  =============  =============  =============
 
 From the check's reports::
 
@@ -67,9 +70,7 @@ From the check's reports::
   r1b  not a full proof: 81 of 34902 compare points rest on 20000 random cycles
   r1c  registers: 11958 of 11958 registers' next states proved equal to the RTL
 
-Every other unit's netlist is the same in r1a and r1c. The smaller core
-moves the tile's outline by 0.54 um, so the tile's closure run starts again
-from synthesis.
+The tile's outline stays that of the RTL freeze (143.10 um core).
 
 Top: register names and the tile scan chains
 --------------------------------------------

@@ -133,8 +133,11 @@ r1b    rast_tile   f48cd43     sign-off rtl check on t11's          11,598 of 11
                                1_synth.odb (RTL of ba6dcb9)         random fails: 24 cycle-0
                                                                     out_data differences
 r1c    rast_tile   795157a     sign-off rtl check, synthesis with   11,958 of 11,958 proved, no
-                               u_stamp's constants carried into     random runs
+                               u_stamp's constants carried into     random runs (not merged)
                                u_tile_out
+t16s   rast_tile   12cdf5b     sign-off rtl check on the            every point proved, random
+                               synthesized netlist, output stage    passes (the stamp word try
+                               storing live bits only               ea5153a: 81 undecided)
 r1d    rast_top    43467e0     sign-off rtl check on the            2,485 of 13,041 next states
                                synthesized top                      differ
 r1e    rast_top    360f460     sign-off rtl check on the            13,791 of 13,887 proved,
