@@ -720,10 +720,19 @@ module rast_region #(
     end
   end
 
+  // The unit's checks judge it once it has had a whole reset (see
+  // rast_reset_seen).
+  logic reset_seen;
+  rast_reset_seen u_reset_seen (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .seen  (reset_seen)
+  );
+
   // the low FILL bits of both column steps are the fill of A's sign, which
   // the tests take as their carry in
   always_ff @(posedge clk) begin
-    if (rst_n && (accept || pick_go)) begin
+    if (rst_n && reset_seen && (accept || pick_go)) begin
       for (int e = 0; e < EDGES; e++) begin
         assert (pick_column[e][FILL-1:0] == {FILL{accept ? res_a_pos[e] : a_pos[e]}}
                 && pick_column3[e][FILL-1:0] == {FILL{accept ? res_a_pos[e] : a_pos[e]}})
@@ -987,15 +996,6 @@ module rast_region #(
       res_ready <= ready_next;
     end
   end
-
-  // The checks below judge the unit once it has had a whole reset (see
-  // rast_reset_seen).
-  logic reset_seen;
-  rast_reset_seen u_reset_seen (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .seen  (reset_seen)
-  );
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
