@@ -62,7 +62,9 @@ def outline(width, height, channel_max, aspect):
 
     core_x = CORE_MARGIN
     core_y = CORE_MARGIN
-    north_row_y = core_y + floor_to(core_height - height - channel_y, GRID_Y)
+    # the north channel rounded down too, not up: the 144.72 um tile left
+    # 10.008 um there
+    north_row_y = core_y + ceil_to(core_height - height - channel_y, GRID_Y)
     columns = [core_x + edge_x + k * pitch_x for k in range(COLUMNS)]
     rows = [north_row_y - (ROWS - 1 - r) * pitch_y for r in range(ROWS)]
 
