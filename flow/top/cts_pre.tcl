@@ -8,10 +8,11 @@
 # dummy loads that belong there found no free site within the legalizer's
 # default reach of 27 um, and the clock step stopped (DPL-0036 on 730 of
 # them). Placement is done, so a fence need only keep its own members:
-# inclusive, the fences share their rows with the tree and later repair
-# buffers. The stock clock step calls detailed_placement without arguments,
-# so its legalization gets TOP_REACH here, the reach that the placement
-# step uses (the flow clears DETAIL_PLACEMENT_ARGS outside placement).
+# inclusive, and joined by the new cells that stand in it (join_fences),
+# the fences share their rows with the tree and later repair buffers. The
+# stock clock step calls detailed_placement without arguments, so its
+# legalization gets TOP_REACH here, the reach that the placement step uses
+# (the flow clears DETAIL_PLACEMENT_ARGS outside placement).
 
 source $::env(COMMON_FLOW)/cts_pre.tcl
 
@@ -24,12 +25,67 @@ proc open_fences { } {
   utl::info FLW 891 "cts_pre: $count fences opened to other cells"
 }
 
+# The legalizer keeps every cell outside a group out of the fences, inclusive
+# or not: a clock buffer put in an empty part of crossing 1 went 73 um along
+# it to the next column channel. So each cell new in this stage that stands
+# in a fence joins that fence's group before legalization. Older cells stay
+# out: a lock-up latch on a gate fence's edge that joined it found no site
+# (DPL-0017). The gate fences, 4 um wide, hold a tile's gate and lock-up
+# latches only, so a cell on one joins the fence beside it.
+proc join_fences { } {
+  set boxes {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if { [string match icg_* [$region getName]] } {
+      continue
+    }
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set side [expr { 3 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getGroup] != "NULL" || [$inst getPlacementStatus] != "PLACED" \
+      || [info exists ::placed_before([$inst getName])] } {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr { ([$bbox xMin] + [$bbox xMax]) / 2 }]
+    set y [expr { ([$bbox yMin] + [$bbox yMax]) / 2 }]
+    set group [join_fence_at $boxes $x $y]
+    if { $group == "" } {
+      set group [join_fence_at $boxes [expr { $x - $side }] $y]
+    }
+    if { $group == "" } {
+      set group [join_fence_at $boxes [expr { $x + $side }] $y]
+    }
+    if { $group != "" } {
+      $group addInst $inst
+      incr count
+    }
+  }
+  return $count
+}
+
+proc join_fence_at { boxes x y } {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1 group
+    if { $y >= $y0 && $y < $y1 && $x >= $x0 && $x < $x1 } {
+      return $group
+    }
+  }
+  return ""
+}
+
 proc legalize_with_reach { } {
   if { [info commands ::stock_detailed_placement] != "" } {
     return
   }
   rename ::detailed_placement ::stock_detailed_placement
   proc ::detailed_placement { args } {
+    set joined [join_fences]
+    utl::info FLW 893 "cts_pre: $joined new cells join the fence they stand in"
     set reach $::env(TOP_REACH)
     ::stock_detailed_placement -max_displacement [list $reach $reach] {*}$args
   }
@@ -52,6 +108,9 @@ proc detach_tile_gates { } {
   utl::info FLW 954 "cts_pre: $count tile clock gates detached from the clock until the branch"
 }
 
+foreach inst [[ord::get_db_block] getInsts] {
+  set ::placed_before([$inst getName]) 1
+}
 open_fences
 legalize_with_reach
 if { $::env(TOP_TILE_CLOCK_BRANCH) } {
