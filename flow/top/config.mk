@@ -98,6 +98,12 @@ export TOP_TILE_CLOCK_LEAD_PS = 0
 # registers then aligned with the top's register mean; the lead above
 # applies only without it (0)
 export TOP_TILE_CLOCK_BRANCH = 1
+# A trunk drawn from the outline (1, flow/top/clock_trunk.tcl) in place of
+# the tree builder's whole-block tree, which spread the top's unit means
+# from 989 to 1,387 ps (run p11c) and left hold repair at its cap (run
+# p11g): the tree builder only builds below the gates and free leaves, and
+# the tile gates take a copy of the register grid
+export TOP_CLOCK_TRUNK = 1
 # The tree builder does not count the insertion below clock gates
 # (-no_insertion_delay): with the tiles on the tree it padded the top's
 # register tree to the tile's own insertion (run p10b: 580 ps), and with the

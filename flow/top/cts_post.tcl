@@ -20,9 +20,17 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 assign_fixed_vt
 
-# the tile clock gates onto a branch of their own, legalized, with the delay
-# that every tile needs ahead of its root (tile_branch.tcl)
-if { $::env(TOP_TILE_CLOCK_BRANCH) } {
+# with the drawn trunk, the leaves matched first, then the delay between the
+# tile gates' grid and the registers' grid where they split
+if { $::env(TOP_CLOCK_TRUNK) } {
+  source $::env(TOP_FLOW)/clock_trunk.tcl
+  match_clock_leaves $::env(REPORTS_DIR)/4_clock_leaves.txt
+  set out [open $::env(REPORTS_DIR)/4_tile_branch.txt w]
+  puts $out "tile clock branch: a copy of the register grid from the trunk's centre"
+  close $out
+  balance_tile_branch_root [tc_balance_insertion_ps] $::env(REPORTS_DIR)/4_tile_branch.txt
+  detailed_placement
+} elseif { $::env(TOP_TILE_CLOCK_BRANCH) } {
   source $::env(TOP_FLOW)/tile_branch.tcl
   build_tile_branch $::env(REPORTS_DIR)/4_tile_branch.txt
   detailed_placement

@@ -113,7 +113,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 open_fences
 legalize_with_reach
-if { $::env(TOP_TILE_CLOCK_BRANCH) } {
+if { $::env(TOP_CLOCK_TRUNK) } {
+  source $::env(TOP_FLOW)/tile_clocks.tcl
+  source $::env(TOP_FLOW)/clock_trunk.tcl
+  build_clock_trunk $::env(REPORTS_DIR)/4_clock_trunk.txt
+} elseif { $::env(TOP_TILE_CLOCK_BRANCH) } {
   source $::env(TOP_FLOW)/tile_clocks.tcl
   detach_tile_gates
 }

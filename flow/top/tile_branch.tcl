@@ -230,16 +230,16 @@ proc tb_lateness_range { insertion } {
   return $range
 }
 
-# The common part of the balance, once, at the root: when the latest tile is
-# late, the top's register tree waits for it (a chain between the clk pin's
-# net and the tree builder's root); when even the latest is early, the
-# branch waits (a chain ahead of its root). Each gate's own trim and the
+# The common part of the balance, once, where the branch leaves the clock:
+# when the latest tile is late, the top's register tree waits for it (a
+# chain between that net and the register tree's root); when even the
+# latest is early, the branch waits (a chain ahead of its root). Each gate's own trim and the
 # check come after (tile_clocks.tcl). Returns the chain's length.
 proc balance_tile_branch_root { insertion report } {
   set block [ord::get_db_block]
   lassign [tb_lateness_range $insertion] earliest latest
-  set port_net [[$block findBTerm clk] getNet]
   set root [$block findInst tile_branch_root]
+  set split_net [[$root findITerm A] getNet]
   lassign [tb_location $root] x y
   set out [open $report a]
   puts $out [format "before the root's delay: tiles %+.1f to %+.1f ps against the top's register mean" \
@@ -248,16 +248,16 @@ proc balance_tile_branch_root { insertion report } {
   if { $latest > $::tile_clock_tolerance_ps } {
     set count [expr { int(round($latest / $::tile_clock_delay_step_ps)) }]
     set loads {}
-    foreach iterm [$port_net getITerms] {
-      if { [$iterm getInst] != $root } {
+    foreach iterm [$split_net getITerms] {
+      if { [$iterm getInst] != $root && [$iterm isInputSignal] } {
         lappend loads $iterm
       }
     }
-    tb_delay_loads tile_branch_register_delay $port_net $loads $count $x $y
+    tb_delay_loads tile_branch_register_delay $split_net $loads $count $x $y
     puts $out "the top's register tree delayed by $count $::tile_clock_delay_cell"
   } elseif { $latest < -$::tile_clock_tolerance_ps } {
     set count [expr { int(round(-$latest / $::tile_clock_delay_step_ps)) }]
-    tb_delay_loads tile_branch_delay $port_net [list [$root findITerm A]] $count $x $y
+    tb_delay_loads tile_branch_delay $split_net [list [$root findITerm A]] $count $x $y
     puts $out "the branch delayed by $count $::tile_clock_delay_cell"
   }
   close $out

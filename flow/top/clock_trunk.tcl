@@ -1,0 +1,521 @@
+# rast_top clock distribution drawn from the outline (TOP_CLOCK_TRUNK = 1).
+#
+# The tree builder's whole-block tree spread the top's unit means from 989 to
+# 1,387 ps (run p11c): gated branches ended three buffer levels below their
+# gates, and single hops of up to 212 ps crossed the tiles. Here the trunk
+# runs from the clk pin up the middle column channel to the centre of the
+# crossings. There it splits into two copies of one grid, each a balanced
+# ladder up and down that channel to the four crossings and a balanced H
+# along every crossing to the four tile slots. The tile clock gates hang on
+# the leaves of one copy. The other copy ends in tap buffers, one in each
+# slot of every crossing and one in each slot of the south strip, and every
+# top register and clock gate goes to its nearest tap. The tree builder then
+# builds only the local trees, below each gate and below free leaf buffers
+# that take the ungated registers in groups of a gate's size, so that both
+# kinds of leaf stand at the same level. After the tree, each leaf is
+# delayed up to the latest one (match_clock_leaves).
+
+source $::env(TOP_FLOW)/tile_branch.tcl
+
+# free registers a leaf buffer drives: the fanout of the merge stages'
+# gates, and no wider than a gate's own group, since a leaf over a whole
+# slot of crossing 3 (150 um) came 35 ps after the others
+set ::clock_leaf_size 40
+set ::clock_leaf_span_um 50.0
+set ::clock_leaf_cell BUFx4_ASAP7_75t_L
+# leaves a tap drives, and taps a slot drives: one tap with 21 leaves over
+# the strip had a 92 ps slew and its leaves 60 to 100 ps behind the rest,
+# and a slot net with eight taps put its strip taps 25 ps behind
+set ::clock_tap_size 8
+set ::clock_slot_taps 4
+
+# Leaves are matched to the latency that this share of them reach: a leaf
+# below it gets a chain of tile_clocks.tcl's delay cell. Leaves later than
+# the median by twice the tolerance are first moved up their branch
+# (at most three nets) to a net early enough: a gate over a wide port group
+# (235 registers from the ingress down to the south pins) reached 190 ps
+# past the median, the gates of 220 registers 50 to 100 ps, and upsizing
+# them gained nothing. Those that stay late are reported.
+set ::clock_match_share 0.95
+set ::clock_match_tolerance_ps 10
+set ::clock_match_passes 3
+set ::clock_move_levels 3
+
+proc ct_plan { } {
+  set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
+    --channel $::env(TILE_CHANNEL_MAX) --aspect $::env(CORE_ASPECT_RATIO)]
+  set block [ord::get_db_block]
+  set tile [lindex [tc_tiles $block] 0]
+  set box [[[$tile getMaster] findMTerm clk] getBBox]
+  set pin_x [tb_um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+
+  lassign [dict get $plan channel] channel_x channel_y
+  set column_x [dict get $plan column_x]
+  set row_y [dict get $plan row_y]
+  set ::ct_trunk_x [expr { [lindex $column_x 2] - $channel_x / 2 }]
+  set ::ct_crossing_y [lmap y $row_y { expr { $y - $channel_y / 2 } }]
+  set ::ct_slot_x [lmap x $column_x { expr { $x + $pin_x } }]
+  set ::ct_centre_y [expr { ([lindex $::ct_crossing_y 0] + [lindex $::ct_crossing_y end]) / 2 }]
+  set ::ct_strip_top [expr { [lindex $row_y 0] - $channel_y }]
+}
+
+# buffers along one axis from coordinate from to to, the other coordinate
+# fixed; returns the net at the end
+proc ct_run { prefix net from to axis fixed } {
+  if { $axis == "x" } {
+    return [lindex [tb_chain $prefix $net $from $fixed [list [list $to $fixed]]] 0]
+  }
+  return [lindex [tb_chain $prefix $net $fixed $from [list [list $fixed $to]]] 0]
+}
+
+# a balanced binary tree along one axis over sorted points, each split at the
+# middle of its span; returns the net at each point in order
+proc ct_line_tree { prefix net from points axis fixed } {
+  if { [llength $points] == 1 } {
+    return [list [ct_run $prefix $net $from [lindex $points 0] $axis $fixed]]
+  }
+  set middle [expr { ([lindex $points 0] + [lindex $points end]) / 2.0 }]
+  set node [ct_run $prefix $net $from $middle $axis $fixed]
+  set half [expr { [llength $points] / 2 }]
+  return [concat \
+    [ct_line_tree ${prefix}_0 $node $middle [lrange $points 0 [expr { $half - 1 }]] $axis $fixed] \
+    [ct_line_tree ${prefix}_1 $node $middle [lrange $points $half end] $axis $fixed]]
+}
+
+# ladder in the trunk channel, then an H along each crossing; returns the
+# slot nets as a dict of row and column
+proc ct_grid { prefix net } {
+  set crossings [ct_line_tree ${prefix}_y $net $::ct_centre_y $::ct_crossing_y y $::ct_trunk_x]
+  set slots [dict create]
+  foreach crossing $crossings row {0 1 2 3} y $::ct_crossing_y {
+    set nets [ct_line_tree ${prefix}_r$row $crossing $::ct_trunk_x $::ct_slot_x x $y]
+    foreach slot $nets column {0 1 2 3} {
+      dict set slots $row $column $slot
+    }
+  }
+  return $slots
+}
+
+proc ct_is_gate { iterm } {
+  return [string match ICG* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc ct_centre { inst } {
+  set box [$inst getBBox]
+  return [list [tb_um [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [tb_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+proc ct_nearest { value points } {
+  set best 0
+  set index 0
+  foreach point $points {
+    if { abs($point - $value) < abs([lindex $points $best] - $value) } {
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
+# the slot a sink belongs to: nearest column, and nearest crossing, the
+# south strip going with crossing 0
+proc ct_slot_of { x y } {
+  set column [ct_nearest $x $::ct_slot_x]
+  if { $y < $::ct_strip_top } {
+    return [list 0 $column]
+  }
+  return [list [ct_nearest $y $::ct_crossing_y] $column]
+}
+
+# groups of at most size sinks ({iterm x y}) and span um across, halved
+# along the longer side
+proc ct_bisect { sinks size span } {
+  if { [llength $sinks] <= 1 } {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= $size && max($width, $height) <= $span } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [ct_bisect [lrange $sorted 0 [expr { $half - 1 }]] $size $span] \
+    [ct_bisect [lrange $sorted $half end] $size $span]]
+}
+
+proc ct_centroid { sinks } {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr { $x + [lindex $sink 1] }]
+    set y [expr { $y + [lindex $sink 2] }]
+  }
+  return [list [expr { $x / [llength $sinks] }] [expr { $y / [llength $sinks] }]]
+}
+
+# a buffer of the given cell at the sinks' centroid, driving them; its input
+# is left open; returns the buffer
+proc ct_group_buffer { name cell sinks } {
+  set block [ord::get_db_block]
+  lassign [ct_centroid $sinks] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set out [odb::dbNet_create $block $name]
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [tb_dbu $x] [tb_dbu $y]
+  $buffer setPlacementStatus PLACED
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  return $buffer
+}
+
+proc build_clock_trunk { report } {
+  set block [ord::get_db_block]
+  ct_plan
+
+  # sinks by slot, the tile gates apart
+  set port_net [[$block findBTerm clk] getNet]
+  set tile_gates [lmap tile [tc_tiles $block] { tc_tile_gate $tile }]
+  set sinks [dict create]
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm getInst] in $tile_gates } {
+      continue
+    }
+    lassign [ct_centre [$iterm getInst]] x y
+    dict lappend sinks [ct_slot_of $x $y] [list $iterm $x $y]
+  }
+
+  # shared trunk from the pin to the centre of the crossings
+  set ::tile_branch_count 0
+  lassign [tb_clock_pin $block] pin_x pin_y
+  set root [tb_buffer clock_trunk_root $port_net $pin_x $pin_y]
+  set centre [lindex [tb_chain clock_trunk $root $pin_x $pin_y \
+    [list [list $::ct_trunk_x $pin_y] [list $::ct_trunk_x $::ct_centre_y]]] end]
+  set trunk_count $::tile_branch_count
+
+  # tile gates on one copy of the grid
+  set ::tile_branch_count 0
+  set ::tile_branch_removed 0
+  set tile_root [tb_buffer tile_branch_root $centre $::ct_trunk_x $::ct_centre_y]
+  set tile_slots [ct_grid tile_branch $tile_root]
+  foreach tile [tc_tiles $block] {
+    regexp {^u_tile_r([0-3])c([0-3])$} [$tile getName] -> row column
+    tb_attach [tc_tile_gate $tile] [dict get $tile_slots $row $column]
+  }
+  set tile_count $::tile_branch_count
+
+  # registers and gates on the other: free registers in leaves of a gate's
+  # size, then taps over groups of leaves in each slot
+  set ::tile_branch_count 0
+  set grid_root [tb_buffer clock_grid_root $centre $::ct_trunk_x $::ct_centre_y]
+  set slots [ct_grid clock_grid $grid_root]
+  set grid_count $::tile_branch_count
+  set clock_nets {}
+  set out [open $report w]
+  puts $out [format "trunk x %.1f um, crossings at y %s um, slots at x %s um" $::ct_trunk_x \
+    [join [lmap y $::ct_crossing_y { format %.1f $y }] { }] [join [lmap x $::ct_slot_x { format %.1f $x }] { }]]
+  puts $out [format "%-6s %6s %6s %6s %9s" slot gates leaves taps registers]
+  set leaf_count 0
+  set tap_count 0
+  foreach slot [lsort [dict keys $sinks]] {
+    lassign $slot row column
+    set name r${row}c${column}
+    set leaves {}
+    set free {}
+    set registers 0
+    foreach sink [dict get $sinks $slot] {
+      set iterm [lindex $sink 0]
+      if { [ct_is_gate $iterm] } {
+        lappend leaves $sink
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        lappend clock_nets [$gated getName]
+        incr registers [expr { [$gated getITermCount] - 1 }]
+      } else {
+        lappend free $sink
+        incr registers
+      }
+    }
+    set gates [llength $leaves]
+    set index 0
+    foreach group [ct_bisect $free $::clock_leaf_size $::clock_leaf_span_um] {
+      set leaf [ct_group_buffer clock_leaf_${name}_[incr index] $::clock_leaf_cell $group]
+      lappend clock_nets [[[$leaf findITerm Y] getNet] getName]
+      lappend leaves [concat [list [$leaf findITerm A]] [ct_centre $leaf]]
+    }
+    incr leaf_count $index
+    set taps 0
+    set count [expr { min($::clock_slot_taps, int(ceil([llength $leaves] / double($::clock_tap_size)))) }]
+    set size [expr { int(ceil([llength $leaves] / double($count))) }]
+    foreach group [ct_bisect $leaves $size 1e9] {
+      set tap [ct_group_buffer clock_tap_${name}_[incr taps] $::tile_branch_cell $group]
+      [$tap findITerm A] connect [dict get $slots $row $column]
+    }
+    incr tap_count $taps
+    puts $out [format "%-6s %6d %6d %6d %9d" $name $gates $index $taps $registers]
+  }
+  puts $out "buffers ($::tile_branch_cell): trunk $trunk_count, tile grid $tile_count,\
+register grid $grid_count, taps $tap_count; $leaf_count free leaves ($::clock_leaf_cell)"
+  close $out
+
+  # the tree builder builds below the leaves only
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $clock_nets]}"
+  utl::info FLW 961 [format "clock_trunk: %d trunk, %d tile and %d register grid buffers, %d taps,\
+%d leaf nets for the tree builder" $trunk_count $tile_count $grid_count $tap_count [llength $clock_nets]]
+}
+
+# --- leaf matching after the tree ------------------------------------------------
+
+# the leaf above a register: the first gate or free leaf buffer up its clock
+proc ct_leaf_of { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net != "NULL" && [$net getBTermCount] == 0 } {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] || [string match clock_leaf_* [$driver getName]] } {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc ct_is_register { inst } {
+  return [cell_matches [[$inst getMaster] getName] {SDF* DFF* DLL*}]
+}
+
+proc ct_input { leaf } {
+  set input [$leaf findITerm A]
+  if { $input == "NULL" } {
+    set input [$leaf findITerm CLK]
+  }
+  return $input
+}
+
+# mean latency of each leaf's registers at the slow corner, the tiles' gates
+# apart
+proc ct_leaf_means { block } {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set sums [dict create]
+  foreach inst [$block getInsts] {
+    if { ![ct_is_register $inst] } {
+      continue
+    }
+    set leaf [ct_leaf_of $inst]
+    if { $leaf == "" || [string match u_cg/* [$leaf getName]] } {
+      continue
+    }
+    dict lappend sums $leaf [tc_arrival_ps $inst CLK]
+  }
+  return [dict map {leaf values} $sums {
+    expr { [tcl::mathop::+ {*}$values] / [llength $values] }
+  }]
+}
+
+# the match cells ahead of a leaf, nearest first
+proc ct_chain { leaf } {
+  set chain {}
+  set net [[ct_input $leaf] getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match clock_match_* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc ct_add_delay { leaf count } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::tile_clock_delay_cell]
+  set input [ct_input $leaf]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$leaf getLocation] x y
+  for { set i 0 } { $i < $count } { incr i } {
+    set name clock_match_[incr ::clock_match_index]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $input connect $net
+}
+
+# takes up to count match cells out from the leaf end of its chain; returns
+# how many went
+proc ct_remove_delay { leaf count } {
+  set removed 0
+  set input [ct_input $leaf]
+  foreach cell [lrange [ct_chain $leaf] 0 [expr { $count - 1 }]] {
+    set out [$input getNet]
+    set above [[$cell findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+    $input connect $above
+    incr removed
+  }
+  return $removed
+}
+
+# a late leaf moves up its branch to the first net early enough by late ps,
+# at most the given number of nets and never onto the trunk; returns the
+# nets moved
+proc ct_move_up { leaf late levels } {
+  set input [ct_input $leaf]
+  set need [expr { [tc_arrival_ps $leaf [[$input getMTerm] getName]] - $late }]
+  set net [$input getNet]
+  set moved 0
+  while { $moved < $levels } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![string match clock_grid* [$driver getName]] && ![string match clock_tap_* [$driver getName]] } {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    set source [[$above getFirstOutput] getInst]
+    if { ![string match clock_grid* [$source getName]] } {
+      break
+    }
+    set net $above
+    incr moved
+    if { [tc_arrival_ps $source Y] <= $need } {
+      break
+    }
+  }
+  if { $moved > 0 } {
+    $input disconnect
+    $input connect $net
+  }
+  return $moved
+}
+
+proc ct_percentile { values share } {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr { int(round($share * ([llength $sorted] - 1))) }]]
+}
+
+# A register more than twice the tolerance before the target, at the near
+# end of a wide leaf (three ingress port registers came 35 ps before the
+# rest), gets a chain of its own; returns how many
+proc ct_trim_registers { block target step } {
+  set trimmed 0
+  foreach inst [$block getInsts] {
+    if { ![ct_is_register $inst] } {
+      continue
+    }
+    set leaf [ct_leaf_of $inst]
+    if { $leaf == "" || [string match u_cg/* [$leaf getName]] } {
+      continue
+    }
+    set short [expr { $target - [tc_arrival_ps $inst CLK] }]
+    if { $short > 2 * $::clock_match_tolerance_ps } {
+      ct_add_delay $inst [expr { max(1, int(round($short / $step))) }]
+      incr trimmed
+    }
+  }
+  detailed_placement
+  return $trimmed
+}
+
+# Late leaves are moved up first. The target is then set once; each pass
+# adds or takes out match cells by the step seen so far (the nominal one at
+# first), and later passes correct what the chains' loads and legalization
+# added.
+proc match_clock_leaves { report } {
+  set block [ord::get_db_block]
+  set ::clock_match_index 0
+  set out [open $report w]
+  set means [ct_leaf_means $block]
+  set values [dict values $means]
+  set median [ct_percentile $values 0.5]
+  puts $out [format "before: %d leaves, means %.1f to %.1f ps, median %.1f ps" \
+    [dict size $means] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $median]
+  set moved 0
+  foreach leaf [dict keys $means] {
+    set late [expr { [dict get $means $leaf] - $median }]
+    if { $late > 2 * $::clock_match_tolerance_ps } {
+      set levels [ct_move_up $leaf $late $::clock_move_levels]
+      if { $levels > 0 } {
+        puts $out [format "  %-56s %+6.1f ps, moved up %d" [$leaf getName] $late $levels]
+        incr moved
+      }
+    }
+  }
+  detailed_placement
+  set means [ct_leaf_means $block]
+  set values [dict values $means]
+  set target [ct_percentile $values $::clock_match_share]
+  set step $::tile_clock_delay_step_ps
+  puts $out [format "%d late leaves moved up: means %.1f to %.1f ps; target %.1f ps (%.0f%% of the leaves)" \
+    $moved [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target \
+    [expr { 100 * $::clock_match_share }]]
+  for { set pass 1 } { $pass <= $::clock_match_passes } { incr pass } {
+    set added 0
+    set removed 0
+    set counts [dict create]
+    foreach leaf [dict keys $means] {
+      set short [expr { $target - [dict get $means $leaf] }]
+      set chain [llength [ct_chain $leaf]]
+      dict set counts $leaf $chain
+      if { $short > $::clock_match_tolerance_ps } {
+        set count [expr { max(1, int(round($short / $step))) }]
+        ct_add_delay $leaf $count
+        incr added $count
+      } elseif { $short < -$::clock_match_tolerance_ps && $chain > 0 } {
+        incr removed [ct_remove_delay $leaf [expr { max(1, int(round(-$short / $step))) }]]
+      }
+    }
+    detailed_placement
+    set before $means
+    set means [ct_leaf_means $block]
+    set values [dict values $means]
+
+    # the step as these chains show it
+    set gained 0.0
+    set cells 0
+    foreach leaf [dict keys $means] {
+      set change [expr { [llength [ct_chain $leaf]] - [dict get $counts $leaf] }]
+      if { $change > 0 } {
+        set gained [expr { $gained + [dict get $means $leaf] - [dict get $before $leaf] }]
+        incr cells $change
+      }
+    }
+    if { $cells > 0 && $gained > 0 } {
+      set step [expr { $gained / $cells }]
+    }
+    puts $out [format "pass %d: %d cells added, %d taken out; means %.1f to %.1f ps, step %.1f ps" \
+      $pass $added $removed [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $step]
+  }
+  set trimmed [ct_trim_registers $block $target $step]
+  puts $out "registers trimmed on their own: $trimmed"
+
+  set total 0
+  set rows {}
+  foreach leaf [dict keys $means] {
+    set chain [llength [ct_chain $leaf]]
+    incr total $chain
+    lappend rows [list [$leaf getName] [[$leaf getMaster] getName] [dict get $means $leaf] $chain]
+  }
+  puts $out [format "result: leaf means %.1f to %.1f ps, %d match cells (%s)" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $total $::tile_clock_delay_cell]
+  foreach row [lsort -index 0 $rows] {
+    puts $out [format "  %-56s %-20s %7.1f ps  %2d cells" {*}$row]
+  }
+  close $out
+  utl::info FLW 962 [format "clock_trunk: leaf means %.1f to %.1f ps, %d late leaves moved up,\
+%d match cells" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $moved $total]
+}
