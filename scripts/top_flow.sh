@@ -8,7 +8,8 @@
 #   scripts/top_flow.sh place       global placement, repair of slew, load and fanout,
 #                                   legalization
 #   scripts/top_flow.sh report      pin order, slack, paths, utilization, Vt mix, picture
-#   scripts/top_flow.sh cts         clock tree, tile clock balance, timing repair
+#   scripts/top_flow.sh cts         clock trunk and tree, leaf and tile clock balance,
+#                                   timing repair, clock report and picture
 #   scripts/top_flow.sh grt         global route to M7, congestion map and report
 #   scripts/top_flow.sh route       detailed route and fill cells
 #   scripts/top_flow.sh finish      final report, GDS
@@ -114,8 +115,13 @@ run_report() {
   QT_QPA_PLATFORM=offscreen run_make run RUN_SCRIPT="$root/flow/top/$1" RUN_LOG_NAME_STEM="$2"
 }
 
+# the clock report and picture of the tree stage's database
 stage_cts() {
+  local reports=$build/reports/asap7/rast_top/base
   run_make cts
+  run_report report_clock.tcl 4_report_clock
+  run_report clock_picture.tcl 4_clock_picture
+  convert "$reports/4_top_clock.svg" "$reports/4_top_clock.png"
 }
 
 # the report and congestion map also after a failed route (congestion left),
@@ -151,5 +157,5 @@ case $stage in
   finish) stage_finish ;;
   all) stage_place && stage_report ;;
   clean) rm -rf "$build" ;;
-  *) sed -n '2,22p' "$0" >&2; exit 2 ;;
+  *) sed -n '2,23p' "$0" >&2; exit 2 ;;
 esac

@@ -1,0 +1,76 @@
+# picture of the clock distribution after the tree stage, as SVG: tiles, the
+# trunk and register grid, the tile gates' grid, taps to leaves, and each
+# leaf's first level, drawn from driver to load
+
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set block [ord::get_db_block]
+set unit [expr { double([$block getDbUnitsPerMicron]) }]
+set die [$block getDieArea]
+set scale 1.2
+set height [expr { [$die dy] / $unit }]
+
+proc picture_point { inst } {
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::unit * $::scale }]
+  set y [expr { ($::height - ([$box yMin] + [$box yMax]) / 2.0 / $::unit) * $::scale }]
+  return [list $x $y]
+}
+
+# the kind of a clock net by its driver's name: trunk and register grid,
+# tile grid, tap, leaf (gate or free leaf buffer), or none
+proc picture_kind { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return ""
+  }
+  set inst [$driver getInst]
+  set name [$inst getName]
+  switch -glob -- $name {
+    clock_trunk* - clock_grid* - tile_branch_register_delay* { return trunk }
+    tile_branch* - tile_clock_delay* { return tile }
+    clock_tap_* { return tap }
+    clock_leaf_* { return leaf }
+  }
+  if { [string match ICG* [[$inst getMaster] getName]] && ![string match u_cg/* $name] } {
+    return leaf
+  }
+  return ""
+}
+
+set colours {trunk "#c0392b" tile "#2563eb" tap "#16a34a" leaf "#9ca3af"}
+set widths {trunk 2.0 tile 2.0 tap 1.2 leaf 0.5}
+set out [open $::env(REPORTS_DIR)/4_top_clock.svg w]
+puts $out [format {<svg xmlns="http://www.w3.org/2000/svg" width="%d" height="%d">} \
+  [expr { round([$die dx] / $unit * $scale) }] [expr { round($height * $scale) }]]
+puts $out {<rect width="100%" height="100%" fill="white"/>}
+
+# tiles
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $out [format {<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="#f3f4f6" stroke="#6b7280"/>} \
+    [expr { [$box xMin] / $unit * $scale }] [expr { ($height - [$box yMax] / $unit) * $scale }] \
+    [expr { [$box getDX] / $unit * $scale }] [expr { [$box getDY] / $unit * $scale }]]
+}
+
+# nets, leaves first so that the grids stay on top
+foreach kind {leaf tap tile trunk} {
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [picture_kind $net] != $kind } {
+      continue
+    }
+    lassign [picture_point [[$net getFirstOutput] getInst]] x0 y0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      lassign [picture_point [$iterm getInst]] x1 y1
+      puts $out [format {<line x1="%.1f" y1="%.1f" x2="%.1f" y2="%.1f" stroke="%s" stroke-width="%.1f"/>} \
+        $x0 $y0 $x1 $y1 [dict get $colours $kind] [dict get $widths $kind]]
+    }
+  }
+}
+puts $out "</svg>"
+close $out
