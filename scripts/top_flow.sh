@@ -10,6 +10,8 @@
 #   scripts/top_flow.sh report      pin order, slack, paths, utilization, Vt mix, picture
 #   scripts/top_flow.sh cts         clock trunk and tree, leaf and tile clock balance,
 #                                   timing repair, clock report and picture
+#   scripts/top_flow.sh cts-adopt   the same on a placement copied into the build
+#                                   folder, the stages before it taken as they are
 #   scripts/top_flow.sh grt         global route to M7, congestion map and report
 #   scripts/top_flow.sh route       detailed route and fill cells
 #   scripts/top_flow.sh finish      final report, GDS
@@ -116,12 +118,24 @@ run_report() {
 }
 
 # the clock report and picture of the tree stage's database
-stage_cts() {
+report_cts() {
   local reports=$build/reports/asap7/rast_top/base
-  run_make cts
   run_report report_clock.tcl 4_report_clock
   run_report clock_picture.tcl 4_clock_picture
   convert "$reports/4_top_clock.svg" "$reports/4_top_clock.png"
+}
+
+stage_cts() {
+  run_make cts
+  report_cts
+}
+
+# the tree stage alone on a placement copied in from another run's build
+# folder: make would otherwise redo synthesis, since the copy's sources
+# are older than the worktree's
+stage_cts_adopt() {
+  run_make do-cts
+  report_cts
 }
 
 # the report and congestion map also after a failed route (congestion left),
@@ -152,10 +166,11 @@ case $stage in
   place) stage_place ;;
   report) stage_report ;;
   cts) stage_cts ;;
+  cts-adopt) stage_cts_adopt ;;
   grt) stage_grt ;;
   route) stage_route ;;
   finish) stage_finish ;;
   all) stage_place && stage_report ;;
   clean) rm -rf "$build" ;;
-  *) sed -n '2,23p' "$0" >&2; exit 2 ;;
+  *) sed -n '2,25p' "$0" >&2; exit 2 ;;
 esac
