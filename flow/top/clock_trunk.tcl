@@ -43,7 +43,7 @@ set ::clock_move_levels 3
 
 proc ct_plan { } {
   set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
-    --channel $::env(TILE_CHANNEL_MAX) --aspect $::env(CORE_ASPECT_RATIO)]
+    --channel $::env(TILE_CHANNEL_MAX) --aspect $::env(TOP_CORE_ASPECT)]
   set block [ord::get_db_block]
   set tile [lindex [tc_tiles $block] 0]
   set box [[[$tile getMaster] findMTerm clk] getBBox]

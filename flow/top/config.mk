@@ -48,6 +48,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan: 4 tiles and 5 channels wide, CORE_ASPECT_RATIO (height over width) high
 export CORE_ASPECT_RATIO = 1.3
+# the same for the clock trunk's outline call: the flow erases
+# CORE_ASPECT_RATIO in the stages after the floorplan
+export TOP_CORE_ASPECT = $(CORE_ASPECT_RATIO)
 export TILE_CHANNEL_MAX = 10
 TOP_OUTLINE = python3 $(TOP_FLOW)/outline.py --lef $(TILE_LEF) \
               --channel $(TILE_CHANNEL_MAX) --aspect $(CORE_ASPECT_RATIO)
