@@ -122,7 +122,7 @@ report_cts() {
   local reports=$build/reports/asap7/rast_top/base
   run_report report_clock.tcl 4_report_clock
   run_report clock_picture.tcl 4_clock_picture
-  convert "$reports/4_top_clock.svg" "$reports/4_top_clock.png"
+  convert "mvg:$reports/4_top_clock.mvg" "$reports/4_top_clock.png"
 }
 
 stage_cts() {

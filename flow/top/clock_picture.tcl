@@ -1,4 +1,5 @@
-# picture of the clock distribution after the tree stage, as SVG: tiles, the
+# picture of the clock distribution after the tree stage, as ImageMagick's
+# vector format (its SVG reader draws every line black): tiles, the
 # trunk and register grid, the tile gates' grid, taps to leaves, and each
 # leaf's first level, drawn from driver to load
 
@@ -39,10 +40,10 @@ proc picture_kind { net } {
 
 set colours {trunk "#c0392b" tile "#2563eb" tap "#16a34a" leaf "#9ca3af"}
 set widths {trunk 2.0 tile 2.0 tap 1.2 leaf 0.5}
-set out [open $::env(REPORTS_DIR)/4_top_clock.svg w]
-puts $out [format {<svg xmlns="http://www.w3.org/2000/svg" width="%d" height="%d">} \
-  [expr { round([$die dx] / $unit * $scale) }] [expr { round($height * $scale) }]]
-puts $out {<rect width="100%" height="100%" fill="white"/>}
+set out [open $::env(REPORTS_DIR)/4_top_clock.mvg w]
+puts $out [format "viewbox 0 0 %d %d" [expr { round([$die dx] / $unit * $scale) }] \
+  [expr { round($height * $scale) }]]
+puts $out "fill white\nrectangle 0,0 [expr { round([$die dx] / $unit * $scale) }],[expr { round($height * $scale) }]"
 
 # tiles
 foreach inst [$block getInsts] {
@@ -50,13 +51,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  puts $out [format {<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="#f3f4f6" stroke="#6b7280"/>} \
+  puts $out [format "fill '#f3f4f6' stroke '#6b7280' stroke-width 1 rectangle %.1f,%.1f %.1f,%.1f" \
     [expr { [$box xMin] / $unit * $scale }] [expr { ($height - [$box yMax] / $unit) * $scale }] \
-    [expr { [$box getDX] / $unit * $scale }] [expr { [$box getDY] / $unit * $scale }]]
+    [expr { [$box xMax] / $unit * $scale }] [expr { ($height - [$box yMin] / $unit) * $scale }]]
 }
 
 # nets, leaves first so that the grids stay on top
+puts $out "fill none"
 foreach kind {leaf tap tile trunk} {
+  puts $out "stroke '[dict get $colours $kind]' stroke-width [dict get $widths $kind]"
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" || [picture_kind $net] != $kind } {
       continue
@@ -67,10 +70,8 @@ foreach kind {leaf tap tile trunk} {
         continue
       }
       lassign [picture_point [$iterm getInst]] x1 y1
-      puts $out [format {<line x1="%.1f" y1="%.1f" x2="%.1f" y2="%.1f" stroke="%s" stroke-width="%.1f"/>} \
-        $x0 $y0 $x1 $y1 [dict get $colours $kind] [dict get $widths $kind]]
+      puts $out [format "line %.1f,%.1f %.1f,%.1f" $x0 $y0 $x1 $y1]
     }
   }
 }
-puts $out "</svg>"
 close $out
