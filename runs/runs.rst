@@ -91,6 +91,9 @@ p12g   rast_top    2f98e2b     global route     -722.5     -278.5         -201.0
 p11g   rast_top    c2cfb45-    clock tree       -251.2     -102.7         -175.6 FF  n/a       n/a      tile gates detached,
                                                                                                         ICGx4 on the branch;
                                                                                                         hop +244.7 ps
+p13    rast_top    9f0598e     clock tree       -144.6     -330.1         +9.7 FF    n/a       n/a      p12's placement; drawn
+                                                                                                        trunk, registers 43.4 ps
+                                                                                                        apart, 1,862 hold buffers
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
