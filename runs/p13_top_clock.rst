@@ -133,6 +133,41 @@ Picture: ``runs/pictures/top_clock_p13.png`` (trunk and register grid red,
 tile gates' grid blue, taps green, leaves grey; lines run from driver to
 load). The long red lines are leaves moved up onto grid nets.
 
+Global route of p13 (p13g)
+--------------------------
+
+The project's step (``scripts/top_flow.sh grt``, 10 overflow rounds) on
+p13's database, at 12ea225 (the flow as at 9f0598e). It ends with no
+overflow on any layer (979 in p12g). On global-route parasitics, from
+``5_top_grt_summary.txt``, ``5_tile_clocks.txt``, ``5_tile_hops.txt`` and
+``flow/top/report_clock.tcl`` run in a scratch session with
+``estimate_parasitics -global_routing`` on ``5_1_grt.odb``:
+
+=====================================  =============  =============
+Figure (global-route parasitics)       p12g           p13g
+=====================================  =============  =============
+overflow                               979            0
+all top registers, SS                  n/r            1,016.4 to
+                                                      1,103.9 ps (87.4)
+registers on port paths, SS            n/r            81.7 ps
+worst tile offset                      82.0 ps        43.1 ps
+clock pin slew at TT, worst            n/r            77.4 ps, 4 over
+falling-edge hop, least margin         +140.3 ps      +393.8 ps
+worst setup, SS                        -722.5 ps      -301.6 ps
+worst hold, FF                         -201.0 ps      -15.1 ps
+setup TNS, SS                          -278.5 ns      -508.2 ns
+=====================================  =============  =============
+
+The registers' 5th to 95th percentiles lie 40.5 ps apart; the ends are
+channel output registers, ``u_merge_c2/u_chan_out`` early (1,016.4 ps) and
+``u_merge_c0/u_chan_out`` late (1,098.2 ps), leaves whose wires the
+matching balanced by delay cells on the M5 estimate. The worst setup path
+is ``u_bind/tile_enable[12]`` to the enable of tile r3c0's clock gate
+(-301.6 ps): the tile gates lead the top's registers by the tile's
+insertion, and their enables come from top registers. Then come the last
+stage's paths into the tiles (-265.5 ps). Congestion map:
+``runs/pictures/top_congestion_p13g.png``.
+
 What failed or was not checked
 ------------------------------
 
@@ -158,4 +193,4 @@ What failed or was not checked
   old chain hops' buffers by the scan re-stitch, which takes out every
   buffer left without a load.
 - The 1,645 delay cells of the matching add clock power, not estimated.
-- Not taken to global or detailed route in this record.
+- Not routed in detail; the global route's timing was not repaired.

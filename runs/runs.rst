@@ -94,6 +94,8 @@ p11g   rast_top    c2cfb45-    clock tree       -251.2     -102.7         -175.6
 p13    rast_top    9f0598e     clock tree       -144.6     -330.1         +9.7 FF    n/a       n/a      p12's placement; drawn
                                                                                                         trunk, registers 43.4 ps
                                                                                                         apart, 1,862 hold buffers
+p13g   rast_top    12ea225     global route     -301.6     -508.2         -15.1 FF   0         n/r      tile offset 43.1 ps;
+                                                                                                        registers 87.4 ps apart
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
