@@ -1,7 +1,5 @@
-# picture of the clock distribution after the tree stage, as ImageMagick's
-# vector format (its SVG reader draws every line black): tiles, the
-# trunk and register grid, the tile gates' grid, taps to leaves, and each
-# leaf's first level, drawn from driver to load
+# clock picture of the tree stage, in ImageMagick's vector format because
+# its SVG reader draws every line black
 
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set block [ord::get_db_block]

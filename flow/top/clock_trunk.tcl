@@ -1,45 +1,18 @@
-# rast_top clock distribution drawn from the outline (TOP_CLOCK_TRUNK = 1).
-#
-# The tree builder's whole-block tree spread the top's unit means from 989 to
-# 1,387 ps (run p11c): gated branches ended three buffer levels below their
-# gates, and single hops of up to 212 ps crossed the tiles. Here the trunk
-# runs from the clk pin up the middle column channel to the centre of the
-# crossings. There it splits into two copies of one grid, each a balanced
-# ladder up and down that channel to the four crossings and a balanced H
-# along every crossing to the four tile slots. The tile clock gates hang on
-# the leaves of one copy. The other copy ends in tap buffers, one in each
-# slot of every crossing and one in each slot of the south strip, and every
-# top register and clock gate goes to its nearest tap. The tree builder then
-# builds only the local trees, below each gate and below free leaf buffers
-# that take the ungated registers in groups of a gate's size, so that both
-# kinds of leaf stand at the same level. After the tree, each leaf is
-# delayed up to the latest one (match_clock_leaves).
+# the tree builder's whole-block tree spread the top's unit means from 989
+# to 1,387 ps (run p11c), so here it builds only below the leaves, and the
+# trunk and grids above them are drawn from the outline
 
 source $::env(TOP_FLOW)/tile_branch.tcl
 
-# free registers a leaf buffer drives: the fanout of the merge stages'
-# gates, and no wider than a gate's own group, since a leaf over a whole
-# slot of crossing 3 (150 um) came 35 ps after the others
-set ::clock_leaf_size 40
-set ::clock_leaf_span_um 50.0
-set ::clock_leaf_cell BUFx4_ASAP7_75t_L
-# leaves a tap drives, and taps a slot drives: one tap with 21 leaves over
-# the strip had a 92 ps slew and its leaves 60 to 100 ps behind the rest,
-# and a slot net with eight taps put its strip taps 25 ps behind
-set ::clock_tap_size 8
-set ::clock_slot_taps 4
-
-# Leaves are matched to the latency that this share of them reach: a leaf
-# below it gets a chain of tile_clocks.tcl's delay cell. Leaves later than
-# the median by twice the tolerance are first moved up their branch
-# (at most three nets) to a net early enough: a gate over a wide port group
-# (235 registers from the ingress down to the south pins) reached 190 ps
-# past the median, the gates of 220 registers 50 to 100 ps, and upsizing
-# them gained nothing. Those that stay late are reported.
-set ::clock_match_share 0.95
-set ::clock_match_tolerance_ps 10
-set ::clock_match_passes 3
-set ::clock_move_levels 3
+set ::clock_leaf_size $::env(TOP_CLOCK_LEAF_SIZE)
+set ::clock_leaf_span_um $::env(TOP_CLOCK_LEAF_SPAN_UM)
+set ::clock_leaf_cell $::env(TOP_CLOCK_LEAF_CELL)
+set ::clock_tap_size $::env(TOP_CLOCK_TAP_SIZE)
+set ::clock_slot_taps $::env(TOP_CLOCK_SLOT_TAPS)
+set ::clock_match_share $::env(TOP_CLOCK_MATCH_SHARE)
+set ::clock_match_tolerance_ps $::env(TOP_CLOCK_MATCH_TOLERANCE_PS)
+set ::clock_match_passes $::env(TOP_CLOCK_MATCH_PASSES)
+set ::clock_move_levels $::env(TOP_CLOCK_MOVE_LEVELS)
 
 proc ct_plan { } {
   set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
@@ -59,8 +32,7 @@ proc ct_plan { } {
   set ::ct_strip_top [expr { [lindex $row_y 0] - $channel_y }]
 }
 
-# buffers along one axis from coordinate from to to, the other coordinate
-# fixed; returns the net at the end
+# buffers along one axis, the other coordinate fixed
 proc ct_run { prefix net from to axis fixed } {
   if { $axis == "x" } {
     return [lindex [tb_chain $prefix $net $from $fixed [list [list $to $fixed]]] 0]
@@ -68,8 +40,7 @@ proc ct_run { prefix net from to axis fixed } {
   return [lindex [tb_chain $prefix $net $fixed $from [list [list $fixed $to]]] 0]
 }
 
-# a balanced binary tree along one axis over sorted points, each split at the
-# middle of its span; returns the net at each point in order
+# balanced line tree over sorted points
 proc ct_line_tree { prefix net from points axis fixed } {
   if { [llength $points] == 1 } {
     return [list [ct_run $prefix $net $from [lindex $points 0] $axis $fixed]]
@@ -82,8 +53,7 @@ proc ct_line_tree { prefix net from points axis fixed } {
     [ct_line_tree ${prefix}_1 $node $middle [lrange $points $half end] $axis $fixed]]
 }
 
-# ladder in the trunk channel, then an H along each crossing; returns the
-# slot nets as a dict of row and column
+# ladder, then an H along each crossing
 proc ct_grid { prefix net } {
   set crossings [ct_line_tree ${prefix}_y $net $::ct_centre_y $::ct_crossing_y y $::ct_trunk_x]
   set slots [dict create]
@@ -128,8 +98,7 @@ proc ct_slot_of { x y } {
   return [list [ct_nearest $y $::ct_crossing_y] $column]
 }
 
-# groups of at most size sinks ({iterm x y}) and span um across, halved
-# along the longer side
+# groups by halving the longer side
 proc ct_bisect { sinks size span } {
   if { [llength $sinks] <= 1 } {
     return [list $sinks]
@@ -158,8 +127,7 @@ proc ct_centroid { sinks } {
   return [list [expr { $x / [llength $sinks] }] [expr { $y / [llength $sinks] }]]
 }
 
-# a buffer of the given cell at the sinks' centroid, driving them; its input
-# is left open; returns the buffer
+# buffer at the group's centroid, input open
 proc ct_group_buffer { name cell sinks } {
   set block [ord::get_db_block]
   lassign [ct_centroid $sinks] x y
@@ -271,9 +239,9 @@ register grid $grid_count, taps $tap_count; $leaf_count free leaves ($::clock_le
 %d leaf nets for the tree builder" $trunk_count $tile_count $grid_count $tap_count [llength $clock_nets]]
 }
 
-# --- leaf matching after the tree ------------------------------------------------
+# leaf matching after the tree
 
-# the leaf above a register: the first gate or free leaf buffer up its clock
+# gate or free leaf above a register
 proc ct_leaf_of { inst } {
   set net [[$inst findITerm CLK] getNet]
   while { $net != "NULL" && [$net getBTermCount] == 0 } {
@@ -299,8 +267,7 @@ proc ct_input { leaf } {
   return $input
 }
 
-# mean latency of each leaf's registers at the slow corner, the tiles' gates
-# apart
+# leaf mean latency, slow corner
 proc ct_leaf_means { block } {
   estimate_parasitics -placement
   sta::worst_slack -max
@@ -320,7 +287,7 @@ proc ct_leaf_means { block } {
   }]
 }
 
-# the match cells ahead of a leaf, nearest first
+# match cells ahead of a leaf
 proc ct_chain { leaf } {
   set chain {}
   set net [[ct_input $leaf] getNet]
@@ -336,27 +303,18 @@ proc ct_chain { leaf } {
 }
 
 proc ct_add_delay { leaf count } {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::tile_clock_delay_cell]
   set input [ct_input $leaf]
   set net [$input getNet]
   $input disconnect
   lassign [$leaf getLocation] x y
+  set names {}
   for { set i 0 } { $i < $count } { incr i } {
-    set name clock_match_[incr ::clock_match_index]
-    set buffer [odb::dbInst_create $block $master $name]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_y]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lappend names clock_match_[incr ::clock_match_index]
   }
-  $input connect $net
+  $input connect [tc_delay_chain $net $names $x $y]
 }
 
-# takes up to count match cells out from the leaf end of its chain; returns
-# how many went
+# match cells taken out, leaf end first
 proc ct_remove_delay { leaf count } {
   set removed 0
   set input [ct_input $leaf]
@@ -372,9 +330,7 @@ proc ct_remove_delay { leaf count } {
   return $removed
 }
 
-# a late leaf moves up its branch to the first net early enough by late ps,
-# at most the given number of nets and never onto the trunk; returns the
-# nets moved
+# a late leaf moves up the register grid, never onto the trunk
 proc ct_move_up { leaf late levels } {
   set input [ct_input $leaf]
   set need [expr { [tc_arrival_ps $leaf [[$input getMTerm] getName]] - $late }]
@@ -408,9 +364,9 @@ proc ct_percentile { values share } {
   return [lindex $sorted [expr { int(round($share * ([llength $sorted] - 1))) }]]
 }
 
-# A register more than twice the tolerance before the target, at the near
-# end of a wide leaf (three ingress port registers came 35 ps before the
-# rest), gets a chain of its own; returns how many
+# a register more than twice the tolerance before the target gets a chain
+# of its own: three ingress port registers at the near end of a wide leaf
+# came 35 ps before the rest
 proc ct_trim_registers { block target step } {
   set trimmed 0
   foreach inst [$block getInsts] {
@@ -431,10 +387,9 @@ proc ct_trim_registers { block target step } {
   return $trimmed
 }
 
-# Late leaves are moved up first. The target is then set once; each pass
-# adds or takes out match cells by the step seen so far (the nominal one at
-# first), and later passes correct what the chains' loads and legalization
-# added.
+# the target is set once, after the moves; each pass adds or takes out
+# cells by the step the last pass showed, since the chains' own loads and
+# legalization change it
 proc match_clock_leaves { report } {
   set block [ord::get_db_block]
   set ::clock_match_index 0

@@ -101,12 +101,34 @@ export TOP_TILE_CLOCK_LEAD_PS = 0
 # registers then aligned with the top's register mean; the lead above
 # applies only without it (0)
 export TOP_TILE_CLOCK_BRANCH = 1
-# A trunk drawn from the outline (1, flow/top/clock_trunk.tcl) in place of
+# a trunk drawn from the outline (1, flow/top/clock_trunk.tcl) in place of
 # the tree builder's whole-block tree, which spread the top's unit means
 # from 989 to 1,387 ps (run p11c) and left hold repair at its cap (run
 # p11g): the tree builder only builds below the gates and free leaves, and
 # the tile gates take a copy of the register grid
 export TOP_CLOCK_TRUNK = 1
+# free registers a leaf buffer takes: the fanout of the merge stages' gates,
+# and no wider than a gate's own group, since a leaf over a whole slot of
+# crossing 3 (150 um) came 35 ps after the others (scratch session on p12's
+# placement)
+export TOP_CLOCK_LEAF_SIZE = 40
+export TOP_CLOCK_LEAF_SPAN_UM = 50
+export TOP_CLOCK_LEAF_CELL = BUFx4_ASAP7_75t_L
+# leaves a tap drives and taps a slot drives: one tap with 21 leaves over the
+# strip had a 92 ps slew and its leaves came 60 to 100 ps behind the rest,
+# and a slot net with eight taps put its strip taps 25 ps behind
+export TOP_CLOCK_TAP_SIZE = 8
+export TOP_CLOCK_SLOT_TAPS = 4
+# leaf matching after the tree: leaves later than the median by twice the
+# tolerance move up at most this many grid nets (the gates of 220 to 235
+# registers came 50 to 190 ps late, and upsizing them gained nothing), and
+# every leaf below the latency that this share of leaves reach gets delay
+# cells; the share leaves out the latest few, which would otherwise set a
+# target that every other leaf must be delayed to
+export TOP_CLOCK_MATCH_SHARE = 0.95
+export TOP_CLOCK_MATCH_TOLERANCE_PS = 10
+export TOP_CLOCK_MATCH_PASSES = 3
+export TOP_CLOCK_MOVE_LEVELS = 3
 # The tree builder does not count the insertion below clock gates
 # (-no_insertion_delay): with the tiles on the tree it padded the top's
 # register tree to the tile's own insertion (run p10b: 580 ps), and with the

@@ -25,7 +25,7 @@ proc open_fences { } {
   utl::info FLW 891 "cts_pre: $count fences opened to other cells"
 }
 
-# The legalizer keeps every cell outside a group out of the fences, inclusive
+# the legalizer keeps every cell outside a group out of the fences, inclusive
 # or not: a clock buffer put in an empty part of crossing 1 went 73 um along
 # it to the next column channel. So each cell new in this stage that stands
 # in a fence joins that fence's group before legalization. Older cells stay

@@ -1,6 +1,5 @@
-# rast_top clock report after the tree stage: latency spread of the top's
-# registers and of those on port paths at the slow corner, clock pin slew at
-# the typical corner, both on placement parasitics, into 4_top_clock.txt
+# clock report of the tree stage; clock pin slew is judged at the typical
+# corner, latency at the slow one
 
 source $::env(TOP_FLOW)/tile_clocks.tcl
 

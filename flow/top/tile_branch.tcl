@@ -193,20 +193,14 @@ left without load removed" $::tile_branch_count $::tile_branch_cell $::tile_bran
 # a chain of count delay buffers (tile_clocks.tcl's cell) from net at
 # (x, y) um; the loads given leave net for the chain's end
 proc tb_delay_loads { prefix net loads count x y } {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::tile_clock_delay_cell]
   foreach load $loads {
     $load disconnect
   }
+  set names {}
   for { set i 1 } { $i <= $count } { incr i } {
-    set buffer [odb::dbInst_create $block $master ${prefix}_$i]
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${prefix}_${i}_y]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [tb_dbu $x] [tb_dbu $y]
-    $buffer setPlacementStatus PLACED
+    lappend names ${prefix}_$i
   }
+  set net [tc_delay_chain $net $names [tb_dbu $x] [tb_dbu $y]]
   foreach load $loads {
     $load connect $net
   }

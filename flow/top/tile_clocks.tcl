@@ -163,17 +163,12 @@ proc tc_move_gate { gate lateness } {
   return "moved to [$chosen getName]"
 }
 
-# delay an early gate by buffers in front of its clock pin, placed at the gate
-proc tc_delay_gate { gate earliness } {
+# a chain of the delay cell from net, one buffer a name, all at (x, y) in
+# database units; returns the chain's output net
+proc tc_delay_chain { net names x y } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::tile_clock_delay_cell]
-  set count [expr { max(1, round($earliness / $::tile_clock_delay_step_ps)) }]
-  set clk [$gate findITerm CLK]
-  set net [$clk getNet]
-  $clk disconnect
-  lassign [$gate getLocation] x y
-  for { set i 0 } { $i < $count } { incr i } {
-    set name tile_clock_delay_[incr ::tile_clock_delay_count]
+  foreach name $names {
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_y]
@@ -182,7 +177,21 @@ proc tc_delay_gate { gate earliness } {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
-  $clk connect $net
+  return $net
+}
+
+# delay an early gate by buffers in front of its clock pin, placed at the gate
+proc tc_delay_gate { gate earliness } {
+  set count [expr { max(1, round($earliness / $::tile_clock_delay_step_ps)) }]
+  set clk [$gate findITerm CLK]
+  set net [$clk getNet]
+  $clk disconnect
+  lassign [$gate getLocation] x y
+  set names {}
+  for { set i 0 } { $i < $count } { incr i } {
+    lappend names tile_clock_delay_[incr ::tile_clock_delay_count]
+  }
+  $clk connect [tc_delay_chain $net $names $x $y]
   return "delayed by $count $::tile_clock_delay_cell"
 }
 
