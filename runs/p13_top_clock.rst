@@ -5,7 +5,10 @@ The top at main's RTL (43467e0) on the placed database of run p12 (tile
 views of run t11, 144.18 um tile), copied from p12's build and run through
 the tree stage alone by ``scripts/top_flow.sh cts-adopt`` at 9f0598e, on
 four cores (``FLOW_CPUS=8-11``), build ``/var/cache/hunstanton/topclock``.
-The stage took 13 min 38 s and 2.8 GB at most.
+The stage took 13 min 38 s and 2.8 GB at most. Run p13b repeated it at
+04f8543, with the trunk's settings moved to ``flow/top/config.mk`` and one
+delay chain procedure shared by the tile branch, the tile balance and the
+leaf matching, and wrote a ``4_cts.odb`` identical to p13's byte for byte.
 
 Structure
 ---------
