@@ -60,9 +60,9 @@ column channel. In the first try of this trunk the taps of crossings 1
 to 3 all landed in the column channels and arrived 647 to 712 ps, with
 their leaves 640 to 810 ps. New cells of the stage that stand in a fence
 now join its group before each legalization (``cts_pre.tcl``). The taps
-then arrive within 7 ps of each other. The same applies to the tree
-builder's buffers in the crossings, which in p11 and p12 were moved into
-the column channels too.
+then arrive within 7 ps of each other. The same rule applied to the tree
+builder's buffers in the crossings in p11 and p12; how far they moved
+there was not measured.
 
 A single tap over a whole slot of the strip drove 21 leaves at 92 ps of
 slew, and its leaves came 60 to 100 ps after the rest. Taps now take at
