@@ -12,7 +12,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
 .PHONY: test model vectors lint unit latency function early-tile early-top \
         tile-place tile-finish tile-views tile-eco top-synth top-place scan-flush \
-        scan-flush-top checks-tile checks-top xcheck vt-selftest clean
+        scan-flush-top checks-tile checks-top top-ir xcheck vt-selftest clean
 
 # everything CI runs
 test: model vectors lint unit latency xcheck vt-selftest function tile-place early-tile scan-flush top-synth early-top
@@ -134,6 +134,13 @@ checks-top:
 	  --out build/checks/rast_top $(CHECKS_ARGS) \
 	  $(if $(CHECKS_TILE_VIEWS),--tile-views $(CHECKS_TILE_VIEWS)) \
 	  $(if $(CHECKS_BLOCK_INSERTION),--block-insertion $(CHECKS_BLOCK_INSERTION))
+
+# the top's static drop at the typical corner and its sum with the tile's own
+# drop, per tile and rail, on the top's global-routed database (TOP_IR_STAGE
+# names another); TILE_IR names the tile's analysis, by default its sign-off
+# run's ir folder
+top-ir:
+	bash scripts/top_flow.sh ir $(if $(TOP_IR_STAGE),TOP_IR_STAGE=$(TOP_IR_STAGE))
 
 clean:
 	rm -rf build/*

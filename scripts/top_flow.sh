@@ -10,6 +10,9 @@
 #   scripts/top_flow.sh report      pin order, slack, paths, utilization, Vt mix, picture
 #   scripts/top_flow.sh cts         clock tree, tile clock balance, timing repair
 #   scripts/top_flow.sh grt         global route to M7, congestion map and report
+#   scripts/top_flow.sh ir          the top's static drop at the typical corner
+#                                   (TOP_IR_STAGE, default 5_1_grt), summed
+#                                   with the tile's own drop
 #   scripts/top_flow.sh route       detailed route and fill cells
 #   scripts/top_flow.sh finish      final report, GDS
 #   scripts/top_flow.sh all         views to report
@@ -111,7 +114,7 @@ stage_report() {
 
 # a report script of this stage in one openroad session, after the stage's make
 run_report() {
-  QT_QPA_PLATFORM=offscreen run_make run RUN_SCRIPT="$root/flow/top/$1" RUN_LOG_NAME_STEM="$2"
+  QT_QPA_PLATFORM=offscreen run_make run RUN_SCRIPT="$root/flow/top/$1" RUN_LOG_NAME_STEM="$2" "${@:3}"
 }
 
 stage_cts() {
@@ -125,6 +128,15 @@ stage_grt() {
   run_report global_route.tcl 5_1_grt || status=$?
   run_report report_grt.tcl 5_report_grt
   return "$status"
+}
+
+# one corner, the typical, as sign-off's ir check; TILE_IR names the tile's own
+# drop analysis (its sign-off run's ir folder)
+stage_ir() {
+  local reports=$build/reports/asap7/rast_top/base
+  run_report ir_top.tcl 5_ir_top CORNERS=typical
+  python3 "$root/scripts/ir_sum.py" --top "$reports/ir" \
+    --tile "${TILE_IR:-$root/build/signoff/rast_tile/ir}" | tee "$reports/ir/summed.txt"
 }
 
 stage_route() {
@@ -147,9 +159,10 @@ case $stage in
   report) stage_report ;;
   cts) stage_cts ;;
   grt) stage_grt ;;
+  ir) stage_ir ;;
   route) stage_route ;;
   finish) stage_finish ;;
   all) stage_place && stage_report ;;
   clean) rm -rf "$build" ;;
-  *) sed -n '2,22p' "$0" >&2; exit 2 ;;
+  *) sed -n '2,25p' "$0" >&2; exit 2 ;;
 esac

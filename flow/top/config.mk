@@ -185,3 +185,11 @@ endif
 
 # final report: the scan chains traced on the final netlist
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl
+
+# static drop (flow/top/ir_top.tcl): the top's grid at the typical corner and
+# 0.7 V, as sign-off's ir check; each tile draws the power of its own sign-off
+# run (run t11: 11.13 mW), which its abstract view does not carry
+export TOP_IR_STAGE ?= 5_1_grt
+export TOP_IR_SUPPLY = 0.7
+export TILE_POWER_MW ?= 11.13
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/rast_tile_tt.lib
