@@ -129,6 +129,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # nets' non-default rules one round after another without ending (runs p6 and
 # p8: over 40 minutes). 10 iterations, the stage's table and map read after.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+# the grid rebuilt there (1) for a tree database whose floorplan predates the
+# grid's last change: run p14 took run p12's tree with the grid of before the
+# crossing straps
+export TOP_GRT_REGRID ?= 0
 # slew and capacitance repaired on the global route (flow/top/global_route.tcl)
 # with 20% to spare: the spread between the global route's estimate and the
 # extraction on the tile's worst pins (run t8), taken for the top's as well

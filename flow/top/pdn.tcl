@@ -18,6 +18,19 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # pitch, so the tile's straps carry current at most 10.8 um to a via
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.7
 
+# M6 pairs centred on every crossing, at the tile pitch. The 21.6 um pitch
+# alone leaves some crossings without a pair over their rows, depending on the
+# outline (crossing 3 of the 144.18 um tile: its pair lies in the halo, and the
+# crossing's M5 straps reach down to it)
+set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
+  --channel $::env(TILE_CHANNEL_MAX) --aspect $::env(CORE_ASPECT_RATIO)]
+lassign [dict get $plan pitch] tile_pitch_x tile_pitch_y
+lassign [dict get $plan channel] channel_x channel_y
+set crossing_centre [expr {[lindex [dict get $plan row_y] 0] - $channel_y / 2}]
+set crossing_offset [expr {$crossing_centre - [lindex [dict get $plan core] 1] - (0.288 + 0.096) / 2}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $tile_pitch_y \
+  -offset [format %.3f $crossing_offset]
+
 # M7 straps join M6 to the mesh at the same pitch, thin enough to leave M7
 # tracks over the tiles for signals
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.7
