@@ -127,7 +127,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the detailed router, which resolves local overflow, with the congestion
 # report showing where it was: the stock rounds went on disabling the clock
 # nets' non-default rules one round after another without ending (runs p6 and
-# p8: over 40 minutes). 10 iterations, the stage's table and map read after.
+# p8: over 40 minutes). 20 iterations, the stage's table and map read after:
+# with the hop buffers and spread of flow/top/grt_pre.tcl the rounds still
+# converged at 10 (run p14a: 120 overflow at round 5, 20 at round 10, 24 left
+# in the final count)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 # the grid rebuilt there (1) for a tree database whose floorplan predates the
 # grid's last change: run p14 took run p12's tree with the grid of before the
@@ -140,7 +143,7 @@ export TOP_GRT_SLEW_MARGIN = 20
 # that repair on (1) or off (0): off since run p10f, whose repair stopped the
 # global route with GRT-0229 (see flow/top/global_route.tcl)
 export TOP_GRT_REPAIR = 0
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
 # placement: scan chains stitched after global placement, through the tiles with

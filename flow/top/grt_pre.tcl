@@ -24,8 +24,11 @@ if { $::env(TOP_GRT_REGRID) } {
   source $::env(PDN_TCL)
   pdngen -ripup
   pdngen
-  global_connect
 }
+
+# supply pins of the cells that placement repair and the tree added are on no
+# net until here (run p12's tree: 21,432 instances)
+global_connect
 
 set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
   --channel $::env(TILE_CHANNEL_MAX) --aspect $::env(CORE_ASPECT_RATIO)]

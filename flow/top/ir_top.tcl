@@ -7,6 +7,9 @@ if { [string match 5_* $::env(TOP_IR_STAGE)] } {
   estimate_parasitics -placement
 }
 
+# cells added after the floorplan join the supply nets only at global routing
+global_connect
+
 set out $::env(REPORTS_DIR)/ir
 file mkdir $out
 set supply $::env(TOP_IR_SUPPLY)

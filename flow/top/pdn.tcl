@@ -14,9 +14,12 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# M6 crosses each tile's M5 supply straps every 21.6 um, four times their 5.4 um
-# pitch, so the tile's straps carry current at most 10.8 um to a via
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.7
+# M6 crosses each tile's M5 supply straps every 10.8 um, twice their 5.4 um
+# pitch, so the tile's straps carry current at most 5.4 um to a via. At 21.6 um
+# the top dropped 2.2% VDD and 2.3% VSS at the tiles (run p12's tree), over
+# the 2% planned for it, and the vias into the tile's straps, M6 and the
+# tile's straps below it held nearly all of that
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 
 # M6 pairs centred on every crossing, at the tile pitch. The 21.6 um pitch
 # alone leaves some crossings without a pair over their rows, depending on the
