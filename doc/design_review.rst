@@ -99,17 +99,23 @@ DR-10   The top's flow checks the falling-edge hop into every tile after its
 DR-11   Flops are RVT and clock cells LVT from the floorplan on, at both levels.
         Recovery toward the RVT floor is written but not yet run on a routed
         tile (the routed head tile, run t8, has 14.8% RVT).
-DR-12   The top's M6 straps over the tiles are at 21.6 um. The routed tile
-        alone drops 0.19% (run t3b) and passes ir in its whole sign-off (run
-        t8). The top's drop and the sum are not yet run.
+DR-12   The top's M6 straps cross the tiles at 10.8 um, with a pair centred
+        on every crossing. The routed tile alone drops 0.19% (run t3b) and
+        passes ir in its whole sign-off (run t8). On run p14b's global route
+        the summed drop at the worst tile is 1.48% VDD and 1.55% VSS
+        (``scripts/ir_sum.py``, the top's share 1.29% and 1.37%); the top's
+        own cells drop 3.32% and 3.47% at one channel corner of crossing 1.
 DR-13   The top's first global route (run p6, placeholder tile view) overflowed
         144,473 with no rounds. With the routed tile's view, the last stage's
         per-tile bits fenced under their own tiles and the clock's
         non-default rules off, run p8's global route left 4,509 after 10
         rounds (usage 9% overall; the rest in the row crossings, where the
         merge stages' clock nets take detours); map
-        ``runs/pictures/top_congestion_p8.png``. Its detailed route has not
-        finished.
+        ``runs/pictures/top_congestion_p8.png``. Its detailed route left 3
+        spacing violations at tile edges. With the column hop buffers at
+        their driving stages and the crossings spread, run p14b's global
+        route has no overflow (``runs/pictures/top_congestion_p14b.png``);
+        it is not yet routed in detail.
 R2-4    Falling-edge flops lead every chain by construction at both levels; the
         flush test's order check passes on the tile (run t3d), which has none.
         The top's chains (falling-edge broadcast stages first) have not been

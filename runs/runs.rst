@@ -91,6 +91,12 @@ p12g   rast_top    2f98e2b     global route     -722.5     -278.5         -201.0
 p11g   rast_top    c2cfb45-    clock tree       -251.2     -102.7         -175.6 FF  n/a       n/a      tile gates detached,
                                                                                                         ICGx4 on the branch;
                                                                                                         hop +244.7 ps
+p14a   rast_top    ee65dae     global route     -752.2     -209.0         -188.1 FF  24        n/r      p12's tree, grid
+                                                                                                        rebuilt; hop buffers
+                                                                                                        moved, cells spread
+p14b   rast_top    c07e4c9     global route     -722.8     -167.5         -199.4 FF  0         n/r      M6 at 10.8 um; top
+                                                                                                        drop VDD 3.32%, VSS
+                                                                                                        3.47%; summed 1.55%
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
@@ -127,6 +133,10 @@ t12    rast_tile   516eae9     sign-off rtl check on t12's          registers pa
                                                                     24 cycle-0 out_data
                                                                     differences (81 u_tile_out
                                                                     points undecided)
+p14b   rast_top    c07e4c9     summed static drop                   pass: worst tile VDD
+                               (scripts/ir_sum.py) on p14b's        1.48%, VSS 1.55%; the bad
+                               global route; p12's file with a      file FAIL (4.48%, exit 1)
+                               tile node set to 0.670 V
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs
