@@ -96,6 +96,12 @@ p13    rast_top    9f0598e     clock tree       -144.6     -330.1         +9.7 F
                                                                                                         apart, 1,862 hold buffers
 p13g   rast_top    12ea225     global route     -301.6     -508.2         -15.1 FF   0         n/r      tile offset 43.1 ps;
                                                                                                         registers 87.4 ps apart
+p14a   rast_top    ee65dae     global route     -752.2     -209.0         -188.1 FF  24        n/r      p12's tree, grid
+                                                                                                        rebuilt; hop buffers
+                                                                                                        moved, cells spread
+p14b   rast_top    c07e4c9     global route     -722.8     -167.5         -199.4 FF  0         n/r      M6 at 10.8 um; top
+                                                                                                        drop VDD 3.32%, VSS
+                                                                                                        3.47%; summed 1.55%
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
@@ -151,6 +157,10 @@ r1e    rast_top    360f460     sign-off rtl check on the            13,791 of 13
 r1f    rast_top    360f460     equiv, rtl, structure and chain      equiv 13,783 of 13,783 and
                                trace on the floorplan stitched      4,048 macro inputs; rtl as
                                by scan_chains.tcl                   r1e; trace 20 chains
+p14b   rast_top    c07e4c9     summed static drop                   pass: worst tile VDD
+                               (scripts/ir_sum.py) on p14b's        1.48%, VSS 1.55%; the bad
+                               global route; p12's file with a      file FAIL (4.48%, exit 1)
+                               tile node set to 0.670 V
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs

@@ -163,8 +163,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the detailed router, which resolves local overflow, with the congestion
 # report showing where it was: the stock rounds went on disabling the clock
 # nets' non-default rules one round after another without ending (runs p6 and
-# p8: over 40 minutes). 10 iterations, the stage's table and map read after.
+# p8: over 40 minutes). 20 iterations, the stage's table and map read after:
+# with the hop buffers and spread of flow/top/grt_pre.tcl the rounds still
+# converged at 10 (run p14a: 120 overflow at round 5, 20 at round 10, 24 left
+# in the final count)
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+# the grid rebuilt there (1) for a tree database whose floorplan predates the
+# grid's last change: run p14 took run p12's tree with the grid of before the
+# crossing straps
+export TOP_GRT_REGRID ?= 0
 # slew and capacitance repaired on the global route (flow/top/global_route.tcl)
 # with 20% to spare: the spread between the global route's estimate and the
 # extraction on the tile's worst pins (run t8), taken for the top's as well
@@ -172,7 +179,7 @@ export TOP_GRT_SLEW_MARGIN = 20
 # that repair on (1) or off (0): off since run p10f, whose repair stopped the
 # global route with GRT-0229 (see flow/top/global_route.tcl)
 export TOP_GRT_REPAIR = 0
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
 # placement: scan chains stitched after global placement, through the tiles with
@@ -221,3 +228,11 @@ endif
 
 # final report: the scan chains traced on the final netlist
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl
+
+# static drop (flow/top/ir_top.tcl): the top's grid at the typical corner and
+# 0.7 V, as sign-off's ir check; each tile draws the power of its own sign-off
+# run (run t11: 11.13 mW), which its abstract view does not carry
+export TOP_IR_STAGE ?= 5_1_grt
+export TOP_IR_SUPPLY = 0.7
+export TILE_POWER_MW ?= 11.13
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/rast_tile_tt.lib
