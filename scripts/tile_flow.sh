@@ -369,25 +369,37 @@ stage_finish() {
     finish_report_commands
 }
 
-# each corner in a session of its own; the first also writes the LEF
+# each corner in a session of its own; the first also writes the LEF. The
+# views come from TILE_FINAL_VARIANT's final database: base, or eco once the
+# ECO stage has made the final layout
+final_variant=${TILE_FINAL_VARIANT:-base}
+final=$build/results/asap7/rast_tile/$final_variant
+
 views_commands() {
   rm -rf "$views"
   mkdir -p "$views"
-  run_script views.tcl views_slow CORNERS=slow VIEW_CORNER=slow VIEWS_DIR="$views" VIEW_LEF=1
-  run_script views.tcl views_typical CORNERS=typical VIEW_CORNER=typical VIEWS_DIR="$views"
-  run_script views.tcl views_fast CORNERS=fast VIEW_CORNER=fast VIEWS_DIR="$views"
-  cp "$results/6_final.v" "$views/rast_tile.v"
+  run_script views.tcl views_slow FLOW_VARIANT="$final_variant" CORNERS=slow VIEW_CORNER=slow \
+    VIEWS_DIR="$views" VIEW_LEF=1
+  run_script views.tcl views_typical FLOW_VARIANT="$final_variant" CORNERS=typical VIEW_CORNER=typical \
+    VIEWS_DIR="$views"
+  run_script views.tcl views_fast FLOW_VARIANT="$final_variant" CORNERS=fast VIEW_CORNER=fast \
+    VIEWS_DIR="$views"
+  cp "$final/6_final.v" "$views/rast_tile.v"
   cp "$root/constraints/rast_tile.sdc" "$views/rast_tile.sdc"
 }
 
 views_key() {
   stage_key SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES BLOCK_SDC_FILE -- \
-    "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" "${sdc_files[@]}" \
+    "$final/6_final.odb" "$final/6_final.spef" "$final/6_final.v" "${sdc_files[@]}" \
     "$root/flow/common/routed_load.tcl" "$root/flow/common/views.tcl"
 }
 
 stage_views() {
-  stage_finish
+  if [[ $final_variant == eco ]]; then
+    stage_eco
+  else
+    stage_finish
+  fi
   run_keyed views "$(views_key)" views_commands
 }
 
