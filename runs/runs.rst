@@ -42,6 +42,12 @@ t13    rast_tile   22f326c     detail place     +0.1       0              +17.6 
                                                                                                         repair
 t14    rast_tile   ee911a5     detail place     +1.2       0              +20.6 FF   n/a       n/a      85,956 logic / 87,288
                                                                                                         synthesized; head
+t15    rast_tile   0e5e0cb     detail place     n/r        n/r            n/r        n/a       n/a      frozen RTL at the pinned
+                               (stopped)                                                                outline; superseded by
+                                                                                                        12cdf5b
+t16    rast_tile   1e31f5c     global route     -15.8      -0.03          +3.9 FF    none      n/a      92,031 logic at the
+                                                                                                        tree / 87,122
+                                                                                                        synthesized
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
@@ -102,6 +108,9 @@ p14a   rast_top    ee65dae     global route     -752.2     -209.0         -188.1
 p14b   rast_top    c07e4c9     global route     -722.8     -167.5         -199.4 FF  0         n/r      M6 at 10.8 um; top
                                                                                                         drop VDD 3.32%, VSS
                                                                                                         3.47%; summed 1.55%
+p15    rast_top    ff2fad0     detail place     +15.2      0              -19.4 FF   n/r       n/a      44,325 own, 16 tiles;
+                                                                                                        t16's tree views, 144.72
+                                                                                                        um tile, chains in RTL
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
