@@ -186,6 +186,7 @@ global_route -start_incremental
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
 set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 # no buffer removal: merging two nets inside the incremental global route
 # stopped run t8's ECO after 1,120 moves (GRT-0013); and at most
 # ECO_REPAIR_MAX_ITERATIONS moves, since its worst slack had not moved after

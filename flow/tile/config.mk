@@ -153,10 +153,13 @@ export TILE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
 export FINISH_REPORT = $(WORK_HOME)/finish_report.txt
 export FINISH_IMAGE = $(WORK_HOME)/finish_layout.png
 
-# ECO: setup repair at the worst 5% of the failing endpoints, to bound a
-# round's run time; the misses are the RTL's (run t3b: 1,581 endpoints behind
-# two structures), which no repair of a routed block closes
-export ECO_TNS_END_PERCENT = 5
+# ECO: setup repair at every failing endpoint: with the repair in the tree
+# and global-route stages, the routed tile leaves few (run t16: -13.2 ps
+# worst, -0.33 ns in all); run t3b's 1,581 endpoints had called for 5%.
+# 5 ps of setup margin on the global-route estimate, which the extraction
+# reads within a few ps
+export ECO_TNS_END_PERCENT = 100
+export ECO_SETUP_MARGIN = 5
 # slew repaired in the ECO with 20% to spare, the spread between the global
 # route's estimate and sign-off's extraction on the worst pins of run t8
 # (357 ps at sign-off on pins that the flow passed under 320)
