@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Clock insertion of rast_tile from its timing view, in ps.
 
-Reads the max_clock_tree_path arcs of the clock pin, as OpenSTA's timing model
-writes them (and the placeholder view states them), and prints the larger of
-the rise and fall values. A view without them, or a time unit other than ps or
-ns, is an error: the top's clock balance then has nothing to balance against.
+Reads the max_clock_tree_path arc of the clock pin, as OpenSTA's timing model
+writes it (and the placeholder view states it), and prints its cell_rise
+value: the latest clock arrival at the tile's registers on the rising edge,
+which every tile register captures on. The cell_fall value is the falling
+edge's latency (run t16's view: 390.7 ps against 363.9 ps rising) and times
+nothing in the tile's registers. A view without the arc, or a time unit other
+than ps or ns, is an error: the top's clock balance then has nothing to
+balance against.
 """
 
 import argparse
@@ -43,9 +47,11 @@ def insertion_ps(path, pin):
     arcs = re.findall(r"timing_type\s*:\s*max_clock_tree_path\s*;(.*?)\}\s*\}", body, re.S)
     values = []
     for arc in arcs:
-        values += [float(v) for v in re.findall(r'values\s*\(\s*"\s*([-\d.eE+]+)', arc)]
+        rise = re.search(r'cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"\s*([-\d.eE+]+)', arc)
+        if rise:
+            values.append(float(rise.group(1)))
     if not values:
-        sys.exit(f"tile_insertion.py: pin {pin} in {path} has no max_clock_tree_path value")
+        sys.exit(f"tile_insertion.py: pin {pin} in {path} has no max_clock_tree_path cell_rise value")
     return max(values) * scale
 
 

@@ -1,14 +1,19 @@
 # Clock insertion and skew of one level after its clock tree, at the slow
-# corner (SS libraries), with placement-estimated wires.
+# corner (SS libraries), with placement-estimated wires. Clock wires are
+# estimated as the flow's tree stage estimates them (flow/common/cts_pre.tcl),
+# so that the check and the flow read the same tree.
 #
 # At a level with hardened blocks (the top), each block's registers see the
 # clock at its clock pin plus the block's own insertion, which comes from its
-# timing view (the min and max clock tree path arcs of the Liberty's clock
-# pin) or from a file that this check wrote at the block's own level. Each
-# block's sum, with the centre of that insertion range, is compared with the
-# mean clock latency of the level's own registers; the worst offset is held to 5% of the period, the share that the
-# sign-off allows registers behind a port around the mean, since registers
-# behind the tile boundary face the top's registers the same way.
+# timing view (the rising edge of the max clock tree path arc of the
+# Liberty's clock pin) or from a file that this check wrote at the block's
+# own level (its latest register). That is the latest rising edge inside the
+# block, the point that the top's flow balances (flow/top/tile_insertion.py).
+# Each block's sum is compared with the mean clock latency of the level's own
+# rising-edge registers; the worst offset is held to 5% of the period, the
+# share that the sign-off allows registers behind a port around the mean,
+# since registers behind the tile boundary face the top's registers the same
+# way.
 #
 # A level without a built tree fails: a tree is built when every load of the
 # clock port's net is a buffer or an inverter. A register that gets no clock
@@ -109,7 +114,7 @@ proc clock_register_latencies { blocks unclocked_name } {
   upvar $unclocked_name unclocked
   set unclocked {}
   set latencies {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -edge_triggered -rise_clock [all_clocks] -clock_pins] {
     if { [get_full_name [get_cells -of_objects $pin]] in $blocks } {
       continue
     }
@@ -148,7 +153,8 @@ proc clock_group { text start } {
   check_abort $::check "unbalanced group in the block's Liberty"
 }
 
-# min and max insertion, in ps, from the clock pin's clock tree path arcs
+# min and max insertion, in ps, from the rising edge of the clock pin's
+# clock tree path arcs
 proc clock_liberty_insertion { path pin } {
   set file [open $path]
   set text [read $file]
@@ -168,11 +174,12 @@ proc clock_liberty_insertion { path pin } {
     while { [regexp -indices -start $start "timing_type\\s*:\\s*${kind}_clock_tree_path\\s*;" $body found] } {
       set start [lindex $found 1]
       set rest [string range $body $start end]
-      regexp {values\s*\(([^)]*)\)} $rest -> numbers
-      lappend values {*}[regexp -all -inline {[-0-9.eE+]+} $numbers]
+      if { [regexp {^[^\}]*?cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(([^)]*)\)} $rest -> numbers] } {
+        lappend values {*}[regexp -all -inline {[-0-9.eE+]+} $numbers]
+      }
     }
     if { [llength $values] == 0 } {
-      check_abort $::check "pin $pin in $path has no ${kind}_clock_tree_path arc"
+      check_abort $::check "pin $pin in $path has no ${kind}_clock_tree_path arc with a cell_rise value"
     }
     lappend insertion [expr { $scale * [tcl::mathfunc::$kind {*}$values] }]
   }
@@ -214,7 +221,7 @@ proc clock_block_rows { blocks insertion mean } {
     if { $arrival == "" } {
       check_abort $::check "no clock arrives at $name/clk"
     }
-    set offset [expr { $arrival + ($low + $high) / 2.0 - $mean }]
+    set offset [expr { $arrival + $high - $mean }]
     lappend arrivals $arrival
     puts [format "  %-14s %9.1f %7.1f to %7.1f %7.1f to %7.1f %+8.1f" $name $arrival $low $high \
       [expr { $arrival + $low }] [expr { $arrival + $high }] $offset]
@@ -245,6 +252,7 @@ if { [llength $direct] > 0 } {
 }
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source [file join [file dirname [info script]] .. .. flow common cts_pre.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -269,8 +277,8 @@ if { [llength $blocks] == 0 } {
 
 set insertion [clock_block_insertion]
 set arrivals [clock_block_rows $blocks $insertion $mean]
-set centre [expr { [tcl::mathop::+ {*}$insertion] / 2.0 }]
-set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals { expr { abs($arrival + $centre - $mean) } }]]
+set latest [lindex $insertion 1]
+set worst [tcl::mathfunc::max {*}[lmap arrival $arrivals { expr { abs($arrival + $latest - $mean) } }]]
 set first [expr { [tcl::mathfunc::min {*}$arrivals] + [lindex $insertion 0] }]
 set last [expr { [tcl::mathfunc::max {*}$arrivals] + [lindex $insertion 1] }]
 puts [format "  block sums %.1f to %.1f ps against the registers' %.1f to %.1f ps: spread %.1f ps" \
