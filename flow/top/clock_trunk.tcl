@@ -13,6 +13,7 @@ set ::clock_match_share $::env(TOP_CLOCK_MATCH_SHARE)
 set ::clock_match_tolerance_ps $::env(TOP_CLOCK_MATCH_TOLERANCE_PS)
 set ::clock_match_passes $::env(TOP_CLOCK_MATCH_PASSES)
 set ::clock_move_levels $::env(TOP_CLOCK_MOVE_LEVELS)
+set ::clock_leads $::env(TOP_CLOCK_LEADS)
 
 proc ct_plan { } {
   set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
@@ -145,6 +146,18 @@ proc ct_group_buffer { name cell sinks } {
   return $buffer
 }
 
+# the lead of a register or gate by its name and cell, 0 when in no group
+proc ct_lead_of { inst } {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  foreach { pattern cells lead } $::clock_leads {
+    if { [string match $pattern $name] && [string match $cells $master] } {
+      return $lead
+    }
+  }
+  return 0
+}
+
 proc build_clock_trunk { report } {
   set block [ord::get_db_block]
   ct_plan
@@ -187,6 +200,8 @@ proc build_clock_trunk { report } {
   set slots [ct_grid clock_grid $grid_root]
   set grid_count $::tile_branch_count
   set clock_nets {}
+  set ::clock_leaf_lead [dict create]
+  set lead_count 0
   set out [open $report w]
   puts $out [format "trunk x %.1f um, crossings at y %s um, slots at x %s um" $::ct_trunk_x \
     [join [lmap y $::ct_crossing_y { format %.1f $y }] { }] [join [lmap x $::ct_slot_x { format %.1f $x }] { }]]
@@ -198,14 +213,26 @@ proc build_clock_trunk { report } {
     set name r${row}c${column}
     set leaves {}
     set free {}
+    set early [dict create]
     set registers 0
     foreach sink [dict get $sinks $slot] {
       set iterm [lindex $sink 0]
+      set lead [ct_lead_of [$iterm getInst]]
       if { [ct_is_gate $iterm] } {
-        lappend leaves $sink
         set gated [[[$iterm getInst] findITerm GCLK] getNet]
         lappend clock_nets [$gated getName]
         incr registers [expr { [$gated getITermCount] - 1 }]
+        if { $lead > 0 } {
+          $iterm disconnect
+          $iterm connect [dict get $tile_slots $row $column]
+          dict set ::clock_leaf_lead [[$iterm getInst] getName] $lead
+          incr lead_count
+        } else {
+          lappend leaves $sink
+        }
+      } elseif { $lead > 0 } {
+        dict lappend early $lead $sink
+        incr registers
       } else {
         lappend free $sink
         incr registers
@@ -218,8 +245,24 @@ proc build_clock_trunk { report } {
       lappend clock_nets [[[$leaf findITerm Y] getNet] getName]
       lappend leaves [concat [list [$leaf findITerm A]] [ct_centre $leaf]]
     }
+
+    # registers that lead the rest hang on the tile gates' grid, which is
+    # earlier than the register grid by about the tile's insertion
+    dict for {lead group} $early {
+      foreach part [ct_bisect $group $::clock_leaf_size $::clock_leaf_span_um] {
+        set leaf [ct_group_buffer clock_leaf_lead_${name}_[incr index] $::clock_leaf_cell $part]
+        lappend clock_nets [[[$leaf findITerm Y] getNet] getName]
+        [$leaf findITerm A] connect [dict get $tile_slots $row $column]
+        dict set ::clock_leaf_lead [$leaf getName] $lead
+        incr lead_count
+      }
+    }
     incr leaf_count $index
     set taps 0
+    if { [llength $leaves] == 0 } {
+      puts $out [format "%-6s %6d %6d %6d %9d" $name $gates $index $taps $registers]
+      continue
+    }
     set count [expr { min($::clock_slot_taps, int(ceil([llength $leaves] / double($::clock_tap_size)))) }]
     set size [expr { int(ceil([llength $leaves] / double($count))) }]
     foreach group [ct_bisect $leaves $size 1e9] {
@@ -230,7 +273,8 @@ proc build_clock_trunk { report } {
     puts $out [format "%-6s %6d %6d %6d %9d" $name $gates $index $taps $registers]
   }
   puts $out "buffers ($::tile_branch_cell): trunk $trunk_count, tile grid $tile_count,\
-register grid $grid_count, taps $tap_count; $leaf_count free leaves ($::clock_leaf_cell)"
+register grid $grid_count, taps $tap_count; $leaf_count free leaves ($::clock_leaf_cell);\
+$lead_count leading leaves on the tile gates' grid"
   close $out
 
   # the tree builder builds below the leaves only
@@ -267,11 +311,13 @@ proc ct_input { leaf } {
   return $input
 }
 
-# leaf mean latency, slow corner
-proc ct_leaf_means { block } {
+# leaf mean latency, slow corner, of the leaves that lead (leading 1) or
+# of the rest (0); ::ct_leads gets each leaf's lead
+proc ct_leaf_means { block { leading 0 } } {
   estimate_parasitics -placement
   sta::worst_slack -max
   set sums [dict create]
+  set ::ct_leads [dict create]
   foreach inst [$block getInsts] {
     if { ![ct_is_register $inst] } {
       continue
@@ -280,6 +326,11 @@ proc ct_leaf_means { block } {
     if { $leaf == "" || [string match u_cg/* [$leaf getName]] } {
       continue
     }
+    set lead [ct_lead_of $inst]
+    if { ($lead > 0) != $leading } {
+      continue
+    }
+    dict set ::ct_leads $leaf $lead
     dict lappend sums $leaf [tc_arrival_ps $inst CLK]
   }
   return [dict map {leaf values} $sums {
@@ -375,6 +426,9 @@ proc ct_trim_registers { block target step } {
     }
     set leaf [ct_leaf_of $inst]
     if { $leaf == "" || [string match u_cg/* [$leaf getName]] } {
+      continue
+    }
+    if { [ct_lead_of $inst] > 0 } {
       continue
     }
     set short [expr { $target - [tc_arrival_ps $inst CLK] }]
@@ -473,4 +527,52 @@ proc match_clock_leaves { report } {
   close $out
   utl::info FLW 962 [format "clock_trunk: leaf means %.1f to %.1f ps, %d late leaves moved up,\
 %d match cells" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $moved $total]
+}
+
+# Leading leaves, matched once the tile branch's root delay is in, since
+# that delay moves the register grid against the tile gates' grid: each
+# gets cells until it stands its lead before the median of the other leaves
+proc match_lead_leaves { report } {
+  set block [ord::get_db_block]
+  set out [open $report a]
+  set median [ct_percentile [dict values [ct_leaf_means $block]] 0.5]
+  set means [ct_leaf_means $block 1]
+  if { [dict size $means] == 0 } {
+    puts $out "leading leaves: none"
+    close $out
+    return
+  }
+  set step $::tile_clock_delay_step_ps
+  puts $out [format "leading leaves: %d, the other leaves' median %.1f ps" [dict size $means] $median]
+  for { set pass 1 } { $pass <= $::clock_match_passes } { incr pass } {
+    set added 0
+    set removed 0
+    foreach leaf [dict keys $means] {
+      set target [expr { $median - [dict get $::ct_leads $leaf] }]
+      set short [expr { $target - [dict get $means $leaf] }]
+      if { $short > $::clock_match_tolerance_ps } {
+        set count [expr { max(1, int(round($short / $step))) }]
+        ct_add_delay $leaf $count
+        incr added $count
+      } elseif { $short < -$::clock_match_tolerance_ps && [llength [ct_chain $leaf]] > 0 } {
+        incr removed [ct_remove_delay $leaf [expr { max(1, int(round(-$short / $step))) }]]
+      }
+    }
+    detailed_placement
+    set means [ct_leaf_means $block 1]
+    puts $out "pass $pass: $added cells added, $removed taken out"
+  }
+  set median [ct_percentile [dict values [ct_leaf_means $block]] 0.5]
+  set means [ct_leaf_means $block 1]
+  set worst 0.0
+  foreach leaf [lsort [dict keys $means]] {
+    set lead [dict get $::ct_leads $leaf]
+    set off [expr { $median - $lead - [dict get $means $leaf] }]
+    set worst [expr { max($worst, abs($off)) }]
+    puts $out [format "  %-56s lead %5.1f ps, mean %7.1f ps, off %+6.1f ps, %2d cells" [$leaf getName] \
+      $lead [dict get $means $leaf] $off [llength [ct_chain $leaf]]]
+  }
+  close $out
+  utl::info FLW 963 [format "clock_trunk: %d leading leaves, worst %.1f ps off their lead" \
+    [dict size $means] $worst]
 }

@@ -134,6 +134,18 @@ export TOP_CLOCK_MATCH_SHARE = 0.95
 export TOP_CLOCK_MATCH_TOLERANCE_PS = 10
 export TOP_CLOCK_MATCH_PASSES = 3
 export TOP_CLOCK_MOVE_LEVELS = 3
+# Registers clocked early on purpose, each group as instance pattern, cell
+# pattern and lead in ps. Their leaves hang on the tile gates' grid and are
+# matched to the other leaves' median less the lead. The tile gates lead the
+# registers by the tile's insertion, so the registers behind the gates'
+# enables (u_bind/tile_enable) lead too (run p13g: -301.6 ps into the gates'
+# enables). The broadcast's last stage (falling edge) leads to take part of
+# the hop's hold margin (run p13: +395.6 ps) for its setup into the tiles
+# (-144.6 ps), and stage 1 leads further so that the hop from stage 1 to the
+# last stage keeps its share, at the cost of stage 0's +248.6 ps.
+export TOP_CLOCK_LEADS = u_bind/tile_enable* SDFH* 300 \
+                         u_bcast/u_col*_stage1/* * 220 \
+                         u_bcast/u_col*_stage2/* SDFL* 150
 # The tree builder does not count the insertion below clock gates
 # (-no_insertion_delay): with the tiles on the tree it padded the top's
 # register tree to the tile's own insertion (run p10b: 580 ps), and with the

@@ -30,6 +30,7 @@ if { $::env(TOP_CLOCK_TRUNK) } {
   close $out
   balance_tile_branch_root [tc_balance_insertion_ps] $::env(REPORTS_DIR)/4_tile_branch.txt
   detailed_placement
+  match_lead_leaves $::env(REPORTS_DIR)/4_clock_leaves.txt
 } elseif { $::env(TOP_TILE_CLOCK_BRANCH) } {
   source $::env(TOP_FLOW)/tile_branch.tcl
   build_tile_branch $::env(REPORTS_DIR)/4_tile_branch.txt

@@ -60,6 +60,20 @@ foreach inst [$block getInsts] {
 }
 puts $out "clock latency at the slow corner, placement parasitics"
 puts $out [spread_line "all top registers" [dict values $arrival]]
+set others {}
+dict for {name value} $arrival {
+  set inst [$block findInst $name]
+  set lead 0
+  foreach { pattern cells ps } $::env(TOP_CLOCK_LEADS) {
+    if { [string match $pattern $name] && [string match $cells [[$inst getMaster] getName]] } {
+      set lead $ps
+    }
+  }
+  if { $lead == 0 } {
+    lappend others $value
+  }
+}
+puts $out [spread_line "registers outside the leads" $others]
 puts $out [spread_line "lock-up latches, tile gates" $lockups]
 
 # registers on port paths: the first registers behind the data ports
