@@ -239,7 +239,9 @@ proc scan_write_top_json { path tile_chains top_orders } {
 # --- trace -----------------------------------------------------------------------
 
 # is this load pin a step of a scan chain: a scan flop's SI, a lock-up
-# latch's D, a tile's scan_in or the chain's output buffer
+# latch's D, a tile's scan_in or the chain's output buffer. A lock-up latch
+# is any size of the kit's low-transparent latch, since placement's repair
+# resizes them (run p15: scan_lockup_3_3 became DLLx2_ASAP7_75t_L).
 proc scan_is_step { iterm j } {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -247,7 +249,7 @@ proc scan_is_step { iterm j } {
   if { $pin == "SI" && [string match SDF* $master] } {
     return 1
   }
-  if { $pin == "D" && $master == $::scan_latch_master && [string match scan_lockup_* [$inst getName]] } {
+  if { $pin == "D" && [string match DLL* $master] && [string match scan_lockup_* [$inst getName]] } {
     return 1
   }
   if { [[$inst getMaster] isBlock] && [string match scan_in* $pin] } {
@@ -321,7 +323,7 @@ proc scan_trace_chain { block j } {
     if { $pin == "SI" && [string match SDF* $master] } {
       incr flops
       set net [[$inst findITerm QN] getNet]
-    } elseif { $pin == "D" && $master == $::scan_latch_master } {
+    } elseif { $pin == "D" && [string match DLL* $master] } {
       lappend latches [list $name [[[$inst findITerm CLK] getNet] getName]]
       set net [[$inst findITerm Q] getNet]
     } elseif { [[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d)\]$} $pin -> k] } {
