@@ -145,7 +145,7 @@ export TOP_CLOCK_MOVE_LEVELS = 3
 # last stage keeps its share, at the cost of stage 0's +248.6 ps.
 export TOP_CLOCK_LEADS = u_bind/tile_enable* SDFH* 300 \
                          u_bcast/u_col*_stage1/* * 220 \
-                         u_bcast/u_col*_stage2/* SDFL* 150
+                         u_bcast/u_col*_stage2/* SDFL* 180
 # The tree builder does not count the insertion below clock gates
 # (-no_insertion_delay): with the tiles on the tree it padded the top's
 # register tree to the tile's own insertion (run p10b: 580 ps), and with the
@@ -164,6 +164,11 @@ export HOLD_SLACK_MARGIN = 10
 # hold buffers at most 5% of the top's cells (about 2,200 at 45,000): the
 # crossings where they land are full (run p6: 12,961 did not legalize)
 export TOP_TNS_END_PERCENT = 5
+# setup repaired after the tree to this slack on placement parasitics: the
+# global route's parasitics took 120 to 230 ps from the long top paths (the
+# last stage into the tiles, the gate enables, the queue into stage 0 of
+# column 3) in runs p13g and p16ag
+export TOP_CTS_SETUP_MARGIN = 50
 export TOP_REPAIR_MAX_ITERATIONS = 1000
 export TOP_HOLD_BUFFER_PERCENT = 5
 

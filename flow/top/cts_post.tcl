@@ -68,7 +68,10 @@ set repair_report [open $::env(REPORTS_DIR)/4_cts_repair.txt w]
 puts $repair_report "rast_top after the clock tree, placement parasitics"
 puts $repair_report "\nbefore repair\n[report_slack_lines]"
 set ::env(TNS_END_PERCENT) $::env(TOP_TNS_END_PERCENT)
+set setup_margin [expr { [info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0 }]
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_CTS_SETUP_MARGIN)
 repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_MAX_ITERATIONS)
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
 puts $repair_report "\nafter setup repair\n[report_slack_lines]"
 # the buffer cap ends the repair with RSZ-0060; the hold left is reported
 # below and judged at sign-off, so the stage goes on (run p10 stopped here
