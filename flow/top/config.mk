@@ -142,10 +142,15 @@ export TOP_CLOCK_MOVE_LEVELS = 3
 # enables). The broadcast's last stage (falling edge) leads to take part of
 # the hop's hold margin (run p13: +395.6 ps) for its setup into the tiles
 # (-144.6 ps), and stage 1 leads further so that the hop from stage 1 to the
-# last stage keeps its share, at the cost of stage 0's +248.6 ps.
-export TOP_CLOCK_LEADS = u_bind/tile_enable* SDFH* 300 \
+# last stage keeps its share, at the cost of stage 0's +248.6 ps. The
+# first lock-up latch of each tile chain is clocked with the top's registers
+# and drives row 0's scan_in, which the tile captures early (run p16:
+# -122.3 ps). The gate enables' lead is a compromise with their own inputs
+# (run p16: -119.3 ps from u_queue at a 300 ps lead).
+export TOP_CLOCK_LEADS = u_bind/tile_enable* SDFH* 260 \
                          u_bcast/u_col*_stage1/* * 220 \
-                         u_bcast/u_col*_stage2/* SDFL* 180
+                         u_bcast/u_col*_stage2/* SDFL* 180 \
+                         scan_lockup_*_0 DLL* 300
 # The tree builder does not count the insertion below clock gates
 # (-no_insertion_delay): with the tiles on the tree it padded the top's
 # register tree to the tile's own insertion (run p10b: 580 ps), and with the
