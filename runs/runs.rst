@@ -96,6 +96,20 @@ p13    rast_top    9f0598e     clock tree       -144.6     -330.1         +9.7 F
                                                                                                         apart, 1,862 hold buffers
 p13g   rast_top    12ea225     global route     -301.6     -508.2         -15.1 FF   0         n/r      tile offset 43.1 ps;
                                                                                                         registers 87.4 ps apart
+p16a   rast_top    0bc1159-    clock tree       -64.9      -0.2           +10.1 FF   n/a       n/a      p13's placement; leading
+                                                                                                        groups; hop +267.0 ps;
+                                                                                                        1,776 hold buffers
+p16ag  rast_top    0bc1159-    global route     -224.7     -23.2          -31.2 FF   0         n/r      gate enables -143.2 ps
+p16    rast_top    493cca6     clock tree       -122.3     -0.5           +10.0 FF   n/a       n/a      p15's placement, t16
+                                                                                                        views; +50 ps repair
+                                                                                                        margin; 1,562 hold buffers
+p16g   rast_top    493cca6     global route     -233.2     -9.3           -13.1 FF   37        n/r      first lock-up latches
+                                                                                                        into row 0's scan_in
+p16b   rast_top    8dddf24     clock tree       -60.6      -0.08          +10.2 FF   n/a       n/a      hop +232.2 ps; tile
+                                                                                                        offset 11.4 ps; 1,580
+                                                                                                        hold buffers
+p16bg  rast_top    8dddf24     global route     -127.3     -16.0          -7.8 FF    41        n/r      tile offset 38.1 ps;
+                                                                                                        hop +239.2 ps
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
