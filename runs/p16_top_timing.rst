@@ -140,7 +140,7 @@ clock pin slew at TT, worst                41.9        30.9        38.7        3
 
 All figures are in ps unless given otherwise. p13's latches came from the
 flow (RTL of 43467e0) and had no path of this kind. p13's clock check figure
-is from the check as it was; the check as it is now reads 49.6 ps (FAIL) on
+is from the check as it was. The check as it is now reads 49.6 ps (FAIL) on
 p13's tree with t11's view, because p13 balanced the tiles to the falling
 edge's 349.6 ps where the rising edge's is 314.0 ps, and 43.2 ps of
 register skew against the flow's 43.4 ps.
@@ -185,8 +185,8 @@ Slack     Depth  Path
 +25.4     4      ``tri_data[7]`` to ``u_ingress/pin_data_q[7]``
 ========  =====  ===========================================================================
 
-At p16b's global route (``5_top_paths_slow.txt``; clock network delay of
-launch and capture):
+At p16b's global route (``5_top_paths_slow.txt``, with the clock network
+delay of launch and capture):
 
 ========  ================  =================================================================
 Slack     Launch / capture  Path
@@ -257,11 +257,11 @@ What failed or was not checked
   placement parasitics, and the last stage into the tiles lost 136 ps.
   The repair margin of +50 ps did not cover it.
 - ``rst_n`` into the reset chain's registers is -108.7 ps at global route,
-  against a bound that the constraints set; it was not looked at.
+  against a bound that the constraints set. It was not looked at.
 - The leads were set from the paths of p16a and p16, not searched. Stage 2
   at 180 ps leaves the hop from stage 1 at -89.6 ps and the hop into the
   tiles at -99.7 ps at global route, so the split between them is even.
 - Hold at FF on global-route parasitics is -7.8 ps (tile outputs into the
-  merge buffers); it was not repaired.
+  merge buffers) and was not repaired.
 - Not routed in detail. The leading leaves' delay cells (353 BUFx2 in p16)
   add clock power, not estimated.

@@ -200,7 +200,6 @@ proc build_clock_trunk { report } {
   set slots [ct_grid clock_grid $grid_root]
   set grid_count $::tile_branch_count
   set clock_nets {}
-  set ::clock_leaf_lead [dict create]
   set lead_count 0
   set out [open $report w]
   puts $out [format "trunk x %.1f um, crossings at y %s um, slots at x %s um" $::ct_trunk_x \
@@ -225,7 +224,6 @@ proc build_clock_trunk { report } {
         if { $lead > 0 } {
           $iterm disconnect
           $iterm connect [dict get $tile_slots $row $column]
-          dict set ::clock_leaf_lead [[$iterm getInst] getName] $lead
           incr lead_count
         } else {
           lappend leaves $sink
@@ -253,7 +251,6 @@ proc build_clock_trunk { report } {
         set leaf [ct_group_buffer clock_leaf_lead_${name}_[incr index] $::clock_leaf_cell $part]
         lappend clock_nets [[[$leaf findITerm Y] getNet] getName]
         [$leaf findITerm A] connect [dict get $tile_slots $row $column]
-        dict set ::clock_leaf_lead [$leaf getName] $lead
         incr lead_count
       }
     }
