@@ -21,10 +21,12 @@ p16g   p16's tree                 493cca6   global route
 p16b   p15's, t16                 8dddf24   p16 with the first lock-up latches
                                             leading, gate enables at 260 ps
 p16bg  p16b's tree                8dddf24   global route
+p16c   p15's, t16                 ddfc74d   p16b's tree stage again
 =====  =========================  ========  ==========================================
 
 p16a read the working tree of 0bc1159, whose comment in ``config.mk`` was
-reworded before the commit.
+reworded before the commit. p16c wrote a ``4_cts.odb`` identical to p16b's
+byte for byte, so the head's flow gives p16b's tree.
 
 Cause
 -----
@@ -108,8 +110,9 @@ Results
 The tree stage's figures are on placement parasitics (``4_cts_repair.txt``,
 ``4_top_clock.txt``, ``4_tile_clocks.txt``, ``4_tile_hops.txt``). The
 figures by path kind come from one scratch session a database, which timed
-each kind's worst path with the flow's corners. p13's are from the p13 record and
-the same session on p13's ``4_cts.odb``. Setup is at SS, hold at FF.
+each kind's worst path with the flow's corners. p13's are from the p13
+record and the same session on p13's ``4_cts.odb``. Setup is at SS, hold
+at FF.
 
 =========================================  ==========  ==========  ==========  ==========
 Figure, after the tree                     p13         p16a        p16         p16b
@@ -126,9 +129,10 @@ u_bind/tile_enable from its inputs         n/r         -10.3       -119.3      -
 last stage into the tiles' in_data         -144.6      +0.7        +48.7       +35.9
 last stage into in_valid, sleep,           -140.5      -20.7       -64.7       +10.3
 out_credit, rst_n
-into the last stage                        -87.0       -34.8       +22.8       +27.7
+into the last stage, all its inputs        -87.0       -34.8       +22.8       +27.7
 stage 0 into stage 1                       +248.6      +69.8       +101.6      +145.6
-first lock-up latches into scan_in         n/r         n/r         -122.3      above -60.6
+first lock-up latches into scan_in         n/r         n/r         -122.3      +25.4 or
+                                                                               more
 tile outputs into the top, setup / hold    +38.2 /     +4.9 /      +105.6 /    +122.1 /
                                            +9.7        +10.1       +13.5       +12.6
 falling-edge hop (DR-10), least margin     +395.6      +267.0      +216.1      +232.2
@@ -154,7 +158,7 @@ setup TNS                                  -508.2 ns   -23.2 ns    -9.3 ns     -
 worst hold at FF                           -15.1       -31.2       -13.1       -7.8
 tile gate enables                          -301.6      -143.2      -64.9       -46.7
 last stage into the tiles' in_data         -265.5      -88.0       -72.8       -99.7
-into the last stage                        n/r         -21.0       -75.8       -89.6
+into the last stage, all its inputs        n/r         -21.0       -75.8       -89.6
 worst tile offset, flow                    43.1        26.9        31.3        38.1
 falling-edge hop, least margin             +393.8      +258.6      +206.7      +239.2
 =========================================  ==========  ==========  ==========  ==========
@@ -247,10 +251,10 @@ What failed or was not checked
   and the bind sequence's settle count raised to cover the added cycle.
   It is not made here.
 - Hold buffers: 1,580, against the aim of fewer than 1,000. In p16b 1,534
-  of them are on ``tri_data`` inputs. Those inputs' minimum delay is 0 ps
-  at a register near the mean, and their hold check sees the derate on
-  the whole clock latency with no reconvergence credit (60 ps at FF on a
-  600 ps tree). The register grid's 10 delay buffers at the root, which
+  of them are on ``tri_data`` inputs. Their minimum input delay is 0 ps
+  from the clock arrival at a register near the mean, and their hold check
+  sees the derate on the whole clock latency with no reconvergence credit
+  (92 ps between launch and capture at FF in p16a, on a 600 ps tree). The register grid's 10 delay buffers at the root, which
   align the tiles, add to that latency.
 - At global route setup is -127.3 ps. The queue's read select into column
   3's stage 0 and the channel outputs lost 110 to 155 ps against
