@@ -134,6 +134,23 @@ export TOP_CLOCK_MATCH_SHARE = 0.95
 export TOP_CLOCK_MATCH_TOLERANCE_PS = 10
 export TOP_CLOCK_MATCH_PASSES = 3
 export TOP_CLOCK_MOVE_LEVELS = 3
+# Registers clocked early on purpose, each group as instance pattern, cell
+# pattern and lead in ps. Their leaves hang on the tile gates' grid and are
+# matched to the other leaves' median less the lead. The tile gates lead the
+# registers by the tile's insertion, so the registers behind the gates'
+# enables (u_bind/tile_enable) lead too (run p13g: -301.6 ps into the gates'
+# enables). The broadcast's last stage (falling edge) leads to take part of
+# the hop's hold margin (run p13: +395.6 ps) for its setup into the tiles
+# (-144.6 ps), and stage 1 leads further so that the hop from stage 1 to the
+# last stage keeps its share, at the cost of stage 0's +248.6 ps. The
+# first lock-up latch of each tile chain is clocked with the top's registers
+# and drives row 0's scan_in, which the tile captures early (run p16:
+# -122.3 ps). The gate enables' lead is a compromise with their own inputs
+# (run p16: -119.3 ps from u_queue at a 300 ps lead).
+export TOP_CLOCK_LEADS = u_bind/tile_enable* SDFH* 260 \
+                         u_bcast/u_col*_stage1/* * 220 \
+                         u_bcast/u_col*_stage2/* SDFL* 180 \
+                         scan_lockup_*_0 DLL* 300
 # The tree builder does not count the insertion below clock gates
 # (-no_insertion_delay): with the tiles on the tree it padded the top's
 # register tree to the tile's own insertion (run p10b: 580 ps), and with the
@@ -152,6 +169,11 @@ export HOLD_SLACK_MARGIN = 10
 # hold buffers at most 5% of the top's cells (about 2,200 at 45,000): the
 # crossings where they land are full (run p6: 12,961 did not legalize)
 export TOP_TNS_END_PERCENT = 5
+# setup repaired after the tree to this slack on placement parasitics: the
+# global route's parasitics took 120 to 230 ps from the long top paths (the
+# last stage into the tiles, the gate enables, the queue into stage 0 of
+# column 3) in runs p13g and p16ag
+export TOP_CTS_SETUP_MARGIN = 50
 export TOP_REPAIR_MAX_ITERATIONS = 1000
 export TOP_HOLD_BUFFER_PERCENT = 5
 
