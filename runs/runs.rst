@@ -45,9 +45,9 @@ t14    rast_tile   ee911a5     detail place     +1.2       0              +20.6 
 t15    rast_tile   0e5e0cb     detail place     n/r        n/r            n/r        n/a       n/a      frozen RTL at the pinned
                                (stopped)                                                                outline; superseded by
                                                                                                         12cdf5b
-t16    rast_tile   1e31f5c     global route     -15.8      -0.03          +3.9 FF    none      n/a      92,031 logic at the
-                                                                                                        tree / 87,122
-                                                                                                        synthesized
+t16    rast_tile   1e31f5c     sign-off (open)  -13.2      -0.33          +3.4 FF    none      0        92,869 logic routed /
+                                                                                                        87,122 synthesized;
+                                                                                                        -15.8 ps at global route
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized
@@ -215,6 +215,8 @@ f4     rast_top    46b14e2     26 of 30      16 of 20      all: 0, 10, 21, 28;
 f5     rast_top    991ef66     26 of 30      16 of 20      all: 0, 11, 21, 28;
                                                            control: 99, 101, 105, 109
 f5     rast_tile   991ef66     28 of 30      19 of 20      all and control as f3
+f6     rast_tile   12cdf5b     28 of 30      19 of 20      all and control as f3 (-j 6)
+f6     rast_top    12cdf5b     26 of 30      16 of 20      as f5 (-j 5)
 r1g    rast_top    360f460     26 of 30      16 of 20      all: 0, 11, 21, 28;
                                                            control: 99, 101, 105, 109
 =====  ==========  ==========  ============  ============  ======================================

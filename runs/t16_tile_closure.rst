@@ -78,3 +78,87 @@ descent's stage 2 follows at -4.5 ps.
 
 Global route: no overflow, M2 52.1%, M3 47.4%, M4 20.1%, M5 10.2% of
 resource used.
+
+Detailed route and finish
+-------------------------
+
+The detailed route took 63.6 min on eight threads and 28 GB: 33,928
+violations after the first iteration, 5,847, 4,564, 177, then 1, 1 and 0,
+mostly M2 end-of-line keep-outs, as in run t11 (33,732, 5,379, 4,381, 182,
+0). Extracted at finish, slow corner for setup and fast for hold:
+
+==========================  ===========  ===========  ==========
+Figure                      t11          t16          Note
+==========================  ===========  ===========  ==========
+worst setup, SS             -109.8 ps    -13.2 ps     slot_copy[5] into node_rows[503]
+total negative setup        -38.4 ns     -0.33 ns
+worst hold, FF              -27.2 ps     +3.4 ps
+pins over 320 ps slew, SS   58           8            u_setup, 321.5 ps worst
+detailed route violations   0            0
+==========================  ===========  ===========  ==========
+
+The slew and port figures are from a scratch session on the final database
+with its SPEF; the port path sleep into ``u_tile_in/in_ready`` reads -2.6 ps
+there against -15.8 ps at global route.
+
+Ten worst setup paths at SS (finish report, extracted; the whole sign-off
+run reads the same worst path)::
+
+   slack depth  startpoint -> endpoint
+   -13.2    21  u_region/slot_copy[5] -> u_region/node_rows[503]
+   -12.5    20  u_setup/step_held -> u_setup/res[262]
+   -12.5    14  u_setup/phase[0] -> u_setup/g_unit[0].u_mul/stage1_rows[90]
+   -11.9    15  u_setup/phase[0] -> u_setup/g_unit[0].u_mul/stage1_rows[85]
+   -10.8    17  u_setup/edge_a[0][3] -> u_region/node_column3[51]
+   -10.3    16  u_setup/edge_a[0][16] -> u_region/node_column3[54]
+   -10.1    13  u_setup/phase[0] -> u_setup/g_unit[0].u_mul/stage1_rows[175]
+    -9.9    21  u_region/slot_copy[5] -> u_region/node_rows[498]
+    -9.5    18  u_setup/step_held -> u_setup/res[596]
+    -9.4    21  u_region/slot_copy[5] -> u_region/node_rows[500]
+
+Routed: 92,869 logic cells, 63.3% of the core; RVT 18.2%, LVT 62.5%, SLVT
+19.3%. Pictures: ``runs/pictures/tile_place_t16.png``,
+``runs/pictures/tile_congestion_t16.png`` (global route),
+``runs/pictures/tile_final_t16.png``.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rast_tile.toml --record -j 6`` from main at 8292f1a
+(the pending rows of t11 still in place), on cores 8-13, 19 min: SIGNOFF
+OPEN, 25 checks pass, open slack and electrical; figures written to
+runs/signoff.csv.
+
+===========  ======  ============================================================
+Check        State   Detail
+===========  ======  ============================================================
+rtl          pass    5 of 5: every point proved (t11 left 81 on random runs)
+equiv, lvs,  pass    equiv 5 of 5, lvs 7 of 7, drc 3 of 3, routing 6 of 6
+drc, routing
+gatesim      pass    18 of 18
+clocks       pass    10 of 10
+goals        pass    3 of 3, die 20,944 um2 against 21,000
+structure    pass    7 of 7, the 27 constant out_data bits listed
+ir, power    pass    11.07 mW
+slack        open    29 of 30: setup -13.2 ps at SS in func mode, 61 of 23,421
+                     endpoints; hold met at every corner in both modes
+electrical   open    11 of 13: 8 pins over the 320 ps slew limit at FF, worst
+                     321.4 ps (u_setup/_11083_/A)
+===========  ======  ============================================================
+
+ECO stage
+---------
+
+The ECO stage on t16's routed database (``tile_flow.sh eco``, 39f9fd9:
+every failing endpoint, 5 ps setup margin) compared cells by footprint:
+47 cells added (30 setup buffers, 16 hold buffers, a clone), 167 resized
+(81 of them Vt swaps, kept in place), 39 cells moved by legalization, at most
+6.75 um, and the wires of 421 nets destroyed (t11's ECO: 4,588). Its repair
+on global-route parasitics held at -28.3 ps with the 5 ps margin on the
+sleep-to-in_ready port path, which reads -2.6 ps extracted: the global-route
+estimate and the extraction rank this block's worst paths differently. The
+incremental route stopped once with DRT-1231 (an untouched scan-enable pin,
+u_stamp/rows_columns[254] SE); the retry destroyed that net's wires and
+stood at 4,289 violations after its first iteration when the machine's
+memory ran out beside the sign-off run and the kernel ended it (30 GB). It
+was started again after the sign-off run.
