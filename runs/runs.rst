@@ -217,6 +217,9 @@ f5     rast_top    991ef66     26 of 30      16 of 20      all: 0, 11, 21, 28;
 f5     rast_tile   991ef66     28 of 30      19 of 20      all and control as f3
 f6     rast_tile   12cdf5b     28 of 30      19 of 20      all and control as f3 (-j 6)
 f6     rast_top    12cdf5b     26 of 30      16 of 20      as f5 (-j 5)
+f7     rast_top    7b3d79e     26 of 30      16 of 20      as f5 (-j 6, clean clone; tile RTL of
+                                                           12cdf5b with the top's of c1ea2e9)
+f7     rast_tile   7b3d79e     28 of 30      19 of 20      all and control as f3 (-j 6)
 r1g    rast_top    360f460     26 of 30      16 of 20      all: 0, 11, 21, 28;
                                                            control: 99, 101, 105, 109
 =====  ==========  ==========  ============  ============  ======================================

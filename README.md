@@ -35,10 +35,10 @@ rows committed after it.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| tile stamps tested per 1,000 cycles | >= 1000 | 1000 | f6 (function sign-off at 12cdf5b) | met |
-| tile setup interval | <= 8 cycles | 8 | f6 | met |
-| block stamps tested per 1,000 cycles | >= 16000 | 16000 | f6 | met |
-| block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f6 | met |
+| tile stamps tested per 1,000 cycles | >= 1000 | 1000 | f7 (function sign-off at 7b3d79e), t16 sign-off | met |
+| tile setup interval | <= 8 cycles | 8 | f7, t16 sign-off | met |
+| block stamps tested per 1,000 cycles | >= 16000 | 16000 | f7 | met |
+| block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f7 | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile outline | die <= 21,000 um2 | 20,944 um2 (144.72 um square, core 143.10 um) | t16 | met |
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
@@ -62,8 +62,8 @@ rows committed after it.
 - Bit-exact reference model with 56 unit tests; vector generators whose output
   CI compares with the committed vectors.
 - Full RTL of both levels at full size. Function sign-off passes at both levels
-  at 12cdf5b (run f6): tile mutants 28 of 30 and 19 of 20, top 26 of 30 and 16
-  of 20, coverage over 98% of branches at both.
+  at 7b3d79e (run f7, a clean clone): tile mutants 28 of 30 and 19 of 20, top
+  26 of 30 and 16 of 20, coverage over 98% of branches at both.
 - The tile's rtl check: the output stage stores only the coverage word's live
   bits (12cdf5b), and the check on the synthesized netlist proves every point
   (run t16s); the cause is in runs/r1_rtl_check.rst.
