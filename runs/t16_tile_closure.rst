@@ -161,4 +161,7 @@ incremental route stopped once with DRT-1231 (an untouched scan-enable pin,
 u_stamp/rows_columns[254] SE); the retry destroyed that net's wires and
 stood at 4,289 violations after its first iteration when the machine's
 memory ran out beside the sign-off run and the kernel ended it (30 GB). It
-was started again after the sign-off run.
+was started again after the sign-off run, repaired the same way (-28.3 ps
+and -57.1 ps in all on global-route parasitics, hold +7.3 ps) and was
+stopped in its incremental route to free the cores for a rehearsal of CI.
+No ECO database is kept.
