@@ -57,7 +57,9 @@ slow_libs=("$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 
 run_make() {
   mkdir -p "$build"
-  taskset -c "$cpus" make -C "$FLOW_HOME" \
+  # the flow's make runs its steps one after another, also when this
+  # script is called from a parallel make (CI), whose job flags it would inherit
+  MAKEFLAGS= taskset -c "$cpus" make -C "$FLOW_HOME" \
     DESIGN_CONFIG="$root/flow/tile/config.mk" \
     WORK_HOME="$build" \
     RTL_DIR="$build/rtl" \

@@ -63,7 +63,9 @@ fi
 
 run_make() {
   mkdir -p "$build"
-  taskset -c "$cpus" make -C "$FLOW_HOME" \
+  # the flow's make runs its steps one after another, also when this
+  # script is called from a parallel make (CI), whose job flags it would inherit
+  MAKEFLAGS= taskset -c "$cpus" make -C "$FLOW_HOME" \
     DESIGN_CONFIG="$root/flow/top/config.mk" \
     WORK_HOME="$build" \
     TILE_VIEWS="$views" \
