@@ -88,7 +88,9 @@ rows committed after it.
   drop, the leakage recovery's refusal, flat timing.
 - CI in four groups side by side (the tile flow through global placement with
   its early sign-off, scan flush and floorplan checks; function sign-off; the
-  top's synthesis and early sign-off; model, lint, units, four-state check).
+  top's synthesis and early sign-off; model, lint, units, four-state check): a
+  rehearsal of `.ci/run` on a clean clone of 060b53f with an empty HOME passed
+  in 18 min 40 s (55 min before).
 
 ## What is open
 
