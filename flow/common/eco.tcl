@@ -164,15 +164,24 @@ puts $eco_report "[$block getName] ECO from $block_odb"
 puts $eco_report "\nbefore the ECO, extracted parasitics"
 puts $eco_report [report_slack_lines]
 
-# the repair times on global-route parasitics, which read within 1 ps of the
-# extraction on this block (run t3b); it estimates a changed net from its
-# global route. The global route takes the platform's layers and capacity
-# adjustment (FASTROUTE_TCL), as the flow's stage does.
+# the global route in the session gives the repair its estimate of a changed
+# net; it takes the platform's layers and capacity adjustment
+# (FASTROUTE_TCL), as the flow's stage does
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing
 puts $eco_report "\nbefore the ECO, global-route parasitics"
+puts $eco_report [report_slack_lines]
+
+# the extraction again for every net that the repair leaves: the global
+# route's parasitics ranked run t16's paths apart from it (sleep to in_ready
+# -28.2 ps against -2.6 ps extracted; 61 endpoints, -74.9 ps in all against
+# -331.3 ps), and the repair stayed on that one path
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+puts $eco_report "\nbefore the ECO, extracted parasitics with the global route in the session"
 puts $eco_report [report_slack_lines]
 
 # repair: slew, capacitance and fanout, then setup at the worst
@@ -228,8 +237,7 @@ puts $eco_report [format "\ncells added %d, cells moved %d, farthest move %.2f u
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-estimate_parasitics -global_routing
-puts $eco_report "\nafter the repair, global-route parasitics"
+puts $eco_report "\nafter the repair, extracted parasitics but on the nets it changed"
 puts $eco_report [report_slack_lines]
 close $eco_report
 
