@@ -5,8 +5,10 @@
 // the unit reset of that crossing (rst_n[t], from the column's reset chain in
 // the broadcast), which leaves reset in the same cycle as the top's other
 // units. test_mode or scan_en opens every gate.
-// Latency: the gate latches its enable while clk is low, so a change of enable
-// at a rising edge shows from the next rising edge. Throughput: n/a.
+// The enable is registered once more at the gate's crossing.
+// Latency: a change of enable at a rising edge is registered at the next, and
+// the gate latches it while clk is low, so it shows from the rising edge after
+// that. Throughput: n/a.
 module rast_cg
   import rast_pkg::*;
 (
@@ -22,15 +24,32 @@ module rast_cg
   logic [TILES-1:0] gate_enable;
 
   assign test_enable = test_mode || scan_en;
-  assign gate_enable = enable | ~rst_n;
 
   for (genvar row = 0; row < TILE_ROWS; row++) begin : g_row
     for (genvar col = 0; col < TILE_COLS; col++) begin : g_col
+      localparam int T = TILE_COLS * row + col;
+
+      // a cycle of its own from rast_bind in the south strip to the crossing,
+      // since the gate's clock leads the top's registers by the tile's
+      // insertion (run p16: the enable path lacked about 100 ps over the two
+      // cycles at global route)
+      logic enable_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n[T]) begin
+          enable_q <= 1'b1;
+        end else begin
+          enable_q <= enable[T];
+        end
+      end
+
+      assign gate_enable[T] = enable_q | ~rst_n[T];
+
       rast_icg u_icg (
         .clk         (clk),
-        .enable      (gate_enable[TILE_COLS * row + col]),
+        .enable      (gate_enable[T]),
         .test_enable (test_enable),
-        .gated_clk   (gated_clk[TILE_COLS * row + col])
+        .gated_clk   (gated_clk[T])
       );
     end
   end
