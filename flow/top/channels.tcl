@@ -131,6 +131,23 @@ proc row_bit_cells {block column row} {
   return [lsort -unique $cells]
 }
 
+# a tile's clock gate, its enable register and the one cell between them
+# (the enable OR the crossing's reset)
+proc gate_cells {block gate row column} {
+  set icg [$gate getInst]
+  set cells [list $icg]
+  lappend cells {*}[members $block "u_cg.g_row\\\[$row\\\].g_col\\\[$column\\\].enable_q*"]
+  set enable [[$icg findITerm ENA] getNet]
+  set driver [$enable getFirstOutput]
+  if {$driver ne "NULL" && [$enable getITermCount] == 2} {
+    set cell [$driver getInst]
+    if {[lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
 # x spans of lo..hi left once the gate's span is taken out
 proc spans_around {lo hi gate_lo gate_hi} {
   set spans {}
@@ -213,7 +230,7 @@ foreach row {0 1 2 3} {
     if {$gate eq "NULL" || ![string match "u_cg.*" [path_of [$gate getInst]]]} {
       utl::error FLW 925 "the clock of [$tile getName] is not driven from u_cg"
     }
-    fence icg_r${row}c${column} [list [list $gate_lo $gate_hi]] $y0 $y1 [list [$gate getInst]]
+    fence icg_r${row}c${column} [list [list $gate_lo $gate_hi]] $y0 $y1 [gate_cells $block $gate $row $column]
 
     set merge [members $block "u_merge_c${column}.u_stage_r${row}.*"]
     if {$row == $::drained_crossing} {

@@ -137,18 +137,17 @@ export TOP_CLOCK_MOVE_LEVELS = 3
 # Registers clocked early on purpose, each group as instance pattern, cell
 # pattern and lead in ps. Their leaves hang on the tile gates' grid and are
 # matched to the other leaves' median less the lead. The tile gates lead the
-# registers by the tile's insertion, so the registers behind the gates'
-# enables (u_bind/tile_enable) lead too (run p13g: -301.6 ps into the gates'
-# enables). The broadcast's last stage (falling edge) leads to take part of
+# registers by the tile's insertion; their enables are registered at the
+# gates' crossings (rast_cg) and need no lead, where u_bind/tile_enable led by
+# 260 ps and still lacked about 100 ps over its two cycles at global route
+# (run p16bg). The broadcast's last stage (falling edge) leads to take part of
 # the hop's hold margin (run p13: +395.6 ps) for its setup into the tiles
 # (-144.6 ps), and stage 1 leads further so that the hop from stage 1 to the
 # last stage keeps its share, at the cost of stage 0's +248.6 ps. The
 # first lock-up latch of each tile chain is clocked with the top's registers
 # and drives row 0's scan_in, which the tile captures early (run p16:
-# -122.3 ps). The gate enables' lead is a compromise with their own inputs
-# (run p16: -119.3 ps from u_queue at a 300 ps lead).
-export TOP_CLOCK_LEADS = u_bind/tile_enable* SDFH* 260 \
-                         u_bcast/u_col*_stage1/* * 220 \
+# -122.3 ps).
+export TOP_CLOCK_LEADS = u_bcast/u_col*_stage1/* * 220 \
                          u_bcast/u_col*_stage2/* SDFL* 180 \
                          scan_lockup_*_0 DLL* 300
 # The tree builder does not count the insertion below clock gates
@@ -198,9 +197,11 @@ export TOP_GRT_REGRID ?= 0
 # with 20% to spare: the spread between the global route's estimate and the
 # extraction on the tile's worst pins (run t8), taken for the top's as well
 export TOP_GRT_SLEW_MARGIN = 20
-# that repair on (1) or off (0): off since run p10f, whose repair stopped the
-# global route with GRT-0229 (see flow/top/global_route.tcl)
-export TOP_GRT_REPAIR = 0
+# that repair and setup repair on (1) or off (0): off from run p10f, whose
+# repair stopped the global route with GRT-0229 at 979 overflow (see
+# flow/top/global_route.tcl), to p16bg, which left 41 and lost 110 to 155 ps
+# on the long paths against placement parasitics
+export TOP_GRT_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 

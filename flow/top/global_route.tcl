@@ -1,19 +1,12 @@
-# rast_top global route, the project's own stage (make run RUN_SCRIPT=...).
-# The stock step ends with an incremental route for its power recovery that
-# takes no -allow_congestion, so with overflow left it stopped with GRT-0116
-# after a complete route (run p8: 4,509 overflow left after 10 rounds) and
-# wrote no database. This step routes once with GLOBAL_ROUTE_ARGS, as the
-# stock step does, then repairs slew and capacitance on the global route's
-# parasitics within an incremental route that passes overflow on, and writes
-# the guides and the database for the detailed route. Setup and hold are not
-# repaired here (SKIP_INCREMENTAL_REPAIR), and there is no power recovery.
-#
-# The design repair: run p8 had none after the tree, and its final report
-# found 2,610 pins over the 320 ps slew limit (worst 1,543 ps) on nets that
-# the router took round the full crossings, where the tree-stage estimate
-# had seen short wires.
+# the stock step's closing incremental route for power recovery takes no
+# -allow_congestion and stopped with GRT-0116 on run p8's overflow, writing
+# no database; this stage routes once with GLOBAL_ROUTE_ARGS and repairs on
+# the routes within an incremental route that passes overflow on. Run p8 had
+# no repair after the tree, and its final report found 2,610 pins over the
+# 320 ps slew limit on nets that the router took round the full crossings.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(COMMON_FLOW)/report_util.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
@@ -36,6 +29,12 @@ proc repair_design_on_routes { } {
   set ::env(SLEW_MARGIN) $::env(TOP_GRT_SLEW_MARGIN)
   set ::env(CAP_MARGIN) $::env(TOP_GRT_SLEW_MARGIN)
   repair_design_helper
+  # setup as after the tree, on the routes: run p16bg lost 110 to 155 ps
+  # against placement parasitics on the long top paths. No buffer removal:
+  # merging nets inside the incremental route stopped the tile's ECO (GRT-0013)
+  set ::env(TNS_END_PERCENT) $::env(TOP_TNS_END_PERCENT)
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+  repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_MAX_ITERATIONS)
   detailed_placement -max_displacement [list $::env(TOP_REACH) $::env(TOP_REACH)]
   check_placement -verbose
   global_route -end_incremental -allow_congestion \
@@ -52,10 +51,14 @@ proc write_route { } {
 # the route is written before the repair, so that a stop in the repair
 # leaves it; the repair rewrites it. Run p10f's repair stopped in its first
 # incremental route with GRT-0229 (an edge usage of 65,535 against 3,400)
-# after 35 minutes on 51,960 nets, so it is off (TOP_GRT_REPAIR) until the
-# slew is repaired where the router can take it
+# after 35 minutes on 51,960 nets, with 979 overflow before it
 write_route
 if { $::env(TOP_GRT_REPAIR) } {
+  set grt_report [open $::env(REPORTS_DIR)/5_grt_repair.txt w]
+  puts $grt_report "rast_top at global route, global-route parasitics"
+  puts $grt_report "\nbefore repair\n[report_slack_lines]"
   repair_design_on_routes
+  puts $grt_report "\nafter repair and legalization\n[report_slack_lines]"
+  close $grt_report
   write_route
 }
