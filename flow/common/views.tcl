@@ -39,15 +39,46 @@ set views $::env(VIEWS_DIR)
 set view_sdc $views/${name}_views.sdc
 
 write_view_sdc $::env(BLOCK_SDC_FILE) $view_sdc
-load_routed $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef $view_sdc
 
-# the top's tree gives the source latency; the model carries the tile's own
+# test only: VIEW_ESTIMATE names a global-routed stage (e.g. 5_1_grt) whose
+# wires are estimated in place of the SPEF, for trying the views before a
+# routed database exists; such views are never handed off
+set estimate [expr { [info exists ::env(VIEW_ESTIMATE)] ? $::env(VIEW_ESTIMATE) : "" }]
+if { $estimate == "" } {
+  load_routed $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef $view_sdc
+} else {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$estimate.odb
+  if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  set ::clock_tree_built 1
+  source $view_sdc
+  if { ![grt::have_routes] } {
+    error "views: $estimate.odb has no global route to estimate from"
+  }
+  estimate_parasitics -global_routing
+}
+
+# the port budgets count from the mean clock arrival at the registers, which
+# the model doesn't carry, so the mean is written beside it
+set clock [get_name [lindex [all_clocks] 0]]
+set arrival [open $views/${name}_${suffix}_clock.txt w]
+puts $arrival "$clock [format %.1f [mean_clock_arrival $clock]]"
+close $arrival
+
+# the parent's tree gives the source latency; the model carries the block's own
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$suffix -cell_name $name $views/${name}_$suffix.lib
 
 # this kit has one extraction rule set, so the corners share the extraction;
 # each corner's copy is named for it
-file copy -force $::env(RESULTS_DIR)/6_final.spef $views/${name}_$suffix.spef
+if { $estimate == "" } {
+  file copy -force $::env(RESULTS_DIR)/6_final.spef $views/${name}_$suffix.spef
+}
 
 if { [info exists ::env(VIEW_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
