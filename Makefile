@@ -13,7 +13,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 .PHONY: signoff test ci-function ci-tile ci-top ci-small model vectors lint unit latency function \
         early-tile early-top checks-tile-placed \
         tile-place tile-finish tile-views tile-eco top-synth top-place scan-flush \
-        scan-flush-top checks-tile checks-top top-ir xcheck vt-selftest clean
+        scan-flush-top checks-tile checks-top top-ir handoff handoff-check xcheck vt-selftest clean
 
 # everything CI runs, in four groups side by side, each on cores of its own;
 # each group's output is printed when it ends
@@ -165,6 +165,18 @@ checks-top:
 # run's ir folder
 top-ir:
 	bash scripts/top_flow.sh ir $(if $(TOP_IR_STAGE),TOP_IR_STAGE=$(TOP_IR_STAGE))
+
+# hand-off views of rast_top into build/handoff/ from the final layouts of
+# both levels, each read once as its user reads it (scripts/handoff.sh);
+# handoff-check reads them again. HANDOFF_ESTIMATE=5_1_grt, for tests only,
+# writes the top's abstract and models of that stage with estimated wires
+# into build/handoff-test/ and hands nothing off.
+HANDOFF_CPUS ?= 8-9
+handoff:
+	FLOW_CPUS=$(HANDOFF_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/handoff.sh
+
+handoff-check:
+	FLOW_CPUS=$(HANDOFF_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/handoff.sh check
 
 # every level from a clean checkout to its sign-off: the tile to its final
 # layout (TILE_FINAL_VARIANT base, or eco with the ECO stage), its views and
