@@ -184,6 +184,10 @@ p14b   rast_top    c07e4c9     summed static drop                   pass: worst 
                                (scripts/ir_sum.py) on p14b's        1.48%, VSS 1.55%; the bad
                                global route; p12's file with a      file FAIL (4.48%, exit 1)
                                tile node set to 0.670 V
+h1     rast_top    0b6a0b0     make handoff with HANDOFF_ESTIMATE   pin order and layouts pass;
+                               on p16bg's global route, t16's       parent timing fails at SS
+                               tile and a test GDS of p16bg         (-113.1 ps func, -25.0 ps
+                                                                    shift), passes TT and FF
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs

@@ -1,0 +1,104 @@
+Run h1: hand-off views on the top's global route
+================================================
+
+Run h1 is ``make handoff`` of 0b6a0b0 with ``HANDOFF_ESTIMATE=5_1_grt`` on a
+copy of run p16bg's ``5_1_grt.odb`` (the top of 8dddf24 on p15's placement),
+the tile views of run t16 and t16's routed tile (``base``), on two cores
+(``HANDOFF_CPUS=13-14``), build ``/var/cache/hunstanton/handoff``. No routed
+top exists, so the top's abstract, models and mode SDCs come from the global
+route with estimated wires, and the top's GDS, netlist and SPEF were not
+written. The whole run took 6 minutes. A session of the top's views took 2.5 GB.
+
+For the top's layout check, a test GDS was streamed from the same database by
+the flow's own merge (``write_def``, then ``make do-gds`` with t16's tile GDS)
+and given as ``HANDOFF_TEST_GDS``. It has the grid, cells and pins but no
+signal wires.
+
+Reading the models
+------------------
+
+The first parent session timed the models with an ideal clock and read every
+port far worse than the design: ``rst_n`` at -622.2 ps and the coverage
+outputs at -255.3 ps of hold at SS. With an ideal clock OpenSTA takes the
+Liberty's clock tree paths off the arcs of a macro, although
+``write_timing_model`` counts the insertion into them:
+
+::
+
+    913.00 ^ u_block/clk (rast_top)
+   -631.62  281.38   macro clock tree delay
+    773.76 1055.15   library setup time
+           -428.07   slack (VIOLATED)        cov0_credit, SS
+
+The parent now propagates its clock and sets each port delay from the arrival
+at the block's ``clk`` pin plus the mean register arrival, which the views
+write beside each model (``rast_top_<corner>_clock.txt``). ``cov0_credit``
+then reads +203.5 ps at SS.
+
+==============================  ==============  ==============
+Parent at SS, func              ideal clock     propagated,
+                                                from ``clk`` pin
+==============================  ==============  ==============
+worst setup                     -622.2 rst_n    -113.1
+                                                cov0_data[33]
+worst hold                      -255.3          +158.1
+                                cov3_data[19]   cov3_credit
+``cov0_credit`` setup           -428.1          +203.5
+==============================  ==============  ==============
+
+Results
+-------
+
+==========================  ======================================================
+Check                       Result
+==========================  ======================================================
+pin order                   pass, 568 pins on the south edge in the file's order
+parent, func                SS -113.1 ps setup on 109 coverage bits and
+                            ``tri_ready`` (-53.1 ps), hold +158.1 ps; TT +26.8
+                            and +110.1 ps; FF +105.0 and +77.0 ps
+parent, shift               SS -25.0 ps on ``scan_in[16]``; TT and FF pass
+tile abstract against GDS   pass (324 pins)
+top abstract against the    pass (570 pins, the top's rules, every tile cell
+test GDS                    equal to t16's in geometry)
+==========================  ======================================================
+
+The top's own chains start with falling-edge flops, so ``scan_in[16]`` to
+``scan_in[19]`` have half the 10 ns shift period less the 4 ns budget, and
+``scan_in[16]`` misses by 25.0 ps at SS in h1.
+
+On the same database, the flow's own timing of ``cov0_data[33]`` at SS reads
+-82.6 ps against the parent's -113.1 ps. The model's clock-to-output is 48 ps
+earlier than the design's arrival, and the flow's reference register sits
+88.6 ps after the mean (1,098.5 against 1,009.9 ps), because the flow sources
+the SDC before the wires are estimated and picks the register nearest the
+mean without them. The mode SDCs of the hand-off read the parasitics first.
+The 48 ps was not traced further.
+
+The merge that writes the top's GDS joins cells of one name, so the standard
+cells and vias that t16's GDS shares with the top hold their shapes twice
+(1,632 cell layers of ``rast_tile``). The cell-by-cell comparison is by
+geometry and passes.
+
+Bad inputs
+----------
+
+Each reading check was seen to fail:
+
+==============================================  ===================================
+Input                                           Result
+==============================================  ===================================
+``cov*`` output budget 0.800 ns in a copy of    FAIL, 261 checks, -315.0 ps at FF
+the limits
+``cov0_credit`` hold arc at FF 300 ps higher    FAIL, -223.0 ps in both modes
+FF clock file missing                           FAIL, no ``rast_top_ff_clock.txt``
+``in_data[0]`` 1 um north in the tile abstract  FAIL, no pin shape and no label
+tile abstract without its M3 obstruction        FAIL, 1,082,958 M3 shapes uncovered
+``clk`` 0.5 um off the south edge               FAIL, off the edge, no pin shape
+tile cells against t11's tile GDS               FAIL, 18 faults
+==============================================  ===================================
+
+Not run
+-------
+
+The top's GDS, netlist and SPEF, the top's abstract against its own final
+GDS, and the parent check on extracted models all wait for a routed top.

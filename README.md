@@ -121,8 +121,13 @@ Each failing sign-off item stands in signoff/pending.
 - Top gatesim: the check that stopped it at 0 ns is now armed after a whole
   reset (7f03028), not yet rerun; top detailed routing on the new grid not
   run.
-- Leakage recovery to the RVT floor (next issue), hand-off views, flat timing
-  and the scan flush of final layouts of both levels.
+- Leakage recovery to the RVT floor (next issue), flat timing and the scan
+  flush of final layouts of both levels.
+- Hand-off views: `make handoff` writes them from the final layouts and reads
+  each one as its user would (doc/integration.rst). On a copy of p16bg's
+  global route (run h1, estimated wires) the port timing of the top's models
+  misses at SS, the coverage outputs by up to 113.1 ps and `scan_in[16]` in
+  shift by 25.0 ps. The views of the routed top are not made.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing).
 - A one-cycle loss in the descent when a dead-end child follows the first
