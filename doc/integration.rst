@@ -202,7 +202,10 @@ OpenSTA takes the Liberty's clock tree paths off every arc, and the setup at
 the inputs then looks about the insertion worse than it is.
 
 The clock-to-output arcs give one delay for each corner, so a hold check at
-an output uses the same delay as setup at that corner.
+an output uses the same delay as setup at that corner. Their load tables are
+flatter than the block's own timing where a long net drives the pin. On
+``cov0_data[33]`` in h1 the model rises by about 2 ps per fF, and at 10 fF it
+is 58.1 ps earlier than the block's own report on the same database.
 
 For flat timing, the netlists of both levels, the SPEF of both levels at
 each corner and the mode SDCs are handed off. The mode SDCs are written out

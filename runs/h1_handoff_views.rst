@@ -66,13 +66,28 @@ The top's own chains start with falling-edge flops, so ``scan_in[16]`` to
 ``scan_in[19]`` have half the 10 ns shift period less the 4 ns budget, and
 ``scan_in[16]`` misses by 25.0 ps at SS in h1.
 
-On the same database, the flow's own timing of ``cov0_data[33]`` at SS reads
--82.6 ps against the parent's -113.1 ps. The model's clock-to-output is 48 ps
-earlier than the design's arrival, and the flow's reference register sits
-88.6 ps after the mean (1,098.5 against 1,009.9 ps), because the flow sources
-the SDC before the wires are estimated and picks the register nearest the
-mean without them. The mode SDCs of the hand-off read the parasitics first.
-The 48 ps was not traced further.
+On the same database, with the SDC read before the wires are estimated so
+that its 10 fF load is timed, the block's own report of ``cov0_data[33]`` at
+SS reads -82.6 ps against the parent's -113.1 ps:
+
+===========================  ==============  ==============
+``cov0_data[33]``, SS        block (ps)      parent (ps)
+===========================  ==============  ==============
+clock to output at 10 fF     1714.1          1656.0, and
+                                             10.0 of the
+                                             ``clk`` driver
+budget reference             1098.5          1019.9
+slack                        -82.6           -113.1
+===========================  ==============  ==============
+
+The model's output table rises by about 2 ps per fF (1,646.7 ps at 5.76 fF,
+1,659.3 ps at 11.52 fF), while in the block the 10 fF load added 80 ps to
+the last net alone (244.6 ps, against 164.9 ps with the load set after the
+wires are estimated, which times it wrongly). The model is 58.1 ps early on
+this output. The block's reference register is the one nearest the mean
+without wires, and it arrives 88.6 ps after the mean under the 5% late
+derate (1,078.2 ps when the wires are estimated first). Neither was traced
+further.
 
 The merge that writes the top's GDS joins cells of one name, so the standard
 cells and vias that t16's GDS shares with the top hold their shapes twice
