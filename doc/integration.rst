@@ -129,10 +129,10 @@ stay low for at least 16 cycles with ``clk`` running, since the pipelined
 copies of the reset reach the tiles only on clock edges (interface
 specification, section Clock and reset).
 
-In function the timing of ``rst_n`` is bounded to reach the synchronizer
-within one period after the mean register arrival, and it has no hold check.
-In ``test_mode`` the synchronizer is bypassed, and ``rst_n`` then behaves as
-a synchronous input with the common 470 ps budget.
+In every mode ``rst_n`` is timed to reach the synchronizer, or its bypass,
+within one functional period after the mean register arrival, with no hold
+check. In ``test_mode`` the synchronizer is bypassed, so ``rst_n`` acts on
+the register chain at the next edge of ``clk``.
 
 Link-up
 -------
