@@ -271,6 +271,9 @@ The reading checks are:
 
 * the pin order against the final layout (``scripts/pin_order.py``);
 * the port timing in a parent, above (``scripts/handoff_timing.py``);
+* each mode SDC read in OpenSTA on the netlists of its level, where any
+  message while it is read or from ``check_setup`` fails
+  (``scripts/handoff_sdc.py``);
 * the abstract against the GDS in KLayout (``scripts/handoff_layout.py``),
   which compares the outline with the die area, finds every pin as a pin
   shape with its label, requires every metal shape to lie under an

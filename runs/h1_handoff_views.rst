@@ -57,6 +57,8 @@ parent, func                SS -113.1 ps setup on 109 coverage bits and
                             ``tri_ready`` (-53.1 ps), hold +158.1 ps; TT +26.8
                             and +110.1 ps; FF +105.0 and +77.0 ps
 parent, shift               SS -25.0 ps on ``scan_in[16]``; TT and FF pass
+tile mode SDCs on t16's      pass, func and shift; the top's were not read,
+netlist                     since a test build writes no top netlist
 tile abstract against GDS   pass (324 pins)
 top abstract against the    pass (570 pins, the top's rules, every tile cell
 test GDS                    equal to t16's in geometry)
@@ -110,10 +112,14 @@ FF clock file missing                           FAIL, no ``rast_top_ff_clock.txt
 tile abstract without its M3 obstruction        FAIL, 1,082,958 M3 shapes uncovered
 ``clk`` 0.5 um off the south edge               FAIL, off the edge, no pin shape
 tile cells against t11's tile GDS               FAIL, 18 faults
+tile func SDC with a reference pin renamed      FAIL, sta stops on the pin
+tile func SDC with a load on a missing port     FAIL, one warning
 ==============================================  ===================================
 
 Not run
 -------
 
 The top's GDS, netlist and SPEF, the top's abstract against its own final
-GDS, and the parent check on extracted models all wait for a routed top.
+GDS, the top's mode SDCs on its netlist, and the parent check on extracted
+models all wait for a routed top. The mode SDC reading was added after h1
+and run on h1's folder (``make handoff-check``).

@@ -140,6 +140,21 @@ read_views() {
   check parent python3 "$root/scripts/handoff_timing.py" --views "$out" \
     --limits "$root/signoff/rast_top.limits.toml" --out "$work/parent"
 
+  # mode SDCs on the netlists, as a flat timing run reads them
+  kit_libs=("$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)
+  for mode in func shift; do
+    check read_sdc_tile_$mode python3 "$root/scripts/handoff_sdc.py" --sdc "$out/rast_tile_$mode.sdc" \
+      --top rast_tile --netlist "$out/rast_tile.v" --liberty "${kit_libs[@]}" --out "$work/read_sdc"
+    if [[ -z $estimate ]]; then
+      check read_sdc_top_$mode python3 "$root/scripts/handoff_sdc.py" --sdc "$out/rast_top_$mode.sdc" \
+        --top rast_top --netlist "$out/rast_tile.v" "$out/rast_top.v" --liberty "${kit_libs[@]}" \
+        --out "$work/read_sdc"
+    fi
+  done
+  if [[ -n $estimate ]]; then
+    echo "handoff: not run: the top's mode SDCs on its netlist, which a test build does not write"
+  fi
+
   # abstracts against their layouts, and the tile in the top's GDS against its own
   check layout_tile "${PYTHON_EXE:-python3}" "$root/scripts/handoff_layout.py" \
     --lef "$tile_views/rast_tile.lef" --gds "$tile_results/6_final.gds"
