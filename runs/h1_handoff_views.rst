@@ -57,8 +57,9 @@ parent, func                SS -113.1 ps setup on 109 coverage bits and
                             ``tri_ready`` (-53.1 ps), hold +158.1 ps; TT +26.8
                             and +110.1 ps; FF +105.0 and +77.0 ps
 parent, shift               SS -25.0 ps on ``scan_in[16]``; TT and FF pass
-tile mode SDCs on t16's      pass, func and shift; the top's were not read,
-netlist                     since a test build writes no top netlist
+mode SDCs on the netlists    tile's pass on t16's netlist; the top's pass on
+                            a netlist written by hand from the same
+                            database with t16's tile netlist below it
 tile abstract against GDS   pass (324 pins)
 top abstract against the    pass (570 pins, the top's rules, every tile cell
 test GDS                    equal to t16's in geometry)
@@ -120,6 +121,5 @@ Not run
 -------
 
 The top's GDS, netlist and SPEF, the top's abstract against its own final
-GDS, the top's mode SDCs on its netlist, and the parent check on extracted
-models all wait for a routed top. The mode SDC reading was added after h1
+GDS, and the parent check on extracted models all wait for a routed top. The mode SDC reading was added after h1
 and run on h1's folder (``make handoff-check``).
