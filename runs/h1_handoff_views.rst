@@ -57,7 +57,7 @@ parent, func                SS -113.1 ps setup on 109 coverage bits and
                             ``tri_ready`` (-53.1 ps), hold +158.1 ps; TT +26.8
                             and +110.1 ps; FF +105.0 and +77.0 ps
 parent, shift               SS -25.0 ps on ``scan_in[16]``; TT and FF pass
-mode SDCs on the netlists    tile's pass on t16's netlist; the top's pass on
+mode SDCs on the netlists   tile's pass on t16's netlist; the top's pass on
                             a netlist written by hand from the same
                             database with t16's tile netlist below it
 tile abstract against GDS   pass (324 pins)
