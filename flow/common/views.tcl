@@ -63,16 +63,16 @@ if { $estimate == "" } {
   estimate_parasitics -global_routing
 }
 
+# the parent's tree gives the source latency; the model carries the block's own
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${name}_$suffix -cell_name $name $views/${name}_$suffix.lib
+
 # the port budgets count from the mean clock arrival at the registers, which
 # the model doesn't carry, so the mean is written beside it
 set clock [get_name [lindex [all_clocks] 0]]
 set arrival [open $views/${name}_${suffix}_clock.txt w]
 puts $arrival "$clock [format %.1f [mean_clock_arrival $clock]]"
 close $arrival
-
-# the parent's tree gives the source latency; the model carries the block's own
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${name}_$suffix -cell_name $name $views/${name}_$suffix.lib
 
 # this kit has one extraction rule set, so the corners share the extraction;
 # each corner's copy is named for it
