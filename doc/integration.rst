@@ -9,8 +9,8 @@ given in the interface specification (Hunstanton-RAST interface and
 behaviour), and these notes cover what the cluster needs in order to place,
 power, clock and time the block.
 
-Figures marked h1 come from the hand-off build's test run h1 (commit
-0b6a0b0) on a copy of the top's global-routed database of run p16bg (commit
+Figures marked h2 come from the hand-off build's test run h2 (commit
+be824ea) on a copy of the top's global-routed database of run p16bg (commit
 8dddf24, tile views of run t16), with wires estimated from the global route.
 They are estimates, and the routed top's figures await its final run.
 
@@ -30,7 +30,7 @@ supply pins     M9
 ==============  ================================  =====
 
 The abstract obstructs every layer from M1 to M9 over the area that the
-layout occupies (2.160 to 630.990 um in x and 0 to 819.743 um in y in h1),
+layout occupies (2.160 to 630.990 um in x and 0 to 819.743 um in y in h2),
 so the cluster can reach the block only through its pins.
 
 Signal pins
@@ -44,7 +44,7 @@ it against the final layout. The neighbours' pins must follow the same order
 to the bit.
 
 ===========  =========================================  ======  ================  ==========
-Group        Ports                                      Pins    x (um), h1        Neighbour
+Group        Ports                                      Pins    x (um), h2        Neighbour
 ===========  =========================================  ======  ================  ==========
 west         ``tri_valid``, ``tri_ready``,              258     3.612 to 287.340  viewport
              ``tri_data[0]`` to ``tri_data[255]``                                 stage
@@ -66,7 +66,7 @@ Power
 
 ``VDD`` and ``VSS`` are pins on M9 only. They are vertical straps 1.6 um
 wide, a pair every 10.8 um across the block, from y = 2.151 to 819.729 um
-(58 ``VDD`` and 59 ``VSS`` straps in h1). The grid below them is the block's
+(58 ``VDD`` and 59 ``VSS`` straps in h2). The grid below them is the block's
 own and is obstructed in the abstract.
 
 ========  ===========  ===============  ================================================
@@ -117,7 +117,7 @@ TT      493.7            840.7            773.8            2.90
 FF      416.2            695.8            638.7            3.18
 ======  ===============  ===============  ===============  =============
 
-These are h1 figures.
+These are h2 figures.
 
 Reset
 -----
@@ -204,7 +204,7 @@ the inputs then looks about the insertion worse than it is.
 The clock-to-output arcs give one delay for each corner, so a hold check at
 an output uses the same delay as setup at that corner. Their load tables are
 flatter than the block's own timing where a long net drives the pin. On
-``cov0_data[33]`` in h1 the model rises by about 2 ps per fF, and at 10 fF it
+``cov0_data[33]`` in h2 the model rises by about 2 ps per fF, and at 10 fF it
 is 58.1 ps earlier than the block's own report on the same database.
 
 For flat timing, the netlists of both levels, the SPEF of both levels at
@@ -233,10 +233,10 @@ shift   TT      +168.0     ``scan_in[16]``     +110.1     ``cov0_credit``
 shift   FF      +298.1     ``scan_in[16]``     +77.0      ``cov0_credit``
 ======  ======  =========  ==================  =========  ===============
 
-These are h1 figures. Run on the routed top, the same check is part of the
+These are h2 figures. Run on the routed top, the same check is part of the
 hand-off build.
 
-In h1 the coverage outputs miss their 380 ps budget at SS on 109 bits and
+In h2 the coverage outputs miss their 380 ps budget at SS on 109 bits and
 ``tri_ready`` misses its 425 ps by 53.1 ps. In shift, the top's own chains
 start with falling-edge flops, so ``scan_in[16]`` to ``scan_in[19]`` have
 half the shift period less the 4 ns budget.
@@ -284,4 +284,4 @@ The reading checks are:
 
 The merge joins cells of one name, so the standard cells and vias that the
 tile shares with the top hold their shapes twice in the merged layout (1,632
-cell layers of ``rast_tile`` in h1). The geometry is the same.
+cell layers of ``rast_tile`` in h2). The geometry is the same.

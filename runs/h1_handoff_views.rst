@@ -1,5 +1,5 @@
-Run h1: hand-off views on the top's global route
-================================================
+Runs h1 and h2: hand-off views on the top's global route
+========================================================
 
 Run h1 is ``make handoff`` of 0b6a0b0 with ``HANDOFF_ESTIMATE=5_1_grt`` on a
 copy of run p16bg's ``5_1_grt.odb`` (the top of 8dddf24 on p15's placement),
@@ -13,6 +13,13 @@ For the top's layout check, a test GDS was streamed from the same database by
 the flow's own merge (``write_def``, then ``make do-gds`` with t16's tile GDS)
 and given as ``HANDOFF_TEST_GDS``. It has the grid, cells and pins but no
 signal wires.
+
+Run h2 is the same build at be824ea, where the views measure the mean
+register arrival after ``write_timing_model`` rather than before it. In the
+earlier order, t16's tile model written again at SS came out 7.5 ps later on
+its ``out_data`` arcs than the view that the top was built on, and in the new
+order it is the same byte for byte (mean 322.0 ps). The top's views of h2
+gave every figure of h1 below, and h2 also read the tile's mode SDCs.
 
 Reading the models
 ------------------
@@ -121,5 +128,5 @@ Not run
 -------
 
 The top's GDS, netlist and SPEF, the top's abstract against its own final
-GDS, and the parent check on extracted models all wait for a routed top. The mode SDC reading was added after h1
-and run on h1's folder (``make handoff-check``).
+GDS, and the parent check on extracted models all wait for a routed top. The
+mode SDC reading was added after h1 and run in h2.

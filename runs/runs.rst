@@ -188,6 +188,8 @@ h1     rast_top    0b6a0b0     make handoff with HANDOFF_ESTIMATE   pin order an
                                on p16bg's global route, t16's       parent timing fails at SS
                                tile and a test GDS of p16bg         (-113.1 ps func, -25.0 ps
                                                                     shift), passes TT and FF
+h2     rast_top    be824ea     h1 with the mean arrival measured    as h1; tile mode SDCs read
+                               after the model                      with no message
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs
