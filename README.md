@@ -125,9 +125,10 @@ Each failing sign-off item stands in signoff/pending.
   flush of final layouts of both levels.
 - Hand-off views: `make handoff` writes them from the final layouts and reads
   each one as its user would (doc/integration.rst). On a copy of p16bg's
-  global route (runs h1 and h2, estimated wires) the port timing of the top's models
-  misses at SS, the coverage outputs by up to 113.1 ps and `scan_in[16]` in
-  shift by 25.0 ps. The views of the routed top are not made.
+  global route (runs h1 and h2, estimated wires) the port timing of the
+  top's models misses at SS, the coverage outputs by up to 113.1 ps and
+  `scan_in[16]` in shift by 25.0 ps. The views of the routed top are not
+  made.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing).
 - A one-cycle loss in the descent when a dead-end child follows the first
