@@ -96,7 +96,8 @@ write_views() {
       SIGNOFF_MODE=$mode MODE_SDC="$out/rast_tile_$mode.sdc"
   done
 
-  # netlists, parasitics and layout
+  # netlists, parasitics, layout and pin order
+  cp "$root/flow/top/pin_order.txt" "$out/rast_top_pin_order.txt"
   cp "$tile_results/6_final.v" "$out/rast_tile.v"
   for suffix in ss tt ff; do
     cp "$tile_results/6_final.spef" "$out/rast_tile_$suffix.spef"
@@ -134,7 +135,6 @@ read_views() {
   fi
   check pin_order python3 "$root/scripts/pin_order.py" --order "$root/flow/top/pin_order.txt" \
     check "$top_odb"
-  cp "$root/flow/top/pin_order.txt" "$out/rast_top_pin_order.txt"
 
   # the abstract and models in a parent, against the port budgets
   check parent python3 "$root/scripts/handoff_timing.py" --views "$out" \
