@@ -192,8 +192,8 @@ signoff:
 	signoff run signoff/rast_tile.toml -D flow_variant=$(TILE_FINAL_VARIANT) --out build/signoff/rast_tile -j 8
 	$(MAKE) checks-tile CHECKS_TILE_RESULTS=build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)
 	$(MAKE) scan-flush SCAN_TILE_DB=build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)/6_final.odb
-	FLOW_CPUS=$(SIGNOFF_TOP_CPUS) bash scripts/top_flow.sh finish
-	signoff run signoff/rast_top.toml --out build/signoff/rast_top -j 8
+	FLOW_CPUS=$(SIGNOFF_TOP_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/top_flow.sh finish
+	signoff run signoff/rast_top.toml -D tile_variant=$(TILE_FINAL_VARIANT) --out build/signoff/rast_top -j 8
 	$(MAKE) checks-top top-ir
 	$(MAKE) scan-flush-top SCAN_TOP_DB=build/flow/rast_top/results/asap7/rast_top/base/6_final.odb \
 	  SCAN_TOP_CHAINS=build/flow/rast_top/scan_chains.json

@@ -56,7 +56,7 @@ if [[ -z ${TILE_VIEWS:-} && ! -f $views/rast_tile.lef ]]; then
 fi
 
 # the tile's layout for the GDS merge: none with the placeholder
-tile_gds=${TILE_GDS:-$root/build/flow/rast_tile/results/asap7/rast_tile/base/6_final.gds}
+tile_gds=${TILE_GDS:-$root/build/flow/rast_tile/results/asap7/rast_tile/${TILE_FINAL_VARIANT:-base}/6_final.gds}
 if [[ -n ${placeholder:-} ]]; then
   tile_gds=
 fi

@@ -6,6 +6,8 @@ patience = 4
 # tile's configuration (-D netlist_stage=1_synth for the synthesized netlist)
 [vars]
 netlist_stage = "6_final"
+# the tile's final layout (base, eco or rec), as in the tile's configuration
+tile_variant = "base"
 
 [files]
 synth = "build/flow/rast_top/results/asap7/rast_top/base/1_2_yosys.v"
@@ -15,7 +17,7 @@ gds = "build/flow/rast_top/results/asap7/rast_top/base/6_final.gds"
 [[macro]]
 name = "rast_tile"
 lef = "build/views/rast_tile.lef"
-gds = "build/flow/rast_tile/results/asap7/rast_tile/base/6_final.gds"
+gds = "build/flow/rast_tile/results/asap7/rast_tile/$tile_variant/6_final.gds"
 lib = { slow = "build/views/rast_tile_ss.lib", typical = "build/views/rast_tile_tt.lib", fast = "build/views/rast_tile_ff.lib" }
 
 [[mode]]
