@@ -203,9 +203,21 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -max_iterations $::env(ECO_REPAIR_MAX_ITERATIONS)
 
-# legalize the new and resized cells around the locked rest
+# legalize the new and resized cells around the locked rest, each kept
+# ECO_PADDING sites from its neighbours: run t16's ECO put its 240 hold
+# buffers against the scan flops whose SI they drive, and the detailed route
+# stopped three times on an SE pin of such a flop without an access point
+# (DRT-1231), a different flop each try
 set locked [eco_lock_unchanged $block $places_before]
+set free {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    lappend free $inst
+  }
+}
+set_placement_padding -instances $free -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 detailed_placement
+set_placement_padding -instances $free -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -156,8 +156,8 @@ export FINISH_IMAGE = $(WORK_HOME)/finish_layout.png
 # ECO: setup repair at every failing endpoint: with the repair in the tree
 # and global-route stages, the routed tile leaves few (run t16: -13.2 ps
 # worst, -0.33 ns in all); run t3b's 1,581 endpoints had called for 5%.
-# 5 ps of setup margin on the global-route estimate, which the extraction
-# reads within a few ps
+# 5 ps of setup margin on the extraction, which the incremental route moves
+# by a few ps
 export ECO_TNS_END_PERCENT = 100
 export ECO_SETUP_MARGIN = 5
 # slew repaired in the ECO with 20% to spare, the spread between the global
@@ -169,8 +169,11 @@ export ECO_SLEW_MARGIN = 20
 export ECO_REPAIR_MAX_ITERATIONS = 300
 # detailed-route tries of the ECO: each try after a DRT-1231 stop (a pin
 # without access point) destroys the named pins' nets' wires first; three
-# leave room for a second such stop after the first repair of run t8's kind
+# leave room for a second such stop after the first repair of run t8's kind.
+# The ECO's cells keep two sites from their neighbours when legalized (run
+# t16's ECO stopped on three such pins against its new hold buffers)
 export ECO_ROUTE_TRIES = 3
+export ECO_PADDING = 2
 
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries
