@@ -212,7 +212,7 @@ set locked [eco_lock_unchanged $block $places_before]
 set free {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" } {
-    lappend free $inst
+    lappend free [sta::find_instance [$inst getName]]
   }
 }
 set_placement_padding -instances $free -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
