@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Stimulus and expected coverage words of the tile testbench.
-
-Each run of tb/rast_tile_tb.sv reads four files from tests/cases/tile/:
-
-  RUN.ops.hex    one operation a line: {op[7:0], arg[31:0], payload[239:0]}
-  RUN.words.hex  one expected word a line: {case[15:0], word[63:0]}
-  RUN.cases.hex  one case name a line, ASCII, right aligned in 256 bits
-  RUN.info.hex   counts, figure word indices and the watchdog, see INFO_FIELDS
-
-python3 model/gen_tile.py writes them; --check regenerates into a temporary
-folder and fails on any difference with the committed files.
-"""
 
 import argparse
 import filecmp
@@ -39,10 +27,9 @@ OP_CREDIT = 7
 OP_RESET = 8
 OP_CHECK_CREDITS = 9
 
-# reset payload flag: an out_credit pulse in every reset cycle
+# reset flag, pulses out_credit in every reset cycle
 PULSE_IN_RESET = 1 << 32
 
-# credit mode flag
 CREDIT_WITHHOLD = 1 << 16
 
 MIN_RESET_CYCLES = 16
@@ -74,8 +61,8 @@ def view(number, half):
     return number | (half << 4)
 
 
+# points in half pixels
 def unit_triangle(points, w=UNIT_W):
-    """Vertices given in half pixels, scaled to the homogeneous weight w."""
     coords = []
     for x, y in points:
         coords += [x * w // UNIT_W, y * w // UNIT_W, w]
@@ -87,8 +74,6 @@ def popcount(value):
 
 
 class Run:
-    """Operations and expectations of one bench run, kept in step with the model."""
-
     def __init__(self, name):
         self.name = name
         self.tile = model.TileModel(STAMP_SAMPLES)
@@ -182,6 +167,11 @@ class Run:
         return [values[name] for name in INFO_FIELDS]
 
 
+# lines of the bench files, each file headed by a comment line:
+#   ops    {op[7:0], arg[31:0], payload[239:0]}
+#   words  {case[15:0], word[63:0]}
+#   cases  the name in ASCII, right aligned in 256 bits
+#   info   one INFO_FIELDS value a line
 def write_run(run, folder):
     folder.mkdir(parents=True, exist_ok=True)
     ops = [f"{code:02x}{arg:08x}{payload:060x}\n" for code, arg, payload in run.ops]
@@ -199,21 +189,21 @@ def full_cover():
     return unit_triangle([(-20000, -20000), (40000, -20000), (-20000, 40000)])
 
 
+# covers the sample at (u, v) alone
 def one_sample_marker(u, v):
-    """A triangle around the sample at (u, v) that covers it alone."""
     return unit_triangle([(u - 1, v - 1), (u + 2, v - 1), (u - 1, v + 2)])
 
 
+# thin, between two sample rows
 def row_sliver(v_low, width_regions):
-    """A thin triangle between two sample rows across width_regions regions."""
     scale = 8
     w = UNIT_W * scale
     right = 32 * width_regions * scale
     return (0, v_low * scale, w, right, v_low * scale, w, 0, v_low * scale + 4, w)
 
 
+# covers the first scale 4 sample of region (rx, ry)
 def one_region_triangle(rx, ry, rng):
-    """A small triangle inside region (rx, ry) that covers its first sample at scale 4."""
     u0 = 32 * rx
     v0 = 32 * ry
     size = rng.randint(12, 26)
@@ -287,7 +277,6 @@ def gen_workload():
 
 
 def random_triangle(rng, ext_x, ext_y, neg_x, neg_y):
-    """Vertices near the extent, in sizes from a sliver to the whole extent."""
     span_x = 32 * ext_x
     span_y = 32 * ext_y
     size = rng.choice([8, 32, 96, max(span_x, span_y)])
@@ -353,8 +342,8 @@ def gen_random():
     return run
 
 
+# a sample on an edge of each kind
 def fill_rule_cases():
-    """(name, points) with a sample on an edge of each kind."""
     return [
         ("left", [(33, 1), (33, 201), (151, 101)]),
         ("right", [(199, 1), (199, 201), (51, 101)]),
@@ -641,17 +630,17 @@ def gen_credits():
     return run
 
 
+# The stamp tester must not take the next edge set while a held word stalls
+# it and an entry of the current set waits in the region queue. Taking it
+# leaves the waiting entry with the wrong set, and the tester hangs or writes
+# wrong words.
+#
+# With every credit withheld, a first triangle gives 3 words and a second 8
+# (the last 8 stamps of its only region), so the 11th word (8 credits, 2 FIFO
+# entries and the word register) stalls the tester just as its sequencer runs
+# empty. Of the two one-region triangles that follow, the first waits in the
+# queue and the second offers its edge set once the descent has taken it.
 def set_while_stalled(run):
-    """The stamp tester must not take the next edge set while a held word
-    stalls it and an entry of the current set waits in the region queue.
-
-    With every credit withheld, a first triangle gives 3 words and a second
-    one 8, the last 8 stamps of its only region, so the 11th word (8 credits,
-    2 FIFO entries and the word register) stalls the tester just as its
-    sequencer runs empty. Two one-region triangles then arrive: the first one's
-    entry waits in the queue, and the second one's edge set is offered once the
-    descent has taken it. Taking that set during the stall leaves the waiting
-    entry with the wrong set, and the tester hangs or writes wrong words."""
     run.case("set_while_stalled")
     run.config(model.REG_EXTENT, extent(2, 2))
     run.gap(50)
@@ -751,8 +740,8 @@ def walk_rounding_up(coords, cfg):
         model.wprime = original
 
 
+# coverage differs if w' ties round up instead of to even
 def rounding_sensitive(rng, cfg):
-    """A triangle whose coverage changes if w' ties round up instead of to even."""
     for _ in range(5000):
         # vertex 0 sits on a tie when a x0 is an odd multiple of 2^13
         coords = [64 * rng.choice([1, 3]), rng.randint(0, 260), UNIT_W + rng.randint(-3, 3)]
@@ -880,7 +869,7 @@ def check():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Stimulus and expected coverage words of the tile testbench.")
     parser.add_argument("--check", action="store_true", help="compare a fresh generation with the committed files")
     args = parser.parse_args()
     if args.check:

@@ -1,45 +1,4 @@
 #!/usr/bin/env python3
-"""Vectors of the rast_top testbench (tb/rast_top_tb.sv).
-
-Every run NAME of the bench reads four files from tests/cases/top. Each line is
-one hex number, and the first line of each file is a comment.
-
-NAME.script.hex, 288 bits a line: operation [287:280], argument [279:256],
-payload [255:0].
-
-====  =======  =========================================================
-Code  Name     Argument and payload
-====  =======  =========================================================
-00    END      the last line
-01    SEND     idle cycles before the packet is presented; the packet
-02    IDLE     cycles with tri_valid low
-03    SYNC     wait until tile t has delivered the 16-bit count at
-               payload bits [16t+15:16t] of its stream in this phase
-04    CREDIT   [3:0] channel mask, [8:4] entries pixel dispatch keeps
-               (16 withholds every credit), [23:12] credit delay in cycles
-05    RESET    [15:0] cycles of rst_n low, [16] pixel dispatch resets
-               too, [17] stray credit pulses in reset and in the 8
-               cycles after it, which the block must ignore
-06    LINK     [15:0] cycles of pixel dispatch reset alone
-07    FULL     wait until the channels of mask [3:0] hold [8:4] words in
-               pixel dispatch; fail after [23:12] cycles with no word
-08    CASE     case index; case name in ASCII
-09    FIGURES  the run prints the bench figures at its end
-====  =======  =========================================================
-
-NAME.expect.hex, 88 bits a line: case [87:80], phase [79:72], tile [71:68],
-flags [67:64], coverage word [63:0]; sorted by phase, tile and stream order;
-phase FF ends the file. A phase is the time between two resets of the block.
-
-NAME.owner.hex, 40 bits a line: phase [39:32], view [31:28], half [27:24],
-tile [23:20], word count [19:0]. The lines of one view-half give the tiles
-that deliver its words, in order. Phase FF ends the file.
-
-NAME.tested.hex, 32 bits a line: for tile 0 to 15, the stamps tested from its
-first marker word to its second, by the model; 0 for a tile without markers.
-Between its markers a tile tests one stamp a cycle, so the bench requires the
-cycles between the two marker words to equal this count.
-"""
 
 import argparse
 import copy
@@ -65,6 +24,21 @@ CHANNEL_CREDITS = 16
 ALL_CHANNELS = 0xF
 ALL_VIEWS = 0xFF
 
+# script operations, argument [279:256] and payload [255:0]
+#   SEND     argument the idle cycles ahead of the packet, payload the packet
+#   IDLE     argument the cycles with tri_valid low
+#   SYNC     wait until tile t has delivered payload [16t+15:16t] words in
+#            this phase
+#   CREDIT   [3:0] channel mask, [8:4] entries pixel dispatch keeps (16
+#            withholds every credit), [23:12] credit delay in cycles
+#   RESET    [15:0] cycles of rst_n low, [16] pixel dispatch resets too,
+#            [17] stray credit pulses in reset and in the 8 cycles after it,
+#            which the block must ignore
+#   LINK     [15:0] cycles of pixel dispatch reset alone
+#   FULL     wait until the channels of mask [3:0] hold [8:4] words in pixel
+#            dispatch, and fail after [23:12] cycles with no word
+#   CASE     argument the case index, payload its name in ASCII
+#   FIGURES  print the bench figures at the end of the run
 OP_END = 0x00
 OP_SEND = 0x01
 OP_IDLE = 0x02
@@ -102,9 +76,9 @@ REGION_PX = 16
 MARKER_ROW = 8
 
 
+# stereo convention: row = quadrant, column = 2 x eye + half,
+# view = 4 x eye + quadrant
 def stereo_binding(tile):
-    """View and half of a tile in the stereo convention: row = quadrant,
-    column = 2 x eye + half, view = 4 x eye + quadrant."""
     row = tile // 4
     column = tile % 4
     return 4 * (column // 2) + row, column % 2
@@ -122,33 +96,31 @@ def word_view_half(word):
     return view, half
 
 
+# points in pixels of the local frame
 def triangle(points, view_mask, ws=(W_UNIT, W_UNIT, W_UNIT)):
-    """Triangle packet from three (x, y) points in pixels of the local frame."""
     coords = []
     for (x, y), w in zip(points, ws):
         coords += [round(x * PIXEL * w / W_UNIT), round(y * PIXEL * w / W_UNIT), w]
     return model.triangle_packet(tuple(coords), view_mask)
 
 
+# covers both quadrant frames of every axis
 def full_view(view_mask):
-    """A triangle that covers both quadrant frames of every axis."""
     far = 2 * VIEW_PX
     return triangle([(-far, -far), (3 * far, -far), (-far, 3 * far)], view_mask)
 
 
+# pixels [x0, x1) x [y0, y1)
 def rectangle(x0, y0, x1, y1, view_mask):
-    """Two triangles that cover the pixel rectangle [x0, x1) x [y0, y1)."""
     first = triangle([(x0, y0), (x1, y0), (x1, y1)], view_mask)
     second = triangle([(x0, y0), (x1, y1), (x0, y1)], view_mask)
     return [first, second]
 
 
+# The sliver lies between y = 1.125 and 1.375 pixels into the region row,
+# where no sample of scale 1, 2 or 4 sits. Its regions survive the descent and
+# every stamp is tested with none covered.
 def sliver(region_x0, region_x1, region_y, view_mask):
-    """A thin triangle along region row region_y from region_x0 to region_x1.
-
-    It lies between y = 1.125 and 1.375 pixels into the row, where no sample of
-    scale 1, 2 or 4 sits, so its regions survive the descent and every stamp is
-    tested with none covered."""
     top = REGION_PX * region_y + 1.125
     bottom = REGION_PX * region_y + 1.375
     left = REGION_PX * region_x0 + 0.5
@@ -156,9 +128,8 @@ def sliver(region_x0, region_x1, region_y, view_mask):
     return triangle([(left, top), (right, top), (right, bottom)], view_mask)
 
 
+# covers sample (1, 1) at scale 1, in the first stamp the walk tests
 def marker(region_x, region_y, view_mask):
-    """A small triangle around sample (1, 1) of region (region_x, region_y)
-    at scale 1, the first stamp that a walk of that region tests."""
     x = REGION_PX * region_x + 1.5
     y = REGION_PX * region_y + 1.5
     return triangle([(x - 0.25, y - 0.25), (x + 0.25, y - 0.25), (x, y + 0.25)], view_mask)
@@ -193,9 +164,8 @@ def ascii_payload(text):
     return int.from_bytes(data, "big")
 
 
+# words of one view-half from one tile, with no move between
 class Segment:
-    """Words of one view-half that one tile delivers without a move between."""
-
     def __init__(self, tile, packet):
         self.tile = tile
         self.count = 0
@@ -203,8 +173,6 @@ class Segment:
 
 
 class Run:
-    """Script, expected streams and owners of one bench run."""
-
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
@@ -264,7 +232,6 @@ class Run:
     # packets
 
     def send(self, packet, idle=0, flags=0, tile_flags=None):
-        """Send one packet; returns the words it adds to each tile's stream."""
         self.note_drain(packet)
         lengths = [len(stream) for stream in self.top.streams]
         self.top.packet(packet)
@@ -287,8 +254,8 @@ class Run:
         for packet in packets:
             self.send(packet, idle, flags)
 
+    # drain set of a BIND, taken before the model applies it
     def note_drain(self, packet):
-        """Record the drain set of a BIND write before the model applies it."""
         if model.field(packet, 252, 4) != model.KIND_CONFIG:
             return
         if model.field(packet, 64, 4) != model.REG_BIND:
@@ -315,8 +282,8 @@ class Run:
         segments[-1].count += 1
         segments[-1].last_packet = self.packet_count
 
+    # a view-half moves only across a bind that drained the old tile
     def check_move(self, view_half, segment, tile):
-        """A view-half may change tiles only across a bind that drained the old one."""
         for drained_at in self.drains[segment.tile]:
             if segment.last_packet < drained_at < self.packet_count:
                 return
@@ -361,17 +328,21 @@ class Run:
         for op, argument, payload in self.ops:
             yield f"{op:02x}{argument:06x}{payload:064x}"
 
+    # a phase runs from one reset of the block to the next; phase ff ends the file
     def expect_lines(self):
         ordered = sorted(self.expect, key=lambda entry: (entry[1], entry[2]))
         for case, phase, tile, flags, word in ordered:
             yield f"{case:02x}{phase:02x}{tile:x}{flags:x}{word:016x}"
         yield "00ff00" + "0" * 16
 
+    # the lines of one view-half name the tiles that deliver its words, in order
     def owner_lines(self):
         for phase, view, half, tile, count in self.owners:
             yield f"{phase:02x}{view:x}{half:x}{tile:x}{count:05x}"
         yield "ff" + "0" * 8
 
+    # A tile tests one stamp a cycle between its markers, so the bench holds
+    # the cycles between its two marker words to this count (0 without markers).
     def tested_lines(self):
         for count in self.tested_between_markers:
             yield f"{count:08x}"
@@ -397,8 +368,8 @@ def run_workload():
     return run
 
 
+# markers around tested stamps that nothing covers
 def tested_window(run):
-    """Markers around stamps that are tested and never covered, in every view."""
     views = range(8)
     # about 2,000 tested stamps a tile at every stamp size
     filler_rows = tuple(20 + 20 * index for index in range(STAMP_SAMPLES // 8))
@@ -413,18 +384,15 @@ def tested_window(run):
     close_markers(run, views, first)
 
 
+# A sliver ahead of the first marker keeps the tile busy while the marker is
+# set up. Its length grows with the tile row, so the marker words of the four
+# tiles of a column leave about 64 cycles apart and never meet in the merge.
+#
+# A short sliver also separates the two first markers of a view. A marker
+# walks one region and the partner's marker walks none in this tile, and a
+# one-region walk straight ahead of a triangle with no region would leave the
+# next setup too little time.
 def open_markers(run, views):
-    """Start markers of both tiles of each view; returns each tile's index of
-    its start marker among its triangles.
-
-    A sliver ahead of the first marker keeps the tile busy while the marker is
-    set up. Its length grows with the tile row, so the marker words of the four
-    tiles of a column leave about 64 cycles apart and never meet in the merge.
-    A marker walks one region, and the partner tile's marker walks none in
-    this tile, so a short sliver separates the two first markers of a view:
-    a one-region walk straight ahead of a triangle with no region would leave
-    the next setup too little time.
-    """
     separator_row = 12
     for view in views:
         quadrant = view % 4
@@ -441,8 +409,6 @@ def open_markers(run, views):
 
 
 def close_markers(run, views, first):
-    """End markers of both tiles of each view, and the stamps that the model
-    tests from each tile's start marker to its end marker."""
     for view in views:
         for half in range(2):
             tile = stereo_tile(view, half)
@@ -450,9 +416,8 @@ def close_markers(run, views, first):
             run.tested_between_markers[tile] = sum(run.top.tested[tile][first[tile]:second])
 
 
+# index of the marker among the tile's triangles
 def send_marker(run, view, half, flag, region_y):
-    """Send the marker of tile (view, half); returns the index of its beat
-    among the tile's triangles."""
     tile = stereo_tile(view, half)
     added = run.send(marker(4 + half, region_y, 1 << view), tile_flags={tile: flag})
     check_marker(run, tile, added, region_y)
@@ -460,8 +425,6 @@ def send_marker(run, view, half, flag, region_y):
 
 
 def check_marker(run, tile, added, region_y):
-    """The marker must give its tile one word with one sample, at the first
-    stamp of the walk, and no word to any other tile."""
     if set(added) != {tile} or len(added[tile]) != 1:
         raise RuntimeError(f"{run.name}: marker of tile {tile} gives words {added}")
     word = added[tile][0]
@@ -471,9 +434,8 @@ def check_marker(run, tile, added, region_y):
         raise RuntimeError(f"{run.name}: marker word of tile {tile} is not the first stamp")
 
 
+# 672 words a tile keep four tiles of each channel busy for about 2,700 cycles
 def delivered_stream(run):
-    """Whole-region triangles of every view, 672 words a tile, so that each
-    channel carries four busy tiles for about 2,700 cycles."""
     for tile in range(TILES):
         run.send(extent_packet(tile, 7, 6))
     for _ in range(2):
@@ -507,9 +469,9 @@ def run_random():
             mask = rng.randrange(1, 16)
             run.credit(mask, 0, rng.randrange(1, 40))
         else:
-            # Credits are withheld only while the script idles: a bind needs
-            # every credit of its columns home, and a send behind it would wait
-            # for ever.
+            # Credits are withheld only while the script idles. A bind needs
+            # every credit of its columns home, and a send behind it would
+            # wait for ever.
             mask = rng.randrange(1, 16)
             run.credit(mask, CHANNEL_CREDITS, 2)
             run.idle(rng.randrange(20, 120))
@@ -520,10 +482,8 @@ def run_random():
     return run
 
 
+# each packet is tried on a copy of the model against the cycle budget
 class RandomBudget:
-    """Keeps a random run within its cycle budget by trying each packet on a
-    copy of the model first."""
-
     def __init__(self, run, tile_stamps, channel_words):
         self.run = run
         self.tile_stamps = tile_stamps
@@ -542,8 +502,6 @@ class RandomBudget:
 
 
 def random_triangle(rng):
-    """Sizes from inside one stamp to several regions, in either quadrant
-    frame; some have w at or below zero at one or more vertices."""
     size = rng.choice((2, 8, 24, 60, 150))
     centre_x = rng.uniform(-VIEW_PX, VIEW_PX)
     centre_y = rng.uniform(-VIEW_PX, VIEW_PX)
@@ -560,7 +518,6 @@ def random_triangle(rng):
 
 
 def random_config(rng):
-    """Tile register writes, with extents of 0 and above 128 among them."""
     tile = rng.randrange(TILES)
     register = rng.choice((model.REG_LENS, model.REG_EXTENT, model.REG_SCALE_INNER,
                            model.REG_SCALE_OUTER))
@@ -644,8 +601,8 @@ def run_bind():
     return run
 
 
+# wake a tile at offset cycles from its last sleep and from its bind
 def wake_offsets(run, offset):
-    """Wake a tile at a given distance from its last sleep and from its bind."""
     run.case(f"wake_offset_{offset}")
     tile = stereo_tile(6, 0)
     view, half = stereo_binding(tile)
@@ -701,9 +658,9 @@ def run_move():
     return run
 
 
+# the old tile's channel withholds its credits over the move, and words of
+# the view-half stand on both sides of the bind
 def move(run, old, new, view, half):
-    """Move a view-half from tile old to tile new while the old tile's channel
-    withholds its credits, with words of the view-half on both sides of the bind."""
     run.send_all(rectangle(0, 0, 64, 64, 1 << view))
     run.credit(1 << (old % 4), CHANNEL_CREDITS, 2)
     run.send(small_triangle(1 << view, 2, 2, 30.0))
@@ -770,9 +727,9 @@ def run_credits():
     return run
 
 
+# after a reset of the block alone, traffic fills only the entries that
+# pixel dispatch has free
 def exact_free_entries(run):
-    """After a reset of the block alone, bind and show that it fills exactly
-    the entries that pixel dispatch has free."""
     run.bind_stereo()
     for tile in range(TILES):
         run.send(extent_packet(tile, 4, 3))
@@ -782,7 +739,6 @@ def exact_free_entries(run):
 
 
 def full_traffic(run):
-    """With every credit withheld, traffic must fill the 16 entries and no more."""
     run.send(full_view(ALL_VIEWS))
     run.full(ALL_CHANNELS, CHANNEL_CREDITS)
     run.idle(100)
@@ -884,17 +840,18 @@ def run_multicast():
     return run
 
 
+# Edge 2 runs along the view's first region boundary and the other edges lie
+# far outside, so every region walked is covered whole and each tile delivers
+# one word a cycle. Edge 2 alone rejects the children right of the boundary
+# at every level, counted from the node's max corner. A child that passes that
+# corner test wrongly is walked with no covered stamp and leaves a gap in the
+# words.
+#
+# The max corner is a node's first row when B is 0 and its last row when
+# B > 0. A tilt of 1 moves the far vertex of edge 2 by one coordinate unit,
+# too little to cross a sample, to give B > 0 and keep the boundary left of
+# x = 16 across the extent.
 def edge_cut_rate(run, view, tilt):
-    """A triangle whose edge 2 runs along the first region boundary of the
-    view, with the two other edges far outside it: every region that the tiles
-    of the view walk is covered whole, so each tile delivers one word a cycle.
-    Edge 2 alone rejects the children right of the boundary at every level and
-    at every column counted from the node's max corner, so a child that passes
-    that corner test wrongly is walked with no covered stamp and leaves a gap
-    in the words. The rows of a node are counted from its max corner, which is
-    its first row when B is 0 and its last row when B > 0; tilt = 1 moves the
-    far vertex of edge 2 by one coordinate unit, too little to cross a sample,
-    to give B > 0 and keep the boundary left of x = 16 across the extent."""
     far = 2 * VIEW_PX
     boundary = REGION_PX
     points = [(boundary - tilt / PIXEL, -far), (boundary, 3 * far), (-far, far)]
@@ -909,7 +866,6 @@ def edge_cut_rate(run, view, tilt):
 
 
 def check_edge_cut(packet, tilt):
-    """Edge 2 of the edge cut has A < 0, and B = 0 or B > 0 as asked."""
     edges = model.setup(model.unpack_coords(packet), model.TileConfig())
     if edges is None or edges.A[2] >= 0:
         raise RuntimeError("multicast: the edge cut's edge 2 must have A < 0")
@@ -917,16 +873,14 @@ def check_edge_cut(packet, tilt):
         raise RuntimeError(f"multicast: the edge cut's edge 2 has B = {edges.B[2]}")
 
 
+# Each tile gets a triangle and at once a BIND that unbinds it. The triangle
+# straddles the view's 512-pixel boundary in the tile's region row, so the
+# descent first walks a dead end to the region left of the boundary (the
+# other half). Setup is done and the stamp tester and output are empty for the
+# whole dead end while the top drains the tile. The tile must stay awake until
+# its words are out, and the sync fails if a word is held in a tile whose
+# clock was stopped early.
 def sleep_mid_descent(run):
-    """For each tile: a triangle, then at once a BIND that unbinds the tile.
-
-    The triangle straddles the 512-pixel boundary of the view in the tile's
-    region row, so the descent first walks a dead end to the region left of
-    the boundary, which is of the other half, before it reaches the tile's own
-    region. The tile's setup is done and its stamp tester and output are empty
-    for the whole dead end, while the top drains the tile. The tile must stay
-    awake until its words are out: the sync fails if a word is held in a tile
-    whose clock was stopped early. The tile is bound again afterwards."""
     boundary = 4 * 128
     for tile in range(TILES):
         view, half = stereo_binding(tile)
@@ -989,52 +943,42 @@ def run_config():
     return run
 
 
+# The write reaches the tile while the first triangle still walks and the
+# second is in setup. The extent stays small, so a full-view triangle walks at
+# most 32 regions.
 def config_between(run, write):
-    """A register write between two triangles of its tile: the first is still
-    walking and the second is in setup when the write reaches the tile. The
-    tile's extent stays small, so that a full-view triangle walks at most 32
-    regions."""
     run.send(full_view(1 << 0))
     run.send(write)
     run.send(small_triangle(1 << 0, 1, 1, 20.0))
     run.send(full_view(1 << 0))
 
 
-# The descent run's views: one of each eye, so that their four tiles sit in
-# four columns and each has a coverage channel of its own. View 6 holds tile
-# r2c3 (tile 11) as its half 1.
+# one view of each eye puts the four tiles in four columns, each alone on its
+# channel; view 6 holds tile r2c3 (tile 11) as its half 1
 DESCENT_VIEWS = (1, 6)
 
-# The descent run's fans: centre in pixels of the local frame, inside every
-# tile's reset extent, and w of every vertex. At w = 16, 64 and 256 the
-# coordinates round a vertex to a grid of 128, 32 and 8 pixels.
+# fan centre in pixels, inside every tile's reset extent, and w of every
+# vertex; w = 16, 64 and 256 round a vertex to a grid of 128, 32 and 8 pixels
 DESCENT_FANS = (((600, 300), 64), ((1000, 1000), 256), ((192, 160), 16))
 
-# spoke of a fan in pixels along each axis: the rim is the 3 x 3 grid round
-# the centre at this pitch
+# pitch of the 3 x 3 rim round a fan centre, in pixels
 FAN_SPOKE_PX = 32
 
-# region row of the descent run's slivers, apart from the markers' row
 DESCENT_FILLER_ROW = 20
 
 
+# At a small w a descent row value whose carry-save operands differ in sign
+# takes its sign from a carry through the long spans of the row adder's
+# prefix, which the workload's w seldom exercises. A wrong sign admits a
+# region wholly outside an edge. No coverage word changes, only the stamps
+# tested, which the bench compares as the cycles between a tile's two marker
+# words (NAME.tested.hex).
+#
+# The count is exact only while the stamp tester never waits. Each tile is
+# alone on its channel, so no word is held in the merge, and a sliver of
+# eight regions ahead of each fan triangle gives each tile four regions (128
+# stamps at 8 samples) to test while the triangle is set up and descends.
 def run_descent():
-    """Fans of triangles at a small w between each tile's markers, with every
-    tile's stamp tester busy from one marker to the next.
-
-    At a small w the edge coefficients and values are small, and a row value
-    of the descent whose carry-save operands differ in sign takes its sign
-    from a carry through the long spans of the row add's prefix, which values
-    at the workload's w seldom need. A wrong sign there admits a region that
-    lies wholly outside an edge: no coverage word changes, only the stamps
-    tested, which the bench sees as the cycles between a tile's two marker
-    words against the model's count (NAME.tested.hex).
-
-    The window is exact only while the stamp tester never waits. Two views,
-    one of each eye, put each of their four tiles alone on its channel, so no
-    word is held in the merge. Ahead of each fan triangle a sliver of eight
-    regions gives each tile four regions (128 stamps at 8 samples), which keep
-    the region queue filled while the fan triangle is set up and descends."""
     run = Run("descent", 10)
     run.case("descent_binding")
     run.credit(ALL_CHANNELS, 0, 2)
@@ -1059,9 +1003,8 @@ def run_descent():
     return run
 
 
+# eight triangles from the centre to consecutive rim points, in turn round it
 def fan(centre, spoke):
-    """The eight triangles from centre to consecutive points of the rim, the
-    eight neighbours of centre at a pitch of spoke pixels, in turn round it."""
     steps = ((1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1))
     rim = [(centre[0] + spoke * dx, centre[1] + spoke * dy) for dx, dy in steps]
     return [[centre, rim[index], rim[(index + 1) % len(rim)]] for index in range(len(rim))]
@@ -1110,7 +1053,7 @@ def check(folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Vectors of the rast_top testbench (tb/rast_top_tb.sv).")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
     parser.add_argument("--out", type=pathlib.Path, default=CASES_DIR,

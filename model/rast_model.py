@@ -1,11 +1,3 @@
-"""Bit-exact reference model of the Hunstanton-RAST tile and top.
-
-The model follows the interface specification (Hunstanton-RAST interface and
-behaviour) and has no notion of time. TileModel consumes tile input beats and
-TopModel consumes triangle bus packets; both return coverage words in the order
-a tile emits them.
-"""
-
 from dataclasses import dataclass, replace
 
 COORD_W = 24
@@ -60,10 +52,9 @@ def sign(value):
     return (value > 0) - (value < 0)
 
 
+# reset values; rectangles are (x0, x1, y0, y1)
 @dataclass
 class TileConfig:
-    """Tile registers at their reset values; rectangles are (x0, x1, y0, y1)."""
-
     lens_a: int = 0
     lens_b: int = 0
     ext_x: int = 128
@@ -75,8 +66,8 @@ class TileConfig:
     view: int = 0
     half: int = 0
 
+    # reserved register numbers change nothing
     def write(self, reg, data):
-        """Apply one tile register write; reserved numbers change nothing."""
         if reg == REG_LENS:
             self.lens_a = to_signed(field(data, 0, LENS_W), LENS_W)
             self.lens_b = to_signed(field(data, 16, LENS_W), LENS_W)
@@ -106,8 +97,8 @@ def pack_rect(rect):
     return x0 | (x1 << 8) | (y0 << 16) | (y1 << 24)
 
 
+# a and b are 2.14; ties round to even, then saturate
 def wprime(w, x, y, a, b):
-    """w + a x + b y with a, b in 2.14, rounded to nearest even and saturated."""
     total = (w << LENS_FRAC) + a * x + b * y
     quotient = total >> LENS_FRAC
     remainder = total - (quotient << LENS_FRAC)
@@ -117,10 +108,9 @@ def wprime(w, x, y, a, b):
     return max(W_MIN, min(W_MAX, quotient))
 
 
+# det is D before orientation
 @dataclass
 class Setup:
-    """Oriented edges. det is D before orientation; wp holds the three w'."""
-
     A: list
     B: list
     Ceff: list
@@ -132,8 +122,8 @@ def top_left(a, b):
     return a > 0 or (a == 0 and b > 0)
 
 
+# oriented edges, or None when culled
 def setup(coords, cfg):
-    """Edges of a triangle for one tile configuration, or None when culled."""
     xs = coords[0::3]
     ys = coords[1::3]
     ws = coords[2::3]
@@ -167,8 +157,8 @@ def setup(coords, cfg):
     return Setup(a_edge, b_edge, ceff, det, wp)
 
 
+# half-open region range on one axis
 def extent_range(ext, negative):
-    """Half-open range of region indices on one axis."""
     ext = min(ext, VIEW_REGIONS)
     if negative:
         return VIEW_REGIONS - ext, VIEW_REGIONS
@@ -198,8 +188,8 @@ def block_survives_edges(edges, bx, by, size):
     return True
 
 
+# surviving regions in walk order
 def descent(setup_result, cfg):
-    """Surviving regions (rx, ry) of the tile in walk order."""
     edges = list(zip(setup_result.A, setup_result.B, setup_result.Ceff))
     x_range = extent_range(cfg.ext_x, cfg.neg_x)
     y_range = extent_range(cfg.ext_y, cfg.neg_y)
@@ -246,8 +236,8 @@ def stamps_per_region(scale, stamp_samples):
     return -(-samples // across) * -(-samples // down)
 
 
+# [low, high) of i in [0, count) where base + i * step >= 0
 def covered_span(base, step, count):
-    """Range [low, high) of i in [0, count) with base + i * step >= 0."""
     if step == 0:
         if base >= 0:
             return 0, count
@@ -259,8 +249,8 @@ def covered_span(base, step, count):
     return 0, min(count, base // -step + 1)
 
 
+# one covered-sample mask per row
 def region_rows(edges, rx, ry, scale):
-    """Covered samples of a region as one bit mask per sample row."""
     samples = REGION_PX // scale
     u0 = 2 * REGION_PX * rx + scale
     v0 = 2 * REGION_PX * ry + scale
@@ -307,7 +297,6 @@ def region_words(edges, rx, ry, scale, stamp_samples, head):
 
 
 def walk(coords, tag, cfg, stamp_samples=16):
-    """Coverage words of one triangle in walk order and the stamps tested."""
     if stamp_samples not in STAMP_SHAPES:
         raise ValueError(f"stamp_samples must be 8, 16 or 32, not {stamp_samples}")
     result = setup(coords, cfg)
@@ -356,8 +345,6 @@ def marker_packet():
 
 
 class TileModel:
-    """One tile: registers and in-order walk of every triangle beat."""
-
     def __init__(self, stamp_samples=16):
         self.stamp_samples = stamp_samples
         self.cfg = TileConfig()
@@ -375,8 +362,6 @@ class TileModel:
 
 
 class TopModel:
-    """The block: tags, binding table, bind sequence and per-tile streams."""
-
     def __init__(self, stamp_samples=16):
         self.tiles = [TileModel(stamp_samples) for _ in range(TILES)]
         self.binding = [(0, 0, 0) for _ in range(TILES)]

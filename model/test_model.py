@@ -1,15 +1,11 @@
-"""Hand-worked cases of the reference model.
-
-With w = 4096 and a = b = 0, a vertex coordinate equals its position in half
-pixels, so the sample of local pixel p sits at 2p + s.
-"""
-
 import random
 
 import pytest
 
 import rast_model as model
 
+# with a = b = 0 this w puts coordinates in half pixels, and the sample of
+# pixel p at 2p + s (s the scale)
 UNIT_W = 4096
 
 
