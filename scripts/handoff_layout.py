@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Reads a block's LEF abstract against its GDS, in KLayout's Python module
-($PYTHON_EXE), and optionally a merged block's cells against the block's own
-GDS.
-"""
 
 import argparse
 import re
@@ -160,8 +156,8 @@ def check_gds(layout, top, outline, pins, obstructions):
     return faults
 
 
+# each cell of the block's own GDS against its namesake in the merged GDS
 def check_block(layout, block_name, block_gds):
-    """Each cell of the block's own GDS against the cell of its name in the merged GDS."""
     own = db.Layout()
     own.read(block_gds)
     tops = own.top_cells()
@@ -202,7 +198,12 @@ def check_block(layout, block_name, block_gds):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    description = (
+        "Reads a block's LEF abstract against its GDS, in KLayout's Python module\n"
+        "($PYTHON_EXE), and optionally a merged block's cells against the block's own\n"
+        "GDS.\n"
+    )
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--lef", required=True, help="the block's abstract")
     parser.add_argument("--gds", help="the block's layout")
     parser.add_argument("--south-signals", action="store_true", help="every signal pin on the south edge")

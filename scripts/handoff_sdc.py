@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Reads a hand-off mode SDC in OpenSTA on the final netlists, as a user's flat
-timing run reads it, and fails on any message while it is read or from
-check_setup."""
 
 import argparse
 import subprocess
@@ -18,7 +15,12 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    description = (
+        "Reads a hand-off mode SDC in OpenSTA on the final netlists, as a user's flat "
+        "timing run reads it, and fails on any message while it is read or from "
+        "check_setup."
+    )
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--sdc", required=True, help="mode SDC")
     parser.add_argument("--top", required=True, help="top module of the netlists")
     parser.add_argument("--netlist", nargs="+", required=True, help="netlists, lower levels first")

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Times a block's abstract and timing models in a parent of their own against
-the block's locked port budgets.
-
-The budgets count from the mean clock arrival at the block's registers, which
-the views write beside each model (NAME_CORNER_clock.txt), so a port delay in
-the parent is its budget plus that arrival, from the block's clock pin.
-"""
 
 import argparse
 import fnmatch
@@ -59,8 +52,8 @@ def read_lef(path):
     return macro.group(1), float(size.group(1)), float(size.group(2)), pins
 
 
+# the first entry that names the port and the mode and sets the key binds
 def bind(entries, name, mode, key):
-    """The first entry that names the port and the mode and sets the key binds."""
     for entry in entries:
         if "modes" in entry and mode not in entry["modes"]:
             continue
@@ -71,8 +64,8 @@ def bind(entries, name, mode, key):
     return None
 
 
+# {base name: (direction, width)}, buses from bit 0
 def buses(pins):
-    """{base name: (direction, width)}, a bus running from bit 0."""
     found = {}
     for pin, (direction, _) in pins.items():
         name = base_name(pin)
@@ -97,8 +90,8 @@ def parent_netlist(macro, signals):
     return "\n".join(lines) + "\n"
 
 
+# ports held by case analysis, and ports whose hold check is false
 def mode_sdc_rules(path):
-    """Ports held by case analysis, and ports whose hold check is false, in a written mode SDC."""
     if not path.exists():
         fail(f"no mode SDC {path}")
     text = path.read_text().replace("\\\n", " ")
@@ -267,8 +260,8 @@ def run_corner(args, macro, width, height, signals, limits, corner, mode, rules,
     return arrival, period, slacks, left_out
 
 
+# each bus once (scan_in[0:19])
 def compress(pins):
-    """Port names with each bus given once, e.g. scan_in[0:19]."""
     groups = {}
     for pin in pins:
         index = re.search(r"\[(\d+)\]$", pin)
@@ -281,7 +274,15 @@ def compress(pins):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    description = (
+        "Times a block's abstract and timing models in a parent of their own against\n"
+        "the block's locked port budgets.\n"
+        "\n"
+        "The budgets count from the mean clock arrival at the block's registers, which\n"
+        "the views write beside each model (NAME_CORNER_clock.txt), so a port delay in\n"
+        "the parent is its budget plus that arrival, from the block's clock pin.\n"
+    )
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--views", required=True, help="folder of the abstract, models and mode SDCs")
     parser.add_argument("--limits", required=True, help="the block's locked limits (NAME.limits.toml)")
     parser.add_argument("--config", help="the block's sign-off configuration, for its modes "

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Summed static drop of rast_top and its tiles, per rail and per tile.
-
-The top's drop at a tile is the worst drop over the tile's supply pin nodes in
-the top's analysis (NET.voltage.csv of analyze_power_grid). The tile's own drop
-is the worst drop of its own level's analysis (NET.log). Their sum must stay
-within the rail's limit.
-"""
 
 import argparse
 import csv
@@ -63,7 +56,14 @@ def top_drops(folder, rail, supply):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    description = (
+        "Summed static drop of rast_top and its tiles, per rail and per tile. "
+        "The top's drop at a tile is the worst drop over the tile's supply pin nodes in "
+        "the top's analysis (NET.voltage.csv of analyze_power_grid). The tile's own drop "
+        "is the worst drop of its own level's analysis (NET.log). Their sum must stay "
+        "within the rail's limit."
+    )
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--top", type=Path, required=True, help="the top's analysis folder")
     parser.add_argument("--tile", type=Path, required=True, help="the tile's analysis folder")
     parser.add_argument("--supply", type=float, default=0.7, help="V")

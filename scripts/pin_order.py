@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""South-edge pin order of rast_top.
-
-write: reads the port list of rast_top from the RTL and writes the pin-order file,
-one pin a line from west to east. The triangle bus (tri_*) takes the west half,
-the coverage channels (cov*) the east half, and every other port the middle.
-Each group keeps the RTL's port order, and a bus runs from bit 0 upwards.
-
-check: reads a placed database (.odb) or a DEF and fails unless its signal pins
-are exactly those of the file, all on the south edge, in the file's order from
-west to east, with tri_* west and cov* east of the centre line.
-"""
 
 import argparse
 import glob
@@ -42,8 +31,8 @@ def rtl_files(root):
     return files
 
 
+# ports only, from the specification, so that the top reads alone
 def tile_stub(root, path):
-    """rast_tile with its ports only, from the specification, so the top reads alone."""
     sys.path.insert(0, os.path.join(root, "flow/top"))
     from tile_placeholder import read_ports as tile_ports
     ports = []
@@ -237,7 +226,19 @@ def check(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    description = (
+        "South-edge pin order of rast_top.\n"
+        "\n"
+        "write: reads the port list of rast_top from the RTL and writes the pin-order file,\n"
+        "one pin a line from west to east. The triangle bus (tri_*) takes the west half,\n"
+        "the coverage channels (cov*) the east half, and every other port the middle.\n"
+        "Each group keeps the RTL's port order, and a bus runs from bit 0 upwards.\n"
+        "\n"
+        "check: reads a placed database (.odb) or a DEF and fails unless its signal pins\n"
+        "are exactly those of the file, all on the south edge, in the file's order from\n"
+        "west to east, with tri_* west and cov* east of the centre line.\n"
+    )
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--order", default="flow/top/pin_order.txt", help="pin-order file")
     commands = parser.add_subparsers(dest="command", required=True)
     writer = commands.add_parser("write", help="write the pin-order file from the RTL")

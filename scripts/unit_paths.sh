@@ -1,10 +1,4 @@
 #!/usr/bin/env bash
-# Worst setup path of every unit pair of the tile, from a database of the tile
-# flow (scripts/unit_paths.tcl), into build/flow/rast_tile/unit_paths_<stage>.txt.
-#
-#   scripts/unit_paths.sh [stage]   stage: 3_place.odb (default) or 1_synth.odb
-#
-# FLOW_CPUS names the cores that the query is pinned to, as for the flow.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)

@@ -1,11 +1,6 @@
-# Worst setup path of every unit pair of a loaded tile database, at the slow
-# corner (make run RUN_SCRIPT=..., see scripts/unit_paths.sh). The placement
-# report lists the ten worst paths of the whole tile; this lists the worst path
-# of each (start unit, end unit) pair, so that paths outside the worst unit are
-# seen too. Paths from the rst_n port are listed on their own by end unit, and
-# then cut for the second table only, so that a reset path does not hide a
-# data path that ends at the same register. Reads UNIT_PATHS_STAGE (an odb of
-# the run) and writes UNIT_PATHS_REPORT.
+# The placement report lists the ten worst paths of the whole tile. The worst
+# path of each unit pair is listed here, so that paths outside the worst unit
+# are seen too.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(UNIT_PATHS_STAGE)
@@ -22,8 +17,7 @@ if { [string match 1_* $stage] } {
 # endpoints taken, one worst path each; above the tile's register count, so
 # that every failing endpoint is seen
 set endpoint_limit 20000
-# paths with more slack than this are not listed, in the libraries' time unit
-# (ps): well above the +30 ps that a path outside the descent must keep
+# ps, well above the +30 ps that a path outside the descent must keep
 set slack_limit 200.0
 
 # the unit of a pin: its first hierarchy level, or the port's name
@@ -102,7 +96,9 @@ puts $out "slack in ps at the slow corner; failing counts endpoints below 0 ps"
 puts $out "\npaths from the rst_n port, worst by end unit"
 write_table $out [worst_by_key [slow_paths -from [get_ports rst_n]] end_key]
 
-# the reset port cut for the data table only; the database is not written
+# The rst_n port is cut for the second table only, so that a reset path does
+# not hide a data path that ends at the same register. The database is not
+# written.
 set_false_path -from [get_ports rst_n]
 puts $out "\nother paths, worst by start and end unit"
 set pairs [worst_by_key [slow_paths] pair_key]

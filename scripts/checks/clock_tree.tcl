@@ -1,30 +1,8 @@
-# Clock insertion and skew of one level after its clock tree, at the slow
-# corner (SS libraries), with placement-estimated wires. Clock wires are
-# estimated as the flow's tree stage estimates them (flow/common/cts_pre.tcl),
-# so that the check and the flow read the same tree.
-#
-# At a level with hardened blocks (the top), each block's registers see the
-# clock at its clock pin plus the block's own insertion, which comes from its
-# timing view (the rising edge of the max clock tree path arc of the
-# Liberty's clock pin) or from a file that this check wrote at the block's
-# own level (its latest register). That is the latest rising edge inside the
-# block, the point that the top's flow balances (flow/top/tile_insertion.py).
-# Each block's sum is compared with the mean clock latency of the level's own
-# rising-edge registers; the worst offset is held to 5% of the period, the
-# share that the sign-off allows registers behind a port around the mean,
-# since registers behind the tile boundary face the top's registers the same
-# way.
-#
-# A level without a built tree fails: a tree is built when every load of the
-# clock port's net is a buffer or an inverter. A register that gets no clock
-# edge through the tree fails too, since its latency can't be measured.
-#
-#   CHECK_DB=<odb> CHECK_SDC=<sdc> [CHECK_BLOCK_LIB=<slow Liberty of the blocks>]
-#   [CHECK_BLOCK_INSERTION=<file>] [CHECK_OUT=<file>]
-#   openroad -no_init -no_splash -exit scripts/checks/clock_tree.tcl
-
 source [file join [file dirname [info script]] common.tcl]
 
+# Registers behind the tile boundary face the top's registers as registers
+# behind a port do, so each block's offset from the mean gets the sign-off's
+# share for those (5% of the period).
 set offset_max_share 0.05
 set check clock_tree
 
@@ -200,6 +178,9 @@ proc clock_file_insertion { path } {
   return [list $low $high]
 }
 
+# The latest rising edge inside the block is the point that the top's flow
+# balances (flow/top/tile_insertion.py). It comes from the view's max clock
+# tree path arc or from the file that this check wrote at the block's level.
 proc clock_block_insertion { } {
   if { [info exists ::env(CHECK_BLOCK_INSERTION)] && $::env(CHECK_BLOCK_INSERTION) != "" } {
     puts "  block insertion from $::env(CHECK_BLOCK_INSERTION)"
@@ -251,6 +232,8 @@ if { [llength $direct] > 0 } {
     buffers directly, first [join [lrange $direct 0 2] {, }]"
 }
 
+# wires estimated as the flow's tree stage estimates them, so that the check
+# and the flow read the same tree
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source [file join [file dirname [info script]] .. .. flow common cts_pre.tcl]
 set_propagated_clock [all_clocks]
@@ -264,6 +247,7 @@ set mean [clock_mean $latencies]
 puts [format "  %d registers: latency %.1f to %.1f ps, mean %.1f, skew %.1f" \
   [llength $latencies] $low $high $mean [expr { $high - $low }]]
 clock_write_insertion $latencies
+# a register that no edge reaches has no latency to judge, so it fails
 if { [llength $unclocked] > 0 } {
   check_line "$check reach" 0 "[llength $unclocked] registers get no clock through the tree,\
     first [join [lrange $unclocked 0 2] {, }]"

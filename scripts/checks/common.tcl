@@ -1,9 +1,3 @@
-# Shared procedures of the layout checks (openroad -exit CHECK.tcl).
-# Inputs come from the environment, since openroad passes no arguments to a
-# script: CHECK_DB names the database, read only. Each check prints one line
-# a judged figure, PASS or FAIL first, and exits 1 when any line failed or the
-# check could not run.
-
 set ::check_failed 0
 
 # a check that can't run fails, and stops there
@@ -12,6 +6,8 @@ proc check_abort { name message } {
   exit 1
 }
 
+# inputs come from the environment, since openroad passes no arguments to a
+# script
 proc check_env { name variable } {
   if { ![info exists ::env($variable)] || $::env($variable) == "" } {
     check_abort $name "$variable is not set"
@@ -49,14 +45,12 @@ proc check_physical_only { master } {
     || [string match ENDCAP* $type] }]
 }
 
-# fill and decap take the free rows after placement; they are no part of what
-# the level's logic needs
+# fill and decap only take the rows left free, so no area counts them
 proc check_space_filler { master } {
   return [expr { [$master getType] == "CORE_SPACER" }]
 }
 
-# the kit's threshold flavour from the cell name: _R, _L or _SL; empty for a
-# name without one
+# _R, _L or _SL from the cell name, or empty
 proc check_flavour { master } {
   if { [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour] } {
     return $flavour
@@ -64,7 +58,7 @@ proc check_flavour { master } {
   return ""
 }
 
-# a count with thousands separators, as the documents write it
+# thousands separators
 proc check_count { count } {
   set text $count
   while { [regsub {^(\d+)(\d{3})} $text {\1,\2} text] } {}

@@ -1,19 +1,10 @@
-# A doctored copy of a database, on which one layout check must fail; each
-# check was seen to fail once this way. The source is only read.
-#
-#   slvt   every LVT logic cell swapped to its SLVT twin (vt_mix)
-#   core   the core cut to its middle quarter (utilization)
-#   pin    in_valid moved to the east edge (tile_pins)
-#   abstract  in_valid of the rast_tile master moved to its east edge (tile_pins
-#          on the abstract, in a top database)
-#   order  the first two pins of the pin-order file swapped (pin_order)
-#
-#   CHECK_DB=<odb> DOCTOR_FAULT=<fault> DOCTOR_OUT=<odb>
-#   openroad -no_init -no_splash -exit scripts/checks/doctor.tcl
-
 source [file join [file dirname [info script]] common.tcl]
 set ::doctor_order_file [file join [file dirname [info script]] .. .. flow top pin_order.txt]
 
+# Every layout check was seen to fail once on one of these faults. The source
+# database is only read.
+
+# every LVT logic cell to its SLVT twin, for vt_mix
 proc doctor_slvt { block } {
   set db [$block getDb]
   set swapped 0
@@ -30,6 +21,7 @@ proc doctor_slvt { block } {
   puts "doctor: $swapped cells swapped from LVT to SLVT"
 }
 
+# core cut to its middle quarter, for utilization
 proc doctor_core { block } {
   set core [$block getCoreArea]
   set dx [$core dx]
@@ -55,6 +47,7 @@ proc doctor_move_pin { bterm x y } {
   $bpin setPlacementStatus FIRM
 }
 
+# in_valid to the east edge, for tile_pins
 proc doctor_pin { block } {
   set bterm [$block findBTerm in_valid]
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -63,6 +56,7 @@ proc doctor_pin { block } {
   puts "doctor: in_valid moved to x [check_um $block $x] um"
 }
 
+# the same on the rast_tile abstract in a top database
 proc doctor_abstract { block } {
   set master [[$block getDb] findMaster rast_tile]
   set mpin [lindex [[$master findMTerm in_valid] getMPins] 0]
@@ -72,6 +66,7 @@ proc doctor_abstract { block } {
   puts "doctor: a shape of the abstract's in_valid added at x [check_um $block $x] um"
 }
 
+# first two pins of the pin-order file swapped, for pin_order
 proc doctor_order { block } {
   set file [open $::doctor_order_file]
   lassign [split [read $file] \n] first second

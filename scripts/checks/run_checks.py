@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Layout checks of one level on its final database, or the latest stage that
-exists until there is a final one.
-
-tile: Vt mix, utilization, pin sides, clock tree (which also writes the tile's
-insertion for the top). top: Vt mix, utilization, pin order against the
-pin-order file, pin sides of the tile's abstract, clock tree with each tile's
-insertion. Each check prints its PASS or FAIL line with its figure, and its
-whole log goes to the output folder. Exits 1 when any check failed or could
-not run.
-"""
 
 import argparse
 import os
@@ -65,8 +55,8 @@ def stage_sdc(db):
     return None
 
 
+# verdict lines to stdout, everything to the log
 def run(name, command, env, log):
-    """One check: its verdict lines to stdout, everything to its log."""
     try:
         done = subprocess.run(command, env={**os.environ, **env}, cwd=ROOT,
                               capture_output=True, text=True, timeout=TIMEOUT_S)
@@ -142,7 +132,18 @@ def top_checks(args, db, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    description = (
+        "Layout checks of one level on its final database, or the latest stage that\n"
+        "exists until there is a final one.\n"
+        "\n"
+        "tile: Vt mix, utilization, pin sides, clock tree (which also writes the tile's\n"
+        "insertion for the top). top: Vt mix, utilization, pin order against the\n"
+        "pin-order file, pin sides of the tile's abstract, clock tree with each tile's\n"
+        "insertion. Each check prints its PASS or FAIL line with its figure, and its\n"
+        "whole log goes to the output folder. Exits 1 when any check failed or could\n"
+        "not run.\n"
+    )
+    parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=["tile", "top"])
     parser.add_argument("--results", required=True, help="the level's flow results folder")
     parser.add_argument("--db", help="this database instead of the latest stage's")

@@ -1,15 +1,3 @@
-# Pin sides of rast_tile (the plan, section Floorplan): the input interface
-# (in_*, in_ready with it) on the west edge, the output interface (out_*,
-# out_credit with it) on the east edge, clock, reset, control and scan pins on
-# the south edge. A pin is on an edge when a shape of it touches that side of
-# the outline; one that touches none, or another side too, fails.
-#
-# CHECK_DB is the tile's database, whose outline is the die; with
-# CHECK_MASTER set, the database is a level above, and the check reads that
-# master's abstract (the view that the top places) instead.
-#
-#   CHECK_DB=<odb> [CHECK_MASTER=rast_tile] openroad -no_init -no_splash -exit scripts/checks/tile_pins.tcl
-
 source [file join [file dirname [info script]] common.tcl]
 
 proc pins_expected_side { pin } {
@@ -53,7 +41,7 @@ proc pins_collect { terms pins_method boxes_method } {
   return $pins
 }
 
-# one fault a pin that is not wholly on its side
+# a pin must touch its own side and no other
 proc pins_faults { pins outline counts_name } {
   upvar $counts_name counts
   set faults {}
@@ -77,6 +65,7 @@ proc pins_faults { pins outline counts_name } {
   return $faults
 }
 
+# with CHECK_MASTER, that master's abstract in a parent database
 set block [check_read_db tile_pins]
 if { [info exists ::env(CHECK_MASTER)] && $::env(CHECK_MASTER) != "" } {
   set master [[$block getDb] findMaster $::env(CHECK_MASTER)]

@@ -1,17 +1,11 @@
-# Utilization of one level: the area of its own standard cells (taps in, fill
-# and decap out) over its core area less the part of the core that hardened
-# blocks (the tiles, at the top) cover. The core is the floorplan's core box,
-# not the bounding box of the placed cells. The requirements give only the
-# tile's starting figure (60%), which the floorplan sets, so the figure is
-# reported and the check fails only where it can't be measured or the cells
-# can't fit (above 100%).
-#
-#   CHECK_DB=<odb> openroad -no_init -no_splash -exit scripts/checks/utilization.tcl
-
 source [file join [file dirname [info script]] common.tcl]
 
+# The requirements give only the tile's starting figure (60%), which the
+# floorplan sets. The figure is reported and fails only when the cells can't
+# fit.
 set utilization_max_pct 100.0
 
+# taps in, fill and decap out
 proc util_cell_area { block } {
   set area 0.0
   foreach inst [$block getInsts] {

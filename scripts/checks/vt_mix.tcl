@@ -1,11 +1,3 @@
-# Vt mix of one level from the database's own cells: SLVT at most 28% of the
-# logic cells, RVT at least 30% (the requirements' Vt targets). Physical-only
-# cells and hardened blocks are left out. The RVT floor is the target after
-# leakage recovery, which is not built yet, so its line says MET or NOT MET
-# and does not fail the check.
-#
-#   CHECK_DB=<odb> openroad -no_init -no_splash -exit scripts/checks/vt_mix.tcl
-
 source [file join [file dirname [info script]] common.tcl]
 
 set slvt_max_pct 28.0
@@ -48,6 +40,8 @@ set mix [format "SLVT %.1f%%, LVT %.1f%%, RVT %.1f%% of %s logic cells" $slvt $l
 check_line "$name SLVT" [expr { $slvt <= $slvt_max_pct }] \
   [format "%s (SLVT limit %.0f%%)" $mix $slvt_max_pct]
 
+# The RVT floor is the target after leakage recovery, so it is reported as
+# MET or NOT MET and never fails the check.
 set state [expr { $rvt >= $rvt_min_pct ? "MET" : "NOT MET" }]
 puts [format "%s %s RVT floor: RVT %.1f%% (floor %.0f%%, the target after leakage recovery; not failed before it)" \
   $state $name $rvt $rvt_min_pct]
