@@ -72,52 +72,52 @@ R2-5    medium    "credits all home" misses words waiting in     CHANNEL_CREDITS
 Progress on the open rows
 -------------------------
 
-Each open row stays open until its covering test or run exists on the final
-layouts and passes. What has run so far:
+An open row stays open until its covering test or run exists on the final
+layouts and passes. The table gives what has run so far.
 
 ======  ==========================================================================
 Id      Evidence so far
 ======  ==========================================================================
-DR-8    The scan flush test passes on the placed tile (run t3d): every one of 42
+DR-8    The scan flush test passes on the placed tile (run t3d). Each of its 42
         clock gates has its test enable reached from ``test_mode`` and
-        ``scan_en``, and each chain's shift delay equals its length. Not yet run
-        on a final netlist of either level.
-DR-10   The top's flow checks the falling-edge hop into every tile after its
-        clock tree: 225 inputs a tile from falling-edge registers, least margin
-        +263.4 ps at SS (run p6, placeholder tile view) and +266.3 ps SS,
-        +306.3 ps FF with the routed tile's views (run p8; +277.4 ps on
+        ``scan_en``, and each chain's shift delay equals its length. The test has
+        not yet run on a final netlist of either level.
+DR-10   The top's flow checks the falling-edge hop into every tile after its clock
+        tree, 225 inputs a tile from falling-edge registers. The least margin was
+        +263.4 ps at SS in run p6 (placeholder tile view), and +266.3 ps at SS and
+        +306.3 ps at FF with the routed tile's views in run p8 (+277.4 ps on
         global-route parasitics). 64 lock-up latches stand at the top's scan
-        junctions. Flat timing of run p8 (runs/p8_flat_timing.rst) ran at SS
-        and FF in both modes: no tile input is among the ten worst hold
-        endpoints of any run (the worst are the merge stages and u_link,
-        -222.0 ps at FF in func mode), so the hop's hold is not shown to fail,
-        nor shown to pass on every bit; the row stays open until a routed top
-        of the head passes hold. On the head the tile clock gates now have a
-        branch of their own, and the hop check's least margin is +244.7 ps
-        at SS after the tree (run p11g; -254.8 ps in p10f, where the tile
-        clock pins were aligned with the top's registers).
+        junctions. Flat timing of run p8 (runs/p8_flat_timing.rst) ran at SS and
+        FF in both modes. No tile input is among the ten worst hold endpoints of
+        any run (the worst are the merge stages and u_link, -222.0 ps at FF in
+        func mode), so the hop's hold is neither shown to fail nor shown to pass
+        on every bit. The row stays open until a routed top of the head passes
+        hold. On the head the tile clock gates have a branch of their own, and the
+        least margin of the hop check is +244.7 ps at SS after the tree in run
+        p11g (-254.8 ps in p10f, where the tile clock pins were aligned with the
+        top's registers).
 DR-11   Flops are RVT and clock cells LVT from the floorplan on, at both levels.
-        Recovery toward the RVT floor is written but not yet run on a routed
-        tile (the routed head tile, run t8, has 14.8% RVT).
-DR-12   The top's M6 straps cross the tiles at 10.8 um, with a pair centred
-        on every crossing. The routed tile alone drops 0.19% (run t3b) and
-        passes ir in its whole sign-off (run t8). On run p14b's global route
-        the summed drop at the worst tile is 1.48% VDD and 1.55% VSS
-        (``scripts/ir_sum.py``, the top's share 1.29% and 1.37%); the top's
-        own cells drop 3.32% and 3.47% at one channel corner of crossing 1.
+        Recovery toward the RVT floor is written but has not run on a routed tile
+        (the routed head tile, run t8, has 14.8% RVT).
+DR-12   The top's M6 straps cross the tiles at 10.8 um, with a pair centred on
+        every crossing. The routed tile alone drops 0.19% (run t3b) and passes ir
+        in its whole sign-off (run t8). On run p14b's global route the summed drop
+        at the worst tile is 1.48% VDD and 1.55% VSS (``scripts/ir_sum.py``, the
+        top's share 1.29% and 1.37%), and the top's own cells drop 3.32% and 3.47%
+        at one channel corner of crossing 1.
 DR-13   The top's first global route (run p6, placeholder tile view) overflowed
         144,473 with no rounds. With the routed tile's view, the last stage's
-        per-tile bits fenced under their own tiles and the clock's
-        non-default rules off, run p8's global route left 4,509 after 10
-        rounds (usage 9% overall; the rest in the row crossings, where the
-        merge stages' clock nets take detours); map
-        ``runs/pictures/top_congestion_p8.png``. Its detailed route left 3
-        spacing violations at tile edges. With the column hop buffers at
-        their driving stages and the crossings spread, run p14b's global
-        route has no overflow (``runs/pictures/top_congestion_p14b.png``);
-        it is not yet routed in detail.
-R2-4    Falling-edge flops lead every chain by construction at both levels; the
-        flush test's order check passes on the tile (run t3d), which has none.
-        The top's chains (falling-edge broadcast stages first) have not been
+        per-tile bits fenced under their own tiles and the clock's non-default
+        rules off, run p8's global route left 4,509 after 10 rounds at 9% usage
+        overall (map ``runs/pictures/top_congestion_p8.png``). The overflow left
+        was in the row crossings, where the merge stages' clock nets take detours,
+        and run p8's detailed route left 3 spacing violations at tile edges. With
+        the column hop buffers at their driving stages and the crossings spread,
+        run p14b's global route has no overflow
+        (``runs/pictures/top_congestion_p14b.png``). It is not yet routed in
+        detail.
+R2-4    Falling-edge flops lead every chain by construction at both levels. The
+        flush test's order check passes on the tile (run t3d), which has none, and
+        the top's chains (falling-edge broadcast stages first) have not been
         flushed.
 ======  ==========================================================================

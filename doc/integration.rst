@@ -269,18 +269,18 @@ File                              Contents
 
 The reading checks are:
 
-* the pin order against the final layout (``scripts/pin_order.py``);
-* the port timing in a parent, above (``scripts/handoff_timing.py``);
+* the pin order against the final layout (``scripts/pin_order.py``)
+* the port timing in a parent, above (``scripts/handoff_timing.py``)
 * each mode SDC read in OpenSTA on the netlists of its level, where any
   message while it is read or from ``check_setup`` fails
-  (``scripts/handoff_sdc.py``);
+  (``scripts/handoff_sdc.py``)
 * the abstract against the GDS in KLayout (``scripts/handoff_layout.py``),
   which compares the outline with the die area, finds every pin as a pin
   shape with its label, requires every metal shape to lie under an
   obstruction or a pin of its layer, holds the signal pins to the south edge
   and the supply pins to M9, and compares each cell of the tile's own GDS
-  with the cell of its name in the merged GDS;
-* the tile's abstract against the tile's GDS in the same way.
+  with the cell of its name in the merged GDS
+* the tile's abstract against the tile's GDS in the same way
 
 The merge joins cells of one name, so the standard cells and vias that the
 tile shares with the top hold their shapes twice in the merged layout (1,632

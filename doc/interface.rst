@@ -27,9 +27,9 @@ Item                       Value
 Minimum ``rst_n`` low      16 cycles of ``clk``
 First transfer accepted    ``tri_ready`` rises no earlier than 8 cycles after
                            ``rst_n`` rises
-Reset state                every queue, FIFO and merge buffer empty; every tile
-                           unbound; every tile register at its reset value;
-                           channel credit counters 0; ``cov_link_out`` low
+Reset state                every queue, FIFO and merge buffer empty, every tile
+                           unbound, every tile register at its reset value,
+                           channel credit counters 0 and ``cov_link_out`` low
 =========================  =====================================================
 
 While any part of the block is in reset, ``tri_ready`` and every
@@ -76,7 +76,7 @@ Kind    Name        Action
 ======  ==========  =======================================================
 0x1     triangle    rasterized by every tile that its view mask selects
 0x2     config      writes one register of one tile or of the top
-0x3     marker      reserved; taken and discarded
+0x3     marker      reserved, taken and discarded
 other   reserved    taken and discarded
 ======  ==========  =======================================================
 
@@ -94,7 +94,7 @@ Bits       Field
 [167:144]  x2
 [191:168]  y2
 [215:192]  w2
-[231:216]  view mask; bit v selects the tiles bound to view v
+[231:216]  view mask, bit v selecting the tiles bound to view v
 [251:232]  zero
 =========  =======================================================
 
@@ -145,10 +145,10 @@ No.    Name             Fields                      Reset
 =====  ===============  ==========================  ===============================
 
 a and b are two's complement with 14 fraction bits (range -2 to 2 - 2^-14).
-ext_x and ext_y count 16x16 regions; legal values are 1 to 128. A value of 0
-gives the tile no region. Values above 128 act as 128. ``VIEW`` is written by
-the top as part of a bind and is not meant to be written directly; a direct
-write takes effect like any other tile register.
+ext_x and ext_y count 16x16 regions, and their legal values are 1 to 128. A
+value of 0 gives the tile no region, and values above 128 act as 128. ``VIEW``
+is written by the top as part of a bind and is not meant to be written
+directly. A direct write takes effect like any other tile register.
 
 ``BIND`` is a top register. A write to it runs the bind sequence below.
 
@@ -205,15 +205,15 @@ Regions of a tile
 
 A region belongs to the tile when all of these hold:
 
-* (rx + ry) mod 2 equals the tile's half;
+* (rx + ry) mod 2 equals the tile's half.
 * rx lies in [0, ext_x) on a positive x axis or in [128 - ext_x, 128) on a
-  negative one, and likewise ry with ext_y;
-* the region survives the descent test below.
+  negative one, and likewise ry with ext_y.
+* The region survives the descent test below.
 
-Grid scale of a region: 1 if rx lies in [inner.x0, inner.x1] and ry in
-[inner.y0, inner.y1]; otherwise 2 if it lies in the outer rectangle likewise;
-otherwise 4. At scale s a region holds (16 / s) x (16 / s) samples, one for each
-s x s pixel block.
+The grid scale of a region is 1 if rx lies in [inner.x0, inner.x1] and ry in
+[inner.y0, inner.y1], otherwise 2 if it lies in the outer rectangle likewise,
+and otherwise 4. At scale s a region holds (16 / s) x (16 / s) samples, one for
+each s x s pixel block.
 
 Descent test
 ~~~~~~~~~~~~
@@ -302,9 +302,9 @@ Selection and broadcast
 
 A triangle at the head of the four-entry queue selects tile t when t is bound
 and bit view[t] of its view mask is set. It is issued to all its selected
-tiles in one cycle, only when every one of them shows ready and is awake; no
-tile takes a triangle twice and none loses one. A triangle that selects no tile
-is discarded.
+tiles in one cycle, and only when every one of them shows ready and is awake.
+No tile takes a triangle twice and none loses one. A triangle that selects no
+tile is discarded.
 
 A tile configuration write for tile t is issued to t alone. If t is asleep it is
 woken first, and it stays awake until the packet has been taken.
@@ -319,8 +319,8 @@ A ``BIND`` write for tile t with (bound, view, half) runs in this order:
 2. Every tile of the drain set goes through DRAIN to ASLEEP.
 3. The top waits until every column that holds a tile of the drain set has an
    empty merge path and its channel credit counter equals CHANNEL_CREDITS.
-4. The binding table is updated: t takes the new binding, the other tiles of
-   the drain set become unbound.
+4. The binding table is updated. t takes the new binding and the other tiles
+   of the drain set become unbound.
 5. If t is now bound, t is woken and its ``VIEW`` register is written with the
    new view and half through its FIFO.
 
@@ -337,7 +337,7 @@ drives the tile's clock-gate enable.
 State         Behaviour
 ============  =============================================================
 RUN           enable high, ``sleep`` low, beats may be issued
-DRAIN         nothing issued; ``sleep`` high; goes to ASLEEP when ``idle`` is
+DRAIN         nothing issued, ``sleep`` high, goes to ASLEEP when ``idle`` is
               seen high, no beat is in flight, and IDLE_SETTLE cycles have
               passed since the last change of ``sleep`` and the last beat
 ASLEEP        enable low
@@ -372,7 +372,7 @@ Port                   Dir    Width   Function
 =====================  =====  ======  =============================================
 
 Every output is registered. ``in_valid`` is not qualified by ``in_ready`` at the
-tile: the top counts on the FIFO's headroom and issues only while the
+tile. The top counts on the FIFO's headroom and issues only while the
 ``in_ready`` that it last saw is high. A beat is taken in every cycle in which
 ``in_valid`` is high.
 
@@ -397,8 +397,8 @@ Tile flow control
 The input FIFO holds IN_FIFO_DEPTH = 8 beats. ``in_ready`` is high when at least
 IN_READY_FREE = 7 entries are free, counting a beat in the input register, and
 ``sleep`` is low, and WAKE_CYCLES = 4 clock edges have passed with ``sleep`` low
-since the tile left reset or since ``sleep`` last fell. A beat that arrives while the FIFO is
-full is an overrun; the tile asserts against it.
+since the tile left reset or since ``sleep`` last fell. A beat that arrives
+while the FIFO is full is an overrun, which an assertion in the tile catches.
 
 ``out_valid`` is raised only while the tile holds a credit. The tile holds
 TILE_CREDITS = 8 credits after reset, one per merge buffer entry, and gets one
@@ -450,24 +450,28 @@ Bench figures
 
 Each figure is printed by the run named ``workload`` as ``FIGURE name N``.
 
-``setup_interval_cycles``: in the tile bench, a stream of 40 one-region
-triangles at grid scale 4 (at most 2 stamps each at 8 samples) is sent back to
-back, so the stamp tester is never the limit. The
-figure is the number of cycles from the first covered word of the 8th
-triangle to the first covered word of the 40th, divided by 32, rounded up.
+``setup_interval_cycles``
+    In the tile bench, a stream of 40 one-region triangles at grid scale 4 (at
+    most 2 stamps each at 8 samples) is sent back to back, so the stamp tester
+    is never the limit. The figure is the number of cycles from the first
+    covered word of the 8th triangle to the first covered word of the 40th,
+    divided by 32 and rounded up.
 
-``tile_stamps_per_kcycle``: in the tile bench, a marker triangle, then
-triangles with no covered sample whose regions survive the descent, then a
-second marker. Each marker covers exactly one sample of its first stamp. The
-figure is 1000 x (stamps tested from the first marker's word to the second
-marker's word, by the model) / (cycles between the two words), rounded down,
-over a window of at least 2,000 cycles.
+``tile_stamps_per_kcycle``
+    In the tile bench, a marker triangle is followed by triangles with no
+    covered sample whose regions survive the descent, and then by a second
+    marker. Each marker covers exactly one sample of its first stamp. The
+    figure is 1000 x (stamps tested from the first marker's word to the second
+    marker's word, by the model) / (cycles between the two words), rounded
+    down, over a window of at least 2,000 cycles.
 
-``tested_stamps_per_kcycle``: in the top bench, the same measurement for each of
-the 16 tiles from its own markers; the figure is the sum over the tiles.
+``tested_stamps_per_kcycle``
+    In the top bench, the same measurement is made for each of the 16 tiles
+    from its own markers. The figure is the sum over the tiles.
 
-``delivered_stamps_per_kcycle``: in the top bench, during a stream of
-triangles that cover whole regions of every tile, 1000 x words delivered on the
-four channels / cycles, over a window of at least 2,000 cycles that starts
-after the first word on every channel, with pixel dispatch returning each
-credit 2 cycles after its word.
+``delivered_stamps_per_kcycle``
+    In the top bench, during a stream of triangles that cover whole regions of
+    every tile, the figure is 1000 x words delivered on the four channels /
+    cycles. The window is at least 2,000 cycles long and starts after the
+    first word on every channel, with pixel dispatch returning each credit 2
+    cycles after its word.

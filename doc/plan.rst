@@ -4,8 +4,7 @@ Hunstanton-RAST design plan
 Hunstanton-RAST is the multi-projection rasterizer of a VR-capable GPU. It is one
 hard macro on ASAP7 at 1.06 GHz: sixteen instances of the raster tile
 ``rast_tile`` under the top ``rast_top``. The behaviour at the ports is given in
-the interface specification (Hunstanton-RAST interface and behaviour). This
-document gives the structure, the floorplan and the clocking.
+the interface specification (Hunstanton-RAST interface and behaviour).
 
 Units
 -----
@@ -13,39 +12,39 @@ Units
 Tile (``rast_tile``)
 ~~~~~~~~~~~~~~~~~~~~
 
-================  ===========================================================
-Unit              Function
-================  ===========================================================
-``rast_tile_in``  input register, input FIFO, configuration registers and the
-                  per-triangle copy, wake counter, ``sleep``, ``in_ready``,
-                  ``idle``
-``rast_setup``    w', the three edges as exact cross products, the
-                  determinant's sign, cull, orientation, quadrant offset and
-                  tie bias; four shared signed 25 x 25 multipliers
-``rast_region``   the descent of the interface specification (section
-                  Descent test), run ahead of the stamp tester
-``rast_stamp``    one stamp tested a cycle: 3 edges x STAMP_SAMPLES samples
-``rast_tile_out`` output FIFO, credit counter, registered ``out_valid`` and
-                  ``out_data``
-================  ===========================================================
+=================  ===========================================================
+Unit               Function
+=================  ===========================================================
+``rast_tile_in``   input register, input FIFO, configuration registers and the
+                   per-triangle copy, wake counter, ``sleep``, ``in_ready``,
+                   ``idle``
+``rast_setup``     w', the three edges as exact cross products, the
+                   determinant's sign, cull, orientation, quadrant offset and
+                   tie bias, on four shared signed 25 x 25 multipliers
+``rast_region``    the descent of the interface specification (section
+                   Descent test), run ahead of the stamp tester
+``rast_stamp``     one stamp tested a cycle: 3 edges x STAMP_SAMPLES samples
+``rast_tile_out``  output FIFO, credit counter, registered ``out_valid`` and
+                   ``out_data``
+=================  ===========================================================
 
 Internal interfaces use valid/ready, and a transfer happens when both are
 high. The payload types are in ``rast_pkg``.
 
-=====================  ================  ================================
-From                   To                Payload
-=====================  ================  ================================
-``rast_tile_in``       ``rast_setup``    ``setup_job_t``: coordinates, tag,
-                                         configuration copy
-``rast_setup``         ``rast_region``   ``setup_result_t``: three oriented
-                                         edges (A, B, Ceff), tag,
-                                         configuration copy
-``rast_region``        ``rast_stamp``    regions and the triangle's edges,
-                                         as the two units define
-``rast_stamp``         ``rast_tile_out`` 64-bit coverage word
-=====================  ================  ================================
+=====================  =================  ================================
+From                   To                 Payload
+=====================  =================  ================================
+``rast_tile_in``       ``rast_setup``     ``setup_job_t`` (coordinates, tag,
+                                          configuration copy)
+``rast_setup``         ``rast_region``    ``setup_result_t`` (three oriented
+                                          edges A, B and Ceff, tag,
+                                          configuration copy)
+``rast_region``        ``rast_stamp``     regions and the triangle's edges,
+                                          as the two units define
+``rast_stamp``         ``rast_tile_out``  64-bit coverage word
+=====================  =================  ================================
 
-Each unit also gives a ``busy`` output, high while it holds any work; the tile's
+Each unit also gives a ``busy`` output, high while it holds any work. The tile's
 ``idle`` is built from them.
 
 Setup schedule
@@ -79,13 +78,13 @@ frame. The result is ready 19 cycles after the start.
 Descent and stamp
 ~~~~~~~~~~~~~~~~~
 
-The descent tests all children of a node in one cycle: 16 at levels 0, 1 and
-3, 4 at level 2, by the corner rule of the interface specification. It skips
-to the next surviving child in one cycle. A triangle inside one region reaches
+The descent tests all children of a node in one cycle by the corner rule of
+the interface specification, 16 at levels 0, 1 and 3 and 4 at level 2. It
+skips to the next surviving child in one cycle. A triangle inside one region reaches
 its region test 4 cycles after its edges arrive. Surviving regions are queued
 for the stamp tester, which walks them while the descent goes on with the
-next node or the next triangle. The edges are held three times: one triangle in
-setup, one in the descent, one being walked.
+next node or the next triangle. The edges are held three times, for one
+triangle in setup, one in the descent and one being walked.
 
 The stamp tester forms each sample's edge value as the stamp's base value plus
 i x 2s x A plus j x 2s x B, with s the grid scale, by shifts and adds only.
@@ -93,28 +92,28 @@ i x 2s x A plus j x 2s x B, with s the grid scale, by shifts and adds only.
 Top (``rast_top``)
 ~~~~~~~~~~~~~~~~~~
 
-================  ===========================================================
-Unit              Function
-================  ===========================================================
-``rast_ingress``  input registers at the pins, registered ``tri_ready`` with a
-                  2-entry skid buffer, packet decode, triangle tag
-``rast_queue``    four-entry queue of triangles and configuration writes
-``rast_bind``     binding table, tile selection, bind sequence, one
-                  RUN/DRAIN/ASLEEP/WAKE state machine a tile
-``rast_bcast``    all-or-nothing issue; per column one 240-bit bus, four
-                  valids and four ``sleep`` lines through BCAST_STAGES = 3
-                  register stages, the last on the falling edge
-``rast_merge``    per column, a 2:1 stage at each row crossing, weighted
-                  round robin; channel output register, credit counter and
-                  link-up
-``rast_rst``      reset synchronizer and pipelined distribution, test bypass;
-                  the stages at the row crossings take their reset from a
-                  chain a column, a hop a crossing (``rast_rst_hop``), with
-                  waits so that every unit leaves reset in the same cycle
-``rast_cg``       16 tile clock gates: the kit's ICG, enable from
-                  ``rast_bind`` or reset, test enable ``test_mode`` OR
-                  ``scan_en``
-================  ===========================================================
+=================  ===========================================================
+Unit               Function
+=================  ===========================================================
+``rast_ingress``   input registers at the pins, registered ``tri_ready`` with a
+                   2-entry skid buffer, packet decode, triangle tag
+``rast_queue``     four-entry queue of triangles and configuration writes
+``rast_bind``      binding table, tile selection, bind sequence, one
+                   RUN/DRAIN/ASLEEP/WAKE state machine a tile
+``rast_bcast``     all-or-nothing issue, and per column one 240-bit bus, four
+                   valids and four ``sleep`` lines through BCAST_STAGES = 3
+                   register stages, the last on the falling edge
+``rast_merge``     per column, a 2:1 stage at each row crossing, weighted
+                   round robin; channel output register, credit counter and
+                   link-up
+``rast_rst``       reset synchronizer, pipelined distribution and test bypass.
+                   The stages at the row crossings take their reset from a
+                   chain a column, a hop a crossing (``rast_rst_hop``), with
+                   waits so that every unit leaves reset in the same cycle.
+``rast_cg``        16 tile clock gates (the kit's ICG), enabled from
+                   ``rast_bind`` or reset, with ``test_mode`` OR ``scan_en``
+                   on the test enable
+=================  ===========================================================
 
 Merge
 ~~~~~
@@ -128,8 +127,8 @@ its credit loop. Stage 0 feeds the channel register in the south strip.
 Latency
 ~~~~~~~
 
-Acceptance of a triangle to its first 16x16 region test, with no contention,
-as measured by the latency test on the RTL:
+The latency test on the RTL measures the cycles from the acceptance of a
+triangle to its first 16x16 region test, with no contention.
 
 ============================================================  ======
 Stage                                                         Cycles
@@ -158,20 +157,20 @@ STAMP_SAMPLES   ``rast_region`` cells   ``rast_stamp`` cells
 
 The whole tile came to 96,803 cells at 16 samples in the flow's first
 synthesis. The size of 8 comes nearest the planned 30,000 cells and is the one
-built. The tile is about three times the planned count at every size; the
+built. The tile is about three times the planned count at every size. The
 causes are the 63-bit exact edge arithmetic that the descent tests 48 times in
-parallel, the four 25 x 24 multipliers of setup, and the 8-deep 240-bit input
+parallel, the four 25 x 24 multipliers of setup and the 8-deep 240-bit input
 FIFO. The miss is an open item.
 
 Scan and test
 -------------
 
-Every flop is scanned. Tile: 4 chains. Top: the four tiles of a column joined
-per chain index (16 chains) and 4 chains of the top's own. In each chain the
-falling-edge flops are stitched ahead of the rising-edge ones, and a lock-up
-latch stands at every junction between the top and a tile and between tiles.
-Clock gates inferred by synthesis get ``test_mode`` OR ``scan_en`` on their
-test enable by a flow step.
+Every flop is scanned. The tile has 4 chains. The top joins the four tiles of a
+column per chain index (16 chains) and has 4 chains of its own. In each chain
+the falling-edge flops are stitched ahead of the rising-edge ones, and a
+lock-up latch stands at every junction between the top and a tile and between
+tiles. Clock gates inferred by synthesis get ``test_mode`` OR ``scan_en`` on
+their test enable by a flow step.
 
 The tile chains and their lock-up latches are part of the RTL of
 ``rast_top`` (instances ``scan_lockup_<chain>_<row>``). After global placement
@@ -183,16 +182,17 @@ Chain                  Path
 =====================  ===================================================
 ``4c + k`` (0 to 15)   ``scan_in[4c+k]``, then for rows 0 to 3 a lock-up
                        latch and tile chain k of the tile in row r, column
-                       c; then ``scan_out[4c+k]``
+                       c, then ``scan_out[4c+k]``
 ``16 + m`` (16 to 19)  the top's own flops in stripe m by location,
                        falling-edge flops first
 =====================  ===================================================
 
-Each lock-up latch is a DLLx1, transparent while its clock is low, clocked
-by the side that launches into it: ``clk`` for the latch after the port, the
-gated clock of the tile below for the others. It delays a bit by half a
-cycle and adds no shift cycle. A tile's ``scan_out`` needs no latch: the
-tile's clock is the later one. That is 4 latches a tile chain, 64 in all.
+Each lock-up latch is a DLLx1, transparent while its clock is low. It is
+clocked by the side that launches into it, which is ``clk`` for the latch
+after the port and the gated clock of the tile below for the others. It delays
+a bit by half a cycle and adds no shift cycle. A tile's ``scan_out`` needs no
+latch, because the tile's clock is the later one. That makes 4 latches a tile
+chain, 64 in all.
 
 Floorplan
 ---------
