@@ -61,12 +61,10 @@ RESET_CYCLES = 16
 # credit return of the delivered-stamps figure
 FIGURE_CREDIT_DELAY = 2
 
-# cycles a FULL check waits for a word before it fails; longer than any walk
-# gap in these vectors
+# longer than any walk gap in these vectors
 FULL_QUIET_CYCLES = 400
 
-# w of every vertex unless a case says otherwise; 32 units a pixel, so that
-# slivers can lie between sample rows
+# 32 units a pixel let slivers lie between sample rows
 W_UNIT = 1 << 16
 PIXEL = 32
 VIEW_PX = 2048
@@ -328,7 +326,7 @@ class Run:
         for op, argument, payload in self.ops:
             yield f"{op:02x}{argument:06x}{payload:064x}"
 
-    # a phase runs from one reset of the block to the next; phase ff ends the file
+    # a phase runs from one reset of the block to the next, and phase ff ends the file
     def expect_lines(self):
         ordered = sorted(self.expect, key=lambda entry: (entry[1], entry[2]))
         for case, phase, tile, flags, word in ordered:
@@ -953,12 +951,12 @@ def config_between(run, write):
     run.send(full_view(1 << 0))
 
 
-# one view of each eye puts the four tiles in four columns, each alone on its
-# channel; view 6 holds tile r2c3 (tile 11) as its half 1
+# One view of each eye puts the four tiles in four columns, each alone on its
+# channel. View 6 holds tile r2c3 (tile 11) as its half 1.
 DESCENT_VIEWS = (1, 6)
 
-# fan centre in pixels, inside every tile's reset extent, and w of every
-# vertex; w = 16, 64 and 256 round a vertex to a grid of 128, 32 and 8 pixels
+# Centres lie inside every tile's reset extent. A w of 16, 64 or 256 rounds a
+# vertex to a grid of 128, 32 or 8 pixels.
 DESCENT_FANS = (((600, 300), 64), ((1000, 1000), 256), ((192, 160), 16))
 
 # pitch of the 3 x 3 rim round a fan centre, in pixels

@@ -52,7 +52,7 @@ def sign(value):
     return (value > 0) - (value < 0)
 
 
-# reset values; rectangles are (x0, x1, y0, y1)
+# reset values, rectangles as (x0, x1, y0, y1)
 @dataclass
 class TileConfig:
     lens_a: int = 0
@@ -97,7 +97,7 @@ def pack_rect(rect):
     return x0 | (x1 << 8) | (y0 << 16) | (y1 << 24)
 
 
-# a and b are 2.14; ties round to even, then saturate
+# a and b in 2.14, ties to even, then saturated
 def wprime(w, x, y, a, b):
     total = (w << LENS_FRAC) + a * x + b * y
     quotient = total >> LENS_FRAC

@@ -228,7 +228,7 @@ def test_small_triangle_words():
     assert model.descent(model.setup(coords, cfg), cfg) == [(0, 0), (2, 0), (1, 1), (0, 2)]
     assert tested == 64
     assert len(words) == 55
-    # region (0, 2), stamp (3, 0): px 12..15, py 32..35; U + V < 100 leaves bits 0 and 1
+    # region (0, 2), stamp (3, 0) is px 12..15, py 32..35, and U + V < 100 leaves bits 0 and 1
     # V = 69 keeps U = 25, 27, 29 and V = 71 keeps U = 25, 27
     assert 0x3001000C000037FF in words
 

@@ -14,8 +14,7 @@ if { [string match 1_* $stage] } {
   set wires "placement estimate"
 }
 
-# endpoints taken, one worst path each; above the tile's register count, so
-# that every failing endpoint is seen
+# above the tile's register count, so that every failing endpoint is seen
 set endpoint_limit 20000
 # ps, well above the +30 ps that a path outside the descent must keep
 set slack_limit 200.0
@@ -34,7 +33,7 @@ proc path_unit { pin } {
   return (top)
 }
 
-# worst path of each key; a path's key is made by the named procedure
+# key_proc names the procedure that makes a path's key
 proc worst_by_key { paths key_proc } {
   set worst [dict create]
   foreach path $paths {

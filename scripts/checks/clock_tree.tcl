@@ -66,8 +66,8 @@ proc clock_untreed_loads { block port } {
   return $direct
 }
 
-# clock arrival (rising edge, latest) at a pin, in ps; empty when no edge
-# arrives through the tree (an arrival of 0 is the port's own, untouched)
+# Latest rising arrival in ps, or empty when no edge arrives through the tree.
+# An arrival of 0 is the port's own, untouched.
 proc clock_arrival { pin } {
   set arrival [get_property $pin arrival_max_rise]
   if { ![string is double -strict $arrival] || $arrival <= 0 || $arrival > 1e6 } {
@@ -86,8 +86,7 @@ proc clock_block_names { block } {
   return $names
 }
 
-# latencies of the level's own registers; those that the tree does not reach
-# are listed apart
+# registers that the tree does not reach are listed apart
 proc clock_register_latencies { blocks unclocked_name } {
   upvar $unclocked_name unclocked
   set unclocked {}
@@ -191,8 +190,7 @@ proc clock_block_insertion { } {
   return [clock_liberty_insertion $lib clk]
 }
 
-# one row a block: clock pin arrival, insertion, sum and offset from the
-# mean; returns the arrivals
+# one row a block, returning the clock pin arrivals
 proc clock_block_rows { blocks insertion mean } {
   lassign $insertion low high
   set arrivals {}

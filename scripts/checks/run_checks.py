@@ -9,20 +9,18 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CHECKS = ROOT / "scripts" / "checks"
 
-# flow stages, latest first; a stage's SDC may be missing, so the clock check
-# takes the nearest earlier one
+# latest first, and a stage without an SDC takes the nearest earlier one's
 STAGES = ["6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_cts", "4_1_cts",
           "3_place", "3_5_place_dp", "3_4_place_resized", "3_3_place_gp",
           "3_2_place_iop", "3_1_place_gp_skip_io", "2_floorplan"]
 
-# the clock check on a top of 36,000 cells took about a minute; ten times that
-# means openroad is stuck
+# The clock check on a top of 36,000 cells took about a minute, so ten times
+# that means openroad is stuck.
 TIMEOUT_S = 900
 
 VERDICTS = ("PASS ", "FAIL ", "MET ", "NOT MET ", "  ")
 
-# scripts/pin_order.py writes "pin_order.py: PASS: ..." and its faults as
-# "pin_order.py: ..."; they are put in the checks' form
+# pin_order.py lines are put in the checks' form
 PIN_ORDER_PREFIX = "pin_order.py: "
 
 

@@ -25,7 +25,7 @@ proc util_overlap { box other } {
   return [expr { max($dx, 0) * double(max($dy, 0)) }]
 }
 
-# core area covered by blocks; an unplaced block has no place to subtract
+# an unplaced block has no place to subtract, so it stops the check
 proc util_block_area { block name core } {
   set area 0.0
   foreach inst [$block getInsts] {

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 set slvt_max_pct 28.0
 set rvt_min_pct 30.0
 
-# logic cells by flavour; a cell of no known flavour stops the check
+# a cell of no known flavour stops the check
 proc vt_count { block } {
   set count [dict create R 0 L 0 SL 0]
   foreach inst [$block getInsts] {
