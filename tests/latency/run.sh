@@ -1,15 +1,12 @@
 #!/usr/bin/env bash
-# Builds and runs the latency test of rast_top with Verilator.
-# Usage: tests/latency/run.sh [+bound=N]
-# LATENCY_BUILD_DIR overrides the build folder (default build/latency).
 set -euo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)"
 build_dir="${LATENCY_BUILD_DIR:-$root/build/latency}"
 kit_model="${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-# two build jobs: the machine is shared
+# the machine is shared
 jobs=2
-# wall-clock limit of the simulation; it ends in well under a second
+# the simulation ends in well under a second
 run_limit_seconds=300
 
 if [[ ! -f "$kit_model" ]]; then
@@ -20,9 +17,9 @@ fi
 mkdir -p "$build_dir"
 
 # build
-# lint is a separate step, so warnings are logged but do not stop the build;
-# the kit's cell models carry specify blocks and timescales that Verilator
-# does not use, and the warnings about them are not logged
+# Warnings are logged but never stop the build, because lint is a step of its
+# own. The specify and timescale warnings of the kit's cell models are
+# turned off.
 verilator --binary --timing --assert -j "$jobs" \
   -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   --timescale 1ns/1ps \

@@ -1,13 +1,3 @@
-// tb_latency: acceptance-to-first-region-test latency of rast_top.
-// Binds tile r0c0 to view 0 and tile r3c3 to view 5, both half 0, at the
-// reset values of every other tile register (2048 x 2048 view, a = b = 0).
-// Each case sends one triangle with no contention and counts the cycles from
-// its acceptance at the pins (tri_valid && tri_ready at a rising edge) to the
-// first first_region_test pulse in the selected tile's region unit, probed
-// hierarchically. Cases: a one-region triangle at region (0, 0) and one at
-// region (127, 127), the last block of the view, each on both tiles. The
-// coverage words of each case are compared with the reference model's, typed
-// in below. Plusarg +bound=N sets the bound (36 by default).
 module tb_latency;
   import rast_pkg::*;
 

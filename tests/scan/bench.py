@@ -1,15 +1,3 @@
-"""Generated bench, cell models and stimulus of the scan flush test.
-
-Every file written here goes to the run's folder under build/ and says in its
-first line that this script made it.
-
-Combinational cells come from the kit's Verilog models. Sequential cells are
-modelled here from the kit's Liberty ff and latch groups (and the clock gate
-from its Liberty class), because Verilator runs the kit's sequential UDPs as
-level logic: two SDFH cells on one clock passed a bit through both in one
-edge. A cell that neither source covers stops the build, so it fails.
-"""
-
 import hashlib
 import os
 import random
@@ -29,7 +17,7 @@ KIT_VERILOG = (
 )
 # the shift clock of the interface specification (section Clocks and reset)
 PERIOD_NS = 10
-# misses printed a chain; the count of all misses is printed at the end
+# misses printed a chain, all of them counted at the end
 REPORTS_A_CHAIN = 5
 CELL_LINE_RE = re.compile(r"^(\s*)([A-Za-z0-9_]+?)_ASAP7_75t_(L|SL|SRAM)(\s)")
 
@@ -46,8 +34,8 @@ def kit_files():
     return paths
 
 
+# every cell renamed to its RVT flavour, which has a model
 def copy_netlist(source, target):
-    """The netlist with every cell named by its RVT flavour, which has a model."""
     with open(source) as reader, open(target, "w") as writer:
         writer.write(f"{GENERATED} Copy of {source}, cells renamed to RVT.\n")
         for line in reader:
@@ -65,8 +53,8 @@ def model_port_list(cell):
     return pins, ",\n".join(lines)
 
 
+# the first Liberty state variable is state, the second its inverse
 def state_names(cell):
-    """Liberty state variables as model signals: the first is 'state', the second its inverse."""
     first, second = cell.group_states
     return lambda name: {first: "state", second: "~state"}.get(name, name)
 
@@ -138,8 +126,11 @@ def clock_gate_text(cell):
             f"  assign {out} = {clock} & state;"]
 
 
+# Sequential cells are modelled from their Liberty groups, because Verilator
+# runs the kit's sequential UDPs as level logic (two SDFH cells on one clock
+# passed a bit through both in one edge). Combinational cells keep the kit's
+# Verilog models, and a cell that neither covers stops the build.
 def sequential_model(cell):
-    """A model of one sequential cell from its Liberty groups."""
     pins, ports = model_port_list(cell)
     lines = [f"module {cell.name} (", ports, ");"]
     if cell.clock_gate:
@@ -153,8 +144,8 @@ def sequential_model(cell):
     return "\n".join(lines)
 
 
+# returns the names of the cells modelled
 def write_models(path, modules, cells):
-    """Models of the sequential cells that the netlist uses; returns their names."""
     texts = [f"{GENERATED} Sequential cells from the kit's Liberty."]
     names = []
     for name in used_cells(modules):
@@ -167,8 +158,8 @@ def write_models(path, modules, cells):
     return names
 
 
+# per chain a marker 1 in cycle 0, then a seeded pseudo-random stream
 def write_pattern(path, chains, cycles, seed):
-    """Per chain: a marker 1 in cycle 0, then a seeded pseudo-random stream."""
     generator = random.Random(seed)
     streams = []
     for _ in chains:
@@ -187,8 +178,8 @@ def port_index(name, port):
     return int(match.group(1))
 
 
+# per chain the scan_in bit, scan_out bit, length and inversion, in hex
 def write_table(path, chains):
-    """Per chain: scan_in bit, scan_out bit, length and inversion, in hexadecimal."""
     with open(path, "w") as handle:
         handle.write(f"{GENERATED} in-bit out-bit length inverted, a chain a line.\n")
         for chain in chains:
@@ -204,8 +195,8 @@ def port_width(module, port):
     return 1
 
 
+# declarations and connections of the inputs that the bench holds
 def held_inputs(module, clock, holds):
-    """Declarations and connections of the inputs that the bench holds."""
     declarations = []
     connections = []
     for port in module.ports:
@@ -253,8 +244,8 @@ def digest(paths):
     return hasher.hexdigest()
 
 
+# skipped when the sources are unchanged
 def build(folder, sources, log):
-    """Verilator build of the bench; skipped when its sources are unchanged."""
     obj = os.path.join(folder, "obj")
     stamp = os.path.join(obj, "sources.sha256")
     key = digest(sources)
@@ -281,8 +272,8 @@ def verilator_command(obj, sources):
         "--x-initial", "unique", "--x-assign", "unique",
         # one build job: the test has one core
         "-j", "1",
-        # the kit's models carry specify blocks and timescales that Verilator
-        # does not use; warnings are logged, lint is not this test's job
+        # the kit models' specify and timescale warnings are off, and the rest
+        # are logged, because lint is not this test's job
         "-Wno-fatal", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
         "--timescale", "1ns/1ps",
         # no C++ optimisation: at -Os one core compiles the tile's netlist

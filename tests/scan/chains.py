@@ -1,26 +1,12 @@
-"""Scan chain records for the flush test, and the shift-delay model.
-
-A chain record is one entry of "chains" in a chains JSON. The tile's form
-(written by the flow's scan stitch step) lists "flops"; the top's form lists
-"elements", each a flop, a lock-up latch or one chain of a tile instance.
-The shape of both is given in the header of flush.py.
-
-The shift-delay model follows the bench's tester cycle: scan_in is applied
-just after the falling clock edge that opens a cycle, the clock rises at half
-period, and scan_out is strobed just before that rising edge. Time is counted
-in half periods: cycle c opens at 2c (clock low) and rises at 2c + 1.
-"""
-
 import json
 
 
+# a chains JSON that does not hold what the test needs
 class ChainError(Exception):
-    """A chains JSON that does not hold what the test needs."""
+    pass
 
 
 class Element:
-    """One stage of a chain as the flush test sees it."""
-
     def __init__(self, kind, name, edges, inverts, cell=""):
         self.kind = kind          # flop, lockup or tile
         self.name = name          # instance name in the module that holds it
@@ -72,8 +58,8 @@ def flop_edge(entry, where):
     return edge
 
 
+# drops the database's "\[" and Verilog's leading backslash
 def plain_name(name):
-    """An instance name without escapes: the database's '\\[' and Verilog's leading '\\'."""
     return name.replace("\\", "")
 
 
@@ -123,8 +109,25 @@ def chain_elements(entry, where, tile_chains):
     return elements
 
 
+# The tile's form, as the flow's scan stitch step writes it, lists flops from
+# scan_in to scan_out, each inverting once (QN):
+#   {"design": NAME, "scan_enable": "scan_en",
+#    "chains": [{"chain": K, "scan_in": "scan_in[K]", "scan_out": "scan_out[K]",
+#                "length": N, "inversions": N, "out_inverted": BOOL,
+#                "flops": [{"name": INSTANCE, "cell": CELL, "edge": "rise"|"fall",
+#                           "inversions": I}, ...]}, ...]}
+#
+# The top's form has "elements" in place of "flops", each one of:
+#   {"kind": "flop",   "name": INSTANCE, "cell": CELL, "edge": "rise"|"fall"}
+#   {"kind": "lockup", "name": INSTANCE, "cell": CELL, "transparent": "low"|"high"}
+#   {"kind": "tile",   "instance": TILE_INSTANCE, "chain": J,
+#                      "length": N, "inversions": N}
+# A lock-up latch neither inverts nor adds a cycle. A tile element is chain J
+# of that instance as the tile's chains JSON records it, and its optional
+# length and inversions must agree. Names are the top module's instance names
+# as write_verilog writes them, and "length" counts flops, a tile chain's
+# included.
 def read_chains(path, tile_chains=None):
-    """Chains of a JSON file, in chain order, checked against their own counts."""
     data = load(path)
     chains = []
     for position, entry in enumerate(require(data, "chains", path)):
@@ -142,16 +145,19 @@ def read_chains(path, tile_chains=None):
     return data, chains
 
 
+# the JSON's own length and parity agree with its element list
 def check_recorded(chain, where):
-    """The JSON's own length and parity agree with its element list."""
     if chain.recorded["length"] is not None and chain.recorded["length"] != chain.length():
         raise ChainError(f"{where}: length {chain.recorded['length']}, elements hold {chain.length()} flops")
     if chain.recorded["out_inverted"] is not None and chain.recorded["out_inverted"] != chain.inverted():
         raise ChainError(f"{where}: out_inverted {chain.recorded['out_inverted']}, elements give {chain.inverted()}")
 
 
+# The model follows the bench's tester cycle. scan_in is applied just after
+# the falling edge that opens a cycle, and scan_out is strobed just before
+# the rising edge at half period. Time counts half periods, so cycle c opens
+# at 2c and rises at 2c + 1.
 def next_time(arrival, edge):
-    """Half-period time at which a stage's output takes a value arriving just after 'arrival'."""
     if edge == "rise":
         return arrival + 1 if arrival % 2 == 0 else arrival + 2
     if edge == "fall":
@@ -161,16 +167,17 @@ def next_time(arrival, edge):
     return arrival if arrival % 2 == 1 else arrival + 1
 
 
+# cycles from applying scan_in to strobing it at scan_out
 def shift_delay(edges):
-    """Cycles from applying scan_in to strobing it at scan_out."""
     arrival = 0
     for edge in edges:
         arrival = next_time(arrival, edge)
     return (arrival + 1) // 2
 
 
+# index of the first stage after which the model's delay falls behind the flop
+# count
 def first_short_stage(edges):
-    """Index of the first stage after which the model's delay falls behind the flop count."""
     arrival = 0
     flops = 0
     for index, edge in enumerate(edges):

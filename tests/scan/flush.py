@@ -1,63 +1,4 @@
 #!/usr/bin/env python3
-"""Scan flush test of a gate-level netlist (the plan, section Scan and test;
-design review DR-8 and R2-4).
-
-Usage:
-  flush.py --top rast_tile --chains scan_chains.json (--netlist FILE | --db X.odb)
-           --out build/scan/NAME [--hold rst_n=1] [--exclude PATTERN]
-  flush.py --top rast_top --chains top_chains.json --netlist top.v --netlist tile.v
-           --tile-chains tile_chains.json --tile-module rast_tile --out ...
-
-Checks, each printed as PASS or FAIL with its reason:
-  chains       the chains JSON reads, and its lengths and parities agree with
-               its own element lists
-  order        the modelled shift delay of each chain equals its flop count
-               (falling-edge flops ahead of rising-edge ones, lock-up latches
-               adding none; R2-4)
-  netlist      every element of the JSON is in the netlist as a scan flop of
-               its edge or a latch of its phase (the drive strength may have
-               changed since the JSON was written; the count is printed), and
-               every scan flop of the netlist is in exactly one chain; any
-               other register fails unless --exclude names it
-  test-enable  every clock gate's test pin is 1 with test_mode = 1 and with
-               scan_en = 1, and not 1 with both at 0; every scan flop's SE is
-               1 with scan_en = 1 (DR-8; see te_check.py)
-  flush        Verilator simulates the netlist with scan_en = 1 and
-               test_mode = 1: each chain takes a marker bit and then a
-               pseudo-random stream of twice the longest chain plus a margin;
-               every scan_out bit from the cycle the chain is full is compared
-               with scan_in of (length) cycles before, inverted when the chain
-               inverts; a miss names the chain and cycle. The measured delay
-               and inversion of each chain are then found from the strobed
-               stream and must equal its length and parity.
-The last line is 'scan flush: N passed, M failed'. Exit 1 on any failure or
-on a check that could not run.
-
-Chains JSON, the tile's form (the flow's scan stitch step writes it):
-  {"design": NAME, "scan_enable": "scan_en",
-   "chains": [{"chain": K, "scan_in": "scan_in[K]", "scan_out": "scan_out[K]",
-               "length": N, "inversions": N, "out_inverted": BOOL,
-               "flops": [{"name": INSTANCE, "cell": CELL, "edge": "rise"|"fall",
-                          "inversions": I}, ...]}, ...]}
-  Flops are listed from scan_in to scan_out; each inverts once (QN).
-
-Chains JSON, the top's form: the same, with "elements" in place of "flops",
-each one of:
-  {"kind": "flop",   "name": INSTANCE, "cell": CELL, "edge": "rise"|"fall"}
-  {"kind": "lockup", "name": INSTANCE, "cell": CELL, "transparent": "low"|"high"}
-  {"kind": "tile",   "instance": TILE_INSTANCE, "chain": J,
-                     "length": N, "inversions": N}      (the last two optional)
-  A flop inverts once and adds one cycle. A lock-up latch neither inverts nor
-  adds a cycle. A tile element is chain J of that instance of --tile-module,
-  as --tile-chains records it; its length and inversions, if given, must agree.
-  Names are instance names in the top module, as write_verilog writes them.
-  "length" counts flops (a tile chain's flops included), "inversions" the
-  inverting stages, and "out_inverted" is inversions odd.
-
-Shift timing: scan_in is applied just after the falling edge that opens a
-cycle and scan_out is strobed just before the rising edge, at the
-interface's 10 ns shift clock (bench.py).
-"""
 
 import argparse
 import fnmatch
@@ -80,20 +21,18 @@ import te_check  # noqa: E402
 # cycles run beyond twice the longest chain, so that the delay measurement
 # compares at least this many bits at every candidate lag
 MARGIN_CYCLES = 64
-# stream seed; the run record names it
+# the run record names the seed
 DEFAULT_SEED = 1
-# wall-clock limit of the simulation and of the build, in seconds: the tile
-# simulates in under a minute; a hung run must end and fail
+# The tile simulates in under a minute, and a hung build or run must end and
+# fail.
 RUN_LIMIT_SECONDS = 1800
-# messages printed under a check; summary.json keeps more, the log all
+# messages printed under a check, more kept in summary.json and all in the log
 MESSAGES_SHOWN = 20
 MESSAGES_KEPT = 50
 LIBERTY_GLOB = "platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_*.lib*"
 
 
 class Results:
-    """Named checks, each passed or failed with its messages."""
-
     def __init__(self):
         self.rows = []
 
@@ -115,7 +54,7 @@ class Results:
 
 
 def parse_arguments(argv):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Scan flush test of a gate-level netlist (the plan, section Scan and test;")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", action="append", default=[])
@@ -166,6 +105,8 @@ def read_chain_files(arguments, results):
     return data, chains
 
 
+# falling-edge flops must stand ahead of rising-edge ones, and a lock-up latch
+# adds no cycle (R2-4)
 def check_order(chains, results):
     messages = []
     for chain in chains:
@@ -183,8 +124,8 @@ def instance_cells(module):
     return {chain_records.plain_name(instance.name): instance.cell for instance in module.instances}
 
 
+# rise or fall for a flop, low or high for a latch, from the Liberty groups
 def cell_edge(cell):
-    """rise or fall for a flop, low or high for a latch, from the Liberty groups."""
     if cell is None or cell.group is None:
         return None
     control = cell.group_attrs.get("clocked_on") or cell.group_attrs.get("enable", "")
@@ -194,8 +135,8 @@ def cell_edge(cell):
     return "low" if inverted else "high"
 
 
+# the netlist's cell must do what the JSON says, whatever its drive strength
 def cell_messages(element, cell_name, cells, where):
-    """The netlist's cell does what the JSON says; its drive strength may differ."""
     cell = cells.get(te_check.kit_name(cell_name))
     if element.kind == "flop" and not te_check.is_scan_flop(cell):
         return [f"{where}: cell {cell_name} is not a scan flop"]
@@ -224,7 +165,6 @@ def element_messages(chain, top_cells, cells, tile_module, used, resized):
 
 
 def register_messages(module, cells, named, exclude):
-    """Registers of one module that no chain holds."""
     messages = []
     scan_count = 0
     for instance in module.instances:
@@ -243,8 +183,8 @@ def register_messages(module, cells, named, exclude):
     return messages, scan_count
 
 
+# every chain of every tile instance is used once
 def tile_chain_use(modules, top, tile_module, used, tile_chain_count):
-    """Every chain of every tile instance is used once."""
     messages = []
     for instance in modules[top].instances:
         if instance.cell != tile_module:
@@ -255,6 +195,9 @@ def tile_chain_use(modules, top, tile_module, used, tile_chain_count):
     return messages
 
 
+# Every scan flop must be in exactly one chain, and any other register fails
+# unless --exclude names it. The drive strength may have changed since the
+# JSON was written, so only the function must agree.
 def check_netlist(arguments, modules, cells, chains, results):
     top = modules[arguments.top]
     top_cells = instance_cells(top)
@@ -275,6 +218,7 @@ def check_netlist(arguments, modules, cells, chains, results):
     results.record("netlist", messages, detail)
 
 
+# DR-8
 def check_test_enables(arguments, modules, cells, results):
     failures, counts = te_check.check(modules, arguments.top, cells)
     detail = "; ".join(f"{name}: {n['clock gate']} clock gates, {n['scan flop']} scan flops,"
@@ -282,8 +226,8 @@ def check_test_enables(arguments, modules, cells, results):
     results.record("test-enable", failures, detail)
 
 
+# bench memory for twice every scan flop under the top, plus the margin
 def max_cycles(modules, top, cells):
-    """Bench memory: twice every scan flop under the top, plus the margin."""
     total = 0
     for name in te_check.modules_under(top, modules):
         flops = sum(1 for instance in modules[name].instances
@@ -330,8 +274,9 @@ def as_integer(bits):
     return value
 
 
+# (delay, inverted) at which the strobed stream repeats the applied one, or
+# None
 def measure(applied, seen):
-    """(delay, inverted) at which the strobed stream repeats the applied one, or None."""
     cycles = len(seen)
     sent = as_integer(applied[:cycles])
     got = as_integer(seen)
@@ -345,6 +290,10 @@ def measure(applied, seen):
     return None
 
 
+# Each chain takes a marker bit and then a pseudo-random stream. Every
+# scan_out bit from the cycle the chain is full must equal scan_in of length
+# cycles before (inverted when the chain inverts), and the delay and inversion
+# measured from the strobes must equal the chain's length and parity.
 def simulate(arguments, modules, cells, chains, netlists, results):
     out = arguments.out
     cycles = 2 * max(chain.length() for chain in chains) + MARGIN_CYCLES

@@ -1,11 +1,3 @@
-"""Cell facts from the kit's Liberty files, for the scan flush test.
-
-Reads, for every cell: pin directions, the Boolean function of each output,
-the ff or latch group of a sequential cell, and whether the cell is an
-integrated clock gate. Expressions are parsed into trees that evaluate in
-three values (0, 1 and None for unknown) and print as SystemVerilog.
-"""
-
 import gzip
 import re
 
@@ -16,13 +8,12 @@ ATTR_RE = re.compile(r"^\s*([a-z_0-9]+)\s*:\s*\"?([^\";]*)\"?\s*;")
 TOKEN_RE = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()])")
 
 
+# a Liberty file or expression that the test cannot read
 class LibertyError(Exception):
-    """A Liberty file or expression that the test cannot read."""
+    pass
 
 
 class Cell:
-    """One library cell: pins, output functions, sequential group."""
-
     def __init__(self, name):
         self.name = name
         self.directions = {}
@@ -50,7 +41,6 @@ def open_text(path):
 
 
 def read_cells(paths):
-    """All cells of the given Liberty files, by name."""
     cells = {}
     for path in paths:
         with open_text(path) as handle:
@@ -78,8 +68,8 @@ def read_file(handle, cells):
             group_depth = None
 
 
+# returns the pin and group being read
 def read_line(line, cell, pin, depth, pin_depth, group_depth):
-    """One line inside a cell; returns the pin and group being read."""
     match = PIN_RE.match(line)
     if match:
         return match.group(1), depth, group_depth
@@ -181,8 +171,8 @@ def parse_unary(tokens):
     return node, tokens
 
 
+# three-valued, None for unknown
 def evaluate(tree, values):
-    """Three-valued value of a tree; values maps names to 0, 1 or None."""
     kind = tree[0]
     if kind == "const":
         return tree[1]
@@ -221,8 +211,8 @@ def variables(tree):
     return found
 
 
+# rename maps a Liberty name to a signal
 def to_verilog(tree, rename):
-    """SystemVerilog text of a tree; rename maps a Liberty name to a signal."""
     kind = tree[0]
     if kind == "const":
         return f"1'b{tree[1]}"

@@ -1,13 +1,3 @@
-"""Structural Verilog reader for the scan flush test.
-
-Reads the netlists that OpenROAD's write_verilog and Yosys write: modules
-with port, wire and bus declarations, cell and module instances connected by
-name, and assign statements. Every connection is expanded to single bits.
-A bit is named by its net ("n1"), its bus bit ("scan_in[3]"), or a constant
-("1'b0", "1'b1"). Escaped names keep their leading backslash. Anything else
-(a parameter, a generate block, an operator) is an error, not a skip.
-"""
-
 import re
 
 TOKEN_RE = re.compile(
@@ -23,8 +13,9 @@ QUOTED_CHARACTERS = 40
 QUOTED_TOKENS = 12
 
 
+# a netlist statement that the test cannot read
 class NetlistError(Exception):
-    """A netlist statement that the test cannot read."""
+    pass
 
 
 class Instance:
@@ -64,8 +55,9 @@ def tokenize(text):
     return tokens
 
 
+# Only what write_verilog and Yosys write is read, and anything else (a
+# parameter, a generate block, an operator) is an error rather than a skip.
 def read_netlists(paths):
-    """All modules of the given files, by name."""
     modules = {}
     for path in paths:
         with open(path) as handle:
@@ -191,8 +183,8 @@ def matching_parenthesis(tokens, position):
     raise NetlistError("unbalanced parenthesis")
 
 
+# most significant first, [] for an open pin
 def expression_bits(tokens, ranges):
-    """Bits of a connection, most significant first; [] for an open pin."""
     if not tokens:
         return []
     if tokens[0] == "{":
@@ -258,8 +250,8 @@ def range_bits(name, msb, lsb):
     return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
 
 
+# pad with zeros or cut from the top, as Verilog does for an assign
 def fit_width(bits, width):
-    """Verilog's width rule for an assign: pad with zeros or cut from the top."""
     if len(bits) >= width:
         return bits[len(bits) - width:]
     return [CONSTANT_BITS["0"]] * (width - len(bits)) + bits
@@ -273,8 +265,8 @@ def constant_value(bit):
     return 1 if bit == "1'b1" else 0
 
 
+# as a hierarchical reference must write it
 def verilog_name(name):
-    """A netlist name as it must be written in a hierarchical reference."""
     if name.startswith("\\"):
         return name + " "
     return name

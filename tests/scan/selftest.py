@@ -1,21 +1,4 @@
 #!/usr/bin/env python3
-"""Self-test of the scan flush test: it passes good inputs and fails bad ones.
-
-Cases on the fixture (fixture.py), at tile and top level: the good fixture
-passes; a tied clock-gate test enable, a chain that skips a flop, a
-falling-edge flop after a rising-edge one, and a chains JSON that lacks a
-flop each fail, in the named checks, with a message that names the chain or
-the gate. The good top fixture also runs in Icarus with the kit's own
-sequential cell models (which Verilator cannot run) and must strobe the same
-scan_out bits as the Verilator run with the Liberty-derived models. With --tile-run (a finished flush.py run on a real tile), the
-same dropped-flop fault is made in that run's chains JSON and the test must
-fail on it, reusing that run's build; and that run's netlist with one clock
-gate's SE moved to a tie-low net must fail the test-enable check (static
-only: the simulation is not rebuilt for it).
-
-Each case prints PASS or FAIL; the last line is 'scan self-test: N passed,
-M failed'. Exit 1 on any failure.
-"""
 
 import argparse
 import json
@@ -37,8 +20,6 @@ import bench  # noqa: E402
 
 
 class Case:
-    """One run of flush.py and what it must show."""
-
     def __init__(self, name, variant, level, expect_pass, failing=(), message=""):
         self.name = name
         self.variant = variant
@@ -86,7 +67,6 @@ def flush_command(case, folder, out):
 
 
 def judge(case, status, run_out, output):
-    """Reasons why a case did not behave as it must; empty when it did."""
     summary_path = os.path.join(run_out, "summary.json")
     if not os.path.isfile(summary_path):
         return [f"no summary.json in {run_out}"]
@@ -126,8 +106,9 @@ def drop_flop(source, target, chain, index):
     return entry["length"]
 
 
+# the tile run's chains JSON without the middle flop of chain 0, on that run's
+# build
 def real_tile_case(tile_run, out):
-    """The tile run's chains JSON without the middle flop of chain 0 must fail."""
     summary = json.load(open(os.path.join(tile_run, "summary.json")))
     netlists = [os.path.join(tile_run, "netlist.v")] if summary["db"] else summary["netlists"]
     bad = os.path.join(out, "tile_dropped_flop.json")
@@ -145,8 +126,10 @@ def real_tile_case(tile_run, out):
     return case, judge(case, result.returncode, run_out, result.stdout)
 
 
+# The good top fixture must strobe the same bits in Icarus with the kit's own
+# sequential models, which Verilator can't run, as with the Liberty-derived
+# models. Strobes count once every chain is full.
 def kit_model_case(out):
-    """The good top fixture in Icarus with the kit's own cell models strobes what Verilator strobed."""
     case = Case("top, good, kit's sequential models in Icarus agree", "good", "top", True)
     run_out = os.path.join(out, "runs", "top_good")
     folder = os.path.join(out, "icarus")
@@ -167,7 +150,6 @@ def kit_model_case(out):
 
 
 def compare_strobes(icarus, verilator, run_out):
-    """Both simulators pass and strobe the same bits once every chain is full."""
     reasons = []
     if "SCAN FLUSH PASS" not in icarus:
         reasons.append("Icarus with the kit's models did not pass")
@@ -180,8 +162,8 @@ def compare_strobes(icarus, verilator, run_out):
     return reasons
 
 
+# first clock gate's SE onto the first tie-low cell's net
 def tie_one_gate(source, target):
-    """A copy of a netlist with the first clock gate's SE on the first tie-low cell's net."""
     text = open(source).read()
     tie = re.search(r"TIELOx\w+\s+\S+\s*\(\.L\(([^)]+)\)\)", text)
     gate = re.search(r"ICGx\w+\s+(\S+)\s*\([^;]*?\.SE\(([^)]+)\)", text)
@@ -194,8 +176,9 @@ def tie_one_gate(source, target):
     return gate.group(1).lstrip("\\")
 
 
+# the tile run's netlist with one gate's SE tied low, static checks only
+# because the bench is not rebuilt for it
 def real_tile_tied_case(tile_run, out):
-    """The tile run's netlist with one clock gate's SE tied low must fail the test-enable check."""
     summary = json.load(open(os.path.join(tile_run, "summary.json")))
     netlist = os.path.join(tile_run, "netlist.v") if summary["db"] else summary["netlists"][0]
     bad = os.path.join(out, "tile_tied_gate.v")

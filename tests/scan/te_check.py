@@ -1,21 +1,3 @@
-"""Clock-gate test enable and scan enable check (design review DR-8).
-
-Reads the netlist, not a simulation. In each module under the top, every
-net is evaluated in three values (0, 1, unknown) from the module's input
-ports, with every other input, every register and every unreadable driver
-unknown. The plan's rule (the plan, section Scan and test) is that a clock
-gate's test enable is test_mode OR scan_en. So, for every integrated clock
-gate, its test pin (the Liberty clock_gate_test_pin):
-  - is 1 with test_mode = 1 and all else unknown,
-  - is 1 with scan_en = 1 and all else unknown,
-  - is not 1 with test_mode = 0 and scan_en = 0 (else it is tied or not
-    reached from either port).
-Every scan flop's SE is 1 with scan_en = 1, and not 1 with both at 0. A
-module instance's test_mode and scan_en pins follow the same rule, so a
-tile's own check holds inside the top. A cell with no Liberty function is
-unknown, so an unread cone fails; it is never taken as a pass.
-"""
-
 import re
 import sys
 
@@ -33,13 +15,15 @@ CASES = {
 }
 
 
+# the kit's Vt flavours share functions, so the RVT cell stands for each
 def kit_name(cell):
-    """The Liberty cell of the same function: the kit's Vt flavours share functions."""
     return re.sub(r"_ASAP7_75t_(L|SL|R|SRAM)$", "_ASAP7_75t_R", cell)
 
 
+# Nets take 0, 1 or unknown from the module's input ports, and every other
+# input, register and unreadable driver is unknown. A cell with no Liberty
+# function is unknown too, so an unread cone fails rather than passes.
 class Evaluator:
-    """Three-valued net values of one module for one set of port values."""
 
     def __init__(self, module, drivers, aliases, cells, port_values):
         self.module = module
@@ -110,8 +94,6 @@ def is_scan_flop(cell):
 
 
 class Target:
-    """A pin that the rule covers, with the cases in which it must be 1."""
-
     def __init__(self, what, instance, pin, must_be_one):
         self.what = what
         self.instance = instance
@@ -119,6 +101,10 @@ class Target:
         self.must_be_one = must_be_one
 
 
+# A clock gate's test pin is test_mode OR scan_en (DR-8), so it must be 1 with
+# either port at 1 and the rest unknown. Every target must not be 1 with both
+# ports at 0, or it is tied or not reached. Module instance pins follow the
+# same rule, so a tile's own check holds inside the top.
 def targets(module, cells, modules):
     found = []
     for instance in module.instances:
@@ -134,8 +120,8 @@ def targets(module, cells, modules):
     return found
 
 
+# messages for one pin that breaks the rule
 def check_target(target, evaluators, module):
-    """Messages for one pin that breaks the rule."""
     bits = target.instance.pins.get(target.pin, []) if target.pin else []
     where = f"{module.name}: {target.what} {target.instance.name} ({target.instance.cell}) pin {target.pin}"
     if len(bits) != 1:
@@ -161,7 +147,6 @@ def modules_under(top, modules):
 
 
 def check_module(module, cells, modules):
-    """Failures and counts of one module."""
     problems = []
     drivers = driver_map(module, cells, modules, problems)
     aliases = {left: right for left, right in module.assigns}
@@ -173,8 +158,8 @@ def check_module(module, cells, modules):
     return problems, counts
 
 
+# returns (failures, counts by module)
 def check(modules, top, cells):
-    """Every module under the top; returns (failures, counts by module)."""
     sys.setrecursionlimit(max(sys.getrecursionlimit(), RECURSION_LIMIT))
     failures = []
     counts = {}

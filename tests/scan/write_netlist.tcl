@@ -1,10 +1,3 @@
-# Netlist export for the scan flush test (openroad -exit -no_init).
-# Reads one placed database and writes its structural Verilog netlist.
-#   SCAN_DB        the database (read only)
-#   SCAN_NETLIST   the Verilog file to write
-# Physical-only cells (taps, fill) carry no logic and are left out by
-# write_verilog; power pins are not written, as the simulation has no rails.
-
 proc scan_env { name } {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts stderr "write_netlist: $name is not set"
@@ -21,6 +14,7 @@ proc scan_write_netlist { } {
     exit 1
   }
   read_db $db_path
+  # taps, fill and power pins are left out, as the simulation has no rails
   write_verilog $netlist
   puts "write_netlist: [llength [[ord::get_db_block] getInsts]] instances of\
 [[ord::get_db_block] getName] from $db_path written to $netlist"

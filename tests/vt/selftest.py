@@ -1,24 +1,4 @@
 #!/usr/bin/env python3
-"""Self-test of the Vt recovery stage and its leakage report.
-
-Cases of the report (flow/common/vt_leakage_table.py), on the summaries in
-tests/cases/vt/ (written by hand for this test):
-  good          the three summaries give a report, exit 0
-  no_end        a leakage summary cut before its 'end' line is refused
-  no_total      a leakage summary without its 'total' line is refused
-  no_verdict    a recovery summary without its verdict section is refused
-  refused       a recovery summary that wrote no database is refused
-  bad_line      a leakage line that does not parse is refused
-
-With --db, one case of the recovery itself (flow/common/vt_recover.tcl, through
-scripts/vt_recovery.sh) on a database of the tile's flow:
-  negative_margin  the setup margin forced to -1000 ps lets swaps onto failing
-                   paths; the stage must exit non-zero, print REFUSED and
-                   write no database
-
-Each case prints PASS or FAIL with its name; the exit status is the count of
-failures.
-"""
 
 import argparse
 import os
@@ -27,6 +7,7 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+# summaries written by hand for this test
 CASES = os.path.join(ROOT, "tests", "cases", "vt")
 TABLE = os.path.join(ROOT, "flow", "common", "vt_leakage_table.py")
 
@@ -52,8 +33,8 @@ def run_table(folder, before, after, recovery):
     return result, os.path.exists(out)
 
 
+# (name, before, after, recovery, should pass, text expected in the output)
 def table_cases():
-    """(name, before, after, recovery, should pass, text expected in the output)"""
     before, after, recovery = read("before.tsv"), read("after.tsv"), read("recover.txt")
     refused = recovery.replace("WRITTEN: out.odb (reached) in 10 s", "REFUSED: setup TNS at slow fell below its entry value")
     return [
@@ -80,6 +61,8 @@ def check_table(folder):
     return failures
 
 
+# a margin of -1000 ps lets swaps onto failing paths, so the stage must exit
+# non-zero, print REFUSED and write no database
 def check_negative_margin(db, run):
     env = dict(os.environ, VT_RECOVER_SETUP_MARGIN_PS="-1000")
     out = f"{os.path.splitext(db)[0]}_selftest.odb"
@@ -99,7 +82,7 @@ def check_negative_margin(db, run):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Self-test of the Vt recovery stage and its leakage report.")
     parser.add_argument("--db", help="tile database in the flow's results folder, for the recovery case")
     parser.add_argument("--run", default="selftest", help="run name of the recovery case")
     args = parser.parse_args()

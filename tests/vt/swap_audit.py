@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-"""Swap audit of a Vt recovery: compares the database before and after it.
-
-Checks, each printed as PASS or FAIL with its name:
-  same_cells      the same cell names in both databases
-  no_move         no cell moved or turned
-  fixed_kinds     no register, clock gate or cell on a clock net changed master
-  same_footprint  every changed master differs only in its Vt suffix (_R, _L, _SL)
-  slower_only     every change goes to a slower flavour (SLVT -> LVT -> RVT)
-and the count of swaps by flavour. Exit status: the count of failed checks.
-
-    python3 tests/vt/swap_audit.py --before A.odb --after B.odb --out DIR
-"""
 
 import argparse
 import collections
@@ -52,6 +40,8 @@ def changes(before, after):
 def audit(before, after):
     changed = changes(before, after)
     shared = set(before) & set(after)
+    # only logic cells may change master, by their Vt suffix alone and to a
+    # slower flavour
     checks = {
         "same_cells": set(before) == set(after),
         "no_move": all(before[name][2] == after[name][2] for name in shared),
@@ -65,7 +55,7 @@ def audit(before, after):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Swap audit of a Vt recovery: compares the database before and after it.")
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--out", required=True, help="folder for the two cell lists")

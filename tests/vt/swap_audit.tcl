@@ -1,9 +1,3 @@
-# Cell list of one database for the swap audit (tests/vt/swap_audit.py): one
-# line a cell, tab separated: name, master, kind (register, clock_gate,
-# clock_net, logic), x, y, orientation. Read only.
-#
-#   AUDIT_DB=<odb> AUDIT_OUT=<file> openroad -no_init -no_splash -exit tests/vt/swap_audit.tcl
-
 proc audit_env { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "swap_audit: $name is not set"
@@ -41,6 +35,7 @@ proc audit_kind { inst clock_cells } {
 read_db [audit_env AUDIT_DB]
 set block [ord::get_db_block]
 set clock_cells [audit_clock_cells $block]
+# one tab-separated line a cell
 set out [open [audit_env AUDIT_OUT] w]
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y

@@ -1,21 +1,12 @@
 #!/usr/bin/env python3
-"""Four-state reset check, stage 2: the kit models of the RTL's kit cells for Icarus.
-
-Copies the kit's sequential models of ICGx1_ASAP7_75t_R (the clock gate) and
-DLLx1_ASAP7_75t_R (the top's lock-up latch) and the latch primitive that they
-use (altos_latch) out of the kit's SEQ Verilog into one file under the build
-folder, at run time. The whole SEQ file does not compile cleanly in Icarus:
-its asynchronous set/reset flop (DFFASRHQNx1) carries edge-sensitive ifnone
-paths that Icarus answers with "sorry" messages, and the check reads every
-compiler message as a miss. The two cells and their primitive compile without
-a message.
-
-Usage: kit_icg.py KIT_SEQ_VERILOG OUTPUT
-"""
 
 import re
 import sys
 
+# Only the clock gate, the top's lock-up latch and their latch primitive are
+# copied. The whole SEQ file draws "sorry" messages from Icarus on the
+# edge-sensitive ifnone paths of DFFASRHQNx1, and the check reads every
+# compiler message as a miss.
 CELLS = ("ICGx1_ASAP7_75t_R", "DLLx1_ASAP7_75t_R")
 PRIMITIVE = "altos_latch"
 # the kit file's own time unit, which the cell's specify block assumes
@@ -27,8 +18,8 @@ def fail(message):
     sys.exit(1)
 
 
+# from "opener name" to the first closer after it
 def block(text, opener, name, closer):
-    """The text from 'opener name' to the first 'closer' after it."""
     pattern = rf"^{opener}\s+{re.escape(name)}\b.*?^{closer}\b"
     found = re.search(pattern, text, re.MULTILINE | re.DOTALL)
     if found is None:

@@ -1,32 +1,3 @@
-# Four-state reset check, stage 1: a generic netlist of one level for Icarus.
-# Reads the RTL with read_slang, flattens the level into one module, maps it
-# without Liberty and without abc, and writes it with write_verilog.
-# Two forms:
-#   gates  Yosys's one-bit gates ($_AND_, $_OR_, $_XOR_, $_NOT_, $_MUX_) and
-#          plain flip-flops, from synth -noabc: each gate propagates unknowns
-#          as a gate would.
-#   words  Yosys's word-level cells (adders, comparators, word multiplexers)
-#          and plain flip-flops, for the 16 tiles under the top, which Icarus
-#          can't hold as gates (run t3x). An adder or comparator with one
-#          unknown input bit gives a wholly unknown result, so this form is
-#          at least as pessimistic as the gates.
-# In both forms every flop is legalized to one with no enable and no
-# synchronous reset, so that an enable or a reset is a multiplexer in front of
-# the flop: an unknown enable then shows as an unknown state, where an
-# `if (en)` in a behavioural flop would hold the old value and hide it. For the
-# same reason $pmux (written as a case statement, whose unknown select takes
-# the default) becomes a multiplexer tree. No flop has an init value, so every
-# flop starts unknown. An allow-list of cell types ends the stage: any other
-# cell fails it.
-# Environment (set by tests/xcheck/run.py):
-#   XCHECK_TOP       rast_tile or rast_top
-#   XCHECK_FORM      gates or words
-#   XCHECK_RTL       the RTL files, in the order of the Makefile's list
-#   XCHECK_BLACKBOX  a module kept as an instance (rast_tile at the top), or empty
-#   XCHECK_LIBERTY   the kit's SEQ Liberty, read only to declare the clock gate
-#   XCHECK_NETLIST   the netlist to write
-#   XCHECK_STAT      the cell count report to write
-
 yosys -import
 
 # the kit cells of the RTL (clock gate, the top's lock-up latches), kept as
@@ -38,6 +9,9 @@ set gate_cells {
   $_DFF_P_ $_DFF_N_ $_DFF_PN0_ $_DFF_PN1_
 }
 
+# The word form serves the 16 tiles under the top, which Icarus can't hold
+# as gates (run t3x). An adder or comparator with one unknown input bit gives
+# a wholly unknown result, so it is at least as pessimistic as the gates.
 set word_cells {
   $add $sub $mul $neg $pos $not $and $or $xor $xnor $mux
   $eq $ne $lt $le $gt $ge $logic_and $logic_or $logic_not
@@ -70,6 +44,9 @@ proc drop_formal {} {
   delete t:\$print
 }
 
+# Every enable and synchronous reset must be a multiplexer in front of a plain
+# flop. An `if (en)` in a behavioural flop would hold the old value and hide
+# an unknown enable.
 proc map_gates {top} {
   # the checks go before synthesis: their arming flops (rast_reset_seen) have
   # initial values, which the flop legalization below refuses, and they feed
@@ -77,8 +54,8 @@ proc map_gates {top} {
   yosys proc
   drop_formal
   synth -flatten -top $top -noabc
-  # rising and falling edge without reset, and the reset synchronizer's
-  # asynchronous-reset flops; x: no init value
+  # both edges without reset, the reset synchronizer's asynchronous-reset
+  # flops, and no init value (x)
   dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_N_} x \
     -cell {$_DFF_PN0_} x -cell {$_DFF_PN1_} x
   opt_clean
@@ -87,7 +64,7 @@ proc map_gates {top} {
 proc map_words {top} {
   yosys proc
   flatten
-  # -nodffe -nosdff: enables and synchronous resets stay multiplexers
+  # enables and synchronous resets stay multiplexers
   opt -nodffe -nosdff
   wreduce
   opt_clean
@@ -96,6 +73,8 @@ proc map_words {top} {
   memory -nomap
   memory_map
   opt -nodffe -nosdff
+  # a $pmux is written as a case statement, whose unknown select takes the
+  # default
   pmuxtree
   bmuxmap
   demuxmap
@@ -107,9 +86,9 @@ proc map_words {top} {
 
 proc drop_blackbox_params {blackbox dump} {
   # read_slang puts every parameter and localparam of the black box on its
-  # instances; the tile's netlist has none (the tile is built at its default
-  # STAMP_SAMPLES, and the top gives it no parameter), so Icarus would reject
-  # them. The names are read from a dump of the instances.
+  # instances, which Icarus would reject because the tile's netlist has none
+  # (the tile is built at its default STAMP_SAMPLES and the top gives it no
+  # parameter). The names come from a dump of the instances.
   tee -q -o $dump dump t:$blackbox
   set names {}
   set handle [open $dump r]
@@ -128,7 +107,7 @@ proc drop_blackbox_params {blackbox dump} {
 
 proc check_cells {allowed stat} {
   tee -o $stat stat
-  # every cell not in the allow-list; none may be left
+  # no cell outside the allow-list may be left
   set selection [list t:*]
   foreach cell $allowed {
     lappend selection t:[string map {$ \\$} $cell] %d
@@ -169,6 +148,6 @@ if { $blackbox ne "" } {
   lappend allowed $blackbox
 }
 check_cells $allowed $stat
-# -noattr: attributes carry source lines only; the black boxes (the kit
-# cells, the tile at the top) are not written and come from their own models
+# attributes carry only source lines, and the black boxes come from their own
+# models
 write_verilog -noattr $netlist

@@ -1,27 +1,4 @@
 #!/usr/bin/env python3
-"""Four-state reset check of rast_tile and of rast_top with its 16 tiles.
-
-Stages, each its own file:
-  1. tests/xcheck/netlist.tcl: Yosys writes generic netlists: the tile as
-     gates and as words, the top as gates with rast_tile a black box.
-  2. tests/xcheck/kit_icg.py: the kit models of the clock gate and the
-     lock-up latch, copied at run time.
-  3. Icarus compiles and runs the benches:
-       tile_gates  tb_xcheck_tile on the tile's gate netlist
-       tile_words  tb_xcheck_tile on the tile's word netlist
-       top         tb_xcheck_top on the top's gate netlist, linked with the
-                   tile's word netlist in its 16 instances; with 16 gate
-                   netlists of the tile, Icarus had not finished elaborating
-                   after 5 minutes, at 7.5 GB and rising (run t3x)
-A case passes when its compile log is empty and its simulation ends within its
-limit, prints no MISS and ends with its PASS line. Every case runs; the check
-passes when all pass. Anything else fails it, including a missing tool or
-file. Every generated file goes under the build folder; the summary is its
-summary.txt.
-
-Usage: run.py --tile-rtl "FILES" --top-rtl "FILES" [--build DIR] [--case C]...
-The file lists are the Makefile's TILE_RTL and TOP_RTL.
-"""
 
 import argparse
 import os
@@ -40,25 +17,27 @@ TILE = "rast_tile"
 TOP = "rast_top"
 PACKAGE = "rast_pkg.sv"
 
-# netlists: (level, form); the top's black box is the tile
+# (level, form), the tile being the top's black box
 NETLISTS = ((TILE, "gates"), (TILE, "words"), (TOP, "gates"))
 
-# cases: the bench and the netlists that it links, the first being its dut
+# The bench and the netlists that it links, the first being its dut. The top
+# links the tile's word netlist, because with 16 gate netlists Icarus had not
+# finished elaborating after 5 minutes, at 7.5 GB and rising (run t3x).
 CASES = {
     "tile_gates": ("tb_xcheck_tile", [(TILE, "gates")]),
     "tile_words": ("tb_xcheck_tile", [(TILE, "words")]),
     "top": ("tb_xcheck_top", [(TOP, "gates"), (TILE, "words")]),
 }
 
-# wall-clock limits, each about ten times the longest time of its stage in
-# run t3x (netlist 29 s, compile 64 s, simulation 9 s), so a loaded machine
-# passes and a hung tool fails; the kit copy takes well under a second
+# Each limit is about ten times the longest time of its stage in run t3x
+# (netlist 29 s, compile 64 s, simulation 9 s), so a loaded machine passes and
+# a hung tool fails.
 NETLIST_LIMIT_S = 300
 COMPILE_LIMIT_S = 600
 SIM_LIMIT_S = 300
 KIT_COPY_LIMIT_S = 60
-# two Yosys processes side by side: the tile's gate netlist takes longest,
-# and the other two fit beside it; two cores are what a check run is given
+# The tile's gate netlist takes longest and the other two fit beside it, so
+# two Yosys processes share the two cores that a check run is given.
 NETLIST_JOBS = 2
 
 
@@ -80,14 +59,14 @@ def need_file(path):
         raise CheckFailed(f"{path} not found")
 
 
+# a stale file must never pass
 def fresh(path):
-    """Removes a file that a stage is about to write, so a stale one can't pass."""
     if os.path.exists(path):
         os.remove(path)
 
 
+# iverilog runs ivl as a child
 def stop_group(process):
-    """Ends the process and its children (iverilog runs ivl as a child)."""
     try:
         os.killpg(process.pid, signal.SIGKILL)
     except ProcessLookupError:
@@ -95,8 +74,8 @@ def stop_group(process):
     process.wait()
 
 
+# returns the seconds taken
 def run_logged(command, log_path, limit_s, env=None):
-    """Runs a command with its output in log_path; returns seconds taken."""
     start = time.monotonic()
     with open(log_path, "w") as handle:
         process = subprocess.Popen(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
@@ -138,7 +117,6 @@ def build_netlist(build, level, form, rtl, flow_home):
 
 
 def build_netlists(build, wanted, rtl_lists, flow_home):
-    """The wanted netlists, side by side; returns seconds for each."""
     with ThreadPoolExecutor(max_workers=NETLIST_JOBS) as pool:
         futures = {}
         for level, form in wanted:
@@ -158,8 +136,8 @@ def kit_icg(build, flow_home):
     return output
 
 
+# the benches import the package for the port widths
 def package_file(rtl):
-    """The RTL's package, which the benches import for the port widths."""
     for path in rtl.split():
         if os.path.basename(path) == PACKAGE:
             return path if os.path.isabs(path) else os.path.join(ROOT, path)
@@ -167,7 +145,6 @@ def package_file(rtl):
 
 
 def case_sources(build, case, package, icg_model):
-    """The package, the bench, the netlists it links, the clock gate model."""
     bench, netlists = CASES[case]
     files = [package, os.path.join(HERE, f"{bench}.sv")]
     files += [netlist_path(build, level, form) for level, form in netlists]
@@ -188,13 +165,13 @@ def compile_case(build, case, package, icg_model):
     seconds = run_logged(command, log_path, COMPILE_LIMIT_S)
     with open(log_path) as handle:
         messages = handle.read().strip()
+    # any compiler message fails the case
     if messages:
         raise CheckFailed(f"iverilog printed messages for case {case}, log {log_path}:\n{messages[:2000]}")
     return image, seconds
 
 
 def judge(bench, lines):
-    """None for a pass, else the reason."""
     if any(f"{bench}: MISS " in line for line in lines):
         return "a control output missed"
     # vvp's own $finish line follows the bench's verdict
@@ -219,7 +196,7 @@ def simulate_case(build, case, image):
 
 
 def parse_args():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Four-state reset check of rast_tile and of rast_top with its 16 tiles.")
     parser.add_argument("--tile-rtl", required=True, help="the Makefile's TILE_RTL")
     parser.add_argument("--top-rtl", required=True, help="the Makefile's TOP_RTL")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "xcheck"))
@@ -264,7 +241,6 @@ def run_check(args, times):
 
 
 def run_case(build, case, package, icg_model, times):
-    """Compiles and simulates one case; raises CheckFailed on a miss."""
     image, seconds = compile_case(build, case, package, icg_model)
     times[f"compile {case}"] = seconds
     log(f"compile {case}: {seconds:.1f} s")

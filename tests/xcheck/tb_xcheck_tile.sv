@@ -1,20 +1,3 @@
-// tb_xcheck_tile: four-state reset check of rast_tile, on a generic netlist
-// that tests/xcheck/netlist.tcl writes (gates or words), in Icarus.
-// Stimulus: rst_n low for RESET_CYCLES, the interface specification's minimum
-// (section Clock and reset); the data inputs in_data and scan_in unknown
-// throughout; the control inputs at their idle values: in_valid, out_credit,
-// sleep, scan_en and test_mode low. Then phase run: rst_n high, in_valid low,
-// in_data unknown, for RUN_CYCLES. Then phase drain: sleep high for
-// DRAIN_CYCLES.
-// Checks, at every falling edge from the second rising edge with rst_n low
-// (from which the tile's outputs hold their reset values, same section) to the
-// end, each control output (in_ready, idle, out_valid, scan_out) is 0 or 1.
-// Values from the specification (sections Tile flow control and Tile ports):
-// out_valid stays low, since no beat is sent; in_ready is high at the end of
-// phase run (the FIFO empty, sleep low, the wake count passed) and low at the
-// end of phase drain, where idle is high (nothing in flight, all credits home).
-// A miss prints the phase, the rising edge, the output and its value.
-// The last line is "tb_xcheck_tile: PASS" or "tb_xcheck_tile: FAIL".
 `timescale 1ns / 1ps
 
 module tb_xcheck_tile;
@@ -30,10 +13,10 @@ module tb_xcheck_tile;
   // twice the tile's 28-cycle latency from in_valid to the first region test,
   // so a register fed from an unreset stage reaches an output inside the phase
   localparam int RUN_CYCLES = 64;
-  // with nothing in flight idle rises a few edges after sleep; half the run
-  // phase holds it long enough to see it stay known
+  // with nothing in flight idle rises a few edges after sleep, and half the
+  // run phase is long enough to see it stay known
   localparam int DRAIN_CYCLES = 32;
-  // misses printed in full; the rest are counted
+  // misses printed in full, the rest only counted
   localparam int PRINT_LIMIT = 40;
   // the name that starts every printed line
   localparam string BENCH = "tb_xcheck_tile";
@@ -66,8 +49,7 @@ module tb_xcheck_tile;
     return !is_unknown({in_ready, idle, out_valid, scan_out});
   endfunction
 
-  // every falling edge inside the window: all control outputs known, and
-  // out_valid low
+  // control outputs known, and out_valid low because no beat is sent
   always @(negedge clk) begin
     if (edge_count >= CHECK_FROM_EDGE) begin
       check_known("in_ready", is_unknown(in_ready), $sformatf("%b", in_ready));
@@ -90,10 +72,12 @@ module tb_xcheck_tile;
     rst_n = 1'b1;
     phase = "run";
     cycles(RUN_CYCLES);
+    // FIFO empty, sleep low and the wake count passed
     check_value("in_ready at the end of run", in_ready, 1'b1);
     sleep = 1'b1;
     phase = "drain";
     cycles(DRAIN_CYCLES);
+    // nothing in flight and every credit home
     check_value("in_ready at the end of drain", in_ready, 1'b0);
     check_value("idle at the end of drain", idle, 1'b1);
     $display("%s: %0d checks over %0d rising edges, control outputs first all known after edge %0d",

@@ -1,31 +1,3 @@
-// tb_xcheck_top: four-state reset check of rast_top with its 16 tiles, on the
-// generic netlists that tests/xcheck/netlist.tcl writes (the top as gates with
-// rast_tile as a black box, linked with the tile's word netlist in each of the
-// 16 instances), in Icarus, with the kit's model of the tile clock gates.
-// Stimulus: rst_n low for RESET_CYCLES, the interface specification's minimum
-// (section Clock and reset); the data inputs tri_data and scan_in unknown
-// throughout; the control inputs at their idle values: tri_valid, every
-// cov<k>_credit, scan_en and test_mode low, cov_link_in low while rst_n is low
-// and high after (pixel dispatch leaves reset with the block). Then phase run:
-// rst_n high, tri_valid low, tri_data unknown, for RUN_CYCLES.
-// Checks at every falling edge:
-// - from the second rising edge with rst_n low to the end, each control pin
-//   (tri_ready, cov<k>_valid, cov_link_out, scan_out) is 0 or 1. The pins are
-//   reset by the last copy of the pipelined reset, which asserts one edge
-//   after rst_n falls (the reset distribution's header), so they hold reset
-//   values from the second edge, as the tile's outputs do;
-// - from the last rising edge with rst_n low to the end, each tile's control
-//   outputs (in_ready, idle, out_valid), probed at its instance, are 0 or 1:
-//   the specification's reset state holds from then;
-// - values from the specification: every cov<k>_valid and every tile's
-//   out_valid stay low, since no packet is sent; tri_ready and cov_link_out
-//   are low while rst_n is low (section Clock and reset); tri_ready stays low
-//   for the first 7 rising edges after rst_n rises (first transfer accepted no
-//   earlier than 8 cycles after); at the end of phase run tri_ready and
-//   cov_link_out are high, and every tile, unbound out of reset and so sent
-//   through DRAIN to ASLEEP (section Tile sleep and wake), shows idle high.
-// A miss prints the phase, the rising edge, the output and its value.
-// The last line is "tb_xcheck_top: PASS" or "tb_xcheck_top: FAIL".
 `timescale 1ns / 1ps
 
 module tb_xcheck_top;
@@ -38,7 +10,8 @@ module tb_xcheck_top;
   localparam realtime PERIOD_NS = 1.0;
   // the specification's minimum rst_n low time
   localparam int RESET_CYCLES = 16;
-  // the top's pins hold their reset values from the second rising edge
+  // The last copy of the pipelined reset asserts one edge after rst_n falls,
+  // so the top's pins hold their reset values from the second rising edge.
   localparam int CHECK_FROM_EDGE = 2;
   // the tiles' outputs are checked from the last rising edge with rst_n low
   localparam int TILE_CHECK_FROM_EDGE = RESET_CYCLES;
@@ -47,7 +20,7 @@ module tb_xcheck_top;
   // long enough for the tiles to leave the pipelined reset, drain (IDLE_SETTLE
   // is 8 cycles) and fall asleep, with a margin of about twice that path
   localparam int RUN_CYCLES = 64;
-  // misses printed in full; the rest are counted
+  // misses printed in full, the rest only counted
   localparam int PRINT_LIMIT = 40;
   // the name that starts every printed line
   localparam string BENCH = "tb_xcheck_top";
@@ -169,6 +142,7 @@ module tb_xcheck_top;
     end
   end
 
+  // every tile is unbound out of reset and so goes through DRAIN to ASLEEP
   task automatic check_end_of_run();
     check_value("tri_ready at the end of run", tri_ready, 1'b1);
     check_value("cov_link_out at the end of run", cov_link_out, 1'b1);
@@ -185,6 +159,7 @@ module tb_xcheck_top;
     cycles(RESET_CYCLES);
     release_edge = edge_count;
     rst_n = 1'b1;
+    // pixel dispatch leaves reset with the block
     cov_link_in = 1'b1;
     phase = "run";
     cycles(RUN_CYCLES);

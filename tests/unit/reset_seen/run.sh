@@ -1,19 +1,13 @@
 #!/usr/bin/env bash
-# Builds and runs the rast_reset_seen unit bench with Verilator: the run from
-# the flops' initial values must pass, and the self-test (the rise judged one
-# cycle early) must fail.
-# Usage: tests/unit/reset_seen/run.sh
-# RESET_SEEN_BUILD_DIR overrides the build folder (default build/h_reset_seen/unit).
 set -euo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)"
 here="$root/tests/unit/reset_seen"
 build_dir="${RESET_SEEN_BUILD_DIR:-$root/build/h_reset_seen/unit}"
-# one build job: the bench is a few lines
 jobs=1
-# wall-clock limit of one simulation; each ends in well under a second
+# each simulation ends in well under a second
 run_limit_seconds=60
-# the self-test's rise, one cycle before the specification's 16
+# the self-test judges the rise one cycle before the specification's 16
 early_cycles=15
 
 mkdir -p "$build_dir"

@@ -1,12 +1,3 @@
-// tb_reset_seen: unit bench of rast_reset_seen, which arms the units' checks.
-// Cases, in one run from the flops' initial values:
-//   short_pulses  rst_n low for 1 to MIN_CYCLES - 1 cycles, repeatedly: seen
-//                 must stay low (the pulses a random start can leave)
-//   whole_reset   rst_n low for MIN_CYCLES cycles: seen must rise at the edge
-//                 that ends them, not before
-//   sticky        seen stays high through traffic and later short resets
-// +bad_min=N judges the rise against N cycles instead of MIN_CYCLES: with
-// N != MIN_CYCLES the bench must fail (its self-test).
 `timescale 1ns/1ps
 module tb_reset_seen;
 
@@ -33,9 +24,8 @@ module tb_reset_seen;
     end
   endtask
 
-  // rst_n low for cycles edges, judged after each edge: seen is expected
-  // high from the edge numbered high_from on (0: from the first; a number
-  // above cycles: never)
+  // rst_n low for cycles edges, each judged after it, with seen expected high
+  // from edge high_from on (0 for the first, above cycles for never)
   task automatic low_for(input string case_name, input int cycles, input int high_from);
     for (int i = 1; i <= cycles; i++) begin
       rst_n = 1'b0;
@@ -49,12 +39,14 @@ module tb_reset_seen;
   endtask
 
   initial begin
+    // self-test: the rise judged at another count must fail
     if ($value$plusargs("bad_min=%d", expected_min)) begin
       $display("tb_reset_seen: self-test, rise judged at %0d cycles", expected_min);
     end
     @(posedge clk);
     #0.1;
     check("initial value", 1'b0);
+    // pulses that a random start can leave must not arm the checks
     for (int n = 1; n < MIN_CYCLES; n++) begin
       low_for("short_pulses", n, n + 1);
     end

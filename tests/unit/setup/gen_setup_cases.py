@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Setup cases for the rast_setup unit bench, from the reference model.
-
-Draws corner and random triangles with tile configurations, runs
-rast_model.setup on each, and writes one line a case:
-
-    <name> <job hex> <culled> <result hex>
-
-job is the packed setup_job_t and result the packed setup_result_t expected
-at the unit's output (0 when culled). The first line gives the case count and
-the two packed widths, which the bench checks against rast_pkg.
-
-Usage: gen_setup_cases.py --out FILE [--seed N] [--random N]
-"""
 
 import argparse
 import random
@@ -48,9 +35,8 @@ HALF_STEP = 1 << (rast_model.LENS_FRAC - 1)
 DEFAULT_RANDOM = 6000
 
 
+# fields go in LSB first, the reverse of the packed struct's order
 class Packer:
-    """Packs fields LSB first, in the reverse order of the packed struct."""
-
     def __init__(self):
         self.value = 0
         self.width = 0
@@ -68,8 +54,9 @@ def pack_rect(rect):
     return packer.value
 
 
+# tile_cfg_t: lens_b, lens_a, ext_y, ext_x, neg_y, neg_x, inner, outer, view,
+# half
 def pack_cfg(cfg):
-    """tile_cfg_t: lens_b, lens_a, ext_y, ext_x, neg_y, neg_x, inner, outer, view, half."""
     packer = Packer()
     packer.add(cfg.half, 1)
     packer.add(cfg.view, 4)
@@ -85,8 +72,8 @@ def pack_cfg(cfg):
     return packer.value
 
 
+# setup_job_t: coords, tag, cfg
 def pack_job(coords, tag, cfg):
-    """setup_job_t: coords, tag, cfg."""
     packer = Packer()
     packer.add(pack_cfg(cfg), CFG_W)
     packer.add(tag, TAG_W)
@@ -95,8 +82,8 @@ def pack_job(coords, tag, cfg):
     return packer.value
 
 
+# setup_result_t: edges[2:0] of {c, b, a}, tag, cfg
 def pack_result(result, tag, cfg):
-    """setup_result_t: edges[2:0] of {c, b, a}, tag, cfg."""
     packer = Packer()
     packer.add(pack_cfg(cfg), CFG_W)
     packer.add(tag, TAG_W)
@@ -108,8 +95,8 @@ def pack_result(result, tag, cfg):
     return packer.value
 
 
+# a value that overflows its field voids the case
 def check_widths(result):
-    """The model's values must fit the result fields, or the case is void."""
     for value in result.A + result.B:
         assert -(1 << (EDGE_W - 1)) <= value < (1 << (EDGE_W - 1)), value
     for value in result.Ceff:
@@ -117,7 +104,6 @@ def check_widths(result):
 
 
 def random_cfg(rng, lens_a=None, lens_b=None, neg_x=None, neg_y=None):
-    """A tile configuration with every field drawn, some fields forced."""
     cfg = rast_model.TileConfig()
     cfg.lens_a = rng.randint(LENS_MIN, LENS_MAX) if lens_a is None else lens_a
     cfg.lens_b = rng.randint(LENS_MIN, LENS_MAX) if lens_b is None else lens_b
@@ -132,13 +118,13 @@ def random_cfg(rng, lens_a=None, lens_b=None, neg_x=None, neg_y=None):
     return cfg
 
 
+# x0, y0, w0, x1, y1, w1, x2, y2, w2
 def vertices(*triples):
-    """Model coordinate order: x0, y0, w0, x1, y1, w1, x2, y2, w2."""
     return tuple(value for triple in triples for value in triple)
 
 
+# lens sums on, just below and just above a half step
 def rounding_cases(rng):
-    """Lens sums that land on, just below and just above a half step."""
     cases = []
     for lens_a in (HALF_STEP, HALF_STEP - 1, HALF_STEP + 1, -HALF_STEP, -HALF_STEP - 1):
         for w_base in (0, 1, 2, -2, -3, 1000, -1001):
@@ -154,8 +140,8 @@ def rounding_cases(rng):
     return cases
 
 
+# w' beyond the 24-bit range in both directions, and at its edge
 def saturation_cases(rng):
-    """w' beyond the 24-bit range in both directions, and at its edge."""
     cases = []
     big = COORD_MAX
     for name, w, a, x in (
@@ -173,8 +159,8 @@ def saturation_cases(rng):
     return cases
 
 
+# zero determinant and triangles wholly behind the eye
 def cull_cases(rng):
-    """Zero determinant and triangles wholly behind the eye."""
     cases = []
     flat = rast_model.TileConfig()
     collinear = [
@@ -202,8 +188,8 @@ def cull_cases(rng):
     return cases
 
 
+# both windings, axis-aligned edges for the tie bias, and A = B = 0 edges
 def orientation_cases(rng):
-    """Both windings, axis-aligned edges for the tie bias, and A = B = 0 edges."""
     cases = []
     shapes = {
         "ccw": ((0, 0), (100, 0), (0, 100)),
@@ -232,7 +218,6 @@ def orientation_cases(rng):
 
 
 def extreme_cases(rng, count):
-    """Coordinates and lens terms drawn from the range ends."""
     cases = []
     for index in range(count):
         coords = tuple(rng.choice(EXTREME_COORDS) for _ in range(9))
@@ -242,7 +227,6 @@ def extreme_cases(rng, count):
 
 
 def random_cases(rng, count):
-    """Full-range draws, screen-like triangles and small lens terms."""
     cases = []
     for index in range(count):
         kind = index % 3
@@ -275,6 +259,8 @@ def all_cases(seed, random_count):
     return cases
 
 
+# name, packed setup_job_t, culled flag and the packed setup_result_t (0 when
+# culled), in hex
 def case_line(rng, name, coords, cfg):
     for value in coords:
         assert COORD_MIN <= value <= COORD_MAX, f"{name}: coordinate {value} out of range"
@@ -288,7 +274,7 @@ def case_line(rng, name, coords, cfg):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Setup cases for the rast_setup unit bench, from the reference model.")
     parser.add_argument("--out", required=True, type=Path, help="case file to write")
     parser.add_argument("--seed", type=int, default=1, help="random seed")
     parser.add_argument("--random", type=int, default=DEFAULT_RANDOM, help="random cases")
@@ -302,6 +288,7 @@ def main():
         lines.append(line)
         culled += is_culled
     args.out.parent.mkdir(parents=True, exist_ok=True)
+    # the bench checks the two widths against rast_pkg
     with args.out.open("w") as out:
         out.write(f"{len(lines)} {JOB_W} {RESULT_W}\n")
         out.write("\n".join(lines) + "\n")

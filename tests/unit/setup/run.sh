@@ -1,19 +1,12 @@
 #!/usr/bin/env bash
-# Builds and runs the rast_setup unit bench with Verilator.
-# Cases come from the reference model through gen_setup_cases.py. Runs: stream
-# (back to back, exact interval and latency), random with two seeds (gaps and
-# stalls), and a self-test in which one expected bit is flipped and the bench
-# must fail on that case.
-# Usage: tests/unit/setup/run.sh
-# SETUP_BUILD_DIR overrides the build folder (default build/h_setup/unit).
 set -euo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)"
 here="$root/tests/unit/setup"
 build_dir="${SETUP_BUILD_DIR:-$root/build/h_setup/unit}"
-# two build jobs: the machine is shared
+# the machine is shared
 jobs=2
-# wall-clock limit of one simulation; each ends in a few seconds
+# each simulation ends in a few seconds
 run_limit_seconds=300
 case_seed=1
 random_seeds=(1 2)
@@ -39,7 +32,7 @@ verilator --binary --timing --assert -j "$jobs" -Wall -Wno-DECLFILENAME -Wno-UNU
     exit 1
   }
 
-# one simulation; passes only with a PASS line and a zero exit
+# a PASS line and a zero exit are both needed
 simulate() {
   local log="$1"
   shift
@@ -68,8 +61,8 @@ for seed in "${random_seeds[@]}"; do
   run_case "random_$seed" "+cases=$build_dir/cases.txt" +mode=random "+seed=$seed"
 done
 
-# self-test: flip bit 1 of A0 (result bit 116, bit 0 of hex digit 30 from the
-# right) in the first expected result; the bench must report that case
+# self-test: bit 1 of A0 (result bit 116, bit 0 of hex digit 30 from the
+# right) flipped in the first expected result must be reported
 corrupt_case=$(awk 'NR > 1 && $3 == 0 && length($4) >= 40 { print $1; exit }' "$build_dir/cases.txt")
 awk -v target="$corrupt_case" '
   BEGIN { digits = "0123456789abcdef" }

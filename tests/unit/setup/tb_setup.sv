@@ -1,22 +1,3 @@
-// tb_setup: unit bench of rast_setup against the reference model.
-//
-// Reads the case file written by gen_setup_cases.py: per case a packed
-// setup_job_t, a cull flag and the packed setup_result_t that the model
-// expects. Sends every job through the unit and checks:
-//   - each result, bit for bit and in order, culled cases giving none;
-//   - no result without a job, none lost, none after the last;
-//   - res and res_valid held while res_ready is low;
-//   - busy high while a triangle is inside, low once all is drained;
-//   - mode stream (job_valid and res_ready always high): every acceptance
-//     INTERVAL cycles after the one before, every result LATENCY cycles after
-//     its acceptance, and no stall of the schedule;
-//   - mode random: the schedule was stalled at least once (probed inside the
-//     unit), so the hold path is covered.
-// Mode random draws job_valid gaps, res_ready stalls and long stall bursts
-// from a seeded generator.
-// Plusargs: +cases=FILE +mode=stream|random +seed=N
-// Prints one FAIL line a failed check, naming the case, and ends with
-// "tb_setup: PASS" or "tb_setup: FAIL" and a non-zero exit.
 module tb_setup;
   import rast_pkg::*;
 
@@ -175,8 +156,7 @@ module tb_setup;
     end
   endtask
 
-  // the oldest triangle still inside that gives a result; culled ones ahead
-  // of it have left
+  // culled triangles ahead of the oldest one with a result have left
   function automatic int next_expected();
     while (inflight.size() > 0 && case_culled[inflight[0]]) begin
       void'(inflight.pop_front());
@@ -187,7 +167,7 @@ module tb_setup;
     return inflight[0];
   endfunction
 
-  // a triangle is inside from the cycle after its acceptance; busy must show it
+  // busy must show a triangle from the cycle after its acceptance
   function automatic logic triangle_inside();
     foreach (inflight[slot]) begin
       int index;
@@ -254,7 +234,7 @@ module tb_setup;
     delivered++;
   endtask
 
-  // drive after each falling edge; a job stays offered until it is taken
+  // driven after each falling edge, a job offered until it is taken
   always @(negedge clk) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
@@ -329,7 +309,7 @@ module tb_setup;
                      cycle, next_job, case_count, delivered, expected_results));
     end
 
-    // drain: no more results, busy falls; sampled mid-cycle
+    // drain, sampled mid-cycle: no more results, and busy falls
     repeat (DRAIN_CYCLES) begin
       @(negedge clk);
       if (res_valid) begin

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Unit bench of the top's own logic with the behavioural tile model in every
-# tile position. The model is bound to the name rast_tile by a wrapper written
-# into the build folder, so the repository never holds a second rast_tile.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -9,7 +6,8 @@ build=$root/build/unit_top
 kit_model=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
-# wrapper: rast_tile ports onto tile_model
+# The wrapper that binds tile_model to the name rast_tile is written into the
+# build folder, so the repository never holds a second rast_tile.
 cat > "$build/rast_tile_model.sv" <<'WRAPPER'
 module rast_tile
   import rast_pkg::*;

@@ -1,11 +1,3 @@
-// Unit bench of the top's own logic: rast_top with tile_model in every tile
-// position. The reference is kept here from the interface specification:
-// binding table, drain sets and triangle tags give the beats that each tile
-// must receive, in order; the tile model's words give the words that each
-// channel must carry, in order for each tile and for each view-half. Pixel
-// dispatch is modelled with CHANNEL_CREDITS entries, link-up grants and a
-// credit return delay. Each case prints its checks; the run ends with
-// "TB_TOP PASS" or "TB_TOP FAIL".
 module tb_top;
   import rast_pkg::*;
 
@@ -266,11 +258,11 @@ module tb_top;
     cycle <= cycle + 1;
   end
 
-  // reset alignment: the unit resets at the row crossings (each tile's, from
-  // its column's broadcast chain) and each merge stage's reset (from the
-  // merge chain) equal the strip copy of ingress in every cycle, once the
-  // first reset has passed the synchronizer and the distribution (2 + 5
-  // edges of the 16-cycle first reset; checked from cycle 12)
+  // The unit resets at the row crossings (each tile's, from its column's
+  // broadcast chain) and each merge stage's reset (from the merge chain) must
+  // equal the strip copy of ingress in every cycle. They are checked from
+  // cycle 12, once the first 16-cycle reset has passed the synchronizer and
+  // the distribution (2 + 5 edges).
   localparam int RESET_ALIGN_FROM = 12;
 
   logic [TILES-1:0] merge_unit_rst_n;
@@ -528,10 +520,11 @@ module tb_top;
     wait_drained(3000);
     check(!dut.u_bind.tile_bound[0], "tile 0 still bound");
 
-    // view 1 half 1 moves from tile 5 (column 1) to tile 4 (column 0) while
-    // channel 1 returns credits after 1000 cycles, so tile 5's last four words
-    // still wait in column 1 when tile 5 is asleep; then view 0 half 0 moves to
-    // tile 12 in the same column as its last holder, with credits withheld
+    // View 1 half 1 moves from tile 5 (column 1) to tile 4 (column 0) while
+    // channel 1 returns credits after 1000 cycles, so tile 5's last four
+    // words still wait in column 1 when tile 5 is asleep. View 0 half 0 then
+    // moves to tile 12 in the same column as its last holder, with credits
+    // withheld.
     case_name = "view_half_moves";
     return_delay[1] = 1000;
     packets.push_back(triangle(serial, 20, 16'h0002));

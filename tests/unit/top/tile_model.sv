@@ -1,10 +1,3 @@
-// Behavioural model of rast_tile for the top's unit benches. It keeps the
-// tile's port contract exactly (input register, IN_FIFO_DEPTH-entry FIFO,
-// in_ready with IN_READY_FREE and WAKE_CYCLES, sleep, idle, TILE_CREDITS
-// output credits) and replaces setup and the walk by a word generator:
-// a triangle beat gives y0[5:0] coverage words, one a cycle, each
-// {tag, half, view, py = word index, px = x0[10:0], mask = 1 << tile}. A
-// triangle occupies the engine for at least SETUP_CYCLES cycles.
 module tile_model
   import rast_pkg::*;
 #(
@@ -126,7 +119,9 @@ module tile_model
         credits--;
       end
 
-      // word generator
+      // In place of setup and the walk, a triangle beat gives y0[5:0] words,
+      // one a cycle, each {tag, half, view, py = word index, px = x0[10:0],
+      // mask = 1 << tile}, and holds the engine for at least SETUP_CYCLES.
       if (words_left > 0 && out_fifo.size() < 2) begin
         out_fifo.push_back(word_base | (WORD_W'(word_index) << 43));
         word_index++;

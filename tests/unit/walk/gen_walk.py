@@ -1,24 +1,4 @@
 #!/usr/bin/env python3
-"""Cases of the descent and stamp tester bench, from the reference model.
-
-Each triangle is given to the bench as its setup result (oriented edges, tag
-and configuration copy, from rast_model.setup) with the coverage words and the
-number of stamps tested that rast_model.walk gives for it. Culled triangles
-have no setup result and are left out.
-
-File format, one record a line, fields in hexadecimal:
-
-  C <name> <kind>            starts a case; kind 0 plain, 1 stamp rate,
-                             2 setup interval, 3 latency
-  T <gap> <tag> <a0> <b0> <c0> <a1> <b1> <c1> <a2> <b2> <c2>
-    <ext_x> <ext_y> <neg_x> <neg_y> <ix0> <ix1> <iy0> <iy1>
-    <ox0> <ox1> <oy0> <oy1> <view> <half> <words> <stamps>
-  W <word>                   expected words of the triangle above, in order
-  E                          end of file
-
-Values are two's complement in their field width. gap is the number of idle
-cycles before the triangle is offered.
-"""
 
 import argparse
 import pathlib
@@ -41,6 +21,8 @@ VALUE_W = 63
 COORD_MAX = (1 << 23) - 1
 
 
+# records C (case), T (setup result and counts), W (expected word) and E
+# (end), fields in hex and two's complement in their width
 class Writer:
     def __init__(self, samples):
         self.samples = samples
@@ -53,8 +35,8 @@ class Writer:
     def case(self, name, kind=KIND_PLAIN):
         self.lines.append(f"C {name} {kind}")
 
+    # gap is the idle cycles before the triangle, and a culled one is left out
     def triangle(self, coords, cfg, gap=0):
-        """Adds a triangle; returns (words, stamps) or None when culled."""
         result = model.setup(coords, cfg)
         if result is None:
             return None
@@ -108,8 +90,8 @@ def random_rect(rng):
     return (x0, rng.randint(0, 127), y0, rng.randint(0, 127))
 
 
+# half-pixel range of the extent's regions, per axis
 def window(cfg):
-    """Half-pixel range of the regions in the extent, per axis."""
     x_low, x_high = model.extent_range(cfg.ext_x, cfg.neg_x)
     y_low, y_high = model.extent_range(cfg.ext_y, cfg.neg_y)
     return (32 * x_low, 32 * max(x_high, x_low + 1)), (32 * y_low, 32 * max(y_high, y_low + 1))
@@ -133,8 +115,8 @@ def gen_random(out, rng, count):
         out.triangle(coords, cfg, gap=rng.choice([0, 0, 0, 1, 5, 30]))
 
 
+# edges through sample centres at every scale, in every orientation
 def gen_fill_rule(out, rng):
-    """Edges through sample centres at every scale, in every orientation."""
     out.case("fill_rule")
     for scale_rect in ((0, 127, 0, 127), (0, 0, 0, 0)):
         for outer in ((0, 127, 0, 127), (0, 0, 0, 0)):
@@ -161,8 +143,8 @@ def gen_fill_rule(out, rng):
                 out.triangle(unit(points), cfg)
 
 
+# scale 1, 2 and 4 regions side by side, both halves, both axis signs
 def gen_scales(out, rng):
-    """Scale 1, 2 and 4 regions side by side, both halves, both axis signs."""
     out.case("scales")
     for half in (0, 1):
         for neg in (0, 1):
@@ -187,8 +169,8 @@ def gen_scales(out, rng):
                 out.triangle(unit(random_points(rng, cfg, 120)), cfg)
 
 
+# large coefficients, w near zero, vertices behind the eye, big views
 def gen_extremes(out, rng):
-    """Large coefficients, w near zero, vertices behind the eye, big views."""
     out.case("extremes")
     cfg = model.TileConfig()
     cfg.inner = (0, 0, 0, 0)
@@ -213,10 +195,10 @@ def gen_extremes(out, rng):
     out.triangle(unit([(-20000, -20000), (40000, -20000), (-20000, 40000)]), cfg)
 
 
+# A marker, three row slivers that cover nothing and a marker, as in the
+# stamp-rate workload of the specification. No bubble is allowed from the first
+# stamp tested to the last.
 def gen_rate(out):
-    """The stamp-rate workload of the interface specification (section Bench
-    figures): a marker, three row slivers that cover nothing, a marker. No
-    bubble is allowed from its first stamp tested to its last."""
     out.case("stamp_rate", KIND_RATE)
     cfg = model.TileConfig()
     marker = unit([(0, 0), (3, 0), (0, 3)])
@@ -238,7 +220,6 @@ def one_region_triangle(rx, ry, rng):
 
 
 def gen_interval(out, rng):
-    """40 one-region triangles at scale 2 back to back."""
     out.case("setup_interval", KIND_INTERVAL)
     cfg = model.TileConfig()
     cfg.inner = (0, 0, 0, 0)
@@ -258,7 +239,6 @@ def gen_interval(out, rng):
 
 
 def gen_latency(out):
-    """One-region triangles in the first and the last region of the view."""
     out.case("latency", KIND_LATENCY)
     cfg = model.TileConfig()
     for pixel in ((0, 0), (2032, 2032), (1000, 24)):
@@ -268,7 +248,7 @@ def gen_latency(out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Cases of the descent and stamp tester bench, from the reference model.")
     parser.add_argument("--samples", type=int, default=16, choices=sorted(model.STAMP_SHAPES))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=150, help="random triangles")

@@ -1,19 +1,12 @@
 #!/usr/bin/env bash
-# Builds and runs the bench of rast_region and rast_stamp with Verilator.
-# Cases come from the reference model through gen_walk.py. For each of
-# STAMP_SAMPLES 8, 16 and 32: a run without stalls (words, stamps tested and
-# the figures), a run with word_ready low 30% of the time, and a self-test in
-# which one expected word is flipped and the bench must fail.
-# Usage: tests/unit/walk/run.sh [samples ...]
-# WALK_BUILD_DIR overrides the build folder (default build/h_walk/unit).
 set -euo pipefail
 
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)"
 here="$root/tests/unit/walk"
 build_dir="${WALK_BUILD_DIR:-$root/build/h_walk/unit}"
-# two build jobs: the machine is shared
+# the machine is shared
 jobs=2
-# wall-clock limit of one simulation; each ends in well under a minute
+# each simulation ends in well under a minute
 run_limit_seconds=600
 case_seed=1
 stall_seed=7
@@ -61,8 +54,8 @@ open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 EOF
 
   # build
-  # the bench keeps its counters in clocked processes with blocking updates;
-  # the two warnings about that style and unused bench signals are off
+  # The bench keeps its counters in clocked processes with blocking updates,
+  # so the warnings about that style and about unused bench signals are off.
   verilator --binary --timing --assert -j "$jobs" -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
     -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT \
     --timescale 1ns/1ps \

@@ -1,15 +1,3 @@
-// tb_walk: bench of rast_region and rast_stamp together.
-// Reads the cases of gen_walk.py (+cases=FILE), offers each setup result on
-// res_valid/res_ready after its gap, and checks every coverage word in order
-// and the stamps tested for each triangle against the reference model. With
-// +stall=P, word_ready is low in about P percent of cycles (seed +seed=N).
-// Figures are checked only without stalls:
-//   stamp rate      cycles from the first to the last stamp tested of the
-//                   case equal its stamps tested less one (no bubble)
-//   setup interval  accepts of triangles 8 to 40 at most 8 cycles apart on
-//                   average, rounded up, when each has at most 4 stamps
-//   latency         acceptance to the first level-3 test at most
-//                   +latency=N cycles (7 by default)
 module tb_walk;
   import rast_pkg::*;
 
@@ -370,6 +358,7 @@ module tb_walk;
     return most;
   endfunction
 
+  // figures, judged only without stalls
   task automatic check_figures();
     int first;
     int span;
@@ -390,8 +379,8 @@ module tb_walk;
         span = accept_cycle[first + INTERVAL_LAST] - accept_cycle[first + INTERVAL_FIRST];
         $display("FIGURE walk_setup_interval %0d",
                  (span + INTERVAL_LAST - INTERVAL_FIRST - 1) / (INTERVAL_LAST - INTERVAL_FIRST));
-        // the bound holds for triangles of at most 4 stamps; with 8-sample
-        // stamps a scale-2 region has 8, and the figure is only reported
+        // The bound holds for triangles of at most 4 stamps. With 8-sample
+        // stamps a scale-2 region has 8, and the figure is only reported.
         if (interval_stamps(first) <= INTERVAL_STAMPS
             && span > INTERVAL_BOUND * (INTERVAL_LAST - INTERVAL_FIRST)) begin
           $error("tb_walk: case %s accepts 32 triangles in %0d cycles", case_name[c], span);
