@@ -1,11 +1,5 @@
 `timescale 1ns / 1ps
 
-// rast_tile_tb: self-checking bench of one raster tile, acting as the top at
-// the tile's boundary. Stimulus and expected words come from model/gen_tile.py.
-// Beats and sleep reach the tile BCAST_STAGES + 1 cycles after the issue
-// decision; in_ready and idle are seen RETURN_STAGES cycles late. The bench
-// gates the tile clock through a latch, as the top's clock gate does. The
-// tile's reset takes effect one tile clock edge after its rst_n port.
 module rast_tile_tb;
   import rast_pkg::*;
 
@@ -40,7 +34,9 @@ module rast_tile_tb;
   localparam int INFO_SETUP_LAST = 6;
   localparam int INFO_WATCHDOG = 7;
 
-  // boundary timing of the top
+  // The bench stands in for the top. Beats and sleep reach the tile
+  // BCAST_STAGES + 1 cycles after the issue decision, and in_ready and idle
+  // come back RETURN_STAGES cycles late.
   localparam int ISSUE_STAGES = BCAST_STAGES + 1;
   localparam longint IDLE_SETTLE = BCAST_STAGES + 1 + RETURN_STAGES + 2;
   localparam int INITIAL_RESET_CYCLES = 20;
@@ -80,7 +76,7 @@ module rast_tile_tb;
     end
   end
 
-  // tile clock gate
+  // tile clock gated through a latch, as in the top
   logic gate_enable = 1'b1;
   logic gate_open;
   logic tile_clk;
@@ -145,7 +141,7 @@ module rast_tile_tb;
   bit finishing = 1'b0;
   longint finish_cycle = 0;
 
-  // broadcast path: entry 0 is the issue register
+  // broadcast path, entry 0 the issue register
   logic pipe_valid [ISSUE_STAGES];
   logic [IN_W-1:0] pipe_data [ISSUE_STAGES];
   logic pipe_sleep [ISSUE_STAGES];
@@ -163,10 +159,9 @@ module rast_tile_tb;
   longint last_issue = 0;
   longint last_port_beat = 0;
 
-  // reset. rst_n_at_edge is the reset as the tile's units saw it at the last
-  // tile clock edge: the tile registers its rst_n port, so its units and its
-  // outputs take the port's value one edge later (interface specification,
-  // section Clock and reset).
+  // The tile registers its rst_n port, so its units and outputs take the
+  // port's value one edge later. rst_n_at_edge is the reset as the units saw
+  // it at the last tile clock edge.
   int reset_left = 0;
   logic rst_n_at_edge = 1'b0;
   logic rst_n_port_at_edge = 1'b0;
@@ -268,7 +263,7 @@ module rast_tile_tb;
     end
   endtask
 
-  // tile edge monitor: sleep and reset as the tile saw them at the last edge
+  // sleep and reset as the tile saw them at the last edge
   task automatic observe_tile_edge();
     if (gate_open) begin
       rst_n_at_edge = rst_n_port_at_edge;
@@ -545,7 +540,7 @@ module rast_tile_tb;
     end
   endtask
 
-  // strict check at the clock stop: the top relies on idle for this
+  // strict check at the clock stop, because the top relies on idle for it
   task automatic check_asleep();
     if (received != issued_expect) begin
       fail($sformatf("clock stopped on idle with %0d words owed", issued_expect - received));
@@ -601,7 +596,7 @@ module rast_tile_tb;
     end
   endtask
 
-  // broadcast stages to the tile port; run_ops refills entry 0 afterwards
+  // broadcast stages to the tile port, entry 0 refilled by run_ops
   task automatic shift_pipe();
     if (reset_left > 0 || !rst_n) begin
       in_valid = 1'b0;

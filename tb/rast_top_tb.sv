@@ -1,13 +1,3 @@
-// rast_top_tb: self-checking testbench of rast_top.
-// Runs a script of tests/cases/top/NAME.*.hex (+test=NAME), written by
-// model/gen_top.py from the reference model. The bench drives the triangle
-// bus, models pixel dispatch on the four coverage channels, splits each
-// channel into per-tile streams through the owner table of the vectors and
-// compares each stream in order. Rules checked besides: no word without a
-// credit, per-pixel order across moves, each tile's share under load, one word
-// a cycle where the vectors ask for it, and tri_ready, cov<k>_valid and
-// cov_link_out low during and right after reset.
-// Clock period from +period_ns; the last line is BENCH PASS.
 `timescale 1ns / 1ps
 
 module rast_top_tb;
@@ -47,8 +37,9 @@ module rast_top_tb;
   localparam int RESET_CYCLES = 16;
   localparam int READY_HOLD_CYCLES = 8;
 
-  // Outputs are judged from the 8th cycle of rst_n low: the reset passes the
-  // synchronizer and the distribution pipeline before it reaches them.
+  // Outputs are judged from the 8th cycle of rst_n low, because the reset
+  // passes the synchronizer and the distribution pipeline before it reaches
+  // them.
   localparam int RESET_SETTLE_CYCLES = 8;
 
   // Bench limits. A run may take ten times its longest vectors, and a wait
@@ -68,8 +59,8 @@ module rast_top_tb;
   // credits in hand did not wait.
   localparam int MARKER_GAP_CYCLES = 4;
 
-  // share under load: each tile of a busy column gets a fair share of the
-  // channel, less the round-robin phase at the two ends of the window
+  // each tile of a busy column gets a fair share of the channel, less the
+  // round-robin phase at the two ends of the window
   localparam int SHARE_SLACK_WORDS = 8;
 
   // window of the workload figures, from the specification
@@ -620,7 +611,7 @@ module rast_top_tb;
 
   // script driver
 
-  // The driver works on the falling edge: what it sees there is what the
+  // The driver works on the falling edge, so what it sees there is what the
   // next rising edge samples, and what it drives is stable around that edge.
   task automatic next_cycle();
     @(negedge clk);
@@ -893,10 +884,10 @@ module rast_top_tb;
   // one marker to the next, one stamp a cycle, so the cycles between the two
   // marker words equal the stamps that the model tests in between, exactly.
   // A descent that admits a region too many or too few moves the second
-  // marker, though no coverage word changes; so does any wait of the stamp
-  // tester, such as a tile held up behind another tile of its broadcast.
-  // Every tile with markers prints its line; the run fails after the last,
-  // on the first tile that differs.
+  // marker, though no coverage word changes, and so does any wait of the
+  // stamp tester, such as a tile held up behind another tile of its
+  // broadcast. Every tile with markers prints its line, and the run fails
+  // after the last on the first tile that differs.
   function automatic void check_tested();
     int start_index;
     int end_index;
