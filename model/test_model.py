@@ -1,15 +1,11 @@
-"""Hand-worked cases of the reference model.
-
-With w = 4096 and a = b = 0, a vertex coordinate equals its position in half
-pixels, so the sample of local pixel p sits at 2p + s.
-"""
-
 import random
 
 import pytest
 
 import rast_model as model
 
+# with a = b = 0 this w puts coordinates in half pixels, and the sample of
+# pixel p at 2p + s (s the scale)
 UNIT_W = 4096
 
 
@@ -232,7 +228,7 @@ def test_small_triangle_words():
     assert model.descent(model.setup(coords, cfg), cfg) == [(0, 0), (2, 0), (1, 1), (0, 2)]
     assert tested == 64
     assert len(words) == 55
-    # region (0, 2), stamp (3, 0): px 12..15, py 32..35; U + V < 100 leaves bits 0 and 1
+    # region (0, 2), stamp (3, 0) is px 12..15, py 32..35, and U + V < 100 leaves bits 0 and 1
     # V = 69 keeps U = 25, 27, 29 and V = 71 keeps U = 25, 27
     assert 0x3001000C000037FF in words
 
