@@ -18,6 +18,7 @@
 #                                   with the tile's own drop
 #   scripts/top_flow.sh route       detailed route and fill cells
 #   scripts/top_flow.sh finish      final report, GDS
+#   scripts/top_flow.sh eco         timing repair and incremental route, variant eco
 #   scripts/top_flow.sh all         views to report
 #   scripts/top_flow.sh clean       empty the build folder
 #
@@ -169,6 +170,15 @@ stage_finish() {
   run_make finish
 }
 
+# timing repair on the routed top's extraction and an incremental route, as
+# the tile's ECO, into variant eco
+stage_eco() {
+  rm -rf "$build/results/asap7/rast_top/eco"
+  run_make run RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
+    ECO_SOURCE="$build/results/asap7/rast_top/base" ECO_REPORT="$build/eco_report.txt"
+  run_make FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+}
+
 stage=${1:-}
 flow_args=("${@:2}")
 
@@ -185,6 +195,7 @@ case $stage in
   ir) stage_ir ;;
   route) stage_route ;;
   finish) stage_finish ;;
+  eco) stage_eco ;;
   all) stage_place && stage_report ;;
   clean) rm -rf "$build" ;;
   *) sed -n '2,25p' "$0" >&2; exit 2 ;;

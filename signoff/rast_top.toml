@@ -6,13 +6,15 @@ patience = 4
 # tile's configuration (-D netlist_stage=1_synth for the synthesized netlist)
 [vars]
 netlist_stage = "6_final"
+# the top's final layout: base, or eco with the ECO stage
+top_variant = "base"
 # the tile's final layout (base, eco or rec), as in the tile's configuration
 tile_variant = "base"
 
 [files]
 synth = "build/flow/rast_top/results/asap7/rast_top/base/1_2_yosys.v"
-odb = "build/flow/rast_top/results/asap7/rast_top/base/$netlist_stage.odb"
-gds = "build/flow/rast_top/results/asap7/rast_top/base/6_final.gds"
+odb = "build/flow/rast_top/results/asap7/rast_top/$top_variant/$netlist_stage.odb"
+gds = "build/flow/rast_top/results/asap7/rast_top/$top_variant/6_final.gds"
 
 [[macro]]
 name = "rast_tile"

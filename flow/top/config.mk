@@ -259,3 +259,12 @@ export TOP_IR_STAGE ?= 5_1_grt
 export TOP_IR_SUPPLY = 0.7
 export TILE_POWER_MW ?= 11.13
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/rast_tile_tt.lib
+
+# ECO on the routed top, as the tile's: setup at every failing endpoint with
+# 5 ps to spare on the extraction, hold with the flow's margin, slew with 20%
+export ECO_TNS_END_PERCENT = 100
+export ECO_SETUP_MARGIN = 5
+export ECO_SLEW_MARGIN = 20
+export ECO_REPAIR_MAX_ITERATIONS = 300
+export ECO_ROUTE_TRIES = 3
+export ECO_PADDING = 2
