@@ -125,6 +125,12 @@ p16b   rast_top    8dddf24     clock tree       -60.6      -0.08          +10.2 
                                                                                                         hold buffers
 p16bg  rast_top    8dddf24     global route     -127.3     -16.0          -7.8 FF    41        n/r      tile offset 38.1 ps;
                                                                                                         hop +239.2 ps
+p17    rast_top    ac9c417     clock tree       -37.8      -0.07          +10.0 FF   n/a       n/a      enables registered at the
+                                                                                                        crossings; t16 routed
+                                                                                                        views; 1,667 hold buffers
+p17g   rast_top    ac9c417     global route     -128.3     -0.90          -25.6 FF   0         n/r      with repair; gate enables
+                                                                                                        +130.4 ps; tile offset
+                                                                                                        47.9 ps (rows 1, 2 early)
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
@@ -228,6 +234,9 @@ f7     rast_top    7b3d79e     26 of 30      16 of 20      as f5 (-j 6, clean cl
 f7     rast_tile   7b3d79e     28 of 30      19 of 20      all and control as f3 (-j 6)
 r1g    rast_top    360f460     26 of 30      16 of 20      all: 0, 11, 21, 28;
                                                            control: 99, 101, 105, 109
+f8     rast_top    41ea1f3     27 of 30      16 of 20      all: 0, 11, 22; control: 99, 101,
+                                                           105, 109 (-j 7; enables registered
+                                                           at the crossings)
 =====  ==========  ==========  ============  ============  ======================================
 
 Run f4 ran the mutants check alone (``--only mutants``, one core, -j 1,

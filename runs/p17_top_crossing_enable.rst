@@ -1,0 +1,95 @@
+Run p17: rast_top with the tile clock enables registered at the crossings
+=========================================================================
+
+The top of 41ea1f3 (``rast_cg`` registers each tile's enable at its gate's
+crossing) with the flow of ac9c417, from synthesis through global route, on
+run t16's routed tile views (``views.tcl`` on t16's ``6_final.odb`` and
+SPEF, one session a corner), four threads (``FLOW_CPUS=8-11``). Stage by
+stage: ``scripts/top_flow.sh all``, ``cts``, ``grt``.
+
+Cause
+-----
+
+In run p16bg the tile gates' enables failed on both sides of
+``u_bind/tile_enable``. The gates' clock leads the top's registers by the
+tile's insertion, so the path from ``u_bind`` in the south strip to each
+gate's ``ENA`` lacked that lead, and a clock lead on ``tile_enable`` moved
+the miss onto its own inputs from ``u_queue`` (-103.2 ps and -46.7 ps at
+global route). Together the two cycles lacked about 100 ps.
+
+Fix
+---
+
+``rast_cg`` registers each enable once more, at the gate. The register
+(``u_cg/g_row[r].g_col[c].enable_q``) and the OR with the crossing's reset
+share the gate's fence (``flow/top/channels.tcl``), and ``u_bind/tile_enable``
+no longer leads (``TOP_CLOCK_LEADS``). The long wire from the strip now has
+a full period, and the gate's side is local. The tile's clock starts and
+stops one cycle later, which the bind sequence already covers: wake waits
+for ``in_ready`` and sleep waits for the settle count after ``idle``. The
+top's bench passes 12 of 12, mutants 27 of 30 and 16 of 20 (run f8 below).
+
+The global route now repairs setup as well as slew and capacitance on the
+routes (``TOP_GRT_REPAIR = 1``, ``flow/top/global_route.tcl``).
+
+Results
+-------
+
+=========================================  ==============  ==============
+Figure                                     p16b / p16bg    p17
+=========================================  ==============  ==============
+placed, setup at SS (ideal clocks)         +15.2 (p15)     +11.3
+tree, setup before repair                  -515.6          -612.6
+tree, setup after repair                   -60.6           -37.8
+tree, setup TNS                            -0.08 ns        -0.07 ns
+tree, hold at FF after repair              +10.2           +10.0
+hold buffers                               1,580           1,667
+registers outside the leads, spread        35.0            38.6
+port registers, spread                     n/r             38.6
+worst tile offset, flow, tree              11.4            8.1
+global route overflow                      41              0
+global route, setup before repair          -127.3          -167.1
+global route, setup after repair           not repaired    -128.3
+global route, setup TNS                    -16.0 ns        -0.90 ns
+global route, hold at FF                   -7.8            -25.6
+into the tile gates' ENA, global route     -46.7           +130.4
+into ``tile_enable``, global route         -103.2          +14.9
+into ``enable_q``, global route            n/a             +9.8
+worst tile offset, flow, global route      38.1            47.9
+falling-edge hop, least margin             +239.2          +180.0
+=========================================  ==============  ==============
+
+All figures in ps unless given otherwise, setup at SS, hold at FF. The
+global route's repair inserted 2,231 buffers on 1,343 nets for slew and
+capacitance (20% to spare) and resized 226 cells for setup.
+
+Worst paths at global route after its repair (``5_top_paths_slow.txt``,
+``5_top_hold_fast.txt``):
+
+========  ===========================================================================
+Slack     Path
+========  ===========================================================================
+-128.3    ``tri_data[253]`` to ``u_ingress/pin_data_q[233]``
+-127.4    ``tri_data[253]`` to ``u_ingress/pin_data_q[234]``
+-95.6     ``rst_n`` to ``u_rst/bcast_chain_n[3]`` (bound, through the test bypass)
+-66.3     ``cov1_credit`` to ``u_merge_c1/u_chan_out/credit_pin_q``
+-3.9      ``u_bcast/u_col0_stage2/beat_out[18]`` to ``u_tile_r1c0``
+-25.6     hold, ``u_merge_c1/u_stage_r1/out_stored_q[6]`` to ``u_stage_r0``'s north buffer
+========  ===========================================================================
+
+What failed or was not checked
+------------------------------
+
+- The tiles of rows 1 and 2 came 40 to 48 ps ahead of the top's register
+  mean at global route, where the tree had them within 8.1 ps: the clock
+  routes to the outer rows lengthened (tile gates of rows 0 and 3 at 680 to
+  692 ps against 624 to 634 ps for rows 1 and 2, and the mean moved from
+  1,029.3 to 1,072.2 ps). The tree estimates clock wires on M5, and the
+  router may take M4 for them (``MIN_CLK_ROUTING_LAYER``). Not rebalanced.
+- Hold at FF was not repaired at global route (-25.6 ps).
+- The two tri_data bits and ``cov1_credit`` are port paths that the repair
+  did not move; ``rst_n``'s bound through the test bypass reaches the
+  reset chains' first registers at the columns.
+- 1,667 hold buffers, most on ``tri_data``: the 0 ps minimum input delay
+  against the 5% derate on a latency of about 1 ns (see run p16).
+- The project's clock check (``make checks-top``) was not run on p17.
