@@ -88,6 +88,56 @@ proc eco_unroute_changed { block before } {
   return $count
 }
 
+# destroys the wires of the signal nets (clock nets aside) of every cell within
+# reach um of the given cells, the given cells included; returns the count
+proc eco_unroute_around { block insts reach } {
+  set unit [$block getDbUnitsPerMicron]
+  set margin [expr { round($reach * $unit) }]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr { [$row_height yMax] - [$row_height yMin] }]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [expr { [$box yMin] / $row_height }] $inst
+  }
+  set nets [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y0 [expr { [$box yMin] - $margin }]
+    set y1 [expr { [$box yMax] + $margin }]
+    for { set row [expr { $y0 / $row_height }] } { $row <= $y1 / $row_height } { incr row } {
+      if { ![dict exists $rows $row] } {
+        continue
+      }
+      foreach other [dict get $rows $row] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1
+             || [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL" } {
+            continue
+          }
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 # the pins that a failed detailed route names in DRT-1231 (no access point)
 proc eco_pins_without_access { log } {
   set pins {}
@@ -203,21 +253,15 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -max_iterations $::env(ECO_REPAIR_MAX_ITERATIONS)
 
-# legalize the new and resized cells around the locked rest, each kept
-# ECO_PADDING sites from its neighbours: run t16's ECO put its 240 hold
-# buffers against the scan flops whose SI they drive, and the detailed route
-# stopped three times on an SE pin of such a flop without an access point
-# (DRT-1231), a different flop each try
+# legalize the new and resized cells around the locked rest
 set locked [eco_lock_unchanged $block $places_before]
 set free {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" } {
-    lappend free [sta::find_instance [$inst getName]]
+    lappend free $inst
   }
 }
-set_placement_padding -instances $free -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
 detailed_placement
-set_placement_padding -instances $free -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -254,6 +298,12 @@ puts $eco_report [report_slack_lines]
 close $eco_report
 
 set unrouted [eco_unroute_changed $block $nets_before]
+# the nets of the cells around the added, resized and moved ones as well:
+# with only the changed nets unrouted, run t16's ECO stopped in every try on
+# an SE pin without an access point (DRT-1231), first each time on the same
+# flop, the kept wires around it leaving the router no way in
+set cleared [eco_unroute_around $block $free $::env(ECO_CLEAR_UM)]
+utl::info FLW 851 "eco: wires of $cleared more nets destroyed within $::env(ECO_CLEAR_UM) um of the changed cells"
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 
 eco_detailed_route $block $::env(ECO_ROUTE_TRIES)

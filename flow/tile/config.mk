@@ -170,10 +170,11 @@ export ECO_REPAIR_MAX_ITERATIONS = 300
 # detailed-route tries of the ECO: each try after a DRT-1231 stop (a pin
 # without access point) destroys the named pins' nets' wires first; three
 # leave room for a second such stop after the first repair of run t8's kind.
-# The ECO's cells keep two sites from their neighbours when legalized (run
-# t16's ECO stopped on three such pins against its new hold buffers)
+# Before the route, the wires of every net of the cells within ECO_CLEAR_UM
+# of a changed cell are destroyed as well: run t16's ECO stopped on such pins
+# in every try, each on the next flop of its list
 export ECO_ROUTE_TRIES = 3
-export ECO_PADDING = 2
+export ECO_CLEAR_UM = 0.3
 
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries
