@@ -410,7 +410,10 @@ eco_commands() {
   local eco_results=$build/results/asap7/rast_tile/eco
   rm -rf "$eco_results"
   run_script eco.tcl eco FLOW_VARIANT=eco ECO_SOURCE="$results" ECO_REPORT="$build/eco_report.txt"
-  run_make FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+  # the stock steps copy 6_1_fill.sdc and 6_final.sdc from a 5_route.sdc that
+  # this variant never has
+  cp "$eco_results/6_1_fill.sdc" "$eco_results/6_final.sdc"
+  run_make FLOW_VARIANT=eco do-6_report do-gds
   run_script finish_report.tcl eco_finish_report FLOW_VARIANT=eco \
     FINISH_REPORT="$build/eco_finish_report.txt" FINISH_IMAGE="$build/eco_layout.png"
 }

@@ -176,7 +176,9 @@ stage_eco() {
   rm -rf "$build/results/asap7/rast_top/eco"
   run_make run RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
     ECO_SOURCE="$build/results/asap7/rast_top/base" ECO_REPORT="$build/eco_report.txt"
-  run_make FLOW_VARIANT=eco do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+  # the stock steps copy the SDC from a 5_route.sdc that this variant never has
+  cp "$build/results/asap7/rast_top/eco/6_1_fill.sdc" "$build/results/asap7/rast_top/eco/6_final.sdc"
+  run_make FLOW_VARIANT=eco do-6_report do-gds
 }
 
 stage=${1:-}
