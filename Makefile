@@ -167,25 +167,31 @@ top-ir:
 	bash scripts/top_flow.sh ir $(if $(TOP_IR_STAGE),TOP_IR_STAGE=$(TOP_IR_STAGE))
 
 # every level from a clean checkout to its sign-off: the tile to its final
-# layout (TILE_FINAL_VARIANT base, or eco with the ECO stage), its views and
-# its sign-off, the top on those views to its sign-off, then the project's own
-# checks. Each flow stage is redone only when its inputs changed; the thread
+# layout (TILE_FINAL_VARIANT rec: the ECO stage, then the Vt recovery; eco or
+# base stop earlier), its views and its sign-off, the top on those views to
+# its final layout and its own Vt recovery (variant rec) and their sign-off,
+# then the project's own checks. The databases before each recovery stay in
+# their variants for the leakage report. Each flow stage is redone only when its inputs changed; the thread
 # counts are those of the recorded runs (tile eight, top two). Hours long, so
 # outside CI.
 SIGNOFF_TILE_CPUS ?= 0-7
 SIGNOFF_TOP_CPUS ?= 8-9
-TILE_FINAL_VARIANT ?= base
+TILE_FINAL_VARIANT ?= rec
+TILE_FINAL_GDS = build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)/6_final.gds
+TOP_FINAL = build/flow/rast_top/results/asap7/rast_top/rec
 signoff:
 	FLOW_CPUS=$(SIGNOFF_TILE_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/tile_flow.sh views
 	signoff run signoff/rast_tile.toml -D flow_variant=$(TILE_FINAL_VARIANT) --out build/signoff/rast_tile -j 8
 	$(MAKE) checks-tile CHECKS_TILE_RESULTS=build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)
 	$(MAKE) scan-flush SCAN_TILE_DB=build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)/6_final.odb
-	FLOW_CPUS=$(SIGNOFF_TOP_CPUS) bash scripts/top_flow.sh finish
-	signoff run signoff/rast_top.toml --out build/signoff/rast_top -j 8
-	$(MAKE) checks-top top-ir
-	$(MAKE) scan-flush-top SCAN_TOP_DB=build/flow/rast_top/results/asap7/rast_top/base/6_final.odb \
+	FLOW_CPUS=$(SIGNOFF_TOP_CPUS) TILE_GDS=$(TILE_FINAL_GDS) bash scripts/top_flow.sh finish
+	FLOW_CPUS=$(SIGNOFF_TOP_CPUS) TILE_GDS=$(TILE_FINAL_GDS) bash scripts/top_flow.sh recover
+	signoff run signoff/rast_top.toml -D flow_variant=rec -D tile_variant=$(TILE_FINAL_VARIANT) \
+	  --out build/signoff/rast_top -j 8
+	$(MAKE) checks-top top-ir CHECKS_TOP_RESULTS=$(TOP_FINAL)
+	$(MAKE) scan-flush-top SCAN_TOP_DB=$(TOP_FINAL)/6_final.odb \
 	  SCAN_TOP_CHAINS=build/flow/rast_top/scan_chains.json
-	FLAT_THREADS=8 taskset -c $(SIGNOFF_TILE_CPUS) bash scripts/flat_sta.sh
+	FLAT_THREADS=8 FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v taskset -c $(SIGNOFF_TILE_CPUS) bash scripts/flat_sta.sh
 
 clean:
 	rm -rf build/*

@@ -13,6 +13,8 @@
 #   scripts/tile_flow.sh finish      final database, SPEF, GDS, report, picture
 #   scripts/tile_flow.sh views       LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 #   scripts/tile_flow.sh eco         timing repair and incremental route, variant eco
+#   scripts/tile_flow.sh recover     Vt swaps toward RVT in place, leakage before and after,
+#                                    variant rec (from TILE_RECOVER_SOURCE, eco or base)
 #   scripts/tile_flow.sh all         synth to report
 #   scripts/tile_flow.sh adopt [S..] keep the keys of present results (default synth to place)
 #   scripts/tile_flow.sh clean       empty the build folder
@@ -372,8 +374,8 @@ stage_finish() {
 }
 
 # each corner in a session of its own; the first also writes the LEF. The
-# views come from TILE_FINAL_VARIANT's final database: base, or eco once the
-# ECO stage has made the final layout
+# views come from TILE_FINAL_VARIANT's final database: base, eco once the
+# ECO stage has made the final layout, or rec after the Vt recovery
 final_variant=${TILE_FINAL_VARIANT:-base}
 final=$build/results/asap7/rast_tile/$final_variant
 
@@ -397,11 +399,11 @@ views_key() {
 }
 
 stage_views() {
-  if [[ $final_variant == eco ]]; then
-    stage_eco
-  else
-    stage_finish
-  fi
+  case $final_variant in
+    rec) stage_recover ;;
+    eco) stage_eco ;;
+    *) stage_finish ;;
+  esac
   run_keyed views "$(views_key)" views_commands
 }
 
@@ -429,6 +431,54 @@ stage_eco() {
   run_keyed eco "$(eco_key)" eco_commands
 }
 
+# Vt recovery as its own variant: the source variant's final database stays
+# as it is, the leakage report's before
+recover_source=${TILE_RECOVER_SOURCE:-eco}
+recover_from=$build/results/asap7/rast_tile/$recover_source
+
+recover_commands() {
+  local rec_results=$build/results/asap7/rast_tile/rec
+  local vt=$build/vt
+  rm -rf "$rec_results" "$vt"
+  mkdir -p "$rec_results" "$vt"
+  run_script vt_leakage.tcl vt_leakage_before FLOW_VARIANT=rec \
+    VT_LEAKAGE_DB="$recover_from/6_final.odb" VT_LEAKAGE_SUMMARY="$vt/before.tsv"
+  run_script vt_recover.tcl vt_recover FLOW_VARIANT=rec VT_RECOVER_IN="$recover_from/6_final.odb" \
+    VT_RECOVER_OUT=6_1_fill.odb VT_RECOVER_PARASITICS=spef VT_RECOVER_SPEF="$recover_from/6_final.spef" \
+    VT_RECOVER_REPORT="$vt/recover.txt"
+
+  # the stock do-6_final.sdc copies 5_route.sdc, which this variant has not
+  cp "$rec_results/6_1_fill.sdc" "$rec_results/6_final.sdc"
+  run_make FLOW_VARIANT=rec do-6_report do-gds
+  run_script finish_report.tcl rec_finish_report FLOW_VARIANT=rec \
+    FINISH_REPORT="$build/rec_finish_report.txt" FINISH_IMAGE="$build/rec_layout.png"
+
+  run_script vt_leakage.tcl vt_leakage_after FLOW_VARIANT=rec \
+    VT_LEAKAGE_DB=6_final.odb VT_LEAKAGE_SUMMARY="$vt/after.tsv"
+  python3 "$root/flow/common/vt_leakage_table.py" --before "$vt/before.tsv" --after "$vt/after.tsv" \
+    --recovery "$vt/recover.txt" --out "$vt/leakage.rst" \
+    --run "rec from $recover_source" --commit "$(git -C "$root" rev-parse --short HEAD)"
+}
+
+recover_key() {
+  stage_key "${timing_settings[@]}" TC_NLDM_LIB_FILES VT_RECOVER_SETUP_MARGIN_PS VT_RECOVER_HOLD_MARGIN_PS \
+    VT_RECOVER_RVT_MARGIN_PCT RCX_RULES PRE_FINAL_REPORT_TCL GDS_FILES KLAYOUT_TECH_FILE GDS_LAYER_MAP -- \
+    "$recover_from/6_final.odb" "$recover_from/6_final.spef" "$recover_from/6_final.sdc" "${sdc_files[@]}" \
+    "$root/flow/common/vt_recover.tcl" "$root/flow/common/vt_assign.tcl" "$root/flow/common/vt_report.tcl" \
+    "$root/flow/common/vt_leakage.tcl" "$root/flow/common/vt_leakage_table.py" \
+    "$root/flow/common/routed_load.tcl" "$root/flow/common/report_util.tcl" \
+    "$root/flow/common/finish_report.tcl" "$(flow_script final_report)"
+}
+
+stage_recover() {
+  if [[ $recover_source == eco ]]; then
+    stage_eco
+  else
+    stage_finish
+  fi
+  run_keyed recover "$(recover_key)" recover_commands
+}
+
 # parsed whole before it runs, so that an edit of this file during a run
 # can't change what the run does
 main() {
@@ -445,6 +495,7 @@ main() {
     finish) stage_finish ;;
     views) stage_views ;;
     eco) stage_eco ;;
+    recover) stage_recover ;;
     adopt)
       shift
       if [[ $# -eq 0 ]]; then
@@ -455,7 +506,7 @@ main() {
     all) stage_report ;;
     clean) rm -rf "$build" ;;
     *)
-      sed -n '2,29p' "$0" | sed 's/^# \{0,1\}//'
+      sed -n '2,31p' "$0" | sed 's/^# \{0,1\}//'
       exit 2
       ;;
   esac

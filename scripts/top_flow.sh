@@ -18,6 +18,10 @@
 #                                   with the tile's own drop
 #   scripts/top_flow.sh route       detailed route and fill cells
 #   scripts/top_flow.sh finish      final report, GDS
+#   scripts/top_flow.sh recover     Vt swaps toward RVT in place on the routed top,
+#                                   leakage before and after, variant rec; on the
+#                                   tile views of a recovered tile (TOP_RECOVER_STAGE
+#                                   names an unrouted database to recover alone)
 #   scripts/top_flow.sh all         views to report
 #   scripts/top_flow.sh clean       empty the build folder
 #
@@ -169,6 +173,42 @@ stage_finish() {
   run_make finish
 }
 
+# The top's Vt recovery, as the tile's: the routed base variant stays as it
+# is and rec gets the recovered database, its final report and GDS. An
+# earlier stage (TOP_RECOVER_STAGE=4_cts or 5_1_grt) is timed on the flow's
+# estimate and only recovered and summarized, since it can't be finished.
+stage_recover() {
+  local base=$build/results/asap7/rast_top/base
+  local rec=$build/results/asap7/rast_top/rec
+  local vt=$build/vt
+  local stem=${TOP_RECOVER_STAGE:-6_final}
+  local parasitics=placement
+  local out=$stem.odb
+  case $stem in
+    6_final) parasitics=spef out=6_1_fill.odb ;;
+    5_*) parasitics=global_route ;;
+  esac
+  rm -rf "$rec" "$vt"
+  mkdir -p "$rec" "$vt"
+  run_report ../common/vt_leakage.tcl vt_leakage_before FLOW_VARIANT=rec \
+    VT_LEAKAGE_DB="$base/$stem.odb" VT_LEAKAGE_SUMMARY="$vt/before.tsv"
+  run_report ../common/vt_recover.tcl vt_recover FLOW_VARIANT=rec VT_RECOVER_IN="../base/$stem.odb" \
+    VT_RECOVER_SDC="../base/$stem.sdc" VT_RECOVER_OUT="$out" VT_RECOVER_PARASITICS="$parasitics" \
+    VT_RECOVER_SPEF="$base/6_final.spef" VT_RECOVER_REPORT="$vt/recover.txt"
+
+  if [[ $stem == 6_final ]]; then
+    # the stock do-6_final.sdc copies 5_route.sdc, which this variant has not
+    cp "$rec/6_1_fill.sdc" "$rec/6_final.sdc"
+    run_make FLOW_VARIANT=rec do-6_report do-gds
+  fi
+
+  run_report ../common/vt_leakage.tcl vt_leakage_after FLOW_VARIANT=rec \
+    VT_LEAKAGE_DB="$stem.odb" VT_LEAKAGE_SUMMARY="$vt/after.tsv"
+  python3 "$root/flow/common/vt_leakage_table.py" --before "$vt/before.tsv" --after "$vt/after.tsv" \
+    --recovery "$vt/recover.txt" --out "$vt/leakage.rst" \
+    --run "rec from base $stem" --commit "$(git -C "$root" rev-parse --short HEAD)"
+}
+
 stage=${1:-}
 flow_args=("${@:2}")
 
@@ -185,7 +225,8 @@ case $stage in
   ir) stage_ir ;;
   route) stage_route ;;
   finish) stage_finish ;;
+  recover) stage_recover ;;
   all) stage_place && stage_report ;;
   clean) rm -rf "$build" ;;
-  *) sed -n '2,25p' "$0" >&2; exit 2 ;;
+  *) sed -n '2,29p' "$0" >&2; exit 2 ;;
 esac

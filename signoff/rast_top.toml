@@ -3,19 +3,22 @@ design = "design.json"
 patience = 4
 
 # the results stage whose database is judged as the final layout, as in the
-# tile's configuration (-D netlist_stage=1_synth for the synthesized netlist)
+# tile's configuration (-D netlist_stage=1_synth for the synthesized netlist);
+# the recovered layouts are -D flow_variant=rec and -D tile_variant=rec
 [vars]
 netlist_stage = "6_final"
+flow_variant = "base"
+tile_variant = "base"
 
 [files]
 synth = "build/flow/rast_top/results/asap7/rast_top/base/1_2_yosys.v"
-odb = "build/flow/rast_top/results/asap7/rast_top/base/$netlist_stage.odb"
-gds = "build/flow/rast_top/results/asap7/rast_top/base/6_final.gds"
+odb = "build/flow/rast_top/results/asap7/rast_top/$flow_variant/$netlist_stage.odb"
+gds = "build/flow/rast_top/results/asap7/rast_top/$flow_variant/6_final.gds"
 
 [[macro]]
 name = "rast_tile"
 lef = "build/views/rast_tile.lef"
-gds = "build/flow/rast_tile/results/asap7/rast_tile/base/6_final.gds"
+gds = "build/flow/rast_tile/results/asap7/rast_tile/$tile_variant/6_final.gds"
 lib = { slow = "build/views/rast_tile_ss.lib", typical = "build/views/rast_tile_tt.lib", fast = "build/views/rast_tile_ff.lib" }
 
 [[mode]]

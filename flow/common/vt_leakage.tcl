@@ -7,14 +7,14 @@
 # A partition is a cell's first hierarchy level (a unit of the tile, or of
 # the top); cells at the top of the hierarchy count under "(top)". Logic cells
 # count as the flow's Vt report counts them (flow/common/vt_report.tcl):
-# physical-only cells and taps are left out. Hardened blocks count apart, as
+# physical-only cells, taps, fill and decap are left out. Hardened blocks count apart, as
 # "(macros)", with the leakage of their own view where one is loaded.
 # Leakage is the kit's state-dependent leakage under the timer's default
 # activity, with the database's SDC read for its clocks.
 #
 # Environment:
-#   VT_LEAKAGE_DB            database, in RESULTS_DIR
-#   VT_LEAKAGE_SDC           its SDC, in RESULTS_DIR (default: the database's stem .sdc)
+#   VT_LEAKAGE_DB            database, in RESULTS_DIR or a path
+#   VT_LEAKAGE_SDC           its SDC, beside it (default: the database's stem .sdc)
 #   VT_LEAKAGE_SUMMARY       summary to write
 #   VT_LEAKAGE_TYPICAL_LIBS  Liberty at TT (default: the platform's TC_NLDM_LIB_FILES)
 #   VT_LEAKAGE_SLOW_LIBS     Liberty at SS (default: the design's SLOW_LIB_FILES)
@@ -22,6 +22,7 @@
 # Summary lines, tab separated, each section in this order and closed by "end":
 #   design NAME / database FILE
 #   mix PARTITION R L SL OTHER          (logic cells by flavour)
+#   area PARTITION R L SL OTHER         (their area by flavour, um2)
 #   leakage PARTITION TYPICAL_W SLOW_W  (one line a partition)
 #   total CELLS R L SL OTHER TYPICAL_W SLOW_W
 #   end
@@ -52,8 +53,9 @@ proc vtl_load { } {
   source_env_var_if_exists PLATFORM_TCL
   vtl_read_libraries
   set db [vtl_env VT_LEAKAGE_DB ""]
-  read_db $::env(RESULTS_DIR)/$db
-  read_sdc $::env(RESULTS_DIR)/[vtl_env VT_LEAKAGE_SDC [file rootname $db].sdc]
+  set path [file join $::env(RESULTS_DIR) $db]
+  read_db $path
+  read_sdc [file join [file dirname $path] [vtl_env VT_LEAKAGE_SDC [file rootname [file tail $db]].sdc]]
   return $db
 }
 
@@ -76,15 +78,19 @@ proc vtl_flavour { master } {
   return other
 }
 
+# fill and decap placed by the flow are not physical-only in the database:
+# they are told by their LEF class, as in the Vt report
 proc vtl_counted { inst } {
   set master [$inst getMaster]
-  return [expr { ![$inst isPhysicalOnly] && ![string match TAPCELL* [$master getName]] }]
+  return [expr { ![$inst isPhysicalOnly] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+    && ![string match TAPCELL* [$master getName]] }]
 }
 
 proc vtl_add { table key field amount } {
   upvar 1 $table rows
   if { ![dict exists $rows $key] } {
-    dict set rows $key [dict create R 0 L 0 SL 0 other 0 typical 0.0 slow 0.0]
+    dict set rows $key [dict create R 0 L 0 SL 0 other 0 typical 0.0 slow 0.0 \
+      R_area 0.0 L_area 0.0 SL_area 0.0 other_area 0.0]
   }
   dict set rows $key $field [expr { [dict get $rows $key $field] + $amount }]
 }
@@ -121,9 +127,12 @@ proc vtl_cells { block } {
 proc vtl_collect { block } {
   set rows [dict create]
   set cells [vtl_cells $block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   foreach row $cells {
     lassign $row sta_inst key flavour
     vtl_add rows $key $flavour 1
+    set master [[sta::sta_to_db_inst $sta_inst] getMaster]
+    vtl_add rows $key ${flavour}_area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   }
   foreach corner {typical slow} {
     set scene [sta::find_scene $corner]
@@ -139,13 +148,17 @@ proc vtl_write { path design db rows } {
   set out [open $path w]
   puts $out "design\t$design"
   puts $out "database\t$db"
-  set total [dict create R 0 L 0 SL 0 other 0 typical 0.0 slow 0.0]
+  set total [dict create R 0 L 0 SL 0 other 0 typical 0.0 slow 0.0 R_area 0.0 L_area 0.0 SL_area 0.0 other_area 0.0]
   foreach key [lsort [dict keys $rows]] {
     set row [dict get $rows $key]
     puts $out [join [list mix $key [dict get $row R] [dict get $row L] [dict get $row SL] [dict get $row other]] \t]
     dict for {field value} $row {
       dict set total $field [expr { [dict get $total $field] + $value }]
     }
+  }
+  foreach key [lsort [dict keys $rows]] {
+    set row [dict get $rows $key]
+    puts $out [join [list area $key {*}[lmap flavour {R L SL other} { format %.3f [dict get $row ${flavour}_area] }]] \t]
   }
   foreach key [lsort [dict keys $rows]] {
     set row [dict get $rows $key]

@@ -28,7 +28,7 @@ class ReportError(Exception):
 
 def parse_leakage(path):
     """Reads one leakage summary into design, database, mix, leakage, total."""
-    summary = {"mix": {}, "leakage": {}}
+    summary = {"mix": {}, "area": {}, "leakage": {}}
     with open(path, encoding="utf-8") as handle:
         lines = [line.rstrip("\n") for line in handle if line.strip()]
     for number, line in enumerate(lines, 1):
@@ -48,6 +48,8 @@ def parse_leakage_line(summary, fields, where):
             summary[kind] = fields[1]
         elif kind == "mix" and len(fields) == 6:
             summary["mix"][fields[1]] = dict(zip(FLAVOURS, map(int, fields[2:])))
+        elif kind == "area" and len(fields) == 6:
+            summary["area"][fields[1]] = dict(zip(FLAVOURS, map(float, fields[2:])))
         elif kind == "leakage" and len(fields) == 4:
             summary["leakage"][fields[1]] = (float(fields[2]), float(fields[3]))
         elif kind == "total" and len(fields) == 8:

@@ -16,8 +16,10 @@
 # is written only if neither corner got worse than it was on entry.
 #
 # Environment:
-#   VT_RECOVER_IN          database to read, in RESULTS_DIR (4_cts.odb, 5_route.odb)
-#   VT_RECOVER_SDC         its SDC, in RESULTS_DIR (default: the database's stem .sdc)
+#   VT_RECOVER_IN          database to read, in RESULTS_DIR (4_cts.odb, 5_route.odb), or
+#                          with spef any path (another variant's 6_final.odb)
+#   VT_RECOVER_SDC         its SDC, in RESULTS_DIR (default: the database's stem .sdc);
+#                          with spef the committed SDC is sourced instead
 #   VT_RECOVER_OUT         database to write, in RESULTS_DIR; its SDC is copied beside it
 #   VT_RECOVER_PARASITICS  placement, global_route, spef or extract
 #   VT_RECOVER_SPEF        the SPEF to read at both corners (spef only)
@@ -43,9 +45,13 @@ proc vtr_require { name } {
   return $::env($name)
 }
 
-# Setup margin at SS, ps: the flow's slack on these estimates came within
-# 25 ps of sign-off's extracted slack (the sign-off tool's closing notes).
-set ::vtr_setup_margin [vtr_setting VT_RECOVER_SETUP_MARGIN_PS 25.0]
+# Setup margin at SS, ps. On the flow's estimates the slack came within 25 ps
+# of sign-off's extracted slack (the sign-off tool's closing notes). On the
+# extraction this stage reads the SPEF as sign-off does (run t16: -13.2 ps
+# setup and +3.4 ps hold in both), and a swap keeps every wire, so only the
+# gap to flat timing is kept, 6 ps as for hold.
+set ::vtr_extracted [expr { [vtr_setting VT_RECOVER_PARASITICS ""] in {spef extract} }]
+set ::vtr_setup_margin [vtr_setting VT_RECOVER_SETUP_MARGIN_PS [expr { $::vtr_extracted ? 6.0 : 25.0 }]]
 # Hold margin at FF, ps: flat timing read hold inside a block 4 to 6 ps worse
 # than the block timed alone (the same notes, ASAP7 at size).
 set ::vtr_hold_margin [vtr_setting VT_RECOVER_HOLD_MARGIN_PS 6.0]
@@ -118,7 +124,8 @@ proc vtr_refresh { } {
 proc vtr_figures { } {
   return [dict create \
     wns [worst_slack -corner slow -max] tns [total_negative_slack -corner slow -max] \
-    whs [worst_slack -corner fast -min] ths [total_negative_slack -corner fast -min]]
+    whs [worst_slack -corner fast -min] ths [total_negative_slack -corner fast -min] \
+    slow_whs [worst_slack -corner slow -min] slow_ths [total_negative_slack -corner slow -min]]
 }
 
 # every endpoint with its setup and hold slack, worst over both corners
@@ -286,7 +293,19 @@ proc vtr_find_slower_master { name } {
   }
   regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_[vtr_slower_flavour $flavour] target
   set target_master [[ord::get_db] findMaster $target]
-  if { $target_master eq "NULL" || [llength [get_lib_cells -quiet */$target]] < 2 } {
+  set lib_cells [get_lib_cells -quiet */$target]
+  if { $target_master eq "NULL" || [llength $lib_cells] < 2 } {
+    return NULL
+  }
+  # The kit's RVT XOR, XNOR and HA views at FF split some arcs by condition
+  # where SS has fewer (STA-1111). With both corners in one session the FF
+  # arcs that SS lacks are never timed, while sign-off loads FF alone, so
+  # such a master is not taken.
+  set arc_counts {}
+  foreach lib_cell $lib_cells {
+    lappend arc_counts [llength [$lib_cell timing_arc_sets]]
+  }
+  if { [llength [lsort -unique $arc_counts]] > 1 } {
     return NULL
   }
   return $target_master
@@ -535,9 +554,9 @@ proc vtr_put_mix { log label block } {
 }
 
 proc vtr_put_figures { log label figures failing } {
-  puts $log [format "%s: setup at slow WNS %.1f ps TNS %.1f ps (%d failing endpoints); hold at fast WHS %.1f ps THS %.1f ps (%d failing endpoints)" \
+  puts $log [format "%s: setup at slow WNS %.1f ps TNS %.1f ps (%d failing endpoints); hold at fast WHS %.1f ps THS %.1f ps (%d failing endpoints); hold at slow WHS %.1f ps" \
     $label [dict get $figures wns] [dict get $figures tns] [lindex $failing 0] \
-    [dict get $figures whs] [dict get $figures ths] [lindex $failing 1]]
+    [dict get $figures whs] [dict get $figures ths] [lindex $failing 1] [dict get $figures slow_whs]]
 }
 
 # reasons one check got worse than on entry: its worst slack fell below the
@@ -560,7 +579,8 @@ proc vtr_worse_check { check worst total entry exit index entry_failing exit_fai
 proc vtr_worse { entry exit entry_failing exit_failing } {
   return [concat \
     [vtr_worse_check "setup at slow" wns tns $entry $exit 0 $entry_failing $exit_failing] \
-    [vtr_worse_check "hold at fast" whs ths $entry $exit 1 $entry_failing $exit_failing]]
+    [vtr_worse_check "hold at fast" whs ths $entry $exit 1 $entry_failing $exit_failing] \
+    [vtr_worse_check "hold at slow" slow_whs slow_ths $entry $exit 1 $entry_failing $exit_failing]]
 }
 
 proc vtr_put_settings { log } {
@@ -582,9 +602,16 @@ proc vtr_main { } {
   set ::vtr_log $log
   vtr_put_settings $log
 
-  load_design $in $sdc
   set ::vtr_parasitics [vtr_require VT_RECOVER_PARASITICS]
-  vtr_read_parasitics $::vtr_parasitics
+  if { $::vtr_parasitics eq "spef" } {
+    # a routed database as sign-off reads it: the committed SDC sourced with
+    # the tree built, then the SPEF at each corner
+    source $::env(COMMON_FLOW)/routed_load.tcl
+    load_routed [file join $::env(RESULTS_DIR) $in] [vtr_require VT_RECOVER_SPEF]
+  } else {
+    load_design $in $sdc
+    vtr_read_parasitics $::vtr_parasitics
+  }
   set block [ord::get_db_block]
   if { [vtr_logic_cells $block] == 0 } {
     error "vt_recover: no logic cells in $in"
@@ -624,7 +651,12 @@ proc vtr_main { } {
   if { ![file exists $::env(RESULTS_DIR)/$out] } {
     error "vt_recover: $out was not written"
   }
-  file copy -force $::env(RESULTS_DIR)/$sdc $::env(RESULTS_DIR)/[vtr_db_stem $out].sdc
+  set out_sdc $::env(RESULTS_DIR)/[vtr_db_stem $out].sdc
+  if { $::vtr_parasitics eq "spef" } {
+    write_sdc -no_timestamp $out_sdc
+  } else {
+    file copy -force $::env(RESULTS_DIR)/$sdc $out_sdc
+  }
   puts $log "WRITTEN: $out ($outcome) in [expr { [clock seconds] - $started }] s"
   close $log
 }
