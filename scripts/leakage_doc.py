@@ -50,7 +50,8 @@ def level_rows(args):
     rows = [("tile", figures(tile_before, tile_parts), figures(tile_after, tile_parts),
              args.tile_run, args.tile_commit)]
     for name in tile_parts:
-        rows.append((f"tile {name}", figures(tile_before, [name]), figures(tile_after, [name]),
+        label = "tile, outside the units" if name == "(top)" else f"tile {name}"
+        rows.append((label, figures(tile_before, [name]), figures(tile_after, [name]),
                      args.tile_run, args.tile_commit))
     if not args.top_before:
         return rows, None
@@ -131,7 +132,7 @@ def main():
     if not block_row:
         text[5:5] = ["No recovered top was given, so the block's figures are not written.", ""]
     with open(args.out, "w", encoding="utf-8") as handle:
-        handle.write("\n".join(text))
+        handle.write("\n".join(line.rstrip() for line in "\n".join(text).splitlines()) + "\n")
     return 0
 
 

@@ -7,8 +7,9 @@
 # A partition is a cell's first hierarchy level (a unit of the tile, or of
 # the top); cells at the top of the hierarchy count under "(top)". Logic cells
 # count as the flow's Vt report counts them (flow/common/vt_report.tcl):
-# physical-only cells, taps, fill and decap are left out. Hardened blocks count apart, as
-# "(macros)", with the leakage of their own view where one is loaded.
+# physical-only cells, taps, fill and decap are left out. Hardened blocks
+# count apart, as "(macros)", with the leakage of their own view where one
+# is loaded.
 # Leakage is the kit's state-dependent leakage under the timer's default
 # activity, with the database's SDC read for its clocks.
 #

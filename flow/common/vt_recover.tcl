@@ -155,9 +155,13 @@ proc vtr_regressions { entry } {
   return $regressed
 }
 
-# names of the cells on the worst path of the check into an endpoint, and
-# of the cells that drive them (a slower driver's slew reaches its load's
-# other arcs, so a failing path can slow without passing the swapped cell)
+# names of the cells on the worst path of the check into an endpoint, of the
+# cells that drive them (a slower driver's slew reaches its load's other
+# arcs, so a failing path can slow without passing the swapped cell), and of
+# the other loads of the path's nets. A flavour has its own pin capacitance,
+# so a swapped load beside the path moves its driver: on t16 a flop's Q
+# feeding a scan input lost 0.06 ps of hold that way, and the batch was
+# halved three times.
 proc vtr_path_neighbours { pin check } {
   set names [dict create]
   set path [lindex [find_timing_paths -to $pin -path_delay $check -group_path_count 1] 0]
@@ -173,8 +177,15 @@ proc vtr_path_neighbours { pin check } {
     dict set names [$inst getName] 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { [$iterm isInputSignal] && $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+      if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+        continue
+      }
+      if { [$iterm isInputSignal] && [$net getFirstOutput] ne "NULL" } {
         dict set names [[[$net getFirstOutput] getInst] getName] 1
+      } elseif { [$iterm isOutputSignal] } {
+        foreach load [$net getITerms] {
+          dict set names [[$load getInst] getName] 1
+        }
       }
     }
   }

@@ -10,6 +10,10 @@ tests/cases/vt/ (written by hand for this test):
   refused       a recovery summary that wrote no database is refused
   bad_line      a leakage line that does not parse is refused
 
+Cases of the doc page's tables (scripts/leakage_doc.py), on the same files:
+  doc_good      tile and top summaries give the tables, exit 0
+  doc_no_area   a summary without its area lines is refused
+
 With --db, one case of the recovery itself (flow/common/vt_recover.tcl, through
 scripts/vt_recovery.sh) on a database of the tile's flow:
   negative_margin  the setup margin forced to -1000 ps lets swaps onto failing
@@ -29,6 +33,7 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.path.join(ROOT, "tests", "cases", "vt")
 TABLE = os.path.join(ROOT, "flow", "common", "vt_leakage_table.py")
+DOC = os.path.join(ROOT, "scripts", "leakage_doc.py")
 
 
 def read(name):
@@ -80,6 +85,33 @@ def check_table(folder):
     return failures
 
 
+def check_doc(folder):
+    before, after = read("before.tsv"), read("after.tsv")
+    no_area = "".join(line for line in after.splitlines(keepends=True) if not line.startswith("area"))
+    failures = 0
+    for name, after_text, should_pass, expected in (("doc_good", after, True, ""),
+                                                    ("doc_no_area", no_area, False, "area section")):
+        paths = {}
+        for label, text in (("before", before), ("after", after_text)):
+            paths[label] = os.path.join(folder, f"doc_{label}.tsv")
+            with open(paths[label], "w", encoding="utf-8") as handle:
+                handle.write(text)
+        out = os.path.join(folder, "doc.rst")
+        if os.path.exists(out):
+            os.remove(out)
+        result = subprocess.run(
+            [sys.executable, DOC, "--tile-before", paths["before"], "--tile-after", paths["after"],
+             "--tile-run", "selftest", "--tile-commit", "selftest", "--top-before", paths["before"],
+             "--top-after", paths["after"], "--top-run", "selftest", "--top-commit", "selftest", "--out", out],
+            capture_output=True, text=True, check=False)
+        written = os.path.exists(out)
+        output = result.stdout + result.stderr
+        passed = (result.returncode == 0) == should_pass and written == should_pass and expected in output
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'} doc case {name}: exit {result.returncode}, tables written {written}")
+    return failures
+
+
 def check_negative_margin(db, run):
     env = dict(os.environ, VT_RECOVER_SETUP_MARGIN_PS="-1000")
     out = f"{os.path.splitext(db)[0]}_selftest.odb"
@@ -105,6 +137,7 @@ def main():
     args = parser.parse_args()
     with tempfile.TemporaryDirectory() as folder:
         failures = check_table(folder)
+        failures += check_doc(folder)
     if args.db:
         failures += check_negative_margin(args.db, args.run)
     else:
