@@ -12,7 +12,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
 .PHONY: signoff test ci-function ci-tile ci-top ci-small model vectors lint unit latency function \
         early-tile early-top checks-tile-placed \
-        tile-place tile-finish tile-views tile-eco top-synth top-place scan-flush \
+        tile-place tile-finish tile-views tile-eco tile-recover top-synth top-place top-recover scan-flush \
         scan-flush-top checks-tile checks-top top-ir xcheck vt-selftest clean
 
 # everything CI runs, in four groups side by side, each on cores of its own;
@@ -60,10 +60,10 @@ XCHECK_ARGS ?=
 xcheck:
 	$(PYTHON) tests/xcheck/run.py --tile-rtl "$(TILE_RTL)" --top-rtl "$(TOP_RTL)" $(XCHECK_ARGS)
 
-# self-test of the Vt recovery stage: the leakage report refuses summaries
-# with a section missing; with VT_SELFTEST_DB (a tile database in the tile
-# flow's results folder, e.g. 4_cts.odb) the recovery refuses a forced
-# negative setup margin (tests/vt/selftest.py); not in test
+# self-test of the Vt recovery stage: the leakage report and the doc page's
+# tables refuse summaries with a section missing; with VT_SELFTEST_DB (a tile
+# database in the tile flow's results folder, e.g. 4_cts.odb) the recovery
+# refuses a forced negative setup margin (tests/vt/selftest.py); not in test
 VT_SELFTEST_DB ?=
 vt-selftest:
 	$(PYTHON) tests/vt/selftest.py $(if $(VT_SELFTEST_DB),--db $(VT_SELFTEST_DB))
@@ -80,7 +80,8 @@ tile-place:
 
 # tile back end: clock tree, routes, GDS and final report; the hand-off views
 # (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into build/views/; the
-# ECO stage on the routed tile as the flow variant eco
+# ECO stage on the routed tile as the flow variant eco, and the Vt recovery
+# after it as the variant rec
 tile-finish:
 	bash scripts/tile_flow.sh finish
 
@@ -90,12 +91,18 @@ tile-views:
 tile-eco:
 	bash scripts/tile_flow.sh eco
 
+tile-recover:
+	bash scripts/tile_flow.sh recover
+
 # the top's synthesis, rast_tile a black box
 top-synth:
 	bash scripts/top_flow.sh synth
 
 top-place:
 	bash scripts/top_flow.sh place
+
+top-recover:
+	bash scripts/top_flow.sh recover
 
 EARLY_TILE_DB ?= build/flow/rast_tile/placed.odb
 early-tile:

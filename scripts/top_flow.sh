@@ -190,7 +190,9 @@ stage_recover() {
   esac
   rm -rf "$rec" "$vt"
   mkdir -p "$rec" "$vt"
-  run_report ../common/vt_leakage.tcl vt_leakage_before FLOW_VARIANT=rec \
+  # the tiles' own view at TT, without which the timer stops (STA-1112)
+  local typical='VT_LEAKAGE_TYPICAL_LIBS=$(TYPICAL_LIB_FILES)'
+  run_report ../common/vt_leakage.tcl vt_leakage_before FLOW_VARIANT=rec "$typical" \
     VT_LEAKAGE_DB="$base/$stem.odb" VT_LEAKAGE_SUMMARY="$vt/before.tsv"
   run_report ../common/vt_recover.tcl vt_recover FLOW_VARIANT=rec VT_RECOVER_IN="../base/$stem.odb" \
     VT_RECOVER_SDC="../base/$stem.sdc" VT_RECOVER_OUT="$out" VT_RECOVER_PARASITICS="$parasitics" \
@@ -202,7 +204,7 @@ stage_recover() {
     run_make FLOW_VARIANT=rec do-6_report do-gds
   fi
 
-  run_report ../common/vt_leakage.tcl vt_leakage_after FLOW_VARIANT=rec \
+  run_report ../common/vt_leakage.tcl vt_leakage_after FLOW_VARIANT=rec "$typical" \
     VT_LEAKAGE_DB="$stem.odb" VT_LEAKAGE_SUMMARY="$vt/after.tsv"
   python3 "$root/flow/common/vt_leakage_table.py" --before "$vt/before.tsv" --after "$vt/after.tsv" \
     --recovery "$vt/recover.txt" --out "$vt/leakage.rst" \

@@ -41,15 +41,21 @@ def read(name):
         return handle.read()
 
 
-def run_table(folder, before, after, recovery):
+def write_inputs(folder, files, out):
+    """Writes the named texts into the folder and removes an old output."""
     paths = {}
-    for name, text in (("before.tsv", before), ("after.tsv", after), ("recover.txt", recovery)):
+    for name, text in files:
         paths[name] = os.path.join(folder, name)
         with open(paths[name], "w", encoding="utf-8") as handle:
             handle.write(text)
-    out = os.path.join(folder, "report.rst")
     if os.path.exists(out):
         os.remove(out)
+    return paths
+
+
+def run_table(folder, before, after, recovery):
+    out = os.path.join(folder, "report.rst")
+    paths = write_inputs(folder, (("before.tsv", before), ("after.tsv", after), ("recover.txt", recovery)), out)
     result = subprocess.run(
         [sys.executable, TABLE, "--before", paths["before.tsv"], "--after", paths["after.tsv"],
          "--recovery", paths["recover.txt"], "--out", out, "--run", "selftest", "--commit", "selftest"],
@@ -91,14 +97,8 @@ def check_doc(folder):
     failures = 0
     for name, after_text, should_pass, expected in (("doc_good", after, True, ""),
                                                     ("doc_no_area", no_area, False, "area section")):
-        paths = {}
-        for label, text in (("before", before), ("after", after_text)):
-            paths[label] = os.path.join(folder, f"doc_{label}.tsv")
-            with open(paths[label], "w", encoding="utf-8") as handle:
-                handle.write(text)
         out = os.path.join(folder, "doc.rst")
-        if os.path.exists(out):
-            os.remove(out)
+        paths = write_inputs(folder, (("before", before), ("after", after_text)), out)
         result = subprocess.run(
             [sys.executable, DOC, "--tile-before", paths["before"], "--tile-after", paths["after"],
              "--tile-run", "selftest", "--tile-commit", "selftest", "--top-before", paths["before"],
