@@ -97,8 +97,11 @@ DR-10   The top's flow checks the falling-edge hop into every tile after its
         at SS after the tree (run p11g; -254.8 ps in p10f, where the tile
         clock pins were aligned with the top's registers).
 DR-11   Flops are RVT and clock cells LVT from the floorplan on, at both levels.
-        Recovery toward the RVT floor is written but not yet run on a routed
-        tile (the routed head tile, run t8, has 14.8% RVT).
+        The recovery is a flow stage after the ECO at both levels, and the
+        tile's views are written from its result. A test on run t16's routed
+        tile (run t16v) took RVT from 18.2% to 32.0% with no clock cell,
+        gate or register swapped and no check worse. Neither level's
+        recovered layout is signed off yet.
 DR-12   The top's M6 straps cross the tiles at 10.8 um, with a pair centred
         on every crossing. The routed tile alone drops 0.19% (run t3b) and
         passes ir in its whole sign-off (run t8). On run p14b's global route

@@ -45,8 +45,7 @@ RVT target                   32%       the floor of 30% and 2 points for later r
 batch                        4,000     cells between two full timing updates
 ===========================  ========  ==================================================
 
-The margins of the table are given for the tool notes' ASAP7 figures. The
-kit's RVT XOR, XNOR and HA views at FF have more arcs than at SS. In a
+The kit's RVT XOR, XNOR and HA views at FF have more arcs than at SS. In a
 session with both corners loaded the extra FF arcs are not timed, although
 sign-off times FF alone, so those RVT masters are never taken.
 
@@ -81,6 +80,16 @@ Leakage is the kit's state-dependent leakage at the timer's default
 activity. A tile partition is a unit, the cells outside the units counted
 apart. The block is the sum of 16 tiles and the top's own cells.
 
-FIGURES_NOTE
+The figures below are not yet those of a signed-off layout. The tile's are
+from run t16v, a test recovery of run t16's routed ``base`` database (setup
+-13.2 ps at SS on entry, -12.5 ps after). The top's are from run p16v, on run
+p16b's tree database with the placement estimate, where no cell moved
+because RVT already stood at 55.7%. The block's rows combine the two. The
+release run will replace them.
+
+The requirements' targets are held for the tile and the top as wholes. Two
+of the tile's units stay under 30% RVT after the recovery (``u_region`` at
+17.0% with 42.9% SLVT, ``u_setup`` at 24.9%), since their cells have the
+least setup slack.
 
 .. include:: leakage_table.rst

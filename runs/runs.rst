@@ -184,6 +184,14 @@ p14b   rast_top    c07e4c9     summed static drop                   pass: worst 
                                (scripts/ir_sum.py) on p14b's        1.48%, VSS 1.55%; the bad
                                global route; p12's file with a      file FAIL (4.48%, exit 1)
                                tile node set to 0.670 V
+t16v   rast_tile   f63c7ae     Vt recovery stage on t16's routed    RVT 18.2% -> 32.0%, TT
+                               base database, extracted             leakage -14.7%; setup
+                                                                    -13.2 -> -12.5 ps, hold
+                                                                    +3.4 ps FF unchanged
+p16v   rast_top    c13292e     top Vt recovery stage on p16b's      written unchanged (RVT
+                               4_cts.odb, placement estimate        55.7%); refused with the
+                                                                    margin at -1000 ps and a
+                                                                    100% target
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs

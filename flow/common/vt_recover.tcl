@@ -20,7 +20,7 @@
 #                          with spef any path (another variant's 6_final.odb)
 #   VT_RECOVER_SDC         its SDC, in RESULTS_DIR (default: the database's stem .sdc);
 #                          with spef the committed SDC is sourced instead
-#   VT_RECOVER_OUT         database to write, in RESULTS_DIR; its SDC is copied beside it
+#   VT_RECOVER_OUT         database to write, in RESULTS_DIR; its SDC is written beside it
 #   VT_RECOVER_PARASITICS  placement, global_route, spef or extract
 #   VT_RECOVER_SPEF        the SPEF to read at both corners (spef only)
 #   VT_RECOVER_REPORT      summary to write (sections: settings, entry, recovery, exit, verdict)

@@ -53,8 +53,8 @@ rows committed after it.
 | clock pin slew at TT, top | <= 60 ps | 41.9 ps | p13 | met at the tree |
 | top routing | no overflow | 0 at global route on p12's tree (979 in p12g); 41 on p16b's tree | p14b, p16bg | open |
 | static IR drop | <= 3% a rail, summed | summed at the worst tile 1.48% VDD, 1.55% VSS; the top's own cells 3.32% VDD, 3.47% VSS at one channel corner | p14b | open (top's own) |
-| SLVT share | <= 28% | 19.3%; 0% top | t16, p15 | met |
-| RVT share | >= 30% | 18.2%; 60.2% top | t16, p15 | open at the tile (leakage recovery) |
+| SLVT share | <= 28% | 19.3%, 16.0% after a test recovery; 0% top | t16, t16v, p15 | met |
+| RVT share | >= 30% | 18.2%, 32.0% after a test recovery (leakage at TT -14.7%); 55.7% top | t16, t16v, p16v | open until the recovered tile signs off |
 
 ## What is closed
 
@@ -121,8 +121,10 @@ Each failing sign-off item stands in signoff/pending.
 - Top gatesim: the check that stopped it at 0 ns is now armed after a whole
   reset (7f03028), not yet rerun; top detailed routing on the new grid not
   run.
-- Leakage recovery to the RVT floor (next issue), hand-off views, flat timing
-  and the scan flush of final layouts of both levels.
+- Leakage recovery runs after the ECO at both levels and was tested on
+  t16's routed tile (run t16v, runs/t16v_vt_recovery.rst). No recovered
+  layout is signed off yet. Hand-off views, flat timing and the scan flush
+  of the final layouts of both levels are open too.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing).
 - A one-cycle loss in the descent when a dead-end child follows the first
