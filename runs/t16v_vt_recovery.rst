@@ -55,10 +55,13 @@ largest process                     10.6 GB
 
 The whole stage holds two leakage summaries, the recovery, the stock final
 report (8 min 5 s, 4.1 GB), the GDS merge (17 s) and the variant's finish
-report. The 10.6 GB is the largest process of the stage by ``time -v``. It
-was not traced to one step, and it is above the 9 GB that this run was
-allowed. The recovery reads the 159 MB SPEF twice after each batch and each
-undo, and its memory was not measured alone.
+report. The 10.6 GB is the largest process of the stage by ``time -v``, and
+it is above the 9 GB that this run was allowed. It is the recovery's: a
+scratch session on the same database held 2.99 GB once timed, and every
+further read of the SPEF at both corners added about 0.85 GB (3.83 GB after
+the first, 4.68 GB after the second). The recovery read it again eight
+times (after each batch, each undo and on exit). Freeing the old parasitics
+before a read, or reading only the swapped cells' nets, is still to be done.
 
 ``tests/vt/swap_audit.py`` on base against rec passes all five checks (same
 cells, none moved, no register, clock gate or clock-net cell changed, same
