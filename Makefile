@@ -12,7 +12,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 
 .PHONY: signoff test ci-function ci-tile ci-top ci-small model vectors lint unit latency function \
         early-tile early-top checks-tile-placed \
-        tile-place tile-finish tile-views tile-eco top-synth top-place scan-flush \
+        tile-place tile-finish tile-views tile-eco tile-recover top-synth top-place top-recover scan-flush \
         scan-flush-top checks-tile checks-top top-ir handoff handoff-check xcheck vt-selftest clean
 
 # everything CI runs, in four groups side by side, each on cores of its own;
@@ -60,10 +60,10 @@ XCHECK_ARGS ?=
 xcheck:
 	$(PYTHON) tests/xcheck/run.py --tile-rtl "$(TILE_RTL)" --top-rtl "$(TOP_RTL)" $(XCHECK_ARGS)
 
-# self-test of the Vt recovery stage: the leakage report refuses summaries
-# with a section missing; with VT_SELFTEST_DB (a tile database in the tile
-# flow's results folder, e.g. 4_cts.odb) the recovery refuses a forced
-# negative setup margin (tests/vt/selftest.py); not in test
+# self-test of the Vt recovery stage: the leakage report and the doc page's
+# tables refuse summaries with a section missing; with VT_SELFTEST_DB (a tile
+# database in the tile flow's results folder, e.g. 4_cts.odb) the recovery
+# refuses a forced negative setup margin (tests/vt/selftest.py); not in test
 VT_SELFTEST_DB ?=
 vt-selftest:
 	$(PYTHON) tests/vt/selftest.py $(if $(VT_SELFTEST_DB),--db $(VT_SELFTEST_DB))
@@ -80,7 +80,8 @@ tile-place:
 
 # tile back end: clock tree, routes, GDS and final report; the hand-off views
 # (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into build/views/; the
-# ECO stage on the routed tile as the flow variant eco
+# ECO stage on the routed tile as the flow variant eco, and the Vt recovery
+# after it as the variant rec
 tile-finish:
 	bash scripts/tile_flow.sh finish
 
@@ -90,12 +91,18 @@ tile-views:
 tile-eco:
 	bash scripts/tile_flow.sh eco
 
+tile-recover:
+	bash scripts/tile_flow.sh recover
+
 # the top's synthesis, rast_tile a black box
 top-synth:
 	bash scripts/top_flow.sh synth
 
 top-place:
 	bash scripts/top_flow.sh place
+
+top-recover:
+	bash scripts/top_flow.sh recover
 
 EARLY_TILE_DB ?= build/flow/rast_tile/placed.odb
 early-tile:
@@ -179,25 +186,33 @@ handoff-check:
 	FLOW_CPUS=$(HANDOFF_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/handoff.sh check
 
 # every level from a clean checkout to its sign-off: the tile to its final
-# layout (TILE_FINAL_VARIANT base, or eco with the ECO stage), its views and
-# its sign-off, the top on those views to its sign-off, then the project's own
-# checks. Each flow stage is redone only when its inputs changed; the thread
+# layout (TILE_FINAL_VARIANT rec: the ECO stage, then the Vt recovery; eco or
+# base stop earlier), its views and its sign-off, the top on those views to
+# its final layout and its own Vt recovery (variant rec) and their sign-off,
+# then the project's own checks. The databases before each recovery stay in
+# their variants for the leakage report. Each flow stage is redone only when its inputs changed; the thread
 # counts are those of the recorded runs (tile eight, top two). Hours long, so
 # outside CI.
 SIGNOFF_TILE_CPUS ?= 0-7
 SIGNOFF_TOP_CPUS ?= 8-9
-TILE_FINAL_VARIANT ?= base
+TILE_FINAL_VARIANT ?= rec
+TILE_FINAL_GDS = build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)/6_final.gds
+TOP_FINAL = build/flow/rast_top/results/asap7/rast_top/rec
 signoff:
 	FLOW_CPUS=$(SIGNOFF_TILE_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/tile_flow.sh views
 	signoff run signoff/rast_tile.toml -D flow_variant=$(TILE_FINAL_VARIANT) --out build/signoff/rast_tile -j 8
 	$(MAKE) checks-tile CHECKS_TILE_RESULTS=build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)
 	$(MAKE) scan-flush SCAN_TILE_DB=build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)/6_final.odb
 	FLOW_CPUS=$(SIGNOFF_TOP_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/top_flow.sh finish
-	signoff run signoff/rast_top.toml -D tile_variant=$(TILE_FINAL_VARIANT) --out build/signoff/rast_top -j 8
-	$(MAKE) checks-top top-ir
-	$(MAKE) scan-flush-top SCAN_TOP_DB=build/flow/rast_top/results/asap7/rast_top/base/6_final.odb \
+	FLOW_CPUS=$(SIGNOFF_TOP_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/top_flow.sh eco
+	FLOW_CPUS=$(SIGNOFF_TOP_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) TOP_RECOVER_SOURCE=eco \
+	  bash scripts/top_flow.sh recover
+	signoff run signoff/rast_top.toml -D flow_variant=rec -D tile_variant=$(TILE_FINAL_VARIANT) \
+	  --out build/signoff/rast_top -j 8
+	$(MAKE) checks-top top-ir CHECKS_TOP_RESULTS=$(TOP_FINAL)
+	$(MAKE) scan-flush-top SCAN_TOP_DB=$(TOP_FINAL)/6_final.odb \
 	  SCAN_TOP_CHAINS=build/flow/rast_top/scan_chains.json
-	FLAT_THREADS=8 taskset -c $(SIGNOFF_TILE_CPUS) bash scripts/flat_sta.sh
+	FLAT_THREADS=8 FLAT_TOP_NETLIST=$(TOP_FINAL)/6_final.v taskset -c $(SIGNOFF_TILE_CPUS) bash scripts/flat_sta.sh
 
 clean:
 	rm -rf build/*

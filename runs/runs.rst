@@ -196,6 +196,14 @@ h1     rast_top    0b6a0b0     make handoff with HANDOFF_ESTIMATE   pin order an
                                                                     shift), passes TT and FF
 h2     rast_top    be824ea     h1 with the mean arrival measured    as h1; tile mode SDCs read
                                after the model                      with no message
+t16v   rast_tile   f63c7ae     Vt recovery stage on t16's routed    RVT 18.2% -> 32.0%, TT
+                               base database, extracted             leakage -14.7%; setup
+                                                                    -13.2 -> -12.5 ps, hold
+                                                                    +3.4 ps FF unchanged
+p16v   rast_top    c13292e     top Vt recovery stage on p16b's      written unchanged (RVT
+                               4_cts.odb, placement estimate        55.7%); refused with the
+                                                                    margin at -1000 ps and a
+                                                                    100% target
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs

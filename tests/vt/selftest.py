@@ -10,6 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 # summaries written by hand for this test
 CASES = os.path.join(ROOT, "tests", "cases", "vt")
 TABLE = os.path.join(ROOT, "flow", "common", "vt_leakage_table.py")
+DOC = os.path.join(ROOT, "scripts", "leakage_doc.py")
 
 
 def read(name):
@@ -17,15 +18,21 @@ def read(name):
         return handle.read()
 
 
-def run_table(folder, before, after, recovery):
+def write_inputs(folder, files, out):
+    """Writes the named texts into the folder and removes an old output."""
     paths = {}
-    for name, text in (("before.tsv", before), ("after.tsv", after), ("recover.txt", recovery)):
+    for name, text in files:
         paths[name] = os.path.join(folder, name)
         with open(paths[name], "w", encoding="utf-8") as handle:
             handle.write(text)
-    out = os.path.join(folder, "report.rst")
     if os.path.exists(out):
         os.remove(out)
+    return paths
+
+
+def run_table(folder, before, after, recovery):
+    out = os.path.join(folder, "report.rst")
+    paths = write_inputs(folder, (("before.tsv", before), ("after.tsv", after), ("recover.txt", recovery)), out)
     result = subprocess.run(
         [sys.executable, TABLE, "--before", paths["before.tsv"], "--after", paths["after.tsv"],
          "--recovery", paths["recover.txt"], "--out", out, "--run", "selftest", "--commit", "selftest"],
@@ -61,6 +68,27 @@ def check_table(folder):
     return failures
 
 
+def check_doc(folder):
+    before, after = read("before.tsv"), read("after.tsv")
+    no_area = "".join(line for line in after.splitlines(keepends=True) if not line.startswith("area"))
+    failures = 0
+    for name, after_text, should_pass, expected in (("doc_good", after, True, ""),
+                                                    ("doc_no_area", no_area, False, "area section")):
+        out = os.path.join(folder, "doc.rst")
+        paths = write_inputs(folder, (("before", before), ("after", after_text)), out)
+        result = subprocess.run(
+            [sys.executable, DOC, "--tile-before", paths["before"], "--tile-after", paths["after"],
+             "--tile-run", "selftest", "--tile-commit", "selftest", "--top-before", paths["before"],
+             "--top-after", paths["after"], "--top-run", "selftest", "--top-commit", "selftest", "--out", out],
+            capture_output=True, text=True, check=False)
+        written = os.path.exists(out)
+        output = result.stdout + result.stderr
+        passed = (result.returncode == 0) == should_pass and written == should_pass and expected in output
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'} doc case {name}: exit {result.returncode}, tables written {written}")
+    return failures
+
+
 # a margin of -1000 ps lets swaps onto failing paths, so the stage must exit
 # non-zero, print REFUSED and write no database
 def check_negative_margin(db, run):
@@ -88,6 +116,7 @@ def main():
     args = parser.parse_args()
     with tempfile.TemporaryDirectory() as folder:
         failures = check_table(folder)
+        failures += check_doc(folder)
     if args.db:
         failures += check_negative_margin(args.db, args.run)
     else:
