@@ -88,47 +88,14 @@ proc eco_unroute_changed { block before } {
   return $count
 }
 
-# destroys the wires of the signal nets (clock nets aside) of every cell within
-# reach um of the given cells, the given cells included; returns the count
-proc eco_unroute_around { block insts reach } {
-  set unit [$block getDbUnitsPerMicron]
-  set margin [expr { round($reach * $unit) }]
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr { [$row_height yMax] - [$row_height yMin] }]
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [expr { [$box yMin] / $row_height }] $inst
-  }
-  set nets [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr { [$box xMin] - $margin }]
-    set x1 [expr { [$box xMax] + $margin }]
-    set y0 [expr { [$box yMin] - $margin }]
-    set y1 [expr { [$box yMax] + $margin }]
-    for { set row [expr { $y0 / $row_height }] } { $row <= $y1 / $row_height } { incr row } {
-      if { ![dict exists $rows $row] } {
-        continue
-      }
-      foreach other [dict get $rows $row] {
-        set other_box [$other getBBox]
-        if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1
-             || [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if { $net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL" } {
-            continue
-          }
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
+# destroys the wires of the signal nets (clock nets aside) with at least
+# pins pins; returns the count
+proc eco_unroute_fanout { block pins } {
   set count 0
-  dict for {name net} $nets {
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] != "SIGNAL" || [$net getITermCount] < $pins } {
+      continue
+    }
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
@@ -255,12 +222,6 @@ repair_timing_helper -max_iterations $::env(ECO_REPAIR_MAX_ITERATIONS)
 
 # legalize the new and resized cells around the locked rest
 set locked [eco_lock_unchanged $block $places_before]
-set free {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    lappend free $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -298,12 +259,15 @@ puts $eco_report [report_slack_lines]
 close $eco_report
 
 set unrouted [eco_unroute_changed $block $nets_before]
-# the nets of the cells around the added, resized and moved ones as well:
-# with only the changed nets unrouted, run t16's ECO stopped in every try on
-# an SE pin without an access point (DRT-1231), first each time on the same
-# flop, the kept wires around it leaving the router no way in
-set cleared [eco_unroute_around $block $free $::env(ECO_CLEAR_UM)]
-utl::info FLW 851 "eco: wires of $cleared more nets destroyed within $::env(ECO_CLEAR_UM) um of the changed cells"
+# every net of ECO_CLEAR_FANOUT pins or more as well: with only the changed
+# nets unrouted, run t16's ECO stopped in every try on an SE pin without an
+# access point (DRT-1231), each time on a scan enable net of 33 to 80 pins
+# that the repair never touched, first on the same flop in every run, and the
+# retry then passed that pin. Those nets were ripped up for a violation nearby
+# without their pins' access having been computed; unrouted, they are routed
+# afresh from the start, as in the route stage
+set cleared [eco_unroute_fanout $block $::env(ECO_CLEAR_FANOUT)]
+utl::info FLW 851 "eco: wires of $cleared more nets of $::env(ECO_CLEAR_FANOUT) pins or more destroyed"
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 
 eco_detailed_route $block $::env(ECO_ROUTE_TRIES)

@@ -170,11 +170,11 @@ export ECO_REPAIR_MAX_ITERATIONS = 300
 # detailed-route tries of the ECO: each try after a DRT-1231 stop (a pin
 # without access point) destroys the named pins' nets' wires first; three
 # leave room for a second such stop after the first repair of run t8's kind.
-# Before the route, the wires of every net of the cells within ECO_CLEAR_UM
-# of a changed cell are destroyed as well: run t16's ECO stopped on such pins
-# in every try, each on the next flop of its list
+# Before the route, the wires of every net of ECO_CLEAR_FANOUT pins or more
+# are destroyed as well: run t16's ECO stopped on such pins of scan enable
+# nets (33 to 80 pins) in every try
 export ECO_ROUTE_TRIES = 3
-export ECO_CLEAR_UM = 0.3
+export ECO_CLEAR_FANOUT = 20
 
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries
