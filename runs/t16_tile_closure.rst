@@ -165,3 +165,54 @@ was started again after the sign-off run, repaired the same way (-28.3 ps
 and -57.1 ps in all on global-route parasitics, hold +7.3 ps) and was
 stopped in its incremental route to free the cores for a rehearsal of CI.
 No ECO database is kept.
+
+ECO on the extraction (run t16e)
+--------------------------------
+
+The ECO now times the nets that it leaves on t16's extraction and only the
+nets that it changes on their global route (03bb302). On global-route
+parasitics alone the repair had stayed on the sleep-to-in_ready port path
+(-28.2 ps there, +3.9 ps at sign-off) and saw the 61 failing endpoints at
+-74.9 ps in all, where the extraction has -331.3 ps.
+
+==========================================  =============  ===============
+Figure, ECO session                         before          after repair
+==========================================  =============  ===============
+setup at SS, global-route parasitics        -28.2 ps        n/a
+setup at SS, extracted (changed nets on     -13.2 ps,       -2.9 ps, one
+their global route)                         TNS -0.33 ns    endpoint
+hold at FF                                  +3.4 ps         +10.0 ps
+cells added / moved                                         270 / 9 (at most
+                                                            1.46 um)
+nets whose wires were destroyed                             598
+==========================================  =============  ===============
+
+The repair resized 30 cells and added 6 buffers for setup, 7 for slew, and
+240 hold buffers, most on scan-in pins, to the flow's 10 ps hold margin.
+The one endpoint left is ``u_tile_in/in_ready`` from ``sleep`` (+3.9 ps at
+t16's sign-off, which reads that port's budget from its own mean arrival).
+
+The incremental detailed route stopped with DRT-1231 on an SE pin without an
+access point in every try of four runs:
+
+=====  ==========  ======================================================
+Run    Commit      Outcome
+=====  ==========  ======================================================
+eco3   03bb302     tries 1 to 3 stopped on ``u_stamp/rows_columns[254]``
+                   SE (net15600, 49 pins), then on a pin of net15392 (80
+                   pins), then on ``u_tile_in/u_fifo/entries[0][111]`` SE;
+                   iteration 0 left 2,658 violations in try 2
+eco4   3902687     new cells padded two sites: stopped before the route,
+                   ``set_placement_padding`` takes no database instance
+                   (STA-0126)
+eco5   69c2fcf     padded: the first try stopped on the same SE pin
+eco6   5308089     the nets of every cell within 0.3 um of a changed cell
+                   unrouted too (5,105 more): the same SE pin again
+=====  ==========  ======================================================
+
+The SE pin has its access point in t16's database, its net is not among
+those that the repair changed, and the retry, which unroutes that net,
+passed it each time. The router rips such a net up for a violation nearby
+and then finds no access computed for its pins. The stage now unroutes every
+signal net of 20 pins or more before the route (1,163 nets, 42,833 pins on
+t16), so that they are routed from the start (run eco7).
