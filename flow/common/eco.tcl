@@ -259,13 +259,13 @@ puts $eco_report [report_slack_lines]
 close $eco_report
 
 set unrouted [eco_unroute_changed $block $nets_before]
-# every net of ECO_CLEAR_FANOUT pins or more as well: with only the changed
-# nets unrouted, run t16's ECO stopped in every try on an SE pin without an
-# access point (DRT-1231), each time on a scan enable net of 33 to 80 pins
-# that the repair never touched, first on the same flop in every run, and the
-# retry then passed that pin. Those nets were ripped up for a violation nearby
-# without their pins' access having been computed; unrouted, they are routed
-# afresh from the start, as in the route stage
+# every net of ECO_CLEAR_FANOUT pins or more as well. With only the changed
+# nets unrouted, run t16's ECO stopped in every try on a pin without an
+# access point (DRT-1231) of a net that the repair never touched, which the
+# router had ripped up for a violation nearby: first the SE pins of scan
+# enable nets of 33 to 80 pins, and with those unrouted, the SI pin of a
+# two-pin hold buffer net. Unrouted, a net is routed from the start with its
+# pins' access, as in the route stage
 set cleared [eco_unroute_fanout $block $::env(ECO_CLEAR_FANOUT)]
 utl::info FLW 851 "eco: wires of $cleared more nets of $::env(ECO_CLEAR_FANOUT) pins or more destroyed"
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"

@@ -170,11 +170,12 @@ export ECO_REPAIR_MAX_ITERATIONS = 300
 # detailed-route tries of the ECO: each try after a DRT-1231 stop (a pin
 # without access point) destroys the named pins' nets' wires first; three
 # leave room for a second such stop after the first repair of run t8's kind.
-# Before the route, the wires of every net of ECO_CLEAR_FANOUT pins or more
-# are destroyed as well: run t16's ECO stopped on such pins of scan enable
-# nets (33 to 80 pins) in every try
+# Before the route, the wires of every signal net of ECO_CLEAR_FANOUT pins or
+# more are destroyed as well, so every signal net at 2: run t16's ECO
+# stopped on such pins of untouched nets in every try, scan enable nets of 33
+# to 80 pins and, with those unrouted, a two-pin hold buffer net
 export ECO_ROUTE_TRIES = 3
-export ECO_CLEAR_FANOUT = 20
+export ECO_CLEAR_FANOUT = 2
 
 # views: Liberty at each corner in a session of its own; typical reads the
 # platform's TT libraries
