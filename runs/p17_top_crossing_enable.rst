@@ -92,4 +92,11 @@ What failed or was not checked
   reset chains' first registers at the columns.
 - 1,667 hold buffers, most on ``tri_data``: the 0 ps minimum input delay
   against the 5% derate on a latency of about 1 ns (see run p16).
-- The project's clock check (``make checks-top``) was not run on p17.
+- The project's clock check (``make checks-top`` on the global-route
+  database) reads a worst tile offset of 29.8 ps from the registers' mean of
+  1,020.7 ps and passes (limit 47.2 ps); it estimates the clock wires as the
+  tree stage does, where the flow's 47.9 ps reads the global route.
+- The detailed route (``scripts/top_flow.sh route``, four threads) was
+  stopped after 22 minutes in its first iteration at 16 GB: the tile's ECO
+  route beside it had reached 28 GB and the machine had 3.7 GB left. The
+  top has no detailed route, GDS or sign-off on the head's RTL.

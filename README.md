@@ -12,25 +12,27 @@ one stamp of 8 samples a cycle.
 
 ![rast_tile routed, run t16](runs/pictures/tile_final_t16.png)
 
-The design is **not signed off**. The tile of the frozen RTL (with the output
-stage change of 12cdf5b) is routed at the frozen outline with no violation in
-run t16, and its ECO and whole sign-off are recorded in
-runs/t16_tile_closure.rst. The top has its designed clock distribution (run
-p13) and a global route without overflow on a strengthened grid (run p14b),
-both first judged on run p12's placement, and is placed on the 144.72 um
-tile's outline with its tree built (runs p15, p16b); it is not routed in
-detail on the new tile, so the head's top has no sign-off run.
+The design is **not signed off**. The tile of the frozen RTL is routed at
+the frozen outline with no violation in run t16, whose whole sign-off ends
+SIGNOFF OPEN: 25 checks pass, among them rtl (every point proved), equiv,
+lvs, drc, gatesim, clocks, ir and goals; setup misses by 13.2 ps at SS on 61
+endpoints and 8 pins are 1.4 ps over the slew limit at FF. The ECO stage now
+repairs on the extraction and reaches -2.9 ps and +10.0 ps hold in its own
+session; its incremental route stopped on pins without an access point of
+nets that it never touched, so it now routes every signal net again (run
+t16e, runs/t16_tile_closure.rst).
 
-The tile's whole sign-off run on t16 ends SIGNOFF OPEN: 25 checks pass,
-among them rtl (every point proved), equiv, lvs, drc, gatesim, clocks, ir and
-goals; setup misses by 13.2 ps at SS on 61 endpoints and 8 pins are 1.4 ps
-over the slew limit at FF. Hold is met at every corner. The ECO stage that
-repairs these is not yet through (runs/t16_tile_closure.rst).
+The top registers each tile's clock enable at its gate's crossing (an RTL
+change whose reason is run p16's record). On the routed tile's views, run
+p17 builds the designed clock distribution and routes globally without
+overflow, with setup -128.3 ps at SS on two tri_data bits and the tile gate
+enables +130.4 ps (runs/p17_top_crossing_enable.rst). The top is not routed
+in detail, so the head's top has no sign-off run.
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 8292f1a with the run records and pending
+is given). This page describes main as of 7ec0cce with the run records and pending
 rows committed after it.
 
 | Target | Limit | Measured | Run | State |
@@ -46,12 +48,12 @@ rows committed after it.
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | -13.2 ps at sign-off, 61 of 23,421 endpoints (t11: -109.8 ps); placed +1.5 ps, -15.8 ps at global route | t16 | open |
 | hold slack, tile | >= 0 | +3.4 ps at FF, met at every corner in both modes at sign-off (t11: -27.2 ps) | t16 | met |
-| setup slack at SS, top | >= 0 | -60.6 ps after the tree's repair on p15's placement, TNS -0.08 ns; -127.3 ps at global route (p13: -144.6 and -301.6 ps on p12's placement) | p16b, p16bg | open |
-| hold at FF, top | >= 0 | +10.2 ps after the tree with 1,580 hold buffers (4,129 at the cap in p12); -7.8 ps at global route | p16b, p16bg | open |
-| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | 43.4 ps, port registers 33.2 ps (p13); tile offset 10.5 ps by the project's check, which passes | p13, p16b | met at the tree |
-| falling-edge hop into the tiles (DR-10) | margin > 0 | +232.2 ps at SS | p16b | met at the tree |
+| setup slack at SS, top | >= 0 | -37.8 ps after the tree's repair, TNS -0.07 ns; -128.3 ps at global route after its repair, TNS -0.90 ns (p16bg: -127.3 ps, TNS -16.0 ns, unrepaired) | p17, p17g | open |
+| hold at FF, top | >= 0 | +10.0 ps after the tree with 1,667 hold buffers; -25.6 ps at global route, not repaired there | p17, p17g | open |
+| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | 38.6 ps, port registers 38.6 ps; tile offset 8.1 ps after the tree, 47.9 ps at global route (the project's check: 29.8 ps) | p17, p17g | open at global route |
+| falling-edge hop into the tiles (DR-10) | margin > 0 | +180.0 ps at SS at global route | p17g | met before the route |
 | clock pin slew at TT, top | <= 60 ps | 41.9 ps | p13 | met at the tree |
-| top routing | no overflow | 0 at global route on p12's tree (979 in p12g); 41 on p16b's tree | p14b, p16bg | open |
+| top routing | no overflow | 0 at global route (41 in p16bg) | p17g | met at global route |
 | static IR drop | <= 3% a rail, summed | summed at the worst tile 1.48% VDD, 1.55% VSS; the top's own cells 3.32% VDD, 3.47% VSS at one channel corner | p14b | open (top's own) |
 | SLVT share | <= 28% | 19.3%, 16.0% after a test recovery; 0% top | t16, t16v, p15 | met |
 | RVT share | >= 30% | 18.2%, 32.0% after a test recovery (leakage at TT -14.7%); 55.7% top | t16, t16v, p16v | open until the recovered tile signs off |
@@ -63,7 +65,9 @@ rows committed after it.
   CI compares with the committed vectors.
 - Full RTL of both levels at full size. Function sign-off passes at both levels
   at 7b3d79e (run f7, a clean clone): tile mutants 28 of 30 and 19 of 20, top
-  26 of 30 and 16 of 20, coverage over 98% of branches at both.
+  26 of 30 and 16 of 20, coverage over 98% of branches at both; the top
+  again at 41ea1f3 with the enables registered at the crossings (run f8:
+  27 of 30 and 16 of 20).
 - The tile's rtl check: the output stage stores only the coverage word's live
   bits (12cdf5b), and the check on the synthesized netlist proves every point
   (run t16s); the cause is in runs/r1_rtl_check.rst.
@@ -80,9 +84,16 @@ rows committed after it.
   leaves (run p13); channel hops moved over the tiles, an M6 strap pair on
   every crossing and M6 at 10.8 um (run p14b); the summed IR drop script
   (`make top-ir`).
-- Top clock leads for the tile gates' enable registers and the tile chains'
-  first lock-up latches (TOP_CLOCK_LEADS), and the project's clock check
-  reading the tree as the flow estimates it (run p16b).
+- Top clock leads for the broadcast's last stages and the tile chains' first
+  lock-up latches (TOP_CLOCK_LEADS), and the project's clock check reading
+  the tree as the flow estimates it (run p16b). The tile clock enables are
+  registered at their gates' crossings (41ea1f3), which took the enable
+  paths from -103.2 and -46.7 ps to +14.9 and +130.4 ps at global route
+  (runs p16bg, p17g).
+- Leakage recovery as a flow stage after the ECO at both levels (variant
+  rec), with the leakage and Vt page (doc/leakage.rst) written by a
+  committed script; hand-off views (`make handoff`) with a reading check of
+  each view; ECO stages at both levels.
 - Own checks, each seen to fail on a bad input: scan flush, four-state reset
   check, layout checks (Vt mix, utilization, pins, clock tree), the summed IR
   drop, the leakage recovery's refusal, flat timing.
@@ -98,29 +109,26 @@ Each failing sign-off item stands in signoff/pending.
 
 - Tile: setup -13.2 ps at SS on 61 endpoints (the descent's stage 2 and the
   setup unit's multiplier schedule) and 8 pins over the slew limit by up to
-  1.4 ps at FF (run t16); the ECO stage's run on t16 is not through. Its
-  repair reads the global-route estimate, which ranks the worst paths
-  differently from the extraction (the sleep-to-in_ready port path -28.3
-  against -2.6 ps). The tree's subtrees still spread the tile's registers over
-  88.5 ps after the gate balance; balancing the free leaves as well is the
-  next change.
-- The tile's views of the final layout and the top on them: the views of
-  t16's tree (placement parasitics) are what the top's runs p15 and p16 read.
-- Top, not yet on the new tile: the designed clock distribution, the routing
-  and the grid work were judged on run p12's placement; run p15 placed the
-  head's top on the 144.72 um tile's views from its tree, with placement
-  parasitics. No route, GDS or sign-off of the head's top.
-- Top timing: -60.6 ps after the tree's repair and -127.3 ps at global route
-  (run p16b). The tile clock gates' enables lack about 100 ps at global route
-  over the two cycles from u_queue, which no clock lead supplies: a register
-  stage at each crossing (an RTL change, with the bind sequence's settle
-  count) is proposed. 1,534 of the 1,580 hold buffers sit on tri_data inputs;
-  41 overflow at global route on the new tree.
+  1.4 ps at FF (run t16). The ECO on the extraction (run t16e) is routed
+  again in full because the incremental route stopped on untouched nets; its
+  sign-off is the next step. The tree's subtrees spread the tile's registers
+  over 88.5 ps after the gate balance; balancing the free leaves as well is
+  the next change to the tree.
+- Top timing at global route (run p17g): two tri_data bits into u_ingress
+  (-128.3 ps), rst_n's bound through the test bypass to the column reset
+  chains (-95.6 ps), cov1_credit (-66.3 ps) and hold at FF (-25.6 ps). 1,667
+  hold buffers, most on tri_data inputs, whose 0 ps minimum input delay
+  meets a 5% derate on about 1 ns of clock latency.
+- Top clock at global route: the clock routes to tile rows 0 and 3
+  lengthened, so rows 1 and 2 came 40 to 48 ps early against the top's
+  registers (8.1 ps after the tree).
+- Top detailed route, GDS and sign-off on the new tile: p17's route was
+  stopped for the machine's memory beside the tile's ECO (the tile's route
+  takes 30 GB and the top's 16 GB).
 - Top IR drop: the top's own cells at 3.32% VDD and 3.47% VSS at one channel
   corner of crossing 1.
 - Top gatesim: the check that stopped it at 0 ns is now armed after a whole
-  reset (7f03028), not yet rerun; top detailed routing on the new grid not
-  run.
+  reset (7f03028), not yet rerun on a layout.
 - Leakage recovery runs after the ECO at both levels and was tested on
   t16's routed tile (run t16v, runs/t16v_vt_recovery.rst). No recovered
   layout is signed off yet. Flat timing and the scan flush of the final
