@@ -48,6 +48,8 @@ t15    rast_tile   0e5e0cb     detail place     n/r        n/r            n/r   
 t16    rast_tile   1e31f5c     sign-off (open)  -13.2      -0.33          +3.4 FF    none      0        92,869 logic routed /
                                                                                                         87,122 synthesized;
                                                                                                         -15.8 ps at global route
+t16e   rast_tile   e0a0d09     ECO, sign-off    -8.9       -0.022         +6.1 FF    none      0        270 cells added; every
+                               timing                                                                   signal net routed again
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized

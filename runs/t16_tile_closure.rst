@@ -213,6 +213,38 @@ eco6   5308089     the nets of every cell within 0.3 um of a changed cell
 The SE pin has its access point in t16's database, its net is not among
 those that the repair changed, and the retry, which unroutes that net,
 passed it each time. The router rips such a net up for a violation nearby
-and then finds no access computed for its pins. The stage now unroutes every
-signal net of 20 pins or more before the route (1,163 nets, 42,833 pins on
-t16), so that they are routed from the start (run eco7).
+and then finds no access computed for its pins. Run eco7 (7ec0cce) unrouted
+every signal net of 20 pins or more as well (1,139 more nets): iterations 0
+and 1 passed (20,954 and 2,466 violations) and iteration 2 stopped on the SI
+pin of an untouched two-pin hold buffer net (``hold16670`` into
+``u_stamp/pair_sum[216]``). Run eco8 (e0a0d09) unroutes every
+signal net, clock nets kept, and routes them from the start on the
+incremental global route: 34,185, 4,305, 3,201, 141, 6 and 0 violations in
+six iterations, about 75 minutes on eight threads and 30 GB.
+
+Sign-off timing of variant eco (``signoff run ... -D flow_variant=eco
+--only timing``, run t16e):
+
+==============================  ====================  ====================
+Figure                          t16                   t16e
+==============================  ====================  ====================
+setup at SS, func               -13.2 ps, 61          -8.9 ps, 3 endpoints,
+                                endpoints, -0.33 ns   -0.022 ns
+hold at FF                      +3.4 ps               +6.1 ps
+hold at SS                      n/r                   +25.3 ps
+setup in shift at SS            met                   +4,537 ps
+electrical                      8 pins over the slew  passes (13 of 14
+                                limit at FF           items, the 14th the
+                                                      stale pending row)
+parasitics, corners             pass                  pass
+==============================  ====================  ====================
+
+The three failing endpoints are ``u_setup/res[262]``, ``res[273]`` and
+``res[274]`` from ``u_setup/step_held``; the repair had left that path above
+its 5 ps margin on t16's extraction, and the full reroute moved it by about
+14 ps. The ECO's setup margin of 5 ps was set for an incremental route, in
+which the unchanged nets keep their wires; with every signal net routed
+again, a second round (or a larger margin) is needed. The whole sign-off of
+variant eco with ``--record`` was not run; clocks, sdc, constrained and
+exceptions of the timing group are in the run's folder but were not read
+before this record.

@@ -10,17 +10,16 @@ Each tile applies its lens-matched w' term, builds the three edges as exact
 homogeneous cross products, descends from the view to 16x16 regions, and tests
 one stamp of 8 samples a cycle.
 
-![rast_tile routed, run t16](runs/pictures/tile_final_t16.png)
+![rast_tile after the ECO, run t16e](runs/pictures/tile_final_t16e.png)
 
 The design is **not signed off**. The tile of the frozen RTL is routed at
 the frozen outline with no violation in run t16, whose whole sign-off ends
 SIGNOFF OPEN: 25 checks pass, among them rtl (every point proved), equiv,
-lvs, drc, gatesim, clocks, ir and goals; setup misses by 13.2 ps at SS on 61
-endpoints and 8 pins are 1.4 ps over the slew limit at FF. The ECO stage now
-repairs on the extraction and reaches -2.9 ps and +10.0 ps hold in its own
-session; its incremental route stopped on pins without an access point of
-nets that it never touched, so it now routes every signal net again (run
-t16e, runs/t16_tile_closure.rst).
+lvs, drc, gatesim, clocks, ir and goals. The ECO stage now repairs on the
+extraction and routes every signal net again, since its incremental route
+stopped on untouched nets (run t16e): at sign-off timing setup misses by
+8.9 ps at SS on 3 endpoints (t16: 13.2 ps on 61), hold is +6.1 ps at FF and
+the slew limit is met (runs/t16_tile_closure.rst).
 
 The top registers each tile's clock enable at its gate's crossing (an RTL
 change whose reason is run p16's record). On the routed tile's views, run
@@ -32,7 +31,7 @@ in detail, so the head's top has no sign-off run.
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 7ec0cce with the run records and pending
+is given). This page describes main as of e0a0d09 with the run records and pending
 rows committed after it.
 
 | Target | Limit | Measured | Run | State |
@@ -46,8 +45,8 @@ rows committed after it.
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
 | tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 87,122 synthesized | t16 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
-| setup slack at SS, tile | >= 0 | -13.2 ps at sign-off, 61 of 23,421 endpoints (t11: -109.8 ps); placed +1.5 ps, -15.8 ps at global route | t16 | open |
-| hold slack, tile | >= 0 | +3.4 ps at FF, met at every corner in both modes at sign-off (t11: -27.2 ps) | t16 | met |
+| setup slack at SS, tile | >= 0 | -8.9 ps at sign-off timing, 3 of 23,421 endpoints, -0.022 ns (t16: -13.2 ps on 61) | t16e | open |
+| hold slack, tile | >= 0 | +6.1 ps at FF, +25.3 ps at SS, both modes, at sign-off timing (t16: +3.4 ps) | t16e | met |
 | setup slack at SS, top | >= 0 | -37.8 ps after the tree's repair, TNS -0.07 ns; -128.3 ps at global route after its repair, TNS -0.90 ns (p16bg: -127.3 ps, TNS -16.0 ns, unrepaired) | p17, p17g | open |
 | hold at FF, top | >= 0 | +10.0 ps after the tree with 1,667 hold buffers; -25.6 ps at global route, not repaired there | p17, p17g | open |
 | top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | 38.6 ps, port registers 38.6 ps; tile offset 8.1 ps after the tree, 47.9 ps at global route (the project's check: 29.8 ps) | p17, p17g | open at global route |
@@ -107,13 +106,13 @@ rows committed after it.
 
 Each failing sign-off item stands in signoff/pending.
 
-- Tile: setup -13.2 ps at SS on 61 endpoints (the descent's stage 2 and the
-  setup unit's multiplier schedule) and 8 pins over the slew limit by up to
-  1.4 ps at FF (run t16). The ECO on the extraction (run t16e) is routed
-  again in full because the incremental route stopped on untouched nets; its
-  sign-off is the next step. The tree's subtrees spread the tile's registers
-  over 88.5 ps after the gate balance; balancing the free leaves as well is
-  the next change to the tree.
+- Tile: setup -8.9 ps at SS on 3 endpoints (``u_setup/step_held`` into the
+  multiplier schedule's result, run t16e), which the ECO's full reroute
+  moved about 14 ps past its 5 ps margin; a second round is due. The whole
+  sign-off of the ECO's layout with `--record` and its Vt recovery are not
+  run. The tree's subtrees spread the tile's registers over 88.5 ps after the
+  gate balance; balancing the free leaves as well is the next change to the
+  tree.
 - Top timing at global route (run p17g): two tri_data bits into u_ingress
   (-128.3 ps), rst_n's bound through the test bypass to the column reset
   chains (-95.6 ps), cov1_credit (-66.3 ps) and hold at FF (-25.6 ps). 1,667
