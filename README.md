@@ -106,7 +106,7 @@ rows committed after it.
 
 Each failing sign-off item stands in signoff/pending.
 
-- Tile: setup -8.9 ps at SS on 3 endpoints (``u_setup/step_held`` into the
+- Tile: setup -8.9 ps at SS on 3 endpoints (`u_setup/step_held` into the
   multiplier schedule's result, run t16e), which the ECO's full reroute
   moved about 14 ps past its 5 ps margin; a second round is due. The whole
   sign-off of the ECO's layout with `--record` and its Vt recovery are not
