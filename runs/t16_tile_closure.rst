@@ -244,7 +244,10 @@ The three failing endpoints are ``u_setup/res[262]``, ``res[273]`` and
 its 5 ps margin on t16's extraction, and the full reroute moved it by about
 14 ps. The ECO's setup margin of 5 ps was set for an incremental route, in
 which the unchanged nets keep their wires; with every signal net routed
-again, a second round (or a larger margin) is needed. The whole sign-off of
-variant eco with ``--record`` was not run; clocks, sdc, constrained and
-exceptions of the timing group are in the run's folder but were not read
-before this record.
+again, a second round (or a larger margin) is needed. In the same run
+clocks (10 of 10), sdc (20 of 20), constrained (19 of 19) and exceptions
+(3 of 3) pass; the verdict is FAIL only through the pending row for
+electrical, which no longer matched a failure and is removed. The whole
+sign-off of variant eco with ``--record`` was not run. The views of variant
+eco were written (``tile_flow.sh views``, TILE_FINAL_VARIANT=eco) and are
+not yet read by a top run.
