@@ -22,7 +22,14 @@ are redone for the variant. Registers, clock gates and every cell with a pin
 on a clock net keep their flavour (design review DR-11). Port-facing
 registers are therefore never swapped.
 
-The swaps are taken in batches, most setup slack first. After each batch the
+Before the recovery, every endpoint under the setup margin gets the logic
+cells of its worst path one flavour faster (RVT to LVT, LVT to SLVT), in up to
+six rounds, with SLVT held under its cap of 28%. The same keep rule for hold
+applies, and the recovery then keeps the slack that this gave. On the tile's
+ECO database, 60 such swaps took setup at SS from -8.9 ps to +1.0 ps
+(run t16r).
+
+The recovery's swaps are taken in batches, most setup slack first. After each batch the
 SPEF is read again at both corners and every endpoint is checked. A swap is
 kept only while every endpoint stays at or above the lower of its slack on
 entry and the margin, for setup and for hold, at SS and at FF. Recovery

@@ -12,7 +12,9 @@
 # or above the lower of its slack on entry and the setup margin, and hold
 # slack at or above the lower of its slack on entry and the hold margin.
 # Recovery stops when RVT reaches the floor plus its margin, or when no cell
-# can move. Timing is then updated in full at both corners, and the database
+# can move. Before it, endpoints under the setup margin get the cells of their
+# worst paths one flavour faster, under the same keep rule for hold and the
+# SLVT cap, and the recovery then keeps the slack that this gave. Timing is then updated in full at both corners, and the database
 # is written only if neither corner got worse than it was on entry.
 #
 # Environment:
@@ -64,6 +66,11 @@ set ::vtr_rvt_floor_pct 30.0
 # RVT margin, points: later stages add LVT cells (repair and hold buffers
 # after routing) that dilute the share; 2 points is 1,850 cells on the tile.
 set ::vtr_rvt_margin_pct [vtr_setting VT_RECOVER_RVT_MARGIN_PCT 2.0]
+# SLVT cap, percent of logic cells: the requirements' Vt mix. The speed-up
+# takes no cell to SLVT at or above it.
+set ::vtr_slvt_cap_pct 28.0
+# speed-up rounds at most; each swaps the worst paths' cells one flavour
+set ::vtr_speed_rounds 6
 # Cells a batch: each batch costs at least one new parasitics estimate and a
 # full update at two corners, about 40 s on the tile (run t3v).
 set ::vtr_batch_size 4000
@@ -283,26 +290,37 @@ proc vtr_clock_insts { block } {
   return $insts
 }
 
-proc vtr_slower_flavour { flavour } {
-  return [dict get {SL L L R R {}} $flavour]
-}
-
-# the master one flavour slower, or NULL when it is not loaded at both
-# corners; looked up once a master
-proc vtr_slower_master { master } {
-  set name [$master getName]
-  if { ![info exists ::vtr_next_master($name)] } {
-    set ::vtr_next_master($name) [vtr_find_slower_master $name]
+proc vtr_next_flavour { flavour direction } {
+  if { $direction eq "slower" } {
+    return [dict get {SL L L R R {}} $flavour]
   }
-  return $::vtr_next_master($name)
+  return [dict get {R L L SL SL {}} $flavour]
 }
 
-proc vtr_find_slower_master { name } {
+# the master one flavour slower (or faster), or NULL when it is not loaded at
+# both corners; looked up once a master
+proc vtr_slower_master { master } {
+  return [vtr_next_master $master slower]
+}
+
+proc vtr_faster_master { master } {
+  return [vtr_next_master $master faster]
+}
+
+proc vtr_next_master { master direction } {
+  set name [$master getName]
+  if { ![info exists ::vtr_next_master($direction,$name)] } {
+    set ::vtr_next_master($direction,$name) [vtr_find_next_master $name $direction]
+  }
+  return $::vtr_next_master($direction,$name)
+}
+
+proc vtr_find_next_master { name direction } {
   set flavour [vt_flavour $name]
-  if { $flavour eq "" || [vtr_slower_flavour $flavour] eq "" } {
+  if { $flavour eq "" || [vtr_next_flavour $flavour $direction] eq "" } {
     return NULL
   }
-  regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_[vtr_slower_flavour $flavour] target
+  regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_[vtr_next_flavour $flavour $direction] target
   set target_master [[ord::get_db] findMaster $target]
   set lib_cells [get_lib_cells -quiet */$target]
   if { $target_master eq "NULL" || [llength $lib_cells] < 2 } {
@@ -553,6 +571,101 @@ proc vtr_recover { block cells entry log } {
   return reached
 }
 
+# ---------------------------------------------------------------- speed-up
+
+# endpoints under the setup margin, worst first
+proc vtr_short_endpoints { } {
+  set rows {}
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if { $slack < $::vtr_setup_margin } {
+      lappend rows [list $pin $slack]
+    }
+  }
+  return [lsort -real -index 1 $rows]
+}
+
+# movable cells on the worst setup path into an endpoint
+proc vtr_path_cells { pin cells } {
+  set names {}
+  set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+  if { $path eq "" } {
+    return $names
+  }
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if { [get_property $point_pin is_port] } {
+      continue
+    }
+    set name [[sta::sta_to_db_inst [$point_pin instance]] getName]
+    if { [dict exists $cells $name] && $name ni $names } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# one round: every movable cell on the short endpoints' worst paths one
+# flavour faster, SLVT up to its cap, swaps undone where hold regresses
+proc vtr_speed_round { block cells blocked_var } {
+  upvar 1 $blocked_var blocked
+  set short [vtr_short_endpoints]
+  if { [llength $short] == 0 } {
+    return {}
+  }
+  set slvt_room [expr { int(floor($::vtr_slvt_cap_pct / 100.0 * [vtr_logic_cells $block])) \
+    - [dict get [vt_mix $block] SL] }]
+  set batch {}
+  set taken [dict create]
+  foreach row $short {
+    lassign $row pin slack
+    foreach name [vtr_path_cells $pin $cells] {
+      if { [dict exists $taken $name] || [dict exists $blocked $name] } {
+        continue
+      }
+      set inst [lindex [dict get $cells $name] 0]
+      set next [vtr_faster_master [$inst getMaster]]
+      if { $next eq "NULL" } {
+        continue
+      }
+      if { [vt_flavour [$next getName]] eq "SL" } {
+        if { $slvt_room <= 0 } {
+          continue
+        }
+        incr slvt_room -1
+      }
+      dict set taken $name 1
+      lappend batch [list $name $inst $slack $next]
+    }
+  }
+  if { [llength $batch] == 0 } {
+    return [list [llength $short] 0 0 0]
+  }
+  set entry [vtr_endpoint_slacks]
+  set applied [vtr_apply $batch]
+  vtr_refresh
+  lassign [vtr_settle $applied $entry blocked] kept undone
+  return [list [llength $short] [llength $applied] [llength $kept] $undone]
+}
+
+proc vtr_speed_up { block cells log } {
+  set blocked [dict create]
+  for { set round 1 } { $round <= $::vtr_speed_rounds } { incr round } {
+    set result [vtr_speed_round $block $cells blocked]
+    if { [llength $result] == 0 } {
+      puts $log "speed-up round $round: no endpoint under the setup margin"
+      return
+    }
+    lassign $result short tried kept undone
+    puts $log [format "speed-up round %d: %d endpoints under the setup margin, %d swaps tried, %d kept, %d undone for endpoints; WNS %.1f ps" \
+      $round $short $tried $kept $undone [worst_slack -corner slow -max]]
+    flush $log
+    if { $kept == 0 } {
+      return
+    }
+  }
+}
+
 # ---------------------------------------------------------------- report
 
 proc vtr_put_mix { log label block } {
@@ -639,6 +752,8 @@ proc vtr_main { } {
   flush $log
 
   puts $log "section recovery"
+  vtr_speed_up $block $cells $log
+  set entry [vtr_endpoint_slacks]
   set outcome [vtr_recover $block $cells $entry $log]
 
   puts $log "section exit"
