@@ -87,16 +87,16 @@ Leakage is the kit's state-dependent leakage at the timer's default
 activity. A tile partition is a unit, the cells outside the units counted
 apart. The block is the sum of 16 tiles and the top's own cells.
 
-The figures below are not yet those of a signed-off layout. The tile's are
-from run t16v, a test recovery of run t16's routed ``base`` database (setup
--13.2 ps at SS on entry, -12.5 ps after). The top's are from run p16v, on run
+The tile's figures are from run t16r, the recovery of the ECO database
+(variant ``eco``, run t16e), whose layout is signed off (SIGNOFF PASS, setup
++6.1 ps at SS, hold +6.1 ps at FF). The top's are from run p16v, on run
 p16b's tree database with the placement estimate, where no cell moved
 because RVT already stood at 55.7%. The block's rows combine the two. The
 release run will replace them.
 
 The requirements' targets are held for the tile and the top as wholes. Two
 of the tile's units stay under 30% RVT after the recovery (``u_region`` at
-17.0% with 42.9% SLVT, ``u_setup`` at 24.9%), since their cells have the
+16.9% with 42.4% SLVT, ``u_setup`` at 24.9%), since their cells have the
 least setup slack.
 
 .. include:: leakage_table.rst

@@ -50,6 +50,9 @@ t16    rast_tile   1e31f5c     sign-off (open)  -13.2      -0.33          +3.4 F
                                                                                                         -15.8 ps at global route
 t16e   rast_tile   e0a0d09     ECO, sign-off    -8.9       -0.022         +6.1 FF    none      0        270 cells added; every
                                timing                                                                   signal net routed again
+t16r   rast_tile   a693bf3     Vt speed-up and  +6.1       0              +6.1 FF    none      0        SIGNOFF PASS; 60 cells
+                               recovery, whole                                                          faster, 12,683 to RVT:
+                               sign-off (PASS)                                                          RVT 32.0%, SLVT 15.8%
 x1     rast_tile   399f317+    detail place     -752.3     -535.6         +20.7 FF   n/a       n/a      78,122 synthesized
                                                                                                         (flat)
 x2     rast_tile   399f317+    detail place     -670.9     -465.2         +20.9 FF   n/a       n/a      82,332 synthesized

@@ -251,3 +251,71 @@ electrical, which no longer matched a failure and is removed. The whole
 sign-off of variant eco with ``--record`` was not run. The views of variant
 eco were written (``tile_flow.sh views``, TILE_FINAL_VARIANT=eco) and are
 not yet read by a top run.
+
+Speed-up and recovery (run t16r)
+--------------------------------
+
+The recovery stage (variant ``rec``, a693bf3) first takes the logic cells on
+the worst path of every endpoint under its 6 ps setup margin one flavour
+faster, then moves cells toward RVT. It reads the ECO's SPEF as sign-off
+reads the layout, and its entry figures equalled t16e's sign-off timing
+(-8.9 ps on 3 endpoints). No cell moves and no wire changes, so the ECO's
+routing stands.
+
+.. code-block:: text
+
+   speed-up round 1: 10 endpoints under the setup margin, 60 swaps tried, 60 kept, 0 undone for endpoints; WNS 1.0 ps
+   speed-up round 2: 1 endpoints under the setup margin, 0 swaps tried, 0 kept, 0 undone for endpoints; WNS 1.0 ps
+   round 4: 4000 swaps tried, 4000 kept, 0 under the setup margin, 0 undone for endpoints; RVT 29805 of target 29805
+   exit: setup at slow WNS 1.0 ps TNS 0.0 ps (0 failing endpoints); hold at fast WHS 6.1 ps THS 0.0 ps (0 failing endpoints); hold at slow WHS 28.7 ps
+   exit: 93139 logic cells, RVT 29805 (32.00%), LVT 48616 (52.20%), SLVT 14718 (15.80%), other 0
+
+The endpoint left at +1.0 ps in the flow's timing is ``u_tile_in/in_ready``
+from the port ``sleep``, whose path cells are all SLVT already. The stage
+took 25 minutes on four threads.
+
+``signoff run signoff/rast_tile.toml -D flow_variant=rec --record`` (four
+cores, 27 minutes) gave SIGNOFF PASS: 26 checks pass, and lock, frozen,
+macros, antenna, rebuilt, levels, faults and record have nothing to judge.
+The run was made from a worktree without the locked limits beside it, so
+``--only lock`` was run again from the main checkout, where it passes (2 of
+2).
+
+==============================  ==========  ==========  ==========
+Figure                          t16         t16e        t16r
+==============================  ==========  ==========  ==========
+setup at SS, func               -13.2 ps    -8.9 ps     +6.1 ps
+hold at FF                      +3.4 ps     +6.1 ps     +6.1 ps
+hold at SS                      n/r         +25.3 ps    +28.7 ps
+electrical                      open        passes      passes
+RVT / LVT / SLVT (% of cells)   18.2 / 62.5 18.4 / 62.3 32.0 / 52.2
+                                / 19.3      / 19.3      / 15.8
+leakage at TT                   222.1 uW    222.4 uW    188.7 uW
+power (sign-off workload)       11.07 mW    n/r         10.98 mW
+utilization                     n/r         n/r         63.4%
+clock skew / port skew          n/r         n/r         75.6 / 32.0 ps
+IR drop                         n/r         n/r         0.21%
+==============================  ==========  ==========  ==========
+
+The five worst setup paths at SS in func mode and hold paths at FF, as
+sign-off reports them (``setup.rpt`` and ``hold.rpt`` list five each):
+
+.. code-block:: text
+
+   setup  u_region/row_copy[6]              -> u_region/node_rows[503]           +6.1 ps
+   setup  u_setup/edge_a[0][99]             -> u_region/node_column3[170]        +6.3 ps
+   setup  u_region/slot_copy[4]             -> u_region/node_rows[488]           +6.8 ps
+   setup  u_setup/back_cfg[61]              -> u_setup/res[596]                  +7.2 ps
+   setup  u_region/slot_copy[4]             -> u_region/node_rows[487]           +7.4 ps
+   hold   u_stamp/rows[188]                 -> u_stamp/pair_sum[188]             +6.1 ps
+   hold   u_stamp/row_sum[165]              -> u_stamp/stamp_n[2]                +8.1 ps
+   hold   u_tile_in/u_fifo/entries[1][66]   -> u_tile_in/u_fifo/entries[6][73]   +8.7 ps
+   hold   u_stamp/rows_columns[227]         -> u_stamp/pair_sum[317]             +8.9 ps
+   hold   u_tile_in/u_fifo/entries[0][174]  -> u_tile_in/in_beat_q[174]          +9.1 ps
+
+The project's own checks on variant ``rec`` (``make checks-tile``) pass 4 of
+4, the RVT floor met at 32.0%: SLVT 15.8%, utilization 63.4%, 322 signal
+pins on their edges, register latency 405.6 to 481.9 ps. The scan flush of
+the final netlist (``make scan-flush``) passes. The views of ``rec`` at SS,
+TT and FF are written, each in a session of its own, and no top run has read
+them yet. The final layout is ``runs/pictures/tile_final_t16r.png``.

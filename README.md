@@ -10,16 +10,15 @@ Each tile applies its lens-matched w' term, builds the three edges as exact
 homogeneous cross products, descends from the view to 16x16 regions, and tests
 one stamp of 8 samples a cycle.
 
-![rast_tile after the ECO, run t16e](runs/pictures/tile_final_t16e.png)
+![rast_tile signed off, run t16r](runs/pictures/tile_final_t16r.png)
 
-The design is **not signed off**. The tile of the frozen RTL is routed at
-the frozen outline with no violation in run t16, whose whole sign-off ends
-SIGNOFF OPEN: 25 checks pass, among them rtl (every point proved), equiv,
-lvs, drc, gatesim, clocks, ir and goals. The ECO stage now repairs on the
-extraction and routes every signal net again, since its incremental route
-stopped on untouched nets (run t16e): at sign-off timing setup misses by
-8.9 ps at SS on 3 endpoints (t16: 13.2 ps on 61), hold is +6.1 ps at FF and
-the slew limit is met (runs/t16_tile_closure.rst).
+The design is **not signed off**: the tile is, the top is not. The tile of
+the frozen RTL, routed at the frozen outline (run t16), repaired by the ECO
+stage on its extraction (run t16e) and taken through the Vt stage (run t16r:
+the worst paths' cells one flavour faster, then leakage recovery to 32% RVT),
+gives SIGNOFF PASS at a693bf3: setup +6.1 ps at SS, hold +6.1 ps at FF, all
+26 applicable checks passing (runs/t16_tile_closure.rst). Its own checks and
+the scan flush pass on the same layout.
 
 The top registers each tile's clock enable at its gate's crossing (an RTL
 change whose reason is run p16's record). On the routed tile's views, run
@@ -31,7 +30,7 @@ in detail, so the head's top has no sign-off run.
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of e0a0d09 with the run records and pending
+is given). This page describes main as of a693bf3 with the run records and pending
 rows committed after it.
 
 | Target | Limit | Measured | Run | State |
@@ -45,8 +44,8 @@ rows committed after it.
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
 | tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 87,122 synthesized | t16 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
-| setup slack at SS, tile | >= 0 | -8.9 ps at sign-off timing, 3 of 23,421 endpoints, -0.022 ns (t16: -13.2 ps on 61) | t16e | open |
-| hold slack, tile | >= 0 | +6.1 ps at FF, +25.3 ps at SS, both modes, at sign-off timing (t16: +3.4 ps) | t16e | met |
+| setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
+| hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
 | setup slack at SS, top | >= 0 | -37.8 ps after the tree's repair, TNS -0.07 ns; -128.3 ps at global route after its repair, TNS -0.90 ns (p16bg: -127.3 ps, TNS -16.0 ns, unrepaired) | p17, p17g | open |
 | hold at FF, top | >= 0 | +10.0 ps after the tree with 1,667 hold buffers; -25.6 ps at global route, not repaired there | p17, p17g | open |
 | top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | 38.6 ps, port registers 38.6 ps; tile offset 8.1 ps after the tree, 47.9 ps at global route (the project's check: 29.8 ps) | p17, p17g | open at global route |
@@ -54,8 +53,8 @@ rows committed after it.
 | clock pin slew at TT, top | <= 60 ps | 41.9 ps | p13 | met at the tree |
 | top routing | no overflow | 0 at global route (41 in p16bg) | p17g | met at global route |
 | static IR drop | <= 3% a rail, summed | summed at the worst tile 1.48% VDD, 1.55% VSS; the top's own cells 3.32% VDD, 3.47% VSS at one channel corner | p14b | open (top's own) |
-| SLVT share | <= 28% | 19.3%, 16.0% after a test recovery; 0% top | t16, t16v, p15 | met |
-| RVT share | >= 30% | 18.2%, 32.0% after a test recovery (leakage at TT -14.7%); 55.7% top | t16, t16v, p16v | open until the recovered tile signs off |
+| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top | t16r, p15 | met |
+| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 55.7% top | t16r, p16v | met in the tile; top not routed |
 
 ## What is closed
 
@@ -106,13 +105,10 @@ rows committed after it.
 
 Each failing sign-off item stands in signoff/pending.
 
-- Tile: setup -8.9 ps at SS on 3 endpoints (`u_setup/step_held` into the
-  multiplier schedule's result, run t16e), which the ECO's full reroute
-  moved about 14 ps past its 5 ps margin; a second round is due. The whole
-  sign-off of the ECO's layout with `--record` and its Vt recovery are not
-  run. The tree's subtrees spread the tile's registers over 88.5 ps after the
-  gate balance; balancing the free leaves as well is the next change to the
-  tree.
+- Tile: the tree's subtrees spread the tile's registers over 88.5 ps after
+  the gate balance (75.6 ps clock skew at sign-off, t16r); balancing the free
+  leaves as well is the next change to the tree. A whole rebuild of the
+  tile from a clean checkout (`make signoff`) has not been run on this commit.
 - Top timing at global route (run p17g): two tri_data bits into u_ingress
   (-128.3 ps), rst_n's bound through the test bypass to the column reset
   chains (-95.6 ps), cov1_credit (-66.3 ps) and hold at FF (-25.6 ps). 1,667
@@ -128,10 +124,8 @@ Each failing sign-off item stands in signoff/pending.
   corner of crossing 1.
 - Top gatesim: the check that stopped it at 0 ns is now armed after a whole
   reset (7f03028), not yet rerun on a layout.
-- Leakage recovery runs after the ECO at both levels and was tested on
-  t16's routed tile (run t16v, runs/t16v_vt_recovery.rst). No recovered
-  layout is signed off yet. Flat timing and the scan flush of the final
-  layouts of both levels are open.
+- Leakage recovery of the top and flat timing across the hierarchy wait for
+  a routed top. The tile's recovered layout is signed off (run t16r).
 - Hand-off views: `make handoff` writes them from the final layouts and reads
   each one as its user would (doc/integration.rst). On a copy of p16bg's
   global route (runs h1 and h2, estimated wires) the port timing of the
