@@ -100,3 +100,55 @@ What failed or was not checked
   stopped after 22 minutes in its first iteration at 16 GB: the tile's ECO
   route beside it had reached 28 GB and the machine had 3.7 GB left. The
   top has no detailed route, GDS or sign-off on the head's RTL.
+
+Clock forks kept in place (run p17h)
+------------------------------------
+
+The late outer rows were traced at their branches. The clock paths to
+``u_tile_r0c0`` and ``u_tile_r1c0`` agree to 0.1 ps after the tree
+(1,534.9 ps at their pins) and part at global route (1,573.5 against
+1,530.5 ps), all of it behind ``tile_branch_y_0_2``, the ladder's fork
+between crossings 0 and 1. The tree put that buffer at the fork's midpoint
+in the vertical channel (316.5, 273.0 um). At global route it stood at
+(316.7, 349.7 um), beside the fork's own driver, so that crossing 0 hung on
+a 155 um wire on M5 while crossing 1 was 1.6 um away:
+
+.. code-block:: text
+
+   net tile_branch_y_0_2_y   driver (316.7, 349.7)   loads (316.7, 351.3) and (316.4, 195.8)
+                              tree (estimate)   global route
+   tile_branch_y_0_2/Y            42.0 ps          23.1 ps
+   tile_branch_y_0_0_1/Y          36.1 ps          65.5 ps
+
+The step that moves the column hop buffers to their drivers' crossings
+before global routing (flow/top/grt_pre.tcl) took the four forks
+(``tile_branch_y_0_2``, ``tile_branch_y_1_2`` and their ``clock_grid``
+twins of the top's registers) for hop buffers, since their drivers and loads
+lie in the stages' groups. It now passes over buffers on clock nets, and
+every clock cell but the registers is held (FIRM) through the padded
+legalization that follows (the first try, which held them without the
+first change, stopped on DPL-0033: each fork overlapped its driver).
+
+Run p17h repeated p17's global route (7ceeb32 with that change, four
+threads, no repair after the route):
+
+=================================  ===========  ============================
+Figure                             p17g         p17h
+=================================  ===========  ============================
+worst tile offset (flow)           47.9 ps      20.0 ps
+tile registers against top mean    -47.9 to     -20.0 to +1.1 ps
+                                   +17.4 ps
+top register mean                  1,072.2 ps   1,093.5 ps
+hold at FF, unrepaired             -25.6 ps     -17.4 ps (u_tile_r0c1 into
+                                                u_merge_c1/u_stage_r0)
+setup at SS                        -128.3 ps    -236.4 ps, TNS -12.9 ns
+                                   after repair without repair (p17g before
+                                                it: -167.1 ps, -8.68 ns)
+overflow                           0            0
+=================================  ===========  ============================
+
+Without repair the worst setup paths are ``u_queue/u_fifo/read_select``
+into ``u_bcast/u_col3_stage0`` (-236.4 ps) and the port paths of before
+(``cov1_credit`` -155.3 ps, ``tri_data[253]`` -128.5 ps); rst_n's bound
+reads -111.3 ps against the figure written into the tree's SDC. The same
+stage with its repair (run p17i) follows.

@@ -136,6 +136,9 @@ p17    rast_top    ac9c417     clock tree       -37.8      -0.07          +10.0 
 p17g   rast_top    ac9c417     global route     -128.3     -0.90          -25.6 FF   0         n/r      with repair; gate enables
                                                                                                         +130.4 ps; tile offset
                                                                                                         47.9 ps (rows 1, 2 early)
+p17h   rast_top    7ceeb32+    global route     -236.4     -12.9          -17.4 FF   0         n/r      p17's tree, clock forks
+                                                                                                        kept in place, no repair;
+                                                                                                        tile offset 20.0 ps
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the

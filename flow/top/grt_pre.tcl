@@ -94,6 +94,9 @@ foreach inst [$block getInsts] {
   if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
+  if {[[$input getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
   set driver [[$input getNet] getFirstOutput]
   if {$driver eq "NULL" || ![dict exists $stage_cells [[$driver getInst] getName]]} {
     continue
@@ -116,7 +119,33 @@ utl::info FLW 894 "grt_pre: $moved column hop buffers moved to their drivers' cr
 # channel ends of their crossings, next to the tile's coverage pins, and the
 # router took their local nets over the tile edges on M6 (run p12: 334 of
 # the 979 overflow on M6, most at crossing 2 of column 2).
+# The clock tree's cells are held where the tree put them. In run p17 the
+# trunk's forks between crossings (tile_branch_y_0_2, clock_grid_y_0_2 and
+# those of rows 2 and 3) ended 76 um away at the next crossing, which left
+# rows 0 and 3 a 155 um unbuffered wire and made them 30 to 40 ps late at
+# global route against rows 1 and 2 (hold -25.6 ps from the merge stages of
+# row 1 into row 0).
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set register [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+    if {[$inst getPlacementStatus] eq "PLACED" && !$register} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+}
+utl::info FLW 896 "grt_pre: [llength $held] clock cells held through the spread"
+
 set_placement_padding -global -left 2 -right 2
 detailed_placement -max_displacement [list $::env(TOP_REACH) $::env(TOP_REACH)]
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
