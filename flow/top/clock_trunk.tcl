@@ -133,7 +133,7 @@ proc ct_group_buffer { name cell sinks } {
   set block [ord::get_db_block]
   lassign [ct_centroid $sinks] x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_y]
   $out setSigType CLOCK
   [$buffer findITerm Y] connect $out
   $buffer setLocation [tb_dbu $x] [tb_dbu $y]
