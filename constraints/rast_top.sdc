@@ -40,6 +40,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   }
 }
 
+# tile coverage bits that are never live
+# At 8 samples a stamp sets no bit of out_data[33:8] or out_data[43]. The
+# tile's output stage drives them low (rast_tile_out, word_bits over
+# word_live), so its timing model has no arc to them, and without a constant
+# the top's merge buffers that capture them are unclocked (run p17: 384
+# endpoints unconstrained, 16 tiles taken as asynchronous sources). The
+# tile's rtl and equiv checks tie the netlist to that RTL.
+set dead_bits {8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 43}
+foreach bit $dead_bits {
+  set_case_analysis 0 [get_pins "u_tile_r*c*/out_data\[$bit\]"]
+}
+
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

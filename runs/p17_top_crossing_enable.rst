@@ -152,3 +152,91 @@ into ``u_bcast/u_col3_stage0`` (-236.4 ps) and the port paths of before
 (``cov1_credit`` -155.3 ps, ``tri_data[253]`` -128.5 ps); rst_n's bound
 reads -111.3 ps against the figure written into the tree's SDC. The same
 stage with its repair (run p17i) follows.
+
+With its repair (run p17i, the same change, four threads), the global route
+ends at -129.4 ps setup at SS (TNS -1.20 ns) and -16.7 ps hold at FF, with
+the tiles within 20.0 ps of the top's registers. The worst paths are those
+of p17g: ``rst_n``'s bound (-94.4 ps against the tree's frozen figure) and
+``tri_data[253]`` into ``u_ingress/pin_data_q[234]`` (-129.4 ps).
+
+Detailed route and sign-off of p17
+----------------------------------
+
+p17's global route (with the forks moved) was routed in detail on eight
+threads (``scripts/top_flow.sh route finish``, ac9c417's flow): 1 h 41 min,
+20.4 GB at the peak, 0 violations after four iterations (16,298, 1,901,
+1,151, 8, 0), 1.66 mm of wire (M3 575 um, M7 324 um, M5 250 um), then the
+final report, extraction and GDS in 15 minutes.
+
+Sign-off read the final netlist and stopped in Yosys (structure, equiv,
+gatesim, power, ir): the trunk's group buffers gave their output nets their
+own names, so ``clock_leaf_lead_r0c0_5`` was both a wire and a cell, and
+the same 233 nets read no parasitics. The trunk now names those nets
+``NAME_y`` (81e3f99). For this record, a copy of the database with the 237
+such nets renamed (variant ``ren``, a scratch step, not a flow stage) and a
+GDS merged with the recovered tile's (t16r) were signed off without drc
+(``--only`` every layout, timing and function-at-gate-level check, -j 8,
+run p17n):
+
+==============  ======  =====================================================
+Check           State   Figure
+==============  ======  =====================================================
+size, structure pass
+equiv, rtl      pass    rtl compared with scan_en = 0, test_mode = 0
+gatesim         pass    18 of 18; only the pending row failed, no longer
+                        matched
+placement, grid pass
+lvs             pass    7 of 7, the tiles as t16r's GDS
+parasitics,     pass
+corners
+power           pass
+sdc, exceptions pass
+ir              open    VSS 3.73% at ``clock_match_1692`` (576.4, 509.2 um);
+                        VDD within 3%
+crossings       fail    384 from the tiles' never-live ``out_data`` bits
+constrained     fail    the same 384 merge-buffer inputs unclocked
+electrical      open    654 pins over the 320 ps slew limit at SS, worst
+                        ``u_queue/u_fifo/_1598_/B`` 482 ps
+clocks          open    port registers 233 ps from the mean at SS
+                        (``u_bcast/u_col3_stage1/sleep_out[2]``, a lead
+                        register of the broadcast's first stage)
+slack           open    setup in func at SS -844.4 ps (``scan_in[19]`` to an
+                        SI pin, 336 endpoints), outputs -639.1 ps
+                        (``u_tile_r3c3`` scan out to ``scan_out[12]``), hold
+                        at FF -52.9 ps (171 endpoints); shift-mode setup met
+==============  ======  =====================================================
+
+Worst paths at SS in func mode and hold at FF:
+
+.. code-block:: text
+
+   setup  scan_in[19]                   -> u_bcast/u_col3_stage2/valid_out[0] (SI)      -844.4 ps
+   setup  scan_in[17]                   -> u_bcast/u_col1_stage2/tile_rst_out_n[0] (SI) -826.4 ps
+   setup  u_tile_r3c3 (scan out)        -> scan_out[12]                                 -639.1 ps
+   setup  u_tile_r3c3 (scan out)        -> scan_out[13]                                 -629.8 ps
+   setup  scan_in[16]                   -> u_bcast/u_col0_stage2/valid_out[0] (SI)      -613.0 ps
+   hold   u_bcast/u_col3_stage2/beat_out[41] -> sleep_out[3] (SI)                        -52.9 ps
+   hold   u_merge_c2/u_stage_r2/u_rst_hop/hop_n -> u_stage_r3/u_rst_hop/hop_n            -47.4 ps
+   hold   u_merge_c3/u_stage_r2/u_rst_hop/hop_n -> u_stage_r3/u_rst_hop/hop_n            -45.8 ps
+
+Causes, as read from the reports:
+
+- The scan ports. In func mode sign-off holds scan_en at 0, and the scan
+  flops' SI checks are still timed in one period, so a chain's first SI pin
+  far from its ``scan_in`` pin (the broadcast's last stages lie north of the
+  array's middle) and the tile chains' ends to ``scan_out`` miss by up to
+  844 ps. The flow times these ports over the shift period. The chains must
+  start and end beside their pins, or the ports be excepted in func with a
+  proof that the chain's data is unused there.
+- The tiles' 27 never-live coverage bits (``out_data[33:8]`` and
+  ``out_data[43]`` at 8 samples) have no arc in the tile's timing model, so
+  the merge buffers that store them are unclocked. The top's SDC now holds
+  them at 0 by case analysis (the tile's RTL drives them low; its rtl and
+  equiv checks tie its netlist to that RTL); run p17s below.
+- Hold at FF between rows 2 and 3 (reset hops, merge stages) and slew: the
+  late outer rows of the moved forks, and no repair after the route. The
+  top's ECO stage was not run on p17.
+
+With that case analysis (run p17s, ``--only crossings,constrained,sdc,exceptions,slack``
+on the same database, four cores), crossings (3 of 3), constrained (19 of
+19), sdc (20 of 20) and exceptions pass; slack is as in p17n.

@@ -139,6 +139,16 @@ p17g   rast_top    ac9c417     global route     -128.3     -0.90          -25.6 
 p17h   rast_top    7ceeb32+    global route     -236.4     -12.9          -17.4 FF   0         n/r      p17's tree, clock forks
                                                                                                         kept in place, no repair;
                                                                                                         tile offset 20.0 ps
+p17i   rast_top    7ceeb32+    global route     -129.4     -1.20          -16.7 FF   0         n/r      p17h with the repair; tile
+                                                                                                        offset 20.0 ps
+p17r   rast_top    ac9c417     detailed route,  n/r        n/r            n/r        0         0 (DRT)  p17g routed in 1 h 41 min,
+                               GDS                                                                      20.4 GB, 8 threads
+p17n   rast_top    81e3f99     sign-off less    -844.4     -14.46         -52.9 FF   0         n/r      12 checks pass (lvs,
+                               drc (open)                                                               equiv, gatesim); scan
+                                                                                                        ports in func, slew, IR
+p17s   rast_top    81e3f99+    sign-off timing  -844.4     -14.46         -52.9 FF   0         n/r      dead tile bits at 0:
+                               checks                                                                   crossings, constrained
+                                                                                                        pass
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
