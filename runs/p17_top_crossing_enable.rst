@@ -240,3 +240,9 @@ Causes, as read from the reports:
 With that case analysis (run p17s, ``--only crossings,constrained,sdc,exceptions,slack``
 on the same database, four cores), crossings (3 of 3), constrained (19 of
 19), sdc (20 of 20) and exceptions pass; slack is as in p17n.
+
+The project's checks on the same copy (``make checks-top``) pass 5 of 5:
+SLVT 0.0%, LVT 42.5% and RVT 57.5% of 53,219 logic cells, the 568 pins on
+the south edge in order, the tile abstract's 322 pins on their edges, and
+the 16 tiles' register sums within 28.7 ps of the top registers' mean of
+1,020.7 ps (limit 47.2 ps).

@@ -20,18 +20,23 @@ gives SIGNOFF PASS at a693bf3: setup +6.1 ps at SS, hold +6.1 ps at FF, all
 26 applicable checks passing (runs/t16_tile_closure.rst). Its own checks and
 the scan flush pass on the same layout.
 
-The top registers each tile's clock enable at its gate's crossing (an RTL
-change whose reason is run p16's record). On the routed tile's views, run
-p17 builds the designed clock distribution and routes globally without
-overflow, with setup -128.3 ps at SS on two tri_data bits and the tile gate
-enables +130.4 ps (runs/p17_top_crossing_enable.rst). The top is not routed
-in detail, so the head's top has no sign-off run.
+The top is routed in detail on the frozen RTL (run p17, 0 violations) and
+signed off without drc on a copy (run p17n): 12 checks pass, among them
+lvs with the recovered tile, equiv, rtl, gatesim, structure and power.
+Open are the scan ports' timing in function (-844.4 ps), hold (-52.9 ps at
+FF) and slew after a route with no ECO, the broadcast's lead registers
+against the port skew limit, and VSS drop (3.73%). Three faults that run
+showed are fixed for the next top run: the clock forks between crossings
+are kept in place before global routing (tile offset 47.9 to 20.0 ps, run
+p17i), the trunk's nets no longer share their buffers' names, and the
+tiles' never-live coverage bits are held at 0 in the SDC (run p17s). The
+top's ECO and Vt stages have not run on a routed top
+(runs/p17_top_crossing_enable.rst).
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of a693bf3 with the run records and pending
-rows committed after it.
+is given). This page describes main as of 0b27d2b.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -46,18 +51,28 @@ rows committed after it.
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
-| setup slack at SS, top | >= 0 | -37.8 ps after the tree's repair, TNS -0.07 ns; -128.3 ps at global route after its repair, TNS -0.90 ns (p16bg: -127.3 ps, TNS -16.0 ns, unrepaired) | p17, p17g | open |
-| hold at FF, top | >= 0 | +10.0 ps after the tree with 1,667 hold buffers; -25.6 ps at global route, not repaired there | p17, p17g | open |
-| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | 38.6 ps, port registers 38.6 ps; tile offset 8.1 ps after the tree, 47.9 ps at global route (the project's check: 29.8 ps) | p17, p17g | open at global route |
+| setup slack at SS, top | >= 0 | -844.4 ps routed, func mode, scan ports timed in one period (336 endpoints); -129.4 ps at global route on tri_data[253] | p17n, p17i | open |
+| hold at FF, top | >= 0 | -52.9 ps routed, no ECO (171 endpoints); -16.7 ps at global route with the forks kept | p17n, p17i | open |
+| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers 233 ps from the mean routed (the broadcast's lead registers, 25 of 527 over); tile offset 20.0 ps at global route with the forks kept | p17n, p17i | open |
 | falling-edge hop into the tiles (DR-10) | margin > 0 | +180.0 ps at SS at global route | p17g | met before the route |
 | clock pin slew at TT, top | <= 60 ps | 41.9 ps | p13 | met at the tree |
-| top routing | no overflow | 0 at global route (41 in p16bg) | p17g | met at global route |
-| static IR drop | <= 3% a rail, summed | summed at the worst tile 1.48% VDD, 1.55% VSS; the top's own cells 3.32% VDD, 3.47% VSS at one channel corner | p14b | open (top's own) |
+| top routing | no overflow, no violation | 0 overflow; 0 violations after detailed route, sign-off routing passes | p17g, p17r, p17n | met |
+| static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top routed VSS 3.73%, VDD within 3% (sign-off ir); summed not run on a routed top | t16r, p17n | open (top's VSS) |
 | SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top | t16r, p15 | met |
 | RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 55.7% top | t16r, p16v | met in the tile; top not routed |
 
 ## What is closed
 
+- rast_tile: SIGNOFF PASS on its recovered layout (run t16r, a693bf3), with
+  its own checks (Vt mix, utilization, pins, clock tree) and the scan flush
+  passing on it; its views at SS, TT and FF written from that layout.
+- rast_top routed in detail with no violation (run p17r); on it lvs, equiv,
+  rtl, gatesim, structure, power, grid, placement, parasitics, corners, sdc,
+  exceptions and routing pass at sign-off (run p17n), and crossings and
+  constrained with the SDC of 0b27d2b (run p17s). The project's checks on it
+  (`make checks-top`) pass 5 of 5: SLVT 0.0% and RVT 57.5%, the pin order,
+  the tile abstract's pins, and the tiles within 28.7 ps of the registers'
+  mean clock arrival.
 - Specification, plan, design-review table and integration notes (doc/).
 - Bit-exact reference model with 56 unit tests; vector generators whose output
   CI compares with the committed vectors.
@@ -109,23 +124,20 @@ Each failing sign-off item stands in signoff/pending.
   the gate balance (75.6 ps clock skew at sign-off, t16r); balancing the free
   leaves as well is the next change to the tree. A whole rebuild of the
   tile from a clean checkout (`make signoff`) has not been run on this commit.
-- Top timing at global route (run p17g): two tri_data bits into u_ingress
-  (-128.3 ps), rst_n's bound through the test bypass to the column reset
-  chains (-95.6 ps), cov1_credit (-66.3 ps) and hold at FF (-25.6 ps). 1,667
-  hold buffers, most on tri_data inputs, whose 0 ps minimum input delay
-  meets a 5% derate on about 1 ns of clock latency.
-- Top clock at global route: the clock routes to tile rows 0 and 3
-  lengthened, so rows 1 and 2 came 40 to 48 ps early against the top's
-  registers (8.1 ps after the tree).
-- Top detailed route, GDS and sign-off on the new tile: p17's route was
-  stopped for the machine's memory beside the tile's ECO (the tile's route
-  takes 30 GB and the top's 16 GB).
-- Top IR drop: the top's own cells at 3.32% VDD and 3.47% VSS at one channel
-  corner of crossing 1.
-- Top gatesim: the check that stopped it at 0 ns is now armed after a whole
-  reset (7f03028), not yet rerun on a layout.
-- Leakage recovery of the top and flat timing across the hierarchy wait for
-  a routed top. The tile's recovered layout is signed off (run t16r).
+- Top timing on the routed top (run p17n): the scan ports in function mode,
+  whose SI checks sign-off times in one period (chains start and end far
+  from their pins); hold at FF between rows 2 and 3 and in the broadcast's
+  scan hops; 654 pins over the slew limit; the port paths of tri_data and
+  the credits, which pay the 5% derates on about 1 ns of clock insertion
+  with no reconvergence credit against the port budget's reference pin
+  (-129.4 ps at global route, run p17i). No ECO has run on a routed top.
+- Top clock: the broadcast's first-stage lead registers stand 233 ps from
+  the mean of the port registers (limit 47.2 ps).
+- Top IR drop: VSS 3.73% on the routed top (run p17n).
+- The top's ECO and leakage recovery, flat timing across the hierarchy, the
+  scan flush of the top's final netlist and the hand-off views of a routed
+  top wait for a top that closes. The tile's recovered layout is signed off
+  (run t16r).
 - Hand-off views: `make handoff` writes them from the final layouts and reads
   each one as its user would (doc/integration.rst). On a copy of p16bg's
   global route (runs h1 and h2, estimated wires) the port timing of the
