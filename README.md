@@ -171,7 +171,14 @@ and the model tests, vector check, lint, unit benches, latency test and
 four-state reset check. `.ci/run` calls it.
 
 `make signoff` rebuilds every level from a clean checkout to its sign-off and
-runs the project's own checks; it takes hours and runs outside CI.
+runs the project's own checks, outside CI. From the recorded stage times it
+takes about 13 hours: the tile about 5 h 10 min to its signed-off layout
+(route 64 min, ECO 90 min, the Vt stage 25 min, sign-off 27 min; runs t16,
+t16e, t16r) and the top about 7 h 30 min (p17: 4 h 10 min to its GDS, the
+detailed route 1 h 41 min on eight threads; its ECO, which routes every
+signal net again, and its recovery are estimated). A stopped run resumes
+at the stage where it stopped: the tile's stages are keyed by their inputs'
+content and the top's by make.
 
 ## Layout of the repository
 
