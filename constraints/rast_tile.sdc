@@ -1,9 +1,4 @@
-# rast_tile constraints, in ps and fF
-#
-# SIGNOFF_MODE selects func (943 ps) or shift (10 ns). Without it the flow reads
-# func with scan_en and test_mode free, so gated registers stay timed and scan
-# paths get hold repair.
-
+# mode
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -12,7 +7,7 @@ if {$mode ni {func shift}} {
   error "rast_tile.sdc: unknown SIGNOFF_MODE '$mode', expected func or shift"
 }
 
-# clock
+# clock (ps)
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
@@ -32,13 +27,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test pins by mode
+# the flow reads func without SIGNOFF_MODE and leaves both pins free, so that
+# gated registers stay timed and scan paths get hold repair
 if {[info exists ::env(SIGNOFF_MODE)]} {
   if {$mode eq "shift"} {
-    # shift mode: scan muxes select the chain and every clock gate is open
+    # chain selected, clock gates open
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
   } else {
-    # functional mode: scan muxes select functional data and the clock gates follow their enables
+    # functional data selected, clock gates on their enables
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
   }
@@ -50,33 +47,32 @@ set falling_inputs [get_ports {in_valid in_data[*] sleep out_credit rst_n scan_i
 set test_inputs [get_ports {scan_en test_mode}]
 set tile_outputs [get_ports {in_ready idle out_valid out_data[*] scan_out[*]}]
 
-# drive and load
-# The top drives each input from a buffer of its last stage, and the tile clock
-# from its tile clock gate. Each output sees 10 um of channel wire
-# (0.173 fF/um) and the input of the top's buffer (0.53 fF): 2.3 fF.
+# drive and load (fF)
+# inputs come from the top's last-stage buffers and clk from its tile clock
+# gate. Each output sees 10 um of channel wire (0.173 fF/um) and one input of
+# the top's buffer (0.53 fF), 2.3 fF in all.
 set_driving_cell -lib_cell ICGx1_ASAP7_75t_L -from_pin CLK -pin GCLK $clock_port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $falling_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $test_inputs
 set_load 2.3 $tile_outputs
 
 # port budgets
-# The top's last stage before the tile launches on the falling edge of clk
-# (design review DR-10), so an input arrives half a period after the rising
-# edge plus the top's input hop: clock-to-output of that stage, its buffer and
-# the channel wire, 180 ps. That stage stands at the row crossing beside the
-# tile's west edge, so its wire is at most one tile side. The tile keeps
-# 291.5 ps at 943 ps from the port to its input registers, uncertainty and
-# setup included; at 191.5 ps the port buffer and wire alone (about 100 ps)
-# broke registers placed next to their pins (run t3s). The earliest arrival is
-# the falling edge itself. Scan inputs follow the same rule through the top's
-# lock-up latches, which pass data while clk is low.
-# Outputs are captured at the top on the next rising edge: the output hop of
-# 280 ps back to the top's register plus its setup time of 40 ps (SDFHx1 RVT
-# at SS). The top's hop is never shorter than its capture hold time, so -min
-# is 0.
-# scan_en and test_mode are static during functional operation and change only
-# between shift and capture cycles; they carry the output hop alone, so that
-# the flow builds their trees at functional speed.
+# the top's last stage before the tile launches on the falling edge of clk
+# (design review DR-10). An input arrives half a period after the rising edge
+# plus the top's hop of 180 ps, which is the clock to output of that stage,
+# its buffer and at most one tile side of channel wire from the row crossing
+# beside the tile's west edge. The earliest arrival is the falling edge
+# itself. The tile keeps 291.5 ps at 943 ps from the port to its input
+# registers, uncertainty and setup included. At 191.5 ps the port buffer and
+# wire alone (about 100 ps) broke registers placed next to their pins (run
+# t3s). Scan inputs follow the same rule through the top's lock-up latches,
+# which pass data while clk is low.
+# outputs are captured by the top on the next rising edge, after the 280 ps
+# hop back to its register and its 40 ps setup (SDFHx1 RVT at SS). The top's
+# hop is never shorter than its capture hold time, so -min is 0.
+# scan_en and test_mode are static in function and change only between shift
+# and capture cycles. They carry the output hop alone, so that the flow builds
+# their trees at functional speed.
 set input_hop 180
 set output_hop 280
 set top_capture_setup 40
@@ -84,6 +80,7 @@ set input_max [expr {$clk_period / 2.0 + $input_hop}]
 set input_min [expr {$clk_period / 2.0}]
 set output_max [expr {$top_capture_setup + $output_hop}]
 
+# port delays from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -1,8 +1,4 @@
-# rast_top constraints, in ps and fF
-#
-# SIGNOFF_MODE selects func (943 ps) or shift (10 ns). Without it the flow reads
-# func with scan_en and test_mode free, so gated and scan paths both get repaired.
-
+# mode
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -11,7 +7,7 @@ if {$mode ni {func shift}} {
   error "rast_top.sdc: unknown SIGNOFF_MODE '$mode', expected func or shift"
 }
 
-# clock
+# clock (ps)
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
@@ -28,31 +24,33 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test pins by mode
+# the flow reads func without SIGNOFF_MODE and leaves both pins free, so that
+# gated and scan paths both get repaired
 if {[info exists ::env(SIGNOFF_MODE)]} {
   if {$mode eq "shift"} {
-    # shift mode: chains enabled, clock gates open and reset synchronizer bypassed
+    # chains enabled, clock gates open, reset synchronizer bypassed
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
   } else {
-    # functional mode: scan muxes select functional data and the tile clock gates follow their enables
+    # functional data selected, tile clock gates on their enables
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
   }
 }
 
-# tile coverage bits that are never live
-# At 8 samples a stamp sets no bit of out_data[33:8] or out_data[43]. The
+# never-live tile coverage bits
+# a stamp of 8 samples sets no bit of out_data[33:8] or out_data[43], and the
 # tile's output stage drives them low (rast_tile_out, word_bits over
-# word_live), so its timing model has no arc to them, and without a constant
-# the top's merge buffers that capture them are unclocked (run p17: 384
-# endpoints unconstrained, 16 tiles taken as asynchronous sources). The
-# tile's rtl and equiv checks tie the netlist to that RTL.
+# word_live). Its timing model has no arc to them, and without a constant the
+# top's merge buffers that capture them are unclocked (run p17, 384 endpoints
+# unconstrained and the 16 tiles taken as asynchronous sources). The tile's
+# rtl and equiv checks tie the netlist to that RTL.
 set dead_bits {8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 43}
 foreach bit $dead_bits {
   set_case_analysis 0 [get_pins "u_tile_r*c*/out_data\[$bit\]"]
 }
 
-# drive and load
+# drive and load (fF)
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
@@ -63,8 +61,7 @@ set credit_inputs [get_ports {cov*_credit}]
 set cov_outputs [get_ports {cov*_valid cov*_data[*] cov_link_out}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-# port budgets: the interface's in functional mode, the common ones in shift,
-# where scan_en joins the scan ports
+# port budgets by mode
 if {$mode eq "shift"} {
   set scan_inputs [get_ports {scan_in[*] scan_en}]
   set other_inputs [get_ports {cov_link_in test_mode rst_n}]
@@ -105,31 +102,32 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 
 # test pins in the flow
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  # scan_en changes only around shift, at the 10 ns shift period, and test_mode
-  # only between test and function; every mode of sign-off holds both by case
-  # analysis. The flow leaves them free so that gated and shift paths get hold
-  # repair, and times their fanout (some 15,000 SE pins and every clock gate's
-  # test enable) over the shift period, 10 periods of 943 ps, not in 473 ps.
+  # scan_en changes only around shift, at the 10 ns shift period, and
+  # test_mode only between test and function. Every sign-off mode holds both
+  # by case analysis. The flow leaves them free so that gated and shift paths
+  # get hold repair, and times their fanout (some 15,000 SE pins and every
+  # clock gate's test enable) over the shift period of 10 cycles of 943 ps
+  # rather than in 473 ps.
   set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
-  # scan_in and scan_out carry data only in shift (Integration notes, Test):
-  # each scan_in drives its chain's first step alone and each scan_out is
-  # driven by its chain's last step alone, which the chain trace after
-  # placement, after the tree and on the final netlist asserts (FLW-0851,
-  # FLW-0855). In function their values are unused, and sign-off's func mode
-  # disables the scan flops' SI checks by case analysis on scan_en. The flow
-  # times them over the shift period, like scan_en, so that hold is still
-  # repaired on them (run p6: -839.8 ps on these ports at 943 ps).
+  # scan_in and scan_out carry data only in shift (Integration notes, Test).
+  # Each scan_in drives only its chain's first step and each scan_out is
+  # driven only by its chain's last step, which the chain trace asserts after
+  # placement, after the tree and on the final netlist (FLW-0851, FLW-0855).
+  # Their values are unused in function, where sign-off disables the scan
+  # flops' SI checks by case analysis on scan_en. They are timed over the
+  # shift period like scan_en, so that hold is still repaired on them (run
+  # p6, -839.8 ps on these ports at 943 ps).
   set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
   set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
   set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
   set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
-  # Inside the block, the chain hops end on scan flops' SI pins and lock-up
-  # latches' D pins, which take data only with scan_en high, in shift; in
-  # function the flops' SI checks are disabled by case analysis on scan_en in
-  # sign-off. The flow times them over the shift period too (run p7 placed: a
-  # falling-edge chain hop across the strip at -305.7 ps), with hold kept at
-  # the same edge. The lock-up latches are in the RTL (rast_top).
+  # chain hops inside the block end on scan flops' SI pins and on the D pins
+  # of the lock-up latches of the rast_top RTL, which take data only with
+  # scan_en high, in shift. Sign-off disables the SI checks in function by
+  # case analysis on scan_en. The hops are timed over the shift period too,
+  # with hold at the same edge (run p7 placed, a falling-edge chain hop across
+  # the strip at -305.7 ps).
   set_multicycle_path -setup 10 -to [get_pins -hierarchical */SI]
   set_multicycle_path -hold 9 -to [get_pins -hierarchical */SI]
   set lockup_d [get_pins -quiet scan_lockup_*/D]
@@ -140,16 +138,16 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # asynchronous reset
-# rst_n is asynchronous at the pin and enters the two-flop reset synchronizer, or
-# the reset pipeline through the test bypass. Its input delay above is the common
-# 470 ps budget from the registers' mean clock arrival; the bound ends one
-# functional period (943 ps) after that same mean arrival, whatever the mode, so
-# both synchronizer flops and the bypass see an edge in the same cycle. The bound
-# ignores the capture clock's latency, so it adds the mean arrival itself: the
-# input delay's reference pin puts that arrival into the path's start (run p6:
-# -997.7 ps after the tree on a bound of 943 ps alone, at a 1,136 ps mean). With
-# several corners loaded (the flow), the latest corner's mean serves, which
-# binds at the slow corner and is looser at the fast one.
+# rst_n enters the two-flop reset synchronizer, or the reset pipeline through
+# the test bypass. Its input delay is the common 470 ps from the registers'
+# mean clock arrival, and its bound ends one functional period (943 ps) after
+# that same arrival in every mode, so that both synchronizer flops and the
+# bypass see the edge in the same cycle. The bound ignores the capture clock's
+# latency while the input delay's reference pin puts the mean arrival into
+# the path's start, so the mean is added to the bound (run p6, -997.7 ps
+# after the tree on 943 ps alone at a 1,136 ps mean). With several corners
+# loaded, as in the flow, the latest corner's mean is used. It binds at the
+# slow corner and is looser at the fast one.
 proc rst_bound_ps { period } {
   lassign [::clock_arrival::measure clk] name pins means
   set latest 0.0
@@ -159,5 +157,5 @@ proc rst_bound_ps { period } {
   return [expr { $period + $latest }]
 }
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] [rst_bound_ps 943]
-# no hold check on an asynchronous input: the synchronizer absorbs its arrival
+# no hold check, since the synchronizer absorbs the arrival
 set_false_path -hold -from [get_ports rst_n]
