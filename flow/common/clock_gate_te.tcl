@@ -1,10 +1,3 @@
-# Clock-gate test enables (design review DR-8).
-# Yosys clockgate ties each inferred gate's SE low, so in shift a register
-# behind a gate would be clocked only when its enable happens to be high. One
-# OR2 of test_mode and scan_en now drives the SE of every gate whose SE a tie
-# cell held; gates whose SE the RTL drives are left alone. The tie cells that
-# lose their last load are removed.
-
 proc cg_tie_driver { net } {
   if { $net == "NULL" } {
     return "NULL"
@@ -42,6 +35,9 @@ proc cg_tied_gates { block } {
   return $tied
 }
 
+# yosys clockgate ties the SE of every inferred gate low, so in shift a
+# register behind a gate would be clocked only while its enable is high
+# (design review DR-8). Gates whose SE the RTL drives are left alone.
 proc reconnect_clock_gate_test_enables { } {
   set block [ord::get_db_block]
   set gates [cg_tied_gates $block]
@@ -50,7 +46,7 @@ proc reconnect_clock_gate_test_enables { } {
     return
   }
 
-  # test enable
+  # shared test enable
   set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_L]
   set or_gate [odb::dbInst_create $block $or_master dft_test_enable_or]
   set test_enable [odb::dbNet_create $block dft_test_enable]
@@ -58,7 +54,7 @@ proc reconnect_clock_gate_test_enables { } {
   [$or_gate findITerm B] connect [dft_port_net $block scan_en]
   [$or_gate findITerm Y] connect $test_enable
 
-  # reconnect
+  # tied gates onto it
   foreach gate $gates {
     set se [$gate findITerm SE]
     set tie [cg_tie_driver [$se getNet]]

@@ -1,7 +1,3 @@
-# Clock tree report (make run RUN_SCRIPT=...): the repaired tree's slack at
-# each corner, the ten worst setup paths, clock skew and latency, utilization
-# and Vt mix into CTS_REPORT, on placement parasitics. Fails on a Vt violation.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(COMMON_FLOW)/vt_report.tcl
@@ -9,6 +5,7 @@ source $::env(COMMON_FLOW)/report_util.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# slack, paths, clocks and Vt mix
 set out [open $::env(CTS_REPORT) w]
 puts $out "[[ord::get_db_block] getName] after the clock tree and its repair"
 puts $out [report_slack_lines]

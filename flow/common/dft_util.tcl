@@ -1,5 +1,3 @@
-# Netlist edits shared by the test insertion steps.
-
 # the net of a port, created if the port has none
 proc dft_port_net { block name } {
   set bterm [$block findBTerm $name]

@@ -1,28 +1,13 @@
-# ECO stage on the routed block (make run RUN_SCRIPT=... FLOW_VARIANT=eco):
-# timing repair on extracted parasitics, then an incremental route of the nets
-# that the repair touched. Reads ECO_SOURCE/6_final.odb and its SPEF, writes
-# 6_1_fill.odb and 6_1_fill.sdc of this variant, from which the stock final
-# report and GDS steps make the variant's 6_final views. Slack before and
-# after the repair goes to ECO_REPORT; the variant's final report gives it
-# after routing.
-#
-# Cells that the repair leaves alone are locked while the new and resized
-# ones are legalized, so that their wires stay valid. The wires of every net
-# whose pins changed or moved are destroyed, and the detailed route routes
-# them on the incremental global route, keeping every other net's wires. The
-# block is routed globally afresh first: without the router's routes in the
-# session, the repair stops (RSZ-0074) or crashes in the router
-# (getPinGridPositions, run t3b).
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(COMMON_FLOW)/routed_load.tcl
 source $::env(COMMON_FLOW)/report_util.tcl
 
-# a master's footprint: the flavours share theirs, so that a Vt swap keeps
-# every pin shape. Run t11's ECO counted its 1,179 Vt swaps as changed cells,
-# left them free to move and destroyed the wires of all their nets (4,588),
-# and the detailed route stood at 6,024 violations after its first iteration.
+# a master's footprint, which its flavours share, so that a Vt swap keeps
+# every pin shape and is not taken as a change. Run t11's ECO counted its
+# 1,179 Vt swaps as changed cells, left them free to move and destroyed the
+# wires of all their nets (4,588), and the detailed route stood at 6,024
+# violations after its first iteration.
 proc eco_footprint { master } {
   regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} footprint
   return $footprint
@@ -54,7 +39,7 @@ proc eco_net_pins { block places } {
   return $nets
 }
 
-# locks the cells whose footprint and place are unchanged; returns them
+# locks and returns the cells whose footprint and place are unchanged
 proc eco_lock_unchanged { block before } {
   set locked {}
   foreach inst [$block getInsts] {
@@ -88,8 +73,7 @@ proc eco_unroute_changed { block before } {
   return $count
 }
 
-# destroys the wires of the signal nets (clock nets aside) with at least
-# pins pins; returns the count
+# destroys the wires of signal nets with at least pins pins, clock nets aside
 proc eco_unroute_fanout { block pins } {
   set count 0
   foreach net [$block getNets] {
@@ -114,8 +98,8 @@ proc eco_pins_without_access { log } {
   return [lsort -unique $pins]
 }
 
-# the instance terminal of a pin named inst/term as the router prints it;
-# the router escapes the brackets of the instance's name, the database may not
+# the router escapes the brackets of an instance's name and the database may
+# not, so both spellings are looked up
 proc eco_find_iterm { block pin } {
   set split [string last / $pin]
   set term [string range $pin [expr { $split + 1 }] end]
@@ -146,11 +130,11 @@ proc eco_unroute_pins { block pins } {
   return $names
 }
 
-# detailed route of the destroyed nets. On a routed block the router can stop
-# with DRT-1231 on a pin whose net the repair never touched (run t8's second
-# ECO, u_region/edge_a3_flip[60] SE, ten minutes in); those nets' wires are
-# destroyed and the route runs again, at most tries times. Any other error,
-# or DRT-1231 on the last try, stops the stage.
+# on a routed block the router can stop with DRT-1231 on a pin whose net the
+# repair never touched (run t8's second ECO, u_region/edge_a3_flip[60] SE, ten
+# minutes in). The wires of those nets are destroyed and the route is run
+# again, up to tries times. Any other error, or DRT-1231 on the last try,
+# stops the stage.
 proc eco_detailed_route { block tries } {
   for { set try 1 } { $try <= $tries } { incr try } {
     utl::teeStringBegin
@@ -171,6 +155,7 @@ proc eco_detailed_route { block tries } {
   }
 }
 
+# routed block and its slack
 set block_odb $::env(ECO_SOURCE)/6_final.odb
 load_routed $block_odb $::env(ECO_SOURCE)/6_final.spef
 set block [ord::get_db_block]
@@ -181,9 +166,11 @@ puts $eco_report "[$block getName] ECO from $block_odb"
 puts $eco_report "\nbefore the ECO, extracted parasitics"
 puts $eco_report [report_slack_lines]
 
-# the global route in the session gives the repair its estimate of a changed
-# net; it takes the platform's layers and capacity adjustment
-# (FASTROUTE_TCL), as the flow's stage does
+# global route afresh with the platform's layers and capacity adjustment
+# (FASTROUTE_TCL), as in the flow's stage. Without the router's routes in the
+# session the repair stops (RSZ-0074) or crashes in the router
+# (getPinGridPositions, run t3b), and the route gives the repair its estimate
+# of a changed net.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -191,36 +178,35 @@ estimate_parasitics -global_routing
 puts $eco_report "\nbefore the ECO, global-route parasitics"
 puts $eco_report [report_slack_lines]
 
-# the extraction again for every net that the repair leaves: the global
-# route's parasitics ranked run t16's paths apart from it (sleep to in_ready
-# -28.2 ps against -2.6 ps extracted; 61 endpoints, -74.9 ps in all against
-# -331.3 ps), and the repair stayed on that one path
+# extraction again for every net that the repair leaves. The global route's
+# parasitics ranked run t16's paths apart from it (sleep to in_ready at
+# -28.2 ps against -2.6 ps extracted, 61 endpoints at -74.9 ps in all against
+# -331.3 ps), and the repair stayed on that one path.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 puts $eco_report "\nbefore the ECO, extracted parasitics with the global route in the session"
 puts $eco_report [report_slack_lines]
 
-# repair: slew, capacitance and fanout, then setup at the worst
-# ECO_TNS_END_PERCENT of the failing endpoints, then hold
+# repair
 set places_before [eco_cell_places $block]
 set nets_before [eco_net_pins $block $places_before]
 global_route -start_incremental
-# slew repaired with ECO_SLEW_MARGIN percent to spare: run t8's sign-off found
-# 56 pins over the 320 ps limit on extracted parasitics that the flow's
-# repairs at zero margin had passed
+# slew is repaired with ECO_SLEW_MARGIN percent to spare, since run t8's
+# sign-off found 56 pins over the 320 ps limit on extracted parasitics that
+# the flow's repairs at zero margin had passed
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
 set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
-# no buffer removal: merging two nets inside the incremental global route
-# stopped run t8's ECO after 1,120 moves (GRT-0013); and at most
-# ECO_REPAIR_MAX_ITERATIONS moves, since its worst slack had not moved after
-# the first 100 (-112.4 ps)
+# no buffer removal, since merging two nets inside the incremental global
+# route stopped run t8's ECO after 1,120 moves (GRT-0013). Its worst slack had
+# not moved after the first 100 (-112.4 ps), so ECO_REPAIR_MAX_ITERATIONS
+# bounds the moves.
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -max_iterations $::env(ECO_REPAIR_MAX_ITERATIONS)
 
-# legalize the new and resized cells around the locked rest
+# legalization around the locked cells, whose wires stay valid
 set locked [eco_lock_unchanged $block $places_before]
 detailed_placement
 foreach inst $locked {
@@ -228,7 +214,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# cells added, and the legalization's moves of cells that were there before
+# cells added and moved
 set added 0
 set moved 0
 set farthest 0
@@ -249,8 +235,8 @@ foreach inst [$block getInsts] {
 puts $eco_report [format "\ncells added %d, cells moved %d, farthest move %.2f um" \
   $added $moved [ord::dbu_to_microns $farthest]]
 # the incremental route may leave local overflow where the repair added
-# cells (run t3b's third try stopped here with GRT-0116); the detailed route
-# resolves it, and its violations stop the stage below
+# cells (run t3b's third try stopped here with GRT-0116). The detailed route
+# resolves it, and its violations stop the stage below.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
@@ -258,18 +244,20 @@ puts $eco_report "\nafter the repair, extracted parasitics but on the nets it ch
 puts $eco_report [report_slack_lines]
 close $eco_report
 
+# changed nets unrouted
 set unrouted [eco_unroute_changed $block $nets_before]
-# every net of ECO_CLEAR_FANOUT pins or more as well. With only the changed
-# nets unrouted, run t16's ECO stopped in every try on a pin without an
-# access point (DRT-1231) of a net that the repair never touched, which the
-# router had ripped up for a violation nearby: first the SE pins of scan
-# enable nets of 33 to 80 pins, and with those unrouted, the SI pin of a
-# two-pin hold buffer net. Unrouted, a net is routed from the start with its
-# pins' access, as in the route stage
+# every net of ECO_CLEAR_FANOUT pins or more is unrouted as well. With only
+# the changed nets unrouted, run t16's ECO stopped in every try on a pin
+# without an access point (DRT-1231) of a net that the repair never touched
+# and the router had ripped up for a violation nearby. These were first the
+# SE pins of scan enable nets of 33 to 80 pins and then the SI pin of a
+# two-pin hold buffer net. An unrouted net is routed from the start with its
+# pins' access, as in the route stage.
 set cleared [eco_unroute_fanout $block $::env(ECO_CLEAR_FANOUT)]
 utl::info FLW 851 "eco: wires of $cleared more nets of $::env(ECO_CLEAR_FANOUT) pins or more destroyed"
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 
+# detailed route and fill
 eco_detailed_route $block $::env(ECO_ROUTE_TRIES)
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {

@@ -1,21 +1,15 @@
-# After global routing (POST_GLOBAL_ROUTE_TCL): with GRT_REPAIR set, slew,
-# capacitance and timing repaired on global-route parasitics, then slack on
-# them into GRT_REPORT. The stock stage has stopped already if any overflow
-# was left; the layer table of the router's log is checked by
-# grt_congestion.py, and the congestion map is drawn by grt_report.tcl.
-
 source $::env(COMMON_FLOW)/report_util.tcl
 
 estimate_parasitics -global_routing
 set grt_report [open $::env(GRT_REPORT) w]
 puts $grt_report "[[ord::get_db_block] getName] after global routing, global-route parasitics"
 
-# The repair comes here rather than in the ECO after the route: run t11's
-# ECO made 945 hold buffers and 1,272 resizes on the routed tile, destroyed
-# the wires of 4,588 nets and left 6,024 violations after the detailed
-# router's first iteration. Slew and capacitance keep GRT_SLEW_MARGIN percent
-# to spare for the extraction (run t11: 58 pins over the limit at sign-off
-# after a repair at zero margin).
+# repair here rather than in the ECO after the route. Run t11's ECO made 945
+# hold buffers and 1,272 resizes on the routed tile, destroyed the wires of
+# 4,588 nets and left 6,024 violations after the detailed router's first
+# iteration. Slew and capacitance keep GRT_SLEW_MARGIN percent to spare for
+# the extraction (run t11, 58 pins over the limit at sign-off after a repair
+# at zero margin).
 if { [env_var_equals GRT_REPAIR 1] } {
   puts $grt_report "\nbefore repair"
   puts $grt_report [report_slack_lines]
@@ -26,8 +20,8 @@ if { [env_var_equals GRT_REPAIR 1] } {
   set ::env(CAP_MARGIN) $::env(GRT_SLEW_MARGIN)
   repair_design_helper
 
-  # no buffer removal: merging nets inside the incremental route stopped
-  # run t8's ECO (GRT-0013)
+  # no buffer removal, since merging nets inside the incremental route
+  # stopped run t8's ECO (GRT-0013)
   set ::env(TNS_END_PERCENT) $::env(GRT_TNS_END_PERCENT)
   set ::env(SKIP_BUFFER_REMOVAL) 1
   repair_timing_helper -max_iterations $::env(GRT_REPAIR_MAX_ITERATIONS)

@@ -1,14 +1,9 @@
-# one mode's constraints written out for the block's users (make run
-# RUN_SCRIPT=... CORNERS=slow SIGNOFF_MODE=MODE MODE_SDC=FILE); the SDC is
-# read after the parasitics, as sign-off reads it, since the port delays take
-# their reference register from the clock arrivals
-
 source $::env(SCRIPTS_DIR)/load.tcl
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# test only: a global-routed stage, as in views.tcl
+# global-routed stage, for tests only
 set estimate [expr { [info exists ::env(VIEW_ESTIMATE)] ? $::env(VIEW_ESTIMATE) : "" }]
 if { $estimate == "" } {
   read_db $::env(RESULTS_DIR)/6_final.odb
@@ -23,6 +18,8 @@ if { $estimate == "" } {
   estimate_parasitics -global_routing
 }
 
+# the SDC is read after the parasitics, as sign-off reads it, since the port
+# delays take their reference register from the clock arrivals
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
 write_sdc -no_timestamp -digits 4 $::env(MODE_SDC)

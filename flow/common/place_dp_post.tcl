@@ -1,23 +1,16 @@
-# After legalization (POST_DETAIL_PLACE_TCL): setup repair and legalization
-# again, in rounds, with ideal clocks. Both levels.
-#
-# The repair before legalization (place_repair.tcl) met setup at +0.1 ps on
-# the top in run p11, but legalization then moved 1,597 cells more than 20 um
-# (up to 138 um) out of the full crossings, the repair's buffers among them,
-# and the placed database read -184.2 ps. Each round here repairs the paths
-# that legalization broke and legalizes its few changes with the placement's
-# own arguments.
-
 source $::env(COMMON_FLOW)/report_util.tcl
 
-# The stock step loads the design here without the dont-use list, which only
-# its repair step before (resize.tcl) sets: without it the rounds swapped 73
+# the stock step loads the design here without the dont-use list, which only
+# its earlier repair step sets (resize.tcl). Without it the rounds swapped 73
 # of the top's registers (run p11b) and 12 of the tile's (run t13a) to LVT and
-# SLVT, against the plan's RVT registers (design review DR-11)
+# SLVT, against the RVT registers of design review DR-11.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# rounds end when setup is met, when a round gains nothing, or after
-# PLACE_REPAIR_ROUNDS, a bound on the stage's time (each level's config.mk)
+# the repair before legalization met setup at +0.1 ps on the top in run p11,
+# but legalization then moved 1,597 cells more than 20 um (up to 138 um) out
+# of the full crossings, the repair's buffers among them, and the placed
+# database read -184.2 ps. Each round repairs the paths that legalization
+# broke and legalizes its few changes with the placement's own arguments.
 proc repair_legalized_setup { report rounds } {
   set out [open $report w]
   puts $out "$::env(DESIGN_NAME) after legalization, ideal clocks, placement parasitics"

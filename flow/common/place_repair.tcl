@@ -1,20 +1,14 @@
-# After the placement's repair of slew, load and fanout (POST_RESIZE_TCL):
-# setup repair with ideal clocks, before legalization. Both levels.
-#
-# The stock placement step repairs only slew, load and fanout. On the top its
-# worst paths are long wires, not deep logic: run p10e's worst ran 310 um from
-# a merge stage's tile-buffer flag to its column's drained register through
-# BUFx2 and BUFx3 repair buffers at 200 to 314 ps slews (-239.8 ps), then the
-# channel registers' wires to the cov pins (-123.3 ps) and the broadcast's
-# falling-edge stage hops (-101.6 ps). Repair here sizes and buffers those
-# wires while the rows still have room; the tree's repair later starts from
-# paths that the wires no longer dominate. Hold is left to the tree's stage,
-# since clocks are ideal here.
-
 source $::env(COMMON_FLOW)/report_util.tcl
 
-# the worst PLACE_TNS_END_PERCENT of failing endpoints, at most
-# PLACE_REPAIR_MAX_ITERATIONS moves (each level's config.mk)
+# setup repair before legalization, since the stock step repairs only slew,
+# load and fanout. The top's worst paths are long wires, not deep logic. Run
+# p10e's worst ran 310 um from a merge stage's tile-buffer flag to its
+# column's drained register through BUFx2 and BUFx3 repair buffers at 200 to
+# 314 ps slews (-239.8 ps), followed by the channel registers' wires to the
+# cov pins (-123.3 ps) and the broadcast's falling-edge stage hops
+# (-101.6 ps). Sized and buffered while the rows still have room, those wires
+# no longer dominate the paths that the tree's repair starts from. Hold waits
+# for the tree's stage, since clocks are ideal here.
 proc repair_placed_setup { report } {
   set out [open $report w]
   puts $out "$::env(DESIGN_NAME) after the placement's repair_design, ideal clocks, placement parasitics"

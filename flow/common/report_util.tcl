@@ -1,8 +1,4 @@
-# Report procedures shared by the stage reports (placement, clock tree, global
-# route, final): worst slack by corner, the worst setup paths with their logic
-# depth and units, and the block pictures. Times are in the libraries' unit, ps.
-
-# the unit of an instance: its first hierarchy level
+# unit of a pin's instance, its first hierarchy level
 proc report_unit { pin } {
   if { [get_property $pin is_port] } {
     return (port)
@@ -55,9 +51,8 @@ proc report_slack_lines { } {
   return [join $lines \n]
 }
 
-# the table of the worst paths, then the same paths in full; the report
-# command is built as a list, since with_output_to_variable runs its body in
-# a scope of its own
+# the report command is built as a list, since with_output_to_variable runs
+# its body in a scope of its own
 proc report_worst_paths_full { channel count } {
   puts $channel "\n$count worst setup paths at the slow corner"
   puts $channel [report_worst_paths $count]
@@ -82,8 +77,8 @@ proc report_clock_lines { channel } {
   puts $channel $latency
 }
 
-# picture of the block at about 1,000 pixels across its height, supply nets
-# hidden; display options are pairs of control name and visibility
+# picture about 1,000 pixels high with supply nets hidden, display options
+# given as pairs of control name and visibility
 proc report_picture { path display_options } {
   set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
   foreach {control visible} $display_options {

@@ -1,9 +1,4 @@
-# Loads a routed database for timing as sign-off reads it: the libraries of
-# the corners that CORNERS names, the database, the committed SDC sourced with
-# the tree built (or the SDC given), then the SPEF read once for each corner.
-# The SDC comes before the SPEF, since a load set after the SPEF is timed
-# wrongly until the SPEF is read again.
-
+# a routed database for timing as sign-off reads it
 proc load_routed { odb spef { sdc "" } } {
   if { $sdc == "" } {
     set sdc $::env(BLOCK_SDC_FILE)
@@ -13,6 +8,8 @@ proc load_routed { odb spef { sdc "" } } {
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
 
+  # the SDC comes before the SPEF, since a load set after the SPEF is timed
+  # wrongly until the SPEF is read again
   set ::clock_tree_built 1
   source $sdc
   foreach corner $::env(CORNERS) {

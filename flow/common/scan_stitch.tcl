@@ -1,17 +1,4 @@
-# Scan chain stitch by location, after global placement.
-# Chain k runs from scan_in[k] to scan_out[k]. The scan flops are cut into as
-# many vertical stripes as there are chains, with equal counts, so chain
-# lengths differ by one at most. Each chain climbs the west half of its stripe
-# and comes down the east half, so both its ends face the south edge, where the
-# scan pins are; within a band of two rows it snakes east and west. Falling-edge
-# flops lead their chain, ahead of the rising-edge ones, so that a bit never
-# passes two flops in one clock cycle.
-# SDFH and SDFL have only QN, and QN = NOT SI in shift: flop i of a chain holds
-# the input inverted i + 1 times, and scan_out is scan_in inverted once per
-# flop. A buffer (no inversion) drives each scan_out. SCAN_CHAINS_JSON records
-# every chain's order and parity for the flush test.
-
-# two rows: the band in which a chain snakes
+# band of two rows in which a chain snakes
 set ::scan_band_dbu 540
 
 proc scan_flops { block } {
@@ -27,7 +14,8 @@ proc scan_flops { block } {
   return $flops
 }
 
-# flops as {inst edge x y}: up the west half, down the east half
+# flops as {inst edge x y}, up the west half and down the east half, so
+# that both ends of a chain face the scan pins on the south edge
 proc scan_u_order { flops } {
   set by_x [lsort -integer -index 2 $flops]
   set half [expr { ([llength $by_x] + 1) / 2 }]
@@ -52,6 +40,7 @@ proc scan_band_order { flops direction } {
   return $ordered
 }
 
+# vertical stripes of equal counts, one a chain
 proc scan_split { flops chains } {
   set by_x [lsort -integer -index 2 $flops]
   set total [llength $by_x]
@@ -64,6 +53,8 @@ proc scan_split { flops chains } {
   return $stripes
 }
 
+# falling-edge flops lead the chain, so that a bit never passes two flops in
+# one cycle
 proc scan_chain_order { stripe } {
   set falling [lsearch -all -inline -index 1 -exact $stripe fall]
   set rising [lsearch -all -inline -index 1 -exact $stripe rise]
@@ -153,6 +144,9 @@ proc scan_stitch_chain { block k order buffer_master } {
   $buffer setPlacementStatus PLACED
 }
 
+# SDFH and SDFL have only QN, which is NOT SI in shift, so flop i of a chain
+# holds the input inverted i + 1 times and scan_out is scan_in inverted once
+# a flop. The JSON records that parity for the flush test.
 proc scan_json_chain { k order } {
   set flops {}
   set index 0

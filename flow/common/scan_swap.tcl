@@ -1,12 +1,3 @@
-# Scan flop swap, after the floorplan.
-# Every DFFHQN becomes the SDFH of the same drive, every DFFLQN the SDFL, both
-# RVT; D, CLK and QN keep their nets, SE joins scan_en, and SI stays open until
-# the chains are stitched after global placement. Both flops invert from D to
-# QN, so the function is unchanged. The new flop takes the old one's name.
-# Any other register left is an error, except instances that match a pattern
-# in SCAN_EXCLUDE (the top's reset synchronizer, which needs its asynchronous
-# reset, and no scan flop has one).
-
 proc scan_twin_name { master_name } {
   if { [regexp {^DFFHQNx(\d)_ASAP7_75t_} $master_name -> drive] } {
     return SDFHx${drive}_ASAP7_75t_R
@@ -17,6 +8,8 @@ proc scan_twin_name { master_name } {
   return ""
 }
 
+# SCAN_EXCLUDE holds registers such as the top's reset synchronizer, which
+# needs an asynchronous reset that no scan flop has
 proc scan_excluded { name } {
   foreach pattern [env_var_or_empty SCAN_EXCLUDE] {
     if { [string match $pattern $name] } {
@@ -26,6 +19,8 @@ proc scan_excluded { name } {
   return 0
 }
 
+# both flops invert from D to QN, so the function is unchanged. SI stays open
+# until the chains are stitched after global placement.
 proc scan_swap_inst { block inst twin scan_enable } {
   set name [$inst getName]
   set new [odb::dbInst_create $block $twin ${name}__scan]

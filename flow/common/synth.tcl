@@ -1,18 +1,10 @@
-# Synthesis for both levels (SYNTH_SCRIPT).
-# Coarse synthesis keeps every unit as its own module, so that placed cells
-# carry their unit's name. Registers are named after the signal they hold.
-# Clock gates (ICGx1, test enable tied low until the flow reconnects it) replace
-# register enables ahead of flop mapping. Flops map to RVT through the dont-use
-# list, logic to the level's primary flavour; the resizer moves data cells
-# between flavours later.
-
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # register names and state codes of the RTL
-# Memories map to flops ahead of coarse synthesis, so that each flop keeps its
-# array word and bit (entries[1][0]); later, memory widening folds an array
+# memories map to flops ahead of coarse synthesis so that each flop keeps its
+# array word and bit (entries[1][0]). Memory widening later folds an array
 # that is read whole into one word (entries[0][40]). Without FSM extraction a
 # state register keeps the RTL's codes.
 set name_args {}
@@ -26,7 +18,7 @@ if { [env_var_equals SYNTH_RTL_NAMES 1] } {
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] $name_args \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
-# unit hierarchy
+# unit hierarchy, so that placed cells carry their unit's name
 synth -run :fine {*}$name_args
 if { $::env(SYNTH_HIERARCHICAL) } {
   if { $::env(SYNTH_MINIMUM_KEEP_SIZE) > 0 } {
@@ -47,23 +39,24 @@ yosys rename -wire
 opt -purge
 
 # clock gating
-# A gate replaces the enable muxes of its registers; below 8 registers it saves
-# little and adds a gated branch that the tree builder balances coarsely.
+# below 8 registers a gate saves little and adds a gated branch that the tree
+# builder balances coarsely. SE is tied low until the flow reconnects it after
+# the floorplan.
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 
-# flops: RVT only, by the dont-use list
+# flops, RVT only by the dont-use list
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 
-# logic: the primary flavour only (first of ASAP7_USE_VT)
+# logic in the primary flavour (first of ASAP7_USE_VT)
 set primary_only_args $lib_dont_use_args
 foreach flavour {R L SL} {
   if { $flavour != $::env(PRIMARY_VT_TAG) } {
     lappend primary_only_args -dont_use *_ASAP7_75t_$flavour
   }
 }
-# logic of the named modules: the fast flavour only, ahead of the rest
+# named modules in the fast flavour first
 if { [env_var_exists_and_non_empty SYNTH_FAST_MODULES] } {
   set fast_only_args $lib_dont_use_args
   foreach flavour {R L SL} {

@@ -1,15 +1,9 @@
-# Hand-off timing view of one corner (make run RUN_SCRIPT=... CORNERS=CORNER
-# VIEW_CORNER=CORNER), so that each Liberty file is written in a session with
-# only its own corner loaded: with several loaded, every view gets the slow
-# corner's clock-to-output. The SDC is the block's without set_driving_cell,
-# since write_timing_model counts a port's driving cell into every arc. With
-# VIEW_LEF set, the session also writes the LEF abstract.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(COMMON_FLOW)/routed_load.tcl
 
-# the block's SDC less its set_driving_cell lines; fails when there are none,
-# so that a changed SDC can't pass its driving cells into the views silently
+# the block's SDC less its set_driving_cell lines, since write_timing_model
+# counts a port's driving cell into every arc. It fails when there are none,
+# so that a changed SDC can't pass its driving cells into the views silently.
 proc write_view_sdc { source_path view_path } {
   set in [open $source_path]
   set lines [split [read $in] \n]
@@ -32,6 +26,8 @@ proc write_view_sdc { source_path view_path } {
   utl::info FLW 840 "views: $view_path written without $dropped set_driving_cell lines"
 }
 
+# one corner a session, since with several loaded every view gets the slow
+# corner's clock to output
 set corner $::env(VIEW_CORNER)
 set suffix [dict get {slow ss typical tt fast ff} $corner]
 set name $::env(DESIGN_NAME)
@@ -40,9 +36,9 @@ set view_sdc $views/${name}_views.sdc
 
 write_view_sdc $::env(BLOCK_SDC_FILE) $view_sdc
 
-# test only: VIEW_ESTIMATE names a global-routed stage (e.g. 5_1_grt) whose
-# wires are estimated in place of the SPEF, for trying the views before a
-# routed database exists; such views are never handed off
+# for tests only, VIEW_ESTIMATE names a global-routed stage (5_1_grt) whose
+# wires are estimated in place of the SPEF, to try the views before a routed
+# database exists. Such views are never handed off.
 set estimate [expr { [info exists ::env(VIEW_ESTIMATE)] ? $::env(VIEW_ESTIMATE) : "" }]
 if { $estimate == "" } {
   load_routed $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef $view_sdc
@@ -74,12 +70,12 @@ set arrival [open $views/${name}_${suffix}_clock.txt w]
 puts $arrival "$clock [format %.1f [mean_clock_arrival $clock]]"
 close $arrival
 
-# this kit has one extraction rule set, so the corners share the extraction;
-# each corner's copy is named for it
+# one extraction rule set on this kit, so every corner's SPEF is a copy
 if { $estimate == "" } {
   file copy -force $::env(RESULTS_DIR)/6_final.spef $views/${name}_$suffix.spef
 }
 
+# LEF abstract
 if { [info exists ::env(VIEW_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }

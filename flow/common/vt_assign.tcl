@@ -1,8 +1,3 @@
-# Vt assignment of the fixed classes (plan, Vt; design review DR-11).
-# Registers are RVT; clock gates and the cells of the clock tree are LVT. Data
-# cells are left to synthesis and the resizer. Flavours share footprints, so a
-# swap needs no new placement.
-
 proc vt_flavour { master_name } {
   if { [regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavour] } {
     return $flavour
@@ -24,6 +19,8 @@ proc vt_clock_tree_insts { block } {
   return $insts
 }
 
+# registers RVT, clock gates and clock tree cells LVT (design review DR-11),
+# data cells left to synthesis and the resizer
 proc vt_target { inst clock_tree } {
   set master [$inst getMaster]
   if { [string match ICG* [$master getName]] || [dict exists $clock_tree [$inst getName]] } {
@@ -35,6 +32,7 @@ proc vt_target { inst clock_tree } {
   return ""
 }
 
+# flavours share footprints, so a swap needs no new placement
 proc assign_fixed_vt { } {
   set db [ord::get_db]
   set block [ord::get_db_block]

@@ -1,33 +1,3 @@
-# Leakage and Vt mix of one database, per partition: one flow stage (make run
-# RUN_SCRIPT=..., scripts/vt_recovery.sh), run before and after the Vt
-# recovery. The requirements ask for leakage at TT; SS is given for
-# reference. flow/common/vt_leakage_table.py joins two summaries into the
-# report.
-#
-# A partition is a cell's first hierarchy level (a unit of the tile, or of
-# the top); cells at the top of the hierarchy count under "(top)". Logic cells
-# count as the flow's Vt report counts them (flow/common/vt_report.tcl):
-# physical-only cells, taps, fill and decap are left out. Hardened blocks
-# count apart, as "(macros)", with the leakage of their own view where one
-# is loaded.
-# Leakage is the kit's state-dependent leakage under the timer's default
-# activity, with the database's SDC read for its clocks.
-#
-# Environment:
-#   VT_LEAKAGE_DB            database, in RESULTS_DIR or a path
-#   VT_LEAKAGE_SDC           its SDC, beside it (default: the database's stem .sdc)
-#   VT_LEAKAGE_SUMMARY       summary to write
-#   VT_LEAKAGE_TYPICAL_LIBS  Liberty at TT (default: the platform's TC_NLDM_LIB_FILES)
-#   VT_LEAKAGE_SLOW_LIBS     Liberty at SS (default: the design's SLOW_LIB_FILES)
-#
-# Summary lines, tab separated, each section in this order and closed by "end":
-#   design NAME / database FILE
-#   mix PARTITION R L SL OTHER          (logic cells by flavour)
-#   area PARTITION R L SL OTHER         (their area by flavour, um2)
-#   leakage PARTITION TYPICAL_W SLOW_W  (one line a partition)
-#   total CELLS R L SL OTHER TYPICAL_W SLOW_W
-#   end
-
 source $::env(SCRIPTS_DIR)/util.tcl
 
 proc vtl_env { name default } {
@@ -40,6 +10,7 @@ proc vtl_env { name default } {
   return $default
 }
 
+# leakage at TT, and at SS for reference
 proc vtl_read_libraries { } {
   define_corners typical slow
   foreach lib [vtl_env VT_LEAKAGE_TYPICAL_LIBS $::env(TC_NLDM_LIB_FILES)] {
@@ -56,16 +27,19 @@ proc vtl_load { } {
   set db [vtl_env VT_LEAKAGE_DB ""]
   set path [file join $::env(RESULTS_DIR) $db]
   read_db $path
+  # the SDC gives the clocks for the timer's default activity, under which
+  # the kit's state-dependent leakage is taken
   read_sdc [file join [file dirname $path] [vtl_env VT_LEAKAGE_SDC [file rootname [file tail $db]].sdc]]
   return $db
 }
 
+# a cell's first hierarchy level, with hardened blocks apart
 proc vtl_partition { inst } {
   if { [[$inst getMaster] isBlock] } {
     return (macros)
   }
-  # the name up to its first hierarchy divider; an escaped divider (\/, as in
-  # the clock tree's buffer names) belongs to the name
+  # an escaped divider (\/, as in the clock tree's buffer names) belongs to
+  # the name
   if { [regexp {^((?:[^/\\]|\\.)*)/} [$inst getName] -> first] } {
     return $first
   }

@@ -1,34 +1,3 @@
-# Leakage recovery by Vt swap: one flow stage, run on a database after the
-# clock tree or after routing (make run RUN_SCRIPT=..., scripts/vt_recovery.sh).
-#
-# Reads the database at the slow and the fast corner with its parasitics, then
-# moves logic cells one flavour slower (SLVT to LVT, LVT to RVT) in order of
-# setup slack, most slack first. Registers, clock gates and every cell on a
-# clock net (tree buffers, dummy loads) keep their flavour (design review
-# DR-11). Flavours share their footprint, so a swap is a master swap: no cell
-# moves and a routed database needs no new routing, only a new GDS.
-#
-# A swap is kept only while, at every timing endpoint, setup slack stays at
-# or above the lower of its slack on entry and the setup margin, and hold
-# slack at or above the lower of its slack on entry and the hold margin.
-# Recovery stops when RVT reaches the floor plus its margin, or when no cell
-# can move. Before it, endpoints under the setup margin get the cells of their
-# worst paths one flavour faster, under the same keep rule for hold and the
-# SLVT cap, and the recovery then keeps the slack that this gave. Timing is then updated in full at both corners, and the database
-# is written only if neither corner got worse than it was on entry.
-#
-# Environment:
-#   VT_RECOVER_IN          database to read, in RESULTS_DIR (4_cts.odb, 5_route.odb), or
-#                          with spef any path (another variant's 6_final.odb)
-#   VT_RECOVER_SDC         its SDC, in RESULTS_DIR (default: the database's stem .sdc);
-#                          with spef the committed SDC is sourced instead
-#   VT_RECOVER_OUT         database to write, in RESULTS_DIR; its SDC is written beside it
-#   VT_RECOVER_PARASITICS  placement, global_route, spef or extract
-#   VT_RECOVER_SPEF        the SPEF to read at both corners (spef only)
-#   VT_RECOVER_REPORT      summary to write (sections: settings, entry, recovery, exit, verdict)
-#   VT_RECOVER_SETUP_MARGIN_PS, VT_RECOVER_HOLD_MARGIN_PS, VT_RECOVER_RVT_MARGIN_PCT
-#                          override the margins below (tests force them negative)
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(COMMON_FLOW)/vt_assign.tcl
 source $::env(COMMON_FLOW)/vt_report.tcl
@@ -47,35 +16,34 @@ proc vtr_require { name } {
   return $::env($name)
 }
 
-# Setup margin at SS, ps. On the flow's estimates the slack came within 25 ps
-# of sign-off's extracted slack (the sign-off tool's closing notes). On the
-# extraction this stage reads the SPEF as sign-off does (run t16: -13.2 ps
-# setup and +3.4 ps hold in both), and a swap keeps every wire, so only the
+# setup margin at SS (ps). On the flow's estimates slack came within 25 ps of
+# sign-off's extracted slack (the sign-off tool's closing notes). On the
+# extraction this stage reads the SPEF as sign-off does (run t16, -13.2 ps
+# setup and +3.4 ps hold in both) and a swap keeps every wire, so only the
 # gap to flat timing is kept, 6 ps as for hold.
 set ::vtr_extracted [expr { [vtr_setting VT_RECOVER_PARASITICS ""] in {spef extract} }]
 set ::vtr_setup_margin [vtr_setting VT_RECOVER_SETUP_MARGIN_PS [expr { $::vtr_extracted ? 6.0 : 25.0 }]]
-# Hold margin at FF, ps: flat timing read hold inside a block 4 to 6 ps worse
-# than the block timed alone (the same notes, ASAP7 at size).
+# hold margin at FF (ps), since flat timing read hold inside a block 4 to
+# 6 ps worse than the block timed alone (the same notes, ASAP7 at size)
 set ::vtr_hold_margin [vtr_setting VT_RECOVER_HOLD_MARGIN_PS 6.0]
-# Slack one swap is taken to cost at SS, ps: LVT to RVT adds 6.6 (NAND2x1),
-# 9.6 (BUFx2), 10.3 (AO21x1) and 10.4 (XOR2x1) ps at the kit's third slew and
-# load index. A cell moves only with this much slack above the margin.
+# slack that one swap is taken to cost at SS (ps). LVT to RVT adds 6.6
+# (NAND2x1), 9.6 (BUFx2), 10.3 (AO21x1) and 10.4 (XOR2x1) ps at the kit's
+# third slew and load index. A cell moves only with this much slack above the
+# margin.
 set ::vtr_swap_cost 10.0
-# RVT floor, percent of logic cells: the requirements' Vt mix.
+# RVT floor, percent of logic cells
 set ::vtr_rvt_floor_pct 30.0
-# RVT margin, points: later stages add LVT cells (repair and hold buffers
-# after routing) that dilute the share; 2 points is 1,850 cells on the tile.
+# RVT margin (points), since later stages add LVT repair and hold buffers
+# that dilute the share. 2 points is 1,850 cells on the tile.
 set ::vtr_rvt_margin_pct [vtr_setting VT_RECOVER_RVT_MARGIN_PCT 2.0]
-# SLVT cap, percent of logic cells: the requirements' Vt mix. The speed-up
-# takes no cell to SLVT at or above it.
+# SLVT cap, percent of logic cells, at which the speed-up stops taking cells
+# to SLVT
 set ::vtr_slvt_cap_pct 28.0
-# speed-up rounds at most; each swaps the worst paths' cells one flavour
+# speed-up rounds at most
 set ::vtr_speed_rounds 6
-# Cells a batch: each batch costs at least one new parasitics estimate and a
+# cells a batch. Each batch costs at least one new parasitics estimate and a
 # full update at two corners, about 40 s on the tile (run t3v).
 set ::vtr_batch_size 4000
-
-# ---------------------------------------------------------------- loading
 
 proc vtr_db_stem { file } {
   return [file rootname [file tail $file]]
@@ -93,7 +61,7 @@ proc vtr_read_parasitics { mode } {
     }
     spef {
       set spef [vtr_require VT_RECOVER_SPEF]
-      # ASAP7 has one extraction rule set: the same SPEF serves both corners
+      # one extraction rule set on ASAP7, so one SPEF serves both corners
       read_spef -corner slow $spef
       read_spef -corner fast $spef
     }
@@ -111,10 +79,10 @@ proc vtr_read_parasitics { mode } {
   }
 }
 
-# A master swap drops the parasitics of the cell's nets in the timer (seen
-# on this build: 200 swaps left 245 more drivers unannotated and hold read
-# 6.8 ps low). They are estimated or read again after every set of swaps,
-# before slack is read.
+# a master swap drops the parasitics of the cell's nets in the timer (on the
+# installed OpenROAD, 200 swaps left 245 more drivers unannotated and hold
+# read 6.8 ps low). They are estimated or read again after every set of
+# swaps, before slack is read.
 proc vtr_refresh { } {
   if { $::vtr_parasitics eq "extract" } {
     set spef $::env(RESULTS_DIR)/[vtr_db_stem $::env(VT_RECOVER_OUT)].spef
@@ -124,8 +92,6 @@ proc vtr_refresh { } {
     vtr_read_parasitics $::vtr_parasitics
   }
 }
-
-# ---------------------------------------------------------------- timing
 
 # worst and total slack of the check that binds at each corner
 proc vtr_figures { } {
@@ -144,8 +110,9 @@ proc vtr_endpoint_slacks { } {
   return $rows
 }
 
-# endpoints that broke the keep rule against their slack on entry, as
-# {pin check} with check max (setup) or min (hold)
+# endpoints whose setup or hold slack fell below the lower of its entry value
+# and its margin, as {pin check entry now} with check max (setup) or min
+# (hold)
 proc vtr_regressions { entry } {
   set regressed {}
   foreach row $entry {
@@ -166,7 +133,7 @@ proc vtr_regressions { entry } {
 # cells that drive them (a slower driver's slew reaches its load's other
 # arcs, so a failing path can slow without passing the swapped cell), and of
 # the other loads of the path's nets. A flavour has its own pin capacitance,
-# so a swapped load beside the path moves its driver: on t16 a flop's Q
+# so a swapped load beside the path moves its driver. On t16 a flop's Q
 # feeding a scan input lost 0.06 ps of hold that way, and the batch was
 # halved three times.
 proc vtr_path_neighbours { pin check } {
@@ -275,8 +242,6 @@ proc vtr_failing { } {
   return [list $setup $hold]
 }
 
-# ---------------------------------------------------------------- cells
-
 proc vtr_clock_insts { block } {
   set insts [dict create]
   foreach net [$block getNets] {
@@ -326,10 +291,10 @@ proc vtr_find_next_master { name direction } {
   if { $target_master eq "NULL" || [llength $lib_cells] < 2 } {
     return NULL
   }
-  # The kit's RVT XOR, XNOR and HA views at FF split some arcs by condition
+  # the kit's RVT XOR, XNOR and HA views at FF split some arcs by condition
   # where SS has fewer (STA-1111). With both corners in one session the FF
-  # arcs that SS lacks are never timed, while sign-off loads FF alone, so
-  # such a master is not taken.
+  # arcs that SS lacks are never timed while sign-off loads FF alone, so such
+  # a master is not taken.
   set arc_counts {}
   foreach lib_cell $lib_cells {
     lappend arc_counts [llength [$lib_cell timing_arc_sets]]
@@ -340,6 +305,8 @@ proc vtr_find_next_master { name direction } {
   return $target_master
 }
 
+# registers, clock gates and every cell on a clock net (tree buffers, dummy
+# loads) keep their flavour (design review DR-11)
 proc vtr_fixed_flavour { inst clock_insts } {
   set master [$inst getMaster]
   return [expr { [$inst isPhysicalOnly] || [$master isBlock] || [$master isSequential]
@@ -366,7 +333,7 @@ proc vtr_movable_cells { block } {
   return $cells
 }
 
-# worst setup slack through a cell: the lowest at its outputs
+# worst setup slack through a cell, the lowest at its outputs
 proc vtr_cell_slack { pins } {
   set worst 1e30
   foreach pin $pins {
@@ -374,8 +341,6 @@ proc vtr_cell_slack { pins } {
   }
   return $worst
 }
-
-# ---------------------------------------------------------------- recovery
 
 # candidates as {name inst slack next_master}, most slack first
 proc vtr_candidates { cells blocked } {
@@ -398,8 +363,8 @@ proc vtr_candidates { cells blocked } {
   return [lsort -real -decreasing -index 2 $rows]
 }
 
-# how many cells of one slack value a batch may take: cells of equal slack are
-# taken to share their worst path, which affords one swap per swap cost
+# cells of equal slack are taken to share their worst path, which affords one
+# swap per swap cost
 proc vtr_path_allowance { slack } {
   if { $slack >= 1e29 } {
     return $::vtr_batch_size
@@ -433,7 +398,9 @@ proc vtr_pick_batch { candidates rvt_needed } {
   return $batch
 }
 
-# swaps a batch; returns {name inst old_master slack} for each swap
+# flavours share their footprint, so a swap moves no cell and a routed
+# database needs no new routing. Returns {name inst old_master slack} for each
+# swap.
 proc vtr_apply { batch } {
   set applied {}
   foreach row $batch {
@@ -472,9 +439,9 @@ proc vtr_revert_below_margin { applied cells blocked_var } {
   return $kept
 }
 
-# reverts swaps of the batch until no endpoint regresses: first those on or
-# beside the regressed endpoints' worst paths, else those in their fanin
-# cones, else the half with least slack
+# reverts swaps until no endpoint regresses, first those on or beside the
+# regressed endpoints' worst paths, then those in their fanin cones, then the
+# half with least slack
 proc vtr_settle { kept entry blocked_var } {
   upvar 1 $blocked_var blocked
   set kept [lsort -real -increasing -index 3 $kept]
@@ -533,7 +500,7 @@ proc vtr_note { text } {
   flush $::vtr_log
 }
 
-# one batch: pick, swap, check, revert; returns the swaps kept and undone
+# one batch of picks, swaps, checks and reverts
 proc vtr_round { cells entry rvt_needed blocked_var } {
   upvar 1 $blocked_var blocked
   set candidates [vtr_candidates $cells $blocked]
@@ -570,8 +537,6 @@ proc vtr_recover { block cells entry log } {
   puts $log "RVT target $target reached"
   return reached
 }
-
-# ---------------------------------------------------------------- speed-up
 
 # endpoints under the setup margin, worst first
 proc vtr_short_endpoints { } {
@@ -666,8 +631,6 @@ proc vtr_speed_up { block cells log } {
   }
 }
 
-# ---------------------------------------------------------------- report
-
 proc vtr_put_mix { log label block } {
   set mix [vt_mix $block]
   set cells [vtr_logic_cells $block]
@@ -683,8 +646,8 @@ proc vtr_put_figures { log label figures failing } {
     [dict get $figures whs] [dict get $figures ths] [lindex $failing 1] [dict get $figures slow_whs]]
 }
 
-# reasons one check got worse than on entry: its worst slack fell below the
-# lower of its entry value and zero, its total fell, or more endpoints fail
+# a check is worse than on entry when its worst slack falls below the lower
+# of its entry value and zero, its total falls, or more endpoints fail
 proc vtr_worse_check { check worst total entry exit index entry_failing exit_failing } {
   set reasons {}
   if { [dict get $exit $worst] < min([dict get $entry $worst], 0.0) } {
@@ -714,8 +677,6 @@ proc vtr_put_settings { log } {
     $::vtr_setup_margin $::vtr_hold_margin $::vtr_swap_cost $::vtr_rvt_floor_pct $::vtr_rvt_margin_pct $::vtr_batch_size]
 }
 
-# ---------------------------------------------------------------- stage
-
 proc vtr_main { } {
   set ::vtr_started [clock seconds]
   set started $::vtr_started
@@ -728,8 +689,7 @@ proc vtr_main { } {
 
   set ::vtr_parasitics [vtr_require VT_RECOVER_PARASITICS]
   if { $::vtr_parasitics eq "spef" } {
-    # a routed database as sign-off reads it: the committed SDC sourced with
-    # the tree built, then the SPEF at each corner
+    # routed database as sign-off reads it
     source $::env(COMMON_FLOW)/routed_load.tcl
     load_routed [file join $::env(RESULTS_DIR) $in] [vtr_require VT_RECOVER_SPEF]
   } else {
@@ -751,14 +711,15 @@ proc vtr_main { } {
   puts $log "[dict size $cells] movable cells, [llength $entry] endpoints; loaded in [expr { [clock seconds] - $started }] s"
   flush $log
 
+  # speed-up of the endpoints under the setup margin, then recovery under the
+  # slack that it gave
   puts $log "section recovery"
   vtr_speed_up $block $cells $log
   set entry [vtr_endpoint_slacks]
   set outcome [vtr_recover $block $cells $entry $log]
 
   puts $log "section exit"
-  # full update at both corners: parasitics estimated or read again, every
-  # delay redone
+  # full update at both corners
   vtr_refresh
   sta::find_timing_cmd 1
   set exit_figures [vtr_figures]
@@ -766,6 +727,7 @@ proc vtr_main { } {
   vtr_put_figures $log exit $exit_figures $exit_failing
   vtr_put_mix $log exit $block
 
+  # written only when neither corner is worse than on entry
   puts $log "section verdict"
   set reasons [vtr_worse $entry_figures $exit_figures $entry_failing $exit_failing]
   if { [llength $reasons] > 0 } {

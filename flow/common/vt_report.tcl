@@ -1,12 +1,8 @@
-# Vt mix and utilization of the loaded block.
-# Cells count by flavour suffix (_R, _L, _SL). Taps, fill and decap (LEF
-# classes CORE WELLTAP and CORE SPACER) are left out of the mix; utilization
-# is the area of cells and taps over the core's, fill and decap left out. The
-# mix is held to the plan: SLVT at most 28% of cells, every register RVT,
-# every clock gate LVT.
-
+# SLVT limit, percent of logic cells
 set ::vt_slvt_max_pct 28.0
 
+# cells by flavour suffix, leaving out taps, fill and decap (CORE WELLTAP,
+# CORE SPACER)
 proc vt_mix { block } {
   set mix [dict create R 0 L 0 SL 0 other 0 registers_not_R 0 gates_not_L 0]
   foreach inst [$block getInsts] {
@@ -29,6 +25,7 @@ proc vt_mix { block } {
   return $mix
 }
 
+# cells and taps over the core, fill and decap left out
 proc vt_utilization { block } {
   set cell_area 0
   foreach inst [$block getInsts] {
@@ -46,7 +43,7 @@ proc vt_utilization { block } {
   return [expr { 100.0 * $cell_area / $core_area }]
 }
 
-# prints the table to the channel; returns the list of violations
+# prints the table and returns the violations
 proc report_vt_mix { {channel stdout} } {
   set block [ord::get_db_block]
   set mix [vt_mix $block]
