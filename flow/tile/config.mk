@@ -1,8 +1,3 @@
-# rast_tile: ORFS configuration of the raster tile.
-# Run through scripts/tile_flow.sh, which sets WORK_HOME, DONT_USE_CELLS and
-# FILL_CELLS (make's command line is the only place that overrides the
-# platform's lists) and the core size that it computes after synthesis.
-
 export TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO := $(abspath $(TILE_FLOW)/../..)
 export COMMON_FLOW := $(REPO)/flow/common
@@ -11,8 +6,8 @@ export DESIGN_NAME = rast_tile
 export DESIGN_NICKNAME = rast_tile
 export PLATFORM = asap7
 
-# design: RTL_DIR is the run's copy of rtl/ (scripts/tile_flow.sh), so that
-# edits in the tree during a run don't restart it
+# design, read from the run's copy of rtl/ in RTL_DIR so that edits in the
+# tree during a run don't restart it
 RTL_DIR ?= $(REPO)/rtl
 export VERILOG_FILES = $(RTL_DIR)/common/rast_pkg.sv \
                        $(filter-out %/rast_pkg.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv))) \
@@ -20,163 +15,165 @@ export VERILOG_FILES = $(RTL_DIR)/common/rast_pkg.sv \
 export VERILOG_TOP_PARAMS = STAMP_SAMPLES 8
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(REPO)/constraints/rast_tile.sdc
-# SDC_FILE is gone after the floorplan; the clock tree hook re-reads the SDC from here
+# SDC_FILE is gone after the floorplan, so the clock tree hook reads the SDC here
 export BLOCK_SDC_FILE = $(SDC_FILE)
 # the SDC sets its period from the mode, which the flow can't parse for ABC
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
-# dont-use list, passed on make's command line as DONT_USE_CELLS:
-# the platform's congestion list; flops only RVT, and not DFFHQx4, which has
-# no scan twin; clock gates only LVT
+# dont-use list, passed as DONT_USE_CELLS on make's command line, the only
+# place that overrides the platform's list. It holds the platform's
+# congestion list, flops other than RVT, DFFHQx4 (no scan twin) and clock
+# gates other than LVT.
 export TILE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
                              DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
                              *DFF*_ASAP7_75t_L *DFF*_ASAP7_75t_SL \
                              SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL \
                              ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
-# Vt: LVT first, so that tie cells, hold and clock buffers are LVT; RVT for the
-# flops; SLVT for the resizer on critical paths, within 28% of cells
+# Vt flavours
+# LVT comes first so that tie cells, hold and clock buffers are LVT. RVT is
+# for the flops and SLVT for the resizer on critical paths, within 28% of
+# cells.
 export ASAP7_USE_VT = LVT RVT SLVT
-# the descent's child tests and row adds map in SLVT: they are the tile's
-# longest paths (two 63-bit adds a cycle), about 20% of its cells, inside the
-# 28% cap with the resizer's own SLVT (4% at placement, runs t2 and t3r);
-# rast_region_prefix holds the levels of the row adds' carry prefix
+# the descent's child tests and row adds map in SLVT. They are the tile's
+# longest paths (two 63-bit adds a cycle) and about 20% of its cells, inside
+# the 28% cap with the resizer's own SLVT (4% at placement, runs t2 and t3r).
+# rast_region_prefix holds the levels of the row adds' carry prefix.
 export SYNTH_FAST_MODULES = rast_region_rows rast_region_prefix rast_region_test
 export FAST_VT_TAG = SL
 
-# corners: synthesis maps at the slow corner; placement times slow and fast
+# corners
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# synthesis: own script with clock gating; every unit kept as a module so
-# cells keep their unit's name
+# synthesis with clock gating, every unit kept as a module
 export SYNTH_SCRIPT = $(COMMON_FLOW)/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# no stock FAx1/HAxp5 adder map and no generic ABC pass inside 'synth': ABC
-# maps the whole netlist once, for speed at 943 ps
+# no stock FAx1/HAxp5 adder map and no generic ABC pass inside synth, since
+# ABC maps the whole netlist once for speed at 943 ps
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# floorplan: the outline is fixed at RTL freeze. The core holds the frozen
-# RTL's synthesized area with scan (12,215.2 um2, run t14) at 60%, rounded up
-# to two rows; three rows of margin keep the die within the outline goal of
-# 21,000 um2 (core_size.py, written to core_size.mk by the synth stage as a
-# record)
+# floorplan, fixed at RTL freeze
+# the core holds the frozen RTL's synthesized area with scan (12,215.2 um2,
+# run t14) at 60%, rounded up to two rows. Three rows of margin keep the die
+# within the outline goal of 21,000 um2. The synth stage writes this
+# derivation to core_size.mk as a record (core_size.py).
 export DIE_AREA = 0 0 144.720 144.720
 export CORE_AREA = 0.810 0.810 143.910 143.910
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan_post.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 
-# pins: in_* west and out_* east on M4, the rest south on M5, placed by the
-# hook ahead of the stock pin placer
+# pins, placed by the hook ahead of the stock pin placer
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
 
-# placement: chains stitched after the first placement; cells spread to
-# 20% of the free space above the utilization, room for tree, repair and
-# hold buffers
+# placement
+# chains are stitched after the first placement. Cells spread to 20% of the
+# free space above the utilization, which leaves room for tree, repair and
+# hold buffers.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/place_skip_io_post.tcl
 export SCAN_CHAINS_JSON = $(WORK_HOME)/scan_chains.json
 export PLACE_REPORT = $(WORK_HOME)/place_report.txt
 export PLACE_IMAGE = $(WORK_HOME)/placement.png
 export PLACE_DENSITY_LB_ADDON = 0.20
 # setup repair with ideal clocks before and after legalization, as at the
-# top: the head RTL placed at -88.8 ps (run t10) and -103.3 ps (run t11) on
+# top. The head RTL placed at -88.8 ps (run t10) and -103.3 ps (run t11) on
 # the descent's select decode and the setup unit's multiplier, which the
-# stock step repairs only for slew
+# stock step repairs only for slew.
 export POST_RESIZE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_dp_post.tcl
 # the bounds of the repair after the tree (below) for each round
 export PLACE_TNS_END_PERCENT = $(CTS_TNS_END_PERCENT)
 export PLACE_REPAIR_MAX_ITERATIONS = $(CTS_REPAIR_MAX_ITERATIONS)
-# repair and legalization rounds after the first legalization: a bound on
-# the stage's time, each round being a timing repair and a legalization
+# rounds of repair and legalization after the first legalization, a bound
+# on the stage's time
 export PLACE_REPAIR_ROUNDS = 3
 
-# routing: signals on M2 to M5 (the platform's lowest), supply pins on M5
+# routing, signals on M2 (the platform's lowest) to M5
 export MAX_ROUTING_LAYER = M5
 
-# clock tree: LVT buffers; port budgets re-read once the tree exists
+# clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
 # gated branches delayed to the free registers' arrival, then the common
 # repair (flow/tile/cts_post.tcl)
 export POST_CTS_TCL = $(TILE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# hold repaired 10 ps beyond the 8 ps uncertainty: margin for the estimate
-# before routing
+# hold repaired 10 ps beyond the 8 ps uncertainty, as margin for the
+# estimate before routing
 export HOLD_SLACK_MARGIN = 10
 export CTS_REPORT = $(WORK_HOME)/cts_report.txt
-# the tree's setup repair works on the worst 5% of failing endpoints (the
-# worst slack is what sign-off judges; the rest follow the same two descent
-# stages) and stops after 1,000 moves: run t7's repair at 100% made no gain
+# the tree's setup repair works on the worst 5% of failing endpoints and
+# stops after 1,000 moves. Sign-off judges the worst slack, and the rest
+# follow the same two descent stages. Run t7's repair at 100% made no gain
 # worth an hour after its first 1,000 of 3,210 moves (-90.2 ps at 1,000,
-# -85.8 at best, -92.4 when stopped)
+# -85.8 ps at best, -92.4 ps when stopped).
 export CTS_TNS_END_PERCENT = 5
 export CTS_REPAIR_MAX_ITERATIONS = 1000
 
-# global route: repair on global-route parasitics, the congestion table and
-# slack (POST_GLOBAL_ROUTE_TCL), then the congestion map as a report of its
-# own. The stock flow stops on overflow. The hook repairs in place of the
-# stock incremental repair, so that its moves are bounded like the tree's.
+# global route
+# the hook repairs in place of the stock incremental repair, so that its
+# moves are bounded like the tree's
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_REPAIR = 1
-# slew and capacitance with 20% to spare: the spread between the global
+# slew and capacitance with 20% to spare, the spread between the global
 # route's estimate and sign-off's extraction on the worst pins of run t8
 export GRT_SLEW_MARGIN = 20
 export GRT_TNS_END_PERCENT = $(CTS_TNS_END_PERCENT)
 # run t11's ECO repair on global-route parasitics took 269 s for 300 setup
-# moves and 945 hold buffers; 500 moves bound the stage
+# moves and 945 hold buffers, so 500 moves bound the stage
 export GRT_REPAIR_MAX_ITERATIONS = 500
 export GRT_REPORT = $(WORK_HOME)/grt_report.txt
 export GRT_IMAGE = $(WORK_HOME)/grt_congestion.png
 export GRT_MAP = $(WORK_HOME)/grt_congestion_map.csv
 
-# detailed route: at most 20 search-and-repair iterations, a bound on a
-# pass's run time (the first iteration takes about 32 minutes on 4 cores at
-# 102,000 cells); a run that closes timing may take the stock 64.
+# detailed route
+# at most 20 search-and-repair iterations bound a pass's run time, since the
+# first takes about 32 minutes on 4 cores at 102,000 cells. A run that
+# closes timing may take the stock 64.
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# fill: filler cells only, passed on make's command line as FILL_CELLS. Decap
-# cells placed after routing can break spacing to the wires, and the tile's
-# grid needs no decap. Each flavour's own fillers, since a gap takes the
-# implant of its neighbours (DPL-0050 with LVT fillers alone).
+# fill, passed as FILL_CELLS on make's command line
+# fillers only, since decap placed after routing can break spacing to the
+# wires and the tile's grid needs none. Every flavour has its own fillers
+# because a gap takes the implant of its neighbours (DPL-0050 with LVT
+# fillers alone).
 export TILE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
                          FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
                          FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
-# finish: the stock extraction (one rule set on this kit) and GDS, then the
-# final report, which reads the SPEF once for each corner
+# finish
 export FINISH_REPORT = $(WORK_HOME)/finish_report.txt
 export FINISH_IMAGE = $(WORK_HOME)/finish_layout.png
 
-# ECO: setup repair at every failing endpoint: with the repair in the tree
-# and global-route stages, the routed tile leaves few (run t16: -13.2 ps
-# worst, -0.33 ns in all); run t3b's 1,581 endpoints had called for 5%.
-# 5 ps of setup margin on the extraction, which the incremental route moves
-# by a few ps
+# ECO
+# setup is repaired at every failing endpoint, since with the repair in the
+# tree and global-route stages the routed tile leaves few (run t16, -13.2 ps
+# worst and -0.33 ns in all). Run t3b's 1,581 endpoints had called for 5%.
+# The 5 ps setup margin on the extraction covers the few ps by which the
+# incremental route moves it.
 export ECO_TNS_END_PERCENT = 100
 export ECO_SETUP_MARGIN = 5
 # slew repaired in the ECO with 20% to spare, the spread between the global
 # route's estimate and sign-off's extraction on the worst pins of run t8
 # (357 ps at sign-off on pins that the flow passed under 320)
 export ECO_SLEW_MARGIN = 20
-# setup moves of the ECO's repair: run t8's held at -112.4 ps from move 100 to
-# 1,120, so 300 bound the round while its total slack still improves
+# setup moves of the ECO's repair. Run t8's held at -112.4 ps from move 100
+# to 1,120, so 300 bound the round while its total slack still improves.
 export ECO_REPAIR_MAX_ITERATIONS = 300
-# detailed-route tries of the ECO: each try after a DRT-1231 stop (a pin
-# without access point) destroys the named pins' nets' wires first; three
-# leave room for a second such stop after the first repair of run t8's kind.
-# Before the route, the wires of every signal net of ECO_CLEAR_FANOUT pins or
-# more are destroyed as well, so every signal net at 2: run t16's ECO
-# stopped on such pins of untouched nets in every try, scan enable nets of 33
-# to 80 pins and, with those unrouted, a two-pin hold buffer net
+# detailed-route tries of the ECO. Each try after a DRT-1231 stop (a pin
+# without access point) first destroys the wires of the named pins' nets, and
+# three leave room for a second such stop after the first repair of run t8's
+# kind. At 2, ECO_CLEAR_FANOUT unroutes every signal net before the route,
+# since run t16's ECO stopped on such pins of untouched nets in every try,
+# first on scan enable nets of 33 to 80 pins and then on a two-pin hold
+# buffer net.
 export ECO_ROUTE_TRIES = 3
 export ECO_CLEAR_FANOUT = 2
 
-# views: Liberty at each corner in a session of its own; typical reads the
-# platform's TT libraries
+# views, typical from the platform's TT libraries
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -1,11 +1,3 @@
-# The tree builder leaves gated branches early: on run t11's tree the free
-# registers' mean arrival at SS was 440 ps and the gated groups' 377 to
-# 437 ps, the descent's node_rows branch earliest, so the worst setup paths
-# ended on gated registers 100 ps before their launch. Each gate whose
-# registers arrive early by more than the tolerance gets a chain of delay
-# buffers in front of its clock pin, in passes, so that its registers' mean
-# meets the latest group's. The block's own repair follows.
-
 source $::env(COMMON_FLOW)/report_util.tcl
 
 # hook scripts are sourced inside a proc, so the settings that the procs
@@ -13,8 +5,8 @@ source $::env(COMMON_FLOW)/report_util.tcl
 set ::gate_tolerance_ps 8
 set ::gate_passes 4
 set ::gate_delay_cell BUFx2_ASAP7_75t_L
-# a BUFx2 (LVT) in a chain adds about 20 ps at SS (run t11's tree); the
-# chains are sized down, and later passes add what is still missing
+# a BUFx2 (LVT) adds about 20 ps at SS on run t11's tree. Chains are sized
+# down and later passes add what is still missing.
 set ::gate_delay_step_ps 20
 
 proc gate_arrival_ps { pin_name } {
@@ -115,6 +107,13 @@ proc gate_report { out means target } {
   }
 }
 
+# gate balance
+# the tree builder leaves gated branches early. On run t11's tree the free
+# registers' mean arrival at SS was 440 ps and the gated groups' 377 to
+# 437 ps, the descent's node_rows branch earliest, so the worst setup paths
+# ended on gated registers 100 ps before their launch. Every gate whose
+# registers arrive early by more than the tolerance gets delay buffers ahead
+# of its clock pin, in passes, until their mean meets the latest group's.
 set block [ord::get_db_block]
 set ::gate_delay_count 0
 set_propagated_clock [all_clocks]
@@ -150,4 +149,5 @@ gate_report $gate_out [gate_means $block] $target
 close $gate_out
 utl::info FLW 881 "gate balance: $::gate_delay_count delay buffers ahead of the clock gates"
 
+# common repair
 source $::env(COMMON_FLOW)/cts_post.tcl

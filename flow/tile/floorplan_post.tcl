@@ -1,11 +1,9 @@
-# rast_tile after the floorplan (POST_FLOORPLAN_TCL): test insertion on the
-# netlist, then the fixed Vt classes, before taps and grid.
-
 source $::env(COMMON_FLOW)/dft_util.tcl
 source $::env(COMMON_FLOW)/clock_gate_te.tcl
 source $::env(COMMON_FLOW)/scan_swap.tcl
 source $::env(COMMON_FLOW)/vt_assign.tcl
 
+# test insertion, then fixed Vt classes
 reconnect_clock_gate_test_enables
 swap_scan_flops
 assign_fixed_vt

@@ -1,12 +1,4 @@
-# rast_tile pins (PRE_IO_PLACEMENT_TCL, after the first global placement).
-# The broadcast enters from the west and coverage leaves to the east, on M4;
-# clock, reset, control and scan pins face the south strip, on M5 (plan,
-# Floorplan). Each edge's pins are spread evenly over the core's span in bit
-# order, bit 0 at the south or west end, with clk in the middle of the south
-# edge. place_pin snaps each pin to its layer's track; the stock place_pins
-# that follows leaves placed pins alone.
-
-# the size that place_pins gives on this kit: minimum width, 84 nm deep
+# the size that place_pins gives on this kit, minimum width and 84 nm deep
 set ::pin_width 0.024
 set ::pin_depth 0.084
 
@@ -39,7 +31,9 @@ proc tile_by_bit { names } {
   return [lmap key [lsort -index 0 $keyed] { lindex $key 2 }]
 }
 
-# pins evenly over the core's span of an edge, in the order given
+# pins evenly over the core's span of an edge, in the order given. place_pin
+# snaps each to its layer's track, and the stock place_pins that follows
+# leaves placed pins alone.
 proc tile_place_edge { names edge } {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -64,6 +58,7 @@ proc tile_place_edge { names edge } {
   }
 }
 
+# broadcast west, coverage east, the rest south with clk in the middle
 set west [tile_by_bit [tile_port_names in_*]]
 set east [tile_by_bit [tile_port_names out_*]]
 set south {}
