@@ -39,8 +39,8 @@ run_one() {
   printf '%-6s %-6s %s\n' "$mode" "$corner" "$(sed -n '2,3p' "$report" | tr '\n' ' ')" >> "$out/summary.txt"
 }
 
-# Each session needs about 36 GB at 1.65 million cells (run p8), so the runs
-# may have to be taken one at a time through FLAT_RUNS (func/fast, say).
+# each session needs about 36 GB at 1.65 million cells (run p8), so the runs
+# may have to be taken one at a time through FLAT_RUNS (func/fast)
 runs=${FLAT_RUNS:-func/slow func/fast shift/slow shift/fast}
 
 rm -rf "$out"

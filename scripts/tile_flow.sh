@@ -41,8 +41,7 @@ views=$root/build/views
 keys=$build/keys
 cpus=${FLOW_CPUS:-4-7}
 
-# threads = cores in the pinned list (e.g. "4-7" or "0,2,4"), so that the
-# tools never run more threads than the run has cores
+# cores in a pinned list (4-7, 0,2,4), one thread each
 count_cpus() {
   local count=0 part
   local IFS=,
@@ -59,8 +58,8 @@ slow_libs=("$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 
 run_make() {
   mkdir -p "$build"
-  # the flow's make runs its steps one after another, also when this
-  # script is called from a parallel make (CI), whose job flags it would inherit
+  # MAKEFLAGS is cleared so that the flow's make runs its steps one after
+  # another even when called from a parallel make (CI)
   MAKEFLAGS= taskset -c "$cpus" make -C "$FLOW_HOME" \
     DESIGN_CONFIG="$root/flow/tile/config.mk" \
     WORK_HOME="$build" \
@@ -84,8 +83,8 @@ stage_settings() {
   run_make --no-print-directory -s "${@/#/print-}"
 }
 
-# the content hash of each file that the settings' values name; words are
-# split by read, so that patterns in the values are never expanded
+# hash of each file that the settings' values name. Words are split by read,
+# so that patterns in the values are never expanded.
 named_file_hashes() {
   local line word words
   while read -r line; do
@@ -117,7 +116,7 @@ stage_key() {
 }
 
 # runs a stage's commands unless its key equals the one kept at its last
-# success; the kept key is removed first, so that a failed run leaves none
+# success. The kept key is removed first, so that a failed run leaves none.
 run_keyed() {
   local name=$1 key=$2
   shift 2
@@ -148,10 +147,12 @@ copy_rtl() {
   } > "$build/rtl/SOURCE"
 }
 
-# the flow's own script of each stage and the signoff procedures that the SDC sources
+# flow's own script of a stage
 flow_script() {
   echo "$FLOW_HOME/scripts/$1.tcl"
 }
+
+# SDC and the signoff procedures that it sources
 sdc_files=("$root/constraints/rast_tile.sdc" /opt/signoff/sdc.tcl)
 timing_settings=(DONT_USE_CELLS CORNERS SLOW_LIB_FILES FAST_LIB_FILES BLOCK_SDC_FILE)
 
@@ -168,8 +169,7 @@ synth_commands() {
   run_make clean_synth synth
   python3 "$root/flow/common/unit_cells.py" --netlist "$results/1_2_yosys.v" \
     --top rast_tile --liberty "${slow_libs[@]}" | tee "$build/synth_units.txt"
-  # the outline's derivation, kept as a record: the frozen outline is in
-  # flow/tile/config.mk
+  # outline derivation, kept as a record only
   python3 "$root/flow/common/core_size.py" --netlist "$results/1_2_yosys.v" \
     --top rast_tile --liberty "${slow_libs[@]}" \
     --utilization 0.60 --margin 0.81 --out "$build/core_size.mk"
@@ -220,9 +220,9 @@ place_commands() {
   run_make do-place
 }
 
-# global placement alone, for CI: the chains are stitched and the pins placed
-# by then, so the early sign-off, the scan flush and the floorplan checks can
-# read it; its key is the placement's
+# global placement alone for CI, with the chains stitched and the pins
+# placed, for the early sign-off, the scan flush and the floorplan checks.
+# Its key is the placement's.
 gpl_commands() {
   run_make do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 }
@@ -238,17 +238,16 @@ stage_place() {
   run_keyed place "$(place_key)" place_commands
 }
 
-# the placement report runs each time; it writes placed.odb for the early sign-off
+# placement report, run every time, with placed.odb for the early sign-off
 stage_report() {
   stage_place
   run_script place_report.tcl place_report
   cp "$results/3_place.odb" "$build/placed.odb"
 }
 
-# keys of stages whose results are present and were made from the inputs
-# that the tree gives now, which this script can't tell from the files: a
-# build copied from a run of the same sources, or a stage whose next step
-# failed after it; nothing is run
+# keys for present results that were made from the tree's current inputs,
+# which this script can't tell from the files (a build copied from a run of
+# the same sources, or a stage whose next step failed). Nothing is run.
 adopt_keys() {
   local stage
   mkdir -p "$keys"
@@ -373,12 +372,11 @@ stage_finish() {
     finish_report_commands
 }
 
-# each corner in a session of its own; the first also writes the LEF. The
-# views come from TILE_FINAL_VARIANT's final database: base, eco once the
-# ECO stage has made the final layout, or rec after the Vt recovery
+# views of TILE_FINAL_VARIANT (base, eco or rec)
 final_variant=${TILE_FINAL_VARIANT:-base}
 final=$build/results/asap7/rast_tile/$final_variant
 
+# a corner a session, the first also writing the LEF
 views_commands() {
   rm -rf "$views"
   mkdir -p "$views"
@@ -407,7 +405,7 @@ stage_views() {
   run_keyed views "$(views_key)" views_commands
 }
 
-# the ECO as its own variant: repaired database, then the stock final steps
+# ECO as its own variant, then the stock final steps
 eco_commands() {
   local eco_results=$build/results/asap7/rast_tile/eco
   rm -rf "$eco_results"
@@ -434,8 +432,8 @@ stage_eco() {
   run_keyed eco "$(eco_key)" eco_commands
 }
 
-# Vt recovery as its own variant: the source variant's final database stays
-# as it is, the leakage report's before
+# Vt recovery as its own variant, leaving the source variant's database as
+# the leakage report's before
 recover_source=${TILE_RECOVER_SOURCE:-eco}
 recover_from=$build/results/asap7/rast_tile/$recover_source
 

@@ -27,19 +27,14 @@
 #   scripts/top_flow.sh clean       empty the build folder
 #
 # Arguments after the stage (VAR=value) go to the flow's make. Each stage runs
-# only what is out of date, so a stopped run resumes. FLOW_CPUS names the
-# cores that the run is pinned to (default 8-11), one thread a core. The
-# tile's views (rast_tile.lef, rast_tile_ss.lib, rast_tile_ff.lib) come from TILE_VIEWS, else build/views/
-# once the tile flow has written them, else a placeholder of TILE_SIDE um.
-# TILE_GDS names the tile's layout for the GDS (default: the tile flow's).
+# only what is out of date, so a stopped run resumes.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 build=$root/build/flow/rast_top
 cpus=${FLOW_CPUS:-8-11}
 
-# threads = cores in the pinned list (e.g. "4-7" or "0,2,4"), so that the
-# tools never run more threads than the run has cores
+# cores in a pinned list (4-7, 0,2,4), one thread each
 count_cpus() {
   local count=0 part
   local IFS=,
@@ -52,6 +47,9 @@ count_cpus() {
   done
   echo "$count"
 }
+
+# tile views from TILE_VIEWS, else build/views/ once the tile flow has
+# written them, else a placeholder of TILE_SIDE um
 placeholder_side=${TILE_SIDE:-75}
 
 views=${TILE_VIEWS:-$root/build/views}
@@ -60,7 +58,7 @@ if [[ -z ${TILE_VIEWS:-} && ! -f $views/rast_tile.lef ]]; then
   placeholder=1
 fi
 
-# the tile's layout for the GDS merge: none with the placeholder
+# tile layout for the GDS merge, none with the placeholder
 tile_gds=${TILE_GDS:-$root/build/flow/rast_tile/results/asap7/rast_tile/${TILE_FINAL_VARIANT:-base}/6_final.gds}
 if [[ -n ${placeholder:-} ]]; then
   tile_gds=
@@ -68,8 +66,8 @@ fi
 
 run_make() {
   mkdir -p "$build"
-  # the flow's make runs its steps one after another, also when this
-  # script is called from a parallel make (CI), whose job flags it would inherit
+  # MAKEFLAGS is cleared so that the flow's make runs its steps one after
+  # another even when called from a parallel make (CI)
   MAKEFLAGS= taskset -c "$cpus" make -C "$FLOW_HOME" \
     DESIGN_CONFIG="$root/flow/top/config.mk" \
     WORK_HOME="$build" \
@@ -122,12 +120,12 @@ stage_report() {
     RUN_LOG_NAME_STEM=3_report_place
 }
 
-# a report script of this stage in one openroad session, after the stage's make
+# report script in an openroad session of its own
 run_report() {
   QT_QPA_PLATFORM=offscreen run_make run RUN_SCRIPT="$root/flow/top/$1" RUN_LOG_NAME_STEM="$2" "${@:3}"
 }
 
-# the clock report and picture of the tree stage's database
+# clock report and picture
 report_cts() {
   local reports=$build/reports/asap7/rast_top/base
   run_report report_clock.tcl 4_report_clock
@@ -140,16 +138,15 @@ stage_cts() {
   report_cts
 }
 
-# the tree stage alone on a placement copied in from another run's build
-# folder: make would otherwise redo synthesis, since the copy's sources
-# are older than the worktree's
+# tree stage alone on a placement copied from another run's build folder,
+# where make would redo synthesis on the copy's older sources
 stage_cts_adopt() {
   run_make do-cts
   report_cts
 }
 
-# the report and congestion map also after a failed route (congestion left),
-# from the database that the router wrote then; the stage fails all the same
+# report and congestion map also after a failed route, from the database
+# that the router wrote then. The stage fails all the same.
 stage_grt() {
   local status=0
   run_report global_route.tcl 5_1_grt || status=$?
@@ -157,8 +154,8 @@ stage_grt() {
   return "$status"
 }
 
-# one corner, the typical, as sign-off's ir check; TILE_IR names the tile's own
-# drop analysis (its sign-off run's ir folder)
+# typical corner only, as in sign-off's ir check. TILE_IR names the tile's
+# own drop analysis, by default its sign-off run's ir folder.
 stage_ir() {
   local reports=$build/reports/asap7/rast_top/base
   run_report ir_top.tcl 5_ir_top CORNERS=typical
@@ -174,8 +171,7 @@ stage_finish() {
   run_make finish
 }
 
-# timing repair on the routed top's extraction and an incremental route, as
-# the tile's ECO, into variant eco
+# ECO as the tile's, into variant eco
 stage_eco() {
   rm -rf "$build/results/asap7/rast_top/eco"
   run_make run RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
@@ -185,11 +181,10 @@ stage_eco() {
   run_make FLOW_VARIANT=eco do-6_report do-gds
 }
 
-# The top's Vt recovery, as the tile's: the routed source variant
-# (TOP_RECOVER_SOURCE, base or eco) stays as it is and rec gets the recovered
-# database, its final report and GDS. An
-# earlier stage (TOP_RECOVER_STAGE=4_cts or 5_1_grt) is timed on the flow's
-# estimate and only recovered and summarized, since it can't be finished.
+# Vt recovery as the tile's, from TOP_RECOVER_SOURCE (base or eco) into
+# variant rec. An earlier stage named by TOP_RECOVER_STAGE (4_cts or 5_1_grt)
+# is timed on the flow's estimate and only recovered and summarized, since it
+# can't be finished.
 stage_recover() {
   local base=$build/results/asap7/rast_top/${TOP_RECOVER_SOURCE:-base}
   local rec=$build/results/asap7/rast_top/rec

@@ -35,8 +35,7 @@ build=$root/build/flow/rast_$level
 vt=$build/vt
 mkdir -p "$vt"
 
-# the flow's make on the level's configuration; taskset's core list sets the
-# thread count, so that the tools never run more threads than the run has cores
+# flow's make on the level's configuration, one thread a pinned core
 run_flow() {
   local script=$1 stem=$2
   shift 2
