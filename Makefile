@@ -1,6 +1,3 @@
-# Hunstanton-RAST build and check entry points. Results go to build/, which may
-# be a link to a cache folder; every target rebuilds from committed files.
-
 SHELL := /bin/bash
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
@@ -15,8 +12,8 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
         tile-place tile-finish tile-views tile-eco tile-recover top-synth top-place top-recover scan-flush \
         scan-flush-top checks-tile checks-top top-ir handoff handoff-check xcheck vt-selftest clean
 
-# everything CI runs, in four groups side by side, each on cores of its own;
-# each group's output is printed when it ends
+# CI in four groups side by side on cores of their own, each group's output
+# printed when it ends
 test:
 	$(MAKE) -j4 --output-sync=target ci-function ci-tile ci-top ci-small
 
@@ -54,16 +51,14 @@ unit:
 latency:
 	bash tests/latency/run.sh
 
-# four-state reset check of both levels on generic netlists, in Icarus
-# (tests/xcheck/run.py); XCHECK_ARGS may name cases, e.g. "--case top"
+# four-state reset check on generic netlists in Icarus, XCHECK_ARGS naming
+# cases (--case top)
 XCHECK_ARGS ?=
 xcheck:
 	$(PYTHON) tests/xcheck/run.py --tile-rtl "$(TILE_RTL)" --top-rtl "$(TOP_RTL)" $(XCHECK_ARGS)
 
-# self-test of the Vt recovery stage: the leakage report and the doc page's
-# tables refuse summaries with a section missing; with VT_SELFTEST_DB (a tile
-# database in the tile flow's results folder, e.g. 4_cts.odb) the recovery
-# refuses a forced negative setup margin (tests/vt/selftest.py); not in test
+# Vt recovery self-test, not in test. VT_SELFTEST_DB names a tile database in
+# the tile flow's results folder (4_cts.odb) for the recovery's own case.
 VT_SELFTEST_DB ?=
 vt-selftest:
 	$(PYTHON) tests/vt/selftest.py $(if $(VT_SELFTEST_DB),--db $(VT_SELFTEST_DB))
@@ -73,15 +68,12 @@ function:
 	signoff run signoff/rast_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff-function/rast_tile -j $(SIGNOFF_JOBS)
 	signoff run signoff/rast_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-function/rast_top -j $(SIGNOFF_JOBS)
 
-# tile flow through detailed placement, the main partition; its report
-# stage writes build/flow/rast_tile/placed.odb for the early sign-off
+# tile through detailed placement, with placed.odb for the early sign-off
 tile-place:
 	bash scripts/tile_flow.sh report
 
-# tile back end: clock tree, routes, GDS and final report; the hand-off views
-# (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into build/views/; the
-# ECO stage on the routed tile as the flow variant eco, and the Vt recovery
-# after it as the variant rec
+# tile back end, views into build/views/, ECO (variant eco) and Vt recovery
+# (variant rec)
 tile-finish:
 	bash scripts/tile_flow.sh finish
 
@@ -94,7 +86,7 @@ tile-eco:
 tile-recover:
 	bash scripts/tile_flow.sh recover
 
-# the top's synthesis, rast_tile a black box
+# top with rast_tile as a black box
 top-synth:
 	bash scripts/top_flow.sh synth
 
@@ -111,9 +103,7 @@ early-tile:
 early-top:
 	signoff run signoff/rast_top.toml --early build/flow/rast_top/results/asap7/rast_top/base/1_2_yosys.v --out build/signoff-early/rast_top -j $(SIGNOFF_JOBS)
 
-# scan flush test of the placed tile, then the test's self-test (fixture
-# faults and a flop dropped from the tile's chains JSON); not yet in test.
-# SCAN_CPU, if set, names the one core that it is pinned to.
+# scan flush of the placed tile and the test's self-test, not yet in test
 SCAN_TILE_DB ?= build/flow/rast_tile/placed.odb
 SCAN_TILE_CHAINS ?= build/flow/rast_tile/scan_chains.json
 SCAN_TILE_NETLIST ?= build/scan/rast_tile/netlist.v
@@ -125,10 +115,8 @@ scan-flush:
 	$(SCAN_PIN) $(PYTHON) tests/scan/selftest.py --out build/scan/selftest \
 	  --tile-run build/scan/rast_tile
 
-# the same on the top's netlist with the tile's (written by scan-flush); the
-# top's chains JSON comes with its scan stitch, which is not built yet, so
-# SCAN_TOP_DB and SCAN_TOP_CHAINS have no defaults; the reset synchronizer
-# stays out of scan as in the top's flow settings
+# scan flush of the top with the tile's netlist from scan-flush, the reset
+# synchronizer out of scan as in the top's flow settings
 scan-flush-top:
 	@test -n "$(SCAN_TOP_DB)" -a -n "$(SCAN_TOP_CHAINS)" \
 	  || { echo "scan-flush-top: set SCAN_TOP_DB and SCAN_TOP_CHAINS" >&2; exit 1; }
@@ -136,12 +124,10 @@ scan-flush-top:
 	  --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) \
 	  --tile-module rast_tile --hold rst_n=1 --exclude 'u_rst/u_sync/*' --out build/scan/rast_top
 
-# layout checks of each level on its final database, or the latest stage
-# until there is one: Vt mix, utilization, pins, clock tree. checks-top reads
-# the tile's insertion from the tile views that the top was built with;
-# CHECKS_BLOCK_INSERTION names the file that checks-tile writes instead.
-# CHECKS_DB and CHECKS_SDC name another database and its SDC; CHECKS_CPU, if
-# set, names the cores that they are pinned to.
+# layout checks of each level on its final database or latest stage (Vt mix,
+# utilization, pins, clock tree). checks-top takes the tile's insertion delay
+# from the tile views that the top was built with, or from the file that
+# checks-tile writes when CHECKS_BLOCK_INSERTION names it.
 CHECKS_TILE_RESULTS ?= build/flow/rast_tile/results/asap7/rast_tile/base
 CHECKS_TOP_RESULTS ?= build/flow/rast_top/results/asap7/rast_top/base
 CHECKS_DB ?=
@@ -155,7 +141,7 @@ checks-tile:
 	$(PYTHON) scripts/checks/run_checks.py tile --results $(CHECKS_TILE_RESULTS) \
 	  --out build/checks/rast_tile $(CHECKS_ARGS)
 
-# the floorplan and scan targets on the tile's global placement (CI)
+# floorplan and scan checks on the tile's global placement (CI)
 checks-tile-placed:
 	$(PYTHON) scripts/checks/run_checks.py tile --results $(CHECKS_TILE_RESULTS) \
 	  --db build/flow/rast_tile/gplaced.odb --before-tree --out build/checks/rast_tile_gpl $(CHECKS_ARGS)
@@ -166,18 +152,14 @@ checks-top:
 	  $(if $(CHECKS_TILE_VIEWS),--tile-views $(CHECKS_TILE_VIEWS)) \
 	  $(if $(CHECKS_BLOCK_INSERTION),--block-insertion $(CHECKS_BLOCK_INSERTION))
 
-# the top's static drop at the typical corner and its sum with the tile's own
-# drop, per tile and rail, on the top's global-routed database (TOP_IR_STAGE
-# names another); TILE_IR names the tile's analysis, by default its sign-off
-# run's ir folder
+# the top's static drop at the typical corner summed with the tile's own, on
+# the global-routed top unless TOP_IR_STAGE names another stage
 top-ir:
 	bash scripts/top_flow.sh ir $(if $(TOP_IR_STAGE),TOP_IR_STAGE=$(TOP_IR_STAGE))
 
-# hand-off views of rast_top into build/handoff/ from the final layouts of
-# both levels, each read once as its user reads it (scripts/handoff.sh);
-# handoff-check reads them again. HANDOFF_ESTIMATE=5_1_grt, for tests only,
-# writes the top's abstract and models of that stage with estimated wires
-# into build/handoff-test/ and hands nothing off.
+# hand-off views into build/handoff/, each read once as its user reads it.
+# HANDOFF_ESTIMATE=5_1_grt, for tests only, writes the top's views of that
+# stage with estimated wires into build/handoff-test/ and hands nothing off.
 HANDOFF_CPUS ?= 8-9
 handoff:
 	FLOW_CPUS=$(HANDOFF_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/handoff.sh
@@ -185,14 +167,12 @@ handoff:
 handoff-check:
 	FLOW_CPUS=$(HANDOFF_CPUS) TILE_FINAL_VARIANT=$(TILE_FINAL_VARIANT) bash scripts/handoff.sh check
 
-# every level from a clean checkout to its sign-off: the tile to its final
-# layout (TILE_FINAL_VARIANT rec: the ECO stage, then the Vt recovery; eco or
-# base stop earlier), its views and its sign-off, the top on those views to
-# its final layout and its own Vt recovery (variant rec) and their sign-off,
-# then the project's own checks. The databases before each recovery stay in
-# their variants for the leakage report. Each flow stage is redone only when its inputs changed; the thread
-# counts are those of the recorded runs (tile eight, top two). Hours long, so
-# outside CI.
+# both levels from a clean checkout to sign-off and the project's checks,
+# hours long and outside CI. TILE_FINAL_VARIANT rec takes the tile through
+# the ECO stage and the Vt recovery (eco or base stop earlier), and the
+# databases before each recovery stay in their variants for the leakage
+# report. The thread counts are those of the recorded runs (tile eight, top
+# two).
 SIGNOFF_TILE_CPUS ?= 0-7
 SIGNOFF_TOP_CPUS ?= 8-9
 TILE_FINAL_VARIANT ?= rec
