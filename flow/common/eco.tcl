@@ -113,7 +113,7 @@ proc eco_find_iterm { block pin } {
   utl::error FLW 931 "eco: no instance for the pin $pin that the router named"
 }
 
-# destroys the wires of the nets on the named pins; returns their names
+# destroys the wires of the nets on the named pins and returns their names
 proc eco_unroute_pins { block pins } {
   set names {}
   foreach pin $pins {

@@ -71,7 +71,7 @@ proc scan_output_net { block inst index } {
   return $net
 }
 
-# the cells that hold a port at the RTL's constant: buffers back to a tie cell
+# buffers back to the tie cell that holds a port at the RTL's constant
 proc scan_constant_cells { port net } {
   set cells {}
   while { $net != "NULL" } {

@@ -59,7 +59,7 @@ if { $estimate == "" } {
   estimate_parasitics -global_routing
 }
 
-# the parent's tree gives the source latency; the model carries the block's own
+# the parent's tree gives the source latency and the model carries the block's own
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$suffix -cell_name $name $views/${name}_$suffix.lib
 

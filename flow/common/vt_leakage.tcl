@@ -53,8 +53,8 @@ proc vtl_flavour { master } {
   return other
 }
 
-# fill and decap placed by the flow are not physical-only in the database:
-# they are told by their LEF class, as in the Vt report
+# fill and decap placed by the flow are not physical-only in the database, so
+# they are told by their LEF class as in the Vt report
 proc vtl_counted { inst } {
   set master [$inst getMaster]
   return [expr { ![$inst isPhysicalOnly] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
@@ -79,9 +79,9 @@ proc vtl_count_db { block } {
   return $count
 }
 
-# the counted cells as {timer instance, partition, flavour}: walks the timer's
-# instances (a lookup by name is a search of the whole block); each counted
-# cell must be found there, or the summary is refused
+# the counted cells as {timer instance, partition, flavour}, found by walking
+# the timer's instances, since a lookup by name searches the whole block. A
+# counted cell that is not found there refuses the summary.
 proc vtl_cells { block } {
   set cells {}
   foreach sta_inst [get_cells -hierarchical *] {
@@ -97,8 +97,8 @@ proc vtl_cells { block } {
   return $cells
 }
 
-# one corner at a time: the timer propagates activity again whenever the
-# corner of a power query changes
+# one corner at a time, since the timer propagates activity again whenever
+# the corner of a power query changes
 proc vtl_collect { block } {
   set rows [dict create]
   set cells [vtl_cells $block]

@@ -179,8 +179,9 @@ proc vtr_endpoint_inst { pin check } {
   return [sta::sta_to_db_inst [$point_pin instance]]
 }
 
-# names of the cells in an endpoint's fanin cone, back to the registers and
-# ports, clock nets left out: every cell whose slew can reach the endpoint
+# names of the cells in an endpoint's fanin cone back to the registers and
+# ports, clock nets left out, which are all the cells whose slew can reach
+# the endpoint
 proc vtr_fanin_cone { pin check } {
   set names [dict create]
   set inst [vtr_endpoint_inst $pin $check]
@@ -206,8 +207,8 @@ proc vtr_fanin_cone { pin check } {
   return $names
 }
 
-# swaps of the batch near the regressed endpoints: on or beside their worst
-# paths (scope path), or anywhere in their fanin cones (scope cone)
+# swaps of the batch near the regressed endpoints, on or beside their worst
+# paths (scope path) or anywhere in their fanin cones (scope cone)
 proc vtr_suspects { kept regressed scope } {
   set names [dict create]
   foreach row $regressed {
@@ -263,7 +264,7 @@ proc vtr_next_flavour { flavour direction } {
 }
 
 # the master one flavour slower (or faster), or NULL when it is not loaded at
-# both corners; looked up once a master
+# both corners, looked up once a master
 proc vtr_slower_master { master } {
   return [vtr_next_master $master slower]
 }
@@ -570,8 +571,8 @@ proc vtr_path_cells { pin cells } {
   return $names
 }
 
-# one round: every movable cell on the short endpoints' worst paths one
-# flavour faster, SLVT up to its cap, swaps undone where hold regresses
+# one round takes every movable cell on the short endpoints' worst paths one
+# flavour faster, SLVT up to its cap, and undoes swaps where hold regresses
 proc vtr_speed_round { block cells blocked_var } {
   upvar 1 $blocked_var blocked
   set short [vtr_short_endpoints]

@@ -2,7 +2,7 @@
 set ::pin_width 0.024
 set ::pin_depth 0.084
 
-# signal ports only: the supply pins are the grid's M5 straps
+# signal ports only, since the supply pins are the grid's M5 straps
 proc tile_port_names { pattern } {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
