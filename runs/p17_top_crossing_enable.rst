@@ -246,3 +246,11 @@ SLVT 0.0%, LVT 42.5% and RVT 57.5% of 53,219 logic cells, the 568 pins on
 the south edge in order, the tile abstract's 322 pins on their edges, and
 the 16 tiles' register sums within 28.7 ps of the top registers' mean of
 1,020.7 ps (limit 47.2 ps).
+
+Flat timing (run p17f, ``scripts/flat_sta.sh`` with FLAT_RUNS=func/fast on
+eight threads): the renamed copy's netlist with t16r's tile netlist and
+each level's sign-off SPEF, the 16 tiles flat, 31 GB and 14 minutes. Hold
+at FF in func mode is -52.9 ps on the same broadcast scan hop as the top
+alone, so neither the tiles' own paths nor the top-to-tile bits (DR-10)
+read worse than that there; setup -566.2 ps on ``scan_in[19]``. The other
+three runs (func/slow, shift at both corners) were not made.

@@ -149,6 +149,8 @@ p17n   rast_top    81e3f99     sign-off less    -844.4     -14.46         -52.9 
 p17s   rast_top    81e3f99+    sign-off timing  -844.4     -14.46         -52.9 FF   0         n/r      dead tile bits at 0:
                                checks                                                                   crossings, constrained
                                                                                                         pass
+p17f   rast_top    f9a726c     flat timing,     -566.2 FF  n/r            -52.9 FF   0         n/r      p17 with t16r's tiles;
+                               func at FF                                                               hold as the top alone
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
