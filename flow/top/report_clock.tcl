@@ -76,59 +76,9 @@ dict for {name value} $arrival {
 puts $out [spread_line "registers outside the leads" $others]
 puts $out [spread_line "lock-up latches, tile gates" $lockups]
 
-# registers on port paths: the first registers behind the data ports
-# through logic, found on the netlist; clk, rst_n and the test ports have
-# bounds or modes of their own
-proc port_registers { block patterns } {
-  set found [dict create]
-  set todo {}
-  foreach bterm [$block getBTerms] {
-    if { [cell_matches [$bterm getName] $patterns] && [$bterm getNet] != "NULL" } {
-      lappend todo [list [$bterm getNet] [$bterm getIoType]]
-    }
-  }
-  set seen [dict create]
-  while { [llength $todo] } {
-    set todo [lassign $todo entry]
-    lassign $entry net direction
-    if { [dict exists $seen "[$net getName] $direction"] } {
-      continue
-    }
-    dict set seen "[$net getName] $direction" 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] } {
-        continue
-      }
-      set register [cell_matches [[$inst getMaster] getName] {SDF* DFF* DLL*}]
-      if { $direction == "INPUT" && [$iterm isInputSignal] } {
-        if { $register } {
-          dict set found [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { [$other isOutputSignal] && [$other getNet] != "NULL" } {
-            lappend todo [list [$other getNet] INPUT]
-          }
-        }
-      } elseif { $direction == "OUTPUT" && [$iterm isOutputSignal] } {
-        if { $register } {
-          dict set found [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { [$other isInputSignal] && [$other getNet] != "NULL" } {
-            lappend todo [list [$other getNet] OUTPUT]
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
+# registers on port paths
 set port_arrival {}
-foreach name [port_registers $block {tri_valid tri_data* tri_ready cov*_credit cov*_valid cov*_data* cov_link_in cov_link_out}] {
+foreach name [dict keys [port_registers $block $::data_ports]] {
   if { [dict exists $arrival $name] } {
     lappend port_arrival $name [dict get $arrival $name]
   }
@@ -150,6 +100,37 @@ puts $out "\nby unit"
 foreach unit [lsort [dict keys $units]] {
   puts $out [spread_line $unit [dict get $units $unit]]
 }
+
+# worst setup paths at the slow corner
+set data_inputs {}
+set data_outputs {}
+foreach port [get_ports $::data_ports] {
+  if { [get_property $port direction] == "input" } {
+    lappend data_inputs $port
+  } else {
+    lappend data_outputs $port
+  }
+}
+
+proc worst_path_line { label args } {
+  set ends [find_timing_paths {*}$args -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
+  if { ![llength $ends] } {
+    utl::error FLW 973 "report_clock: no path $label"
+  }
+  set end [lindex $ends 0]
+  return [format "  %-24s %8.1f ps  %s to %s" $label [get_property $end slack] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+puts $out "\nworst setup paths at the slow corner"
+puts $out [worst_path_line "any"]
+puts $out [worst_path_line "from the data inputs" -from $data_inputs]
+puts $out [worst_path_line "to the data outputs" -to $data_outputs]
+puts $out [worst_path_line "between registers" -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+report_checks -from $data_inputs -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/4_top_port_paths.txt
+report_checks -to $data_outputs -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/4_top_port_paths.txt
 
 # tiles against the top's mean
 set insertion [tc_insertion_ps slow]
