@@ -209,8 +209,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # lock-up latches and by location in the top, so that repair sees the chain wires
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_post.tcl
 # a fanout limit in the placement sessions, so that scan_en is split by
-# cluster; scan_en held from timing-driven placement's rebuffering
+# cluster; scan_en held from timing-driven placement's rebuffering; the port
+# registers held at their pins
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_pre.tcl
+# rows of the port registers' band at the south edge: the 503 registers
+# (1.35 um) under pins 1.1 um apart fill up to 61% of two rows, and the pin
+# buffers and decode logic go in the rows above
+export TOP_PORT_REGISTER_ROWS = 2
 export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize_pre.tcl
 # setup repair with ideal clocks before and after legalization: the top's
 # worst placed paths are long wires that the stock step only repairs for slew

@@ -6,3 +6,8 @@
 source $::env(TOP_FLOW)/scan_chains.tcl
 
 stitch_top_scan_chains
+
+# port registers released for legalization
+foreach inst $::held_port_cells {
+  $inst setPlacementStatus PLACED
+}
