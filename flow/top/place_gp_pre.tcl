@@ -76,28 +76,87 @@ proc hold_in_rows { block targets rows } {
 set block [ord::get_db_block]
 set ports [port_registers $block $::data_ports]
 
-# each register aimed at the mean x of its pins
-set targets {}
+# Each register aims at its pin. One whose cone reaches pins far apart aims
+# at the pin of its longest path, so that the wire goes on the shorter ones:
+# pin_data_q[233] decodes the kind bits at one end of the bus with the
+# register number 210 um away, and at the pins' mean x its combining gate was
+# drawn to the register number (run p18a).
+set aims [dict create]
 dict for {name pins} $ports {
-  set sum 0
-  foreach pin $pins {
-    set box [[$block findBTerm $pin] getBBox]
-    incr sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set aim_pin [lindex $pins 0]
+  if { [llength $pins] > 1 } {
+    set least ""
+    foreach pin $pins {
+      set port [get_ports $pin]
+      if { [get_property $port direction] == "input" } {
+        set ends [find_timing_paths -from $port -to [get_pins $name/D] -path_delay max]
+      } else {
+        set ends [find_timing_paths -from [get_pins $name/CLK] -to $port -path_delay max]
+      }
+      if { ![llength $ends] } {
+        utl::error FLW 974 "no path between $pin and $name"
+      }
+      set slack [get_property [lindex $ends 0] slack]
+      if { $least eq "" || $slack < $least } {
+        set least $slack
+        set aim_pin $pin
+      }
+    }
   }
-  lappend targets [list [$block findInst $name] [expr { $sum / [llength $pins] }]]
+  set box [[$block findBTerm $aim_pin] getBBox]
+  dict set aims $name [expr { ([$box xMin] + [$box xMax]) / 2 }]
 }
 
-# band rows
+# band rows, then the row above for the clock gates
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_top [expr { [[$block getCoreArea] yMin] + $::env(TOP_PORT_REGISTER_ROWS) * $row_height }]
 set band {}
+set gate_rows {}
 foreach row [$block getRows] {
-  if { [lindex [$row getOrigin] 1] < $band_top } {
+  set y [lindex [$row getOrigin] 1]
+  if { $y < $band_top } {
     lappend band $row
+  } elseif { $y < $band_top + $row_height } {
+    lappend gate_rows $row
   }
 }
 
 set ::held_port_cells {}
+set targets {}
+dict for {name aim} $aims {
+  lappend targets [list [$block findInst $name] $aim]
+}
 set miss [hold_in_rows $block $targets $band]
 utl::info FLW 972 [format "%d port registers held in %d rows at the south edge, at most %.2f um from their aim" \
-  [llength $targets] [llength $band] $miss]
+  [dict size $aims] [llength $band] $miss]
+
+# Clock gates that clock port registers alone stand at their registers'
+# centroid. The tree builder moves a gate to its registers after the clock
+# trunk has hung it on the slot and tap nearest its placed site: in run p18a
+# the channel gates left at the strip's middle came 70 to 240 ps late.
+set targets {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set sum 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if { $load == $inst } {
+      continue
+    }
+    if { ![dict exists $aims [$load getName]] } {
+      set count 0
+      break
+    }
+    incr sum [dict get $aims [$load getName]]
+    incr count
+  }
+  if { $count } {
+    lappend targets [list $inst [expr { $sum / $count }]]
+  }
+}
+set miss [hold_in_rows $block $targets $gate_rows]
+utl::info FLW 975 [format "%d clock gates of port registers held above them, at most %.2f um from their centroid" \
+  [llength $targets] $miss]
