@@ -77,17 +77,13 @@ set block [ord::get_db_block]
 set ports [port_registers $block $::data_ports]
 
 # Each register aims at its pin. One whose cone reaches pins far apart aims
-# at the pin of its longest path, and the logic cells of that path are held
-# beside it, so that the wire goes on the shorter paths. pin_data_q[233]
-# decodes the kind bits at one end of the bus with the register number
-# 210 um away: with the register at the pins' mean x (run p18a) or at the
-# kind bits alone (p18b), the placer drew its OR3 to the register number and
-# the kind path crossed the bus and back.
+# at the pin of its longest path, so that the wire goes on the shorter ones:
+# pin_data_q[233] decodes the kind bits at one end of the bus with the
+# register number 210 um away, and at the pins' mean x its combining gate was
+# drawn to the register number (run p18a).
 set aims [dict create]
-set cone {}
 dict for {name pins} $ports {
   set aim_pin [lindex $pins 0]
-  set longest {}
   if { [llength $pins] > 1 } {
     set least ""
     foreach pin $pins {
@@ -101,34 +97,17 @@ dict for {name pins} $ports {
         utl::error FLW 974 "no path between $pin and $name"
       }
       set slack [get_property [lindex $ends 0] slack]
-      if { $least ne "" && $slack >= $least } {
-        continue
-      }
-
-      # cells of the path now: the next search frees it
-      set least $slack
-      set aim_pin $pin
-      set longest {}
-      foreach point [get_property [lindex $ends 0] points] {
-        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-        if { $inst ne "" && $inst ne "NULL" && [$inst getName] ne $name \
-          && ![string match BUF* [[$inst getMaster] getName]] } {
-          lappend longest $inst
-        }
+      if { $least eq "" || $slack < $least } {
+        set least $slack
+        set aim_pin $pin
       }
     }
   }
   set box [[$block findBTerm $aim_pin] getBBox]
-  set aim [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  dict set aims $name $aim
-  foreach inst $longest {
-    if { ![dict exists $cone $inst] } {
-      dict set cone $inst $aim
-    }
-  }
+  dict set aims $name [expr { ([$box xMin] + [$box xMax]) / 2 }]
 }
 
-# band rows, then the row above for the clock gates and cone cells
+# band rows, then the row above for the clock gates
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_top [expr { [[$block getCoreArea] yMin] + $::env(TOP_PORT_REGISTER_ROWS) * $row_height }]
 set band {}
@@ -178,10 +157,6 @@ foreach inst [$block getInsts] {
     lappend targets [list $inst [expr { $sum / $count }]]
   }
 }
-set gates [llength $targets]
-dict for {inst aim} $cone {
-  lappend targets [list $inst $aim]
-}
 set miss [hold_in_rows $block $targets $gate_rows]
-utl::info FLW 975 [format "%d clock gates and %d cells of long cones held in the row above, at most %.2f um from their aim" \
-  $gates [dict size $cone] $miss]
+utl::info FLW 975 [format "%d clock gates of port registers held above them, at most %.2f um from their centroid" \
+  [llength $targets] $miss]
