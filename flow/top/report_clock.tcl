@@ -101,36 +101,9 @@ foreach unit [lsort [dict keys $units]] {
   puts $out [spread_line $unit [dict get $units $unit]]
 }
 
-# worst setup paths at the slow corner
-set data_inputs {}
-set data_outputs {}
-foreach port [get_ports $::data_ports] {
-  if { [get_property $port direction] == "input" } {
-    lappend data_inputs $port
-  } else {
-    lappend data_outputs $port
-  }
-}
-
-proc worst_path_line { label args } {
-  set ends [find_timing_paths {*}$args -path_delay max -scenes slow -group_path_count 1 -sort_by_slack]
-  if { ![llength $ends] } {
-    utl::error FLW 973 "report_clock: no path $label"
-  }
-  set end [lindex $ends 0]
-  return [format "  %-24s %8.1f ps  %s to %s" $label [get_property $end slack] \
-    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-}
-
-puts $out "\nworst setup paths at the slow corner"
-puts $out [worst_path_line "any"]
-puts $out [worst_path_line "from the data inputs" -from $data_inputs]
-puts $out [worst_path_line "to the data outputs" -to $data_outputs]
-puts $out [worst_path_line "between registers" -from [all_registers -clock_pins] -to [all_registers -data_pins]]
-report_checks -from $data_inputs -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/4_top_port_paths.txt
-report_checks -to $data_outputs -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/4_top_port_paths.txt
+# worst setup paths
+source $::env(TOP_FLOW)/port_paths.tcl
+report_port_paths $out $::env(REPORTS_DIR)/4_top_port_paths.txt
 
 # tiles against the top's mean
 set insertion [tc_insertion_ps slow]

@@ -21,6 +21,8 @@ foreach corner {slow fast} {
   puts $summary [format "worst hold slack  %-4s %8.1f ps" $corner [sta::worst_slack -scene $corner -min]]
 }
 puts $summary [format "total negative setup slack slow %.1f ps" [sta::total_negative_slack -scene slow -max]]
+source $::env(TOP_FLOW)/port_paths.tcl
+report_port_paths $summary $reports/5_top_port_paths.txt
 close $summary
 
 report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
