@@ -133,6 +133,17 @@ p17    rast_top    ac9c417     clock tree       -37.8      -0.07          +10.0 
 p17g   rast_top    ac9c417     global route     -128.3     -0.90          -25.6 FF   0         n/r      with repair; gate enables
                                                                                                         +130.4 ps; tile offset
                                                                                                         47.9 ps (rows 1, 2 early)
+p18a   rast_top    6a989f4-    clock tree       -35.3      -0.11          -114.2 FF  n/a       n/a      port registers at their
+                                                                                                        pins; channel gates late,
+                                                                                                        port registers 251.0 ps
+p18b   rast_top    9592e24-    clock tree       -37.8      -0.08          -13.7 FF   n/a       n/a      gates held, edge registers
+                                                                                                        on the tile grid; port
+                                                                                                        registers 28.8 ps; 2,727
+                                                                                                        hold buffers
+p18bg  rast_top    9592e24     global route     -121.1     -1.82          -47.3 FF   0         n/r      outputs +140.0 ps, credits
+                                                                                                        +3.6 ps; link_up -112.3 ps
+p18c   rast_top    5d6be62-    clock tree       -87.7      -0.38          -17.7 FF   n/a       n/a      flags' cone cells held;
+                               (reverted)                                                               flags -72.9 ps
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the
