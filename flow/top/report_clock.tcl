@@ -76,59 +76,9 @@ dict for {name value} $arrival {
 puts $out [spread_line "registers outside the leads" $others]
 puts $out [spread_line "lock-up latches, tile gates" $lockups]
 
-# registers on port paths: the first registers behind the data ports
-# through logic, found on the netlist; clk, rst_n and the test ports have
-# bounds or modes of their own
-proc port_registers { block patterns } {
-  set found [dict create]
-  set todo {}
-  foreach bterm [$block getBTerms] {
-    if { [cell_matches [$bterm getName] $patterns] && [$bterm getNet] != "NULL" } {
-      lappend todo [list [$bterm getNet] [$bterm getIoType]]
-    }
-  }
-  set seen [dict create]
-  while { [llength $todo] } {
-    set todo [lassign $todo entry]
-    lassign $entry net direction
-    if { [dict exists $seen "[$net getName] $direction"] } {
-      continue
-    }
-    dict set seen "[$net getName] $direction" 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] } {
-        continue
-      }
-      set register [cell_matches [[$inst getMaster] getName] {SDF* DFF* DLL*}]
-      if { $direction == "INPUT" && [$iterm isInputSignal] } {
-        if { $register } {
-          dict set found [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { [$other isOutputSignal] && [$other getNet] != "NULL" } {
-            lappend todo [list [$other getNet] INPUT]
-          }
-        }
-      } elseif { $direction == "OUTPUT" && [$iterm isOutputSignal] } {
-        if { $register } {
-          dict set found [$inst getName] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { [$other isInputSignal] && [$other getNet] != "NULL" } {
-            lappend todo [list [$other getNet] OUTPUT]
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
+# registers on port paths
 set port_arrival {}
-foreach name [port_registers $block {tri_valid tri_data* tri_ready cov*_credit cov*_valid cov*_data* cov_link_in cov_link_out}] {
+foreach name [dict keys [port_registers $block $::data_ports]] {
   if { [dict exists $arrival $name] } {
     lappend port_arrival $name [dict get $arrival $name]
   }
@@ -150,6 +100,10 @@ puts $out "\nby unit"
 foreach unit [lsort [dict keys $units]] {
   puts $out [spread_line $unit [dict get $units $unit]]
 }
+
+# worst setup paths
+source $::env(TOP_FLOW)/port_paths.tcl
+report_port_paths $out $::env(REPORTS_DIR)/4_top_port_paths.txt
 
 # tiles against the top's mean
 set insertion [tc_insertion_ps slow]
