@@ -36,7 +36,7 @@ top's ECO and Vt stages have not run on a routed top
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 0b27d2b.
+is given). This page describes main as of a85cea4.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -107,14 +107,19 @@ is given). This page describes main as of 0b27d2b.
   rec), with the leakage and Vt page (doc/leakage.rst) written by a
   committed script; hand-off views (`make handoff`) with a reading check of
   each view; ECO stages at both levels.
+- Style: flow scripts, constraints, scripts and the Makefile carry no file
+  headers and short comments; their code lines are unchanged (compared with
+  comments and blank lines stripped), and sign-off's sdc, exceptions,
+  constrained and crossings pass with the new SDCs at both levels on t16r
+  and p17.
 - Own checks, each seen to fail on a bad input: scan flush, four-state reset
   check, layout checks (Vt mix, utilization, pins, clock tree), the summed IR
   drop, the leakage recovery's refusal, flat timing.
 - CI in four groups side by side (the tile flow through global placement with
   its early sign-off, scan flush and floorplan checks; function sign-off; the
   top's synthesis and early sign-off; model, lint, units, four-state check): a
-  rehearsal of `.ci/run` on a clean clone of 060b53f with an empty HOME passed
-  in 18 min 40 s (55 min before).
+  rehearsal of `.ci/run` on a clean clone of a85cea4 with an empty HOME passed
+  in 16 min 44 s (55 min before the split into groups).
 
 ## What is open
 
@@ -133,6 +138,15 @@ Each failing sign-off item stands in signoff/pending.
   (-129.4 ps at global route, run p17i). No ECO has run on a routed top.
 - Top clock: the broadcast's first-stage lead registers stand 233 ps from
   the mean of the port registers (limit 47.2 ps).
+- Top port registers: the flow now holds them at their pins through global
+  placement (runs p18a to p18c, runs/p18_top_port_registers.rst). At global
+  route (p18bg, before the clock forks were kept in place) the outputs gained
+  143 ps and the credits 70 ps, but the ingress flags still miss (-121.1 ps,
+  their decode joins pins 210 um apart), the link's AND crosses the edge
+  (-112.3 ps), hold needs about 1,060 more buffers and the tile offset grew
+  to 70.9 ps (the lead drops to the south edge share the row-0 slot nets).
+  No top run yet has the port registers, the kept forks and the SDC of
+  0b27d2b together.
 - Top IR drop: VSS 3.73% on the routed top (run p17n).
 - The top's ECO and leakage recovery, flat timing across the hierarchy, the
   scan flush of the top's final netlist and the hand-off views of a routed
