@@ -165,3 +165,36 @@ What failed or was not checked
   it was not followed further after the revert.
 - The port registers' spread was not measured at global route, nor was the
   project's clock check run. No detailed route.
+
+With the clock forks kept in place (run p18h)
+---------------------------------------------
+
+p18b's tree database was routed globally again on main at 3f973fd, whose
+global-route step keeps the trunk's forks between crossings in place
+(run p17h) and holds the clock cells through the padded legalization (eight
+threads, 0 overflow). The figures below are from the route before the
+repair, read by the stage's report on that database; the repair was
+stopped before it ended, so p18h has no repaired figures.
+
+==================================  ===============  ===============
+Figure (before repair)              p18bg            p18h
+==================================  ===============  ===============
+worst tile offset (flow)            70.9 ps          37.4 ps
+tile registers against top mean     rows 1, 2 up to  -37.4 to +6.4 ps
+                                    71 ps early      (rows 2, 3 early)
+hold at FF                          -47.3 ps         -34.0 ps
+worst setup at SS                   -217.6 ps,       -210.8 ps,
+                                    TNS -10.6 ns     TNS -13.1 ns (u_link
+                                                     into channel 0's
+                                                     down count)
+worst input                         n/r              -180.3 ps
+                                                     (tri_data[253])
+worst output                        n/r              +67.4 ps
+overflow                            0                0
+==================================  ===============  ===============
+
+The kept forks take the offset from 70.9 to 37.4 ps and hold from -47.3 to
+-34.0 ps, still short of the 25 ps offset aimed at: rows 2 and 3 now come
+23 to 37 ps early, and row 0 shares its slot nets with the edge registers'
+lead drops (see above). The link path stays the worst.
+The global-route congestion map of p18h is ``runs/pictures/top_congestion_p18h.png``.

@@ -162,6 +162,9 @@ p18bg  rast_top    9592e24     global route     -121.1     -1.82          -47.3 
                                                                                                         +3.6 ps; link_up -112.3 ps
 p18c   rast_top    5d6be62-    clock tree       -87.7      -0.38          -17.7 FF   n/a       n/a      flags' cone cells held;
                                (reverted)                                                               flags -72.9 ps
+p18h   rast_top    3f973fd     global route     -210.8     -13.1          -34.0 FF   0         n/r      p18b's tree, forks kept,
+                               (repair stopped)                                                         before repair; tile offset
+                                                                                                        37.4 ps
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
 
 A ``+`` after a commit means the run read that commit with later edits of the

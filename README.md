@@ -36,7 +36,7 @@ top's ECO and Vt stages have not run on a routed top
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of a85cea4.
+is given). This page describes main as of 3f973fd.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -145,8 +145,9 @@ Each failing sign-off item stands in signoff/pending.
   their decode joins pins 210 um apart), the link's AND crosses the edge
   (-112.3 ps), hold needs about 1,060 more buffers and the tile offset grew
   to 70.9 ps (the lead drops to the south edge share the row-0 slot nets).
-  No top run yet has the port registers, the kept forks and the SDC of
-  0b27d2b together.
+  With the forks kept as well (run p18h, before repair) the tile offset is
+  37.4 ps and hold -34.0 ps at FF; no top run yet has the port registers,
+  the kept forks and the SDC of 0b27d2b through a repaired global route.
 - Top IR drop: VSS 3.73% on the routed top (run p17n).
 - The top's ECO and leakage recovery, flat timing across the hierarchy, the
   scan flush of the top's final netlist and the hand-off views of a routed
