@@ -75,6 +75,11 @@ proc hold_in_rows { block targets rows } {
 
 set block [ord::get_db_block]
 set ports [port_registers $block $::data_ports]
+foreach name [dict keys $ports] {
+  if { [cell_matches $name $::env(TOP_PORT_REGISTERS_FREE)] } {
+    dict unset ports $name
+  }
+}
 
 # Each register aims at its pin. One whose cone reaches pins far apart aims
 # at the pin of its longest path, so that the wire goes on the shorter ones:
