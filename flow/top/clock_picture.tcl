@@ -1,6 +1,3 @@
-# clock picture of the tree stage, in ImageMagick's vector format because
-# its SVG reader draws every line black
-
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set block [ord::get_db_block]
 set unit [expr { double([$block getDbUnitsPerMicron]) }]
@@ -15,8 +12,7 @@ proc picture_point { inst } {
   return [list $x $y]
 }
 
-# the kind of a clock net by its driver's name: trunk and register grid,
-# tile grid, tap, leaf (gate or free leaf buffer), or none
+# clock net kind by its driver's name
 proc picture_kind { net } {
   set driver [$net getFirstOutput]
   if { $driver == "NULL" } {
@@ -38,6 +34,8 @@ proc picture_kind { net } {
 
 set colours {trunk "#c0392b" tile "#2563eb" tap "#16a34a" leaf "#9ca3af"}
 set widths {trunk 2.0 tile 2.0 tap 1.2 leaf 0.5}
+
+# ImageMagick's vector format, since its SVG reader draws every line black
 set out [open $::env(REPORTS_DIR)/4_top_clock.mvg w]
 puts $out [format "viewbox 0 0 %d %d" [expr { round([$die dx] / $unit * $scale) }] \
   [expr { round($height * $scale) }]]

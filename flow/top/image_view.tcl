@@ -1,7 +1,4 @@
-# Shared view of the run pictures: layers, cells and tiles without wires, the
-# whole block in view, a scale bar; saved about 1,000 pixels across the block's
-# height.
-
+# layers, cells and tiles without wires, with a scale bar
 proc image_base_view { } {
   gui::clear_highlights -1
   gui::clear_selections
@@ -16,6 +13,7 @@ proc image_base_view { } {
   gui::set_display_controls "Misc/Scale bar" visible true
 }
 
+# about 1,000 pixels across the block's height
 proc image_save { path } {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 1000.0}] $path

@@ -16,7 +16,7 @@ set supply $::env(TOP_IR_SUPPLY)
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# the tile's abstract carries no power: each tile draws its own run's figure
+# the tile's abstract carries no power, so each tile draws its own run's figure
 set tile_watts [expr {$::env(TILE_POWER_MW) / 1000.0}]
 set tiles 0
 foreach inst [[ord::get_db_block] getInsts] {

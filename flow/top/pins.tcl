@@ -1,5 +1,4 @@
-# every signal pin on the south edge, west to east in the pin-order file's order
-
+# pin order, west to east
 set order_file [open $::env(PIN_ORDER_FILE)]
 set pins {}
 foreach line [split [read $order_file] "\n"] {
@@ -37,7 +36,7 @@ if {[llength $unknown] || [llength $unlisted]} {
  [llength $unlisted] ports not in the file ([lrange $unlisted 0 4])"
 }
 
-# M5 tracks inside the core's span, shared out evenly with the pins centred
+# M5 tracks in the core's span, pins spread evenly and centred
 set layer [[ord::get_db_tech] findLayer M5]
 set tracks {}
 foreach x [[$block findTrackGrid $layer] getGridX] {
@@ -51,7 +50,8 @@ if {$step < 2} {
 }
 set first [expr {([llength $tracks] - $step * ([llength $pins] - 1)) / 2}]
 
-# pins 0.24 um long, clear of the layer's minimum area at its minimum width
+# every signal pin on the south edge, 0.24 um long to clear the layer's
+# minimum area at its minimum width
 set width [expr {[$layer getWidth] / double($unit)}]
 set index $first
 foreach pin $pins {

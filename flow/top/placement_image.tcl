@@ -1,8 +1,8 @@
-# placement picture: cells, tiles, pins and fences; no routing or supply grid
-
 source $::env(TOP_FLOW)/image_view.tcl
 
 image_base_view
+
+# nets, pins and fences, supply nets hidden
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false

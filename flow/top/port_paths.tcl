@@ -10,7 +10,7 @@ proc worst_path_line { label args } {
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 
-# worst setup paths at the slow corner, and the five worst of each port side in full
+# worst setup paths at the slow corner
 proc report_port_paths { out paths } {
   set inputs {}
   set outputs {}

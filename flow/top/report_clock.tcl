@@ -1,8 +1,6 @@
-# clock report of the tree stage; clock pin slew is judged at the typical
-# corner, latency at the slow one
-
 source $::env(TOP_FLOW)/tile_clocks.tcl
 
+# latency at the slow corner, clock pin slew at the typical one
 define_corners slow typical
 foreach lib $::env(WC_NLDM_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -117,7 +115,7 @@ foreach tile [tc_tiles $block] {
 }
 puts $out [format "worst tile offset %.1f ps" $worst]
 
-# clock pin slew at the typical corner: every register, gate and tile clock pin
+# clock pin slew at the typical corner
 set limit_ps 60.0
 set scene [sta::find_scene typical]
 set worst_slew 0.0

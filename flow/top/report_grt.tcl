@@ -1,9 +1,5 @@
-# global-route report of rast_top (design review DR-13): the congestion map as a
-# picture, each layer's use from the router's grid, slack on the global-route
-# parasitics, and the scan chains traced on the routed netlist, into the
-# flow's reports folder
-
 source $::env(SCRIPTS_DIR)/load.tcl
+
 # a route that ended with congestion left writes only its failed database
 if { [file exists $::env(RESULTS_DIR)/5_1_grt.odb] } {
   load_design 5_1_grt.odb 5_1_grt.sdc
@@ -14,6 +10,7 @@ if { [file exists $::env(RESULTS_DIR)/5_1_grt.odb] } {
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# slack and port paths
 set reports $::env(REPORTS_DIR)
 set summary [open $reports/5_top_grt_summary.txt w]
 foreach corner {slow fast} {
@@ -25,21 +22,22 @@ source $::env(TOP_FLOW)/port_paths.tcl
 report_port_paths $summary $reports/5_top_port_paths.txt
 close $summary
 
+# worst paths
 report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/5_top_paths_slow.txt
 report_checks -scenes fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
   -digits 1 > $reports/5_top_hold_fast.txt
 
+# scan chains on the routed netlist
 source $::env(TOP_FLOW)/scan_chains.tcl
 check_top_scan_chains
 
-# the tile clocks and the falling-edge hop on global-route parasitics
+# tile clocks and falling-edge hop
 source $::env(TOP_FLOW)/tile_clocks.tcl
 report_tile_clocks $reports/5_tile_clocks.txt
 check_tile_hops $reports/5_tile_hops.txt 0
 
-# congestion: cells and tiles drawn, the router's congestion over them; about
-# 1,000 pixels across the block's height
+# congestion picture (design review DR-13)
 gui::show "source $::env(TOP_FLOW)/congestion_image.tcl" false
 
 puts [exec cat $reports/5_top_grt_summary.txt]

@@ -1,7 +1,3 @@
-# placement report of rast_top after placement, repair and legalization: slack at
-# both corners, the 10 worst paths at the slow corner, utilization, Vt mix, a
-# picture and a global-route overflow estimate, into the flow's reports folder
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_5_place_dp.odb 2_floorplan.sdc
 estimate_parasitics -placement
@@ -38,6 +34,7 @@ proc count_of {table key} {
   return 0
 }
 
+# cells and area by Vt flavour
 set counts {}
 set areas {}
 foreach inst [$block getInsts] {
@@ -80,9 +77,8 @@ close $summary
 # picture
 gui::show "source $::env(TOP_FLOW)/placement_image.tcl" false
 
-# routing overflow estimate: a global route of the placed cells with the
-# flow's layers and adjustment, kept only for its congestion table in the log;
-# the global-route stage routes again after the clock tree
+# overflow estimate, a global route kept only for its congestion table in
+# the log. The global-route stage routes again after the clock tree.
 global_route -allow_congestion -verbose -congestion_report_file $reports/3_top_congestion.rpt
 
 puts [exec cat $reports/3_top_summary.txt]

@@ -1,8 +1,7 @@
-# 4 x 4 tile array at R0, row 0 south, from the outline of flow/top/outline.py
-
 set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
   --channel $::env(TILE_CHANNEL_MAX) --aspect $::env(CORE_ASPECT_RATIO)]
 
+# 4 x 4 array at R0, row 0 south
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^u_tile_r([0-3])c([0-3])$} [$inst getName] -> row column]} {
