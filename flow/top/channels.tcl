@@ -1,10 +1,3 @@
-# row-crossing fences. Crossing r is the horizontal channel south of tile row r
-# (crossing 0 is the top of the south strip). Under each tile, the crossing holds
-# the column's broadcast stage on the west, where the beat bus comes up the
-# column's channel, its merge stage on the east, where the coverage goes down the
-# next channel, and the tile's clock gate under the tile's clock pin. Broadcast
-# and merge share the crossing in proportion to their cell area.
-
 set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
   --channel $::env(TILE_CHANNEL_MAX) --aspect $::env(CORE_ASPECT_RATIO)]
 set block [ord::get_db_block]
@@ -15,29 +8,31 @@ lassign [dict get $plan channel] channel_x channel_y
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
 set halo $::env(MACRO_ROWS_HALO_Y)
 
-# broadcast stage s at crossing s: the root stage in the strip, the falling-edge
-# stage at the array's middle crossing, one tile pitch from rows 0 and 3
+# broadcast stage s at crossing s, the horizontal channel south of tile row s.
+# The root stage is at the top of the south strip, the falling-edge stage at
+# the array's middle crossing, one tile pitch from rows 0 and 3.
 set bcast_crossing {0 1 2}
 
-# The last stage's per-tile control bits (in_valid, sleep, out_credit and the
+# the last stage's per-tile control bits (in_valid, sleep, out_credit and the
 # reset copy of row r) stand at crossing r, under their own tile, whose south
-# edge holds those pins; the column's shared beat stays at the middle crossing.
-# In run p7 these bits, all at the middle crossing, were the worst placed
-# paths: row 0's sleep -351.0 ps, rst_n -318.4, out_credit -279.7 (two tile
-# pitches of wire in the half period after the falling edge), and the credit
-# from row 0's merge stage -196.2.
+# edge holds those pins. The column's shared beat stays at the middle
+# crossing. In run p7 these bits, all at the middle crossing, were the worst
+# placed paths, with row 0's sleep at -351.0 ps, rst_n -318.4 and out_credit
+# -279.7 (two tile pitches of wire in the half period after the falling edge),
+# and the credit from row 0's merge stage -196.2.
 # The column's reset chain runs through the last stage, a hop a crossing
 # (g_falling.g_reset_row[r], rast_rst_hop), so its row-r registers stand at
 # crossing r with the bits and stages that they reset, one tile pitch from
 # the next hop.
-# (global: ORFS sources this hook inside a procedure, and the procedures
-# below read them)
+# These are globals because ORFS sources this hook inside a procedure and the
+# procedures below read them.
 set ::bcast_last_stage 2
 set ::bcast_row_bits {valid_out sleep_out credit_out tile_rst_out_n g_falling.g_reset_row}
-# the least width of a broadcast fence: a row's control registers alone took
+
+# least width of a broadcast fence. A row's control registers alone took
 # 1.5 um in proportion to their area, and run p8's legalization found no site
-# there for them (DPL-0017); 8 um holds them, their repair buffers and room
-# to legalize, at about 3% fill
+# there for them (DPL-0017). 8 um holds them, their repair buffers and room to
+# legalize at about 3% fill.
 set ::bcast_min_width 8.0
 
 # half the width of a clock gate's fence, about three ICGx1 footprints
@@ -48,10 +43,10 @@ set gate_reach 2.0
 # and the credit compare). drained takes every stage's empty flag in one
 # cycle and feeds u_bind in the strip the next. Unfenced, the placer put
 # column 3's next to the strip, 676 um from stage 3's flag, and that path
-# missed by 282.2 ps (run p10); at crossing 1 the stages lie within about
+# missed by 282.2 ps (run p10). At crossing 1 the stages lie within about
 # 320 um of it, and the strip about 530 um, each in a cycle of its own. With
 # the register alone fenced (run p11), the placer put its AND4 156 um south of
-# it, by stage 0, and stage 3's flag ran there and back (-184.2 ps)
+# it, by stage 0, and stage 3's flag ran there and back (-184.2 ps).
 set ::drained_crossing 1
 
 proc path_of {inst} {
@@ -213,7 +208,11 @@ foreach column {0 1 2 3} {
   }
 }
 
-# fences, one crossing and column at a time
+# fences, one crossing and column at a time. Under each tile the crossing
+# holds the broadcast stage on the west, where the beat bus comes up the
+# column's channel, the merge stage on the east, where the coverage goes down
+# the next channel, and the tile's clock gate under its clock pin. Broadcast
+# and merge share the crossing in proportion to their cell area.
 set fullest 0
 foreach row {0 1 2 3} {
   set y0 [expr {[lindex [dict get $plan row_y] $row] - $channel_y + $halo}]

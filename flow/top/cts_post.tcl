@@ -1,13 +1,3 @@
-# rast_top after the clock tree (POST_CTS_TCL; SKIP_CTS_REPAIR_TIMING = 1).
-# Clock buffers and gates to LVT; the tile clock gates onto a branch of their
-# own (TOP_TILE_CLOCK_BRANCH, tile_branch.tcl) and delayed until each tile's
-# registers (clk pin plus the view's insertion) meet the top's mean register
-# latency, or without the branch moved up the tree to a lead; the SDC read
-# again with the tree built, so that port budgets count from that mean; the
-# top's chains re-stitched by clock branch; bounded setup and hold repair;
-# legalization; then the falling-edge hop and the scan chains are checked on
-# the result.
-
 # the tree as built, kept for a look when a step below stops
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
@@ -16,12 +6,15 @@ source $::env(TOP_FLOW)/tile_clocks.tcl
 source $::env(TOP_FLOW)/scan_chains.tcl
 source $::env(COMMON_FLOW)/report_util.tcl
 
+# constraints with the tree built
 set ::clock_tree_built 1
 source $::env(BLOCK_SDC_FILE)
+
+# clock buffers and gates to LVT
 assign_fixed_vt
 
-# with the drawn trunk, the leaves matched first, then the delay between the
-# tile gates' grid and the registers' grid where they split
+# tile clock branch and its root delay, with the leaves matched first on a
+# drawn trunk
 if { $::env(TOP_CLOCK_TRUNK) } {
   source $::env(TOP_FLOW)/clock_trunk.tcl
   match_clock_leaves $::env(REPORTS_DIR)/4_clock_leaves.txt
@@ -39,8 +32,8 @@ if { $::env(TOP_CLOCK_TRUNK) } {
   detailed_placement
 }
 
-# a tile left further off than this after the move is an open skew, not a pass:
-# two tree levels at the slow corner
+# tile clock balance, which stops the stage beyond two tree levels at the
+# slow corner as an open skew
 set tile_clock_limit_ps 50
 set offset [balance_tile_clocks $::env(REPORTS_DIR)/4_tile_clocks.txt]
 if { $offset > $tile_clock_limit_ps } {
@@ -52,18 +45,16 @@ if { $offset > $tile_clock_limit_ps } {
 source $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
-# the top chains re-stitched by clock branch (see scan_chains.tcl), before
-# any hold repair sees them
+# top chains re-stitched by clock branch before any hold repair sees them
 restitch_top_chains_by_clock $::env(REPORTS_DIR)/4_scan_restitch.txt
 estimate_parasitics -placement
 
-# Repair, bounded. Run p6 had none here: its setup repair stalled on the rst_n
-# bound and the scan ports' functional budgets (both now in the constraints)
-# and its hold repair needed 12,961 buffers on chain hops between clock
-# branches (now re-stitched). Setup at the worst TOP_TNS_END_PERCENT of
-# failing endpoints within TOP_REPAIR_MAX_ITERATIONS moves; hold with the
-# flow's HOLD_SLACK_MARGIN, its buffers at most TOP_HOLD_BUFFER_PERCENT of
-# the cells, since the crossings where they land are full.
+# bounded setup and hold repair. Run p6 had no repair here, because its setup
+# repair stalled on the rst_n bound and the scan ports' functional budgets,
+# both now in the constraints, and its hold repair needed 12,961 buffers on
+# chain hops between clock branches, now re-stitched. Hold buffers are capped
+# at TOP_HOLD_BUFFER_PERCENT of the cells because the crossings where they
+# land are full.
 set repair_report [open $::env(REPORTS_DIR)/4_cts_repair.txt w]
 puts $repair_report "rast_top after the clock tree, placement parasitics"
 puts $repair_report "\nbefore repair\n[report_slack_lines]"
@@ -73,9 +64,9 @@ set ::env(SETUP_SLACK_MARGIN) $::env(TOP_CTS_SETUP_MARGIN)
 repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_MAX_ITERATIONS)
 set ::env(SETUP_SLACK_MARGIN) $setup_margin
 puts $repair_report "\nafter setup repair\n[report_slack_lines]"
-# the buffer cap ends the repair with RSZ-0060; the hold left is reported
-# below and judged at sign-off, so the stage goes on (run p10 stopped here
-# after 4,117 buffers)
+# the buffer cap ends the hold repair with RSZ-0060, which stopped run p10
+# here after 4,117 buffers. The stage goes on, since the hold left is
+# reported below and judged at sign-off.
 if { [catch { repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) } message] } {
   if { ![string match *RSZ-0060* $message] } {
     error $message
@@ -88,10 +79,11 @@ check_placement -verbose
 estimate_parasitics -placement
 puts $repair_report "\nafter hold repair and legalization\n[report_slack_lines]"
 close $repair_report
-# the hop margin is reported, and a tile at or below zero is a listed miss,
-# not a stop: with the tile clock pins aligned with the top's registers (see
-# flow/top/config.mk) run p10c's least margin was -135.2 ps at SS before the
-# last stage's clock-to-output, and the hold paths through the hop are timed
-# and repaired above and judged at sign-off
+
+# falling-edge hop and scan chains. A tile at or below zero hop margin is a
+# listed miss, not a stop, because the hold paths through the hop are timed
+# and repaired above and judged at sign-off. With the tile clock pins aligned
+# with the top's registers, run p10c's least margin was -135.2 ps at SS
+# before the last stage's clock-to-output.
 check_tile_hops $::env(REPORTS_DIR)/4_tile_hops.txt 0
 check_top_scan_chains

@@ -1,21 +1,11 @@
-# rast_top before the clock tree (PRE_CTS_TCL): clock wires estimated on M5,
-# as in the tile; the fences opened to other cells; and the clock step's
-# legalization given the flow's reach.
-#
-# The crossings hold the stages' fences and the repair buffers of the channel
-# nets: after placement (run p6) crossing 0 held 8,801 cells and crossings 1
-# and 2 about 7,800 each, in 4,870 um2 of rows apiece. The tree's buffers and
-# dummy loads that belong there found no free site within the legalizer's
-# default reach of 27 um, and the clock step stopped (DPL-0036 on 730 of
-# them). Placement is done, so a fence need only keep its own members:
-# inclusive, and joined by the new cells that stand in it (join_fences),
-# the fences share their rows with the tree and later repair buffers. The
-# stock clock step calls detailed_placement without arguments, so its
-# legalization gets TOP_REACH here, the reach that the placement step uses
-# (the flow clears DETAIL_PLACEMENT_ARGS outside placement).
-
 source $::env(COMMON_FLOW)/cts_pre.tcl
 
+# fences made inclusive, since placement is done and a fence need only keep
+# its own members. The crossings hold the stages' fences and the channel nets'
+# repair buffers. After placement in run p6, crossing 0 held 8,801 cells and
+# crossings 1 and 2 about 7,800 each in 4,870 um2 of rows apiece, and the
+# tree's buffers and dummy loads found no free site there within the
+# legalizer's default reach of 27 um (DPL-0036 on 730 of them).
 proc open_fences { } {
   set count 0
   foreach region [[ord::get_db_block] getRegions] {
@@ -25,13 +15,13 @@ proc open_fences { } {
   utl::info FLW 891 "cts_pre: $count fences opened to other cells"
 }
 
-# the legalizer keeps every cell outside a group out of the fences, inclusive
-# or not: a clock buffer put in an empty part of crossing 1 went 73 um along
-# it to the next column channel. So each cell new in this stage that stands
-# in a fence joins that fence's group before legalization. Older cells stay
-# out: a lock-up latch on a gate fence's edge that joined it found no site
-# (DPL-0017). The gate fences, 4 um wide, hold a tile's gate and lock-up
-# latches only, so a cell on one joins the fence beside it.
+# each cell new in this stage that stands in a fence joins its group before
+# legalization, because the legalizer keeps every cell outside a group out of
+# the fences, inclusive or not. A clock buffer put in an empty part of
+# crossing 1 went 73 um along it to the next column channel. Older cells stay
+# out, since a lock-up latch on a gate fence's edge that joined it found no
+# site (DPL-0017). The gate fences are 4 um wide and hold only a tile's gate
+# and lock-up latches, so a cell on one joins the fence beside it.
 proc join_fences { } {
   set boxes {}
   foreach region [[ord::get_db_block] getRegions] {
@@ -78,6 +68,10 @@ proc join_fence_at { boxes x y } {
   return ""
 }
 
+# the stock clock step calls detailed_placement without arguments, and the
+# flow clears DETAIL_PLACEMENT_ARGS outside placement. The command is wrapped
+# so that the clock step's legalization joins the fences and reaches as far
+# as placement's (TOP_REACH) instead of the default 27 um.
 proc legalize_with_reach { } {
   if { [info commands ::stock_detailed_placement] != "" } {
     return
@@ -92,10 +86,9 @@ proc legalize_with_reach { } {
   utl::info FLW 892 "cts_pre: detailed_placement reaches $::env(TOP_REACH) um"
 }
 
-# With the tile clock gates on a branch of their own (TOP_TILE_CLOCK_BRANCH,
-# tile_branch.tcl, built after the tree), their clock pins leave the clock
-# now, so that the tree builder neither hangs them on its leaves nor counts
-# the tiles' insertion into the top's register tree
+# with a tile clock branch (TOP_TILE_CLOCK_BRANCH, built after the tree) the
+# gates leave the clock now, so that the tree builder neither hangs them on
+# its leaves nor counts the tiles' insertion into the top's register tree
 proc detach_tile_gates { } {
   set count 0
   foreach tile [tc_tiles [ord::get_db_block]] {
@@ -108,11 +101,15 @@ proc detach_tile_gates { } {
   utl::info FLW 954 "cts_pre: $count tile clock gates detached from the clock until the branch"
 }
 
+# cells placed before the tree
 foreach inst [[ord::get_db_block] getInsts] {
   set ::placed_before([$inst getName]) 1
 }
+
 open_fences
 legalize_with_reach
+
+# drawn trunk or tile branch
 if { $::env(TOP_CLOCK_TRUNK) } {
   source $::env(TOP_FLOW)/tile_clocks.tcl
   source $::env(TOP_FLOW)/clock_trunk.tcl

@@ -1,15 +1,11 @@
-# the stock step's closing incremental route for power recovery takes no
-# -allow_congestion and stopped with GRT-0116 on run p8's overflow, writing
-# no database; this stage routes once with GLOBAL_ROUTE_ARGS and repairs on
-# the routes within an incremental route that passes overflow on. Run p8 had
-# no repair after the tree, and its final report found 2,610 pins over the
-# 320 ps slew limit on nets that the router took round the full crossings.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(COMMON_FLOW)/report_util.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# one route in place of the stock step, whose closing incremental route for
+# power recovery takes no -allow_congestion. It stopped with GRT-0116 on run
+# p8's overflow and wrote no database.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -17,9 +13,10 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# slew, capacitance and fanout repaired with TOP_GRT_SLEW_MARGIN percent to
-# spare, the cells legalized within the placement's reach, the changed nets
-# routed again incrementally with overflow passed on as above
+# repair on the routes, inside an incremental route that passes overflow on.
+# Run p8 had no repair after the tree, and its final report found 2,610 pins
+# over the 320 ps slew limit on nets that the router took round the full
+# crossings.
 proc repair_design_on_routes { } {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global \
@@ -29,9 +26,10 @@ proc repair_design_on_routes { } {
   set ::env(SLEW_MARGIN) $::env(TOP_GRT_SLEW_MARGIN)
   set ::env(CAP_MARGIN) $::env(TOP_GRT_SLEW_MARGIN)
   repair_design_helper
-  # setup as after the tree, on the routes: run p16bg lost 110 to 155 ps
-  # against placement parasitics on the long top paths. No buffer removal:
-  # merging nets inside the incremental route stopped the tile's ECO (GRT-0013)
+  # setup repaired on the routes too, since run p16bg lost 110 to 155 ps on
+  # the long top paths against placement parasitics. Buffer removal is off
+  # because merging nets inside the incremental route stopped the tile's ECO
+  # (GRT-0013).
   set ::env(TNS_END_PERCENT) $::env(TOP_TNS_END_PERCENT)
   set ::env(SKIP_BUFFER_REMOVAL) 1
   repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_MAX_ITERATIONS)
@@ -48,10 +46,10 @@ proc write_route { } {
   orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }
 
-# the route is written before the repair, so that a stop in the repair
-# leaves it; the repair rewrites it. Run p10f's repair stopped in its first
-# incremental route with GRT-0229 (an edge usage of 65,535 against 3,400)
-# after 35 minutes on 51,960 nets, with 979 overflow before it
+# route written before the repair too, so that a stop in the repair leaves
+# it. Run p10f's repair stopped in its first incremental route with GRT-0229
+# (an edge usage of 65,535 against 3,400) after 35 minutes on 51,960 nets,
+# with 979 overflow before it.
 write_route
 if { $::env(TOP_GRT_REPAIR) } {
   set grt_report [open $::env(REPORTS_DIR)/5_grt_repair.txt w]

@@ -1,10 +1,8 @@
-# The clock tree's non-default rules (double spacing) come off its nets. With
-# them, the router met overflow in the crossings, disabled one clock net's
-# rule (GRT-0273) and started its overflow rounds again, one net after
-# another, for over 40 minutes in runs p6 and p8 (3,157 clock nets). The
-# clock then routes at the default width and spacing, and its slew is judged
-# at sign-off.
-
+# the clock tree's non-default rules (double spacing) come off its nets. With
+# them the router met overflow in the crossings, disabled one clock net's rule
+# (GRT-0273) and started its overflow rounds again, one net after another, for
+# over 40 minutes in runs p6 and p8 (3,157 clock nets). The clock routes at
+# the default width and spacing, and its slew is judged at sign-off.
 proc clear_clock_rules { } {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -18,8 +16,7 @@ proc clear_clock_rules { } {
 
 clear_clock_rules
 
-# grid rebuilt from flow/top/pdn.tcl, for a tree database whose floorplan
-# predates the last change of the grid (TOP_GRT_REGRID)
+# grid rebuilt for a tree database older than the grid (TOP_GRT_REGRID)
 if { $::env(TOP_GRT_REGRID) } {
   source $::env(PDN_TCL)
   pdngen -ripup
@@ -27,7 +24,7 @@ if { $::env(TOP_GRT_REGRID) } {
 }
 
 # supply pins of the cells that placement repair and the tree added are on no
-# net until here (run p12's tree: 21,432 instances)
+# net until here (21,432 instances in run p12's tree)
 global_connect
 
 set plan [exec python3 $::env(TOP_FLOW)/outline.py tcl --lef $::env(TILE_LEF) \
@@ -65,8 +62,8 @@ foreach group [$block getGroups] {
   }
 }
 
-# Fences taken off: the legalizer below stops with signal 11 in its padding
-# check of grouped cells, and no later step legalizes against them
+# fences removed, because the legalizer below stops with signal 11 in its
+# padding check of grouped cells and no later step legalizes against them
 foreach group [$block getGroups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group
@@ -75,11 +72,11 @@ foreach group [$block getGroups] {
   }
 }
 
-# Column hop buffers to the stage that drives them. Timing repair put them
-# in the channels, the only rows near a hop's midpoint, which drew the
-# broadcast and merge hops between crossings into the 10 um channels (run
-# p12: most of the channels' vertical overflow). From the driver's crossing
-# the hop runs over the tile on M7, which the tiles leave free.
+# column hop buffers moved to the stage that drives them. Timing repair put
+# them in the channels, the only rows near a hop's midpoint, which drew the
+# broadcast and merge hops between crossings into the 10 um channels (most of
+# the channels' vertical overflow in run p12). From the driver's crossing the
+# hop runs over the tile on M7, which the tiles leave free.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -114,17 +111,12 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 894 "grt_pre: $moved column hop buffers moved to their drivers' crossings"
 
-# Cells spread along their rows by two sites of padding a side, then the
-# padding taken off. The merge stages' tile buffers packed to about 64% at the
-# channel ends of their crossings, next to the tile's coverage pins, and the
-# router took their local nets over the tile edges on M6 (run p12: 334 of
-# the 979 overflow on M6, most at crossing 2 of column 2).
-# The clock tree's cells are held where the tree put them. In run p17 the
-# trunk's forks between crossings (tile_branch_y_0_2, clock_grid_y_0_2 and
-# those of rows 2 and 3) ended 76 um away at the next crossing, which left
-# rows 0 and 3 a 155 um unbuffered wire and made them 30 to 40 ps late at
-# global route against rows 1 and 2 (hold -25.6 ps from the merge stages of
-# row 1 into row 0).
+# clock tree cells held where the tree put them. In run p17 the trunk's forks
+# between crossings (tile_branch_y_0_2, clock_grid_y_0_2 and those of rows 2
+# and 3) ended 76 um away at the next crossing, which left rows 0 and 3 a
+# 155 um unbuffered wire and made them 30 to 40 ps late at global route
+# against rows 1 and 2 (hold -25.6 ps from the merge stages of row 1 into
+# row 0).
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -142,6 +134,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 896 "grt_pre: [llength $held] clock cells held through the spread"
 
+# cells spread along their rows by two sites of padding a side, then the
+# padding taken off. The merge stages' tile buffers packed to about 64% at
+# the channel ends of their crossings, next to the tile's coverage pins, and
+# the router took their local nets over the tile edges on M6 (334 of the 979
+# overflow on M6 in run p12, most at crossing 2 of column 2).
 set_placement_padding -global -left 2 -right 2
 detailed_placement -max_displacement [list $::env(TOP_REACH) $::env(TOP_REACH)]
 set_placement_padding -global -left 0 -right 0
