@@ -1,7 +1,3 @@
-# the tree builder's whole-block tree spread the top's unit means from 989
-# to 1,387 ps (run p11c), so here it builds only below the leaves, and the
-# trunk and grids above them are drawn from the outline
-
 source $::env(TOP_FLOW)/tile_branch.tcl
 
 set ::clock_leaf_size $::env(TOP_CLOCK_LEAF_SIZE)
@@ -89,8 +85,8 @@ proc ct_nearest { value points } {
   return $best
 }
 
-# the slot a sink belongs to: nearest column, and nearest crossing, the
-# south strip going with crossing 0
+# a sink's slot by nearest column and crossing, the south strip going with
+# crossing 0
 proc ct_slot_of { x y } {
   set column [ct_nearest $x $::ct_slot_x]
   if { $y < $::ct_strip_top } {
@@ -158,6 +154,9 @@ proc ct_lead_of { inst } {
   return 0
 }
 
+# trunk and grids drawn from the outline, leaving the tree builder only the
+# nets below the leaves. Its whole-block tree spread the top's unit means
+# from 989 to 1,387 ps (run p11c).
 proc build_clock_trunk { report } {
   set block [ord::get_db_block]
   ct_plan
@@ -193,8 +192,8 @@ proc build_clock_trunk { report } {
   }
   set tile_count $::tile_branch_count
 
-  # registers and gates on the other: free registers in leaves of a gate's
-  # size, then taps over groups of leaves in each slot
+  # registers and gates on the register grid, free registers in leaves of a
+  # gate's size, then taps over each slot's leaves
   set ::tile_branch_count 0
   set grid_root [tb_buffer clock_grid_root $centre $::ct_trunk_x $::ct_centre_y]
   set slots [ct_grid clock_grid $grid_root]
@@ -308,8 +307,8 @@ proc ct_input { leaf } {
   return $input
 }
 
-# leaf mean latency, slow corner, of the leaves that lead (leading 1) or
-# of the rest (0); ::ct_leads gets each leaf's lead
+# mean latency of each leading (1) or other (0) leaf at the slow corner, the
+# leaves' leads kept in ::ct_leads
 proc ct_leaf_means { block { leading 0 } } {
   estimate_parasitics -placement
   sta::worst_slack -max
@@ -412,9 +411,9 @@ proc ct_percentile { values share } {
   return [lindex $sorted [expr { int(round($share * ([llength $sorted] - 1))) }]]
 }
 
-# a register more than twice the tolerance before the target gets a chain
-# of its own: three ingress port registers at the near end of a wide leaf
-# came 35 ps before the rest
+# a register more than twice the tolerance early gets a chain of its own,
+# since three ingress port registers at the near end of a wide leaf came
+# 35 ps before the rest
 proc ct_trim_registers { block target step } {
   set trimmed 0
   foreach inst [$block getInsts] {
@@ -438,9 +437,9 @@ proc ct_trim_registers { block target step } {
   return $trimmed
 }
 
-# the target is set once, after the moves; each pass adds or takes out
-# cells by the step the last pass showed, since the chains' own loads and
-# legalization change it
+# target set once, after the moves. Each pass adds or takes out cells by the
+# step that the last pass showed, since the chains' own loads and
+# legalization change it.
 proc match_clock_leaves { report } {
   set block [ord::get_db_block]
   set ::clock_match_index 0
@@ -526,9 +525,9 @@ proc match_clock_leaves { report } {
 %d match cells" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $moved $total]
 }
 
-# Leading leaves, matched once the tile branch's root delay is in, since
-# that delay moves the register grid against the tile gates' grid: each
-# gets cells until it stands its lead before the median of the other leaves
+# leading leaves matched after the tile branch's root delay, which moves the
+# register grid against the tile gates' grid. Each gets cells until it stands
+# its lead before the other leaves' median.
 proc match_lead_leaves { report } {
   set block [ord::get_db_block]
   set out [open $report a]

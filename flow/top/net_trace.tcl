@@ -1,8 +1,5 @@
-# Walking a net back to its source, through the buffers that the tree builder
-# and repair insert.
-
-# {port NAME}, {inst INST} (the first driver whose cell matches none of the
-# patterns in pass, by default the buffers) or {none}
+# source of a net behind the cells in pass (buffers by default) as
+# {port NAME}, {inst INST} or {none}
 proc source_behind_buffers { net { pass {BUF*} } } {
   while { $net != "NULL" } {
     if { [$net getBTermCount] > 0 } {
@@ -31,12 +28,12 @@ proc cell_matches { master patterns } {
   return 0
 }
 
-# The data ports. clk, rst_n and the test ports have bounds or modes of their
+# data ports. clk, rst_n and the test ports have bounds or modes of their
 # own, so their registers are not port registers.
 set ::data_ports {tri_valid tri_data* tri_ready cov*_credit cov*_valid cov*_data* cov_link_in cov_link_out}
 
-# registers on port paths: the first registers behind each input through
-# logic and the last ones ahead of each output, each with the ports it meets
+# registers on port paths, the first behind each input and the last ahead
+# of each output, each with the ports it meets
 proc port_registers { block patterns } {
   set found [dict create]
   foreach bterm [$block getBTerms] {

@@ -1,31 +1,15 @@
-# rast_top: a clock branch of its own for the 16 tile clock gates (plan,
-# Floorplan; design review DR-10), built after the tree builder's tree.
-#
-# The tree builder hangs each tile's clock gate on a leaf of the top's
-# register tree. A tile's registers stand the view's insertion (351 ps, run
-# t8) after its clock pin, so a gate on a leaf puts the tile's registers that
-# far after the top's (run p10g: -423.2 ps from the tiles' outputs into the
-# merge buffers at global route), and moving the gates up that tree to lead
-# it took them onto nets far from the tiles (run p10d: 298 ps late). Here
-# each gate's clock pin leaves its leaf for an H-tree of clock buffers of its
-# own, from the clk pin to the middle of the tile array and then split by
-# halves of rows and of columns in turn, so that every gate is the same
-# wire length from the pin. A fishbone up the middle channel (tried in a
-# scratch session on run p10f's tree) spread the gates from 240 to 658 ps.
-# Balance then only adds delay: the top's register tree as a whole when the
-# tiles come late, and each early gate by its own chain (tile_clocks.tcl).
-
-# longest wire between two of the branch's buffers: 80 um of M5 from a
-# BUFx12f (LVT), the tree builder's largest buffer, so that the branch's
-# slew stays near the tree's own (the 60 ps clock slew limit at TT is judged
-# at sign-off, not yet run on a branch); the span also keeps each buffer's
-# move in legalization small against its wire
+# longest wire between two of the branch's buffers, 80 um of M5 from a
+# BUFx12f (LVT), the tree builder's largest buffer. The branch's slew then
+# stays near the tree's own (the 60 ps clock slew limit at TT is judged at
+# sign-off, not yet run on a branch), and each buffer's move in legalization
+# stays small against its wire.
 set ::tile_branch_span_um 80.0
 set ::tile_branch_cell BUFx12f_ASAP7_75t_L
-# the tile clock gates' own cell once on the branch: detached before the
-# tree (cts_pre.tcl), a gate gets no subtree, so it drives its tile's clock
-# pin and lock-up latches itself; ICGx1 behind a subtree took 89 to 209 ps
-# from gate to pin in run p11c. ICGx4 is the largest plain LVT gate
+
+# tile clock gates become ICGx4, the largest plain LVT gate, on the branch.
+# Detached before the tree, a gate gets no subtree and drives its tile's clock
+# pin and lock-up latches itself. ICGx1 behind a subtree took 89 to 209 ps
+# from gate to pin in run p11c.
 set ::tile_branch_gate_cell ICGx4_ASAP7_75t_L
 
 proc tb_um { dbu } {
@@ -36,7 +20,7 @@ proc tb_dbu { um } {
   return [expr { round($um * [[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# a clock buffer at (x, y) um, driven by net; returns its output net
+# clock buffer at (x, y) um, driven by net, returning its output net
 proc tb_buffer { name net x y } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::tile_branch_cell]
@@ -54,8 +38,8 @@ proc tb_buffer { name net x y } {
   return $out
 }
 
-# buffers from (x0, y0) to each target point in turn, no wire longer than
-# the span (Manhattan); returns the output net at each target, in order
+# buffers from (x0, y0) to each target in turn, no Manhattan wire longer
+# than the span, returning the output net at each target
 proc tb_chain { prefix net x0 y0 targets } {
   set nets {}
   set index 0
@@ -112,8 +96,8 @@ proc tb_halves { gates axis } {
   return [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
 }
 
-# one level of the H: from (x, y) on net to the centroid of the gates, then
-# each half by the other axis; a single gate is reached and attached
+# one level of the H, from (x, y) to the gates' centroid, then each half by
+# the other axis until a single gate is reached and attached
 proc tb_htree { prefix net x y gates axis } {
   if { [llength $gates] == 1 } {
     lassign [lindex $gates 0] gate gate_x gate_y
@@ -171,8 +155,16 @@ proc tb_attach { gate net } {
   $gate swapMaster $master
 }
 
-# the branch: root at the clk pin, an H over the gates, rows split first;
-# every gate moved onto it
+# clock branch of the tile gates (design review DR-10). A tile's registers
+# stand the view's insertion (351 ps, run t8) after its clock pin, so a gate
+# on a leaf of the top's register tree puts them that far after the top's
+# registers (-423.2 ps from the tiles' outputs into the merge buffers at
+# global route in run p10g). Moving the gates up that tree to lead it took
+# them onto nets far from the tiles (298 ps late in run p10d). Each gate
+# moves instead to an H-tree of its own from the clk pin, split by halves of
+# rows first and then of columns, so that every gate is the same wire length
+# from the pin. A fishbone up the middle channel, tried by hand on run p10f's
+# tree, spread the gates from 240 to 658 ps.
 proc build_tile_branch { report } {
   set block [ord::get_db_block]
   set ::tile_branch_count 0
@@ -190,8 +182,8 @@ left without load removed" $::tile_branch_count $::tile_branch_cell $::tile_bran
     $::tile_branch_count $::tile_branch_removed]
 }
 
-# a chain of count delay buffers (tile_clocks.tcl's cell) from net at
-# (x, y) um; the loads given leave net for the chain's end
+# chain of count delay buffers from net at (x, y) um, the given loads moved
+# to its end
 proc tb_delay_loads { prefix net loads count x y } {
   foreach load $loads {
     $load disconnect
@@ -206,7 +198,7 @@ proc tb_delay_loads { prefix net loads count x y } {
   }
 }
 
-# the tiles' lateness against the top's register mean: {earliest latest}
+# earliest and latest tile against the top's register mean
 proc tb_lateness_range { insertion } {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -224,11 +216,11 @@ proc tb_lateness_range { insertion } {
   return $range
 }
 
-# The common part of the balance, once, where the branch leaves the clock:
-# when the latest tile is late, the top's register tree waits for it (a
-# chain between that net and the register tree's root); when even the
-# latest is early, the branch waits (a chain ahead of its root). Each gate's own trim and the
-# check come after (tile_clocks.tcl). Returns the chain's length.
+# common part of the balance, once, where the branch leaves the clock. The
+# balance only adds delay. When the latest tile is late, a chain there
+# delays the top's register tree. When even the latest is early, a chain
+# ahead of the branch's root delays the branch. Each gate's own trim and the
+# check follow in tile_clocks.tcl.
 proc balance_tile_branch_root { insertion report } {
   set block [ord::get_db_block]
   lassign [tb_lateness_range $insertion] earliest latest

@@ -1,35 +1,21 @@
-# rast_top tile clocks after the tree (plan, Floorplan; design review DR-10).
-#
-# Balance: a tile's registers see the clock at its clk pin plus the tile's own
-# insertion, read from the clock pin's max_clock_tree_path in the tile's
-# slow-corner view; the target is the top's mean register latency. A tile
-# later than that by more than the tolerance has its clock gate moved up its
-# branch of the tree, to the first net early enough to take the difference;
-# an earlier one gets a chain of delay buffers in front of its gate. Each pass
-# corrects what the last one's wires added.
-#
-# Check: every tile data input is driven, through buffers and inverters only, by a register
-# of the broadcast's last stage on the falling edge of clk, or by a tie cell;
-# that register's clock comes from the clk port through buffers only (no
-# inversion); and the half period plus its fall latency leaves the tile's
-# capture (clk pin plus insertion) a positive hold margin.
-
 source $::env(TOP_FLOW)/net_trace.tcl
 
-# one CTS buffer delay at the slow corner: a residue below it cannot be moved
-# by a tree level
+# one tree buffer's delay at the slow corner, since a tree level cannot move
+# a smaller residue
 set ::tile_clock_tolerance_ps 25
-# passes of moves and delays: each corrects what the wire of the last one
+
+# six passes of moves and delays, each correcting what the last one's wires
 # added. Run p10e's three passes left 206.0, 160.2, 130.7 and then 69.6 ps,
 # still falling, with the tile clock pins aligned at the top's registers
-# (gates nearer the tree's root move further); six leave room to settle
+# (gates nearer the tree's root move further).
 set ::tile_clock_passes 6
-# the delay cell for early tiles, a clock buffer's LVT, and its delay at the
-# slow corner on a short net, to size the first guess of a chain
+
+# delay cell for early tiles, and its delay at the slow corner on a short net
+# for a chain's first guess
 set ::tile_clock_delay_cell BUFx2_ASAP7_75t_L
 set ::tile_clock_delay_step_ps 20
-# tile inputs that are not data from the top's last stage: the clock, the scan
-# chain (lock-up latches) and the test pins from ports
+
+# tile inputs outside the hop (clock, scan and test pins)
 set ::tile_clock_exempt {clk scan_en test_mode scan_in*}
 
 proc tc_tiles { block } {
@@ -52,9 +38,8 @@ proc tc_insertion_ps { { corner slow } } {
   return [exec python3 $::env(TOP_FLOW)/tile_insertion.py --lib $lib]
 }
 
-# arrival of an edge at an instance pin at one corner, in ps: the latest
-# late (max) arrival or the earliest early (min) one. A path's tag names its
-# corner second.
+# latest max or earliest min arrival of an edge at a pin at one corner, in
+# ps. A path's tag names its corner second.
 proc tc_pin_arrival_ps { inst pin edge side corner } {
   set sta_pin [sta::find_pin "[$inst getName]/$pin"]
   if { $sta_pin == "NULL" || $sta_pin == "" } {
@@ -163,8 +148,8 @@ proc tc_move_gate { gate lateness } {
   return "moved to [$chosen getName]"
 }
 
-# a chain of the delay cell from net, one buffer a name, all at (x, y) in
-# database units; returns the chain's output net
+# chain of the delay cell from net, one buffer a name, all at (x, y) in
+# database units, returning the chain's output net
 proc tc_delay_chain { net names x y } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::tile_clock_delay_cell]
@@ -202,8 +187,8 @@ proc tc_report_row { out tile gate insertion top } {
     $top [expr { $pin + $insertion - $top }]]
 }
 
-# one pass: every tile off by more than the tolerance gets its gate moved up
-# (late) or delayed (early); returns the worst offset before the pass
+# one pass, moving up late gates and delaying early ones, returning the worst
+# offset before the pass
 proc tc_balance_pass { block insertion out } {
   sta::worst_slack -max
   set top [tc_top_latency_ps $block]
@@ -226,14 +211,11 @@ proc tc_balance_pass { block insertion out } {
   return $worst
 }
 
-# With the gates on a branch of their own (TOP_TILE_CLOCK_BRANCH = 1, see
-# tile_branch.tcl), the tiles' registers are aligned with the top's: the
-# view's insertion. Otherwise, the lead that balance gives a tile's clock pin
-# over the top's register mean:
-# the tile's registers then stand TOP_TILE_CLOCK_LEAD_PS before its pin plus
-# the view's insertion. The view's insertion itself would align the tile's
-# registers with the top's (run p10: the tree builder then padded the top's
-# register tree by 580 ps to meet them); see flow/top/config.mk
+# lead that the balance gives a tile's clock pin over the top's register
+# mean. With the gates on a branch of their own (TOP_TILE_CLOCK_BRANCH) it is
+# the view's insertion, which aligns the tile's registers with the top's.
+# Otherwise it is TOP_TILE_CLOCK_LEAD_PS, since with that alignment the tree
+# builder padded the top's register tree by 580 ps to meet the tiles (run p10).
 proc tc_balance_insertion_ps { } {
   if { $::env(TOP_TILE_CLOCK_BRANCH) } {
     return [tc_insertion_ps slow]
@@ -245,6 +227,11 @@ proc tc_balance_insertion_ps { } {
   return $lead
 }
 
+# tile clock balance (design review DR-10). A tile's registers see the clock
+# at its clk pin plus the insertion of its slow view, and the target is the
+# top's mean register latency. A tile later than that by more than the
+# tolerance has its gate moved up its branch of the tree, to the first net
+# early enough, and an earlier one gets delay buffers ahead of its gate.
 proc balance_tile_clocks { report } {
   set block [ord::get_db_block]
   set insertion [tc_balance_insertion_ps]
@@ -273,8 +260,7 @@ proc balance_tile_clocks { report } {
   return $worst
 }
 
-# the offsets as they stand, no moves: for the stages after the balance,
-# whose legalization and parasitics move the arrivals
+# offsets as they stand, for the stages after the balance
 proc report_tile_clocks { report } {
   set block [ord::get_db_block]
   set insertion [tc_balance_insertion_ps]
@@ -293,7 +279,7 @@ proc report_tile_clocks { report } {
   return $worst
 }
 
-# --- the falling-edge hop -------------------------------------------------------
+# falling-edge hop into the tiles
 
 proc tc_exempt { pin } {
   foreach pattern $::tile_clock_exempt {
@@ -304,8 +290,7 @@ proc tc_exempt { pin } {
   return 0
 }
 
-# the cell that drives net, behind buffers and inverters (the last stage's
-# flops have only QN), or ""
+# driver behind buffers and inverters, since the last stage's flops have only QN
 proc tc_data_source { net } {
   lassign [source_behind_buffers $net {BUF* INV*}] kind inst
   if { $kind != "inst" } {
@@ -319,8 +304,8 @@ proc tc_clock_is_upright { inst } {
   return [expr { [source_behind_buffers [[$inst findITerm CLK] getNet]] == {port clk} }]
 }
 
-# the tile's data inputs: each from a falling-edge register with an upright
-# clock, or tied; returns those registers
+# registers behind the tile's data inputs, each a falling-edge register with
+# an upright clock unless the input is tied
 proc tc_hop_sources { tile } {
   set sources {}
   set tied 0
@@ -350,8 +335,8 @@ not a falling-edge register"
   return [list $sources $tied]
 }
 
-# per corner: the earliest fall at the last stage against the tile's latest
-# capture (clk pin plus that corner's insertion)
+# earliest fall at the last stage against the tile's latest capture (clk pin
+# plus insertion), at each corner
 proc tc_check_tile_inputs { tile half out } {
   lassign [tc_hop_sources $tile] sources tied
   set line [format "%-12s %4d inputs from falling-edge registers, %3d tied;" [$tile getName] \
@@ -377,8 +362,12 @@ proc tc_check_tile_inputs { tile half out } {
   return $worst
 }
 
-# stop_on_miss 0 reports a tile at or below zero margin as a miss (FLW-0876)
-# and goes on; 1 stops the stage (FLW-0874)
+# every tile data input must come, through buffers and inverters only, from
+# a register of the broadcast's last stage on the falling edge of clk, clocked
+# from the clk port through buffers only, or from a tie cell. The fall must
+# leave the tile's capture a positive hold margin. A tile at or below zero
+# stops the stage (FLW-0874), or with stop_on_miss 0 is reported as a miss
+# (FLW-0876).
 proc check_tile_hops { report { stop_on_miss 1 } } {
   set block [ord::get_db_block]
   set half [expr { [[sta::find_clock clk] period] * 1e12 / 2 }]
