@@ -1,22 +1,3 @@
-# rast_top scan chains: stitch and trace (plan, Scan and test; design review
-# DR-10). Sourced by the placement hook that stitches and by the later stages'
-# hooks that trace the chains again on their database.
-#
-# Ports: scan_in[4c + k] to scan_out[4c + k] (c = tile column 0 to 3, k = the
-# tile's chain index 0 to 3) run through tile chain k of the four tiles of
-# column c, row 0 first. scan_in[16 + m] to scan_out[16 + m] (m = 0 to 3) are
-# the top's own flops, cut into four stripes by location as in the tile.
-#
-# A lock-up latch (DLLx1, open while its clock is low) stands at each tile's
-# scan_in: from the port it is clocked by clk, the clock of the port's timing;
-# from the tile below by that tile's gated clock, the launching side. Data
-# launched on a rising edge passes the latch half a cycle later, so a later
-# clock at the receiving tile cannot take it in the same edge. The tile's
-# scan_out needs none: its clock is the later one. 4 latches a chain, 64 in all.
-# The tile chains and their latches (scan_lockup_<chain>_<row>) are in the RTL
-# (rast_top); this stitch places the latches and puts a buffer at each
-# scan_out, and stitches the top's own chains.
-
 source $::env(COMMON_FLOW)/dft_util.tcl
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 source $::env(TOP_FLOW)/net_trace.tcl
@@ -27,8 +8,8 @@ set ::scan_tile_columns 4
 set ::scan_tile_chains 4
 set ::scan_top_chains 4
 set ::scan_latch_master DLLx1_ASAP7_75t_R
-# 2 um below the tile's south edge: inside the crossing's fences, whose boxes
-# start 1.08 um (the row halo) below the tile
+# latches 2 um below the tile's south edge, inside the crossing's fences,
+# which start 1.08 um (the row halo) below the tile
 set ::scan_latch_drop_um 2.0
 
 proc scan_tile { block row column } {
@@ -107,9 +88,9 @@ proc scan_detach_output { block j } {
     odb::dbNet_destroy $net
     set net $input
   }
-  # The chain's last net keeps the port's name from synthesis. Renamed, so
-  # that the written netlist does not read it as the port bit: a loop through
-  # the port buffer and two drivers on scan_out[j].
+  # the chain's last net keeps the port's name from synthesis and is renamed,
+  # since the written netlist would read it as the port bit, with a loop
+  # through the port buffer and two drivers on scan_out[j]
   if { $net != "NULL" && [$net getName] == "scan_out\[$j\]" } {
     $net rename scan_out_${j}_chain
   }
@@ -126,16 +107,23 @@ proc scan_drive_output { block j net buffer_master } {
   $buffer setPlacementStatus PLACED
 }
 
-# chain j through tile chain k of column c: port, latch, tile, latch, tile, ...
+# chain j = 4c + k through tile chain k of column c, row 0 first. The RTL
+# holds the chain and a lock-up latch (DLLx1, open while its clock is low)
+# ahead of each tile's scan_in (scan_lockup_<chain>_<row>, design review
+# DR-10), clocked by the launching side, clk from the port or the gated clock
+# of the tile below. Data launched on a rising edge passes the latch half a
+# cycle later, so a later clock at the receiving tile cannot take it in the
+# same edge. The tile's scan_out needs none, since its clock is the later one.
+# Here the latches are placed and each scan_out gets a buffer.
 proc scan_stitch_tile_chain { block j column k buffer_master } {
   set clock [[$block findBTerm clk] getNet]
   set steps {}
   for { set row 0 } { $row < $::scan_tile_rows } { incr row } {
     set tile [scan_tile $block $row $column]
     set input [scan_tile_iterm $tile scan_in\[$k\]]
-    # the latch sits by the pin of the side that clocks it: the first at the
-    # tile's scan_in (clk runs everywhere), the others below the clock pin of
-    # the tile below, beside that tile's clock gate in its fence. By the
+    # each latch sits by the pin of the side that clocks it, the first at the
+    # tile's scan_in (clk runs everywhere) and the others below the clock pin
+    # of the tile below, beside that tile's clock gate in its fence. By the
     # tile's scan_out instead (run p10's first tree), the four latches of a
     # gated clock stood 70 um from the gate, the tree builder rooted that
     # clock's subtree at them, and the tile's clock pin came 300 ps after its
@@ -161,7 +149,7 @@ proc scan_top_flops { block } {
   return [scan_flops $block]
 }
 
-# the top's own chains, scan_in[16..19], from the common stitch by location
+# the top's own chains 16 to 19, four stripes by location as in the tile
 proc scan_stitch_top_chains { block buffer_master } {
   set orders {}
   set j [expr { $::scan_tile_columns * $::scan_tile_chains }]
@@ -174,6 +162,7 @@ proc scan_stitch_top_chains { block buffer_master } {
   return $orders
 }
 
+# chains 0 to 15 through the tiles, 16 to 19 the top's own
 proc stitch_top_scan_chains { } {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -189,7 +178,7 @@ proc stitch_top_scan_chains { } {
   check_top_scan_chains
 }
 
-# --- record for the flush test -------------------------------------------------
+# chain record for the flush test
 
 proc scan_json_string { text } {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
@@ -236,12 +225,12 @@ proc scan_write_top_json { path tile_chains top_orders } {
   close $out
 }
 
-# --- trace -----------------------------------------------------------------------
+# chain trace
 
-# is this load pin a step of a scan chain: a scan flop's SI, a lock-up
-# latch's D, a tile's scan_in or the chain's output buffer. A lock-up latch
-# is any size of the kit's low-transparent latch, since placement's repair
-# resizes them (run p15: scan_lockup_3_3 became DLLx2_ASAP7_75t_L).
+# a chain step is a scan flop's SI, a lock-up latch's D, a tile's scan_in or
+# the chain's output buffer. A lock-up latch may be any size of the kit's
+# low-transparent latch, since placement's repair resizes them
+# (scan_lockup_3_3 became DLLx2_ASAP7_75t_L in run p15).
 proc scan_is_step { iterm j } {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -258,11 +247,11 @@ proc scan_is_step { iterm j } {
   return [expr { [$inst getName] == "scan_out_buf_$j" }]
 }
 
-# the chain's next step from net: {inst pin master inversions}, searched
-# through the buffers and inverters that repair put on the net, which may also
-# carry functional loads; exactly one step must be found. With alone set (the
-# scan_in port's net) any other load is an error, since the constraints time
-# scan_in over the shift period on the ground that it feeds the chain only.
+# the chain's next step from net as {inst pin master inversions}, through the
+# buffers and inverters that repair put on it, which may also carry
+# functional loads. With alone set, on the scan_in port's net, any other load
+# is an error, because the constraints time scan_in over the shift period on
+# the ground that it feeds the chain only.
 proc scan_next_element { net j { alone 0 } } {
   set found {}
   set todo [list [list $net 0]]
@@ -301,7 +290,7 @@ proc scan_expect { condition j message } {
   }
 }
 
-# walk chain j from its scan_in; returns {flops latches tiles}
+# chain j walked from its scan_in, returning {flops latches tiles}
 proc scan_trace_chain { block j } {
   set net [[$block findBTerm scan_in\[$j\]] getNet]
   scan_expect [expr { $net != "NULL" }] $j "scan_in\[$j\] has no net"
@@ -336,7 +325,7 @@ proc scan_trace_chain { block j } {
   }
 }
 
-# the clock's source behind clock buffers: "port clk" or "inst NAME"
+# the clock's source behind clock buffers, "port clk" or "inst NAME"
 proc scan_clock_source { net } {
   lassign [source_behind_buffers $net] kind what
   if { $kind == "inst" } {
@@ -345,8 +334,8 @@ proc scan_clock_source { net } {
   return "$kind $what"
 }
 
-# a tile chain: row order, one chain index, a latch before each tile on the
-# launching side's clock (clk, then the gated clock of the tile below)
+# a tile chain in row order on one chain index, with a latch before each
+# tile on the launching side's clock
 proc scan_check_tile_chain { block j steps } {
   lassign $steps flops latches tiles
   set column [expr { $j / $::scan_tile_chains }]
@@ -421,18 +410,7 @@ proc check_top_scan_chains { } {
 top chains of $lengths flops ($flops)"
 }
 
-# --- re-stitch by clock branch, once the tree is built ------------------------------
-#
-# A top chain stitched by location joins flops of different clock branches, and
-# the hold check of each such hop carries both branches' derates and skew from
-# their common point (run p6 after the tree: hold -202.2 ps on 5,129 scan-in
-# pins, which took 12,961 repair buffers that did not legalize). Once the tree
-# exists, each top chain keeps its flops but is re-stitched so that the flops
-# of one leaf clock net follow one another, and leaf nets follow in the tree's
-# depth-first order (by the names of the clock cells from the root down), so
-# that consecutive flops share their clock path down to the leaf or a nearby
-# branch. Falling-edge flops still lead each chain. The record of every chain
-# is written again for the flush test.
+# re-stitch by clock branch after the tree
 
 # the chain's top flops in shift order, as {inst edge}
 proc scan_top_chain_flops { block j } {
@@ -512,7 +490,7 @@ proc scan_restitch_top_chain { block j old_order order } {
 }
 
 # buffers whose output lost its last load (repair buffers of the old chain
-# hops), removed until none is left; returns how many
+# hops), removed until none is left, returning how many
 proc scan_remove_dead_buffers { block } {
   set removed 0
   set found 1
@@ -536,7 +514,7 @@ proc scan_remove_dead_buffers { block } {
   return $removed
 }
 
-# the tile chains' record from their trace: latch and tile, row by row
+# the tile chains' record from their trace, latch and tile row by row
 proc scan_traced_tile_steps { block j } {
   set ::scan_trace_inversions 0
   lassign [scan_trace_chain $block $j] flops latches tiles
@@ -548,6 +526,14 @@ proc scan_traced_tile_steps { block j } {
   return $steps
 }
 
+# a top chain stitched by location joins flops of different clock branches,
+# and the hold check of each such hop carries both branches' derates and skew
+# from their common point (hold -202.2 ps on 5,129 scan-in pins after the
+# tree in run p6, which took 12,961 repair buffers that did not legalize).
+# Each top chain keeps its flops, but the flops of one leaf clock net follow
+# one another and leaf nets follow in the tree's depth-first order, so that
+# consecutive flops share their clock path down to the leaf or a nearby
+# branch. Falling-edge flops still lead each chain.
 proc restitch_top_chains_by_clock { report_path } {
   set block [ord::get_db_block]
   set first [expr { $::scan_tile_columns * $::scan_tile_chains }]
