@@ -2,7 +2,7 @@
 """Outline of rast_top from the tile's abstract: die, core, tile origins and channels.
 
 The core is 4 tiles plus 5 channels wide and CORE_ASPECT_RATIO times that high.
-Tiles sit in a 4 x 4 array against the north edge; the south strip takes the rest.
+Tiles sit in a 4 x 4 array against the north edge, and the south strip takes the rest.
 """
 
 import argparse
@@ -15,13 +15,12 @@ SITE_WIDTH = 54
 ROW_HEIGHT = 270
 PIN_TRACK_PITCH = 48
 
-# tile origins on the M4/M5 track grid, so the tile's pins sit on the top's tracks;
-# rows are cut around each tile, so tiles need not align to rows or sites
+# tile origins on the M4/M5 track grid, so that the tile's pins sit on the top's
+# tracks. Rows are cut around each tile, so tiles need not align to rows or sites.
 GRID_X = PIN_TRACK_PITCH
 GRID_Y = PIN_TRACK_PITCH
 
-# die-to-core margin: the smallest step common to sites, rows and tracks, so the
-# core origin is on all three grids
+# die-to-core margin on the site, row and track grids alike
 CORE_MARGIN = math.lcm(SITE_WIDTH, ROW_HEIGHT, PIN_TRACK_PITCH)
 
 ROWS = 4
@@ -62,8 +61,8 @@ def outline(width, height, channel_max, aspect):
 
     core_x = CORE_MARGIN
     core_y = CORE_MARGIN
-    # the north channel rounded down too, not up: the 144.72 um tile left
-    # 10.008 um there
+    # north channel rounded down too, since rounding up left 10.008 um there
+    # with the 144.72 um tile
     north_row_y = core_y + ceil_to(core_height - height - channel_y, GRID_Y)
     columns = [core_x + edge_x + k * pitch_x for k in range(COLUMNS)]
     rows = [north_row_y - (ROWS - 1 - r) * pitch_y for r in range(ROWS)]
@@ -84,9 +83,9 @@ def outline(width, height, channel_max, aspect):
 
 
 def legalizer_reach(width, height, channel_x, channel_y):
-    """How far the legalizer may move a cell: repair puts buffers on their nets'
+    """How far the legalizer may move a cell. Repair puts buffers on their nets'
     Steiner points, also over a tile, whose nearest free row is up to half a
-    tile side away; a channel more leaves it room past a full channel edge."""
+    tile side away. One channel more leaves room past a full channel edge."""
     reach = max(width, height) // 2 + max(channel_x, channel_y)
     return ceil_to(reach, 1000)
 

@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Clock insertion of rast_tile from its timing view, in ps.
 
-Reads the max_clock_tree_path arc of the clock pin, as OpenSTA's timing model
-writes it (and the placeholder view states it), and prints its cell_rise
-value: the latest clock arrival at the tile's registers on the rising edge,
-which every tile register captures on. The cell_fall value is the falling
-edge's latency (run t16's view: 390.7 ps against 363.9 ps rising) and times
-nothing in the tile's registers. A view without the arc, or a time unit other
-than ps or ns, is an error: the top's clock balance then has nothing to
-balance against.
+Prints the cell_rise value of the clock pin's max_clock_tree_path arc, as
+OpenSTA's timing model writes it, which is the latest clock arrival at the
+tile's registers on the rising edge. Every tile register captures on that
+edge. The cell_fall value is the falling edge's latency (390.7 ps against
+363.9 ps rising in run t16's view) and times none of them. A view without the
+arc, or with a time unit other than ps or ns, is an error, since the top's
+clock balance would have nothing to balance against.
 """
 
 import argparse

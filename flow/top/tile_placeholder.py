@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Placeholder abstract and timing views of rast_tile, until the tile flow writes its own.
 
-Ports come from the Tile ports table of doc/interface.rst. Pin sides follow the
-floorplan: in_* on the west edge (M4), out_* on the east edge (M4), clock, scan
-and control on the south edge (M5). VDD and VSS are M5 straps at the tile grid's
-5.4 um pitch. Every figure in the Liberty views is an estimate, stated below.
+Ports come from the Tile ports table of the interface specification. As in the
+floorplan, in_* pins are on the west edge and out_* pins on the east edge (M4),
+clock, scan and control pins on the south edge (M5). VDD and VSS are M5 straps
+at the tile grid's 5.4 um pitch. Every figure in the Liberty views is an estimate.
 """
 
 import argparse
@@ -28,9 +28,8 @@ STRAP_GAP = 72              # VDD to VSS spacing of the stock grid
 STRAP_END = 600             # straps stop short of the south pins
 EDGE_KEEPOUT = 2160         # no signal pin within one grid step of a corner
 
-# timing estimates in ps and fF; the tile's clock insertion is assumed 100 ps at the
-# slow corner (stated in the clock pin's clock tree path arcs too), a register
-# setup 40, hold 15 and clock-to-output 60
+# timing estimates in ps and fF at the slow corner. The clock insertion is
+# stated in the clock pin's clock tree path arcs too.
 CORNERS = {
     "ss": {"scale": 1.00, "voltage": 0.63, "temperature": 100},
     "tt": {"scale": 0.75, "voltage": 0.70, "temperature": 25},
@@ -184,8 +183,8 @@ def table(values):
 
 def clock_tree_paths(insertion):
     """The tile's clock insertion as the clock pin's clock tree path arcs, as
-    OpenSTA's timing model writes them; the clock tree builder and the top's
-    balance read it there. Timing arcs above already count it."""
+    OpenSTA's timing model writes them, for the clock tree builder and the
+    top's balance. The timing arcs already count it."""
     lines = []
     for kind in ("min_clock_tree_path", "max_clock_tree_path"):
         lines += [
