@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the leakage and Vt mix tables of doc/leakage.rst from the summaries
-that flow/common/vt_leakage.tcl writes before and after each level's Vt
-recovery (build/flow/rast_LEVEL/vt/before.tsv and after.tsv)."""
+"""Leakage and Vt mix tables of the leakage page, from the summaries before and after each level's Vt recovery."""
 
 import argparse
 import os

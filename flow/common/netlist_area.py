@@ -1,8 +1,7 @@
-"""Cell areas of a synthesized netlist: shared by the unit report and the core size.
+"""Cell areas of a synthesized netlist.
 
-A Yosys netlist is read as modules with their cell instances; a Liberty file as
-its cell areas. Instances of netlist modules are expanded, so a unit's figures
-include everything below it.
+Instances of netlist modules are expanded, so that a unit's figures include
+everything below it.
 """
 
 import gzip

@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
-"""Leakage and Vt report of a Vt recovery: one flow stage.
+"""Leakage and Vt report of a Vt recovery, from its summaries before and after.
 
-Joins the leakage summaries written by flow/common/vt_leakage.tcl before and
-after the recovery, and the recovery's own summary (flow/common/vt_recover.tcl),
-into one report (reStructuredText) and prints its short table. The report
-gives leakage at TT (the requirements' corner) and at SS for reference, and
-the Vt mix before and after, per partition; the mix of the whole level is held
-to the requirements' Vt targets.
-
-A summary that lacks a section, or has a line that does not parse, stops the
-report with an error; nothing is written then.
+Leakage is given at TT, the requirements' corner, and at SS for reference. The
+Vt mix of the whole level is held to the requirements' Vt targets. A summary
+that lacks a section or has a line that does not parse stops the report, and
+nothing is written.
 """
 
 import argparse
