@@ -114,18 +114,16 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # Each scan_in drives only its chain's first step and each scan_out is
   # driven only by its chain's last step, which the chain trace asserts after
   # placement, after the tree and on the final netlist (FLW-0851, FLW-0855).
-  # Their values are unused in function, where sign-off disables the scan
-  # flops' SI checks by case analysis on scan_en. They are timed over the
-  # shift period like scan_en, so that hold is still repaired on them (run
-  # p6, -839.8 ps on these ports at 943 ps).
+  # Their values are unused in function (see scan in function, below). They
+  # are timed over the shift period like scan_en, so that hold is still
+  # repaired on them (run p6, -839.8 ps on these ports at 943 ps).
   set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
   set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
   set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
   set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
   # chain hops inside the block end on scan flops' SI pins and on the D pins
   # of the lock-up latches of the rast_top RTL, which take data only with
-  # scan_en high, in shift. Sign-off disables the SI checks in function by
-  # case analysis on scan_en. The hops are timed over the shift period too,
+  # scan_en high, in shift. The hops are timed over the shift period too,
   # with hold at the same edge (run p7 placed, a falling-edge chain hop across
   # the strip at -305.7 ps).
   set_multicycle_path -setup 10 -to [get_pins -hierarchical */SI]
@@ -135,6 +133,23 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path -setup 10 -to $lockup_d
     set_multicycle_path -hold 9 -to $lockup_d
   }
+}
+
+# scan in function
+# With scan_en at 0 every scan flop takes D, so nothing that reaches only SI
+# pins matters: the scan inputs, the lock-up latches and the tiles' scan
+# inputs feed chain steps alone (chain trace of the flow, FLW-0851 and
+# FLW-0855), and every SE pin is scan_en through buffers (checks-top,
+# scan_enable). The timer still checks SI pins whatever SE holds (run p17n:
+# -844.4 ps from scan_in[19] to a falling-edge first step across the die),
+# and the scan outputs carry nothing in function (Integration notes, Test).
+# Their hold checks stay, being those of shift mode, which times all of them.
+if {[info exists ::env(SIGNOFF_MODE)] && $mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+  set_false_path -setup -to [get_pins -hierarchical */SI]
+  set_false_path -setup -to [get_pins scan_lockup_*/D]
+  set_false_path -setup -to [get_pins {u_tile_r*c*/scan_in[*]}]
 }
 
 # asynchronous reset
