@@ -211,6 +211,9 @@ export TOP_GRT_SLEW_MARGIN = 20
 # flow/top/global_route.tcl), to p16bg, which left 41 and lost 110 to 155 ps
 # on the long paths against placement parasitics
 export TOP_GRT_REPAIR = 1
+# hold repaired there too (1), with HOLD_SLACK_MARGIN and the buffer cap of
+# the repair after the tree
+export TOP_GRT_HOLD_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 

@@ -33,6 +33,17 @@ proc repair_design_on_routes { } {
   set ::env(TNS_END_PERCENT) $::env(TOP_TNS_END_PERCENT)
   set ::env(SKIP_BUFFER_REMOVAL) 1
   repair_timing_helper -setup -max_iterations $::env(TOP_REPAIR_MAX_ITERATIONS)
+  # hold on the routes as well, since the top's ECO reroutes every net: run
+  # p17 went from -25.6 ps at FF here to -52.9 ps routed with no repair
+  # between. The buffer cap ends it as after the tree (RSZ-0060).
+  if { $::env(TOP_GRT_HOLD_REPAIR) } {
+    if { [catch { repair_timing_helper -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) } message] } {
+      if { ![string match *RSZ-0060* $message] } {
+        error $message
+      }
+      utl::warn FLW 976 "global_route: hold repair stopped at its buffer cap ($::env(TOP_HOLD_BUFFER_PERCENT)%)"
+    }
+  }
   detailed_placement -max_displacement [list $::env(TOP_REACH) $::env(TOP_REACH)]
   check_placement -verbose
   global_route -end_incremental -allow_congestion \
