@@ -94,6 +94,7 @@ def tile_checks(args, db, out):
         ("vt_mix", openroad("vt_mix.tcl", args.cpu), {}),
         ("utilization", openroad("utilization.tcl", args.cpu), {}),
         ("tile_pins", openroad("tile_pins.tcl", args.cpu), {}),
+        ("scan_enable", openroad("scan_enable.tcl", args.cpu), {}),
     ]
     if args.before_tree:
         print("  clock_tree: not run, the database is from before the clock tree")
@@ -123,6 +124,7 @@ def top_checks(args, db, out):
         ("utilization", openroad("utilization.tcl", args.cpu), {}),
         ("pin_order", pin_order, {}),
         ("tile_pins", openroad("tile_pins.tcl", args.cpu), {"CHECK_MASTER": "rast_tile"}),
+        ("scan_enable", openroad("scan_enable.tcl", args.cpu), {}),
         ("clock_tree", openroad("clock_tree.tcl", args.cpu),
          {"CHECK_SDC": args.sdc or str(stage_sdc(db) or ""), "CHECK_BLOCK_LIB": str(views / "rast_tile_ss.lib"),
           "CHECK_BLOCK_INSERTION": args.block_insertion or ""}),
@@ -134,12 +136,12 @@ def main():
         "Layout checks of one level on its final database, or the latest stage that\n"
         "exists until there is a final one.\n"
         "\n"
-        "tile: Vt mix, utilization, pin sides, clock tree (which also writes the tile's\n"
-        "insertion for the top). top: Vt mix, utilization, pin order against the\n"
-        "pin-order file, pin sides of the tile's abstract, clock tree with each tile's\n"
-        "insertion. Each check prints its PASS or FAIL line with its figure, and its\n"
-        "whole log goes to the output folder. Exits 1 when any check failed or could\n"
-        "not run.\n"
+        "tile: Vt mix, utilization, pin sides, scan enable, clock tree (which also writes\n"
+        "the tile's insertion for the top). top: Vt mix, utilization, pin order against\n"
+        "the pin-order file, pin sides of the tile's abstract, scan enable, clock tree\n"
+        "with each tile's insertion. Each check prints its PASS or FAIL line with its\n"
+        "figure, and its whole log goes to the output folder. Exits 1 when any check\n"
+        "failed or could not run.\n"
     )
     parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=["tile", "top"])
