@@ -10,7 +10,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 .PHONY: signoff test ci-function ci-tile ci-top ci-small model vectors lint unit latency function \
         early-tile early-top checks-tile-placed \
         tile-place tile-finish tile-views tile-eco tile-recover top-synth top-place top-recover scan-flush \
-        scan-flush-top checks-tile checks-top top-ir handoff handoff-check xcheck vt-selftest clean
+        scan-flush-top checks-tile checks-top scan-enable-selftest top-ir handoff handoff-check xcheck vt-selftest clean
 
 # CI in four groups side by side on cores of their own, each group's output
 # printed when it ends
@@ -125,7 +125,7 @@ scan-flush-top:
 	  --tile-module rast_tile --hold rst_n=1 --exclude 'u_rst/u_sync/*' --out build/scan/rast_top
 
 # layout checks of each level on its final database or latest stage (Vt mix,
-# utilization, pins, clock tree). checks-top takes the tile's insertion delay
+# utilization, pins, scan enable, clock tree). checks-top takes the tile's insertion delay
 # from the tile views that the top was built with, or from the file that
 # checks-tile writes when CHECKS_BLOCK_INSERTION names it.
 CHECKS_TILE_RESULTS ?= build/flow/rast_tile/results/asap7/rast_tile/base
@@ -151,6 +151,14 @@ checks-top:
 	  --out build/checks/rast_top $(CHECKS_ARGS) \
 	  $(if $(CHECKS_TILE_VIEWS),--tile-views $(CHECKS_TILE_VIEWS)) \
 	  $(if $(CHECKS_BLOCK_INSERTION),--block-insertion $(CHECKS_BLOCK_INSERTION))
+
+# the scan enable check on bad copies of the final databases, outside test;
+# the top's cases run when SCAN_ENABLE_TOP_DB names a database
+SCAN_ENABLE_TILE_DB ?= build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)/6_final.odb
+SCAN_ENABLE_TOP_DB ?=
+scan-enable-selftest:
+	$(PYTHON) tests/scan_enable/selftest.py --tile-db $(SCAN_ENABLE_TILE_DB) --out build/checks/scan_enable_selftest \
+	  $(if $(SCAN_ENABLE_TOP_DB),--top-db $(SCAN_ENABLE_TOP_DB)) $(if $(CHECKS_CPU),--cpu $(CHECKS_CPU))
 
 # the top's static drop at the typical corner summed with the tile's own, on
 # the global-routed top unless TOP_IR_STAGE names another stage

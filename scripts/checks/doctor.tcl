@@ -81,9 +81,72 @@ proc doctor_order { block } {
   puts "doctor: $first and $second swapped"
 }
 
+proc doctor_first_scan_flop { block } {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master findMTerm SE] != "NULL" && [$master findMTerm SI] != "NULL" } {
+      return $inst
+    }
+  }
+  check_abort doctor "no scan flop"
+}
+
+proc doctor_move_iterm { iterm net } {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# the first scan flop's SE onto its own D net, for scan_enable
+proc doctor_scan_enable { block } {
+  set flop [doctor_first_scan_flop $block]
+  set net [[$flop findITerm D] getNet]
+  doctor_move_iterm [$flop findITerm SE] $net
+  puts "doctor: [$flop getName]/SE moved to net [$net getName]"
+}
+
+# the buffer before the first scan flop's SE swapped to an inverter, for
+# scan_enable
+proc doctor_scan_parity { block } {
+  set flop [doctor_first_scan_flop $block]
+  foreach iterm [[[$flop findITerm SE] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+    }
+  }
+  set flavour [check_flavour [$inst getMaster]]
+  set inverter [[$block getDb] findMaster INVx2_ASAP7_75t_$flavour]
+  set old [[$inst getMaster] getName]
+  if { $inverter == "NULL" || ![$inst swapMaster $inverter] } {
+    check_abort doctor "[$inst getName] ($old) can't become an inverter"
+  }
+  puts "doctor: [$inst getName] swapped from $old to [$inverter getName]"
+}
+
+# the first scan flop's D onto the net of scan_in[0], for scan_enable
+proc doctor_scan_in { block } {
+  set flop [doctor_first_scan_flop $block]
+  set net [[$block findBTerm {scan_in[0]}] getNet]
+  doctor_move_iterm [$flop findITerm D] $net
+  puts "doctor: [$flop getName]/D moved to net [$net getName]"
+}
+
+# the first scan flop's D onto the Q net of the first lock-up latch, for
+# scan_enable at the top
+proc doctor_lockup { block } {
+  set flop [doctor_first_scan_flop $block]
+  set latches [lsort [lmap inst [$block getInsts] {
+    expr { [string match scan_lockup_* [$inst getName]] ? [$inst getName] : [continue] } }]]
+  if { [llength $latches] == 0 } {
+    check_abort doctor "no lock-up latch"
+  }
+  set net [[[$block findInst [lindex $latches 0]] findITerm Q] getNet]
+  doctor_move_iterm [$flop findITerm D] $net
+  puts "doctor: [$flop getName]/D moved to net [$net getName] of [lindex $latches 0]/Q"
+}
+
 set block [check_read_db doctor]
 set fault [check_env doctor DOCTOR_FAULT]
-if { $fault ni {slvt core pin abstract order} } {
+if { $fault ni {slvt core pin abstract order scan_enable scan_parity scan_in lockup} } {
   check_abort doctor "unknown fault $fault"
 }
 doctor_$fault $block
