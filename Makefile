@@ -125,9 +125,9 @@ scan-flush-top:
 	  --tile-module rast_tile --hold rst_n=1 --exclude 'u_rst/u_sync/*' --out build/scan/rast_top
 
 # layout checks of each level on its final database or latest stage (Vt mix,
-# utilization, pins, scan enable, clock tree). checks-top takes the tile's insertion delay
-# from the tile views that the top was built with, or from the file that
-# checks-tile writes when CHECKS_BLOCK_INSERTION names it.
+# utilization, pins, scan enable, clock tree). checks-top takes the tile's
+# insertion delay from the tile views that the top was built with, or from the
+# file that checks-tile writes when CHECKS_BLOCK_INSERTION names it.
 CHECKS_TILE_RESULTS ?= build/flow/rast_tile/results/asap7/rast_tile/base
 CHECKS_TOP_RESULTS ?= build/flow/rast_top/results/asap7/rast_top/base
 CHECKS_DB ?=

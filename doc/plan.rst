@@ -194,6 +194,14 @@ a bit by half a cycle and adds no shift cycle. A tile's ``scan_out`` needs no
 latch, because the tile's clock is the later one. That makes 4 latches a tile
 chain, 64 in all.
 
+With ``scan_en`` at 0 no SI pin can reach a flop's state, so function mode
+may leave the scan paths untimed. That rests on three rules, which the layout
+check ``scan_enable`` holds at both levels. Every scan flop's SE, and every
+tile's ``scan_en``, is driven from the port ``scan_en`` through buffers and
+an even number of inverters. The scan flop's next state with SE at 0 does not
+depend on SI. Each ``scan_in`` port loads only SI pins and lock-up latches,
+and each lock-up latch loads only tile ``scan_in`` pins and SI pins.
+
 Floorplan
 ---------
 

@@ -238,6 +238,10 @@ p16v   rast_top    c13292e     top Vt recovery stage on p16b's      written unch
                                4_cts.odb, placement estimate        55.7%); refused with the
                                                                     margin at -1000 ps and a
                                                                     100% target
+se1    both        b829457     scan enable check on t16r's and      pass: 11,690 and 13,717 SE
+                               p17r's final databases, and its      pins from scan_en, 64
+                               self-test on six bad copies          latches to tile scan_in
+                                                                    only; 6 bad copies fail
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs

@@ -73,6 +73,13 @@ is given). This page describes main as of 3f973fd.
   (`make checks-top`) pass 5 of 5: SLVT 0.0% and RVT 57.5%, the pin order,
   the tile abstract's pins, and the tiles within 28.7 ps of the registers'
   mean clock arrival.
+- The scan enable check passes on the signed-off tile and the routed top
+  (run se1, b829457): every scan flop's SE comes from `scan_en` through
+  buffers only (11,690 in the tile, 13,717 and the 16 tiles' `scan_en` at
+  the top), and the scan_in ports and the 64 lock-up latches reach only SI
+  pins, latches and tile scan_in pins. This is the proof that function
+  mode's false paths on the scan paths need. The top's SDC does not
+  declare them yet.
 - Specification, plan, design-review table and integration notes (doc/).
 - Bit-exact reference model with 56 unit tests; vector generators whose output
   CI compares with the committed vectors.
@@ -113,8 +120,8 @@ is given). This page describes main as of 3f973fd.
   constrained and crossings pass with the new SDCs at both levels on t16r
   and p17.
 - Own checks, each seen to fail on a bad input: scan flush, four-state reset
-  check, layout checks (Vt mix, utilization, pins, clock tree), the summed IR
-  drop, the leakage recovery's refusal, flat timing.
+  check, layout checks (Vt mix, utilization, pins, scan enable, clock tree),
+  the summed IR drop, the leakage recovery's refusal, flat timing.
 - CI in four groups side by side (the tile flow through global placement with
   its early sign-off, scan flush and floorplan checks; function sign-off; the
   top's synthesis and early sign-off; model, lint, units, four-state check): a
