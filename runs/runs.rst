@@ -5,9 +5,9 @@ One row for each run that decided something. Slack at the slow corner (SS,
 0.63 V, 100 C) at 943 ps, with scan flops, clock gates, 5% derates and 30 ps
 uncertainty; ideal clocks before the tree.
 
-=====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
+=====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 Run    Level       Commit      Stage reached    WNS (ps)   TNS (ns)       Hold (ps)  Overflow  DRC      Cells / area
-=====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
+=====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 t1     rast_tile   6ad8572+    detail place     -376.5     -269.0         +16.1 FF   n/a       n/a      105,352 / 11,082 um2
                                                                                                         synthesized
 t2     rast_tile   2a30808     detail place     -269.5     -170.5         +21.0 FF   n/a       n/a      96,466 / 86,977
@@ -163,9 +163,9 @@ p18bg  rast_top    9592e24     global route     -121.1     -1.82          -47.3 
 p18c   rast_top    5d6be62-    clock tree       -87.7      -0.38          -17.7 FF   n/a       n/a      flags' cone cells held;
                                (reverted)                                                               flags -72.9 ps
 p18h   rast_top    3f973fd     global route     -210.8     -13.1          -34.0 FF   0         n/r      p18b's tree, forks kept,
-                               (repair stopped)                                                         before repair; tile offset
+                               (repair killed)                                                          before repair; tile offset
                                                                                                         37.4 ps
-=====  ==========  ==========  ===============  =========  =============  =========  ========  =======  =====================
+=====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the
 same day in the working tree; the record names them. A ``-`` means the run
