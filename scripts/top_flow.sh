@@ -107,8 +107,15 @@ stage_floorplan() {
     check "$build/results/asap7/rast_top/base/2_floorplan.odb"
 }
 
+# a global placement that diverged stops on a snapshot short of its
+# overflow target, and the flow would legalize it all the same
 stage_place() {
   stage_floorplan
+  run_make 3_3_place_gp
+  if grep -q 'GPL-0999' "$build/logs/asap7/rast_top/base/3_3_place_gp.log"; then
+    echo "top_flow.sh: global placement diverged and reverted (GPL-0999); see 3_3_place_gp.log" >&2
+    exit 1
+  fi
   run_make 3_5_place_dp
 }
 

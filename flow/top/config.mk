@@ -253,6 +253,11 @@ export PLACE_DENSITY = 0.55
 # before global placement): in run p6 it took worst setup slack at placement
 # from -1144.8 to -839.8 ps and total negative slack from -294.7 to -23.8 ns
 export GPL_TIMING_DRIVEN = 1
+# a smaller step bound than the stock 1.05: run p19's timing-driven placement
+# diverged after a repair round (GPL-0324) and stopped on the snapshot it
+# reverted to, at 0.194 overflow, so legalization moved cells up to 1,537
+# sites and setup fell to -951 ps with ideal clocks (p18b: +11.1 ps)
+export MAX_PLACE_STEP_COEF = 1.03
 # repair buffers land over the tiles; the nearest free row is up to half a tile
 # and a channel away (82 um at a 143.1 um tile), beyond the legalizer's
 # default 27 um: outline.py gives it from the tile's size
