@@ -147,7 +147,11 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 if {[info exists ::env(SIGNOFF_MODE)] && $mode ne "shift"} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to [get_ports {scan_out[*]}]
-  set_false_path -setup -to [get_pins -hierarchical */SI]
+  # no SI pin before the flow swaps in the scan flops
+  set si_pins [get_pins -quiet -hierarchical */SI]
+  if {[llength $si_pins]} {
+    set_false_path -setup -to $si_pins
+  }
   set_false_path -setup -to [get_pins scan_lockup_*/D]
   set_false_path -setup -to [get_pins {u_tile_r*c*/scan_in[*]}]
 }

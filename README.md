@@ -77,9 +77,11 @@ is given). This page describes main as of 3f973fd.
   (run se1, b829457): every scan flop's SE comes from `scan_en` through
   buffers only (11,690 in the tile, 13,717 and the 16 tiles' `scan_en` at
   the top), and the scan_in ports and the 64 lock-up latches reach only SI
-  pins, latches and tile scan_in pins. This is the proof that function
-  mode's false paths on the scan paths need. The top's SDC does not
-  declare them yet.
+  pins, latches and tile scan_in pins. It is the proof of the setup false
+  paths that the top's SDC declares on the scan paths in function mode
+  (bdc7637); on p17's routed top they took function setup from -844.4 to
+  -143.2 ps and the port registers over the skew limit from 25 to 2 (run
+  p17x).
 - Specification, plan, design-review table and integration notes (doc/).
 - Bit-exact reference model with 56 unit tests; vector generators whose output
   CI compares with the committed vectors.
