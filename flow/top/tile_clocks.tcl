@@ -290,9 +290,11 @@ proc tc_exempt { pin } {
   return 0
 }
 
-# driver behind buffers and inverters, since the last stage's flops have only QN
+# driver behind buffers and inverters, since the last stage's flops have only
+# QN. Setup repair after the tree can put a clock inverter on the hop (run
+# p19, CKINVDCx8 ahead of u_tile_r0c3/in_data[215]).
 proc tc_data_source { net } {
-  lassign [source_behind_buffers $net {BUF* INV*}] kind inst
+  lassign [source_behind_buffers $net {BUF* INV* CKINV*}] kind inst
   if { $kind != "inst" } {
     return ""
   }
