@@ -17,6 +17,7 @@
 #                                    variant rec (from TILE_RECOVER_SOURCE, eco or base)
 #   scripts/tile_flow.sh all         synth to report
 #   scripts/tile_flow.sh adopt [S..] keep the keys of present results (default synth to place)
+#   scripts/tile_flow.sh keys [S..]  each stage's key against the kept one, nothing run
 #   scripts/tile_flow.sh clean       empty the build folder
 #
 # Each stage runs only what is out of date, so a stopped run resumes. FLOW_CPUS
@@ -28,7 +29,9 @@
 # A stage is redone when the content of its inputs changes, never for a file
 # date: its key hashes its input databases, the values of its settings, the
 # files that they name, its own scripts and the tool's version, and is kept in
-# keys/ after the stage succeeds. Run times go to stage_times.txt.
+# keys/ after the stage succeeds, with the listing that it hashes, against
+# which a changed key names the inputs that changed. Run times go to
+# stage_times.txt.
 set -euo pipefail
 shopt -s inherit_errexit
 
@@ -40,20 +43,10 @@ logs=$build/logs/asap7/rast_tile/base
 views=$root/build/views
 keys=$build/keys
 cpus=${FLOW_CPUS:-4-7}
+flow_name=tile_flow
+key_root=
+source "$root/scripts/flow_keys.sh"
 
-# cores in a pinned list (4-7, 0,2,4), one thread each
-count_cpus() {
-  local count=0 part
-  local IFS=,
-  for part in $1; do
-    if [[ $part == *-* ]]; then
-      count=$((count + ${part#*-} - ${part%-*} + 1))
-    else
-      count=$((count + 1))
-    fi
-  done
-  echo "$count"
-}
 slow_libs=("$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*)
 
 run_make() {
@@ -78,61 +71,6 @@ run_script() {
     RUN_LOG_NAME_STEM="$stem" "$@"
 }
 
-# make's value of each named setting, a line "NAME: value" each
-stage_settings() {
-  run_make --no-print-directory -s "${@/#/print-}"
-}
-
-# hash of each file that the settings' values name. Words are split by read,
-# so that patterns in the values are never expanded.
-named_file_hashes() {
-  local line word words
-  while read -r line; do
-    read -ra words <<< "$line"
-    for word in "${words[@]}"; do
-      if [[ -f $word ]]; then
-        sha256sum "$word"
-      fi
-    done
-  done <<< "$1"
-}
-
-# the key of a stage: settings, then "--", then the files that it reads
-stage_key() {
-  local settings=()
-  while [[ $1 != -- ]]; do
-    settings+=("$1")
-    shift
-  done
-  shift
-  local values
-  values=$(stage_settings "${settings[@]}")
-  {
-    echo "$values"
-    named_file_hashes "$values"
-    sha256sum "$@"
-    openroad -version
-  } | sha256sum | cut -d' ' -f1
-}
-
-# runs a stage's commands unless its key equals the one kept at its last
-# success. The kept key is removed first, so that a failed run leaves none.
-run_keyed() {
-  local name=$1 key=$2
-  shift 2
-  local kept=$keys/$name
-  if [[ -f $kept && $(<"$kept") == "$key" ]]; then
-    echo "tile_flow: $name inputs unchanged since its last run, kept"
-    return
-  fi
-  mkdir -p "$keys"
-  rm -f "$kept"
-  local start=$SECONDS
-  "$@"
-  echo "$name $((SECONDS - start)) s, finished $(date -u +%FT%TZ)" >> "$build/stage_times.txt"
-  echo "$key" > "$kept"
-}
-
 copy_rtl() {
   verilator --lint-only -Wno-fatal "$root/rtl/common/rast_pkg.sv" \
     $(ls "$root"/rtl/common/*.sv | grep -v /rast_pkg.sv) "$root"/rtl/tile/*.sv \
@@ -145,11 +83,6 @@ copy_rtl() {
     git -C "$root" rev-parse HEAD
     git -C "$root" status --short -- rtl/common rtl/tile
   } > "$build/rtl/SOURCE"
-}
-
-# flow's own script of a stage
-flow_script() {
-  echo "$FLOW_HOME/scripts/$1.tcl"
 }
 
 # SDC and the signoff procedures that it sources
@@ -223,13 +156,17 @@ place_commands() {
 # global placement alone for CI, with the chains stitched and the pins
 # placed, for the early sign-off, the scan flush and the floorplan checks.
 # Its key is the placement's.
+gpl_key() {
+  place_key
+}
+
 gpl_commands() {
   run_make do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 }
 
 stage_gpl() {
   stage_floorplan
-  run_keyed gpl "$(place_key)" gpl_commands
+  run_keyed gpl "$(gpl_key)" gpl_commands
   cp "$results/3_3_place_gp.odb" "$build/gplaced.odb"
 }
 
@@ -243,18 +180,6 @@ stage_report() {
   stage_place
   run_script place_report.tcl place_report
   cp "$results/3_place.odb" "$build/placed.odb"
-}
-
-# keys for present results that were made from the tree's current inputs,
-# which this script can't tell from the files (a build copied from a run of
-# the same sources, or a stage whose next step failed). Nothing is run.
-adopt_keys() {
-  local stage
-  mkdir -p "$keys"
-  for stage in "$@"; do
-    "${stage}_key" > "$keys/$stage"
-    echo "tile_flow: key of $stage recorded for the present results"
-  done
 }
 
 cts_commands() {
@@ -278,6 +203,10 @@ report_key() {
     "$root/flow/common/report_util.tcl" "$root/flow/common/vt_report.tcl"
 }
 
+cts_report_key() {
+  report_key "$results/4_cts.odb" "$results/4_cts.sdc" "$root/flow/common/cts_report.tcl"
+}
+
 cts_report_commands() {
   run_script cts_report.tcl cts_report
 }
@@ -285,8 +214,7 @@ cts_report_commands() {
 stage_cts() {
   stage_place
   run_keyed cts "$(cts_key)" cts_commands
-  run_keyed cts_report "$(report_key "$results/4_cts.odb" "$results/4_cts.sdc" \
-    "$root/flow/common/cts_report.tcl")" cts_report_commands
+  run_keyed cts_report "$(cts_report_key)" cts_report_commands
 }
 
 grt_commands() {
@@ -305,6 +233,10 @@ grt_key() {
     "$root/flow/common/report_util.tcl" "$root/flow/common/grt_congestion.py"
 }
 
+grt_report_key() {
+  report_key "$results/5_1_grt.odb" "$results/5_1_grt.sdc" "$root/flow/common/grt_report.tcl"
+}
+
 grt_report_commands() {
   run_script grt_report.tcl grt_report
 }
@@ -312,8 +244,7 @@ grt_report_commands() {
 stage_grt() {
   stage_cts
   run_keyed grt "$(grt_key)" grt_commands
-  run_keyed grt_report "$(report_key "$results/5_1_grt.odb" "$results/5_1_grt.sdc" \
-    "$root/flow/common/grt_report.tcl")" grt_report_commands
+  run_keyed grt_report "$(grt_report_key)" grt_report_commands
 }
 
 route_commands() {
@@ -360,6 +291,11 @@ finish_key() {
     "$(flow_script density_fill)" "$(flow_script final_report)"
 }
 
+finish_report_key() {
+  report_key "$results/6_final.odb" "$results/6_final.spef" \
+    "$root/flow/common/routed_load.tcl" "$root/flow/common/finish_report.tcl"
+}
+
 finish_report_commands() {
   run_script finish_report.tcl finish_report
 }
@@ -367,9 +303,7 @@ finish_report_commands() {
 stage_finish() {
   stage_fill
   run_keyed finish "$(finish_key)" finish_commands
-  run_keyed finish_report "$(report_key "$results/6_final.odb" "$results/6_final.spef" \
-    "$root/flow/common/routed_load.tcl" "$root/flow/common/finish_report.tcl")" \
-    finish_report_commands
+  run_keyed finish_report "$(finish_report_key)" finish_report_commands
 }
 
 # views of TILE_FINAL_VARIANT (base, eco or rec)
@@ -504,10 +438,18 @@ main() {
       fi
       adopt_keys "$@"
       ;;
+    keys)
+      shift
+      if [[ $# -eq 0 ]]; then
+        set -- synth floorplan gpl place cts cts_report grt grt_report route fill finish \
+          finish_report views eco recover
+      fi
+      show_keys "$@"
+      ;;
     all) stage_report ;;
     clean) rm -rf "$build" ;;
     *)
-      sed -n '2,31p' "$0" | sed 's/^# \{0,1\}//'
+      sed -n '2,34p' "$0" | sed 's/^# \{0,1\}//'
       exit 2
       ;;
   esac
