@@ -156,7 +156,9 @@ adopt_keys() {
   done
 }
 
-# each stage's key against the kept one, nothing run or written
+# each stage's key from the present results against the kept one, nothing
+# run or written. A stage after one that would run is judged on the results
+# that are there now.
 show_keys() {
   local stage key
   for stage in "$@"; do

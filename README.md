@@ -201,8 +201,9 @@ takes about 13 hours: the tile about 5 h 10 min to its signed-off layout
 t16e, t16r) and the top about 7 h 30 min (p17: 4 h 10 min to its GDS, the
 detailed route 1 h 41 min on eight threads; its ECO, which routes every
 signal net again, and its recovery are estimated). A stopped run resumes
-at the stage where it stopped: the tile's stages are keyed by their inputs'
-content and the top's by make.
+at the stage where it stopped: the stages of both levels are keyed by their
+inputs' content, not by file dates, and `adopt` keeps the keys of a build
+folder copied from a run of the same sources.
 
 ## Layout of the repository
 
