@@ -135,7 +135,7 @@ run_keyed() {
   report_change "$name" runs
   mkdir -p "$keys"
   rm -f "$kept"
-  cp "$key_listing" "$kept.inputs"
+  cat "$key_listing" > "$kept.inputs"
   local start=$SECONDS
   "$@"
   echo "$name $((SECONDS - start)) s, finished $(date -u +%FT%TZ)" >> "$build/stage_times.txt"
@@ -151,7 +151,7 @@ adopt_keys() {
   for stage in "$@"; do
     key=$("${stage}_key")
     echo "$key" > "$keys/$stage"
-    cp "$key_listing" "$keys/$stage.inputs"
+    cat "$key_listing" > "$keys/$stage.inputs"
     echo "$flow_name: key of $stage recorded for the present results"
   done
 }
