@@ -165,6 +165,19 @@ p18c   rast_top    5d6be62-    clock tree       -87.7      -0.38          -17.7 
 p18h   rast_top    3f973fd     global route     -210.8     -13.1          -34.0 FF   0         n/r      p18b's tree, forks kept,
                                (repair killed)                                                          before repair; tile offset
                                                                                                         37.4 ps
+p17x   rast_top    bdc7637     sign-off timing  -143.2     -7.44          -52.9 FF   0         n/r      p17n with the scan paths
+                                                                                                        false in function; 2 of 503
+                                                                                                        port registers over
+p19    rast_top    8b19adb     clock tree       -132.8     -0.29          -31.8 FF   n/a       n/a      link registers free;
+                                                                                                        placement at step bound
+                                                                                                        1.03 (diverged at 1.05)
+p19g   rast_top    8b19adb     global route     -161.1     -1.72          -46.2 FF   0         n/r      hold repaired there (264
+                                                                                                        buffers); flags and hops;
+                                                                                                        tile offset 41.4 ps
+p19r   rast_top    8b19adb     detailed route,  n/r        n/r            n/r        0         0 (DRT)  1 h 6 min on 12 threads
+                               finish
+p19t   rast_top    153a411     sign-off timing  -130.8     -26.05         -25.0 FF   0         n/r      routed, no ECO; 460 slew
+                                                                                                        pins; checks-top 6 of 6
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the

@@ -20,23 +20,23 @@ gives SIGNOFF PASS at a693bf3: setup +6.1 ps at SS, hold +6.1 ps at FF, all
 26 applicable checks passing (runs/t16_tile_closure.rst). Its own checks and
 the scan flush pass on the same layout.
 
-The top is routed in detail on the frozen RTL (run p17, 0 violations) and
-signed off without drc on a copy (run p17n): 12 checks pass, among them
-lvs with the recovered tile, equiv, rtl, gatesim, structure and power.
-Open are the scan ports' timing in function (-844.4 ps), hold (-52.9 ps at
-FF) and slew after a route with no ECO, the broadcast's lead registers
-against the port skew limit, and VSS drop (3.73%). Three faults that run
-showed are fixed for the next top run: the clock forks between crossings
-are kept in place before global routing (tile offset 47.9 to 20.0 ps, run
-p17i), the trunk's nets no longer share their buffers' names, and the
-tiles' never-live coverage bits are held at 0 in the SDC (run p17s). The
-top's ECO and Vt stages have not run on a routed top
-(runs/p17_top_crossing_enable.rst).
+The top is routed in detail on the frozen RTL with the port registers at
+their pins, the clock forks kept in place and hold repaired at global route
+(run p19, 0 violations, runs/p19_top_route.rst). Sign-off's timing checks on
+it (run p19t) leave setup at -130.8 ps at SS (-9.9 ps at TT), hold at
+-25.0 ps at FF on 12 endpoints, 460 slew pins and the channel registers
+over the port skew limit at TT and FF only; its ECO stage, which repairs
+slew, setup and hold on the extraction, has not run. The scan paths are
+false in function mode, proved by the project's scan_enable check, which
+took p17's routed top from -844.4 to -143.2 ps (run p17x). On the earlier
+routed top p17 a sign-off without drc passed 12 checks (run p17n), among
+them lvs with the recovered tile, equiv, rtl, gatesim, structure and power;
+the VSS drop there was 3.73%.
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 3f973fd.
+is given). This page describes main as of 153a411.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -51,15 +51,15 @@ is given). This page describes main as of 3f973fd.
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
-| setup slack at SS, top | >= 0 | -844.4 ps routed, func mode, scan ports timed in one period (336 endpoints); -129.4 ps at global route on tri_data[253] | p17n, p17i | open |
-| hold at FF, top | >= 0 | -52.9 ps routed, no ECO (171 endpoints); -16.7 ps at global route with the forks kept | p17n, p17i | open |
-| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers 233 ps from the mean routed (the broadcast's lead registers, 25 of 527 over); tile offset 20.0 ps at global route with the forks kept | p17n, p17i | open |
+| setup slack at SS, top | >= 0 | -130.8 ps routed, no ECO (958 endpoints, -9.9 ps at TT): the last broadcast stage's hops into the tiles and the ingress flags; -161.1 ps at global route | p19t, p19g | open |
+| hold at FF, top | >= 0 | -25.0 ps routed, no ECO (12 endpoints, credit inputs); -52.9 ps on p17 | p19t, p17n | open |
+| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | registers outside the leads 44.5 ps after the tree; port registers within 47.2 ps at SS routed, 51.0 ps at TT and 54.9 ps at FF (channel registers); tiles within 14.3 ps routed (checks-top) | p19, p19t | open at TT and FF |
 | falling-edge hop into the tiles (DR-10) | margin > 0 | +180.0 ps at SS at global route | p17g | met before the route |
 | clock pin slew at TT, top | <= 60 ps | 41.9 ps | p13 | met at the tree |
-| top routing | no overflow, no violation | 0 overflow; 0 violations after detailed route, sign-off routing passes | p17g, p17r, p17n | met |
+| top routing | no overflow, no violation | 0 overflow; 0 violations after detailed route (p19r); sign-off routing passes on p17 | p19g, p19r, p17n | met |
 | static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top routed VSS 3.73%, VDD within 3% (sign-off ir); summed not run on a routed top | t16r, p17n | open (top's VSS) |
-| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top | t16r, p15 | met |
-| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 55.7% top | t16r, p16v | met in the tile; top not routed |
+| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top routed | t16r, p19 | met |
+| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 59.0% top routed, no recovery | t16r, p19 | met |
 
 ## What is closed
 
@@ -73,6 +73,15 @@ is given). This page describes main as of 3f973fd.
   (`make checks-top`) pass 5 of 5: SLVT 0.0% and RVT 57.5%, the pin order,
   the tile abstract's pins, and the tiles within 28.7 ps of the registers'
   mean clock arrival.
+- rast_top routed again with the port registers at their pins, the link
+  registers free, the clock forks kept and hold repaired at global route
+  (run p19r: 0 overflow, 0 violations, 1 h 6 min on twelve threads); on it
+  sign-off's corners, parasitics, sdc, exceptions and constrained pass (run
+  p19t), and the project's checks pass 6 of 6 (SLVT 0.0%, RVT 59.0%,
+  utilization 5.9% outside the tiles, pin order, tile pins, scan enable,
+  tiles within 14.3 ps of the registers' mean).
+- Both levels' flow stages are keyed by their inputs' content, and the top's
+  placement stops when the placer diverges and reverts (GPL-0999).
 - The scan enable check passes on the signed-off tile and the routed top
   (run se1, b829457): every scan flop's SE comes from `scan_en` through
   buffers only (11,690 in the tile, 13,717 and the 16 tiles' `scan_en` at
@@ -138,25 +147,18 @@ Each failing sign-off item stands in signoff/pending.
   the gate balance (75.6 ps clock skew at sign-off, t16r); balancing the free
   leaves as well is the next change to the tree. A whole rebuild of the
   tile from a clean checkout (`make signoff`) has not been run on this commit.
-- Top timing on the routed top (run p17n): the scan ports in function mode,
-  whose SI checks sign-off times in one period (chains start and end far
-  from their pins); hold at FF between rows 2 and 3 and in the broadcast's
-  scan hops; 654 pins over the slew limit; the port paths of tri_data and
-  the credits, which pay the 5% derates on about 1 ns of clock insertion
-  with no reconvergence credit against the port budget's reference pin
-  (-129.4 ps at global route, run p17i). No ECO has run on a routed top.
-- Top clock: the broadcast's first-stage lead registers stand 233 ps from
-  the mean of the port registers (limit 47.2 ps).
-- Top port registers: the flow now holds them at their pins through global
-  placement (runs p18a to p18c, runs/p18_top_port_registers.rst). At global
-  route (p18bg, before the clock forks were kept in place) the outputs gained
-  143 ps and the credits 70 ps, but the ingress flags still miss (-121.1 ps,
-  their decode joins pins 210 um apart), the link's AND crosses the edge
-  (-112.3 ps), hold needs about 1,060 more buffers and the tile offset grew
-  to 70.9 ps (the lead drops to the south edge share the row-0 slot nets).
-  With the forks kept as well (run p18h, before repair) the tile offset is
-  37.4 ps and hold -34.0 ps at FF; no top run yet has the port registers,
-  the kept forks and the SDC of 0b27d2b through a repaired global route.
+- Top timing on the routed top (run p19t, no ECO): setup -130.8 ps at SS
+  on 958 endpoints, mostly the last broadcast stage's falling-edge hops
+  into the tiles, whose long wires were routed on small buffers (722 ps of
+  slew at a tile pin) and lose about 30 ps to the tiles' clock, which global
+  routing leaves that much early; the ingress flags (-125.3 ps), whose
+  decode joins pins 210 um apart and needs a change of pin order or decode;
+  hold -25.0 ps at FF on the credit inputs, where the port path's derated
+  reference clock leaves no room between setup and hold; 460 slew pins.
+  The ECO stage, which repairs slew, setup and hold on the extraction and
+  routes every signal net again, is the next step (runs/p19_top_route.rst).
+- Top clock: the channel registers stand 51.0 ps (TT) and 54.9 ps (FF)
+  from the port registers' mean, over the 47.2 ps limit; at SS they pass.
 - Top IR drop: VSS 3.73% on the routed top (run p17n).
 - The top's ECO and leakage recovery, flat timing across the hierarchy, the
   scan flush of the top's final netlist and the hand-off views of a routed
