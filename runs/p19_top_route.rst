@@ -213,6 +213,34 @@ lock-up latches, 20 scan inputs) and the tiles within 14.3 ps of the
 registers' mean (1,045.5 ps). The flow's own global-route report, which
 takes a different register mean (the leads apart), read 41.4 ps.
 
+Flat timing (run p19f)
+----------------------
+
+``scripts/flat_sta.sh`` with ``FLAT_RUNS=func/fast`` on eight threads: p19's
+final netlist with the 16 tiles' netlists of run t16r and each level's FF
+SPEF from its sign-off run (p19t and t16r), 14 minutes and about 30 GB.
+
+::
+
+  func   fast   worst setup slack: -20.9 ps worst hold slack: -25.4 ps
+
+The worst hold endpoints are the top's own: the credit inputs into
+``u_merge_c*/u_chan_out/credit_pin_q`` (-25.5 ps), ``u_link/link_in_q``
+(-23.7 ps), a reset hop of channel 0 (-17.3 ps) and a scan hop in the
+broadcast (-14.6 ps), as the top alone read them. None of the twelve hold
+misses that the report lists ends inside a tile; the report lists ten paths
+a group, so tile endpoints further down were not read. Setup at FF misses
+on the one hop into ``u_tile_r3c0`` whose wire the route left on a BUFx3
+(-20.9 ps). The sign-off SDC's false paths to the tiles' ``scan_in`` pins
+name no endpoint in the flat netlist (STA warning 1551); there the SI
+false path covers the tiles' first scan flops in their place. SS and shift
+mode were not run.
+
+The keys of p19's stages, synthesis to finish, were adopted at 7e86df1
+(``scripts/top_flow.sh adopt``), whose flow differs from the runs' only in
+comments and in the sign-off modes of the SDC, so that the ECO stage can
+start from this build.
+
 Pictures: ``runs/pictures/top_place_p19.png`` (placement),
 ``top_clock_p19.png`` (clock distribution after the tree),
 ``top_congestion_p19.png`` (global route) and ``top_final_p19.png`` (the

@@ -178,6 +178,8 @@ p19r   rast_top    8b19adb     detailed route,  n/r        n/r            n/r   
                                finish
 p19t   rast_top    153a411     sign-off timing  -130.8     -26.05         -25.0 FF   0         n/r      routed, no ECO; 460 slew
                                                                                                         pins; checks-top 6 of 6
+p19f   rast_top    7e86df1     flat timing,     -20.9 FF   n/r            -25.4 FF   0         n/r      p19 with t16r's tiles;
+                               func at FF                                                               hold as the top alone
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the

@@ -157,6 +157,10 @@ Each failing sign-off item stands in signoff/pending.
   reference clock leaves no room between setup and hold; 460 slew pins.
   The ECO stage, which repairs slew, setup and hold on the extraction and
   routes every signal net again, is the next step (runs/p19_top_route.rst).
+- Flat timing of p19 with the tiles at FF in function mode (run p19f):
+  setup -20.9 ps on the same hop, hold -25.4 ps on the top's credit, link,
+  reset and scan paths; none of the listed hold misses is inside a tile.
+  SS and shift mode were not run.
 - Top clock: the channel registers stand 51.0 ps (TT) and 54.9 ps (FF)
   from the port registers' mean, over the 47.2 ps limit; at SS they pass.
 - Top IR drop: VSS 3.73% on the routed top (run p17n).
