@@ -164,7 +164,7 @@ Each failing sign-off item stands in signoff/pending.
 - Top clock: the channel registers stand 51.0 ps (TT) and 54.9 ps (FF)
   from the port registers' mean, over the 47.2 ps limit; at SS they pass.
 - Top IR drop: VSS 3.73% on the routed top (run p17n).
-- The top's ECO and leakage recovery, flat timing across the hierarchy, the
+- The top's ECO and leakage recovery, flat timing at SS and in shift, the
   scan flush of the top's final netlist and the hand-off views of a routed
   top wait for a top that closes. The tile's recovered layout is signed off
   (run t16r).
