@@ -136,8 +136,8 @@ is given). This page describes main as of 153a411.
 - CI in four groups side by side (the tile flow through global placement with
   its early sign-off, scan flush and floorplan checks; function sign-off; the
   top's synthesis and early sign-off; model, lint, units, four-state check): a
-  rehearsal of `.ci/run` on a clean clone of a85cea4 with an empty HOME passed
-  in 16 min 44 s (55 min before the split into groups).
+  rehearsal of `.ci/run` on a clean clone of 7e86df1 with an empty HOME passed
+  in 16 min 32 s (55 min before the split into groups).
 
 ## What is open
 
