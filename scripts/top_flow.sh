@@ -381,12 +381,12 @@ stage_finish() {
 eco_key() {
   stage_key "${timing_settings[@]}" BLOCK_SDC_FILE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
     TNS_END_PERCENT ECO_TNS_END_PERCENT ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_REPAIR_MAX_ITERATIONS \
-    ECO_ROUTE_TRIES ECO_CLEAR_FANOUT FASTROUTE_TCL FILL_CELLS RCX_RULES MIN_ROUTING_LAYER \
+    ECO_ROUTE_TRIES ECO_CLEAR_FANOUT ECO_PRE_REPAIR_TCL ECO_PORT_SKEW_TARGET_PS ECO_PORT_SKEW_PASSES FASTROUTE_TCL FILL_CELLS RCX_RULES MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER PRE_FINAL_REPORT_TCL SCAN_CHAINS_JSON "${gds_settings[@]}" -- \
     "$results/6_final.odb" "$results/6_final.spef" "${sdc_files[@]}" \
     "$root/flow/common/eco.tcl" "$root/flow/common/routed_load.tcl" \
-    "$root/flow/common/report_util.tcl" "$(flow_script final_report)" "${flow_helpers[@]}" \
-    "${scan_scripts[@]}"
+    "$root/flow/common/report_util.tcl" "$root/flow/top/tile_clocks.tcl" \
+    "$(flow_script final_report)" "${flow_helpers[@]}" "${scan_scripts[@]}"
 }
 
 # ECO as the tile's, into variant eco

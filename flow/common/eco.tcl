@@ -192,6 +192,9 @@ puts $eco_report [report_slack_lines]
 set places_before [eco_cell_places $block]
 set nets_before [eco_net_pins $block $places_before]
 global_route -start_incremental
+if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 # slew is repaired with ECO_SLEW_MARGIN percent to spare, since run t8's
 # sign-off found 56 pins over the 320 ps limit on extracted parasitics that
 # the flow's repairs at zero margin had passed

@@ -295,3 +295,6 @@ export ECO_SLEW_MARGIN = 20
 export ECO_REPAIR_MAX_ITERATIONS = 300
 export ECO_ROUTE_TRIES = 3
 export ECO_CLEAR_FANOUT = 2
+export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/port_clock_trim.tcl
+export ECO_PORT_SKEW_TARGET_PS = 40
+export ECO_PORT_SKEW_PASSES = 2
