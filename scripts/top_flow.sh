@@ -216,7 +216,7 @@ cts_key() {
     CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER PRE_CTS_TCL POST_CTS_TCL \
     SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT \
     CELL_PAD_IN_SITES_DETAIL_PLACEMENT TILE_VIEWS TILE_LEF TILE_CHANNEL_MAX TOP_CORE_ASPECT TOP_REACH \
-    TOP_TILE_CLOCK_LEAD_PS TOP_TILE_CLOCK_BRANCH TOP_CLOCK_TRUNK TOP_CLOCK_LEAF_SIZE \
+    TOP_TILE_CLOCK_LEAD_PS TOP_TILE_CLOCK_BRANCH TOP_TILE_CLOCK_AIM_LATE_PS TOP_CLOCK_TRUNK TOP_CLOCK_LEAF_SIZE \
     TOP_CLOCK_LEAF_SPAN_UM TOP_CLOCK_LEAF_CELL TOP_CLOCK_TAP_SIZE TOP_CLOCK_SLOT_TAPS \
     TOP_CLOCK_MATCH_SHARE TOP_CLOCK_MATCH_TOLERANCE_PS TOP_CLOCK_MATCH_PASSES TOP_CLOCK_MOVE_LEVELS \
     TOP_CLOCK_LEADS TOP_TNS_END_PERCENT TOP_CTS_SETUP_MARGIN TOP_REPAIR_MAX_ITERATIONS \
@@ -234,7 +234,7 @@ cts_commands() {
 
 cts_report_key() {
   stage_key SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES \
-    LAYER_PARASITICS_FILE TILE_VIEWS TOP_CLOCK_LEADS TOP_TILE_CLOCK_BRANCH TOP_TILE_CLOCK_LEAD_PS -- \
+    LAYER_PARASITICS_FILE TILE_VIEWS TOP_CLOCK_LEADS TOP_TILE_CLOCK_BRANCH TOP_TILE_CLOCK_LEAD_PS TOP_TILE_CLOCK_AIM_LATE_PS -- \
     "$results/4_cts.odb" "$results/4_cts.sdc" "$root/flow/top/report_clock.tcl" \
     "$root/flow/top/clock_picture.tcl" "$root/flow/top/port_paths.tcl" \
     "$root/flow/top/tile_clocks.tcl" "$root/flow/top/net_trace.tcl" "$root/flow/top/tile_insertion.py"
@@ -285,7 +285,7 @@ grt_commands() {
 
 grt_report_key() {
   stage_key "${timing_settings[@]}" TYPICAL_LIB_FILES SCAN_CHAINS_JSON TILE_VIEWS \
-    TOP_TILE_CLOCK_BRANCH TOP_TILE_CLOCK_LEAD_PS -- \
+    TOP_TILE_CLOCK_BRANCH TOP_TILE_CLOCK_LEAD_PS TOP_TILE_CLOCK_AIM_LATE_PS -- \
     "$results/5_1_grt.odb" "$results/5_1_grt.sdc" "$root/flow/top/report_grt.tcl" \
     "$root/flow/top/congestion_image.tcl" "$root/flow/top/image_view.tcl" \
     "$root/flow/top/port_paths.tcl" "$root/flow/top/tile_clocks.tcl" \

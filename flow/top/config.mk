@@ -106,6 +106,8 @@ export TOP_TILE_CLOCK_LEAD_PS = 0
 # registers then aligned with the top's register mean; the lead above
 # applies only without it (0)
 export TOP_TILE_CLOCK_BRANCH = 1
+# the tiles aimed this late at the tree, for the global route's shift
+export TOP_TILE_CLOCK_AIM_LATE_PS = 25
 # a trunk drawn from the outline (1, flow/top/clock_trunk.tcl) in place of
 # the tree builder's whole-block tree, which spread the top's unit means
 # from 989 to 1,387 ps (run p11c) and left hold repair at its cap (run

@@ -218,13 +218,26 @@ proc tc_balance_pass { block insertion out } {
 # builder padded the top's register tree by 580 ps to meet the tiles (run p10).
 proc tc_balance_insertion_ps { } {
   if { $::env(TOP_TILE_CLOCK_BRANCH) } {
-    return [tc_insertion_ps slow]
+    return [expr { [tc_insertion_ps slow] - [tc_aim_late_ps] }]
   }
   set lead $::env(TOP_TILE_CLOCK_LEAD_PS)
   if { ![string is double -strict $lead] || $lead < 0 } {
     utl::error FLW 864 "tile_clocks: TOP_TILE_CLOCK_LEAD_PS is $lead, not a lead in ps"
   }
   return $lead
+}
+
+# lateness that the balance aims the tiles at. From the tree to the global
+# route the top's register leaves gained about 60 ps and the tile branch
+# about 40, which left the tiles 30 ps early on average (runs p18h, p19g:
+# -41.4 to +2.3 ps) and cost the falling-edge hops into them as much.
+proc tc_aim_late_ps { } {
+  set aim $::env(TOP_TILE_CLOCK_AIM_LATE_PS)
+  if { ![string is double -strict $aim] || abs($aim) > $::tile_clock_tolerance_ps } {
+    utl::error FLW 983 "tile_clocks: TOP_TILE_CLOCK_AIM_LATE_PS is $aim, not within the\
+ tolerance of $::tile_clock_tolerance_ps ps"
+  }
+  return $aim
 }
 
 # tile clock balance (design review DR-10). A tile's registers see the clock
@@ -238,7 +251,7 @@ proc balance_tile_clocks { report } {
   set ::tile_clock_delay_count 0
   estimate_parasitics -placement
   set out [open $report w]
-  puts $out [format "tile insertion %.1f ps (slow view), tolerance %d ps, slow corner late arrivals" \
+  puts $out [format "tile insertion %.1f ps (slow view) less the aim, tolerance %d ps, slow corner late arrivals" \
     $insertion $::tile_clock_tolerance_ps]
   for { set pass 1 } { $pass <= $::tile_clock_passes } { incr pass } {
     puts $out "pass $pass:"
@@ -263,7 +276,7 @@ proc balance_tile_clocks { report } {
 # offsets as they stand, for the stages after the balance
 proc report_tile_clocks { report } {
   set block [ord::get_db_block]
-  set insertion [tc_balance_insertion_ps]
+  set insertion [expr { [tc_balance_insertion_ps] + ($::env(TOP_TILE_CLOCK_BRANCH) ? [tc_aim_late_ps] : 0) }]
   sta::worst_slack -max
   set top [tc_top_latency_ps $block]
   set out [open $report w]
