@@ -166,6 +166,13 @@ puts $eco_report "[$block getName] ECO from $block_odb"
 puts $eco_report "\nbefore the ECO, extracted parasitics"
 puts $eco_report [report_slack_lines]
 
+# edits of the project's own ahead of the global route, which then routes
+# their nets. Made after it, they stopped run p19e's repair_design with
+# EST-0104 (inconsistent parasitics state).
+if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # global route afresh with the platform's layers and capacity adjustment
 # (FASTROUTE_TCL), as in the flow's stage. Without the router's routes in the
 # session the repair stops (RSZ-0074) or crashes in the router
@@ -192,9 +199,6 @@ puts $eco_report [report_slack_lines]
 set places_before [eco_cell_places $block]
 set nets_before [eco_net_pins $block $places_before]
 global_route -start_incremental
-if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
-  source $::env(ECO_PRE_REPAIR_TCL)
-}
 # slew is repaired with ECO_SLEW_MARGIN percent to spare, since run t8's
 # sign-off found 56 pins over the 320 ps limit on extracted parasitics that
 # the flow's repairs at zero margin had passed

@@ -64,6 +64,10 @@ proc pct_bypass { buffer } {
   }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
+  set wire [$input getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
 }
 
 proc pct_report_line { out label ports arrivals mean } {
@@ -109,6 +113,7 @@ proc port_clock_trim { block out } {
       dict set buffers [$buffer getName] $buffer
     }
     if { [dict size $buffers] == 0 } {
+      flush $out
       return
     }
     puts $out "  bypassed: [join [lsort [dict keys $buffers]] {, }]"
@@ -121,6 +126,7 @@ proc port_clock_trim { block out } {
     set mean($corner) [pct_mean $arrivals($corner)]
     pct_report_line $out "after, $corner" $ports $arrivals($corner) $mean($corner)
   }
+  flush $out
 }
 
 port_clock_trim [ord::get_db_block] $::eco_report
