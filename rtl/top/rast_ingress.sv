@@ -65,7 +65,7 @@ module rast_ingress
   // pin registers
   logic              pin_valid_q;
   logic              ready_seen_q;
-  logic [SKID_W-1:0] pin_data_q;
+  logic [SKID_W-1:0] pin_data;
   logic              pin_beat_valid;
 
   always_ff @(posedge clk) begin
@@ -78,26 +78,37 @@ module rast_ingress
     end
   end
 
-  // packet class, decoded ahead of the pin register
-  // Three gate levels on the pin side: the class then reaches both decode
-  // sources from flops, which takes it off the select and beat paths.
-  logic [3:0]         pin_kind;
-  logic [3:0]         pin_reg_number;
-  logic [FLAGS_W-1:0] pin_flags;
+  // packet class, decoded ahead of the pin registers in two halves
+  // The kind and the register number stand 210 um apart on the south edge
+  // (run p19t: -125.3 ps from tri_data[253] through the joined decode), so
+  // each half is decoded and registered at its own pins. The halves meet in
+  // one gate behind the registers, which keeps the class nearly off the
+  // select and beat paths.
+  logic [3:0]        pin_kind;
+  logic [3:0]        pin_reg_number;
+  logic              pin_triangle_q;
+  logic              pin_config_q;
+  logic              pin_reg_view_q;
+  logic              pin_reg_bind_q;
+  logic [USED_W-1:0] pin_used_q;
 
   always_comb begin
     pin_kind       = tri_data[KIND_LSB +: 4];
     pin_reg_number = tri_data[REG_LSB +: 4];
-    pin_flags[0]   = (pin_kind == KIND_TRIANGLE);
-    pin_flags[1]   = (pin_kind == KIND_CONFIG) && (pin_reg_number <= REG_VIEW);
-    pin_flags[2]   = (pin_kind == KIND_CONFIG) && (pin_reg_number == REG_BIND);
   end
 
   always_ff @(posedge clk) begin
     if (tri_ready) begin
-      pin_data_q <= {pin_flags, tri_data[USED_W-1:0]};
+      pin_triangle_q <= (pin_kind == KIND_TRIANGLE);
+      pin_config_q   <= (pin_kind == KIND_CONFIG);
+      pin_reg_view_q <= (pin_reg_number <= REG_VIEW);
+      pin_reg_bind_q <= (pin_reg_number == REG_BIND);
+      pin_used_q     <= tri_data[USED_W-1:0];
     end
   end
+
+  assign pin_data = {pin_config_q && pin_reg_bind_q, pin_config_q && pin_reg_view_q, pin_triangle_q,
+                     pin_used_q};
 
   assign pin_beat_valid = pin_valid_q && ready_seen_q;
 
@@ -136,13 +147,13 @@ module rast_ingress
 
   always_ff @(posedge clk) begin
     if (skid_head_load) begin
-      skid_head <= skid_tail_valid ? skid_tail : pin_data_q;
+      skid_head <= skid_tail_valid ? skid_tail : pin_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (skid_tail_load) begin
-      skid_tail <= pin_data_q;
+      skid_tail <= pin_data;
     end
   end
 
@@ -208,7 +219,7 @@ module rast_ingress
   logic [1:0]        source_bind;
   logic [1:0]        source_bind_bound;
 
-  assign source_used[SOURCE_PIN]  = pin_data_q;
+  assign source_used[SOURCE_PIN]  = pin_data;
   assign source_used[SOURCE_SKID] = skid_head;
 
   for (genvar source = 0; source < 2; source++) begin : g_decode
