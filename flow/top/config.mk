@@ -152,15 +152,18 @@ export TOP_CLOCK_MOVE_LEVELS = 3
 # The channel outputs, the link and the ingress's ready and valid registers
 # stand at their pins on the south edge, some 190 um below crossing 0's
 # slots, which the register grid's leaves bridged 70 to 240 ps late (run
-# p18a). They hang on the tile gates' grid with a lead of 5 ps, within the
-# match tolerance, so that match cells take up that drop.
+# p18a). They hang on the tile gates' grid, so that match cells take up that
+# drop, with a lead of 20 ps: the port budgets count from the registers'
+# mean, which the broadcast stages' leads put about 19 ps before the leaves'
+# median, and with 5 ps the channel registers stood 42.5 ps after the mean at
+# SS and 54.9 at FF (run p19t; 47.2 allowed).
 export TOP_CLOCK_LEADS = u_bcast/u_col*_stage1/* * 220 \
                          u_bcast/u_col*_stage2/* SDFL* 180 \
                          scan_lockup_*_0 DLL* 300 \
-                         u_merge_c*/u_chan_out/* * 5 \
-                         u_link/* * 5 \
-                         u_ingress/tri_ready* * 5 \
-                         u_ingress/pin_valid_q* * 5
+                         u_merge_c*/u_chan_out/* * 20 \
+                         u_link/* * 20 \
+                         u_ingress/tri_ready* * 20 \
+                         u_ingress/pin_valid_q* * 20
 # The tree builder does not count the insertion below clock gates
 # (-no_insertion_delay): with the tiles on the tree it padded the top's
 # register tree to the tile's own insertion (run p10b: 580 ps), and with the
