@@ -180,6 +180,10 @@ if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
 # of a changed net.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+# pin access first, as in the flow's route stages: without it run p19e's
+# repair_design stopped on its first nets (RSZ-0074, a three-pin net in one
+# row found routed to one load of two)
+pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing
 puts $eco_report "\nbefore the ECO, global-route parasitics"
