@@ -300,6 +300,10 @@ export ECO_SLEW_MARGIN = 20
 export ECO_REPAIR_MAX_ITERATIONS = 300
 export ECO_ROUTE_TRIES = 3
 export ECO_CLEAR_FANOUT = 2
-export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/port_clock_trim.tcl
+# port-clock trim ahead of the ECO's repair (flow/top/port_clock_trim.tcl),
+# off: in the ECO's session its edits stopped repair_design, first with
+# EST-0104 and then, ahead of the global route, with RSZ-0074 on a net that
+# it never touched (runs p19e), where the same session without it ran
+export ECO_PRE_REPAIR_TCL =
 export ECO_PORT_SKEW_TARGET_PS = 40
 export ECO_PORT_SKEW_PASSES = 2
