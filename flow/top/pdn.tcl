@@ -51,7 +51,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles, with the top's M6 straps landing on each tile's M5 supply pins. The
 # halo keeps the strip's rails and M5 straps clear of the tile's edge pins.
+# Above and below a tile it is one row short of the rows' halo. At the rows'
+# own halo pdngen left out the M2-M5 stacks of the row next to each tile,
+# whose rail lies within 0.05 um of the halo's edge, so that rail was fed
+# only from the column channels, 151 to 157 um apart, and took 26.1 mV on VSS
+# in crossing 2 (sign-off ir of run p17n). The straps still end at their last
+# via, inside the rows.
+set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] \
+  / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set tile_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - $row_height}]
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells rast_tile \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-    $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $::env(MACRO_ROWS_HALO_X) $tile_halo_y $::env(MACRO_ROWS_HALO_X) $tile_halo_y]
 add_pdn_connect -grid tile -layers {M5 M6}
