@@ -15,4 +15,11 @@ proc load_routed { odb spef { sdc "" } } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  # both again, since the SDC takes numbers from the clock's arrivals, which
+  # only the wires give: rast_top's reset bound came 475 ps short on the
+  # arrivals without them (run p19e, -371.3 ps on the reset bypass)
+  source $sdc
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
