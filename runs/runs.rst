@@ -298,6 +298,9 @@ r1g    rast_top    360f460     26 of 30      16 of 20      all: 0, 11, 21, 28;
 f8     rast_top    41ea1f3     27 of 30      16 of 20      all: 0, 11, 22; control: 99, 101,
                                                            105, 109 (-j 7; enables registered
                                                            at the crossings)
+f9     rast_top    939c97d     27 of 30      16 of 20      as f8 (-j 3; the ingress's packet
+                                                           class decoded in halves at its pins);
+                                                           bench, coverage pass
 =====  ==========  ==========  ============  ============  ======================================
 
 Run f4 ran the mutants check alone (``--only mutants``, one core, -j 1,
