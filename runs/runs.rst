@@ -180,6 +180,22 @@ p19t   rast_top    153a411     sign-off timing  -130.8     -26.05         -25.0 
                                                                                                         pins; checks-top 6 of 6
 p19f   rast_top    7e86df1     flat timing,     -20.9 FF   n/r            -25.4 FF   0         n/r      p19 with t16r's tiles;
                                func at FF                                                               hold as the top alone
+p19e   rast_top    8185e57     ECO, finish      -439.5     -9.18          -9.8 FF    n/a       0 (DRT)  flow's figures after repair,
+                                                                                                        reset bound short; 1,088
+                                                                                                        cells added, every net routed
+                                                                                                        again (1 h 15 min)
+p19et  rast_top    8185e57     sign-off timing  -127.1     -12.43         -27.4 FF   0         n/r      p19e; 571 endpoints (958),
+                                                                                                        58 slew pins (460), shift
+                                                                                                        setup -62.4
+g1     rast_top    f9fed2c-    grid rebuilt on  n/a        n/a            n/a        n/a       n/a      VSS 24.1 to 8.4 mV, VDD
+                               p19's GRT                                                                19.6 to 6.2 mV (flow's
+                                                                                                        power, static)
+p20    rast_top    f9fed2c     clock tree       -65.1      -0.25          -13.0 FF   n/a       n/a      split ingress decode, tile
+                                                                                                        aim 25 ps, port leads 20 ps,
+                                                                                                        new grid; place +12.9
+p20g   rast_top    f9fed2c     global route     -89.1      -0.58          -29.4 FF   0         n/r      reset bound of the tree;
+                                                                                                        inputs -30.6; summed drop
+                                                                                                        1.51% VDD, 1.58% VSS
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the
