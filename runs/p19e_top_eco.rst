@@ -106,6 +106,38 @@ Causes read from the reports:
 - Port skew: the trim was off; the channel registers of u_merge_c1 stay
   late at TT and FF.
 
+Sign-off without drc (p19en)
+----------------------------
+
+``signoff run signoff/rast_top.toml --only`` every check but drc and the
+function group's, same variables, 8185e57 (49 min at -j 8): SIGNOFF FAIL,
+16 passed.
+
+==============  ===========================================================
+Check           Result
+==============  ===========================================================
+passed          size, structure, equiv, gatesim, placement, rtl, grid, power,
+                lvs (the recovered tile), parasitics, corners, macros,
+                constrained, exceptions, sdc, routing (0 opens, shorts or
+                violations on 56,784 nets)
+ir              VDD 1.04% (7.27 mV at 406.1, 354.5), VSS 0.88% (6.18 mV at
+                clock_match_1415, 378.4, 199.8): both pass; the check failed
+                on the pending row, which is removed
+crossings       16 unlisted: ``scan_in[*]`` to ``scan_lockup_*_*`` in func,
+                asynchronous there by the function mode's setup false paths
+                (bdc7637); listed as ``other`` with the scan_enable check as
+                reason, crossings passes (p19ec, 58 s)
+slack, clocks,  as p19et
+electrical
+levels          the tile's own run is not in this build folder
+goals           no bench figures (the function group was left out); die
+                520,370 um2 passes
+==============  ===========================================================
+
+The drop is under the limit on p19's placement with the old grid, where p17's
+was 3.73% VSS: the worst rails are the starved ones of run g1, now loaded
+less by sign-off's workload.
+
 The project's checks on the ECO's layout (``make checks-top
 CHECKS_TOP_RESULTS=.../eco``) pass 6 of 6: SLVT 0.0%, LVT 42.6%, RVT 57.4%
 of 55,689 logic cells; utilization 6.0% outside the tiles; pin order; tile

@@ -187,6 +187,9 @@ p19e   rast_top    8185e57     ECO, finish      -439.5     -9.18          -9.8 F
 p19et  rast_top    8185e57     sign-off timing  -127.1     -12.43         -27.4 FF   0         n/r      p19e; 571 endpoints (958),
                                                                                                         58 slew pins (460), shift
                                                                                                         setup -62.4
+p19en  rast_top    8185e57     sign-off, no     -127.1     -12.43         -27.4 FF   0         0        16 pass; ir 1.04% VDD,
+                               drc                                                                      0.88% VSS; crossings on scan
+                                                                                                        inputs (listed: p19ec)
 g1     rast_top    f9fed2c-    grid rebuilt on  n/a        n/a            n/a        n/a       n/a      VSS 24.1 to 8.4 mV, VDD
                                p19's GRT                                                                19.6 to 6.2 mV (flow's
                                                                                                         power, static)

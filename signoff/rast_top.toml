@@ -56,3 +56,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer of rast_rst"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["scan_lockup_*_*"]
+modes = ["func"]
+reason = "the function mode's setup false paths from scan_in (rast_top SDC, Scan in function) make it asynchronous there; it reaches only chain steps, the lock-up latches among them, which pass data on only to SI pins and tile scan inputs, taken only with scan_en high (the scan_enable check); shift times it against clk"
