@@ -20,23 +20,38 @@ gives SIGNOFF PASS at a693bf3: setup +6.1 ps at SS, hold +6.1 ps at FF, all
 26 applicable checks passing (runs/t16_tile_closure.rst). Its own checks and
 the scan flush pass on the same layout.
 
-The top is routed in detail on the frozen RTL with the port registers at
-their pins, the clock forks kept in place and hold repaired at global route
-(run p19, 0 violations, runs/p19_top_route.rst). Sign-off's timing checks on
-it (run p19t) leave setup at -130.8 ps at SS (-9.9 ps at TT), hold at
--25.0 ps at FF on 12 endpoints, 460 slew pins and the channel registers
-over the port skew limit at TT and FF only; its ECO stage, which repairs
-slew, setup and hold on the extraction, has not run. The scan paths are
-false in function mode, proved by the project's scan_enable check, which
-took p17's routed top from -844.4 to -143.2 ps (run p17x). On the earlier
-routed top p17 a sign-off without drc passed 12 checks (run p17n), among
-them lvs with the recovered tile, equiv, rtl, gatesim, structure and power;
-the VSS drop there was 3.73%.
+The top is routed in detail with the port registers at their pins, the
+clock forks kept in place and hold repaired at global route (run p19), then
+taken through its ECO stage, which repaired slew, setup and hold on the
+extraction and routed every signal net again to zero violations (run p19e,
+runs/p19e_top_eco.rst). Sign-off's timing on that layout (run p19et) leaves
+setup at -127.1 ps at SS on 571 endpoints, led by the ingress flags, hold
+at -27.4 ps at FF on 5 link and credit inputs, 58 slew pins (37 on constant
+never-live coverage bits), shift setup at -62.4 ps on one scan input, and
+the channel registers over the port skew limit at TT and FF. The scan paths
+are false in function mode, proved by the project's scan_enable check. A
+sign-off of p19e without drc (run p19en) passes 16 checks, among
+them lvs with the recovered tile, routing, equiv, rtl, gatesim and power,
+and a static drop of 1.04% VDD and 0.88% VSS, where ir failed only on its
+pending row, now removed; crossings failed on the scan inputs, which the
+function mode's false paths make asynchronous, and passes with their
+listing (run p19ec); goals lacked the bench figures that the run left out.
+
+The next top, run p20, takes the changes that p19's sign-off called for: the
+ingress's packet class decoded in two halves at its own pins (an RTL change
+with that reason, 939c97d), the tiles aimed 25 ps late at the tree, the
+channel registers leading by 20 ps, and a grid that feeds the last row below
+each tile (run g1: that rail had no stacks across its crossing, the cause of
+p17's 3.73% VSS drop). It reached global route with 0 overflow, setup
+-89.1 ps (the reset bypass against a bound taken at the tree, which
+function mode turns off; the data inputs at -30.6 ps), hold -29.4 ps at FF
+and a summed static drop of 1.51% VDD and 1.58% VSS (runs/p20_top_place.rst);
+it is not routed.
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 153a411.
+is given). This page describes main as of e42d1b4.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -51,15 +66,15 @@ is given). This page describes main as of 153a411.
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
-| setup slack at SS, top | >= 0 | -130.8 ps routed, no ECO (958 endpoints, -9.9 ps at TT): the last broadcast stage's hops into the tiles and the ingress flags; -161.1 ps at global route | p19t, p19g | open |
-| hold at FF, top | >= 0 | -25.0 ps routed, no ECO (12 endpoints, credit inputs); -52.9 ps on p17 | p19t, p17n | open |
-| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | registers outside the leads 44.5 ps after the tree; port registers within 47.2 ps at SS routed, 51.0 ps at TT and 54.9 ps at FF (channel registers); tiles within 14.3 ps routed (checks-top) | p19, p19t | open at TT and FF |
+| setup slack at SS, top | >= 0 | -127.1 ps after the ECO (571 endpoints; -130.8 ps and 958 before): the ingress flags, then the hops into the tiles; shift -62.4 ps on scan_in[16]; next top at global route -30.6 ps on data inputs, -55.6 ps between registers | p19et, p19t, p20g | open |
+| hold at FF, top | >= 0 | -27.4 ps after the ECO (5 endpoints, link and credit inputs; -25.0 ps and 12 before); -29.4 ps at global route on the next top | p19et, p20g | open |
+| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers within 47.2 ps at SS, 48.3 ps at TT and 52.0 ps at FF after the ECO (channel registers of u_merge_c1); tiles within 14.3 ps (checks-top); next top: registers outside the leads 53.6 ps at the tree, tiles -6.4 to +28.8 ps at global route | p19et, p19e, p20, p20g | open at TT and FF |
 | falling-edge hop into the tiles (DR-10) | margin > 0 | +180.0 ps at SS at global route | p17g | met before the route |
 | clock pin slew at TT, top | <= 60 ps | 41.9 ps | p13 | met at the tree |
-| top routing | no overflow, no violation | 0 overflow; 0 violations after detailed route (p19r); sign-off routing passes on p17 | p19g, p19r, p17n | met |
-| static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top routed VSS 3.73%, VDD within 3% (sign-off ir); summed not run on a routed top | t16r, p17n | open (top's VSS) |
-| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top routed | t16r, p19 | met |
-| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 59.0% top routed, no recovery | t16r, p19 | met |
+| top routing | no overflow, no violation | 0 violations after the ECO's detailed route (p19e); 0 overflow at global route (p19g, p20g); sign-off routing passes (0 opens, shorts or violations) | p19e, p20g, p19en | met |
+| static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top after the ECO 1.04% VDD, 0.88% VSS (sign-off ir; p17n: VSS 3.73%); next top at global route, flow's power: summed 1.51% VDD, 1.58% VSS, the top at a tile 1.39% | t16r, p19en, p20g | met at sign-off; summed drop not run on a routed top |
+| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top after the ECO | t16r, p19e | met |
+| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 57.4% top after the ECO, no recovery | t16r, p19e | met |
 
 ## What is closed
 
@@ -80,6 +95,23 @@ is given). This page describes main as of 153a411.
   p19t), and the project's checks pass 6 of 6 (SLVT 0.0%, RVT 59.0%,
   utilization 5.9% outside the tiles, pin order, tile pins, scan enable,
   tiles within 14.3 ps of the registers' mean).
+- rast_top after its ECO stage (run p19e: slew, setup and hold repaired on
+  the extraction, every signal net routed again to 0 violations in 1 h
+  15 min): a sign-off without drc passes 16 checks, lvs, routing, equiv,
+  rtl and gatesim among them, and its static drop is 1.04% VDD and 0.88% VSS
+  (run p19en); crossings passes with the scan inputs listed (run p19ec). The
+  project's checks pass 6 of 6 on it (SLVT 0.0%, RVT 57.4%).
+- The cause of the top's crossing drop (run g1): the rail of the last row
+  below each tile had no M2-M5 stacks across its crossing; the tile grid's
+  halo above and below a tile is now one row shorter (f9fed2c), and the next
+  top's summed drop at global route is 1.51% VDD and 1.58% VSS (run p20g).
+- The ingress's packet class is decoded in two halves at their own pins
+  (939c97d, reason: run p19t); the top's function sign-off passes on it
+  (run f9: bench, coverage, mutants 27 of 30 and 16 of 20), with the unit
+  bench, the latency test and the four-state reset check.
+- Routed timing sessions (ECO, views, recovery, final report) read the SDC
+  and SPEF twice, so that the top's reset bound takes the wires' arrivals:
+  the ECO's session then equals sign-off's worst paths on p19.
 - Both levels' flow stages are keyed by their inputs' content, and the top's
   placement stops when the placer diverges and reverts (GPL-0999).
 - The scan enable check passes on the signed-off tile and the routed top
@@ -136,8 +168,8 @@ is given). This page describes main as of 153a411.
 - CI in four groups side by side (the tile flow through global placement with
   its early sign-off, scan flush and floorplan checks; function sign-off; the
   top's synthesis and early sign-off; model, lint, units, four-state check): a
-  rehearsal of `.ci/run` on a clean clone of 7e86df1 with an empty HOME passed
-  in 16 min 32 s (55 min before the split into groups).
+  rehearsal of `.ci/run` on a clean clone of 3b54f8c with an empty HOME passed
+  in 19 min 17 s, beside a sign-off run (55 min before the split into groups).
 
 ## What is open
 
@@ -146,28 +178,36 @@ Each failing sign-off item stands in signoff/pending.
 - Tile: the tree's subtrees spread the tile's registers over 88.5 ps after
   the gate balance (75.6 ps clock skew at sign-off, t16r); balancing the free
   leaves as well is the next change to the tree. A whole rebuild of the
-  tile from a clean checkout (`make signoff`) has not been run on this commit.
-- Top timing on the routed top (run p19t, no ECO): setup -130.8 ps at SS
-  on 958 endpoints, mostly the last broadcast stage's falling-edge hops
-  into the tiles, whose long wires were routed on small buffers (722 ps of
-  slew at a tile pin) and lose about 30 ps to the tiles' clock, which global
-  routing leaves that much early; the ingress flags (-125.3 ps), whose
-  decode joins pins 210 um apart and needs a change of pin order or decode;
-  hold -25.0 ps at FF on the credit inputs, where the port path's derated
-  reference clock leaves no room between setup and hold; 460 slew pins.
-  The ECO stage, which repairs slew, setup and hold on the extraction and
-  routes every signal net again, is the next step (runs/p19_top_route.rst).
+  tile from a clean checkout (`make signoff`) has not been run on this commit;
+  since t16r the ECO script runs pin access ahead of its global route and
+  routed sessions read the SDC and SPEF twice, so a rebuild redoes the
+  tile's ECO, views and recovery with them.
+- Top timing after the ECO (run p19et): setup -127.1 ps at SS on 571
+  endpoints, led by the ingress flags, whose decode the RTL now splits (not
+  yet routed), then the falling-edge hops into the tiles; shift setup
+  -62.4 ps from scan_in[16] to a falling-edge first step across the die,
+  which the flow times over ten functional periods and so did not see; hold
+  -27.4 ps at FF on the link and credit inputs, where the port path's
+  derated reference clock leaves little room between setup and hold; 58
+  slew pins, 37 of them on constant never-live coverage bits that no repair
+  touches. The ECO's setup repair chased a reset path that a stale bound
+  made fail (fixed in 640e23d, not rerun).
+- Top clock: the channel registers stand 48.3 ps (TT) and 52.0 ps (FF) from
+  the registers' mean after the ECO, over the 47.2 ps limit. The ECO's trim
+  of their delay-matching buffers worked in a session of its own (+38.0 ps
+  at FF) but stopped the ECO's repair in the same session and is off; the
+  next top gives them a 20 ps lead, and at its global route the credit
+  registers still stand late at FF (hold -29.4 ps).
+- The next top (run p20) is at global route: detailed route, ECO and
+  sign-off are not run. Its tiles stand up to 28.8 ps late of the
+  registers' mean.
 - Flat timing of p19 with the tiles at FF in function mode (run p19f):
   setup -20.9 ps on the same hop, hold -25.4 ps on the top's credit, link,
   reset and scan paths; none of the listed hold misses is inside a tile.
-  SS and shift mode were not run.
-- Top clock: the channel registers stand 51.0 ps (TT) and 54.9 ps (FF)
-  from the port registers' mean, over the 47.2 ps limit; at SS they pass.
-- Top IR drop: VSS 3.73% on the routed top (run p17n).
-- The top's ECO and leakage recovery, flat timing at SS and in shift, the
-  scan flush of the top's final netlist and the hand-off views of a routed
-  top wait for a top that closes. The tile's recovered layout is signed off
-  (run t16r).
+  SS, shift mode and the ECO's layout were not run.
+- The top's leakage recovery, the scan flush of the top's final netlist and
+  the hand-off views of a routed top wait for a top that closes. The
+  tile's recovered layout is signed off (run t16r).
 - Hand-off views: `make handoff` writes them from the final layouts and reads
   each one as its user would (doc/integration.rst). On a copy of p16bg's
   global route (runs h1 and h2, estimated wires) the port timing of the
@@ -206,7 +246,8 @@ takes about 13 hours: the tile about 5 h 10 min to its signed-off layout
 (route 64 min, ECO 90 min, the Vt stage 25 min, sign-off 27 min; runs t16,
 t16e, t16r) and the top about 7 h 30 min (p17: 4 h 10 min to its GDS, the
 detailed route 1 h 41 min on eight threads; its ECO, which routes every
-signal net again, and its recovery are estimated). A stopped run resumes
+signal net again, 2 h 3 min on twelve threads in run p19e; its recovery is
+estimated). A stopped run resumes
 at the stage where it stopped: the stages of both levels are keyed by their
 inputs' content, not by file dates, and `adopt` keeps the keys of a build
 folder copied from a run of the same sources.
