@@ -93,7 +93,13 @@ Causes read from the reports:
   (``u_merge_c*/u_chan_out/cov_data[8]`` to ``[31]``) on the tiles'
   never-live coverage bits, which the SDC holds at 0 by case analysis: the
   nets are long and constant, the timer reports their slew, and no repair
-  touched them. The other 21 are D pins of the broadcast stages (up to
+  touched them. Each is driven by a tie cell of its merge stage
+  (``u_merge_c0/u_stage_r0/_308__129``, TIELOx1 at 160.1, 192.0 um, for
+  ``cov_data[31]`` at 371.5, 2.4 um), which the stage's placement fence held
+  in its crossing, 400 um from its one load. repair_design leaves tie nets
+  alone: in a scratch session on p19e's layout it repaired 542 other nets
+  and none of these, with their case analysis lifted too. The ECO can place
+  each tie cell at its load. The other 21 are D pins of the broadcast stages (up to
   427 ps) and buffer pins, among them the scan input's long wire below.
 - Shift setup: the chain from ``scan_in[16]`` to its first step, a
   falling-edge flop of the broadcast's last stage across the die, has half
