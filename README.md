@@ -189,8 +189,10 @@ Each failing sign-off item stands in signoff/pending.
   which the flow times over ten functional periods and so did not see; hold
   -27.4 ps at FF on the link and credit inputs, where the port path's
   derated reference clock leaves little room between setup and hold; 58
-  slew pins, 37 of them on constant never-live coverage bits that no repair
-  touches. The ECO's setup repair chased a reset path that a stale bound
+  slew pins, 37 of them on the never-live coverage bits, whose tie cells the
+  merge stages' fences held up to 401 um from their loads and which
+  repair_design leaves alone (the ECO now moves them to their loads, not yet
+  run in an ECO). The ECO's setup repair chased a reset path that a stale bound
   made fail (fixed in 640e23d, not rerun).
 - Top clock: the channel registers stand 48.3 ps (TT) and 52.0 ps (FF) from
   the registers' mean after the ECO, over the 47.2 ps limit. The ECO's trim
