@@ -199,6 +199,9 @@ p20    rast_top    f9fed2c     clock tree       -65.1      -0.25          -13.0 
 p20g   rast_top    f9fed2c     global route     -89.1      -0.58          -29.4 FF   0         n/r      reset bound of the tree;
                                                                                                         inputs -30.6; summed drop
                                                                                                         1.51% VDD, 1.58% VSS
+p20r   rast_top    f9fed2c     detailed route,  n/r        n/r            n/r        0         0 (DRT)  1 h 13 min on 11 threads;
+                               finish                                                                   flow's drop 1.88% VDD, 1.65%
+                                                                                                        VSS (p19e: 5.80%, 9.43%)
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the

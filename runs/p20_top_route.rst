@@ -1,8 +1,9 @@
-Run p20: the top to global route with the split ingress decode, the new grid and the tile aim
-=============================================================================================
+Run p20: the top to detailed route with the split ingress decode, the new grid and the tile aim
+===============================================================================================
 
 rast_top of f9fed2c from synthesis through global route
-(``scripts/top_flow.sh place cts grt ir``, three threads, cores 12-14),
+(``scripts/top_flow.sh place cts grt ir``, three threads, cores 12-14) and
+then to its GDS,
 with the changes that p19's sign-off and run g1 called for:
 
 =========  ====================================================================
@@ -68,4 +69,18 @@ VSS        1.78%           1.39% (r2c0)       1.58%             3%
 On p19's grid the same analysis gave 2.79% VDD and 3.44% VSS for the top's
 cells (run g1, gR); the top's share at a tile is planned at 2%.
 
-Not run: detailed route, ECO, sign-off.
+Detailed route (``scripts/top_flow.sh route finish``, eleven threads, cores
+0-6 and 11-14, beside the ECO's sign-off runs of p19e): 1 h 13 min to zero
+violations (16,701, 2,105, 1,145, 40, 4, 4, 0 over its iterations).
+The final report and GDS followed (20 min). The flow's own static drop there
+(vectorless power, the flow's sources) is 1.88% VDD and 1.65% VSS, where the
+same report on p19e's layout with the old grid gave 5.80% and 9.43%. Its
+worst setup figure (-109.1 ps, TNS -14.81 ns) comes from a session that read
+the SDC before the SPEF, as p19e's did, and so carries the short reset
+bound; sign-off timing was not run.
+
+Not run: ECO, sign-off.
+
+Pictures: runs/pictures/top_clock_p20.png (tree), top_congestion_p20.png
+(global route), top_final_p20.png (routed), top_ir_p20.png (the final
+report's drop).

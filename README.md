@@ -45,8 +45,10 @@ each tile (run g1: that rail had no stacks across its crossing, the cause of
 p17's 3.73% VSS drop). It reached global route with 0 overflow, setup
 -89.1 ps (the reset bypass against a bound taken at the tree, which
 function mode turns off; the data inputs at -30.6 ps), hold -29.4 ps at FF
-and a summed static drop of 1.51% VDD and 1.58% VSS (runs/p20_top_place.rst);
-it is not routed.
+and a summed static drop of 1.51% VDD and 1.58% VSS, and was routed in
+detail to 0 violations in 1 h 13 min (run p20r; the flow's own drop on the
+routed layout 1.88% VDD and 1.65% VSS, against p19e's 5.80% and 9.43%;
+runs/p20_top_route.rst). Its ECO and sign-off are not run.
 
 ## Targets and results
 
@@ -200,9 +202,10 @@ Each failing sign-off item stands in signoff/pending.
   at FF) but stopped the ECO's repair in the same session and is off; the
   next top gives them a 20 ps lead, and at its global route the credit
   registers still stand late at FF (hold -29.4 ps).
-- The next top (run p20) is at global route: detailed route, ECO and
-  sign-off are not run. Its tiles stand up to 28.8 ps late of the
-  registers' mean.
+- The next top (run p20) is routed (p20r): its ECO, with the ties moved
+  to their loads and the SDC read after the SPEF, and its sign-off are not
+  run. Its tiles stood up to 28.8 ps late of the registers' mean at global
+  route.
 - Flat timing of p19 with the tiles at FF in function mode (run p19f):
   setup -20.9 ps on the same hop, hold -25.4 ps on the top's credit, link,
   reset and scan paths; none of the listed hold misses is inside a tile.
