@@ -53,7 +53,7 @@ runs/p20_top_route.rst). Its ECO and sign-off are not run.
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of e42d1b4.
+is given). This page describes main as of 166deb6.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
