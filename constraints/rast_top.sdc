@@ -119,6 +119,12 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # repaired on them (run p6, -839.8 ps on these ports at 943 ps).
   set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
   set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+  # a chain that starts on a falling-edge step has half the shift period less
+  # the 4 ns budget, 1,000 ps, where ten periods hid it from the repairs (run
+  # p19et, shift setup -62.4 ps from scan_in[16]); one and a half periods
+  # less the function budget give it 944.5 ps
+  set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}] -fall_to [get_clocks clk]
+  set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}] -fall_to [get_clocks clk]
   set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
   set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
   # chain hops inside the block end on scan flops' SI pins and on the D pins

@@ -170,7 +170,9 @@ puts $eco_report [report_slack_lines]
 # their nets. Made after it, they stopped run p19e's repair_design with
 # EST-0104 (inconsistent parasitics state).
 if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
-  source $::env(ECO_PRE_REPAIR_TCL)
+  foreach script $::env(ECO_PRE_REPAIR_TCL) {
+    source $script
+  }
 }
 
 # global route afresh with the platform's layers and capacity adjustment

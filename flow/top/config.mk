@@ -300,12 +300,10 @@ export ECO_SLEW_MARGIN = 20
 export ECO_REPAIR_MAX_ITERATIONS = 300
 export ECO_ROUTE_TRIES = 3
 export ECO_CLEAR_FANOUT = 2
-# tie cells moved to their one load ahead of the ECO's route and repair.
-# The port-clock trim (flow/top/port_clock_trim.tcl) is not run there: in
-# the ECO's session its edits stopped repair_design, first with EST-0104 and
-# then, ahead of the global route, with RSZ-0074 on a net that it never
-# touched (runs p19e), where the same session without it ran
-export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/tie_to_load.tcl
+# ahead of the ECO's route and repair: the port-clock trim, then tie cells
+# moved to their one load. Run p19e's repair_design stopped after the trim
+# (RSZ-0074) as it did without it, for want of pin access (e540e09)
+export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/port_clock_trim.tcl $(TOP_FLOW)/tie_to_load.tcl
 export ECO_TIE_DISTANCE_UM = 20
 export ECO_PORT_SKEW_TARGET_PS = 40
 export ECO_PORT_SKEW_PASSES = 2
