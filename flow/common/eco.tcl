@@ -166,6 +166,12 @@ puts $eco_report "[$block getName] ECO from $block_odb"
 puts $eco_report "\nbefore the ECO, extracted parasitics"
 puts $eco_report [report_slack_lines]
 
+# places taken before the project's edits, so that the cells they move are
+# legalized (run p20e: the 96 tie cells moved onto their loads were locked
+# there, DPL-0033)
+set places_before [eco_cell_places $block]
+set nets_before [eco_net_pins $block $places_before]
+
 # edits of the project's own ahead of the global route, which then routes
 # their nets. Made after it, they stopped run p19e's repair_design with
 # EST-0104 (inconsistent parasitics state).
@@ -202,8 +208,6 @@ puts $eco_report "\nbefore the ECO, extracted parasitics with the global route i
 puts $eco_report [report_slack_lines]
 
 # repair
-set places_before [eco_cell_places $block]
-set nets_before [eco_net_pins $block $places_before]
 global_route -start_incremental
 # slew is repaired with ECO_SLEW_MARGIN percent to spare, since run t8's
 # sign-off found 56 pins over the 320 ps limit on extracted parasitics that
