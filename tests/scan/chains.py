@@ -1,4 +1,5 @@
 import json
+import re
 
 
 # a chains JSON that does not hold what the test needs
@@ -63,13 +64,16 @@ def plain_name(name):
     return name.replace("\\", "")
 
 
-def flop_element(entry, where):
+def flop_element(entry, where, cell_required=True):
     name = plain_name(require(entry, "name", where))
-    return Element("flop", name, [flop_edge(entry, where)], 1, require(entry, "cell", where))
+    cell = require(entry, "cell", where) if cell_required else entry.get("cell")
+    return Element("flop", name, [flop_edge(entry, where)], 1, cell)
 
 
-def lockup_element(entry, where):
-    transparent = require(entry, "transparent", where)
+def lockup_element(entry, where, convention):
+    transparent = entry.get("transparent", convention)
+    if transparent is None:
+        raise ChainError(f"{where}: no 'transparent', and the file's convention gives no lock-up latch phase")
     if transparent not in ("low", "high"):
         raise ChainError(f"{where}: transparent '{transparent}' is neither low nor high")
     return Element("lockup", plain_name(require(entry, "name", where)), [transparent], 0,
@@ -78,7 +82,9 @@ def lockup_element(entry, where):
 
 def tile_element(entry, where, tile_chains):
     instance = plain_name(require(entry, "instance", where))
-    index = require(entry, "chain", where)
+    index = require(entry, "tile_chain" if "tile_chain" in entry else "chain", where)
+    if not isinstance(index, int) or isinstance(index, bool):
+        raise ChainError(f"{where}: tile chain '{index}' is not a whole number")
     if tile_chains is None:
         raise ChainError(f"{where}: a tile chain, but no tile chains JSON was given")
     if not 0 <= index < len(tile_chains):
@@ -92,16 +98,18 @@ def tile_element(entry, where, tile_chains):
     return element
 
 
-def chain_elements(entry, where, tile_chains):
+def chain_elements(entry, where, tile_chains, convention):
     if "flops" in entry:
-        return [flop_element(flop, f"{where} flop {i}") for i, flop in enumerate(entry["flops"])]
+        cell_required = entry.get("kind") != "top"
+        return [flop_element(flop, f"{where} flop {i}", cell_required) for i, flop in enumerate(entry["flops"])]
     elements = []
-    for i, item in enumerate(require(entry, "elements", where)):
+    items = require(entry, "steps", where) if entry.get("kind") == "tiles" else require(entry, "elements", where)
+    for i, item in enumerate(items):
         kind = require(item, "kind", f"{where} element {i}")
         if kind == "flop":
             elements.append(flop_element(item, f"{where} element {i}"))
         elif kind == "lockup":
-            elements.append(lockup_element(item, f"{where} element {i}"))
+            elements.append(lockup_element(item, f"{where} element {i}", convention))
         elif kind == "tile":
             elements.append(tile_element(item, f"{where} element {i}", tile_chains))
         else:
@@ -127,17 +135,30 @@ def chain_elements(entry, where, tile_chains):
 # length and inversions must agree. Names are the top module's instance names
 # as write_verilog writes them, and "length" counts flops, a tile chain's
 # included.
+#
+# The top flow's chain stitch step writes a third form, with a "kind" on each
+# chain and no scan ports, since chain J runs from scan_in[J] to scan_out[J]:
+#   {"kind": "tiles", "lockups": N, "length": TEXT,
+#    "steps": [{"kind": "lockup", "name": INSTANCE, "cell": CELL, "clock_net": NET},
+#              {"kind": "tile", "instance": TILE_INSTANCE, "tile_chain": J}, ...]}
+#   {"kind": "top", "length": N, "lockups": 0, "out_inverted": BOOL,
+#    "flops": [{"name": INSTANCE, "edge": "rise"|"fall", "inversions": I}, ...]}
+# Its lock-up latches take their phase from the file's "convention" text.
+# The length of a tiles chain is a description there, not a number, and the
+# flops of a top chain name no cell. The clock net of a latch is not checked.
 def read_chains(path, tile_chains=None):
     data = load(path)
+    convention = lockup_convention(data)
     chains = []
     for position, entry in enumerate(require(data, "chains", path)):
         where = f"{path} chain {entry.get('chain', position)}"
         index = require(entry, "chain", where)
         if index != position:
             raise ChainError(f"{where}: found at position {position}")
-        recorded = {key: entry.get(key) for key in ("length", "inversions", "out_inverted")}
-        chain = Chain(index, require(entry, "scan_in", where), require(entry, "scan_out", where),
-                      chain_elements(entry, where, tile_chains), recorded)
+        recorded = {key: recorded_number(entry, key, where) for key in ("length", "inversions", "lockups")}
+        recorded["out_inverted"] = entry.get("out_inverted")
+        scan_in, scan_out = chain_ports(entry, index, where)
+        chain = Chain(index, scan_in, scan_out, chain_elements(entry, where, tile_chains, convention), recorded)
         check_recorded(chain, where)
         chains.append(chain)
     if not chains:
@@ -145,10 +166,39 @@ def read_chains(path, tile_chains=None):
     return data, chains
 
 
-# the JSON's own length and parity agree with its element list
+# "low" or "high" as the convention text states it, or None
+def lockup_convention(data):
+    match = re.search(r"lock-up latch passes its D while its clock is (low|high)", str(data.get("convention", "")))
+    return match.group(1) if match else None
+
+
+def chain_ports(entry, index, where):
+    kind = entry.get("kind")
+    if kind is None:
+        return require(entry, "scan_in", where), require(entry, "scan_out", where)
+    if kind not in ("tiles", "top"):
+        raise ChainError(f"{where}: unknown chain kind '{kind}'")
+    return entry.get("scan_in", f"scan_in[{index}]"), entry.get("scan_out", f"scan_out[{index}]")
+
+
+# a whole number, or None where the key is absent or, for the length of a
+# tiles chain, holds a description
+def recorded_number(entry, key, where):
+    value = entry.get(key)
+    if value is None or (key == "length" and entry.get("kind") == "tiles" and isinstance(value, str)):
+        return None
+    if not isinstance(value, int) or isinstance(value, bool):
+        raise ChainError(f"{where}: {key} '{value}' is not a whole number")
+    return value
+
+
+# the JSON's own length, lock-up count and parity agree with its element list
 def check_recorded(chain, where):
     if chain.recorded["length"] is not None and chain.recorded["length"] != chain.length():
         raise ChainError(f"{where}: length {chain.recorded['length']}, elements hold {chain.length()} flops")
+    lockups = sum(1 for element in chain.elements if element.kind == "lockup")
+    if chain.recorded["lockups"] is not None and chain.recorded["lockups"] != lockups:
+        raise ChainError(f"{where}: lockups {chain.recorded['lockups']}, elements hold {lockups} lock-up latches")
     if chain.recorded["out_inverted"] is not None and chain.recorded["out_inverted"] != chain.inverted():
         raise ChainError(f"{where}: out_inverted {chain.recorded['out_inverted']}, elements give {chain.inverted()}")
 

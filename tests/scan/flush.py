@@ -156,7 +156,10 @@ def element_messages(chain, top_cells, cells, tile_module, used, resized):
             messages.append(f"{where}: an instance of {cell}, not {tile_module}")
         elif element.kind != "tile":
             messages.extend(cell_messages(element, cell, cells, where))
-            resized[0] += te_check.kit_name(cell) != te_check.kit_name(element.cell)
+            if element.cell:
+                resized[0] += te_check.kit_name(cell) != te_check.kit_name(element.cell)
+            else:
+                resized[1] += 1
         key = (element.name, element.tile_chain)
         if key in used:
             messages.append(f"{where}: also in chain {used[key]}")
@@ -202,7 +205,7 @@ def check_netlist(arguments, modules, cells, chains, results):
     top = modules[arguments.top]
     top_cells = instance_cells(top)
     used = {}
-    resized = [0]
+    resized = [0, 0]
     messages = []
     for chain in chains:
         messages.extend(element_messages(chain, top_cells, cells, arguments.tile_module, used, resized))
@@ -211,6 +214,8 @@ def check_netlist(arguments, modules, cells, chains, results):
     messages.extend(register)
     detail = (f"{arguments.top}: {scan_count} scan flops; {resized[0]} elements resized since the JSON"
               " was written (another drive strength, the same function)")
+    if resized[1]:
+        detail += f", {resized[1]} with no cell in the JSON checked by function only"
     if arguments.tile_chains:
         tile_count = len(chain_records.read_chains(arguments.tile_chains)[1])
         messages.extend(tile_chain_use(modules, arguments.top, arguments.tile_module, used, tile_count))
