@@ -41,9 +41,18 @@ CASES = [
     Case("top, chain 1 skips a flop in a tile", "broken-chain", "top", False, ("flush",),
          r"SCAN MISS chain 1 cycle \d+"),
     Case("top, falling-edge flop after a rising-edge one", "fall-after-rise", "top", False,
-         ("order", "flush"), r"chain 0: modelled shift delay 7, 8 flops"),
+         ("order", "flush"), r"chain 2: modelled shift delay 3, 4 flops"),
     Case("tile, chains JSON lacks a flop", "dropped-flop", "tile", False, ("netlist", "flush"),
          r"chain 1: measured delay 4, length 3"),
+    Case("top flow's form, good", "good", "top-flow", True),
+    Case("top flow's form, chain 0 names the wrong tile chain", "flow-wrong-tile-chain", "top-flow", False,
+         ("netlist", "flush"), r"chain 0 of tile u_tile_1 is in no top chain"),
+    Case("top flow's form, chain 0 lacks a lock-up latch", "flow-missing-lockup", "top-flow", False,
+         ("chains",), r"chain 0: lockups 2, elements hold 1 lock-up latches"),
+    Case("top flow's form, chain 0 lacks a lock-up latch and counts one", "flow-missing-lockup-counted",
+         "top-flow", False, ("netlist",), r"register lockup_0b \(DLLx1_ASAP7_75t_R\) is in no chain"),
+    Case("top flow's form, chain 2 records a wrong length", "flow-wrong-length", "top-flow", False,
+         ("chains",), r"chain 2: length 5, elements hold 4 flops"),
 ]
 
 
@@ -59,7 +68,8 @@ def flush_command(case, folder, out):
         arguments = ["--top", "mini_tile", "--chains", f"{folder}/mini_tile_chains.json",
                      "--netlist", f"{folder}/mini_tile.v"]
     else:
-        arguments = ["--top", "mini_top", "--chains", f"{folder}/mini_top_chains.json",
+        chains = "mini_top_flow_chains.json" if case.level == "top-flow" else "mini_top_chains.json"
+        arguments = ["--top", "mini_top", "--chains", f"{folder}/{chains}",
                      "--netlist", f"{folder}/mini_top.v", "--netlist", f"{folder}/mini_tile.v",
                      "--tile-chains", f"{folder}/mini_tile_chains.json", "--tile-module", "mini_tile",
                      "--hold", "rst_n=1", "--exclude", "u_rst/u_sync/*"]
