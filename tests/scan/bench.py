@@ -236,6 +236,14 @@ def bench_text(module, clock, holds, chain_count, max_cycles):
     return template
 
 
+# Verilator's hierarchical build makes one model of the module for all its
+# instances. Expanded in place, the sixteen tiles took the top's build past
+# 13 GB before it was stopped.
+def write_hier_config(path, module):
+    with open(path, "w") as handle:
+        handle.write(f"`verilator_config\n{GENERATED}\nhier_block -module \"{module}\"\n")
+
+
 def digest(paths):
     hasher = hashlib.sha256()
     for path in paths:
@@ -283,6 +291,8 @@ def verilator_command(obj, sources):
         bench, models,
     ]
     command.extend(netlists)
+    if any(path.endswith(".vlt") for path in netlists):
+        command.append("--hierarchical")
     for path in kit_files():
         command.extend(["-v", path])
     return command

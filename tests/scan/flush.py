@@ -249,11 +249,16 @@ def prepare_sources(arguments, modules, cells, chains, netlists):
         copy = os.path.join(out, f"netlist_{index}.v")
         bench.copy_netlist(path, copy)
         copies.append(copy)
+    top = modules[arguments.top]
+    if any(instance.cell == arguments.tile_module for instance in top.instances):
+        config = os.path.join(out, "hier.vlt")
+        bench.write_hier_config(config, arguments.tile_module)
+        copies.append(config)
     models = os.path.join(out, "cells_seq.v")
     bench.write_models(models, modules, cells)
     holds = dict(item.split("=", 1) for item in arguments.hold)
     holds = {name: int(value, 0) for name, value in holds.items()}
-    text = bench.bench_text(modules[arguments.top], arguments.clock, holds, len(chains),
+    text = bench.bench_text(top, arguments.clock, holds, len(chains),
                             max_cycles(modules, arguments.top, cells))
     tb_path = os.path.join(out, "tb_scan_flush.sv")
     with open(tb_path, "w") as handle:

@@ -14,10 +14,31 @@ proc scan_write_netlist { } {
     exit 1
   }
   read_db $db_path
-  # taps, fill and power pins are left out, as the simulation has no rails
-  write_verilog $netlist
+  # taps, fill, decaps and power pins are left out, as the simulation has no
+  # rails (the top's fill alone is over 600,000 instances)
+  set physical [physical_only_masters]
+  write_verilog -remove_cells $physical $netlist
   puts "write_netlist: [llength [[ord::get_db_block] getInsts]] instances of\
-[[ord::get_db_block] getName] from $db_path written to $netlist"
+[[ord::get_db_block] getName] from $db_path written to $netlist without\
+[llength $physical] masters that have no signal pin"
+}
+
+proc physical_only_masters { } {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if { [lsearch {POWER GROUND} [$mterm getSigType]] < 0 } {
+          set signal 1
+        }
+      }
+      if { !$signal } {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
 }
 
 scan_write_netlist
