@@ -116,13 +116,16 @@ scan-flush:
 	  --tile-run build/scan/rast_tile
 
 # scan flush of the top with the tile's netlist from scan-flush, the reset
-# synchronizer out of scan as in the top's flow settings
+# synchronizer out of scan as in the top's flow settings, then the self-test
+# with faults put into the top's chains JSON
 scan-flush-top:
 	@test -n "$(SCAN_TOP_DB)" -a -n "$(SCAN_TOP_CHAINS)" \
 	  || { echo "scan-flush-top: set SCAN_TOP_DB and SCAN_TOP_CHAINS" >&2; exit 1; }
 	$(SCAN_PIN) $(PYTHON) tests/scan/flush.py --top rast_top --db $(SCAN_TOP_DB) \
 	  --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) \
 	  --tile-module rast_tile --hold rst_n=1 --exclude 'u_rst/u_sync/*' --out build/scan/rast_top
+	$(SCAN_PIN) $(PYTHON) tests/scan/selftest.py --out build/scan/selftest_top \
+	  --top-run build/scan/rast_top
 
 # layout checks of each level on its final database or latest stage (Vt mix,
 # utilization, pins, scan enable, clock tree). checks-top takes the tile's

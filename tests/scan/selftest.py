@@ -204,10 +204,69 @@ def real_tile_tied_case(tile_run, out):
     return case, judge(case, result.returncode, run_out, result.stdout)
 
 
+# faults in the top flow's form of a real top's chains JSON, each returning
+# the message that the test must give
+def wrong_tile_chain(data):
+    step = data["chains"][5]["steps"][5]
+    right = step["tile_chain"]
+    step["tile_chain"] = (right + 1) % 4
+    return rf"chain {right} of tile {step['instance']} is in no top chain"
+
+
+def missing_lockup(data):
+    data["chains"][5]["steps"].pop(4)
+    return r"chain 5: lockups 4, elements hold 3 lock-up latches"
+
+
+def wrong_length(data):
+    data["chains"][16]["length"] += 1
+    return rf"chain 16: length {data['chains'][16]['length']}, elements hold"
+
+
+# title, fault, checks that must fail, and whether the flush runs (on the
+# top run's build)
+REAL_TOP_FAULTS = [
+    ("chain 5 names the wrong tile chain", wrong_tile_chain, ("netlist", "flush"), True),
+    ("chain 5 lacks a lock-up latch", missing_lockup, ("chains",), False),
+    ("chain 16 records a wrong length", wrong_length, ("chains",), False),
+]
+
+
+# the top run's chains JSON with one fault
+def real_top_case(top_run, out, title, fault, failing, simulate):
+    summary = json.load(open(os.path.join(top_run, "summary.json")))
+    netlists = ([os.path.join(top_run, "netlist.v")] if summary["db"] else []) + summary["netlists"]
+    name = re.sub(r"[^a-z0-9]+", "_", title)
+    bad = os.path.join(out, f"top_{name}.json")
+    data = json.load(open(summary["chains_json"]))
+    case = Case(f"real top, {title}{'' if simulate else ' (static check only)'}", "", "top", False, failing)
+    try:
+        case.message = fault(data)
+    except (KeyError, IndexError, TypeError) as error:
+        return case, [f"{summary['chains_json']} is not in the top flow's form: {error!r}"]
+    data["generated"] = f"by tests/scan/selftest.py from {summary['chains_json']}: {title}"
+    json.dump(data, open(bad, "w"), indent=1)
+    run_out = os.path.join(out, "runs", f"real_top_{name}")
+    command = [sys.executable, FLUSH, "--top", summary["top"], "--chains", bad, "--out", run_out,
+               "--tile-chains", summary["tile_chains"], "--tile-module", summary["tile_module"]]
+    command += ["--build-dir", top_run] if simulate else ["--skip-sim"]
+    for path in netlists:
+        command += ["--netlist", path]
+    for item in summary["hold"]:
+        command += ["--hold", item]
+    for pattern in summary["exclude"]:
+        command += ["--exclude", pattern]
+    result = subprocess.run(command, capture_output=True, text=True)
+    with open(run_out + ".log", "w") as log:
+        log.write(result.stdout + result.stderr)
+    return case, judge(case, result.returncode, run_out, result.stdout)
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan flush self-test")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tile-run", help="a finished flush.py run on a real tile")
+    parser.add_argument("--top-run", help="a finished flush.py run on a real top, chains JSON in the top flow's form")
     arguments = parser.parse_args()
     os.makedirs(os.path.join(arguments.out, "runs"), exist_ok=True)
     passed = failed = 0
@@ -216,6 +275,9 @@ def main():
     if arguments.tile_run:
         outcomes.append(real_tile_case(arguments.tile_run, arguments.out))
         outcomes.append(real_tile_tied_case(arguments.tile_run, arguments.out))
+    if arguments.top_run:
+        for title, fault, failing, simulate in REAL_TOP_FAULTS:
+            outcomes.append(real_top_case(arguments.top_run, arguments.out, title, fault, failing, simulate))
     for case, reasons in outcomes:
         print(f"scan self-test: {case.name}: {'FAIL' if reasons else 'PASS'}")
         for reason in reasons:
