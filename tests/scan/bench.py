@@ -252,6 +252,10 @@ def digest(paths):
     return hasher.hexdigest()
 
 
+# the top's build took 312 s on run p19e's routed top
+BUILD_LIMIT_SECONDS = 3600
+
+
 # skipped when the sources are unchanged
 def build(folder, sources, log):
     obj = os.path.join(folder, "obj")
@@ -264,7 +268,7 @@ def build(folder, sources, log):
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")
         handle.flush()
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=BUILD_LIMIT_SECONDS)
     if result.returncode != 0 or not os.path.isfile(binary):
         raise RuntimeError(f"Verilator build failed, log in {log}")
     with open(stamp, "w") as handle:
