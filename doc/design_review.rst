@@ -78,10 +78,12 @@ layouts and passes. The table gives what has run so far.
 ======  ==========================================================================
 Id      Evidence so far
 ======  ==========================================================================
-DR-8    The scan flush test passes on the placed tile (run t3d). Each of its 42
-        clock gates has its test enable reached from ``test_mode`` and
-        ``scan_en``, and each chain's shift delay equals its length. The test has
-        not yet run on a final netlist of either level.
+DR-8    The scan flush test passes on the tile's signed-off layout (run t16r)
+        and on the routed top after its ECO with the sixteen tiles' netlists
+        (run sf1, p19e): every one of the tile's 41 clock gates and the top's
+        232 has its test enable reached from ``test_mode`` and ``scan_en``,
+        and each of the top's 20 chains, 16 of them through four tiles, shifts
+        with a delay equal to its length.
 DR-10   The top's flow checks the falling-edge hop into every tile after its clock
         tree, 225 inputs a tile from falling-edge registers. The least margin was
         +263.4 ps at SS in run p6 (placeholder tile view), and +266.3 ps at SS and
@@ -120,7 +122,8 @@ DR-13   The top's first global route (run p6, placeholder tile view) overflowed
         (``runs/pictures/top_congestion_p14b.png``). It is not yet routed in
         detail.
 R2-4    Falling-edge flops lead every chain by construction at both levels. The
-        flush test's order check passes on the tile (run t3d), which has none, and
-        the top's chains (falling-edge broadcast stages first) have not been
-        flushed.
+        flush test's order check passes on the tile (run t3d), which has none,
+        and on the routed top (run sf1), whose own chains start with the
+        broadcast's falling-edge stages: each chain's shift delay equals its
+        flop count (3,429 to 3,430 on the top's own chains).
 ======  ==========================================================================

@@ -279,6 +279,12 @@ se1    both        b829457     scan enable check on t16r's and      pass: 11,690
                                p17r's final databases, and its      pins from scan_en, 64
                                self-test on six bad copies          latches to tile scan_in
                                                                     only; 6 bad copies fail
+sf1    rast_top    686c567     scan flush of p19e's final database  5 of 5 pass: 20 chains in
+                               with t16r's tile netlist (tile       one run of 23,448 cycles,
+                               built once), and its self-test on    delay = length (11,688 and
+                               bad copies of the chains record      11,692 through the tiles,
+                                                                    3,429 to 3,430 own), 0
+                                                                    misses; 3 bad copies fail
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs
