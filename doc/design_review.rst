@@ -102,14 +102,20 @@ DR-11   Flops are RVT and clock cells LVT from the floorplan on, at both levels.
         The recovery is a flow stage after the ECO at both levels, and the
         tile's views are written from its result. A test on run t16's routed
         tile (run t16v) took RVT from 18.2% to 32.0% with no clock cell,
-        gate or register swapped and no check worse. Neither level's
-        recovered layout is signed off yet.
+        gate or register swapped and no check worse. The tile's recovered
+        layout gives SIGNOFF PASS (run t16r, RVT 32.0%, SLVT 15.8%), and the
+        top was built on its views. The top's recovery has not run on a
+        routed top.
 DR-12   The top's M6 straps cross the tiles at 10.8 um, with a pair centred
         on every crossing. The routed tile alone drops 0.19% (run t3b) and
         passes ir in its whole sign-off (run t8). On run p14b's global route
         the summed drop at the worst tile is 1.48% VDD and 1.55% VSS
         (``scripts/ir_sum.py``, the top's share 1.29% and 1.37%); the top's
         own cells drop 3.32% and 3.47% at one channel corner of crossing 1.
+        Sign-off's ir passes on the routed top after its ECO (run p19en:
+        1.04% VDD, 0.88% VSS). The last rail below each tile had no stacks
+        across its crossing until f9fed2c (run g1); with that grid the summed
+        drop at global route is 1.51% VDD and 1.58% VSS (run p20g).
 DR-13   The top's first global route (run p6, placeholder tile view) overflowed
         144,473 with no rounds. With the routed tile's view, the last stage's
         per-tile bits fenced under their own tiles and the clock's non-default
@@ -119,8 +125,10 @@ DR-13   The top's first global route (run p6, placeholder tile view) overflowed
         and run p8's detailed route left 3 spacing violations at tile edges. With
         the column hop buffers at their driving stages and the crossings spread,
         run p14b's global route has no overflow
-        (``runs/pictures/top_congestion_p14b.png``). It is not yet routed in
-        detail.
+        (``runs/pictures/top_congestion_p14b.png``). Runs p19 and p20 route
+        globally with no overflow and in detail with no violation (p19r,
+        p20r), and sign-off's routing check passes on p19's layout after its
+        ECO (run p19en).
 R2-4    Falling-edge flops lead every chain by construction at both levels. The
         flush test's order check passes on the tile (run t3d), which has none,
         and on the routed top (run sf1), whose own chains start with the
