@@ -54,6 +54,11 @@ foreach bit $dead_bits {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# the cells' slew limit on every pin, since the tile views set none on their
+# inputs and the repairs passed run p20e's broadcast nets into the tiles at
+# up to 1,178 ps (1,654 pins over 320 ps)
+set_max_transition 320 [current_design]
+
 # port groups
 set tri_inputs [get_ports {tri_valid tri_data[*]}]
 set tri_outputs [get_ports tri_ready]

@@ -19,6 +19,7 @@
 #   scripts/top_flow.sh route       detailed route and fill cells
 #   scripts/top_flow.sh finish      final report, GDS
 #   scripts/top_flow.sh eco         timing repair and incremental route, variant eco
+#   scripts/top_flow.sh eco2        a second round on eco for the last misses, variant eco2
 #   scripts/top_flow.sh recover     Vt swaps toward RVT in place on the routed top,
 #                                   leakage before and after, variant rec; on the
 #                                   tile views of a recovered tile (TOP_RECOVER_STAGE
@@ -381,7 +382,8 @@ stage_finish() {
 eco_key() {
   stage_key "${timing_settings[@]}" BLOCK_SDC_FILE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
     TNS_END_PERCENT ECO_TNS_END_PERCENT ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_REPAIR_MAX_ITERATIONS \
-    ECO_ROUTE_TRIES ECO_CLEAR_FANOUT ECO_PRE_REPAIR_TCL ECO_PORT_SKEW_TARGET_PS ECO_PORT_SKEW_PASSES ECO_TIE_DISTANCE_UM FASTROUTE_TCL FILL_CELLS RCX_RULES MIN_ROUTING_LAYER \
+    ECO_ROUTE_TRIES ECO_CLEAR_FANOUT ECO_PRE_REPAIR_TCL ECO_PORT_SKEW_TARGET_PS ECO_PORT_SKEW_PASSES \
+    ECO_PORT_WINDOW_HOLD_PS ECO_PORT_WINDOW_SETUP_PS ECO_TIE_DISTANCE_UM FASTROUTE_TCL FILL_CELLS RCX_RULES MIN_ROUTING_LAYER \
     MAX_ROUTING_LAYER PRE_FINAL_REPORT_TCL SCAN_CHAINS_JSON "${gds_settings[@]}" -- \
     "$results/6_final.odb" "$results/6_final.spef" "${sdc_files[@]}" \
     "$root/flow/common/eco.tcl" "$root/flow/common/routed_load.tcl" \
@@ -389,14 +391,19 @@ eco_key() {
     "$(flow_script final_report)" "${flow_helpers[@]}" "${scan_scripts[@]}"
 }
 
-# ECO as the tile's, into variant eco
-eco_commands() {
-  rm -rf "$build/results/asap7/rast_top/eco"
-  run_make run RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
-    ECO_SOURCE="$results" ECO_REPORT="$build/eco_report.txt"
+# an ECO round from variant $1 into variant $2, as the tile's
+eco_round() {
+  local source=$1 variant=$2
+  rm -rf "$build/results/asap7/rast_top/$variant"
+  run_make run RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=eco FLOW_VARIANT="$variant" \
+    ECO_SOURCE="$build/results/asap7/rast_top/$source" ECO_REPORT="$build/${variant}_report.txt" "${@:3}"
   # the stock steps copy the SDC from a 5_route.sdc that this variant never has
-  cp "$build/results/asap7/rast_top/eco/6_1_fill.sdc" "$build/results/asap7/rast_top/eco/6_final.sdc"
-  run_make FLOW_VARIANT=eco do-6_report do-gds
+  cp "$build/results/asap7/rast_top/$variant/6_1_fill.sdc" "$build/results/asap7/rast_top/$variant/6_final.sdc"
+  run_make FLOW_VARIANT="$variant" do-6_report do-gds
+}
+
+eco_commands() {
+  eco_round base eco
 }
 
 stage_eco() {
@@ -404,7 +411,32 @@ stage_eco() {
   run_keyed eco "$(eco_key)" eco_commands
 }
 
-# Vt recovery as the tile's, from TOP_RECOVER_SOURCE (base or eco) into
+# a second round on the first's result, for the last misses: its own edits
+# and only the changed nets and those of ECO2_CLEAR_FANOUT pins or more
+# routed again
+eco2_key() {
+  local eco=$build/results/asap7/rast_top/eco
+  stage_key "${timing_settings[@]}" BLOCK_SDC_FILE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+    TNS_END_PERCENT ECO_TNS_END_PERCENT ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_REPAIR_MAX_ITERATIONS \
+    ECO_ROUTE_TRIES ECO2_CLEAR_FANOUT ECO2_PRE_REPAIR_TCL ECO_PORT_SKEW_TARGET_PS ECO_PORT_SKEW_PASSES \
+    ECO_PORT_WINDOW_HOLD_PS ECO_PORT_WINDOW_SETUP_PS ECO_TIE_DISTANCE_UM FASTROUTE_TCL FILL_CELLS RCX_RULES \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_FINAL_REPORT_TCL SCAN_CHAINS_JSON "${gds_settings[@]}" -- \
+    "$eco/6_final.odb" "$eco/6_final.spef" "${sdc_files[@]}" \
+    "$root/flow/common/eco.tcl" "$root/flow/common/routed_load.tcl" \
+    "$root/flow/common/report_util.tcl" "$root/flow/top/tile_clocks.tcl" \
+    "$(flow_script final_report)" "${flow_helpers[@]}" "${scan_scripts[@]}"
+}
+
+eco2_commands() {
+  eco_round eco eco2 'ECO_PRE_REPAIR_TCL=$(ECO2_PRE_REPAIR_TCL)' 'ECO_CLEAR_FANOUT=$(ECO2_CLEAR_FANOUT)'
+}
+
+stage_eco2() {
+  stage_eco
+  run_keyed eco2 "$(eco2_key)" eco2_commands
+}
+
+# Vt recovery as the tile's, from TOP_RECOVER_SOURCE (base, eco or eco2) into
 # variant rec. An earlier stage named by TOP_RECOVER_STAGE (4_cts or 5_1_grt)
 # is timed on the flow's estimate and only recovered and summarized, since it
 # can't be finished.
@@ -465,6 +497,8 @@ recover_commands() {
 stage_recover() {
   if [[ $recover_source == eco ]]; then
     stage_eco
+  elif [[ $recover_source == eco2 ]]; then
+    stage_eco2
   else
     stage_making "$recover_stem"
   fi
@@ -504,6 +538,7 @@ main() {
     route) stage_route ;;
     finish) stage_finish ;;
     eco) stage_eco ;;
+    eco2) stage_eco2 ;;
     recover) stage_recover ;;
     all) stage_report ;;
     adopt)
@@ -515,7 +550,7 @@ main() {
       ;;
     keys)
       if [[ ${#names[@]} -eq 0 ]]; then
-        names=(synth floorplan place report cts cts_report grt grt_report ir route finish eco recover)
+        names=(synth floorplan place report cts cts_report grt grt_report ir route finish eco eco2 recover)
       fi
       show_keys "${names[@]}"
       ;;

@@ -300,10 +300,18 @@ export ECO_SLEW_MARGIN = 20
 export ECO_REPAIR_MAX_ITERATIONS = 300
 export ECO_ROUTE_TRIES = 3
 export ECO_CLEAR_FANOUT = 2
-# ahead of the ECO's route and repair: the port-clock trim, then tie cells
-# moved to their one load. Run p19e's repair_design stopped after the trim
-# (RSZ-0074) as it did without it, for want of pin access (e540e09)
-export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/port_clock_trim.tcl $(TOP_FLOW)/tie_to_load.tcl
+# ahead of the ECO's route and repair: the port-clock trim, the input port
+# registers' window, then tie cells split and moved to their loads. Run
+# p19e's repair_design stopped after the trim (RSZ-0074) as it did without
+# it, for want of pin access (e540e09)
+export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/port_clock_trim.tcl $(TOP_FLOW)/port_window.tcl \
+  $(TOP_FLOW)/tie_to_load.tcl
+# the second round keeps the routes of nets that it leaves and of fewer pins
+export ECO2_PRE_REPAIR_TCL = $(TOP_FLOW)/port_clock_trim.tcl $(TOP_FLOW)/port_window.tcl \
+  $(TOP_FLOW)/tie_to_load.tcl
+export ECO2_CLEAR_FANOUT = 16
+export ECO_PORT_WINDOW_HOLD_PS = 10
+export ECO_PORT_WINDOW_SETUP_PS = 20
 export ECO_TIE_DISTANCE_UM = 20
 export ECO_PORT_SKEW_TARGET_PS = 40
 export ECO_PORT_SKEW_PASSES = 2

@@ -1,0 +1,89 @@
+# capture registers of the input ports whose setup at the slow corner and hold
+# at the fast corner stand on either side of zero, moved one step toward the
+# middle: a hold miss with setup to spare loses the delay-matching buffer
+# nearest it on its clock, a setup miss with hold to spare loses the hold
+# buffer nearest it on its data. Run p20et: cov0_credit missed hold at FF by
+# 5.0 ps with 22.1 ps of setup at SS; cov3_credit missed setup by 8.3 ps with
+# 18.8 ps of hold. A step takes about 10.5 ps at FF and 21 ps at SS on the
+# clock, 11 and 26 ps on the data.
+proc pw_slack { pin side corner } {
+  set ends [find_timing_paths -to $pin -path_delay $side -corner $corner]
+  if { [llength $ends] == 0 } {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# the hold buffer nearest the register on its D pin's fan-in, or NULL
+proc pw_hold_buffer { inst } {
+  set net [[$inst findITerm D] getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set up [$driver getInst]
+    if { [string match hold* [$up getName]] } {
+      return $up
+    }
+    set input [$up findITerm A]
+    if { $input == "NULL" || [llength [[$driver getNet] getITerms]] > 2 } {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+proc port_window { block out } {
+  set step_hold $::env(ECO_PORT_WINDOW_HOLD_PS)
+  set step_setup $::env(ECO_PORT_WINDOW_SETUP_PS)
+  puts $out "\ninput port registers, setup at slow and hold at fast"
+  set registers [dict create]
+  dict for {name ports} [port_registers $block $::data_ports] {
+    foreach port $ports {
+      if { [[$block findBTerm $port] getIoType] == "INPUT" } {
+        dict set registers $name $ports
+      }
+    }
+  }
+  set changed 0
+  foreach d [all_registers -data_pins] {
+    if { ![string match */D [get_full_name $d]] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$d instance]]
+    set name [$inst getName]
+    if { ![dict exists $registers $name] } {
+      continue
+    }
+    set ports [dict get $registers $name]
+    set setup [pw_slack $d max slow]
+    set hold [pw_slack $d min fast]
+    if { $setup == "" || $hold == "" || ($setup >= 0 && $hold >= 0) } {
+      continue
+    }
+    set action "left"
+    if { $hold < 0 && $setup - $step_setup >= 0 && $hold + $step_hold >= 0 } {
+      set buffer [pct_match_buffer $inst]
+      if { $buffer != "NULL" } {
+        set action "clock buffer [$buffer getName] bypassed"
+        pct_bypass $buffer
+        incr changed
+      }
+    } elseif { $setup < 0 && $hold - $step_hold >= 0 } {
+      set buffer [pw_hold_buffer $inst]
+      if { $buffer != "NULL" } {
+        set action "hold buffer [$buffer getName] removed"
+        pct_bypass $buffer
+        incr changed
+      }
+    }
+    puts $out [format "  %-44s %-16s setup %+6.1f ps, hold %+6.1f ps, %s" \
+      $name [join $ports ,] $setup $hold $action]
+  }
+  puts $out "  $changed changed"
+  flush $out
+}
+
+port_window [ord::get_db_block] $::eco_report
