@@ -75,9 +75,10 @@ violations (16,701, 2,105, 1,145, 40, 4, 4, 0 over its iterations).
 The final report and GDS followed (20 min). The flow's own static drop there
 (vectorless power, the flow's sources) is 1.88% VDD and 1.65% VSS, where the
 same report on p19e's layout with the old grid gave 5.80% and 9.43%. Its
-worst setup figure (-109.1 ps, TNS -14.81 ns) comes from a session that read
-the SDC before the SPEF, as p19e's did, and so carries the short reset
-bound; sign-off timing was not run.
+worst setup figure (-109.1 ps, TNS -14.81 ns) is the falling-edge hop from
+``u_bcast/u_col3_stage2/beat_out[212]`` into ``u_tile_r3c3``, whose unbuffered
+column net reaches the tile pin at 552 ps of slew; the ECO's session, which
+reads the SDC and SPEF twice, reads the same figure (runs/p20e_top_eco.rst).
 
 Not run: ECO, sign-off.
 

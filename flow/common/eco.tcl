@@ -192,7 +192,10 @@ source $::env(FASTROUTE_TCL)
 # repair_design stopped on its first nets (RSZ-0074, a three-pin net in one
 # row found routed to one load of two)
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# congestion allowed, since this route only feeds the repair's estimate and
+# a layout that an earlier round left with local overflow for its detailed
+# route to resolve stopped here (run p20e2, GRT-0116)
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 estimate_parasitics -global_routing
 puts $eco_report "\nbefore the ECO, global-route parasitics"
 puts $eco_report [report_slack_lines]
