@@ -175,9 +175,18 @@ set nets_before [eco_net_pins $block $places_before]
 # edits of the project's own ahead of the global route, which then routes
 # their nets. Made after it, they stopped run p19e's repair_design with
 # EST-0104 (inconsistent parasitics state).
+remove_fillers
 if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
   foreach script $::env(ECO_PRE_REPAIR_TCL) {
     source $script
+  }
+  # their cells legalized ahead of the route, since cells left where the
+  # edits put them stopped run p20e2's repair_design (RSZ-0074 on a net of
+  # u_bind after 444 tie copies and 235 buffer removals)
+  set locked [eco_lock_unchanged $block $places_before]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 
@@ -186,7 +195,6 @@ if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
 # session the repair stops (RSZ-0074) or crashes in the router
 # (getPinGridPositions, run t3b), and the route gives the repair its estimate
 # of a changed net.
-remove_fillers
 source $::env(FASTROUTE_TCL)
 # pin access first, as in the flow's route stages: without it run p19e's
 # repair_design stopped on its first nets (RSZ-0074, a three-pin net in one

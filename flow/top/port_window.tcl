@@ -1,8 +1,8 @@
 # capture registers of the input ports whose setup at the slow corner and hold
-# at the fast corner stand on either side of zero, moved one step toward the
-# middle: a hold miss with setup to spare loses the delay-matching buffer
-# nearest it on its clock, a setup miss with hold to spare loses the hold
-# buffer nearest it on its data. Run p20et: cov0_credit missed hold at FF by
+# at the fast corner stand on either side of zero, moved toward the
+# middle: a hold miss with setup to spare loses delay-matching buffers
+# nearest it on its clock, a setup miss with hold to spare loses hold buffers
+# nearest it on its data. Run p20et: cov0_credit missed hold at FF by
 # 5.0 ps with 22.1 ps of setup at SS; cov3_credit missed setup by 8.3 ps with
 # 18.8 ps of hold. A step takes about 10.5 ps at FF and 21 ps at SS on the
 # clock, 11 and 26 ps on the data.
@@ -63,19 +63,37 @@ proc port_window { block out } {
     if { $setup == "" || $hold == "" || ($setup >= 0 && $hold >= 0) } {
       continue
     }
+    # steps toward the middle, as many as close the miss while the other side
+    # keeps its step, at most ECO_PORT_WINDOW_STEPS
     set action "left"
-    if { $hold < 0 && $setup - $step_setup >= 0 && $hold + $step_hold >= 0 } {
-      set buffer [pct_match_buffer $inst]
-      if { $buffer != "NULL" } {
-        set action "clock buffer [$buffer getName] bypassed"
+    if { $hold < 0 } {
+      set steps [expr { min(int(ceil(-$hold / $step_hold)), int(floor($setup / $step_setup)), $::env(ECO_PORT_WINDOW_STEPS)) }]
+      set removed {}
+      for { set step 0 } { $step < $steps } { incr step } {
+        set buffer [pct_match_buffer $inst]
+        if { $buffer == "NULL" } {
+          break
+        }
+        lappend removed [$buffer getName]
         pct_bypass $buffer
+      }
+      if { [llength $removed] } {
+        set action "clock buffers bypassed: [join $removed {, }]"
         incr changed
       }
-    } elseif { $setup < 0 && $hold - $step_hold >= 0 } {
-      set buffer [pw_hold_buffer $inst]
-      if { $buffer != "NULL" } {
-        set action "hold buffer [$buffer getName] removed"
+    } else {
+      set steps [expr { min(int(ceil(-$setup / $step_setup)), int(floor($hold / $step_hold)), $::env(ECO_PORT_WINDOW_STEPS)) }]
+      set removed {}
+      for { set step 0 } { $step < $steps } { incr step } {
+        set buffer [pw_hold_buffer $inst]
+        if { $buffer == "NULL" } {
+          break
+        }
+        lappend removed [$buffer getName]
         pct_bypass $buffer
+      }
+      if { [llength $removed] } {
+        set action "hold buffers removed: [join $removed {, }]"
         incr changed
       }
     }
