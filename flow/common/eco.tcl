@@ -196,6 +196,12 @@ if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
 # (getPinGridPositions, run t3b), and the route gives the repair its estimate
 # of a changed net.
 source $::env(FASTROUTE_TCL)
+# the wires of the nets that the detailed route redoes whole are destroyed
+# ahead of the global route, since with them in place run p20e2's
+# repair_design stopped on RSZ-0074 (u_bind/net20646, route to 1 of 4 pins,
+# a net that no edit touched), as p19e's did on a net of u_bind, which a
+# session without wires passed
+set cleared [eco_unroute_fanout $block $::env(ECO_CLEAR_FANOUT)]
 # pin access first, as in the flow's route stages: without it run p19e's
 # repair_design stopped on its first nets (RSZ-0074, a three-pin net in one
 # row found routed to one load of two)
@@ -281,7 +287,7 @@ set unrouted [eco_unroute_changed $block $nets_before]
 # SE pins of scan enable nets of 33 to 80 pins and then the SI pin of a
 # two-pin hold buffer net. An unrouted net is routed from the start with its
 # pins' access, as in the route stage.
-set cleared [eco_unroute_fanout $block $::env(ECO_CLEAR_FANOUT)]
+incr cleared [eco_unroute_fanout $block $::env(ECO_CLEAR_FANOUT)]
 utl::info FLW 851 "eco: wires of $cleared more nets of $::env(ECO_CLEAR_FANOUT) pins or more destroyed"
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 

@@ -20,40 +20,29 @@ gives SIGNOFF PASS at a693bf3: setup +6.1 ps at SS, hold +6.1 ps at FF, all
 26 applicable checks passing (runs/t16_tile_closure.rst). Its own checks and
 the scan flush pass on the same layout.
 
-The top is routed in detail with the port registers at their pins, the
-clock forks kept in place and hold repaired at global route (run p19), then
-taken through its ECO stage, which repaired slew, setup and hold on the
-extraction and routed every signal net again to zero violations (run p19e,
-runs/p19e_top_eco.rst). Sign-off's timing on that layout (run p19et) leaves
-setup at -127.1 ps at SS on 571 endpoints, led by the ingress flags, hold
-at -27.4 ps at FF on 5 link and credit inputs, 58 slew pins (37 on constant
-never-live coverage bits), shift setup at -62.4 ps on one scan input, and
-the channel registers over the port skew limit at TT and FF. The scan paths
-are false in function mode, proved by the project's scan_enable check. A
-sign-off of p19e without drc (run p19en) passes 16 checks, among
-them lvs with the recovered tile, routing, equiv, rtl, gatesim and power,
-and a static drop of 1.04% VDD and 0.88% VSS, where ir failed only on its
-pending row, now removed; crossings failed on the scan inputs, which the
-function mode's false paths make asynchronous, and passes with their
-listing (run p19ec); goals lacked the bench figures that the run left out.
-
-The next top, run p20, takes the changes that p19's sign-off called for: the
-ingress's packet class decoded in two halves at its own pins (an RTL change
-with that reason, 939c97d), the tiles aimed 25 ps late at the tree, the
-channel registers leading by 20 ps, and a grid that feeds the last row below
-each tile (run g1: that rail had no stacks across its crossing, the cause of
-p17's 3.73% VSS drop). It reached global route with 0 overflow, setup
--89.1 ps (the reset bypass against a bound taken at the tree, which
-function mode turns off; the data inputs at -30.6 ps), hold -29.4 ps at FF
-and a summed static drop of 1.51% VDD and 1.58% VSS, and was routed in
-detail to 0 violations in 1 h 13 min (run p20r; the flow's own drop on the
-routed layout 1.88% VDD and 1.65% VSS, against p19e's 5.80% and 9.43%;
-runs/p20_top_route.rst). Its ECO and sign-off are not run.
+The top p20 (the ingress's packet class decoded in two halves, 939c97d; the
+tiles aimed 25 ps late at the tree; the channel registers leading by 20 ps;
+a grid that feeds the last row below each tile) is routed in detail with no
+violation (run p20r) and taken through its ECO stage (run p20e: the ties of
+the never-live coverage bits moved to their loads, slew, setup and hold
+repaired on the extraction, every signal net routed again to 0 violations;
+runs/p20e_top_eco.rst). Sign-off's timing on it (run p20et) leaves setup at
+-78.6 ps at SS on 352 endpoints, nearly all falling-edge hops into the
+tiles of rows 0 and 3, hold at -5.0 ps at FF on one credit input, and 120
+slew pins at SS, 105 of them on one tie net of 100 loads; shift setup
+(+10.8 ps) and the port registers' clock spread (45.7, 21.8 and 24.9 ps at
+SS, TT and FF) now pass. The hops' column nets reach the tile pins
+unbuffered at up to 893 ps of slew, which neither the flow nor sign-off saw,
+since the tile views set no slew limit on their inputs. The SDC now sets the
+cells' 320 ps on every pin (7967c8f), and the ECO gives each load of a tie
+its own copy and moves the input port registers' window (a clock or hold
+buffer less where setup and hold stand on either side of zero). A second
+ECO of p20 with these changes (run p20e2) is under way.
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 166deb6.
+is given). This page describes main as of 3175010.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -68,15 +57,15 @@ is given). This page describes main as of 166deb6.
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
-| setup slack at SS, top | >= 0 | -127.1 ps after the ECO (571 endpoints; -130.8 ps and 958 before): the ingress flags, then the hops into the tiles; shift -62.4 ps on scan_in[16]; next top at global route -30.6 ps on data inputs, -55.6 ps between registers | p19et, p19t, p20g | open |
-| hold at FF, top | >= 0 | -27.4 ps after the ECO (5 endpoints, link and credit inputs; -25.0 ps and 12 before); -29.4 ps at global route on the next top | p19et, p20g | open |
-| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers within 47.2 ps at SS, 48.3 ps at TT and 52.0 ps at FF after the ECO (channel registers of u_merge_c1); tiles within 14.3 ps (checks-top); next top: registers outside the leads 53.6 ps at the tree, tiles -6.4 to +28.8 ps at global route | p19et, p19e, p20, p20g | open at TT and FF |
-| falling-edge hop into the tiles (DR-10) | margin > 0 | +180.0 ps at SS at global route | p17g | met before the route |
-| clock pin slew at TT, top | <= 60 ps | 41.9 ps | p13 | met at the tree |
+| setup slack at SS, top | >= 0 | -78.6 ps after the ECO on 352 endpoints (TNS -5.57 ns), the hops into the tiles of rows 0 and 3 on unbuffered column nets; shift +10.8 ps (p19et: -127.1 and -62.4 ps) | p20et | open |
+| hold at FF, top | >= 0 | -5.0 ps after the ECO on cov0_credit alone (p19et: -27.4 ps on 5 endpoints) | p20et | open |
+| top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers within 45.7 ps at SS, 21.8 ps at TT, 24.9 ps at FF after the ECO; tiles within 36.7 ps of the registers' mean (checks-top, limit 47.2 ps) | p20et, p20e | met at sign-off (the tiles' aim of 25 ps not met) |
+| falling-edge hop into the tiles (DR-10) | margin > 0 | setup -78.6 ps at SS after the ECO on the unbuffered column nets into rows 0 and 3 (+180.0 ps at global route on p17); hold of every bit in flat timing not run on p20 | p20et, p17g | open |
+| clock pin slew at TT, top | <= 60 ps | 49.3 ps at sign-off | p20et | met |
 | top routing | no overflow, no violation | 0 violations after the ECO's detailed route (p19e); 0 overflow at global route (p19g, p20g); sign-off routing passes (0 opens, shorts or violations) | p19e, p20g, p19en | met |
 | static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top after the ECO 1.04% VDD, 0.88% VSS (sign-off ir; p17n: VSS 3.73%); next top at global route, flow's power: summed 1.51% VDD, 1.58% VSS, the top at a tile 1.39% | t16r, p19en, p20g | met at sign-off; summed drop not run on a routed top |
-| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top after the ECO | t16r, p19e | met |
-| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 57.4% top after the ECO, no recovery | t16r, p19e | met |
+| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top after the ECO | t16r, p20e | met |
+| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 57.6% top after the ECO, no recovery | t16r, p20e | met |
 
 ## What is closed
 
@@ -184,35 +173,29 @@ Each failing sign-off item stands in signoff/pending.
   since t16r the ECO script runs pin access ahead of its global route and
   routed sessions read the SDC and SPEF twice, so a rebuild redoes the
   tile's ECO, views and recovery with them.
-- Top timing after the ECO (run p19et): setup -127.1 ps at SS on 571
-  endpoints, led by the ingress flags, whose decode the RTL now splits (not
-  yet routed), then the falling-edge hops into the tiles; shift setup
-  -62.4 ps from scan_in[16] to a falling-edge first step across the die,
-  which the flow times over ten functional periods and so did not see; hold
-  -27.4 ps at FF on the link and credit inputs, where the port path's
-  derated reference clock leaves little room between setup and hold; 58
-  slew pins, 37 of them on the never-live coverage bits, whose tie cells the
-  merge stages' fences held up to 401 um from their loads and which
-  repair_design leaves alone (the ECO now moves them to their loads, not yet
-  run in an ECO). The ECO's setup repair chased a reset path that a stale bound
-  made fail (fixed in 640e23d, not rerun).
-- Top clock: the channel registers stand 48.3 ps (TT) and 52.0 ps (FF) from
-  the registers' mean after the ECO, over the 47.2 ps limit. The ECO's trim
-  of their delay-matching buffers worked in a session of its own (+38.0 ps
-  at FF) but stopped the ECO's repair in the same session and is off; the
-  next top gives them a 20 ps lead, and at its global route the credit
-  registers still stand late at FF (hold -29.4 ps).
-- The next top (run p20) is routed (p20r): its ECO, with the ties moved
-  to their loads and the SDC read after the SPEF, and its sign-off are not
-  run. Its tiles stood up to 28.8 ps late of the registers' mean at global
-  route.
+- Top timing after the ECO (run p20et): setup -78.6 ps at SS on 352
+  endpoints, 277 of them the falling-edge hops into the tiles of rows 0 and
+  3 on column nets that reach the tile pins unbuffered (up to 893 ps of
+  slew), 67 ingress decode registers behind hold buffers (up to -10.5 ps);
+  hold -5.0 ps at FF on cov0_credit, whose clock path runs through a long
+  wire and is late at FF against sign-off's reference register and early
+  at SS; 120 slew pins at SS, 105 on one tie net of 100 loads. The fixes
+  (the SDC's slew limit on every pin, the ECO's tie copies and its port
+  window step) are in the next ECO (run p20e2), not yet signed off.
+- Sign-off's port paths count the reference register's clock latency early
+  for hold and late for setup with no common-path credit (a small OpenSTA
+  case gives a register-to-register path 2.9 ps of CRPR and the same clock
+  pins through `-reference_pin` none), so each input register's window is
+  about 10% of the clock latency narrower than the tree makes it. The design
+  has to meet it, and it is not listed as a tool fault.
 - Flat timing of p19 with the tiles at FF in function mode (run p19f):
   setup -20.9 ps on the same hop, hold -25.4 ps on the top's credit, link,
   reset and scan paths; none of the listed hold misses is inside a tile.
-  SS, shift mode and the ECO's layout were not run.
-- The top's leakage recovery, the scan flush of the top's final netlist and
-  the hand-off views of a routed top wait for a top that closes. The
-  tile's recovered layout is signed off (run t16r).
+  Flat timing of p20 is not run, so the hold of every top-to-tile bit
+  (DR-10) is not shown.
+- The top's leakage recovery and the hand-off views of a routed top wait
+  for a top that closes. The scan flush passes on the routed top after its
+  ECO (runs sf1 on p19e, sf2 on p20e).
 - Hand-off views: `make handoff` writes them from the final layouts and reads
   each one as its user would (doc/integration.rst). On a copy of p16bg's
   global route (runs h1 and h2, estimated wires) the port timing of the
