@@ -202,6 +202,15 @@ p20g   rast_top    f9fed2c     global route     -89.1      -0.58          -29.4 
 p20r   rast_top    f9fed2c     detailed route,  n/r        n/r            n/r        0         0 (DRT)  1 h 13 min on 11 threads;
                                finish                                                                   flow's drop 1.88% VDD, 1.65%
                                                                                                         VSS (p19e: 5.80%, 9.43%)
+p20e   rast_top    7dae41e     ECO, finish      -109.1     -14.06         -12.9 FF   n/a       0 (DRT)  flow's figures before repair;
+                                                                                                        1,055 cells added, every net
+                                                                                                        routed again, 1 h 13 min
+p20et  rast_top    fc555d4     sign-off timing  -78.6      -5.57          -5.0 FF    0         n/r      p20e; 352 endpoints (hops into
+                                                                                                        rows 0 and 3), shift +10.8,
+                                                                                                        120 slew pins; clocks pass
+p20en  rast_top    fc555d4     sign-off, no     -78.6      -5.57          -5.0 FF    0         0        18 pass (lvs, ir 1.28% VDD,
+                               drc                                                                      1.38% VSS, routing, rtl,
+                                                                                                        equiv, gatesim, levels)
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the
@@ -285,6 +294,9 @@ sf1    rast_top    686c567     scan flush of p19e's final database  5 of 5 pass:
                                bad copies of the chains record      11,692 through the tiles,
                                                                     3,429 to 3,430 own), 0
                                                                     misses; 3 bad copies fail
+sf2    rast_top    7602911     scan flush of p20e's final database  5 of 5 pass: 20 chains, delay
+                               with t16r's tile netlist, and its    = length, 0 misses, 23,448
+                               self-test                            cycles; self-test 17 of 17
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs
