@@ -62,8 +62,8 @@ is given). This page describes main as of 3175010.
 | top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers within 45.7 ps at SS, 21.8 ps at TT, 24.9 ps at FF after the ECO; tiles within 36.7 ps of the registers' mean (checks-top, limit 47.2 ps) | p20et, p20e | met at sign-off (the tiles' aim of 25 ps not met) |
 | falling-edge hop into the tiles (DR-10) | margin > 0 | setup -78.6 ps at SS after the ECO on the unbuffered column nets into rows 0 and 3 (+180.0 ps at global route on p17); hold of every bit in flat timing not run on p20 | p20et, p17g | open |
 | clock pin slew at TT, top | <= 60 ps | 49.3 ps at sign-off | p20et | met |
-| top routing | no overflow, no violation | 0 violations after the ECO's detailed route (p19e); 0 overflow at global route (p19g, p20g); sign-off routing passes (0 opens, shorts or violations) | p19e, p20g, p19en | met |
-| static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top after the ECO 1.04% VDD, 0.88% VSS (sign-off ir; p17n: VSS 3.73%); next top at global route, flow's power: summed 1.51% VDD, 1.58% VSS, the top at a tile 1.39% | t16r, p19en, p20g | met at sign-off; summed drop not run on a routed top |
+| top routing | no overflow, no violation | 0 overflow at global route (p20g); 0 violations after the ECO's detailed route (p20e); sign-off routing passes (0 opens, shorts or violations on 56,228 nets) | p20g, p20e, p20en | met |
+| static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top after the ECO 1.28% VDD, 1.38% VSS at sign-off with the tiles' power (p19en 1.04%, 0.88%; p17n VSS 3.73%); summed at global route 1.51% VDD, 1.58% VSS | t16r, p20en, p20g | met |
 | SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top after the ECO | t16r, p20e | met |
 | RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 57.6% top after the ECO, no recovery | t16r, p20e | met |
 
@@ -92,6 +92,15 @@ is given). This page describes main as of 3175010.
   rtl and gatesim among them, and its static drop is 1.04% VDD and 0.88% VSS
   (run p19en); crossings passes with the scan inputs listed (run p19ec). The
   project's checks pass 6 of 6 on it (SLVT 0.0%, RVT 57.4%).
+- rast_top p20 after its ECO (run p20e, runs/p20e_top_eco.rst): a sign-off
+  without drc passes 18 checks (run p20en), lvs with the recovered tile,
+  routing, equiv, rtl, gatesim, ir (1.28% VDD, 1.38% VSS), clocks (port
+  registers within 45.7, 21.8 and 24.9 ps of the mean at SS, TT and FF;
+  clock pin slew 49.3 ps) and levels with the tile's own run among them;
+  shift-mode setup passes (+10.8 ps). The project's checks pass 6 of 6
+  (SLVT 0.0%, RVT 57.6%), and the scan flush passes on its final netlist
+  with the sixteen tiles (run sf2: 20 chains, each shift delay equal to its
+  length).
 - The cause of the top's crossing drop (run g1): the rail of the last row
   below each tile had no M2-M5 stacks across its crossing; the tile grid's
   halo above and below a tile is now one row shorter (f9fed2c), and the next
