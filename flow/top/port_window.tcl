@@ -35,6 +35,21 @@ proc pw_hold_buffer { inst } {
   return NULL
 }
 
+# up to steps buffers that find names, each bypassed, their names returned
+proc pw_bypass { inst find steps } {
+  set removed {}
+  set steps [expr { min($steps, $::env(ECO_PORT_WINDOW_STEPS)) }]
+  for { set step 0 } { $step < $steps } { incr step } {
+    set buffer [$find $inst]
+    if { $buffer == "NULL" } {
+      break
+    }
+    lappend removed [$buffer getName]
+    pct_bypass $buffer
+  }
+  return $removed
+}
+
 proc port_window { block out } {
   set step_hold $::env(ECO_PORT_WINDOW_HOLD_PS)
   set step_setup $::env(ECO_PORT_WINDOW_SETUP_PS)
@@ -67,35 +82,17 @@ proc port_window { block out } {
     # keeps its step, at most ECO_PORT_WINDOW_STEPS
     set action "left"
     if { $hold < 0 } {
-      set steps [expr { min(int(ceil(-$hold / $step_hold)), int(floor($setup / $step_setup)), $::env(ECO_PORT_WINDOW_STEPS)) }]
-      set removed {}
-      for { set step 0 } { $step < $steps } { incr step } {
-        set buffer [pct_match_buffer $inst]
-        if { $buffer == "NULL" } {
-          break
-        }
-        lappend removed [$buffer getName]
-        pct_bypass $buffer
-      }
-      if { [llength $removed] } {
-        set action "clock buffers bypassed: [join $removed {, }]"
-        incr changed
-      }
+      set steps [expr { min(int(ceil(-$hold / $step_hold)), int(floor($setup / $step_setup))) }]
+      set removed [pw_bypass $inst pct_match_buffer $steps]
+      set kind "clock buffers bypassed"
     } else {
-      set steps [expr { min(int(ceil(-$setup / $step_setup)), int(floor($hold / $step_hold)), $::env(ECO_PORT_WINDOW_STEPS)) }]
-      set removed {}
-      for { set step 0 } { $step < $steps } { incr step } {
-        set buffer [pw_hold_buffer $inst]
-        if { $buffer == "NULL" } {
-          break
-        }
-        lappend removed [$buffer getName]
-        pct_bypass $buffer
-      }
-      if { [llength $removed] } {
-        set action "hold buffers removed: [join $removed {, }]"
-        incr changed
-      }
+      set steps [expr { min(int(ceil(-$setup / $step_setup)), int(floor($hold / $step_hold))) }]
+      set removed [pw_bypass $inst pw_hold_buffer $steps]
+      set kind "hold buffers removed"
+    }
+    if { [llength $removed] } {
+      set action "$kind: [join $removed {, }]"
+      incr changed
     }
     puts $out [format "  %-44s %-16s setup %+6.1f ps, hold %+6.1f ps, %s" \
       $name [join $ports ,] $setup $hold $action]
