@@ -190,7 +190,7 @@ Each failing sign-off item stands in signoff/pending.
   wire and is late at FF against sign-off's reference register and early
   at SS; 120 slew pins at SS, 105 on one tie net of 100 loads. The fixes
   (the SDC's slew limit on every pin, the ECO's tie copies and its port
-  window step) are in the next ECO (run p20e2), not yet signed off.
+  window step) are in the ECO of run p20e2.
 - Sign-off's port paths count the reference register's clock latency early
   for hold and late for setup with no common-path credit (a small OpenSTA
   case gives a register-to-register path 2.9 ps of CRPR and the same clock
