@@ -88,6 +88,24 @@ Worst hop, at SS::
   wire to u_tile_r3c3/in_data[162]                          +298.5, 893 ps slew
   capture u_tile_r3c3/clk 1539.3, tile setup -246.2         slack -78.6
 
+Ten worst setup endpoints at SS (function) and five worst hold at FF::
+
+  setup   -78.6  u_tile_r3c3/in_data[162]   from u_bcast/u_col3_stage2/beat_out[162]
+          -71.8  u_tile_r0c2/in_data[41]    from u_bcast/u_col2_stage2/beat_out[41]
+          -70.4  u_tile_r0c0/in_data[26]    from u_bcast/u_col0_stage2/beat_out[26]
+          -67.0  u_tile_r0c0/in_data[101]   from u_bcast/u_col0_stage2/beat_out[101]
+          -65.8  u_tile_r0c0/in_data[46]    from u_bcast/u_col0_stage2/beat_out[46]
+          -61.8  u_tile_r0c0/in_data[1]     from u_bcast/u_col0_stage2/beat_out[1]
+          -61.5  u_tile_r0c3/in_data[38]    from u_bcast/u_col3_stage2/beat_out[38]
+          -61.3  u_tile_r3c3/in_data[207]   from u_bcast/u_col3_stage2/beat_out[207]
+          -60.0  u_tile_r0c3/in_data[55]    from u_bcast/u_col3_stage2/beat_out[55]
+          -58.3  u_tile_r3c3/in_data[205]   from u_bcast/u_col3_stage2/beat_out[205]
+  hold     -5.0  u_merge_c0/u_chan_out/credit_pin_q/D   from cov0_credit
+           +7.4  u_bind/tile_enable[10]/SI              from u_merge_c1/u_stage_r0/u_tile_buffer/entries[2][20]
+           +9.1  u_merge_c2/u_stage_r0/g_north.u_north_buffer/entries[3][0]/D
+           +9.3  u_queue/u_fifo/entries[3][104]/D       from u_ingress/out_beat[104]
+           +9.4  u_merge_c2/u_stage_r0/g_north.u_north_buffer/entries[3][1]/D
+
 The column nets from the broadcast's last stage to the four tiles of a
 column carry no buffer: the tile views set no slew limit on their inputs,
 so neither the flow's repairs nor sign-off's electrical check see the slew
