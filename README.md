@@ -179,7 +179,8 @@ Each failing sign-off item stands in signoff/pending.
   the gate balance (75.6 ps clock skew at sign-off, t16r); balancing the free
   leaves as well is the next change to the tree. A whole rebuild of the
   tile from a clean checkout (`make signoff`) has not been run on this commit;
-  since t16r the ECO script runs pin access ahead of its global route and
+  since t16r the ECO script has changed (pin access and the fanout nets'
+  wires destroyed ahead of its global route, which allows congestion) and
   routed sessions read the SDC and SPEF twice, so a rebuild redoes the
   tile's ECO, views and recovery with them.
 - Top timing after the ECO (run p20et): setup -78.6 ps at SS on 352
@@ -211,6 +212,11 @@ Each failing sign-off item stands in signoff/pending.
   top's models misses at SS, the coverage outputs by up to 113.1 ps and
   `scan_in[16]` in shift by 25.0 ps. The views of the routed top are not
   made.
+- p20e's database was removed by a later ECO start in its build folder (an
+  edit of the ECO script changed the stage's key, and the stage empties its
+  variant first); its sign-off runs' exported layout and parasitics remain.
+  A second ECO round on an ECO'd top (`scripts/top_flow.sh eco2`) is in the
+  flow and not run.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing).
 - A one-cycle loss in the descent when a dead-end child follows the first
