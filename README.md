@@ -36,13 +36,17 @@ unbuffered at up to 893 ps of slew, which neither the flow nor sign-off saw,
 since the tile views set no slew limit on their inputs. The SDC now sets the
 cells' 320 ps on every pin (7967c8f), and the ECO gives each load of a tie
 its own copy and moves the input port registers' window (a clock or hold
-buffer less where setup and hold stand on either side of zero). A second
-ECO of p20 with these changes (run p20e2) is under way.
+buffer less where setup and hold stand on either side of zero). The ECO
+of p20 with these changes (run p20e2, runs/p20e2_top_eco.rst) added 2,898
+buffers for the slew limit and reached +5.0 ps setup and -1.2 ps hold on
+its estimate, but its detailed route ended with 7 M2 spacing violations
+against one tile's edge, where new cells stood next to the tile, and the
+stage stopped without a layout.
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 3175010.
+is given). This page describes main as of d26e97d.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -191,7 +195,9 @@ Each failing sign-off item stands in signoff/pending.
   wire and is late at FF against sign-off's reference register and early
   at SS; 120 slew pins at SS, 105 on one tie net of 100 loads. The fixes
   (the SDC's slew limit on every pin, the ECO's tie copies and its port
-  window step) are in the ECO of run p20e2.
+  window step) are in the ECO of run p20e2, which stopped on 7 M2 spacing
+  violations at u_tile_r0c2's edge (no layout); the ECO's new cells need
+  to stay off the sites next to a tile.
 - Sign-off's port paths count the reference register's clock latency early
   for hold and late for setup with no common-path credit (a small OpenSTA
   case gives a register-to-register path 2.9 ps of CRPR and the same clock
