@@ -46,7 +46,7 @@ stage stopped without a layout.
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of d26e97d.
+is given). This page describes main as of 592af59.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
