@@ -130,11 +130,36 @@ proc eco_unroute_pins { block pins } {
   return $names
 }
 
+# the signal nets that the router's report names in its violations, their
+# wires destroyed. Run p20e2's route ended on 7 M2 spacing violations of 4
+# new nets against u_tile_r0c2's edge, unchanged over its last 20 iterations.
+proc eco_unroute_violations { block report } {
+  set in [open $report]
+  set text [read $in]
+  close $in
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+
 # on a routed block the router can stop with DRT-1231 on a pin whose net the
 # repair never touched (run t8's second ECO, u_region/edge_a3_flip[60] SE, ten
 # minutes in). The wires of those nets are destroyed and the route is run
-# again, up to tries times. Any other error, or DRT-1231 on the last try,
-# stops the stage.
+# again, up to tries times, as are the nets of violations that a finished
+# route leaves. Any other error, or DRT-1231 on the last try, stops the stage.
 proc eco_detailed_route { block tries } {
   for { set try 1 } { $try <= $tries } { incr try } {
     utl::teeStringBegin
@@ -143,7 +168,13 @@ proc eco_detailed_route { block tries } {
     } message]
     set log [utl::teeStringEnd]
     if { !$failed } {
-      return
+      if { [detailed_route_num_drvs] == 0 || $try == $tries } {
+        return
+      }
+      set nets [eco_unroute_violations $block $::env(REPORTS_DIR)/eco_route_drc.rpt]
+      utl::info FLW 933 "eco: route try $try left [detailed_route_num_drvs] violations;\
+        wires of [llength $nets] nets destroyed: [join $nets {, }]"
+      continue
     }
     set pins [eco_pins_without_access $log]
     if { [llength $pins] == 0 || $try == $tries } {
