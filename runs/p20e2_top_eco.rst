@@ -83,10 +83,11 @@ violations in the crossings). The flow's estimate after the repair was
 +5.0 ps setup and -1.2 ps hold, against -78.6 and -5.0 ps signed off on
 p20e, with every tile pin under the 320 ps limit.
 
-Next: keep the ECO's new cells off the sites next to a tile (a placement
-padding or blockage along the tile edges in the channels, as the tile halo
-does for the flow's own cells), or route the nets of a violation left at
-the end again, as the DRT-1231 retry does, before the stage gives up.
+The rows stop 1.08 um short of each tile (MACRO_ROWS_HALO_X), so the
+violations are the new nets' M2 wires in that gap, not cells on the tile's
+edge. The ECO now destroys the wires of the nets that a finished route's
+violations name and routes again, up to ECO_ROUTE_TRIES (5066446, not yet
+run in an ECO).
 
 Not run on this round: sign-off, flat timing, scan flush, project checks,
 Vt recovery.

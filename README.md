@@ -40,13 +40,12 @@ buffer less where setup and hold stand on either side of zero). The ECO
 of p20 with these changes (run p20e2, runs/p20e2_top_eco.rst) added 2,898
 buffers for the slew limit and reached +5.0 ps setup and -1.2 ps hold on
 its estimate, but its detailed route ended with 7 M2 spacing violations
-against one tile's edge, where new cells stood next to the tile, and the
-stage stopped without a layout.
+against one tile's edge, and the stage stopped without a layout.
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 592af59.
+is given). This page describes main as of 5066446.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -196,8 +195,8 @@ Each failing sign-off item stands in signoff/pending.
   at SS; 120 slew pins at SS, 105 on one tie net of 100 loads. The fixes
   (the SDC's slew limit on every pin, the ECO's tie copies and its port
   window step) are in the ECO of run p20e2, which stopped on 7 M2 spacing
-  violations at u_tile_r0c2's edge (no layout); the ECO's new cells need
-  to stay off the sites next to a tile.
+  violations at u_tile_r0c2's edge (no layout); the ECO now routes the
+  nets of violations left at the end again (not yet run).
 - Sign-off's port paths count the reference register's clock latency early
   for hold and late for setup with no common-path credit (a small OpenSTA
   case gives a register-to-register path 2.9 ps of CRPR and the same clock
