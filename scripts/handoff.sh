@@ -1,17 +1,4 @@
 #!/usr/bin/env bash
-# Hand-off views of rast_top into build/handoff/, from the top's final layout
-# and the tile's final variant (TILE_FINAL_VARIANT), then each view read once
-# as its user reads it ("check" reads them again without writing). FLOW_CPUS
-# names the cores (default 8-9).
-#
-# HANDOFF_ESTIMATE=STAGE is for testing before the top is routed: the top's
-# LEF, Liberty and mode SDCs come from that stage (e.g. 5_1_grt) with wires
-# estimated from the global route, into build/handoff-test/, and the top's
-# GDS, netlist and SPEF are not written. HANDOFF_TEST_GDS then names a
-# layout of that stage to read the top's abstract against, else that check
-# is not run.
-# HANDOFF_TOP_RESULTS, HANDOFF_TILE_RESULTS and TILE_VIEWS name other source
-# folders.
 set -euo pipefail
 shopt -s inherit_errexit
 
@@ -184,5 +171,5 @@ read_views() {
 case ${1:-all} in
   all) write_views; read_views ;;
   check) read_views ;;
-  *) sed -n '2,17p' "$0" >&2; exit 2 ;;
+  *) echo "unknown step '$1'; steps: all (default), check (doc/flow.rst)" >&2; exit 2 ;;
 esac

@@ -1,37 +1,4 @@
 #!/usr/bin/env bash
-# rast_tile physical flow, one named stage at a time, into build/flow/rast_tile/.
-#
-#   scripts/tile_flow.sh synth       synthesis, cells by unit, core size
-#   scripts/tile_flow.sh floorplan   outline, clock-gate test enables, scan flops, taps, grid
-#   scripts/tile_flow.sh gpl         global placement alone, gplaced.odb for CI's checks
-#   scripts/tile_flow.sh place       placement, chains stitched after the first pass
-#   scripts/tile_flow.sh report      slack, paths, utilization, Vt mix, picture, placed.odb
-#   scripts/tile_flow.sh cts         clock tree, port budgets re-read, repair, report
-#   scripts/tile_flow.sh grt         global route, congestion table and map
-#   scripts/tile_flow.sh route       detailed route, antenna repair
-#   scripts/tile_flow.sh fill        filler cells, routed database
-#   scripts/tile_flow.sh finish      final database, SPEF, GDS, report, picture
-#   scripts/tile_flow.sh views       LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
-#   scripts/tile_flow.sh eco         timing repair and incremental route, variant eco
-#   scripts/tile_flow.sh recover     Vt swaps toward RVT in place, leakage before and after,
-#                                    variant rec (from TILE_RECOVER_SOURCE, eco or base)
-#   scripts/tile_flow.sh all         synth to report
-#   scripts/tile_flow.sh adopt [S..] keep the keys of present results (default synth to place)
-#   scripts/tile_flow.sh keys [S..]  each stage's key against the kept one, nothing run
-#   scripts/tile_flow.sh clean       empty the build folder
-#
-# Each stage runs only what is out of date, so a stopped run resumes. FLOW_CPUS
-# names the cores that the run is pinned to. Synthesis reads a copy of
-# rtl/ taken by the synth stage (or by the first stage that finds none), so
-# that edits in the tree during a run don't restart it; the copy records the
-# commit and the files that differed from it.
-#
-# A stage is redone when the content of its inputs changes, never for a file
-# date: its key hashes its input databases, the values of its settings, the
-# files that they name, its own scripts and the tool's version, and is kept in
-# keys/ after the stage succeeds, with the listing that it hashes, against
-# which a changed key names the inputs that changed. Run times go to
-# stage_times.txt.
 set -euo pipefail
 shopt -s inherit_errexit
 
@@ -449,7 +416,7 @@ main() {
     all) stage_report ;;
     clean) rm -rf "$build" ;;
     *)
-      sed -n '2,34p' "$0" | sed 's/^# \{0,1\}//'
+      echo "unknown stage '${1:-}'; stages: synth floorplan gpl place report cts grt route fill finish views eco recover all adopt keys clean (doc/flow.rst)" >&2
       exit 2
       ;;
   esac

@@ -1,44 +1,4 @@
 #!/usr/bin/env bash
-# rast_top physical flow, one named stage at a time, into build/flow/rast_top/.
-#
-#   scripts/top_flow.sh views       tile views: the tile flow's, else a placeholder
-#   scripts/top_flow.sh pins        rewrite flow/top/pin_order.txt from the RTL
-#   scripts/top_flow.sh synth       synthesis, rast_tile a black box
-#   scripts/top_flow.sh floorplan   outline, tiles, pins, channel regions, taps, grid
-#   scripts/top_flow.sh place       global placement, repair of slew, load and fanout,
-#                                   legalization
-#   scripts/top_flow.sh report      pin order, slack, paths, utilization, Vt mix, picture
-#   scripts/top_flow.sh cts         clock trunk and tree, leaf and tile clock balance,
-#                                   timing repair, clock report and picture
-#   scripts/top_flow.sh cts-adopt   the same on a placement copied into the build
-#                                   folder, the keys of the stages before it adopted
-#   scripts/top_flow.sh grt         global route to M7, congestion map and report
-#   scripts/top_flow.sh ir          the top's static drop at the typical corner
-#                                   (TOP_IR_STAGE, default 5_1_grt), summed
-#                                   with the tile's own drop
-#   scripts/top_flow.sh route       detailed route and fill cells
-#   scripts/top_flow.sh finish      final report, GDS
-#   scripts/top_flow.sh eco         timing repair and incremental route, variant eco
-#   scripts/top_flow.sh eco2        a second round on eco for the last misses, variant eco2
-#   scripts/top_flow.sh recover     Vt swaps toward RVT in place on the routed top,
-#                                   leakage before and after, variant rec; on the
-#                                   tile views of a recovered tile (TOP_RECOVER_STAGE
-#                                   names an unrouted database to recover alone)
-#   scripts/top_flow.sh all         views to report
-#   scripts/top_flow.sh adopt [S..] keep the keys of present results (default synth to place)
-#   scripts/top_flow.sh keys [S..]  each stage's key against the kept one, nothing run
-#   scripts/top_flow.sh clean       empty the build folder
-#
-# Arguments after the stage (VAR=value) go to the flow's make. After adopt
-# and keys, the arguments without "=" name stages. A stage is redone when the
-# content of its inputs changes, never for a file date, so a stopped run
-# resumes. Its key hashes the previous stage's results, the values of its
-# settings and the files that they name (tile views, SDC, hooks), the scripts
-# that those hooks source, the flow's scripts of the stage and the tool's
-# version. Paths in the checkout are hashed relative to it, so that a build
-# folder copied from another checkout keeps its keys. Keys are kept in keys/
-# after each stage succeeds, with the listing that they hash, and run times
-# in stage_times.txt.
 set -euo pipefail
 shopt -s inherit_errexit
 
@@ -556,7 +516,7 @@ main() {
       ;;
     clean) rm -rf "$build" ;;
     *)
-      sed -n '2,40p' "$0" >&2
+      echo "unknown stage '$stage'; stages: views pins synth floorplan place report cts cts-adopt grt ir route finish eco eco2 recover all adopt keys clean (doc/flow.rst)" >&2
       exit 2
       ;;
   esac

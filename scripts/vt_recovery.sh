@@ -1,26 +1,11 @@
 #!/usr/bin/env bash
-# Leakage recovery and the leakage and Vt report of one level, as one flow stage
-# on a database of that level's flow (build/flow/rast_LEVEL/results/...):
-#
-#   scripts/vt_recovery.sh LEVEL IN OUT PARASITICS RUN [SPEF]
-#
-#   LEVEL       tile or top
-#   IN, OUT     databases in the level's results folder (e.g. 5_route.odb 5_4_vt.odb)
-#   PARASITICS  placement, global_route, spef (with SPEF) or extract
-#   RUN         run name for the report's header
-#
-# Steps: leakage summary of IN, recovery IN -> OUT, leakage summary of OUT,
-# then the report vt/RUN_leakage.rst with its short table on standard output.
-# Everything goes to build/flow/rast_LEVEL/vt/. The recovery refuses, and the
-# script stops with its status, when timing got worse; OUT is not written then.
-# FLOW_CPUS names the cores that the run is pinned to; one thread a core.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cpus=${FLOW_CPUS:-4-7}
 
 usage() {
-  sed -n '2,17p' "$0" | sed 's/^# \{0,1\}//'
+  echo "usage: scripts/vt_recovery.sh LEVEL IN OUT PARASITICS RUN [SPEF] (doc/flow.rst)" >&2
   exit 2
 }
 
