@@ -115,9 +115,9 @@ Setting                     Use
 Leakage recovery
 ----------------
 
-The recover stages call ``scripts/vt_recovery.sh LEVEL IN OUT PARASITICS RUN
-[SPEF]`` on a database of that level's flow, everything into
-``build/flow/rast_LEVEL/vt/``:
+Outside the recover stages, ``scripts/vt_recovery.sh LEVEL IN OUT PARASITICS
+RUN [SPEF]`` runs the recovery alone on a database of that level's flow,
+everything into ``build/flow/rast_LEVEL/vt/``:
 
 ============  ==================================================================
 Argument      Value
