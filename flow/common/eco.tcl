@@ -186,6 +186,50 @@ proc eco_detailed_route { block tries } {
   }
 }
 
+# hard placement blockages in a band of keepout_um around each block
+# instance, for the legalizations of the ECO's cells: run p20e2 and its rerun
+# with every try ended on 7 M2 spacing violations between the wires of new
+# cells legalized at a row's end and the edge of u_tile_r0c2, 1.1 um away
+proc eco_block_bands { block keepout_um } {
+  set keep [ord::microns_to_dbu $keepout_um]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    lappend bands [odb::dbBlockage_create $block [expr { $x0 - $keep }] [expr { $y0 - $keep }] \
+      $x0 [expr { $y1 + $keep }]]
+    lappend bands [odb::dbBlockage_create $block $x1 [expr { $y0 - $keep }] \
+      [expr { $x1 + $keep }] [expr { $y1 + $keep }]]
+    lappend bands [odb::dbBlockage_create $block $x0 [expr { $y0 - $keep }] $x1 $y0]
+    lappend bands [odb::dbBlockage_create $block $x0 $y1 $x1 [expr { $y1 + $keep }]]
+  }
+  return $bands
+}
+
+# unchanged cells locked, the others legalized outside the bands; the bands
+# go before the check, which counts a locked cell in one as out of its row
+proc eco_legalize { block places_before } {
+  set locked [eco_lock_unchanged $block $places_before]
+  set bands {}
+  if { [env_var_exists_and_non_empty ECO_BLOCK_KEEPOUT_UM] } {
+    set bands [eco_block_bands $block $::env(ECO_BLOCK_KEEPOUT_UM)]
+  }
+  detailed_placement
+  foreach band $bands {
+    odb::dbBlockage_destroy $band
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $locked
+}
+
 # routed block and its slack
 set block_odb $::env(ECO_SOURCE)/6_final.odb
 load_routed $block_odb $::env(ECO_SOURCE)/6_final.spef
@@ -214,11 +258,7 @@ if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
   # their cells legalized ahead of the route, since cells left where the
   # edits put them stopped run p20e2's repair_design (RSZ-0074 on a net of
   # u_bind after 444 tie copies and 235 buffer removals)
-  set locked [eco_lock_unchanged $block $places_before]
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  eco_legalize $block $places_before
 }
 
 # global route afresh with the platform's layers and capacity adjustment
@@ -272,11 +312,7 @@ set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -max_iterations $::env(ECO_REPAIR_MAX_ITERATIONS)
 
 # legalization around the locked cells, whose wires stay valid
-set locked [eco_lock_unchanged $block $places_before]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set locked [eco_legalize $block $places_before]
 check_placement -verbose
 
 # cells added and moved
@@ -326,6 +362,8 @@ utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unroute
 eco_detailed_route $block $::env(ECO_ROUTE_TRIES)
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {
+  # kept for a look, since the stage writes no layout
+  write_db $::env(RESULTS_DIR)/eco_route_failed.odb
   utl::error FLW 849 "eco: the detailed route left $violations violations"
 }
 filler_placement $::env(FILL_CELLS)

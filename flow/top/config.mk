@@ -300,6 +300,8 @@ export ECO_SLEW_MARGIN = 20
 export ECO_REPAIR_MAX_ITERATIONS = 300
 export ECO_ROUTE_TRIES = 3
 export ECO_CLEAR_FANOUT = 2
+# new cells legalized 4 um or more from a tile's edge (see eco.tcl)
+export ECO_BLOCK_KEEPOUT_UM = 4
 # ahead of the ECO's route and repair: the port-clock trim, the input port
 # registers' window, then tie cells split and moved to their loads. Run
 # p19e's repair_design stopped after the trim (RSZ-0074) as it did without
