@@ -214,6 +214,9 @@ p20en  rast_top    fc555d4     sign-off, no     -78.6      -5.57          -5.0 F
 p20e2  rast_top    e655920     ECO (stopped)    +5.0 est   0.0 est        -1.2 FF    n/a       7 (DRT)  slew limit on every pin: 2,898
                                                                                                         buffers; 7 M2 spacing at
                                                                                                         u_tile_r0c2's edge, FLW-0849
+p20e3  rast_top    7944228     ECO (stopped     +5.0 est   0.0 est        -1.2 FF    n/a       7 (DRT)  p20e2 again: the same 7; the
+                               by hand)                                                                 retry's first pass stopped
+                                                                                                        by hand, unfinished
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the

@@ -187,8 +187,8 @@ proc eco_detailed_route { block tries } {
 }
 
 # hard placement blockages in a band of keepout_um around each block
-# instance, for the legalizations of the ECO's cells: run p20e2 and its rerun
-# with every try ended on 7 M2 spacing violations between the wires of new
+# instance, for the legalizations of the ECO's cells: runs p20e2 and p20e3
+# ended their routes on 7 M2 spacing violations between the wires of new
 # cells legalized at a row's end and the edge of u_tile_r0c2, 1.1 um away
 proc eco_block_bands { block keepout_um } {
   set keep [ord::microns_to_dbu $keepout_um]
