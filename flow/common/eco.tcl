@@ -230,6 +230,35 @@ proc eco_legalize { block places_before } {
   return $locked
 }
 
+# signal obstructions of width_nm on M2 and M3 outside each block
+# instance's west and east edges, for the ECO's detailed route. Column 2's
+# tiles stand 27 nm east of an M3 track, where an M3 wire keeps its 18 nm to
+# the tile and a V2 pad (14 nm past the track) does not: run p20e4's route
+# ended on 12 M2 spacing violations of 13 nm there, as p20e2's on 7. A strip
+# takes every track within 28 nm of an edge from signal routing; the other
+# columns' west edges have their nearest usable tracks 39 and 51 nm off.
+proc eco_edge_strips { block width_nm } {
+  set tech [ord::get_db_tech]
+  set width [expr { round($width_nm * [$block getDbUnitsPerMicron] / 1000.0) }]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach name {M2 M3} {
+      set layer [$tech findLayer $name]
+      foreach {x0 x1} [list [expr { [$box xMin] - $width }] [$box xMin] \
+                           [$box xMax] [expr { [$box xMax] + $width }]] {
+        set strip [odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]]
+        $strip setExceptPGNetsObstruction
+        lappend strips $strip
+      }
+    }
+  }
+  return $strips
+}
+
 # routed block and its slack
 set block_odb $::env(ECO_SOURCE)/6_final.odb
 load_routed $block_odb $::env(ECO_SOURCE)/6_final.spef
@@ -359,7 +388,14 @@ utl::info FLW 851 "eco: wires of $cleared more nets of $::env(ECO_CLEAR_FANOUT) 
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 
 # detailed route and fill
+set strips {}
+if { [env_var_exists_and_non_empty ECO_BLOCK_EDGE_STRIP_NM] } {
+  set strips [eco_edge_strips $block $::env(ECO_BLOCK_EDGE_STRIP_NM)]
+}
 eco_detailed_route $block $::env(ECO_ROUTE_TRIES)
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {
   # kept for a look, since the stage writes no layout
