@@ -217,6 +217,10 @@ p20e2  rast_top    e655920     ECO (stopped)    +5.0 est   0.0 est        -1.2 F
 p20e3  rast_top    7944228     ECO (stopped     +5.0 est   0.0 est        -1.2 FF    n/a       7 (DRT)  p20e2 again: the same 7; the
                                by hand)                                                                 retry's first pass stopped
                                                                                                         by hand, unfinished
+p20e4  rast_top    fc87e77     ECO (route not   +5.0 est   0.0 est        -1.2 FF    n/a       12 DRT   cells 4 um off the tiles:
+                               finished)                                                                still 12 M2 spacing at column
+                                                                                                        2's west edge (a track 27 nm
+                                                                                                        off it); retry unfinished
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the

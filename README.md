@@ -40,12 +40,17 @@ buffer less where setup and hold stand on either side of zero). The ECO
 of p20 with these changes (run p20e2, runs/p20e2_top_eco.rst) added 2,898
 buffers for the slew limit and reached +5.0 ps setup and -1.2 ps hold on
 its estimate, but its detailed route ended with 7 M2 spacing violations
-against one tile's edge, and the stage stopped without a layout.
+against one tile's edge, and the stage stopped without a layout. Runs p20e3
+and p20e4 (runs/p20e4_top_eco.rst) found the cause: column 2's tiles stand
+27 nm east of an M3 track, close enough for a wire and too close for its V2
+pads; keeping the ECO's cells 4 um off the tiles (p20e4) left 12 such
+violations. The ECO now takes that track from signal routing by thin
+obstructions beside the tiles' edges (b2de946), not yet run.
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 5066446.
+is given). This page describes main as of b2de946.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -176,6 +181,14 @@ is given). This page describes main as of 5066446.
 
 ## What is open
 
+- CI on the last submission failed: the top's four-state reset check
+  (vvp exit 1) and the top's mutant build ("No space left on device") ran
+  while build caches had filled the machine's disk. On a clean clone the
+  groups' commands pass on three cores: the model, vector, lint, unit,
+  latency, four-state and Vt self-test group in 6 min and the function
+  sign-off in 21 min (at 7944228), the tile group in 27 min and the top
+  group in 2.5 min (at 059b532). The whole `.ci/run` was not rehearsed.
+
 Each failing sign-off item stands in signoff/pending.
 
 - Tile: the tree's subtrees spread the tile's registers over 88.5 ps after
@@ -194,9 +207,14 @@ Each failing sign-off item stands in signoff/pending.
   wire and is late at FF against sign-off's reference register and early
   at SS; 120 slew pins at SS, 105 on one tie net of 100 loads. The fixes
   (the SDC's slew limit on every pin, the ECO's tie copies and its port
-  window step) are in the ECO of run p20e2, which stopped on 7 M2 spacing
-  violations at u_tile_r0c2's edge (no layout); the ECO now routes the
-  nets of violations left at the end again (not yet run).
+  window step) are in the ECO of runs p20e2 to p20e4, whose detailed
+  routes ended on 7 to 12 M2 spacing violations at column 2's west edges
+  (no layout): the tiles there stand 27 nm from an M3 track whose V2 pads
+  are too close to them. The ECO keeps its cells 4 um off the tiles
+  (fc87e77), routes the nets of violations left at the end again (5066446;
+  its retry has not finished in any run) and takes the track from signal
+  routing by obstructions 10 nm wide beside the tiles' edges (b2de946, not
+  yet run).
 - Sign-off's port paths count the reference register's clock latency early
   for hold and late for setup with no common-path credit (a small OpenSTA
   case gives a register-to-register path 2.9 ps of CRPR and the same clock
