@@ -104,6 +104,7 @@ base in a scratch session, 64 strips), which takes that track (and any
 within 28 nm of an edge) from signal routing. The keep-out band of fc87e77
 stays.
 
-The retry of p20e4 (7 nets unrouted, route again) was still running when
-the session's runs ended; it has no result. Not run on p20e3 or p20e4:
+The retry of p20e4 (7 nets unrouted, route again) was stopped by hand in
+its first pass (184 violations at 50%), unfinished, to free the machine for
+a rehearsal of CI; it has no result. Not run on p20e3 or p20e4:
 sign-off, flat timing, scan flush, project checks, Vt recovery.

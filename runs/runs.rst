@@ -220,7 +220,7 @@ p20e3  rast_top    7944228     ECO (stopped     +5.0 est   0.0 est        -1.2 F
 p20e4  rast_top    fc87e77     ECO (route not   +5.0 est   0.0 est        -1.2 FF    n/a       12 DRT   cells 4 um off the tiles:
                                finished)                                                                still 12 M2 spacing at column
                                                                                                         2's west edge (a track 27 nm
-                                                                                                        off it); retry unfinished
+                                                                                                        off it); retry stopped by hand
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the
