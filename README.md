@@ -176,8 +176,8 @@ is given). This page describes main as of b2de946.
 - CI in four groups side by side (the tile flow through global placement with
   its early sign-off, scan flush and floorplan checks; function sign-off; the
   top's synthesis and early sign-off; model, lint, units, four-state check): a
-  rehearsal of `.ci/run` on a clean clone of 3b54f8c with an empty HOME passed
-  in 19 min 17 s, beside a sign-off run (55 min before the split into groups).
+  rehearsal of `.ci/run` on a clean clone of 7d3cee9 with an empty HOME passed
+  in 18 min 5 s (55 min before the split into groups).
 
 ## What is open
 
@@ -187,7 +187,8 @@ is given). This page describes main as of b2de946.
   groups' commands pass on three cores: the model, vector, lint, unit,
   latency, four-state and Vt self-test group in 6 min and the function
   sign-off in 21 min (at 7944228), the tile group in 27 min and the top
-  group in 2.5 min (at 059b532). The whole `.ci/run` was not rehearsed.
+  group in 2.5 min (at 059b532), and a whole `.ci/run` on a clean clone of
+  7d3cee9 with an empty HOME passed in 18 min 5 s.
 
 Each failing sign-off item stands in signoff/pending.
 
