@@ -29,6 +29,14 @@ applies, and the recovery then keeps the slack that this gave. On the tile's
 ECO database, 60 such swaps took setup at SS from -8.9 ps to +1.0 ps
 (run t16r).
 
+Then every endpoint under zero hold at either corner gets the logic cells of
+its worst hold path one flavour slower, in up to six rounds. A swap is kept
+while every endpoint's setup stays at or above the lower of its slack on
+entry and zero, and hold elsewhere keeps the rule below. In a trial on p20's
+routed top before its ECO (a session outside the flow, not a run), one round
+took six cells to RVT and 12 hold misses at FF to 6, the worst from
+-12.9 ps to -10.6 ps; the other paths' cells were RVT already.
+
 The recovery's swaps are taken in batches, most setup slack first. After each batch the
 SPEF is read again at both corners and every endpoint is checked. A swap is
 kept only while every endpoint stays at or above the lower of its slack on

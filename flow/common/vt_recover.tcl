@@ -111,18 +111,24 @@ proc vtr_endpoint_slacks { } {
 }
 
 # endpoints whose setup or hold slack fell below the lower of its entry value
-# and its margin, as {pin check entry now} with check max (setup) or min
-# (hold)
-proc vtr_regressions { entry } {
+# and its floor (the margins unless given), as {pin check entry now} with
+# check max (setup) or min (hold)
+proc vtr_regressions { entry {setup_floor ""} {hold_floor ""} } {
+  if { $setup_floor eq "" } {
+    set setup_floor $::vtr_setup_margin
+  }
+  if { $hold_floor eq "" } {
+    set hold_floor $::vtr_hold_margin
+  }
   set regressed {}
   foreach row $entry {
     lassign $row pin entry_setup entry_hold
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
-    if { $setup < min($entry_setup, $::vtr_setup_margin) } {
+    if { $setup < min($entry_setup, $setup_floor) } {
       lappend regressed [list $pin max $entry_setup $setup]
     }
-    if { $hold < min($entry_hold, $::vtr_hold_margin) } {
+    if { $hold < min($entry_hold, $hold_floor) } {
       lappend regressed [list $pin min $entry_hold $hold]
     }
   }
@@ -267,10 +273,6 @@ proc vtr_next_flavour { flavour direction } {
 # both corners, looked up once a master
 proc vtr_slower_master { master } {
   return [vtr_next_master $master slower]
-}
-
-proc vtr_faster_master { master } {
-  return [vtr_next_master $master faster]
 }
 
 proc vtr_next_master { master direction } {
@@ -443,11 +445,11 @@ proc vtr_revert_below_margin { applied cells blocked_var } {
 # reverts swaps until no endpoint regresses, first those on or beside the
 # regressed endpoints' worst paths, then those in their fanin cones, then the
 # half with least slack
-proc vtr_settle { kept entry blocked_var } {
+proc vtr_settle { kept entry blocked_var {setup_floor ""} } {
   upvar 1 $blocked_var blocked
   set kept [lsort -real -increasing -index 3 $kept]
   set undone 0
-  while { [llength [set regressed [vtr_regressions $entry]]] > 0 } {
+  while { [llength [set regressed [vtr_regressions $entry $setup_floor]]] > 0 } {
     if { [llength $kept] == 0 } {
       error "vt_recover: endpoints regress with every swap of the batch undone"
     }
@@ -551,10 +553,10 @@ proc vtr_short_endpoints { } {
   return [lsort -real -index 1 $rows]
 }
 
-# movable cells on the worst setup path into an endpoint
-proc vtr_path_cells { pin cells } {
+# movable cells on the worst path of the check (max or min) into an endpoint
+proc vtr_path_cells { pin check cells } {
   set names {}
-  set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -to $pin -path_delay $check -group_path_count 1] 0]
   if { $path eq "" } {
     return $names
   }
@@ -571,11 +573,35 @@ proc vtr_path_cells { pin cells } {
   return $names
 }
 
-# one round takes every movable cell on the short endpoints' worst paths one
-# flavour faster, SLVT up to its cap, and undoes swaps where hold regresses
-proc vtr_speed_round { block cells blocked_var } {
+# endpoints under zero hold at either corner, worst first
+proc vtr_short_hold_endpoints { } {
+  set rows {}
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_min]
+    if { $slack < 0.0 } {
+      lappend rows [list $pin $slack]
+    }
+  }
+  return [lsort -real -index 1 $rows]
+}
+
+# one round takes every movable cell on the short endpoints' worst paths of
+# the check one flavour in the direction: faster for setup (SLVT up to its
+# cap), slower for hold. Swaps are undone where an endpoint's setup falls
+# below the lower of its entry slack and the setup floor, or its hold below
+# the lower of its entry slack and the hold margin. Hold misses take a floor
+# of zero: run p20et's one miss (cov0_credit, -5.0 ps at FF) stood behind
+# hold buffers that the ECO's repair could not add to (RSZ-0064), with setup
+# at +22.1 ps.
+proc vtr_path_round { block cells kind blocked_var } {
   upvar 1 $blocked_var blocked
-  set short [vtr_short_endpoints]
+  if { $kind eq "setup" } {
+    set short [vtr_short_endpoints]
+    lassign {max faster ""} check direction setup_floor
+  } else {
+    set short [vtr_short_hold_endpoints]
+    lassign {min slower 0.0} check direction setup_floor
+  }
   if { [llength $short] == 0 } {
     return {}
   }
@@ -585,12 +611,12 @@ proc vtr_speed_round { block cells blocked_var } {
   set taken [dict create]
   foreach row $short {
     lassign $row pin slack
-    foreach name [vtr_path_cells $pin $cells] {
+    foreach name [vtr_path_cells $pin $check $cells] {
       if { [dict exists $taken $name] || [dict exists $blocked $name] } {
         continue
       }
       set inst [lindex [dict get $cells $name] 0]
-      set next [vtr_faster_master [$inst getMaster]]
+      set next [vtr_next_master [$inst getMaster] $direction]
       if { $next eq "NULL" } {
         continue
       }
@@ -610,21 +636,24 @@ proc vtr_speed_round { block cells blocked_var } {
   set entry [vtr_endpoint_slacks]
   set applied [vtr_apply $batch]
   vtr_refresh
-  lassign [vtr_settle $applied $entry blocked] kept undone
+  lassign [vtr_settle $applied $entry blocked $setup_floor] kept undone
   return [list [llength $short] [llength $applied] [llength $kept] $undone]
 }
 
-proc vtr_speed_up { block cells log } {
+# rounds of either kind until none keeps a swap
+proc vtr_path_rounds { block cells kind log } {
+  set label [dict get {setup "speed-up round" hold "hold round"} $kind]
+  set under [dict get {setup "under the setup margin" hold "under zero hold"} $kind]
   set blocked [dict create]
   for { set round 1 } { $round <= $::vtr_speed_rounds } { incr round } {
-    set result [vtr_speed_round $block $cells blocked]
+    set result [vtr_path_round $block $cells $kind blocked]
     if { [llength $result] == 0 } {
-      puts $log "speed-up round $round: no endpoint under the setup margin"
+      puts $log "$label $round: no endpoint $under"
       return
     }
     lassign $result short tried kept undone
-    puts $log [format "speed-up round %d: %d endpoints under the setup margin, %d swaps tried, %d kept, %d undone for endpoints; WNS %.1f ps" \
-      $round $short $tried $kept $undone [worst_slack -corner slow -max]]
+    puts $log [format "%s %d: %d endpoints %s, %d swaps tried, %d kept, %d undone for endpoints; WNS %.1f ps at slow, WHS %.1f ps at fast" \
+      $label $round $short $under $tried $kept $undone [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
     flush $log
     if { $kept == 0 } {
       return
@@ -712,10 +741,11 @@ proc vtr_main { } {
   puts $log "[dict size $cells] movable cells, [llength $entry] endpoints; loaded in [expr { [clock seconds] - $started }] s"
   flush $log
 
-  # speed-up of the endpoints under the setup margin, then recovery under the
-  # slack that it gave
+  # speed-up of the endpoints under the setup margin, the hold misses' cells
+  # slowed, then recovery under the slack that they left
   puts $log "section recovery"
-  vtr_speed_up $block $cells $log
+  vtr_path_rounds $block $cells setup $log
+  vtr_path_rounds $block $cells hold $log
   set entry [vtr_endpoint_slacks]
   set outcome [vtr_recover $block $cells $entry $log]
 
