@@ -230,32 +230,44 @@ proc eco_legalize { block places_before } {
   return $locked
 }
 
-# signal obstructions of width_nm on M2 and M3 outside each block
-# instance's west and east edges, for the ECO's detailed route. Column 2's
-# tiles stand 27 nm east of an M3 track, where an M3 wire keeps its 18 nm to
-# the tile and a V2 pad (14 nm past the track) does not: run p20e4's route
-# ended on 12 M2 spacing violations of 13 nm there, as p20e2's on 7. A strip
-# takes every track within 28 nm of an edge from signal routing; the other
-# columns' west edges have their nearest usable tracks 39 and 51 nm off.
-proc eco_edge_strips { block width_nm } {
+# signal obstructions on M2 and M3 from each block instance's west and east
+# edges out to the centre of every M3 track within reach_nm of the edge, for
+# the ECO's detailed route. Column 2's tiles stand 27 nm east of an M3 track,
+# where an M3 wire keeps its 18 nm to the tile and a V2 pad (14 nm past the
+# track) does not: run p20e4's route ended on 12 M2 spacing violations of
+# 13 nm there, as p20e2's on 7. Strips 10 nm wide beside the edges (run
+# p20e5) changed nothing, since the router already held the tile's own
+# obstruction there and still took the track: its iterations repeated
+# p20e4's counts. A strip over the track's centre overlaps any wire or pad on
+# it, which the router does avoid, as it avoids the tracks 3 and 15 nm off
+# the other columns. Reach: pad half-length 14 nm plus spacing 18 nm.
+proc eco_edge_strips { block reach_nm } {
   set tech [ord::get_db_tech]
-  set width [expr { round($width_nm * [$block getDbUnitsPerMicron] / 1000.0) }]
+  set reach [expr { round($reach_nm * [$block getDbUnitsPerMicron] / 1000.0) }]
+  set tracks [[$block findTrackGrid [$tech findLayer M3]] getGridX]
   set strips {}
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
       continue
     }
     set box [$inst getBBox]
-    foreach name {M2 M3} {
-      set layer [$tech findLayer $name]
-      foreach {x0 x1} [list [expr { [$box xMin] - $width }] [$box xMin] \
-                           [$box xMax] [expr { [$box xMax] + $width }]] {
-        set strip [odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]]
+    foreach x $tracks {
+      if { $x < [$box xMin] && [$box xMin] - $x <= $reach } {
+        set span [list $x [$box xMin]]
+      } elseif { $x > [$box xMax] && $x - [$box xMax] <= $reach } {
+        set span [list [$box xMax] $x]
+      } else {
+        continue
+      }
+      foreach name {M2 M3} {
+        set strip [odb::dbObstruction_create $block [$tech findLayer $name] \
+          [lindex $span 0] [$box yMin] [lindex $span 1] [$box yMax]]
         $strip setExceptPGNetsObstruction
         lappend strips $strip
       }
     }
   }
+  utl::info FLW 852 "eco: [llength $strips] signal obstructions over M3 tracks within $reach_nm nm of block edges"
   return $strips
 }
 
@@ -389,8 +401,8 @@ utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unroute
 
 # detailed route and fill
 set strips {}
-if { [env_var_exists_and_non_empty ECO_BLOCK_EDGE_STRIP_NM] } {
-  set strips [eco_edge_strips $block $::env(ECO_BLOCK_EDGE_STRIP_NM)]
+if { [env_var_exists_and_non_empty ECO_BLOCK_EDGE_TRACK_NM] } {
+  set strips [eco_edge_strips $block $::env(ECO_BLOCK_EDGE_TRACK_NM)]
 }
 eco_detailed_route $block $::env(ECO_ROUTE_TRIES)
 foreach strip $strips {

@@ -302,8 +302,9 @@ export ECO_ROUTE_TRIES = 3
 export ECO_CLEAR_FANOUT = 2
 # new cells legalized 4 um or more from a tile's edge (see eco.tcl)
 export ECO_BLOCK_KEEPOUT_UM = 4
-# signal obstructions beside each tile's west and east edges on M2 and M3 (see eco.tcl)
-export ECO_BLOCK_EDGE_STRIP_NM = 10
+# M3 tracks within this of a tile's west or east edge taken by signal
+# obstructions on M2 and M3 for the ECO's route (see eco.tcl)
+export ECO_BLOCK_EDGE_TRACK_NM = 32
 # ahead of the ECO's route and repair: the port-clock trim, the input port
 # registers' window, then tie cells split and moved to their loads. Run
 # p19e's repair_design stopped after the trim (RSZ-0074) as it did without
