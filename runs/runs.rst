@@ -221,6 +221,9 @@ p20e4  rast_top    fc87e77     ECO (route not   +5.0 est   0.0 est        -1.2 F
                                finished)                                                                still 12 M2 spacing at column
                                                                                                         2's west edge (a track 27 nm
                                                                                                         off it); retry stopped by hand
+p20e5  rast_top    622f7fb     ECO (stopped     +5.0 est   0.0 est        -1.2 FF    n/a       20 DRT   strips 10 nm wide beside the
+                               by hand)                                                                 edges: p20e4's route repeated
+                                                                                                        count for count; stopped
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the
