@@ -29,7 +29,7 @@ and 21 nm off), where no violation arose in any run.
 Change for p20e6 (4f7abfb): each strip reaches from the tile's edge to the
 centre of every M3 track within 32 nm of it (the V2 pad's half-length of
 14 nm plus the M2 spacing of 18 nm), so that any wire or pad on such a track
-overlaps it. Made and removed on p20's base in a scratch session: 96 strips
+overlaps it. Made and removed on p20's base in a scratch session: 48 strips
 on M2 and M3, 27 nm wide at column 2's west edges, 3 to 21 nm at the others,
 none at the east edges of columns 0 and 3, whose nearest tracks stand more
 than 32 nm off. The next usable track's pads end 22 nm from a strip, over
