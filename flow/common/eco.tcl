@@ -235,12 +235,10 @@ proc eco_legalize { block places_before } {
 # the ECO's detailed route. Column 2's tiles stand 27 nm east of an M3 track,
 # where an M3 wire keeps its 18 nm to the tile and a V2 pad (14 nm past the
 # track) does not: run p20e4's route ended on 12 M2 spacing violations of
-# 13 nm there, as p20e2's on 7. Strips 10 nm wide beside the edges (run
-# p20e5) changed nothing, since the router already held the tile's own
-# obstruction there and still took the track: its iterations repeated
-# p20e4's counts. A strip over the track's centre overlaps any wire or pad on
-# it, which the router does avoid, as it avoids the tracks 3 and 15 nm off
-# the other columns. Reach: pad half-length 14 nm plus spacing 18 nm.
+# 13 nm there, as p20e2's on 7. A strip over the track's centre overlaps any
+# wire or pad on it, as the tile overlaps the tracks 3 and 15 nm off the
+# other columns, which no route took. Reach: pad half-length 14 nm plus
+# spacing 18 nm.
 proc eco_edge_strips { block reach_nm } {
   set tech [ord::get_db_tech]
   set reach [expr { round($reach_nm * [$block getDbUnitsPerMicron] / 1000.0) }]
@@ -314,6 +312,13 @@ source $::env(FASTROUTE_TCL)
 # a net that no edit touched), as p19e's did on a net of u_bind, which a
 # session without wires passed
 set cleared [eco_unroute_fanout $block $::env(ECO_CLEAR_FANOUT)]
+# the edge strips before pin access, which loads the router's design once
+# for the session: obstructions made after it never reach the detailed route
+# (runs p20e5 and p20e6 repeated p20e4's counts with their strips)
+set strips {}
+if { [env_var_exists_and_non_empty ECO_BLOCK_EDGE_TRACK_NM] } {
+  set strips [eco_edge_strips $block $::env(ECO_BLOCK_EDGE_TRACK_NM)]
+}
 # pin access first, as in the flow's route stages: without it run p19e's
 # repair_design stopped on its first nets (RSZ-0074, a three-pin net in one
 # row found routed to one load of two)
@@ -400,10 +405,6 @@ utl::info FLW 851 "eco: wires of $cleared more nets of $::env(ECO_CLEAR_FANOUT) 
 utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unrouted nets destroyed"
 
 # detailed route and fill
-set strips {}
-if { [env_var_exists_and_non_empty ECO_BLOCK_EDGE_TRACK_NM] } {
-  set strips [eco_edge_strips $block $::env(ECO_BLOCK_EDGE_TRACK_NM)]
-}
 eco_detailed_route $block $::env(ECO_ROUTE_TRIES)
 foreach strip $strips {
   odb::dbObstruction_destroy $strip
