@@ -224,6 +224,9 @@ p20e4  rast_top    fc87e77     ECO (route not   +5.0 est   0.0 est        -1.2 F
 p20e5  rast_top    622f7fb     ECO (stopped     +5.0 est   0.0 est        -1.2 FF    n/a       20 DRT   strips 10 nm wide beside the
                                by hand)                                                                 edges: p20e4's route repeated
                                                                                                         count for count; stopped
+p20e6  rast_top    4f7abfb     ECO (stopped     +5.0 est   0.0 est        -1.2 FF    n/a       n/r      strips over the tracks, made
+                               by hand)                                                                 after pin access: never seen
+                                                                                                        by the router; stopped
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the
