@@ -41,9 +41,11 @@ The ECO logged its 48 strips, and its route again gave 48,285 violations
 after iteration 0 and the same progress counts into iteration 1 as p20e4
 and p20e5. It was stopped by hand there.
 
-Cause: the router loads its design from the database once a session, at
-the first router command, and keeps it; later commands take edits of cells
-and nets through callbacks, but not new obstructions. The ECO calls
+Cause, read in the router's source (an earlier release than the one
+installed; not tried on a small case): the router loads its design from the
+database at its first command and keeps it for the session (its design
+setup returns at once when a design is loaded); later edits of cells reach
+it through callbacks, and obstructions are read only at that load. The ECO calls
 ``pin_access`` ahead of its global route, so the strips of both runs, made
 just before the detailed route, never reached it. Neither run tested its
 strips.
