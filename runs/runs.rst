@@ -227,6 +227,15 @@ p20e5  rast_top    622f7fb     ECO (stopped     +5.0 est   0.0 est        -1.2 F
 p20e6  rast_top    4f7abfb     ECO (stopped     +5.0 est   0.0 est        -1.2 FF    n/a       n/r      strips over the tracks, made
                                by hand)                                                                 after pin access: never seen
                                                                                                         by the router; stopped
+p20e7  rast_top    994bbb5     ECO, finish      +5.0 est   0.0 est        -1.2 FF    n/a       0 (DRT)  strips before pin access:
+                                                                                                        route clean in 1 h 29 min,
+                                                                                                        21 iterations; 3,420 cells
+p20e7t rast_top    994bbb5     sign-off timing  -111.1     -18.72         -6.0 FF    0         n/r      p20e7; 798 endpoints, 783 of
+                                                                                                        them hops into rows 0 and 3;
+                                                                                                        280 slew pins; shift -18.2
+p20v7  rast_top    994bbb5     Vt stage         -111.1     -7.81          -5.0 FF    n/a       n/r      on p20e7's SPEF: 1,162 cells
+                                                                                                        faster, 4 slower; 371
+                                                                                                        endpoints left; no SLVT
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the

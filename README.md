@@ -36,21 +36,23 @@ unbuffered at up to 893 ps of slew, which neither the flow nor sign-off saw,
 since the tile views set no slew limit on their inputs. The SDC now sets the
 cells' 320 ps on every pin (7967c8f), and the ECO gives each load of a tie
 its own copy and moves the input port registers' window (a clock or hold
-buffer less where setup and hold stand on either side of zero). The ECO
-of p20 with these changes (run p20e2, runs/p20e2_top_eco.rst) added 2,898
-buffers for the slew limit and reached +5.0 ps setup and -1.2 ps hold on
-its estimate, but its detailed route ended with 7 M2 spacing violations
-against one tile's edge, and the stage stopped without a layout. Runs p20e3
-and p20e4 (runs/p20e4_top_eco.rst) found the cause: column 2's tiles stand
-27 nm east of an M3 track, close enough for a wire and too close for its V2
-pads; keeping the ECO's cells 4 um off the tiles (p20e4) left 12 such
-violations. The ECO now takes that track from signal routing by thin
-obstructions beside the tiles' edges (b2de946), not yet run.
+buffer less where setup and hold stand on either side of zero). Its
+detailed routes ended on M2 spacing violations at column 2's west tile
+edges, 27 nm east of an M3 track whose V2 pads come too close to the tiles
+(runs p20e2 to p20e6, runs/p20e4_top_eco.rst and runs/p20e6_top_eco.rst).
+Obstructions over such tracks, made before the router loads its design
+(994bbb5), closed that: run p20e7's route ended with no violation. Sign-off
+timing on p20e7 (run p20e7t) is worse than p20et's: setup -111.1 ps at SS
+on 798 endpoints, 783 of them the hops into rows 0 and 3, and 279 slew pins,
+since the ECO routes every net again and its estimate (+5.0 ps) kept the old
+extraction; hold -6.0 ps at FF on 4 endpoints. The Vt stage on it (run
+p20v7) took 1,162 cells faster and left 371 endpoints at -111.1 ps; the
+second ECO round on that extraction is next.
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of b2de946.
+is given). This page describes main as of 994bbb5.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -65,15 +67,15 @@ is given). This page describes main as of b2de946.
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
-| setup slack at SS, top | >= 0 | -78.6 ps after the ECO on 352 endpoints (TNS -5.57 ns), the hops into the tiles of rows 0 and 3 on unbuffered column nets; shift +10.8 ps (p19et: -127.1 and -62.4 ps) | p20et | open |
-| hold at FF, top | >= 0 | -5.0 ps after the ECO on cov0_credit alone (p19et: -27.4 ps on 5 endpoints) | p20et | open |
+| setup slack at SS, top | >= 0 | -111.1 ps after the ECO on 798 endpoints (TNS -18.72 ns), 783 of them the hops into the tiles of rows 0 and 3 on column nets routed again; -111.1 ps on 371 after the Vt stage (p20v7); shift -18.2 ps on 2 (p20et: -78.6 ps on 352) | p20e7t | open |
+| hold at FF, top | >= 0 | -6.0 ps after the ECO on 4 endpoints, cov3_credit the worst; -5.0 ps on 3 after the Vt stage (p20et: -5.0 ps on cov0_credit) | p20e7t, p20v7 | open |
 | top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers within 45.7 ps at SS, 21.8 ps at TT, 24.9 ps at FF after the ECO; tiles within 36.7 ps of the registers' mean (checks-top, limit 47.2 ps) | p20et, p20e | met at sign-off (the tiles' aim of 25 ps not met) |
-| falling-edge hop into the tiles (DR-10) | margin > 0 | setup -78.6 ps at SS after the ECO on the unbuffered column nets into rows 0 and 3 (+180.0 ps at global route on p17); hold of every bit in flat timing not run on p20 | p20et, p17g | open |
+| falling-edge hop into the tiles (DR-10) | margin > 0 | setup -111.1 ps at SS after the ECO on the column nets into rows 0 and 3 (+180.0 ps at global route on p17); hold of every bit in flat timing not run on p20 | p20e7t, p17g | open |
 | clock pin slew at TT, top | <= 60 ps | 49.3 ps at sign-off | p20et | met |
-| top routing | no overflow, no violation | 0 overflow at global route (p20g); 0 violations after the ECO's detailed route (p20e); sign-off routing passes (0 opens, shorts or violations on 56,228 nets) | p20g, p20e, p20en | met |
+| top routing | no overflow, no violation | 0 overflow at global route (p20g); 0 violations after the ECO's detailed route (p20e7, with the tracks beside the tiles taken); sign-off routing passed on p20e (0 opens, shorts or violations on 56,228 nets), not run on p20e7 | p20g, p20e7, p20en | met at the router; sign-off routing not run on p20e7 |
 | static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top after the ECO 1.28% VDD, 1.38% VSS at sign-off with the tiles' power (p19en 1.04%, 0.88%; p17n VSS 3.73%); summed at global route 1.51% VDD, 1.58% VSS | t16r, p20en, p20g | met |
-| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top after the ECO | t16r, p20e | met |
-| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 57.6% top after the ECO, no recovery | t16r, p20e | met |
+| SLVT share | <= 28% | 15.8% tile after recovery (19.3% before); 0% top after the ECO and the Vt stage (the top loads no SLVT cells) | t16r, p20v7 | met |
+| RVT share | >= 30% | 32.0% tile after recovery (18.4% before; leakage at TT -15.2%); 60.6% top after the ECO, 58.6% after its Vt stage | t16r, p20v7 | met |
 
 ## What is closed
 
@@ -161,6 +163,13 @@ is given). This page describes main as of b2de946.
   registered at their gates' crossings (41ea1f3), which took the enable
   paths from -103.2 and -46.7 ps to +14.9 and +130.4 ps at global route
   (runs p16bg, p17g).
+- The top ECO's detailed route at the tiles' edges: obstructions over the
+  M3 tracks within 32 nm of each tile's west and east edges, made before
+  the router loads its design, took run p20e7's route to no violation
+  (runs p20e2 to p20e4 had ended on 7 to 12).
+- The Vt stage slows the cells of hold misses' paths one flavour where no
+  endpoint's setup falls below zero (run p20v7: worst FF hold -7.2 to
+  -5.0 ps).
 - Leakage recovery as a flow stage after the ECO at both levels (variant
   rec), with the leakage and Vt page (doc/leakage.rst) written by a
   committed script; hand-off views (`make handoff`) with a reading check of
@@ -200,22 +209,18 @@ Each failing sign-off item stands in signoff/pending.
   wires destroyed ahead of its global route, which allows congestion) and
   routed sessions read the SDC and SPEF twice, so a rebuild redoes the
   tile's ECO, views and recovery with them.
-- Top timing after the ECO (run p20et): setup -78.6 ps at SS on 352
-  endpoints, 277 of them the falling-edge hops into the tiles of rows 0 and
-  3 on column nets that reach the tile pins unbuffered (up to 893 ps of
-  slew), 67 ingress decode registers behind hold buffers (up to -10.5 ps);
-  hold -5.0 ps at FF on cov0_credit, whose clock path runs through a long
-  wire and is late at FF against sign-off's reference register and early
-  at SS; 120 slew pins at SS, 105 on one tie net of 100 loads. The fixes
-  (the SDC's slew limit on every pin, the ECO's tie copies and its port
-  window step) are in the ECO of runs p20e2 to p20e4, whose detailed
-  routes ended on 7 to 12 M2 spacing violations at column 2's west edges
-  (no layout): the tiles there stand 27 nm from an M3 track whose V2 pads
-  are too close to them. The ECO keeps its cells 4 um off the tiles
-  (fc87e77), routes the nets of violations left at the end again (5066446;
-  its retry has not finished in any run) and takes the track from signal
-  routing by obstructions 10 nm wide beside the tiles' edges (b2de946, not
-  yet run).
+- Top timing after the ECO (run p20e7t, runs/p20e6_top_eco.rst): setup
+  -111.1 ps at SS on 798 endpoints, 783 of them the falling-edge hops from
+  the broadcast's last stage into the tiles of rows 0 and 3 (launch clock
+  at 967 ps of latency, the tile clock pin at 609 ps; a BUFx3 of 163 ps and
+  54 ps of wire on the worst); 279 slew pins at SS on the same rerouted
+  nets; hold -6.0 ps at FF on 4 endpoints (cov3_credit). The ECO's repair
+  estimate (+5.0 ps, -1.2 ps) keeps the base extraction on nets it did not
+  touch, but its detailed route redoes every net of two pins or more. The
+  Vt stage (run p20v7) halved the failing endpoints but not the worst, as
+  the top loads no SLVT cells. Next: the second ECO round on this
+  extraction (`scripts/top_flow.sh eco2`), then sign-off, flat timing and
+  drc.
 - Sign-off's port paths count the reference register's clock latency early
   for hold and late for setup with no common-path credit (a small OpenSTA
   case gives a register-to-register path 2.9 ps of CRPR and the same clock
