@@ -186,18 +186,11 @@ is given). This page describes main as of 994bbb5.
   its early sign-off, scan flush and floorplan checks; function sign-off; the
   top's synthesis and early sign-off; model, lint, units, four-state check): a
   rehearsal of `.ci/run` on a clean clone of 7d3cee9 with an empty HOME passed
-  in 18 min 5 s (55 min before the split into groups).
+  in 18 min 5 s (55 min before the split into groups), and CI passed on the
+  last submission in 17 min 21 s. On a clean clone of e9fdf03 with an empty
+  HOME the top and small groups (`make ci-top ci-small`) pass.
 
 ## What is open
-
-- CI on the last submission failed: the top's four-state reset check
-  (vvp exit 1) and the top's mutant build ("No space left on device") ran
-  while build caches had filled the machine's disk. On a clean clone the
-  groups' commands pass on three cores: the model, vector, lint, unit,
-  latency, four-state and Vt self-test group in 6 min and the function
-  sign-off in 21 min (at 7944228), the tile group in 27 min and the top
-  group in 2.5 min (at 059b532), and a whole `.ci/run` on a clean clone of
-  7d3cee9 with an empty HOME passed in 18 min 5 s.
 
 Each failing sign-off item stands in signoff/pending.
 
