@@ -311,10 +311,13 @@ export ECO_BLOCK_EDGE_TRACK_NM = 32
 # it, for want of pin access (e540e09)
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/port_clock_trim.tcl $(TOP_FLOW)/port_window.tcl \
   $(TOP_FLOW)/tie_to_load.tcl
-# the second round keeps the routes of nets that it leaves and of fewer pins
+# the second round routes every net again, as the first: keeping the routes
+# of nets under 16 pins stopped run p20e8's repair_design on RSZ-0074
+# (u_bind/net20646, route to 1 of 4 pins), as p20e2's did before the first
+# round destroyed those wires
 export ECO2_PRE_REPAIR_TCL = $(TOP_FLOW)/port_clock_trim.tcl $(TOP_FLOW)/port_window.tcl \
   $(TOP_FLOW)/tie_to_load.tcl
-export ECO2_CLEAR_FANOUT = 16
+export ECO2_CLEAR_FANOUT = 2
 export ECO_PORT_WINDOW_HOLD_PS = 10
 export ECO_PORT_WINDOW_SETUP_PS = 20
 export ECO_PORT_WINDOW_STEPS = 2
