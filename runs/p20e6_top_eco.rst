@@ -154,3 +154,19 @@ top loads no SLVT cells. Hold round 1 took 4 cells to RVT (worst hold -7.2 to
 -5.0 ps); the remaining three misses' paths had no cell left to slow. The
 worst setup path kept its slack: its cells were LVT already, or RVT cells
 whose swap broke hold elsewhere.
+
+p20e8: the second round, keeping the routes of small nets
+---------------------------------------------------------
+
+``scripts/top_flow.sh eco2`` at e9fdf03 (eight threads) from p20e7: the
+hooks' edits, then the repair with the wires of nets under 16 pins kept. Its
+repair_design stopped at once::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_bind/place20647/Y'
+  and net 'u_bind/net20646' at grid (210045, 186105): found route to 1 pins, expected 4
+
+the same net and error as p20e2's before the first round destroyed the
+wires of every net ahead of its global route. Change (p20e9): the second
+round routes every net again, as the first (ECO2_CLEAR_FANOUT 2); it then
+repairs on p20e7's extraction for every net it leaves, which the first round
+could only take from the base layout.

@@ -236,6 +236,9 @@ p20e7t rast_top    994bbb5     sign-off timing  -111.1     -18.72         -6.0 F
 p20v7  rast_top    994bbb5     Vt stage         -111.1     -7.81          -5.0 FF    n/a       n/r      on p20e7's SPEF: 1,162 cells
                                                                                                         faster, 4 slower; 371
                                                                                                         endpoints left; no SLVT
+p20e8  rast_top    e9fdf03     ECO round 2      n/r        n/r            n/r        n/a       n/r      small nets' routes kept:
+                               (failed)                                                                 RSZ-0074 at u_bind/net20646
+                                                                                                        in repair_design
 =====  ==========  ==========  ===============  =========  =============  =========  ========  =======  ==========================
 
 A ``+`` after a commit means the run read that commit with later edits of the

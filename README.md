@@ -46,8 +46,8 @@ timing on p20e7 (run p20e7t) is worse than p20et's: setup -111.1 ps at SS
 on 798 endpoints, 783 of them the hops into rows 0 and 3, and 279 slew pins,
 since the ECO routes every net again and its estimate (+5.0 ps) kept the old
 extraction; hold -6.0 ps at FF on 4 endpoints. The Vt stage on it (run
-p20v7) took 1,162 cells faster and left 371 endpoints at -111.1 ps; the
-second ECO round on that extraction is next.
+p20v7) took 1,162 cells faster and left 371 endpoints at -111.1 ps. A
+second ECO round on that extraction, routing every net again, is next.
 
 ## Targets and results
 
@@ -211,9 +211,10 @@ Each failing sign-off item stands in signoff/pending.
   estimate (+5.0 ps, -1.2 ps) keeps the base extraction on nets it did not
   touch, but its detailed route redoes every net of two pins or more. The
   Vt stage (run p20v7) halved the failing endpoints but not the worst, as
-  the top loads no SLVT cells. Next: the second ECO round on this
-  extraction (`scripts/top_flow.sh eco2`), then sign-off, flat timing and
-  drc.
+  the top loads no SLVT cells. The second ECO round (`scripts/top_flow.sh
+  eco2`) stopped in its repair on RSZ-0074 while it kept the routes of
+  small nets (run p20e8); it now routes every net again, as the first round
+  (not finished at this commit). Then sign-off, flat timing and drc.
 - Sign-off's port paths count the reference register's clock latency early
   for hold and late for setup with no common-path credit (a small OpenSTA
   case gives a register-to-register path 2.9 ps of CRPR and the same clock
