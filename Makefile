@@ -10,7 +10,8 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
 .PHONY: signoff test ci-function ci-tile ci-top ci-small model vectors lint unit latency function \
         early-tile early-top checks-tile-placed \
         tile-place tile-finish tile-views tile-eco tile-recover top-synth top-place top-recover scan-flush \
-        scan-flush-top checks-tile checks-top scan-enable-selftest top-ir handoff handoff-check xcheck vt-selftest clean
+        scan-flush-top checks-tile checks-top scan-enable-selftest top-ir handoff handoff-check xcheck vt-selftest \
+        flat-selftest vt-floor-selftest clean
 
 # CI in four groups side by side on cores of their own, each group's output
 # printed when it ends
@@ -22,15 +23,16 @@ ci-function:
 
 ci-tile:
 	FLOW_CPUS=7-10 bash scripts/tile_flow.sh gpl
-	taskset -c 7-10 $(MAKE) early-tile scan-flush checks-tile-placed SIGNOFF_JOBS=4 \
-	  EARLY_TILE_DB=build/flow/rast_tile/gplaced.odb SCAN_TILE_DB=build/flow/rast_tile/gplaced.odb
+	taskset -c 7-10 $(MAKE) early-tile scan-flush checks-tile-placed vt-floor-selftest SIGNOFF_JOBS=4 \
+	  EARLY_TILE_DB=build/flow/rast_tile/gplaced.odb SCAN_TILE_DB=build/flow/rast_tile/gplaced.odb \
+	  VT_FLOOR_DB=build/flow/rast_tile/gplaced.odb
 
 ci-top:
 	FLOW_CPUS=11-12 $(MAKE) top-synth
 	taskset -c 11-12 $(MAKE) early-top SIGNOFF_JOBS=2
 
 ci-small:
-	taskset -c 13-14 $(MAKE) model vectors lint unit latency xcheck vt-selftest
+	taskset -c 13-14 $(MAKE) model vectors lint unit latency xcheck vt-selftest flat-selftest
 
 # reference model unit tests
 model:
@@ -62,6 +64,16 @@ xcheck:
 VT_SELFTEST_DB ?=
 vt-selftest:
 	$(PYTHON) tests/vt/selftest.py $(if $(VT_SELFTEST_DB),--db $(VT_SELFTEST_DB))
+
+# the Vt mix check's RVT floor on a database as built and with every RVT cell
+# made LVT
+VT_FLOOR_DB ?= build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)/6_final.odb
+vt-floor-selftest:
+	$(PYTHON) tests/vt/floor_selftest.py --db $(VT_FLOOR_DB)
+
+# flat timing's verdicts on a two-register design, met and missed
+flat-selftest:
+	$(PYTHON) tests/flat/selftest.py
 
 # sign-off checks that need only the sources
 function:
@@ -147,7 +159,7 @@ checks-tile:
 # floorplan and scan checks on the tile's global placement (CI)
 checks-tile-placed:
 	$(PYTHON) scripts/checks/run_checks.py tile --results $(CHECKS_TILE_RESULTS) \
-	  --db build/flow/rast_tile/gplaced.odb --before-tree --out build/checks/rast_tile_gpl $(CHECKS_ARGS)
+	  --db build/flow/rast_tile/gplaced.odb --before-tree --before-recovery --out build/checks/rast_tile_gpl $(CHECKS_ARGS)
 
 checks-top:
 	$(PYTHON) scripts/checks/run_checks.py top --results $(CHECKS_TOP_RESULTS) \

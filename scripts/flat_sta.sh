@@ -8,7 +8,8 @@ tile_dir=${FLAT_TILE_DIR:-$root/build/signoff/rast_tile}
 # final ones, written from the same databases
 top_netlist=${FLAT_TOP_NETLIST:-$root/build/flow/rast_top/results/asap7/rast_top/base/6_final.v}
 tile_netlist=${FLAT_TILE_NETLIST:-$root/build/views/rast_tile.v}
-out=$root/build/flat
+sdc=${FLAT_SDC:-$root/constraints/rast_top.sdc}
+out=${FLAT_OUT:-$root/build/flat}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 # as many paths as the run records list
 path_count=10
@@ -23,20 +24,38 @@ corner_libs() {
 }
 
 # one session a corner and mode with that corner alone loaded, as sign-off
-# times it
+# times it. A run fails on a negative worst setup or hold slack (-0.0 among
+# them), and on a session or report that gives no slack.
+failed=0
 run_one() {
   local corner=$1 process=$2 mode=$3
   local report=$out/${mode}_${corner}.rpt
+  local log=$out/${mode}_${corner}.log
+  local status=0
   FLAT_CORNER=$corner FLAT_MODE=$mode \
   FLAT_LIBS="$(corner_libs "$process" | tr '\n' ' ')" \
   FLAT_TOP_NETLIST=$top_netlist \
   FLAT_TILE_NETLIST=$tile_netlist \
   FLAT_TOP_SPEF=$top_dir/parasitics/$process.spef \
   FLAT_TILE_SPEF=$tile_dir/parasitics/$process.spef \
-  FLAT_SDC=$root/constraints/rast_top.sdc \
+  FLAT_SDC=$sdc \
   FLAT_REPORT=$report FLAT_PATHS=$path_count \
-    sta -threads "$threads" -no_init -exit "$root/flow/common/flat_sta.tcl" > "$out/${mode}_${corner}.log" 2>&1
-  printf '%-6s %-6s %s\n' "$mode" "$corner" "$(sed -n '2,3p' "$report" | tr '\n' ' ')" >> "$out/summary.txt"
+    sta -threads "$threads" -no_init -exit "$root/flow/common/flat_sta.tcl" > "$log" 2>&1 || status=$?
+
+  local setup="" hold="" verdict
+  if [[ -f $report ]]; then
+    setup=$(sed -n 's/^worst setup slack: \(-\{0,1\}[0-9][0-9.]*\) ps$/\1/p' "$report")
+    hold=$(sed -n 's/^worst hold slack: \(-\{0,1\}[0-9][0-9.]*\) ps$/\1/p' "$report")
+  fi
+  if [[ $status -ne 0 || -z $setup || -z $hold ]]; then
+    verdict="FAIL no slack (sta exit $status, log $log)"
+  elif [[ $setup != -* && $hold != -* ]]; then
+    verdict="PASS setup $setup ps, hold $hold ps"
+  else
+    verdict="FAIL setup $setup ps, hold $hold ps"
+  fi
+  [[ $verdict == PASS* ]] || failed=1
+  printf '%-6s %-6s %s\n' "$mode" "$corner" "$verdict" >> "$out/summary.txt"
 }
 
 # each session needs about 36 GB at 1.65 million cells (run p8), so the runs
@@ -55,3 +74,4 @@ for run in $runs; do
   esac
 done
 cat "$out/summary.txt"
+exit $failed
