@@ -4,21 +4,31 @@ set ::doctor_order_file [file join [file dirname [info script]] .. .. flow top p
 # Every layout check was seen to fail once on one of these faults. The source
 # database is only read.
 
-# every LVT logic cell to its SLVT twin, for vt_mix
-proc doctor_slvt { block } {
+# every logic cell of one flavour to its twin of another
+proc doctor_swap_flavour { block from to } {
   set db [$block getDb]
   set swapped 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [check_flavour $master] != "L" || [check_physical_only $master] } {
+    if { [check_flavour $master] != $from || [check_physical_only $master] } {
       continue
     }
-    set twin [$db findMaster [regsub {_L$} [$master getName] _SL]]
+    set twin [$db findMaster [regsub "_${from}\$" [$master getName] _$to]]
     if { $twin != "NULL" && [$inst swapMaster $twin] } {
       incr swapped
     }
   }
-  puts "doctor: $swapped cells swapped from LVT to SLVT"
+  puts "doctor: $swapped cells swapped from $from to $to"
+}
+
+# every LVT logic cell to its SLVT twin, for vt_mix
+proc doctor_slvt { block } {
+  doctor_swap_flavour $block L SL
+}
+
+# every RVT logic cell to its LVT twin, for vt_mix's RVT floor
+proc doctor_rvt { block } {
+  doctor_swap_flavour $block R L
 }
 
 # core cut to its middle quarter, for utilization
@@ -146,7 +156,7 @@ proc doctor_lockup { block } {
 
 set block [check_read_db doctor]
 set fault [check_env doctor DOCTOR_FAULT]
-if { $fault ni {slvt core pin abstract order scan_enable scan_parity scan_in lockup} } {
+if { $fault ni {slvt rvt core pin abstract order scan_enable scan_parity scan_in lockup} } {
   check_abort doctor "unknown fault $fault"
 }
 doctor_$fault $block

@@ -88,10 +88,14 @@ def openroad(script, cpu):
     return command
 
 
+def vt_mix_env(args):
+    return {"CHECK_BEFORE_RECOVERY": "1"} if args.before_recovery else {}
+
+
 def tile_checks(args, db, out):
     insertion = out / "insertion.txt"
     checks = [
-        ("vt_mix", openroad("vt_mix.tcl", args.cpu), {}),
+        ("vt_mix", openroad("vt_mix.tcl", args.cpu), vt_mix_env(args)),
         ("utilization", openroad("utilization.tcl", args.cpu), {}),
         ("tile_pins", openroad("tile_pins.tcl", args.cpu), {}),
         ("scan_enable", openroad("scan_enable.tcl", args.cpu), {}),
@@ -120,7 +124,7 @@ def top_checks(args, db, out):
     if args.cpu:
         pin_order = ["taskset", "-c", args.cpu] + pin_order
     return [
-        ("vt_mix", openroad("vt_mix.tcl", args.cpu), {}),
+        ("vt_mix", openroad("vt_mix.tcl", args.cpu), vt_mix_env(args)),
         ("utilization", openroad("utilization.tcl", args.cpu), {}),
         ("pin_order", pin_order, {}),
         ("tile_pins", openroad("tile_pins.tcl", args.cpu), {"CHECK_MASTER": "rast_tile"}),
@@ -154,6 +158,8 @@ def main():
     parser.add_argument("--cpu", help="core list for taskset")
     parser.add_argument("--before-tree", action="store_true",
                         help="tile: a database from before the clock tree, whose clock check is left out")
+    parser.add_argument("--before-recovery", action="store_true",
+                        help="a database from before leakage recovery, whose RVT floor is reported and not judged")
     args = parser.parse_args()
 
     db = Path(args.db) if args.db else latest_db(Path(args.results))

@@ -40,9 +40,13 @@ set mix [format "SLVT %.1f%%, LVT %.1f%%, RVT %.1f%% of %s logic cells" $slvt $l
 check_line "$name SLVT" [expr { $slvt <= $slvt_max_pct }] \
   [format "%s (SLVT limit %.0f%%)" $mix $slvt_max_pct]
 
-# The RVT floor is the target after leakage recovery, so it is reported as
-# MET or NOT MET and never fails the check.
-set state [expr { $rvt >= $rvt_min_pct ? "MET" : "NOT MET" }]
-puts [format "%s %s RVT floor: RVT %.1f%% (floor %.0f%%, the target after leakage recovery; not failed before it)" \
-  $state $name $rvt $rvt_min_pct]
+# the floor holds for the final layout, after leakage recovery; a database
+# from before it (CHECK_BEFORE_RECOVERY=1) is reported only
+set floor [format "RVT %.1f%% (floor %.0f%%)" $rvt $rvt_min_pct]
+if { [info exists ::env(CHECK_BEFORE_RECOVERY)] && $::env(CHECK_BEFORE_RECOVERY) == "1" } {
+  set state [expr { $rvt >= $rvt_min_pct ? "MET" : "NOT MET" }]
+  puts "$state $name RVT floor: $floor, before leakage recovery and not judged"
+} else {
+  check_line "$name RVT floor" [expr { $rvt >= $rvt_min_pct }] $floor
+}
 check_finish
