@@ -39,6 +39,9 @@ ALL_VIEWS = 0xFF
 #            dispatch, and fail after [23:12] cycles with no word
 #   CASE     argument the case index, payload its name in ASCII
 #   FIGURES  print the bench figures at the end of the run
+#   HELD     pixel dispatch holds cov_link_in low while the [7:0] SEND lines
+#            that follow are offered back to back; at least [11:8] of them
+#            must be taken in the [23:12] cycles before the link returns
 OP_END = 0x00
 OP_SEND = 0x01
 OP_IDLE = 0x02
@@ -49,6 +52,7 @@ OP_LINK = 0x06
 OP_FULL = 0x07
 OP_CASE = 0x08
 OP_FIGURES = 0x09
+OP_HELD = 0x0A
 
 FLAG_MARKER_START = 1
 FLAG_MARKER_END = 2
@@ -226,6 +230,10 @@ class Run:
 
     def figures(self):
         self.ops.append((OP_FIGURES, 0, 0))
+
+    def held(self, packets, taken, cycles):
+        self.ops.append((OP_HELD, len(packets) | (taken << 8) | (cycles << 12), 0))
+        self.send_all(packets)
 
     # packets
 
@@ -1008,10 +1016,58 @@ def fan(centre, spoke):
     return [[centre, rim[index], rim[(index + 1) % len(rim)]] for index in range(len(rim))]
 
 
+# Pixel dispatch holds its link down, so a BIND at the queue head waits for
+# its credits while the packets behind it are offered. The queue must take
+# three of them behind the BIND, and each triangle selects its tiles by the
+# binding that holds once the BIND has left the head. Tile 3 takes view 1
+# half 0 from tile 4 and leaves view 4 half 1 without a tile.
+def run_bind_queue():
+    run = Run("bind_queue", 11)
+    run.case("queue_binding")
+    run.credit(ALL_CHANNELS, 0, 2)
+    run.bind_stereo()
+    run.send(small_triangle(ALL_VIEWS, 1, 1, 20.0))
+    run.sync()
+
+    run.case("triangles_behind_bind")
+    masks = (1 << 1, 1 << 4, ALL_VIEWS, (1 << 1) | (1 << 4), 1 << 0)
+    behind = [small_triangle(masks[index % len(masks)], index % 4, index // 4, 14.0) for index in range(10)]
+    run.held([bind_packet(3, 1, 1, 0)] + behind, 4, 400)
+    run.sync()
+
+    # the triangle right behind the BIND selects only the tile that it unbinds
+    run.case("triangles_behind_unbind")
+    behind = [small_triangle(mask, 2, 2, 14.0) for mask in (1 << 4, ALL_VIEWS, 1 << 4, 1 << 0, 1 << 5, 1 << 4)]
+    run.held([bind_packet(2, 0)] + behind, 4, 300)
+    run.sync()
+
+    run.case("writes_behind_bind")
+    writes = [
+        model.marker_packet(),
+        model.config_packet(2, 9, 0x1234),
+        lens_packet(2, 800, -400),
+        (0xF << 252) | 0x5A5A,
+        small_triangle(1 << 4, 3, 1, 14.0),
+        extent_packet(4, 5, 5),
+        small_triangle(ALL_VIEWS, 0, 3, 14.0),
+    ]
+    run.held([bind_packet(2, 1, 4, 0)] + writes, 4, 300)
+    run.sync()
+
+    run.case("queue_restore")
+    run.send(bind_packet(3, 1, 4, 1))
+    run.send(bind_packet(4, 1, 1, 0))
+    run.send(lens_packet(2, 0, 0))
+    run.send(small_triangle(ALL_VIEWS, 2, 1, 20.0))
+    run.sync()
+    run.end()
+    return run
+
+
 # each run has its own fixed seed, so the vectors never change unless the
 # generator or the model does
 RUNS = (run_workload, run_random, run_bind, run_move, run_credits, run_reset,
-        run_multicast, run_config, run_descent)
+        run_multicast, run_config, run_descent, run_bind_queue)
 
 
 def generate(folder):

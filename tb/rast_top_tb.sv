@@ -25,6 +25,7 @@ module rast_top_tb;
   localparam logic [7:0] OP_FULL = 8'h07;
   localparam logic [7:0] OP_CASE = 8'h08;
   localparam logic [7:0] OP_FIGURES = 8'h09;
+  localparam logic [7:0] OP_HELD = 8'h0a;
   localparam logic [7:0] OP_UNLOADED = 8'hff;
 
   // expected word flags
@@ -731,6 +732,56 @@ module rast_top_tb;
     dispatch_reset = 1'b0;
   endtask
 
+  // Pixel dispatch holds cov_link_in low while the SEND lines after line are
+  // offered back to back, so a BIND among them waits at the queue head for
+  // its credits. At least [11:8] of the [7:0] packets must be taken in the
+  // [23:12] cycles before the link returns; the rest follow it.
+  task automatic held_link(inout int line, input logic [23:0] argument);
+    int count;
+    int minimum;
+    int hold;
+    int taken;
+    int start;
+    count = int'(argument[7:0]);
+    minimum = int'(argument[11:8]);
+    hold = int'(argument[23:12]);
+    for (int i = line + 1; i <= line + count; i++) begin
+      if (script[i][287:280] != OP_SEND) begin
+        fail(-1, $sformatf("vectors: script line %0d is not one of the %0d packets of a held link", i, count));
+      end
+    end
+
+    stray_pulses = 1'b0;
+    dispatch_reset = 1'b1;
+    taken = 0;
+    start = cycle;
+    while (taken < count || dispatch_reset) begin
+      tri_valid = (taken < count);
+      if (taken < count) begin
+        tri_data = script[line + 1 + taken][255:0];
+        if (tri_ready && rst_n) begin
+          taken++;
+        end
+      end
+      next_cycle();
+
+      if (dispatch_reset && cycle - start >= hold) begin
+        $display("held link: %0d of %0d packets taken in %0d cycles", taken, count, hold);
+        if (taken < minimum) begin
+          fail(current_case, $sformatf("held link: tri_ready low with %0d of %0d packets taken in %0d cycles, at least %0d expected",
+                                       taken, count, hold, minimum));
+        end
+        dispatch_reset = 1'b0;
+        start = cycle;
+      end
+      if (!dispatch_reset && quiet_cycles(start) > STALL_CYCLES) begin
+        fail(current_case, $sformatf("watchdog: tri_ready low and no word for %0d cycles", STALL_CYCLES));
+      end
+    end
+    tri_valid = 1'b0;
+    line += count;
+  endtask
+
   task automatic run_script();
     logic [7:0] op;
     logic [23:0] argument;
@@ -771,6 +822,9 @@ module rast_top_tb;
         end
         OP_FIGURES: begin
           figures_requested = 1'b1;
+        end
+        OP_HELD: begin
+          held_link(i, argument);
         end
         default: begin
           fail(current_case, $sformatf("vectors: script line %0d has operation %h", i, op));

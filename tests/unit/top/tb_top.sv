@@ -416,6 +416,24 @@ module tb_top;
     end
   endtask
 
+  task automatic bind_queue(input logic [BUS_W-1:0] bind_packet, input logic [VIEWS-1:0] mask);
+    int start;
+    cov_link_in <= 1'b0;
+    start = accepted;
+    packets.push_back(bind_packet);
+    for (int i = 0; i < 10; i++) begin
+      packets.push_back(triangle(serial, 3, (i % 2 == 0) ? mask : 16'h00ff));
+      serial++;
+    end
+    wait_cycles(400);
+    $display("case %s: %0d of 11 packets taken with the link down, queue occupancy %b",
+             case_name, accepted - start, dut.u_queue.occupied_q);
+    check(dut.u_queue.occupied_q == '1 && dut.u_queue.head_bind,
+          $sformatf("queue occupancy %b behind a waiting BIND, four entries expected", dut.u_queue.occupied_q));
+    cov_link_in <= 1'b1;
+    wait_drained(4000);
+  endtask
+
   // cases
   int serial;
 
@@ -639,6 +657,16 @@ module tb_top;
           $sformatf("channel 0 holds %0d credits after link-up", dut.u_merge_c0.u_stage_r0.down_count));
     random_triangles(40, 20, serial);
     wait_drained(8000);
+
+    // With the link down a BIND waits at the queue head for its credits,
+    // and the queue fills behind it. Tile 3 takes view 1 half 0 from tile 4,
+    // then tile 2 is unbound with a triangle of its view right behind.
+    case_name = "bind_queue";
+    bind_queue(bind_write(3, 1'b1, 1, 1'b0), 16'h0012);
+    bind_queue(bind_write(2, 1'b0, 0, 1'b0), 16'h0010);
+    bind_stereo();
+    random_triangles(20, 10, serial);
+    wait_drained(4000);
 
     // block reset in mid-traffic, then a credit pulse in the first cycle
     case_name = "reset_mid_traffic";
