@@ -8,8 +8,10 @@
 // a write wakes it first. A BIND at the queue head runs the bind sequence:
 // drain set to ASLEEP, wait for its columns to drain and their channel credits
 // to come home, update the table, then wake the tile and let its VIEW write
-// issue. tile_ok (RUN and in_ready seen high) is a register, so the issue's
-// 16-way AND starts from flops.
+// issue. A BIND that unbinds leaves the head in the cycle after the update,
+// because the queue forms the next head's select mask from the table as the
+// entry moves up. tile_ok (RUN and in_ready seen high) is a register, so the
+// issue's 16-way AND starts from flops.
 // Latency: in_ready and idle pass the broadcast's return register and one
 // register here (RETURN_STAGES). Throughput: one bind at a time, one state
 // change a tile a cycle.
@@ -63,7 +65,8 @@ module rast_bind
     BIND_DRAIN,
     BIND_FLUSH,
     BIND_UPDATE,
-    BIND_WAKE
+    BIND_WAKE,
+    BIND_RELEASE
   } bind_state_t;
 
   // head fields
@@ -139,13 +142,16 @@ module rast_bind
         if (head_bind_bound) begin
           bind_state_next = BIND_WAKE;
         end else begin
-          bind_state_next = BIND_IDLE;
+          bind_state_next = BIND_RELEASE;
         end
       end
       BIND_WAKE: begin
         if (issue) begin
           bind_state_next = BIND_IDLE;
         end
+      end
+      BIND_RELEASE: begin
+        bind_state_next = BIND_IDLE;
       end
       default: begin
         bind_state_next = BIND_IDLE;
@@ -170,7 +176,7 @@ module rast_bind
   end
 
   assign issue_allowed = !head_bind || (bind_state == BIND_WAKE);
-  assign bind_pop      = (bind_state == BIND_UPDATE) && !head_bind_bound;
+  assign bind_pop      = (bind_state == BIND_RELEASE);
 
   // binding table
   always_ff @(posedge clk) begin

@@ -2,18 +2,15 @@
 // Function: registers tri_valid and tri_data at the pins and drives a registered
 // tri_ready. A beat that can't move on waits in a 2-entry skid buffer; tri_ready
 // falls early enough that the buffer never overflows. The head beat is decoded
-// into a registered tile beat with its select mask: a triangle selects the bound
-// tiles whose view bit is set in its view mask and takes the next tag; a tile
-// register write selects its tile; a BIND write selects its tile and carries the
-// VIEW write that ends the bind sequence. Every other packet, and a triangle
-// that selects no tile, goes on with an empty select mask and leaves the queue
-// head in one cycle without an issue, which keeps the decode off the queue's
-// write-enable path. The pin register and the skid buffer keep the packet
-// class (triangle, tile register write, BIND), decoded at the pin, and
+// into a registered tile beat with its target mask: a triangle carries its view
+// mask and takes the next tag; a tile register write targets its tile; a BIND
+// write targets its tile and carries the VIEW write that ends the bind
+// sequence. Every other packet goes on with an empty target mask and leaves the
+// queue head in one cycle without an issue, which keeps the decode off the
+// queue's write-enable path. The queue turns a triangle's view mask into its
+// select mask at the head. The pin register and the skid buffer keep the
+// packet class (triangle, tile register write, BIND), decoded at the pin, and
 // bits [231:0], the only ones that decode reads.
-// The select mask is formed from the binding table, so nothing is decoded
-// while a BIND waits in the decode register or in the queue (bind_pending);
-// the entry behind a BIND sees the table that the bind leaves.
 // Latency: two cycles from the pin register to the queue write with the skid
 // buffer empty. Throughput: one beat a cycle.
 module rast_ingress
@@ -26,15 +23,11 @@ module rast_ingress
   input  logic                          tri_valid,
   output logic                          tri_ready,
   input  logic [BUS_W-1:0]              tri_data,
-  // binding table
-  input  logic [TILES-1:0]              tile_bound,
-  input  logic [TILES-1:0][VIEW_W-1:0]  tile_view,
   // queue write
-  input  logic                          bind_pending,
   output logic                          out_valid,
   input  logic                          out_ready,
   output logic [IN_W-1:0]               out_beat,
-  output logic [TILES-1:0]              out_select,
+  output logic [TILES-1:0]              out_target,
   output logic                          out_bind,
   output logic                          out_bind_bound
 );
@@ -83,7 +76,7 @@ module rast_ingress
   // (run p19t: -125.3 ps from tri_data[253] through the joined decode), so
   // each half is decoded and registered at its own pins. The halves meet in
   // one gate behind the registers, which keeps the class nearly off the
-  // select and beat paths.
+  // target and beat paths.
   logic [3:0]        pin_kind;
   logic [3:0]        pin_reg_number;
   logic              pin_triangle_q;
@@ -196,25 +189,16 @@ module rast_ingress
     end
   end
 
-  // view decode of the binding table, shared by both sources
-  logic [TILES-1:0][VIEW_MASK_W-1:0] view_onehot;
-
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      view_onehot[t] = VIEW_MASK_W'(1) << tile_view[t];
-    end
-  end
-
   // decode of the pin register and of the skid head
   // Both sources are decoded in parallel and the skid count picks one result
-  // at the end, which keeps the count off the decode and select logic.
+  // at the end, which keeps the count off the decode logic.
   localparam int SOURCE_PIN = 0;
   localparam int SOURCE_SKID = 1;
 
   logic [TAG_W-1:0]  tag_q;
   logic [SKID_W-1:0] source_used [2];
   logic [IN_W-1:0]   source_beat [2];
-  logic [TILES-1:0]  source_select [2];
+  logic [TILES-1:0]  source_target [2];
   logic [1:0]        source_triangle;
   logic [1:0]        source_bind;
   logic [1:0]        source_bind_bound;
@@ -230,7 +214,6 @@ module rast_ingress
     logic                   is_triangle;
     logic                   is_tile_write;
     logic                   is_bind;
-    logic [TILES-1:0]       triangle_select;
     logic [TILES-1:0]       tile_onehot;
 
     always_comb begin
@@ -242,19 +225,16 @@ module rast_ingress
       is_tile_write       = source_used[source][USED_W+1];
       is_bind             = source_used[source][USED_W+2];
       tile_onehot         = TILES'(1) << tile_index;
-      for (int t = 0; t < TILES; t++) begin
-        triangle_select[t] = tile_bound[t] && ((view_mask & view_onehot[t]) != '0);
-      end
     end
 
     // tile beat
     always_comb begin
       source_beat[source]   = '0;
-      source_select[source] = (is_tile_write || is_bind) ? tile_onehot : '0;
+      source_target[source] = (is_tile_write || is_bind) ? tile_onehot : '0;
       if (is_triangle) begin
         source_beat[source][COORDS_W-1:0]      = head[COORDS_W-1:0];
         source_beat[source][COORDS_W +: TAG_W] = tag_q;
-        source_select[source]                  = triangle_select;
+        source_target[source]                  = view_mask;
       end else if (is_bind) begin
         source_beat[source][BEAT_CONFIG_BIT]   = 1'b1;
         source_beat[source][REG_LSB +: 4]      = REG_VIEW;
@@ -272,14 +252,14 @@ module rast_ingress
 
   // source choice: the skid head while the skid buffer holds a beat
   logic [IN_W-1:0]  beat;
-  logic [TILES-1:0] select;
+  logic [TILES-1:0] target;
   logic             is_triangle;
   logic             is_bind;
   logic             bind_bound;
 
   always_comb begin
     beat        = skid_empty ? source_beat[SOURCE_PIN] : source_beat[SOURCE_SKID];
-    select      = skid_empty ? source_select[SOURCE_PIN] : source_select[SOURCE_SKID];
+    target      = skid_empty ? source_target[SOURCE_PIN] : source_target[SOURCE_SKID];
     is_triangle = skid_empty ? source_triangle[SOURCE_PIN] : source_triangle[SOURCE_SKID];
     is_bind     = skid_empty ? source_bind[SOURCE_PIN] : source_bind[SOURCE_SKID];
     bind_bound  = skid_empty ? source_bind_bound[SOURCE_PIN] : source_bind_bound[SOURCE_SKID];
@@ -290,7 +270,7 @@ module rast_ingress
 
   always_comb begin
     advance    = !out_valid || out_ready;
-    head_taken = head_valid && advance && !(out_valid && out_bind) && !bind_pending;
+    head_taken = head_valid && advance;
   end
 
   always_ff @(posedge clk) begin
@@ -306,7 +286,7 @@ module rast_ingress
   always_ff @(posedge clk) begin
     if (advance) begin
       out_beat       <= beat;
-      out_select     <= select;
+      out_target     <= target;
       out_bind       <= is_bind;
       out_bind_bound <= bind_bound;
     end

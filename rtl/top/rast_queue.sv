@@ -1,12 +1,15 @@
 // rast_queue: the four-entry queue of triangles and configuration writes.
-// Function: keeps the decoded tile beats, with their select masks, in arrival
+// Function: keeps the decoded tile beats, with their target masks, in arrival
 // order. The payload (tile beat bits [219:0]) sits in a one-hot buffer. The
-// control fields (select mask, configuration bit, BIND and its bound bit) sit
+// control fields (target mask, configuration bit, BIND and its bound bit) sit
 // in a short shift register whose entry 0 is the head, so the issue decision
 // starts from flops and not from the buffer's read multiplexer. A thermometer
 // of occupied entries gives head_valid and in_ready straight from flops.
-// bind_pending is high while a BIND entry is queued; the ingress decodes
-// nothing behind it until it leaves.
+// Entry 0 holds the select mask in place of the target mask. It is formed as
+// the entry moves to the head: a triangle selects the bound tiles whose view
+// bit is set in its view mask, by the binding table of that cycle, and any
+// other entry keeps its target. The table changes only while a BIND is the
+// head, and the entry behind it moves up after the update.
 // Latency: an entry written at a rising edge is the head from that edge when
 // the queue is empty. Throughput: one write and one pop a cycle.
 module rast_queue
@@ -14,32 +17,40 @@ module rast_queue
 #(
   parameter int DEPTH = 4
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic                          clk,
+  input  logic                          rst_n,
   // write
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [IN_W-1:0]  in_beat,
-  input  logic [TILES-1:0] in_select,
-  input  logic             in_bind,
-  input  logic             in_bind_bound,
+  input  logic                          in_valid,
+  output logic                          in_ready,
+  input  logic [IN_W-1:0]               in_beat,
+  input  logic [TILES-1:0]              in_target,
+  input  logic                          in_bind,
+  input  logic                          in_bind_bound,
+  // binding table
+  input  logic [TILES-1:0]              tile_bound,
+  input  logic [TILES-1:0][VIEW_W-1:0]  tile_view,
   // head
-  output logic             head_valid,
-  output logic [IN_W-1:0]  head_beat,
-  output logic [TILES-1:0] head_select,
-  output logic             head_bind,
-  output logic             head_bind_bound,
-  output logic             bind_pending,
-  input  logic             pop
+  output logic                          head_valid,
+  output logic [IN_W-1:0]               head_beat,
+  output logic [TILES-1:0]              head_select,
+  output logic                          head_bind,
+  output logic                          head_bind_bound,
+  input  logic                          pop
 );
 
   localparam int PAYLOAD_W = $bits(tri_coords_t) + TAG_W;
   localparam int CONFIG_BIT = IN_W - 1;
   localparam int CONTROL_W = TILES + 3;
+  localparam int VIEW_MASK_W = 2 ** VIEW_W;
 
   // parameter range
   if (DEPTH < 2 || DEPTH > 8) begin : g_depth_check
     $error("rast_queue: DEPTH must be 2 to 8, got %0d", DEPTH);
+  end
+
+  // package constants this unit depends on
+  if (VIEW_MASK_W != TILES) begin : g_view_mask_check
+    $error("rast_queue: the view mask has %0d bits, expected one a tile (%0d)", VIEW_MASK_W, TILES);
   end
 
   // payload
@@ -77,7 +88,7 @@ module rast_queue
   logic [DEPTH-1:0]     occupied_kept;
   logic [DEPTH-1:0]     occupied_popped;
 
-  assign control_in = {in_beat[CONFIG_BIT], in_select, in_bind, in_bind_bound};
+  assign control_in = {in_beat[CONFIG_BIT], in_target, in_bind, in_bind_bound};
 
   always_comb begin
     occupied_ahead  = {occupied_q[DEPTH-2:0], 1'b1};
@@ -96,7 +107,33 @@ module rast_queue
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_control
+  // head entry
+  // The entry that moves up comes from entry 1, or from the write port while
+  // entry 1 is empty, so the binding table lookup starts from flops and only
+  // pop, which arrives late, stands behind it.
+  logic [CONTROL_W-1:0] candidate;
+  logic [TILES-1:0]     candidate_target;
+  logic [TILES-1:0]     candidate_select;
+
+  always_comb begin
+    candidate        = occupied_q[1] ? control_q[1] : control_in;
+    candidate_target = candidate[2 +: TILES];
+    for (int t = 0; t < TILES; t++) begin
+      candidate_select[t] = tile_bound[t] && candidate_target[tile_view[t]];
+    end
+    if (candidate[CONTROL_W-1]) begin
+      candidate_select = candidate_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop || !occupied_q[0]) begin
+      control_q[0] <= {candidate[CONTROL_W-1], candidate_select, candidate[1:0]};
+    end
+  end
+
+  // entries behind the head
+  for (genvar i = 1; i < DEPTH; i++) begin : g_control
     logic [CONTROL_W-1:0] next_kept;
     logic [CONTROL_W-1:0] next_popped;
     logic [CONTROL_W-1:0] behind;
@@ -118,20 +155,7 @@ module rast_queue
   end
 
   // write side
-  logic bind_queued_q;
-
-  assign in_ready     = !occupied_q[DEPTH-1];
-  assign bind_pending = bind_queued_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bind_queued_q <= 1'b0;
-    end else if (push && in_bind) begin
-      bind_queued_q <= 1'b1;
-    end else if (pop && head_bind) begin
-      bind_queued_q <= 1'b0;
-    end
-  end
+  assign in_ready = !occupied_q[DEPTH-1];
 
   // head
   always_comb begin

@@ -69,12 +69,9 @@ module rast_top
   logic                         decode_valid;
   logic                         decode_ready;
   logic [IN_W-1:0]              decode_beat;
-  logic [TILES-1:0]             decode_select;
+  logic [TILES-1:0]             decode_target;
   logic                         decode_bind;
   logic                         decode_bind_bound;
-  logic [TILES-1:0]             tile_bound;
-  logic [TILES-1:0][VIEW_W-1:0] tile_view;
-  logic                         bind_pending;
 
   rast_ingress u_ingress (
     .clk            (clk),
@@ -83,25 +80,24 @@ module rast_top
     .tri_valid      (tri_valid),
     .tri_ready      (tri_ready),
     .tri_data       (tri_data),
-    .tile_bound     (tile_bound),
-    .tile_view      (tile_view),
-    .bind_pending   (bind_pending),
     .out_valid      (decode_valid),
     .out_ready      (decode_ready),
     .out_beat       (decode_beat),
-    .out_select     (decode_select),
+    .out_target     (decode_target),
     .out_bind       (decode_bind),
     .out_bind_bound (decode_bind_bound)
   );
 
   // queue
-  logic             head_valid;
-  logic [IN_W-1:0]  head_beat;
-  logic [TILES-1:0] head_select;
-  logic             head_bind;
-  logic             head_bind_bound;
-  logic             issue;
-  logic             bind_pop;
+  logic                         head_valid;
+  logic [IN_W-1:0]              head_beat;
+  logic [TILES-1:0]             head_select;
+  logic                         head_bind;
+  logic                         head_bind_bound;
+  logic                         issue;
+  logic                         bind_pop;
+  logic [TILES-1:0]             tile_bound;
+  logic [TILES-1:0][VIEW_W-1:0] tile_view;
 
   rast_queue u_queue (
     .clk             (clk),
@@ -109,15 +105,16 @@ module rast_top
     .in_valid        (decode_valid),
     .in_ready        (decode_ready),
     .in_beat         (decode_beat),
-    .in_select       (decode_select),
+    .in_target       (decode_target),
     .in_bind         (decode_bind),
     .in_bind_bound   (decode_bind_bound),
+    .tile_bound      (tile_bound),
+    .tile_view       (tile_view),
     .head_valid      (head_valid),
     .head_beat       (head_beat),
     .head_select     (head_select),
     .head_bind       (head_bind),
     .head_bind_bound (head_bind_bound),
-    .bind_pending    (bind_pending),
     .pop             (issue || bind_pop)
   );
 
