@@ -97,9 +97,10 @@ Unit               Function
 =================  ===========================================================
 ``rast_ingress``   input registers at the pins, registered ``tri_ready`` with a
                    2-entry skid buffer, packet decode, triangle tag
-``rast_queue``     four-entry queue of triangles and configuration writes
-``rast_bind``      binding table, tile selection, bind sequence, one
-                   RUN/DRAIN/ASLEEP/WAKE state machine a tile
+``rast_queue``     four-entry queue of triangles and configuration writes,
+                   tile selection at the head from the binding table
+``rast_bind``      binding table, bind sequence, one RUN/DRAIN/ASLEEP/WAKE
+                   state machine a tile
 ``rast_bcast``     all-or-nothing issue, and per column one 240-bit bus, four
                    valids and four ``sleep`` lines through BCAST_STAGES = 3
                    register stages, the last on the falling edge
