@@ -39,14 +39,15 @@ CASE_NAME_CHARS = 32
 INFO_FIELDS = (
     "ops",
     "words",
-    "marker_first",
-    "marker_last",
-    "marker_tested",
-    "setup_first",
-    "setup_last",
     "watchdog",
     "stamp_samples",
+    "windows",
 )
+
+# figure windows, after the fields: kind, first word, last word, stamps tested
+WINDOW_RATE = 0
+WINDOW_INTERVAL = 1
+MAX_WINDOWS = 8
 
 
 def lens(a, b):
@@ -85,7 +86,7 @@ class Run:
         self.beats = 0
         self.tested = 0
         self.gap_cycles = 0
-        self.figures = {}
+        self.windows = []
 
     def case(self, name):
         label = f"{self.name}/{name}"
@@ -152,19 +153,19 @@ class Run:
         return 2 * self.tested + 64 * self.beats + 2 * self.gap_cycles + 20000
 
     def info(self):
+        if len(self.windows) > MAX_WINDOWS:
+            raise ValueError(f"{self.name}: more than {MAX_WINDOWS} figure windows")
         values = {
             "ops": len(self.ops),
             "words": len(self.words),
-            "marker_first": NO_WORD,
-            "marker_last": NO_WORD,
-            "marker_tested": 0,
-            "setup_first": NO_WORD,
-            "setup_last": NO_WORD,
             "watchdog": self.watchdog(),
             "stamp_samples": STAMP_SAMPLES,
+            "windows": len(self.windows),
         }
-        values.update(self.figures)
-        return [values[name] for name in INFO_FIELDS]
+        lines = [values[name] for name in INFO_FIELDS]
+        for window in self.windows:
+            lines += list(window)
+        return lines
 
 
 # lines of the bench files, each file headed by a comment line:
@@ -194,12 +195,17 @@ def one_sample_marker(u, v):
     return unit_triangle([(u - 1, v - 1), (u + 2, v - 1), (u - 1, v + 2)])
 
 
-# thin, between two sample rows
+# thin, between two sample rows; from v_low to v_low + 0.5 half pixels
 def row_sliver(v_low, width_regions):
     scale = 8
     w = UNIT_W * scale
     right = 32 * width_regions * scale
     return (0, v_low * scale, w, right, v_low * scale, w, 0, v_low * scale + 4, w)
+
+
+# half-pixel rows 8 + 64 k lie between the sample rows of every grid scale
+def gap_row(row):
+    return 8 + 64 * row
 
 
 # covers the first scale 4 sample of region (rx, ry)
@@ -210,65 +216,108 @@ def one_region_triangle(rx, ry, rng):
     return unit_triangle([(u0, v0), (u0 + size, v0 + rng.randint(0, 3)), (u0 + rng.randint(0, 3), v0 + size)])
 
 
+# Covers the first scale 4 sample of region (rx, ry), at half pixel
+# (32 rx + 4, 32 ry + 4), and nothing else: legs of 1.25 half pixels with the
+# right angle half a half pixel before the sample on both axes. Near the
+# corners of 64 and 128-pixel blocks such a triangle leaves blocks that pass
+# every edge's corner test and hold no region.
+def corner_triangle(rx, ry):
+    w = 4 * UNIT_W
+    u = 4 * (32 * rx + 4)
+    v = 4 * (32 * ry + 4)
+    return (u - 2, v - 2, w, u + 3, v - 2, w, u - 2, v + 3, w)
+
+
+# region of the i-th corner triangle: two rows of 8 regions of half 0 in
+# every pair of region rows, moving across the block corners at 64 and 128
+# pixels
+def corner_region(i):
+    return 2 * (i % 8) + (i // 8) % 2, i // 8
+
+
 # runs
+
+# 40 triangles of at most 4 stamps sent back to back; the window runs from
+# the first word of the 8th to that of the 40th
+def interval_window(run, name, triangles):
+    run.case(name)
+    first_words = []
+    for coords in triangles:
+        first_words.append(len(run.words))
+        produced = run.triangle(coords)
+        if not produced or run.tile.tested[-1] > 4:
+            raise AssertionError(f"{name}: triangle must cover a sample in 4 stamps")
+    run.windows.append((WINDOW_INTERVAL, first_words[7], first_words[39], 0))
+    run.wait_all()
+
+
+# A marker, fillers that cover nothing while their regions survive, a marker.
+# Every region has the grid scale; the marker covers the first sample of
+# region (0, 0). A filler ahead of the first marker keeps the stamp tester busy
+# while the marker is set up, since at scale 4 the marker's own stamps don't.
+def rate_window(run, name, scale):
+    everywhere = (0, 127, 0, 127)
+    nowhere = (127, 0, 127, 0)
+    run.case(name)
+    run.config(model.REG_SCALE_INNER, model.pack_rect(everywhere if scale == 1 else nowhere))
+    run.config(model.REG_SCALE_OUTER, model.pack_rect(nowhere if scale == 4 else everywhere))
+    run.wait_all()
+    marker = one_sample_marker(scale, scale)
+    run.triangle(row_sliver(gap_row(0), 128))
+    first = len(run.words)
+    produced = run.triangle(marker)
+    tested = run.tile.tested[-1]
+    if popcount(produced[0] & 0xFFFFFFFF) != 1 or (produced[0] >> 32) & 0x3FFFFF != 0:
+        raise AssertionError(f"{name}: marker must cover one sample of its first stamp")
+    row = 1
+    while tested < 2100:
+        produced = run.triangle(row_sliver(gap_row(row), 128))
+        if produced:
+            raise AssertionError(f"{name}: filler covers a sample")
+        tested += run.tile.tested[-1]
+        row += 1
+    last = len(run.words)
+    produced = run.triangle(marker)
+    if len(produced) != 1:
+        raise AssertionError(f"{name}: second marker must give one word")
+    run.windows.append((WINDOW_RATE, first, last, tested))
+    run.wait_all()
+
 
 def gen_workload():
     run = Run("workload")
     rng = random.Random(101)
     run.credit(2, 3)
 
-    # setup interval: 40 one-region triangles at scale 4
-    run.case("setup_interval")
-    run.config(model.REG_SCALE_INNER, model.pack_rect((0, 0, 0, 0)))
-    run.config(model.REG_SCALE_OUTER, model.pack_rect((0, 0, 0, 0)))
-    first_words = []
-    count = 0
-    while count < 40:
+    # setup interval at scale 4: one-region triangles in random regions, in
+    # region (0, 0), and across block corners
+    run.config(model.REG_SCALE_INNER, model.pack_rect((127, 0, 127, 0)))
+    run.config(model.REG_SCALE_OUTER, model.pack_rect((127, 0, 127, 0)))
+    triangles = []
+    while len(triangles) < 40:
         rx = rng.randrange(1, 127)
         ry = rng.randrange(1, 127)
         if (rx + ry) % 2:
             rx -= 1
         coords = one_region_triangle(rx, ry, rng)
         result = model.setup(coords, run.tile.cfg)
-        regions = model.descent(result, run.tile.cfg)
-        if regions != [(rx, ry)]:
-            continue
-        first_words.append(len(run.words))
-        produced = run.triangle(coords)
-        if not produced or run.tile.tested[-1] > 4:
-            raise AssertionError("setup interval triangle must cover a sample in 4 stamps")
-        count += 1
-    run.figures["setup_first"] = first_words[7]
-    run.figures["setup_last"] = first_words[39]
-    run.wait_all()
+        if model.descent(result, run.tile.cfg) == [(rx, ry)]:
+            triangles.append(coords)
+    interval_window(run, "setup_interval", triangles)
+    origin_rng = random.Random(102)
+    interval_window(run, "setup_interval_origin",
+                    [one_region_triangle(0, 0, origin_rng) for _ in range(40)])
+    interval_window(run, "setup_interval_corner", [corner_triangle(*corner_region(i)) for i in range(40)])
 
-    # stamp rate: marker, fillers that cover nothing, marker
-    run.case("stamp_rate")
-    run.config(model.REG_SCALE_INNER, model.pack_rect((0, 127, 0, 127)))
-    run.config(model.REG_SCALE_OUTER, model.pack_rect((0, 127, 0, 127)))
-    run.wait_all()
-    marker = one_sample_marker(1, 1)
-    run.figures["marker_first"] = len(run.words)
-    produced = run.triangle(marker)
-    tested = run.tile.tested[-1]
-    if popcount(produced[0] & 0xFFFFFFFF) != 1 or (produced[0] >> 32) & 0x3FFFFF != 0:
-        raise AssertionError("marker must cover one sample of its first stamp")
-    row = 0
-    while tested < 2100:
-        produced = run.triangle(row_sliver(4 + 64 * row, 128))
-        if produced:
-            raise AssertionError("filler covers a sample")
-        tested += run.tile.tested[-1]
-        row += 1
-    run.figures["marker_last"] = len(run.words)
-    produced = run.triangle(marker)
-    if len(produced) != 1:
-        raise AssertionError("second marker must give one word")
-    run.figures["marker_tested"] = tested
-    run.wait_all()
+    # stamp rate at grid scales 1, 2 and 4
+    rate_window(run, "stamp_rate", 1)
+    rate_window(run, "stamp_rate_scale2", 2)
+    rate_window(run, "stamp_rate_scale4", 4)
 
     # ordinary traffic after the figures
     run.case("mixed_traffic")
+    run.config(model.REG_SCALE_INNER, model.pack_rect((0, 127, 0, 127)))
+    run.config(model.REG_SCALE_OUTER, model.pack_rect((0, 127, 0, 127)))
     run.config(model.REG_EXTENT, extent(16, 16))
     for _ in range(30):
         run.triangle(random_triangle(rng, 16, 16, 0, 0))

@@ -1008,10 +1008,48 @@ def fan(centre, spoke):
     return [[centre, rim[index], rim[(index + 1) % len(rim)]] for index in range(len(rim))]
 
 
+# One-region triangles across the corners of 64 and 128-pixel blocks at grid
+# scale 4, sent back to back to one view: triangle i covers the first sample
+# of region (2 (i mod 8) + floor(i / 8) mod 2, floor(i / 8)) with legs of 1.25
+# half pixels, its right angle half a half pixel before the sample on both
+# axes. The bench gives the setup interval from the arrivals of the tile's 8th
+# and 40th words, one word a triangle, in the case named setup_interval.
+INTERVAL_TRIANGLES = 40
+
+
+def corner_triangle(index, view_mask):
+    rx = 2 * (index % 8) + (index // 8) % 2
+    ry = index // 8
+    x = REGION_PX * rx + 2
+    y = REGION_PX * ry + 2
+    return triangle([(x - 0.25, y - 0.25), (x + 0.375, y - 0.25), (x - 0.25, y + 0.375)], view_mask)
+
+
+def run_interval():
+    run = Run("interval", 11)
+    run.case("interval_binding")
+    run.credit(ALL_CHANNELS, 0, 2)
+    run.bind_stereo()
+    tile = stereo_tile(0, 0)
+    nowhere = (127, 0, 127, 0)
+    run.send(scale_packet(tile, model.REG_SCALE_INNER, nowhere))
+    run.send(scale_packet(tile, model.REG_SCALE_OUTER, nowhere))
+    run.sync()
+
+    run.case("setup_interval")
+    for index in range(INTERVAL_TRIANGLES):
+        added = run.send(corner_triangle(index, 1 << 0))
+        if len(added.get(tile, [])) != 1:
+            raise RuntimeError(f"{run.name}: corner triangle {index} gives tile {tile} words {added}")
+    run.sync()
+    run.end()
+    return run
+
+
 # each run has its own fixed seed, so the vectors never change unless the
 # generator or the model does
 RUNS = (run_workload, run_random, run_bind, run_move, run_credits, run_reset,
-        run_multicast, run_config, run_descent)
+        run_multicast, run_config, run_descent, run_interval)
 
 
 def generate(folder):

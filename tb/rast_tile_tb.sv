@@ -10,7 +10,9 @@ module rast_tile_tb;
   localparam int MAX_OPS = 2048;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_CASES = 256;
-  localparam int INFO_COUNT = 9;
+  localparam int MAX_WINDOWS = 8;
+  localparam int WINDOW_FIELDS = 4;
+  localparam int INFO_COUNT = 5 + WINDOW_FIELDS * MAX_WINDOWS;
   localparam logic [31:0] NO_WORD = 32'hFFFF_FFFF;
 
   // operation codes
@@ -24,15 +26,15 @@ module rast_tile_tb;
   localparam logic [7:0] OP_RESET = 8'd8;
   localparam logic [7:0] OP_CHECK_CREDITS = 8'd9;
 
-  // info fields
+  // info fields, then per figure window its kind, first word, last word and
+  // the stamps the model tests between them
   localparam int INFO_OPS = 0;
   localparam int INFO_WORDS = 1;
-  localparam int INFO_MARKER_FIRST = 2;
-  localparam int INFO_MARKER_LAST = 3;
-  localparam int INFO_MARKER_TESTED = 4;
-  localparam int INFO_SETUP_FIRST = 5;
-  localparam int INFO_SETUP_LAST = 6;
-  localparam int INFO_WATCHDOG = 7;
+  localparam int INFO_WATCHDOG = 2;
+  localparam int INFO_WINDOWS = 4;
+  localparam int INFO_WINDOW_BASE = 5;
+  localparam logic [31:0] WINDOW_RATE = 0;
+  localparam logic [31:0] WINDOW_INTERVAL = 1;
 
   // The bench stands in for the top. Beats and sleep reach the tile
   // BCAST_STAGES + 1 cycles after the issue decision, and in_ready and idle
@@ -185,11 +187,10 @@ module rast_tile_tb;
   int sleep_edges = 0;
   logic ready_last_step = 1'b0;
 
-  // figures
-  longint marker_first_cycle = -1;
-  longint marker_last_cycle = -1;
-  longint setup_first_cycle = -1;
-  longint setup_last_cycle = -1;
+  // figure windows: cycles of their first and last words
+  int window_count = 0;
+  longint window_first_cycle [MAX_WINDOWS];
+  longint window_last_cycle [MAX_WINDOWS];
 
   function automatic string case_label(int id);
     if (id < 0 || id >= MAX_CASES) begin
@@ -246,7 +247,17 @@ module rast_tile_tb;
     op_count = int'(info[INFO_OPS]);
     word_count = int'(info[INFO_WORDS]);
     watchdog = int'(info[INFO_WATCHDOG]);
-    if (info[INFO_COUNT-1] == '1 || op_count > MAX_OPS || word_count > MAX_WORDS || op_count == 0) begin
+    window_count = int'(info[INFO_WINDOWS]);
+    if (window_count > MAX_WINDOWS
+        || (window_count > 0 && info[INFO_WINDOW_BASE + WINDOW_FIELDS * window_count - 1] == '1)) begin
+      $display("BENCH FAIL %s/load: bad info file (%0d figure windows)", test_name, window_count);
+      $finish;
+    end
+    foreach (window_first_cycle[k]) begin
+      window_first_cycle[k] = -1;
+      window_last_cycle[k] = -1;
+    end
+    if (op_count > MAX_OPS || word_count > MAX_WORDS || op_count == 0) begin
       $display("BENCH FAIL %s/load: bad info file (%0d ops, %0d words)", test_name, op_count, word_count);
       $finish;
     end
@@ -413,11 +424,15 @@ module rast_tile_tb;
     credit_due.push_back(cycle + longint'($urandom_range(credit_high, credit_low)));
   endtask
 
+  function automatic logic [31:0] window_field(int k, int field);
+    return info[INFO_WINDOW_BASE + WINDOW_FIELDS * k + field];
+  endfunction
+
   task automatic record_figures();
-    if (received == int'(info[INFO_MARKER_FIRST])) marker_first_cycle = cycle;
-    if (received == int'(info[INFO_MARKER_LAST])) marker_last_cycle = cycle;
-    if (received == int'(info[INFO_SETUP_FIRST])) setup_first_cycle = cycle;
-    if (received == int'(info[INFO_SETUP_LAST])) setup_last_cycle = cycle;
+    for (int k = 0; k < window_count; k++) begin
+      if (received == int'(window_field(k, 1))) window_first_cycle[k] = cycle;
+      if (received == int'(window_field(k, 2))) window_last_cycle[k] = cycle;
+    end
   endtask
 
   task automatic return_credit();
@@ -621,23 +636,41 @@ module rast_tile_tb;
     return int'(expected[index][EXPECT_W-1 -: 16]);
   endfunction
 
+  // each window gives its own figure and the worst is the run's
   task automatic print_figures();
-    longint window;
-    longint setup_span;
-    if (info[INFO_MARKER_FIRST] != NO_WORD) begin
-      window = marker_last_cycle - marker_first_cycle;
-      if (marker_first_cycle < 0 || marker_last_cycle < 0 || window < FIGURE_WINDOW_MIN) begin
-        fail_case(word_case(info[INFO_MARKER_FIRST]),
-                  $sformatf("stamp rate window of %0d cycles is below %0d", window, FIGURE_WINDOW_MIN));
+    longint span;
+    longint figure;
+    longint rate_worst;
+    longint interval_worst;
+    int case_index;
+    rate_worst = -1;
+    interval_worst = -1;
+    for (int k = 0; k < window_count; k++) begin
+      span = window_last_cycle[k] - window_first_cycle[k];
+      case_index = word_case(window_field(k, 1));
+      if (window_first_cycle[k] < 0 || window_last_cycle[k] < 0 || span <= 0) begin
+        fail_case(case_index, "figure window words were not seen");
       end
-      $display("FIGURE tile_stamps_per_kcycle %0d", 1000 * longint'(info[INFO_MARKER_TESTED]) / window);
+      if (window_field(k, 0) == WINDOW_RATE) begin
+        if (span < FIGURE_WINDOW_MIN) begin
+          fail_case(case_index, $sformatf("stamp rate window of %0d cycles is below %0d", span, FIGURE_WINDOW_MIN));
+        end
+        figure = 1000 * longint'(window_field(k, 3)) / span;
+        $display("%s: %0d stamps tested in %0d cycles, %0d per 1000 cycles", case_label(case_index),
+                 window_field(k, 3), span, figure);
+        rate_worst = (rate_worst < 0 || figure < rate_worst) ? figure : rate_worst;
+      end else begin
+        figure = (span + SETUP_TRIANGLES - 1) / SETUP_TRIANGLES;
+        $display("%s: %0d triangles in %0d cycles, interval %0d", case_label(case_index),
+                 SETUP_TRIANGLES, span, figure);
+        interval_worst = (figure > interval_worst) ? figure : interval_worst;
+      end
     end
-    if (info[INFO_SETUP_FIRST] != NO_WORD) begin
-      setup_span = setup_last_cycle - setup_first_cycle;
-      if (setup_first_cycle < 0 || setup_last_cycle < 0 || setup_span <= 0) begin
-        fail_case(word_case(info[INFO_SETUP_FIRST]), "setup interval words were not seen");
-      end
-      $display("FIGURE setup_interval_cycles %0d", (setup_span + SETUP_TRIANGLES - 1) / SETUP_TRIANGLES);
+    if (rate_worst >= 0) begin
+      $display("FIGURE tile_stamps_per_kcycle %0d", rate_worst);
+    end
+    if (interval_worst >= 0) begin
+      $display("FIGURE setup_interval_cycles %0d", interval_worst);
     end
   endtask
 

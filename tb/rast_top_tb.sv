@@ -944,6 +944,8 @@ module rast_top_tb;
 
   function automatic void print_figures();
     longint tested_sum;
+    longint tile_rate;
+    longint tile_worst;
     int marker_start;
     int marker_end;
     int span;
@@ -954,8 +956,10 @@ module rast_top_tb;
     int window_cycles;
     longint words;
 
-    // tested stamps from each tile's markers
+    // tested stamps from each tile's markers; the slowest tile gives the
+    // tile's own figure
     tested_sum = 0;
+    tile_worst = -1;
     for (int t = 0; t < TILES; t++) begin
       marker_start = -1;
       marker_end = -1;
@@ -973,7 +977,9 @@ module rast_top_tb;
                            t, span, FIGURE_WINDOW_CYCLES));
       end
       $display("tile %0d: %0d stamps tested in %0d cycles", t, tested_line[t], span);
-      tested_sum += (1000 * longint'(tested_line[t])) / longint'(span);
+      tile_rate = (1000 * longint'(tested_line[t])) / longint'(span);
+      tested_sum += tile_rate;
+      tile_worst = (tile_worst < 0 || tile_rate < tile_worst) ? tile_rate : tile_worst;
     end
 
     // delivered words while every channel is busy
@@ -1013,7 +1019,47 @@ module rast_top_tb;
     window_cycles = window_end - window_start + 1;
     $display("delivered %0d words in %0d cycles", words, window_cycles);
     $display("FIGURE tested_stamps_per_kcycle %0d", tested_sum);
+    $display("FIGURE tile_stamps_per_kcycle %0d", tile_worst);
     $display("FIGURE delivered_stamps_per_kcycle %0d", (1000 * words) / longint'(window_cycles));
+  endfunction
+
+  // Setup interval of one tile: its words of a case named setup_interval come
+  // one a triangle, and the figure is the cycles from the 8th to the 40th
+  // divided by 32, rounded up (interface specification, Bench figures).
+  function automatic void print_interval();
+    int count;
+    int first;
+    int last;
+    int worst;
+    worst = -1;
+    for (int c = 0; c < CASES; c++) begin
+      if (case_text(c) != "setup_interval") begin
+        continue;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        count = 0;
+        first = -1;
+        last = -1;
+        for (int i = 0; i < expect_total; i++) begin
+          if (line_case(i) == c && line_tile(i) == t) begin
+            count++;
+            if (count == 8) first = arrival[i];
+            if (count == 40) last = arrival[i];
+          end
+        end
+        if (count == 0) begin
+          continue;
+        end
+        if (first < 0 || last < 0) begin
+          fail(c, $sformatf("tile %0d: %0d interval words, 40 needed", t, count));
+        end
+        $display("tile %0d: 32 triangles in %0d cycles", t, last - first);
+        worst = ((last - first + 31) / 32 > worst) ? (last - first + 31) / 32 : worst;
+      end
+    end
+    if (worst >= 0) begin
+      $display("FIGURE setup_interval_cycles %0d", worst);
+    end
   endfunction
 
   // main sequence
@@ -1086,6 +1132,7 @@ module rast_top_tb;
     check_rates();
     check_shares();
     check_tested();
+    print_interval();
     if (figures_requested) begin
       print_figures();
     end

@@ -198,17 +198,24 @@ def gen_extremes(out, rng):
 # A marker, three row slivers that cover nothing and a marker, as in the
 # stamp-rate workload of the specification. No bubble is allowed from the first
 # stamp tested to the last.
-def gen_rate(out):
-    out.case("stamp_rate", KIND_RATE)
+def gen_rate(out, name="stamp_rate", scale=1):
+    out.case(name, KIND_RATE)
     cfg = model.TileConfig()
-    marker = unit([(0, 0), (3, 0), (0, 3)])
-    out.triangle(marker, cfg)
+    if scale > 1:
+        cfg.inner = (127, 0, 127, 0)
+    if scale > 2:
+        cfg.outer = (127, 0, 127, 0)
+    # at scale 4 a sliver opens the case, since the marker's two stamps are
+    # fewer than the cycles to the first sliver's first region
+    marker = unit([(scale - 1, scale - 1), (scale + 2, scale - 1), (scale - 1, scale + 2)])
+    if scale < 4:
+        out.triangle(marker, cfg)
     for row in range(3):
-        v_low = 4 + 64 * row
-        scale = 8
-        w = UNIT_W * scale
-        right = 32 * 128 * scale
-        out.triangle((0, v_low * scale, w, right, v_low * scale, w, 0, v_low * scale + 4, w), cfg)
+        v_low = (8 if scale > 1 else 4) + 64 * row
+        fine = 8
+        w = UNIT_W * fine
+        right = 32 * 128 * fine
+        out.triangle((0, v_low * fine, w, right, v_low * fine, w, 0, v_low * fine + 4, w), cfg)
     out.triangle(marker, cfg)
 
 
@@ -238,6 +245,24 @@ def gen_interval(out, rng):
         count += 1
 
 
+# One-region triangles across the corners of 64 and 128-pixel blocks, at
+# scale 4, as in the setup interval workload of the tile bench: each covers the
+# first sample of its region and leaves blocks that pass every edge's corner
+# test and hold no region.
+def gen_interval_corner(out):
+    out.case("setup_interval_corner", KIND_INTERVAL)
+    cfg = model.TileConfig()
+    cfg.inner = (127, 0, 127, 0)
+    cfg.outer = (127, 0, 127, 0)
+    w = 4 * UNIT_W
+    for i in range(40):
+        rx = 2 * (i % 8) + (i // 8) % 2
+        ry = i // 8
+        u = 4 * (32 * rx + 4)
+        v = 4 * (32 * ry + 4)
+        out.triangle((u - 2, v - 2, w, u + 3, v - 2, w, u - 2, v + 3, w), cfg)
+
+
 def gen_latency(out):
     out.case("latency", KIND_LATENCY)
     cfg = model.TileConfig()
@@ -262,7 +287,12 @@ def main():
     gen_extremes(out, rng)
     gen_random(out, rng, args.random)
     gen_rate(out)
+    # At 16 and 32 samples a scale-4 region holds one stamp, fewer than the
+    # descent's cycles a 64-pixel block, so the case holds at 8 samples only.
+    if args.samples == 8:
+        gen_rate(out, "stamp_rate_scale4", 4)
     gen_interval(out, rng)
+    gen_interval_corner(out)
     out.write(args.out)
     print(f"gen_walk: {out.triangles} triangles, {out.words} words, {out.stamps} stamps "
           f"at {args.samples} samples")
