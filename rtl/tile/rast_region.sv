@@ -36,10 +36,14 @@
 //
 // Latency: a triangle accepted in cycle 0 has its level-0 test in cycle 1 and
 // its first level-3 test in cycle 7 when no child before the first surviving
-// region is a dead end. Throughput: level-3 blocks of one 128-pixel node are
-// tested one a cycle; a descent to a child costs two cycles; the next
-// triangle is accepted in the cycle after the last test, so a triangle with
-// one test per level takes 8 cycles.
+// region is a dead end. Throughput: a descent to a child costs two cycles,
+// and the cycle between a node's test and its first child's is used to test
+// the next node in walk order (as a trial when it is the node's sibling and
+// the node has two or more survivors, dropped when empty). While a triangle
+// descends, the next one's root is formed and tested from the setup result,
+// and the next triangle is accepted in the cycle of the last test when that
+// test is of a 64-pixel block that the queue takes, so a triangle with one
+// test per level takes 6 cycles.
 //
 // The multiples 3A and 3B come from two small adders an edge in the accept
 // cycle; the same adders form A + B and, for 32-sample stamps, 5A in cycle 1
@@ -293,14 +297,27 @@ module rast_region #(
   logic [GRID-1:0]     survivor_column;
   logic                survivor_any;
   logic                use_survivors;
+  logic                split_first;
+  logic                kept_deeper;
+  // next triangle's root, formed and tested before its accept
+  logic                ahead_form;
+  logic                ahead_wait;
+  logic                root_load;
+  logic                root_slot;
+  // a node picked during its parent's sibling's test while that sibling's
+  // children take the node's level: tested only to drop it if it is empty
+  logic                node_trial;
+  logic                pick_open;
 
   always_comb begin
     accept       = res_valid && res_ready;
+    root_load    = (accept && !ahead_wait) || ahead_form;
     descent_idle = !node_valid && (mask0 == '0) && (mask1 == '0) && (mask2 == '0);
     level3       = (node_level == 2'd3);
     test_done    = node_valid && (!level3 || !queue_full);
-    // a tested node of levels 0-2 writes its children this cycle
-    pick_go = pick_any && (!node_valid || (level3 && test_done));
+    // the next triangle's children wait for its accept, which loads its edges
+    pick_open    = !(ahead_wait && pick_level == 2'd0);
+    pick_go      = pick_any && pick_open && !ahead_form && (!node_valid || test_done);
   end
 
   // signs of the incoming edges
@@ -363,7 +380,7 @@ module rast_region #(
       logic [A3_W-1:0] q_second;
       logic [A5_W-1:0] own_a;
       own_a = A5_W'($signed(edge_a[e]));
-      if (res_ready) begin
+      if (root_slot) begin
         q_first  = A3_W'($signed(res.edges[e].b));
         q_second = A3_W'($signed(res.edges[e].b)) << 1;
       end else begin
@@ -371,7 +388,7 @@ module rast_region #(
         q_second = A3_W'($signed(edge_b[e]));
       end
       // 8 and 16 samples: the p adder forms only 3A
-      if (!WIDE || res_ready) begin
+      if (!WIDE || root_slot) begin
         p_first  = A5_W'($signed(res.edges[e].a));
         p_second = A5_W'($signed(res.edges[e].a)) << 1;
         p_negate = 1'b0;
@@ -413,8 +430,10 @@ module rast_region #(
     // the tests' own copy of the edge's A sign (carry in), apart from that
     // of the operand selects; keep stops their merging
     (* keep *) always_ff @(posedge clk) begin
-      if (accept) begin
+      if (root_load) begin
         test_a_pos <= res_a_pos[e];
+      end else if (pick_go) begin
+        test_a_pos <= a_pos[e];
       end
     end
 
@@ -422,7 +441,7 @@ module rast_region #(
     // with the node (a level-2 node has the 2 x 2 grid), so that the order's
     // selects read registers of their own rather than a decode of node_level
     (* keep *) always_ff @(posedge clk) begin
-      if (accept) begin
+      if (root_load) begin
         test_order <= 8'b1 << {1'b0, res_b_pos[e], res_a_pos[e]};
       end else if (pick_go) begin
         test_order <= 8'b1 << {pick_level == 2'd1, b_pos[e], a_pos[e]};
@@ -446,6 +465,29 @@ module rast_region #(
     );
   end
 
+  // extent of the root's children, loaded with the root from the setup
+  // result, because a root formed ahead of its accept meets the previous
+  // triangle's extent registers
+  logic [GRID-1:0] root_column_in;
+  logic [GRID-1:0] root_row_in;
+
+  always_ff @(posedge clk) begin
+    if (root_load) begin
+      for (int c = 0; c < GRID; c++) begin
+        logic [BOUND_W-1:0] start;
+        logic [BOUND_W-1:0] low;
+        logic [BOUND_W-1:0] high;
+        start = BOUND_W'(child_offset(2'(c), 2'd0));
+        low   = res.cfg.neg_x ? VIEW_BOUND - extent_size(res.cfg.ext_x) : '0;
+        high  = res.cfg.neg_x ? VIEW_BOUND : extent_size(res.cfg.ext_x);
+        root_column_in[c] <= (start < high) && (start + BOUND_W'(child_offset(2'd1, 2'd0)) > low);
+        low   = res.cfg.neg_y ? VIEW_BOUND - extent_size(res.cfg.ext_y) : '0;
+        high  = res.cfg.neg_y ? VIEW_BOUND : extent_size(res.cfg.ext_y);
+        root_row_in[c]    <= (start < high) && (start + BOUND_W'(child_offset(2'd1, 2'd0)) > low);
+      end
+    end
+  end
+
   // extent, half and grid size
   always_comb begin
     logic [GRID-1:0] column_in;
@@ -461,8 +503,8 @@ module rast_region #(
               + BOUND_W'(child_offset(2'd1, node_level));
       y_end   = BOUND_W'(node_y) + BOUND_W'(child_offset(2'(c), node_level))
               + BOUND_W'(child_offset(2'd1, node_level));
-      column_in[c] = (x_start < x_high) && (x_end > x_low);
-      row_in[c]    = (y_start < y_high) && (y_end > y_low);
+      column_in[c] = (node_level == 2'd0) ? root_column_in[c] : (x_start < x_high) && (x_end > x_low);
+      row_in[c]    = (node_level == 2'd0) ? root_row_in[c] : (y_start < y_high) && (y_end > y_low);
     end
     for (int cy = 0; cy < GRID; cy++) begin
       for (int cx = 0; cx < GRID; cx++) begin
@@ -529,8 +571,10 @@ module rast_region #(
   // is res_ready: the descent is then idle, so no pick goes. A and B's signs
   // are taken as they will be in the next cycle, when the selects are used.
   logic                ready_next;
+  logic                root_next;
   logic                pick_any_next;
   logic [1:0]          pick_level_next;
+  logic                trial_next;
   logic [3:0]          pick_index_next;
   logic [EDGES-1:0][3:0]  slot_copy;
   logic [EDGES-1:0][3:0]  column_copy;
@@ -565,9 +609,9 @@ module rast_region #(
         kept_column[k] = (kept_index[1:0] == 2'(k));
         kept_row[k]    = (kept_index[3:2] == 2'(k));
       end
-      slot_next[0] = ready_next;
+      slot_next[0] = root_next;
       for (int l = 0; l < 3; l++) begin
-        slot_next[l + 1] = !ready_next
+        slot_next[l + 1] = !root_next
                          && (use_survivors ? (node_level == 2'(l)) : (kept_level == 2'(l)));
       end
       split_column = '0;
@@ -576,9 +620,9 @@ module rast_region #(
         split_column    = split_column | ({4{survivor_row[cy]}} & first_order[cy]);
       end
       split_row   = corner_order(survivor_row, b_pos[e], node_pair);
-      column_next = ({4{node_split}} & split_column)
+      column_next = ({4{split_first}} & split_column)
                   | ({4{!use_survivors}} & corner_order(kept_column, a_next, kept_pair));
-      row_next    = ({4{node_split}} & split_row)
+      row_next    = ({4{split_first}} & split_row)
                   | ({4{!use_survivors}} & corner_order(kept_row, b_next, kept_pair));
     end
 
@@ -684,7 +728,7 @@ module rast_region #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_valid <= 1'b0;
-    end else if (accept || pick_go) begin
+    end else if (root_load || pick_go) begin
       node_valid <= 1'b1;
     end else if (test_done) begin
       node_valid <= 1'b0;
@@ -692,7 +736,7 @@ module rast_region #(
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (root_load) begin
       node_level <= 2'd0;
       node_x     <= '0;
       node_y     <= '0;
@@ -701,7 +745,7 @@ module rast_region #(
       node_x     <= pick_x;
       node_y     <= pick_y;
     end
-    if (accept || pick_go) begin
+    if (root_load || pick_go) begin
       node_rows <= pick_rows;
     end
   end
@@ -711,7 +755,7 @@ module rast_region #(
   // registers of the single step (node_column for the tests of x' = 1,
   // node_column2 for x' = 2) into one register that drives both columns
   (* keep *) always_ff @(posedge clk) begin
-    if (accept || pick_go) begin
+    if (root_load || pick_go) begin
       for (int e = 0; e < EDGES; e++) begin
         node_column[e]  <= pick_column[e][VALUE_W-1:FILL];
         node_column2[e] <= pick_column[e][VALUE_W-1:FILL];
@@ -732,10 +776,10 @@ module rast_region #(
   // the low FILL bits of both column steps are the fill of A's sign, which
   // the tests take as their carry in
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen && (accept || pick_go)) begin
+    if (rst_n && reset_seen && (root_load || pick_go)) begin
       for (int e = 0; e < EDGES; e++) begin
-        assert (pick_column[e][FILL-1:0] == {FILL{accept ? res_a_pos[e] : a_pos[e]}}
-                && pick_column3[e][FILL-1:0] == {FILL{accept ? res_a_pos[e] : a_pos[e]}})
+        assert (pick_column[e][FILL-1:0] == {FILL{root_load ? res_a_pos[e] : a_pos[e]}}
+                && pick_column3[e][FILL-1:0] == {FILL{root_load ? res_a_pos[e] : a_pos[e]}})
           else $error("rast_region: column step of edge %0d without its sign fill", e);
       end
     end
@@ -763,10 +807,12 @@ module rast_region #(
     end
   end
 
-  // a node of levels 0-2 is tested while no pick goes, and the masks of its
-  // level and below are empty, so its survivors become the deepest children
+  // The masks of a tested node's level and below are empty, so its survivors
+  // take its level's mask. A trial node with survivors goes back to its
+  // parent's mask, where its place keeps the order; the pick of this cycle
+  // never needs it, because the trial's sibling still has children left.
   always_comb begin
-    node_split = test_done && !level3;
+    node_split = test_done && !level3 && !node_trial;
     mask0_next = mask0_kept;
     mask1_next = mask1_kept;
     mask2_next = mask2_kept;
@@ -777,6 +823,21 @@ module rast_region #(
         default: mask2_next = {survivors[5:4], survivors[1:0]};
       endcase
     end
+    if (node_trial && test_done && survivor_any) begin
+      if (node_level == 2'd1) begin
+        mask0_next[{node_y[6:5], node_x[6:5]}] = 1'b1;
+      end else begin
+        mask1_next[{node_y[4:3], node_x[4:3]}] = 1'b1;
+      end
+    end
+  end
+
+  // A node picked ahead of its turn, while another node is tested, can leave
+  // children of its own less deep than children still kept; those come first.
+  always_comb begin
+    kept_deeper = (node_level == 2'd0 && (mask1_kept != '0 || mask2_kept != '0))
+               || (node_level == 2'd1 && mask2_kept != '0);
+    split_first = node_split && !kept_deeper;
   end
 
   // next pick: from the survivors of a split node, else from the kept masks.
@@ -828,14 +889,37 @@ module rast_region #(
   end
 
   // survivor_row and survivor_column are zero when no child survives, so
-  // their term needs only node_split
+  // their term needs only split_first
   always_comb begin
     logic [3:0] split_index;
     split_index     = {one_hot_index(survivor_row), one_hot_index(survivor_column)};
-    use_survivors   = node_split && survivor_any;
+    use_survivors   = split_first && survivor_any;
     pick_any_next   = kept_any || use_survivors;
     pick_level_next = use_survivors ? node_level : kept_level;
-    pick_index_next = ({4{node_split}} & split_index) | ({4{!use_survivors}} & kept_index);
+    pick_index_next = ({4{split_first}} & split_index) | ({4{!use_survivors}} & kept_index);
+  end
+
+  // A pick during the test of a node of levels 0-2 takes the next node in
+  // walk order. When that node is the tested node's sibling and the tested
+  // node has two or more survivors, their children need its level's mask and
+  // stack entry, so the sibling is tested as a trial only.
+  always_comb begin
+    logic [CHILDREN-1:0] first_bit;
+    for (int cy = 0; cy < GRID; cy++) begin
+      for (int cx = 0; cx < GRID; cx++) begin
+        first_bit[cy * GRID + cx] = survivor_row[cy] && survivor_first[cy][cx];
+      end
+    end
+    trial_next = pick_go && node_split && (pick_level + 2'd1 == node_level)
+              && ((survivors & ~first_bit) != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_trial <= 1'b0;
+    end else if (root_load || pick_go) begin
+      node_trial <= trial_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -865,7 +949,7 @@ module rast_region #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
-      if (test_done && node_level == 2'(l)) begin
+      if (test_done && !node_trial && node_level == 2'(l)) begin
         for (int e = 0; e < EDGES; e++) begin
           stack_value[l][e] <= node_rows[e][0];
         end
@@ -970,30 +1054,67 @@ module rast_region #(
     end
   end
 
-  // ready for the next triangle in the cycle after the last test
+  // ready for the next triangle in the cycle after the last test, or in the
+  // cycle of the last test when that is of a 64-pixel block the queue will
+  // take then (the region queue's full_next counts this cycle's write and pop)
   logic node_valid_next;
   logic taken_next;
   logic pushed_next;
+  logic wait_next;
+  logic ahead_next;
+  logic queue_full_next;
 
   // The next masks are empty when the kept masks are and a split node has no
   // survivor: the survivors' any is the only late term. A level-2 node's
   // survivors lie in its 2 x 2 grid, so their any is that of mask2_next.
+  // Mask 0 holds the next triangle's children while its root waits.
   always_comb begin
     logic [2:0] empty_next;
-    node_valid_next = accept || pick_go || (node_valid && !test_done);
+    logic       last_node;
+    node_valid_next = root_load || pick_go || (node_valid && !test_done);
     taken_next      = !accept && (taken || set_take);
     pushed_next     = !accept && (pushed || (queue_write && queue_keep));
-    empty_next[0]   = (node_split && node_level == 2'd0) ? !survivor_any : (mask0_kept == '0);
+    wait_next       = !accept && (ahead_wait || ahead_form);
+    empty_next[0]   = wait_next
+                   || ((node_split && node_level == 2'd0) ? !survivor_any : (mask0_kept == '0));
     empty_next[1]   = (node_split && node_level == 2'd1) ? !survivor_any : (mask1_kept == '0);
     empty_next[2]   = (node_split && node_level == 2'd2) ? !survivor_any : (mask2_kept == '0);
-    ready_next      = !node_valid_next && (empty_next == '1) && (taken_next || !pushed_next);
+    last_node       = (pick_go ? pick_level == 2'd2 : node_valid && !test_done)
+                   && !queue_full_next && taken_next;
+    ready_next      = (empty_next == '1)
+                   && ((!node_valid_next && (taken_next || !pushed_next)) || last_node);
+  end
+
+  // The next triangle's root is formed while the setup result waits, in a
+  // cycle with no pick or with the pick of a sibling of the node under test
+  // (a trial at best), once the triangle in the descent has left mask 0 and
+  // its multiples are formed. The root's test in the next cycle fills mask 0
+  // and stack entry 0 ahead of the accept.
+  always_comb begin
+    logic       prep_next;
+    logic [1:0] level_next;
+    logic       middle_next;
+    prep_next   = !accept && (prep_step == PREP_DONE || prep_step == PREP_SEVEN
+                              || (prep_step == PREP_FIVE && !WIDE));
+    level_next  = root_load ? 2'd0 : (pick_go ? pick_level + 2'd1 : node_level);
+    middle_next = node_valid_next && (level_next == 2'd1 || level_next == 2'd2);
+    ahead_next  = res_valid && !ready_next && !wait_next && prep_next && (mask0_next == '0)
+               && (!node_valid_next || middle_next)
+               && (!pick_any_next || (middle_next && pick_level_next + 2'd1 == level_next));
+    root_next   = ready_next || ahead_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_ready <= 1'b0;
+      res_ready  <= 1'b0;
+      ahead_form <= 1'b0;
+      ahead_wait <= 1'b0;
+      root_slot  <= 1'b0;
     end else begin
-      res_ready <= ready_next;
+      res_ready  <= ready_next;
+      ahead_form <= ahead_next;
+      ahead_wait <= wait_next;
+      root_slot  <= root_next;
     end
   end
 
@@ -1037,7 +1158,8 @@ module rast_region #(
     .head_data  (entry_head),
     .next_valid (next_valid),
     .next_data  (entry_next),
-    .full       (queue_full)
+    .full       (queue_full),
+    .full_next  (queue_full_next)
   );
 
   always_comb begin

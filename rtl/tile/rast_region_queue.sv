@@ -22,7 +22,8 @@ module rast_region_queue #(
   output logic [WIDTH-1:0] head_data,
   output logic             next_valid,
   output logic [WIDTH-1:0] next_data,
-  output logic             full
+  output logic             full,
+  output logic             full_next
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -61,11 +62,18 @@ module rast_region_queue #(
   end
 
   // occupancy
+  logic [COUNT_W-1:0] count_next;
+
+  always_comb begin
+    count_next = count + COUNT_W'(take_write && keep) - COUNT_W'(take_pop);
+    full_next  = (count_next == COUNT_W'(DEPTH));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + COUNT_W'(take_write && keep) - COUNT_W'(take_pop);
+      count <= count_next;
     end
   end
 
