@@ -568,8 +568,9 @@ module rast_region #(
   // one-hot in a register set of that edge alone, so that each set drives
   // the selects of one edge and no decode sits between the register and the
   // operand muxes; keep stops synthesis from merging the sets. The root slot
-  // is res_ready: the descent is then idle, so no pick goes. A and B's signs
-  // are taken as they will be in the next cycle, when the selects are used.
+  // is taken for an accept or a root formed ahead, and no pick goes then. A
+  // and B's signs are taken as they will be in the next cycle, when the
+  // selects are used.
   logic                ready_next;
   logic                root_next;
   logic                pick_any_next;
@@ -589,8 +590,11 @@ module rast_region #(
     // The survivors' side puts each row's first survivor in corner order
     // before the first row is known, by the edge's registered sign, so that
     // only an AND-OR with survivor_row follows the survivors' first row. A
-    // split node never meets an accept (res_ready is low while a node is
-    // valid), so the survivors' side reads a_pos and b_pos.
+    // split node never meets an accept (res_ready is high with a node only
+    // when that node is of level 3), so the survivors' side reads a_pos and
+    // b_pos. A root formed ahead splits with the sign of the triangle in the
+    // descent, but its children's pick waits for the accept and is chosen
+    // again from the kept side.
     always_comb begin
       logic                      a_next;
       logic                      b_next;
