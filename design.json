@@ -67,7 +67,8 @@
       "+test=multicast",
       "+test=config",
       "+test=descent",
-      "+test=bind_queue"
+      "+test=bind_queue",
+      "+test=interval"
     ]
   },
   "spec": "doc/interface.rst",
