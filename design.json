@@ -66,7 +66,8 @@
       "+test=reset",
       "+test=multicast",
       "+test=config",
-      "+test=descent"
+      "+test=descent",
+      "+test=link"
     ]
   },
   "spec": "doc/interface.rst",

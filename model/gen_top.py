@@ -1008,10 +1008,50 @@ def fan(centre, spoke):
     return [[centre, rim[index], rim[(index + 1) % len(rim)]] for index in range(len(rim))]
 
 
+# Tiles r0c0 to r0c3 hold views 0 to 3, each alone on its channel, and the
+# cover triangle fills their 4 x 4 regions, so every channel carries a word a
+# cycle and the merge's stage 0 holds credits when pixel dispatch resets.
+def run_link():
+    run = Run("link", 11)
+    run.case("link_binding")
+    run.credit(ALL_CHANNELS, 0, 2)
+    link_tiles(run)
+
+    run.case("dispatch_reset_mid_traffic")
+    run.send(link_cover())
+    run.idle(100)
+    run.link(6)
+    run.sync()
+
+    # the second drop of each pair falls while the word held over the first
+    # waits for its credit or leaves
+    run.case("dispatch_reset_pairs")
+    run.send_all([link_cover(), link_cover()])
+    run.idle(60)
+    for gap in range(8):
+        run.link(1)
+        run.idle(gap)
+        run.link(1)
+        run.idle(20)
+    run.sync()
+    run.end()
+    return run
+
+
+def link_tiles(run):
+    for tile in range(CHANNELS):
+        run.send(bind_packet(tile, 1, tile, 0))
+        run.send(extent_packet(tile, 4, 4))
+
+
+def link_cover():
+    return triangle([(-5, -5), (500, -5), (-5, 500)], ALL_CHANNELS)
+
+
 # each run has its own fixed seed, so the vectors never change unless the
 # generator or the model does
 RUNS = (run_workload, run_random, run_bind, run_move, run_credits, run_reset,
-        run_multicast, run_config, run_descent)
+        run_multicast, run_config, run_descent, run_link)
 
 
 def generate(folder):

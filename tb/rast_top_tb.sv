@@ -156,6 +156,7 @@ module rast_top_tb;
   int last_starved_cycle [CHANNELS];
   bit link_previous;
   bit link_in_before;
+  bit link_in_earlier;
   bit dispatch_reset;
   bit stray_pulses;
 
@@ -528,10 +529,11 @@ module rast_top_tb;
     link = cov_link_out && cov_link_in;
 
     for (int k = 0; k < CHANNELS; k++) begin
-      // Word against a credit. The block drove this word on the cov_link_in
-      // that it sampled at the edge before, so that value counts here.
+      // Word against a credit. The block registers cov_link_in at its pin and
+      // drives each word on the value that it registered an edge earlier, so
+      // cov_link_in of two edges before counts here.
       if (armed && cov_valid[k]) begin
-        if (!cov_link_out || !link_in_before) begin
+        if (!cov_link_out || !link_in_earlier) begin
           fail(current_case, $sformatf("channel %0d: word %h while the link is down", k, cov_data[k]));
         end
         if (granted[k] == 0) begin
@@ -551,10 +553,14 @@ module rast_top_tb;
         granted[k]++;
       end
 
-      // link-up grants the free entries afresh
+      // Link-up grants the free entries afresh. Credits granted before the
+      // link fell stay good for the word seen at the next edge, which the
+      // block launched before it saw the fall.
       if (!link) begin
         pending[k] = 0;
-        granted[k] = 0;
+        if (!link_previous) begin
+          granted[k] = 0;
+        end
       end else if (!link_previous) begin
         pending[k] = CHANNEL_CREDITS - used[k];
         granted[k] = 0;
@@ -597,6 +603,7 @@ module rast_top_tb;
     end
 
     link_previous = link;
+    link_in_earlier = link_in_before;
     link_in_before = cov_link_in;
     cov_link_in <= !dispatch_reset;
   end
@@ -1040,6 +1047,7 @@ module rast_top_tb;
     last_progress_cycle = 0;
     link_previous = 1'b0;
     link_in_before = 1'b0;
+    link_in_earlier = 1'b0;
     dispatch_reset = 1'b1;
     stray_pulses = 1'b0;
     for (int k = 0; k < CHANNELS; k++) begin

@@ -2,11 +2,13 @@
 // Function: a rast_merge_stage at each row crossing (u_stage_r<r>) joins the
 // tile of row r with the stream from rows r + 1 to 3; stage 0 feeds the
 // channel register (u_chan_out) and holds the channel credit counter, which
-// starts at 0 and is held at 0 while the link is down. Between stages the
-// north buffers hold NORTH_DEPTH words, the length of their credit loop
-// (send, buffer write, pop, credit register), so a lone tile in row 3 still
-// sends one word a cycle. drained is high, from a register, while no word is
-// held anywhere in the column and all CHANNEL_CREDITS credits are home.
+// starts at 0 and is held at 0 while the link is down. Stage 0 sends nothing
+// then and keeps the word that the channel register dropped as the link fell.
+// Between stages the north buffers hold NORTH_DEPTH words, the length of their
+// credit loop (send, buffer write, pop, credit register), so a lone tile in
+// row 3 still sends one word a cycle. drained is high, from a register, while
+// no word is held anywhere in the column and all CHANNEL_CREDITS credits are
+// home.
 // Reset: the channel end takes rst_n. The stages take theirs from the
 // column's reset chain (chain_rst_n), which goes north through a hop in each
 // stage; stage r waits TILE_ROWS - 1 - r cycles more, so every stage leaves

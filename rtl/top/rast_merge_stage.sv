@@ -5,12 +5,14 @@
 // the north one holds NORTH_DEPTH words and returns north_credit pulses. A
 // word is sent only against a credit of the downstream buffer or channel,
 // which holds DOWN_DEPTH words. The count starts full after reset, or at 0
-// when DOWN_GRANTED is set and the downstream grants its credits as pulses;
-// down_hold clears the count and holds it at 0. Weighted round robin: after each tile word the north input
-// may send NORTH_WEIGHT words before the tile is preferred again, and an
-// input with nothing to send passes its turn on. With weights 1, 2 and 3 from
-// north to south each of a column's four tiles gets a quarter under full
-// load, and a lone tile sends one word a cycle.
+// when DOWN_GRANTED is set and the downstream grants its credits as pulses.
+// down_hold clears the count, holds it at 0 and stops every send. A word in
+// the output register while down_hold is high is not taken downstream, so it
+// waits there and goes first after the hold. Weighted round robin: after each
+// tile word the north input may send NORTH_WEIGHT words before the tile is
+// preferred again, and an input with nothing to send passes its turn on. With
+// weights 1, 2 and 3 from north to south each of a column's four tiles gets a
+// quarter under full load, and a lone tile sends one word a cycle.
 // Mask bits STAMP_SAMPLES to 31 of a coverage word are zero, so the buffers
 // do not store them and the output drives them low.
 // Reset: the stage holds its crossing's hop of the column's reset chain
@@ -164,16 +166,19 @@ module rast_merge_stage
   // weighted round robin
   logic [RUN_W-1:0] north_run_q;
   logic             credit_held;
+  logic             out_waiting;
   logic             prefer_north;
   logic             send;
+  logic             pop;
   logic             send_north;
 
   always_comb begin
     prefer_north = (north_run_q < RUN_W'(NORTH_WEIGHT));
-    send         = credit_held && (tile_ready || north_ready);
-    send_north   = send && north_ready && (prefer_north || !tile_ready);
+    send         = credit_held && !down_hold && (out_waiting || tile_ready || north_ready);
+    pop          = send && !out_waiting;
+    send_north   = pop && north_ready && (prefer_north || !tile_ready);
     north_pop    = send_north;
-    tile_pop     = send && !send_north;
+    tile_pop     = pop && !send_north;
   end
 
   always_ff @(posedge clk) begin
@@ -212,6 +217,19 @@ module rast_merge_stage
     end
   end
 
+  // word held over a hold
+  // The channel register drops the word sent at the edge at which down_hold
+  // rises, so that word stays in the output register and is sent again first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_waiting <= 1'b0;
+    end else if (out_valid && down_hold) begin
+      out_waiting <= 1'b1;
+    end else if (send) begin
+      out_waiting <= 1'b0;
+    end
+  end
+
   // output and credit return registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,11 +245,11 @@ module rast_merge_stage
 
   // each head is zero unless it is popped, so their OR is the sent word
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (pop) begin
       out_stored_q <= north_head | tile_head;
     end
   end
 
-  assign empty = !tile_ready && !north_ready && !out_valid;
+  assign empty = !tile_ready && !north_ready && !out_valid && !out_waiting;
 
 endmodule
