@@ -39,6 +39,9 @@ ALL_VIEWS = 0xFF
 #            dispatch, and fail after [23:12] cycles with no word
 #   CASE     argument the case index, payload its name in ASCII
 #   FIGURES  print the bench figures at the end of the run
+#   RISE     [15:0] cycles of rst_n low with pixel dispatch live, then a
+#            pulse on every cov<k>_credit at each edge up to and including
+#            the one at which cov_link_out rises
 OP_END = 0x00
 OP_SEND = 0x01
 OP_IDLE = 0x02
@@ -49,6 +52,7 @@ OP_LINK = 0x06
 OP_FULL = 0x07
 OP_CASE = 0x08
 OP_FIGURES = 0x09
+OP_RISE = 0x0A
 
 FLAG_MARKER_START = 1
 FLAG_MARKER_END = 2
@@ -223,6 +227,10 @@ class Run:
 
     def link(self, cycles):
         self.ops.append((OP_LINK, cycles, 0))
+
+    def rise(self, cycles=RESET_CYCLES):
+        self.ops.append((OP_RISE, cycles, 0))
+        self.new_phase()
 
     def figures(self):
         self.ops.append((OP_FIGURES, 0, 0))
@@ -1033,6 +1041,28 @@ def run_link():
         run.idle(gap)
         run.link(1)
         run.idle(20)
+    run.sync()
+
+    # Pixel dispatch keeps one word through the block's reset and grants the
+    # other 15 entries, then the 16th when that word leaves, which the binds
+    # wait for. A pulse taken at the edge at which cov_link_out rises shows as
+    # a 17th word.
+    run.case("link_rise_pulse")
+    run.credit(ALL_CHANNELS, 1, 2)
+    added = run.send(small_triangle(ALL_CHANNELS, 1, 1, 6.0))
+    if sorted(added) != list(range(CHANNELS)):
+        raise RuntimeError("link: the rise case needs a word on every channel")
+    run.full(ALL_CHANNELS, 1)
+    run.credit(ALL_CHANNELS, CHANNEL_CREDITS, 2)
+    run.rise()
+    run.idle(40)
+    run.credit(ALL_CHANNELS, 0, 2)
+    link_tiles(run)
+    run.credit(ALL_CHANNELS, CHANNEL_CREDITS, 2)
+    run.send(link_cover())
+    run.full(ALL_CHANNELS, CHANNEL_CREDITS)
+    run.idle(100)
+    run.credit(ALL_CHANNELS, 0, 2)
     run.sync()
     run.end()
     return run

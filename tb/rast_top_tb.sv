@@ -25,6 +25,7 @@ module rast_top_tb;
   localparam logic [7:0] OP_FULL = 8'h07;
   localparam logic [7:0] OP_CASE = 8'h08;
   localparam logic [7:0] OP_FIGURES = 8'h09;
+  localparam logic [7:0] OP_RISE = 8'h0a;
   localparam logic [7:0] OP_UNLOADED = 8'hff;
 
   // expected word flags
@@ -738,6 +739,18 @@ module rast_top_tb;
     dispatch_reset = 1'b0;
   endtask
 
+  // A reset of the block alone, then a pulse on every credit pin at each edge
+  // up to and including the one at which cov_link_out rises. Each pulse is
+  // driven at the falling edge from the cov_link_out that the next rising edge
+  // sees, so the last one lands on that edge in whichever cycle it comes.
+  task automatic rise_pulses(logic [23:0] argument);
+    block_reset({8'h00, argument[15:0]});
+    while (!cov_link_out) begin
+      cov_credit = '1;
+      next_cycle();
+    end
+  endtask
+
   task automatic run_script();
     logic [7:0] op;
     logic [23:0] argument;
@@ -778,6 +791,9 @@ module rast_top_tb;
         end
         OP_FIGURES: begin
           figures_requested = 1'b1;
+        end
+        OP_RISE: begin
+          rise_pulses(argument);
         end
         default: begin
           fail(current_case, $sformatf("vectors: script line %0d has operation %h", i, op));

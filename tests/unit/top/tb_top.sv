@@ -372,6 +372,19 @@ module tb_top;
     repeat (count) @(posedge clk);
   endtask
 
+  // 16 cycles of rst_n low, after which pixel dispatch holds the given words
+  task automatic block_reset(input int held);
+    rst_n <= 1'b0;
+    wait_cycles(16);
+    reference_reset();
+    packets.delete();
+    for (int k = 0; k < CHANNELS; k++) begin
+      retire_at[k].delete();
+      dispatch_held[k] = held;
+    end
+    rst_n <= 1'b1;
+  endtask
+
   task automatic wait_drained(input int limit);
     int waited;
     bit busy;
@@ -644,15 +657,7 @@ module tb_top;
     case_name = "reset_mid_traffic";
     random_triangles(100, 30, serial);
     wait_cycles(150);
-    rst_n <= 1'b0;
-    wait_cycles(16);
-    reference_reset();
-    packets.delete();
-    for (int k = 0; k < CHANNELS; k++) begin
-      retire_at[k].delete();
-      dispatch_held[k] = 0;
-    end
-    rst_n <= 1'b1;
+    block_reset(0);
     @(posedge clk);
     force cov_credit = '1;
     @(posedge clk);
@@ -670,6 +675,28 @@ module tb_top;
     bind_stereo();
     random_triangles(100, 20, serial);
     wait_drained(20000);
+
+    // A block reset with pixel dispatch holding one word and a credit pulse at
+    // every edge up to the one at which cov_link_out rises. The pulses are
+    // forced from the falling edges, so the last one meets that edge.
+    case_name = "link_rise_pulse";
+    block_reset(1);
+    @(negedge clk);
+    while (!cov_link_out) begin
+      force cov_credit = '1;
+      @(negedge clk);
+    end
+    release cov_credit;
+    cov_credit = '0;
+    wait_cycles(40);
+    check(dut.u_merge_c0.u_stage_r0.down_count == 5'(CHANNEL_CREDITS - 1)
+          && dut.u_merge_c1.u_stage_r0.down_count == 5'(CHANNEL_CREDITS - 1)
+          && dut.u_merge_c2.u_stage_r0.down_count == 5'(CHANNEL_CREDITS - 1)
+          && dut.u_merge_c3.u_stage_r0.down_count == 5'(CHANNEL_CREDITS - 1),
+          $sformatf("channels hold %0d, %0d, %0d and %0d credits, pixel dispatch has %0d entries free",
+                    dut.u_merge_c0.u_stage_r0.down_count, dut.u_merge_c1.u_stage_r0.down_count,
+                    dut.u_merge_c2.u_stage_r0.down_count, dut.u_merge_c3.u_stage_r0.down_count,
+                    CHANNEL_CREDITS - 1));
 
     // end
     $display("TB_TOP %s: %0d checks, %0d failures, %0d packets accepted",
