@@ -68,7 +68,8 @@
       "+test=config",
       "+test=descent",
       "+test=bind_queue",
-      "+test=interval"
+      "+test=interval",
+      "+test=link"
     ]
   },
   "spec": "doc/interface.rst",

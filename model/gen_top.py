@@ -42,6 +42,9 @@ ALL_VIEWS = 0xFF
 #   HELD     pixel dispatch holds cov_link_in low while the [7:0] SEND lines
 #            that follow are offered back to back; at least [11:8] of them
 #            must be taken in the [23:12] cycles before the link returns
+#   RISE     [15:0] cycles of rst_n low with pixel dispatch live, then a
+#            pulse on every cov<k>_credit at each edge up to and including
+#            the one at which cov_link_out rises
 OP_END = 0x00
 OP_SEND = 0x01
 OP_IDLE = 0x02
@@ -53,6 +56,7 @@ OP_FULL = 0x07
 OP_CASE = 0x08
 OP_FIGURES = 0x09
 OP_HELD = 0x0A
+OP_RISE = 0x0B
 
 FLAG_MARKER_START = 1
 FLAG_MARKER_END = 2
@@ -227,6 +231,10 @@ class Run:
 
     def link(self, cycles):
         self.ops.append((OP_LINK, cycles, 0))
+
+    def rise(self, cycles=RESET_CYCLES):
+        self.ops.append((OP_RISE, cycles, 0))
+        self.new_phase()
 
     def figures(self):
         self.ops.append((OP_FIGURES, 0, 0))
@@ -1064,6 +1072,58 @@ def run_bind_queue():
     return run
 
 
+# Tiles r0c0 to r0c3 hold views 0 to 3, each alone on its channel, and the
+# cover triangle fills their 4 x 4 regions, so every channel carries a word a
+# cycle and the merge's stage 0 holds credits when pixel dispatch resets.
+def run_link():
+    run = Run("link", 11)
+    run.case("link_binding")
+    run.credit(ALL_CHANNELS, 0, 2)
+    link_tiles(run)
+
+    run.case("dispatch_reset_mid_traffic")
+    run.send(link_cover())
+    run.idle(100)
+    run.link(6)
+    run.sync()
+
+    # the second drop of each pair falls while the word held over the first
+    # waits for its credit or leaves
+    run.case("dispatch_reset_pairs")
+    run.send_all([link_cover(), link_cover()])
+    run.idle(60)
+    for gap in range(8):
+        run.link(1)
+        run.idle(gap)
+        run.link(1)
+        run.idle(20)
+    run.sync()
+
+    # Pixel dispatch keeps one word through the block's reset and grants the
+    # other 15 entries, then the 16th when that word leaves, which the binds
+    # wait for. A pulse taken at the edge at which cov_link_out rises shows as
+    # a 17th word.
+    run.case("link_rise_pulse")
+    run.credit(ALL_CHANNELS, 1, 2)
+    added = run.send(small_triangle(ALL_CHANNELS, 1, 1, 6.0))
+    if sorted(added) != list(range(CHANNELS)):
+        raise RuntimeError("link: the rise case needs a word on every channel")
+    run.full(ALL_CHANNELS, 1)
+    run.credit(ALL_CHANNELS, CHANNEL_CREDITS, 2)
+    run.rise()
+    run.idle(40)
+    run.credit(ALL_CHANNELS, 0, 2)
+    link_tiles(run)
+    run.credit(ALL_CHANNELS, CHANNEL_CREDITS, 2)
+    run.send(link_cover())
+    run.full(ALL_CHANNELS, CHANNEL_CREDITS)
+    run.idle(100)
+    run.credit(ALL_CHANNELS, 0, 2)
+    run.sync()
+    run.end()
+    return run
+
+
 # One-region triangles across the corners of 64 and 128-pixel blocks at grid
 # scale 4, sent back to back to one view: triangle i covers the first sample
 # of region (2 (i mod 8) + floor(i / 8) mod 2, floor(i / 8)) with legs of 1.25
@@ -1102,10 +1162,20 @@ def run_interval():
     return run
 
 
+def link_tiles(run):
+    for tile in range(CHANNELS):
+        run.send(bind_packet(tile, 1, tile, 0))
+        run.send(extent_packet(tile, 4, 4))
+
+
+def link_cover():
+    return triangle([(-5, -5), (500, -5), (-5, 500)], ALL_CHANNELS)
+
+
 # each run has its own fixed seed, so the vectors never change unless the
 # generator or the model does
 RUNS = (run_workload, run_random, run_bind, run_move, run_credits, run_reset,
-        run_multicast, run_config, run_descent, run_bind_queue, run_interval)
+        run_multicast, run_config, run_descent, run_bind_queue, run_interval, run_link)
 
 
 def generate(folder):

@@ -26,6 +26,7 @@ module rast_top_tb;
   localparam logic [7:0] OP_CASE = 8'h08;
   localparam logic [7:0] OP_FIGURES = 8'h09;
   localparam logic [7:0] OP_HELD = 8'h0a;
+  localparam logic [7:0] OP_RISE = 8'h0b;
   localparam logic [7:0] OP_UNLOADED = 8'hff;
 
   // expected word flags
@@ -157,6 +158,7 @@ module rast_top_tb;
   int last_starved_cycle [CHANNELS];
   bit link_previous;
   bit link_in_before;
+  bit link_in_earlier;
   bit dispatch_reset;
   bit stray_pulses;
 
@@ -529,10 +531,11 @@ module rast_top_tb;
     link = cov_link_out && cov_link_in;
 
     for (int k = 0; k < CHANNELS; k++) begin
-      // Word against a credit. The block drove this word on the cov_link_in
-      // that it sampled at the edge before, so that value counts here.
+      // Word against a credit. The block registers cov_link_in at its pin and
+      // drives each word on the value that it registered an edge earlier, so
+      // cov_link_in of two edges before counts here.
       if (armed && cov_valid[k]) begin
-        if (!cov_link_out || !link_in_before) begin
+        if (!cov_link_out || !link_in_earlier) begin
           fail(current_case, $sformatf("channel %0d: word %h while the link is down", k, cov_data[k]));
         end
         if (granted[k] == 0) begin
@@ -552,10 +555,14 @@ module rast_top_tb;
         granted[k]++;
       end
 
-      // link-up grants the free entries afresh
+      // Link-up grants the free entries afresh. Credits granted before the
+      // link fell stay good for the word seen at the next edge, which the
+      // block launched before it saw the fall.
       if (!link) begin
         pending[k] = 0;
-        granted[k] = 0;
+        if (!link_previous) begin
+          granted[k] = 0;
+        end
       end else if (!link_previous) begin
         pending[k] = CHANNEL_CREDITS - used[k];
         granted[k] = 0;
@@ -598,6 +605,7 @@ module rast_top_tb;
     end
 
     link_previous = link;
+    link_in_earlier = link_in_before;
     link_in_before = cov_link_in;
     cov_link_in <= !dispatch_reset;
   end
@@ -782,6 +790,18 @@ module rast_top_tb;
     line += count;
   endtask
 
+  // A reset of the block alone, then a pulse on every credit pin at each edge
+  // up to and including the one at which cov_link_out rises. Each pulse is
+  // driven at the falling edge from the cov_link_out that the next rising edge
+  // sees, so the last one lands on that edge in whichever cycle it comes.
+  task automatic rise_pulses(logic [23:0] argument);
+    block_reset({8'h00, argument[15:0]});
+    while (!cov_link_out) begin
+      cov_credit = '1;
+      next_cycle();
+    end
+  endtask
+
   task automatic run_script();
     logic [7:0] op;
     logic [23:0] argument;
@@ -825,6 +845,9 @@ module rast_top_tb;
         end
         OP_HELD: begin
           held_link(i, argument);
+        end
+        OP_RISE: begin
+          rise_pulses(argument);
         end
         default: begin
           fail(current_case, $sformatf("vectors: script line %0d has operation %h", i, op));
@@ -1140,6 +1163,7 @@ module rast_top_tb;
     last_progress_cycle = 0;
     link_previous = 1'b0;
     link_in_before = 1'b0;
+    link_in_earlier = 1'b0;
     dispatch_reset = 1'b1;
     stray_pulses = 1'b0;
     for (int k = 0; k < CHANNELS; k++) begin
