@@ -52,8 +52,8 @@ Second review
 ======  ========  =============================================  ==============================================  ======================================  ==========
 Id      Severity  Failing case                                   Fix                                             Covered by                              State
 ======  ========  =============================================  ==============================================  ======================================  ==========
-R2-1    high      with credits counted from reset alone, a       link-up in each direction (``cov_link_out``,    top bench run ``credits``               closed
-                  block reset kills the channel, a dispatch      ``cov_link_in``); counters held at 0 while
+R2-1    high      with credits counted from reset alone, a       link-up in each direction (``cov_link_out``,    top bench runs ``credits`` and          closed
+                  block reset kills the channel, a dispatch      ``cov_link_in``); counters held at 0 while      ``link``
                   reset lets the block overrun it, and pulses    either is low; dispatch grants its free
                   during the reset pipeline are lost             entries afresh after link-up
 R2-2    high      views have no origin, so quadrants on the      ``neg_x`` and ``neg_y`` per tile; a negative    model unit tests; tile bench run        closed

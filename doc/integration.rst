@@ -123,8 +123,8 @@ Reset
 -----
 
 ``rst_n`` may be asserted asynchronously. Its release passes a two-flop
-synchronizer and a register chain, so ``tri_ready`` rises no earlier than 8
-cycles after ``rst_n`` rises, together with ``cov_link_out``. ``rst_n`` must
+synchronizer and a register chain, so ``tri_ready`` and ``cov_link_out`` rise
+as the interface specification gives (section Clock and reset). ``rst_n`` must
 stay low for at least 16 cycles with ``clk`` running, since the pipelined
 copies of the reset reach the tiles only on clock edges (interface
 specification, section Clock and reset).
@@ -141,7 +141,9 @@ Pixel dispatch must hold 16 entries for each coverage channel, drive
 ``cov_link_in`` high while it is out of reset, and grant its free entries as
 ``cov<k>_credit`` pulses each time both links have come up. Pulses sent while
 either link is low are ignored, and words wait in the merge until both links
-are up.
+are up. Pixel dispatch must discard the words presented at the first two
+rising edges at which ``cov_link_in`` is low (interface specification,
+section Coverage channels).
 
 Test
 ----

@@ -25,15 +25,20 @@ values from the second edge at which ``rst_n`` is low.
 Item                       Value
 =========================  =====================================================
 Minimum ``rst_n`` low      16 cycles of ``clk``
-First transfer accepted    ``tri_ready`` rises no earlier than 8 cycles after
-                           ``rst_n`` rises
+First transfer accepted    ``tri_ready`` and ``cov_link_out`` rise together at
+                           the 9th rising edge of ``clk`` after ``rst_n``
+                           rises (the 10th when the release is too close to
+                           an edge for the synchronizer to take it)
 Reset state                every queue, FIFO and merge buffer empty, every tile
                            unbound, every tile register at its reset value,
                            channel credit counters 0 and ``cov_link_out`` low
 =========================  =====================================================
 
 While any part of the block is in reset, ``tri_ready`` and every
-``cov<k>_valid`` are low and credit pulses are ignored. ``tri_ready`` and
+``cov<k>_valid`` are low and credit pulses are ignored. ``tri_ready``,
+``cov_link_out`` and every ``cov<k>_valid`` are low from the second rising
+edge of ``clk`` at which ``rst_n`` is low, and a transfer taken at the first
+two such edges is cleared by the reset. ``tri_ready`` and
 ``cov_link_out`` leave reset with the last copy of the pipelined reset, so the
 first transfer can be taken in the first cycle in which ``tri_ready`` is high.
 
@@ -63,8 +68,9 @@ Port                     Dir    Width   Function
 
 A transfer on the triangle bus happens in a cycle where ``tri_valid`` and
 ``tri_ready`` are both high at the rising edge of ``clk``. ``tri_data`` must be
-stable while ``tri_valid`` is high and ``tri_ready`` low. ``tri_ready`` does not
-depend on ``tri_valid`` in the same cycle.
+stable while ``tri_valid`` is high and ``tri_ready`` low. ``tri_valid`` may fall
+without a transfer. ``tri_ready`` does not depend on ``tri_valid`` in the same
+cycle.
 
 Packets
 -------
@@ -144,8 +150,8 @@ No.    Name             Fields                      Reset
                         [5] half
 =====  ===============  ==========================  ===============================
 
-a and b are two's complement with 14 fraction bits (range -2 to 2 - 2^-14).
-ext_x and ext_y count 16x16 regions, and their legal values are 1 to 128. A
+Data bits outside the fields are ignored. a and b are two's complement with 14
+fraction bits (range -2 to 2 - 2^-14). ext_x and ext_y count 16x16 regions, and their legal values are 1 to 128. A
 value of 0 gives the tile no region, and values above 128 act as 128. ``VIEW``
 is written by the top as part of a bind and is not meant to be written
 directly. A direct write takes effect like any other tile register.
@@ -289,7 +295,9 @@ Order of words
 Each tile emits its words in triangle order, and within a triangle in walk
 order. Every pixel of a view-half belongs to one tile. Channel k carries the
 words of tile column k. Words of one tile keep their order on the channel. The
-interleave of the four tiles of a column is free.
+interleave of the four tiles of a column is free. Under full load each tile of
+a column gets a quarter of the channel's words, and a lone tile sends one word
+a cycle.
 
 Tiles of the array
 ------------------
@@ -405,8 +413,11 @@ TILE_CREDITS = 8 credits after reset, one per merge buffer entry, and gets one
 back with each ``out_credit`` pulse.
 
 ``idle`` is high when ``sleep`` is high and the input FIFO, setup, the walk and
-the output FIFO are empty and all TILE_CREDITS credits are home. On ``sleep``
-the tile drops ``in_ready`` and clears its wake counter.
+the output FIFO are empty and all TILE_CREDITS credits are home. It can lag
+its conditions (a beat, a credit, a change of ``sleep``) by up to three edges.
+On ``sleep`` the tile drops ``in_ready`` and clears its wake counter.
+``sleep`` is ignored while the tile is in reset, and the top raises it no
+earlier than the cycle after the last beat issued to the tile.
 
 Coverage channels
 -----------------
@@ -414,7 +425,8 @@ Coverage channels
 Channel k is ``cov<k>_valid`` and ``cov<k>_data`` with the credit input
 ``cov<k>_credit``. Pixel dispatch has CHANNEL_CREDITS = 16 entries for each
 channel. A word is sent only against a credit. One ``cov<k>_credit`` pulse
-returns one credit.
+returns one credit, and each cycle in which ``cov<k>_credit`` is high returns
+one credit.
 
 Link-up:
 
@@ -422,7 +434,10 @@ Link-up:
   credits. It is registered and rises with the last copy of the reset.
 * ``cov_link_in`` is driven high by pixel dispatch while it is out of reset.
 * While either is low, every channel credit counter is held at 0 and no word is
-  sent. Words wait in the merge.
+  sent. Words wait in the merge. Words presented at the first two rising edges
+  at which ``cov_link_in`` is low still leave, at most two a channel, and pixel
+  dispatch discards them with its reset. Every later word waits in the merge
+  and is sent against the new grant.
 * Pixel dispatch grants each channel its currently free entries as pulses only
   after it has seen ``cov_link_out`` and its own ``cov_link_in`` high, and again
   afresh after either has fallen and risen. Pulses arriving while either link is
@@ -451,23 +466,31 @@ Bench figures
 Each figure is printed by the run named ``workload`` as ``FIGURE name N``.
 
 ``setup_interval_cycles``
-    In the tile bench, a stream of 40 one-region triangles at grid scale 4 (at
-    most 2 stamps each at 8 samples) is sent back to back, so the stamp tester
-    is never the limit. The figure is the number of cycles from the first
-    covered word of the 8th triangle to the first covered word of the 40th,
-    divided by 32 and rounded up.
+    In the tile bench, streams of 40 one-region triangles at grid scale 4 (at
+    most 2 stamps each at 8 samples) are sent back to back, so the stamp
+    tester is never the limit. The triangles lie anywhere in the tile's
+    regions: one stream in random regions, one in region (0, 0) and one
+    across the corners of 64 and 128-pixel blocks. For each stream the
+    number of cycles from the first covered word of the 8th triangle to the
+    first covered word of the 40th is divided by 32 and rounded up. The
+    figure is the largest over the streams.
 
 ``tile_stamps_per_kcycle``
     In the tile bench, a marker triangle is followed by triangles with no
     covered sample whose regions survive the descent, and then by a second
     marker. Each marker covers exactly one sample of its first stamp. The
-    figure is 1000 x (stamps tested from the first marker's word to the second
-    marker's word, by the model) / (cycles between the two words), rounded
-    down, over a window of at least 2,000 cycles.
+    measure is 1000 x (stamps tested from the first marker's word to the
+    second marker's word, by the model) / (cycles between the two words),
+    rounded down, over a window of at least 2,000 cycles. It is taken at
+    grid scales 1, 2 and 4, and the figure, which must hold at every grid
+    scale, is the smallest of the three.
 
 ``tested_stamps_per_kcycle``
     In the top bench, the same measurement is made for each of the 16 tiles
-    from its own markers. The figure is the sum over the tiles.
+    from its own markers. The figure is the sum over the tiles. The top bench
+    also prints the least of the 16 as ``tile_stamps_per_kcycle``, and its
+    run ``interval`` prints ``setup_interval_cycles`` for the stream across
+    block corners sent through the top to one tile.
 
 ``delivered_stamps_per_kcycle``
     In the top bench, during a stream of triangles that cover whole regions of
