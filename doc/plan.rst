@@ -216,9 +216,13 @@ merge ends and the channel registers. Channels between tiles are at most
 and tile clock gates sit at the row crossings. Signals route to M7, and M8
 and M9 carry power.
 
-The broadcast's falling stage sits at a crossing near the middle of its
-column and drives all four rows, so the hops into rows 0 and 3 cross one and
-a half tile rows in half a period. Its clock is advanced as useful skew: the top's ECO
-bypasses delay-matching buffers above each of its leaf leads until those
-hops meet 20 ps at SS, within the slack of the paths from the rising stage
-(``flow/top/bcast_skew.tcl``). The advances are 19 to 80 ps (run p20e10).
+The broadcast's first stage stands at crossing 0, at the top of the south
+strip, and its second at the middle crossing (crossing 2, south of row 2).
+The falling-edge stage holds each tile's control bits (``in_valid``,
+``sleep``, ``out_credit`` and the reset copy) at the tile's own row crossing
+and the beat twice, one copy for rows 0 and 1 at crossing 1 and one for rows
+2 and 3 at crossing 3. Every hop into a tile then runs at most one tile side
+from the register that launches it, as the tile's input budget assumes, and
+the layout check ``hop_reach`` holds that on the top. The paths from the
+second stage to the two copies are one tile pitch long and have half a
+period.

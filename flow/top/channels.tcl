@@ -8,18 +8,31 @@ lassign [dict get $plan channel] channel_x channel_y
 lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
 set halo $::env(MACRO_ROWS_HALO_Y)
 
-# broadcast stage s at crossing s, the horizontal channel south of tile row s.
-# The root stage is at the top of the south strip, the falling-edge stage at
-# the array's middle crossing, one tile pitch from rows 0 and 3.
-set bcast_crossing {0 1 2}
+# broadcast stage s at crossing [lindex $bcast_crossing s], crossing r being the
+# horizontal channel south of tile row r. The root stage is at the top of the
+# south strip, stage 1 and the rest of the falling-edge stage at the middle
+# crossing.
+set bcast_crossing {0 2 2}
 
-# the last stage's per-tile control bits (in_valid, sleep, out_credit and the
-# reset copy of row r) stand at crossing r, under their own tile, whose south
-# edge holds those pins. The column's shared beat stays at the middle
-# crossing. In run p7 these bits, all at the middle crossing, were the worst
-# placed paths, with row 0's sleep at -351.0 ps, rst_n -318.4 and out_credit
-# -279.7 (two tile pitches of wire in the half period after the falling edge),
-# and the credit from row 0's merge stage -196.2.
+# the falling-edge stage's beat copy k stands at crossing 2k + 1, between the
+# two rows that it feeds, so that its hop into a tile is at most one tile side,
+# as the tile's input budget assumes. With the one beat at the middle crossing,
+# the in_data pins of rows 0 and 3 lay 160 to 304 um from it (run p20e11t:
+# the hops into those rows failed setup at up to -111.1 ps before the useful
+# skew of the ECO rounds).
+set ::bcast_beat_copies {0 1}
+
+# the last stage's per-tile control bits of row r stand at crossing r, under
+# their own tile: in_valid, sleep and the reset copy in the broadcast's fence
+# on the west, by the tile's west and south pins, and out_credit in the merge
+# stage's fence on the east, by the tile's east edge, where that pin is and
+# where the merge stage returns the credit. In run p7 these bits, all at the
+# middle crossing, were the worst placed paths, with row 0's sleep at
+# -351.0 ps, rst_n -318.4 and out_credit -279.7 (two tile pitches of wire in
+# the half period after the falling edge), and the credit from row 0's merge
+# stage -196.2. With out_credit in the broadcast's fence, its hop crossed the
+# tile's width, up to 260 um (hop_reach on a placement with the tile's
+# placeholder).
 # The column's reset chain runs through the last stage, a hop a crossing
 # (g_falling.g_reset_row[r], rast_rst_hop), so its row-r registers stand at
 # crossing r with the bits and stages that they reset, one tile pitch from
@@ -27,7 +40,8 @@ set bcast_crossing {0 1 2}
 # These are globals because ORFS sources this hook inside a procedure and the
 # procedures below read them.
 set ::bcast_last_stage 2
-set ::bcast_row_bits {valid_out sleep_out credit_out tile_rst_out_n g_falling.g_reset_row}
+set ::bcast_row_bits {valid_out sleep_out tile_rst_out_n g_falling.g_reset_row}
+set ::bcast_credit_bits {credit_out}
 
 # least width of a broadcast fence. A row's control registers alone took
 # 1.5 um in proportion to their area, and run p8's legalization found no site
@@ -114,11 +128,22 @@ proc register_cone {register prefix} {
   return $cone
 }
 
-# the last stage's control registers of one tile row and their cones
-proc row_bit_cells {block column row} {
+# the falling-edge stage's registers of one beat copy and their cones
+proc beat_copy_cells {block column copy} {
   set prefix "u_bcast.u_col${column}_stage$::bcast_last_stage.*"
   set cells {}
-  foreach bit $::bcast_row_bits {
+  set copy_prefix "u_bcast.u_col${column}_stage$::bcast_last_stage.g_falling.g_beat_copy\\\[$copy\\\]"
+  foreach register [members $block "$copy_prefix.beat_q*"] {
+    lappend cells {*}[register_cone $register $prefix]
+  }
+  return [lsort -unique $cells]
+}
+
+# the last stage's control registers of one tile row and their cones
+proc row_bit_cells {block column row bits} {
+  set prefix "u_bcast.u_col${column}_stage$::bcast_last_stage.*"
+  set cells {}
+  foreach bit $bits {
     foreach register [members $block "u_bcast.u_col${column}_stage$::bcast_last_stage.$bit\\\[$row\\\]*"] {
       lappend cells {*}[register_cone $register $prefix]
     }
@@ -195,13 +220,24 @@ foreach inst [$block getInsts] {
 set clock_box [[[[dict get $tiles 0 0] getMaster] findMTerm clk] getBBox]
 set clock_pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $unit}]
 
-# the last stage's per-row control cells, taken out of its column fence
+# the last stage's per-row control cells, credits and beat copies, taken out
+# of its column fence
 set row_cells [dict create]
+set credit_cells [dict create]
 set row_cell_names [dict create]
 foreach column {0 1 2 3} {
   foreach row {0 1 2 3} {
-    set cells [row_bit_cells $block $column $row]
+    set cells [row_bit_cells $block $column $row $::bcast_row_bits]
     dict set row_cells $column $row $cells
+    set credits [row_bit_cells $block $column $row $::bcast_credit_bits]
+    dict set credit_cells $column $row $credits
+    foreach cell [concat $cells $credits] {
+      dict set row_cell_names [$cell getName] 1
+    }
+  }
+  foreach copy $::bcast_beat_copies {
+    set cells [beat_copy_cells $block $column $copy]
+    dict set row_cells $column [expr {2 * $copy + 1}] [concat [dict get $row_cells $column [expr {2 * $copy + 1}]] $cells]
     foreach cell $cells {
       dict set row_cell_names [$cell getName] 1
     }
@@ -231,16 +267,15 @@ foreach row {0 1 2 3} {
     }
     fence icg_r${row}c${column} [list [list $gate_lo $gate_hi]] $y0 $y1 [gate_cells $block $gate $row $column]
 
-    set merge [members $block "u_merge_c${column}.u_stage_r${row}.*"]
+    set merge [concat [members $block "u_merge_c${column}.u_stage_r${row}.*"] [dict get $credit_cells $column $row]]
     if {$row == $::drained_crossing} {
       foreach register [members $block "u_merge_c${column}.drained*"] {
         lappend merge {*}[register_cone $register "u_merge_c${column}._*"]
       }
     }
-    set stage [lsearch $bcast_crossing $row]
     set split $west
     set bcast [dict get $row_cells $column $row]
-    if {$stage >= 0} {
+    foreach stage [lsearch -all $bcast_crossing $row] {
       foreach cell [members $block "u_bcast.u_col${column}_stage${stage}.*"] {
         if {![dict exists $row_cell_names [$cell getName]]} {
           lappend bcast $cell

@@ -4,8 +4,9 @@
 // and the bind sequence allows it; otherwise to none. A head that selects no
 // tile leaves the queue in one cycle. Each column has one beat
 // bus, four in_valid and four sleep lines through BCAST_STAGES register stages
-// (u_col<k>_stage<s>); the last stage is clocked on the falling edge and also
-// carries the tiles' out_credit and reset copies. sleep takes the same stages
+// (u_col<k>_stage<s>); the last stage is clocked on the falling edge, holds
+// the beat once for rows 0 and 1 and once for rows 2 and 3, and also carries
+// the tiles' out_credit and reset copies. sleep takes the same stages
 // as in_valid, so it reaches a tile behind every beat issued before it. Each
 // tile's in_ready and idle pass one return register here on their way to
 // rast_bind. The stages carry only the beat's bits [219:0] and [239]; the
@@ -13,7 +14,7 @@
 // Reset: each column's stages take their reset from the column's chain
 // (chain_rst_n, from the top's reset distribution), which runs through the
 // last stage a hop a row crossing; the rising stage s takes the unit reset of
-// crossing s, where it stands, and a tile's return registers that of its
+// crossing 2s, where it stands, and a tile's return registers that of its
 // row's crossing, where its pins are. No reset crosses more than one tile
 // pitch in a cycle, and every register here leaves reset in the same cycle
 // as the top's other units. crossing_rst_n gives each tile's row crossing
@@ -38,7 +39,7 @@ module rast_bcast
   input  logic [TILE_COLS-1:0]              chain_rst_n,
   // tile ports
   output logic [TILES-1:0]                  in_valid,
-  output logic [TILE_COLS-1:0][IN_W-1:0]    in_data,
+  output logic [TILES-1:0][IN_W-1:0]        in_data,
   output logic [TILES-1:0]                  sleep,
   output logic [TILES-1:0]                  out_credit,
   output logic [TILES-1:0]                  rst_out_n,
@@ -75,7 +76,7 @@ module rast_bcast
   logic                 stage_rst_in_n  [TILE_COLS][BCAST_STAGES];
   logic                 stage_chain_in_n[TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_row_rst_n [TILE_COLS][BCAST_STAGES];
-  logic [STAGE_W-1:0]   stage_beat      [TILE_COLS][BCAST_STAGES];
+  logic [1:0][STAGE_W-1:0] stage_beat   [TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_valid     [TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_sleep     [TILE_COLS][BCAST_STAGES];
   logic [TILE_ROWS-1:0] stage_credit    [TILE_COLS][BCAST_STAGES];
@@ -99,28 +100,29 @@ module rast_bcast
         assign stage_valid_in[col][stage] = column_issue;
         assign stage_sleep_in[col][stage] = column_sleep;
       end else begin : g_next
-        assign stage_beat_in[col][stage]  = stage_beat[col][stage-1];
+        assign stage_beat_in[col][stage]  = stage_beat[col][stage-1][0];
         assign stage_load[col][stage]     = (stage_valid[col][stage-1] != '0);
         assign stage_valid_in[col][stage] = stage_valid[col][stage-1];
         assign stage_sleep_in[col][stage] = stage_sleep[col][stage-1];
       end
       assign stage_credit_in[col][stage] = column_credit;
-      // the rising stage s stands at crossing s, the last stage's row s;
+      // the rising stage s stands at crossing 2s, the last stage's row 2s;
       // the last stage has its own chain and no rst_n
       if (stage == LAST_STAGE) begin : g_chain
         assign stage_rst_in_n[col][stage]   = 1'b1;
         assign stage_chain_in_n[col][stage] = chain_rst_n[col];
       end else begin : g_crossing
-        assign stage_rst_in_n[col][stage]   = stage_row_rst_n[col][LAST_STAGE][stage];
+        assign stage_rst_in_n[col][stage]   = stage_row_rst_n[col][LAST_STAGE][2 * stage];
         assign stage_chain_in_n[col][stage] = 1'b1;
       end
     end
 
-    // tile ports
-    assign in_data[col] = {stage_beat[col][LAST_STAGE][PAYLOAD_W],
-                           ZERO_W'(0),
-                           stage_beat[col][LAST_STAGE][PAYLOAD_W-1:0]};
+    // tile ports, rows 0 and 1 from the last stage's first beat copy, rows 2
+    // and 3 from its second
     for (genvar row = 0; row < TILE_ROWS; row++) begin : g_port
+      assign in_data[TILE_COLS * row + col] = {stage_beat[col][LAST_STAGE][row / 2][PAYLOAD_W],
+                                               ZERO_W'(0),
+                                               stage_beat[col][LAST_STAGE][row / 2][PAYLOAD_W-1:0]};
       assign in_valid[TILE_COLS * row + col]   = stage_valid[col][LAST_STAGE][row];
       assign sleep[TILE_COLS * row + col]      = stage_sleep[col][LAST_STAGE][row];
       assign out_credit[TILE_COLS * row + col] = stage_credit[col][LAST_STAGE][row];
@@ -144,7 +146,7 @@ module rast_bcast
       .valid_in       (stage_valid_in[COL][STAGE]), \
       .sleep_in       (stage_sleep_in[COL][STAGE]), \
       .credit_in      (stage_credit_in[COL][STAGE]), \
-      .beat_out       (stage_beat[COL][STAGE]), \
+      .beat_out       (stage_beat[COL][STAGE][(STAGE == LAST_STAGE) : 0]), \
       .valid_out      (stage_valid[COL][STAGE]), \
       .sleep_out      (stage_sleep[COL][STAGE]), \
       .credit_out     (stage_credit[COL][STAGE]), \

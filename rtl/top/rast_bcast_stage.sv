@@ -5,7 +5,8 @@
 // row crossing. The last stage (LAST = 1) is clocked on the falling edge of
 // clk, to give the top-to-tile hop half a period of hold margin against the
 // tile's own clock tree, and it also carries each tile's out_credit and reset
-// copy. Its per-row control bits stand at their own row's crossing, so the
+// copy, and it holds the beat twice, once for rows 0 and 1 and once for rows
+// 2 and 3. Its per-row control bits stand at their own row's crossing, so the
 // last stage also holds the column's reset chain: one rast_rst_hop a row
 // crossing (g_reset_row[r].u_hop), fed from chain_in_n, whose unit reset
 // resets that row's bits and is given out as row_rst_n[r] for the rising
@@ -17,7 +18,8 @@ module rast_bcast_stage
   import rast_pkg::*;
 #(
   parameter int WIDTH = IN_W,
-  parameter bit LAST = 1'b0
+  parameter bit LAST = 1'b0,
+  localparam int COPIES = LAST ? 2 : 1
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -28,7 +30,7 @@ module rast_bcast_stage
   input  logic [TILE_ROWS-1:0] valid_in,
   input  logic [TILE_ROWS-1:0] sleep_in,
   input  logic [TILE_ROWS-1:0] credit_in,
-  output logic [WIDTH-1:0]     beat_out,
+  output logic [COPIES-1:0][WIDTH-1:0] beat_out,
   output logic [TILE_ROWS-1:0] valid_out,
   output logic [TILE_ROWS-1:0] sleep_out,
   output logic [TILE_ROWS-1:0] credit_out,
@@ -78,9 +80,19 @@ module rast_bcast_stage
 
     // the kit has no falling-edge clock gate, so this stage copies its input
     // every cycle instead of paying a multiplexer a bit; the stage before it
-    // holds its beat, so the copy toggles only when that stage loads
-    always_ff @(negedge clk) begin
-      beat_out <= beat_in;
+    // holds its beat, so the copy toggles only when that stage loads.
+    // One copy a pair of rows, each at the crossing between its two rows, so
+    // that no hop into a tile is longer than one tile side; keep stops
+    // synthesis from merging the identical copies.
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_beat_copy
+      logic [WIDTH-1:0] beat_q;
+
+      (* keep *)
+      always_ff @(negedge clk) begin
+        beat_q <= beat_in;
+      end
+
+      assign beat_out[copy] = beat_q;
     end
 
     always_ff @(negedge clk) begin
@@ -108,7 +120,7 @@ module rast_bcast_stage
 
     always_ff @(posedge clk) begin
       if (beat_load) begin
-        beat_out <= beat_in;
+        beat_out[0] <= beat_in;
       end
     end
 

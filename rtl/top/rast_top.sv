@@ -155,7 +155,7 @@ module rast_top
 
   // broadcast
   logic [TILES-1:0]                in_valid;
-  logic [TILE_COLS-1:0][IN_W-1:0]  in_data;
+  logic [TILES-1:0][IN_W-1:0]      in_data;
   logic [TILES-1:0]                sleep;
   logic [TILES-1:0]                out_credit;
   logic [TILES-1:0]                tile_rst_n;
@@ -214,7 +214,7 @@ module rast_top
       .rst_n      (tile_rst_n[TILE_COLS * ROW + COL]), \
       .in_valid   (in_valid[TILE_COLS * ROW + COL]), \
       .in_ready   (in_ready[TILE_COLS * ROW + COL]), \
-      .in_data    (in_data[COL]), \
+      .in_data    (in_data[TILE_COLS * ROW + COL]), \
       .out_valid  (out_valid[COL][ROW]), \
       .out_data   (out_data[COL][ROW]), \
       .out_credit (out_credit[TILE_COLS * ROW + COL]), \

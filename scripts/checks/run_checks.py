@@ -124,6 +124,7 @@ def top_checks(args, db, out):
         ("utilization", openroad("utilization.tcl", args.cpu), {}),
         ("pin_order", pin_order, {}),
         ("tile_pins", openroad("tile_pins.tcl", args.cpu), {"CHECK_MASTER": "rast_tile"}),
+        ("hop_reach", openroad("hop_reach.tcl", args.cpu), {}),
         ("scan_enable", openroad("scan_enable.tcl", args.cpu), {}),
         ("clock_tree", openroad("clock_tree.tcl", args.cpu),
          {"CHECK_SDC": args.sdc or str(stage_sdc(db) or ""), "CHECK_BLOCK_LIB": str(views / "rast_tile_ss.lib"),
@@ -138,10 +139,10 @@ def main():
         "\n"
         "tile: Vt mix, utilization, pin sides, scan enable, clock tree (which also writes\n"
         "the tile's insertion for the top). top: Vt mix, utilization, pin order against\n"
-        "the pin-order file, pin sides of the tile's abstract, scan enable, clock tree\n"
-        "with each tile's insertion. Each check prints its PASS or FAIL line with its\n"
-        "figure, and its whole log goes to the output folder. Exits 1 when any check\n"
-        "failed or could not run.\n"
+        "the pin-order file, pin sides of the tile's abstract, the reach of the hops into\n"
+        "the tiles, scan enable, clock tree with each tile's insertion. Each check prints\n"
+        "its PASS or FAIL line with its figure, and its whole log goes to the output\n"
+        "folder. Exits 1 when any check failed or could not run.\n"
     )
     parser = argparse.ArgumentParser(description=description, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=["tile", "top"])
