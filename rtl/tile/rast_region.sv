@@ -7,7 +7,10 @@
 // with a surviving region becomes one entry of the region queue: the edge
 // values at its max corner, its surviving regions, and the grid scale map of
 // its regions. The stamp tester copies the triangle's edge set through the
-// set handshake before it walks the triangle's first entry.
+// set handshake before it walks the triangle's first entry. The set of one
+// triangle can wait in offer registers while the descent takes the next, and
+// the queue holds four entries, so a triangle change at grid scale 4 (4
+// stamps an entry) leaves the stamp tester no bubble.
 //
 // Each node is carried as its four row values: M - y' 2P |B| for y' = 0..3,
 // where M is the edge value at the node's max corner (the corner picked by
@@ -107,7 +110,7 @@ module rast_region #(
   localparam int POS_W = REGION_IDX_W;
   localparam int BLOCK_W = 5;
   localparam int BOUND_W = EXT_W;
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 4;
   localparam int ENTRY_W = EDGES * VALUE_W + 2 * CHILDREN + 2 * BLOCK_W + 1;
   // max corner of the view: 2 x 2048 half pixels
   localparam int ROOT_SHIFT = 12;
@@ -255,6 +258,20 @@ module rast_region #(
   logic [BOUND_W-1:0]                y_high;
   region_rect_t                      inner;
   region_rect_t                      outer;
+
+  // edge set offered to the stamp tester
+  logic                              offer_valid;
+  logic [EDGES-1:0][EDGE_W-1:0]      offer_a;
+  logic [EDGES-1:0][A3_W-1:0]        offer_a3;
+  logic [EDGES-1:0][A5_W-1:0]        offer_a5;
+  logic [EDGES-1:0][A5_W-1:0]        offer_a7;
+  logic [EDGES-1:0][EDGE_W-1:0]      offer_b;
+  logic [EDGES-1:0][A3_W-1:0]        offer_b3;
+  logic [EDGES-1:0][G_W-1:0]         offer_g;
+  logic [EDGES-1:0]                  offer_a_pos;
+  logic [EDGES-1:0]                  offer_b_pos;
+  logic [TAG_W-1:0]                  offer_tag;
+  logic [VIEW_W-1:0]                 offer_view;
 
   // stage 1 input: the node under test
   logic                              node_valid;
@@ -1015,10 +1032,62 @@ module rast_region #(
   // handover state
   logic queue_write;
   logic queue_keep;
+  logic set_copy;
+
+  // The descent offers its own edge set while no older set waits. A set not
+  // taken by the end of the triangle's first entry moves to the offer
+  // registers, so the next triangle can be accepted before the stamp tester
+  // has finished the one ahead. Only a triangle with an entry moves there: a
+  // set offered from the descent is withdrawn when its triangle ends with no
+  // entry, and an offer can't be.
+  logic own_offer;
+  logic own_take;
 
   always_comb begin
     queue_write = node_valid && level3 && test_done;
     queue_keep  = survivor_any;
+    own_offer   = held && !taken && (prep_step == PREP_DONE) && !(descent_idle && !pushed)
+               && !offer_valid;
+    own_take    = own_offer && set_take;
+    set_copy    = own_offer && pushed && !set_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+    end else if (set_copy) begin
+      offer_valid <= 1'b1;
+    end else if (set_take) begin
+      offer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (set_copy) begin
+      offer_a     <= edge_a;
+      offer_a3    <= edge_a3;
+      offer_b     <= edge_b;
+      offer_b3    <= edge_b3;
+      offer_g     <= edge_g;
+      offer_a_pos <= a_pos;
+      offer_b_pos <= b_pos;
+      offer_tag   <= tag;
+      offer_view  <= view;
+    end
+  end
+
+  if (WIDE) begin : g_offer_wide
+    always_ff @(posedge clk) begin
+      if (set_copy) begin
+        offer_a5 <= edge_a5;
+        offer_a7 <= edge_a7;
+      end
+    end
+  end else begin : g_offer_narrow
+    always_comb begin
+      offer_a5 = '0;
+      offer_a7 = '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1037,7 +1106,7 @@ module rast_region #(
         prep_step   <= PREP_FIVE;
         region_seen <= 1'b0;
       end else begin
-        if (set_take) begin
+        if (own_take || set_copy) begin
           taken <= 1'b1;
         end
         if (queue_write && queue_keep) begin
@@ -1052,7 +1121,7 @@ module rast_region #(
           region_seen <= 1'b1;
         end
       end
-      if (set_take) begin
+      if (own_take || set_copy) begin
         walk_parity <= !walk_parity;
       end
     end
@@ -1076,7 +1145,7 @@ module rast_region #(
     logic [2:0] empty_next;
     logic       last_node;
     node_valid_next = root_load || pick_go || (node_valid && !test_done);
-    taken_next      = !accept && (taken || set_take);
+    taken_next      = !accept && (taken || own_take || set_copy);
     pushed_next     = !accept && (pushed || (queue_write && queue_keep));
     wait_next       = !accept && (ahead_wait || ahead_form);
     empty_next[0]   = wait_next
@@ -1176,22 +1245,22 @@ module rast_region #(
   // ---------------------------------------------------------------------
 
   always_comb begin
-    set_valid = held && !taken && (prep_step == PREP_DONE) && !(descent_idle && !pushed);
-    set_a     = edge_a;
-    set_a3    = edge_a3;
-    set_a5    = edge_a5;
-    set_a7    = edge_a7;
-    set_b     = edge_b;
-    set_b3    = edge_b3;
-    set_g     = edge_g;
-    set_a_pos = a_pos;
-    set_b_pos = b_pos;
-    set_tag   = tag;
-    set_view  = view;
+    set_valid = offer_valid || own_offer;
+    set_a     = offer_valid ? offer_a : edge_a;
+    set_a3    = offer_valid ? offer_a3 : edge_a3;
+    set_a5    = offer_valid ? offer_a5 : edge_a5;
+    set_a7    = offer_valid ? offer_a7 : edge_a7;
+    set_b     = offer_valid ? offer_b : edge_b;
+    set_b3    = offer_valid ? offer_b3 : edge_b3;
+    set_g     = offer_valid ? offer_g : edge_g;
+    set_a_pos = offer_valid ? offer_a_pos : a_pos;
+    set_b_pos = offer_valid ? offer_b_pos : b_pos;
+    set_tag   = offer_valid ? offer_tag : tag;
+    set_view  = offer_valid ? offer_view : view;
   end
 
   always_comb begin
-    busy = node_valid || pick_any || head_valid;
+    busy = node_valid || pick_any || head_valid || offer_valid;
   end
 
 endmodule

@@ -19,6 +19,8 @@ KIND_LATENCY = 3
 EDGE_W = 49
 VALUE_W = 63
 COORD_MAX = (1 << 23) - 1
+# cycles from a waiting result's acceptance to the next result of the setup unit
+SETUP_WAIT = 5
 
 
 # records C (case), T (setup result and counts), W (expected word) and E
@@ -219,6 +221,26 @@ def gen_rate(out, name="stamp_rate", scale=1):
     out.triangle(marker, cfg)
 
 
+# Row slivers at scale 4 with a marker between each two, the next sliver
+# coming as late as the setup unit offers it after the marker's acceptance:
+# the slivers' blocks queued ahead must cover the triangle changes.
+def gen_rate_markers(out):
+    out.case("stamp_rate_scale4_markers", KIND_RATE)
+    cfg = model.TileConfig()
+    cfg.inner = (127, 0, 127, 0)
+    cfg.outer = (127, 0, 127, 0)
+    marker = unit([(3, 3), (6, 3), (3, 6)])
+    fine = 8
+    w = UNIT_W * fine
+    right = 32 * 128 * fine
+    for row in range(4):
+        v_low = 8 + 64 * row
+        out.triangle((0, v_low * fine, w, right, v_low * fine, w, 0, v_low * fine + 4, w), cfg,
+                     gap=SETUP_WAIT if row else 0)
+        if row < 3:
+            out.triangle(marker, cfg)
+
+
 def one_region_triangle(rx, ry, rng):
     u0 = 32 * rx
     v0 = 32 * ry
@@ -291,6 +313,7 @@ def main():
     # descent's cycles a 64-pixel block, so the case holds at 8 samples only.
     if args.samples == 8:
         gen_rate(out, "stamp_rate_scale4", 4)
+        gen_rate_markers(out)
     gen_interval(out, rng)
     gen_interval_corner(out)
     out.write(args.out)
