@@ -65,7 +65,7 @@ is given). This page describes main as of 8d0546a.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| tile stamps tested per 1,000 cycles | >= 1000 | 996 at grid scale 4, 1000 at scales 1 and 2 (981 at scale 4 before the descent's look-ahead) | tile bench, function sign-off | open |
+| tile stamps tested per 1,000 cycles | >= 1000 | 1000 at grid scales 1, 2 and 4 (at scale 4: 996 before the edge set offer and the four-entry region queue, 981 before the descent's look-ahead) | tile bench, function sign-off on 5169b76 | met |
 | tile setup interval | <= 8 cycles | 10 for one-region triangles across the corners of 64 and 128-pixel blocks, in the tile and top benches; 8 in random regions and in region (0, 0) (11 before the look-ahead) | tile and top benches, function sign-off | open |
 | block stamps tested per 1,000 cycles | >= 16000 | 16000 | f7 | met |
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f7 | met |
@@ -256,14 +256,16 @@ Each failing sign-off item stands in signoff/pending.
   `eco3`) until one of them closes.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing).
-- The tile misses its setup interval and stamp rate where the descent meets
-  blocks that pass every edge's corner test and hold no region: 10 cycles a
-  triangle for one-region triangles across the corners of 64 and 128-pixel
-  blocks, and 996 stamps per 1,000 cycles at grid scale 4 (signoff/pending).
-  The descent walks one triangle at a time at two cycles a level and the
-  setup stalls while its result waits. The figures hold at 8 samples; at 16
-  and 32 samples a scale-4 region holds one stamp and the walk unit bench
-  measures about 850 stamps per 1,000 cycles at scale 4.
+- The tile misses its setup interval where the descent meets blocks that
+  pass every edge's corner test and hold no region: 10 cycles a triangle for
+  one-region triangles across the corners of 64 and 128-pixel blocks
+  (signoff/pending). The descent walks one triangle at a time at two cycles a
+  level and the setup stalls while its result waits. Such a triangle needs up
+  to 10 corner tests (1 of 7 region positions needs 9 or 10), so one test a
+  cycle can't give 8 cycles a triangle everywhere. The figures hold at 8
+  samples. At 32 samples a scale-4 region holds one stamp, and the walk unit
+  bench measures 970 stamps per 1,000 cycles at scale 4 (906 with a marker
+  between the slivers).
 
 ## Tools
 
