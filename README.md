@@ -65,7 +65,7 @@ is given). This page describes main as of 8d0546a.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| tile stamps tested per 1,000 cycles | >= 1000 | 1000 at grid scales 1, 2 and 4 (at scale 4: 996 before the edge set offer and the four-entry region queue, 981 before the descent's look-ahead) | tile bench, function sign-off on 5169b76 | met |
+| tile stamps tested per 1,000 cycles | >= 1000 | 1000 at grid scales 1, 2 and 4 (at scale 4: 996 before the edge set offer and the four-entry region queue, 981 before the descent's look-ahead) | tile bench, function sign-off on 571aa7a | met |
 | tile setup interval | <= 8 cycles | 10 for one-region triangles across the corners of 64 and 128-pixel blocks, in the tile and top benches; 8 in random regions and in region (0, 0) (11 before the look-ahead) | tile and top benches, function sign-off | open |
 | block stamps tested per 1,000 cycles | >= 16000 | 16000 | f7 | met |
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f7 | met |
