@@ -24,15 +24,16 @@ set ::bcast_beat_copies {0 1}
 
 # the last stage's per-tile control bits of row r stand at crossing r, under
 # their own tile: in_valid, sleep and the reset copy in the broadcast's fence
-# on the west, by the tile's west and south pins, and out_credit in the merge
-# stage's fence on the east, by the tile's east edge, where that pin is and
-# where the merge stage returns the credit. In run p7 these bits, all at the
+# on the west, by the tile's west and south pins, and out_credit in a fence of
+# its own at the crossing's east end, below the tile's east edge, which holds
+# that pin at its north end. In run p7 these bits, all at the
 # middle crossing, were the worst placed paths, with row 0's sleep at
 # -351.0 ps, rst_n -318.4 and out_credit -279.7 (two tile pitches of wire in
 # the half period after the falling edge), and the credit from row 0's merge
 # stage -196.2. With out_credit in the broadcast's fence, its hop crossed the
-# tile's width, up to 260 um (hop_reach on a placement with the tile's
-# placeholder).
+# tile's width, up to 260 um, and in the merge stage's fence it still reached
+# 201 um (hop_reach on placements with the tile's placeholder, runs hr2 and
+# hr3).
 # The column's reset chain runs through the last stage, a hop a crossing
 # (g_falling.g_reset_row[r], rast_rst_hop), so its row-r registers stand at
 # crossing r with the bits and stages that they reset, one tile pitch from
@@ -51,6 +52,9 @@ set ::bcast_min_width 8.0
 
 # half the width of a clock gate's fence, about three ICGx1 footprints
 set gate_reach 2.0
+
+# width of a credit register's fence at the crossing's east end
+set credit_width 4.0
 
 # the crossing whose merge fence also holds the column's drained register
 # and its cone in the column's own logic (the AND of the stages' empty flags
@@ -267,7 +271,7 @@ foreach row {0 1 2 3} {
     }
     fence icg_r${row}c${column} [list [list $gate_lo $gate_hi]] $y0 $y1 [gate_cells $block $gate $row $column]
 
-    set merge [concat [members $block "u_merge_c${column}.u_stage_r${row}.*"] [dict get $credit_cells $column $row]]
+    set merge [members $block "u_merge_c${column}.u_stage_r${row}.*"]
     if {$row == $::drained_crossing} {
       foreach register [members $block "u_merge_c${column}.drained*"] {
         lappend merge {*}[register_cone $register "u_merge_c${column}._*"]
@@ -288,7 +292,9 @@ foreach row {0 1 2 3} {
       set fill [fence bcast_c${column}_r${row} [spans_around $west $split $gate_lo $gate_hi] $y0 $y1 $bcast]
       set fullest [expr {max($fullest, $fill)}]
     }
-    set fill [fence merge_c${column}_r${row} [spans_around $split $east $gate_lo $gate_hi] $y0 $y1 $merge]
+    set credit_x [expr {$east - $credit_width}]
+    fence credit_c${column}_r${row} [list [list $credit_x $east]] $y0 $y1 [dict get $credit_cells $column $row]
+    set fill [fence merge_c${column}_r${row} [spans_around $split $credit_x $gate_lo $gate_hi] $y0 $y1 $merge]
     set fullest [expr {max($fullest, $fill)}]
   }
 }
