@@ -60,15 +60,16 @@ set_load 2.3 $tile_outputs
 # the top's last stage before the tile launches on the falling edge of clk
 # (design review DR-10). An input arrives half a period after the rising edge
 # plus the top's hop of 180 ps, which is the clock to output of that stage,
-# its buffer and at most one tile side of channel wire. The stage holds each
+# its buffer and about one tile side of channel wire. The stage holds each
 # tile's control bits at the tile's own row crossing and the beat once for
-# each pair of rows at the crossing between them, so no register is more
-# than one tile side from the pins that it drives (the top's layout check
-# hop_reach). The earliest arrival is the falling edge itself. The tile keeps 291.5 ps at 943 ps from the port to its input
-# registers, uncertainty and setup included. At 191.5 ps the port buffer and
-# wire alone (about 100 ps) broke registers placed next to their pins (run
-# t3s). Scan inputs follow the same rule through the top's lock-up latches,
-# which pass data while clk is low.
+# each pair of rows at the crossing between them, so a hop runs along at most
+# one tile side of the tile's edge. The top's layout check hop_reach measures
+# each hop against one tile side and a channel each way. The earliest arrival
+# is the falling edge itself. The tile keeps 291.5 ps at 943 ps from the port
+# to its input registers, uncertainty and setup included. At 191.5 ps the port
+# buffer and wire alone (about 100 ps) broke registers placed next to their
+# pins (run t3s). Scan inputs follow the same rule through the top's lock-up
+# latches, which pass data while clk is low.
 # outputs are captured by the top on the next rising edge, after the 280 ps
 # hop back to its register and its 40 ps setup (SDFHx1 RVT at SS). The top's
 # hop is never shorter than its capture hold time, so -min is 0.

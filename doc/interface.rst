@@ -460,6 +460,9 @@ stamps tested, block                           16 a cycle  top bench
 covered stamps delivered, block                4 a cycle   top bench
 =============================================  ==========  =============
 
+The tile's setup interval and stamp rate are bounds at STAMP_SAMPLES = 8, the
+size that is built.
+
 Bench figures
 ~~~~~~~~~~~~~
 

@@ -341,6 +341,15 @@ sf1    rast_top    686c567     scan flush of p19e's final database  5 of 5 pass:
 sf2    rast_top    7602911     scan flush of p20e's final database  5 of 5 pass: 20 chains, delay
                                with t16r's tile netlist, and its    = length, 0 misses, 23,448
                                self-test                            cycles; self-test 17 of 17
+hr1    rast_top    1144792     hop_reach on a global placement      FAIL: 1,791 of 3,600 tile
+                               with the tile's placeholder          inputs beyond 164.7 um,
+                               (runs/hr1_hop_reach.rst)             worst 329.5 um
+hr2    rast_top    da1d973-    the same, beat copies at crossings   FAIL: 19 out_credit inputs,
+                               1 and 3                              worst 259.8 um
+hr3    rast_top    da1d973     the same, credits in the merge       FAIL: 24 out_credit inputs,
+                               stage's fence                        worst 200.7 um
+hr4    rast_top    8735a4b     the same, credits in a fence at the  FAIL: 37 in_data inputs,
+                               crossing's east end                  worst 180.5 um
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs
@@ -385,7 +394,29 @@ f8     rast_top    41ea1f3     27 of 30      16 of 20      all: 0, 11, 22; contr
 f9     rast_top    939c97d     27 of 30      16 of 20      as f8 (-j 3; the ingress's packet
                                                            class decoded in halves at its pins);
                                                            bench, coverage pass
+f10    rast_top    aebc466     28 of 30      17 of 20      all: 0, 22; control: 100, 102, 108
+                                                           (-j 8; the link, queue and beat-copy
+                                                           repairs and the descent's look-ahead)
+f11    rast_top    ccbfd3d     29 of 30      17 of 20      all: 22; control: 100, 107, 109 (-j 7,
+                                                           the CI's function group on a clean
+                                                           clone; 12 bench runs, 13.4 s)
+f11    rast_tile   ccbfd3d     27 of 30      19 of 20      all: 2, 10, 14; control: 92 (-j 7)
 =====  ==========  ==========  ============  ============  ======================================
+
+Runs f10 and f11 are on the repaired RTL. f11 passes lock, design, bench,
+coverage and mutants at both levels (lines and branches 99.72% and 98.48%
+at the top, 99.86% and 99.45% at the tile), with 16,000 tested and 4,000
+delivered stamps per 1,000 cycles, 1000 a tile at every grid scale and a
+setup interval of 10 (limit 8, pending). The survivors in the descent's
+code were read, not proved, and have no test yet. Tile 10 writes a queue
+slot that is never read while the queue is full. Tile 14 adds a dead-end
+512-pixel block to the root's children, which costs cycles and changes no
+word, and no bench measures those cycles. Top 100 lets the stamp tester take
+the edge set of a triangle with no region, and top 109 changes
+``taken_next`` in a cycle whose ready decision does not read it. Top 107
+reloads ``y_high`` in every cycle from the next triangle's extent, which
+shows only when two triangles of tile r3c2 in a row have different extents;
+no top bench run sends that tile such a pair.
 
 Run f4 ran the mutants check alone (``--only mutants``, one core, -j 1,
 2,231 s) on 46b14e2, which added the top bench's run ``descent``; its draw
