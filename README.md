@@ -12,63 +12,44 @@ one stamp of 8 samples a cycle.
 
 ![rast_tile signed off, run t16r](runs/pictures/tile_final_t16r.png)
 
-The design is **not signed off**: the tile is, the top is not. The tile of
-the frozen RTL, routed at the frozen outline (run t16), repaired by the ECO
-stage on its extraction (run t16e) and taken through the Vt stage (run t16r:
-the worst paths' cells one flavour faster, then leakage recovery to 32% RVT),
-gives SIGNOFF PASS at a693bf3: setup +6.1 ps at SS, hold +6.1 ps at FF, all
-26 applicable checks passing (runs/t16_tile_closure.rst). Its own checks and
-the scan flush pass on the same layout.
+The design is **not signed off**, and neither level is laid out from the
+RTL on main. The RTL and the checks were repaired after the last layouts
+(a reset of pixel dispatch no longer loses coverage words, a credit pulse at
+the edge at which `cov_link_out` rises is ignored, the queue fills behind a
+waiting BIND, the descent looks ahead and meets 1000 stamps per 1,000 cycles
+at every grid scale, and the broadcast's falling-edge stage holds the beat
+once for each pair of rows). The tile's setup interval is 10 cycles across
+block corners, against 8. Both levels have to be laid out again and signed
+off on that RTL; `make signoff` does it from a clean checkout.
 
-The top p20 (the ingress's packet class decoded in two halves, 939c97d; the
-tiles aimed 25 ps late at the tree; the channel registers leading by 20 ps;
-a grid that feeds the last row below each tile) is routed in detail with no
-violation (run p20r) and taken through its ECO stage (run p20e: the ties of
-the never-live coverage bits moved to their loads, slew, setup and hold
-repaired on the extraction, every signal net routed again to 0 violations;
-runs/p20e_top_eco.rst). Sign-off's timing on it (run p20et) leaves setup at
--78.6 ps at SS on 352 endpoints, nearly all falling-edge hops into the
-tiles of rows 0 and 3, hold at -5.0 ps at FF on one credit input, and 120
-slew pins at SS, 105 of them on one tie net of 100 loads; shift setup
-(+10.8 ps) and the port registers' clock spread (45.7, 21.8 and 24.9 ps at
-SS, TT and FF) now pass. The hops' column nets reach the tile pins
-unbuffered at up to 893 ps of slew, which neither the flow nor sign-off saw,
-since the tile views set no slew limit on their inputs. The SDC now sets the
-cells' 320 ps on every pin (7967c8f), and the ECO gives each load of a tie
-its own copy and moves the input port registers' window (a clock or hold
-buffer less where setup and hold stand on either side of zero). Its
-detailed routes ended on M2 spacing violations at column 2's west tile
-edges, 27 nm east of an M3 track whose V2 pads come too close to the tiles
-(runs p20e2 to p20e6, runs/p20e4_top_eco.rst and runs/p20e6_top_eco.rst).
-Obstructions over such tracks, made before the router loads its design
-(994bbb5), closed that: run p20e7's route ended with no violation, but its
-sign-off timing (run p20e7t) failed 798 setup endpoints at up to -111.1 ps,
-783 of them the hops into rows 0 and 3, whose long column nets run on M3 in
-the channels. The same falling-stage registers take their data from the
-rising stage with up to 170 ps to spare, so the second ECO round now gives
-the falling stage useful skew: its leaf leads lose delay-matching buffers
-until their hops meet 20 ps (2b3787d). That round (run p20e10, 93 buffers
-bypassed, a route with no violation) leaves sign-off setup at -107.4 ps on
-79 endpoints (TNS -1.36 ns), 47 of them hops and 28 the paths into the
-falling stage, with hold -9.5 ps at FF on the credit and link inputs and 68
-slew pins at SS (run p20e10t, runs/p20e9_top_eco.rst). A third round with
-the skew on the broadcast's first stage too, delay where the falling
-stage's inputs miss and a 25 ps setup margin (a90d391, run p20e11, a route
-with no violation) leaves setup at -24.8 ps on 8 endpoints (TNS -0.08 ns),
-TT passing, hold -8.3 ps at FF on cov_link_in and 31 slew pins (run
-p20e11t).
+The last layouts are of the RTL before the repairs (1144792 and earlier):
+
+| Level | Run | Commit | State |
+| --- | --- | --- | --- |
+| rast_tile | t16r | a693bf3 | SIGNOFF PASS: setup +6.1 ps at SS, hold +6.1 ps at FF, 26 applicable checks, its own checks and the scan flush (runs/t16_tile_closure.rst) |
+| rast_top | p20e11t | a90d391 | routed with no violation after three ECO rounds; setup -24.8 ps at SS on 8 endpoints (TNS -0.08 ns), hold -8.3 ps at FF on cov_link_in, 31 slew pins (runs/p20e9_top_eco.rst) |
+
+The top's hops from the one beat register at the middle crossing into rows 0
+and 3 were its main setup misses there (783 of 798 failing endpoints in run
+p20e7t before the ECO rounds' useful skew). The repaired floorplan places a
+beat copy at the crossing between each pair of rows, and the layout check
+`hop_reach` measures the hops against one tile side and a channel each way
+(164.7 um). On global placements with the tile's placeholder it fails 1,791
+of 3,600 tile inputs at up to 329.5 um with the earlier floorplan (run hr1)
+and 37 at up to 180.5 um with the repaired one (run hr4).
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 8d0546a.
+is given). This page describes main as of 95bc989. The layout figures
+(runs t16 to t16r and p15 to p20e11t) are of the RTL before the repairs.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| tile stamps tested per 1,000 cycles | >= 1000 | 1000 at grid scales 1, 2 and 4 (at scale 4: 996 before the edge set offer and the four-entry region queue, 981 before the descent's look-ahead) | tile bench, function sign-off on 571aa7a | met |
-| tile setup interval | <= 8 cycles | 10 for one-region triangles across the corners of 64 and 128-pixel blocks, in the tile and top benches; 8 in random regions and in region (0, 0) (11 before the look-ahead) | tile and top benches, function sign-off | open |
-| block stamps tested per 1,000 cycles | >= 16000 | 16000 | f7 | met |
-| block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f7 | met |
+| tile stamps tested per 1,000 cycles | >= 1000 | 1000 at grid scales 1, 2 and 4 (at scale 4: 996 before the edge set offer and the four-entry region queue, 981 before the descent's look-ahead) | f11 (tile bench) | met |
+| tile setup interval | <= 8 cycles | 10 for one-region triangles across the corners of 64 and 128-pixel blocks, in the tile and top benches; 8 in random regions and in region (0, 0) (11 before the look-ahead) | f11 (tile and top benches) | open |
+| block stamps tested per 1,000 cycles | >= 16000 | 16000 | f11 | met |
+| block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f11 | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile outline | die <= 21,000 um2 | 20,944 um2 (144.72 um square, core 143.10 um) | t16 | met |
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
@@ -76,10 +57,10 @@ is given). This page describes main as of 8d0546a.
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
-| setup slack at SS, top | >= 0 | -24.8 ps after the third ECO round on 8 endpoints (TNS -0.08 ns); TT and shift pass (p20e10t: -107.4 ps on 79; p20e7t: -111.1 ps on 798) | p20e11t | open |
-| hold at FF, top | >= 0 | -8.3 ps after the third ECO round on 1 endpoint (cov_link_in) (p20e10t: -9.5 ps on 5) | p20e11t | open |
+| setup slack at SS, top | >= 0 | RTL before the repairs: -24.8 ps after the third ECO round on 8 endpoints (TNS -0.08 ns); TT and shift pass (p20e10t: -107.4 ps on 79; p20e7t: -111.1 ps on 798) | p20e11t | open |
+| hold at FF, top | >= 0 | RTL before the repairs: -8.3 ps after the third ECO round on 1 endpoint (cov_link_in) (p20e10t: -9.5 ps on 5) | p20e11t | open |
 | top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers pass at sign-off (clocks); the broadcast's falling stage 19 to 80 ps early on purpose (useful skew); tiles within 36.7 ps of the registers' mean (checks-top, limit 47.2 ps) | p20e10t, p20e10 | met at sign-off (the tiles' aim of 25 ps not met) |
-| falling-edge hop into the tiles (DR-10) | margin > 0 | setup -12.7 ps at SS on 2 hops after the third ECO round with the broadcast's useful skew (p20e10t: -61.5 ps on 47; p20e7t: -111.1 ps on 783); hold +368 ps or more at FF on the tile inputs in p20e7t; hold of every bit in flat timing not run on p20 | p20e11t, p20e7t | open |
+| falling-edge hop into the tiles (DR-10) | margin > 0; at most one tile side of wire (the tile's input budget) | repaired floorplan: 37 of 3,600 tile inputs beyond reach, worst 180.5 um, all far bits of the beat copies (hr4); earlier floorplan: 1,791 of 3,600 tile inputs beyond reach, worst 329.5 um (hr1), and on its routed top setup -12.7 ps at SS on 2 hops after the third ECO round's useful skew (p20e7t before the skew: -111.1 ps on 783); hold of every bit in flat timing not run on p20 | hr1, hr4, p20e11t | open: no layout of the repaired RTL |
 | clock pin slew at TT, top | <= 60 ps | 49.3 ps at sign-off | p20et | met |
 | top routing | no overflow, no violation | 0 overflow at global route (p20g); 0 violations after the ECO rounds' detailed routes (p20e7, p20e10, with the tracks beside the tiles taken); sign-off routing passed on p20e (0 opens, shorts or violations on 56,228 nets), not run on p20e7 or p20e10 | p20g, p20e10, p20en | met at the router; sign-off routing not run on p20e10 |
 | static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top after the ECO 1.28% VDD, 1.38% VSS at sign-off with the tiles' power (p19en 1.04%, 0.88%; p17n VSS 3.73%); summed at global route 1.51% VDD, 1.58% VSS | t16r, p20en, p20g | met |
@@ -88,7 +69,31 @@ is given). This page describes main as of 8d0546a.
 
 ## What is closed
 
-- rast_tile: SIGNOFF PASS on its recovered layout (run t16r, a693bf3), with
+- Repairs to the RTL, each with a bench case that failed before it and
+  passes after it (commit messages give both outputs), with the function
+  sign-off passing at both levels on the result (run f11):
+
+  | Repair | Case | Commits |
+  | --- | --- | --- |
+  | a reset of pixel dispatch in mid-traffic loses no coverage word: merge stage 0 sends nothing while the link is down and keeps the word that the channel register dropped | top bench run `link` (dispatch_reset_mid_traffic, dispatch_reset_pairs) | c1949f4 |
+  | a credit pulse sampled at the edge at which `cov_link_out` rises is ignored: `link_up` takes `cov_link_out` as it stood at that edge | top bench run `link` (link_rise_pulse), unit case link_rise_pulse | b4457e5 |
+  | the queue takes three packets behind a waiting BIND, and each triangle selects its tiles at the head from the binding of that cycle | top bench run `bind_queue`, unit case bind_queue | 4334adf, 44d0e14 |
+  | the descent looks ahead, offers a triangle's edge set to the stamp tester from registers of its own and queues four regions: 1000 stamps per 1,000 cycles at grid scales 1, 2 and 4 | tile bench windows at scales 2 and 4, top bench run `interval`, walk unit cases | 9b84a1a, 5169b76, 571aa7a |
+
+- Flat timing (`scripts/flat_sta.sh`) fails on a negative worst setup or
+  hold slack of any mode and corner that it runs, and on a session that
+  gives no slack; its self-test (`make flat-selftest`, in CI) sees it pass
+  once and fail three times (setup, hold, a missing tile SPEF).
+- The Vt mix check fails below 30% RVT on a final layout and only reports
+  the floor on a database from before leakage recovery; its self-test
+  (`make vt-floor-selftest`, in CI on the tile's global placement) sees it
+  fail with every RVT cell made LVT.
+- Layout check `hop_reach` (`make checks-top`): every tile input that a
+  register launches must lie within one tile side and a channel each way of
+  it (164.7 um). It fails on the earlier floorplan (run hr1: 1,791 of 3,600
+  inputs, worst 329.5 um).
+- Of the RTL before the repairs, rast_tile: SIGNOFF PASS on its recovered
+  layout (run t16r, a693bf3), with
   its own checks (Vt mix, utilization, pins, clock tree) and the scan flush
   passing on it; its views at SS, TT and FF written from that layout.
 - rast_top routed in detail with no violation (run p17r); on it lvs, equiv,
@@ -199,17 +204,39 @@ is given). This page describes main as of 8d0546a.
   check, layout checks (Vt mix, utilization, pins, scan enable, clock tree),
   the summed IR drop, the leakage recovery's refusal, flat timing.
 - CI in four groups side by side (the tile flow through global placement with
-  its early sign-off, scan flush and floorplan checks; function sign-off; the
-  top's synthesis and early sign-off; model, lint, units, four-state check): a
-  rehearsal of `.ci/run` on a clean clone of 7d3cee9 with an empty HOME passed
-  in 18 min 5 s (55 min before the split into groups), and CI passed on the
-  last submission in 17 min 21 s. On a clean clone of e9fdf03 with an empty
-  HOME the top and small groups (`make ci-top ci-small`) pass.
+  its early sign-off, scan flush, floorplan checks and the Vt floor's
+  self-test; function sign-off; the top's synthesis and early sign-off;
+  model, lint, units, four-state check and flat timing's self-test): a
+  rehearsal of `.ci/run` on a clean clone of ccbfd3d with an empty HOME
+  passed in 43 min 55 s, with four of the function group's seven cores
+  shared with a placement run (18 min 5 s on 7d3cee9 with the machine to
+  itself).
 
 ## What is open
 
 Each failing sign-off item stands in signoff/pending.
 
+- Layouts of the repaired RTL: neither level is laid out from it, so
+  neither is signed off. The tile's descent grew by 1,230 flops and 667 um2
+  at synthesis (91,155 cells, 11,911.9 um2), which puts its global
+  placement at 63% of the frozen outline's core (59.5% before), and its
+  worst path there ran through the corner test into the region queue
+  (-156.3 ps before repair, on 5169b76; the queue's full decision was
+  shortened after it, 571aa7a, and not placed again). New top paths not yet
+  timed with wires: `link_up` to each column's stage 0 (a full period, the
+  width of the die at most), the queue head's tile selection (539 ps of
+  slack at synthesis), and stage 1 at the middle crossing to the two beat
+  copies (one tile pitch in half a period). `make signoff` takes both levels
+  from a clean checkout to sign-off, the project's checks and flat timing.
+- The tile's setup interval (signoff/pending): see the last item.
+- The hops into the tiles: the falling-edge stage now holds the beat once
+  for each pair of rows at the crossing between them (da1d973), and each
+  tile's credit register stands in a fence at its crossing's east end
+  (8735a4b). On a global placement with the tile's placeholder, `hop_reach`
+  still fails 37 of 3,600 inputs by at most 15.8 um (worst 180.5 um), the
+  far bits of the beat copies along their fences (run hr4,
+  runs/hr1_hop_reach.rst). A fence for each copy packed at the crossing's
+  west end is the next change, not made or run.
 - Tile: the tree's subtrees spread the tile's registers over 88.5 ps after
   the gate balance (75.6 ps clock skew at sign-off, t16r); balancing the free
   leaves as well is the next change to the tree. A whole rebuild of the
@@ -218,8 +245,8 @@ Each failing sign-off item stands in signoff/pending.
   wires destroyed ahead of its global route, which allows congestion) and
   routed sessions read the SDC and SPEF twice, so a rebuild redoes the
   tile's ECO, views and recovery with them.
-- Top timing after the third ECO round (run p20e11t,
-  runs/p20e9_top_eco.rst): setup -24.8 ps at SS on 8 endpoints (TNS
+- Top timing of the RTL before the repairs, after the third ECO round (run
+  p20e11t, runs/p20e9_top_eco.rst): setup -24.8 ps at SS on 8 endpoints (TNS
   -0.08 ns): the row-3 valid bit of column 0 into the falling stage, three
   paths from the queue into column 3's first stage, two hops and two paths
   into the falling stage; hold -8.3 ps at FF on cov_link_in; 31 slew pins at
@@ -237,8 +264,8 @@ Each failing sign-off item stands in signoff/pending.
 - Flat timing of p19 with the tiles at FF in function mode (run p19f):
   setup -20.9 ps on the same hop, hold -25.4 ps on the top's credit, link,
   reset and scan paths; none of the listed hold misses is inside a tile.
-  Flat timing of p20 is not run, so the hold of every top-to-tile bit
-  (DR-10) is not shown.
+  Flat timing now fails on such slack. It is not run on p20 or on the
+  repaired RTL, so the hold of every top-to-tile bit (DR-10) is not shown.
 - The top's leakage recovery and the hand-off views of a routed top wait
   for a top that closes. The scan flush passes on the routed top after its
   ECO (runs sf1 on p19e, sf2 on p20e).
@@ -248,12 +275,19 @@ Each failing sign-off item stands in signoff/pending.
   top's models misses at SS, the coverage outputs by up to 113.1 ps and
   `scan_in[16]` in shift by 25.0 ps. The views of the routed top are not
   made.
-- p20e's database was removed by a later ECO start in its build folder (an
-  edit of the ECO script changed the stage's key, and the stage empties its
-  variant first); its sign-off runs' exported layout and parasitics remain.
-- `make signoff` takes the top through the first ECO round only; the
-  second and third rounds are run by hand (`scripts/top_flow.sh eco2`,
-  `eco3`) until one of them closes.
+- Tests: the top unit bench has no mid-traffic dispatch-reset case (its
+  pixel dispatch model takes no word at an edge with `cov_link_in` low, so
+  it would first need the bench's rule of the first two edges); the top
+  bench measures the tile stamp rate at grid scale 1 only; `hop_reach` was
+  run on global placements with the tile's placeholder abstract (pins on
+  the edges that the tile's pin script uses), not on a routed top. The
+  mutant survivors of f11 are listed in runs/runs.rst.
+- `make signoff` takes the top through the first ECO round only. The
+  second to fourth rounds (`scripts/top_flow.sh eco2` to `eco4`) and the
+  falling stage's useful skew (`flow/top/bcast_skew.tcl`) were made for the
+  earlier floorplan, whose hops into rows 0 and 3 were up to two tile
+  pitches long. They stay in the tree, outside `make signoff` and CI, and
+  were run at a90d391 (eco2, eco3); eco4 (8d0546a) was not run.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing).
 - The tile misses its setup interval where the descent meets blocks that
@@ -283,10 +317,11 @@ make test
 It runs four groups side by side, each on cores of its own, and prints each
 group's output when it ends: the function sign-off of both levels (`signoff
 run --only lock,design,bench,coverage,mutants`); the tile flow through global
-placement with `signoff run --early`, the scan flush test and the floorplan
-checks on it; the top's synthesis and `signoff run --early` on its netlist;
-and the model tests, vector check, lint, unit benches, latency test and
-four-state reset check. `.ci/run` calls it.
+placement with `signoff run --early`, the scan flush test, the floorplan
+checks and the Vt floor's self-test on it; the top's synthesis and `signoff
+run --early` on its netlist; and the model tests, vector check, lint, unit
+benches, latency test, four-state reset check and flat timing's self-test.
+`.ci/run` calls it.
 
 `make signoff` rebuilds every level from a clean checkout to its sign-off and
 runs the project's own checks, outside CI. From the recorded stage times it
