@@ -22,6 +22,12 @@ set bcast_crossing {0 2 2}
 # skew of the ECO rounds).
 set ::bcast_beat_copies {0 1}
 
+# a beat copy's fence is packed at the crossing's west end, by the tile's
+# corner, so that its far bits add little to the tile side (run hr4: spread
+# over the broadcast's whole fence, 37 bits lay up to 180.5 um from their
+# pins)
+set beat_fill 0.6
+
 # the last stage's per-tile control bits of row r stand at crossing r, under
 # their own tile: in_valid, sleep and the reset copy in the broadcast's fence
 # on the west, by the tile's west and south pins, and out_credit in a fence of
@@ -228,6 +234,7 @@ set clock_pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $unit}]
 # of its column fence
 set row_cells [dict create]
 set credit_cells [dict create]
+set beat_cells [dict create]
 set row_cell_names [dict create]
 foreach column {0 1 2 3} {
   foreach row {0 1 2 3} {
@@ -239,9 +246,12 @@ foreach column {0 1 2 3} {
       dict set row_cell_names [$cell getName] 1
     }
   }
+  foreach row {0 1 2 3} {
+    dict set beat_cells $column $row {}
+  }
   foreach copy $::bcast_beat_copies {
     set cells [beat_copy_cells $block $column $copy]
-    dict set row_cells $column [expr {2 * $copy + 1}] [concat [dict get $row_cells $column [expr {2 * $copy + 1}]] $cells]
+    dict set beat_cells $column [expr {2 * $copy + 1}] $cells
     foreach cell $cells {
       dict set row_cell_names [$cell getName] 1
     }
@@ -278,6 +288,14 @@ foreach row {0 1 2 3} {
       }
     }
     set split $west
+    set beat [dict get $beat_cells $column $row]
+    if {[llength $beat]} {
+      set beat_east [expr {$west + [cell_area $beat] / ($beat_fill * ($y1 - $y0))}]
+      set fill [fence beat_c${column}_r${row} [list [list $west $beat_east]] $y0 $y1 $beat]
+      set fullest [expr {max($fullest, $fill)}]
+      set west $beat_east
+      set split $west
+    }
     set bcast [dict get $row_cells $column $row]
     foreach stage [lsearch -all $bcast_crossing $row] {
       foreach cell [members $block "u_bcast.u_col${column}_stage${stage}.*"] {
