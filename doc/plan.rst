@@ -218,14 +218,15 @@ and tile clock gates sit at the row crossings. Signals route to M7, and M8
 and M9 carry power.
 
 The broadcast's first stage stands at crossing 0, at the top of the south
-strip, and its second at the middle crossing (crossing 2, south of row 2).
-The falling-edge stage holds each tile's control bits (``in_valid``,
-``sleep``, ``out_credit`` and the reset copy) at the tile's own row crossing
-and the beat twice, one copy for rows 0 and 1 at crossing 1 and one for rows
-2 and 3 at crossing 3. Each tile's ``out_credit`` register stands in a small
+strip, and its second at the middle crossing (crossing 2, south of row 2). The
+falling-edge stage holds each tile's control bits (``in_valid``, ``sleep``,
+``out_credit`` and the reset copy) at the tile's own row crossing and the beat
+twice, one copy for rows 0 and 1 at crossing 1 and one for rows 2 and 3 at
+crossing 3. Each copy has a fence of its own at the west end of its crossing,
+by the tiles' corners. Each tile's ``out_credit`` register stands in a small
 fence at the east end of its crossing, below the pin at the north end of the
 tile's east edge. A hop into a tile then runs along at most one tile side of
 the tile's edge, as the tile's input budget assumes. The layout check
-``hop_reach`` measures every hop against one tile side and a channel each
-way. The paths from the second stage to the two copies are one tile pitch
-long and have half a period.
+``hop_reach`` measures every hop against one tile side and a channel each way.
+The paths from the second stage to the two copies are one tile pitch long and
+have half a period.

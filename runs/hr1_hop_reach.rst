@@ -1,4 +1,4 @@
-Runs hr1 to hr4: the reach of the hops into the tiles
+Runs hr1 to hr5: the reach of the hops into the tiles
 =====================================================
 
 The tile's SDC gives the top 180 ps after the falling edge of ``clk`` for
@@ -33,6 +33,8 @@ hr3    da1d973      credits in the merge stage's fence                 FAIL: 24,
                                                                        (u_tile_r0c1/out_credit)
 hr4    8735a4b      credits in a fence of their own at the crossing's  FAIL: 37, worst 180.5 um
                     east end                                           (u_tile_r2c0/in_data[7])
+hr5    def49c6      each beat copy in a fence of its own packed at     PASS: 0, worst 159.7 um
+                    the crossing's west end (60% fill, about 20 um)    (u_tile_r0c1/in_data[0])
 =====  ===========  =================================================  ==========================================
 
 hr2 read da1d973's RTL with its floorplan script less the credit move. Its
@@ -71,8 +73,25 @@ copy of 221 registers fills its broadcast fence, which runs about 37 to 48 um
 along the crossing under the tile, so the bits at the fence's east end add
 that run to the tile side. Column 0 is the worst, since the core's west
 edge starts its fence at the tile's edge instead of 5 um into the channel.
-A fence for each copy packed at the crossing's west end, by the tile's
-corner, is the next change; it is not made or run.
+
+hr5 packs each copy in a fence of its own at the crossing's west end, by the
+tile's corner, at 60% fill, ahead of the broadcast's fence for the row bits.
+Every input then lies within reach:
+
+=====  =======  =======  =======  =======
+Row    col 0    col 1    col 2    col 3
+=====  =======  =======  =======  =======
+0      156.2    159.7    152.7    156.4
+1      149.2    155.8    155.3    147.7
+2      155.9    157.3    149.0    150.0
+3      156.8    159.2    152.2    154.0
+=====  =======  =======  =======  =======
+
+.. image:: pictures/top_beat_fence_hr5.png
+
+Crossing 1 of column 0 in hr5, from the tile's west edge eastward: the beat
+copy's fence (442 cells, 90.2 um2 in 150.4 um2) at the west end, then the
+broadcast's fence for the row bits.
 
 Not checked: the real tile abstract (its pins may stand elsewhere on their
 edges), repair buffers and the tree, timing of the new paths from stage 1

@@ -350,6 +350,8 @@ hr3    rast_top    da1d973     the same, credits in the merge       FAIL: 24 out
                                stage's fence                        worst 200.7 um
 hr4    rast_top    8735a4b     the same, credits in a fence at the  FAIL: 37 in_data inputs,
                                crossing's east end                  worst 180.5 um
+hr5    rast_top    def49c6     the same, each beat copy in a fence  PASS: 0 beyond, worst
+                               at the crossing's west end           159.7 um
 =====  ==========  ==========  ===================================  ==========================
 
 Function runs

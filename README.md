@@ -36,12 +36,12 @@ beat copy at the crossing between each pair of rows, and the layout check
 `hop_reach` measures the hops against one tile side and a channel each way
 (164.7 um). On global placements with the tile's placeholder it fails 1,791
 of 3,600 tile inputs at up to 329.5 um with the earlier floorplan (run hr1)
-and 37 at up to 180.5 um with the repaired one (run hr4).
+and passes with the repaired one, worst 159.7 um (run hr5).
 
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 95bc989. The layout figures
+is given). This page describes main as of f22dc1d. The layout figures
 (runs t16 to t16r and p15 to p20e11t) are of the RTL before the repairs.
 
 | Target | Limit | Measured | Run | State |
@@ -60,7 +60,7 @@ is given). This page describes main as of 95bc989. The layout figures
 | setup slack at SS, top | >= 0 | RTL before the repairs: -24.8 ps after the third ECO round on 8 endpoints (TNS -0.08 ns); TT and shift pass (p20e10t: -107.4 ps on 79; p20e7t: -111.1 ps on 798) | p20e11t | open |
 | hold at FF, top | >= 0 | RTL before the repairs: -8.3 ps after the third ECO round on 1 endpoint (cov_link_in) (p20e10t: -9.5 ps on 5) | p20e11t | open |
 | top register clock spread | 60 ps aimed, port registers <= 47 ps, tiles <= 25 ps | port registers pass at sign-off (clocks); the broadcast's falling stage 19 to 80 ps early on purpose (useful skew); tiles within 36.7 ps of the registers' mean (checks-top, limit 47.2 ps) | p20e10t, p20e10 | met at sign-off (the tiles' aim of 25 ps not met) |
-| falling-edge hop into the tiles (DR-10) | margin > 0; at most one tile side of wire (the tile's input budget) | repaired floorplan: 37 of 3,600 tile inputs beyond reach, worst 180.5 um, all far bits of the beat copies (hr4); earlier floorplan: 1,791 of 3,600 tile inputs beyond reach, worst 329.5 um (hr1), and on its routed top setup -12.7 ps at SS on 2 hops after the third ECO round's useful skew (p20e7t before the skew: -111.1 ps on 783); hold of every bit in flat timing not run on p20 | hr1, hr4, p20e11t | open: no layout of the repaired RTL |
+| falling-edge hop into the tiles (DR-10) | margin > 0; at most one tile side of wire (the tile's input budget) | repaired floorplan: every tile input within one tile side and a channel each way, worst 159.7 um (hr5; 37 beyond, worst 180.5 um, before the beat copies' own fences, hr4); earlier floorplan: 1,791 of 3,600 tile inputs beyond reach, worst 329.5 um (hr1), and on its routed top setup -12.7 ps at SS on 2 hops after the third ECO round's useful skew (p20e7t before the skew: -111.1 ps on 783); hold of every bit in flat timing not run on p20 | hr1, hr4, hr5, p20e11t | open: no layout of the repaired RTL |
 | clock pin slew at TT, top | <= 60 ps | 49.3 ps at sign-off | p20et | met |
 | top routing | no overflow, no violation | 0 overflow at global route (p20g); 0 violations after the ECO rounds' detailed routes (p20e7, p20e10, with the tracks beside the tiles taken); sign-off routing passed on p20e (0 opens, shorts or violations on 56,228 nets), not run on p20e7 or p20e10 | p20g, p20e10, p20en | met at the router; sign-off routing not run on p20e10 |
 | static IR drop | <= 3% a rail, summed | tile 0.21% (t16r); top after the ECO 1.28% VDD, 1.38% VSS at sign-off with the tiles' power (p19en 1.04%, 0.88%; p17n VSS 3.73%); summed at global route 1.51% VDD, 1.58% VSS | t16r, p20en, p20g | met |
@@ -79,6 +79,7 @@ is given). This page describes main as of 95bc989. The layout figures
   | a credit pulse sampled at the edge at which `cov_link_out` rises is ignored: `link_up` takes `cov_link_out` as it stood at that edge | top bench run `link` (link_rise_pulse), unit case link_rise_pulse | b4457e5 |
   | the queue takes three packets behind a waiting BIND, and each triangle selects its tiles at the head from the binding of that cycle | top bench run `bind_queue`, unit case bind_queue | 4334adf, 44d0e14 |
   | the descent looks ahead, offers a triangle's edge set to the stamp tester from registers of its own and queues four regions: 1000 stamps per 1,000 cycles at grid scales 1, 2 and 4 | tile bench windows at scales 2 and 4, top bench run `interval`, walk unit cases | 9b84a1a, 5169b76, 571aa7a |
+  | the falling-edge stage holds the beat once for each pair of rows, each copy in a fence at the crossing between its rows by the tiles' corners, and each tile's credit register in a fence at its crossing's east end | layout check `hop_reach` on global placements with the tile's placeholder: fails on the earlier floorplan (hr1), passes on the repaired one (hr5) | da1d973, 8735a4b, def49c6 |
 
 - Flat timing (`scripts/flat_sta.sh`) fails on a negative worst setup or
   hold slack of any mode and corner that it runs, and on a session that
@@ -91,7 +92,8 @@ is given). This page describes main as of 95bc989. The layout figures
 - Layout check `hop_reach` (`make checks-top`): every tile input that a
   register launches must lie within one tile side and a channel each way of
   it (164.7 um). It fails on the earlier floorplan (run hr1: 1,791 of 3,600
-  inputs, worst 329.5 um).
+  inputs, worst 329.5 um) and passes on the repaired one (run hr5: worst
+  159.7 um, runs/hr1_hop_reach.rst).
 - Of the RTL before the repairs, rast_tile: SIGNOFF PASS on its recovered
   layout (run t16r, a693bf3), with
   its own checks (Vt mix, utilization, pins, clock tree) and the scan flush
@@ -229,14 +231,9 @@ Each failing sign-off item stands in signoff/pending.
   copies (one tile pitch in half a period). `make signoff` takes both levels
   from a clean checkout to sign-off, the project's checks and flat timing.
 - The tile's setup interval (signoff/pending): see the last item.
-- The hops into the tiles: the falling-edge stage now holds the beat once
-  for each pair of rows at the crossing between them (da1d973), and each
-  tile's credit register stands in a fence at its crossing's east end
-  (8735a4b). On a global placement with the tile's placeholder, `hop_reach`
-  still fails 37 of 3,600 inputs by at most 15.8 um (worst 180.5 um), the
-  far bits of the beat copies along their fences (run hr4,
-  runs/hr1_hop_reach.rst). A fence for each copy packed at the crossing's
-  west end is the next change, not made or run.
+- The hops into the tiles are measured only on global placements with the
+  tile's placeholder abstract (runs hr1 to hr5), not on the real tile's
+  abstract, after repair or on a routed top, and their timing is not run.
 - Tile: the tree's subtrees spread the tile's registers over 88.5 ps after
   the gate balance (75.6 ps clock skew at sign-off, t16r); balancing the free
   leaves as well is the next change to the tree. A whole rebuild of the
@@ -278,10 +275,8 @@ Each failing sign-off item stands in signoff/pending.
 - Tests: the top unit bench has no mid-traffic dispatch-reset case (its
   pixel dispatch model takes no word at an edge with `cov_link_in` low, so
   it would first need the bench's rule of the first two edges); the top
-  bench measures the tile stamp rate at grid scale 1 only; `hop_reach` was
-  run on global placements with the tile's placeholder abstract (pins on
-  the edges that the tile's pin script uses), not on a routed top. The
-  mutant survivors of f11 are listed in runs/runs.rst.
+  bench measures the tile stamp rate at grid scale 1 only. The mutant
+  survivors of f11 are listed in runs/runs.rst.
 - `make signoff` takes the top through the first ECO round only. The
   second to fourth rounds (`scripts/top_flow.sh eco2` to `eco4`) and the
   falling stage's useful skew (`flow/top/bcast_skew.tcl`) were made for the
