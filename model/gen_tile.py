@@ -513,6 +513,17 @@ def gen_scales():
     run.triangle(unit_triangle([(-4090, -4090), (-3990, -4060), (-4060, -3990)]))
     run.triangle(unit_triangle([(-1, -1), (-90, -20), (-20, -90)]))
 
+    # A negative extent starts inside a 512-pixel block of the root: the
+    # block's regions from the extent's first row and column on belong to the
+    # tile. One extent a root row and column.
+    for size in (20, 48, 80, 112):
+        run.case(f"extent_neg_{size}")
+        run.config(model.REG_EXTENT, extent(size, size, 1, 1))
+        start = 32 * (model.VIEW_REGIONS - size) - 4096
+        corner = unit_triangle([(start + 3, start + 5), (start + 150, start + 20), (start + 30, start + 170)])
+        if not run.triangle(corner):
+            raise AssertionError(f"extent_neg_{size}: the corner triangle must give a word")
+
     # view field of every value
     run.case("views")
     run.config(model.REG_EXTENT, extent(2, 2))
