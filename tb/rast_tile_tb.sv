@@ -187,6 +187,10 @@ module rast_tile_tb;
   int sleep_edges = 0;
   logic ready_last_step = 1'b0;
 
+  // beats taken since the input FIFO was last known to be empty: after a
+  // reset edge and at each stop of the tile clock on idle
+  int beats_since_empty = 0;
+
   // figure windows: cycles of their first and last words
   int window_count = 0;
   longint window_first_cycle [MAX_WINDOWS];
@@ -289,6 +293,11 @@ module rast_tile_tb;
       end else begin
         sleep_edges = 0;
       end
+      if (!rst_n_at_edge) begin
+        beats_since_empty = 0;
+      end else if (in_valid && beats_since_empty < 2) begin
+        beats_since_empty++;
+      end
     end
   endtask
 
@@ -305,6 +314,10 @@ module rast_tile_tb;
       end else if (!(sleep_edges == 1 && ready_last_step)) begin
         fail($sformatf("in_ready high after %0d edges with sleep low, %0d needed", low_edges, WAKE_CYCLES));
       end
+    end
+    // one beat in the input register or the FIFO leaves IN_READY_FREE entries
+    if (!in_ready && rst_n_at_edge && low_edges >= WAKE_CYCLES && beats_since_empty <= 1) begin
+      fail($sformatf("in_ready low with %0d beat taken since the FIFO was empty", beats_since_empty));
     end
     if (idle && rst_n_at_edge && cycle > reset_end + IDLE_SETTLE) begin
       if (low_edges > STATUS_LAG) begin
@@ -590,6 +603,7 @@ module rast_tile_tb;
             && cycle - last_sleep_change >= IDLE_SETTLE && cycle - last_issue >= IDLE_SETTLE) begin
           check_asleep();
           power_state = POWER_ASLEEP;
+          beats_since_empty = 0;
         end
       end
       POWER_ASLEEP: begin
