@@ -943,6 +943,10 @@ def run_config():
     run.send(full_view(ALL_VIEWS))
     run.sync()
 
+    run.case("extent_behind_walk")
+    extent_behind_walk(run)
+    run.sync()
+
     run.case("reserved_kinds")
     for kind in (0x0, 0x3, 0x4, 0x5, 0x6, 0x7, 0x8, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF):
         run.send((kind << 252) | run.rng.getrandbits(252))
@@ -965,6 +969,24 @@ def config_between(run, write):
     run.send(write)
     run.send(small_triangle(1 << 0, 1, 1, 20.0))
     run.send(full_view(1 << 0))
+
+
+# Every tile walks a wedge over the first 32 regions of region row 0 at grid
+# scale 1, 64 stamps a 64-pixel block, so its descent waits on a full region
+# queue while the next triangle, with an extent of four region rows, is set
+# up. The wedge also covers samples of rows 1 and 2, which its own extent of
+# one row leaves out.
+def extent_behind_walk(run):
+    for tile in range(TILES):
+        run.send(lens_packet(tile, 0, 0))
+        run.send(scale_packet(tile, model.REG_SCALE_INNER, (0, 127, 0, 127)))
+        run.send(extent_packet(tile, 32, 1))
+    added = run.send(triangle([(0, 6), (512, 6), (512, 40)], ALL_VIEWS))
+    for tile in range(TILES):
+        if any(model.field(word, 43, 11) >= REGION_PX for word in added.get(tile, [])):
+            raise RuntimeError(f"config: the wedge gives tile {tile} a word outside region row 0")
+        run.send(extent_packet(tile, 32, 4))
+    run.send(small_triangle(ALL_VIEWS, 1, 1, 6.0))
 
 
 # One view of each eye puts the four tiles in four columns, each alone on its
