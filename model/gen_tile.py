@@ -251,6 +251,21 @@ def interval_window(run, name, triangles):
     run.wait_all()
 
 
+# Filler rows in half pixels. The first lie on the boundaries of 512, 128, 64
+# and 16-pixel blocks, where the filler's top edge meets the max corners of
+# the blocks above it with an edge value of exactly 0: the row of regions above
+# survives the descent and is walked with no covered sample.
+BOUNDARY_ROWS = (1024, 2048, 256, 128, 64, 32)
+
+
+def filler_rows():
+    yield from BOUNDARY_ROWS
+    row = 1
+    while True:
+        yield gap_row(row)
+        row += 1
+
+
 # A marker, fillers that cover nothing while their regions survive, a marker.
 # Every region has the grid scale; the marker covers the first sample of
 # region (0, 0). A filler ahead of the first marker keeps the stamp tester busy
@@ -269,13 +284,13 @@ def rate_window(run, name, scale):
     tested = run.tile.tested[-1]
     if popcount(produced[0] & 0xFFFFFFFF) != 1 or (produced[0] >> 32) & 0x3FFFFF != 0:
         raise AssertionError(f"{name}: marker must cover one sample of its first stamp")
-    row = 1
-    while tested < 2100:
-        produced = run.triangle(row_sliver(gap_row(row), 128))
+    for v_low in filler_rows():
+        if tested >= 2100:
+            break
+        produced = run.triangle(row_sliver(v_low, 128))
         if produced:
             raise AssertionError(f"{name}: filler covers a sample")
         tested += run.tile.tested[-1]
-        row += 1
     last = len(run.words)
     produced = run.triangle(marker)
     if len(produced) != 1:

@@ -672,6 +672,12 @@ module rast_tile_tb;
         figure = 1000 * longint'(window_field(k, 3)) / span;
         $display("%s: %0d stamps tested in %0d cycles, %0d per 1000 cycles", case_label(case_index),
                  window_field(k, 3), span, figure);
+        // The fillers keep the stamp tester busy from one marker to the
+        // next, one stamp a cycle, so the cycles equal the model's stamps.
+        if (span != longint'(window_field(k, 3))) begin
+          fail_case(case_index, $sformatf("%0d cycles between the marker words, the model tests %0d stamps; the tile tested other stamps than the model or its stamp tester waited",
+                                          span, window_field(k, 3)));
+        end
         rate_worst = (rate_worst < 0 || figure < rate_worst) ? figure : rate_worst;
       end else begin
         figure = (span + SETUP_TRIANGLES - 1) / SETUP_TRIANGLES;
