@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root="$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)"
+here="$root/tests/formal/region_queue"
+build_dir="${FORMAL_BUILD_DIR:-$root/build/formal/region_queue}"
+
+mkdir -p "$build_dir"
+cp "$here/queue.sby" "$here/queue_miter.sv" "$root/rtl/common/rast_reset_seen.sv" "$build_dir/"
+
+# the queue as written and with slot 2 written at every write that meets a
+# pop, each with its slots and count brought out to ports
+python3 - "$root/rtl/tile/rast_region_queue.sv" "$build_dir/queues.sv" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+ports = "  output logic             full_next\n);"
+condition = "if (take_write && COUNT_W'(k + 1) == count) begin"
+if ports not in text or condition not in text:
+    sys.exit("run.sh: rast_region_queue.sv no longer has the expected port list or slot condition")
+text = text.replace(ports, "  output logic             full_next,\n"
+                    "  output logic [DEPTH*WIDTH-1:0] slots,\n"
+                    "  output logic [$clog2(DEPTH+1)-1:0] count_out\n);")
+text = text.replace("\nendmodule", "\n  always_comb begin\n"
+                    "    for (int k = 0; k < DEPTH; k++) slots[k*WIDTH +: WIDTH] = slot[k];\n"
+                    "    count_out = count;\n  end\n\nendmodule")
+changed = text.replace(condition, "if (take_write && (k == 2 ? 1'b1 : COUNT_W'(k + 1) == count)) begin", 1)
+changed = changed.replace("module rast_region_queue #(", "module rast_region_queue_changed #(")
+open(sys.argv[2], "w").write(text + "\n" + changed)
+PY
+
+cd "$build_dir"
+
+# the proof, then the self-test: without the descent's rule the change shows
+status=0
+sby -f queue.sby prove > prove.log 2>&1 || status=$?
+if [[ $status -ne 0 ]] || ! grep -q "DONE (PASS" prove.log; then
+  tail -n 20 prove.log >&2
+  echo "run.sh: the proof did not pass, log in $build_dir/prove.log" >&2
+  exit 1
+fi
+echo "run.sh: slot 2 written at every write with a pop: outputs equal while valid: PASS"
+
+status=0
+sby -f queue.sby any_write > any_write.log 2>&1 || status=$?
+if ! grep -q "DONE (FAIL" any_write.log; then
+  tail -n 20 any_write.log >&2
+  echo "run.sh: with writes to a full queue allowed the proof must fail, log in $build_dir/any_write.log" >&2
+  exit 1
+fi
+grep -m 1 "Assert failed" any_write.log || true
+echo "run.sh: writes to a full queue allowed: the change shows: PASS"
