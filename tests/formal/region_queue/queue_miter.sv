@@ -16,80 +16,56 @@ module queue_miter (
     started <= 1'b1;
   end
 
-  logic                   ref_head_valid;
-  logic                   ref_next_valid;
-  logic                   ref_full;
-  logic                   ref_full_next;
-  logic [WIDTH-1:0]       ref_head;
-  logic [WIDTH-1:0]       ref_next;
-  logic [DEPTH*WIDTH-1:0] ref_slots;
-  logic [2:0]             ref_count;
-  logic                   changed_head_valid;
-  logic                   changed_next_valid;
-  logic                   changed_full;
-  logic                   changed_full_next;
-  logic [WIDTH-1:0]       changed_head;
-  logic [WIDTH-1:0]       changed_next;
-  logic [DEPTH*WIDTH-1:0] changed_slots;
-  logic [2:0]             changed_count;
+  // copy 0 as written, copy 1 with the change
+  logic [1:0]                   head_valid;
+  logic [1:0]                   next_valid;
+  logic [1:0]                   full;
+  logic [1:0]                   full_next;
+  logic [1:0][WIDTH-1:0]        head;
+  logic [1:0][WIDTH-1:0]        next;
+  logic [1:0][DEPTH*WIDTH-1:0]  slots;
+  logic [1:0][2:0]              count;
 
-  rast_region_queue #(
-    .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
-  ) u_ref (
-    .clk        (clk),
-    .rst_n      (started),
-    .write      (write),
-    .keep       (keep),
-    .write_data (write_data),
-    .pop        (pop),
-    .head_valid (ref_head_valid),
-    .head_data  (ref_head),
-    .next_valid (ref_next_valid),
-    .next_data  (ref_next),
-    .full       (ref_full),
-    .full_next  (ref_full_next),
-    .slots      (ref_slots),
-    .count_out  (ref_count)
-  );
-
-  rast_region_queue_changed #(
-    .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
-  ) u_changed (
-    .clk        (clk),
-    .rst_n      (started),
-    .write      (write),
-    .keep       (keep),
-    .write_data (write_data),
-    .pop        (pop),
-    .head_valid (changed_head_valid),
-    .head_data  (changed_head),
-    .next_valid (changed_next_valid),
-    .next_data  (changed_next),
-    .full       (changed_full),
-    .full_next  (changed_full_next),
-    .slots      (changed_slots),
-    .count_out  (changed_count)
-  );
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    rast_region_queue #(
+      .WIDTH   (WIDTH),
+      .DEPTH   (DEPTH),
+      .CHANGED (copy)
+    ) u_queue (
+      .clk        (clk),
+      .rst_n      (started),
+      .write      (write),
+      .keep       (keep),
+      .write_data (write_data),
+      .pop        (pop),
+      .head_valid (head_valid[copy]),
+      .head_data  (head[copy]),
+      .next_valid (next_valid[copy]),
+      .next_data  (next[copy]),
+      .full       (full[copy]),
+      .full_next  (full_next[copy]),
+      .slots      (slots[copy]),
+      .count_out  (count[copy])
+    );
+  end
 
   always_comb begin
     if (started) begin
       // the descent writes only while the queue is not full
 `ifndef ANY_WRITE
-      assume (!(write && ref_full));
+      assume (!(write && full[0]));
 `endif
 
       // outputs, data only while valid
-      assert (ref_head_valid == changed_head_valid && ref_next_valid == changed_next_valid);
-      assert (ref_full == changed_full && ref_full_next == changed_full_next);
-      assert (!ref_head_valid || ref_head == changed_head);
-      assert (!ref_next_valid || ref_next == changed_next);
+      assert (head_valid[0] == head_valid[1] && next_valid[0] == next_valid[1]);
+      assert (full[0] == full[1] && full_next[0] == full_next[1]);
+      assert (!head_valid[0] || head[0] == head[1]);
+      assert (!next_valid[0] || next[0] == next[1]);
 
       // occupied slots agree
-      assert (ref_count == changed_count && ref_count <= 3'(DEPTH));
+      assert (count[0] == count[1] && count[0] <= 3'(DEPTH));
       for (int k = 0; k < DEPTH; k++) begin
-        assert (3'(k) >= ref_count || ref_slots[k*WIDTH +: WIDTH] == changed_slots[k*WIDTH +: WIDTH]);
+        assert (3'(k) >= count[0] || slots[0][k*WIDTH +: WIDTH] == slots[1][k*WIDTH +: WIDTH]);
       end
     end
   end
