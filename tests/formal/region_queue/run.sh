@@ -30,23 +30,11 @@ open(sys.argv[2], "w").write(text)
 PY
 
 cd "$build_dir"
+SBY_FILE=queue.sby
+SBY_DIR="$build_dir"
+SBY_LABEL=region_queue
+source "$root/tests/formal/sby_steps.sh"
 
 # the proof, then the self-test: without the descent's rule the change shows
-status=0
-sby -f queue.sby prove > prove.log 2>&1 || status=$?
-if [[ $status -ne 0 ]] || ! grep -q "DONE (PASS" prove.log; then
-  tail -n 20 prove.log >&2
-  echo "run.sh: the proof did not pass, log in $build_dir/prove.log" >&2
-  exit 1
-fi
-echo "run.sh: slot 2 written at every write with a pop: outputs equal while valid: PASS"
-
-status=0
-sby -f queue.sby any_write > any_write.log 2>&1 || status=$?
-if ! grep -q "DONE (FAIL" any_write.log; then
-  tail -n 20 any_write.log >&2
-  echo "run.sh: with writes to a full queue allowed the proof must fail, log in $build_dir/any_write.log" >&2
-  exit 1
-fi
-grep -m 1 "Assert failed" any_write.log || true
-echo "run.sh: writes to a full queue allowed: the change shows: PASS"
+expect_pass prove "slot 2 written at every write with a pop: outputs equal while valid"
+expect_fail any_write "writes to a full queue allowed: the change shows"

@@ -6,12 +6,12 @@ here="$root/tests/formal/region_taken"
 build_dir="${FORMAL_BUILD_DIR:-$root/build/formal/region_taken}"
 
 mkdir -p "$build_dir"
-cp "$here/accept.sby" "$here/datapath_stubs.sv" "$root/rtl/common/rast_pkg.sv" \
-  "$root/rtl/common/rast_reset_seen.sv" "$build_dir/"
+cp "$here/accept.sby" "$root/rtl/common/rast_pkg.sv" "$root/rtl/common/rast_reset_seen.sv" "$build_dir/"
 
 # the descent and its queue without their simulation checks, which the proof
 # takes as the handshake assumptions instead, and the descent with the accept
-# checks at its end
+# checks at its end. The row adders, corner tests and sign flags keep only
+# their ports, so their outputs are free in every cycle.
 python3 - "$root/rtl/tile" "$here/accept_check.sv" "$build_dir" <<'PY'
 import re
 import sys
@@ -26,24 +26,20 @@ for name, text in (("queue.sv", queue), ("region.sv", region)):
     if count == 0:
         sys.exit(f"run.sh: no simulation check found in the source of {name}")
     open(f"{out}/{name}", "w").write(stripped)
+stubs = []
+for name in ("rast_region_rows", "rast_region_test", "rast_region_positive"):
+    text = open(f"{tile}/{name}.sv").read()
+    start = text.index(f"module {name}")
+    stubs.append(text[start:text.index("\n);", start) + 4] + "\nendmodule\n")
+open(f"{out}/datapath_stubs.sv", "w").write("\n".join(stubs))
 PY
 
 cd "$build_dir"
+SBY_FILE=accept.sby
+SBY_DIR="$build_dir"
+SBY_LABEL=region_taken
+source "$root/tests/formal/sby_steps.sh"
 
 # the proof, then the self-test: accept cycles with a node under test occur
-status=0
-sby -f accept.sby prove > prove.log 2>&1 || status=$?
-if [[ $status -ne 0 ]] || ! grep -q "DONE (PASS" prove.log; then
-  tail -n 20 prove.log >&2
-  echo "run.sh: the proof did not pass, log in $build_dir/prove.log" >&2
-  exit 1
-fi
-echo "run.sh: no accept cycle reads taken_next: PASS"
-
-sby -f accept.sby node_check > node_check.log 2>&1 || true
-if ! grep -q "returned FAIL" node_check.log; then
-  tail -n 20 node_check.log >&2
-  echo "run.sh: an accept with a node under test must be found, log in $build_dir/node_check.log" >&2
-  exit 1
-fi
-echo "run.sh: an accept cycle with a node under test is reached: PASS"
+expect_pass prove "no accept cycle reads taken_next"
+expect_fail node_check "an accept cycle with a node under test is reached"
