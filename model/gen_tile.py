@@ -251,6 +251,21 @@ def interval_window(run, name, triangles):
     run.wait_all()
 
 
+# Filler rows in half pixels. The first lie on the boundaries of 512, 128, 64
+# and 16-pixel blocks, where the filler's top edge meets the max corners of
+# the blocks above it with an edge value of exactly 0: the row of regions above
+# survives the descent and is walked with no covered sample.
+BOUNDARY_ROWS = (1024, 2048, 256, 128, 64, 32)
+
+
+def filler_rows():
+    yield from BOUNDARY_ROWS
+    row = 1
+    while True:
+        yield gap_row(row)
+        row += 1
+
+
 # A marker, fillers that cover nothing while their regions survive, a marker.
 # Every region has the grid scale; the marker covers the first sample of
 # region (0, 0). A filler ahead of the first marker keeps the stamp tester busy
@@ -269,13 +284,13 @@ def rate_window(run, name, scale):
     tested = run.tile.tested[-1]
     if popcount(produced[0] & 0xFFFFFFFF) != 1 or (produced[0] >> 32) & 0x3FFFFF != 0:
         raise AssertionError(f"{name}: marker must cover one sample of its first stamp")
-    row = 1
-    while tested < 2100:
-        produced = run.triangle(row_sliver(gap_row(row), 128))
+    for v_low in filler_rows():
+        if tested >= 2100:
+            break
+        produced = run.triangle(row_sliver(v_low, 128))
         if produced:
             raise AssertionError(f"{name}: filler covers a sample")
         tested += run.tile.tested[-1]
-        row += 1
     last = len(run.words)
     produced = run.triangle(marker)
     if len(produced) != 1:
@@ -512,6 +527,17 @@ def gen_scales():
     run.config(model.REG_EXTENT, extent(200, 128, 1, 1))
     run.triangle(unit_triangle([(-4090, -4090), (-3990, -4060), (-4060, -3990)]))
     run.triangle(unit_triangle([(-1, -1), (-90, -20), (-20, -90)]))
+
+    # A negative extent starts inside a 512-pixel block of the root: the
+    # block's regions from the extent's first row and column on belong to the
+    # tile. One extent a root row and column.
+    for size in (20, 48, 80, 112):
+        run.case(f"extent_neg_{size}")
+        run.config(model.REG_EXTENT, extent(size, size, 1, 1))
+        start = 32 * (model.VIEW_REGIONS - size) - 4096
+        corner = unit_triangle([(start + 3, start + 5), (start + 150, start + 20), (start + 30, start + 170)])
+        if not run.triangle(corner):
+            raise AssertionError(f"extent_neg_{size}: the corner triangle must give a word")
 
     # view field of every value
     run.case("views")
