@@ -11,7 +11,7 @@ TOP_RTL := $(TILE_RTL) $(wildcard rtl/top/*.sv)
         early-tile early-top checks-tile-placed \
         tile-place tile-finish tile-views tile-eco tile-recover top-synth top-place top-recover scan-flush \
         scan-flush-top checks-tile checks-top scan-enable-selftest top-ir handoff handoff-check xcheck vt-selftest \
-        flat-selftest vt-floor-selftest clean
+        flat-selftest vt-floor-selftest formal clean
 
 # CI in four groups side by side on cores of their own, each group's output
 # printed when it ends
@@ -32,7 +32,7 @@ ci-top:
 	taskset -c 11-12 $(MAKE) early-top SIGNOFF_JOBS=2
 
 ci-small:
-	taskset -c 13-14 $(MAKE) model vectors lint unit latency xcheck vt-selftest flat-selftest
+	taskset -c 13-14 $(MAKE) model vectors lint unit latency xcheck vt-selftest flat-selftest formal
 
 # reference model unit tests
 model:
@@ -70,6 +70,12 @@ vt-selftest:
 VT_FLOOR_DB ?= build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT)/6_final.odb
 vt-floor-selftest:
 	$(PYTHON) tests/vt/floor_selftest.py --db $(VT_FLOOR_DB)
+
+# proofs that two drawn changes of the descent change no output, each with
+# its self-test
+formal:
+	bash tests/formal/region_queue/run.sh
+	bash tests/formal/region_taken/run.sh
 
 # flat timing's verdicts on a two-register design, met and missed
 flat-selftest:
