@@ -21,16 +21,21 @@ proc open_fences { } {
 # crossing 1 went 73 um along it to the next column channel. Older cells stay
 # out, since a lock-up latch on a gate fence's edge that joined it found no
 # site (DPL-0017). The gate fences are 4 um wide and hold only a tile's gate
-# and lock-up latches, so a cell on one joins the fence beside it.
+# and lock-up latches, so a cell on one joins the fence beside it. A cell in
+# a column channel stays out of the fences: one within 3 um of a beat copy's
+# fence that joined it found no site from outside the fence (DPL-0017).
 proc join_fences { } {
   set boxes {}
+  set gate_boxes {}
   foreach region [[ord::get_db_block] getRegions] {
-    if { [string match icg_* [$region getName]] } {
-      continue
-    }
     set group [lindex [$region getGroups] 0]
     foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+      set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+      if { [string match icg_* [$region getName]] } {
+        lappend gate_boxes $entry
+      } else {
+        lappend boxes $entry
+      }
     }
   }
   set side [expr { 3 * [[ord::get_db_block] getDbUnitsPerMicron] }]
@@ -44,11 +49,11 @@ proc join_fences { } {
     set x [expr { ([$bbox xMin] + [$bbox xMax]) / 2 }]
     set y [expr { ([$bbox yMin] + [$bbox yMax]) / 2 }]
     set group [join_fence_at $boxes $x $y]
-    if { $group == "" } {
+    if { $group == "" && [join_fence_at $gate_boxes $x $y] != "" } {
       set group [join_fence_at $boxes [expr { $x - $side }] $y]
-    }
-    if { $group == "" } {
-      set group [join_fence_at $boxes [expr { $x + $side }] $y]
+      if { $group == "" } {
+        set group [join_fence_at $boxes [expr { $x + $side }] $y]
+      }
     }
     if { $group != "" } {
       $group addInst $inst
@@ -68,6 +73,66 @@ proc join_fence_at { boxes x y } {
   return ""
 }
 
+# a fence's members that stand partly outside it are moved to the nearest
+# site and row inside before legalization. The legalizer searches for a
+# member's site only inside its fence, and from a start outside it found none
+# (DPL-0017 on a clock buffer half over the edge of a broadcast fence).
+proc move_into_fences { } {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  lassign [$row getOrigin] x_origin y_origin
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set count 0
+  foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        if { [$inst getPlacementStatus] != "PLACED" } {
+          continue
+        }
+        set bbox [$inst getBBox]
+        set best ""
+        set best_distance -1
+        foreach box $boxes {
+          if { [$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] \
+            && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax] } {
+            set best ""
+            break
+          }
+          set x_low [grid_up [$box xMin] $x_origin $site_width]
+          set x_high [grid_down [expr { [$box xMax] - [$bbox getDX] }] $x_origin $site_width]
+          set y_low [grid_up [$box yMin] $y_origin $row_height]
+          set y_high [grid_down [expr { [$box yMax] - [$bbox getDY] }] $y_origin $row_height]
+          if { $x_high < $x_low || $y_high < $y_low } {
+            continue
+          }
+          set x [expr { max($x_low, min([$bbox xMin], $x_high)) }]
+          set y [expr { max($y_low, min([$bbox yMin], $y_high)) }]
+          set distance [expr { abs($x - [$bbox xMin]) + abs($y - [$bbox yMin]) }]
+          if { $best_distance < 0 || $distance < $best_distance } {
+            set best_distance $distance
+            set best [list $x $y]
+          }
+        }
+        if { $best != "" } {
+          $inst setLocation {*}$best
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+proc grid_up { value origin pitch } {
+  return [expr { $origin + int(ceil(($value - $origin) / double($pitch))) * $pitch }]
+}
+
+proc grid_down { value origin pitch } {
+  return [expr { $origin + int(floor(($value - $origin) / double($pitch))) * $pitch }]
+}
+
 # the stock clock step calls detailed_placement without arguments, and the
 # flow clears DETAIL_PLACEMENT_ARGS outside placement. The command is wrapped
 # so that the clock step's legalization joins the fences and reaches as far
@@ -80,6 +145,8 @@ proc legalize_with_reach { } {
   proc ::detailed_placement { args } {
     set joined [join_fences]
     utl::info FLW 893 "cts_pre: $joined new cells join the fence they stand in"
+    set moved [move_into_fences]
+    utl::info FLW 993 "cts_pre: $moved fence members moved inside their fence"
     set reach $::env(TOP_REACH)
     ::stock_detailed_placement -max_displacement [list $reach $reach] {*}$args
   }
