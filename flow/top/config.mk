@@ -233,10 +233,10 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_pre.tcl
 # (1.35 um) under pins 1.1 um apart fill up to 61% of two rows, and the pin
 # buffers and decode logic go in the rows above
 export TOP_PORT_REGISTER_ROWS = 2
-# port registers left to the placer: link_up, the AND of the two link
-# registers, reaches every channel's merge stages, and from the link pins at
-# the east end it missed by 112.3 ps at channel 0 (run p18bg) where the
-# placer had set them between pins and loads (run p17: -3.9 ps)
+# port registers left to the placer: each channel's pair of link registers
+# feeds its merge stage 0's send decision, and from the link pins at the east
+# end link_up missed by 112.3 ps at channel 0 (run p18bg) where the placer had
+# set them between pins and loads (run p17: -3.9 ps)
 export TOP_PORT_REGISTERS_FREE = u_link/*
 export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize_pre.tcl
 # setup repair with ideal clocks before and after legalization: the top's

@@ -243,13 +243,15 @@ module rast_top
   `undef RAST_TILE
 
   // coverage channels
-  logic                 link_up;
+  logic [TILE_COLS-1:0] link_up;
   logic [TILE_COLS-1:0] cov_valid;
   logic [TILE_COLS-1:0][WORD_W-1:0] cov_data;
   logic [TILE_COLS-1:0] cov_credit;
   logic [TILE_COLS-1:0][TILE_ROWS-1:0] column_credit;
 
-  rast_link u_link (
+  rast_link #(
+    .COPIES (TILE_COLS)
+  ) u_link (
     .clk          (clk),
     .port_rst_n   (port_rst_n),
     .cov_link_in  (cov_link_in),
@@ -265,7 +267,7 @@ module rast_top
       .rst_n       (merge_rst_n[COL]), \
       .chain_rst_n (merge_chain_n[COL]), \
       .port_rst_n  (port_rst_n), \
-      .link_up     (link_up), \
+      .link_up     (link_up[COL]), \
       .tile_valid  (out_valid[COL]), \
       .tile_data   (out_data[COL]), \
       .tile_credit (column_credit[COL]), \
