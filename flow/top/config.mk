@@ -229,6 +229,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_post.tcl
 # cluster; scan_en held from timing-driven placement's rebuffering; the port
 # registers held at their pins
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_gp_pre.tcl
+# the rebuffering in timing-driven placement stopped on RSZ-2008 ("wire
+# step options empty") at the driver of this net, nine loads inside one merge
+# fence (run tp3)
+export TOP_GPL_HELD_NETS = u_merge_c0/u_stage_r2/tile_pop
 # rows of the port registers' band at the south edge: the 503 registers
 # (1.35 um) under pins 1.1 um apart fill up to 61% of two rows, and the pin
 # buffers and decode logic go in the rows above

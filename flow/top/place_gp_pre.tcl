@@ -14,6 +14,16 @@ source $::env(TOP_FLOW)/net_trace.tcl
 hold_clocked_sizes
 [[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 1
 
+# nets on which timing-driven placement's rebuffering stopped (RSZ-2008),
+# held from it like scan_en and freed with it
+foreach name $::env(TOP_GPL_HELD_NETS) {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 994 "place_gp_pre: net $name of TOP_GPL_HELD_NETS not found"
+  }
+  $net setDoNotTouch 1
+}
+
 # Port registers are held (FIRM) beside their pins through global placement,
 # and place_post.tcl releases them. A port path gets no reconvergence credit
 # from its reference register (about 97 ps after run p17's tree), so it can't

@@ -304,7 +304,21 @@ proc scan_trace_chain { block j } {
     incr ::scan_trace_inversions $inversions
     set name [$inst getName]
     if { $name == "scan_out_buf_$j" } {
+      # placement repair can buffer the wire from the output buffer to its pin
       set out [[$inst findITerm Y] getNet]
+      while { [$out getBTermCount] == 0 && [$out getITermCount] == 2 } {
+        set load ""
+        foreach iterm [$out getITerms] {
+          if { [$iterm isInputSignal] } {
+            set load [$iterm getInst]
+          }
+        }
+        if { $load == "" || ![regexp {^(BUF|INV)} [[$load getMaster] getName] -> kind] } {
+          break
+        }
+        incr ::scan_trace_inversions [expr { $kind == "INV" }]
+        set out [[$load findITerm Y] getNet]
+      }
       scan_expect [expr { [$out getBTermCount] == 1 && [[lindex [$out getBTerms] 0] getName] == "scan_out\[$j\]" }] \
         $j "does not end on scan_out\[$j\]"
       return [list $flops $latches $tiles]
