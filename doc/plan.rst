@@ -105,8 +105,9 @@ Unit               Function
                    valids and four ``sleep`` lines through BCAST_STAGES = 3
                    register stages, the last on the falling edge
 ``rast_merge``     per column, a 2:1 stage at each row crossing, weighted
-                   round robin; channel output register, credit counter and
-                   link-up
+                   round robin; channel output register and credit counter
+``rast_link``      ``cov_link_out`` and, for each channel, a pair of link
+                   registers whose ``link_up`` stops that channel's stage 0
 ``rast_rst``       reset synchronizer, pipelined distribution and test bypass.
                    The stages at the row crossings take their reset from a
                    chain a column, a hop a crossing (``rast_rst_hop``), with
