@@ -15,8 +15,8 @@ Run    Commit                     Stages               Result
 =====  =========================  ===================  ============================================
 tp1    2f2cfa1                    synthesis to         placed (75.8 min); the clock step stopped
                                   placement, tree      on DPL-0017
-tp2    2f2cfa1 with 22ddebe and   tree, global route   tree built (44.9 min), setup and hold
-       a394a4f of the top flow    from tp1's placement repaired with unreal clocks (below)
+tp2    2f2cfa1 with 22ddebe and   tree, global route   tree built (44.9 min) with unreal clocks;
+       a394a4f of the top flow    from tp1's placement global route congested (597 overflow)
 tp3    a394a4f                    synthesis to         placed (74.4 min) after one stop on
                                   placement            RSZ-2008 in timing-driven placement
 =====  =========================  ===================  ============================================
@@ -99,6 +99,32 @@ none. The registers' median insertion was 885.8 ps at SS. Setup after the
 tree's repair was -125.5 ps (TNS -16.5 ns) and hold -33.6 ps at FF, on
 clocks that the real top will not have. These figures judge nothing and are
 given only as the run's output.
+
+Global route (tp2)
+------------------
+
+Global routing ended with congestion after 20 extra iterations (1 h 4 min,
+GRT-0115), and the run was stopped there:
+
+=====  ==============  =========
+Layer  Usage           Overflow
+=====  ==============  =========
+M2     9.44%           18
+M3     16.59%          143
+M4     8.57%           39
+M5     10.65%          177
+M6     4.32%           129
+M7     7.48%           91
+Total  9.41%           597
+=====  ==============  =========
+
+Of the 225 overflowed gcells in the last report, 187 lie in crossing 1 and
+the column channels beside it (y = 340 to 400 um), at each column's west
+end, where beat copy 0 stands in its fence and the channel between two
+tile columns carries the copy's 240 bits to the ``in_data`` pins of rows 0
+and 1 and the beat from stage 1 at crossing 2. Crossing 3, which holds the
+other copy, has 4. The first route with the tile's views has to be read
+for the same spot before the fences are changed.
 
 Not run
 -------

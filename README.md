@@ -17,10 +17,15 @@ RTL on main. The RTL and the checks were repaired after the last layouts
 (a reset of pixel dispatch no longer loses coverage words, a credit pulse at
 the edge at which `cov_link_out` rises is ignored, the queue fills behind a
 waiting BIND, the descent looks ahead and meets 1000 stamps per 1,000 cycles
-at every grid scale, and the broadcast's falling-edge stage holds the beat
-once for each pair of rows). The tile's setup interval is 10 cycles across
-block corners, against 8. Both levels have to be laid out again and signed
-off on that RTL; `make signoff` does it from a clean checkout.
+at every grid scale, the broadcast's falling-edge stage holds the beat once
+for each pair of rows, and each coverage channel has its own link
+registers). The tile's setup interval is 10 cycles across block corners,
+against 8. Both levels have to be laid out again and signed off on that
+RTL; `make signoff` does it from a clean checkout. The tile's layout of the
+repaired RTL (run t17) was started and had not reached its detailed route
+when this page was written; the top was run only with the tile's placeholder
+abstract (runs tp1 to tp3), which found one RTL path and three flow failures,
+all repaired.
 
 The last layouts are of the RTL before the repairs (1144792 and earlier):
 
@@ -46,10 +51,10 @@ is given). This page describes main as of f22dc1d. The layout figures
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| tile stamps tested per 1,000 cycles | >= 1000 | 1000 at grid scales 1, 2 and 4 (at scale 4: 996 before the edge set offer and the four-entry region queue, 981 before the descent's look-ahead) | f11 (tile bench) | met |
-| tile setup interval | <= 8 cycles | 10 for one-region triangles across the corners of 64 and 128-pixel blocks, in the tile and top benches; 8 in random regions and in region (0, 0) (11 before the look-ahead) | f11 (tile and top benches) | open |
-| block stamps tested per 1,000 cycles | >= 16000 | 16000 | f11 | met |
-| block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f11 | met |
+| tile stamps tested per 1,000 cycles | >= 1000 | 1000 at grid scales 1, 2 and 4 (at scale 4: 996 before the edge set offer and the four-entry region queue, 981 before the descent's look-ahead) | f13 (tile bench) | met |
+| tile setup interval | <= 8 cycles | 10 for one-region triangles across the corners of 64 and 128-pixel blocks, in the tile and top benches; 8 in random regions and in region (0, 0) (11 before the look-ahead) | f13 (tile and top benches) | open |
+| block stamps tested per 1,000 cycles | >= 16000 | 16000 | f13 | met |
+| block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f13 | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile outline | die <= 21,000 um2 | 20,944 um2 (144.72 um square, core 143.10 um) | t16 | met |
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
@@ -71,7 +76,9 @@ is given). This page describes main as of f22dc1d. The layout figures
 
 - Repairs to the RTL, each with a bench case that failed before it and
   passes after it (commit messages give both outputs), with the function
-  sign-off passing at both levels on the result (run f11):
+  sign-off passing at both levels on the result (run f11; run f13 on
+  9decfda, with the link copies and the survivor cases: tile 29 of 30 and
+  20 of 20, top 29 of 30 and 19 of 20):
 
   | Repair | Case | Commits |
   | --- | --- | --- |
@@ -81,6 +88,25 @@ is given). This page describes main as of f22dc1d. The layout figures
   | the descent looks ahead, offers a triangle's edge set to the stamp tester from registers of its own and queues four regions: 1000 stamps per 1,000 cycles at grid scales 1, 2 and 4 | tile bench windows at scales 2 and 4, top bench run `interval`, walk unit cases | 9b84a1a, 5169b76, 571aa7a |
   | the falling-edge stage holds the beat once for each pair of rows, each copy in a fence at the crossing between its rows by the tiles' corners, and each tile's credit register in a fence at its crossing's east end | layout check `hop_reach` on global placements with the tile's placeholder: fails on the earlier floorplan (hr1), passes on the repaired one (hr5) | da1d973, 8735a4b, def49c6 |
 
+- Each coverage channel has its own pair of link registers (a6959a2), kept
+  apart in synthesis. Reason: at the placement of the repaired top with the
+  tile's placeholder (run tp1) the ten worst paths ran from the one pair at
+  the link pins to column 0's stage 0, whose send decision `link_up` now
+  stops (-85.0 ps, 15 to 18 gates); with the copies no link path is among
+  the worst (run tp3, runs/tp1_top_placeholder.rst).
+- Top flow repairs found by the placeholder runs: the clock step's
+  legalization no longer stops on fence members that stand outside their
+  fence (22ddebe, DPL-0017 in tp1), timing-driven placement holds a net on
+  which its rebuffering stops (RSZ-2008 in tp3), and the scan chain check
+  follows buffers that repair puts on a chain's pin wire (a394a4f).
+- Better cases for the function sign-off's survivors (run f12): the tile
+  bench catches tile mutants 2, 14 and 92 (the stamp-rate windows take one
+  cycle per stamp that the model tests, negative extents inside a 512-pixel
+  block, `in_ready` with one beat in the input FIFO), and the top bench's
+  `config` run catches top mutant 107 (an extent write that reaches setup
+  while the previous descent waits). Two survivors are proved to change no
+  output (`make formal`, in CI, each proof with a self-test that must fail):
+  tile 10 in the region queue and top 109 in the descent's accept cycle.
 - Flat timing (`scripts/flat_sta.sh`) fails on a negative worst setup or
   hold slack of any mode and corner that it runs, and on a session that
   gives no slack; its self-test (`make flat-selftest`, in CI) sees it pass
@@ -224,12 +250,18 @@ Each failing sign-off item stands in signoff/pending.
   placement at 63% of the frozen outline's core (59.5% before), and its
   worst path there ran through the corner test into the region queue
   (-156.3 ps before repair, on 5169b76; the queue's full decision was
-  shortened after it, 571aa7a, and not placed again). New top paths not yet
-  timed with wires: `link_up` to each column's stage 0 (a full period, the
-  width of the die at most), the queue head's tile selection (539 ps of
-  slack at synthesis), and stage 1 at the middle crossing to the two beat
-  copies (one tile pitch in half a period). `make signoff` takes both levels
-  from a clean checkout to sign-off, the project's checks and flat timing.
+  shortened after it, 571aa7a). Run t17, the tile's layout on main, had
+  after its tree's repair setup -32.3 ps (TNS -0.11 ns) and hold -13.0 ps
+  with placement parasitics; its route and sign-off were not reached in
+  this record. At the top's placement with the tile's placeholder (tp3),
+  ideal clocks, the worst paths are the half-period hops from stage 1 at
+  crossing 2 into the falling-edge stage: row 0's control bits at crossing
+  0, two tile pitches away (-83.0 ps), and the beat copies at crossings 1
+  and 3 (-67.8 ps). The leads of `TOP_CLOCK_LEADS` give these paths 40 ps
+  and could not be built with the placeholder; they, or the crossing of
+  rows 0 and 3's control bits, are to be set on the first top with the
+  tile's views. `make signoff` takes both levels from a clean checkout to
+  sign-off, the project's checks and flat timing.
 - The tile's setup interval (signoff/pending): see the last item.
 - The hops into the tiles are measured only on global placements with the
   tile's placeholder abstract (runs hr1 to hr5), not on the real tile's
@@ -275,8 +307,12 @@ Each failing sign-off item stands in signoff/pending.
 - Tests: the top unit bench has no mid-traffic dispatch-reset case (its
   pixel dispatch model takes no word at an edge with `cov_link_in` low, so
   it would first need the bench's rule of the first two edges); the top
-  bench measures the tile stamp rate at grid scale 1 only. The mutant
-  survivors of f11 are listed in runs/runs.rst.
+  bench measures the tile stamp rate at grid scale 1 only. Survivors left
+  without a case (runs/runs.rst, runs f12 and f13): top 22 (read, not
+  proved: a sign of B = 0 read wrongly changes no sum) and top 101 (f12's
+  100: moves one word and `in_ready` by a cycle and changes no word). The queue proof for tile 10
+  rests on the stamp tester reading the queue's data only while it is
+  valid, which was read in `rast_stamp`, not proved.
 - `make signoff` takes the top through the first ECO round only. The
   second to fourth rounds (`scripts/top_flow.sh eco2` to `eco4`) and the
   falling stage's useful skew (`flow/top/bcast_skew.tcl`) were made for the
@@ -301,7 +337,8 @@ Each failing sign-off item stands in signoff/pending.
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with read_slang,
 Verilator, Icarus Verilog (for the scan self-test and the four-state reset
-check), Python 3 with pytest, and ImageMagick for the run pictures.
+check), SymbiYosys with ABC (for the descent proofs), Python 3 with pytest,
+and ImageMagick for the run pictures.
 
 ## Test command
 
@@ -315,7 +352,8 @@ run --only lock,design,bench,coverage,mutants`); the tile flow through global
 placement with `signoff run --early`, the scan flush test, the floorplan
 checks and the Vt floor's self-test on it; the top's synthesis and `signoff
 run --early` on its netlist; and the model tests, vector check, lint, unit
-benches, latency test, four-state reset check and flat timing's self-test.
+benches, latency test, four-state reset check, flat timing's self-test and
+the descent proofs (`make formal`).
 `.ci/run` calls it.
 
 `make signoff` rebuilds every level from a clean checkout to its sign-off and
@@ -336,7 +374,7 @@ folder copied from a run of the same sources.
 | --- | --- |
 | rtl/ | SystemVerilog: common/, tile/, top/ |
 | model/ | reference model and vector generators |
-| tb/, tests/ | sign-off benches; unit benches, latency test, scan flush test (tests/scan/), four-state reset check (tests/xcheck/), generated vectors in tests/cases/ |
+| tb/, tests/ | sign-off benches; unit benches, latency test, scan flush test (tests/scan/), four-state reset check (tests/xcheck/), descent proofs (tests/formal/), generated vectors in tests/cases/ |
 | constraints/ | SDC of each level, modes func and shift |
 | flow/ | flow settings and hook scripts: common/, tile/, top/ |
 | scripts/ | flow entry points, the pin-order script, flat timing, layout checks (scripts/checks/) |
