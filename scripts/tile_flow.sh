@@ -75,13 +75,14 @@ synth_commands() {
     --utilization 0.60 --margin 0.81 --out "$build/core_size.mk"
 }
 
+# the RTL is copied afresh for every stage chain, so that the synthesis key
+# hashes the tree's RTL and not an earlier copy
 synthesize() {
-  [[ -d $build/rtl ]] || copy_rtl
+  copy_rtl
   run_keyed synth "$(synth_key)" synth_commands
 }
 
 stage_synth() {
-  copy_rtl
   synthesize
 }
 
@@ -400,6 +401,7 @@ main() {
     recover) stage_recover ;;
     adopt)
       shift
+      copy_rtl
       if [[ $# -eq 0 ]]; then
         set -- synth floorplan place
       fi
@@ -407,6 +409,7 @@ main() {
       ;;
     keys)
       shift
+      copy_rtl
       if [[ $# -eq 0 ]]; then
         set -- synth floorplan gpl place cts cts_report grt grt_report route fill finish \
           finish_report views eco recover
