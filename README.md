@@ -21,11 +21,12 @@ at every grid scale, the broadcast's falling-edge stage holds the beat once
 for each pair of rows, and each coverage channel has its own link
 registers). The tile's setup interval is 10 cycles across block corners,
 against 8. Both levels have to be laid out again and signed off on that
-RTL; `make signoff` does it from a clean checkout. The tile's layout of the
-repaired RTL (run t17) was started and had not reached its detailed route
-when this page was written; the top was run only with the tile's placeholder
-abstract (runs tp1 to tp3), which found one RTL path and three flow failures,
-all repaired.
+RTL; `make signoff` does it from a clean checkout. A first tile run (t17)
+laid out a stale copy of the earlier RTL, which the tile flow took from its
+build folder; the flow now copies the RTL for every run (787e394), and run
+t18 lays out main's tile (runs/t17_tile_repaired.rst). The top was run only
+with the tile's placeholder abstract (runs tp1 to tp3), which found one RTL
+path and three flow failures, all repaired.
 
 The last layouts are of the RTL before the repairs (1144792 and earlier):
 
@@ -250,10 +251,9 @@ Each failing sign-off item stands in signoff/pending.
   placement at 63% of the frozen outline's core (59.5% before), and its
   worst path there ran through the corner test into the region queue
   (-156.3 ps before repair, on 5169b76; the queue's full decision was
-  shortened after it, 571aa7a). Run t17, the tile's layout on main, had
-  after its tree's repair setup -32.3 ps (TNS -0.11 ns) and hold -13.0 ps
-  with placement parasitics; its route and sign-off were not reached in
-  this record. At the top's placement with the tile's placeholder (tp3),
+  shortened after it, 571aa7a). Run t18 lays out main's tile; its results
+  are in runs/t17_tile_repaired.rst as far as they were reached. At the
+  top's placement with the tile's placeholder (tp3),
   ideal clocks, the worst paths are the half-period hops from stage 1 at
   crossing 2 into the falling-edge stage: row 0's control bits at crossing
   0, two tile pitches away (-83.0 ps), and the beat copies at crossings 1
