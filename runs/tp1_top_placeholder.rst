@@ -126,8 +126,16 @@ and 1 and the beat from stage 1 at crossing 2. Crossing 3, which holds the
 other copy, has 4. The first route with the tile's views has to be read
 for the same spot before the fences are changed.
 
+Reach of the hops (tp3)
+-----------------------
+
+``hop_reach`` on tp3's placement after its repair (``3_place.odb``, one
+thread) passes: 0 of 3,600 tile inputs beyond 164.7 um, worst 160.7 um
+(``u_tile_r0c1/in_data[3]`` from beat copy 0 of column 1), 304 tied; on
+run hr5's global placement the worst was 159.7 um.
+
 Not run
 -------
 
-Detailed routing, extraction, sign-off and the project's layout checks,
-including ``hop_reach``, were not run on tp2 or tp3.
+Detailed routing, extraction, sign-off and the project's other layout
+checks were not run on tp2 or tp3, and ``hop_reach`` was not run on tp2.
