@@ -34,3 +34,41 @@ sizing does not shorten. Global route had no overflow (M2 51.3%, M3 48.7%).
 
 Run t18 is the tile of 787e394 (main's tile RTL, that of 571aa7a) from
 synthesis, in the same folder and on the same cores.
+
+==============================  ===========================================
+Figure (t18)                    Value
+==============================  ===========================================
+synthesized cells, area         91,155, 11,911.9 um2 (as the CI rehearsal
+                                of ccbfd3d); 13,002 flops, 4,533 in
+                                ``u_region``
+after placement's resize        13,050 um2, 64% of the core
+stage times                     synthesis 7.2 min, floorplan 7.3 min,
+                                placement 36.9 min
+==============================  ===========================================
+
+Placement, ideal clocks, placement parasitics, slow corner:
+
+==================================  ===========  ==========  ==========
+Step                                Setup (ps)   TNS (ns)    Hold (ps)
+==================================  ===========  ==========  ==========
+before the placement's setup repair -208.3       -4.21       +20.6
+after it                            -71.7        -0.61       +17.5
+after legalization                  -76.3        -0.68       +17.7
+after two repair rounds             -62.0        -0.49       +17.6
+==================================  ===========  ==========  ==========
+
+Every one of the ten worst paths starts at the descent's level-3 corner
+values and ends on its next-root decision, 30 and 31 gates deep::
+
+   slack depth  from_unit    to_unit      startpoint -> endpoint
+   -62.0    30  u_region     u_region     u_region/node_column3[52]$_DFFE_PP_/QN -> u_region/root_slot$_SDFF_PN0_/D
+   -54.7    30  u_region     u_region     u_region/node_column3[52]$_DFFE_PP_/QN -> u_region/slot_copy[2]$_DFF_P_/D
+   -49.5    31  u_region     u_region     u_region/node_column3[46]$_DFFE_PP_/QN -> u_region/slot_copy[0]$_DFF_P_/D
+
+In the RTL, ``root_slot`` and the slot copies take ``root_next``, which is
+``ready_next`` or ``ahead_next``; ``ready_next`` reads ``last_node``, which
+reads the region queue's ``full_next``, which reads this cycle's write and
+``keep``, which the corner tests of the node under test decide. That chain
+was read from the RTL, not traced in the netlist. t16's placement, on the
+RTL before the descent's look-ahead, ended at +1.5 ps. The tree, its
+repair and the later stages of t18 were started after this record.
