@@ -47,7 +47,7 @@ and passes with the repaired one, worst 159.7 um (run hr5).
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of f22dc1d. The layout figures
+is given). This page describes main as of aef24cd. The layout figures
 (runs t16 to t16r and p15 to p20e11t) are of the RTL before the repairs.
 
 | Target | Limit | Measured | Run | State |
@@ -59,7 +59,7 @@ is given). This page describes main as of f22dc1d. The layout figures
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile outline | die <= 21,000 um2 | 20,944 um2 (144.72 um square, core 143.10 um) | t16 | met |
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
-| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized) | 87,122 synthesized | t16 | open against the plan |
+| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized, buffers and ties aside) | repaired RTL: 91,155 synthesized, 84,598 buffers and ties aside (`signoff run --only size` on t18's netlist: pass); before the repairs 87,122 (t16) | t18, t16 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
@@ -251,9 +251,13 @@ Each failing sign-off item stands in signoff/pending.
   placement at 63% of the frozen outline's core (59.5% before), and its
   worst path there ran through the corner test into the region queue
   (-156.3 ps before repair, on 5169b76; the queue's full decision was
-  shortened after it, 571aa7a). Run t18 lays out main's tile; its results
-  are in runs/t17_tile_repaired.rst as far as they were reached. At the
-  top's placement with the tile's placeholder (tp3),
+  shortened after it, 571aa7a). Run t18 lays out main's tile
+  (runs/t17_tile_repaired.rst): placed at 64% of the core, it ends its
+  placement at -62.0 ps with ideal clocks (TNS -0.49 ns; t16 +1.5 ps), every
+  worst path running from the descent's level-3 corner values through the
+  region queue's full decision into its next-root decision (`root_slot`,
+  `slot_copy`), 30 gates deep. Its tree and later stages had not ended at
+  this commit. At the top's placement with the tile's placeholder (tp3),
   ideal clocks, the worst paths are the half-period hops from stage 1 at
   crossing 2 into the falling-edge stage: row 0's control bits at crossing
   0, two tile pitches away (-83.0 ps), and the beat copies at crossings 1
