@@ -65,10 +65,25 @@ values and ends on its next-root decision, 30 and 31 gates deep::
    -54.7    30  u_region     u_region     u_region/node_column3[52]$_DFFE_PP_/QN -> u_region/slot_copy[2]$_DFF_P_/D
    -49.5    31  u_region     u_region     u_region/node_column3[46]$_DFFE_PP_/QN -> u_region/slot_copy[0]$_DFF_P_/D
 
-In the RTL, ``root_slot`` and the slot copies take ``root_next``, which is
+``root_slot`` and the slot copies take ``root_next``, which is
 ``ready_next`` or ``ahead_next``; ``ready_next`` reads ``last_node``, which
 reads the region queue's ``full_next``, which reads this cycle's write and
-``keep``, which the corner tests of the node under test decide. That chain
-was read from the RTL, not traced in the netlist. t16's placement, on the
-RTL before the descent's look-ahead, ended at +1.5 ps. The tree, its
-repair and the later stages of t18 were started after this record.
+``keep``, which the corner tests of the node under test decide. A timing
+session on t18's ``3_place.odb`` (slow corner, placement parasitics, ideal
+clocks) traced the worst path through exactly those units:
+
+==========================================  ==========  =============
+Part of the path                            Gates       Arrival (ps)
+==========================================  ==========  =============
+``node_column3[52]`` clock to output        1           80.7
+edge 0's corner test (``g_test[0].u_test``)  12          437.7
+survivors and the queue's write and keep    5           615.7
+the queue's ``full_next``                   3           676.8
+``last_node``, ``ready_next``, ``root_next``  10          900.1
+``root_slot`` D (setup 55.4 ps, 30 ps       1           919.5
+uncertainty, required at 857.6)
+==========================================  ==========  =============
+
+t16's placement, on the RTL before the descent's look-ahead, ended at
++1.5 ps. The tree, its repair and the later stages of t18 were started after
+this record.
