@@ -48,14 +48,14 @@ stage times                     synthesis 7.2 min, floorplan 7.3 min,
 
 Placement, ideal clocks, placement parasitics, slow corner:
 
-==================================  ===========  ==========  ==========
-Step                                Setup (ps)   TNS (ns)    Hold (ps)
-==================================  ===========  ==========  ==========
-before the placement's setup repair -208.3       -4.21       +20.6
-after it                            -71.7        -0.61       +17.5
-after legalization                  -76.3        -0.68       +17.7
-after two repair rounds             -62.0        -0.49       +17.6
-==================================  ===========  ==========  ==========
+====================================  ===========  ==========  ==========
+Step                                  Setup (ps)   TNS (ns)    Hold (ps)
+====================================  ===========  ==========  ==========
+before the placement's setup repair   -208.3       -4.21       +20.6
+after it                              -71.7        -0.61       +17.5
+after legalization                    -76.3        -0.68       +17.7
+after two repair rounds               -62.0        -0.49       +17.6
+====================================  ===========  ==========  ==========
 
 Every one of the ten worst paths starts at the descent's level-3 corner
 values and ends on its next-root decision, 30 and 31 gates deep::
@@ -72,17 +72,17 @@ reads the region queue's ``full_next``, which reads this cycle's write and
 session on t18's ``3_place.odb`` (slow corner, placement parasitics, ideal
 clocks) traced the worst path through exactly those units:
 
-==========================================  ==========  =============
-Part of the path                            Gates       Arrival (ps)
-==========================================  ==========  =============
-``node_column3[52]`` clock to output        1           80.7
-edge 0's corner test (``g_test[0].u_test``)  12          437.7
-survivors and the queue's write and keep    5           615.7
-the queue's ``full_next``                   3           676.8
-``last_node``, ``ready_next``, ``root_next``  10          900.1
-``root_slot`` D (setup 55.4 ps, 30 ps       1           919.5
-uncertainty, required at 857.6)
-==========================================  ==========  =============
+==============================================  ==========  =============
+Part of the path                                Gates       Arrival (ps)
+==============================================  ==========  =============
+``node_column3[52]`` clock to output            1           80.7
+edge 0's corner test (``g_test[0].u_test``)     12          437.7
+survivors and the queue's write and keep        5           615.7
+the queue's ``full_next``                       3           676.8
+``last_node``, ``ready_next``, ``root_next``    10          900.1
+``root_slot`` D (required at 857.6 after the    1           919.5
+55.4 ps setup and 30 ps uncertainty)
+==============================================  ==========  =============
 
 t16's placement, on the RTL before the descent's look-ahead, ended at
 +1.5 ps. The tree, its repair and the later stages of t18 were started after

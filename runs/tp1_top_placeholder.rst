@@ -10,16 +10,16 @@ cannot take their leads. Slack from the tree onwards is therefore not that
 of the real top. The runs served to find the paths that placement already
 shows and the flow's failures before the real tile's views.
 
-=====  =========================  ===================  ============================================
-Run    Commit                     Stages               Result
-=====  =========================  ===================  ============================================
-tp1    2f2cfa1                    synthesis to         placed (75.8 min); the clock step stopped
-                                  placement, tree      on DPL-0017
-tp2    2f2cfa1 with 22ddebe and   tree, global route   tree built (44.9 min) with unreal clocks;
-       a394a4f of the top flow    from tp1's placement global route congested (597 overflow)
-tp3    a394a4f                    synthesis to         placed (74.4 min) after one stop on
-                                  placement            RSZ-2008 in timing-driven placement
-=====  =========================  ===================  ============================================
+=====  =========================  =====================  ============================================
+Run    Commit                     Stages                 Result
+=====  =========================  =====================  ============================================
+tp1    2f2cfa1                    synthesis to           placed (75.8 min); the clock step stopped
+                                  placement, tree        on DPL-0017
+tp2    2f2cfa1 with 22ddebe and   tree, global route     tree built (44.9 min) with unreal clocks;
+       a394a4f of the top flow    from tp1's placement   global route congested (597 overflow)
+tp3    a394a4f                    synthesis to           placed (74.4 min) after one stop on
+                                  placement              RSZ-2008 in timing-driven placement
+=====  =========================  =====================  ============================================
 
 Coverage link
 -------------
