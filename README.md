@@ -47,7 +47,7 @@ and passes with the repaired one, worst 159.7 um (run hr5).
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of aef24cd. The layout figures
+is given). This page describes main as of 95c3c5c. The layout figures
 (runs t16 to t16r and p15 to p20e11t) are of the RTL before the repairs.
 
 | Target | Limit | Measured | Run | State |
