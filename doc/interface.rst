@@ -214,7 +214,17 @@ A region belongs to the tile when all of these hold:
 * (rx + ry) mod 2 equals the tile's half.
 * rx lies in [0, ext_x) on a positive x axis or in [128 - ext_x, 128) on a
   negative one, and likewise ry with ext_y.
+* rx and ry lie in the triangle's vertex window.
 * The region survives the descent test below.
+
+The vertex window is the range of regions that the vertices span on each
+axis. When every w'_i is positive, vertex i lies in region column
+p_i = floor(128 (x_i + neg_x w'_i) / w'_i), and the window holds the columns
+from the least p_i to the greatest, clipped to the view. Rows follow from y_i
+and neg_y likewise. When any w'_i is at most 0 the window is the whole view.
+A covered sample always lies in the window, so the window removes no word. It
+keeps the descent out of blocks that pass every edge's corner test but lie
+beside a small triangle.
 
 The grid scale of a region is 1 if rx lies in [inner.x0, inner.x1] and ry in
 [inner.y0, inner.y1], otherwise 2 if it lies in the outer rectangle likewise,
@@ -237,8 +247,8 @@ Level    Node size   Children
 =======  ==========  ==============
 
 A child block whose local pixel origin is (bx, by) and whose size is P pixels
-survives when at least one of its regions lies inside the extent, and for every
-edge i::
+survives when at least one of its regions lies inside both the extent and the
+vertex window, and for every edge i::
 
     E_i(2 bx + (A_i > 0 ? 2P : 0), 2 by + (B_i > 0 ? 2P : 0)) >= 0
 

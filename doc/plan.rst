@@ -73,17 +73,24 @@ part C_lo (24 bits) for D. The multipliers are signed 25 x 24, since every
 second factor fits 24 bits. The w' sums and rounding take offsets 3 to 5. D
 goes first, so its sign is known by offset 12 and A and B are formed already
 oriented. The subtractors, lens adders and offset adders are shared within the
-frame. The result is ready 19 cycles after the start.
+frame. Six division lanes, one for each vertex and axis, form the vertex window
+of the interface specification without a multiplier: each takes the vertex's
+coordinate and w' at offset 6 and gives one quotient bit a cycle at offsets 7
+to 13, and the window is registered at offset 14. The result is ready 19 cycles
+after the start.
 
 Descent and stamp
 ~~~~~~~~~~~~~~~~~
 
 The descent tests all children of a node in one cycle by the corner rule of
-the interface specification, 16 at levels 0, 1 and 3 and 4 at level 2. It
-skips to the next surviving child in one cycle. A triangle inside one region reaches
-its region test 4 cycles after its edges arrive. Surviving regions are queued
-for the stamp tester, which walks them while the descent goes on with the
-next node or the next triangle. The edges are held three times, for one
+the interface specification, 16 at levels 0, 1 and 3 and 4 at level 2, and
+only inside the triangle's vertex window. By the corner rule alone, blocks
+beside a small triangle near the corners of larger blocks survive, and a
+triangle inside one region can need 10 node tests, against 4 inside its
+window. The descent skips to the next surviving child in one cycle. A triangle
+inside one region reaches its region test 4 cycles after its edges arrive.
+Surviving regions are queued for the stamp tester, which walks them while the
+descent goes on with the next node or the next triangle. The edges are held three times, for one
 triangle in setup, one in the descent and one being walked.
 
 The stamp tester forms each sample's edge value as the stamp's base value plus

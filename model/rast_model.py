@@ -116,6 +116,7 @@ class Setup:
     Ceff: list
     det: int
     wp: tuple
+    window: tuple
 
 
 def top_left(a, b):
@@ -154,7 +155,19 @@ def setup(coords, cfg):
         if not top_left(a_edge[i], b_edge[i]):
             value -= 1
         ceff.append(value)
-    return Setup(a_edge, b_edge, ceff, det, wp)
+    window = (vertex_range(xs, wp, cfg.neg_x), vertex_range(ys, wp, cfg.neg_y))
+    return Setup(a_edge, b_edge, ceff, det, wp, window)
+
+
+# half-open region range of the vertices on one axis, the whole view unless
+# every vertex is in front
+def vertex_range(coords, wp, negative):
+    if min(wp) <= 0:
+        return 0, VIEW_REGIONS
+    places = [(VIEW_REGIONS * (c + negative * w)) // w for c, w in zip(coords, wp)]
+    low = min(max(p, 0) for p in places)
+    high = max(min(p + 1, VIEW_REGIONS) for p in places)
+    return min(low, VIEW_REGIONS), max(high, 0)
 
 
 # half-open region range on one axis
@@ -163,6 +176,12 @@ def extent_range(ext, negative):
     if negative:
         return VIEW_REGIONS - ext, VIEW_REGIONS
     return 0, ext
+
+
+def limit_range(first, second):
+    low = max(first[0], second[0])
+    high = min(first[1], second[1])
+    return (low, high) if low < high else (0, 0)
 
 
 def block_in_extent(bx, by, size, x_range, y_range):
@@ -191,8 +210,8 @@ def block_survives_edges(edges, bx, by, size):
 # surviving regions in walk order
 def descent(setup_result, cfg):
     edges = list(zip(setup_result.A, setup_result.B, setup_result.Ceff))
-    x_range = extent_range(cfg.ext_x, cfg.neg_x)
-    y_range = extent_range(cfg.ext_y, cfg.neg_y)
+    x_range = limit_range(extent_range(cfg.ext_x, cfg.neg_x), setup_result.window[0])
+    y_range = limit_range(extent_range(cfg.ext_y, cfg.neg_y), setup_result.window[1])
     regions = []
 
     def visit(level, node_x, node_y):

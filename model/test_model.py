@@ -333,6 +333,89 @@ def test_descent_order_is_depth_first():
     assert regions[512] == (32, 0)
 
 
+
+# vertex window
+
+def words_in_range(result, cfg, window, stamp_samples=8):
+    limited = model.Setup(result.A, result.B, result.Ceff, result.det, result.wp, window)
+    edges = list(zip(result.A, result.B, result.Ceff))
+    words = []
+    for rx, ry in model.descent(limited, cfg):
+        words += model.region_words(edges, rx, ry, model.region_scale(rx, ry, cfg), stamp_samples, 0)
+    return words
+
+
+def test_vertex_window_changes_no_word():
+    rng = random.Random(7)
+    whole = ((0, model.VIEW_REGIONS), (0, model.VIEW_REGIONS))
+    checked = 0
+    pruned = 0
+    while checked < 300:
+        cfg = config(ext_x=128, ext_y=128, neg_x=rng.randint(0, 1), neg_y=rng.randint(0, 1),
+                     lens_a=rng.randint(-3000, 3000), lens_b=rng.randint(-3000, 3000),
+                     inner=(127, 0, 127, 0), outer=(127, 0, 127, 0))
+        size = rng.choice((40, 400, 4000, 40000))
+        centre = [rng.randint(-4096, 4096) for _ in range(2)]
+        coords = []
+        for _ in range(3):
+            w = rng.choice((UNIT_W, UNIT_W * rng.randint(2, 64), rng.randint(-UNIT_W, 8 * UNIT_W)))
+            for axis in range(2):
+                coords.append((centre[axis] + rng.randint(-size, size)) * w // UNIT_W)
+            coords.append(w)
+        result = model.setup(tuple(coords), cfg)
+        if result is None:
+            continue
+        assert words_in_range(result, cfg, result.window) == words_in_range(result, cfg, whole)
+        limited = model.Setup(result.A, result.B, result.Ceff, result.det, result.wp, whole)
+        if model.descent(result, cfg) != model.descent(limited, cfg):
+            pruned += 1
+        checked += 1
+    assert pruned > 30
+
+
+def test_vertex_window_of_a_small_triangle():
+    cfg = config(ext_x=128, ext_y=128)
+    u = 32 * 5 + 4
+    v = 32 * 9 + 4
+    w = 4 * UNIT_W
+    coords = (4 * u - 2, 4 * v - 2, w, 4 * u + 3, 4 * v - 2, w, 4 * u - 2, 4 * v + 3, w)
+    result = model.setup(coords, cfg)
+    assert result.window == ((5, 6), (9, 10))
+    assert model.descent(result, cfg) == [(5, 9)]
+
+
+def test_vertex_window_on_negative_axes():
+    cfg = config(ext_x=128, ext_y=128, neg_x=1, neg_y=1)
+    # local half pixel U = 4096 x / w' + 4096
+    coords = unit_triangle([(-4096 + 40, -4096 + 70), (-4096 + 100, -4096 + 70), (-4096 + 40, -4096 + 130)])
+    assert model.setup(coords, cfg).window == ((1, 4), (2, 5))
+
+
+def test_vertex_window_outside_the_extent_leaves_no_region():
+    cfg = config(ext_x=16, ext_y=128)
+    coords = unit_triangle([(32 * 20 + 4, 100), (32 * 21 + 20, 100), (32 * 20 + 4, 140)])
+    result = model.setup(coords, cfg)
+    assert result.window[0] == (20, 22)
+    assert model.descent(result, cfg) == []
+    assert model.limit_range(model.extent_range(16, 0), result.window[0]) == (0, 0)
+
+
+def test_vertex_window_is_the_view_with_a_vertex_behind():
+    cfg = config(ext_x=128, ext_y=128)
+    coords = (0, 0, 4096, 100, 0, 4096, 0, 100, -4096)
+    assert model.setup(coords, cfg).window == ((0, 128), (0, 128))
+
+
+def test_vertex_window_clamps_to_the_view():
+    cfg = config(ext_x=128, ext_y=128)
+    below = unit_triangle([(-900, 10), (-800, 10), (-900, 40)])
+    above = unit_triangle([(5000, 10), (5100, 10), (5000, 40)])
+    across = unit_triangle([(-900, 10), (5100, 10), (-900, 40)])
+    assert model.setup(below, cfg).window[0] == (0, 0)
+    assert model.setup(above, cfg).window[0] == (128, 128)
+    assert model.setup(across, cfg).window[0] == (0, 128)
+
+
 # stamp masks
 
 @pytest.mark.parametrize(

@@ -102,7 +102,16 @@ package rast_pkg;
     logic signed [EDGE_W-1:0] a;
   } edge_t;
 
+  // half-open region ranges
   typedef struct packed {
+    logic [EXT_W-1:0] y_high;
+    logic [EXT_W-1:0] y_low;
+    logic [EXT_W-1:0] x_high;
+    logic [EXT_W-1:0] x_low;
+  } region_window_t;
+
+  typedef struct packed {
+    region_window_t window;
     edge_t [2:0] edges;
     logic [TAG_W-1:0] tag;
     tile_cfg_t cfg;

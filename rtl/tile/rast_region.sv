@@ -2,7 +2,8 @@
 // Function: takes the oriented edges of one triangle and finds its surviving
 // 16x16 regions by the descent of the interface specification (section
 // Descent test): levels 0 to 3 with 16, 16, 4 and 16 children, every child of
-// a node tested in one cycle by the corner rule, the extent and the half,
+// a node tested in one cycle by the corner rule, the extent within the
+// triangle's vertex window and the half,
 // depth first and in raster order within a node. Each tested 64-pixel block
 // with a surviving region becomes one entry of the region queue: the edge
 // values at its max corner, its surviving regions, and the grid scale map of
@@ -482,9 +483,37 @@ module rast_region #(
     );
   end
 
-  // extent of the root's children, loaded with the root from the setup
+  // regions of the setup result: the extent within the vertex window, an
+  // empty range as [0, 0)
+  logic [BOUND_W-1:0] res_x_low;
+  logic [BOUND_W-1:0] res_x_high;
+  logic [BOUND_W-1:0] res_y_low;
+  logic [BOUND_W-1:0] res_y_high;
+
+  always_comb begin
+    logic [BOUND_W-1:0] low;
+    logic [BOUND_W-1:0] high;
+    low        = res.cfg.neg_x ? VIEW_BOUND - extent_size(res.cfg.ext_x) : '0;
+    high       = res.cfg.neg_x ? VIEW_BOUND : extent_size(res.cfg.ext_x);
+    res_x_low  = (res.window.x_low > low) ? res.window.x_low : low;
+    res_x_high = (res.window.x_high < high) ? res.window.x_high : high;
+    if (res_x_low >= res_x_high) begin
+      res_x_low  = '0;
+      res_x_high = '0;
+    end
+    low        = res.cfg.neg_y ? VIEW_BOUND - extent_size(res.cfg.ext_y) : '0;
+    high       = res.cfg.neg_y ? VIEW_BOUND : extent_size(res.cfg.ext_y);
+    res_y_low  = (res.window.y_low > low) ? res.window.y_low : low;
+    res_y_high = (res.window.y_high < high) ? res.window.y_high : high;
+    if (res_y_low >= res_y_high) begin
+      res_y_low  = '0;
+      res_y_high = '0;
+    end
+  end
+
+  // regions of the root's children, loaded with the root from the setup
   // result, because a root formed ahead of its accept meets the previous
-  // triangle's extent registers
+  // triangle's range registers
   logic [GRID-1:0] root_column_in;
   logic [GRID-1:0] root_row_in;
 
@@ -492,15 +521,11 @@ module rast_region #(
     if (root_load) begin
       for (int c = 0; c < GRID; c++) begin
         logic [BOUND_W-1:0] start;
-        logic [BOUND_W-1:0] low;
-        logic [BOUND_W-1:0] high;
+        logic [BOUND_W-1:0] stop;
         start = BOUND_W'(child_offset(2'(c), 2'd0));
-        low   = res.cfg.neg_x ? VIEW_BOUND - extent_size(res.cfg.ext_x) : '0;
-        high  = res.cfg.neg_x ? VIEW_BOUND : extent_size(res.cfg.ext_x);
-        root_column_in[c] <= (start < high) && (start + BOUND_W'(child_offset(2'd1, 2'd0)) > low);
-        low   = res.cfg.neg_y ? VIEW_BOUND - extent_size(res.cfg.ext_y) : '0;
-        high  = res.cfg.neg_y ? VIEW_BOUND : extent_size(res.cfg.ext_y);
-        root_row_in[c]    <= (start < high) && (start + BOUND_W'(child_offset(2'd1, 2'd0)) > low);
+        stop  = start + BOUND_W'(child_offset(2'd1, 2'd0));
+        root_column_in[c] <= (start < res_x_high) && (stop > res_x_low);
+        root_row_in[c]    <= (start < res_y_high) && (stop > res_y_low);
       end
     end
   end
@@ -997,10 +1022,10 @@ module rast_region #(
       half   <= res.cfg.half;
       inner  <= res.cfg.inner;
       outer  <= res.cfg.outer;
-      x_low  <= res.cfg.neg_x ? VIEW_BOUND - extent_size(res.cfg.ext_x) : '0;
-      x_high <= res.cfg.neg_x ? VIEW_BOUND : extent_size(res.cfg.ext_x);
-      y_low  <= res.cfg.neg_y ? VIEW_BOUND - extent_size(res.cfg.ext_y) : '0;
-      y_high <= res.cfg.neg_y ? VIEW_BOUND : extent_size(res.cfg.ext_y);
+      x_low  <= res_x_low;
+      x_high <= res_x_high;
+      y_low  <= res_y_low;
+      y_high <= res_y_high;
     end
     if (!accept && prep_step == PREP_FIVE) begin
       for (int e = 0; e < EDGES; e++) begin

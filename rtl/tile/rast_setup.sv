@@ -4,8 +4,8 @@
 // three edges A_i, B_i, C_i as exact cross products of (x, y, w'), the
 // determinant D = sum w'_i C_i, the cull (D = 0, or every w'_i <= 0), the
 // orientation by sign(D), the quadrant offset and the tie bias into Ceff_i
-// (interface specification, section Arithmetic). Culled triangles give no
-// result.
+// (interface specification, section Arithmetic), and the vertex window in
+// regions (section Regions of a tile). Culled triangles give no result.
 // Latency: 19 cycles from job acceptance to res_valid, with no stall.
 // Throughput: one triangle every 8 cycles.
 //
@@ -34,6 +34,8 @@
 //   15                                         B_0, B_1, offset sums U_i
 //   16                                         B_2, tie bias t_i
 //   17                                         Ceff, result offered
+// The vertex window's six division lanes start at offset 6, take one
+// quotient bit a cycle at offsets 7 to 13 and give the window at offset 14.
 // The determinant products come first, so that sign(D) is known before any
 // edge term is read back: each A_i and B_i is then formed oriented, as
 // p - q or q - p, with no negation after the fact. C_i = C_hi,i 2^24 + C_lo,i
@@ -693,6 +695,113 @@ module rast_setup (
   end
 
   // ---------------------------------------------------------------------
+  // vertex window, offsets 6 to 14
+  // ---------------------------------------------------------------------
+
+  // One lane a vertex and axis divides the vertex's local coordinate by w',
+  // one quotient bit a cycle: p = floor(128 (x + neg_x w') / w'), the region
+  // of the vertex. The start sorts out p < 0 and p >= 128 by sign alone.
+  // The lanes read weight up to offset 13, when the next triangle writes it.
+  localparam int AXES = 2;
+  localparam int LANES = VERTICES * AXES;
+  localparam int REST_W = COORD_W - 1;
+
+  logic window_start;
+  logic window_step;
+  logic load_window;
+
+  assign window_start = in_front & phase[6];
+  assign window_step = (in_front & phase[7]) | (in_back & (|phase[5:0]));
+  assign load_window = in_back & phase[6];
+
+  logic [REST_W-1:0] lane_rest [LANES];
+  logic [REGION_IDX_W-1:0] lane_place [LANES];
+  logic [LANES-1:0] lane_below;
+  logic [LANES-1:0] lane_above;
+  logic window_live;
+  region_window_t window;
+
+  // one adder a lane: x - w' or x + w' at the start, 2 r - w' at each step
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int V = lane % VERTICES;
+    localparam bit Y_AXIS = (lane >= VERTICES);
+
+    coord_t coordinate;
+    logic negative;
+    logic add_weight;
+    logic [COORD_W:0] first;
+    logic [COORD_W:0] second;
+    logic [COORD_W:0] sum;
+
+    assign coordinate = Y_AXIS ? front_y[V] : front_x[V];
+    assign negative = Y_AXIS ? front_cfg.neg_y : front_cfg.neg_x;
+    assign add_weight = window_start & negative;
+    assign first = window_start ? (COORD_W+1)'(coordinate) : {1'b0, lane_rest[lane], 1'b0};
+    assign second = (COORD_W+1)'(weight[V]) ^ {(COORD_W+1){~add_weight}};
+    assign sum = first + second + {{COORD_W{1'b0}}, ~add_weight};
+
+    always_ff @(posedge clk) begin
+      if (window_start) begin
+        lane_below[lane] <= negative ? sum[COORD_W] : coordinate[COORD_W-1];
+        lane_above[lane] <= negative ? ~coordinate[COORD_W-1] : ~sum[COORD_W];
+        lane_rest[lane] <= negative ? sum[REST_W-1:0] : coordinate[REST_W-1:0];
+      end else if (window_step) begin
+        lane_rest[lane] <= sum[COORD_W] ? {lane_rest[lane][REST_W-2:0], 1'b0} : sum[REST_W-1:0];
+        lane_place[lane] <= {lane_place[lane][REGION_IDX_W-2:0], ~sum[COORD_W]};
+      end
+    end
+  end
+
+  // lowest and highest vertex region on each axis by keys of region + 1, 0
+  // left of the view and 129 right of it; the whole view when a vertex is
+  // not in front
+  always_ff @(posedge clk) begin
+    if (window_start) begin
+      window_live <= ~(nonpositive(weight[0]) | nonpositive(weight[1]) | nonpositive(weight[2]));
+    end
+    if (load_window) begin
+      for (int axis = 0; axis < AXES; axis++) begin
+        logic [EXT_W-1:0] key [VERTICES];
+        logic [VERTICES-1:0] beyond;
+        logic [EXT_W-1:0] least;
+        logic [EXT_W-1:0] most;
+        logic [EXT_W-1:0] low;
+        logic [EXT_W-1:0] high;
+        for (int v = 0; v < VERTICES; v++) begin
+          key[v] = EXT_W'(lane_place[axis * VERTICES + v]) + EXT_W'(1);
+          if (lane_below[axis * VERTICES + v]) begin
+            key[v] = '0;
+          end else if (lane_above[axis * VERTICES + v]) begin
+            key[v] = EXT_W'(VIEW_REGIONS + 1);
+          end
+        end
+        beyond = {key[2] > key[1], key[2] > key[0], key[1] > key[0]};
+        case (beyond)
+          3'b000: begin least = key[2]; most = key[0]; end
+          3'b001: begin least = key[2]; most = key[1]; end
+          3'b011: begin least = key[0]; most = key[1]; end
+          3'b100: begin least = key[1]; most = key[0]; end
+          3'b110: begin least = key[1]; most = key[2]; end
+          default: begin least = key[0]; most = key[2]; end
+        endcase
+        low = (least == '0) ? '0 : least - EXT_W'(1);
+        high = (most > EXT_W'(VIEW_REGIONS)) ? EXT_W'(VIEW_REGIONS) : most;
+        if (!window_live) begin
+          low = '0;
+          high = EXT_W'(VIEW_REGIONS);
+        end
+        if (axis == 0) begin
+          window.x_low <= low;
+          window.x_high <= high;
+        end else begin
+          window.y_low <= low;
+          window.y_high <= high;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // result, read from the working registers
   // ---------------------------------------------------------------------
 
@@ -701,6 +810,7 @@ module rast_setup (
     assign res.edges[v].b = edge_b[v];
     assign res.edges[v].c = {edge_offset[v], {HALF_PX_SHIFT{bias[v]}}};
   end
+  assign res.window = window;
   assign res.tag = tail_tag;
   assign res.cfg = tail_cfg;
 

@@ -25,7 +25,7 @@ CFG_W = 111
 COORDS_W = 9 * COORD_W
 JOB_W = COORDS_W + TAG_W + CFG_W
 EDGE_BITS = 2 * EDGE_W + EVAL_W
-RESULT_W = 3 * EDGE_BITS + TAG_W + CFG_W
+RESULT_W = 4 * 8 + 3 * EDGE_BITS + TAG_W + CFG_W
 
 # values that stress the multiplier and the rounding
 EXTREME_COORDS = (COORD_MIN, COORD_MIN + 1, -1, 0, 1, COORD_MAX - 1, COORD_MAX)
@@ -82,7 +82,7 @@ def pack_job(coords, tag, cfg):
     return packer.value
 
 
-# setup_result_t: edges[2:0] of {c, b, a}, tag, cfg
+# setup_result_t: window, edges[2:0] of {c, b, a}, tag, cfg
 def pack_result(result, tag, cfg):
     packer = Packer()
     packer.add(pack_cfg(cfg), CFG_W)
@@ -91,6 +91,9 @@ def pack_result(result, tag, cfg):
         packer.add(result.A[edge], EDGE_W)
         packer.add(result.B[edge], EDGE_W)
         packer.add(result.Ceff[edge], EVAL_W)
+    for low, high in result.window:
+        packer.add(low, 8)
+        packer.add(high, 8)
     assert packer.width == RESULT_W
     return packer.value
 
@@ -247,6 +250,25 @@ def random_cases(rng, count):
     return cases
 
 
+# vertices on and beside region edges and the view's edges, on both kinds of
+# axis, with w' from 1 to its largest
+def window_cases(rng, count):
+    cases = []
+    for index in range(count):
+        triples = []
+        for _ in range(3):
+            w = rng.choice((1, 2, 3, 127, 128, 4096, rng.randint(1, COORD_MAX), COORD_MAX))
+            place = []
+            for _ in range(2):
+                region = rng.choice((-1, 0, 1, 63, 64, 126, 127, 128, rng.randint(0, 127)))
+                exact = region * w // 128
+                place.append(max(COORD_MIN, min(COORD_MAX, exact + rng.choice((-1, 0, 1, 2)) - w * rng.randint(0, 1))))
+            triples.append((place[0], place[1], w))
+        cfg = random_cfg(rng, lens_a=0, lens_b=0)
+        cases.append((f"window_{index}", vertices(*triples), cfg))
+    return cases
+
+
 def all_cases(seed, random_count):
     rng = random.Random(seed)
     cases = []
@@ -255,6 +277,7 @@ def all_cases(seed, random_count):
     cases += cull_cases(rng)
     cases += orientation_cases(rng)
     cases += extreme_cases(rng, random_count // 4)
+    cases += window_cases(rng, random_count // 2)
     cases += random_cases(rng, random_count)
     return cases
 

@@ -148,6 +148,9 @@ module tb_setup;
                        got.edges[e].c, want.edges[e].c));
       end
     end
+    if (got.window !== want.window) begin
+      fail($sformatf("case %s: window got %h expected %h", case_name[index], got.window, want.window));
+    end
     if (got.tag !== want.tag) begin
       fail($sformatf("case %s: tag got %h expected %h", case_name[index], got.tag, want.tag));
     end

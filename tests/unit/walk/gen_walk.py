@@ -51,6 +51,7 @@ class Writer:
         fields += [cfg.ext_x, cfg.ext_y, cfg.neg_x, cfg.neg_y]
         fields += list(cfg.inner) + list(cfg.outer)
         fields += [cfg.view, cfg.half, len(words), stamps]
+        fields += [value for axis in result.window for value in axis]
         self.lines.append("T " + " ".join(f"{value:x}" for value in fields))
         self.lines += [f"W {word:016x}" for word in words]
         self.tag = (self.tag + 1) % 16

@@ -179,9 +179,9 @@ module tb_walk;
 
   function automatic void read_triangle(input int file, input string path);
     int               count;
-    logic [EVAL_W-1:0] field [27];
+    logic [EVAL_W-1:0] field [31];
     setup_result_t    value;
-    for (int i = 0; i < 27; i++) begin
+    for (int i = 0; i < 31; i++) begin
       count = $fscanf(file, "%h", field[i]);
       if (count != 1) begin
         $fatal(1, "tb_walk: bad triangle record %0d in %s", triangles, path);
@@ -202,6 +202,8 @@ module tb_walk;
     value.cfg.outer = '{x0: field[19][6:0], x1: field[20][6:0], y0: field[21][6:0], y1: field[22][6:0]};
     value.cfg.view  = field[23][VIEW_W-1:0];
     value.cfg.half  = field[24][0];
+    value.window    = '{x_low: field[27][EXT_W-1:0], x_high: field[28][EXT_W-1:0],
+                        y_low: field[29][EXT_W-1:0], y_high: field[30][EXT_W-1:0]};
     tri_res[triangles]        = value;
     tri_gap[triangles]        = int'(field[0]);
     tri_case[triangles]       = cases - 1;
