@@ -1157,30 +1157,29 @@ module rast_region #(
   // take then (the region queue's full_next counts this cycle's write and pop)
   logic node_valid_next;
   logic taken_next;
-  logic pushed_next;
+  logic pushed_soon;
   logic wait_next;
   logic ahead_next;
   logic queue_full_next;
 
-  // The next masks are empty when the kept masks are and a split node has no
-  // survivor: the survivors' any is the only late term. A level-2 node's
-  // survivors lie in its 2 x 2 grid, so their any is that of mask2_next.
-  // Mask 0 holds the next triangle's children while its root waits.
+  // The ready and root decisions don't wait for this cycle's corner tests:
+  // a split node counts as having survivors and a level-3 write as kept
+  // (here and in the queue's full_next), which at worst defers a decision by
+  // a cycle. Mask 0 holds the next triangle's children while its root waits.
   always_comb begin
     logic [2:0] empty_next;
     logic       last_node;
     node_valid_next = root_load || pick_go || (node_valid && !test_done);
     taken_next      = !accept && (taken || own_take || set_copy);
-    pushed_next     = !accept && (pushed || (queue_write && queue_keep));
+    pushed_soon     = !accept && (pushed || queue_write);
     wait_next       = !accept && (ahead_wait || ahead_form);
-    empty_next[0]   = wait_next
-                   || ((node_split && node_level == 2'd0) ? !survivor_any : (mask0_kept == '0));
-    empty_next[1]   = (node_split && node_level == 2'd1) ? !survivor_any : (mask1_kept == '0);
-    empty_next[2]   = (node_split && node_level == 2'd2) ? !survivor_any : (mask2_kept == '0);
+    empty_next[0]   = wait_next || (!(node_split && node_level == 2'd0) && mask0_kept == '0);
+    empty_next[1]   = !(node_split && node_level == 2'd1) && mask1_kept == '0;
+    empty_next[2]   = !(node_split && node_level == 2'd2) && mask2_kept == '0;
     last_node       = (pick_go ? pick_level == 2'd2 : node_valid && !test_done)
                    && !queue_full_next && taken_next;
     ready_next      = (empty_next == '1)
-                   && ((!node_valid_next && (taken_next || !pushed_next)) || last_node);
+                   && ((!node_valid_next && (taken_next || !pushed_soon)) || last_node);
   end
 
   // The next triangle's root is formed while the setup result waits, in a
@@ -1188,17 +1187,27 @@ module rast_region #(
   // (a trial at best), once the triangle in the descent has left mask 0 and
   // its multiples are formed. The root's test in the next cycle fills mask 0
   // and stack entry 0 ahead of the accept.
+  // The conditions on mask 0 and the next pick hold whether or not the node
+  // under test has survivors.
   always_comb begin
     logic       prep_next;
     logic [1:0] level_next;
     logic       middle_next;
+    logic       mask0_clear;
+    logic [1:0] split_level;
+    logic       pick_kept;
+    logic       pick_split;
     prep_next   = !accept && (prep_step == PREP_DONE || prep_step == PREP_SEVEN
                               || (prep_step == PREP_FIVE && !WIDE));
     level_next  = root_load ? 2'd0 : (pick_go ? pick_level + 2'd1 : node_level);
     middle_next = node_valid_next && (level_next == 2'd1 || level_next == 2'd2);
-    ahead_next  = res_valid && !ready_next && !wait_next && prep_next && (mask0_next == '0)
-               && (!node_valid_next || middle_next)
-               && (!pick_any_next || (middle_next && pick_level_next + 2'd1 == level_next));
+    mask0_clear = (mask0_kept == '0) && !(node_split && node_level == 2'd0)
+               && !(node_trial && test_done && node_level == 2'd1);
+    split_level = split_first ? node_level : kept_level;
+    pick_kept   = !kept_any || (middle_next && kept_level + 2'd1 == level_next);
+    pick_split  = !(kept_any || split_first) || (middle_next && split_level + 2'd1 == level_next);
+    ahead_next  = res_valid && !ready_next && !wait_next && prep_next && mask0_clear
+               && (!node_valid_next || middle_next) && pick_kept && pick_split;
     root_next   = ready_next || ahead_next;
   end
 

@@ -64,17 +64,16 @@ module rast_region_queue #(
   // occupancy
   logic [COUNT_W-1:0] count_next;
 
-  // full_next is decoded from the registered count rather than from
-  // count_next, because keep comes late from the corner tests and the
-  // descent's accept decision waits for full_next
+  // full_next counts a write as kept and is decoded from the registered
+  // count, because keep comes late from the corner tests and the descent's
+  // accept decision waits for full_next
   always_comb begin
     logic full_now;
     logic almost_full;
     count_next  = count + COUNT_W'(take_write && keep) - COUNT_W'(take_pop);
     full_now    = (count == COUNT_W'(DEPTH));
     almost_full = (count == COUNT_W'(DEPTH - 1));
-    full_next   = (full_now && (!pop || (write && keep)))
-               || (almost_full && write && keep && !pop);
+    full_next   = (full_now && (!pop || write)) || (almost_full && write && !pop);
   end
 
   always_ff @(posedge clk) begin
