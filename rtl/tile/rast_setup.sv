@@ -721,30 +721,45 @@ module rast_setup (
   logic window_live;
   region_window_t window;
 
-  // one adder a lane: x - w' or x + w' at the start, 2 r - w' at each step
+  // One ripple-carry adder a lane forms x - w' or x + w' at the start and
+  // 2 r - w' at each step. The lanes have a whole cycle, and a prefix adder
+  // in each would cost more cells than the rest of the lane.
+  function automatic logic [COORD_W:0] ripple_sum(input logic [COORD_W:0] first,
+                                                  input logic [COORD_W:0] second,
+                                                  input logic carry_in);
+    logic [COORD_W:0] sum;
+    logic carry;
+    carry = carry_in;
+    for (int position = 0; position <= COORD_W; position++) begin
+      sum[position] = first[position] ^ second[position] ^ carry;
+      carry = (first[position] & second[position]) | (carry & (first[position] ^ second[position]));
+    end
+    return sum;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int V = lane % VERTICES;
     localparam bit Y_AXIS = (lane >= VERTICES);
 
-    coord_t coordinate;
     logic negative;
     logic add_weight;
     logic [COORD_W:0] first;
-    logic [COORD_W:0] second;
     logic [COORD_W:0] sum;
 
-    assign coordinate = Y_AXIS ? front_y[V] : front_x[V];
     assign negative = Y_AXIS ? front_cfg.neg_y : front_cfg.neg_x;
     assign add_weight = window_start & negative;
-    assign first = window_start ? (COORD_W+1)'(coordinate) : {1'b0, lane_rest[lane], 1'b0};
-    assign second = (COORD_W+1)'(weight[V]) ^ {(COORD_W+1){~add_weight}};
-    assign sum = first + second + {{COORD_W{1'b0}}, ~add_weight};
+    if (Y_AXIS) begin : g_y
+      assign first = window_start ? (COORD_W+1)'(front_y[V]) : {1'b0, lane_rest[lane], 1'b0};
+    end else begin : g_x
+      assign first = window_start ? (COORD_W+1)'(front_x[V]) : {1'b0, lane_rest[lane], 1'b0};
+    end
+    assign sum = ripple_sum(first, (COORD_W+1)'(weight[V]) ^ {(COORD_W+1){~add_weight}}, ~add_weight);
 
     always_ff @(posedge clk) begin
       if (window_start) begin
-        lane_below[lane] <= negative ? sum[COORD_W] : coordinate[COORD_W-1];
-        lane_above[lane] <= negative ? ~coordinate[COORD_W-1] : ~sum[COORD_W];
-        lane_rest[lane] <= negative ? sum[REST_W-1:0] : coordinate[REST_W-1:0];
+        lane_below[lane] <= negative ? sum[COORD_W] : first[COORD_W];
+        lane_above[lane] <= negative ? ~first[COORD_W] : ~sum[COORD_W];
+        lane_rest[lane] <= negative ? sum[REST_W-1:0] : first[REST_W-1:0];
       end else if (window_step) begin
         lane_rest[lane] <= sum[COORD_W] ? {lane_rest[lane][REST_W-2:0], 1'b0} : sum[REST_W-1:0];
         lane_place[lane] <= {lane_place[lane][REGION_IDX_W-2:0], ~sum[COORD_W]};
