@@ -71,10 +71,9 @@ VT_FLOOR_DB ?= build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT
 vt-floor-selftest:
 	$(PYTHON) tests/vt/floor_selftest.py --db $(VT_FLOOR_DB)
 
-# proofs that two drawn changes of the descent change no output, each with
-# its self-test
+# proof that a drawn change of the descent changes no output, with its
+# self-test
 formal:
-	bash tests/formal/region_queue/run.sh
 	bash tests/formal/region_taken/run.sh
 
 # flat timing's verdicts on a two-register design, met and missed

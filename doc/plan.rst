@@ -89,8 +89,11 @@ beside a small triangle near the corners of larger blocks survive, and a
 triangle inside one region can need 10 node tests, against 4 inside its
 window. The descent skips to the next surviving child in one cycle. A triangle
 inside one region reaches its region test 4 cycles after its edges arrive.
-Surviving regions are queued for the stamp tester, which walks them while the
-descent goes on with the next node or the next triangle. The edges are held three times, for one
+Surviving regions are queued, six 64-pixel blocks deep, for the stamp tester,
+which walks them while the descent goes on with the next node or the next
+triangle. The depth covers a triangle change behind blocks of one region each,
+which hold 2 stamps at grid scale 4: the stamp tester has 14 cycles of work
+while the next triangle's setup result, root and first block take about 13. The edges are held three times, for one
 triangle in setup, one in the descent and one being walked.
 
 The stamp tester forms each sample's edge value as the stamp's base value plus

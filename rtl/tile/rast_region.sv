@@ -10,8 +10,9 @@
 // its regions. The stamp tester copies the triangle's edge set through the
 // set handshake before it walks the triangle's first entry. The set of one
 // triangle can wait in offer registers while the descent takes the next, and
-// the queue holds four entries, so a triangle change at grid scale 4 (4
-// stamps an entry) leaves the stamp tester no bubble.
+// the queue holds six entries, so a triangle change behind entries of one
+// region at grid scale 4 (2 stamps each at 8 samples) leaves the stamp tester
+// no bubble.
 //
 // Each node is carried as its four row values: M - y' 2P |B| for y' = 0..3,
 // where M is the edge value at the node's max corner (the corner picked by
@@ -111,7 +112,7 @@ module rast_region #(
   localparam int POS_W = REGION_IDX_W;
   localparam int BLOCK_W = 5;
   localparam int BOUND_W = EXT_W;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 6;
   localparam int ENTRY_W = EDGES * VALUE_W + 2 * CHILDREN + 2 * BLOCK_W + 1;
   // max corner of the view: 2 x 2048 half pixels
   localparam int ROOT_SHIFT = 12;
