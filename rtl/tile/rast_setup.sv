@@ -721,20 +721,50 @@ module rast_setup (
   logic window_live;
   region_window_t window;
 
-  // One ripple-carry adder a lane forms x - w' or x + w' at the start and
-  // 2 r - w' at each step. The lanes have a whole cycle, and a prefix adder
-  // in each would cost more cells than the rest of the lane.
-  function automatic logic [COORD_W:0] ripple_sum(input logic [COORD_W:0] first,
-                                                  input logic [COORD_W:0] second,
-                                                  input logic carry_in);
-    logic [COORD_W:0] sum;
+  // One adder a lane forms x - w' or x + w' at the start and 2 r - w' at
+  // each step: ripple carry in two halves, the upper half formed for both
+  // carries and picked by the lower half's. A whole ripple carry missed the
+  // cycle by 148 ps, and prefix adders cost about 175 cells more a lane.
+  localparam int LOW_W = (COORD_W + 1) / 2;
+  localparam int HIGH_W = COORD_W + 1 - LOW_W;
+
+  function automatic logic [LOW_W:0] ripple_low(input logic [LOW_W-1:0] first,
+                                                input logic [LOW_W-1:0] second,
+                                                input logic carry_in);
+    logic [LOW_W:0] sum;
     logic carry;
     carry = carry_in;
-    for (int position = 0; position <= COORD_W; position++) begin
+    for (int position = 0; position < LOW_W; position++) begin
+      sum[position] = first[position] ^ second[position] ^ carry;
+      carry = (first[position] & second[position]) | (carry & (first[position] ^ second[position]));
+    end
+    sum[LOW_W] = carry;
+    return sum;
+  endfunction
+
+  function automatic logic [HIGH_W-1:0] ripple_high(input logic [HIGH_W-1:0] first,
+                                                    input logic [HIGH_W-1:0] second,
+                                                    input logic carry_in);
+    logic [HIGH_W-1:0] sum;
+    logic carry;
+    carry = carry_in;
+    for (int position = 0; position < HIGH_W; position++) begin
       sum[position] = first[position] ^ second[position] ^ carry;
       carry = (first[position] & second[position]) | (carry & (first[position] ^ second[position]));
     end
     return sum;
+  endfunction
+
+  function automatic logic [COORD_W:0] lane_sum(input logic [COORD_W:0] first,
+                                                input logic [COORD_W:0] second,
+                                                input logic carry_in);
+    logic [LOW_W:0] low;
+    logic [HIGH_W-1:0] high_clear;
+    logic [HIGH_W-1:0] high_set;
+    low = ripple_low(first[LOW_W-1:0], second[LOW_W-1:0], carry_in);
+    high_clear = ripple_high(first[COORD_W:LOW_W], second[COORD_W:LOW_W], 1'b0);
+    high_set = ripple_high(first[COORD_W:LOW_W], second[COORD_W:LOW_W], 1'b1);
+    return {low[LOW_W] ? high_set : high_clear, low[LOW_W-1:0]};
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -753,7 +783,7 @@ module rast_setup (
     end else begin : g_x
       assign first = window_start ? (COORD_W+1)'(front_x[V]) : {1'b0, lane_rest[lane], 1'b0};
     end
-    assign sum = ripple_sum(first, (COORD_W+1)'(weight[V]) ^ {(COORD_W+1){~add_weight}}, ~add_weight);
+    assign sum = lane_sum(first, (COORD_W+1)'(weight[V]) ^ {(COORD_W+1){~add_weight}}, ~add_weight);
 
     always_ff @(posedge clk) begin
       if (window_start) begin
