@@ -10,7 +10,7 @@ module rast_tile_tb;
   localparam int MAX_OPS = 2048;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_CASES = 256;
-  localparam int MAX_WINDOWS = 8;
+  localparam int MAX_WINDOWS = 16;
   localparam int WINDOW_FIELDS = 4;
   localparam int INFO_COUNT = 5 + WINDOW_FIELDS * MAX_WINDOWS;
   localparam logic [31:0] NO_WORD = 32'hFFFF_FFFF;
@@ -657,8 +657,12 @@ module rast_tile_tb;
     longint rate_worst;
     longint interval_worst;
     int case_index;
+    int rate_failed;
+    string rate_failure;
     rate_worst = -1;
     interval_worst = -1;
+    rate_failed = -1;
+    rate_failure = "";
     for (int k = 0; k < window_count; k++) begin
       span = window_last_cycle[k] - window_first_cycle[k];
       case_index = word_case(window_field(k, 1));
@@ -674,9 +678,12 @@ module rast_tile_tb;
                  window_field(k, 3), span, figure);
         // The fillers keep the stamp tester busy from one marker to the
         // next, one stamp a cycle, so the cycles equal the model's stamps.
-        if (span != longint'(window_field(k, 3))) begin
-          fail_case(case_index, $sformatf("%0d cycles between the marker words, the model tests %0d stamps; the tile tested other stamps than the model or its stamp tester waited",
-                                          span, window_field(k, 3)));
+        // The first window that falls short fails the run once every figure
+        // is printed.
+        if (span != longint'(window_field(k, 3)) && rate_failed < 0) begin
+          rate_failed = case_index;
+          rate_failure = $sformatf("%0d cycles between the marker words, the model tests %0d stamps; the tile tested other stamps than the model or its stamp tester waited",
+                                   span, window_field(k, 3));
         end
         rate_worst = (rate_worst < 0 || figure < rate_worst) ? figure : rate_worst;
       end else begin
@@ -691,6 +698,9 @@ module rast_tile_tb;
     end
     if (interval_worst >= 0) begin
       $display("FIGURE setup_interval_cycles %0d", interval_worst);
+    end
+    if (rate_failed >= 0) begin
+      fail_case(rate_failed, rate_failure);
     end
   endtask
 
