@@ -2,6 +2,7 @@
 
 import argparse
 import filecmp
+import itertools
 import pathlib
 import random
 import sys
@@ -47,7 +48,7 @@ INFO_FIELDS = (
 # figure windows, after the fields: kind, first word, last word, stamps tested
 WINDOW_RATE = 0
 WINDOW_INTERVAL = 1
-MAX_WINDOWS = 8
+MAX_WINDOWS = 16
 
 
 def lens(a, b):
@@ -203,6 +204,17 @@ def row_sliver(v_low, width_regions):
     return (0, v_low * scale, w, right, v_low * scale, w, 0, v_low * scale + 4, w)
 
 
+# Thin, along an anti-diagonal between two diagonals of scale 4 samples (u + v
+# a multiple of 8), from u + v = diagonal to diagonal + 1 half pixels. The last
+# 64-pixel blocks that the walk reaches hold one region each.
+def anti_sliver(diagonal):
+    k = 64
+    w = UNIT_W * k
+    far = (diagonal + 20) * k
+    near = -20 * k
+    return (near, far, w, far, near, w, far + k // 2, near + k // 2, w)
+
+
 # half-pixel rows 8 + 64 k lie between the sample rows of every grid scale
 def gap_row(row):
     return 8 + 64 * row
@@ -267,27 +279,28 @@ def filler_rows():
 
 
 # A marker, fillers that cover nothing while their regions survive, a marker.
-# Every region has the grid scale; the marker covers the first sample of
+# Every region has the grid scale, and the marker covers the first sample of
 # region (0, 0). A filler ahead of the first marker keeps the stamp tester busy
 # while the marker is set up, since at scale 4 the marker's own stamps don't.
-def rate_window(run, name, scale):
+# The first filler leads, and the rest follow until they run out or the
+# window holds the given stamps.
+def rate_window(run, name, scale, marker, fillers, stamps=None):
     everywhere = (0, 127, 0, 127)
     nowhere = (127, 0, 127, 0)
     run.case(name)
     run.config(model.REG_SCALE_INNER, model.pack_rect(everywhere if scale == 1 else nowhere))
     run.config(model.REG_SCALE_OUTER, model.pack_rect(nowhere if scale == 4 else everywhere))
     run.wait_all()
-    marker = one_sample_marker(scale, scale)
-    run.triangle(row_sliver(gap_row(0), 128))
+    run.triangle(next(fillers))
     first = len(run.words)
     produced = run.triangle(marker)
     tested = run.tile.tested[-1]
     if popcount(produced[0] & 0xFFFFFFFF) != 1 or (produced[0] >> 32) & 0x3FFFFF != 0:
         raise AssertionError(f"{name}: marker must cover one sample of its first stamp")
-    for v_low in filler_rows():
-        if tested >= 2100:
+    for coords in fillers:
+        if stamps is not None and tested >= stamps:
             break
-        produced = run.triangle(row_sliver(v_low, 128))
+        produced = run.triangle(coords)
         if produced:
             raise AssertionError(f"{name}: filler covers a sample")
         tested += run.tile.tested[-1]
@@ -297,6 +310,39 @@ def rate_window(run, name, scale):
         raise AssertionError(f"{name}: second marker must give one word")
     run.windows.append((WINDOW_RATE, first, last, tested))
     run.wait_all()
+
+
+def row_fillers():
+    yield row_sliver(gap_row(0), 128)
+    for v_low in filler_rows():
+        yield row_sliver(v_low, 128)
+
+
+# row fillers until the window holds 2,100 stamps
+def row_rate_window(run, name, scale):
+    rate_window(run, name, scale, one_sample_marker(scale, scale), row_fillers(), 2100)
+
+
+# one filler ahead of the first marker and count between the markers
+def anti_rate_window(run, name, diagonal, count):
+    rate_window(run, name, 4, corner_triangle(0, 0), itertools.repeat(anti_sliver(diagonal), count + 1))
+
+
+# regions of half 0 next to a random corner of a 64 or 128-pixel block, on
+# either side of it
+def block_corner_region(rng):
+    step = rng.choice((4, 8))
+    a = rng.randint(1, 128 // step - 1)
+    b = rng.randint(1, 128 // step - 1)
+    side = rng.choice((-1, 0))
+    return step * a + side, step * b + side
+
+
+# a region of half 0 anywhere in the view
+def spread_region(rng):
+    rx = rng.randrange(128)
+    ry = rng.randrange(128)
+    return rx, ry ^ (rx + ry) % 2
 
 
 def gen_workload():
@@ -324,10 +370,24 @@ def gen_workload():
                     [one_region_triangle(0, 0, origin_rng) for _ in range(40)])
     interval_window(run, "setup_interval_corner", [corner_triangle(*corner_region(i)) for i in range(40)])
 
+    # one-sample triangles anywhere in the view and next to random block
+    # corners
+    region_rng = random.Random(103)
+    for draw in range(2):
+        spread = [corner_triangle(*spread_region(region_rng)) for _ in range(40)]
+        interval_window(run, f"setup_interval_spread{draw}", spread)
+    for draw in range(2):
+        near_corners = [corner_triangle(*block_corner_region(region_rng)) for _ in range(40)]
+        interval_window(run, f"setup_interval_blocks{draw}", near_corners)
+
     # stamp rate at grid scales 1, 2 and 4
-    rate_window(run, "stamp_rate", 1)
-    rate_window(run, "stamp_rate_scale2", 2)
-    rate_window(run, "stamp_rate_scale4", 4)
+    row_rate_window(run, "stamp_rate", 1)
+    row_rate_window(run, "stamp_rate_scale2", 2)
+    row_rate_window(run, "stamp_rate_scale4", 4)
+
+    # scale 4 behind fillers whose last 64-pixel blocks hold one region each
+    for diagonal, count in ((2052, 20), (1028, 32), (3076, 11), (1540, 22), (516, 62), (3588, 10)):
+        anti_rate_window(run, f"stamp_rate_anti{diagonal}", diagonal, count)
 
     # ordinary traffic after the figures
     run.case("mixed_traffic")
