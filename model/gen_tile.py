@@ -264,9 +264,10 @@ def interval_window(run, name, triangles):
 
 
 # Filler rows in half pixels. The first lie on the boundaries of 512, 128, 64
-# and 16-pixel blocks, where the filler's top edge meets the max corners of
-# the blocks above it with an edge value of exactly 0: the row of regions above
-# survives the descent and is walked with no covered sample.
+# and 16-pixel blocks, where the filler's lower edge meets the max corners of
+# the blocks below it with an edge value of exactly 0. Those blocks pass the
+# corner test but lie outside the vertex window, so only the filler's own row
+# of regions is walked.
 BOUNDARY_ROWS = (1024, 2048, 256, 128, 64, 32)
 
 
