@@ -215,6 +215,23 @@ def anti_sliver(diagonal):
     return (near, far, w, far, near, w, far + k // 2, near + k // 2, w)
 
 
+# Thin, along u + 2v = line half pixels and widening to line + 1/2 at its far
+# end. Samples of every grid scale have u + 2v off the multiples of 8, so a
+# line on such a multiple leaves every sample out. With line a multiple of
+# 1024 the lower edge (edge 2) runs exactly through the max corners of blocks
+# of every size below it, 512-pixel blocks included, and inside the vertex
+# window. Their corner regions pass the descent with an edge value of exactly
+# 0 and are walked.
+def slope_sliver(line):
+    scale = 8
+    w = UNIT_W * scale
+    near = -64
+    far = 4160
+    near_v = (line - near) * scale // 2
+    far_v = (line - far) * scale // 2
+    return (near * scale, near_v, w, far * scale, far_v, w, far * scale + scale // 2, far_v, w)
+
+
 # half-pixel rows 8 + 64 k lie between the sample rows of every grid scale
 def gap_row(row):
     return 8 + 64 * row
@@ -313,15 +330,17 @@ def rate_window(run, name, scale, marker, fillers, stamps=None):
     run.wait_all()
 
 
-def row_fillers():
+def row_fillers(slopes=()):
     yield row_sliver(gap_row(0), 128)
+    for line in slopes:
+        yield slope_sliver(line)
     for v_low in filler_rows():
         yield row_sliver(v_low, 128)
 
 
-# row fillers until the window holds 2,100 stamps
-def row_rate_window(run, name, scale):
-    rate_window(run, name, scale, one_sample_marker(scale, scale), row_fillers(), 2100)
+# row fillers until the window holds 2,100 stamps, after any sloped ones
+def row_rate_window(run, name, scale, slopes=()):
+    rate_window(run, name, scale, one_sample_marker(scale, scale), row_fillers(slopes), 2100)
 
 
 # one filler ahead of the first marker and count between the markers
@@ -384,7 +403,12 @@ def gen_workload():
     # stamp rate at grid scales 1, 2 and 4
     row_rate_window(run, "stamp_rate", 1)
     row_rate_window(run, "stamp_rate_scale2", 2)
-    row_rate_window(run, "stamp_rate_scale4", 4)
+    # At scale 4 the window starts with two sloped fillers. Their lower edges
+    # meet the max corners of 512-pixel blocks in root rows 2 and 3 (5120) and
+    # 1 and 2 (7168), counted from high y, with a value of exactly 0. A root
+    # row value that comes out low drops such a block with its corner region,
+    # and the window's cycle count falls.
+    row_rate_window(run, "stamp_rate_scale4", 4, (5120, 7168))
 
     # scale 4 behind fillers whose last 64-pixel blocks hold one region each
     for diagonal, count in ((2052, 20), (1028, 32), (3076, 11), (1540, 22), (516, 62), (3588, 10)):
