@@ -186,7 +186,7 @@ class Run:
         self.cases = []
         self.expect = []
         self.owners = []
-        self.tested_between_markers = [0] * TILES
+        self.windows = []
         self.phase = -1
         self.new_phase()
 
@@ -356,10 +356,15 @@ class Run:
         yield "ff" + "0" * 8
 
     # A tile tests one stamp a cycle between its markers, so the bench holds
-    # the cycles between its two marker words to this count (0 without markers).
+    # the cycles between its two marker words to the window's count. Windows
+    # are listed in the order of their end markers in the expected file.
     def tested_lines(self):
-        for count in self.tested_between_markers:
-            yield f"{count:08x}"
+        for _, tile, count in sorted(self.windows, key=lambda window: window[:2]):
+            yield f"{tile:x}{count:08x}"
+
+    # stamps that the model tests from the start marker up to the end marker
+    def close_window(self, tile, first, second):
+        self.windows.append((self.phase, tile, sum(self.top.tested[tile][first:second])))
 
 
 # runs
@@ -374,6 +379,8 @@ def run_workload():
     run.case("tested_window")
     tested_window(run)
     run.sync()
+
+    diagonal_windows(run)
 
     run.case("delivered_stream")
     delivered_stream(run)
@@ -427,15 +434,72 @@ def close_markers(run, views, first):
         for half in range(2):
             tile = stereo_tile(view, half)
             second = send_marker(run, view, half, FLAG_MARKER_END, MARKER_ROW)
-            run.tested_between_markers[tile] = sum(run.top.tested[tile][first[tile]:second])
+            run.close_window(tile, first[tile], second)
+
+
+def send_marker(run, view, half, flag, region_y):
+    tile = stereo_tile(view, half)
+    return send_tile_marker(run, tile, marker(4 + half, region_y, 1 << view), flag, region_y)
 
 
 # index of the marker among the tile's triangles
-def send_marker(run, view, half, flag, region_y):
-    tile = stereo_tile(view, half)
-    added = run.send(marker(4 + half, region_y, 1 << view), tile_flags={tile: flag})
+def send_tile_marker(run, tile, packet, flag, region_y):
+    added = run.send(packet, tile_flags={tile: flag})
     check_marker(run, tile, added, region_y)
     return len(run.top.tested[tile]) - 1
+
+
+# Tile r0c0 alone at grid scale 4 behind slivers along the view's
+# anti-diagonal U + V = 8 d + 4 in half pixels, between two diagonals of
+# scale-4 samples. Every other 64-pixel block along such a sliver holds a
+# single region of the tile's half (2 stamps at 8 samples), where the blocks
+# of a row sliver hold two. The partner tile of view 0 gets no region
+# meanwhile, so the triangles never wait for it.
+DIAGONAL_WINDOWS = ((256, 20), (384, 14), (192, 22))
+
+
+def diagonal_windows(run):
+    tile = stereo_tile(0, 0)
+    partner = stereo_tile(0, 1)
+    run.case("diagonal_scale4_setup")
+    scale_4_everywhere(run, tile)
+    run.send(extent_packet(partner, 0, 0))
+
+    for diagonal, fillers in DIAGONAL_WINDOWS:
+        run.case(f"diagonal_{diagonal}_window")
+        filler = diagonal_sliver(diagonal, 1 << 0)
+        marker_packet = first_sample_triangle(0, 0, 1 << 0)
+        send_filler(run, filler)
+        first = send_tile_marker(run, tile, marker_packet, FLAG_MARKER_START, 0)
+        for _ in range(fillers):
+            send_filler(run, filler)
+        second = send_tile_marker(run, tile, marker_packet, FLAG_MARKER_END, 0)
+        run.close_window(tile, first, second)
+
+    run.case("diagonal_restore")
+    every_region = (0, 127, 0, 127)
+    run.send(scale_packet(tile, model.REG_SCALE_INNER, every_region))
+    run.send(scale_packet(tile, model.REG_SCALE_OUTER, every_region))
+    run.send(extent_packet(partner, 128, 128))
+    run.sync()
+
+
+def send_filler(run, packet):
+    if run.send(packet):
+        raise RuntimeError(f"{run.name}: a filler covers a sample")
+
+
+# vertices at w = 4 W_UNIT, so a coordinate unit is 1/64 half pixel
+def diagonal_sliver(diagonal, view_mask):
+    far = (8 * diagonal + 4) / 2 + 10
+    w = 4 * W_UNIT
+    return triangle([(-10, far), (far, -10), (far + 0.25, -9.75)], view_mask, (w, w, w))
+
+
+def scale_4_everywhere(run, tile):
+    nowhere = (127, 0, 127, 0)
+    run.send(scale_packet(tile, model.REG_SCALE_INNER, nowhere))
+    run.send(scale_packet(tile, model.REG_SCALE_OUTER, nowhere))
 
 
 def check_marker(run, tile, added, region_y):
@@ -1148,18 +1212,17 @@ def run_link():
 
 # One-region triangles across the corners of 64 and 128-pixel blocks at grid
 # scale 4, sent back to back to one view: triangle i covers the first sample
-# of region (2 (i mod 8) + floor(i / 8) mod 2, floor(i / 8)) with legs of 1.25
-# half pixels, its right angle half a half pixel before the sample on both
-# axes. The bench gives the setup interval from the arrivals of the tile's 8th
-# and 40th words, one word a triangle, in the case named setup_interval.
+# of region (2 (i mod 8) + floor(i / 8) mod 2, floor(i / 8)). The bench gives
+# the setup interval from the arrivals of the tile's 8th and 40th words, one
+# word a triangle, in the case named setup_interval.
 INTERVAL_TRIANGLES = 40
 
 
-def corner_triangle(index, view_mask):
-    rx = 2 * (index % 8) + (index // 8) % 2
-    ry = index // 8
-    x = REGION_PX * rx + 2
-    y = REGION_PX * ry + 2
+# legs of 1.25 half pixels, the right angle half a half pixel before the
+# sample on both axes
+def first_sample_triangle(region_x, region_y, view_mask):
+    x = REGION_PX * region_x + 2
+    y = REGION_PX * region_y + 2
     return triangle([(x - 0.25, y - 0.25), (x + 0.375, y - 0.25), (x - 0.25, y + 0.375)], view_mask)
 
 
@@ -1169,14 +1232,12 @@ def run_interval():
     run.credit(ALL_CHANNELS, 0, 2)
     run.bind_stereo()
     tile = stereo_tile(0, 0)
-    nowhere = (127, 0, 127, 0)
-    run.send(scale_packet(tile, model.REG_SCALE_INNER, nowhere))
-    run.send(scale_packet(tile, model.REG_SCALE_OUTER, nowhere))
+    scale_4_everywhere(run, tile)
     run.sync()
 
     run.case("setup_interval")
     for index in range(INTERVAL_TRIANGLES):
-        added = run.send(corner_triangle(index, 1 << 0))
+        added = run.send(first_sample_triangle(2 * (index % 8) + (index // 8) % 2, index // 8, 1 << 0))
         if len(added.get(tile, [])) != 1:
             raise RuntimeError(f"{run.name}: corner triangle {index} gives tile {tile} words {added}")
     run.sync()

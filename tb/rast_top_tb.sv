@@ -7,6 +7,7 @@ module rast_top_tb;
   localparam int SCRIPT_LINES = 4096;
   localparam int EXPECT_LINES = 32768;
   localparam int OWNER_LINES = 4096;
+  localparam int WINDOWS = 64;
   localparam int PHASES = 16;
   localparam int CASES = 64;
   localparam int VIEW_HALVES = 32;
@@ -114,7 +115,7 @@ module rast_top_tb;
   logic [287:0] script [SCRIPT_LINES];
   logic [87:0]  expect_line [EXPECT_LINES];
   logic [39:0]  owner_line [OWNER_LINES];
-  logic [31:0]  tested_line [TILES];
+  logic [35:0]  tested_line [WINDOWS];
   logic [255:0] case_name [CASES];
 
   int tile_first [PHASES][TILES];
@@ -123,6 +124,11 @@ module rast_top_tb;
   int owner_count [PHASES][VIEW_HALVES];
   int arrival [EXPECT_LINES];
   int expect_total;
+  int window_total;
+
+  // marker windows as the bench measured them
+  int window_span [WINDOWS];
+  int window_case [WINDOWS];
 
   // run state
   string test_name;
@@ -133,6 +139,9 @@ module rast_top_tb;
   bit    armed;
   bit    failed;
   bit    figures_requested;
+  bit    deferred;
+  int    deferred_case;
+  string deferred_text;
   int    phase;
   int    reset_low_cycles;
   int    since_release;
@@ -189,6 +198,15 @@ module rast_top_tb;
     $finish;
   endfunction
 
+  // a failure of a measured figure waits until the figures are printed
+  function automatic void fail_later(int case_index, string what);
+    if (!deferred) begin
+      deferred_case = case_index;
+      deferred_text = what;
+    end
+    deferred = 1'b1;
+  endfunction
+
   // expected line fields
 
   function automatic int line_case(int index);
@@ -227,7 +245,7 @@ module rast_top_tb;
     for (int i = 0; i < OWNER_LINES; i++) begin
       owner_line[i] = {8'(PHASE_UNLOADED), 32'b0};
     end
-    for (int i = 0; i < TILES; i++) begin
+    for (int i = 0; i < WINDOWS; i++) begin
       tested_line[i] = '1;
     end
     for (int i = 0; i < CASES; i++) begin
@@ -242,11 +260,18 @@ module rast_top_tb;
     check_script(stem);
     index_expect(stem);
     index_owners(stem);
-    for (int i = 0; i < TILES; i++) begin
-      if (tested_line[i] == '1) begin
-        fail(-1, $sformatf("vectors: %s.tested.hex has no line for tile %0d", stem, i));
-      end
+    window_total = 0;
+    while (window_total < WINDOWS && tested_line[window_total] != '1) begin
+      window_total++;
     end
+  endfunction
+
+  function automatic int window_tile(int window);
+    return int'(tested_line[window][35:32]);
+  endfunction
+
+  function automatic int window_stamps(int window);
+    return int'(tested_line[window][31:0]);
   endfunction
 
   function automatic void check_script(string stem);
@@ -963,69 +988,83 @@ module rast_top_tb;
   // A descent that admits a region too many or too few moves the second
   // marker, though no coverage word changes, and so does any wait of the
   // stamp tester, such as a tile held up behind another tile of its
-  // broadcast. Every tile with markers prints its line, and the run fails
-  // after the last on the first tile that differs.
+  // broadcast. A tile may have several windows, each from a start marker to
+  // the next end marker and listed in NAME.tested.hex in the order of the
+  // expected words. Every window prints its line, and the run fails after
+  // the last on the first window that differs.
   function automatic void check_tested();
-    int start_index;
-    int end_index;
+    int start_index [TILES];
+    int window;
+    int tile;
     int span;
     int differing;
-    int marked;
     int first_case;
     string first_text;
     string text;
     differing = 0;
-    marked = 0;
     first_case = -1;
     first_text = "";
+    window = 0;
     for (int t = 0; t < TILES; t++) begin
-      start_index = -1;
-      end_index = -1;
-      for (int i = 0; i < expect_total; i++) begin
-        if (line_tile(i) == t && line_flag(i, FLAG_MARKER_START)) begin
-          start_index = i;
+      start_index[t] = -1;
+    end
+    for (int i = 0; i < expect_total; i++) begin
+      tile = line_tile(i);
+      if (line_flag(i, FLAG_MARKER_START)) begin
+        if (start_index[tile] >= 0) begin
+          fail(-1, $sformatf("vectors: tile %0d has two start markers in a row", tile));
         end
-        if (line_tile(i) == t && line_flag(i, FLAG_MARKER_END)) begin
-          end_index = i;
-        end
+        start_index[tile] = i;
       end
-      if (start_index < 0 && end_index < 0) begin
+      if (!line_flag(i, FLAG_MARKER_END)) begin
         continue;
       end
-      if (start_index < 0 || end_index < 0) begin
-        fail(-1, $sformatf("vectors: tile %0d has one marker word, two needed", t));
+      if (start_index[tile] < 0) begin
+        fail(-1, $sformatf("vectors: tile %0d has an end marker with no start marker", tile));
       end
-      if (arrival[start_index] < 0 || arrival[end_index] < 0) begin
-        fail(line_case(end_index), $sformatf("tile %0d: marker words not delivered", t));
+      if (window >= window_total || window_tile(window) != tile) begin
+        fail(-1, $sformatf("vectors: marker window %0d of tile %0d has no line in the tested stamps file", window, tile));
       end
-      marked++;
-      span = arrival[end_index] - arrival[start_index];
+      if (arrival[start_index[tile]] < 0 || arrival[i] < 0) begin
+        fail(line_case(i), $sformatf("tile %0d: marker words not delivered", tile));
+      end
+      span = arrival[i] - arrival[start_index[tile]];
+      window_span[window] = span;
+      window_case[window] = line_case(i);
       text = $sformatf("tile %0d: %0d cycles between its marker words, the model tests %0d stamps",
-                       t, span, int'(tested_line[t]));
-      if (span == int'(tested_line[t])) begin
-        $display("%s: %s", case_text(line_case(end_index)), text);
-        continue;
+                       tile, span, window_stamps(window));
+      if (span == window_stamps(window)) begin
+        $display("%s: %s", case_text(line_case(i)), text);
+      end else begin
+        $display("%s: %s; differs", case_text(line_case(i)), text);
+        if (differing == 0) begin
+          first_case = line_case(i);
+          first_text = text;
+        end
+        differing++;
       end
-      $display("%s: %s; differs", case_text(line_case(end_index)), text);
-      if (differing == 0) begin
-        first_case = line_case(end_index);
-        first_text = text;
+      start_index[tile] = -1;
+      window++;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if (start_index[t] >= 0) begin
+        fail(-1, $sformatf("vectors: tile %0d has a start marker with no end marker", t));
       end
-      differing++;
+    end
+    if (window != window_total) begin
+      fail(-1, $sformatf("vectors: %0d marker windows, the tested stamps file lists %0d", window, window_total));
     end
     if (differing > 0) begin
-      fail(first_case, $sformatf("%s; the tile tested other stamps than the model or its stamp tester waited (%0d of %0d tiles with markers differ)",
-                                 first_text, differing, marked));
+      fail_later(first_case, $sformatf("%s; the tile tested other stamps than the model or its stamp tester waited (%0d of %0d windows differ)",
+                                       first_text, differing, window_total));
     end
   endfunction
 
   function automatic void print_figures();
+    longint tile_worst [TILES];
     longint tested_sum;
-    longint tile_rate;
-    longint tile_worst;
-    int marker_start;
-    int marker_end;
-    int span;
+    longint rate;
+    longint worst;
     int first [CHANNELS];
     int last [CHANNELS];
     int window_start;
@@ -1033,30 +1072,32 @@ module rast_top_tb;
     int window_cycles;
     longint words;
 
-    // tested stamps from each tile's markers; the slowest tile gives the
-    // tile's own figure
-    tested_sum = 0;
-    tile_worst = -1;
+    // Tested stamps from the marker windows. A tile's rate is its slowest
+    // window, the block figure sums the tiles and the tile figure is the
+    // slowest window of all.
     for (int t = 0; t < TILES; t++) begin
-      marker_start = -1;
-      marker_end = -1;
-      for (int i = 0; i < expect_total; i++) begin
-        if (line_tile(i) == t && line_flag(i, FLAG_MARKER_START)) begin
-          marker_start = arrival[i];
-        end
-        if (line_tile(i) == t && line_flag(i, FLAG_MARKER_END)) begin
-          marker_end = arrival[i];
-        end
+      tile_worst[t] = -1;
+    end
+    worst = -1;
+    for (int w = 0; w < window_total; w++) begin
+      if (window_span[w] < FIGURE_WINDOW_CYCLES) begin
+        fail(window_case[w], $sformatf("tile %0d: marker window of %0d cycles, at least %0d needed",
+                                       window_tile(w), window_span[w], FIGURE_WINDOW_CYCLES));
       end
-      span = marker_end - marker_start;
-      if (marker_start < 0 || marker_end < 0 || span < FIGURE_WINDOW_CYCLES) begin
-        fail(-1, $sformatf("tile %0d: marker window of %0d cycles, at least %0d needed",
-                           t, span, FIGURE_WINDOW_CYCLES));
+      rate = (1000 * longint'(window_stamps(w))) / longint'(window_span[w]);
+      $display("%s: tile %0d: %0d stamps tested in %0d cycles, %0d per 1000 cycles",
+               case_text(window_case[w]), window_tile(w), window_stamps(w), window_span[w], rate);
+      if (tile_worst[window_tile(w)] < 0 || rate < tile_worst[window_tile(w)]) begin
+        tile_worst[window_tile(w)] = rate;
       end
-      $display("tile %0d: %0d stamps tested in %0d cycles", t, tested_line[t], span);
-      tile_rate = (1000 * longint'(tested_line[t])) / longint'(span);
-      tested_sum += tile_rate;
-      tile_worst = (tile_worst < 0 || tile_rate < tile_worst) ? tile_rate : tile_worst;
+      worst = (worst < 0 || rate < worst) ? rate : worst;
+    end
+    tested_sum = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_worst[t] < 0) begin
+        fail(-1, $sformatf("tile %0d has no marker window", t));
+      end
+      tested_sum += tile_worst[t];
     end
 
     // delivered words while every channel is busy
@@ -1096,7 +1137,7 @@ module rast_top_tb;
     window_cycles = window_end - window_start + 1;
     $display("delivered %0d words in %0d cycles", words, window_cycles);
     $display("FIGURE tested_stamps_per_kcycle %0d", tested_sum);
-    $display("FIGURE tile_stamps_per_kcycle %0d", tile_worst);
+    $display("FIGURE tile_stamps_per_kcycle %0d", worst);
     $display("FIGURE delivered_stamps_per_kcycle %0d", (1000 * words) / longint'(window_cycles));
   endfunction
 
@@ -1155,6 +1196,9 @@ module rast_top_tb;
     armed = 1'b0;
     failed = 1'b0;
     figures_requested = 1'b0;
+    deferred = 1'b0;
+    deferred_case = -1;
+    deferred_text = "";
     phase = -1;
     reset_low_cycles = 0;
     since_release = 0;
@@ -1215,6 +1259,9 @@ module rast_top_tb;
       print_figures();
     end
     $display("FIGURE cycles %0d", cycle);
+    if (deferred) begin
+      fail(deferred_case, deferred_text);
+    end
     if (!failed) begin
       $display("BENCH PASS");
     end
