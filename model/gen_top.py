@@ -1210,12 +1210,13 @@ def run_link():
     return run
 
 
-# One-region triangles across the corners of 64 and 128-pixel blocks at grid
-# scale 4, sent back to back to one view: triangle i covers the first sample
-# of region (2 (i mod 8) + floor(i / 8) mod 2, floor(i / 8)). The bench gives
-# the setup interval from the arrivals of the tile's 8th and 40th words, one
-# word a triangle, in the case named setup_interval.
+# Streams of one-region triangles at grid scale 4, each covering only the
+# first sample of one region of half 0, sent back to back to view 0. The bench
+# gives the setup interval of each stream from the arrivals of the tile's 8th
+# and 40th words, one word a triangle, in each case named setup_interval_*,
+# and fails above the bound.
 INTERVAL_TRIANGLES = 40
+INTERVAL_DRAWS = 4
 
 
 # legs of 1.25 half pixels, the right angle half a half pixel before the
@@ -1224,6 +1225,33 @@ def first_sample_triangle(region_x, region_y, view_mask):
     x = REGION_PX * region_x + 2
     y = REGION_PX * region_y + 2
     return triangle([(x - 0.25, y - 0.25), (x + 0.375, y - 0.25), (x - 0.25, y + 0.375)], view_mask)
+
+
+# triangle i in region (2 (i mod 8) + floor(i / 8) mod 2, floor(i / 8))
+def corner_regions():
+    return [(2 * (index % 8) + (index // 8) % 2, index // 8) for index in range(INTERVAL_TRIANGLES)]
+
+
+def random_regions(rng):
+    regions = []
+    for _ in range(INTERVAL_TRIANGLES):
+        region_x = rng.randrange(128)
+        region_y = rng.randrange(128)
+        regions.append((region_x ^ ((region_x + region_y) % 2), region_y))
+    return regions
+
+
+# the region just before or just after a random inner corner of a 64 or
+# 128-pixel block, 4 or 8 regions a side
+def block_corner_regions(rng):
+    regions = []
+    for _ in range(INTERVAL_TRIANGLES):
+        size = rng.choice((4, 8))
+        side = rng.randrange(2)
+        corner_x = size * rng.randint(1, 127 // size)
+        corner_y = size * rng.randint(1, 127 // size)
+        regions.append((corner_x - 1 + side, corner_y - 1 + side))
+    return regions
 
 
 def run_interval():
@@ -1235,12 +1263,19 @@ def run_interval():
     scale_4_everywhere(run, tile)
     run.sync()
 
-    run.case("setup_interval")
-    for index in range(INTERVAL_TRIANGLES):
-        added = run.send(first_sample_triangle(2 * (index % 8) + (index // 8) % 2, index // 8, 1 << 0))
-        if len(added.get(tile, [])) != 1:
-            raise RuntimeError(f"{run.name}: corner triangle {index} gives tile {tile} words {added}")
-    run.sync()
+    streams = [("corner", corner_regions()), ("origin", [(0, 0)] * INTERVAL_TRIANGLES)]
+    for draw in range(INTERVAL_DRAWS):
+        streams.append((f"random_{draw}", random_regions(run.rng)))
+    for draw in range(INTERVAL_DRAWS):
+        streams.append((f"block_corner_{draw}", block_corner_regions(run.rng)))
+    for name, regions in streams:
+        run.case(f"setup_interval_{name}")
+        for region_x, region_y in regions:
+            added = run.send(first_sample_triangle(region_x, region_y, 1 << 0))
+            if len(added.get(tile, [])) != 1:
+                raise RuntimeError(f"{run.name}: triangle in region ({region_x}, {region_y}) "
+                                   f"gives tile {tile} words {added}")
+        run.sync()
     run.end()
     return run
 

@@ -69,6 +69,11 @@ module rast_top_tb;
   // window of the workload figures, from the specification
   localparam int FIGURE_WINDOW_CYCLES = 2000;
 
+  // the requirements' tile setup interval
+  localparam int SETUP_INTERVAL_CYCLES = 8;
+  localparam int INTERVAL_FIRST_WORD = 8;
+  localparam int INTERVAL_LAST_WORD = 40;
+
   // ports
   logic                 clk;
   logic                 rst_n;
@@ -1141,17 +1146,24 @@ module rast_top_tb;
     $display("FIGURE delivered_stamps_per_kcycle %0d", (1000 * words) / longint'(window_cycles));
   endfunction
 
-  // Setup interval of one tile: its words of a case named setup_interval come
-  // one a triangle, and the figure is the cycles from the 8th to the 40th
-  // divided by 32, rounded up (interface specification, Bench figures).
+  // Setup interval of one tile: its words of each case named setup_interval_*
+  // come one a triangle, and the stream's interval is the cycles from the 8th
+  // to the 40th divided by 32, rounded up (interface specification, Bench
+  // figures). The figure is the largest over the streams, and the run fails
+  // if that is above the bound.
   function automatic void print_interval();
+    string text;
     int count;
     int first;
     int last;
+    int interval;
     int worst;
+    int worst_case;
     worst = -1;
+    worst_case = -1;
     for (int c = 0; c < CASES; c++) begin
-      if (case_text(c) != "setup_interval") begin
+      text = case_text(c);
+      if (text.len() < 15 || text.substr(0, 14) != "setup_interval_") begin
         continue;
       end
       for (int t = 0; t < TILES; t++) begin
@@ -1161,22 +1173,32 @@ module rast_top_tb;
         for (int i = 0; i < expect_total; i++) begin
           if (line_case(i) == c && line_tile(i) == t) begin
             count++;
-            if (count == 8) first = arrival[i];
-            if (count == 40) last = arrival[i];
+            if (count == INTERVAL_FIRST_WORD) first = arrival[i];
+            if (count == INTERVAL_LAST_WORD) last = arrival[i];
           end
         end
         if (count == 0) begin
           continue;
         end
         if (first < 0 || last < 0) begin
-          fail(c, $sformatf("tile %0d: %0d interval words, 40 needed", t, count));
+          fail(c, $sformatf("tile %0d: %0d interval words, %0d needed", t, count, INTERVAL_LAST_WORD));
         end
-        $display("tile %0d: 32 triangles in %0d cycles", t, last - first);
-        worst = ((last - first + 31) / 32 > worst) ? (last - first + 31) / 32 : worst;
+        interval = (last - first + INTERVAL_LAST_WORD - INTERVAL_FIRST_WORD - 1)
+                   / (INTERVAL_LAST_WORD - INTERVAL_FIRST_WORD);
+        $display("%s: tile %0d: %0d triangles in %0d cycles, interval %0d", text, t,
+                 INTERVAL_LAST_WORD - INTERVAL_FIRST_WORD, last - first, interval);
+        if (interval > worst) begin
+          worst = interval;
+          worst_case = c;
+        end
       end
     end
-    if (worst >= 0) begin
-      $display("FIGURE setup_interval_cycles %0d", worst);
+    if (worst < 0) begin
+      return;
+    end
+    $display("FIGURE setup_interval_cycles %0d", worst);
+    if (worst > SETUP_INTERVAL_CYCLES) begin
+      fail_later(worst_case, $sformatf("setup interval of %0d cycles, at most %0d", worst, SETUP_INTERVAL_CYCLES));
     end
   endfunction
 
