@@ -482,28 +482,37 @@ Each figure is printed by the run named ``workload`` as ``FIGURE name N``.
     In the tile bench, streams of 40 one-region triangles at grid scale 4 (at
     most 2 stamps each at 8 samples) are sent back to back, so the stamp
     tester is never the limit. The triangles lie anywhere in the tile's
-    regions: one stream in random regions, one in region (0, 0) and one
-    across the corners of 64 and 128-pixel blocks. For each stream the
-    number of cycles from the first covered word of the 8th triangle to the
-    first covered word of the 40th is divided by 32 and rounded up. The
-    figure is the largest over the streams.
+    regions: one stream in random regions, one in region (0, 0), one across
+    the corners of 64 and 128-pixel blocks, two of triangles on the first
+    sample of random regions over the whole view, and two on the first sample
+    of regions on either side of random corners of 64 and 128-pixel blocks.
+    For each stream the number of cycles from the first covered word of the
+    8th triangle to the first covered word of the 40th is divided by 32 and
+    rounded up. The figure is the largest over the streams.
 
 ``tile_stamps_per_kcycle``
     In the tile bench, a marker triangle is followed by triangles with no
-    covered sample whose regions survive the descent, and then by a second
-    marker. Each marker covers exactly one sample of its first stamp. The
-    measure is 1000 x (stamps tested from the first marker's word to the
-    second marker's word, by the model) / (cycles between the two words),
-    rounded down, over a window of at least 2,000 cycles. It is taken at
-    grid scales 1, 2 and 4, and the figure, which must hold at every grid
-    scale, is the smallest of the three.
+    covered sample whose regions survive the descent (fillers), and then by
+    a second marker. A filler precedes the first marker, so that the stamp
+    tester is busy when the window opens. Each marker covers exactly one
+    sample of its first stamp. The measure is 1000 x (stamps tested from the
+    first marker's word to the second marker's word, by the model) / (cycles
+    between the two words), rounded down, over a window of at least 2,000
+    cycles. It is taken at grid scales 1, 2 and 4 behind slivers along rows
+    of regions, and at grid scale 4 behind slivers along anti-diagonals of
+    the view, whose last 64-pixel blocks hold one region each. The figure,
+    which must hold at every grid scale, is the smallest of the windows.
 
 ``tested_stamps_per_kcycle``
     In the top bench, the same measurement is made for each of the 16 tiles
-    from its own markers. The figure is the sum over the tiles. The top bench
-    also prints the least of the 16 as ``tile_stamps_per_kcycle``, and its
-    run ``interval`` prints ``setup_interval_cycles`` for the stream across
-    block corners sent through the top to one tile.
+    from its own markers, at grid scale 1, and for one tile also at grid
+    scale 4 behind anti-diagonal slivers. The figure is the sum over the tiles
+    of each tile's smallest window. The top bench also prints the smallest
+    window of all as ``tile_stamps_per_kcycle``, and its run ``interval``
+    prints ``setup_interval_cycles``, the largest over streams sent through
+    the top to one tile: across block corners, in region (0, 0), in random
+    regions over the whole view and beside random corners of 64 and
+    128-pixel blocks.
 
 ``delivered_stamps_per_kcycle``
     In the top bench, during a stream of triangles that cover whole regions of

@@ -174,6 +174,11 @@ causes are the 63-bit exact edge arithmetic that the descent tests 48 times in
 parallel, the four 25 x 24 multipliers of setup and the 8-deep 240-bit input
 FIFO. The miss is an open item.
 
+The tile as built synthesizes to 96,261 cells at e44c925, 89,139 of them
+other than buffers and ties against the sign-off ceiling of 90,000. The
+vertex window's six division lanes take 2,548 cells in ``rast_setup`` and the
+region queue's six entries 1,804 more than four in ``rast_region``.
+
 Scan and test
 -------------
 
