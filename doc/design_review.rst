@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no
+The plan was reviewed three times against the requirements by reviewers who had no
 part in it. Each finding below is a failing case that was shown on the plan,
 with the fix now in the specification and the test or run that covers it. A row
 is closed only when that test or run exists and passes.
@@ -67,6 +67,32 @@ R2-4    medium    stitching scan flops by location puts          falling-edge fl
                   scan bits are lost
 R2-5    medium    "credits all home" misses words waiting in     CHANNEL_CREDITS fixed at 16; a move waits for   top bench run ``move``                  closed
                   the merge                                      an empty merge path and a full counter
+======  ========  =============================================  ==============================================  ======================================  ==========
+
+Third review
+------------
+
+The third review took the descent's vertex window, the six-entry region
+queue and the descent's ready and next-root decisions, which no longer wait
+for the cycle's corner tests.
+
+======  ========  =============================================  ==============================================  ======================================  ==========
+Id      Severity  Failing case                                   Fix                                             Covered by                              State
+======  ========  =============================================  ==============================================  ======================================  ==========
+R3-1    medium    a triangle that covers one region but has      none yet; dropping a block whose part inside    none                                    open
+                  vertices in the regions beside it, at a        the window is one region of the other half
+                  64-pixel block corner, has a 2 x 2 window and  would give one node test a level
+                  needs 10 node tests: 9 cycles a triangle in
+                  the walk unit bench
+R3-2    high      the window's lanes and a deeper queue put the  lanes of two ripple halves (the upper one for   sign-off's size check on the tile's     closed
+                  tile over the size ceiling of 90,000 cells     both carries); six entries, not eight           netlist at e44c925: 89,139 cells
+R3-3    low       the queue proof assumes four entries; with     proof removed; the tile bench catches the       tile bench, the change made by hand     closed
+                  more, the change it covers shows               change
+R3-4    low       with the extent and the window apart on one    an empty range is [0, 0) in the model and the   model unit test                         closed
+                  axis, the per-axis overlap test still passes   RTL
+                  blocks that the specification's wording drops
+R3-5    low       stale texts after the change (proof README,    texts corrected                                 read after the change                   closed
+                  pending row, a generator comment)
 ======  ========  =============================================  ==============================================  ======================================  ==========
 
 Progress on the open rows

@@ -16,17 +16,17 @@ The design is **not signed off**, and neither level is laid out from the
 RTL on main. The RTL and the checks were repaired after the last layouts
 (a reset of pixel dispatch no longer loses coverage words, a credit pulse at
 the edge at which `cov_link_out` rises is ignored, the queue fills behind a
-waiting BIND, the descent looks ahead and meets 1000 stamps per 1,000 cycles
-at every grid scale, the broadcast's falling-edge stage holds the beat once
-for each pair of rows, and each coverage channel has its own link
-registers). The tile's setup interval is 10 cycles across block corners,
-against 8. Both levels have to be laid out again and signed off on that
-RTL; `make signoff` does it from a clean checkout. A first tile run (t17)
-laid out a stale copy of the earlier RTL, which the tile flow took from its
-build folder; the flow now copies the RTL for every run (787e394), and run
-t18 lays out main's tile (runs/t17_tile_repaired.rst). The top was run only
-with the tile's placeholder abstract (runs tp1 to tp3), which found one RTL
-path and three flow failures, all repaired.
+waiting BIND, the broadcast's falling-edge stage holds the beat once for
+each pair of rows, and each coverage channel has its own link registers),
+and the descent now keeps to each triangle's vertex window, which setup
+forms by division, and queues six 64-pixel blocks: the tile sets up one
+triangle every 8 cycles wherever a one-region triangle lies and tests 1000
+stamps per 1,000 cycles behind every filler the benches send (function
+sign-off f14). Both levels have to be laid out again and signed off on that
+RTL; `make signoff` does it from a clean checkout. Run t19 lays out main's
+tile (runs/t19_tile_window.rst); the top was run only with the tile's
+placeholder abstract (runs tp1 to tp3), which found one RTL path and three
+flow failures, all repaired.
 
 The last layouts are of the RTL before the repairs (1144792 and earlier):
 
@@ -52,14 +52,14 @@ is given). This page describes main as of 95c3c5c. The layout figures
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| tile stamps tested per 1,000 cycles | >= 1000 | 1000 at grid scales 1, 2 and 4 (at scale 4: 996 before the edge set offer and the four-entry region queue, 981 before the descent's look-ahead) | f13 (tile bench) | met |
-| tile setup interval | <= 8 cycles | 10 for one-region triangles across the corners of 64 and 128-pixel blocks, in the tile and top benches; 8 in random regions and in region (0, 0) (11 before the look-ahead) | f13 (tile and top benches) | open |
+| tile stamps tested per 1,000 cycles | >= 1000 | 1000 in every window: grid scales 1, 2 and 4 behind row fillers, scale 4 behind anti-diagonal fillers (996 to 998 there with a four-entry region queue, f13's RTL) and behind sloped fillers through block corners | f14 (tile and top benches) | met |
+| tile setup interval | <= 8 cycles | 8 for every stream of one-region triangles: random regions, region (0, 0), across and beside the corners of 64 and 128-pixel blocks (9 or 10 before the vertex window, f13's RTL) | f14 (tile and top benches) | met |
 | block stamps tested per 1,000 cycles | >= 16000 | 16000 | f13 | met |
 | block stamps delivered per 1,000 cycles | >= 4000 | 4000 | f13 | met |
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile outline | die <= 21,000 um2 | 20,944 um2 (144.72 um square, core 143.10 um) | t16 | met |
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
-| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized, buffers and ties aside) | repaired RTL: 91,155 synthesized, 84,598 buffers and ties aside (`signoff run --only size` on t18's netlist: pass); before the repairs 87,122 (t16) | t18, t16 | open against the plan |
+| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized, buffers and ties aside) | 96,261 synthesized, 89,139 buffers and ties aside (`signoff run --only size` on the netlist of e44c925: pass); t18's RTL 84,598; before the repairs 87,122 (t16) | t19, t18, t16 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
@@ -78,15 +78,17 @@ is given). This page describes main as of 95c3c5c. The layout figures
 - Repairs to the RTL, each with a bench case that failed before it and
   passes after it (commit messages give both outputs), with the function
   sign-off passing at both levels on the result (run f11; run f13 on
-  9decfda, with the link copies and the survivor cases: tile 29 of 30 and
-  20 of 20, top 29 of 30 and 19 of 20):
+  9decfda, with the link copies and the survivor cases; run f14 on the
+  descent's repairs, see below):
 
   | Repair | Case | Commits |
   | --- | --- | --- |
   | a reset of pixel dispatch in mid-traffic loses no coverage word: merge stage 0 sends nothing while the link is down and keeps the word that the channel register dropped | top bench run `link` (dispatch_reset_mid_traffic, dispatch_reset_pairs) | c1949f4 |
   | a credit pulse sampled at the edge at which `cov_link_out` rises is ignored: `link_up` takes `cov_link_out` as it stood at that edge | top bench run `link` (link_rise_pulse), unit case link_rise_pulse | b4457e5 |
   | the queue takes three packets behind a waiting BIND, and each triangle selects its tiles at the head from the binding of that cycle | top bench run `bind_queue`, unit case bind_queue | 4334adf, 44d0e14 |
-  | the descent looks ahead, offers a triangle's edge set to the stamp tester from registers of its own and queues four regions: 1000 stamps per 1,000 cycles at grid scales 1, 2 and 4 | tile bench windows at scales 2 and 4, top bench run `interval`, walk unit cases | 9b84a1a, 5169b76, 571aa7a |
+  | the descent looks ahead and offers a triangle's edge set to the stamp tester from registers of its own: 1000 stamps per 1,000 cycles at grid scales 1, 2 and 4 behind row fillers | tile bench windows at scales 2 and 4, top bench run `interval`, walk unit cases | 9b84a1a, 5169b76, 571aa7a |
+  | the descent keeps to the triangle's vertex window, which setup forms with six division lanes (a quotient bit a cycle): a one-region triangle needs one node test a level, and every stream gives a setup interval of 8 | tile bench streams `setup_interval_corner`, `_spread0`, `_spread1`, `_blocks0`, `_blocks1`; top bench run `interval`, ten streams | 6c9fd6a, 9c13f09, e44c925 |
+  | the region queue holds six 64-pixel blocks, enough for a triangle change behind blocks of one region: 1000 behind anti-diagonal fillers | tile bench windows `stamp_rate_anti*`, top bench `workload` windows on three anti-diagonals | 9154b64 |
   | the falling-edge stage holds the beat once for each pair of rows, each copy in a fence at the crossing between its rows by the tiles' corners, and each tile's credit register in a fence at its crossing's east end | layout check `hop_reach` on global placements with the tile's placeholder: fails on the earlier floorplan (hr1), passes on the repaired one (hr5) | da1d973, 8735a4b, def49c6 |
 
 - Each coverage channel has its own pair of link registers (a6959a2), kept
@@ -108,6 +110,21 @@ is given). This page describes main as of 95c3c5c. The layout figures
   while the previous descent waits). Two survivors are proved to change no
   output (`make formal`, in CI, each proof with a self-test that must fail):
   tile 10 in the region queue and top 109 in the descent's accept cycle.
+  With six queue entries tile 10's change shows, the tile bench catches it,
+  and its proof is removed (9154b64).
+- Function sign-off f14 on the descent's repairs: tile 30 of 30 and 20 of
+  20 at f70bf9a (the tile bench's sloped fillers through the max corners of
+  512-pixel blocks catch mutant 2, which the vertex window had left
+  unseen), lines 99.87%, branches 99.50%; top 28 of 30 and 18 of 20 at
+  1269f03, lines 99.74%, branches 98.59% (survivors in the open items). The vertex window removes no word (model test over 300
+  random triangles, 30 or more of them pruned), and a review of the window,
+  the larger queue and the descent's decisions found the window
+  conservative in every case it tried and the RTL's division equal to the
+  model's; its findings are in doc/design_review.rst.
+- The descent's ready and next-root decisions no longer wait for the
+  cycle's corner tests (6486905, reason: run t18's placement, -62.0 ps on
+  the path from the corner test through the queue's full decision into
+  `root_slot`).
 - Flat timing (`scripts/flat_sta.sh`) fails on a negative worst setup or
   hold slack of any mode and corner that it runs, and on a session that
   gives no slack; its self-test (`make flat-selftest`, in CI) sees it pass
@@ -246,27 +263,22 @@ is given). This page describes main as of 95c3c5c. The layout figures
 Each failing sign-off item stands in signoff/pending.
 
 - Layouts of the repaired RTL: neither level is laid out from it, so
-  neither is signed off. The tile's descent grew by 1,230 flops and 667 um2
-  at synthesis (91,155 cells, 11,911.9 um2), which puts its global
-  placement at 63% of the frozen outline's core (59.5% before), and its
-  worst path there ran through the corner test into the region queue
-  (-156.3 ps before repair, on 5169b76; the queue's full decision was
-  shortened after it, 571aa7a). Run t18 lays out main's tile
-  (runs/t17_tile_repaired.rst): placed at 64% of the core, it ends its
-  placement at -62.0 ps with ideal clocks (TNS -0.49 ns; t16 +1.5 ps), every
-  worst path running from the descent's level-3 corner values through the
-  region queue's full decision into its next-root decision (`root_slot`,
-  `slot_copy`), 30 gates deep. Its tree and later stages had not ended at
-  this commit. At the top's placement with the tile's placeholder (tp3),
-  ideal clocks, the worst paths are the half-period hops from stage 1 at
-  crossing 2 into the falling-edge stage: row 0's control bits at crossing
-  0, two tile pitches away (-83.0 ps), and the beat copies at crossings 1
-  and 3 (-67.8 ps). The leads of `TOP_CLOCK_LEADS` give these paths 40 ps
-  and could not be built with the placeholder; they, or the crossing of
-  rows 0 and 3's control bits, are to be set on the first top with the
-  tile's views. `make signoff` takes both levels from a clean checkout to
-  sign-off, the project's checks and flat timing.
-- The tile's setup interval (signoff/pending): see the last item.
+  neither is signed off. With the vertex window and six queue entries the
+  tile synthesizes to 96,261 cells, 12,541.6 um2 (e44c925), and run t19
+  places it at 67% of the frozen outline's core (runs/t19_tile_window.rst):
+  -4.4 ps with ideal clocks in a timing session on its placement (TNS
+  -0.02 ns), the worst paths in setup's determinant, lens sums and window
+  lanes; the descent's path of t18 (-62.0 ps) is gone. Its tree and later
+  stages had not ended at this commit. At the top's placement with the
+  tile's placeholder (tp3), ideal clocks, the worst paths are the
+  half-period hops from stage 1 at crossing 2 into the falling-edge stage:
+  row 0's control bits at crossing 0, two tile pitches away (-83.0 ps), and
+  the beat copies at crossings 1 and 3 (-67.8 ps). The leads of
+  `TOP_CLOCK_LEADS` give these paths 40 ps and could not be built with the
+  placeholder; they, or the crossing of rows 0 and 3's control bits, are to
+  be set on the first top with the tile's views. `make signoff` takes both
+  levels from a clean checkout to sign-off, the project's checks and flat
+  timing.
 - The hops into the tiles are measured only on global placements with the
   tile's placeholder abstract (runs hr1 to hr5), not on the real tile's
   abstract, after repair or on a routed top, and their timing is not run.
@@ -310,13 +322,15 @@ Each failing sign-off item stands in signoff/pending.
   made.
 - Tests: the top unit bench has no mid-traffic dispatch-reset case (its
   pixel dispatch model takes no word at an edge with `cov_link_in` low, so
-  it would first need the bench's rule of the first two edges); the top
-  bench measures the tile stamp rate at grid scale 1 only. Survivors left
+  it would first need the bench's rule of the first two edges). The top's
+  draw on the repaired descent (run f14) leaves two new survivors without a
+  case: 16 (bit 1 of edge 2's value lost when an entry moves down tile
+  r2c3's region queue) and 108 (setup's `window_live` loaded in every
+  cycle in tile r1c2). Survivors left
   without a case (runs/runs.rst, runs f12 and f13): top 22 (read, not
   proved: a sign of B = 0 read wrongly changes no sum) and top 101 (f12's
-  100: moves one word and `in_ready` by a cycle and changes no word). The queue proof for tile 10
-  rests on the stamp tester reading the queue's data only while it is
-  valid, which was read in `rast_stamp`, not proved.
+  100, `descent_idle` inverted: moves one word and `in_ready` by a cycle
+  and changes no word), both again in f14's draw.
 - `make signoff` takes the top through the first ECO round only. The
   second to fourth rounds (`scripts/top_flow.sh eco2` to `eco4`) and the
   falling stage's useful skew (`flow/top/bcast_skew.tcl`) were made for the
@@ -325,16 +339,16 @@ Each failing sign-off item stands in signoff/pending.
   were run at a90d391 (eco2, eco3); eco4 (8d0546a) was not run.
 - Size: the tile is about three times, the top about twice, the plan's count
   (doc/plan.rst, section Sizing).
-- The tile misses its setup interval where the descent meets blocks that
-  pass every edge's corner test and hold no region: 10 cycles a triangle for
-  one-region triangles across the corners of 64 and 128-pixel blocks
-  (signoff/pending). The descent walks one triangle at a time at two cycles a
-  level and the setup stalls while its result waits. Such a triangle needs up
-  to 10 corner tests (1 of 7 region positions needs 9 or 10), so one test a
-  cycle can't give 8 cycles a triangle everywhere. The figures hold at 8
-  samples. At 32 samples a scale-4 region holds one stamp, and the walk unit
-  bench measures 970 stamps per 1,000 cycles at scale 4 (906 with a marker
-  between the slivers).
+- Descent figures outside the benches' definitions, found by probes and the
+  third review: fillers along very short anti-diagonals (5 regions, 10
+  stamps each, U + V = 132 half pixels) give 997 stamps per 1,000 cycles,
+  the same loss as before the six-entry queue, since such a filler can't
+  fill the queue ahead of the marker; and a triangle that covers one region
+  but has vertices in the regions beside a 64-pixel block corner has a
+  window of 2 x 2 regions and takes 9 cycles a triangle (walk unit bench,
+  review row R3-1). The figures are bounds at 8 samples, the size built
+  (interface specification, Latency and throughput); at 32 samples the
+  sign-off benches don't measure them.
 
 ## Tools
 
