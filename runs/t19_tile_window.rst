@@ -63,4 +63,43 @@ under the 28% cap; t16 ended at 15.8% after its recovery.
 
 .. image:: pictures/tile_place_t19.png
 
-The tree stage was running at the commit of this record.
+The tree
+--------
+
+The tree stage's repair was running at the commit of this record. An
+exploration session of its own (``run`` in a scratch folder, the stage's
+own steps on a copy of ``3_place.odb``: ``cts_pre.tcl``, the same
+``clock_tree_synthesis``, legalization, the gate balance of
+``flow/tile/cts_post.tcl``, the SDC again) gives the state the repair starts
+from, at the slow corner with placement parasitics:
+
+==========================================  ==========================
+Figure (after the tree, before repair)      Value
+==========================================  ==========================
+worst setup slack                           -116.6 ps
+TNS                                         -16.4 ns
+register clock arrivals                     423.0 to 501.2 ps (13,621
+                                            registers)
+gate balance                                76 delay buffers ahead of
+                                            the clock gates
+==========================================  ==========================
+
+The worst endpoint is a clock gate of the region queue's slots, whose
+enable comes from the stamp tester's pop: the output FIFO's count, the
+stamp tester's advance and ``head_pop``, then the queue's ``take_pop``
+through buffer trees of fanout 45, 23, 17, 46 and 30 (the six slots' 1,392
+data selects share the net) into the gate's enable at 1,271.1 ps, against
+1,154.4 ps required, since the gate's clock arrives at 295.6 ps and the FIFO
+register's at 452.3 ps. Next come the test enables of the descent's and
+setup's clock gates (-104.6 to -55.5 ps) and then the descent's
+``slot_copy``, ``column_copy``, ``mask0``, ``mask1`` and ``pick_index``
+and the queue's ``count`` (-76.2 to -53.9 ps): paths that placement left
+near zero with ideal clocks lose the 78 ps spread of the registers' clock
+arrivals. The flow's own repair had reached, after 390 of its 1,000
+moves, -42.1 ps on ``u_tile_in/in_ready`` (the ``sleep`` port path, as in
+t17) with 750 endpoints failing.
+
+Two causes are for the next change: the tree's spread (t16r ended at 88.5
+ps after the gate balance; the free leaves are not balanced) and the
+queue's pop, which drives the slots' clock gates from the same net as their
+data selects.
