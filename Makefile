@@ -71,10 +71,11 @@ VT_FLOOR_DB ?= build/flow/rast_tile/results/asap7/rast_tile/$(TILE_FINAL_VARIANT
 vt-floor-selftest:
 	$(PYTHON) tests/vt/floor_selftest.py --db $(VT_FLOOR_DB)
 
-# proof that a drawn change of the descent changes no output, with its
-# self-test
+# proofs that drawn changes of the descent and of setup's vertex window
+# change no output, each with its self-test
 formal:
 	bash tests/formal/region_taken/run.sh
+	bash tests/formal/window_live/run.sh
 
 # flat timing's verdicts on a two-register design, met and missed
 flat-selftest:

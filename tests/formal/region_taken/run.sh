@@ -12,27 +12,10 @@ cp "$here/accept.sby" "$root/rtl/common/rast_pkg.sv" "$root/rtl/common/rast_rese
 # takes as the handshake assumptions instead, and the descent with the accept
 # checks at its end. The row adders, corner tests and sign flags keep only
 # their ports, so their outputs are free in every cycle.
-python3 - "$root/rtl/tile" "$here/accept_check.sv" "$build_dir" <<'PY'
-import re
-import sys
-tile, check, out = sys.argv[1:]
-pattern = re.compile(r"assert \([^;]*?\)\s*else \$error\([^;]*\);", re.S)
-queue = open(f"{tile}/rast_region_queue.sv").read()
-region = open(f"{tile}/rast_region.sv").read()
-end = region.rindex("endmodule")
-region = region[:end] + open(check).read().lstrip("\n") + region[end + len("endmodule"):]
-for name, text in (("queue.sv", queue), ("region.sv", region)):
-    stripped, count = pattern.subn("begin end", text)
-    if count == 0:
-        sys.exit(f"run.sh: no simulation check found in the source of {name}")
-    open(f"{out}/{name}", "w").write(stripped)
-stubs = []
-for name in ("rast_region_rows", "rast_region_test", "rast_region_positive"):
-    text = open(f"{tile}/{name}.sv").read()
-    start = text.index(f"module {name}")
-    stubs.append(text[start:text.index("\n);", start) + 4] + "\nendmodule\n")
-open(f"{out}/datapath_stubs.sv", "w").write("\n".join(stubs))
-PY
+python3 "$root/tests/formal/stage_rtl.py" "$root/rtl/tile" "$build_dir" \
+  --copy rast_region_queue queue.sv \
+  --copy rast_region region.sv "$here/accept_check.sv" \
+  --stubs datapath_stubs.sv rast_region_rows rast_region_test rast_region_positive
 
 cd "$build_dir"
 SBY_FILE=accept.sby
