@@ -1111,33 +1111,45 @@ def run_descent():
 # Tile r2c3 alone walks a wedge along the line x = 3 y. Its vertices at w = 1
 # give edge 2 A = -1 and B = 3, and the edge is not top-left, so samples just
 # inside it have edge-2 values of 0 and 1, and bit 1 of the edge-2 value at
-# every max corner of a 64-pixel block is set. The second block's queue entry
-# is written while the stamp tester walks the first, so it moves down the
-# region queue before it is walked.
+# every max corner of a 64-pixel block is set. The descent queues the first
+# five blocks while the stamp tester walks the first, so every entry from the
+# fifth on moves down the region queue slot by slot.
+QUEUED_AHEAD = 4
+
+
 def queue_shift_edge_tie(run):
     tile = stereo_tile(6, 1)
     run.send(extent_packet(stereo_tile(6, 0), 0, 0))
-    run.send(extent_packet(tile, 8, 4))
+    run.send(extent_packet(tile, 16, 8))
     packet = model.triangle_packet((0, 0, 1, 3, 1, 1, 0, 1, 1), 1 << 6)
+    edges = model.setup(model.unpack_coords(packet), run.top.tiles[tile].cfg)
+    blocks = []
+    for region_x, region_y in model.descent(edges, run.top.tiles[tile].cfg):
+        block = (region_x // 4, region_y // 4)
+        if block not in blocks:
+            blocks.append(block)
     added = run.send(packet)
-    if not tie_samples(packet, added.get(tile, []), 2 * 64):
-        raise RuntimeError(f"{run.name}: the wedge leaves no edge-2 tie in the second block")
+    if not tie_samples(edges, added.get(tile, []), blocks[QUEUED_AHEAD:]):
+        raise RuntimeError(f"{run.name}: the wedge leaves no edge-2 tie in a block behind the first four")
 
 
-# covered samples at edge-2 value 0 or 1 whose u is at least u_low
-def tie_samples(packet, words, u_low):
-    edges = model.setup(model.unpack_coords(packet), model.TileConfig())
+# covered samples at edge-2 value 0 or 1 in the given 64-pixel blocks
+def tie_samples(edges, words, blocks):
     a, b, c = edges.A[2], edges.B[2], edges.Ceff[2]
     across, down = model.STAMP_SHAPES[STAMP_SAMPLES]
     count = 0
     for word in words:
+        x = model.field(word, 32, 11)
+        y = model.field(word, 43, 11)
+        if (x // 64, y // 64) not in blocks:
+            continue
         scale = 1 << model.field(word, 58, 2)
         for bit in range(across * down):
             if not model.field(word, bit, 1):
                 continue
-            u = 2 * model.field(word, 32, 11) + scale * (2 * (bit % across) + 1)
-            v = 2 * model.field(word, 43, 11) + scale * (2 * (bit // across) + 1)
-            if u >= u_low and a * u + b * v + c in (0, 1):
+            u = 2 * x + scale * (2 * (bit % across) + 1)
+            v = 2 * y + scale * (2 * (bit // across) + 1)
+            if a * u + b * v + c in (0, 1):
                 count += 1
     return count
 
