@@ -99,6 +99,11 @@ arrivals. The flow's own repair had reached, after 390 of its 1,000
 moves, -42.1 ps on ``u_tile_in/in_ready`` (the ``sleep`` port path, as in
 t17) with 750 endpoints failing.
 
+Two variants of the tree step, each in the same exploration session, did
+not help: ``-balance_levels`` gave the same tree (-116.6 ps, TNS -16.4 ns),
+and clusters of at most 10 sinks within 25 um gave -130.0 ps, TNS -15.2 ns
+and clock arrivals from 419.4 to 513.6 ps.
+
 Two causes are for the next change: the tree's spread (t16r ended at 88.5
 ps after the gate balance; the free leaves are not balanced) and the
 queue's pop, which drives the slots' clock gates from the same net as their

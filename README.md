@@ -47,7 +47,7 @@ and passes with the repaired one, worst 159.7 um (run hr5).
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of 95c3c5c. The layout figures
+is given). This page describes main as of be691dc (later commits: run records and this page). The layout figures
 (runs t16 to t16r and p15 to p20e11t) are of the RTL before the repairs.
 
 | Target | Limit | Measured | Run | State |
@@ -115,9 +115,14 @@ is given). This page describes main as of 95c3c5c. The layout figures
 - Function sign-off f14 on the descent's repairs: tile 30 of 30 and 20 of
   20 at f70bf9a (the tile bench's sloped fillers through the max corners of
   512-pixel blocks catch mutant 2, which the vertex window had left
-  unseen), lines 99.87%, branches 99.50%; top 28 of 30 and 18 of 20 at
-  1269f03, lines 99.74%, branches 98.59% (survivors in the open items). The vertex window removes no word (model test over 300
-  random triangles, 30 or more of them pruned), and a review of the window,
+  unseen), lines 99.87%, branches 99.50%; top 29 of 30 and 18 of 20 at
+  be691dc (run f15), lines 99.74%, branches 98.59%. The top bench's case
+  `queue_shift_edge_tie` catches top 16 (an entry's edge-2 bit lost between
+  slots 4 and 3 of a region queue), and a proof in `make formal`, with its
+  self-test, shows that top 108 (setup's `window_live` loaded in every
+  cycle) changes no output. The vertex window removes no word (model test
+  over 300 random triangles, 30 or more of them pruned), and a review of
+  the window,
   the larger queue and the descent's decisions found the window
   conservative in every case it tried and the RTL's division equal to the
   model's; its findings are in doc/design_review.rst.
@@ -327,15 +332,11 @@ Each failing sign-off item stands in signoff/pending.
   made.
 - Tests: the top unit bench has no mid-traffic dispatch-reset case (its
   pixel dispatch model takes no word at an edge with `cov_link_in` low, so
-  it would first need the bench's rule of the first two edges). The top's
-  draw on the repaired descent (run f14) leaves two new survivors without a
-  case: 16 (bit 1 of edge 2's value lost when an entry moves down tile
-  r2c3's region queue) and 108 (setup's `window_live` loaded in every
-  cycle in tile r1c2). Survivors left
+  it would first need the bench's rule of the first two edges). Survivors left
   without a case (runs/runs.rst, runs f12 and f13): top 22 (read, not
   proved: a sign of B = 0 read wrongly changes no sum) and top 101 (f12's
   100, `descent_idle` inverted: moves one word and `in_ready` by a cycle
-  and changes no word), both again in f14's draw.
+  and changes no word), both again in f14's and f15's draws.
 - `make signoff` takes the top through the first ECO round only. The
   second to fourth rounds (`scripts/top_flow.sh eco2` to `eco4`) and the
   falling stage's useful skew (`flow/top/bcast_skew.tcl`) were made for the
@@ -360,7 +361,7 @@ Each failing sign-off item stands in signoff/pending.
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with read_slang,
 Verilator, Icarus Verilog (for the scan self-test and the four-state reset
-check), SymbiYosys with ABC (for the descent proofs), Python 3 with pytest,
+check), SymbiYosys with ABC (for the descent and setup proofs), Python 3 with pytest,
 and ImageMagick for the run pictures.
 
 ## Test command
@@ -376,7 +377,7 @@ placement with `signoff run --early`, the scan flush test, the floorplan
 checks and the Vt floor's self-test on it; the top's synthesis and `signoff
 run --early` on its netlist; and the model tests, vector check, lint, unit
 benches, latency test, four-state reset check, flat timing's self-test and
-the descent proofs (`make formal`).
+the descent and setup proofs (`make formal`).
 `.ci/run` calls it.
 
 `make signoff` rebuilds every level from a clean checkout to its sign-off and
@@ -397,7 +398,7 @@ folder copied from a run of the same sources.
 | --- | --- |
 | rtl/ | SystemVerilog: common/, tile/, top/ |
 | model/ | reference model and vector generators |
-| tb/, tests/ | sign-off benches; unit benches, latency test, scan flush test (tests/scan/), four-state reset check (tests/xcheck/), descent proofs (tests/formal/), generated vectors in tests/cases/ |
+| tb/, tests/ | sign-off benches; unit benches, latency test, scan flush test (tests/scan/), four-state reset check (tests/xcheck/), descent and setup proofs (tests/formal/), generated vectors in tests/cases/ |
 | constraints/ | SDC of each level, modes func and shift |
 | flow/ | flow settings and hook scripts: common/, tile/, top/ |
 | scripts/ | flow entry points, the pin-order script, flat timing, layout checks (scripts/checks/) |
