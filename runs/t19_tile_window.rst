@@ -66,8 +66,31 @@ under the 28% cap; t16 ended at 15.8% after its recovery.
 The tree
 --------
 
-The tree stage's repair was running at the commit of this record. An
-exploration session of its own (``run`` in a scratch folder, the stage's
+The tree stage took 141 min (8,460 s), its setup repair 2 h 8 min with the
+5% of endpoints it works on and its hold repair most of the rest (4,983
+buffers, +2.5% area). Its own reports:
+
+=========================================  ===========  ==========  ===========  ==========
+Point (slow corner setup, fast hold)       Setup (ps)   TNS (ns)    Hold (ps)    TNS (ns)
+=========================================  ===========  ==========  ===========  ==========
+after the tree, before repair              -116.6       -16.37      -26.5        -5.85
+after repair and legalization              -45.3        -0.96       -13.6        -0.07
+``cts_report`` (port budgets from the      -55.1        -0.60       -33.0        -2.07
+mean clock arrival)
+=========================================  ===========  ==========  ===========  ==========
+
+``cts_report`` puts the worst path on the port ``in_valid`` into
+``u_tile_in/in_ready`` (-55.1 ps; the register's clock arrives at 396.8 ps,
+against a mean of 487.3 ps from which the port's budget is set), then
+setup's lens sums from the multiplier (-24.8 ps) and the window lanes from
+the descent's ``res_ready`` (setup's stall, -22.1 ps), the ``sleep`` port
+into the wake counter (-20.3 ps) and the descent's ``column_copy`` from its
+extent registers (-15.9 ps). The core is 71.4% full after the tree; the Vt
+mix is RVT 18.2%, LVT 63.7% and SLVT 18.1% of 105,224 logic cells. t17, on
+the RTL of 1144792, ended its tree at -32.3 ps (TNS -0.11 ns) and hold
+-13.0 ps.
+
+An exploration session of its own (``run`` in a scratch folder, the stage's
 own steps on a copy of ``3_place.odb``: ``cts_pre.tcl``, the same
 ``clock_tree_synthesis``, legalization, the gate balance of
 ``flow/tile/cts_post.tcl``, the SDC again) gives the state the repair starts
@@ -95,9 +118,7 @@ setup's clock gates (-104.6 to -55.5 ps) and then the descent's
 ``slot_copy``, ``column_copy``, ``mask0``, ``mask1`` and ``pick_index``
 and the queue's ``count`` (-76.2 to -53.9 ps): paths that placement left
 near zero with ideal clocks lose the 78 ps spread of the registers' clock
-arrivals. The flow's own repair had reached, after 390 of its 1,000
-moves, -42.1 ps on ``u_tile_in/in_ready`` (the ``sleep`` port path, as in
-t17) with 750 endpoints failing.
+arrivals. The flow's own repair took the failing endpoints from 750 to 103.
 
 Two variants of the tree step, each in the same exploration session, did
 not help: ``-balance_levels`` gave the same tree (-116.6 ps, TNS -16.4 ns),

@@ -274,12 +274,15 @@ Each failing sign-off item stands in signoff/pending.
   -4.4 ps with ideal clocks in a timing session on its placement (TNS
   -0.02 ns), the worst paths in setup's determinant, lens sums and window
   lanes; the descent's path of t18 (-62.0 ps) is gone. After its tree,
-  before repair, it stands at -116.6 ps and TNS -16.4 ns: the registers'
+  before repair, it stood at -116.6 ps and TNS -16.4 ns: the registers'
   clock arrivals spread over 78 ps, which turns the paths that placement
   left near zero into about 750 failing endpoints, and the region queue's
-  pop drives its slots' clock gates from the net of their data selects. The
-  tree's repair was running at this commit; the tree's spread is the next
-  change. At the top's placement with the
+  pop drives its slots' clock gates from the net of their data selects.
+  After the tree's repair: setup -55.1 ps (the `in_valid` port into
+  `in_ready`, whose clock arrives 90 ps before the mean), TNS -0.60 ns;
+  hold -33.0 ps at FF, TNS -2.07 ns; the core 71.4% full (t17, on earlier
+  RTL: -32.3 ps, TNS -0.11 ns). The tree's spread is the next change; its
+  global route was stopped at this stop. At the top's placement with the
   tile's placeholder (tp3), ideal clocks, the worst paths are the
   half-period hops from stage 1 at crossing 2 into the falling-edge stage:
   row 0's control bits at crossing 0, two tile pitches away (-83.0 ps), and
