@@ -257,11 +257,11 @@ is given). This page describes main as of be691dc (later commits: run records an
 - CI in four groups side by side (the tile flow through global placement with
   its early sign-off, scan flush, floorplan checks and the Vt floor's
   self-test; function sign-off; the top's synthesis and early sign-off;
-  model, lint, units, four-state check and flat timing's self-test): a
-  rehearsal of `.ci/run` on a clean clone of ccbfd3d with an empty HOME
-  passed in 43 min 55 s, with four of the function group's seven cores
-  shared with a placement run (18 min 5 s on 7d3cee9 with the machine to
-  itself).
+  model, lint, units, four-state check, flat timing's self-test and the
+  proofs): a rehearsal of `.ci/run` on a clean clone of 811ed73 with an
+  empty HOME passed in 47 min 18 s, with the machine shared with the tile's
+  tree stage and the top's function sign-off (18 min 5 s on 7d3cee9 with
+  the machine to itself).
 
 ## What is open
 
