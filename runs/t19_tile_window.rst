@@ -120,6 +120,12 @@ and the queue's ``count`` (-76.2 to -53.9 ps): paths that placement left
 near zero with ideal clocks lose the 78 ps spread of the registers' clock
 arrivals. The flow's own repair took the failing endpoints from 750 to 103.
 
+Its global route has no overflow (M2 56.4%, M3 53.6%, M4 23.9%, M5 15.7%
+of their tracks, 680,008 um of wire, 0 antenna violations), and the flow's
+slack on global-route parasitics before that stage's repair is -74.9 ps.
+The repair was stopped at this record's stop, so the stage left no
+database; the tree's ``4_cts.odb`` is kept in the run's build folder.
+
 Two variants of the tree step, each in the same exploration session, did
 not help: ``-balance_levels`` gave the same tree (-116.6 ps, TNS -16.4 ns),
 and clusters of at most 10 sinks within 25 um gave -130.0 ps, TNS -15.2 ns

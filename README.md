@@ -281,8 +281,9 @@ Each failing sign-off item stands in signoff/pending.
   After the tree's repair: setup -55.1 ps (the `in_valid` port into
   `in_ready`, whose clock arrives 90 ps before the mean), TNS -0.60 ns;
   hold -33.0 ps at FF, TNS -2.07 ns; the core 71.4% full (t17, on earlier
-  RTL: -32.3 ps, TNS -0.11 ns). The tree's spread is the next change; its
-  global route was stopped at this stop. At the top's placement with the
+  RTL: -32.3 ps, TNS -0.11 ns). Its global route has no overflow (-74.9 ps
+  before that stage's repair, which was stopped at this stop). The tree's
+  spread is the next change. At the top's placement with the
   tile's placeholder (tp3), ideal clocks, the worst paths are the
   half-period hops from stage 1 at crossing 2 into the falling-edge stage:
   row 0's control bits at crossing 0, two tile pitches away (-83.0 ps), and
