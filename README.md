@@ -258,9 +258,9 @@ is given). This page describes main as of be691dc (later commits: run records an
   its early sign-off, scan flush, floorplan checks and the Vt floor's
   self-test; function sign-off; the top's synthesis and early sign-off;
   model, lint, units, four-state check, flat timing's self-test and the
-  proofs): a rehearsal of `.ci/run` on a clean clone of 811ed73 with an
-  empty HOME passed in 47 min 18 s, with the machine shared with the tile's
-  tree stage and the top's function sign-off (18 min 5 s on 7d3cee9 with
+  proofs): rehearsals of `.ci/run` on clean clones of 811ed73 and edddf7c
+  with an empty HOME passed in 47 min 18 s and 46 min 28 s, with the
+  machine shared with the tile's tree and global route (18 min 5 s on 7d3cee9 with
   the machine to itself).
 
 ## What is open
