@@ -120,11 +120,89 @@ and the queue's ``count`` (-76.2 to -53.9 ps): paths that placement left
 near zero with ideal clocks lose the 78 ps spread of the registers' clock
 arrivals. The flow's own repair took the failing endpoints from 750 to 103.
 
-Its global route has no overflow (M2 56.4%, M3 53.6%, M4 23.9%, M5 15.7%
-of their tracks, 680,008 um of wire, 0 antenna violations), and the flow's
-slack on global-route parasitics before that stage's repair is -74.9 ps.
-The repair was stopped at this record's stop, so the stage left no
-database; the tree's ``4_cts.odb`` is kept in the run's build folder.
+Global route
+------------
+
+The stage took 60 min (3,600 s) on eight threads, most of it in its setup
+repair. Its global route has no overflow:
+
+=====  ==========  ==========  =======
+Layer  Resource    Demand      Usage
+=====  ==========  ==========  =======
+M2     488,466     275,691     56.44%
+M3     721,366     386,529     53.58%
+M4     552,782     131,917     23.86%
+M5     531,863     83,667      15.73%
+=====  ==========  ==========  =======
+
+``grt_report`` (global-route parasitics, slow corner setup, fast hold):
+
+=====================================  ===========  ==========  ===========  ==========
+Point                                  Setup (ps)   TNS (ns)    Hold (ps)    TNS (ns)
+=====================================  ===========  ==========  ===========  ==========
+before repair                          -74.9        -16.98      -12.8        -0.15
+after repair and legalization          -50.2        -4.39       +8.4         0
+=====================================  ===========  ==========  ===========  ==========
+
+A timing session on ``5_1_grt.odb`` (the same parasitics) lists 314
+failing endpoints after the repair. By start and end register:
+
+=================================================  =========  ===========
+Family (start -> end)                              Endpoints  Worst (ps)
+=================================================  =========  ===========
+``u_region/res_ready`` -> ``u_setup/lane_rest``    138        -50.2
+port ``in_valid`` -> ``u_tile_in/in_ready``        1          -34.7
+``u_setup/step_held`` -> ``u_setup/lens_sum``      3          -34.6
+``u_region/node_column3`` -> ``column_copy``       7          -25.9
+``u_region/row_copy`` -> ``node_rows``             29         -25.6
+``res_ready`` -> ``lane_below``, ``lane_above``,   10         -24.4
+``lane_place``
+``u_setup/phase`` -> ``u_setup/g_unit``            20         -14.0
+``scan_en`` -> descent registers (shift mode)      15         -14.0
+=================================================  =========  ===========
+
+The lanes' worst paths run 27 to 30 gates, already SLVT: the descent's
+``res_ready`` enters setup's ``advance`` and the window step's start, which
+selects the lanes' operands ahead of the 25-bit add.
+
+Detailed route and finish
+-------------------------
+
+The detailed route took 170.6 min (10,236 s) on eight threads, peak 30.5
+GB, in six iterations (violations 38,569, 6,770, 5,825, 288, 11, 0); t16's
+took 63.6 min. It ends with no DRC violation and no antenna violation:
+517,541 um of wire, 1,100,064 vias. Fill 25 s, finish 10.6 min, its report
+4.9 min.
+
+``finish_report`` (extracted parasitics):
+
+=========================================  ==============================
+Figure (t19 base, finish)                  Value
+=========================================  ==============================
+worst setup slack, slow                    -43.2 ps, TNS -3.12 ns
+worst hold slack, fast                     +3.7 ps, TNS 0
+worst paths                                ``u_setup/step_held`` ->
+                                           ``lens_sum[0][40]`` (-43.2 ps,
+                                           19 gates);
+                                           ``u_setup/phase[6]`` ->
+                                           ``lane_rest[2][*]`` (-42.8 to
+                                           -37.0 ps, 24 and 25 gates)
+clock latency, slow                        186.8 to 480.2 ps (the
+                                           skew of 279 ps is to the
+                                           descent's ``column_copy`` copies)
+utilization                                71.7% of the core
+Vt mix, 106,063 logic cells                RVT 18.8%, LVT 62.4%, SLVT 18.8%
+=========================================  ==============================
+
+The route's parasitics moved the worst path off ``res_ready``: the lanes
+now fail from setup's own phase register through the operand select, and
+the lens sums from ``step_held`` through a fanout-64 buffer tree
+(146 ps in its last buffer). Both paths keep LVT cells, so the ECO
+stage's Vt moves can reach them.
+
+.. image:: pictures/tile_final_t19.png
+
+.. image:: pictures/tile_congestion_t19.png
 
 Two variants of the tree step, each in the same exploration session, did
 not help: ``-balance_levels`` gave the same tree (-116.6 ps, TNS -16.4 ns),
@@ -135,3 +213,32 @@ Two causes are for the next change: the tree's spread (t16r ended at 88.5
 ps after the gate balance; the free leaves are not balanced) and the
 queue's pop, which drives the slots' clock gates from the same net as their
 data selects.
+
+Exploration: the tree's leaf balance
+------------------------------------
+
+A scratch session on a copy of the tree's database (``4_cts.odb``) measured
+the clock arrivals at the slow corner and tried one balance of the tree's
+leaves. Nothing of it is in the flow.
+
+=========================================  ==================================
+Figure (t19 tree, slow corner)             Value
+=========================================  ==================================
+register arrivals                          414 to 519 ps, median 482 ps
+                                           (13,621 registers, 1,639 leaf
+                                           buffers, at most 7 ps within a
+                                           leaf)
+registers on the root, not gated           534, mean 455 to 462 ps
+                                           (``u_tile_in`` 353 of them)
+gated groups after the gate balance        means 472 to 492 ps, up to 70 ps
+                                           within a group
+=========================================  ==================================
+
+The balance put a BUFx2 ahead of every leaf buffer more than 10 ps early
+against the gates' 480 ps aim, in four passes (218 delay buffers). Before
+repair it gave -153.3 ps, TNS -51.5 ns and hold -64.6 ps, against -116.6 ps
+and -16.4 ns without it: the worst paths moved to the descent's
+``node_rows`` and to the queue's gate enables from the output FIFO's count,
+and some leaves came out up to 66 ps late (BUFx2 chains driving large leaf
+buffers). The early leaves served partly as useful skew for the descent's
+launch registers, so the tree stays as the flow builds it.
