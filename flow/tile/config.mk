@@ -174,6 +174,10 @@ export ECO_REPAIR_MAX_ITERATIONS = 300
 # buffer net.
 export ECO_ROUTE_TRIES = 3
 export ECO_CLEAR_FANOUT = 2
+# useful skew on the failing paths' launch registers ahead of the repair,
+# with this much slack kept into and out of each moved register
+export ECO_PRE_REPAIR_TCL = $(TILE_FLOW)/eco_clock_lead.tcl
+export ECO_CLOCK_LEAD_MARGIN_PS = 10
 
 # views, typical from the platform's TT libraries
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

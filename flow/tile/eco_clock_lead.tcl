@@ -1,0 +1,110 @@
+# useful skew ahead of the ECO's repair: a register that launches a failing
+# path while the paths into it have room takes its clock from a net higher
+# in the tree. Run t19's routed tile failed at 312 endpoints, 223 of them
+# launched by four setup registers (phase[4], phase[6], step_held and the
+# descent's res_ready, -22.1 to -43.2 ps) whose own inputs had 202 to 531 ps
+# to spare; the repair alone left -36.7 ps on their 24-gate paths, already
+# mostly SLVT.
+
+# slack kept on both sides of a moved register, in ps
+set ::lead_margin_ps $::env(ECO_CLOCK_LEAD_MARGIN_PS)
+
+proc lead_slack_ps { inst pins } {
+  set worst 1e9
+  foreach pin $pins {
+    if { [$inst findITerm $pin] == "NULL" || [[$inst findITerm $pin] getNet] == "NULL" } {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+    if { $slack != "INF" } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+# latest rising clock arrival at a pin at the slow corner, in ps
+proc lead_clock_ps { inst pin } {
+  set vertex [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [lindex [$path tag] 1] == "slow" && ($latest == "" || [$path arrival] > $latest) } {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  if { $latest == "" } {
+    utl::error FLW 870 "clock lead: no slow clock arrival at [$inst getName]/$pin"
+  }
+  return [expr { $latest * 1e12 }]
+}
+
+# nets above a clock pin through the tree's buffers, nearest first, each
+# with the arrival at its driver; a gate or the clock port ends the walk
+proc lead_ancestors { inst } {
+  set found {}
+  set net [[$inst findITerm CLK] getNet]
+  while { [$net getBTermCount] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set buffer [$driver getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]] } {
+      break
+    }
+    set net [[$buffer findITerm A] getNet]
+    set above [$net getFirstOutput]
+    if { $above == "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]] } {
+      break
+    }
+    lappend found [list $net [lead_clock_ps [$above getInst] Y]]
+  }
+  return $found
+}
+
+set lead_block [ord::get_db_block]
+set lead_moves 0
+foreach inst [$lead_block getInsts] {
+  if { [$inst findITerm CLK] == "NULL" || [$inst findITerm D] == "NULL" } {
+    continue
+  }
+  set launch [lead_slack_ps $inst {QN Q}]
+  if { $launch >= 0 } {
+    continue
+  }
+  set room [expr { [lead_slack_ps $inst {D SI SE}] - $::lead_margin_ps }]
+  set need [expr { $::lead_margin_ps - $launch }]
+  set arrival [lead_clock_ps $inst CLK]
+  set chosen ""
+  foreach entry [lead_ancestors $inst] {
+    lassign $entry net time
+    set lead [expr { $arrival - $time }]
+    if { $lead > $room } {
+      break
+    }
+    set chosen [list $net $lead]
+    if { $lead >= $need } {
+      break
+    }
+  }
+  if { $chosen == "" } {
+    continue
+  }
+  lassign $chosen net lead
+  set clk [$inst findITerm CLK]
+  set old [$clk getNet]
+  $clk disconnect
+  $clk connect $net
+  foreach changed [list $old $net] {
+    if { [$changed getWire] != "NULL" } {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  incr lead_moves
+  utl::info FLW 871 [format "clock lead: %s %.1f ps earlier from %s (launch %.1f ps, into it %.1f ps)" \
+    [$inst getName] $lead [$net getName] $launch [expr { $room + $::lead_margin_ps }]]
+}
+utl::info FLW 872 "clock lead: $lead_moves registers moved up the tree"
