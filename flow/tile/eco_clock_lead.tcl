@@ -65,8 +65,10 @@ proc lead_ancestors { inst } {
   return $found
 }
 
+# chosen on the timing before any move, then made: a move only adds slack
+# to the paths into the registers that its own register launches
 set lead_block [ord::get_db_block]
-set lead_moves 0
+set lead_chosen {}
 foreach inst [$lead_block getInsts] {
   if { [$inst findITerm CLK] == "NULL" || [$inst findITerm D] == "NULL" } {
     continue
@@ -75,7 +77,8 @@ foreach inst [$lead_block getInsts] {
   if { $launch >= 0 } {
     continue
   }
-  set room [expr { [lead_slack_ps $inst {D SI SE}] - $::lead_margin_ps }]
+  set into [lead_slack_ps $inst {D SI SE}]
+  set room [expr { $into - $::lead_margin_ps }]
   set need [expr { $::lead_margin_ps - $launch }]
   set arrival [lead_clock_ps $inst CLK]
   set chosen ""
@@ -85,15 +88,17 @@ foreach inst [$lead_block getInsts] {
     if { $lead > $room } {
       break
     }
-    set chosen [list $net $lead]
+    set chosen [list $inst $net $lead $launch $into]
     if { $lead >= $need } {
       break
     }
   }
-  if { $chosen == "" } {
-    continue
+  if { $chosen != "" } {
+    lappend lead_chosen $chosen
   }
-  lassign $chosen net lead
+}
+foreach chosen $lead_chosen {
+  lassign $chosen inst net lead launch into
   set clk [$inst findITerm CLK]
   set old [$clk getNet]
   $clk disconnect
@@ -103,8 +108,7 @@ foreach inst [$lead_block getInsts] {
       odb::dbWire_destroy [$changed getWire]
     }
   }
-  incr lead_moves
   utl::info FLW 871 [format "clock lead: %s %.1f ps earlier from %s (launch %.1f ps, into it %.1f ps)" \
-    [$inst getName] $lead [$net getName] $launch [expr { $room + $::lead_margin_ps }]]
+    [$inst getName] $lead [$net getName] $launch $into]
 }
-utl::info FLW 872 "clock lead: $lead_moves registers moved up the tree"
+utl::info FLW 872 "clock lead: [llength $lead_chosen] registers moved up the tree"
