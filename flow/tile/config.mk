@@ -178,6 +178,7 @@ export ECO_CLEAR_FANOUT = 2
 # with this much slack kept into and out of each moved register
 export ECO_PRE_REPAIR_TCL = $(TILE_FLOW)/eco_clock_lead.tcl
 export ECO_CLOCK_LEAD_MARGIN_PS = 10
+export ECO_CLOCK_LEAD_PASSES = 3
 
 # views, typical from the platform's TT libraries
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -65,39 +65,45 @@ proc lead_ancestors { inst } {
   return $found
 }
 
-# chosen on the timing before any move, then made: a move only adds slack
-# to the paths into the registers that its own register launches
-set lead_block [ord::get_db_block]
-set lead_chosen {}
-foreach inst [$lead_block getInsts] {
-  if { [$inst findITerm CLK] == "NULL" || [$inst findITerm D] == "NULL" } {
-    continue
-  }
-  set launch [lead_slack_ps $inst {QN Q}]
-  if { $launch >= 0 } {
-    continue
-  }
-  set into [lead_slack_ps $inst {D SI SE}]
-  set room [expr { $into - $::lead_margin_ps }]
-  set need [expr { $::lead_margin_ps - $launch }]
-  set arrival [lead_clock_ps $inst CLK]
-  set chosen ""
-  foreach entry [lead_ancestors $inst] {
-    lassign $entry net time
-    set lead [expr { $arrival - $time }]
-    if { $lead > $room } {
-      break
+# each pass chosen on the timing before its first move, then made: a move
+# only adds slack to the paths into the registers that its own register
+# launches. A later pass finds the registers that launched the next worst
+# paths (run t19's one pass moved the descent's res_ready and left setup's
+# res_valid at -29.9 ps on the same lane paths).
+proc lead_choose { block } {
+  set choices {}
+  foreach inst [$block getInsts] {
+    if { [$inst findITerm CLK] == "NULL" || [$inst findITerm D] == "NULL" } {
+      continue
     }
-    set chosen [list $inst $net $lead $launch $into]
-    if { $lead >= $need } {
-      break
+    set launch [lead_slack_ps $inst {QN Q}]
+    if { $launch >= 0 } {
+      continue
+    }
+    set into [lead_slack_ps $inst {D SI SE}]
+    set room [expr { $into - $::lead_margin_ps }]
+    set need [expr { $::lead_margin_ps - $launch }]
+    set arrival [lead_clock_ps $inst CLK]
+    set chosen ""
+    foreach entry [lead_ancestors $inst] {
+      lassign $entry net time
+      set lead [expr { $arrival - $time }]
+      if { $lead > $room } {
+        break
+      }
+      set chosen [list $inst $net $lead $launch $into]
+      if { $lead >= $need } {
+        break
+      }
+    }
+    if { $chosen != "" } {
+      lappend choices $chosen
     }
   }
-  if { $chosen != "" } {
-    lappend lead_chosen $chosen
-  }
+  return $choices
 }
-foreach chosen $lead_chosen {
+
+proc lead_move { chosen pass } {
   lassign $chosen inst net lead launch into
   set clk [$inst findITerm CLK]
   set old [$clk getNet]
@@ -108,7 +114,21 @@ foreach chosen $lead_chosen {
       odb::dbWire_destroy [$changed getWire]
     }
   }
-  utl::info FLW 871 [format "clock lead: %s %.1f ps earlier from %s (launch %.1f ps, into it %.1f ps)" \
-    [$inst getName] $lead [$net getName] $launch $into]
+  utl::info FLW 871 [format "clock lead, pass %d: %s %.1f ps earlier from %s (launch %.1f ps, into it %.1f ps)" \
+    $pass [$inst getName] $lead [$net getName] $launch $into]
 }
-utl::info FLW 872 "clock lead: [llength $lead_chosen] registers moved up the tree"
+
+set lead_block [ord::get_db_block]
+set lead_moves 0
+for { set pass 1 } { $pass <= $::env(ECO_CLOCK_LEAD_PASSES) } { incr pass } {
+  set choices [lead_choose $lead_block]
+  foreach chosen $choices {
+    lead_move $chosen $pass
+  }
+  incr lead_moves [llength $choices]
+  utl::info FLW 872 "clock lead, pass $pass: [llength $choices] registers moved up the tree,\
+    worst setup slack then [format %.1f [sta::time_sta_ui [sta::worst_slack -max]]] ps"
+  if { [llength $choices] == 0 } {
+    break
+  }
+}
