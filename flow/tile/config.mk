@@ -179,6 +179,8 @@ export ECO_CLEAR_FANOUT = 2
 export ECO_PRE_REPAIR_TCL = $(TILE_FLOW)/eco_clock_lead.tcl
 export ECO_CLOCK_LEAD_MARGIN_PS = 10
 export ECO_CLOCK_LEAD_PASSES = 3
+# and lag on the failing paths' capture registers, by chains of this buffer
+export ECO_CLOCK_LAG_CELL = BUFx2_ASAP7_75t_L
 
 # views, typical from the platform's TT libraries
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

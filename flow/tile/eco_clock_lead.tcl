@@ -127,8 +127,83 @@ for { set pass 1 } { $pass <= $::env(ECO_CLOCK_LEAD_PASSES) } { incr pass } {
   }
   incr lead_moves [llength $choices]
   utl::info FLW 872 "clock lead, pass $pass: [llength $choices] registers moved up the tree,\
-    worst setup slack then [format %.1f [sta::time_sta_ui [sta::worst_slack -max]]] ps"
+    worst setup slack then [format %.1f [sta::worst_slack -max]] ps"
   if { [llength $choices] == 0 } {
     break
   }
+}
+
+# lag: a register that captures a failing path while the paths it launches
+# have room takes its clock through delay buffers at its clock pin. After the
+# lead passes, t19's lanes still failed from setup's res_valid (-29.9 ps),
+# which can't lead: the paths into it carry the cull decision.
+proc lag_choose { block } {
+  set choices {}
+  foreach inst [$block getInsts] {
+    if { [$inst findITerm CLK] == "NULL" || [$inst findITerm D] == "NULL" } {
+      continue
+    }
+    set capture [lead_slack_ps $inst {D SI SE}]
+    if { $capture >= 0 } {
+      continue
+    }
+    set room [expr { [lead_slack_ps $inst {QN Q}] - $::lead_margin_ps }]
+    set need [expr { $::lead_margin_ps - $capture }]
+    if { $room > 0 } {
+      lappend choices [list $inst $need $room $capture]
+    }
+  }
+  return $choices
+}
+
+proc lag_chain { inst count } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_CLOCK_LAG_CELL)]
+  set clk [$inst findITerm CLK]
+  set net [$clk getNet]
+  $clk disconnect
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lassign [$inst getLocation] x y
+  for { set i 0 } { $i < $count } { incr i } {
+    set name clock_lag_[incr ::lag_buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $clk connect $net
+}
+
+set ::lag_buffers 0
+# the register with the most room first, whose chain measures one buffer
+set lag_choices [lsort -real -decreasing -index 2 [lag_choose $lead_block]]
+if { [llength $lag_choices] > 0 } {
+  # one buffer's delay, measured on the first register's chain
+  lassign [lindex $lag_choices 0] inst need room capture
+  set before [lead_clock_ps $inst CLK]
+  lag_chain $inst 1
+  set step [expr { max(5.0, [lead_clock_ps $inst CLK] - $before) }]
+  set lag_moves 0
+  foreach chosen $lag_choices {
+    lassign $chosen inst need room capture
+    set count [expr { min(int(ceil($need / $step)), int(floor($room / $step))) }]
+    if { $inst == [lindex $lag_choices 0 0] } {
+      incr count -1
+    }
+    if { $count > 0 } {
+      lag_chain $inst $count
+    }
+    if { $count > 0 || $inst == [lindex $lag_choices 0 0] } {
+      incr lag_moves
+      utl::info FLW 873 [format "clock lag: %s about %.1f ps later (capture %.1f ps, room %.1f ps)" \
+        [$inst getName] [expr { $step * ($count + ($inst == [lindex $lag_choices 0 0])) }] $capture $room]
+    }
+  }
+  utl::info FLW 874 [format "clock lag: %d registers, %d buffers of %s at %.1f ps, worst setup slack then %.1f ps" \
+    $lag_moves $::lag_buffers $::env(ECO_CLOCK_LAG_CELL) $step [sta::worst_slack -max]]
 }
