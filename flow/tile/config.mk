@@ -181,6 +181,8 @@ export ECO_CLOCK_LEAD_MARGIN_PS = 10
 export ECO_CLOCK_LEAD_PASSES = 3
 # and lag on the failing paths' capture registers, by chains of this buffer
 export ECO_CLOCK_LAG_CELL = BUFx2_ASAP7_75t_L
+# its delay at the slow corner driving one clock pin
+export ECO_CLOCK_LAG_STEP_PS = 15
 
 # views, typical from the platform's TT libraries
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

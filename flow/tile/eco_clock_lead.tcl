@@ -180,30 +180,21 @@ proc lag_chain { inst count } {
 }
 
 set ::lag_buffers 0
-# the register with the most room first, whose chain measures one buffer
-set lag_choices [lsort -real -decreasing -index 2 [lag_choose $lead_block]]
-if { [llength $lag_choices] > 0 } {
-  # one buffer's delay, measured on the first register's chain
-  lassign [lindex $lag_choices 0] inst need room capture
-  set before [lead_clock_ps $inst CLK]
-  lag_chain $inst 1
-  set step [expr { max(5.0, [lead_clock_ps $inst CLK] - $before) }]
-  set lag_moves 0
-  foreach chosen $lag_choices {
-    lassign $chosen inst need room capture
-    set count [expr { min(int(ceil($need / $step)), int(floor($room / $step))) }]
-    if { $inst == [lindex $lag_choices 0 0] } {
-      incr count -1
-    }
-    if { $count > 0 } {
-      lag_chain $inst $count
-    }
-    if { $count > 0 || $inst == [lindex $lag_choices 0 0] } {
-      incr lag_moves
-      utl::info FLW 873 [format "clock lag: %s about %.1f ps later (capture %.1f ps, room %.1f ps)" \
-        [$inst getName] [expr { $step * ($count + ($inst == [lindex $lag_choices 0 0])) }] $capture $room]
-    }
+# one buffer's delay is taken from the settings: measured on the first chain
+# in the session, before its net had parasitics, it read under 5 ps, and
+# 462 buffers on 116 registers took the worst slack from -29.9 to -53.0 ps
+set lag_step $::env(ECO_CLOCK_LAG_STEP_PS)
+set lag_moves 0
+foreach chosen [lag_choose $lead_block] {
+  lassign $chosen inst need room capture
+  set count [expr { min(int(ceil($need / $lag_step)), int(floor($room / $lag_step))) }]
+  if { $count < 1 } {
+    continue
   }
-  utl::info FLW 874 [format "clock lag: %d registers, %d buffers of %s at %.1f ps, worst setup slack then %.1f ps" \
-    $lag_moves $::lag_buffers $::env(ECO_CLOCK_LAG_CELL) $step [sta::worst_slack -max]]
+  lag_chain $inst $count
+  incr lag_moves
+  utl::info FLW 873 [format "clock lag: %s %d buffers (capture %.1f ps, room %.1f ps)" \
+    [$inst getName] $count $capture $room]
 }
+utl::info FLW 874 [format "clock lag: %d registers, %d buffers of %s, worst setup slack then %.1f ps" \
+  $lag_moves $::lag_buffers $::env(ECO_CLOCK_LAG_CELL) [sta::worst_slack -max]]
