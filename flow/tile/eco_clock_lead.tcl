@@ -1,0 +1,200 @@
+# useful skew ahead of the ECO's repair: a register that launches a failing
+# path while the paths into it have room takes its clock from a net higher
+# in the tree. Run t19's routed tile failed at 312 endpoints, 223 of them
+# launched by four setup registers (phase[4], phase[6], step_held and the
+# descent's res_ready, -22.1 to -43.2 ps) whose own inputs had 202 to 531 ps
+# to spare; the repair alone left -36.7 ps on their 24-gate paths, already
+# mostly SLVT.
+
+# slack kept on both sides of a moved register, in ps
+set ::lead_margin_ps $::env(ECO_CLOCK_LEAD_MARGIN_PS)
+
+proc lead_slack_ps { inst pins } {
+  set worst 1e9
+  foreach pin $pins {
+    if { [$inst findITerm $pin] == "NULL" || [[$inst findITerm $pin] getNet] == "NULL" } {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+    if { $slack != "INF" } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+# latest rising clock arrival at a pin at the slow corner, in ps
+proc lead_clock_ps { inst pin } {
+  set vertex [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [lindex [$path tag] 1] == "slow" && ($latest == "" || [$path arrival] > $latest) } {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  if { $latest == "" } {
+    utl::error FLW 870 "clock lead: no slow clock arrival at [$inst getName]/$pin"
+  }
+  return [expr { $latest * 1e12 }]
+}
+
+# nets above a clock pin through the tree's buffers, nearest first, each
+# with the arrival at its driver; a gate or the clock port ends the walk
+proc lead_ancestors { inst } {
+  set found {}
+  set net [[$inst findITerm CLK] getNet]
+  while { [$net getBTermCount] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set buffer [$driver getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]] } {
+      break
+    }
+    set net [[$buffer findITerm A] getNet]
+    set above [$net getFirstOutput]
+    if { $above == "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]] } {
+      break
+    }
+    lappend found [list $net [lead_clock_ps [$above getInst] Y]]
+  }
+  return $found
+}
+
+# each pass chosen on the timing before its first move, then made: a move
+# only adds slack to the paths into the registers that its own register
+# launches. A later pass finds the registers that launched the next worst
+# paths (run t19's one pass moved the descent's res_ready and left setup's
+# res_valid at -29.9 ps on the same lane paths).
+proc lead_choose { block } {
+  set choices {}
+  foreach inst [$block getInsts] {
+    if { [$inst findITerm CLK] == "NULL" || [$inst findITerm D] == "NULL" } {
+      continue
+    }
+    set launch [lead_slack_ps $inst {QN Q}]
+    if { $launch >= 0 } {
+      continue
+    }
+    set into [lead_slack_ps $inst {D SI SE}]
+    set room [expr { $into - $::lead_margin_ps }]
+    set need [expr { $::lead_margin_ps - $launch }]
+    set arrival [lead_clock_ps $inst CLK]
+    set chosen ""
+    foreach entry [lead_ancestors $inst] {
+      lassign $entry net time
+      set lead [expr { $arrival - $time }]
+      if { $lead > $room } {
+        break
+      }
+      set chosen [list $inst $net $lead $launch $into]
+      if { $lead >= $need } {
+        break
+      }
+    }
+    if { $chosen != "" } {
+      lappend choices $chosen
+    }
+  }
+  return $choices
+}
+
+proc lead_move { chosen pass } {
+  lassign $chosen inst net lead launch into
+  set clk [$inst findITerm CLK]
+  set old [$clk getNet]
+  $clk disconnect
+  $clk connect $net
+  foreach changed [list $old $net] {
+    if { [$changed getWire] != "NULL" } {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  utl::info FLW 871 [format "clock lead, pass %d: %s %.1f ps earlier from %s (launch %.1f ps, into it %.1f ps)" \
+    $pass [$inst getName] $lead [$net getName] $launch $into]
+}
+
+set lead_block [ord::get_db_block]
+set lead_moves 0
+for { set pass 1 } { $pass <= $::env(ECO_CLOCK_LEAD_PASSES) } { incr pass } {
+  set choices [lead_choose $lead_block]
+  foreach chosen $choices {
+    lead_move $chosen $pass
+  }
+  incr lead_moves [llength $choices]
+  utl::info FLW 872 "clock lead, pass $pass: [llength $choices] registers moved up the tree,\
+    worst setup slack then [format %.1f [sta::worst_slack -max]] ps"
+  if { [llength $choices] == 0 } {
+    break
+  }
+}
+
+# lag: a register that captures a failing path while the paths it launches
+# have room takes its clock through delay buffers at its clock pin. After the
+# lead passes, t19's lanes still failed from setup's res_valid (-29.9 ps),
+# which can't lead: the paths into it carry the cull decision.
+proc lag_choose { block } {
+  set choices {}
+  foreach inst [$block getInsts] {
+    if { [$inst findITerm CLK] == "NULL" || [$inst findITerm D] == "NULL" } {
+      continue
+    }
+    set capture [lead_slack_ps $inst {D SI SE}]
+    if { $capture >= 0 } {
+      continue
+    }
+    set room [expr { [lead_slack_ps $inst {QN Q}] - $::lead_margin_ps }]
+    set need [expr { $::lead_margin_ps - $capture }]
+    if { $room > 0 } {
+      lappend choices [list $inst $need $room $capture]
+    }
+  }
+  return $choices
+}
+
+proc lag_chain { inst count } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_CLOCK_LAG_CELL)]
+  set clk [$inst findITerm CLK]
+  set net [$clk getNet]
+  $clk disconnect
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lassign [$inst getLocation] x y
+  for { set i 0 } { $i < $count } { incr i } {
+    set name clock_lag_[incr ::lag_buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_y]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  $clk connect $net
+}
+
+set ::lag_buffers 0
+# one buffer's delay is taken from the settings: measured on the first chain
+# in the session, before its net had parasitics, it read under 5 ps, and
+# 462 buffers on 116 registers took the worst slack from -29.9 to -53.0 ps
+set lag_step $::env(ECO_CLOCK_LAG_STEP_PS)
+set lag_moves 0
+foreach chosen [lag_choose $lead_block] {
+  lassign $chosen inst need room capture
+  set count [expr { min(int(ceil($need / $lag_step)), int(floor($room / $lag_step))) }]
+  if { $count < 1 } {
+    continue
+  }
+  lag_chain $inst $count
+  incr lag_moves
+  utl::info FLW 873 [format "clock lag: %s %d buffers (capture %.1f ps, room %.1f ps)" \
+    [$inst getName] $count $capture $room]
+}
+utl::info FLW 874 [format "clock lag: %d registers, %d buffers of %s, worst setup slack then %.1f ps" \
+  $lag_moves $::lag_buffers $::env(ECO_CLOCK_LAG_CELL) [sta::worst_slack -max]]
