@@ -242,3 +242,68 @@ and -16.4 ns without it: the worst paths moved to the descent's
 and some leaves came out up to 66 ps late (BUFx2 chains driving large leaf
 buffers). The early leaves served partly as useful skew for the descent's
 launch registers, so the tree stays as the flow builds it.
+
+ECO rounds
+----------
+
+Each round runs the ECO stage (``flow/common/eco.tcl``) on ``base``'s
+routed database, eight threads. The figures are the repair's own, on
+extracted parasitics with the changed nets estimated from the global route;
+every round but e6 was stopped ahead of its detailed route.
+
+=======  ========  =================================================  ==========  ==========  ==========
+Round    Commit    Before the repair                                  Start (ps)  End (ps)    Failing
+=======  ========  =================================================  ==========  ==========  ==========
+e1       526db82   none                                               -43.2       -36.7       154
+e2       0b849e8   clock lead, registers moved one at a time (107,    n/r         n/r         n/r
+                   13 min); stopped for the choice below
+e3       8252002   clock lead, one pass chosen on one timing, 111     -30.1       -26.4       93
+                   registers
+e4       37f0d8d   clock lead in passes (the second moved none)       -29.9       n/r         n/r
+e5       d2c43c1   lead, then lag on 116 registers, 462 buffers       -53.0       n/r         n/r
+e6       a32836c   lead, then lag on 106 registers, 175 buffers       -13.3       -14.0       65
+=======  ========  =================================================  ==========  ==========  ==========
+
+"Failing" counts the endpoints under the repair's 5 ps margin.
+
+A timing session on ``base`` (``load_routed``, both corners) listed 312
+failing endpoints; 223 were launched by four registers whose own inputs
+had 202 to 531 ps to spare:
+
+=============================  ==========  ==========  ===========
+Launch register                Endpoints   Worst (ps)  Into it (ps)
+=============================  ==========  ==========  ===========
+``u_setup/phase[4]``           94          -22.1       529.0
+``u_region/res_ready``         75          -27.2       202.4
+``u_setup/phase[6]``           29          -42.8       530.7
+``u_setup/step_held``          25          -43.2       520.9
+=============================  ==========  ==========  ===========
+
+The clock lead (``flow/tile/eco_clock_lead.tcl``) moves each register whose
+launched paths fail up the clock tree, one tree buffer (37 to 47 ps) or two
+(72 to 81 ps), while the paths into it, scan enable included, keep 10 ps.
+The same session with the lead applied left 135 failing endpoints:
+
+=================================================  ==========  ==========
+Family after the lead                              Endpoints   Worst (ps)
+=================================================  ==========  ==========
+``u_setup/res_valid`` -> ``lane_rest``             54          -29.9
+``u_region/row_copy`` -> ``node_rows``             23          -21.8
+port ``in_valid`` -> ``u_tile_in/in_ready``        1           -19.5
+``u_region/slot_copy`` -> ``node_rows``            24          -18.3
+``scan_en`` -> descent registers                   24          -11.0
+=================================================  ==========  ==========
+
+``res_valid`` can't lead, since the paths into it carry the cull decision.
+It reaches the lanes' 25-bit add through ``advance``, ``in_front`` and the
+window start that selects the operands, although ``advance`` is high in
+every phase 6: the stall holds phase 4. The lag (same script) then delays
+the capture registers whose launched paths have room (the lane registers
+about 450 ps) through BUFx2 chains at their clock pins. Round e5 measured one
+buffer's delay in the session, before its net had parasitics, at under 5
+ps, and over-delayed; e6 takes 15 ps a buffer, an assumed figure that the
+routed round has to confirm.
+
+After e6's repair the worst endpoint is ``u_setup/lane_rest[0][18]``
+(-14.0 ps), 65 endpoints under the margin. The RTL change that takes
+``advance`` out of the lanes' operand select follows from this round.

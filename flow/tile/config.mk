@@ -181,7 +181,8 @@ export ECO_CLOCK_LEAD_MARGIN_PS = 10
 export ECO_CLOCK_LEAD_PASSES = 3
 # and lag on the failing paths' capture registers, by chains of this buffer
 export ECO_CLOCK_LAG_CELL = BUFx2_ASAP7_75t_L
-# its delay at the slow corner driving one clock pin
+# the delay assumed for one of them at the slow corner driving one clock
+# pin, not yet measured on a routed round
 export ECO_CLOCK_LAG_STEP_PS = 15
 
 # views, typical from the platform's TT libraries
