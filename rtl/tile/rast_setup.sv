@@ -707,10 +707,16 @@ module rast_setup (
   localparam int REST_W = COORD_W - 1;
 
   logic window_start;
+  logic window_first;
   logic window_step;
   logic load_window;
 
   assign window_start = in_front & phase[6];
+  // the lanes' operands leave out advance, which is high in every phase 6
+  // (a stall holds phase 4): the stall handshake reached the 25-bit add
+  // through the operand select (run t19, -29.9 ps from res_valid after the
+  // ECO's clock lead)
+  assign window_first = front_valid & phase[6];
   assign window_step = (in_front & phase[7]) | (in_back & (|phase[5:0]));
   assign load_window = in_back & phase[6];
 
@@ -777,11 +783,11 @@ module rast_setup (
     logic [COORD_W:0] sum;
 
     assign negative = Y_AXIS ? front_cfg.neg_y : front_cfg.neg_x;
-    assign add_weight = window_start & negative;
+    assign add_weight = window_first & negative;
     if (Y_AXIS) begin : g_y
-      assign first = window_start ? (COORD_W+1)'(front_y[V]) : {1'b0, lane_rest[lane], 1'b0};
+      assign first = window_first ? (COORD_W+1)'(front_y[V]) : {1'b0, lane_rest[lane], 1'b0};
     end else begin : g_x
-      assign first = window_start ? (COORD_W+1)'(front_x[V]) : {1'b0, lane_rest[lane], 1'b0};
+      assign first = window_first ? (COORD_W+1)'(front_x[V]) : {1'b0, lane_rest[lane], 1'b0};
     end
     assign sum = lane_sum(first, (COORD_W+1)'(weight[V]) ^ {(COORD_W+1){~add_weight}}, ~add_weight);
 
@@ -873,6 +879,8 @@ module rast_setup (
     if (rst_n && reset_seen) begin
       assert (!(accept && !advance))
         else $error("rast_setup: job accepted while the unit is stalled");
+      assert (!(window_first && !window_start))
+        else $error("rast_setup: window operands selected in a stalled cycle");
     end
   end
 
