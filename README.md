@@ -23,10 +23,19 @@ forms by division, and queues six 64-pixel blocks: the tile sets up one
 triangle every 8 cycles wherever a one-region triangle lies and tests 1000
 stamps per 1,000 cycles behind every filler the benches send (function
 sign-off f14). Both levels have to be laid out again and signed off on that
-RTL; `make signoff` does it from a clean checkout. Run t19 lays out main's
-tile (runs/t19_tile_window.rst); the top was run only with the tile's
-placeholder abstract (runs tp1 to tp3), which found one RTL path and three
-flow failures, all repaired.
+RTL; `make signoff` does it from a clean checkout.
+
+Run t19 laid out the tile of e44c925 to a routed, DRC-clean database (setup
+-43.2 ps at SS, hold +3.7 ps at FF). Its ECO with useful skew
+(`flow/tile/eco_clock_lead.tcl`: launch registers led up the clock tree,
+capture registers lagged by buffer chains) took the repair's worst slack
+from -36.7 to -14.0 ps; the lanes of setup's vertex window still failed
+from the stall handshake (runs/t19_tile_window.rst). Main's setup now
+selects the lanes' operands without it (2f25ecc), so t19 is not main's
+tile; run t20 lays out main's tile. The top of main was placed, clocked and
+globally routed once on t19's routed views (run p21, runs/p21_top_route.rst);
+the top was also run with the tile's placeholder abstract (runs tp1 to tp3),
+which found one RTL path and three flow failures, all repaired.
 
 The last layouts are of the RTL before the repairs (1144792 and earlier):
 
@@ -47,7 +56,7 @@ and passes with the repaired one, worst 159.7 um (run hr5).
 ## Targets and results
 
 Figures name the run that made them (runs/runs.rst, where each run's commit
-is given). This page describes main as of be691dc (later commits: run records and this page). The layout figures
+is given). This page describes main as of f690309 (later commits: run records and this page). The layout figures
 (runs t16 to t16r and p15 to p20e11t) are of the RTL before the repairs.
 
 | Target | Limit | Measured | Run | State |
@@ -59,7 +68,7 @@ is given). This page describes main as of be691dc (later commits: run records an
 | acceptance to first region test | <= 36 cycles | 33 | tests/latency | met |
 | tile outline | die <= 21,000 um2 | 20,944 um2 (144.72 um square, core 143.10 um) | t16 | met |
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
-| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized, buffers and ties aside) | 96,261 synthesized, 89,139 buffers and ties aside (`signoff run --only size` on the netlist of e44c925: pass); t18's RTL 84,598; before the repairs 87,122 (t16) | t19, t18, t16 | open against the plan |
+| tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized, buffers and ties aside) | 96,308 synthesized, 89,205 buffers and ties aside (`signoff run --only size` on the netlist of 2f25ecc: pass); e44c925 89,139 (t19); t18's RTL 84,598; before the repairs 87,122 (t16) | t20, t19, t18, t16 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
 | setup slack at SS, tile | >= 0 | +6.1 ps at sign-off (t16e: -8.9 ps on 3 endpoints, t16: -13.2 ps on 61) | t16r | met |
 | hold slack, tile | >= 0 | +6.1 ps at FF, +28.7 ps at SS, both modes, at sign-off (t16: +3.4 ps) | t16r | met |
@@ -267,38 +276,40 @@ is given). This page describes main as of be691dc (later commits: run records an
 
 Each failing sign-off item stands in signoff/pending.
 
-- Layouts of the repaired RTL: neither level is laid out from it, so
-  neither is signed off. With the vertex window and six queue entries the
-  tile synthesizes to 96,261 cells, 12,541.6 um2 (e44c925), and run t19
-  places it at 67% of the frozen outline's core (runs/t19_tile_window.rst):
-  -4.4 ps with ideal clocks in a timing session on its placement (TNS
-  -0.02 ns), the worst paths in setup's determinant, lens sums and window
-  lanes; the descent's path of t18 (-62.0 ps) is gone. After its tree,
-  before repair, it stood at -116.6 ps and TNS -16.4 ns: the registers'
-  clock arrivals spread over 78 ps, which turns the paths that placement
-  left near zero into about 750 failing endpoints, and the region queue's
-  pop drives its slots' clock gates from the net of their data selects.
-  After the tree's repair: setup -55.1 ps (the `in_valid` port into
-  `in_ready`, whose clock arrives 90 ps before the mean), TNS -0.60 ns;
-  hold -33.0 ps at FF, TNS -2.07 ns; the core 71.4% full (t17, on earlier
-  RTL: -32.3 ps, TNS -0.11 ns). Its global route has no overflow (-74.9 ps
-  before that stage's repair, which was stopped at this stop). The tree's
-  spread is the next change. At the top's placement with the
-  tile's placeholder (tp3), ideal clocks, the worst paths are the
-  half-period hops from stage 1 at crossing 2 into the falling-edge stage:
-  row 0's control bits at crossing 0, two tile pitches away (-83.0 ps), and
-  the beat copies at crossings 1 and 3 (-67.8 ps). The leads of
-  `TOP_CLOCK_LEADS` give these paths 40 ps and could not be built with the
-  placeholder; they, or the crossing of rows 0 and 3's control bits, are to
-  be set on the first top with the tile's views. `make signoff` takes both
-  levels from a clean checkout to sign-off, the project's checks and flat
-  timing.
+- Layouts of the repaired RTL: neither level is laid out from main's RTL,
+  so neither is signed off. Run t19 (e44c925, runs/t19_tile_window.rst)
+  routed the tile with no DRC or antenna violation: setup -43.2 ps at SS
+  (TNS -3.12 ns), hold +3.7 ps at FF, 71.7% of the core, Vt mix RVT 18.8%,
+  LVT 62.4%, SLVT 18.8% before recovery. Its ECO's repair alone ended at
+  -36.7 ps (round e1); with the clock lead and lag ahead of the repair
+  (round e6, a32836c) at -14.0 ps, 65 endpoints under the 5 ps margin,
+  worst in the lanes of setup's vertex window, whose operands then waited
+  for the stall handshake. e6's detailed route was running at this page's
+  commit and has no figures here. Main's setup selects the lanes' operands
+  without the handshake (2f25ecc: 96,308 cells synthesized, 89,205 buffers
+  and ties aside, size check passed); run t20 lays out that tile and had
+  finished synthesis at this page's commit.
+- Top on t19's routed views (run p21, runs/p21_top_route.rst, RTL of
+  main's top): placement -60.4 ps on the broadcast's hops from stage 1 into
+  the falling stage (ideal clocks); after the tree -5.9 ps and hold -84.2
+  ps at FF, which the tree stage's hold repair left (no buffer inserted at
+  `u_ingress/g_decode[0].is_triangle`); the global route overflows by 616
+  at the three channel intersections of the middle row crossing, with
+  -373.1 ps from the broadcast's stage 0 into stage 1 before the stage's
+  repair, which made no progress in 89 minutes on the congested route and
+  was stopped. The crossing's capacity there is the next top change. The
+  leads of `TOP_CLOCK_LEADS` are still to be reviewed on these views.
+  `make signoff` takes both levels from a clean checkout to sign-off, the
+  project's checks and flat timing.
 - The hops into the tiles are measured only on global placements with the
   tile's placeholder abstract (runs hr1 to hr5), not on the real tile's
   abstract, after repair or on a routed top, and their timing is not run.
 - Tile: the tree's subtrees spread the tile's registers over 88.5 ps after
-  the gate balance (75.6 ps clock skew at sign-off, t16r); balancing the free
-  leaves as well is the next change to the tree. A whole rebuild of the
+  the gate balance (75.6 ps clock skew at sign-off, t16r). A balance of
+  every leaf buffer on t19's tree, tried in a scratch session, made setup
+  worse (-153.3 ps against -116.6 ps before repair), since the early leaves
+  served as useful skew (runs/t19_tile_window.rst); the flow builds the tree
+  as before. A whole rebuild of the
   tile from a clean checkout (`make signoff`) has not been run on this commit;
   since t16r the ECO script has changed (pin access and the fanout nets'
   wires destroyed ahead of its global route, which allows congestion) and
