@@ -305,5 +305,8 @@ ps, and over-delayed; e6 takes 15 ps a buffer, an assumed figure that the
 routed round has to confirm.
 
 After e6's repair the worst endpoint is ``u_setup/lane_rest[0][18]``
-(-14.0 ps), 65 endpoints under the margin. The RTL change that takes
+(-14.0 ps, TNS -0.22 ns), 65 endpoints under the margin; hold -9.1 ps at FF
+on one endpoint (``u_region/ahead_wait``'s scan input); 700 cells added
+with the lag's 175 buffers, 51 moved. Its detailed route, which routes
+every signal net again, had not ended at this record's commit. The RTL change that takes
 ``advance`` out of the lanes' operand select follows from this round.
