@@ -121,6 +121,9 @@ is given). This page describes main as of f690309 (later commits: run records an
   tile 10 in the region queue and top 109 in the descent's accept cycle.
   With six queue entries tile 10's change shows, the tile bench catches it,
   and its proof is removed (9154b64).
+- Function sign-off f16 on 2f25ecc (the lanes' operand select): design,
+  bench, coverage and mutants pass at both levels (tile 30 of 30 and 20 of
+  20; top 29 of 30 and 18 of 20, survivors 22, 101 and 108 as in f15).
 - Function sign-off f14 on the descent's repairs: tile 30 of 30 and 20 of
   20 at f70bf9a (the tile bench's sloped fillers through the max corners of
   512-pixel blocks catch mutant 2, which the vertex window had left
