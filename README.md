@@ -273,7 +273,10 @@ is given). This page describes main as of f690309 (later commits: run records an
   proofs): rehearsals of `.ci/run` on clean clones of 811ed73 and edddf7c
   with an empty HOME passed in 47 min 18 s and 46 min 28 s, with the
   machine shared with the tile's tree and global route (18 min 5 s on 7d3cee9 with
-  the machine to itself).
+  the machine to itself). On 7cb338e a rehearsal (empty HOME, at nice 5
+  beside a tile ECO route, a tile placement and the top's function
+  sign-off) printed every group's output with no failure and no make error
+  in about 44 min; its exit status was not captured.
 
 ## What is open
 
