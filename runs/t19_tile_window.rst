@@ -249,7 +249,8 @@ ECO rounds
 Each round runs the ECO stage (``flow/common/eco.tcl``) on ``base``'s
 routed database, eight threads. The figures are the repair's own, on
 extracted parasitics with the changed nets estimated from the global route;
-every round but e6 was stopped ahead of its detailed route.
+every round but e6 was stopped ahead of its detailed route, and e6's
+route was killed (below).
 
 =======  ========  =================================================  ==========  ==========  ==========
 Round    Commit    Before the repair                                  Start (ps)  End (ps)    Failing
@@ -308,5 +309,7 @@ After e6's repair the worst endpoint is ``u_setup/lane_rest[0][18]``
 (-14.0 ps, TNS -0.22 ns), 65 endpoints under the margin; hold -9.1 ps at FF
 on one endpoint (``u_region/ahead_wait``'s scan input); 700 cells added
 with the lag's 175 buffers, 51 moved. Its detailed route, which routes
-every signal net again, had not ended at this record's commit. The RTL change that takes
+every signal net again, was killed by the machine's out-of-memory handler
+17 min in (28.5 GB resident, the first iteration half done with 8,370
+violations), while a CI rehearsal shared the memory; it left no database. The RTL change that takes
 ``advance`` out of the lanes' operand select follows from this round.

@@ -274,8 +274,8 @@ is given). This page describes main as of f690309 (later commits: run records an
   with an empty HOME passed in 47 min 18 s and 46 min 28 s, with the
   machine shared with the tile's tree and global route (18 min 5 s on 7d3cee9 with
   the machine to itself). On 7cb338e a rehearsal (empty HOME, at nice 5
-  beside a tile ECO route, a tile placement and the top's function
-  sign-off) printed every group's output with no failure and no make error
+  beside a tile ECO route, which the out-of-memory handler then killed, a
+  tile placement and the top's function sign-off) printed every group's output with no failure and no make error
   in about 44 min; its exit status was not captured.
 
 ## What is open
@@ -290,8 +290,9 @@ Each failing sign-off item stands in signoff/pending.
   -36.7 ps (round e1); with the clock lead and lag ahead of the repair
   (round e6, a32836c) at -14.0 ps, 65 endpoints under the 5 ps margin,
   worst in the lanes of setup's vertex window, whose operands then waited
-  for the stall handshake. e6's detailed route was running at this page's
-  commit and has no figures here. Main's setup selects the lanes' operands
+  for the stall handshake. e6's detailed route was killed by the machine's
+  out-of-memory handler 17 min in (28.5 GB, first iteration half done), with
+  the CI rehearsal below sharing the memory; it has no figures. Main's setup selects the lanes' operands
   without the handshake (2f25ecc: 96,308 cells synthesized, 89,205 buffers
   and ties aside, size check passed); run t20 lays out that tile and had
   finished synthesis at this page's commit.
