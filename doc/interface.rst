@@ -247,14 +247,13 @@ Level    Node size   Children
 =======  ==========  ==============
 
 A child block whose local pixel origin is (bx, by) and whose size is P pixels
-survives when at least one of its regions lies inside both the extent and the
-vertex window, and for every edge i::
+survives when at least one of its regions of the tile's half lies inside both
+the extent and the vertex window, and for every edge i::
 
     E_i(2 bx + (A_i > 0 ? 2P : 0), 2 by + (B_i > 0 ? 2P : 0)) >= 0
 
 This is the edge's largest value over the block, so a block with a covered
-sample always survives. Level-3 children are regions and must also match the
-tile's half. Surviving children are visited depth first, in raster order
+sample always survives. Surviving children are visited depth first, in raster order
 within each node (rows from low y to high y, each from low x to high x).
 
 Stamps

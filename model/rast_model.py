@@ -184,14 +184,17 @@ def limit_range(first, second):
     return (low, high) if low < high else (0, 0)
 
 
-def block_in_extent(bx, by, size, x_range, y_range):
-    rx0 = bx // REGION_PX
-    ry0 = by // REGION_PX
-    rx1 = rx0 + size // REGION_PX
-    ry1 = ry0 + size // REGION_PX
-    overlap_x = rx0 < x_range[1] and x_range[0] < rx1
-    overlap_y = ry0 < y_range[1] and y_range[0] < ry1
-    return overlap_x and overlap_y
+# a region of the tile's half in the block, the extent and the window
+def block_holds_half(bx, by, size, x_range, y_range, half):
+    x_low = max(bx // REGION_PX, x_range[0])
+    x_high = min((bx + size) // REGION_PX, x_range[1])
+    y_low = max(by // REGION_PX, y_range[0])
+    y_high = min((by + size) // REGION_PX, y_range[1])
+    if x_low >= x_high or y_low >= y_high:
+        return False
+    if x_high - x_low > 1 or y_high - y_low > 1:
+        return True
+    return (x_low + y_low) % 2 == half
 
 
 def block_survives_edges(edges, bx, by, size):
@@ -221,9 +224,7 @@ def descent(setup_result, cfg):
             for col in range(count):
                 bx = node_x + col * size
                 by = node_y + row * size
-                if not block_in_extent(bx, by, size, x_range, y_range):
-                    continue
-                if last and (bx // REGION_PX + by // REGION_PX) % 2 != cfg.half:
+                if not block_holds_half(bx, by, size, x_range, y_range, cfg.half):
                     continue
                 if not block_survives_edges(edges, bx, by, size):
                     continue

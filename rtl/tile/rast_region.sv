@@ -2,8 +2,8 @@
 // Function: takes the oriented edges of one triangle and finds its surviving
 // 16x16 regions by the descent of the interface specification (section
 // Descent test): levels 0 to 3 with 16, 16, 4 and 16 children, every child of
-// a node tested in one cycle by the corner rule, the extent within the
-// triangle's vertex window and the half,
+// a node tested in one cycle by the corner rule and by the tile's half of
+// the extent within the triangle's vertex window,
 // depth first and in raster order within a node. Each tested 64-pixel block
 // with a surviving region becomes one entry of the region queue: the edge
 // values at its max corner, its surviving regions, and the grid scale map of
@@ -258,6 +258,13 @@ module rast_region #(
   logic [BOUND_W-1:0]                x_high;
   logic [BOUND_W-1:0]                y_low;
   logic [BOUND_W-1:0]                y_high;
+  logic [BOUND_W-1:0]                x_low_next;
+  logic [BOUND_W-1:0]                x_high_last;
+  logic [BOUND_W-1:0]                y_low_next;
+  logic [BOUND_W-1:0]                y_high_last;
+  logic                              x_one;
+  logic                              y_one;
+  logic [3:0]                        corner_other;
   region_rect_t                      inner;
   region_rect_t                      outer;
 
@@ -433,6 +440,7 @@ module rast_region #(
   logic [CHILDREN-1:0]            extent_mask;
   logic [CHILDREN-1:0]            grid_mask;
   logic [CHILDREN-1:0]            half_mask;
+  logic [CHILDREN-1:0]            corner_mask;
   logic [GRID-1:0]                inner_x;
   logic [GRID-1:0]                inner_y;
   logic [GRID-1:0]                outer_x;
@@ -512,11 +520,37 @@ module rast_region #(
     end
   end
 
+  // A child whose part of the window is a single region holds no region of
+  // the tile's half when that region is of the other half, and then must not
+  // cost a node test. Such a region is always a corner of the window, so the
+  // halves of the four corners (bit {last row, last column}) are found once a
+  // triangle.
+  logic       res_x_one;
+  logic       res_y_one;
+  logic [3:0] res_corner_other;
+
+  always_comb begin
+    res_x_one = (res_x_high == res_x_low + BOUND_W'(1));
+    res_y_one = (res_y_high == res_y_low + BOUND_W'(1));
+    for (int k = 0; k < 4; k++) begin
+      logic column_odd;
+      logic row_odd;
+      column_odd = k[0] ? !res_x_high[0] : res_x_low[0];
+      row_odd    = k[1] ? !res_y_high[0] : res_y_low[0];
+      res_corner_other[k] = (column_odd ^ row_odd) != res.cfg.half;
+    end
+  end
+
   // regions of the root's children, loaded with the root from the setup
   // result, because a root formed ahead of its accept meets the previous
   // triangle's range registers
   logic [GRID-1:0] root_column_in;
   logic [GRID-1:0] root_row_in;
+  logic [GRID-1:0] root_column_first;
+  logic [GRID-1:0] root_column_last;
+  logic [GRID-1:0] root_row_first;
+  logic [GRID-1:0] root_row_last;
+  logic [3:0]      root_corner_other;
 
   always_ff @(posedge clk) begin
     if (root_load) begin
@@ -527,14 +561,26 @@ module rast_region #(
         stop  = start + BOUND_W'(child_offset(2'd1, 2'd0));
         root_column_in[c] <= (start < res_x_high) && (stop > res_x_low);
         root_row_in[c]    <= (start < res_y_high) && (stop > res_y_low);
+        root_column_first[c] <= (stop == res_x_low + BOUND_W'(1)) || res_x_one;
+        root_column_last[c]  <= (start == res_x_high - BOUND_W'(1)) || res_x_one;
+        root_row_first[c]    <= (stop == res_y_low + BOUND_W'(1)) || res_y_one;
+        root_row_last[c]     <= (start == res_y_high - BOUND_W'(1)) || res_y_one;
       end
+      root_corner_other <= res_corner_other;
     end
   end
 
-  // extent, half and grid size
+  // extent, half and grid size; a child's part of the window is the window's
+  // first or last column when the child ends on the first or starts on the
+  // last
   always_comb begin
     logic [GRID-1:0] column_in;
     logic [GRID-1:0] row_in;
+    logic [GRID-1:0] column_first;
+    logic [GRID-1:0] column_last;
+    logic [GRID-1:0] row_first;
+    logic [GRID-1:0] row_last;
+    logic [3:0]      other;
     for (int c = 0; c < GRID; c++) begin
       logic [BOUND_W-1:0] x_start;
       logic [BOUND_W-1:0] y_start;
@@ -548,10 +594,19 @@ module rast_region #(
               + BOUND_W'(child_offset(2'd1, node_level));
       column_in[c] = (node_level == 2'd0) ? root_column_in[c] : (x_start < x_high) && (x_end > x_low);
       row_in[c]    = (node_level == 2'd0) ? root_row_in[c] : (y_start < y_high) && (y_end > y_low);
+      column_first[c] = (node_level == 2'd0) ? root_column_first[c] : (x_end == x_low_next) || x_one;
+      column_last[c]  = (node_level == 2'd0) ? root_column_last[c] : (x_start == x_high_last) || x_one;
+      row_first[c]    = (node_level == 2'd0) ? root_row_first[c] : (y_end == y_low_next) || y_one;
+      row_last[c]     = (node_level == 2'd0) ? root_row_last[c] : (y_start == y_high_last) || y_one;
     end
+    other = (node_level == 2'd0) ? root_corner_other : corner_other;
     for (int cy = 0; cy < GRID; cy++) begin
       for (int cx = 0; cx < GRID; cx++) begin
         extent_mask[cy * GRID + cx] = column_in[cx] && row_in[cy];
+        corner_mask[cy * GRID + cx] = !(column_first[cx] && row_first[cy] && other[0])
+                                   && !(column_last[cx] && row_first[cy] && other[1])
+                                   && !(column_first[cx] && row_last[cy] && other[2])
+                                   && !(column_last[cx] && row_last[cy] && other[3]);
         grid_mask[cy * GRID + cx]   = (node_level != 2'd2) || (cx < 2 && cy < 2);
         half_mask[cy * GRID + cx]   = !level3 || (((cx + cy) % 2 == 1) == half);
       end
@@ -559,7 +614,7 @@ module rast_region #(
   end
 
   always_comb begin
-    survivors = extent_mask & grid_mask & half_mask;
+    survivors = extent_mask & grid_mask & half_mask & corner_mask;
     for (int e = 0; e < EDGES; e++) begin
       survivors &= edge_pass[e];
     end
@@ -832,6 +887,34 @@ module rast_region #(
     end
   end
 
+  // a child set aside by the window's corners holds no region of the half
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && node_valid && node_level != 2'd0) begin
+      for (int child = 0; child < CHILDREN; child++) begin
+        int size;
+        int count;
+        size  = int'(child_offset(2'd1, node_level));
+        count = 0;
+        for (int dx = 0; dx < 8; dx++) begin
+          for (int dy = 0; dy < 8; dy++) begin
+            int x;
+            int y;
+            x = int'(node_x) + size * (child % GRID) + dx;
+            y = int'(node_y) + size * (child / GRID) + dy;
+            if (dx < size && dy < size && x >= int'(x_low) && x < int'(x_high)
+                && y >= int'(y_low) && y < int'(y_high) && ((x + y) % 2 == 1) == half) begin
+              count++;
+            end
+          end
+        end
+        if (extent_mask[child] && grid_mask[child] && !corner_mask[child]) begin
+          assert (count == 0)
+            else $error("rast_region: child %0d set aside with %0d regions of the half", child, count);
+        end
+      end
+    end
+  end
+
   // children left to visit
   logic [CHILDREN-1:0] mask0_next;
   logic [CHILDREN-1:0] mask1_next;
@@ -1027,6 +1110,13 @@ module rast_region #(
       x_high <= res_x_high;
       y_low  <= res_y_low;
       y_high <= res_y_high;
+      x_low_next  <= res_x_low + BOUND_W'(1);
+      x_high_last <= res_x_high - BOUND_W'(1);
+      y_low_next  <= res_y_low + BOUND_W'(1);
+      y_high_last <= res_y_high - BOUND_W'(1);
+      x_one  <= res_x_one;
+      y_one  <= res_y_one;
+      corner_other <= res_corner_other;
     end
     if (!accept && prep_step == PREP_FIVE) begin
       for (int e = 0; e < EDGES; e++) begin
