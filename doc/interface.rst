@@ -483,18 +483,20 @@ Each figure is printed by the run named ``workload`` as ``FIGURE name N``.
     tester is never the limit. The triangles lie anywhere in the tile's
     regions: one stream in random regions, one in region (0, 0), one across
     the corners of 64 and 128-pixel blocks, two of triangles on the first
-    sample of random regions over the whole view, and two on the first sample
-    of regions on either side of random corners of 64 and 128-pixel blocks.
-    For each stream the number of cycles from the first covered word of the
+    sample of random regions over the whole view, two on the first sample
+    of regions on either side of random corners of 64 and 128-pixel blocks,
+    and one on the first sample of the region after a random corner of a 64
+    or 128-pixel block, with vertices in the regions beside that corner (a
+    vertex window of 2 x 2 regions). For each stream the number of cycles from the first covered word of the
     8th triangle to the first covered word of the 40th is divided by 32 and
     rounded up. The figure is the largest over the streams.
 
 ``tile_stamps_per_kcycle``
     In the tile bench, a marker triangle is followed by triangles with no
     covered sample whose regions survive the descent (fillers), and then by
-    a second marker. A filler precedes the first marker, so that the stamp
-    tester is busy when the window opens. Each marker covers exactly one
-    sample of its first stamp. The measure is 1000 x (stamps tested from the
+    a second marker. Fillers precede the first marker, enough for the window
+    to open in steady state, and twenty suffice for every kind below. Each
+    marker covers exactly one sample of its first stamp. The measure is 1000 x (stamps tested from the
     first marker's word to the second marker's word, by the model) / (cycles
     between the two words), rounded down, over a window of at least 2,000
     cycles. It is taken at grid scales 1, 2 and 4 behind slivers along rows
@@ -510,8 +512,8 @@ Each figure is printed by the run named ``workload`` as ``FIGURE name N``.
     window of all as ``tile_stamps_per_kcycle``, and its run ``interval``
     prints ``setup_interval_cycles``, the largest over streams sent through
     the top to one tile: across block corners, in region (0, 0), in random
-    regions over the whole view and beside random corners of 64 and
-    128-pixel blocks.
+    regions over the whole view, beside random corners of 64 and 128-pixel
+    blocks, and straddling them as in the tile bench.
 
 ``delivered_stamps_per_kcycle``
     In the top bench, during a stream of triangles that cover whole regions of
