@@ -48,7 +48,7 @@ INFO_FIELDS = (
 # figure windows, after the fields: kind, first word, last word, stamps tested
 WINDOW_RATE = 0
 WINDOW_INTERVAL = 1
-MAX_WINDOWS = 16
+MAX_WINDOWS = 24
 
 
 def lens(a, b):
@@ -257,6 +257,17 @@ def corner_triangle(rx, ry):
     return (u - 2, v - 2, w, u + 3, v - 2, w, u - 2, v + 3, w)
 
 
+# Covers the first scale 4 sample of region (rx, ry) alone, from vertices 1
+# half pixel before the region's corner and 5 after it. The vertex window
+# spans the 2 x 2 regions around that corner.
+def straddle_triangle(rx, ry):
+    k = 16
+    w = UNIT_W * k
+    u = 32 * rx
+    v = 32 * ry
+    return ((u - 1) * k, (v + 5) * k, w, (u + 5) * k, (v + 5) * k, w, (u + 5) * k, (v - 1) * k, w)
+
+
 # region of the i-th corner triangle: two rows of 8 regions of half 0 in
 # every pair of region rows, moving across the block corners at 64 and 128
 # pixels
@@ -358,6 +369,12 @@ def block_corner_region(rng):
     return step * a + side, step * b + side
 
 
+# a random inner corner of a 64 or 128-pixel block, as the region after it
+def straddle_region(rng):
+    step = rng.choice((4, 8))
+    return step * rng.randint(1, 128 // step - 1), step * rng.randint(1, 128 // step - 1)
+
+
 # a region of half 0 anywhere in the view
 def spread_region(rng):
     rx = rng.randrange(128)
@@ -390,8 +407,8 @@ def gen_workload():
                     [one_region_triangle(0, 0, origin_rng) for _ in range(40)])
     interval_window(run, "setup_interval_corner", [corner_triangle(*corner_region(i)) for i in range(40)])
 
-    # one-sample triangles anywhere in the view and next to random block
-    # corners
+    # one-sample triangles anywhere in the view, next to random block corners
+    # and across them
     region_rng = random.Random(103)
     for draw in range(2):
         spread = [corner_triangle(*spread_region(region_rng)) for _ in range(40)]
@@ -399,6 +416,8 @@ def gen_workload():
     for draw in range(2):
         near_corners = [corner_triangle(*block_corner_region(region_rng)) for _ in range(40)]
         interval_window(run, f"setup_interval_blocks{draw}", near_corners)
+    straddles = [straddle_triangle(*straddle_region(region_rng)) for _ in range(40)]
+    interval_window(run, "setup_interval_straddle", straddles)
 
     # stamp rate at grid scales 1, 2 and 4
     row_rate_window(run, "stamp_rate", 1)

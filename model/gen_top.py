@@ -1305,6 +1305,35 @@ def block_corner_regions(rng):
     return regions
 
 
+# Covers the first sample of region (rx, ry) alone, at half pixel
+# (32 rx + 4, 32 ry + 4), from vertices 1 half pixel before the region's
+# corner and 5 after it. The vertex window spans the 2 x 2 regions around the
+# corner, which is also a corner of a 64 or 128-pixel block.
+def straddle_triangle(region_x, region_y, view_mask):
+    x = REGION_PX * region_x
+    y = REGION_PX * region_y
+    return triangle([(x - 0.5, y + 2.5), (x + 2.5, y + 2.5), (x + 2.5, y - 0.5)], view_mask)
+
+
+# an inner corner of a 64 or 128-pixel block, 4 or 8 regions a side
+def straddle_regions(rng):
+    regions = []
+    for _ in range(INTERVAL_TRIANGLES):
+        size = rng.choice((4, 8))
+        regions.append((size * rng.randint(1, 124 // size), size * rng.randint(1, 124 // size)))
+    return regions
+
+
+def interval_stream(run, tile, name, shape, regions):
+    run.case(f"setup_interval_{name}")
+    for region_x, region_y in regions:
+        added = run.send(shape(region_x, region_y, 1 << 0))
+        if len(added.get(tile, [])) != 1:
+            raise RuntimeError(f"{run.name}: triangle in region ({region_x}, {region_y}) "
+                               f"gives tile {tile} words {added}")
+    run.sync()
+
+
 def run_interval():
     run = Run("interval", 11)
     run.case("interval_binding")
@@ -1320,13 +1349,17 @@ def run_interval():
     for draw in range(INTERVAL_DRAWS):
         streams.append((f"block_corner_{draw}", block_corner_regions(run.rng)))
     for name, regions in streams:
-        run.case(f"setup_interval_{name}")
-        for region_x, region_y in regions:
-            added = run.send(first_sample_triangle(region_x, region_y, 1 << 0))
-            if len(added.get(tile, [])) != 1:
-                raise RuntimeError(f"{run.name}: triangle in region ({region_x}, {region_y}) "
-                                   f"gives tile {tile} words {added}")
-        run.sync()
+        interval_stream(run, tile, name, first_sample_triangle, regions)
+
+    # The vertex window of a straddling triangle holds two regions of half 1,
+    # where the tile of view 0 half 1 would test 64 stamps a triangle at its
+    # default scale and hold back the broadcast. Its extent is cut to no
+    # region, so the figure is the interval of tile r0c0 alone.
+    run.case("partner_extent")
+    run.send(extent_packet(stereo_tile(0, 1), 0, 0))
+    run.sync()
+    for draw in range(INTERVAL_DRAWS):
+        interval_stream(run, tile, f"straddle_{draw}", straddle_triangle, straddle_regions(run.rng))
     run.end()
     return run
 

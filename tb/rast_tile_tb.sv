@@ -10,7 +10,7 @@ module rast_tile_tb;
   localparam int MAX_OPS = 2048;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_CASES = 256;
-  localparam int MAX_WINDOWS = 16;
+  localparam int MAX_WINDOWS = 24;
   localparam int WINDOW_FIELDS = 4;
   localparam int INFO_COUNT = 5 + WINDOW_FIELDS * MAX_WINDOWS;
   localparam logic [31:0] NO_WORD = 32'hFFFF_FFFF;
