@@ -718,22 +718,11 @@ module rast_setup (
   // The lanes' operand select leaves out advance, which is high in every
   // phase 6 (a stall holds phase 4), so that the stall handshake stays off
   // the 25-bit add (run t19). Each lane has a select register of its own
-  // with its own next-state logic, since a select decoded from phase[6]
-  // started the adds 146 ps after the clock (run t21's placement, -67.8 ps
-  // on lane_rest).
-  logic window_first_copy [LANES];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_first
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        window_first_copy[lane] <= 1'b0;
-      end else begin
-        window_first_copy[lane] <= front_valid_next & phase_next[6];
-      end
-    end
-  end
-
-  assign window_first = window_first_copy[0];
+  // (first_select) with its own next-state logic, since a select decoded
+  // from phase[6] started the adds 146 ps after the clock (run t21's
+  // placement, -67.8 ps on lane_rest); keep stops synthesis from merging
+  // the copies.
+  assign window_first = g_lane[0].first_select;
 
   logic [REST_W-1:0] lane_rest [LANES];
   logic [REGION_IDX_W-1:0] lane_place [LANES];
@@ -794,15 +783,25 @@ module rast_setup (
 
     logic negative;
     logic add_weight;
+    logic first_select;
     logic [COORD_W:0] first;
     logic [COORD_W:0] sum;
 
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_select <= 1'b0;
+      end else begin
+        first_select <= front_valid_next & phase_next[6];
+      end
+    end
+
     assign negative = Y_AXIS ? front_cfg.neg_y : front_cfg.neg_x;
-    assign add_weight = window_first_copy[lane] & negative;
+    assign add_weight = first_select & negative;
     if (Y_AXIS) begin : g_y
-      assign first = window_first_copy[lane] ? (COORD_W+1)'(front_y[V]) : {1'b0, lane_rest[lane], 1'b0};
+      assign first = first_select ? (COORD_W+1)'(front_y[V]) : {1'b0, lane_rest[lane], 1'b0};
     end else begin : g_x
-      assign first = window_first_copy[lane] ? (COORD_W+1)'(front_x[V]) : {1'b0, lane_rest[lane], 1'b0};
+      assign first = first_select ? (COORD_W+1)'(front_x[V]) : {1'b0, lane_rest[lane], 1'b0};
     end
     assign sum = lane_sum(first, (COORD_W+1)'(weight[V]) ^ {(COORD_W+1){~add_weight}}, ~add_weight);
 
@@ -896,8 +895,13 @@ module rast_setup (
         else $error("rast_setup: job accepted while the unit is stalled");
       assert (!(window_first && !window_start))
         else $error("rast_setup: window operands selected in a stalled cycle");
-      for (int lane = 0; lane < LANES; lane++) begin
-        assert (window_first_copy[lane] == (front_valid & phase[6]))
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select_check
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (g_lane[lane].first_select == (front_valid & phase[6]))
           else $error("rast_setup: window operand select of lane %0d apart from the front stage's phase 6", lane);
       end
     end
