@@ -52,10 +52,10 @@ proc beside_tile {plan x y} {
   return 1
 }
 
-# cells of the broadcast and merge stages, by their fences
+# cells of the broadcast, merge, beat copy and credit fences
 set stage_cells [dict create]
 foreach group [$block getGroups] {
-  if {[string match bcast_* [$group getName]] || [string match merge_* [$group getName]]} {
+  if {[regexp {^(bcast|merge|beat|credit)_} [$group getName]]} {
     foreach inst [$group getInsts] {
       dict set stage_cells [$inst getName] 1
     }
@@ -72,44 +72,156 @@ foreach group [$block getGroups] {
   }
 }
 
-# column hop buffers moved to the stage that drives them. Timing repair put
-# them in the channels, the only rows near a hop's midpoint, which drew the
-# broadcast and merge hops between crossings into the 10 um channels (most of
-# the channels' vertical overflow in run p12). From the driver's crossing the
-# hop runs over the tile on M7, which the tiles leave free.
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
+}
+
+proc repeater_net {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# the cell that launches a repeater chain's value, or "" for a port or a
+# clock
+proc hop_origin {net} {
+  while {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [$net getBTermCount] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      return $inst
+    }
+    set net [repeater_net $inst 0]
+  }
+  return ""
+}
+
+# the cells at the ends of a repeater chain, or "" where it reaches a port or
+# a tile
+proc hop_ends {net} {
+  set ends {}
+  if {[$net getBTermCount] > 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return ""
+    }
+    if {[is_repeater $inst]} {
+      set more [hop_ends [repeater_net $inst 1]]
+      if {$more eq ""} {
+        return ""
+      }
+      lappend ends {*}$more
+    } else {
+      lappend ends $inst
+    }
+  }
+  return $ends
+}
+
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0}]
+}
+
+# Repeaters of the hops between stages moved from the column channels to the
+# nearest crossing, hop_clearance um clear of the channel. Timing repair puts
+# them in the channels, the only free rows near a hop's Steiner points while
+# the crossings are fenced: stage 0's beat into stage 1 had about 600 a
+# column beside rows 0 and 1 (run tp4), and with stage 1's beat into copy 0
+# it ran down the channel and through its intersection with crossing 1,
+# where the copy's wires to rows 0 and 1 leave (most of run tp2's overflow).
+# From the crossing a hop runs over the tiles on M6 and M7, which the tiles
+# leave free.
+set hop_clearance 20.0
+set tile_width [lindex [dict get $plan tile] 0]
+set tile_height [lindex [dict get $plan tile] 1]
+set channel_y [lindex [dict get $plan channel] 1]
+set gaps {}
+set previous [lindex [dict get $plan core] 0]
+foreach column_x [dict get $plan column_x] {
+  lappend gaps [list $previous $column_x]
+  set previous [expr {$column_x + $tile_width}]
+}
+lappend gaps [list $previous [lindex [dict get $plan core] 2]]
+set first_gap [lindex $gaps 0 0]
+set last_gap [lindex $gaps end 1]
+
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {![is_repeater $inst] || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
   set box [$inst getBBox]
-  if {![beside_tile $plan [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]} {
+  set x [expr {[$box xMin] / double($unit)}]
+  set y [expr {[$box yMin] / double($unit)}]
+  if {![beside_tile $plan $x $y]} {
     continue
   }
-  set input [$inst findITerm A]
-  set output [$inst findITerm Y]
-  if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+  set output [repeater_net $inst 1]
+  set input [repeater_net $inst 0]
+  if {$input eq "NULL" || $output eq "NULL"} {
     continue
   }
-  if {[[$input getNet] getSigType] eq "CLOCK"} {
+  set origin [hop_origin $input]
+  if {$origin eq "" || ![dict exists $stage_cells [$origin getName]]} {
     continue
   }
-  set driver [[$input getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![dict exists $stage_cells [[$driver getInst] getName]]} {
+  set ends [hop_ends $output]
+  if {$ends eq ""} {
     continue
   }
+  set sum [centre_x $origin]
   set staged 1
-  foreach load [[$output getNet] getITerms] {
-    if {$load ne $output && ![dict exists $stage_cells [[$load getInst] getName]]} {
+  foreach end $ends {
+    if {![dict exists $stage_cells [$end getName]]} {
       set staged 0
+      break
+    }
+    set sum [expr {$sum + [centre_x $end]}]
+  }
+  if {!$staged} {
+    continue
+  }
+
+  # the crossing above or below, whichever is nearer
+  foreach row_y [dict get $plan row_y] {
+    if {$y >= $row_y && $y < $row_y + $tile_height} {
+      set below [expr {$row_y - $channel_y / 2}]
+      set above [expr {$row_y + $tile_height + $channel_y / 2}]
+      set target_y [expr {$y - $below < $above - $y ? $below : $above}]
     }
   }
-  if {$staged} {
-    $inst setLocation {*}[[$driver getInst] getLocation]
-    incr moved
+
+  # at the mean of the hop's ends, out of the channel and clear of it
+  set target_x [expr {$sum / ([llength $ends] + 1) / $unit}]
+  foreach gap $gaps {
+    lassign $gap lo hi
+    if {$target_x > $lo - $hop_clearance && $target_x < $hi + $hop_clearance} {
+      if {($target_x - $lo < $hi - $target_x && $lo > $first_gap) || $hi >= $last_gap} {
+        set target_x [expr {$lo - $hop_clearance}]
+      } else {
+        set target_x [expr {$hi + $hop_clearance}]
+      }
+      break
+    }
   }
+  $inst setLocation [expr {round($target_x * $unit)}] [expr {round($target_y * $unit)}]
+  incr moved
 }
-utl::info FLW 894 "grt_pre: $moved column hop buffers moved to their drivers' crossings"
+utl::info FLW 894 "grt_pre: $moved hop repeaters moved from the column channels to the crossings"
 
 # clock tree cells held where the tree put them. In run p17 the trunk's forks
 # between crossings (tile_branch_y_0_2, clock_grid_y_0_2 and those of rows 2
