@@ -304,8 +304,15 @@ Each failing sign-off item stands in signoff/pending.
   at the three channel intersections of the middle row crossing, with
   -373.1 ps from the broadcast's stage 0 into stage 1 before the stage's
   repair, which made no progress in 89 minutes on the congested route and
-  was stopped. The crossing's capacity there is the next top change. The
-  leads of `TOP_CLOCK_LEADS` are still to be reviewed on these views.
+  was stopped. The cause was the repeaters of the broadcast's hops, which
+  placement repair puts in the column channels: since 4094bfe the global
+  route stage moves them to the crossings, and run tp4 with the
+  placeholder routed with no overflow (546 on a scratch route of its
+  placement before, runs/tp4_top_crossing.rst). There stage 1's hops into
+  the beat copies missed by up to 416.1 ps before the stage's repair, which
+  was too slow to finish and was stopped; the top on the real tile's views
+  has not been routed with the change. The leads of `TOP_CLOCK_LEADS` are
+  still to be reviewed on these views.
   `make signoff` takes both levels from a clean checkout to sign-off, the
   project's checks and flat timing.
 - The hops into the tiles are measured only on global placements with the
