@@ -79,11 +79,12 @@ for the cycle's corner tests.
 ======  ========  =============================================  ==============================================  ======================================  ==========
 Id      Severity  Failing case                                   Fix                                             Covered by                              State
 ======  ========  =============================================  ==============================================  ======================================  ==========
-R3-1    medium    a triangle that covers one region but has      a block whose part inside the extent and the    tile bench stream                       closed
+R3-1    medium    a triangle that covers one region but has      a block whose part inside the extent and the    tile bench stream                       open
                   vertices in the regions beside it, at a        window is one region of the other half is       ``setup_interval_straddle``, top bench
-                  64-pixel block corner, has a 2 x 2 window and  dropped: one node test a level                  run ``interval``, streams
-                  needs 10 node tests: 9 cycles a triangle in                                                    ``straddle_*``
-                  the walk unit bench
+                  64-pixel block corner, has a 2 x 2 window and  dropped: one node test a level where the        run ``interval``, streams
+                  needs 10 node tests: 9 cycles a triangle in    corner's boundaries lie at one level; one or    ``straddle_*`` (9 on two draws)
+                  the walk unit bench                            two empty tests are left where they lie at
+                                                                 different levels
 R3-2    high      the window's lanes and a deeper queue put the  lanes of two ripple halves (the upper one for   sign-off's size check on the tile's     closed
                   tile over the size ceiling of 90,000 cells     both carries); six entries, not eight           netlist at e44c925: 89,139 cells
 R3-3    low       the queue proof assumes four entries; with     proof removed; the tile bench catches the       tile bench, the change made by hand     closed
