@@ -154,9 +154,15 @@ Each failing sign-off item stands in signoff/pending.
   CI; eco2 and eco3 ran at a90d391, and eco4 (8d0546a) was not run.
 - Tests: the top unit bench has no mid-traffic dispatch-reset case (its
   pixel dispatch model takes no word at an edge with `cov_link_in` low).
-  Survivors without a case: top 22 (read, not proved: a sign of B = 0 read
-  wrongly changes no sum) and top 101 (`descent_idle` inverted moves one
-  word and `in_ready` by a cycle and changes no word).
+  A probe of the top's mutants with the interval run left out (f17p, a
+  scratch clone) left 22 (a sign of B = 0 read wrongly changes no sum;
+  read, not proved), 102 (`descent_idle` inverted, which moves one word
+  and `in_ready` by a cycle and changes no word), 109 (`window_live`
+  loaded in every cycle, proved harmless by `make formal`) and 101:
+  `y_high_last`, a register of the corner rule, loaded outside the accept
+  cycle. It changed no word in the probe's runs; where it leaves a block
+  undropped it costs a node test, which the straddling streams of the
+  interval run (left out there) measure. No passing case catches it.
 - Size: the tile is about three times and the top about twice the plan's
   count (doc/plan.rst, section Sizing).
 
