@@ -98,8 +98,8 @@ export MAX_ROUTING_LAYER = M5
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
-# gated branches delayed to the free registers' arrival, then the common
-# repair (flow/tile/cts_post.tcl)
+# the free registers' branch moved onto the trunk, gated branches delayed to
+# the free registers' arrival, then the common repair (flow/tile/cts_post.tcl)
 export POST_CTS_TCL = $(TILE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # hold repaired 10 ps beyond the 8 ps uncertainty, as margin for the
