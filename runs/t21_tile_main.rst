@@ -52,12 +52,80 @@ within 3 ps of the clock (``u_setup/g_lane[3].negative`` into
 After the tree every one of ``cts_report``'s ten worst paths runs from
 ``u_region/node_column2[110]`` through edge 1's corner test into the
 descent's pick and queue registers (``u_queue/count``, ``column_copy``,
-``slot_copy``): 730 ps of logic, launched at a clock arrival of 503.6 ps
-and captured at 352.5 to 357.5 ps, so the tree takes 151 ps of the loop.
-The corner rule's mask is not on these paths. t19 spread its registers'
-arrivals from 423 to 501 ps.
+``slot_copy``): 730 ps of logic, launched at a late clock arrival of 503.6
+ps and captured at an early, derated 352.5 to 357.5 ps. The corner rule's
+mask is not on these paths. ``cts_report`` reads 29 ps worse than the
+stage because it times the clock wires with the platform's 51 ohm/um and
+not on M5 as the stage does (-73.4 ps against -42.3 ps on the same
+database in a scratch session).
+
+A scratch session on the tree (M5 clock wires, late arrivals) splits the
+worst path's 122.7 ps of skew into 43 ps of gate balance, 31 ps of spread
+within the groups and 49 ps of derate:
+
+==============================================  ==================  ==============
+Group                                           Sits on             Arrival (ps)
+==============================================  ==================  ==============
+``column_copy``, ``slot_copy``, ``row_copy``    free branch         413 to 425
+``pick_index``, ``u_queue/count``, masks        free branch         412.5 to 413.8
+``node_column*``, ``node_rows`` (1,230)         gate ``_28319_``    455 to 490
+every free register (540)                       port, then delay    mean 425.3
+                                                buffers
+==============================================  ==================  ==============
+
+The gate balance aimed every gate at the latest group's mean (13 registers
+of setup at 468.3 ps), so it put 43 ps ahead of the descent's gate, which
+had stood level with the free registers; and the free registers' branch
+left the clock port beside the trunk, so a path between a free and a gated
+register shared no clock buffer and the derate counted on both latencies.
+52de80e moves the free branch below the trunk's first buffer (dropping
+delay buffers while the free registers keep their mean) and aims the
+balance at the free registers' mean. Rebuilt from t21's placement with the
+stage's own steps, before repair:
+
+===========================================  ==========  ==========
+Figure (before the tree's repair)            t21         52de80e
+===========================================  ==========  ==========
+worst setup at SS                            -105.6 ps   -65.7 ps
+setup TNS                                    -12.41 ns   -8.89 ns
+worst hold at FF                             -39.6 ps    -15.8 ps
+hold TNS                                     -10.57 ns   -1.93 ns
+``node_column2`` into ``column_copy``        -105.6 ps   -47.7 ps
+balance delay buffers                        89          8
+===========================================  ==========  ==========
+
+The repair after the rebuilt tree, and its global route, are not measured.
+
+Global route
+------------
+
+The stage took 75 min on eight threads, most of it in its repair. It has no
+overflow:
+
+=====  ==========  ==========  =======
+Layer  Resource    Demand      Usage
+=====  ==========  ==========  =======
+M2     488,038     276,660     56.69%
+M3     721,366     401,412     55.65%
+M4     552,782     139,162     25.17%
+M5     531,863     90,662      17.05%
+=====  ==========  ==========  =======
+
+=================================  ==========  ==========  ==========  ==========
+Point                              Setup (ps)  TNS (ns)    Hold (ps)   TNS (ns)
+=================================  ==========  ==========  ==========  ==========
+before repair                      -94.0       -18.09      -32.2       -0.35
+after repair and legalization      -67.1       -7.88       -9.2        -0.01
+=================================  ==========  ==========  ==========  ==========
+
+The worst paths are the descent's loop of the tree section (-67.1 ps into
+``u_queue/count[0]``). With 67 ps left the detailed route was not started:
+the tree of 52de80e changes the tree stage's key, so the next run of main's
+tile redoes the tree and the global route on t21's placement.
 
 .. image:: pictures/tile_place_t21.png
 
-Not reached at this record's commit: the global route (running), the detailed
-route, the ECO, the Vt recovery, the views and the sign-off.
+.. image:: pictures/tile_congestion_t21.png
+
+Not reached: the detailed route, the ECO, the Vt recovery, the views and the
+sign-off.

@@ -27,7 +27,7 @@ Layouts of main, and how far they got at this page's commit:
 
 | Level | Run | RTL | Reached | Result |
 | --- | --- | --- | --- | --- |
-| rast_tile | t21 | 3d067ae (main's) | clock tree; global route running | after the tree -42.3 ps at SS (TNS -2.49 ns), hold -28.6 ps at FF; 72.9% of the core (runs/t21_tile_main.rst) |
+| rast_tile | t21 | 3d067ae (main's) | global route | 0 overflow; -67.1 ps at SS (TNS -7.88 ns) and -9.2 ps hold at FF after the stage's repair; the tree of 52de80e, merged after it, redoes the tree (runs/t21_tile_main.rst) |
 | rast_top | tp4 | 526db82 (main's), tile placeholder | global route | 0 overflow (tp2: 597) with the hops' repeaters moved to the crossings; -416.1 ps at SS before the repair on the routes, which was stopped; `hop_reach` passes, worst 160.7 um (runs/tp4_top_crossing.rst) |
 | rast_top | p21 | 526db82, on the views of t19 (e44c925) | global route | overflow 616 at the middle crossing's channel intersections; -373.1 ps at SS before the repair, which was stopped (runs/p21_top_route.rst) |
 
@@ -52,8 +52,8 @@ repairs.
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
 | tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized, buffers and ties aside) | 96,576 synthesized, 89,516 buffers and ties aside (`signoff run --only size`: pass) | t21 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
-| setup slack at SS, tile | >= 0 | main's RTL: -42.3 ps after the tree; before the repairs +6.1 ps at sign-off | t21, t16r | open |
-| hold slack, tile | >= 0 | main's RTL: -28.6 ps at FF after the tree; before the repairs +6.1 ps at FF at sign-off | t21, t16r | open |
+| setup slack at SS, tile | >= 0 | main's RTL: -67.1 ps at global route (-42.3 ps after the tree); before the repairs +6.1 ps at sign-off | t21, t16r | open |
+| hold slack, tile | >= 0 | main's RTL: -9.2 ps at FF at global route; before the repairs +6.1 ps at FF at sign-off | t21, t16r | open |
 | setup slack at SS, top | >= 0 | no layout of main's top with a real tile; before the repairs -24.8 ps on 8 endpoints after the third ECO round | p20e11t | open |
 | hold at FF, top | >= 0 | no layout of main's top with a real tile; before the repairs -8.3 ps on `cov_link_in` | p20e11t | open |
 | falling-edge hop into the tiles (DR-10) | margin > 0; at most one tile side and a channel each way of wire (164.7 um, the tile's input budget) | every tile input within reach on tp4's placement and global route with the placeholder, worst 160.7 um; 1,791 of 3,600 beyond it, worst 329.5 um, on the earlier floorplan | tp4, hr1 | open: not timed on a layout of main's top |
@@ -112,11 +112,17 @@ repairs.
 Each failing sign-off item stands in signoff/pending.
 
 - Layout and sign-off of main at both levels. The tile (run t21,
-  runs/t21_tile_main.rst) ended its tree at -42.3 ps (cts_report -71.3
-  ps): the descent's loop from the corner tests into its pick and queue
-  registers, whose clocks arrive 151 ps before those of the node registers
-  that launch it. Its global route, detailed route, ECO with clock lead and
-  lag, Vt recovery, views and sign-off follow, then the top on those views.
+  runs/t21_tile_main.rst) reached global route with no overflow at -67.1
+  ps: the descent's loop from the corner tests into its pick and queue
+  registers, captured by free registers that the tree clocked 43 ps early
+  against the descent's gate, with the SDC's derate on two unshared clock
+  paths. The tree now moves the free registers' branch onto the trunk and
+  aims the gate balance at them (52de80e): -105.6 to -65.7 ps and hold
+  -39.6 to -15.8 ps before the tree's repair on t21's placement; its
+  repair and global route are not measured. The detailed route, ECO with
+  clock lead and lag, Vt recovery, views and sign-off follow, then the top
+  on those views. `cts_report` times the clock wires with the platform's
+  resistance, not on M5 as the stage does, and reads about 30 ps worse.
 - The setup interval of one-region triangles straddling a block corner
   whose x and y boundaries lie at different levels (for example regions
   (32, 8) or (88, 36)): the block on the near side of the coarse boundary
