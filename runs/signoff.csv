@@ -10,7 +10,7 @@ rast_tile,hold_slack_ns,0.006118
 rast_tile,period_ns,0.943
 rast_tile,power_mw,10.9843
 rast_tile,setup_slack_ns,0.006084
-rast_tile,synth_cells,87122
+rast_tile,synth_cells,96576
 rast_tile,timed_endpoints,46930
 rast_tile,wire_length_um,447644
 rast_top,bench_cycles,9239
