@@ -179,6 +179,11 @@ export ECO_CLEAR_FANOUT = 2
 export ECO_PRE_REPAIR_TCL = $(TILE_FLOW)/eco_clock_lead.tcl
 export ECO_CLOCK_LEAD_MARGIN_PS = 10
 export ECO_CLOCK_LEAD_PASSES = 3
+# the slowest clock pin that a moved register may take, at SS on placement
+# parasitics: sign-off's 60 ps limit at TT, taken at SS. On t23's tree with
+# the lead's moves, no register clock pin within it at SS was over 46.4 ps at
+# TT, on the same parasitics.
+export ECO_CLOCK_LEAD_SLEW_PS = 60
 # and lag on the failing paths' capture registers, by chains of this buffer
 export ECO_CLOCK_LAG_CELL = BUFx2_ASAP7_75t_L
 # the delay assumed for one of them at the slow corner driving one clock

@@ -88,7 +88,7 @@ proc lead_choose { block } {
     foreach entry [lead_ancestors $inst] {
       lassign $entry net time
       set lead [expr { $arrival - $time }]
-      if { $lead > $room } {
+      if { $lead > $room || [dict exists $::lead_refused "[$inst getName] [$net getName]"] } {
         break
       }
       set chosen [list $inst $net $lead $launch $into]
@@ -114,21 +114,74 @@ proc lead_move { chosen pass } {
       odb::dbWire_destroy [$changed getWire]
     }
   }
+  lappend ::lead_pass_moves [list $inst $old $net]
   utl::info FLW 871 [format "clock lead, pass %d: %s %.1f ps earlier from %s (launch %.1f ps, into it %.1f ps)" \
     $pass [$inst getName] $lead [$net getName] $launch $into]
 }
 
+# clock slew: a moved register takes its new net's slew at its own place,
+# far along a net laid out for a few buffers. Each pass's moves are judged at
+# the slow corner on placement parasitics; the slowest move on each net over
+# ECO_CLOCK_LEAD_SLEW_PS is undone, round by round, until none is over, and a
+# later pass may take that register to a nearer net. The session's
+# parasitics are then read again.
+proc lead_slew_ps { inst } {
+  return [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+}
+
+proc lead_slew_undo { pass } {
+  set undone 0
+  while { [llength $::lead_pass_moves] > 0 } {
+    estimate_parasitics -placement
+    set worst [dict create]
+    foreach move $::lead_pass_moves {
+      lassign $move inst old net
+      set slew [lead_slew_ps $inst]
+      if { $slew <= $::env(ECO_CLOCK_LEAD_SLEW_PS) } {
+        continue
+      }
+      set key [$net getName]
+      if { ![dict exists $worst $key] || $slew > [lindex [dict get $worst $key] 1] } {
+        dict set worst $key [list $move $slew]
+      }
+    }
+    if { [dict size $worst] == 0 } {
+      break
+    }
+    dict for { key entry } $worst {
+      lassign $entry move slew
+      lassign $move inst old net
+      set clk [$inst findITerm CLK]
+      $clk disconnect
+      $clk connect $old
+      set ::lead_pass_moves [lsearch -all -inline -not -exact $::lead_pass_moves $move]
+      dict set ::lead_refused "[$inst getName] $key" 1
+      incr undone
+      utl::info FLW 875 [format "clock lead, pass %d: %s back on %s (%.1f ps slew from %s)" \
+        $pass [$inst getName] [$old getName] $slew $key]
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  }
+  return $undone
+}
+
 set lead_block [ord::get_db_block]
 set lead_moves 0
+set ::lead_refused [dict create]
 for { set pass 1 } { $pass <= $::env(ECO_CLOCK_LEAD_PASSES) } { incr pass } {
+  set ::lead_pass_moves {}
   set choices [lead_choose $lead_block]
   foreach chosen $choices {
     lead_move $chosen $pass
   }
-  incr lead_moves [llength $choices]
-  utl::info FLW 872 "clock lead, pass $pass: [llength $choices] registers moved up the tree,\
+  set undone [lead_slew_undo $pass]
+  set kept [llength $::lead_pass_moves]
+  incr lead_moves $kept
+  utl::info FLW 872 "clock lead, pass $pass: $kept registers moved up the tree, $undone moves undone for clock slew,\
     worst setup slack then [format %.1f [sta::worst_slack -max]] ps"
-  if { [llength $choices] == 0 } {
+  if { $kept == 0 } {
     break
   }
 }
