@@ -121,22 +121,47 @@ proc lead_move { chosen pass } {
 
 # clock slew: a moved register takes its new net's slew at its own place,
 # far along a net laid out for a few buffers. Each pass's moves are judged at
-# the slow corner on placement parasitics; the slowest move on each net over
-# ECO_CLOCK_LEAD_SLEW_PS is undone, round by round, until none is over, and a
-# later pass may take that register to a nearer net. The session's
-# parasitics are then read again.
-proc lead_slew_ps { inst } {
-  return [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+# the slow corner on placement parasitics, in a session of its own
+# (eco_clock_slew.tcl): placement parasitics estimated here would leave the
+# edits that follow marked invalid, and repair_design then stops on EST-0104.
+# The slowest move on each net over ECO_CLOCK_LEAD_SLEW_PS is undone, round
+# by round, until none is over, and a later pass may take that register to a
+# nearer net.
+proc lead_slews { moves } {
+  set dir $::env(OBJECTS_DIR)/lead_slew
+  file mkdir $dir
+  write_db $dir/moved.odb
+  set names [open $dir/names.txt w]
+  foreach move $moves {
+    puts $names [[lindex $move 0] getName]
+  }
+  close $names
+  set ::env(LEAD_SLEW_DB) $dir/moved.odb
+  set ::env(LEAD_SLEW_NAMES) $dir/names.txt
+  set ::env(LEAD_SLEW_OUT) $dir/slews.txt
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $::env(TILE_FLOW)/eco_clock_slew.tcl \
+    > $dir/slews.log 2>@1
+  set slews [dict create]
+  set in [open $dir/slews.txt]
+  foreach line [split [string trim [read $in]] \n] {
+    lassign [split $line \t] name slew
+    dict set slews $name $slew
+  }
+  close $in
+  if { [dict size $slews] != [llength $moves] } {
+    utl::error FLW 877 "clock lead slew: [dict size $slews] slews read for [llength $moves] moves"
+  }
+  return $slews
 }
 
 proc lead_slew_undo { pass } {
   set undone 0
   while { [llength $::lead_pass_moves] > 0 } {
-    estimate_parasitics -placement
+    set slews [lead_slews $::lead_pass_moves]
     set worst [dict create]
     foreach move $::lead_pass_moves {
       lassign $move inst old net
-      set slew [lead_slew_ps $inst]
+      set slew [dict get $slews [$inst getName]]
       if { $slew <= $::env(ECO_CLOCK_LEAD_SLEW_PS) } {
         continue
       }
@@ -160,9 +185,6 @@ proc lead_slew_undo { pass } {
       utl::info FLW 875 [format "clock lead, pass %d: %s back on %s (%.1f ps slew from %s)" \
         $pass [$inst getName] [$old getName] $slew $key]
     }
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
   }
   return $undone
 }
