@@ -69,8 +69,41 @@ Vt mix (107,226 logic cells)     RVT 16.3%, LVT 65.2%, SLVT 18.5% (before
    -6.7  scan_en -> u_region/node_column[51]/SE
    -6.0  u_setup/det_negative/QN -> u_setup/res[435]/D
 
-.. image:: pictures/tile_eco_t23.png
+Vt recovery and sign-off
+------------------------
 
-The Vt recovery (variant rec) was in its third round at this record's
-commit, after two rounds of 4,000 swaps (RVT 25,442 of a target of
-34,313); the views and the sign-off of the rec layout follow it.
+The Vt recovery (variant rec, 56.7 min) made five rounds of 4,000 swaps
+and reached its RVT target of 34,313 cells. Its report, then the views (7.2 min, one
+corner a session) and ``signoff run signoff/rast_tile.toml -D
+flow_variant=rec --record`` (twelve jobs, 17 min) on 60be44a:
+
+=================================  ===========================================
+Figure (t23, variant rec)          Value
+=================================  ===========================================
+worst setup at SS, flow's report   +0.4 ps (``slot_copy[5]`` into
+                                   ``node_rows[498]``)
+worst hold at FF, flow's report    +2.8 ps
+sign-off setup / hold              +0.386 ps / +2.79 ps: slack passes
+clock slew at TT (sign-off)        50.5 ps worst (``u_setup/phase[5]``), 0 of
+                                   13,685 pins over 60 ps
+electrical                         fails: 18 scan enable pins over 320 ps at
+                                   SS, 36 at FF, worst 330.7 ps
+rtl                                fails on registers: 2,318 of 13,940 next
+                                   states differ, 255 final registers of
+                                   ``u_region.u_queue.slot[0]`` unpaired
+cell area, utilization             14,786.9 um2, 72.6% of the core
+power (sign-off's workload)        15.153 mW
+wire length                        517,318 um
+Vt mix (107,226 logic cells)       RVT 32.0%, LVT 52.2%, SLVT 15.8%
+leakage, TT                        251.15 to 218.94 uW (-12.8%)
+=================================  ===========================================
+
+The verdict was SIGNOFF FAIL with 22 checks passing (drc, lvs, equiv,
+gatesim, routing, ir, power, sdc, constrained among them) and rtl,
+electrical and the pending rows failing: slack, clocks and the record's
+cell area and power now pass, so their rows of signoff/pending were removed,
+and the recording run wrote t23's figures to runs/signoff.csv (record is
+not compared in such a run). The electrical and rtl misses are new rows of
+signoff/pending.
+
+.. image:: pictures/tile_rec_t23.png

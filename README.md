@@ -15,8 +15,9 @@ one stamp of 8 samples a cycle.
 ## State
 
 The design is **not signed off**. Main's RTL holds the repairs listed under
-What is closed, and no layout of it is finished at either level. The last
-finished layouts are of the RTL of 1144792, before those repairs:
+What is closed. Its tile is laid out to sign-off (t23) and fails two
+checks; its top has no finished layout. The last signed-off tile and the
+last finished top are of the RTL of 1144792, before those repairs:
 
 | Level | Run | Commit | State |
 | --- | --- | --- | --- |
@@ -27,7 +28,7 @@ Layouts of main, and how far they got at this page's commit:
 
 | Level | Run | RTL | Reached | Result |
 | --- | --- | --- | --- | --- |
-| rast_tile | t23 | 3d067ae (main's), flow of 60be44a | ECO; Vt recovery running | the ECO's layout: -18.7 ps at SS (TNS -0.14 ns), hold +2.8 ps at FF, 0 DRC violations; before it -41.7 ps, as t22; the clock lead undid 4 of its 23 moves for clock slew (runs/t23_tile_main.rst) |
+| rast_tile | t23 | 3d067ae (main's), flow of 60be44a | sign-off (variant rec) | SIGNOFF FAIL: 22 checks pass, slack (+0.4 ps at SS, +2.8 ps at FF) and clock slew (50.5 ps at TT) among them; electrical (18 scan enable pins over 320 ps at SS, 36 at FF) and rtl (register next states) fail (runs/t23_tile_main.rst) |
 | rast_top | tp5 | 526db82 (main's), tile placeholder, flow of 006fbf6 | global route | 0 overflow; -313.7 ps at SS before the repair on the routes, -204.0 ps (TNS -15.0 ns) after it, with stage 1's hops into the beat copies at -56.3 ps; hold -50.8 ps at FF on `cov0_credit`; tp4 (-416.1 ps before a repair that was stopped) had the same hook without the sizing (runs/tp5_top_hops.rst) |
 | rast_top | p21 | 526db82, on the views of t19 (e44c925) | global route | overflow 616 at the middle crossing's channel intersections; -373.1 ps at SS before the repair, which was stopped (runs/p21_top_route.rst) |
 
@@ -52,15 +53,15 @@ repairs.
 | top outline | die <= 521,500 um2; 1.3:1, channels <= 10 um | 520,372 um2 (633.15 x 821.88 um), channels 9.984 um, north 9.960 um | p15 | met |
 | tile size | 30,000 cells planned (sign-off ceiling 90,000 synthesized, buffers and ties aside) | 96,576 synthesized, 89,516 buffers and ties aside (`signoff run --only size`: pass) | t21 | open against the plan |
 | top size | 15,000 cells planned (ceiling 45,000) | 44,325 placed, taps apart | p15 | open against the plan |
-| setup slack at SS, tile | >= 0 | main's RTL: -18.7 ps after the ECO, extracted (-41.7 ps before it); before the repairs +6.1 ps at sign-off | t23, t16r | open |
-| hold slack, tile | >= 0 | main's RTL: +2.8 ps at FF after the ECO, extracted; before the repairs +6.1 ps at FF at sign-off | t23, t16r | open |
+| setup slack at SS, tile | >= 0 | main's RTL: +0.4 ps at sign-off after the Vt stage (-18.7 ps after the ECO, -41.7 ps before it) | t23 | met |
+| hold slack, tile | >= 0 | main's RTL: +2.8 ps at FF at sign-off | t23 | met |
 | setup slack at SS, top | >= 0 | no layout of main's top with a real tile; before the repairs -24.8 ps on 8 endpoints after the third ECO round | p20e11t | open |
 | hold at FF, top | >= 0 | no layout of main's top with a real tile; before the repairs -8.3 ps on `cov_link_in` | p20e11t | open |
 | falling-edge hop into the tiles (DR-10) | margin > 0; at most one tile side and a channel each way of wire (164.7 um, the tile's input budget) | every tile input within reach on tp4's placement and global route with the placeholder, worst 160.7 um; 1,791 of 3,600 beyond it, worst 329.5 um, on the earlier floorplan | tp4, hr1 | open: not timed on a layout of main's top |
 | top routing | no overflow, no violation | 0 at global route with the placeholder (tp2 597; p21 616 on t19's views, before the repeater move); before the repairs 0 overflow and 0 violations after the ECO rounds (p20g, p20e10) | tp4, p21, p20g | open |
 | static IR drop | <= 3% a rail, summed | before the repairs: tile 0.21%, top 1.28% VDD and 1.38% VSS at sign-off | t16r, p20en | met on the last layouts |
-| SLVT share | <= 28% | main's tile after the ECO 18.5% (before recovery); before the repairs 15.8% tile, 0% top | t23, t16r, p20e10 | met on the last layouts |
-| RVT share | >= 30% | main's tile after the ECO 16.3% (before recovery); before the repairs 32.0% tile, 61.0% top | t23, t16r, p20e10 | met on the last layouts |
+| SLVT share | <= 28% | main's tile 15.8%; before the repairs 0% top | t23, p20e10 | met on the last layouts |
+| RVT share | >= 30% | main's tile 32.0%; before the repairs 61.0% top | t23, p20e10 | met on the last layouts |
 
 ## What is closed
 
@@ -120,22 +121,21 @@ repairs.
 Each failing sign-off item stands in signoff/pending.
 
 - Layout and sign-off of main at both levels. The tile (run t23,
-  runs/t23_tile_main.rst) is at -18.7 ps at SS (TNS -0.14 ns) and +2.8 ps
-  hold at FF after its ECO, on the descent's loop from `slot_copy` into
-  `node_rows`; its Vt recovery, views and sign-off follow. `cts_report`
-  times the clock wires with the platform's resistance, not on M5 as the
-  stage does, and reads a few ps worse.
-- Clock slew at TT: `make signoff` of 59b2e9e found 3 register clock pins
-  over 60 ps, worst 76.1 ps on a register that the ECO's clock lead had
-  moved to the root net of its gated branch. The lead now undoes such moves
-  (ECO_CLOCK_LEAD_SLEW_PS, 60 ps at SS on placement parasitics); t23's ECO
-  undid 4, those three registers among them. The check has not yet run on
-  a layout with the guard, and the item stays in signoff/pending.
-- Record: runs/signoff.csv holds main's synthesized cell count (96,576) and
-  t16r's other tile figures, of the RTL before the repairs. `make signoff`
-  of 59b2e9e measured 14,787 um2 of cells and 15.164 mW, against 12,905 um2
-  and 10.984 mW recorded; both stand in signoff/pending until a run of
-  main's tile reaches sign-off with `--record`.
+  runs/t23_tile_main.rst) meets setup (+0.4 ps at SS) and hold (+2.8 ps
+  at FF) at sign-off after its ECO and Vt stage, and clock slew at TT
+  (50.5 ps worst). Two checks fail, each in signoff/pending: electrical,
+  18 scan enable pins over the 320 ps slew limit at SS and 36 at FF (worst
+  330.7 ps, none at TT), and rtl, whose register item finds 2,318 next
+  states different from the RTL and 255 registers of the queue's slot 0
+  unpaired, while equiv proves the final netlist equal to the synthesized
+  one; neither is traced yet. The top on t23's views follows.
+- The tile ECO's clock lead undoes any move that takes its register's
+  clock pin over 60 ps at SS on placement parasitics
+  (ECO_CLOCK_LEAD_SLEW_PS); t23's ECO undid 4 of its 23 moves.
+  `cts_report` times the clock wires with the platform's resistance, not
+  on M5 as the stage does, and reads a few ps worse.
+- Record: runs/signoff.csv holds t23's tile figures (`--record`) and the
+  top's of p20e11t, of the RTL before the repairs.
 - The top: the global route stage moves the broadcast hops' repeaters
   from the column channels to the crossings (4094bfe) and sizes the moved
   repeaters and their drivers for the pitch they now drive (006fbf6). Its
