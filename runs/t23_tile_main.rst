@@ -104,6 +104,8 @@ electrical and the pending rows failing: slack, clocks and the record's
 cell area and power now pass, so their rows of signoff/pending were removed,
 and the recording run wrote t23's figures to runs/signoff.csv (record is
 not compared in such a run). The electrical and rtl misses are new rows of
-signoff/pending.
+signoff/pending. The rtl check on the synthesized netlist alone (``-D
+netlist_stage=1_synth --only rtl``) fails the same way, with 2,320
+registers, so that miss comes before the layout.
 
 .. image:: pictures/tile_rec_t23.png

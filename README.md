@@ -127,8 +127,8 @@ Each failing sign-off item stands in signoff/pending.
   18 scan enable pins over the 320 ps slew limit at SS and 36 at FF (worst
   330.7 ps, none at TT), and rtl, whose register item finds 2,318 next
   states different from the RTL and 255 registers of the queue's slot 0
-  unpaired, while equiv proves the final netlist equal to the synthesized
-  one; neither is traced yet. The top on t23's views follows.
+  unpaired; it fails the same way on the synthesized netlist alone, so the
+  miss lies between the RTL and synthesis. Neither is traced yet. The top on t23's views follows.
 - The tile ECO's clock lead undoes any move that takes its register's
   clock pin over 60 ps at SS on placement parasitics
   (ECO_CLOCK_LEAD_SLEW_PS); t23's ECO undid 4 of its 23 moves.
