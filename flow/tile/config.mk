@@ -56,6 +56,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ABC maps the whole netlist once for speed at 943 ps
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# registers keep the RTL's names and state codes, so that the rtl check pairs
+# the region queue's entries: memory widening folds slot[0..5] of 232 bits
+# into three words of 464 (2,320 next states differed on run t23's netlist)
+export SYNTH_RTL_NAMES = 1
 
 # floorplan, fixed at RTL freeze
 # the core holds the frozen RTL's synthesized area with scan (12,215.2 um2,
