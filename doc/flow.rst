@@ -26,7 +26,8 @@ fill            filler cells, routed database
 finish          final database, SPEF, GDS, report, picture
 views           LEF, Liberty at SS, TT and FF (one corner a session), netlist,
                 SPEF, SDC, from ``TILE_FINAL_VARIANT`` (base, eco or rec)
-eco             timing repair and incremental route, variant eco
+eco             timing repair and incremental route, then slew repair on the
+                extraction of the new routes (``ECO_SLEW_ROUNDS``), variant eco
 recover         Vt swaps toward RVT in place, leakage before and after, variant
                 rec (from ``TILE_RECOVER_SOURCE``, eco or base)
 all             synth to report
@@ -60,7 +61,8 @@ ir              the top's static drop at the typical corner (``TOP_IR_STAGE``,
                 default 5_1_grt), summed with the tile's own drop
 route           detailed route and fill cells
 finish          final report, GDS
-eco             timing repair and incremental route, variant eco
+eco             timing repair and incremental route, then slew repair on the
+                extraction of the new routes (``ECO_SLEW_ROUNDS``), variant eco
 eco2            a second round on eco for the last misses, with the broadcast's
                 useful skew (``flow/top/bcast_skew.tcl``), variant eco2
 eco3            a third round on eco2, the skew on the broadcast's first stage too,

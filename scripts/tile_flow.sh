@@ -322,7 +322,7 @@ eco_commands() {
 
 eco_key() {
   stage_key "${timing_settings[@]}" HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ECO_TNS_END_PERCENT ECO_SETUP_MARGIN ECO_SLEW_MARGIN \
-    ECO_REPAIR_MAX_ITERATIONS ECO_ROUTE_TRIES ECO_CLEAR_FANOUT ECO_PRE_REPAIR_TCL ECO_CLOCK_LEAD_MARGIN_PS ECO_CLOCK_LEAD_PASSES ECO_CLOCK_LEAD_SLEW_PS ECO_CLOCK_LAG_CELL ECO_CLOCK_LAG_STEP_PS \
+    ECO_SLEW_ROUNDS ECO_REPAIR_MAX_ITERATIONS ECO_ROUTE_TRIES ECO_CLEAR_FANOUT ECO_PRE_REPAIR_TCL ECO_CLOCK_LEAD_MARGIN_PS ECO_CLOCK_LEAD_PASSES ECO_CLOCK_LEAD_SLEW_PS ECO_CLOCK_LAG_CELL ECO_CLOCK_LAG_STEP_PS \
     FASTROUTE_TCL FILL_CELLS RCX_RULES -- \
     "$results/6_final.odb" "$results/6_final.spef" "${sdc_files[@]}" "$root/flow/tile/eco_clock_lead.tcl" "$root/flow/tile/eco_clock_slew.tcl" \
     "$root/flow/common/routed_load.tcl" "$root/flow/common/eco.tcl" "$root/flow/common/report_util.tcl" \

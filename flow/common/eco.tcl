@@ -302,6 +302,43 @@ proc eco_edge_strips { block reach_nm } {
   return $strips
 }
 
+# the routes extracted and read at every corner, as sign-off reads them
+proc eco_extract { } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_routed.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_slew_line { } {
+  return [format "pins over the slew limit %d, least slew slack %.1f ps" \
+    [sta::max_slew_violation_count] [expr { [sta::max_slew_check_slack] * 1e12 }]]
+}
+
+# slew on the round's own routes: the nets over the limit less SLEW_MARGIN
+# repaired, and the nets that the repair changed routed again with the
+# others' wires kept. Returns the count of nets routed again.
+proc eco_slew_round { block report } {
+  eco_extract
+  puts $report "extracted: [eco_slew_line]"
+  set places [eco_cell_places $block]
+  set nets [eco_net_pins $block $places]
+  global_route -start_incremental
+  repair_design_helper
+  eco_legalize $block $places
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  set unrouted [eco_unroute_changed $block $nets]
+  puts $report "nets repaired and routed again: $unrouted"
+  if { $unrouted > 0 } {
+    eco_detailed_route $block $::env(ECO_ROUTE_TRIES)
+  }
+  return $unrouted
+}
+
 # routed block and its slack
 set block_odb $::env(ECO_SOURCE)/6_final.odb
 load_routed $block_odb $::env(ECO_SOURCE)/6_final.spef
@@ -456,6 +493,28 @@ utl::info FLW 850 "eco: [llength $locked] cells kept in place, wires of $unroute
 
 # detailed route and fill
 eco_detailed_route $block $::env(ECO_ROUTE_TRIES)
+
+# slew again on the new routes, since routing every net again gives a net a
+# new tree that the repair above never saw. Run t23's scan enable net26714
+# (84 SE pins) read 231 ps at SS on the routes that the repair judged and
+# 323 ps on those that the round gave it, and sign-off found 18 SE pins over
+# 320 ps at SS and 36 at FF.
+if { [env_var_exists_and_non_empty ECO_SLEW_ROUNDS] } {
+  set eco_report [open $::env(ECO_REPORT) a]
+  puts $eco_report "\nslew on the round's routes, ECO_SLEW_MARGIN $::env(ECO_SLEW_MARGIN)%"
+  for { set round 1 } { $round <= $::env(ECO_SLEW_ROUNDS) } { incr round } {
+    puts -nonewline $eco_report "slew round $round, "
+    if { [eco_slew_round $block $eco_report] == 0 } {
+      break
+    }
+  }
+  if { $round > $::env(ECO_SLEW_ROUNDS) } {
+    eco_extract
+    puts $eco_report "after the last slew round, extracted: [eco_slew_line]"
+  }
+  close $eco_report
+}
+
 foreach strip $strips {
   odb::dbObstruction_destroy $strip
 }

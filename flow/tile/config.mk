@@ -166,6 +166,9 @@ export ECO_SETUP_MARGIN = 5
 # route's estimate and sign-off's extraction on the worst pins of run t8
 # (357 ps at sign-off on pins that the flow passed under 320)
 export ECO_SLEW_MARGIN = 20
+# rounds of slew repair on the extraction of the round's own routes, each
+# routing again only the nets that it changed
+export ECO_SLEW_ROUNDS = 2
 # setup moves of the ECO's repair. Run t8's held at -112.4 ps from move 100
 # to 1,120, so 300 bound the round while its total slack still improves.
 export ECO_REPAIR_MAX_ITERATIONS = 300
