@@ -28,24 +28,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the clock-gate test enables are stitched by the flow after synthesis"
 
-# The input FIFO's pointers and count: Yosys's FSM pass recodes the read
-# pointer (five states, one-hot with two more registers), and the count keeps
-# the FIFO's port name (count) where the flattened RTL names it after the
-# tile's net (fifo_count). The rtl check on run t10's placed database found no
-# partner for these 10 registers and 519 next states behind them.
-[[retimed]]
-registers = ["u_tile_in.u_fifo.read_ptr*", "u_tile_in.fifo_count*"]
-reason = "synthesis recodes the tile input FIFO's read pointer as a state machine and names its count after the FIFO's port"
-
-# The stamp tester's column-inside flags are 1 in every column at 8 samples
-# (4 columns of a 16-pixel region); synthesis removes them as constants. The
-# RTL's registers have no reset and are free until their first load, so the
-# stamp words behind them are not equal from every start state: 9 next states
-# in the rtl check on run t10's placed database.
-[[retimed]]
-registers = ["u_stamp.base_column_in*", "u_stamp.rows_column_in*"]
-reason = "constant at 8 samples, removed by synthesis; the RTL's registers hold their start value until the first load"
-
 [[allow]]
 what = "unread_input"
 names = ["in_data[220]", "in_data[221]", "in_data[222]", "in_data[223]", "in_data[224]",
