@@ -15,9 +15,10 @@ one stamp of 8 samples a cycle.
 ## State
 
 The design is **not signed off**. Main's RTL holds the repairs listed under
-What is closed. Its tile is laid out to sign-off (t23) and fails two
-checks; its top has no finished layout. The last signed-off tile and the
-last finished top are of the RTL of 1144792, before those repairs:
+What is closed. Its tile is laid out again (t24) from synthesis that keeps
+the RTL's register names, with the ECO's slew repair on its own routes;
+its top has no finished layout. The last signed-off tile and the last
+finished top are of the RTL of 1144792, before those repairs:
 
 | Level | Run | Commit | State |
 | --- | --- | --- | --- |
@@ -28,13 +29,14 @@ Layouts of main, and how far they got at this page's commit:
 
 | Level | Run | RTL | Reached | Result |
 | --- | --- | --- | --- | --- |
-| rast_tile | t23 | 3d067ae (main's), flow of 60be44a | sign-off (variant rec) | SIGNOFF FAIL: 22 checks pass, slack (+0.4 ps at SS, +2.8 ps at FF) and clock slew (50.5 ps at TT) among them; electrical (18 scan enable pins over 320 ps at SS, 36 at FF) and rtl (register next states) fail (runs/t23_tile_main.rst) |
-| rast_top | tp5 | 526db82 (main's), tile placeholder, flow of 006fbf6 | global route | 0 overflow; -313.7 ps at SS before the repair on the routes, -204.0 ps (TNS -15.0 ns) after it, with stage 1's hops into the beat copies at -56.3 ps; hold -50.8 ps at FF on `cov0_credit`; tp4 (-416.1 ps before a repair that was stopped) had the same hook without the sizing (runs/tp5_top_hops.rst) |
-| rast_top | p21 | 526db82, on the views of t19 (e44c925) | global route | overflow 616 at the middle crossing's channel intersections; -373.1 ps at SS before the repair, which was stopped (runs/p21_top_route.rst) |
+| rast_tile | t24 | 3d067ae (main's), flow of 180d833 | ECO database written; its reports running at this page's commit | routed with 0 violations at -42.3 ps at SS and +5.0 ps hold at FF; ECO estimate -18.5 ps and +2.2 ps before its route, which ended with 0 violations; on the ECO's own routes no pin was over 320 ps (worst 316.1 ps); its slew round repaired the 6 nets over 256 ps and routed them again, worst then 255.3 ps. Vt stage, views and sign-off not reached (runs/t24_tile_main.rst) |
+| rast_tile | t23 | 3d067ae, flow of 60be44a | sign-off (variant rec) | SIGNOFF FAIL: 22 checks pass, slack (+0.4 ps at SS, +2.8 ps at FF) among them; electrical (18 scan enable pins over 320 ps at SS, 36 at FF) and rtl (2,318 register next states) fail, both traced and mended in the flow since (runs/t23_tile_main.rst) |
+| rast_top | tq1 | 2a78ff2 (main's), on t23's views | global route | 0 overflow; -101.8 ps at SS after the repair on the routes (`rst_n` into `u_rst`), hold -37.0 ps at FF at `u_ingress/pin_config_q`; `hop_reach` fails on its placement, 9 of 3,600 inputs beyond 164.7 um, worst 175.8 um (runs/tq1_top_t23_views.rst) |
+| rast_top | tp5 | 526db82 (main's), tile placeholder, flow of 006fbf6 | global route | 0 overflow; -204.0 ps at SS after the repair on the routes; hold -50.8 ps at FF (runs/tp5_top_hops.rst) |
 
-The top's layout with main's tile waits for t23's views. `make signoff`
-takes both levels from a clean checkout to sign-off, the project's checks
-and flat timing.
+The top's layout of record waits for the views of a signed-off tile of
+main. `make signoff` takes both levels from a clean checkout to sign-off,
+the project's checks and flat timing.
 
 ## Targets and results
 
@@ -57,7 +59,7 @@ repairs.
 | hold slack, tile | >= 0 | main's RTL: +2.8 ps at FF at sign-off | t23 | met |
 | setup slack at SS, top | >= 0 | no layout of main's top with a real tile; before the repairs -24.8 ps on 8 endpoints after the third ECO round | p20e11t | open |
 | hold at FF, top | >= 0 | no layout of main's top with a real tile; before the repairs -8.3 ps on `cov_link_in` | p20e11t | open |
-| falling-edge hop into the tiles (DR-10) | margin > 0; at most one tile side and a channel each way of wire (164.7 um, the tile's input budget) | every tile input within reach on tp4's placement and global route with the placeholder, worst 160.7 um; 1,791 of 3,600 beyond it, worst 329.5 um, on the earlier floorplan | tp4, hr1 | open: not timed on a layout of main's top |
+| falling-edge hop into the tiles (DR-10) | margin > 0; at most one tile side and a channel each way of wire (164.7 um, the tile's input budget) | on t23's views 9 of 3,600 tile inputs beyond reach at placement, worst 175.8 um, margin +188.3 ps at global route; every input within reach on tp4's placement with the placeholder, worst 160.7 um; 1,791 of 3,600 beyond it, worst 329.5 um, on the earlier floorplan | tq1, tp4, hr1 | open |
 | top routing | no overflow, no violation | 0 at global route with the placeholder (tp2 597; p21 616 on t19's views, before the repeater move); before the repairs 0 overflow and 0 violations after the ECO rounds (p20g, p20e10) | tp4, p21, p20g | open |
 | static IR drop | <= 3% a rail, summed | before the repairs: tile 0.21%, top 1.28% VDD and 1.38% VSS at sign-off | t16r, p20en | met on the last layouts |
 | SLVT share | <= 28% | main's tile 15.8%; before the repairs 0% top | t23, p20e10 | met on the last layouts |
@@ -120,33 +122,50 @@ repairs.
 
 Each failing sign-off item stands in signoff/pending.
 
-- Layout and sign-off of main at both levels. The tile (run t23,
-  runs/t23_tile_main.rst) meets setup (+0.4 ps at SS) and hold (+2.8 ps
-  at FF) at sign-off after its ECO and Vt stage, and clock slew at TT
-  (50.5 ps worst). Two checks fail, each in signoff/pending: electrical,
-  18 scan enable pins over the 320 ps slew limit at SS and 36 at FF (worst
-  330.7 ps, none at TT), and rtl, whose register item finds 2,318 next
-  states different from the RTL and 255 registers of the queue's slot 0
-  unpaired; it fails the same way on the synthesized netlist alone, so the
-  miss lies between the RTL and synthesis. Neither is traced yet. The top on t23's views follows.
+- Layout and sign-off of main at both levels. Main's tile, run t24
+  (runs/t24_tile_main.rst), wrote its ECO database at this page's
+  commit; the ECO's reports, the Vt stage, views and sign-off follow, and then the top on its views. The
+  ECO report prints its least slew slack 10^12 times too large (the timer
+  returns ps and flow/common/eco.tcl scales it as seconds). Its ECO estimate before the route (-18.5 ps at SS) is t23's
+  (-18.7 ps), which t23's Vt stage took to +0.4 ps.
+- The tile's register check (rtl): the tile's synthesis now maps memories
+  to flops ahead of coarse synthesis (`SYNTH_RTL_NAMES`, 2a78ff2), so the
+  region queue keeps `slot[0]` to `slot[5]` at 232 bits. On t23's
+  synthesized netlist the check found 2,320 next states different; on
+  2a78ff2's (t24's synthesis, 96,519 cells) it pairs every register and
+  passes (`signoff run --only rtl -D netlist_stage=1_synth`), with 2 of
+  41,842 compare points (`u_region.x_low[7]`, `u_region.y_low[7]`) resting
+  on its random cycles. Open until a layout of that netlist is signed off.
+- Scan enable slew (electrical): on t23 the ECO's route of every signal net
+  gave scan enable net26714 (84 SE pins, driver unchanged) a tree of
+  323.3 ps at SS, where the routes that its repair judged read 231 ps; the
+  Vt stage changed neither. The ECO now extracts its own routes, repairs
+  slew with 20% to spare on them and routes again only the nets that the
+  repair changed (`ECO_SLEW_ROUNDS`, 180d833), at both levels. Open until
+  a layout with it is signed off.
 - The tile ECO's clock lead undoes any move that takes its register's
   clock pin over 60 ps at SS on placement parasitics
   (ECO_CLOCK_LEAD_SLEW_PS); t23's ECO undid 4 of its 23 moves.
   `cts_report` times the clock wires with the platform's resistance, not
   on M5 as the stage does, and reads a few ps worse.
 - Record: runs/signoff.csv holds t23's tile figures (`--record`) and the
-  top's of p20e11t, of the RTL before the repairs.
+  top's of p20e11t, of the RTL before the repairs; both are to be renewed
+  from the signed-off layouts of main.
 - The top: the global route stage moves the broadcast hops' repeaters
   from the column channels to the crossings (4094bfe) and sizes the moved
-  repeaters and their drivers for the pitch they now drive (006fbf6). Its
-  repair on the routes now starts with sizing and leaves slew to the ECO.
-  Run tp5 on the tile's placeholder routes with no overflow at -204.0 ps
-  after that repair (runs/tp5_top_hops.rst). The worst paths are the scan
-  lock-up latch into `u_tile_r0c3/scan_in`, the link into `u_merge_c0`'s
-  stage 0 and the reset chain. 3,292 slew misses are left for the ECO, and
-  hold misses by 50.8 ps on `cov0_credit`. The hold left by the tree, the
-  falling stage's hops and the leads of `TOP_CLOCK_LEADS` are to be judged
-  on main's tile views.
+  repeaters and their drivers for the pitch they now drive (006fbf6); its
+  repair on the routes starts with sizing and leaves slew to the ECO. On
+  t23's views (run tq1, runs/tq1_top_t23_views.rst) the top routes
+  globally with no overflow and stands at -101.8 ps at SS after that
+  repair: the reset input `rst_n` into `u_rst`'s chains (287 ps in four
+  repeaters), `ready_seen_q` into `tri_ready` (-84.2 ps) and `tri_data`
+  into `u_ingress` (-79.9 ps). Hold misses by 37.0 ps at FF at
+  `u_ingress/pin_config_q`, whose clock pin lies 159 ps after the input's
+  reference latency. `hop_reach` fails on its placement: 9 of 3,600 tile
+  inputs beyond 164.7 um, worst 175.8 um (`u_tile_r2c0/in_valid` from
+  `u_col0_stage2/valid_out[2]`), where tp4 on the placeholder passed at
+  160.7 um; at global route the falling-edge hop's least margin is
+  +188.3 ps. None of these is traced yet.
 - Flat timing, the hops' setup and hold, the hand-off views, the top's
   leakage recovery and drc wait for a top laid out on main's tile.
 - Sign-off's port paths count the reference register's clock latency early
@@ -198,13 +217,14 @@ the descent and setup proofs (`make formal`).
 
 `make signoff` rebuilds every level from a clean checkout to its sign-off and
 runs the project's own checks, outside CI. From the recorded stage times it
-takes about 17 hours: the tile about 8 h 30 min (synthesis to the tree 1 h
-56 min on eight threads in t21; global route 60 min and detailed route
-2 h 51 min in t19; ECO 90 min, the Vt stage 25 min and sign-off 27 min in
-t16e and t16r) and the top about 7 h 30 min (p17: 4 h 10 min to its GDS, the
-detailed route 1 h 41 min on eight threads; its ECO, which routes every
-signal net again, 2 h 3 min on twelve threads in run p19e; its recovery is
-estimated). A stopped run resumes
+takes about 14 hours: the tile about 6 h 20 min (t23: synthesis to global
+route 1 h 40 min on eight threads, detailed route 60 min on fourteen, ECO
+80 min, Vt stage 57 min, views 7 min, sign-off 17 min) and the top about
+7 h 30 min (p17: 4 h 10 min to its GDS, the detailed route 1 h 41 min on
+eight threads; its ECO, which routes every signal net again, 2 h 3 min on
+twelve threads in run p19e; its recovery is estimated). The tile's detailed
+route and ECO peak at 32.5 and 37.5 GB on fourteen threads (t23).
+A stopped run resumes
 at the stage where it stopped: the stages of both levels are keyed by their
 inputs' content, not by file dates, and `adopt` keeps the keys of a build
 folder copied from a run of the same sources.
