@@ -90,12 +90,23 @@ of the round's routes            3.9 ps); 6 nets over the limit less 20%
                                  violations)
 slew round 2                     worst 255.3 ps (slack 64.7 ps); nothing
                                  to repair
+after the ECO, extracted          -35.8 ps, TNS -0.80 ns
+(``eco_finish_report``)          (``u_region/node_column3[109]`` into
+                                 ``column_copy[2]``); hold -12.7 ps at FF,
+                                 TNS -0.09 ns (t23: -18.7 ps, +2.8 ps)
 ===============================  ==========================================
+
+The ECO stage took 151.7 minutes, 70 of them the first detailed route
+and about 30 the slew rounds. Its routed result stands 17 ps worse in
+setup than its estimate before the route and misses hold by 12.7 ps at FF;
+neither was traced at this record's commit. ``node_column3[109]`` is one of
+the registers whose lead the slew guard undid (71.2 ps at SS on the
+branch's root net).
 
 The ECO report prints the least slew slack 10^12 times too large: the
 timer returns it in the library's unit (ps), and flow/common/eco.tcl scales
 it as seconds. The figures above are the printed ones read in ps. The Vt
-stage, views and sign-off follow the ECO; none had finished at this
-record's commit.
+stage, views and sign-off follow the ECO; none had run at this record's
+commit.
 
-.. image:: pictures/tile_routed_t24.png
+.. image:: pictures/tile_eco_t24.png

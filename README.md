@@ -29,7 +29,7 @@ Layouts of main, and how far they got at this page's commit:
 
 | Level | Run | RTL | Reached | Result |
 | --- | --- | --- | --- | --- |
-| rast_tile | t24 | 3d067ae (main's), flow of 180d833 | ECO database written; its reports running at this page's commit | routed with 0 violations at -42.3 ps at SS and +5.0 ps hold at FF; ECO estimate -18.5 ps and +2.2 ps before its route, which ended with 0 violations; on the ECO's own routes no pin was over 320 ps (worst 316.1 ps); its slew round repaired the 6 nets over 256 ps and routed them again, worst then 255.3 ps. Vt stage, views and sign-off not reached (runs/t24_tile_main.rst) |
+| rast_tile | t24 | 3d067ae (main's), flow of 180d833 | ECO (Vt stage started at this page's commit) | routed with 0 violations at -42.3 ps at SS and +5.0 ps hold at FF; ECO estimate -18.5 ps and +2.2 ps before its route, which ended with 0 violations; on the ECO's own routes no pin was over 320 ps (worst 316.1 ps); its slew round repaired the 6 nets over 256 ps and routed them again, worst then 255.3 ps. After the ECO, extracted: -35.8 ps at SS (TNS -0.80 ns) and hold -12.7 ps at FF, not traced. Vt stage, views and sign-off not finished (runs/t24_tile_main.rst) |
 | rast_tile | t23 | 3d067ae, flow of 60be44a | sign-off (variant rec) | SIGNOFF FAIL: 22 checks pass, slack (+0.4 ps at SS, +2.8 ps at FF) among them; electrical (18 scan enable pins over 320 ps at SS, 36 at FF) and rtl (2,318 register next states) fail, both traced and mended in the flow since (runs/t23_tile_main.rst) |
 | rast_top | tq1 | 2a78ff2 (main's), on t23's views | global route | 0 overflow; -101.8 ps at SS after the repair on the routes (`rst_n` into `u_rst`), hold -37.0 ps at FF at `u_ingress/pin_config_q`; `hop_reach` fails on its placement, 9 of 3,600 inputs beyond 164.7 um, worst 175.8 um (runs/tq1_top_t23_views.rst) |
 | rast_top | tp5 | 526db82 (main's), tile placeholder, flow of 006fbf6 | global route | 0 overflow; -204.0 ps at SS after the repair on the routes; hold -50.8 ps at FF (runs/tp5_top_hops.rst) |
@@ -123,8 +123,10 @@ repairs.
 Each failing sign-off item stands in signoff/pending.
 
 - Layout and sign-off of main at both levels. Main's tile, run t24
-  (runs/t24_tile_main.rst), wrote its ECO database at this page's
-  commit; the ECO's reports, the Vt stage, views and sign-off follow, and then the top on its views. The
+  (runs/t24_tile_main.rst), finished its ECO at this page's commit
+  at -35.8 ps at SS and -12.7 ps hold at FF on its own extraction (t23:
+  -18.7 and +2.8 ps); its Vt stage, views and sign-off follow, and then
+  the top on its views. The
   ECO report prints its least slew slack 10^12 times too large (the timer
   returns ps and flow/common/eco.tcl scales it as seconds). Its ECO estimate before the route (-18.5 ps at SS) is t23's
   (-18.7 ps), which t23's Vt stage took to +0.4 ps.
