@@ -126,10 +126,10 @@ Each failing sign-off item stands in signoff/pending.
   (runs/t24_tile_main.rst), finished its ECO at this page's commit
   at -35.8 ps at SS and -12.7 ps hold at FF on its own extraction (t23:
   -18.7 and +2.8 ps); its Vt stage, views and sign-off follow, and then
-  the top on its views. The
-  ECO report prints its least slew slack 10^12 times too large (the timer
-  returns ps and flow/common/eco.tcl scales it as seconds). Its ECO estimate before the route (-18.5 ps at SS) is t23's
-  (-18.7 ps), which t23's Vt stage took to +0.4 ps.
+  the top on its views. t23's Vt stage took its ECO's -18.7 ps to
+  +0.4 ps. The ECO report prints its least slew slack 10^12 times too
+  large (the timer returns ps and flow/common/eco.tcl scales it as
+  seconds).
 - The tile's register check (rtl): the tile's synthesis now maps memories
   to flops ahead of coarse synthesis (`SYNTH_RTL_NAMES`, 2a78ff2), so the
   region queue keeps `slot[0]` to `slot[5]` at 232 bits. On t23's
